@@ -1,0 +1,75 @@
+Integration notes
+=================
+
+These notes are for the team that places ``cdf_top`` between the host link layer and the media controller.
+
+Clocks
+------
+
+* ``clk`` must come from the same tree root as the host link layer and the media controller's core-side logic,
+  which exchange data with the block synchronously. The insertion delay from the ``clk`` port to any flop is at
+  most 600 ps and the skew across the hierarchy at most 100 ps, measured by the project's own script in both
+  modes.
+* ``media_clk`` (800 MHz) is asynchronous to ``clk`` and clocks only the media side of the four FIFOs and the
+  media ports.
+* ``tck`` is asynchronous and may be stopped.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously in its own domain. No port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n``
+     - 4 cycles of ``clk`` and 4 cycles of ``media_clk``, with both clocks running
+     - Resets the top and every slice. The media side of each FIFO first finishes a write burst already started
+       on its port, and drops the responses still owed for reads issued before the reset (counted by a media
+       side counter that the core reset does not clear). Then both pointers restart together. Open blocks,
+       the metadata cache and outstanding media requests are lost, so a flush should come first.
+   * - ``media_rst_n``
+     - 4 cycles of ``media_clk`` and 4 cycles of ``clk``, with both clocks running
+     - Empties the four FIFOs on both sides. Every slice sends its outstanding media requests again in their
+       original order once the media side is out of reset, so no completed write is lost. The host port keeps
+       working, and ``MEDIA_RESETS`` counts the event.
+   * - ``trst_n``
+     - any length; ``tck`` may be stopped
+     - Resets the TAP controller, instruction register and BIST control asynchronously. Functional traffic is
+       unaffected.
+
+The reset lengths cover the two synchronizer stages, the reset handshake between the core and media sides of
+the FIFOs, and the pipeline stages that must clear. A reset shorter than its minimum leaves the block in an
+undefined state.
+
+Media controller
+----------------
+
+* Requests for one media block always use the same port (block address bit 0), and the controller must
+  complete the requests of one port in order.
+* The controller must keep every write whose last beat it accepted, also through ``media_rst_n``. The block
+  treats a write as durable once the port has taken its eighth beat, and does not send it again after a media
+  reset.
+* A block that was never written must read as zeros, because zero is the unwritten mapping state.
+* Space released by deduplicated lines is not reclaimed by the block. ``RELEASES_TO_ZERO`` counts the lines
+  whose last reference has gone.
+
+Configuration
+-------------
+
+Before the first write the host programs ``META_BASE``, ``REGION_BASE[s]`` and ``REGION_SIZE[s]`` for every
+slice, with regions that do not overlap each other or the mapping table. The mapping table of a 46-bit address
+space holds 2^35 blocks. After a core reset every register is back at its reset value and must be programmed
+again. Note that a slice then allocates from the start of its region again (an open item of the
+specification), so the host must move ``REGION_BASE`` past the blocks used before the reset.
+
+Test
+----
+
+``test_mode`` must be high in every scan mode, and ``scan_en`` selects shift. Memory BIST is started through
+the TAP while the host port is idle. The sign-off views of both levels mark every figure that rests on the
+fakeram models as an estimate.

@@ -1,0 +1,364 @@
+Hazebrouck-CDF specification
+============================
+
+Hazebrouck-CDF is the write-reduction front end of a CXL-attached persistent-memory controller. It sits
+between the host link layer and the media controller. Every 64-byte line that the host writes is
+fingerprinted with CRC-32, deduplicated against the lines already stored, compressed with base-delta
+encodings and packed at byte granularity into 256-byte media blocks. Reads find a line's block through the
+mapping metadata and decompress it. The block runs at 1.1 GHz in ASAP7 and is built as eight hardened slices
+(``cdf_slice``) around a shared top (``cdf_top``).
+
+The ports and registers, and the outcome wherever requests meet on one address or resource, are given in
+:doc:`interface`. Integration rules are in :doc:`integration`. The review findings and the tests that cover
+them are in :doc:`design_review`, the protocol models in :doc:`models` and the bench runs in :doc:`testplan`.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Macros
+   * - slice
+     - ``cdf_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - four ``fakeram_256x64`` fingerprint ways, two ``fakeram_256x64`` metadata macros, one
+       ``fakeram7_64x256`` open-block buffer
+   * - top
+     - ``cdf_top``
+     - one
+     - sixteen ``fakeregfile_64x64`` in four two-clock FIFOs
+
+``NUM_SLICES`` is a parameter of ``cdf_top`` (6 to 8, default 8). Both 32-entry maps and the floorplan rules
+serve 6 and 7 slices as well. The count was fixed at 8 after the first synthesis, because the placed instances
+of all levels then come nearest 225,000 (see the synthesis record in runs/).
+
+Data flow
+---------
+
+Each line has an owner slice, chosen by its content, and a home slice, chosen by its address.
+
+* The owner is ``FP_MAP[crc[4:0]]``. It holds the line's fingerprint entry, packs and stores its compressed
+  bytes and serves reads of them. Equal lines have equal CRCs, so deduplication is local to the owner.
+* The home is ``HOME_MAP[h]`` with ``h = MB[4:0] ^ MB[9:5] ^ MB[14:10] ^ MB[19:15]``, where ``MB`` is the
+  line address shifted right by five (one mapping block of 32 lines). The home holds the line's mapping in
+  its metadata cache. One home owns each mapping block, so two slices never write the same mapping block.
+
+A write goes from the host through the top to its owner, from the owner to its home as an update, and from the
+home back to the host as a completion. The home writes the new mapping and sends a release with the old
+location, set and way to the owner of the old location. That owner decrements the entry's count only if the
+entry still holds that location, and otherwise counts a stale release. A read goes from the top to the home
+(mapping lookup), from the home to the owner as a read forward (data fetch), and from the owner back to the top.
+A line that is all zero is kept in the mapping alone and stores no media bytes.
+
+The slices exchange updates (``UPD``), releases (``REL``) and read forwards (``FWD``) through a message
+crossbar in the top. Each class has its own queues and credits, so a full class never blocks another.
+
+CRC bits are split so that no field overlaps another: ``crc[4:0]`` selects the owner, ``crc[12:5]`` the
+fingerprint set and ``crc[31:13]`` is the 19-bit partial fingerprint.
+
+Write pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Work
+   * - T0
+     - top, west end
+     - host port register (the cycle in which the line enters the top)
+   * - T1
+     - top
+     - CRC-32 of four 128-bit quarters, registered
+   * - T2
+     - top
+     - CRC combine, owner and home select, in-flight check, credit check
+   * - T3, T4
+     - spine
+     - two broadcast register stages, equal for every slice
+   * - S0
+     - slice
+     - input register and 4-entry input queue
+   * - S1
+     - slice
+     - fingerprint read of four ways, 4-way compare and hit decision registered in this cycle; compressor
+       differences
+   * - S2
+     - slice
+     - compressor selects the smallest encoding (size known)
+   * - S3
+     - slice
+     - encoded bytes assembled, packer allocates block and offset, or confirmation starts
+   * - S4
+     - slice
+     - open-block buffer write of completed entries, fingerprint table write
+
+A slice takes one write every two cycles. Each way is a single-port RAM that is read in one cycle of the
+window and written in the other. The hit decision in S1 also covers a 4-entry in-flight table of decisions not
+yet written to the ways (set, way, partial fingerprint, state), written in the cycle after S1. The next line of
+the same set therefore sees the first line's decision at S1 + 2, which is T8, within the required 10 cycles. A
+lookup that matches an in-flight entry still being confirmed waits for it. A lookup that matches an entry
+waiting to be inserted is a hit on that entry.
+
+Deduplication
+-------------
+
+A hit on the partial fingerprint is confirmed before the count is bumped. The owner fetches the stored
+compressed bytes and compares them with the new line's encoding. If the block is still open, the bytes come
+from the open-block buffer, merged with the packer's tail flops where the line reaches the block's partly
+filled last entry. Otherwise they come from media through the sequencer, which issues the read only after the
+block's write-out has been accepted. Compression is deterministic, so equal encodings mean equal lines. A
+mismatch, or a count that is already 255, is handled as a miss without a new fingerprint entry. The
+confirmation buffer holds two lines, and the slice stops taking lines while it is full.
+
+On a miss the new entry goes to the first invalid way, else to a way whose count is zero, else to the way that
+a per-slice round-robin counter gives. A release that brings a count to zero invalidates the entry, because the
+media controller may reclaim that space.
+
+Compression
+-----------
+
+The compressor tries every encoding in parallel. It keeps the smallest valid result, or the raw line when none
+is valid. A line viewed as elements of ``w`` bytes has ``n = 64 / w`` elements. Base-delta encoding with
+``d``-byte deltas stores element 0 as the base (``w`` bytes), then each element minus the base as its low
+``d`` bytes. It is valid when every difference, read as a signed ``8w``-bit number, fits in ``d`` signed
+bytes. All bytes are little endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Size (bytes)
+     - Encoding
+     - Lines per block
+   * - 0
+     - 8
+     - repeated 8-byte value
+     - 32
+   * - 1
+     - 16
+     - 8-byte base, 1-byte deltas
+     - 16
+   * - 2
+     - 20
+     - 4-byte base, 1-byte deltas
+     - 12
+   * - 3
+     - 24
+     - 8-byte base, 2-byte deltas
+     - 10
+   * - 4
+     - 34
+     - 2-byte base, 1-byte deltas
+     - 7
+   * - 5
+     - 36
+     - 4-byte base, 2-byte deltas
+     - 7
+   * - 6
+     - 40
+     - 8-byte base, 4-byte deltas
+     - 6
+   * - 7
+     - 64
+     - raw
+     - 4
+
+The eight sizes are distinct, so the size class also names the encoding. The differences are registered at
+the end of S1, which keeps the 64-bit subtractors out of the selection path. The decompressor inverts each
+encoding in two cycles.
+
+Slice units
+-----------
+
+* **Fingerprint table.** Four ``fakeram_256x64`` ways of 256 sets. An entry holds valid, the partial
+  fingerprint, an 8-bit reference count and the media pointer (25-bit block index, byte offset and size
+  class).
+* **Packer.** One open block for each size class, eight in all, so the lines of a block share a size and their
+  offsets are multiples of it. The partly filled 32-byte tail entry of each open block is kept in flops, so the
+  open-block buffer sees whole-entry writes only, at most two per line. A line that does not fit closes the
+  block. The tail is written, the eight entries are copied into a two-block write-out buffer in flops, and the
+  slot is free again. The block is then written to media. A slice allocates blocks with a counter over its
+  region (``REGION_BASE``, ``REGION_SIZE``). The counter never wraps: at the end of the region a write
+  completes with ``NOSPACE`` and changes nothing.
+* **Open-block buffer.** One ``fakeram7_64x256``, eight blocks of eight 32-byte entries (row = class x 8 +
+  entry). It is single-port, so a raw line costs two entry writes and two write-out reads, and a slice stores
+  at most one incompressible line every four cycles.
+* **Metadata cache.** Two ``fakeram_256x64`` hold 16 mapping-block slots of 32 entries, even entries in one
+  macro and odd entries in the other. Slot tags, valid, dirty and per-entry written bits are flops. A slot is
+  allocated on its first update without waiting for the fill from media. Entries written before the fill keep
+  their new value, and the releases of their old mappings are sent when the fill arrives. A dirty slot is
+  written back whole, so mapping blocks need no read-modify-write. Operations on one mapping entry take effect
+  in arrival order: an update waits behind an earlier read of that entry that waits for a fill.
+* **Read service.** A read forward fetches the stored bytes like a confirmation and decompresses them.
+* **Sequencer.** Issues block write-outs, metadata write-backs, fills, confirmation reads and line reads. No
+  read of a block is issued before every earlier write of that block has been accepted. Every request stays
+  outstanding, with its data, until the top reports it accepted by a media port (writes) or answered (reads).
+  After a media reset every outstanding request is sent again in its original order.
+* **Memory BIST.** Each SRAM wrapper holds a March C- engine on the macro's own clock. ``bist_start`` from the
+  top starts all seven, and ``bist_done`` and ``bist_fail`` report back.
+
+Top units
+---------
+
+Host intake and response merge, CRC-32, configuration registers and maps, in-flight table, broadcast stages,
+message crossbar, read-return merge, media merge and split, four two-clock FIFOs, reset synchronizers, TAP and
+the register-file BIST.
+
+The in-flight table has 32 entries, one for each outstanding request. A read or write whose line address equals
+that of an outstanding write is held in T2 until that write completes. A flush is held until every earlier
+request has completed. It then closes every open block, writes back every dirty mapping block, and completes
+once all those writes are accepted by a media port. A ``HOME_MAP`` write is a barrier. It is held until the
+table is empty, then every slice writes back and drops its mapping slots, and only then does the new value
+apply.
+
+Each media port has an outbound FIFO (four ``fakeregfile_64x64`` side by side, 64 entries of 256 bits, written on
+``clk`` and read on ``media_clk``) and an inbound FIFO (the same, written on ``media_clk`` and read on ``clk``).
+Their headers travel in 8-entry flop FIFOs on the same Gray-coded pointers. Only the pointers pass through
+synchronizers. The media side starts a write burst only when all eight beats are in the FIFO. Requests for one
+media block always use the port given by bit 0 of its block address.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Where
+   * - ``clk``
+     - ``clk``
+     - 0.909 ns
+     - 10 ns
+     - top and slices
+   * - ``media_clk``
+     - ``media_clk``
+     - 1.25 ns, asynchronous to ``clk``
+     - 10 ns
+     - media side of the FIFOs
+   * - ``tck``
+     - ``tck``
+     - asynchronous
+     - 10 ns
+     - TAP
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup is signed off at SS (0.63 V, 100 C),
+and hold at SS and FF, with 5% on-chip variation. Every crossing between the three clocks is a Gray pointer, a
+handshake or a two-flop synchronizer, bounded by ``set_max_delay`` of 0.9 ns.
+
+The resets are ``rst_n``, ``media_rst_n`` and ``trst_n``. Each is asserted asynchronously and released through
+a two-stage synchronizer in its own domain, because ASAP7 scan flops have no asynchronous reset. Every other
+flop resets synchronously from the synchronized reset, except the TAP. ``test_mode`` bypasses the synchronizers
+so that scan controls the reset. What each reset does alone, and its minimum length, is given in
+:doc:`integration`.
+
+Scan and clock gating
+---------------------
+
+Every domain is fully scanned. Scan flops (``SDFHx*``) are swapped in after floorplan and stitched by location
+after global placement, in separate chains per clock domain. No chain ends on the first stage of a
+synchronizer. Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top routes the slices' chains
+to its ports and has two chains of its own on ``clk``, one on ``media_clk`` and one on ``tck``. The reset
+synchronizers stay off the chains, because a chain through them would make the reset depend on the shift data.
+The TAP stays off the chains, because it must reset asynchronously and work while scan runs. Clock gates are
+``ICGx1`` cells behind ``cdf_clock_gate``, with the test enable on ``scan_en``.
+
+Media budget
+------------
+
+Each media port moves one 32-byte beat per ``media_clk`` cycle, which is 32 x 800 / 1100 = 23.3 bytes per core
+cycle, or 46.5 bytes per core cycle for both ports. A write costs its data plus mapping traffic. At fresh
+addresses every 32 lines cost one 8-beat write-back of their mapping block and a one-beat fill request, which is
+288 bytes of port time, or 9 bytes a line.
+
+* The peak workload mixes the eight size classes in equal parts, an average of 30.25 stored bytes a line.
+  Blocks of some classes are not filled to the last byte, so the port time per line is 31.3 bytes of data
+  blocks plus 9 of mapping, 40.3 of 46.5 bytes, and one line per cycle fits.
+* Incompressible lines over an address range that the metadata cache holds cost 64 bytes each, so the bound is
+  46.5 / 64 = 727 lines per 1,000 cycles (goal 680).
+* Incompressible lines at fresh addresses cost 73 bytes each, so the bound falls to 638 per 1,000 cycles. The
+  bench reports this figure on its own.
+
+A slice stores one incompressible line every four cycles (open-block buffer), so eight slices can store two
+per cycle, above the media bound. An evenly hashed load gives each slice one line in eight cycles.
+
+Timing budgets
+--------------
+
+* The slice registers every input and output at its edge, so every path between the top and a slice runs from
+  flop to flop across the spine. The broadcast reaches the farthest slice in two register stages of about
+  375 um each.
+* Host inputs arrive 410 ps after the clock and read-return outputs are due 450 ps before it, which leaves over
+  400 ps for a buffer and the wire to the port register. Media ports have 500 ps each way of the 1.25 ns period.
+* The fingerprint compare is the tightest slice path. The SRAM clock-to-output is 218 ps in the model, about
+  240 ps with the 10% derate for its typical-only view, then the 19-bit compares, the way select and the
+  in-flight merge. SLVT (at most 32% of cells) is spent there first.
+
+Floorplan
+---------
+
+Slice. A 3:2 rectangle at 53% starting utilization. All ports are on the south edge, which faces the spine,
+grouped by interface with the write and read buses in the middle. The two metadata macros stand in a column
+against the west edge with their pins facing east. The four fingerprint ways stand as two facing columns at the
+east edge, mirrored so that all four pin edges face one compare channel of about 15 um, which holds the hit
+logic and its registers. The open-block buffer stands at the north edge. The compressor, packer and
+decompressor fill the centre, and the input queue and port registers lie along the south edge. Macros stay in
+R0 and MY so that their M4 pins stay on the track grid. Signals use M1 to M6. The grid has M1 and M2 rails and
+M5 and M6 straps, and the supply pins are the M6 straps. The outline is derived from the first synthesis area
+in runs/.
+
+Top. A 2:1 rectangle of about 750 by 375 um. Two rows of four slices face a horizontal spine of about 125 um,
+the north row in R0 and the south row in MX, so that one slice layout serves all eight. Channels between
+neighbouring slices are 12 um and carry only power. All top logic sits in the spine: the host logic, CRC,
+in-flight table, configuration and TAP at the west end, the crossbar and second broadcast stage in the middle,
+and the media merge, the sixteen register files (port 0 in the upper half, port 1 in the lower) and media port
+logic at the east end. The wide buses run east-west on M4 and M6 and turn into the slice pins on M5 and M7.
+The busiest spine section carries about 2,600 signals (broadcast 620, read return 530, media 600, message links
+800) against about 3,400 usable M4 and M6 tracks. Signals use M1 to M7, and M8 and M9 carry power only. With 7
+or 6 slices the rows hold four and three, or three and three, and the outline is derived with the same rules.
+
+Clock tree
+----------
+
+``clk`` enters at the west edge at the middle of the spine. A trunk on M6 with a non-default rule runs about
+375 um to the centre of the spine, and from there a balanced H-tree (branches of about 185, 90 and 70 um, with
+vertical legs on M5 and M7) reaches the clock pin of every slice at the middle of its spine edge. Every slice
+pin is then about 720 um of wire from the port, roughly 220 ps, and each slice's own tree adds roughly 200 ps.
+Insertion is near 420 ps against the cap of 600 ps. The top's own flops hang on the same tree level, which
+keeps skew across the hierarchy within 100 ps. The SRAM clock pins are hung on the register tree after the tree
+is built, so that the fingerprint read is neither early nor late. ``media_clk`` enters at the east edge and
+clocks only the east end of the spine, and ``tck`` clocks the TAP at the west end.
+
+Power grid and IR drop
+----------------------
+
+Supply enters from a bump array at 50 um pitch over the whole top, VDD and VSS alternating in a checkerboard.
+The top grid has M9 straps under the bump columns, M8 straps under the bump rows, and M7 straps that land on
+every slice's M6 supply pins and on the spine's own M5 and M6 straps. The IR sources given to sign-off are points
+on the M9 straps under each bump's footprint, from the committed bump map.
+
+Peak power at the peak workload is roughly 140 mW of macros (8 x (6 x 2.0 + 3.5) + 16 x 1.0 mW, estimates)
+plus the logic, near 350 mW in all. The limit is 3% per rail at 1.25 times that power. Static drop is linear
+in current, so the sign-off run at 1.0 times the workload power is held to 2.4% in all. A slice draws about
+40 mW on 0.02 mm2, where its own grid fed from its M6 pins drops a few tenths of a percent, and most of the drop
+is in the top's path from the bumps. We split the 3% as 2.4% to the top and 0.6% to the slice at 1.25 times,
+which is 1.92% and 0.48% at 1.0 times. The project's IR script maps each rail at 1.25 times and adds each
+slice instance's own drop to the top's drop at that instance.
+
+Open items
+----------
+
+These are known weaknesses of the design as it stands. Each is listed in the pending files with its reason.
+
+* After a core reset the allocation counter restarts at the first block of the region, so flushed data can be
+  overwritten (review finding 16).
+* Blocks freed by releases are never given back to a slice (review finding 17).
+* A mapping block can be written back before the data blocks that it refers to (review finding 19).

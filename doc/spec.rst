@@ -24,7 +24,7 @@ Levels
      - Macros
    * - slice
      - ``cdf_slice``
-     - ``u_slice0`` to ``u_slice7``
+     - ``g_slice[0].u_slice`` to ``g_slice[7].u_slice``
      - four ``fakeram_256x64`` fingerprint ways, two ``fakeram_256x64`` metadata macros, one
        ``fakeram7_64x256`` open-block buffer
    * - top

@@ -1,0 +1,117 @@
+Test plan
+=========
+
+The top-level testbench (``cdf_tb``) drives ``cdf_top`` with its default parameters through the host port, the
+two media ports and the TAP. It was written from the interface and integration notes alone. Every run builds
+from the same sources, and a plusarg selects the run. Each run ends with ``BENCH PASS``, or with a reason line
+and ``BENCH FAIL``.
+
+Bench structure
+---------------
+
+* A host driver presents requests in order, with unique tags, optional idle cycles and random
+  ``host_rsp_ready``. Its scoreboard matches responses by tag, so responses to different addresses may arrive
+  in any order.
+* Every write is kept with the write before it to the same line. A read expects the value of the last write
+  accepted before it whose status was OK, or zero. A response that arrives while an earlier write to its line
+  is still open is an error, as is a flush or ``HOME_MAP`` write that completes before an earlier request.
+* The media controller model (``cdf_tb_media``, one per port) stores each block once it has taken the eighth
+  beat, returns zeros for blocks never written, and answers reads in order after a random latency with random
+  ``ready``. It checks that a write is eight beats with one header, that a read is one beat with ``last``, and
+  that each block uses the port given by its address bit 0. Its reset drops queued reads and an unfinished
+  burst and keeps the stored blocks.
+* After a flush the bench decodes the mapping table from the media model. Each stored line must have the
+  owner, set and size class that its CRC and encoding give, and its block must hold exactly the reference
+  encoding at the recorded offset.
+* A watchdog ends a run after 20,000 cycles without a response, or at the run's cycle limit.
+
+The Python reference model (``model/cdf_ref.py``) holds the encodings, the fingerprint table with its
+confirmation and counts, the packer's allocation, the mapping states and the status counters.
+``model/gen_bench_vectors.py`` writes the bench's vectors into ``tests/cases``: the line pool with each line's
+CRC and encoding, the directed script with the expected status of every request and the expected counters, and
+the workload lines.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - What it covers
+     - Pass criterion
+   * - ``+test=directed``
+     - Register reset values and read back, ``META_BASE``, regions and maps. Bad register addresses, writes to
+       read-only registers, map values out of range and opcodes 5 to 7. Writes before any region is set.
+       Every size class and the zero line, read back while the block is open. Reads of unwritten lines.
+       Back-to-back duplicates of every class, duplicates confirmed from media after a flush, a partial
+       fingerprint hit on different bytes (a constructed CRC collision), the same line rewritten to its own
+       address, reference count saturation at 255. Overwrite of a deduplicated line, and eight lines in one
+       set of four ways overwritten after eviction. An owner map change. A ``HOME_MAP`` write behind open
+       writes, reads behind it, then evictions at both homes. Writes, flush and reads in one stream. Read,
+       write, read of one line on a cold mapping block with 300-cycle media, once alone and once behind five
+       reads that wait for fills at the same home. A full region (``NOSPACE``).
+     - Every status and read as the model gives, every counter (``LINES_STORED``, ``DEDUP_HITS``,
+       ``CONFIRM_MISMATCH``, ``RELEASES``, ``RELEASES_TO_ZERO``, ``STALE_RELEASES``, ``ALLOC_NEXT``) of every
+       slice equal to the model, media image exact.
+   * - ``+test=random +seed=N``
+     - 700 random requests (writes from a pool of 240 lines and the zero line, reads, flushes, register
+       reads, bad opcodes) over two hot mapping blocks and 160 others, so that metadata slots are evicted.
+       Random media latency and ready, random host response ready.
+     - Scoreboard clean. For each slice, ``LINES_STORED + DEDUP_HITS`` equals its non-zero writes and
+       ``RELEASES`` its overwritten stored lines, ``CONFIRM_MISMATCH`` is zero. Media image exact after a
+       final flush, and every line reads back.
+   * - ``+test=reset_core``
+     - Nine core resets of exactly 4 ``clk`` plus 4 ``media_clk`` periods in random traffic. Eight land in
+       the media cycle after write beat 0 to 7 of a burst, the ninth asserts all three resets together. A
+       configuration write waits at the host port through each reset. Lines flushed before the reset are read
+       back through the old mapping table, then a new table and regions are set.
+     - No burst cut short, ``host_req_ready`` and ``host_rsp_valid`` low in reset, no response for a request
+       lost in reset, counters zero after reset, flushed lines intact.
+   * - ``+test=reset_media``
+     - Six media resets of exactly 4 ``media_clk`` plus 4 ``clk`` periods in random traffic, three of them
+       right after a write beat.
+     - ``mediaN_rsp_ready`` low in reset, ``MEDIA_RESETS`` and each slice's ``MEDIA_REPLAYS`` equal to the
+       count, no completed write lost (media image and read back of every line).
+   * - ``+test=reset_tap``
+     - ``trst_n`` pulses of 0.3 ns to 333 ns with ``tck`` stopped low or high, and one in the middle of a data
+       register shift, during random traffic.
+     - ``IDCODE`` selected after each reset, no BIST started, traffic checks as in the random run.
+   * - ``+test=workload``
+     - The peak workload: unique lines, owner i mod 8, the eight classes in equal parts (30.25 stored bytes a
+       line), fresh ascending addresses behind 128 dirty mapping slots, one line offered every cycle.
+     - ``FIGURE write_lines_per_kcycle`` at least 990; sampled lines read back.
+   * - ``+test=incompressible``
+     - Unique random lines, first over 64 mapping blocks that stay cached, then at fresh addresses.
+     - ``FIGURE incompressible_lines_per_kcycle`` at least 680. ``FIGURE
+       incompressible_fresh_lines_per_kcycle`` is reported (bound 638).
+   * - ``+test=dedup_visible``
+     - A fresh line and its duplicate accepted 1 to 12 cycles apart on an idle block.
+     - Every gap from 4 cycles merges. ``FIGURE dedup_visible_cycles`` at most 10.
+   * - ``+test=bist``
+     - ``IDCODE`` after reset, ``BYPASS``, BIST start through ``BIST_CTRL`` and polling of ``BIST_STATUS``,
+       then a short traffic check.
+     - ``IDCODE`` 0x1CDF0001, BIST done with no fail bit, traffic clean.
+
+Measurements
+------------
+
+Throughput is the number of lines accepted at the host port per 1,000 cycles between two lines of the stream,
+after the first 300 to 400 lines have filled the buffers. The measured window of the workload run is printed as
+``FIGURE workload_window_start_ns`` and ``FIGURE workload_window_end_ns`` for the power analysis.
+
+The hit visibility cannot be seen at the ports directly. The bench finds the smallest gap g between a line and
+its duplicate at which ``DEDUP_HITS`` counts the duplicate. The duplicate decides in S1, six cycles after it was
+accepted, and never earlier than two cycles after the first line's S1 because a slice takes one write every two
+cycles. The figure is therefore max(g + 6, 8).
+
+Not covered
+-----------
+
+* Counters that depend on timing (merges of duplicates in flight, stale releases) are checked only where the
+  order of events is fixed, or as sums.
+* After a core reset the bench moves to a new mapping table and new regions, because the allocation counter
+  starts again at zero (an open item of the specification).
+* ``NUM_SLICES`` of 6 and 7 are not simulated, and the scan chains are covered by the scan shift simulation,
+  not by this bench.

@@ -1,0 +1,29 @@
+include = "signoff/cdf_slice.limits.toml"
+design = "designs/cdf_slice.json"
+
+[files]
+synth = "build/flow/slice/results/asap7/cdf_slice/base/1_2_yosys.v"
+odb = "build/flow/slice/results/asap7/cdf_slice/base/6_final.odb"
+gds = "build/flow/slice/results/asap7/cdf_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cdf_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdf_slice.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement, so the chains exist only in the layout"

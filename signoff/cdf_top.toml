@@ -1,0 +1,39 @@
+include = "signoff/cdf_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/top/results/asap7/cdf_top/base/1_2_yosys.v"
+odb = "build/flow/top/results/asap7/cdf_top/base/6_final.odb"
+gds = "build/flow/top/results/asap7/cdf_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cdf_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdf_top.sdc"]
+
+[[macro]]
+name = "cdf_slice"
+lef = "build/flow/slice/results/asap7/cdf_slice/base/cdf_slice.lef"
+gds = "build/flow/slice/results/asap7/cdf_slice/base/6_final.gds"
+lib = { slow = "build/flow/slice/results/asap7/cdf_slice/base/cdf_slice_slow.lib", fast = "build/flow/slice/results/asap7/cdf_slice/base/cdf_slice_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement, so the chains exist only in the layout"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]

@@ -1,0 +1,1653 @@
+`timescale 1ns/1ps
+
+module cdf_tb;
+
+  import cdf_pkg::*;
+
+  localparam int NUM_SLICES = 8;
+  localparam int CHAINS = 4 * NUM_SLICES + 4;
+  localparam real MEDIA_PERIOD = 1.25;
+  localparam int POOL_DEPTH = 1024;
+  localparam int SCRIPT_DEPTH = 4096;
+  localparam int WORKLOAD_DEPTH = 4096;
+  localparam int WORKLOAD_WARMUP = 128;
+  localparam logic [63:0] ID_VALUE = 64'h4344_4600_0000_0001;
+  localparam logic [31:0] IDCODE = 32'h1CDF_0001;
+  localparam int BIST_STATUS_BITS = 2 + 7 * NUM_SLICES + 16;
+
+  // register addresses
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_META_BASE = 16'h0010;
+  localparam logic [15:0] REG_MEDIA_RESETS = 16'h0018;
+  localparam logic [15:0] REG_FP_MAP = 16'h0100;
+  localparam logic [15:0] REG_HOME_MAP = 16'h0200;
+  localparam logic [15:0] REG_REGION_BASE = 16'h0300;
+  localparam logic [15:0] REG_REGION_SIZE = 16'h0380;
+
+  // slice status index
+  localparam int LINES_STORED = 0;
+  localparam int DEDUP_HITS = 1;
+  localparam int CONFIRM_MISMATCH = 2;
+  localparam int RELEASES = 3;
+  localparam int RELEASES_TO_ZERO = 4;
+  localparam int STALE_RELEASES = 5;
+  localparam int MEDIA_REPLAYS = 7;
+
+  // script commands
+  localparam int CMD_END = 0;
+  localparam int CMD_REQ = 1;
+  localparam int CMD_WAIT_IDLE = 2;
+  localparam int CMD_POLL = 3;
+  localparam int CMD_MEDIA = 4;
+  localparam int CMD_CHECK_MEDIA = 5;
+  localparam int CMD_IDLE = 6;
+  localparam int CMD_MARK = 7;
+
+  // CLOCKS, RESETS AND TEST PINS
+  logic clk = 1'b0;
+  logic media_clk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic media_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+
+  real clk_period = 0.909;
+  bit  tck_run = 1'b1;
+
+  // HOST PORT
+  logic         host_req_valid = 1'b0;
+  logic         host_req_ready;
+  logic [2:0]   host_req_opcode = '0;
+  logic [45:0]  host_req_addr = '0;
+  logic [7:0]   host_req_tag = '0;
+  logic [511:0] host_req_data = '0;
+  logic         host_rsp_valid;
+  logic         host_rsp_ready = 1'b0;
+  logic [2:0]   host_rsp_opcode;
+  logic [1:0]   host_rsp_status;
+  logic [7:0]   host_rsp_tag;
+  logic [511:0] host_rsp_data;
+
+  // MEDIA PORTS
+  logic         media0_req_valid;
+  logic         media0_req_ready;
+  logic         media0_req_write;
+  logic [39:0]  media0_req_addr;
+  logic [7:0]   media0_req_tag;
+  logic [255:0] media0_req_data;
+  logic         media0_req_last;
+  logic         media0_rsp_valid;
+  logic         media0_rsp_ready;
+  logic [7:0]   media0_rsp_tag;
+  logic [255:0] media0_rsp_data;
+  logic         media0_rsp_last;
+  logic         media1_req_valid;
+  logic         media1_req_ready;
+  logic         media1_req_write;
+  logic [39:0]  media1_req_addr;
+  logic [7:0]   media1_req_tag;
+  logic [255:0] media1_req_data;
+  logic         media1_req_last;
+  logic         media1_rsp_valid;
+  logic         media1_rsp_ready;
+  logic [7:0]   media1_rsp_tag;
+  logic [255:0] media1_rsp_data;
+  logic         media1_rsp_last;
+
+  int   media_ready_percent = 70;
+  int   media_latency_min = 4;
+  int   media_latency_max = 40;
+  int   media_errors [2];
+  logic media_burst_open [2];
+
+  cdf_top dut (
+    .clk,
+    .rst_n,
+    .media_clk,
+    .media_rst_n,
+    .test_mode,
+    .scan_en,
+    .scan_in,
+    .scan_out,
+    .tck,
+    .tms,
+    .tdi,
+    .tdo,
+    .trst_n,
+    .host_req_valid,
+    .host_req_ready,
+    .host_req_opcode,
+    .host_req_addr,
+    .host_req_tag,
+    .host_req_data,
+    .host_rsp_valid,
+    .host_rsp_ready,
+    .host_rsp_opcode,
+    .host_rsp_status,
+    .host_rsp_tag,
+    .host_rsp_data,
+    .media0_req_valid,
+    .media0_req_ready,
+    .media0_req_write,
+    .media0_req_addr,
+    .media0_req_tag,
+    .media0_req_data,
+    .media0_req_last,
+    .media0_rsp_valid,
+    .media0_rsp_ready,
+    .media0_rsp_tag,
+    .media0_rsp_data,
+    .media0_rsp_last,
+    .media1_req_valid,
+    .media1_req_ready,
+    .media1_req_write,
+    .media1_req_addr,
+    .media1_req_tag,
+    .media1_req_data,
+    .media1_req_last,
+    .media1_rsp_valid,
+    .media1_rsp_ready,
+    .media1_rsp_tag,
+    .media1_rsp_data,
+    .media1_rsp_last
+  );
+
+  cdf_tb_media u_media0 (
+    .port         (1'b0),
+    .media_clk,
+    .media_rst_n,
+    .req_valid    (media0_req_valid),
+    .req_ready    (media0_req_ready),
+    .req_write    (media0_req_write),
+    .req_addr     (media0_req_addr),
+    .req_tag      (media0_req_tag),
+    .req_data     (media0_req_data),
+    .req_last     (media0_req_last),
+    .rsp_valid    (media0_rsp_valid),
+    .rsp_ready    (media0_rsp_ready),
+    .rsp_tag      (media0_rsp_tag),
+    .rsp_data     (media0_rsp_data),
+    .rsp_last     (media0_rsp_last),
+    .ready_percent(media_ready_percent),
+    .latency_min  (media_latency_min),
+    .latency_max  (media_latency_max),
+    .errors       (media_errors[0]),
+    .burst_open   (media_burst_open[0])
+  );
+
+  cdf_tb_media u_media1 (
+    .port         (1'b1),
+    .media_clk,
+    .media_rst_n,
+    .req_valid    (media1_req_valid),
+    .req_ready    (media1_req_ready),
+    .req_write    (media1_req_write),
+    .req_addr     (media1_req_addr),
+    .req_tag      (media1_req_tag),
+    .req_data     (media1_req_data),
+    .req_last     (media1_req_last),
+    .rsp_valid    (media1_rsp_valid),
+    .rsp_ready    (media1_rsp_ready),
+    .rsp_tag      (media1_rsp_tag),
+    .rsp_data     (media1_rsp_data),
+    .rsp_last     (media1_rsp_last),
+    .ready_percent(media_ready_percent),
+    .latency_min  (media_latency_min),
+    .latency_max  (media_latency_max),
+    .errors       (media_errors[1]),
+    .burst_open   (media_burst_open[1])
+  );
+
+  // SEED AND CLOCKS
+  int unsigned seed = 1;
+
+  initial begin
+    real phase;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 0.909;
+    end
+    phase = clk_period * real'($urandom_range(999)) / 1000.0;
+    #(phase);
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    real phase;
+    phase = MEDIA_PERIOD * real'($urandom_range(999)) / 1000.0;
+    #(phase);
+    forever begin
+      #(MEDIA_PERIOD / 2.0);
+      media_clk = ~media_clk;
+    end
+  end
+
+  // tck holds its level while tck_run is low
+  initial begin
+    #(real'($urandom_range(4999)) / 1000.0);
+    forever begin
+      #5.0;
+      if (tck_run) begin
+        tck = ~tck;
+      end
+    end
+  end
+
+  // VECTORS
+  logic [1087:0] pool [POOL_DEPTH];
+  logic [191:0]  script [SCRIPT_DEPTH];
+  logic [511:0]  workload [WORKLOAD_DEPTH];
+  int            pool_count;
+  int            random_lines [$];
+  int            visible_lines [$];
+
+  function automatic logic [511:0] pool_line(int index);
+    return pool[index][1087:576];
+  endfunction
+
+  function automatic logic [511:0] pool_encoding(int index);
+    return pool[index][575:64];
+  endfunction
+
+  function automatic logic [31:0] pool_crc(int index);
+    return pool[index][63:32];
+  endfunction
+
+  function automatic bit pool_zero(int index);
+    return pool[index][3];
+  endfunction
+
+  function automatic logic [2:0] pool_class(int index);
+    return pool[index][2:0];
+  endfunction
+
+  task automatic load_vectors();
+    foreach (pool[i]) pool[i] = '0;
+    foreach (script[i]) script[i] = '0;
+    foreach (workload[i]) workload[i] = '0;
+    $readmemh("tests/cases/line_pool.hex", pool);
+    $readmemh("tests/cases/directed_script.hex", script);
+    $readmemh("tests/cases/workload_lines.hex", workload);
+    pool_count = 0;
+    while (pool_count < POOL_DEPTH && pool[pool_count][31]) begin
+      if (pool[pool_count][23:16] == 8'd1) begin
+        random_lines.push_back(pool_count);
+      end
+      if (pool[pool_count][23:16] == 8'd2) begin
+        visible_lines.push_back(pool_count);
+      end
+      pool_count++;
+    end
+    if (pool_count == 0 || random_lines.size() == 0 || visible_lines.size() < 12) begin
+      fail("line pool missing or short");
+    end
+  endtask
+
+  // ERRORS AND END OF RUN
+  int    errors = 0;
+  string first_error = "";
+  longint cycle = 0;
+  longint cycle_limit = 100000;
+
+  function automatic void finish_run();
+    if (media_errors[0] + media_errors[1] != 0 && first_error == "") begin
+      first_error = "media model found a protocol error";
+    end
+    if (over_limit > 0) begin
+      $display("%0d requests were taken with 32 or more outstanding", over_limit);
+    end
+    if (errors == 0 && media_errors[0] + media_errors[1] == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("reason: %s (%0d bench errors, %0d media errors)", first_error, errors,
+               media_errors[0] + media_errors[1]);
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endfunction
+
+  function automatic void fail(string message);
+    $display("ERROR at cycle %0d (%0t): %s", cycle, $time, message);
+    if (errors == 0) begin
+      first_error = message;
+    end
+    errors++;
+    if (errors >= 20) begin
+      finish_run();
+    end
+  endfunction
+
+  // CONFIGURATION SHADOW
+  logic [39:0] cfg_meta_base;
+  logic [2:0]  cfg_fp_map [32];
+  logic [2:0]  cfg_home_map [32];
+  logic [39:0] cfg_region_base [8];
+  logic [24:0] cfg_region_size [8];
+
+  function automatic void cfg_reset_values();
+    cfg_meta_base = '0;
+    for (int i = 0; i < 32; i++) begin
+      cfg_fp_map[i] = 3'(i % NUM_SLICES);
+      cfg_home_map[i] = 3'(i % NUM_SLICES);
+    end
+    for (int s = 0; s < 8; s++) begin
+      cfg_region_base[s] = '0;
+      cfg_region_size[s] = '0;
+    end
+  endfunction
+
+  function automatic void cfg_apply(logic [15:0] address, logic [63:0] value);
+    if (address == REG_META_BASE) begin
+      cfg_meta_base = value[39:0];
+    end else if (address >= REG_FP_MAP && address < REG_HOME_MAP) begin
+      cfg_fp_map[address[7:3]] = value[2:0];
+    end else if (address >= REG_HOME_MAP && address < REG_REGION_BASE) begin
+      cfg_home_map[address[7:3]] = value[2:0];
+    end else if (address >= REG_REGION_BASE && address < REG_REGION_BASE + 16'h40) begin
+      cfg_region_base[address[5:3]] = value[39:0];
+    end else if (address >= REG_REGION_SIZE && address < REG_REGION_SIZE + 16'h40) begin
+      cfg_region_size[address[5:3]] = value[24:0];
+    end
+  endfunction
+
+  function automatic logic [15:0] status_address(int slice, int index);
+    return 16'h1000 + 16'(slice * 256 + index * 8);
+  endfunction
+
+  function automatic int line_owner(int index);
+    if (index < 0 || pool_zero(index)) begin
+      return -1;
+    end
+    return int'(cfg_fp_map[pool_crc(index)[4:0]]);
+  endfunction
+
+  // HOST DRIVER AND SCOREBOARD
+  typedef struct {
+    int           seq;
+    logic [2:0]   opcode;
+    logic [45:0]  addr;
+    logic [511:0] data;
+    int           pool;           // line written, or line a read expects; -1 for none
+    logic [1:0]   status;         // expected status
+    bit           check_value;
+    logic [63:0]  value;          // configuration value written or expected
+    bit           check_pool;
+    int           gap;            // earliest acceptance, in cycles after the previous one
+    logic [7:0]   tag;
+  } request_t;
+
+  request_t     requests [int];
+  bit           done [int];
+  logic [1:0]   done_status [int];
+  logic [511:0] done_data [int];
+  longint       accept_cycle [int];
+  longint       done_cycle [int];
+  int           write_prev [int];
+  int           write_owner [int];
+  int           read_prev [int];
+  int           last_write [logic [39:0]];
+  int           tag_seq [256];
+  bit           tag_busy [256];       // presented or outstanding
+  bit           tag_accepted [256];   // outstanding
+  request_t     pending [$];
+  request_t     presenting;
+  bit           have_presenting = 1'b0;
+  int           outstanding = 0;
+  int           next_seq = 0;
+  logic [7:0]   next_tag = '0;
+  longint       last_accept_cycle = 0;
+  longint       last_progress_cycle = 0;
+  int           idle_percent = 0;
+  int           rsp_ready_percent = 100;
+  bit           core_reset_hit = 1'b0;
+  int           reset_edges = 0;
+  int           flush_durable = -1;    // sequence number of the last flush that completed
+  int           over_limit = 0;        // requests taken beyond 32 outstanding
+
+  function automatic logic [7:0] free_tag();
+    while (tag_busy[next_tag]) begin
+      next_tag++;
+    end
+    next_tag++;
+    return next_tag - 8'd1;
+  endfunction
+
+  function automatic void accept_request();
+    int seq;
+    logic [39:0] line_address;
+    seq = presenting.seq;
+    if (outstanding >= 32) begin
+      if (over_limit == 0) begin
+        fail($sformatf("request accepted with %0d requests outstanding", outstanding));
+      end
+      over_limit++;
+    end
+    line_address = presenting.addr[45:6];
+    requests[seq] = presenting;
+    accept_cycle[seq] = cycle;
+    last_accept_cycle = cycle;
+    last_progress_cycle = cycle;
+    tag_seq[presenting.tag] = seq;
+    tag_accepted[presenting.tag] = 1'b1;
+    outstanding++;
+    case (presenting.opcode)
+      OP_WRITE: begin
+        write_prev[seq] = last_write.exists(line_address) ? last_write[line_address] : -1;
+        last_write[line_address] = seq;
+        write_owner[seq] = line_owner(presenting.pool);
+      end
+      OP_READ: begin
+        read_prev[seq] = last_write.exists(line_address) ? last_write[line_address] : -1;
+      end
+      OP_CFG_WRITE: begin
+        if (presenting.status == ST_OK) begin
+          cfg_apply(presenting.addr[15:0], presenting.value);
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Value of a line after write w and the writes before it; 0 while one of them is still open
+  function automatic bit resolve(int w, output logic [511:0] value, output int index, output int source);
+    value = '0;
+    index = 0;
+    source = -1;
+    while (w >= 0) begin
+      if (!done.exists(w)) begin
+        return 1'b0;
+      end
+      if (done_status[w] == ST_OK) begin
+        value = requests[w].data;
+        index = requests[w].pool;
+        source = w;
+        return 1'b1;
+      end
+      w = write_prev[w];
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void show_history(int w, longint read_cycle, logic [511:0] seen);
+    int shown;
+    shown = 0;
+    foreach (requests[other]) begin
+      if (requests[other].opcode == OP_WRITE && requests[other].data == seen && shown < 4) begin
+        $display("  the data seen was written to line %h by tag %0d, taken at cycle %0d", requests[other].addr[45:6],
+                 requests[other].tag, accept_cycle[other]);
+        shown++;
+      end
+    end
+    $display("  read taken at cycle %0d; earlier writes of the line, newest first:", read_cycle);
+    for (int n = 0; n < 6 && w >= 0; n++) begin
+      $display("  write tag %0d pool line %0d status %0d taken at cycle %0d, done at cycle %0d", requests[w].tag,
+               requests[w].pool, done_status.exists(w) ? done_status[w] : 2'd3, accept_cycle[w],
+               done_cycle.exists(w) ? done_cycle[w] : -1);
+      w = write_prev[w];
+    end
+  endfunction
+
+  function automatic void check_earlier_done(int seq, bit writes_only, string what);
+    for (int t = 0; t < 256; t++) begin
+      if (tag_accepted[t] && tag_seq[t] < seq) begin
+        if (!writes_only || requests[tag_seq[t]].opcode == OP_WRITE) begin
+          fail($sformatf("%s tag %0d completed before earlier request tag %0d (opcode %0d)", what,
+                         requests[seq].tag, t, requests[tag_seq[t]].opcode));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void handle_response();
+    int seq;
+    request_t r;
+    logic [511:0] value;
+    int index;
+    int source;
+    if (!tag_accepted[host_rsp_tag]) begin
+      fail($sformatf("response with tag %0d that is not outstanding", host_rsp_tag));
+      return;
+    end
+    seq = tag_seq[host_rsp_tag];
+    r = requests[seq];
+    if (host_rsp_opcode != r.opcode) begin
+      fail($sformatf("tag %0d: response opcode %0d, request opcode %0d", r.tag, host_rsp_opcode, r.opcode));
+    end
+    if (host_rsp_status != r.status) begin
+      fail($sformatf("tag %0d opcode %0d address %h: status %0d, expected %0d", r.tag, r.opcode, r.addr,
+                     host_rsp_status, r.status));
+    end
+    case (r.opcode)
+      OP_WRITE: begin
+        if (write_prev[seq] >= 0 && !done.exists(write_prev[seq])) begin
+          fail($sformatf("write tag %0d line %h completed before the earlier write to its line", r.tag,
+                         r.addr[45:6]));
+        end
+        if (host_rsp_data != '0) begin
+          fail($sformatf("write tag %0d returned non-zero data", r.tag));
+        end
+      end
+      OP_READ: begin
+        if (!resolve(read_prev[seq], value, index, source)) begin
+          fail($sformatf("read tag %0d line %h completed before the earlier write to its line", r.tag,
+                         r.addr[45:6]));
+        end else if (host_rsp_data != value) begin
+          fail($sformatf("read tag %0d line %h: data %h, expected %h (pool line %0d)", r.tag, r.addr[45:6],
+                         host_rsp_data, value, index));
+          show_history(read_prev[seq], accept_cycle[seq], host_rsp_data);
+        end
+        if (r.check_pool && host_rsp_data != pool_line(r.pool)) begin
+          fail($sformatf("read tag %0d line %h differs from the reference model's line %0d", r.tag,
+                         r.addr[45:6], r.pool));
+        end
+      end
+      OP_CFG_READ: begin
+        if (host_rsp_data[511:64] != '0 || (r.check_value && host_rsp_data[63:0] != r.value)) begin
+          fail($sformatf("register %h read %h, expected %h", r.addr[15:0], host_rsp_data[63:0], r.value));
+        end
+      end
+      OP_FLUSH: begin
+        check_earlier_done(seq, 1'b1, "flush");
+        if (host_rsp_status == ST_OK) begin
+          flush_durable = seq;
+        end
+        if (host_rsp_data != '0) begin
+          fail("flush returned non-zero data");
+        end
+      end
+      default: begin
+        if (r.opcode == OP_CFG_WRITE && r.addr[15:0] >= REG_HOME_MAP && r.addr[15:0] < REG_REGION_BASE) begin
+          check_earlier_done(seq, 1'b0, "home map write");
+        end
+        if (host_rsp_data != '0) begin
+          fail($sformatf("opcode %0d tag %0d returned non-zero data", r.opcode, r.tag));
+        end
+      end
+    endcase
+    done[seq] = 1'b1;
+    done_status[seq] = host_rsp_status;
+    done_data[seq] = host_rsp_data;
+    done_cycle[seq] = cycle;
+    tag_busy[host_rsp_tag] = 1'b0;
+    tag_accepted[host_rsp_tag] = 1'b0;
+    outstanding--;
+    last_progress_cycle = cycle;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
+    end
+
+    // REQUEST HANDSHAKE
+    if (core_reset_hit) begin
+      // A transfer at the first edge of a core reset is lost with the rest of the core state
+      have_presenting = 1'b0;
+      core_reset_hit = 1'b0;
+    end else if (host_req_valid && host_req_ready) begin
+      if (!rst_n) begin
+        fail("host_req_ready high during core reset");
+      end else if (have_presenting) begin
+        accept_request();
+      end
+      have_presenting = 1'b0;
+    end
+
+    // RESPONSE HANDSHAKE
+    if (host_rsp_valid && host_rsp_ready) begin
+      if (!rst_n) begin
+        if (reset_edges > 1) begin
+          fail("host response during core reset");
+        end
+      end else begin
+        handle_response();
+      end
+    end
+
+    // NEXT REQUEST
+    if (!have_presenting && pending.size() > 0) begin
+      if (cycle + 1 >= last_accept_cycle + longint'(pending[0].gap)
+          && (pending[0].gap > 0 || $urandom_range(99) >= idle_percent)) begin
+        presenting = pending.pop_front();
+        presenting.tag = free_tag();
+        tag_busy[presenting.tag] = 1'b1;
+        have_presenting = 1'b1;
+      end
+    end
+    host_req_valid <= have_presenting;
+    host_req_opcode <= presenting.opcode;
+    host_req_addr <= presenting.addr;
+    host_req_tag <= presenting.tag;
+    host_req_data <= presenting.data;
+    host_rsp_ready <= $urandom_range(99) < rsp_ready_percent;
+
+    if (outstanding == 0 && pending.size() == 0 && !have_presenting) begin
+      last_progress_cycle = cycle;
+    end
+    cycle++;
+  end
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (cycle - last_progress_cycle > 20000) begin
+      fail($sformatf("no request taken and no response for 20000 cycles, %0d requests outstanding", outstanding));
+      for (int t = 0; t < 256; t++) begin
+        if (tag_accepted[t]) begin
+          $display("  outstanding tag %0d opcode %0d address %h", t, requests[tag_seq[t]].opcode,
+                   requests[tag_seq[t]].addr);
+        end
+      end
+      finish_run();
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("run passed its limit of %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // RESET PORT CHECKS
+  int media_reset_edges = 0;
+
+  always @(posedge media_clk) begin
+    if (!media_rst_n) begin
+      media_reset_edges++;
+      if (media_reset_edges > 1 && (media0_rsp_ready || media1_rsp_ready)) begin
+        fail("media response port ready during media reset");
+      end
+    end else begin
+      media_reset_edges = 0;
+    end
+  end
+
+  // Write beats counted per port, so that a reset can be placed right after a chosen beat
+  int port_beat [2] = '{0, 0};
+  int wanted_beat = -1;
+  bit beat_trigger = 1'b0;
+
+  always @(posedge media_clk) begin
+    if (!media_rst_n) begin
+      port_beat[0] = 0;
+      port_beat[1] = 0;
+    end else begin
+      if (media0_req_valid && media0_req_ready && media0_req_write) begin
+        beat_trigger = beat_trigger || port_beat[0] == wanted_beat;
+        port_beat[0] = (port_beat[0] + 1) % 8;
+      end
+      if (media1_req_valid && media1_req_ready && media1_req_write) begin
+        beat_trigger = beat_trigger || port_beat[1] == wanted_beat;
+        port_beat[1] = (port_beat[1] + 1) % 8;
+      end
+    end
+  end
+
+  // Returns a little after the media edge that took the beat, or after the timeout
+  task automatic wait_write_beat(int beat, int timeout, output bit seen);
+    beat_trigger = 1'b0;
+    wanted_beat = beat;
+    seen = 1'b0;
+    for (int n = 0; n < timeout && !seen; n++) begin
+      @(posedge media_clk);
+      #0.01;
+      seen = beat_trigger;
+    end
+    wanted_beat = -1;
+  endtask
+
+  // Every media write must land in the mapping table or in the region of the slice that issued it
+  logic [39:0] meta_areas [$];
+  logic [39:0] region_areas [$];
+  int          region_slices [$];
+
+  always @(posedge media_clk) begin
+    if (media_rst_n) begin
+      if (media0_req_valid && media0_req_ready && media0_req_write && media0_req_last) begin
+        check_write_target(media0_req_addr, media0_req_tag);
+      end
+      if (media1_req_valid && media1_req_ready && media1_req_write && media1_req_last) begin
+        check_write_target(media1_req_addr, media1_req_tag);
+      end
+    end
+  end
+
+  function automatic void check_write_target(logic [39:0] address, logic [7:0] tag);
+    foreach (meta_areas[i]) begin
+      if (address >= meta_areas[i] && address < meta_areas[i] + 40'h8_0000_0000) begin
+        return;
+      end
+    end
+    foreach (region_areas[i]) begin
+      if (address >= region_areas[i] && address < region_areas[i] + 40'h100_0000 && region_slices[i] == int'(tag[7:5])) begin
+        return;
+      end
+    end
+    fail($sformatf("media write to block %h by slice %0d is outside its areas", address, tag[7:5]));
+  endfunction
+
+  function automatic void note_areas();
+    meta_areas.push_back(cfg_meta_base);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      region_areas.push_back(cfg_region_base[s]);
+      region_slices.push_back(s);
+    end
+  endfunction
+
+  // HOST TASKS
+  function automatic request_t new_request(logic [2:0] opcode, logic [45:0] addr);
+    request_t r;
+    r.seq = 0;
+    r.opcode = opcode;
+    r.addr = addr;
+    r.data = '0;
+    r.pool = -1;
+    r.status = (opcode > OP_FLUSH) ? ST_ERROR : ST_OK;
+    r.check_value = 1'b0;
+    r.value = '0;
+    r.check_pool = 1'b0;
+    r.gap = 0;
+    r.tag = '0;
+    return r;
+  endfunction
+
+  function automatic int push(request_t r);
+    r.seq = next_seq;
+    next_seq++;
+    pending.push_back(r);
+    return r.seq;
+  endfunction
+
+  task automatic wait_seq(int seq);
+    while (!done.exists(seq)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_idle();
+    while (pending.size() != 0 || have_presenting || outstanding != 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_queue(int depth);
+    while (pending.size() > depth) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic int write_line(logic [39:0] line_address, logic [511:0] data, int index, int gap = 0);
+    request_t r;
+    r = new_request(OP_WRITE, {line_address, 6'd0});
+    r.data = data;
+    r.pool = index;
+    r.gap = gap;
+    return push(r);
+  endfunction
+
+  function automatic int write_pool(logic [39:0] line_address, int index, int gap = 0);
+    return write_line(line_address, pool_line(index), index, gap);
+  endfunction
+
+  function automatic int read_line(logic [39:0] line_address);
+    return push(new_request(OP_READ, {line_address, 6'd0}));
+  endfunction
+
+  function automatic int flush_request();
+    return push(new_request(OP_FLUSH, '0));
+  endfunction
+
+  function automatic int cfg_write_request(logic [15:0] address, logic [63:0] value, logic [1:0] status = ST_OK);
+    request_t r;
+    r = new_request(OP_CFG_WRITE, {30'd0, address});
+    r.data = {448'd0, value};
+    r.value = value;
+    r.status = status;
+    return push(r);
+  endfunction
+
+  task automatic cfg_write(logic [15:0] address, logic [63:0] value, logic [1:0] status = ST_OK);
+    wait_seq(cfg_write_request(address, value, status));
+  endtask
+
+  task automatic cfg_read(logic [15:0] address, output logic [63:0] value);
+    int seq;
+    seq = push(new_request(OP_CFG_READ, {30'd0, address}));
+    wait_seq(seq);
+    value = done_data[seq][63:0];
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [63:0] expected, string name);
+    logic [63:0] value;
+    cfg_read(address, value);
+    if (value != expected) begin
+      fail($sformatf("%s (%h) is %0d, expected %0d", name, address, value, expected));
+    end
+  endtask
+
+  // Counters settle after the completions that caused them, so they are read until they match
+  task automatic poll(logic [15:0] address, logic [63:0] expected, string name);
+    logic [63:0] value;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      cfg_read(address, value);
+      if (value == expected) begin
+        return;
+      end
+      repeat (10) @(posedge clk);
+    end
+    fail($sformatf("%s (register %h) is %0d, expected %0d", name, address, value, expected));
+  endtask
+
+  task automatic configure(int epoch, int region_size = 65536);
+    logic [39:0] meta;
+    int seq;
+    meta = 40'h01_0000_0000 + 40'(epoch) * 40'h10_0000_0000;
+    seq = cfg_write_request(REG_META_BASE, {24'd0, meta});
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      seq = cfg_write_request(REG_REGION_BASE + 16'(8 * s), {24'd0, meta + 40'h8_0000_0000 + (40'(s) << 24)});
+      seq = cfg_write_request(REG_REGION_SIZE + 16'(8 * s), 64'(region_size));
+    end
+    wait_idle();
+    note_areas();
+  endtask
+
+  task automatic set_media(int ready, int latency_min, int latency_max);
+    media_ready_percent = ready;
+    media_latency_min = latency_min;
+    media_latency_max = latency_max;
+  endtask
+
+  // MEDIA IMAGE
+  function automatic logic [2047:0] media_block(logic [39:0] address);
+    if (address[0]) begin
+      return u_media1.blocks.exists(address) ? u_media1.blocks[address] : '0;
+    end
+    return u_media0.blocks.exists(address) ? u_media0.blocks[address] : '0;
+  endfunction
+
+  // Decode every mapping entry from media and compare the stored bytes with the reference encoding
+  task automatic check_media_image();
+    int checked;
+    checked = 0;
+    foreach (last_write[line_address]) begin
+      logic [511:0] value;
+      int index;
+      int source;
+      logic [63:0] entry;
+      logic [2047:0] data_block;
+      logic [35:0] ptr;
+      logic [2:0] size_class;
+      int size;
+      int offset;
+      int owner;
+      logic [511:0] stored;
+      logic [511:0] mask;
+      if (!resolve(last_write[line_address], value, index, source)) begin
+        fail($sformatf("line %h still has a write open at the media check", line_address));
+        continue;
+      end
+      entry = media_block(cfg_meta_base + 40'(line_address >> 5))[64 * line_address[4:0] +: 64];
+      if (source < 0) begin
+        if (entry[63:62] != MAP_UNWRITTEN) begin
+          fail($sformatf("mapping of unwritten line %h in media is %h", line_address, entry));
+        end
+        continue;
+      end
+      if (index < 0) begin
+        continue;
+      end
+      if (pool_zero(index)) begin
+        if (entry[63:62] != MAP_ZERO) begin
+          fail($sformatf("mapping of zero line %h in media is %h", line_address, entry));
+        end
+        continue;
+      end
+      owner = write_owner[source];
+      ptr = entry[58:23];
+      size_class = ptr[2:0];
+      size = int'(class_size(size_class));
+      offset = int'(ptr[10:3]);
+      if (entry[63:62] != MAP_STORED || int'(entry[61:59]) != owner || entry[22:15] != pool_crc(index)[12:5]
+          || size_class != pool_class(index)) begin
+        fail($sformatf("mapping of line %h in media is %h: expected stored, owner %0d, set %h, class %0d",
+                       line_address, entry, owner, pool_crc(index)[12:5], pool_class(index)));
+        continue;
+      end
+      if (offset % size != 0 || offset + size > 256) begin
+        fail($sformatf("mapping of line %h has offset %0d for class %0d", line_address, offset, size_class));
+        continue;
+      end
+      data_block = media_block(cfg_region_base[owner] + 40'(ptr[35:11]));
+      stored = 512'(data_block >> (8 * offset));
+      mask = (512'd1 << (8 * size)) - 512'd1;
+      if (size == 64) begin
+        mask = '1;
+      end
+      if ((stored & mask) != (pool_encoding(index) & mask)) begin
+        fail($sformatf("line %h: media block %h offset %0d holds %h, expected encoding %h", line_address,
+                       cfg_region_base[owner] + 40'(ptr[35:11]), offset, stored & mask, pool_encoding(index)));
+      end
+      checked++;
+    end
+    $display("media image: %0d stored lines checked at cycle %0d", checked, cycle);
+  endtask
+
+  // COUNTER CHECKS
+  task automatic check_counters(int from_seq);
+    int stored_or_hit [8];
+    int releases [8];
+    logic [63:0] value;
+    logic [63:0] other;
+    for (int s = 0; s < 8; s++) begin
+      stored_or_hit[s] = 0;
+      releases[s] = 0;
+    end
+    foreach (requests[seq]) begin
+      int previous;
+      if (seq < from_seq || requests[seq].opcode != OP_WRITE || !done.exists(seq) || done_status[seq] != ST_OK) begin
+        continue;
+      end
+      if (write_owner[seq] >= 0) begin
+        stored_or_hit[write_owner[seq]]++;
+      end
+      previous = write_prev[seq];
+      while (previous >= 0 && done_status[previous] != ST_OK) begin
+        previous = write_prev[previous];
+      end
+      if (previous >= from_seq && write_owner[previous] >= 0) begin
+        releases[write_owner[previous]]++;
+      end
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      bit matched;
+      matched = 1'b0;
+      for (int attempt = 0; attempt < 40 && !matched; attempt++) begin
+        cfg_read(status_address(s, LINES_STORED), value);
+        cfg_read(status_address(s, DEDUP_HITS), other);
+        matched = value + other == 64'(stored_or_hit[s]);
+      end
+      if (!matched) begin
+        fail($sformatf("slice %0d: LINES_STORED %0d + DEDUP_HITS %0d, expected %0d non-zero writes", s, value,
+                       other, stored_or_hit[s]));
+      end
+      poll(status_address(s, RELEASES), 64'(releases[s]), $sformatf("slice %0d RELEASES", s));
+      expect_register(status_address(s, CONFIRM_MISMATCH), 0, $sformatf("slice %0d CONFIRM_MISMATCH", s));
+      cfg_read(status_address(s, RELEASES_TO_ZERO), value);
+      cfg_read(status_address(s, STALE_RELEASES), other);
+      if (value + other > 64'(releases[s])) begin
+        fail($sformatf("slice %0d: %0d releases to zero and %0d stale of %0d", s, value, other, releases[s]));
+      end
+    end
+  endtask
+
+  // Read every line that the bench has written and compare through the scoreboard
+  task automatic read_back_all();
+    foreach (last_write[line_address]) begin
+      int seq;
+      seq = read_line(line_address);
+      wait_queue(8);
+    end
+    wait_idle();
+  endtask
+
+  // RANDOM TRAFFIC
+  bit     traffic_on = 1'b0;
+  longint hot_block = 100;
+  longint wide_block = 2000;
+
+  function automatic logic [39:0] random_line_address();
+    if ($urandom_range(99) < 35) begin
+      return 40'((hot_block + longint'($urandom_range(1))) * 32 + longint'($urandom_range(31)));
+    end
+    return 40'((wide_block + longint'($urandom_range(159))) * 32 + longint'($urandom_range(3)));
+  endfunction
+
+  function automatic void random_request();
+    int choice;
+    int seq;
+    request_t r;
+    choice = $urandom_range(99);
+    if (choice < 50) begin
+      int index;
+      index = ($urandom_range(99) < 8) ? 0 : random_lines[$urandom_range(random_lines.size() - 1)];
+      seq = write_pool(random_line_address(), index);
+    end else if (choice < 90) begin
+      seq = read_line(random_line_address());
+    end else if (choice < 92) begin
+      seq = flush_request();
+    end else if (choice < 96) begin
+      seq = push(new_request(OP_CFG_READ, {30'd0, status_address($urandom_range(NUM_SLICES - 1),
+                                                               $urandom_range(7))}));
+    end else if (choice < 98) begin
+      r = new_request(OP_CFG_READ, {30'd0, REG_ID});
+      r.check_value = 1'b1;
+      r.value = ID_VALUE;
+      seq = push(r);
+    end else begin
+      seq = push(new_request(3'($urandom_range(7, 5)), 46'($urandom)));
+    end
+  endfunction
+
+  task automatic traffic_loop();
+    while (traffic_on) begin
+      if (pending.size() < 3) begin
+        random_request();
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic start_traffic();
+    traffic_on = 1'b1;
+    fork
+      traffic_loop();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    @(posedge clk);
+  endtask
+
+  // RESETS
+  task automatic power_on();
+    rst_n = 1'b0;
+    media_rst_n = 1'b0;
+    trst_n = 1'b0;
+    cfg_reset_values();
+    @(posedge clk);
+    @(posedge media_clk);
+    #(4.0 * clk_period + 4.0 * MEDIA_PERIOD);
+    rst_n = 1'b1;
+    media_rst_n = 1'b1;
+    trst_n = 1'b1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Outstanding requests die with the core state; their tags must never come back
+  function automatic void abandon_requests();
+    pending.delete();
+    core_reset_hit = 1'b1;
+    for (int t = 0; t < 256; t++) begin
+      tag_busy[t] = 1'b0;
+      tag_accepted[t] = 1'b0;
+    end
+    outstanding = 0;
+    cfg_reset_values();
+  endfunction
+
+  // COMMON FINISH OF A TRAFFIC RUN
+  task automatic final_checks(int from_seq, bit counters);
+    int seq;
+    wait_idle();
+    if (counters) begin
+      check_counters(from_seq);
+    end
+    seq = flush_request();
+    wait_idle();
+    check_media_image();
+    read_back_all();
+  endtask
+
+  // TESTS
+
+  task automatic run_directed();
+    int row;
+    power_on();
+    set_media(70, 4, 40);
+    rsp_ready_percent = 90;
+    idle_percent = 0;
+    meta_areas.push_back(40'h01_0000_0000);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      region_areas.push_back(40'h80_0000_0000 + (40'(s) << 24) + 40'(16 * s));
+      region_slices.push_back(s);
+    end
+    for (row = 0; row < SCRIPT_DEPTH; row++) begin
+      logic [191:0] word;
+      int command;
+      request_t r;
+      int seq;
+      word = script[row];
+      command = int'(word[191:184]);
+      if (command == CMD_END) begin
+        break;
+      end
+      case (command)
+        CMD_REQ: begin
+          r = new_request(word[170:168], word[109:64]);
+          r.status = word[161:160];
+          r.pool = (word[159:128] == 32'hFFFF_FFFF) ? -1 : int'(word[159:128]);
+          r.value = word[63:0];
+          r.check_value = word[177];
+          r.check_pool = word[178];
+          if (r.opcode == OP_WRITE) begin
+            r.data = pool_line(r.pool);
+          end else if (r.opcode == OP_CFG_WRITE) begin
+            r.data = {448'd0, r.value};
+          end
+          seq = push(r);
+          if (!word[176]) begin
+            wait_seq(seq);
+          end
+        end
+        CMD_WAIT_IDLE: wait_idle();
+        CMD_POLL: poll(word[79:64], word[63:0], $sformatf("status register %h", word[79:64]));
+        CMD_MEDIA: set_media(int'(word[7:0]), int'(word[23:8]), int'(word[39:24]));
+        CMD_CHECK_MEDIA: begin
+          wait_idle();
+          check_media_image();
+        end
+        CMD_IDLE: repeat (int'(word[31:0])) @(posedge clk);
+        CMD_MARK: $display("directed step %0d at cycle %0d", word[31:0], cycle);
+        default: fail($sformatf("unknown script command %0d in row %0d", command, row));
+      endcase
+    end
+    wait_idle();
+  endtask
+
+  task automatic run_random();
+    power_on();
+    configure(0);
+    set_media(60 + $urandom_range(40), 4, 60);
+    rsp_ready_percent = 80;
+    idle_percent = 15;
+    repeat (700) begin
+      random_request();
+      wait_queue(2);
+    end
+    final_checks(0, 1'b1);
+  endtask
+
+  // Core reset: the media side must finish a write burst that it began, so the reset lands in each beat
+  task automatic run_reset_core();
+    int epoch;
+    power_on();
+    configure(0);
+    set_media(75, 4, 60);
+    rsp_ready_percent = 90;
+    idle_percent = 10;
+    for (epoch = 0; epoch < 9; epoch++) begin
+      int beat;
+      int seq;
+      longint release_cycle;
+      int first_request;
+      logic [39:0] old_meta;
+      logic [39:0] old_region [8];
+      int durable [logic [39:0]];
+      logic [63:0] value;
+      bit together;
+      bit seen;
+
+      // traffic, a flush, then more writes in flight
+      durable.delete();
+      $display("epoch %0d traffic from cycle %0d", epoch, cycle);
+      beat = epoch;
+      together = epoch == 8;
+      start_traffic();
+      repeat (150) @(posedge clk);
+      seq = flush_request();
+      wait_seq(seq);
+      repeat (40 + $urandom_range(40)) @(posedge clk);
+      seq = flush_request();
+
+      // wait for a write beat of this number, then reset in the following media cycle
+      if (!together) begin
+        wait_write_beat(beat, 3000, seen);
+        if (!seen) begin
+          fail($sformatf("no write beat %0d seen before the core reset", beat));
+        end
+      end
+      #(0.05 + real'($urandom_range(1100)) / 1000.0);
+      traffic_on = 1'b0;
+
+      // lines whose last write came before the last completed flush
+      old_meta = cfg_meta_base;
+      for (int s = 0; s < 8; s++) begin
+        old_region[s] = cfg_region_base[s];
+      end
+      foreach (last_write[line_address]) begin
+        if (flush_durable >= 0 && last_write[line_address] < flush_durable) begin
+          durable[line_address] = last_write[line_address];
+        end
+      end
+
+      rst_n = 1'b0;
+      if (together) begin
+        media_rst_n = 1'b0;
+        trst_n = 1'b0;
+      end
+      abandon_requests();
+      first_request = cfg_write_request(REG_META_BASE, {24'd0, old_meta});
+      #(4.0 * clk_period + 4.0 * MEDIA_PERIOD);
+      rst_n = 1'b1;
+      media_rst_n = 1'b1;
+      trst_n = 1'b1;
+      release_cycle = cycle;
+      wait_seq(first_request);
+
+      // counters start again, and flushed lines read back through the old mapping table
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        seq = cfg_write_request(REG_REGION_BASE + 16'(8 * s), {24'd0, old_region[s]});
+      end
+      wait_idle();
+      expect_register(status_address(epoch % NUM_SLICES, LINES_STORED), 0, "LINES_STORED after core reset");
+      expect_register(status_address(epoch % NUM_SLICES, DEDUP_HITS), 0, "DEDUP_HITS after core reset");
+      if (!together) begin
+        expect_register(REG_MEDIA_RESETS, 0, "MEDIA_RESETS after core reset");
+      end
+      last_write.delete();
+      foreach (durable[line_address]) begin
+        last_write[line_address] = durable[line_address];
+        seq = read_line(line_address);
+        wait_queue(8);
+      end
+      wait_idle();
+      $display("core reset %0d %s: first request taken %0d cycles after release, %0d flushed lines read back",
+               epoch, together ? "with all resets" : $sformatf("after write beat %0d", beat),
+               accept_cycle[first_request] - release_cycle, durable.size());
+
+      // drop the cached slots, then a fresh mapping table and regions for the next epoch
+      cfg_write(REG_HOME_MAP, 64'(cfg_home_map[0]));
+      last_write.delete();
+      flush_durable = -1;
+      configure(epoch + 1);
+      hot_block = 100 + 7 * epoch;
+    end
+    start_traffic();
+    repeat (300) @(posedge clk);
+    stop_traffic();
+    final_checks(next_seq, 1'b0);
+  endtask
+
+  task automatic run_reset_media();
+    int count;
+    power_on();
+    configure(0);
+    set_media(75, 4, 80);
+    rsp_ready_percent = 85;
+    idle_percent = 10;
+    start_traffic();
+    count = 0;
+    for (int n = 0; n < 6; n++) begin
+      repeat (300 + $urandom_range(300)) @(posedge clk);
+      if (n % 2 == 0) begin
+        bit seen;
+        wait_write_beat($urandom_range(6), 2000, seen);
+      end
+      #(0.05 + real'($urandom_range(1100)) / 1000.0);
+      media_rst_n = 1'b0;
+      #(4.0 * MEDIA_PERIOD + 4.0 * clk_period);
+      media_rst_n = 1'b1;
+      count++;
+      $display("media reset %0d at cycle %0d", count, cycle);
+    end
+    repeat (400) @(posedge clk);
+    stop_traffic();
+    wait_idle();
+    poll(REG_MEDIA_RESETS, 64'(count), "MEDIA_RESETS");
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      poll(status_address(s, MEDIA_REPLAYS), 64'(count), $sformatf("slice %0d MEDIA_REPLAYS", s));
+    end
+    final_checks(0, 1'b1);
+  endtask
+
+  // TAP ACCESS
+  task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_go_idle();
+    bit unused;
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_ir(logic [3:0] instruction);
+    bit unused;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, instruction[i], captured[i]);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured[1:0] != 2'b01) begin
+      fail($sformatf("instruction register captured %b, expected xx01", captured));
+    end
+  endtask
+
+  task automatic tap_dr(int length, logic [127:0] data_in, output logic [127:0] data_out);
+    bit unused;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      bit out_bit;
+      tap_step(i == length - 1, data_in[i], out_bit);
+      data_out[i] = out_bit;
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic expect_idcode(string when);
+    logic [127:0] out;
+    tap_dr(32, '0, out);
+    if (out[31:0] != IDCODE) begin
+      fail($sformatf("IDCODE %h %s, expected %h", out[31:0], when, IDCODE));
+    end
+  endtask
+
+  task automatic run_bist();
+    logic [127:0] out;
+    logic [15:0] pattern;
+    int polls;
+    power_on();
+    tap_go_idle();
+    expect_idcode("after reset");
+
+    // bypass is one bit long and captures zero
+    tap_ir(4'b1111);
+    pattern = 16'hB5C3;
+    tap_dr(17, {111'd0, 1'b0, pattern}, out);
+    if (out[16:0] != {pattern, 1'b0}) begin
+      fail($sformatf("BYPASS returned %h for %h", out[16:0], pattern));
+    end
+
+    tap_ir(4'b1001);
+    tap_dr(BIST_STATUS_BITS, '0, out);
+    if (out[0]) begin
+      fail("BIST_STATUS shows done before any start");
+    end
+
+    // start, then poll the status
+    tap_ir(4'b1000);
+    tap_dr(2, 128'b11, out);
+    tap_ir(4'b1001);
+    polls = 0;
+    do begin
+      tap_dr(BIST_STATUS_BITS, '0, out);
+      polls++;
+    end while (!out[0] && polls < 200);
+    if (!out[0]) begin
+      fail("BIST did not finish");
+    end else if (out[BIST_STATUS_BITS-1:1] != '0) begin
+      fail($sformatf("BIST reports failures: status %h", out[BIST_STATUS_BITS-1:0]));
+    end
+    $display("BIST done after %0d status reads, cycle %0d", polls, cycle);
+    tap_ir(4'b0001);
+    expect_idcode("after BIST");
+
+    // the core works after BIST
+    configure(0);
+    set_media(80, 4, 30);
+    rsp_ready_percent = 90;
+    repeat (40) begin
+      random_request();
+      wait_queue(2);
+    end
+    final_checks(0, 1'b0);
+  endtask
+
+  task automatic run_reset_tap();
+    logic [127:0] out;
+    bit unused;
+    real lengths [4] = '{0.3, 2.5, 40.0, 333.0};
+    power_on();
+    configure(0);
+    set_media(75, 4, 60);
+    rsp_ready_percent = 85;
+    idle_percent = 10;
+    tap_go_idle();
+    expect_idcode("after power-on");
+    start_traffic();
+    for (int n = 0; n < 4; n++) begin
+      tap_ir(4'b1111);
+      if (n == 3) begin
+        @(posedge tck);
+      end else begin
+        @(negedge tck);
+      end
+      tck_run = 1'b0;
+      #(3.0 + real'($urandom_range(5000)) / 1000.0);
+      trst_n = 1'b0;
+      #(lengths[n]);
+      trst_n = 1'b1;
+      #(1.0 + real'($urandom_range(3000)) / 1000.0);
+      tck_run = 1'b1;
+      tap_go_idle();
+      expect_idcode($sformatf("after a TAP reset of %0.1f ns with tck stopped", lengths[n]));
+      repeat (100) @(posedge clk);
+    end
+
+    // a TAP reset in the middle of a data register shift, again with tck stopped
+    tap_ir(4'b1111);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 21; i++) begin
+      tap_step(1'b0, 1'b1, unused);
+    end
+    @(negedge tck);
+    tck_run = 1'b0;
+    #2.2;
+    trst_n = 1'b0;
+    #1.7;
+    trst_n = 1'b1;
+    #3.1;
+    tck_run = 1'b1;
+    tap_go_idle();
+    expect_idcode("after a TAP reset during a shift");
+    tap_ir(4'b1001);
+    tap_dr(BIST_STATUS_BITS, '0, out);
+    if (out[0]) begin
+      fail("TAP reset started BIST");
+    end
+    repeat (200) @(posedge clk);
+    stop_traffic();
+    final_checks(0, 1'b1);
+  endtask
+
+  // THROUGHPUT
+
+  // Also prints the write latency in the window, since 32 outstanding writes bound the rate
+  function automatic int rate_per_kcycle(int first_seq, int last_seq);
+    longint span;
+    longint total;
+    longint longest;
+    span = accept_cycle[last_seq] - accept_cycle[first_seq];
+    total = 0;
+    longest = 0;
+    for (int seq = first_seq; seq <= last_seq; seq++) begin
+      total += done_cycle[seq] - accept_cycle[seq];
+      longest = done_cycle[seq] - accept_cycle[seq] > longest ? done_cycle[seq] - accept_cycle[seq] : longest;
+    end
+    $display("window of %0d lines in %0d cycles, write latency mean %0d max %0d cycles", last_seq - first_seq,
+             span, total / longint'(last_seq - first_seq + 1), longest);
+    return int'(((longint'(last_seq) - longint'(first_seq)) * 1000 + span / 2) / span);
+  endfunction
+
+  function automatic logic [511:0] random_raw_line();
+    logic [511:0] line;
+    for (int i = 0; i < 16; i++) begin
+      line[32*i +: 32] = $urandom;
+    end
+    return line;
+  endfunction
+
+  task automatic throughput_setup();
+    power_on();
+    configure(0, 1 << 20);
+    set_media(100, 40, 40);
+    rsp_ready_percent = 100;
+    idle_percent = 0;
+  endtask
+
+  // Peak workload: every line is unique and lands on slice i % 8 under the reset map, with the eight
+  // classes in equal parts (8, 16, 20, 24, 34, 36, 40 and 64 bytes, 30.25 bytes a line on average).
+  // The first 128 lines go one to each of 128 mapping blocks, so every metadata slot is dirty and each
+  // fresh block of the measured stream costs a write-back and a fill.
+  task automatic run_workload();
+    int first;
+    int seq;
+    int lines;
+    int rate;
+    throughput_setup();
+    for (int i = 0; i < WORKLOAD_WARMUP; i++) begin
+      seq = write_line(40'(i * 32), workload[i], -1);
+    end
+    wait_idle();
+    lines = 0;
+    while (WORKLOAD_WARMUP + lines < WORKLOAD_DEPTH && workload[WORKLOAD_WARMUP + lines] != '0) begin
+      lines++;
+    end
+    first = next_seq;
+    for (int i = 0; i < lines; i++) begin
+      seq = write_line(40'(WORKLOAD_WARMUP * 32 + i), workload[WORKLOAD_WARMUP + i], -1);
+    end
+    wait_idle();
+    rate = rate_per_kcycle(first + 300, first + lines - 100);
+    $display("FIGURE workload_window_start_ns %0d", longint'(real'(accept_cycle[first + 300]) * clk_period));
+    $display("FIGURE workload_window_end_ns %0d", longint'(real'(accept_cycle[first + lines - 100]) * clk_period));
+    $display("FIGURE write_lines_per_kcycle %0d", rate);
+    for (int i = 0; i < lines; i += 53) begin
+      seq = read_line(40'(WORKLOAD_WARMUP * 32 + i));
+    end
+    seq = flush_request();
+    wait_idle();
+  endtask
+
+  // Incompressible lines first over 64 mapping blocks that stay cached, then at fresh addresses
+  task automatic run_incompressible();
+    int first;
+    int seq;
+    throughput_setup();
+    for (int i = 0; i < 128; i++) begin
+      seq = write_line(40'(i * 32), random_raw_line(), -1);
+    end
+    wait_idle();
+
+    first = next_seq;
+    for (int i = 0; i < 2048; i++) begin
+      seq = write_line(40'(i), random_raw_line(), -1);
+    end
+    wait_idle();
+    $display("FIGURE incompressible_lines_per_kcycle %0d", rate_per_kcycle(first + 400, first + 2047));
+
+    first = next_seq;
+    for (int i = 0; i < 1600; i++) begin
+      seq = write_line(40'(128 * 32 + i), random_raw_line(), -1);
+    end
+    wait_idle();
+    $display("FIGURE incompressible_fresh_lines_per_kcycle %0d", rate_per_kcycle(first + 400, first + 1599));
+    for (int i = 0; i < 3600; i += 61) begin
+      seq = read_line(40'(i < 2048 ? i : 128 * 32 + i - 2048));
+    end
+    seq = flush_request();
+    wait_idle();
+  endtask
+
+  // Hit visibility: a fresh line, then its duplicate accepted exactly g cycles later on an idle block,
+  // for g = 1 to 12. A duplicate decides at S1, six cycles after its own acceptance, and never earlier
+  // than two cycles after the first line's S1 because a slice takes one write in two cycles. So when the
+  // smallest merged gap is g, the first line's decision was visible max(g + 6, 8) cycles after its T0.
+  // Every gap from 4 on must merge, since that duplicate decides 10 cycles after the first line's T0.
+  task automatic run_dedup_visible();
+    int hits [13];
+    int smallest;
+    int figure;
+    logic [63:0] count_before;
+    logic [63:0] count_after;
+    throughput_setup();
+    for (int gap = 1; gap <= 12; gap++) begin
+      int index;
+      int owner;
+      int first;
+      int second;
+      logic [39:0] line_address;
+      index = visible_lines[gap - 1];
+      owner = line_owner(index);
+      line_address = 40'((4000 + 3 * gap) * 32);
+      cfg_read(status_address(owner, DEDUP_HITS), count_before);
+      first = write_pool(line_address, index);
+      second = write_pool(line_address + 40'd1, index, gap);
+      wait_idle();
+      if (accept_cycle[second] - accept_cycle[first] != gap) begin
+        fail($sformatf("duplicate accepted %0d cycles after its line, wanted %0d", accept_cycle[second] -
+                       accept_cycle[first], gap));
+      end
+      cfg_read(status_address(owner, DEDUP_HITS), count_after);
+      hits[gap] = int'(count_after - count_before);
+      $display("dedup gap %0d cycles: %0d hit, write latency %0d and %0d cycles", gap, hits[gap],
+               done_cycle[first] - accept_cycle[first], done_cycle[second] - accept_cycle[second]);
+      if (hits[gap] > 1 || (gap >= 4 && hits[gap] != 1)) begin
+        fail($sformatf("duplicate at a gap of %0d cycles gave %0d hits", gap, hits[gap]));
+      end
+      first = read_line(line_address);
+      second = read_line(line_address + 40'd1);
+      wait_idle();
+    end
+    smallest = 13;
+    for (int gap = 12; gap >= 1 && hits[gap] == 1; gap--) begin
+      smallest = gap;
+    end
+    figure = smallest + 6 < 8 ? 8 : smallest + 6;
+    $display("FIGURE dedup_visible_cycles %0d", figure);
+    if (figure > 10) begin
+      fail($sformatf("hit decision visible only %0d cycles after the line entered", figure));
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    for (int t = 0; t < 256; t++) begin
+      tag_busy[t] = 1'b0;
+      tag_accepted[t] = 1'b0;
+      tag_seq[t] = 0;
+    end
+    cfg_reset_values();
+    load_vectors();
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "directed";
+    end
+    $display("test %s seed %0d clock period %0.3f ns", test, seed, clk_period);
+    case (test)
+      "directed": run_directed();
+      "random": run_random();
+      "reset_core": run_reset_core();
+      "reset_media": run_reset_media();
+      "reset_tap": run_reset_tap();
+      "workload": run_workload();
+      "incompressible": run_incompressible();
+      "dedup_visible": run_dedup_visible();
+      "bist": run_bist();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    wait_idle();
+    repeat (50) @(posedge clk);
+    if (media_burst_open[0] || media_burst_open[1]) begin
+      fail("a media write burst was left unfinished");
+    end
+    $display("cycles %0d", cycle);
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,442 @@
+// Packer of the owner: eight open blocks, one per size class, in the open-block buffer and tail flops.
+module cdf_packer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [24:0]  region_size,
+
+  input  logic         line_valid,
+  input  logic [2:0]   line_class,
+  input  logic [6:0]   line_size,
+  input  logic [511:0] line_bytes,
+  output logic         done_valid,
+  input  logic         done_ready,
+  output logic         done_nospace,
+  output logic [35:0]  done_ptr,
+
+  input  logic         fetch_valid,
+  output logic         fetch_ready,
+  input  logic [1:0]   fetch_id,
+  input  logic [35:0]  fetch_ptr,
+  output logic         fetch_rsp_valid,
+  input  logic         fetch_rsp_ready,
+  output logic [1:0]   fetch_rsp_id,
+  output logic         fetch_rsp_closed,
+  output logic         fetch_rsp_high,
+  output logic         fetch_rsp_last,
+  output logic [255:0] fetch_rsp_data,
+
+  output logic         wo_valid,
+  input  logic         wo_ready,
+  output logic [24:0]  wo_block,
+  output logic [2:0]   wo_beat,
+  output logic [255:0] wo_data,
+
+  input  logic         flush_start,
+  output logic         flush_closed,
+
+  output logic         stat_stored,
+  output logic [24:0]  alloc_next,
+
+  input  logic         bist_start,
+  output logic         bist_busy,
+  output logic         bist_done,
+  output logic         bist_fail
+);
+
+  import cdf_pkg::*;
+
+  // OPEN-BLOCK BUFFER
+  logic         buffer_ce;
+  logic         buffer_we;
+  logic [5:0]   buffer_addr;
+  logic [255:0] buffer_wdata;
+  logic [255:0] buffer_rdata;
+
+  cdf_sram_64x256 u_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ce        (buffer_ce),
+    .we        (buffer_we),
+    .addr      (buffer_addr),
+    .wdata     (buffer_wdata),
+    .rdata     (buffer_rdata),
+    .bist_start(bist_start),
+    .bist_busy (bist_busy),
+    .bist_done (bist_done),
+    .bist_fail (bist_fail)
+  );
+
+  // CLASS STATE
+  logic [7:0]        class_open;
+  logic [7:0][24:0]  class_block;
+  logic [7:0][8:0]   class_fill;
+  logic [7:0][255:0] tail;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    FETCH_CLOSED,
+    FETCH_LOW,
+    FETCH_HIGH,
+    CLOSE_TAIL,
+    CLOSE_FIRST,
+    CLOSE_BEAT,
+    PLACE_FIRST,
+    PLACE_SECOND,
+    NOSPACE
+  } state_t;
+
+  state_t      state;
+  logic [2:0]  current_class;
+  logic [1:0]  current_id;
+  logic [2:0]  current_entry;
+  logic        current_low_buffer;
+  logic        current_high_buffer;
+  logic        current_need_high;
+  logic [7:0]  current_offset;
+  logic [6:0]  current_size;
+  logic [3:0]  current_shift;        // in 16-bit units, since every class offset is even
+  logic [1:0]  current_entries;      // full entries that the line completes
+  logic [2:0]  beat;
+
+  logic [7:0]  flush_flags;
+  logic        flush_active;
+
+  // FETCH DECISION
+  logic [2:0]  fetch_class;
+  logic [7:0]  fetch_offset;
+  logic [2:0]  fetch_entry;
+  logic        fetch_open;
+  logic [3:0]  fetch_full;
+  logic        fetch_low_buffer;
+  logic        fetch_high_buffer;
+  logic        fetch_need_high;
+
+  always_comb begin
+    fetch_class = ptr_class(fetch_ptr);
+    fetch_offset = ptr_offset(fetch_ptr);
+    fetch_entry = fetch_offset[7:5];
+    fetch_open = class_open[fetch_class] && (class_block[fetch_class] == ptr_block(fetch_ptr));
+    fetch_full = class_fill[fetch_class][8:5];
+    fetch_low_buffer = {1'b0, fetch_entry} < fetch_full;
+    fetch_high_buffer = ({1'b0, fetch_entry} + 4'd1) < fetch_full;
+    fetch_need_high = ({2'b0, fetch_offset[4:0]} + class_size(fetch_class)) > 7'd32;
+  end
+
+  // FLUSH PICK
+  logic [7:0] flush_open;
+  logic [2:0] flush_class;
+
+  always_comb begin
+    flush_open = flush_flags & class_open;
+    flush_class = 3'd0;
+    for (int c = 7; c >= 0; c--) begin
+      if (flush_open[c]) begin
+        flush_class = 3'(c);
+      end
+    end
+  end
+
+  // LINE DECISION
+  logic [8:0]  line_fill;
+  logic        line_fits;
+  logic        region_full;
+  logic [1:0]  line_entries;
+
+  always_comb begin
+    line_fill = class_fill[line_class];
+    line_fits = class_open[line_class] && ((line_fill + {2'b0, line_size}) <= 9'd256);
+    region_full = (alloc_next >= region_size);
+    line_entries = line_fits ? 2'(({2'b0, line_fill[4:0]} + line_size) >> 5) : line_size[6:5];
+  end
+
+  // CLOSE PARAMETERS
+  logic [8:0] close_fill;
+  logic       close_tail_needed;
+  logic [2:0] close_last;
+
+  always_comb begin
+    close_fill = class_fill[current_class];
+    close_tail_needed = (close_fill[4:0] != 5'd0);
+    close_last = 3'((close_fill - 9'd1) >> 5);
+  end
+
+  // MERGE
+  logic [255:0] current_tail;
+  logic [767:0] shifted;
+  logic [767:0] combined;
+
+  always_comb begin
+    current_tail = tail[current_class];
+    shifted = {256'd0, line_bytes} << {current_shift, 4'd0};
+    combined = shifted | {512'd0, current_tail};
+  end
+
+  // HANDSHAKES
+  logic idle_fetch;
+  logic idle_flush;
+  logic idle_line;
+  logic idle_allocate;
+  logic place_commit;
+  logic beat_taken;
+
+  always_comb begin
+    idle_fetch = (state == IDLE) && fetch_valid;
+    idle_flush = (state == IDLE) && !fetch_valid && (|flush_open);
+    idle_line = (state == IDLE) && !fetch_valid && !(|flush_open) && line_valid;
+    idle_allocate = idle_line && !class_open[line_class] && !region_full;
+    place_commit = done_valid && done_ready && !done_nospace;
+    beat_taken = (state == CLOSE_BEAT) && wo_ready;
+  end
+
+  assign fetch_ready = (state == IDLE);
+
+  assign done_valid = ((state == PLACE_FIRST) && (current_entries != 2'd2)) || (state == PLACE_SECOND) || (state == NOSPACE);
+  assign done_nospace = (state == NOSPACE);
+  assign done_ptr = make_ptr(class_block[current_class], current_offset, current_class);
+
+  assign fetch_rsp_valid = (state == FETCH_CLOSED) || (state == FETCH_LOW) || (state == FETCH_HIGH);
+  assign fetch_rsp_id = current_id;
+  assign fetch_rsp_closed = (state == FETCH_CLOSED);
+  assign fetch_rsp_high = (state == FETCH_HIGH);
+  assign fetch_rsp_last = (state != FETCH_LOW) || !current_need_high;
+
+  always_comb begin
+    if (state == FETCH_HIGH) begin
+      fetch_rsp_data = current_high_buffer ? buffer_rdata : current_tail;
+    end else begin
+      fetch_rsp_data = current_low_buffer ? buffer_rdata : current_tail;
+    end
+  end
+
+  // The beats after the last filled entry hold stale rows of an earlier block, so they leave as zero
+  logic beat_used;
+
+  assign wo_valid = (state == CLOSE_BEAT);
+  assign wo_block = class_block[current_class];
+  assign wo_beat = beat;
+  assign beat_used = (beat <= close_last);
+  assign wo_data = buffer_rdata & {256{beat_used}};
+
+  // BUFFER PORT
+  always_comb begin
+    buffer_ce = 1'b0;
+    buffer_we = 1'b0;
+    buffer_addr = {current_class, current_entry};
+    buffer_wdata = combined[255:0];
+    case (state)
+      IDLE: begin
+        buffer_ce = idle_fetch && fetch_open && fetch_low_buffer;
+        buffer_addr = {fetch_class, fetch_entry};
+      end
+      FETCH_LOW: begin
+        buffer_ce = fetch_rsp_ready && current_need_high && current_high_buffer;
+        buffer_addr = {current_class, current_entry + 3'd1};
+      end
+      CLOSE_TAIL: begin
+        buffer_ce = 1'b1;
+        buffer_we = close_tail_needed;
+        buffer_addr = close_tail_needed ? {current_class, close_fill[7:5]} : {current_class, 3'd0};
+        buffer_wdata = current_tail;
+      end
+      CLOSE_FIRST: begin
+        buffer_ce = 1'b1;
+        buffer_addr = {current_class, 3'd0};
+      end
+      CLOSE_BEAT: begin
+        buffer_ce = wo_ready && (beat != 3'd7) && ((beat + 3'd1) <= close_last);
+        buffer_addr = {current_class, beat + 3'd1};
+      end
+      PLACE_FIRST: begin
+        buffer_ce = (current_entries == 2'd2) || ((current_entries == 2'd1) && done_ready);
+        buffer_we = 1'b1;
+      end
+      PLACE_SECOND: begin
+        buffer_ce = done_ready;
+        buffer_we = 1'b1;
+        buffer_addr = {current_class, current_entry + 3'd1};
+        buffer_wdata = combined[511:256];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      class_open <= '0;
+      alloc_next <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (idle_fetch) begin
+            state <= fetch_open ? FETCH_LOW : FETCH_CLOSED;
+          end else if (idle_flush) begin
+            state <= CLOSE_TAIL;
+          end else if (idle_line) begin
+            if (line_fits) begin
+              state <= PLACE_FIRST;
+            end else if (region_full) begin
+              state <= NOSPACE;
+            end else if (class_open[line_class]) begin
+              state <= CLOSE_TAIL;
+            end else begin
+              state <= PLACE_FIRST;
+              class_open[line_class] <= 1'b1;
+              alloc_next <= alloc_next + 25'd1;
+            end
+          end
+        end
+        FETCH_CLOSED: begin
+          if (fetch_rsp_ready) begin
+            state <= IDLE;
+          end
+        end
+        FETCH_LOW: begin
+          if (fetch_rsp_ready) begin
+            state <= current_need_high ? FETCH_HIGH : IDLE;
+          end
+        end
+        FETCH_HIGH: begin
+          if (fetch_rsp_ready) begin
+            state <= IDLE;
+          end
+        end
+        CLOSE_TAIL: begin
+          state <= close_tail_needed ? CLOSE_FIRST : CLOSE_BEAT;
+        end
+        CLOSE_FIRST: begin
+          state <= CLOSE_BEAT;
+        end
+        CLOSE_BEAT: begin
+          if (beat_taken && (beat == 3'd7)) begin
+            state <= IDLE;
+            class_open[current_class] <= 1'b0;
+          end
+        end
+        PLACE_FIRST: begin
+          if (current_entries == 2'd2) begin
+            state <= PLACE_SECOND;
+          end else if (done_ready) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          if (done_ready) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat <= '0;
+    end else if ((state == CLOSE_TAIL) || (state == CLOSE_FIRST)) begin
+      beat <= '0;
+    end else if (beat_taken) begin
+      beat <= beat + 3'd1;
+    end
+  end
+
+  // OPERATION REGISTERS
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      if (fetch_valid) begin
+        current_class <= fetch_class;
+        current_id <= fetch_id;
+        current_entry <= fetch_entry;
+        current_low_buffer <= fetch_low_buffer;
+        current_high_buffer <= fetch_high_buffer;
+        current_need_high <= fetch_need_high;
+      end else if (|flush_open) begin
+        current_class <= flush_class;
+      end else begin
+        current_class <= line_class;
+        current_size <= line_size;
+        current_offset <= line_fits ? line_fill[7:0] : 8'd0;
+        current_shift <= line_fits ? line_fill[4:1] : 4'd0;
+        current_entry <= line_fits ? line_fill[7:5] : 3'd0;
+        current_entries <= line_entries;
+      end
+    end
+  end
+
+  // BLOCK INDEX AND FILL
+  logic [8:0] fill_after;
+
+  assign fill_after = class_fill[current_class] + {2'b0, current_size};
+
+  always_ff @(posedge clk) begin
+    if (idle_allocate) begin
+      class_block[line_class] <= alloc_next;
+      class_fill[line_class] <= 9'd0;
+    end else if (place_commit) begin
+      class_fill[current_class] <= fill_after;
+    end
+  end
+
+  // TAIL FLOPS
+  logic [255:0] tail_next;
+
+  always_comb begin
+    if (idle_allocate) begin
+      tail_next = '0;
+    end else if (state == PLACE_SECOND) begin
+      tail_next = combined[767:512];
+    end else if (current_entries == 2'd1) begin
+      tail_next = combined[511:256];
+    end else begin
+      tail_next = combined[255:0];
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_tail
+    logic tail_clock;
+    logic tail_load;
+
+    assign tail_load = (idle_allocate && (line_class == 3'(c))) || (place_commit && (current_class == 3'(c)));
+
+    cdf_clock_gate u_tail_gate (
+      .clk      (clk),
+      .enable   (tail_load),
+      .scan_en  (scan_en),
+      .gated_clk(tail_clock)
+    );
+
+    logic [255:0] stored;
+
+    always_ff @(posedge tail_clock) begin
+      stored <= tail_next;
+    end
+
+    assign tail[c] = stored;
+  end
+
+  // FLUSH
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_flags <= '0;
+      flush_active <= 1'b0;
+      flush_closed <= 1'b0;
+    end else if (flush_start) begin
+      flush_flags <= flush_flags | class_open;
+      flush_active <= 1'b1;
+      flush_closed <= 1'b0;
+    end else begin
+      if (beat_taken && (beat == 3'd7)) begin
+        flush_flags[current_class] <= 1'b0;
+      end
+      if (flush_active && !(|flush_open) && (state != CLOSE_TAIL) && (state != CLOSE_FIRST) && (state != CLOSE_BEAT)) begin
+        flush_active <= 1'b0;
+        flush_closed <= 1'b1;
+      end
+    end
+  end
+
+  assign stat_stored = place_commit;
+
+endmodule

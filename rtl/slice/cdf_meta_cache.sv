@@ -1,0 +1,1190 @@
+// Home metadata cache: sixteen mapping-block slots held in the even and odd entry macros.
+module cdf_meta_cache
+  import cdf_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [2:0]   slice_id,
+  input  logic         scan_en,
+  input  logic [39:0]  meta_base,
+
+  input  logic         upd_valid,
+  output logic         upd_ready,
+  input  logic [4:0]   upd_rid,
+  input  logic [39:0]  upd_addr,
+  input  logic [63:0]  upd_entry,
+
+  input  logic         rdq_valid,
+  output logic         rdq_ready,
+  input  logic [4:0]   rdq_rid,
+  input  logic [39:0]  rdq_addr,
+
+  output logic         rel_valid,
+  input  logic         rel_ready,
+  output logic [2:0]   rel_dst,
+  output logic [7:0]   rel_set,
+  output logic [1:0]   rel_way,
+  output logic [35:0]  rel_ptr,
+
+  output logic         fwd_valid,
+  input  logic         fwd_ready,
+  output logic [2:0]   fwd_dst,
+  output logic [4:0]   fwd_rid,
+  output logic [39:0]  fwd_addr,
+  output logic [63:0]  fwd_entry,
+
+  output logic         ret_valid,
+  input  logic         ret_ready,
+  output logic [4:0]   ret_rid,
+  output logic [1:0]   ret_status,
+  output logic         ret_zero_line,
+
+  input  logic         wb_all_start,
+  input  logic         drop,
+  output logic         wb_all_done,
+
+  output logic         fill_valid,
+  input  logic         fill_ready,
+  output logic [39:0]  fill_addr,
+  output logic [3:0]   fill_slot,
+  input  logic         fill_rsp_valid,
+  output logic         fill_rsp_ready,
+  input  logic [3:0]   fill_rsp_slot,
+  input  logic [2:0]   fill_rsp_beat,
+  input  logic [255:0] fill_rsp_data,
+
+  output logic         wb_valid,
+  input  logic         wb_ready,
+  output logic [39:0]  wb_addr,
+  output logic [2:0]   wb_beat,
+  output logic [255:0] wb_data,
+  input  logic         wb_acked,
+  input  logic [39:0]  wb_acked_addr,
+
+  input  logic         bist_start,
+  output logic         bist_done,
+  output logic [1:0]   bist_fail
+);
+
+  localparam int SLOTS     = 16;
+  localparam int REL_DEPTH = 4;
+  localparam int FWD_DEPTH = 2;
+  localparam int RET_DEPTH = 4;
+
+  function automatic logic [3:0] first_one(logic [15:0] vector);
+    logic [3:0] index;
+    index = '0;
+    for (int k = 15; k >= 0; k--) begin
+      if (vector[k]) begin
+        index = 4'(k);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [48:0] release_of(logic [63:0] entry);
+    return {map_owner(entry), map_set(entry), map_way(entry), map_ptr(entry)};
+  endfunction
+
+  // SLOT STATE
+  logic [SLOTS-1:0] slot_valid;
+  logic [34:0]      slot_tag [SLOTS];
+  logic [SLOTS-1:0] slot_dirty;
+  logic [SLOTS-1:0] slot_filling;            // fill read outstanding or being merged
+  logic [SLOTS-1:0] slot_fill_request;       // fill not yet handed to the sequencer
+  logic [SLOTS-1:0] slot_wb_pending;         // write-back not yet acked
+  logic [31:0]      slot_present [SLOTS];    // entry holds its current value in the macro
+  logic [3:0]       slot_next_beat [SLOTS];  // next fill beat to merge
+
+  // MACRO PORTS
+  logic        even_ce;
+  logic        even_we;
+  logic [7:0]  even_addr;
+  logic [63:0] even_wdata;
+  logic [63:0] even_rdata;
+  logic        odd_ce;
+  logic        odd_we;
+  logic [7:0]  odd_addr;
+  logic [63:0] odd_wdata;
+  logic [63:0] odd_rdata;
+
+  // STAGE A (two ops between lookup and macro access)
+  logic [1:0]  a_valid;
+  logic [1:0]  a_present;               // entry present in the macro, tracked while waiting
+  logic [1:0]  a_read;
+  logic        a_head;
+  logic        a_tail;
+  logic [4:0]  a_rid [2];
+  logic [3:0]  a_slot [2];
+  logic [39:0] a_addr [2];
+  logic [63:0] a_entry [2];
+
+  // STAGE B (macro result)
+  logic        b_valid;
+  logic        b_read_op;
+  logic        b_sram_read;
+  logic        b_parity;
+  logic [7:0]  b_row;
+  logic [3:0]  b_slot;
+  logic [4:0]  b_rid;
+  logic [39:0] b_addr;
+  logic [63:0] b_entry;
+  logic        b_write;
+  logic [63:0] b_old;
+
+  assign b_write = b_valid && !b_read_op && b_sram_read;
+  assign b_old   = b_parity ? odd_rdata : even_rdata;
+
+  // WAITING READS
+  logic [3:0] wait_valid;
+  logic [4:0] wait_rid [4];
+  logic [3:0] wait_slot [4];
+  logic [4:0] wait_index [4];
+  logic [2:0] read_count;                  // READs in stage A or waiting
+
+  // WRITE-BACK ENGINE
+  typedef enum logic [3:0] {
+    WB_IDLE,
+    WB_SELECT,
+    WB_ADDRESS,
+    WB_FIRST_A,
+    WB_FIRST_B,
+    WB_CAPTURE,
+    WB_OFFER_FIRST,
+    WB_READ_A,
+    WB_READ_B,
+    WB_OFFER
+  } wb_state_t;
+
+  wb_state_t   wb_state;
+  logic [3:0]  wb_slot;
+  logic [2:0]  wb_beat_count;
+  logic [34:0] wb_tag;
+  logic [127:0] beat_low;
+  logic [127:0] beat_high;
+  logic        engine_hold;              // engine owns both macros this cycle
+  logic        engine_read_now;
+  logic [7:0]  engine_row;
+
+  // FILL MERGE
+  logic         merge_valid;
+  logic [3:0]   merge_slot;
+  logic [2:0]   merge_beat;
+  logic         merge_half;
+  logic [255:0] merge_data;
+  logic [4:0]   merge_even_index;
+  logic [4:0]   merge_odd_index;
+  logic         merge_go;
+
+  // SWEEP (FLUSH and DROP)
+  logic             sweep_active;
+  logic             sweep_drop;
+  logic [SLOTS-1:0] sweep_need;
+  logic [SLOTS-1:0] sweep_wait;
+  logic             sweep_finish;
+
+  // OUTPUT QUEUE LEVELS
+  logic [2:0] rel_count;
+  logic [1:0] fwd_count;
+  logic [2:0] ret_count;
+  logic [2:0] rel_level;
+  logic [1:0] fwd_level;
+  logic [2:0] ret_level;
+
+  // LOOKUP
+  logic        prefer_read;
+  logic        pick_read;
+  logic        lookup_valid;
+  logic [39:0] lookup_addr;
+  logic [34:0] lookup_block;
+  logic [15:0] lookup_match;
+  logic        lookup_hit;
+  logic [3:0]  lookup_slot;
+  logic        lookup_accept;
+  logic        allocate;
+  logic [3:0]  target_slot;
+  logic        need_space;
+  logic        victim_valid;
+  logic [3:0]  victim_slot;
+  logic [3:0]  victim_turn;
+  logic        victim_ok;
+  logic [15:0] slot_busy;
+  logic [15:0] slot_free;
+  logic [15:0] slot_clean;
+
+  assign pick_read    = rdq_valid && (read_count < 3'd4) && (!upd_valid || prefer_read);
+  assign lookup_valid = (pick_read || upd_valid) && !(sweep_active && sweep_drop);
+  assign lookup_addr  = pick_read ? rdq_addr : upd_addr;
+  assign lookup_block = lookup_addr[39:5];
+
+  // Both inputs are compared against the tags at once, so the choice between them does not lead the compare
+  logic [15:0] upd_match;
+  logic [15:0] rdq_match;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_lookup
+    assign upd_match[s] = slot_valid[s] && (slot_tag[s] == upd_addr[39:5]);
+    assign rdq_match[s] = slot_valid[s] && (slot_tag[s] == rdq_addr[39:5]);
+  end
+
+  assign lookup_match = pick_read ? rdq_match : upd_match;
+
+  assign lookup_hit    = |lookup_match;
+  assign lookup_slot   = first_one(lookup_match);
+  assign victim_ok     = victim_valid && (slot_free[victim_slot] || slot_clean[victim_slot]);
+  assign lookup_accept = lookup_valid && !(a_valid[0] && a_valid[1]) && (lookup_hit || victim_ok);
+  assign allocate      = lookup_accept && !lookup_hit;
+  assign target_slot   = lookup_hit ? lookup_slot : victim_slot;
+  assign upd_ready     = lookup_accept && !pick_read;
+  assign rdq_ready     = lookup_accept && pick_read;
+
+  // VICTIM CHOICE
+  // Registered one cycle ahead and checked again when used, since the slot may have been taken meanwhile
+  logic [15:0] merge_on;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_use
+    logic in_stage_a;
+    logic in_wait;
+
+    assign in_stage_a = (a_valid[0] && (a_slot[0] == 4'(s))) || (a_valid[1] && (a_slot[1] == 4'(s)));
+    assign in_wait    = (wait_valid[0] && (wait_slot[0] == 4'(s))) || (wait_valid[1] && (wait_slot[1] == 4'(s)))
+                        || (wait_valid[2] && (wait_slot[2] == 4'(s))) || (wait_valid[3] && (wait_slot[3] == 4'(s)));
+    assign merge_on[s]  = merge_valid && (merge_slot == 4'(s));
+    assign slot_busy[s] = in_stage_a || in_wait || merge_on[s] || (b_valid && (b_slot == 4'(s)))
+                          || ((wb_state != WB_IDLE) && (wb_slot == 4'(s)));
+    assign slot_free[s]  = !slot_valid[s] && !slot_busy[s];
+    assign slot_clean[s] = slot_valid[s] && !slot_dirty[s] && !slot_filling[s] && !slot_wb_pending[s]
+                           && !slot_busy[s];
+  end
+
+  // The choice skips the cycle after an allocation, because it was made before that slot was taken
+  logic [15:0] free_choice;
+  logic [15:0] clean_choice;
+  logic [15:0] clean_after_turn;
+
+  assign free_choice      = slot_free;
+  assign clean_choice     = slot_clean;
+  assign clean_after_turn = clean_choice & (16'hFFFF << victim_turn);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_valid <= 1'b0;
+      victim_slot <= '0;
+      victim_turn <= '0;
+      need_space <= 1'b0;
+      prefer_read <= 1'b0;
+    end else begin
+      victim_valid <= |(free_choice | clean_choice) && !allocate;
+      if (|free_choice) begin
+        victim_slot <= first_one(free_choice);
+      end else if (|clean_after_turn) begin
+        victim_slot <= first_one(clean_after_turn);
+      end else begin
+        victim_slot <= first_one(clean_choice);
+      end
+      if (allocate) begin
+        victim_turn <= victim_slot + 4'd1;
+      end
+      if (allocate) begin
+        need_space <= 1'b0;
+      end else if (lookup_valid && !lookup_hit && !victim_ok) begin
+        need_space <= 1'b1;
+      end
+      if (lookup_accept) begin
+        prefer_read <= !pick_read;
+      end
+    end
+  end
+
+  // STAGE A QUEUE
+  logic        head_valid;
+  logic        head_read;
+  logic [4:0]  head_rid;
+  logic [3:0]  head_slot;
+  logic [39:0] head_addr;
+  logic [63:0] head_entry;
+  logic [4:0]  head_index;
+  logic        head_parity;
+  logic [7:0]  head_row;
+  logic        head_present;
+  logic        head_blocked;
+  logic        head_to_table;
+  logic        a_go;
+  logic        a_pop;
+
+  assign head_valid    = a_valid[a_head];
+  assign head_read     = a_read[a_head];
+  assign head_rid      = a_rid[a_head];
+  assign head_slot     = a_slot[a_head];
+  assign head_addr     = a_addr[a_head];
+  assign head_entry    = a_entry[a_head];
+  assign head_index    = head_addr[4:0];
+  assign head_parity   = head_index[0];
+  assign head_row      = {head_slot, head_index[4:1]};
+  assign head_present  = a_present[a_head];
+  assign head_to_table = head_valid && head_read && !head_present;
+
+  // An update waits behind every READ of its entry that is still waiting for the fill
+  always_comb begin
+    head_blocked = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (wait_valid[k] && (wait_slot[k] == head_slot) && (wait_index[k] == head_index)) begin
+        head_blocked = !head_read;
+      end
+    end
+  end
+
+  assign a_pop = a_go || head_to_table;
+
+  // Present bits are looked up with the tag and kept up to date in stage A, so the issue decision does not
+  // wait for a 512-bit select; a bit set in the same cycle by a direct update or a merge is caught here
+  logic [15:0] present_column;
+  logic [15:0] present_set_now;
+  logic        lookup_present;
+  logic        upd_direct;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_present_lookup
+    assign present_column[s]  = slot_present[s][lookup_addr[4:0]];
+    assign present_set_now[s] = (upd_direct && (head_slot == 4'(s)) && (head_index == lookup_addr[4:0]))
+                                || (merge_go && (merge_slot == 4'(s))
+                                    && ((merge_even_index == lookup_addr[4:0]) || (merge_odd_index == lookup_addr[4:0])));
+  end
+
+  assign lookup_present = |(lookup_match & (present_column | present_set_now));
+
+  for (genvar k = 0; k < 2; k++) begin : g_stage_a
+    logic load;
+    logic set_here;
+
+    assign load     = lookup_accept && (a_tail == 1'(k));
+    assign set_here = (upd_direct && (head_slot == a_slot[k]) && (head_index == a_addr[k][4:0]))
+                      || (merge_go && (merge_slot == a_slot[k])
+                          && ((merge_even_index == a_addr[k][4:0]) || (merge_odd_index == a_addr[k][4:0])));
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        a_present[k] <= lookup_present;
+      end else begin
+        a_present[k] <= a_present[k] || set_here;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        a_valid[k] <= 1'b0;
+      end else if (load) begin
+        a_valid[k] <= 1'b1;
+      end else if (a_pop && (a_head == 1'(k))) begin
+        a_valid[k] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        a_read[k] <= pick_read;
+        a_rid[k] <= pick_read ? rdq_rid : upd_rid;
+        a_slot[k] <= target_slot;
+      end
+    end
+
+    cdf_load_register #(
+      .WIDTH(104)
+    ) u_payload (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (load),
+      .d      ({lookup_addr, upd_entry}),
+      .q      ({a_addr[k], a_entry[k]})
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_head <= 1'b0;
+      a_tail <= 1'b0;
+    end else begin
+      if (lookup_accept) begin
+        a_tail <= !a_tail;
+      end
+      if (a_pop) begin
+        a_head <= !a_head;
+      end
+    end
+  end
+
+  // MACRO ARBITRATION
+  // Order: pending update write, write-back engine, fill merge, waiting READ, stage A
+  logic [63:0] merge_even_value;
+  logic [63:0] merge_odd_value;
+  logic        merge_even_write;
+  logic        merge_odd_write;
+  logic        merge_even_release;
+  logic        merge_odd_release;
+  logic        even_taken;
+  logic        odd_taken;
+
+  assign merge_even_index   = {merge_beat, merge_half, 1'b0};
+  assign merge_odd_index    = {merge_beat, merge_half, 1'b1};
+  assign merge_even_value   = merge_half ? merge_data[191:128] : merge_data[63:0];
+  assign merge_odd_value    = merge_half ? merge_data[255:192] : merge_data[127:64];
+  assign merge_even_write   = !slot_present[merge_slot][merge_even_index];
+  assign merge_odd_write    = !slot_present[merge_slot][merge_odd_index];
+  assign merge_even_release = !merge_even_write && (map_state(merge_even_value) == MAP_STORED);
+  assign merge_odd_release  = !merge_odd_write && (map_state(merge_odd_value) == MAP_STORED);
+
+  assign rel_level = rel_count + 3'(b_write);
+  assign fwd_level = fwd_count + 2'(b_valid && b_read_op);
+  assign ret_level = ret_count + 3'(b_valid);
+
+  // The merge asks for room for two releases whatever it finds, which keeps its decision shallow
+  assign merge_go = merge_valid && !engine_hold
+                    && !(merge_even_write && b_write && !b_parity)
+                    && !(merge_odd_write && b_write && b_parity)
+                    && (rel_level <= 3'(REL_DEPTH - 2));
+
+  assign even_taken = (b_write && !b_parity) || engine_hold || (merge_go && merge_even_write);
+  assign odd_taken  = (b_write && b_parity) || engine_hold || (merge_go && merge_odd_write);
+
+  // Waiting READs become eligible once their slot's fill has been merged
+  logic [3:0] wait_eligible;
+  logic [1:0] wait_pick;
+  logic       wait_any;
+  logic       wait_parity;
+  logic       wait_go;
+
+  always_comb begin
+    wait_pick = '0;
+    for (int k = 3; k >= 0; k--) begin
+      wait_eligible[k] = wait_valid[k] && !slot_filling[wait_slot[k]];
+      if (wait_eligible[k]) begin
+        wait_pick = 2'(k);
+      end
+    end
+  end
+
+  assign wait_any    = |wait_eligible;
+  assign wait_parity = wait_index[wait_pick][0];
+  assign wait_go     = wait_any && !(wait_parity ? odd_taken : even_taken)
+                       && (fwd_level < 2'(FWD_DEPTH)) && (ret_level < 3'(RET_DEPTH));
+
+  // Stage A yields to any eligible waiting READ, even one that cannot go in this cycle
+  logic head_rel_room;
+
+  assign head_rel_room = (4'(rel_level) + (merge_go ? 4'd2 : 4'd0) + 4'd1) <= 4'(REL_DEPTH);
+  assign a_go = head_valid && !head_to_table && !head_blocked && !wait_any
+                && !(head_parity ? odd_taken : even_taken)
+                && (ret_level < 3'(RET_DEPTH))
+                && (head_read ? (fwd_level < 2'(FWD_DEPTH)) : (!head_present || head_rel_room));
+
+  // MACRO PORTS
+  always_comb begin
+    even_ce = 1'b0;
+    even_we = 1'b0;
+    even_addr = head_row;
+    even_wdata = head_entry;
+    odd_ce = 1'b0;
+    odd_we = 1'b0;
+    odd_addr = head_row;
+    odd_wdata = head_entry;
+
+    if (b_write && !b_parity) begin
+      even_ce = 1'b1;
+      even_we = 1'b1;
+      even_addr = b_row;
+      even_wdata = b_entry;
+    end else if (engine_read_now) begin
+      even_ce = 1'b1;
+      even_addr = engine_row;
+    end else if (merge_go && merge_even_write) begin
+      even_ce = 1'b1;
+      even_we = 1'b1;
+      even_addr = {merge_slot, merge_beat, merge_half};
+      even_wdata = merge_even_value;
+    end else if (wait_go && !wait_parity) begin
+      even_ce = 1'b1;
+      even_addr = {wait_slot[wait_pick], wait_index[wait_pick][4:1]};
+    end else if (a_go && !head_parity) begin
+      even_ce = 1'b1;
+      even_we = !head_read && !head_present;
+    end
+
+    if (b_write && b_parity) begin
+      odd_ce = 1'b1;
+      odd_we = 1'b1;
+      odd_addr = b_row;
+      odd_wdata = b_entry;
+    end else if (engine_read_now) begin
+      odd_ce = 1'b1;
+      odd_addr = engine_row;
+    end else if (merge_go && merge_odd_write) begin
+      odd_ce = 1'b1;
+      odd_we = 1'b1;
+      odd_addr = {merge_slot, merge_beat, merge_half};
+      odd_wdata = merge_odd_value;
+    end else if (wait_go && wait_parity) begin
+      odd_ce = 1'b1;
+      odd_addr = {wait_slot[wait_pick], wait_index[wait_pick][4:1]};
+    end else if (a_go && head_parity) begin
+      odd_ce = 1'b1;
+      odd_we = !head_read && !head_present;
+    end
+  end
+
+  logic even_bist_busy;
+  logic even_bist_done;
+  logic odd_bist_busy;
+  logic odd_bist_done;
+
+  cdf_sram_256x64 u_meta_even (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ce        (even_ce),
+    .we        (even_we),
+    .addr      (even_addr),
+    .wdata     (even_wdata),
+    .rdata     (even_rdata),
+    .bist_start(bist_start),
+    .bist_busy (even_bist_busy),
+    .bist_done (even_bist_done),
+    .bist_fail (bist_fail[0])
+  );
+
+  cdf_sram_256x64 u_meta_odd (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ce        (odd_ce),
+    .we        (odd_we),
+    .addr      (odd_addr),
+    .wdata     (odd_wdata),
+    .rdata     (odd_rdata),
+    .bist_start(bist_start),
+    .bist_busy (odd_bist_busy),
+    .bist_done (odd_bist_done),
+    .bist_fail (bist_fail[1])
+  );
+
+  assign bist_done = even_bist_done && odd_bist_done;
+
+  // STAGE B
+  logic        b_load;
+  logic [39:0] b_addr_next;
+
+  assign b_load      = wait_go || a_go;
+  assign b_addr_next = wait_go ? {slot_tag[wait_slot[wait_pick]], wait_index[wait_pick]} : head_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= b_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_load) begin
+      b_read_op <= wait_go || head_read;
+      b_sram_read <= wait_go || head_read || head_present;
+      b_parity <= wait_go ? wait_parity : head_parity;
+      b_row <= wait_go ? {wait_slot[wait_pick], wait_index[wait_pick][4:1]} : head_row;
+      b_slot <= wait_go ? wait_slot[wait_pick] : head_slot;
+      b_rid <= wait_go ? wait_rid[wait_pick] : head_rid;
+    end
+  end
+
+  cdf_load_register #(
+    .WIDTH(104)
+  ) u_b_payload (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (b_load),
+    .d      ({b_addr_next, head_entry}),
+    .q      ({b_addr, b_entry})
+  );
+
+  // WAITING READ TABLE
+  logic [1:0] wait_free;
+
+  always_comb begin
+    wait_free = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (!wait_valid[k]) begin
+        wait_free = 2'(k);
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_wait
+    logic insert;
+
+    assign insert = head_to_table && (wait_free == 2'(k));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wait_valid[k] <= 1'b0;
+      end else if (insert) begin
+        wait_valid[k] <= 1'b1;
+      end else if (wait_go && (wait_pick == 2'(k))) begin
+        wait_valid[k] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (insert) begin
+        wait_rid[k] <= head_rid;
+        wait_slot[k] <= head_slot;
+        wait_index[k] <= head_index;
+      end
+    end
+  end
+
+  // A READ leaving for the macro frees its place one cycle late, which keeps the issue decision off the count
+  logic read_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_count <= '0;
+      read_left <= 1'b0;
+    end else begin
+      read_left <= wait_go || (a_go && head_read);
+      read_count <= read_count + 3'(lookup_accept && pick_read) - 3'(read_left);
+    end
+  end
+
+  // FILL MERGE
+  logic fill_take;
+
+  assign fill_rsp_ready = !merge_valid;
+  assign fill_take      = fill_rsp_valid && !merge_valid && slot_filling[fill_rsp_slot]
+                          && ({1'b0, fill_rsp_beat} == slot_next_beat[fill_rsp_slot]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+      merge_half <= 1'b0;
+    end else if (fill_take) begin
+      merge_valid <= 1'b1;
+      merge_half <= 1'b0;
+    end else if (merge_go) begin
+      merge_valid <= !merge_half;
+      merge_half <= !merge_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_take) begin
+      merge_slot <= fill_rsp_slot;
+      merge_beat <= fill_rsp_beat;
+    end
+  end
+
+  cdf_load_register #(
+    .WIDTH(256)
+  ) u_merge_data (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (fill_take),
+    .d      (fill_rsp_data),
+    .q      (merge_data)
+  );
+
+  // FILL REQUESTS
+  logic        pick_valid;
+  logic [3:0]  pick_slot;
+  logic [34:0] pick_tag;
+  logic        pick_move;
+  logic        pick_load;
+
+  assign pick_move = pick_valid && (!fill_valid || fill_ready);
+  assign pick_load = (!pick_valid || pick_move) && (|slot_fill_request);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      fill_valid <= 1'b0;
+    end else begin
+      if (pick_load) begin
+        pick_valid <= 1'b1;
+      end else if (pick_move) begin
+        pick_valid <= 1'b0;
+      end
+      if (pick_move) begin
+        fill_valid <= 1'b1;
+      end else if (fill_ready) begin
+        fill_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick_slot <= first_one(slot_fill_request);
+    end
+    if (pick_move) begin
+      fill_slot <= pick_slot;
+    end
+  end
+
+  cdf_load_register #(
+    .WIDTH(35)
+  ) u_pick_tag (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (pick_load),
+    .d      (slot_tag[first_one(slot_fill_request)]),
+    .q      (pick_tag)
+  );
+
+  cdf_load_register #(
+    .WIDTH(40)
+  ) u_fill_addr (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (pick_move),
+    .d      (meta_base + {5'd0, pick_tag}),
+    .q      (fill_addr)
+  );
+
+  // WRITE-BACK CHOICE
+  // Reuse pressure writes back one slot at a time; a sweep takes every slot dirty at its start
+  logic [15:0] wb_base;
+  logic [15:0] wb_choice;
+
+  assign wb_base   = slot_valid & slot_dirty & ~slot_filling & ~slot_wb_pending;
+  assign wb_choice = (|(sweep_need & wb_base)) ? (sweep_need & wb_base)
+                   : ((need_space && !(|slot_wb_pending)) ? wb_base : 16'd0);
+
+  // WRITE-BACK ENGINE
+  logic wb_fire;
+  logic first_read_fire;
+
+  assign engine_hold = (wb_state == WB_FIRST_A) || (wb_state == WB_FIRST_B) || (wb_state == WB_CAPTURE)
+                       || (wb_state == WB_READ_A) || (wb_state == WB_READ_B) || (wb_state == WB_OFFER);
+  assign wb_fire     = wb_valid && wb_ready;
+
+  always_comb begin
+    engine_read_now = 1'b0;
+    engine_row = {wb_slot, wb_beat_count, 1'b0};
+    case (wb_state)
+      WB_FIRST_A: begin
+        engine_read_now = !b_write;
+        engine_row = {wb_slot, 4'd0};
+      end
+      WB_FIRST_B: begin
+        engine_read_now = 1'b1;
+        engine_row = {wb_slot, 4'd1};
+      end
+      WB_READ_A: begin
+        engine_read_now = !b_write;
+      end
+      WB_READ_B: begin
+        engine_read_now = 1'b1;
+        engine_row = {wb_slot, wb_beat_count, 1'b1};
+      end
+      WB_OFFER: begin
+        engine_read_now = wb_ready && (wb_beat_count != 3'd7);
+        engine_row = {wb_slot, wb_beat_count + 3'd1, 1'b0};
+      end
+      default: begin
+        engine_read_now = 1'b0;
+      end
+    endcase
+  end
+
+  assign first_read_fire = (wb_state == WB_FIRST_A) && engine_read_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_state <= WB_IDLE;
+      wb_slot <= '0;
+      wb_beat_count <= '0;
+    end else begin
+      case (wb_state)
+        WB_IDLE: begin
+          if (|wb_choice) begin
+            wb_slot <= first_one(wb_choice);
+            wb_state <= WB_SELECT;
+          end
+        end
+        WB_SELECT: begin
+          wb_state <= WB_ADDRESS;
+        end
+        WB_ADDRESS: begin
+          wb_state <= WB_FIRST_A;
+        end
+        WB_FIRST_A: begin
+          if (engine_read_now) begin
+            wb_state <= WB_FIRST_B;
+          end
+        end
+        WB_FIRST_B: begin
+          wb_state <= WB_CAPTURE;
+        end
+        WB_CAPTURE: begin
+          wb_state <= WB_OFFER_FIRST;
+        end
+        WB_OFFER_FIRST: begin
+          if (wb_ready) begin
+            wb_beat_count <= 3'd1;
+            wb_state <= WB_READ_A;
+          end
+        end
+        WB_READ_A: begin
+          if (engine_read_now) begin
+            wb_state <= WB_READ_B;
+          end
+        end
+        WB_READ_B: begin
+          wb_state <= WB_OFFER;
+        end
+        WB_OFFER: begin
+          if (wb_ready) begin
+            if (wb_beat_count == 3'd7) begin
+              wb_state <= WB_IDLE;
+            end else begin
+              wb_beat_count <= wb_beat_count + 3'd1;
+              wb_state <= WB_READ_B;
+            end
+          end
+        end
+        default: begin
+          wb_state <= WB_IDLE;
+        end
+      endcase
+    end
+  end
+
+  cdf_load_register #(
+    .WIDTH(35)
+  ) u_wb_tag (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (wb_state == WB_SELECT),
+    .d      (slot_tag[wb_slot]),
+    .q      (wb_tag)
+  );
+
+  cdf_load_register #(
+    .WIDTH(40)
+  ) u_wb_addr (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (wb_state == WB_ADDRESS),
+    .d      (meta_base + {5'd0, wb_tag}),
+    .q      (wb_addr)
+  );
+
+  cdf_load_register #(
+    .WIDTH(128)
+  ) u_beat_low (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   ((wb_state == WB_FIRST_B) || (wb_state == WB_READ_B)),
+    .d      ({odd_rdata, even_rdata}),
+    .q      (beat_low)
+  );
+
+  cdf_load_register #(
+    .WIDTH(128)
+  ) u_beat_high (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (wb_state == WB_CAPTURE),
+    .d      ({odd_rdata, even_rdata}),
+    .q      (beat_high)
+  );
+
+  assign wb_valid = (wb_state == WB_OFFER_FIRST) || (wb_state == WB_OFFER);
+  assign wb_beat  = (wb_state == WB_OFFER) ? wb_beat_count : 3'd0;
+  assign wb_data  = (wb_state == WB_OFFER) ? {odd_rdata, even_rdata, beat_low} : {beat_high, beat_low};
+
+  // WRITE-BACK RECORDS
+  // At most two write-backs hold write-out buffer entries, so two records match every acknowledge
+  logic [1:0]  record_valid;
+  logic [3:0]  record_slot [2];
+  logic [39:0] record_addr [2];
+  logic [1:0]  record_hit;
+  logic        record_free;
+  logic        record_take;
+
+  assign record_free = record_valid[0];
+  assign record_take = (wb_state == WB_OFFER_FIRST) && wb_fire;
+
+  for (genvar k = 0; k < 2; k++) begin : g_record
+    assign record_hit[k] = wb_acked && record_valid[k] && (record_addr[k] == wb_acked_addr);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_valid[k] <= 1'b0;
+      end else if (record_take && (record_free == 1'(k))) begin
+        record_valid[k] <= 1'b1;
+      end else if (record_hit[k]) begin
+        record_valid[k] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (record_take && (record_free == 1'(k))) begin
+        record_slot[k] <= wb_slot;
+      end
+    end
+
+    cdf_load_register #(
+      .WIDTH(40)
+    ) u_record_addr (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (record_take && (record_free == 1'(k))),
+      .d      (wb_addr),
+      .q      (record_addr[k])
+    );
+  end
+
+  // SWEEP CONTROL
+  logic quiet;
+
+  assign quiet = !(|a_valid) && !b_valid && !(|wait_valid) && !merge_valid && (wb_state == WB_IDLE)
+                 && !(|slot_filling) && !(|slot_dirty) && !(|slot_wb_pending);
+  assign sweep_finish = sweep_active && !(|sweep_need) && !(|sweep_wait) && (!sweep_drop || quiet);
+  assign wb_all_done  = !sweep_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b0;
+      sweep_drop <= 1'b0;
+    end else if (wb_all_start) begin
+      sweep_active <= 1'b1;
+      sweep_drop <= drop;
+    end else if (sweep_finish) begin
+      sweep_active <= 1'b0;
+    end
+  end
+
+  // SLOT STATE UPDATE
+  assign upd_direct = a_go && !head_read && !head_present;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic allocated_here;
+    logic acked_here;
+
+    assign allocated_here = allocate && (victim_slot == 4'(s));
+    assign acked_here     = (record_hit[0] && (record_slot[0] == 4'(s))) || (record_hit[1] && (record_slot[1] == 4'(s)));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid[s] <= 1'b0;
+        slot_dirty[s] <= 1'b0;
+        slot_filling[s] <= 1'b0;
+        slot_fill_request[s] <= 1'b0;
+        slot_wb_pending[s] <= 1'b0;
+        slot_present[s] <= '0;
+        slot_next_beat[s] <= '0;
+        sweep_need[s] <= 1'b0;
+        sweep_wait[s] <= 1'b0;
+      end else begin
+        // allocation
+        if (allocated_here) begin
+          slot_valid[s] <= 1'b1;
+          slot_filling[s] <= 1'b1;
+          slot_fill_request[s] <= 1'b1;
+          slot_next_beat[s] <= '0;
+        end else if (sweep_finish && sweep_drop) begin
+          slot_valid[s] <= 1'b0;
+        end else if (pick_load && (first_one(slot_fill_request) == 4'(s))) begin
+          slot_fill_request[s] <= 1'b0;
+        end
+
+        // entries present
+        if (allocated_here) begin
+          slot_present[s] <= '0;
+        end else begin
+          if (upd_direct && (head_slot == 4'(s))) begin
+            slot_present[s][head_index] <= 1'b1;
+          end
+          if (merge_go && (merge_slot == 4'(s))) begin
+            slot_present[s][merge_even_index] <= 1'b1;
+            slot_present[s][merge_odd_index] <= 1'b1;
+          end
+        end
+
+        // fill progress
+        if (merge_go && merge_half && (merge_slot == 4'(s))) begin
+          slot_next_beat[s] <= {1'b0, merge_beat} + 4'd1;
+          if (merge_beat == 3'd7) begin
+            slot_filling[s] <= 1'b0;
+          end
+        end
+
+        // dirty
+        if ((upd_direct && (head_slot == 4'(s))) || (b_write && (b_slot == 4'(s)))) begin
+          slot_dirty[s] <= 1'b1;
+        end else if (allocated_here || (first_read_fire && (wb_slot == 4'(s)))) begin
+          slot_dirty[s] <= 1'b0;
+        end
+
+        // write-back outstanding
+        if (first_read_fire && (wb_slot == 4'(s))) begin
+          slot_wb_pending[s] <= 1'b1;
+        end else if (acked_here) begin
+          slot_wb_pending[s] <= 1'b0;
+        end
+
+        // sweep bookkeeping
+        if (wb_all_start) begin
+          sweep_need[s] <= slot_valid[s] && slot_dirty[s];
+          sweep_wait[s] <= slot_wb_pending[s];
+        end else begin
+          if (first_read_fire && (wb_slot == 4'(s))) begin
+            sweep_need[s] <= 1'b0;
+            sweep_wait[s] <= sweep_active;
+          end else if (acked_here) begin
+            sweep_wait[s] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    cdf_load_register #(
+      .WIDTH(35)
+    ) u_tag (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (allocated_here),
+      .d      (lookup_block),
+      .q      (slot_tag[s])
+    );
+  end
+
+  // RELEASE QUEUE
+  // Up to three releases enter in one cycle: the update's old entry, then the two merged entries
+  logic [2:0]  rel_push;
+  logic [48:0] rel_push_data [3];
+  logic [1:0]  rel_read;
+  logic [1:0]  rel_write;
+  logic [48:0] rel_entry [REL_DEPTH];
+  logic        rel_pop;
+
+  assign rel_push[0] = b_write && (map_state(b_old) == MAP_STORED);
+  assign rel_push[1] = merge_go && merge_even_release;
+  assign rel_push[2] = merge_go && merge_odd_release;
+  assign rel_push_data[0] = release_of(b_old);
+  assign rel_push_data[1] = release_of(merge_even_value);
+  assign rel_push_data[2] = release_of(merge_odd_value);
+  assign rel_pop = rel_valid && rel_ready;
+
+  for (genvar k = 0; k < REL_DEPTH; k++) begin : g_rel
+    logic [1:0]  offset;
+    logic        load;
+    logic [48:0] data;
+
+    assign offset = 2'(k) - rel_write;
+
+    always_comb begin
+      load = 1'b0;
+      data = rel_push_data[2];
+      if (rel_push[0] && (offset == 2'd0)) begin
+        load = 1'b1;
+        data = rel_push_data[0];
+      end else if (rel_push[1] && (offset == 2'(rel_push[0]))) begin
+        load = 1'b1;
+        data = rel_push_data[1];
+      end else if (rel_push[2] && (offset == 2'(rel_push[0]) + 2'(rel_push[1]))) begin
+        load = 1'b1;
+      end
+    end
+
+    cdf_load_register #(
+      .WIDTH(49)
+    ) u_entry (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (load),
+      .d      (data),
+      .q      (rel_entry[k])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_read <= '0;
+      rel_write <= '0;
+      rel_count <= '0;
+    end else begin
+      rel_write <= rel_write + 2'(rel_push[0]) + 2'(rel_push[1]) + 2'(rel_push[2]);
+      rel_read <= rel_read + 2'(rel_pop);
+      rel_count <= rel_count + 3'(rel_push[0]) + 3'(rel_push[1]) + 3'(rel_push[2]) - 3'(rel_pop);
+    end
+  end
+
+  assign rel_valid = (rel_count != 3'd0);
+  assign {rel_dst, rel_set, rel_way, rel_ptr} = rel_entry[rel_read];
+
+  // FORWARD AND RETURN QUEUES
+  logic         b_stored;
+  logic         fwd_push;
+  logic         fwd_pop;
+  logic         fwd_empty;
+  logic         fwd_full;
+  logic [111:0] fwd_head;
+  logic         ret_push;
+  logic         ret_pop;
+  logic         ret_empty;
+  logic         ret_full;
+  logic [5:0]   ret_head;
+
+  assign b_stored = map_state(b_old) == MAP_STORED;
+  assign fwd_push = b_valid && b_read_op && b_stored;
+  assign ret_push = b_valid && !(b_read_op && b_stored);
+  assign fwd_pop  = fwd_valid && fwd_ready;
+  assign ret_pop  = ret_valid && ret_ready;
+
+  cdf_fifo #(
+    .WIDTH(112),
+    .DEPTH(FWD_DEPTH)
+  ) u_fwd_queue (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .push     (fwd_push),
+    .push_data({map_owner(b_old), b_rid, b_addr, b_old}),
+    .pop      (fwd_pop),
+    .head_data(fwd_head),
+    .empty    (fwd_empty),
+    .full     (fwd_full)
+  );
+
+  cdf_fifo #(
+    .WIDTH(6),
+    .DEPTH(RET_DEPTH)
+  ) u_ret_queue (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .push     (ret_push),
+    .push_data({b_rid, b_read_op}),
+    .pop      (ret_pop),
+    .head_data(ret_head),
+    .empty    (ret_empty),
+    .full     (ret_full)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fwd_count <= '0;
+      ret_count <= '0;
+    end else begin
+      fwd_count <= fwd_count + 2'(fwd_push) - 2'(fwd_pop);
+      ret_count <= ret_count + 3'(ret_push) - 3'(ret_pop);
+    end
+  end
+
+  assign fwd_valid = !fwd_empty;
+  assign {fwd_dst, fwd_rid, fwd_addr, fwd_entry} = fwd_head;
+  assign ret_valid     = !ret_empty;
+  assign ret_rid       = ret_head[5:1];
+  assign ret_zero_line = ret_head[0];
+  assign ret_status    = ST_OK;
+
+  logic unused_signals;
+
+  assign unused_signals = ^{slice_id, even_bist_busy, odd_bist_busy, fwd_full, ret_full};
+
+endmodule

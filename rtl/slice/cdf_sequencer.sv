@@ -1,0 +1,646 @@
+// Media request sequencer: write-out buffer, ordered issue log, replay and response routing.
+module cdf_sequencer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [2:0]   slice_id,
+  input  logic [39:0]  region_base,
+
+  input  logic         wo_valid,
+  output logic         wo_ready,
+  input  logic [24:0]  wo_block,
+  input  logic [2:0]   wo_beat,
+  input  logic [255:0] wo_data,
+
+  input  logic         rd_valid,
+  output logic         rd_ready,
+  input  logic [24:0]  rd_block,
+  input  logic [1:0]   rd_id,
+  output logic         rd_rsp_valid,
+  output logic [1:0]   rd_rsp_id,
+  output logic [2:0]   rd_rsp_beat,
+  output logic [255:0] rd_rsp_data,
+
+  input  logic         fill_valid,
+  output logic         fill_ready,
+  input  logic [39:0]  fill_addr,
+  input  logic [3:0]   fill_slot,
+  output logic         fill_rsp_valid,
+  input  logic         fill_rsp_ready,
+  output logic [3:0]   fill_rsp_slot,
+  output logic [2:0]   fill_rsp_beat,
+  output logic [255:0] fill_rsp_data,
+
+  input  logic         wb_valid,
+  output logic         wb_ready,
+  input  logic [39:0]  wb_addr,
+  input  logic [2:0]   wb_beat,
+  input  logic [255:0] wb_data,
+  output logic         wb_acked,
+  output logic [39:0]  wb_acked_addr,
+
+  output logic         mreq_valid,
+  input  logic         mreq_ready,
+  output logic         mreq_write,
+  output logic [39:0]  mreq_addr,
+  output logic [7:0]   mreq_tag,
+  output logic [255:0] mreq_data,
+  output logic         mreq_last,
+  input  logic         mrsp_valid,
+  output logic         mrsp_ready,
+  input  logic [7:0]   mrsp_tag,
+  input  logic [255:0] mrsp_data,
+  input  logic         mrsp_last,
+  input  logic         mack_valid,
+  input  logic [4:0]   mack_id,
+  input  logic         media_replay,
+
+  output logic         writes_idle,
+  output logic         stat_replay
+);
+
+  // Read index: owner read ids 0..3, then fill slots 0..15
+  localparam int READS = 20;
+
+  function automatic logic [4:0] read_tag(logic [4:0] index);
+    return (index < 5'd4) ? index + 5'd2 : index + 5'd12;
+  endfunction
+
+  // WRITE-OUT BUFFER STATE
+  logic [1:0]   entry_busy;
+  logic [1:0]   entry_meta;                  // holds a metadata write-back
+  logic [1:0]   entry_loaded;                // all eight beats in
+  logic [1:0]   entry_pushed;                // entered the issue log
+  logic [1:0]   entry_acked;
+  logic [4:0]   entry_pos [2];
+  logic [39:0]  entry_addr [2];
+  logic [255:0] entry_beat [2][8];
+
+  logic wo_active;
+  logic wo_entry;
+  logic wb_active;
+  logic wb_entry;
+
+  // READ STATE
+  logic [READS-1:0] read_busy;
+  logic [4:0]       read_pos [READS];
+  logic [1:0]       read_wait [READS];       // earlier writes of the same block not yet acked
+  logic [2:0]       read_beat [READS];
+  logic [39:0]      read_addr [READS];
+
+  // ISSUE LOG
+  logic [31:0] log_live;
+  logic [31:0] log_write;
+  logic [4:0]  log_index [32];
+  logic [5:0]  head_ptr;
+  logic [5:0]  issue_ptr;
+  logic [5:0]  tail_ptr;
+
+  // REQUEST STAGES
+  logic        stage1_valid;
+  logic        stage1_write;
+  logic        stage1_base;                  // add the region base
+  logic [4:0]  stage1_index;
+  logic [39:0] stage1_addr;
+  logic        stage2_valid;
+  logic        stage2_write;
+  logic [4:0]  stage2_index;
+  logic [39:0] stage2_addr;
+  logic        log_full;
+  logic        stage2_push;
+  logic        stage1_move;
+  logic        stage1_open;
+
+  assign log_full    = (tail_ptr[5] != head_ptr[5]) && (tail_ptr[4:0] == head_ptr[4:0]);
+  assign stage2_push = stage2_valid && !log_full;
+  assign stage1_move = stage1_valid && (!stage2_valid || stage2_push);
+  assign stage1_open = !stage1_valid || stage1_move;
+
+  // REQUEST ARBITRATION
+  logic       free_any;
+  logic       free_entry;
+  logic [4:0] rd_index;
+  logic [4:0] fill_index;
+  logic [3:0] request;
+  logic [3:0] grant;
+  logic [1:0] turn;
+
+  assign free_any   = !(entry_busy[0] && entry_busy[1]);
+  assign free_entry = entry_busy[0];
+  assign rd_index   = {3'd0, rd_id};
+  assign fill_index = {1'b0, fill_slot} + 5'd4;
+
+  assign request[0] = wo_valid && !wo_active && (wo_beat == 3'd0) && free_any;
+  assign request[1] = wb_valid && !wb_active && (wb_beat == 3'd0) && free_any;
+  assign request[2] = rd_valid && !read_busy[rd_index];
+  assign request[3] = fill_valid && !read_busy[fill_index];
+
+  always_comb begin
+    grant = '0;
+    if (stage1_open) begin
+      for (int k = 3; k >= 0; k--) begin
+        if (request[2'(turn + 2'(k))]) begin
+          grant = 4'b0001 << (turn + 2'(k));
+        end
+      end
+    end
+  end
+
+  assign wo_ready   = wo_active || grant[0];
+  assign wb_ready   = wb_active || grant[1];
+  assign rd_ready   = grant[2];
+  assign fill_ready = grant[3];
+
+  // BEAT LOADING
+  logic wo_fire;
+  logic wb_fire;
+  logic wo_target;
+  logic wb_target;
+
+  assign wo_fire   = wo_valid && wo_ready;
+  assign wb_fire   = wb_valid && wb_ready;
+  assign wo_target = wo_active ? wo_entry : free_entry;
+  assign wb_target = wb_active ? wb_entry : free_entry;
+
+  // Both sources may load different entries in one cycle, so each entry selects its own source once
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic         from_owner;
+    logic [255:0] beat_in;
+
+    assign from_owner = wo_fire && (wo_target == 1'(e));
+    assign beat_in    = from_owner ? wo_data : wb_data;
+
+    for (genvar b = 0; b < 8; b++) begin : g_beat
+      logic load;
+
+      assign load = (from_owner && (wo_beat == 3'(b))) || (wb_fire && (wb_target == 1'(e)) && (wb_beat == 3'(b)));
+
+      cdf_load_register #(
+        .WIDTH(256)
+      ) u_beat (
+        .clk    (clk),
+        .scan_en(scan_en),
+        .load   (load),
+        .d      (beat_in),
+        .q      (entry_beat[e][b])
+      );
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+      wo_active <= 1'b0;
+      wo_entry <= 1'b0;
+      wb_active <= 1'b0;
+      wb_entry <= 1'b0;
+    end else begin
+      if (|grant) begin
+        turn <= turn + 2'd1;
+      end
+      if (wo_fire) begin
+        wo_active <= (wo_beat != 3'd7);
+        wo_entry <= wo_target;
+      end
+      if (wb_fire) begin
+        wb_active <= (wb_beat != 3'd7);
+        wb_entry <= wb_target;
+      end
+    end
+  end
+
+  // STAGE 1
+  logic        next_write;
+  logic        next_base;
+  logic [4:0]  next_index;
+  logic [39:0] next_addr;
+
+  always_comb begin
+    next_write = grant[0] || grant[1];
+    next_base  = grant[0] || grant[2];
+    next_index = {4'd0, free_entry};
+    next_addr  = wb_addr;
+    if (grant[0]) begin
+      next_addr = {15'd0, wo_block};
+    end else if (grant[2]) begin
+      next_index = rd_index;
+      next_addr  = {15'd0, rd_block};
+    end else if (grant[3]) begin
+      next_index = fill_index;
+      next_addr  = fill_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+    end else if (|grant) begin
+      stage1_valid <= 1'b1;
+    end else if (stage1_move) begin
+      stage1_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|grant) begin
+      stage1_write <= next_write;
+      stage1_base <= next_base;
+      stage1_index <= next_index;
+    end
+  end
+
+  cdf_load_register #(
+    .WIDTH(40)
+  ) u_stage1_addr (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (|grant),
+    .d      (next_addr),
+    .q      (stage1_addr)
+  );
+
+  // STAGE 2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+    end else if (stage1_move) begin
+      stage2_valid <= 1'b1;
+    end else if (stage2_push) begin
+      stage2_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage1_move) begin
+      stage2_write <= stage1_write;
+      stage2_index <= stage1_index;
+    end
+  end
+
+  cdf_load_register #(
+    .WIDTH(40)
+  ) u_stage2_addr (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (stage1_move),
+    .d      (stage1_base ? region_base + stage1_addr : stage1_addr),
+    .q      (stage2_addr)
+  );
+
+  // ACKNOWLEDGES
+  logic [1:0] ack_now;
+  logic [1:0] release_now;
+  logic       burst_active;
+  logic       burst_entry;
+  logic [2:0] burst_beat;
+
+  for (genvar e = 0; e < 2; e++) begin : g_ack
+    assign ack_now[e] = mack_valid && (mack_id == 5'(e)) && entry_busy[e] && entry_pushed[e] && !entry_acked[e];
+    assign release_now[e] = entry_busy[e] && entry_acked[e] && !(burst_active && (burst_entry == 1'(e)));
+  end
+
+  assign wb_acked      = |(ack_now & entry_meta);
+  assign wb_acked_addr = entry_addr[mack_id[0]];
+  assign writes_idle   = !(|entry_busy);
+
+  // Hazard check against writes already in the log; a write acked in this cycle no longer counts
+  logic [1:0] write_match;
+
+  for (genvar e = 0; e < 2; e++) begin : g_match
+    assign write_match[e] = entry_busy[e] && entry_pushed[e] && !entry_acked[e] && !ack_now[e]
+                            && (entry_addr[e] == stage2_addr);
+  end
+
+  // WRITE ENTRY STATE
+  for (genvar e = 0; e < 2; e++) begin : g_entry_state
+    logic pushed_here;
+
+    assign pushed_here = stage2_push && stage2_write && (stage2_index[0] == 1'(e));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_busy[e] <= 1'b0;
+        entry_meta[e] <= 1'b0;
+        entry_loaded[e] <= 1'b0;
+        entry_pushed[e] <= 1'b0;
+        entry_acked[e] <= 1'b0;
+      end else begin
+        if ((grant[0] || grant[1]) && (free_entry == 1'(e))) begin
+          entry_busy[e] <= 1'b1;
+          entry_meta[e] <= grant[1];
+          entry_loaded[e] <= 1'b0;
+          entry_pushed[e] <= 1'b0;
+          entry_acked[e] <= 1'b0;
+        end else if (release_now[e]) begin
+          entry_busy[e] <= 1'b0;
+        end
+        if ((wo_fire && (wo_target == 1'(e)) && (wo_beat == 3'd7))
+            || (wb_fire && (wb_target == 1'(e)) && (wb_beat == 3'd7))) begin
+          entry_loaded[e] <= 1'b1;
+        end
+        if (pushed_here) begin
+          entry_pushed[e] <= 1'b1;
+        end
+        if (ack_now[e]) begin
+          entry_acked[e] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pushed_here) begin
+        entry_pos[e] <= tail_ptr[4:0];
+      end
+    end
+
+    cdf_load_register #(
+      .WIDTH(40)
+    ) u_addr (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (pushed_here),
+      .d      (stage2_addr),
+      .q      (entry_addr[e])
+    );
+  end
+
+  // RESPONSE DECODE
+  logic [4:0] resp_id;
+  logic       resp_owner;
+  logic       resp_fill;
+  logic [4:0] resp_index;
+  logic       resp_live;
+  logic       resp_done;
+  logic [2:0] resp_beat;
+
+  assign resp_id    = mrsp_tag[4:0];
+  assign resp_owner = (resp_id >= 5'd2) && (resp_id <= 5'd5);
+  assign resp_fill  = resp_id[4];
+  assign resp_index = resp_fill ? {1'b0, resp_id[3:0]} + 5'd4 : resp_id - 5'd2;
+  assign resp_live  = mrsp_valid && (resp_owner || resp_fill) && read_busy[resp_index];
+  assign resp_done  = resp_live && mrsp_last;
+  assign resp_beat  = read_beat[resp_index];
+
+  assign rd_rsp_valid = resp_live && resp_owner;
+  assign rd_rsp_id    = resp_index[1:0];
+  assign rd_rsp_beat  = resp_beat;
+  assign rd_rsp_data  = mrsp_data;
+
+  // READ STATE UPDATE
+  for (genvar r = 0; r < READS; r++) begin : g_read
+    logic pushed_here;
+    logic granted_here;
+    logic answered_here;
+
+    assign pushed_here   = stage2_push && !stage2_write && (stage2_index == 5'(r));
+    assign granted_here  = (grant[2] && (rd_index == 5'(r))) || (grant[3] && (fill_index == 5'(r)));
+    assign answered_here = resp_live && (resp_index == 5'(r));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_busy[r] <= 1'b0;
+        read_wait[r] <= 2'b00;
+        read_beat[r] <= 3'd0;
+      end else begin
+        if (granted_here) begin
+          read_busy[r] <= 1'b1;
+        end else if (answered_here && mrsp_last) begin
+          read_busy[r] <= 1'b0;
+        end
+        if (pushed_here) begin
+          read_wait[r] <= write_match;
+        end else begin
+          read_wait[r] <= read_wait[r] & ~ack_now;
+        end
+        if (media_replay) begin
+          read_beat[r] <= 3'd0;
+        end else if (answered_here) begin
+          read_beat[r] <= mrsp_last ? 3'd0 : read_beat[r] + 3'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pushed_here) begin
+        read_pos[r] <= tail_ptr[4:0];
+      end
+    end
+
+    cdf_load_register #(
+      .WIDTH(40)
+    ) u_addr (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (pushed_here),
+      .d      (stage2_addr),
+      .q      (read_addr[r])
+    );
+  end
+
+  // ISSUE
+  logic [4:0] issue_slot;
+  logic       issue_pending;
+  logic       issue_live;
+  logic       issue_is_write;
+  logic [4:0] issue_index;
+  logic       out_open;
+  logic       issue_skip;
+  logic       start_write;
+  logic       start_read;
+  logic       next_beat;
+  logic       head_retire;
+
+  assign issue_slot     = issue_ptr[4:0];
+  assign issue_pending  = (issue_ptr != tail_ptr) && !burst_active && !media_replay;
+  assign issue_live     = log_live[issue_slot];
+
+  // The kind and index of the entry at the issue pointer are kept in flops, loaded from the entry the
+  // pointer moves to, so the issue decision starts from registers rather than from the log
+  logic [5:0] issue_next_ptr;
+  logic [5:0] issue_entry_next;
+
+  assign issue_next_ptr = issue_ptr + 6'd1;
+
+  always_comb begin
+    if (media_replay) begin
+      issue_entry_next = (stage2_push && (tail_ptr == head_ptr)) ? {stage2_write, stage2_index}
+                                                                 : {log_write[head_ptr[4:0]], log_index[head_ptr[4:0]]};
+    end else if (issue_skip || start_write || start_read) begin
+      issue_entry_next = (stage2_push && (tail_ptr == issue_next_ptr)) ? {stage2_write, stage2_index}
+                                                                       : {log_write[issue_next_ptr[4:0]],
+                                                                          log_index[issue_next_ptr[4:0]]};
+    end else begin
+      issue_entry_next = (stage2_push && (tail_ptr == issue_ptr)) ? {stage2_write, stage2_index}
+                                                                  : {issue_is_write, issue_index};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_is_write <= 1'b0;
+      issue_index <= '0;
+    end else begin
+      {issue_is_write, issue_index} <= issue_entry_next;
+    end
+  end
+  assign out_open       = !mreq_valid || mreq_ready;
+  assign issue_skip     = issue_pending && !issue_live;
+  assign start_write    = issue_pending && issue_live && issue_is_write && entry_loaded[issue_index[0]] && out_open;
+  assign start_read     = issue_pending && issue_live && !issue_is_write && (read_wait[issue_index] == 2'b00)
+                          && out_open;
+  assign next_beat      = burst_active && out_open && !media_replay;
+  assign head_retire    = (head_ptr != issue_ptr) && !log_live[head_ptr[4:0]] && !media_replay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_ptr <= '0;
+      issue_ptr <= '0;
+      tail_ptr <= '0;
+    end else begin
+      if (stage2_push) begin
+        tail_ptr <= tail_ptr + 6'd1;
+      end
+      if (media_replay) begin
+        issue_ptr <= head_ptr;
+      end else if (issue_skip || start_write || start_read) begin
+        issue_ptr <= issue_next_ptr;
+      end
+      if (head_retire) begin
+        head_ptr <= head_ptr + 6'd1;
+      end
+    end
+  end
+
+  // Log entries leave on their write's acknowledge or their read's last beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_live <= '0;
+    end else begin
+      for (int k = 0; k < 32; k++) begin
+        if (stage2_push && (tail_ptr[4:0] == 5'(k))) begin
+          log_live[k] <= 1'b1;
+        end else if ((ack_now[0] && (entry_pos[0] == 5'(k))) || (ack_now[1] && (entry_pos[1] == 5'(k)))
+                     || (resp_done && (read_pos[resp_index] == 5'(k)))) begin
+          log_live[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_push) begin
+      log_write[tail_ptr[4:0]] <= stage2_write;
+      log_index[tail_ptr[4:0]] <= stage2_index;
+    end
+  end
+
+  // MEDIA REQUEST REGISTER
+  // A write burst starts with its header alone and sends beat 0 in the next cycle, so the 2048-bit beat
+  // select comes from flops rather than from the issue decision; this costs one idle cycle per burst.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mreq_valid <= 1'b0;
+      mreq_write <= 1'b0;
+      mreq_last <= 1'b0;
+      burst_active <= 1'b0;
+      burst_entry <= 1'b0;
+      burst_beat <= 3'd0;
+    end else if (media_replay) begin
+      mreq_valid <= 1'b0;
+      burst_active <= 1'b0;
+    end else begin
+      if (start_read || next_beat) begin
+        mreq_valid <= 1'b1;
+      end else if (mreq_ready) begin
+        mreq_valid <= 1'b0;
+      end
+      if (start_write) begin
+        mreq_write <= 1'b1;
+        burst_active <= 1'b1;
+        burst_entry <= issue_index[0];
+        burst_beat <= 3'd0;
+      end else if (start_read) begin
+        mreq_write <= 1'b0;
+        mreq_last <= 1'b1;
+      end else if (next_beat) begin
+        mreq_last <= (burst_beat == 3'd7);
+        burst_active <= (burst_beat != 3'd7);
+        burst_beat <= burst_beat + 3'd1;
+      end
+    end
+  end
+
+  logic [47:0] header_next;
+
+  assign header_next = issue_is_write ? {entry_addr[issue_index[0]], slice_id, 4'd0, issue_index[0]}
+                                      : {read_addr[issue_index], slice_id, read_tag(issue_index)};
+
+  cdf_load_register #(
+    .WIDTH(48)
+  ) u_header (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (start_write || start_read),
+    .d      (header_next),
+    .q      ({mreq_addr, mreq_tag})
+  );
+
+  cdf_load_register #(
+    .WIDTH(256)
+  ) u_data (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (next_beat),
+    .d      (entry_beat[burst_entry][burst_beat]),
+    .q      (mreq_data)
+  );
+
+  // FILL RESPONSES
+  // A fill beat that the home cannot take waits here; ready drops while this queue or the edge register
+  // holds one, which bounds the queue at two beats despite the registered ready.
+  logic         fill_beat_in;
+  logic         fill_queue_empty;
+  logic         fill_queue_full;
+  logic         fill_queue_push;
+  logic         fill_queue_pop;
+  logic [262:0] fill_queue_head;
+
+  assign fill_beat_in    = resp_live && resp_fill;
+  assign fill_queue_pop  = !fill_queue_empty && fill_rsp_ready;
+  assign fill_queue_push = fill_beat_in && !(fill_queue_empty && fill_rsp_ready);
+
+  cdf_fifo #(
+    .WIDTH(263),
+    .DEPTH(2)
+  ) u_fill_queue (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .push     (fill_queue_push),
+    .push_data({resp_id[3:0], resp_beat, mrsp_data}),
+    .pop      (fill_queue_pop),
+    .head_data(fill_queue_head),
+    .empty    (fill_queue_empty),
+    .full     (fill_queue_full)
+  );
+
+  assign fill_rsp_valid = !fill_queue_empty || fill_beat_in;
+  assign fill_rsp_slot  = fill_queue_empty ? resp_id[3:0] : fill_queue_head[262:259];
+  assign fill_rsp_beat  = fill_queue_empty ? resp_beat : fill_queue_head[258:256];
+  assign fill_rsp_data  = fill_queue_empty ? mrsp_data : fill_queue_head[255:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mrsp_ready <= 1'b0;
+    end else begin
+      mrsp_ready <= fill_queue_empty && !(mrsp_valid && resp_fill);
+    end
+  end
+
+  assign stat_replay = media_replay;
+
+  logic unused_inputs;
+
+  assign unused_inputs = fill_queue_full ^ (^mrsp_tag[7:5]);
+
+endmodule

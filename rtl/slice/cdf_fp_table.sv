@@ -119,6 +119,7 @@ module cdf_fp_table (
   } release_state_t;
 
   release_state_t release_state;
+  logic [3:0]     release_same;        // in-flight count update of the released entry
   logic [7:0]     release_set;
   logic [1:0]     release_way;
   logic [35:0]    release_ptr;
@@ -339,7 +340,6 @@ module cdf_fp_table (
   logic       release_write_now;
   logic       entry_write_now;
   logic       release_read_now;
-  logic       release_set_busy;
 
   always_comb begin
     write_candidates = entry_valid & entry_write & ~entry_cancelled;
@@ -349,19 +349,13 @@ module cdf_fp_table (
         write_pick = 2'(n);
       end
     end
-    release_set_busy = 1'b0;
-    for (int n = 0; n < 4; n++) begin
-      if (entry_valid[n] && (entry_set[n] == release_set)) begin
-        release_set_busy = 1'b1;
-      end
-    end
   end
 
   // A release read would replace the read data that S2 still uses, so none is issued while S1 holds a line
   assign release_write_now = !clearing && write_slot && (release_state == RELEASE_WRITE);
   assign entry_write_now = !clearing && write_slot && !release_write_now && (|write_candidates);
   assign release_read_now = !clearing && write_slot && !release_write_now && !(|write_candidates)
-                            && (release_state == RELEASE_WAIT) && !s1_valid && !release_set_busy;
+                            && (release_state == RELEASE_WAIT) && !s1_valid;
 
   always_comb begin
     way_ce = '0;
@@ -402,6 +396,7 @@ module cdf_fp_table (
   logic [3:0] unclaim;
   logic [3:0] cleanup;
   logic [3:0] s1_same;
+  logic [3:0] release_take;
   logic [3:0] ptr_load;
   logic [3:0][43:0] ptr_next;
 
@@ -429,11 +424,15 @@ module cdf_fp_table (
       end
     end
     for (int n = 0; n < 4; n++) begin
-      ptr_load[n] = (setup[n] && way_hit_any && !pending_any) || placed[n] || (resolve[n] && !resolve_failed[n]);
+      release_take[n] = release_write_now && release_same[n] && entry_live[n];
+      ptr_load[n] = (setup[n] && way_hit_any && !pending_any) || placed[n] || (resolve[n] && !resolve_failed[n])
+                    || release_take[n];
       if (placed[n]) begin
         ptr_next[n] = {8'd1, place_ptr};
       end else if (resolve[n]) begin
         ptr_next[n] = {8'd2, entry_ptr[entry_claim[n]]};
+      end else if (release_take[n]) begin
+        ptr_next[n] = {entry_count[n] - 8'd1, entry_ptr[n]};
       end else begin
         ptr_next[n] = {hit_entry[43:36] + 8'd1, hit_entry[35:0]};
       end
@@ -597,6 +596,16 @@ module cdf_fp_table (
     if (release_state == RELEASE_CHECK) begin
       release_pfp <= release_entry[62:44];
       release_count <= release_left;
+    end
+  end
+
+  // A release does not wait for the in-flight entries of its set, because the home can hold back the
+  // media data they wait for. A count update of the released entry takes the decrement as well, so its
+  // later write keeps it. No entry write falls between the release read and the release write.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      release_same[n] <= entry_live[n] && entry_ptr_known[n] && (entry_set[n] == release_set)
+                         && (entry_way[n] == release_way) && (entry_ptr[n] == release_ptr);
     end
   end
 

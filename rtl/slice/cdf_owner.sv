@@ -75,11 +75,10 @@ module cdf_owner (
 
   // PACKER RESULT
   logic        done_valid;
-  logic        done_ready;
   logic        done_nospace;
   logic [35:0] done_ptr;
   logic        pack_done;
-  logic        upd_free;
+  logic        nospace_valid;
   logic        nospace_ready;
 
   // INTAKE
@@ -90,9 +89,10 @@ module cdf_owner (
   logic [1:0] meta_count;
   logic       compress_hold;
   logic       packer_bist_busy;
+  logic       outcome_room;
 
   assign wr_zero = (wr_data == '0);
-  assign wr_ready = lookup_ready && (meta_count != 2'd2) && !compress_hold && !packer_bist_busy;
+  assign wr_ready = lookup_ready && (meta_count != 2'd2) && !compress_hold && !packer_bist_busy && outcome_room;
   assign accept = wr_valid && wr_ready;
 
   // FINGERPRINT TABLE
@@ -438,7 +438,7 @@ module cdf_owner (
     end
   end
 
-  assign pack_done = done_valid && done_ready;
+  assign pack_done = done_valid;
   assign stage_done = pack_done && (pack_source == SOURCE_PACK_STAGE);
   assign confirm_pack_done[0] = pack_done && (pack_source == 2'd1);
   assign confirm_pack_done[1] = pack_done && (pack_source == 2'd2);
@@ -468,9 +468,6 @@ module cdf_owner (
   logic             packer_bist_done;
   logic             packer_bist_fail;
 
-  assign upd_free = !upd_valid || upd_ready;
-  assign done_ready = done_nospace ? nospace_ready : upd_free;
-
   cdf_packer u_packer (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -481,7 +478,7 @@ module cdf_owner (
     .line_size       (pack_size),
     .line_bytes      (pack_bytes),
     .done_valid      (done_valid),
-    .done_ready      (done_ready),
+    .done_ready      (1'b1),
     .done_nospace    (done_nospace),
     .done_ptr        (done_ptr),
     .fetch_valid     (packer_fetch_valid),
@@ -577,9 +574,9 @@ module cdf_owner (
     .fetch_out_class(fetch_out_class),
     .fetch_out_bytes(fetch_out_bytes),
     .read_ready     (service_read_ready),
-    .nospace_valid  (done_valid && done_nospace),
+    .nospace_valid  (nospace_valid),
     .nospace_ready  (nospace_ready),
-    .nospace_rid    (pack_rid),
+    .nospace_rid    (upd_rid),
     .ret_valid      (ret_valid),
     .ret_ready      (ret_ready),
     .ret_rid        (ret_rid),
@@ -587,65 +584,81 @@ module cdf_owner (
     .ret_data       (ret_data)
   );
 
-  // UPDATE REGISTER
-  // Packer results go first, then confirmed duplicates, then zero lines
-  logic        packer_upd;
-  logic        upd_load;
-  logic        upd_clock;
-  logic [2:0]  upd_dst_next;
-  logic [4:0]  upd_rid_next;
-  logic [39:0] upd_addr_next;
-  logic [63:0] upd_entry_next;
+  // OUTCOME QUEUE
+  // Every accepted write owns a place here until its update or NOSPACE return leaves, so a decided line
+  // writes its way and clears its in-flight entry without waiting for an update credit. Releases would
+  // otherwise deadlock against the home, which stops taking updates while its release output is full.
+  localparam int OUTCOME_DEPTH = 4;
+  localparam int OUTCOME_W = 96;   // nospace, zero, dst, rid, addr, ptr, set, way
 
-  assign packer_upd = done_valid && !done_nospace;
-  assign confirm_upd_grant = upd_free && !packer_upd && confirm_upd_request;
-  assign zero_grant = upd_free && !packer_upd && !confirm_upd_request;
-  assign upd_load = upd_free && (packer_upd || confirm_upd_request || zero_request);
+  logic                 outcome_push;
+  logic                 outcome_pop;
+  logic                 outcome_empty;
+  logic                 outcome_full;
+  logic [2:0]           outcome_owed;
+  logic [OUTCOME_W-1:0] outcome_next;
+  logic [OUTCOME_W-1:0] outcome_head;
+  logic                 head_nospace;
+  logic                 head_zero;
+  logic [35:0]          head_ptr;
+  logic [7:0]           head_set;
+  logic [1:0]           head_way;
+
+  assign confirm_upd_grant = !done_valid && confirm_upd_request;
+  assign zero_grant = !done_valid && !confirm_upd_request;
+  assign outcome_push = done_valid || confirm_upd_request || zero_request;
   assign stat_dedup = confirm_upd_grant;
 
+  // packer first, then duplicates, then zero lines
   always_comb begin
-    if (packer_upd) begin
-      upd_dst_next = pack_home;
-      upd_rid_next = pack_rid;
-      upd_addr_next = pack_addr;
-      upd_entry_next = make_map_entry(MAP_STORED, slice_id, done_ptr, pack_set, pack_way);
+    if (done_valid) begin
+      outcome_next = {done_nospace, 1'b0, pack_home, pack_rid, pack_addr, done_ptr, pack_set, pack_way};
     end else if (confirm_upd_request) begin
-      upd_dst_next = confirm_upd_home;
-      upd_rid_next = confirm_upd_rid;
-      upd_addr_next = confirm_upd_addr;
-      upd_entry_next = make_map_entry(MAP_STORED, slice_id, confirm_upd_ptr, confirm_upd_set, confirm_upd_way);
+      outcome_next = {2'b00, confirm_upd_home, confirm_upd_rid, confirm_upd_addr, confirm_upd_ptr,
+                      confirm_upd_set, confirm_upd_way};
     end else begin
-      upd_dst_next = meta_home[meta_read];
-      upd_rid_next = meta_rid[meta_read];
-      upd_addr_next = meta_addr[meta_read];
-      upd_entry_next = make_map_entry(MAP_ZERO, slice_id, '0, '0, '0);
+      outcome_next = {2'b01, meta_home[meta_read], meta_rid[meta_read], meta_addr[meta_read], 46'd0};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      upd_valid <= 1'b0;
-    end else if (upd_free) begin
-      upd_valid <= packer_upd || confirm_upd_request || zero_request;
-    end
-  end
-
-  cdf_clock_gate u_upd_gate (
+  cdf_fifo #(
+    .WIDTH(OUTCOME_W),
+    .DEPTH(OUTCOME_DEPTH)
+  ) u_outcome (
     .clk      (clk),
-    .enable   (upd_load),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .gated_clk(upd_clock)
+    .push     (outcome_push),
+    .push_data(outcome_next),
+    .pop      (outcome_pop),
+    .head_data(outcome_head),
+    .empty    (outcome_empty),
+    .full     (outcome_full)
   );
 
-  always_ff @(posedge upd_clock) begin
-    upd_dst <= upd_dst_next;
-    upd_rid <= upd_rid_next;
-    upd_addr <= upd_addr_next;
-    upd_entry <= upd_entry_next;
+  assign {head_nospace, head_zero, upd_dst, upd_rid, upd_addr, head_ptr, head_set, head_way} = outcome_head;
+  assign upd_valid = !outcome_empty && !head_nospace;
+  assign upd_entry = make_map_entry(head_zero ? MAP_ZERO : MAP_STORED, slice_id, head_ptr, head_set, head_way);
+  assign nospace_valid = !outcome_empty && head_nospace;
+  assign outcome_pop = (upd_valid && upd_ready) || (nospace_valid && nospace_ready);
+
+  // Count from the accept, because lines still in the pipeline push without looking at the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outcome_owed <= '0;
+    end else begin
+      outcome_owed <= outcome_owed + 3'(accept) - 3'(outcome_pop);
+    end
   end
+
+  assign outcome_room = (outcome_owed != 3'(OUTCOME_DEPTH));
 
   // BIST
   assign bist_done = table_bist_done && packer_bist_done;
   assign bist_fail = {packer_bist_fail, table_bist_fail};
+
+  logic unused_outcome;
+
+  assign unused_outcome = outcome_full;
 
 endmodule

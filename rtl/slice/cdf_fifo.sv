@@ -1,4 +1,4 @@
-// Small first-in first-out queue of flops that shifts towards entry 0, so the head comes straight from a flop.
+// Small first-in first-out queue of flops with the head held in its own register.
 module cdf_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 2
@@ -15,59 +15,84 @@ module cdf_fifo #(
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int BEHIND  = DEPTH - 1;                        // entries queued behind the head
+  localparam int PTR_W   = (BEHIND > 1) ? $clog2(BEHIND) : 1;
+
+  function automatic logic [PTR_W-1:0] next_ptr(logic [PTR_W-1:0] ptr);
+    return (ptr == PTR_W'(BEHIND - 1)) ? '0 : ptr + 1'b1;
+  endfunction
 
   logic [COUNT_W-1:0] count;
-  logic [COUNT_W-1:0] write_slot;          // entry that a push writes
-  logic [WIDTH-1:0]   entry [DEPTH];
+  logic               behind_empty;
+  logic               head_load;
+  logic               behind_push;
+  logic               behind_pop;
+  logic [PTR_W-1:0]   read_ptr;
+  logic [PTR_W-1:0]   write_ptr;
+  logic [WIDTH-1:0]   behind [BEHIND];
 
-  assign empty     = (count == '0);
-  assign full      = (count == COUNT_W'(DEPTH));
-  assign head_data = entry[0];
-  assign write_slot = pop ? count - 1'b1 : count;
+  assign empty        = (count == '0);
+  assign full         = (count == COUNT_W'(DEPTH));
+  assign behind_empty = (count <= COUNT_W'(1));
+
+  // Pop reaches only load enables and the few pointer flops, never a data select
+  assign head_load   = pop || (empty && push);
+  assign behind_pop  = pop && !behind_empty;
+  assign behind_push = push && !(empty || ((count == COUNT_W'(1)) && pop));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      read_ptr <= '0;
+      write_ptr <= '0;
     end else begin
       count <= count + COUNT_W'(push) - COUNT_W'(pop);
+      if (behind_pop) begin
+        read_ptr <= next_ptr(read_ptr);
+      end
+      if (behind_push) begin
+        write_ptr <= next_ptr(write_ptr);
+      end
     end
   end
 
   // STORAGE
-  // Entries 32 bits wide or more load through clock gates
-  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic             take_push;
-    logic             load;
-    logic [WIDTH-1:0] next;
-
-    assign take_push = push && (write_slot == COUNT_W'(k));
-    assign load      = take_push || (pop && (COUNT_W'(k + 1) < count));
-
-    if (k == DEPTH - 1) begin : g_last
-      assign next = push_data;
-    end else begin : g_inner
-      assign next = take_push ? push_data : entry[k + 1];
-    end
-
-    if (WIDTH >= 32) begin : g_gated
+  // Banks 32 bits wide or more load through clock gates
+  if (WIDTH >= 32) begin : g_gated
+    for (genvar k = 0; k < BEHIND; k++) begin : g_behind
       cdf_load_register #(
         .WIDTH(WIDTH)
       ) u_entry (
         .clk    (clk),
         .scan_en(scan_en),
-        .load   (load),
-        .d      (next),
-        .q      (entry[k])
+        .load   (behind_push && (write_ptr == PTR_W'(k))),
+        .d      (push_data),
+        .q      (behind[k])
       );
-    end else begin : g_plain
-      logic unused_scan_en;
+    end
 
-      assign unused_scan_en = scan_en;
+    cdf_load_register #(
+      .WIDTH(WIDTH)
+    ) u_head (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (head_load),
+      .d      (behind_empty ? push_data : behind[read_ptr]),
+      .q      (head_data)
+    );
+  end else begin : g_plain
+    logic unused_scan_en;
 
-      always_ff @(posedge clk) begin
-        if (load) begin
-          entry[k] <= next;
+    assign unused_scan_en = scan_en;
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < BEHIND; k++) begin
+        if (behind_push && (write_ptr == PTR_W'(k))) begin
+          behind[k] <= push_data;
         end
+      end
+      if (head_load) begin
+        head_data <= behind_empty ? push_data : behind[read_ptr];
       end
     end
   end

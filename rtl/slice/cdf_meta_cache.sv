@@ -94,6 +94,7 @@ module cdf_meta_cache
   logic [SLOTS-1:0] slot_fill_request;       // fill not yet handed to the sequencer
   logic [SLOTS-1:0] slot_wb_pending;         // write-back not yet acked
   logic [31:0]      slot_present [SLOTS];    // entry holds its current value in the macro
+  logic [SLOTS-1:0] slot_cleared;            // allocated last cycle, present bits cleared now
   logic [3:0]       slot_next_beat [SLOTS];  // next fill beat to merge
 
   // MACRO PORTS
@@ -108,18 +109,16 @@ module cdf_meta_cache
   logic [63:0] odd_wdata;
   logic [63:0] odd_rdata;
 
-  // STAGE A (two ops between lookup and macro access)
+  // STAGE A (two ops between lookup and macro access, entry 0 is the head)
   logic [1:0]  a_valid;
   logic [1:0]  a_present;               // entry present in the macro, tracked while waiting
   logic [1:0]  a_read;
-  logic        a_head;
-  logic        a_tail;
   logic [4:0]  a_rid [2];
   logic [3:0]  a_slot [2];
   logic [39:0] a_addr [2];
   logic [63:0] a_entry [2];
 
-  // STAGE B (macro result)
+  // STAGE B (macro access)
   logic        b_valid;
   logic        b_read_op;
   logic        b_sram_read;
@@ -130,16 +129,27 @@ module cdf_meta_cache
   logic [39:0] b_addr;
   logic [63:0] b_entry;
   logic        b_write;
-  logic [63:0] b_old;
 
   assign b_write = b_valid && !b_read_op && b_sram_read;
-  assign b_old   = b_parity ? odd_rdata : even_rdata;
+
+  // STAGE C (macro result)
+  logic        c_valid;
+  logic        c_read_op;
+  logic        c_write;
+  logic        c_parity;
+  logic [3:0]  c_slot;
+  logic [4:0]  c_rid;
+  logic [39:0] c_addr;
+  logic [63:0] c_old;
+
+  assign c_old = c_parity ? odd_rdata : even_rdata;
 
   // WAITING READS
   logic [3:0] wait_valid;
   logic [4:0] wait_rid [4];
   logic [3:0] wait_slot [4];
   logic [4:0] wait_index [4];
+  logic [3:0] wait_filling;                // slot still filling, one cycle late
   logic [2:0] read_count;                  // READs in stage A or waiting
 
   // WRITE-BACK ENGINE
@@ -149,10 +159,12 @@ module cdf_meta_cache
     WB_ADDRESS,
     WB_FIRST_A,
     WB_FIRST_B,
+    WB_FIRST_C,
     WB_CAPTURE,
     WB_OFFER_FIRST,
     WB_READ_A,
     WB_READ_B,
+    WB_READ_C,
     WB_OFFER
   } wb_state_t;
 
@@ -174,6 +186,7 @@ module cdf_meta_cache
   logic [255:0] merge_data;
   logic [4:0]   merge_even_index;
   logic [4:0]   merge_odd_index;
+  logic [3:0]   merge_present;           // present bits of the beat's four entries
   logic         merge_go;
 
   // SWEEP (FLUSH and DROP)
@@ -188,7 +201,7 @@ module cdf_meta_cache
   logic [1:0] fwd_count;
   logic [2:0] ret_count;
   logic [2:0] rel_level;
-  logic [1:0] fwd_level;
+  logic [2:0] fwd_level;
   logic [2:0] ret_level;
 
   // LOOKUP
@@ -250,6 +263,7 @@ module cdf_meta_cache
                         || (wait_valid[2] && (wait_slot[2] == 4'(s))) || (wait_valid[3] && (wait_slot[3] == 4'(s)));
     assign merge_on[s]  = merge_valid && (merge_slot == 4'(s));
     assign slot_busy[s] = in_stage_a || in_wait || merge_on[s] || (b_valid && (b_slot == 4'(s)))
+                          || (c_write && (c_slot == 4'(s)))
                           || ((wb_state != WB_IDLE) && (wb_slot == 4'(s)));
     assign slot_free[s]  = !slot_valid[s] && !slot_busy[s];
     assign slot_clean[s] = slot_valid[s] && !slot_dirty[s] && !slot_filling[s] && !slot_wb_pending[s]
@@ -311,16 +325,16 @@ module cdf_meta_cache
   logic        a_go;
   logic        a_pop;
 
-  assign head_valid    = a_valid[a_head];
-  assign head_read     = a_read[a_head];
-  assign head_rid      = a_rid[a_head];
-  assign head_slot     = a_slot[a_head];
-  assign head_addr     = a_addr[a_head];
-  assign head_entry    = a_entry[a_head];
+  assign head_valid    = a_valid[0];
+  assign head_read     = a_read[0];
+  assign head_rid      = a_rid[0];
+  assign head_slot     = a_slot[0];
+  assign head_addr     = a_addr[0];
+  assign head_entry    = a_entry[0];
   assign head_index    = head_addr[4:0];
   assign head_parity   = head_index[0];
   assign head_row      = {head_slot, head_index[4:1]};
-  assign head_present  = a_present[a_head];
+  assign head_present  = a_present[0];
   assign head_to_table = head_valid && head_read && !head_present;
 
   // An update waits behind every READ of its entry that is still waiting for the fill
@@ -343,7 +357,7 @@ module cdf_meta_cache
   logic        upd_direct;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_present_lookup
-    assign present_column[s]  = slot_present[s][lookup_addr[4:0]];
+    assign present_column[s]  = slot_present[s][lookup_addr[4:0]] && !slot_cleared[s];
     assign present_set_now[s] = (upd_direct && (head_slot == 4'(s)) && (head_index == lookup_addr[4:0]))
                                 || (merge_go && (merge_slot == 4'(s))
                                     && ((merge_even_index == lookup_addr[4:0]) || (merge_odd_index == lookup_addr[4:0])));
@@ -351,65 +365,80 @@ module cdf_meta_cache
 
   assign lookup_present = |(lookup_match & (present_column | present_set_now));
 
-  for (genvar k = 0; k < 2; k++) begin : g_stage_a
-    logic load;
-    logic set_here;
+  // The head refills from the second entry or straight from the lookup, and a_pop drives only load enables
+  logic head_open;
+  logic lookup_to_head;
+  logic lookup_to_tail;
+  logic [1:0] set_here;
 
-    assign load     = lookup_accept && (a_tail == 1'(k));
-    assign set_here = (upd_direct && (head_slot == a_slot[k]) && (head_index == a_addr[k][4:0]))
-                      || (merge_go && (merge_slot == a_slot[k])
-                          && ((merge_even_index == a_addr[k][4:0]) || (merge_odd_index == a_addr[k][4:0])));
+  assign head_open      = a_pop || !a_valid[0];
+  assign lookup_to_head = lookup_accept && head_open && !a_valid[1];
+  assign lookup_to_tail = lookup_accept && !lookup_to_head;
 
-    always_ff @(posedge clk) begin
-      if (load) begin
-        a_present[k] <= lookup_present;
-      end else begin
-        a_present[k] <= a_present[k] || set_here;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        a_valid[k] <= 1'b0;
-      end else if (load) begin
-        a_valid[k] <= 1'b1;
-      end else if (a_pop && (a_head == 1'(k))) begin
-        a_valid[k] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (load) begin
-        a_read[k] <= pick_read;
-        a_rid[k] <= pick_read ? rdq_rid : upd_rid;
-        a_slot[k] <= target_slot;
-      end
-    end
-
-    cdf_load_register #(
-      .WIDTH(104)
-    ) u_payload (
-      .clk    (clk),
-      .scan_en(scan_en),
-      .load   (load),
-      .d      ({lookup_addr, upd_entry}),
-      .q      ({a_addr[k], a_entry[k]})
-    );
+  for (genvar k = 0; k < 2; k++) begin : g_stage_a_set
+    assign set_here[k] = (upd_direct && (head_slot == a_slot[k]) && (head_index == a_addr[k][4:0]))
+                         || (merge_go && (merge_slot == a_slot[k])
+                             && ((merge_even_index == a_addr[k][4:0]) || (merge_odd_index == a_addr[k][4:0])));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_head <= 1'b0;
-      a_tail <= 1'b0;
+      a_valid <= '0;
     end else begin
-      if (lookup_accept) begin
-        a_tail <= !a_tail;
+      if (head_open) begin
+        a_valid[0] <= a_valid[1] || lookup_accept;
       end
-      if (a_pop) begin
-        a_head <= !a_head;
+      if (lookup_to_tail) begin
+        a_valid[1] <= 1'b1;
+      end else if (head_open) begin
+        a_valid[1] <= 1'b0;
       end
     end
   end
+
+  // head
+  always_ff @(posedge clk) begin
+    if (head_open) begin
+      a_present[0] <= a_valid[1] ? (a_present[1] || set_here[1]) : lookup_present;
+      a_read[0] <= a_valid[1] ? a_read[1] : pick_read;
+      a_rid[0] <= a_valid[1] ? a_rid[1] : (pick_read ? rdq_rid : upd_rid);
+      a_slot[0] <= a_valid[1] ? a_slot[1] : target_slot;
+    end else begin
+      a_present[0] <= a_present[0] || set_here[0];
+    end
+  end
+
+  cdf_load_register #(
+    .WIDTH(104)
+  ) u_head_payload (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (head_open),
+    .d      (a_valid[1] ? {a_addr[1], a_entry[1]} : {lookup_addr, upd_entry}),
+    .q      ({a_addr[0], a_entry[0]})
+  );
+
+  // second entry
+  always_ff @(posedge clk) begin
+    if (lookup_to_tail) begin
+      a_present[1] <= lookup_present;
+      a_read[1] <= pick_read;
+      a_rid[1] <= pick_read ? rdq_rid : upd_rid;
+      a_slot[1] <= target_slot;
+    end else begin
+      a_present[1] <= a_present[1] || set_here[1];
+    end
+  end
+
+  cdf_load_register #(
+    .WIDTH(104)
+  ) u_tail_payload (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (lookup_to_tail),
+    .d      ({lookup_addr, upd_entry}),
+    .q      ({a_addr[1], a_entry[1]})
+  );
 
   // MACRO ARBITRATION
   // Order: pending update write, write-back engine, fill merge, waiting READ, stage A
@@ -426,14 +455,15 @@ module cdf_meta_cache
   assign merge_odd_index    = {merge_beat, merge_half, 1'b1};
   assign merge_even_value   = merge_half ? merge_data[191:128] : merge_data[63:0];
   assign merge_odd_value    = merge_half ? merge_data[255:192] : merge_data[127:64];
-  assign merge_even_write   = !slot_present[merge_slot][merge_even_index];
-  assign merge_odd_write    = !slot_present[merge_slot][merge_odd_index];
+  assign merge_even_write   = !merge_present[{merge_half, 1'b0}];
+  assign merge_odd_write    = !merge_present[{merge_half, 1'b1}];
   assign merge_even_release = !merge_even_write && (map_state(merge_even_value) == MAP_STORED);
   assign merge_odd_release  = !merge_odd_write && (map_state(merge_odd_value) == MAP_STORED);
 
-  assign rel_level = rel_count + 3'(b_write);
-  assign fwd_level = fwd_count + 2'(b_valid && b_read_op);
-  assign ret_level = ret_count + 3'(b_valid);
+  // Stages B and C both push into the output queues after the choice and are counted here
+  assign rel_level = rel_count + 3'(b_write) + 3'(c_write);
+  assign fwd_level = 3'(fwd_count) + 3'(b_valid && b_read_op) + 3'(c_valid && c_read_op);
+  assign ret_level = ret_count + 3'(b_valid) + 3'(c_valid);
 
   // The merge asks for room for two releases whatever it finds, which keeps its decision shallow
   assign merge_go = merge_valid && !engine_hold
@@ -454,7 +484,7 @@ module cdf_meta_cache
   always_comb begin
     wait_pick = '0;
     for (int k = 3; k >= 0; k--) begin
-      wait_eligible[k] = wait_valid[k] && !slot_filling[wait_slot[k]];
+      wait_eligible[k] = wait_valid[k] && !wait_filling[k];
       if (wait_eligible[k]) begin
         wait_pick = 2'(k);
       end
@@ -464,7 +494,7 @@ module cdf_meta_cache
   assign wait_any    = |wait_eligible;
   assign wait_parity = wait_index[wait_pick][0];
   assign wait_go     = wait_any && !(wait_parity ? odd_taken : even_taken)
-                       && (fwd_level < 2'(FWD_DEPTH)) && (ret_level < 3'(RET_DEPTH));
+                       && (fwd_level < 3'(FWD_DEPTH)) && (ret_level < 3'(RET_DEPTH));
 
   // Stage A yields to any eligible waiting READ, even one that cannot go in this cycle
   logic head_rel_room;
@@ -473,7 +503,7 @@ module cdf_meta_cache
   assign a_go = head_valid && !head_to_table && !head_blocked && !wait_any
                 && !(head_parity ? odd_taken : even_taken)
                 && (ret_level < 3'(RET_DEPTH))
-                && (head_read ? (fwd_level < 2'(FWD_DEPTH)) : (!head_present || head_rel_room));
+                && (head_read ? (fwd_level < 3'(FWD_DEPTH)) : (!head_present || head_rel_room));
 
   // MACRO PORTS
   always_comb begin
@@ -534,13 +564,59 @@ module cdf_meta_cache
   logic odd_bist_busy;
   logic odd_bist_done;
 
+  // MACRO REQUEST REGISTER
+  // The port choice is registered before it reaches the macros, and read data arrives two cycles after the
+  // choice. Requests keep their order, which lets a read chosen after a write see the written value.
+  logic        even_ce_q;
+  logic        even_we_q;
+  logic [7:0]  even_addr_q;
+  logic [63:0] even_wdata_q;
+  logic        odd_ce_q;
+  logic        odd_we_q;
+  logic [7:0]  odd_addr_q;
+  logic [63:0] odd_wdata_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      even_ce_q <= 1'b0;
+      even_we_q <= 1'b0;
+      odd_ce_q <= 1'b0;
+      odd_we_q <= 1'b0;
+    end else begin
+      even_ce_q <= even_ce;
+      even_we_q <= even_we;
+      odd_ce_q <= odd_ce;
+      odd_we_q <= odd_we;
+    end
+  end
+
+  cdf_load_register #(
+    .WIDTH(72)
+  ) u_even_request (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (even_ce),
+    .d      ({even_addr, even_wdata}),
+    .q      ({even_addr_q, even_wdata_q})
+  );
+
+  cdf_load_register #(
+    .WIDTH(72)
+  ) u_odd_request (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (odd_ce),
+    .d      ({odd_addr, odd_wdata}),
+    .q      ({odd_addr_q, odd_wdata_q})
+  );
+
   cdf_sram_256x64 u_meta_even (
     .clk       (clk),
     .rst_n     (rst_n),
-    .ce        (even_ce),
-    .we        (even_we),
-    .addr      (even_addr),
-    .wdata     (even_wdata),
+    .ce        (even_ce_q),
+    .we        (even_we_q),
+    .addr      (even_addr_q),
+    .wdata     (even_wdata_q),
     .rdata     (even_rdata),
     .bist_start(bist_start),
     .bist_busy (even_bist_busy),
@@ -551,10 +627,10 @@ module cdf_meta_cache
   cdf_sram_256x64 u_meta_odd (
     .clk       (clk),
     .rst_n     (rst_n),
-    .ce        (odd_ce),
-    .we        (odd_we),
-    .addr      (odd_addr),
-    .wdata     (odd_wdata),
+    .ce        (odd_ce_q),
+    .we        (odd_we_q),
+    .addr      (odd_addr_q),
+    .wdata     (odd_wdata_q),
     .rdata     (odd_rdata),
     .bist_start(bist_start),
     .bist_busy (odd_bist_busy),
@@ -600,6 +676,36 @@ module cdf_meta_cache
     .q      ({b_addr, b_entry})
   );
 
+  // STAGE C
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+      c_write <= 1'b0;
+    end else begin
+      c_valid <= b_valid;
+      c_write <= b_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid) begin
+      c_read_op <= b_read_op;
+      c_parity <= b_parity;
+      c_slot <= b_slot;
+      c_rid <= b_rid;
+    end
+  end
+
+  cdf_load_register #(
+    .WIDTH(40)
+  ) u_c_addr (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (b_valid),
+    .d      (b_addr),
+    .q      (c_addr)
+  );
+
   // WAITING READ TABLE
   logic [1:0] wait_free;
 
@@ -633,6 +739,11 @@ module cdf_meta_cache
         wait_slot[k] <= head_slot;
         wait_index[k] <= head_index;
       end
+    end
+
+    // A slot never starts filling again while a READ waits on it. The late copy can only delay the READ.
+    always_ff @(posedge clk) begin
+      wait_filling[k] <= insert || slot_filling[wait_slot[k]];
     end
   end
 
@@ -673,6 +784,24 @@ module cdf_meta_cache
     if (fill_take) begin
       merge_slot <= fill_rsp_slot;
       merge_beat <= fill_rsp_beat;
+    end
+  end
+
+  // The beat's present bits are picked up with the beat and follow direct updates, which keeps the
+  // 512-bit present select off the merge decision
+  for (genvar j = 0; j < 4; j++) begin : g_merge_present
+    logic set_now;
+    logic set_at_take;
+
+    assign set_now     = upd_direct && (head_slot == merge_slot) && (head_index == {merge_beat, 2'(j)});
+    assign set_at_take = upd_direct && (head_slot == fill_rsp_slot) && (head_index == {fill_rsp_beat, 2'(j)});
+
+    always_ff @(posedge clk) begin
+      if (fill_take) begin
+        merge_present[j] <= slot_present[fill_rsp_slot][{fill_rsp_beat, 2'(j)}] || set_at_take;
+      end else begin
+        merge_present[j] <= merge_present[j] || set_now;
+      end
     end
   end
 
@@ -756,8 +885,9 @@ module cdf_meta_cache
   logic wb_fire;
   logic first_read_fire;
 
-  assign engine_hold = (wb_state == WB_FIRST_A) || (wb_state == WB_FIRST_B) || (wb_state == WB_CAPTURE)
-                       || (wb_state == WB_READ_A) || (wb_state == WB_READ_B) || (wb_state == WB_OFFER);
+  assign engine_hold = (wb_state == WB_FIRST_A) || (wb_state == WB_FIRST_B) || (wb_state == WB_FIRST_C)
+                       || (wb_state == WB_CAPTURE) || (wb_state == WB_READ_A) || (wb_state == WB_READ_B)
+                       || (wb_state == WB_READ_C) || (wb_state == WB_OFFER);
   assign wb_fire     = wb_valid && wb_ready;
 
   always_comb begin
@@ -816,6 +946,9 @@ module cdf_meta_cache
           end
         end
         WB_FIRST_B: begin
+          wb_state <= WB_FIRST_C;
+        end
+        WB_FIRST_C: begin
           wb_state <= WB_CAPTURE;
         end
         WB_CAPTURE: begin
@@ -833,6 +966,9 @@ module cdf_meta_cache
           end
         end
         WB_READ_B: begin
+          wb_state <= WB_READ_C;
+        end
+        WB_READ_C: begin
           wb_state <= WB_OFFER;
         end
         WB_OFFER: begin
@@ -877,7 +1013,7 @@ module cdf_meta_cache
   ) u_beat_low (
     .clk    (clk),
     .scan_en(scan_en),
-    .load   ((wb_state == WB_FIRST_B) || (wb_state == WB_READ_B)),
+    .load   ((wb_state == WB_FIRST_C) || (wb_state == WB_READ_C)),
     .d      ({odd_rdata, even_rdata}),
     .q      (beat_low)
   );
@@ -941,7 +1077,7 @@ module cdf_meta_cache
   // SWEEP CONTROL
   logic quiet;
 
-  assign quiet = !(|a_valid) && !b_valid && !(|wait_valid) && !merge_valid && (wb_state == WB_IDLE)
+  assign quiet = !(|a_valid) && !b_valid && !c_valid && !(|wait_valid) && !merge_valid && (wb_state == WB_IDLE)
                  && !(|slot_filling) && !(|slot_dirty) && !(|slot_wb_pending);
   assign sweep_finish = sweep_active && !(|sweep_need) && !(|sweep_wait) && (!sweep_drop || quiet);
   assign wb_all_done  = !sweep_active;
@@ -976,6 +1112,7 @@ module cdf_meta_cache
         slot_fill_request[s] <= 1'b0;
         slot_wb_pending[s] <= 1'b0;
         slot_present[s] <= '0;
+        slot_cleared[s] <= 1'b0;
         slot_next_beat[s] <= '0;
         sweep_need[s] <= 1'b0;
         sweep_wait[s] <= 1'b0;
@@ -993,16 +1130,18 @@ module cdf_meta_cache
         end
 
         // entries present
-        if (allocated_here) begin
+        // The present bits of a new slot are cleared one cycle after the allocation to keep the tag compare
+        // off 512 flops. Only the lookup reads them in that cycle, and it masks them with slot_cleared.
+        slot_cleared[s] <= allocated_here;
+        if (slot_cleared[s]) begin
           slot_present[s] <= '0;
-        end else begin
-          if (upd_direct && (head_slot == 4'(s))) begin
-            slot_present[s][head_index] <= 1'b1;
-          end
-          if (merge_go && (merge_slot == 4'(s))) begin
-            slot_present[s][merge_even_index] <= 1'b1;
-            slot_present[s][merge_odd_index] <= 1'b1;
-          end
+        end
+        if (upd_direct && (head_slot == 4'(s))) begin
+          slot_present[s][head_index] <= 1'b1;
+        end
+        if (merge_go && (merge_slot == 4'(s))) begin
+          slot_present[s][merge_even_index] <= 1'b1;
+          slot_present[s][merge_odd_index] <= 1'b1;
         end
 
         // fill progress
@@ -1014,9 +1153,10 @@ module cdf_meta_cache
         end
 
         // dirty
+        // The allocation leaves this bit alone because a victim is free or clean, never dirty
         if ((upd_direct && (head_slot == 4'(s))) || (b_write && (b_slot == 4'(s)))) begin
           slot_dirty[s] <= 1'b1;
-        end else if (allocated_here || (first_read_fire && (wb_slot == 4'(s)))) begin
+        end else if (first_read_fire && (wb_slot == 4'(s))) begin
           slot_dirty[s] <= 1'b0;
         end
 
@@ -1028,9 +1168,10 @@ module cdf_meta_cache
         end
 
         // sweep bookkeeping
+        // A write-back that starts or is acked in the start cycle itself must not be counted twice
         if (wb_all_start) begin
-          sweep_need[s] <= slot_valid[s] && slot_dirty[s];
-          sweep_wait[s] <= slot_wb_pending[s];
+          sweep_need[s] <= slot_valid[s] && slot_dirty[s] && !(first_read_fire && (wb_slot == 4'(s)));
+          sweep_wait[s] <= (slot_wb_pending[s] && !acked_here) || (first_read_fire && (wb_slot == 4'(s)));
         end else begin
           if (first_read_fire && (wb_slot == 4'(s))) begin
             sweep_need[s] <= 1'b0;
@@ -1062,10 +1203,10 @@ module cdf_meta_cache
   logic [48:0] rel_entry [REL_DEPTH];
   logic        rel_pop;
 
-  assign rel_push[0] = b_write && (map_state(b_old) == MAP_STORED);
+  assign rel_push[0] = c_write && (map_state(c_old) == MAP_STORED);
   assign rel_push[1] = merge_go && merge_even_release;
   assign rel_push[2] = merge_go && merge_odd_release;
-  assign rel_push_data[0] = release_of(b_old);
+  assign rel_push_data[0] = release_of(c_old);
   assign rel_push_data[1] = release_of(merge_even_value);
   assign rel_push_data[2] = release_of(merge_odd_value);
   assign rel_pop = rel_valid && rel_ready;
@@ -1118,7 +1259,7 @@ module cdf_meta_cache
   assign {rel_dst, rel_set, rel_way, rel_ptr} = rel_entry[rel_read];
 
   // FORWARD AND RETURN QUEUES
-  logic         b_stored;
+  logic         c_stored;
   logic         fwd_push;
   logic         fwd_pop;
   logic         fwd_empty;
@@ -1130,9 +1271,9 @@ module cdf_meta_cache
   logic         ret_full;
   logic [5:0]   ret_head;
 
-  assign b_stored = map_state(b_old) == MAP_STORED;
-  assign fwd_push = b_valid && b_read_op && b_stored;
-  assign ret_push = b_valid && !(b_read_op && b_stored);
+  assign c_stored = map_state(c_old) == MAP_STORED;
+  assign fwd_push = c_valid && c_read_op && c_stored;
+  assign ret_push = c_valid && !(c_read_op && c_stored);
   assign fwd_pop  = fwd_valid && fwd_ready;
   assign ret_pop  = ret_valid && ret_ready;
 
@@ -1144,7 +1285,7 @@ module cdf_meta_cache
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .push     (fwd_push),
-    .push_data({map_owner(b_old), b_rid, b_addr, b_old}),
+    .push_data({map_owner(c_old), c_rid, c_addr, c_old}),
     .pop      (fwd_pop),
     .head_data(fwd_head),
     .empty    (fwd_empty),
@@ -1159,7 +1300,7 @@ module cdf_meta_cache
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .push     (ret_push),
-    .push_data({b_rid, b_read_op}),
+    .push_data({c_rid, c_read_op}),
     .pop      (ret_pop),
     .head_data(ret_head),
     .empty    (ret_empty),

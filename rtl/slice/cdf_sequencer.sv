@@ -443,7 +443,7 @@ module cdf_sequencer (
   logic       issue_live;
   logic       issue_is_write;
   logic [4:0] issue_index;
-  logic       out_open;
+  logic       out_room;
   logic       issue_skip;
   logic       start_write;
   logic       start_read;
@@ -483,12 +483,11 @@ module cdf_sequencer (
       {issue_is_write, issue_index} <= issue_entry_next;
     end
   end
-  assign out_open       = !mreq_valid || mreq_ready;
   assign issue_skip     = issue_pending && !issue_live;
-  assign start_write    = issue_pending && issue_live && issue_is_write && entry_loaded[issue_index[0]] && out_open;
+  assign start_write    = issue_pending && issue_live && issue_is_write && entry_loaded[issue_index[0]];
   assign start_read     = issue_pending && issue_live && !issue_is_write && (read_wait[issue_index] == 2'b00)
-                          && out_open;
-  assign next_beat      = burst_active && out_open && !media_replay;
+                          && out_room;
+  assign next_beat      = burst_active && out_room && !media_replay;
   assign head_retire    = (head_ptr != issue_ptr) && !log_live[head_ptr[4:0]] && !media_replay;
 
   always_ff @(posedge clk) begin
@@ -534,54 +533,106 @@ module cdf_sequencer (
     end
   end
 
-  // MEDIA REQUEST REGISTER
-  // A write burst starts with its header alone and sends beat 0 in the next cycle, so the 2048-bit beat
-  // select comes from flops rather than from the issue decision; this costs one idle cycle per burst.
+  // BURST STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_active <= 1'b0;
+      burst_entry <= 1'b0;
+      burst_beat <= 3'd0;
+    end else if (media_replay) begin
+      burst_active <= 1'b0;
+    end else if (start_write) begin
+      burst_active <= 1'b1;
+      burst_entry <= issue_index[0];
+      burst_beat <= 3'd0;
+    end else if (next_beat) begin
+      burst_active <= (burst_beat != 3'd7);
+      burst_beat <= burst_beat + 3'd1;
+    end
+  end
+
+  // OUTPUT STAGE
+  // Requests wait in two staging slots ahead of the port register. A slot is filled only while one is free
+  // without counting this cycle's transfer, so mreq_ready reaches only the port register and the slot count,
+  // and the issue logic sees the transfer one cycle later through that count.
+  localparam int STAGED_W = 54;           // write, last, addr, tag, entry, beat
+
+  logic [STAGED_W-1:0] staged [2];
+  logic [STAGED_W-1:0] staged_next;
+  logic [STAGED_W-1:0] staged_head;
+  logic [1:0]          staged_count;
+  logic                staged_in;
+  logic                staged_out;
+  logic                stage_write_ptr;
+  logic                stage_read_ptr;
+  logic                port_open;
+
+  assign staged_next = burst_active ? {1'b1, burst_beat == 3'd7, entry_addr[burst_entry], slice_id, 4'd0, burst_entry,
+                                       burst_entry, burst_beat}
+                                    : {1'b0, 1'b1, read_addr[issue_index], slice_id, read_tag(issue_index), 4'd0};
+
+  assign out_room    = (staged_count != 2'd2);
+  assign staged_in   = start_read || next_beat;
+  assign port_open   = !mreq_valid || mreq_ready;
+  assign staged_out  = port_open && (staged_count != 2'd0) && !media_replay;
+  assign staged_head = staged[stage_read_ptr];
+
+  for (genvar k = 0; k < 2; k++) begin : g_staged
+    cdf_load_register #(
+      .WIDTH(STAGED_W)
+    ) u_slot (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (staged_in && (stage_write_ptr == 1'(k))),
+      .d      (staged_next),
+      .q      (staged[k])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_count <= 2'd0;
+      stage_write_ptr <= 1'b0;
+      stage_read_ptr <= 1'b0;
+    end else if (media_replay) begin
+      staged_count <= 2'd0;
+      stage_write_ptr <= 1'b0;
+      stage_read_ptr <= 1'b0;
+    end else begin
+      staged_count <= staged_count + 2'(staged_in) - 2'(staged_out);
+      if (staged_in) begin
+        stage_write_ptr <= !stage_write_ptr;
+      end
+      if (staged_out) begin
+        stage_read_ptr <= !stage_read_ptr;
+      end
+    end
+  end
+
+  // PORT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mreq_valid <= 1'b0;
       mreq_write <= 1'b0;
       mreq_last <= 1'b0;
-      burst_active <= 1'b0;
-      burst_entry <= 1'b0;
-      burst_beat <= 3'd0;
     end else if (media_replay) begin
       mreq_valid <= 1'b0;
-      burst_active <= 1'b0;
-    end else begin
-      if (start_read || next_beat) begin
-        mreq_valid <= 1'b1;
-      end else if (mreq_ready) begin
-        mreq_valid <= 1'b0;
-      end
-      if (start_write) begin
-        mreq_write <= 1'b1;
-        burst_active <= 1'b1;
-        burst_entry <= issue_index[0];
-        burst_beat <= 3'd0;
-      end else if (start_read) begin
-        mreq_write <= 1'b0;
-        mreq_last <= 1'b1;
-      end else if (next_beat) begin
-        mreq_last <= (burst_beat == 3'd7);
-        burst_active <= (burst_beat != 3'd7);
-        burst_beat <= burst_beat + 3'd1;
+    end else if (port_open) begin
+      mreq_valid <= (staged_count != 2'd0);
+      if (staged_out) begin
+        mreq_write <= staged_head[53];
+        mreq_last <= staged_head[52];
       end
     end
   end
-
-  logic [47:0] header_next;
-
-  assign header_next = issue_is_write ? {entry_addr[issue_index[0]], slice_id, 4'd0, issue_index[0]}
-                                      : {read_addr[issue_index], slice_id, read_tag(issue_index)};
 
   cdf_load_register #(
     .WIDTH(48)
   ) u_header (
     .clk    (clk),
     .scan_en(scan_en),
-    .load   (start_write || start_read),
-    .d      (header_next),
+    .load   (staged_out),
+    .d      (staged_head[51:4]),
     .q      ({mreq_addr, mreq_tag})
   );
 
@@ -590,8 +641,8 @@ module cdf_sequencer (
   ) u_data (
     .clk    (clk),
     .scan_en(scan_en),
-    .load   (next_beat),
-    .d      (entry_beat[burst_entry][burst_beat]),
+    .load   (staged_out && staged_head[53]),
+    .d      (entry_beat[staged_head[3]][staged_head[2:0]]),
     .q      (mreq_data)
   );
 

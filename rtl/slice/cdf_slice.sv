@@ -66,7 +66,8 @@ module cdf_slice
 
   // EDGE INPUT REGISTERS
   // Every input is taken into a flop before use. The exceptions are scan_en, which must reach the clock
-  // gates directly for shift, and mreq_ready, which comes from a top flop and gates the request register.
+  // gates directly for shift, and mreq_ready, which must act in its own cycle on a valid/ready port. It only
+  // steers the sequencer's port register and staging count, a gate or two from the pin.
   logic         core_rst_n;
   logic [2:0]   slice_id_q;
   logic         bist_start_q;

@@ -6,6 +6,11 @@ two media ports and the TAP. It was written from the interface and integration n
 from the same sources, and a plusarg selects the run. Each run ends with ``BENCH PASS``, or with a reason line
 and ``BENCH FAIL``.
 
+The bench sets no parameter. Every run reads ``NUM_SLICES`` (0x0008) right after power-on and takes the map
+reset values, the status pages, the regions, the ``BIST_STATUS`` length and the spread of the workload from it,
+so the same bench runs on 6, 7 or 8 slices. A count outside 6 to 8 ends the run. The scan ports are
+connected at the width of 8 slices.
+
 Bench structure
 ---------------
 
@@ -29,7 +34,9 @@ The Python reference model (``model/cdf_ref.py``) holds the encodings, the finge
 confirmation and counts, the packer's allocation, the mapping states and the status counters.
 ``model/gen_bench_vectors.py`` writes the bench's vectors into ``tests/cases``: the line pool with each line's
 CRC and encoding, the directed script with the expected status of every request and the expected counters, and
-the workload lines.
+the workload lines with their CRC. The directed script has one section for each slice count given on the
+command line (6, 7 and 8 by default), since owners, homes and counters all depend on the count. The bench runs
+the section that matches the design.
 
 Runs
 ----
@@ -51,7 +58,8 @@ Runs
        set of four ways overwritten after eviction. An owner map change. A ``HOME_MAP`` write behind open
        writes, reads behind it, then evictions at both homes. Writes, flush and reads in one stream. Read,
        write, read of one line on a cold mapping block with 300-cycle media, once alone and once behind five
-       reads that wait for fills at the same home. A full region (``NOSPACE``).
+       reads that wait for fills at the same home. A full region (``NOSPACE``). The protocol model
+       scenarios listed below.
      - Every status and read as the model gives, every counter (``LINES_STORED``, ``DEDUP_HITS``,
        ``CONFIRM_MISMATCH``, ``RELEASES``, ``RELEASES_TO_ZERO``, ``STALE_RELEASES``, ``ALLOC_NEXT``) of every
        slice equal to the model, media image exact.
@@ -79,8 +87,9 @@ Runs
        register shift, during random traffic.
      - ``IDCODE`` selected after each reset, no BIST started, traffic checks as in the random run.
    * - ``+test=workload``
-     - The peak workload: unique lines, owner i mod 8, the eight classes in equal parts (30.25 stored bytes a
-       line), fresh ascending addresses behind 128 dirty mapping slots, one line offered every cycle.
+     - The peak workload: unique lines, owner i mod ``NUM_SLICES``, the eight classes in equal parts (30.25
+       stored bytes a line), fresh ascending addresses behind 128 dirty mapping slots, one line offered every
+       cycle.
      - ``FIGURE write_lines_per_kcycle`` at least 990; sampled lines read back.
    * - ``+test=incompressible``
      - Unique random lines, first over 64 mapping blocks that stay cached, then at fresh addresses.
@@ -93,6 +102,73 @@ Runs
      - ``IDCODE`` after reset, ``BYPASS``, BIST start through ``BIST_CTRL`` and polling of ``BIST_STATUS``,
        then a short traffic check.
      - ``IDCODE`` 0x1CDF0001, BIST done with no fail bit, traffic clean.
+
+Protocol model scenarios
+------------------------
+
+Each counterexample of the protocol models (see the protocol models note) has a directed case in the
+``+test=directed`` run. The bench cannot place an event in a given cycle inside a slice, so a case sets up the
+conditions of the counterexample from the ports and, where the race depends on latency, sweeps the spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Model scenario
+     - Step
+     - Directed case
+   * - ``read_then_write_home_queue_busy``
+     - 21
+     - Six duplicates owned by the target's home wait for confirmations from 300-cycle media, then READ,
+       WRITE (another owner) and READ of the target. The first READ must return the old line.
+   * - ``flush_write_during_writeback``
+     - 22
+     - FLUSH with media taking 8% of the beats offered, two writes to the flushed mapping block behind it, a
+       ``HOME_MAP`` write of its index, then reads before and after media speed up again.
+   * - ``remap_after_write_to_cold_block``
+     - 23
+     - A stored line is flushed and its block dropped by a ``HOME_MAP`` write. With 300-cycle media it is
+       overwritten by a zero line and ``HOME_MAP`` changes at once. ``RELEASES_TO_ZERO`` of the old owner must
+       count it.
+   * - ``media_reset_after_writeback``
+     - 24
+     - Writes and a FLUSH, then a media reset 0 to 5 media cycles after the last beat of a write, then read
+       back. The final media image check covers every write that completed.
+   * - ``media_reset_with_fill_outstanding``
+     - 25
+     - READ of a cold mapping block with 300-cycle media and a media reset 60 cycles later. The READ must
+       complete with the stored line.
+   * - ``duplicate_back_to_back``
+     - 6
+     - A line and its duplicate accepted in consecutive cycles, every class.
+   * - ``flush_at_block_overflow``
+     - 20
+     - Classes 7, 6, 3 and 0: a block is filled to its last line, the next line closes it and a FLUSH follows
+       in the next cycle, then a duplicate of the block's last line.
+   * - ``two_misses_one_set``
+     - 18
+     - Two new lines of one set, different fingerprints, back to back on an empty set and on a set with two
+       ways in use, then their duplicates.
+   * - ``release_during_hit`` and ``release_then_duplicate``
+     - 26
+     - The only mapping of a line is overwritten by a zero line and the line's duplicate follows 0 to 24
+       cycles later, so the release reaches the owner before, during and after the duplicate's lookup. Either
+       order is legal, so the case checks ``RELEASES``, ``STALE_RELEASES``, ``LINES_STORED + DEDUP_HITS`` and
+       ``LINES_STORED - RELEASES_TO_ZERO`` of the owner, which both orders keep, after every copy is
+       overwritten.
+   * - ``duplicate_of_line_in_tail``
+     - 19
+     - For classes 0 to 6, a line that ends in a partly filled entry and its duplicate in the next cycle.
+   * - ``duplicate_while_entry_completes``
+     - 19
+     - For classes 0 to 6, a line that ends in the tail, then its duplicate and the next line of the class
+       in both orders, back to back.
+   * - ``duplicate_behind_block_close``
+     - 20
+     - Classes 7, 6, 3 and 0: a line that closes its block and its duplicate in the next cycle.
+   * - ``dedup_visible`` (pipeline model)
+     - 
+     - The ``+test=dedup_visible`` run.
 
 Measurements
 ------------
@@ -113,5 +189,7 @@ Not covered
   order of events is fixed, or as sums.
 * After a core reset the bench moves to a new mapping table and new regions, because the allocation counter
   starts again at zero (an open item of the specification).
-* ``NUM_SLICES`` of 6 and 7 are not simulated, and the scan chains are covered by the scan shift simulation,
-  not by this bench.
+* The runs simulate the design's default ``NUM_SLICES`` only. Other counts need a build of the design with
+  another default. The scan chains are covered by the scan shift simulation, not by this bench.
+* The protocol model cases set up each counterexample's conditions from the ports, but they cannot prove that
+  the exact cycle of the counterexample was reached inside the slice.

@@ -25,10 +25,15 @@ CMD_MEDIA = 4
 CMD_CHECK_MEDIA = 5
 CMD_IDLE = 6
 CMD_MARK = 7
+CMD_SECTION = 8
+CMD_MEDIA_RESET = 9
+CMD_POLL_SUM = 10
 
 FLAG_NOWAIT = 1
 FLAG_CHECK_VALUE = 2
 FLAG_CHECK_DATA = 4
+FLAG_DIFFERENCE = 8
+NO_BEAT_WAIT = 1 << 32
 
 NO_POOL = 0xFFFFFFFF
 
@@ -37,7 +42,7 @@ REGION_BASE = [0x80_0000_0000 + (s << 24) + 0x10 * s for s in range(8)]
 REGION_SIZE = 4096
 
 WORKLOAD_WARMUP = 128
-WORKLOAD_LINES = 3000
+WORKLOAD_LINES = 3200
 
 
 # LINE MAKING
@@ -72,6 +77,7 @@ class Pool:
         self.index = {}
         self.fingerprints = set()
         self.template = None
+        self.fp_map = [i % 8 for i in range(32)]
         self.add(bytes(64), GROUP_DIRECTED)
 
     def add(self, line, group):
@@ -87,7 +93,7 @@ class Pool:
 
     def fresh(self, size_class, group=GROUP_DIRECTED, owner=None, fp_set=None, fp_map=None):
         """Index of a new line of the class, with the given owner and set under fp_map."""
-        fp_map = fp_map or [i % 8 for i in range(32)]
+        fp_map = fp_map or self.fp_map
         while True:
             line = self.random_candidate(size_class, fp_set)
             value = ref.crc(line)
@@ -171,15 +177,19 @@ def colliding_line(line):
 # DIRECTED SCRIPT
 
 class Script:
-    def __init__(self, pool):
+    def __init__(self, pool, num_slices):
         self.pool = pool
-        self.model = ref.Model()
+        self.num_slices = num_slices
+        self.model = ref.Model(num_slices)
         self.rows = []
         self.next_block = 64
+        self.spare = []
+        pool.fp_map = [i % num_slices for i in range(32)]
+        self.emit(CMD_SECTION, value=num_slices)
 
-    def emit(self, cmd, flags=0, opcode=0, status=0, pool=NO_POOL, addr=0, value=0):
+    def emit(self, cmd, flags=0, opcode=0, status=0, pool=NO_POOL, addr=0, value=0, extra=0):
         word = (cmd << 184) | (flags << 176) | (opcode << 168) | (status << 160) | (pool << 128)
-        word |= (addr << 64) | value
+        word |= (extra << 112) | (addr << 64) | value
         self.rows.append(word)
 
     def fresh_block(self):
@@ -187,12 +197,18 @@ class Script:
         self.next_block += 3
         return block
 
-    def write(self, line_address, index, nowait=False):
+    def address(self):
+        if not self.spare:
+            block = self.fresh_block()
+            self.spare = [block * 32 + offset for offset in range(32)]
+        return self.spare.pop(0)
+
+    def write(self, line_address, index, nowait=False, gap=0):
         line = self.pool.line(index)
         releases = [unit.status[3] for unit in self.model.slices]
         status = self.model.write(line_address, line)
         flags = FLAG_NOWAIT if nowait else 0
-        self.emit(CMD_REQ, flags, ref.OP_WRITE, status, index, line_address << 6)
+        self.emit(CMD_REQ, flags, ref.OP_WRITE, status, index, line_address << 6, extra=gap)
         if not nowait:
             for s, unit in enumerate(self.model.slices):
                 if unit.status[3] != releases[s]:
@@ -229,13 +245,29 @@ class Script:
     def poll_all(self):
         # Release counts can trail the completions, so they are polled; the rest are read in one stream
         self.wait_idle()
-        for s in range(8):
+        for s in range(self.num_slices):
             for k in (3, 4, 5):
                 self.poll(s, k)
-        for s in range(8):
+        for s in range(self.num_slices):
             for k in (0, 1, 2, 6, 7):
                 self.cfg_read(ref.status_address(s, k))
         self.wait_idle()
+
+    def poll_sum(self, slice_id, first, second, difference=False):
+        value = self.model.status(slice_id, first)
+        other = self.model.status(slice_id, second)
+        value = (value - other if difference else value + other) % (1 << 64)
+        self.emit(CMD_POLL_SUM, FLAG_DIFFERENCE if difference else 0, addr=ref.status_address(slice_id, first),
+                  value=value, extra=ref.status_address(slice_id, second))
+
+    def media_reset(self, delay=NO_BEAT_WAIT):
+        self.model.media_resets += 1
+        for unit in self.model.slices:
+            unit.status[7] += 1
+        self.emit(CMD_MEDIA_RESET, value=delay)
+
+    def idle(self, cycles):
+        self.emit(CMD_IDLE, value=cycles)
 
     def wait_idle(self):
         self.emit(CMD_WAIT_IDLE)
@@ -246,19 +278,17 @@ class Script:
     def mark(self, number):
         self.emit(CMD_MARK, value=number)
 
-    def write_file(self, path):
+    def finish(self):
         self.emit(CMD_END)
-        with open(path, "w") as out:
-            out.write(HEADER)
-            for word in self.rows:
-                out.write(f"{word:048x}\n")
+        return self.rows
 
 
-def build_directed(pool):
-    script = Script(pool)
+def build_directed(pool, n):
+    script = Script(pool, n)
     model = script.model
     rng = random.Random(7)
     zero = 0
+    evicting = n - 2
 
     # Registers after reset
     script.mark(1)
@@ -267,7 +297,7 @@ def build_directed(pool):
     for i in range(32):
         script.cfg_read(0x0100 + 8 * i)
         script.cfg_read(0x0200 + 8 * i)
-    for s in range(8):
+    for s in range(n):
         script.cfg_read(0x0300 + 8 * s)
         script.cfg_read(0x0380 + 8 * s)
         for k in range(8):
@@ -288,26 +318,29 @@ def build_directed(pool):
 
     # Regions
     script.mark(3)
-    for s in range(8):
+    for s in range(n):
         script.cfg_write(0x0300 + 8 * s, REGION_BASE[s], nowait=True)
         script.cfg_write(0x0380 + 8 * s, REGION_SIZE, nowait=True)
-    for s in range(8):
+    for s in range(n):
         script.cfg_read(0x0300 + 8 * s)
         script.cfg_read(0x0380 + 8 * s)
     script.wait_idle()
 
     # Register errors and bad opcodes
     script.mark(4)
-    for address in [0x0020, 0x0004, 0x1040, 0x1800, 0x0340, 0x03C0, 0x0400, 0x2000]:
+    missing_pages = [ref.status_address(s, 0) for s in range(n, 8)] + [ref.status_address(n, 7)]
+    for address in [0x0020, 0x0004, 0x1040, 0x1800, 0x0340, 0x03C0, 0x0400, 0x2000] + missing_pages:
         script.cfg_read(address, nowait=False)
-    for address, value in [(0x0000, 5), (0x0008, 6), (0x0018, 1), (0x1000, 1), (0x0013, 0), (0x0020, 1),
-                           (0x0118, 8), (0x0228, 9), (0x0100, 0x100)]:
+    refused = [(0x0000, 5), (0x0008, 6), (0x0018, 1), (0x1000, 1), (0x0013, 0), (0x0020, 1),
+               (0x0118, 8), (0x0228, 9), (0x0100, 0x100), (0x0120, n), (0x0230, n), (0x01F8, 7 + (n == 8))]
+    for address, value in refused:
         assert script.cfg_write(address, value) == ref.ST_ERROR
-    for address in [0x0000, 0x0008, 0x0018, 0x0118, 0x0228, 0x0100, 0x1000]:
+    for address in [0x0000, 0x0008, 0x0018, 0x0118, 0x0228, 0x0100, 0x1000, 0x0120, 0x0230, 0x01F8]:
         script.cfg_read(address, nowait=False)
 
     # Put the maps back explicitly, so that a refused write that took effect does not spoil the rest
-    for address, value in [(0x0118, 3), (0x0228, 5), (0x0100, 0)]:
+    for address, value in [(0x0118, 3), (0x0228, 5), (0x0100, 0), (0x0120, 4 % n), (0x0230, 6 % n),
+                           (0x01F8, 31 % n)]:
         script.cfg_write(address, value)
     for i in range(32):
         script.cfg_read(0x0100 + 8 * i)
@@ -323,7 +356,7 @@ def build_directed(pool):
     slot = 0
     for size_class in range(8):
         class_lines[size_class] = []
-        for owner in (2, 2, 2, rng.randrange(8)):
+        for owner in (2, 2, 2, rng.randrange(n)):
             index = pool.fresh(size_class, owner=owner)
             class_lines[size_class].append((block * 32 + slot, index))
             script.write(block * 32 + slot, index, nowait=True)
@@ -346,7 +379,7 @@ def build_directed(pool):
     script.mark(6)
     block = script.fresh_block()
     for size_class in range(8):
-        index = pool.fresh(size_class, owner=(5 + size_class) % 8)
+        index = pool.fresh(size_class, owner=(5 + size_class) % n)
         script.write(block * 32 + 2 * size_class, index, nowait=True)
         script.write(block * 32 + 2 * size_class + 1, index, nowait=True)
         script.wait_idle()
@@ -400,7 +433,7 @@ def build_directed(pool):
     script.write(block * 32 + 0, shared)
     script.write(block * 32 + 1, shared)
     script.write(block * 32 + 0, pool.fresh(5, owner=4))
-    script.write(block * 32 + 1, pool.fresh(6, owner=6))
+    script.write(block * 32 + 1, pool.fresh(6, owner=5))
     script.write(block * 32 + 2, shared)
     for offset in range(3):
         script.read(block * 32 + offset, nowait=True)
@@ -409,15 +442,15 @@ def build_directed(pool):
     # Overwrite after eviction: eight lines in one set of four ways
     script.mark(10)
     block = script.fresh_block()
-    evictions = model.slices[6].evictions
-    members = [pool.fresh(rng.choice([1, 3, 6]), owner=6, fp_set=0x5A) for _ in range(8)]
+    evictions = model.slices[evicting].evictions
+    members = [pool.fresh(rng.choice([1, 3, 6]), owner=evicting, fp_set=0x5A) for _ in range(8)]
     for offset, index in enumerate(members):
         script.write(block * 32 + offset, index)
-    assert model.slices[6].evictions == evictions + 4
-    before = list(model.slices[6].status)
+    assert model.slices[evicting].evictions == evictions + 4
+    before = list(model.slices[evicting].status)
     for offset in range(8):
         script.write(block * 32 + offset, zero)
-    after = model.slices[6].status
+    after = model.slices[evicting].status
     assert (after[3] - before[3], after[4] - before[4], after[5] - before[5]) == (8, 4, 4)
     for offset in range(8):
         script.read(block * 32 + offset, nowait=True)
@@ -428,12 +461,12 @@ def build_directed(pool):
     block = script.fresh_block()
     line_address, index = class_lines[1][0]
     map_index = ref.crc(pool.line(index)) & 0x1F
-    script.cfg_write(0x0100 + 8 * map_index, 7)
+    script.cfg_write(0x0100 + 8 * map_index, n - 1)
     script.cfg_read(0x0100 + 8 * map_index, nowait=False)
     script.write(block * 32 + 0, index)
     script.write(block * 32 + 1, index)
     script.write(block * 32 + 0, zero)
-    script.cfg_write(0x0100 + 8 * map_index, map_index % 8)
+    script.cfg_write(0x0100 + 8 * map_index, map_index % n)
     script.write(block * 32 + 2, index)
     for offset in range(3):
         script.read(block * 32 + offset, nowait=True)
@@ -444,8 +477,8 @@ def build_directed(pool):
     saturated = pool.fresh(1, owner=4)
     first_block = script.next_block
     targets = []
-    for n in range(257):
-        targets.append((first_block + n // 32) * 32 + n % 32)
+    for number in range(257):
+        targets.append((first_block + number // 32) * 32 + number % 32)
     script.next_block = first_block + 12
     for line_address in targets:
         script.write(line_address, saturated, nowait=True)
@@ -461,7 +494,7 @@ def build_directed(pool):
         moved = script.fresh_block()
     home = ref.home_index(moved * 32)
     old_home = model.home_map[home]
-    new_home = (old_home + 3) % 8
+    new_home = (old_home + 3) % n
     moved_lines = []
     for offset in range(6):
         index = pool.fresh(rng.randrange(8))
@@ -565,6 +598,9 @@ def build_directed(pool):
     script.write(block * 32 + 4, raw[4])
     script.read(block * 32 + 4)
 
+    build_pipeline_cases(script, rng)
+    build_message_cases(script, rng)
+
     # Final flush and image
     script.mark(17)
     script.flush()
@@ -572,50 +608,271 @@ def build_directed(pool):
     script.emit(CMD_CHECK_MEDIA)
     script.poll_all()
     script.cfg_read(0x0018, nowait=False)
+    build_release_race(script, rng)
 
     for unit in model.slices:
-        assert unit.evictions == (4 if unit.slice_id == 6 else 0), "unplanned fingerprint eviction"
+        assert unit.evictions == (4 if unit.slice_id == evicting else 0), "unplanned fingerprint eviction"
     return script
+
+
+def fill_to_last(script, size_class, owner):
+    """Writes fresh lines of the class until the owner's open block has room for exactly one more."""
+    unit = script.model.slices[owner]
+    size = ref.CLASS_SIZE[size_class]
+    while True:
+        block = unit.open_blocks.get(size_class)
+        if block is not None and size <= ref.BLOCK_BYTES - block[1] < 2 * size:
+            return
+        script.write(script.address(), script.pool.fresh(size_class, owner=owner), nowait=True)
+
+
+def build_pipeline_cases(script, rng):
+    pool = script.pool
+    model = script.model
+    n = script.num_slices
+
+    # two_misses_one_set: back-to-back misses of one set, on an empty set and on a half-full one
+    script.mark(18)
+    owner = 1
+    pairs = []
+    for fp_set, filled in [(0x31, 0), (0x32, 2), (0x33, 0)]:
+        for _ in range(filled):
+            script.write(script.address(), pool.fresh(rng.randrange(7), owner=owner, fp_set=fp_set))
+        first = pool.fresh(rng.randrange(7), owner=owner, fp_set=fp_set)
+        second = pool.fresh(rng.randrange(7), owner=owner, fp_set=fp_set)
+        pairs.append((first, second))
+        script.write(script.address(), first, nowait=True)
+        script.write(script.address(), second, nowait=True)
+        script.wait_idle()
+    for first, second in pairs:
+        script.write(script.address(), first, nowait=True)
+        script.write(script.address(), second, nowait=True)
+    script.wait_idle()
+    assert model.slices[owner].evictions == 0
+    script.poll_all()
+
+    # duplicate_of_line_in_tail and duplicate_while_entry_completes, every class that leaves a tail
+    script.mark(19)
+    for size_class in range(7):
+        owner = (size_class + 2) % n
+        unit = model.slices[owner]
+        while True:
+            line_address = script.address()
+            index = pool.fresh(size_class, owner=owner)
+            script.write(line_address, index, nowait=True)
+            if unit.open_blocks[size_class][1] % 32:
+                break
+        script.write(script.address(), index, nowait=True)
+        script.wait_idle()
+        for order in range(2):
+            tail = pool.fresh(size_class, owner=owner)
+            script.write(script.address(), tail, nowait=True)
+            following = pool.fresh(size_class, owner=owner)
+            if order == 0:
+                script.write(script.address(), tail, nowait=True)
+                script.write(script.address(), following, nowait=True)
+            else:
+                script.write(script.address(), following, nowait=True)
+                script.write(script.address(), tail, nowait=True)
+            script.wait_idle()
+    script.poll_all()
+
+    # duplicate_behind_block_close, then flush_at_block_overflow
+    script.mark(20)
+    written = []
+    for size_class in (7, 6, 3, 0):
+        owner = (size_class + 3) % n
+        fill_to_last(script, size_class, owner)
+        script.write(script.address(), pool.fresh(size_class, owner=owner), nowait=True)
+        closing = pool.fresh(size_class, owner=owner)
+        written.append(script.address())
+        script.write(written[-1], closing, nowait=True)
+        written.append(script.address())
+        script.write(written[-1], closing, nowait=True)
+        script.wait_idle()
+
+        fill_to_last(script, size_class, owner)
+        last = pool.fresh(size_class, owner=owner)
+        written.append(script.address())
+        script.write(written[-1], last, nowait=True)
+        written.append(script.address())
+        script.write(written[-1], pool.fresh(size_class, owner=owner), nowait=True)
+        script.flush(nowait=True)
+        written.append(script.address())
+        script.write(written[-1], last, nowait=True)
+        script.wait_idle()
+    for line_address in written:
+        script.read(line_address, nowait=True)
+    script.poll_all()
+
+
+def build_message_cases(script, rng):
+    pool = script.pool
+    model = script.model
+    n = script.num_slices
+    zero = 0
+
+    # read_then_write_home_queue_busy: the home's queue waits on confirmations from slow media
+    script.mark(21)
+    target = script.fresh_block() * 32 + 5
+    home = model.home_map[ref.home_index(target)]
+    script.write(target, pool.fresh(rng.randrange(8)))
+    held = [pool.fresh(rng.randrange(8), owner=home) for _ in range(6)]
+    for index in held:
+        script.write(script.address(), index, nowait=True)
+    script.flush()
+    script.media(100, 300, 300)
+    for index in held:
+        script.write(script.address(), index, nowait=True)
+    other = pool.fresh(rng.randrange(8), owner=(home + 1) % n)
+    script.read(target, nowait=True)
+    script.write(target, other, nowait=True)
+    script.read(target, nowait=True)
+    script.wait_idle()
+    script.media(70, 4, 40)
+    script.poll_all()
+
+    # flush_write_during_writeback: media takes write beats slowly
+    script.mark(22)
+    block = script.fresh_block()
+    home = ref.home_index(block * 32)
+    for offset in range(4):
+        script.write(block * 32 + offset, pool.fresh(rng.randrange(8)), nowait=True)
+    script.wait_idle()
+    script.media(8, 4, 40)
+    script.flush(nowait=True)
+    script.write(block * 32 + 4, pool.fresh(rng.randrange(8)), nowait=True)
+    script.write(block * 32 + 0, pool.fresh(rng.randrange(8)), nowait=True)
+    script.cfg_write(0x0200 + 8 * home, (model.home_map[home] + 1) % n, nowait=True)
+    for offset in range(6):
+        script.read(block * 32 + offset, nowait=True)
+    script.wait_idle()
+    script.media(70, 4, 40)
+    for offset in range(6):
+        script.read(block * 32 + offset, nowait=True)
+    script.poll_all()
+
+    # remap_after_write_to_cold_block: the old owner's entry must still reach zero
+    script.mark(23)
+    cold = script.fresh_block() * 32 + 3
+    home = ref.home_index(cold)
+    script.write(cold, pool.fresh(rng.randrange(7), owner=1))
+    script.flush()
+    script.cfg_write(0x0200 + 8 * home, model.home_map[home])
+    script.media(100, 300, 300)
+    script.write(cold, zero, nowait=True)
+    script.cfg_write(0x0200 + 8 * home, (model.home_map[home] + 2) % n, nowait=True)
+    script.wait_idle()
+    script.media(70, 4, 40)
+    script.read(cold)
+    script.poll_all()
+
+    # media_reset_after_writeback: reset 0 to 5 media cycles after the last beat of a write
+    script.mark(24)
+    for delay in range(6):
+        block = script.fresh_block()
+        for offset in range(3):
+            script.write(block * 32 + offset, pool.fresh(rng.randrange(8)), nowait=True)
+        script.flush(nowait=True)
+        script.media_reset(delay)
+        script.wait_idle()
+        for offset in range(3):
+            script.read(block * 32 + offset, nowait=True)
+    script.wait_idle()
+
+    # media_reset_with_fill_outstanding: a READ waits for the fill of a cold mapping block
+    script.mark(25)
+    cold = script.fresh_block() * 32 + 1
+    home = ref.home_index(cold)
+    script.write(cold, pool.fresh(rng.randrange(8)))
+    script.flush()
+    script.cfg_write(0x0200 + 8 * home, model.home_map[home])
+    script.media(100, 300, 300)
+    script.read(cold, nowait=True)
+    script.idle(60)
+    script.media_reset()
+    script.wait_idle()
+    script.media(70, 4, 40)
+    script.read(cold)
+    script.poll_all()
+    script.cfg_read(0x0018, nowait=False)
+
+
+def build_release_race(script, rng):
+    """release_during_hit and release_then_duplicate: the release of a line's only mapping races a duplicate
+    of the line. Either order is legal, so only sums that both orders keep are checked."""
+    pool = script.pool
+    owner = 2
+    script.mark(26)
+    shared = []
+    for gap in range(0, 26, 2):
+        index = pool.fresh(rng.randrange(7), owner=owner)
+        first = script.address()
+        second = script.address()
+        script.write(first, index)
+        script.write(first, 0, nowait=True)
+        script.write(second, index, nowait=True, gap=gap)
+        script.wait_idle()
+        shared.append(second)
+    for line_address in shared:
+        script.read(line_address, nowait=True)
+        script.write(line_address, 0, nowait=True)
+    script.flush()
+    script.wait_idle()
+    script.emit(CMD_CHECK_MEDIA)
+    script.poll(owner, 3)
+    script.poll(owner, 5)
+    script.poll_sum(owner, 0, 1)
+    script.poll_sum(owner, 0, 4, difference=True)
+    script.wait_idle()
 
 
 # WORKLOAD
 
 def build_workload(rng):
-    """Unique lines, owner i % 8 under the reset map, the eight classes in equal parts (30.25 bytes a line)."""
+    """Unique lines whose fingerprint map index runs through 0..31 in turn, the eight classes in equal parts."""
     lines = []
     seen = set()
     total = 0
     while len(lines) < WORKLOAD_WARMUP + WORKLOAD_LINES:
         i = len(lines)
-        size_class = (i + i // 8) % 8
+        size_class = (i + i // 32) % 8
         line = random_line(rng, size_class)
         value = ref.crc(line)
-        if value & 0x1F & 7 != i % 8 or line in seen:
+        if value & 0x1F != i % 32 or line in seen:
             continue
         seen.add(line)
-        lines.append(line)
+        lines.append((line, value))
         total += ref.CLASS_SIZE[size_class]
     return lines, total / len(lines)
 
 
 def main():
+    counts = [int(arg) for arg in sys.argv[1:]] or [6, 7, 8]
+    assert all(6 <= n <= 8 for n in counts), "slice counts run from 6 to 8"
     os.makedirs(CASES, exist_ok=True)
     pool = Pool(11)
-    script = build_directed(pool)
+    rows = []
+    for n in counts:
+        rows += build_directed(pool, n).finish()
+    pool.fp_map = [i % 8 for i in range(32)]
     for size_class in range(8):
         for _ in range(30):
             pool.fresh(size_class, group=GROUP_RANDOM)
     for n in range(16):
-        pool.fresh(1 + n % 6, group=GROUP_DEDUP_VISIBLE, owner=n % 8)
-    script.write_file(os.path.join(CASES, "directed_script.hex"))
+        pool.fresh(1 + n % 6, group=GROUP_DEDUP_VISIBLE)
+    with open(os.path.join(CASES, "directed_script.hex"), "w") as out:
+        out.write(HEADER)
+        for word in rows:
+            out.write(f"{word:048x}\n")
     pool.write(os.path.join(CASES, "line_pool.hex"))
 
     lines, average = build_workload(random.Random(23))
     with open(os.path.join(CASES, "workload_lines.hex"), "w") as out:
         out.write(HEADER)
-        for line in lines:
-            out.write(f"{int.from_bytes(line, 'little'):0128x}\n")
-    print(f"pool {len(pool.entries)} lines, script {len(script.rows)} rows, "
+        for line, value in lines:
+            out.write(f"{int.from_bytes(line, 'little') << 32 | value:0136x}\n")
+    print(f"slices {counts}: pool {len(pool.entries)} lines, script {len(rows)} rows, "
           f"workload {len(lines)} lines averaging {average:.2f} stored bytes")
 
 

@@ -4,19 +4,19 @@ module cdf_tb;
 
   import cdf_pkg::*;
 
-  localparam int NUM_SLICES = 8;
-  localparam int CHAINS = 4 * NUM_SLICES + 4;
+  localparam int MAX_SLICES = 8;
+  localparam int CHAINS = 4 * MAX_SLICES + 4;   // the design has 4 x NUM_SLICES + 4, upper bits stay open
   localparam real MEDIA_PERIOD = 1.25;
-  localparam int POOL_DEPTH = 1024;
-  localparam int SCRIPT_DEPTH = 4096;
+  localparam int POOL_DEPTH = 2048;
+  localparam int SCRIPT_DEPTH = 8192;
   localparam int WORKLOAD_DEPTH = 4096;
   localparam int WORKLOAD_WARMUP = 128;
   localparam logic [63:0] ID_VALUE = 64'h4344_4600_0000_0001;
   localparam logic [31:0] IDCODE = 32'h1CDF_0001;
-  localparam int BIST_STATUS_BITS = 2 + 7 * NUM_SLICES + 16;
 
   // register addresses
   localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_NUM_SLICES = 16'h0008;
   localparam logic [15:0] REG_META_BASE = 16'h0010;
   localparam logic [15:0] REG_MEDIA_RESETS = 16'h0018;
   localparam logic [15:0] REG_FP_MAP = 16'h0100;
@@ -42,6 +42,9 @@ module cdf_tb;
   localparam int CMD_CHECK_MEDIA = 5;
   localparam int CMD_IDLE = 6;
   localparam int CMD_MARK = 7;
+  localparam int CMD_SECTION = 8;
+  localparam int CMD_MEDIA_RESET = 9;
+  localparam int CMD_POLL_SUM = 10;
 
   // CLOCKS, RESETS AND TEST PINS
   logic clk = 1'b0;
@@ -248,7 +251,7 @@ module cdf_tb;
   // VECTORS
   logic [1087:0] pool [POOL_DEPTH];
   logic [191:0]  script [SCRIPT_DEPTH];
-  logic [511:0]  workload [WORKLOAD_DEPTH];
+  logic [543:0]  workload [WORKLOAD_DEPTH];   // line, then its CRC in [31:0]
   int            pool_count;
   int            random_lines [$];
   int            visible_lines [$];
@@ -330,6 +333,7 @@ module cdf_tb;
   endfunction
 
   // CONFIGURATION SHADOW
+  int          num_slices = MAX_SLICES;   // read from the design after every power-on
   logic [39:0] cfg_meta_base;
   logic [2:0]  cfg_fp_map [32];
   logic [2:0]  cfg_home_map [32];
@@ -339,8 +343,8 @@ module cdf_tb;
   function automatic void cfg_reset_values();
     cfg_meta_base = '0;
     for (int i = 0; i < 32; i++) begin
-      cfg_fp_map[i] = 3'(i % NUM_SLICES);
-      cfg_home_map[i] = 3'(i % NUM_SLICES);
+      cfg_fp_map[i] = 3'(i % num_slices);
+      cfg_home_map[i] = 3'(i % num_slices);
     end
     for (int s = 0; s < 8; s++) begin
       cfg_region_base[s] = '0;
@@ -739,7 +743,7 @@ module cdf_tb;
 
   function automatic void note_areas();
     meta_areas.push_back(cfg_meta_base);
-    for (int s = 0; s < NUM_SLICES; s++) begin
+    for (int s = 0; s < num_slices; s++) begin
       region_areas.push_back(cfg_region_base[s]);
       region_slices.push_back(s);
     end
@@ -854,7 +858,7 @@ module cdf_tb;
     int seq;
     meta = 40'h01_0000_0000 + 40'(epoch) * 40'h10_0000_0000;
     seq = cfg_write_request(REG_META_BASE, {24'd0, meta});
-    for (int s = 0; s < NUM_SLICES; s++) begin
+    for (int s = 0; s < num_slices; s++) begin
       seq = cfg_write_request(REG_REGION_BASE + 16'(8 * s), {24'd0, meta + 40'h8_0000_0000 + (40'(s) << 24)});
       seq = cfg_write_request(REG_REGION_SIZE + 16'(8 * s), 64'(region_size));
     end
@@ -969,7 +973,7 @@ module cdf_tb;
         releases[write_owner[previous]]++;
       end
     end
-    for (int s = 0; s < NUM_SLICES; s++) begin
+    for (int s = 0; s < num_slices; s++) begin
       bit matched;
       matched = 1'b0;
       for (int attempt = 0; attempt < 40 && !matched; attempt++) begin
@@ -1027,7 +1031,7 @@ module cdf_tb;
     end else if (choice < 92) begin
       seq = flush_request();
     end else if (choice < 96) begin
-      seq = push(new_request(OP_CFG_READ, {30'd0, status_address($urandom_range(NUM_SLICES - 1),
+      seq = push(new_request(OP_CFG_READ, {30'd0, status_address($urandom_range(num_slices - 1),
                                                                $urandom_range(7))}));
     end else if (choice < 98) begin
       r = new_request(OP_CFG_READ, {30'd0, REG_ID});
@@ -1073,6 +1077,20 @@ module cdf_tb;
     media_rst_n = 1'b1;
     trst_n = 1'b1;
     repeat (4) @(posedge clk);
+    read_num_slices();
+  endtask
+
+  // Every later expectation depends on the count, so an odd value ends the run
+  task automatic read_num_slices();
+    logic [63:0] value;
+    cfg_read(REG_NUM_SLICES, value);
+    if (value < 6 || value > 8) begin
+      fail($sformatf("NUM_SLICES reads %0d, outside 6 to 8", value));
+      finish_run();
+    end
+    num_slices = int'(value);
+    cfg_reset_values();
+    $display("design has %0d slices", num_slices);
   endtask
 
   // Outstanding requests die with the core state; their tags must never come back
@@ -1102,6 +1120,54 @@ module cdf_tb;
 
   // TESTS
 
+  // The script holds one section per slice count, each ending with CMD_END
+  function automatic int section_start();
+    for (int row = 0; row < SCRIPT_DEPTH; row++) begin
+      if (int'(script[row][191:184]) == CMD_SECTION && int'(script[row][63:0]) == num_slices) begin
+        return row + 1;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic media_reset_pulse();
+    media_rst_n = 1'b0;
+    #(4.0 * MEDIA_PERIOD + 4.0 * clk_period);
+    media_rst_n = 1'b1;
+  endtask
+
+  // A media reset a given number of media cycles after the last beat of a write, or at once
+  task automatic scripted_media_reset(logic [63:0] delay);
+    bit seen;
+    if (!delay[32]) begin
+      wait_write_beat(7, 4000, seen);
+      if (!seen) begin
+        $display("no write finished before the scripted media reset at cycle %0d", cycle);
+      end
+      repeat (int'(delay[31:0])) @(posedge media_clk);
+      #0.05;
+    end
+    media_reset_pulse();
+    $display("scripted media reset at cycle %0d", cycle);
+  endtask
+
+  task automatic poll_sum(logic [15:0] first, logic [15:0] second, bit difference, logic [63:0] expected);
+    logic [63:0] value;
+    logic [63:0] other;
+    logic [63:0] combined;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      cfg_read(first, value);
+      cfg_read(second, other);
+      combined = difference ? value - other : value + other;
+      if (combined == expected) begin
+        return;
+      end
+      repeat (10) @(posedge clk);
+    end
+    fail($sformatf("registers %h %s %h give %0d (%0d and %0d), expected %0d", first, difference ? "-" : "+",
+                   second, combined, value, other, expected));
+  endtask
+
   task automatic run_directed();
     int row;
     power_on();
@@ -1109,11 +1175,16 @@ module cdf_tb;
     rsp_ready_percent = 90;
     idle_percent = 0;
     meta_areas.push_back(40'h01_0000_0000);
-    for (int s = 0; s < NUM_SLICES; s++) begin
+    for (int s = 0; s < num_slices; s++) begin
       region_areas.push_back(40'h80_0000_0000 + (40'(s) << 24) + 40'(16 * s));
       region_slices.push_back(s);
     end
-    for (row = 0; row < SCRIPT_DEPTH; row++) begin
+    row = section_start();
+    if (row < 0) begin
+      fail($sformatf("directed script has no section for %0d slices", num_slices));
+      row = SCRIPT_DEPTH;
+    end
+    for (; row < SCRIPT_DEPTH; row++) begin
       logic [191:0] word;
       int command;
       request_t r;
@@ -1131,6 +1202,7 @@ module cdf_tb;
           r.value = word[63:0];
           r.check_value = word[177];
           r.check_pool = word[178];
+          r.gap = int'(word[127:112]);
           if (r.opcode == OP_WRITE) begin
             r.data = pool_line(r.pool);
           end else if (r.opcode == OP_CFG_WRITE) begin
@@ -1150,6 +1222,8 @@ module cdf_tb;
         end
         CMD_IDLE: repeat (int'(word[31:0])) @(posedge clk);
         CMD_MARK: $display("directed step %0d at cycle %0d", word[31:0], cycle);
+        CMD_MEDIA_RESET: scripted_media_reset(word[63:0]);
+        CMD_POLL_SUM: poll_sum(word[79:64], word[127:112], word[179], word[63:0]);
         default: fail($sformatf("unknown script command %0d in row %0d", command, row));
       endcase
     end
@@ -1237,12 +1311,12 @@ module cdf_tb;
       wait_seq(first_request);
 
       // counters start again, and flushed lines read back through the old mapping table
-      for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int s = 0; s < num_slices; s++) begin
         seq = cfg_write_request(REG_REGION_BASE + 16'(8 * s), {24'd0, old_region[s]});
       end
       wait_idle();
-      expect_register(status_address(epoch % NUM_SLICES, LINES_STORED), 0, "LINES_STORED after core reset");
-      expect_register(status_address(epoch % NUM_SLICES, DEDUP_HITS), 0, "DEDUP_HITS after core reset");
+      expect_register(status_address(epoch % num_slices, LINES_STORED), 0, "LINES_STORED after core reset");
+      expect_register(status_address(epoch % num_slices, DEDUP_HITS), 0, "DEDUP_HITS after core reset");
       if (!together) begin
         expect_register(REG_MEDIA_RESETS, 0, "MEDIA_RESETS after core reset");
       end
@@ -1296,13 +1370,17 @@ module cdf_tb;
     stop_traffic();
     wait_idle();
     poll(REG_MEDIA_RESETS, 64'(count), "MEDIA_RESETS");
-    for (int s = 0; s < NUM_SLICES; s++) begin
+    for (int s = 0; s < num_slices; s++) begin
       poll(status_address(s, MEDIA_REPLAYS), 64'(count), $sformatf("slice %0d MEDIA_REPLAYS", s));
     end
     final_checks(0, 1'b1);
   endtask
 
   // TAP ACCESS
+  function automatic int bist_status_bits();
+    return 2 + 7 * num_slices + 16;
+  endfunction
+
   task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
     @(negedge tck);
     tms = tms_value;
@@ -1373,7 +1451,7 @@ module cdf_tb;
     end
 
     tap_ir(4'b1001);
-    tap_dr(BIST_STATUS_BITS, '0, out);
+    tap_dr(bist_status_bits(), '0, out);
     if (out[0]) begin
       fail("BIST_STATUS shows done before any start");
     end
@@ -1384,13 +1462,13 @@ module cdf_tb;
     tap_ir(4'b1001);
     polls = 0;
     do begin
-      tap_dr(BIST_STATUS_BITS, '0, out);
+      tap_dr(bist_status_bits(), '0, out);
       polls++;
     end while (!out[0] && polls < 200);
     if (!out[0]) begin
       fail("BIST did not finish");
-    end else if (out[BIST_STATUS_BITS-1:1] != '0) begin
-      fail($sformatf("BIST reports failures: status %h", out[BIST_STATUS_BITS-1:0]));
+    end else if (out[127:1] != '0) begin
+      fail($sformatf("BIST reports failures: status %h", out));
     end
     $display("BIST done after %0d status reads, cycle %0d", polls, cycle);
     tap_ir(4'b0001);
@@ -1456,7 +1534,7 @@ module cdf_tb;
     tap_go_idle();
     expect_idcode("after a TAP reset during a shift");
     tap_ir(4'b1001);
-    tap_dr(BIST_STATUS_BITS, '0, out);
+    tap_dr(bist_status_bits(), '0, out);
     if (out[0]) begin
       fail("TAP reset started BIST");
     end
@@ -1500,27 +1578,42 @@ module cdf_tb;
     idle_percent = 0;
   endtask
 
-  // Peak workload: every line is unique and lands on slice i % 8 under the reset map, with the eight
-  // classes in equal parts (8, 16, 20, 24, 34, 36, 40 and 64 bytes, 30.25 bytes a line on average).
+  // Workload lines sorted by owner under the reset map, then dealt out so that line i goes to slice
+  // i % num_slices. The file cycles the map index, so every slice gets a share of every class.
+  function automatic void deal_workload(ref logic [511:0] dealt [$]);
+    int buckets [MAX_SLICES][$];
+    int i;
+    for (i = 0; i < WORKLOAD_DEPTH && workload[i] != '0; i++) begin
+      buckets[cfg_fp_map[workload[i][4:0]]].push_back(i);
+    end
+    dealt.delete();
+    i = 0;
+    while (buckets[i % num_slices].size() > 0) begin
+      dealt.push_back(workload[buckets[i % num_slices].pop_front()][543:32]);
+      i++;
+    end
+  endfunction
+
+  // Peak workload: every line is unique and lands on slice i % num_slices, with the eight classes in
+  // equal parts (8, 16, 20, 24, 34, 36, 40 and 64 bytes, 30.25 bytes a line on average).
   // The first 128 lines go one to each of 128 mapping blocks, so every metadata slot is dirty and each
   // fresh block of the measured stream costs a write-back and a fill.
   task automatic run_workload();
+    logic [511:0] dealt [$];
     int first;
     int seq;
     int lines;
     int rate;
     throughput_setup();
+    deal_workload(dealt);
     for (int i = 0; i < WORKLOAD_WARMUP; i++) begin
-      seq = write_line(40'(i * 32), workload[i], -1);
+      seq = write_line(40'(i * 32), dealt[i], -1);
     end
     wait_idle();
-    lines = 0;
-    while (WORKLOAD_WARMUP + lines < WORKLOAD_DEPTH && workload[WORKLOAD_WARMUP + lines] != '0) begin
-      lines++;
-    end
+    lines = dealt.size() - WORKLOAD_WARMUP;
     first = next_seq;
     for (int i = 0; i < lines; i++) begin
-      seq = write_line(40'(WORKLOAD_WARMUP * 32 + i), workload[WORKLOAD_WARMUP + i], -1);
+      seq = write_line(40'(WORKLOAD_WARMUP * 32 + i), dealt[WORKLOAD_WARMUP + i], -1);
     end
     wait_idle();
     rate = rate_per_kcycle(first + 300, first + lines - 100);

@@ -1,0 +1,6 @@
+export DESIGN_NAME = cdf_slice
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 2.16
+export HAZEBROUCK_UTILIZATION = 53
+export HAZEBROUCK_SCAN_CHAINS = clk 4

@@ -1,0 +1,295 @@
+// Read-return merge of the slices' returns and the top's own completions into the host response.
+module cdf_ret_merge #(
+  parameter int NUM_SLICES = 8
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // slice returns
+  input  logic [NUM_SLICES-1:0]         ret_valid,
+  input  logic [NUM_SLICES-1:0][4:0]    ret_rid,
+  input  logic [NUM_SLICES-1:0][1:0]    ret_status,
+  input  logic [NUM_SLICES-1:0][511:0]  ret_data,
+  output logic [NUM_SLICES-1:0]         ret_credit,
+
+  // completions from the top
+  input  logic                          local_push,
+  input  logic [2:0]                    local_opcode,
+  input  logic [1:0]                    local_status,
+  input  logic [7:0]                    local_tag,
+  input  logic [63:0]                   local_data,
+  output logic                          local_space,
+
+  // FLUSH and DROP, one at a time
+  input  logic                          barrier_start,
+  input  logic                          barrier_drop,
+  input  logic [4:0]                    barrier_rid,
+  output logic                          drop_done,
+
+  // in-flight table
+  output logic [4:0]                    lookup_rid,
+  input  logic [7:0]                    lookup_tag,
+  input  logic [2:0]                    lookup_opcode,
+  output logic                          release_valid,
+  output logic [4:0]                    release_rid,
+
+  // host response
+  output logic                          host_rsp_valid,
+  input  logic                          host_rsp_ready,
+  output logic [2:0]                    host_rsp_opcode,
+  output logic [1:0]                    host_rsp_status,
+  output logic [7:0]                    host_rsp_tag,
+  output logic [511:0]                  host_rsp_data
+);
+
+  localparam int SOURCES = NUM_SLICES + 1;     // the top's own queue is the last source
+  localparam int LOCAL   = NUM_SLICES;
+
+  // BARRIER STATE
+  logic       barrier_active;
+  logic       barrier_is_drop;
+  logic [4:0] barrier_id;
+  logic [2:0] answered;
+  logic       last_answer;
+
+  assign last_answer = (answered == 3'(NUM_SLICES - 1));
+
+  // SLICE QUEUES
+  logic [NUM_SLICES-1:0]           write_ptr;
+  logic [NUM_SLICES-1:0]           read_ptr;
+  logic [NUM_SLICES-1:0][1:0]      count;
+  logic [NUM_SLICES-1:0][1:0][4:0] entry_rid;
+  logic [NUM_SLICES-1:0][1:0][1:0] entry_status;
+  logic [NUM_SLICES-1:0][1:0]      entry_barrier;
+  logic [NUM_SLICES-1:0][1:0][511:0] entry_data;
+  logic [NUM_SLICES-1:0]           dequeue;
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
+    logic arriving_barrier;
+
+    assign arriving_barrier = barrier_active && (ret_rid[s] == barrier_id);
+
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      logic         gated_clk;
+      logic [4:0]   rid;
+      logic [1:0]   status;
+      logic         barrier;
+      logic [511:0] data;
+
+      cdf_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (ret_valid[s] && (write_ptr[s] == 1'(e))),
+        .scan_en  (scan_en),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        rid <= ret_rid[s];
+        status <= ret_status[s];
+        barrier <= arriving_barrier;
+        data <= ret_data[s];
+      end
+
+      assign entry_rid[s][e]     = rid;
+      assign entry_status[s][e]  = status;
+      assign entry_barrier[s][e] = barrier;
+      assign entry_data[s][e]    = data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_ptr[s] <= 1'b0;
+        read_ptr[s] <= 1'b0;
+        count[s] <= '0;
+        ret_credit[s] <= 1'b0;
+      end else begin
+        write_ptr[s] <= write_ptr[s] ^ ret_valid[s];
+        read_ptr[s] <= read_ptr[s] ^ dequeue[s];
+        count[s] <= count[s] + 2'(ret_valid[s]) - 2'(dequeue[s]);
+        ret_credit[s] <= dequeue[s];
+      end
+    end
+  end
+
+  // LOCAL QUEUE
+  logic             local_write_ptr;
+  logic             local_read_ptr;
+  logic [1:0]       local_count;
+  logic [1:0][76:0] local_entry;
+  logic             local_dequeue;
+  logic [76:0]      local_head;
+
+  for (genvar e = 0; e < 2; e++) begin : g_local
+    logic        gated_clk;
+    logic [76:0] fields;
+
+    cdf_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (local_push && (local_write_ptr == 1'(e))),
+      .scan_en  (scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      fields <= {local_opcode, local_status, local_tag, local_data};
+    end
+
+    assign local_entry[e] = fields;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_write_ptr <= 1'b0;
+      local_read_ptr <= 1'b0;
+      local_count <= '0;
+    end else begin
+      local_write_ptr <= local_write_ptr ^ local_push;
+      local_read_ptr <= local_read_ptr ^ local_dequeue;
+      local_count <= local_count + 2'(local_push) - 2'(local_dequeue);
+    end
+  end
+
+  assign local_space = (local_count != 2'd2);
+  assign local_head  = local_entry[local_read_ptr];
+
+  // ARBITRATION
+  // The grant is picked a cycle ahead and held in flops, on the assumption that the current grant
+  // is taken. The entry select and the table lookup then start from flops, and the host's late
+  // ready only decides whether the grant is held for another cycle.
+  logic [SOURCES-1:0] grant;
+  logic [SOURCES-1:0] request_next;
+  logic [SOURCES-1:0] after_grant;
+  logic [SOURCES-1:0] masked;
+  logic [SOURCES-1:0] next_grant;
+  logic               can_load;
+  logic               take;
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_request
+    assign request_next[s] = ret_valid[s] || (count[s] == 2'd2) || ((count[s] == 2'd1) && !grant[s]);
+  end
+
+  assign request_next[LOCAL] = (local_count == 2'd2) || ((local_count == 2'd1) && !grant[LOCAL]);
+
+  assign after_grant = ~((grant << 1) - 1'b1);
+  assign masked      = request_next & after_grant;
+  assign next_grant  = (|masked) ? (masked & (~masked + 1'b1)) : (request_next & (~request_next + 1'b1));
+
+  assign can_load = !host_rsp_valid || host_rsp_ready;
+  assign take     = can_load && (|grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= '0;
+    end else if (take || !(|grant)) begin
+      grant <= next_grant;
+    end
+  end
+
+  // SELECTED RETURN
+  logic [4:0]   selected_rid;
+  logic [1:0]   selected_status;
+  logic         selected_barrier;
+  logic [511:0] selected_data;
+  logic         from_slice;
+  logic         absorbed;            // a FLUSH or DROP answer that is not the last one
+
+  always_comb begin
+    selected_rid = '0;
+    selected_status = '0;
+    selected_barrier = 1'b0;
+    selected_data = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int e = 0; e < 2; e++) begin
+        if (grant[s] && (read_ptr[s] == 1'(e))) begin
+          selected_rid = selected_rid | entry_rid[s][e];
+          selected_status = selected_status | entry_status[s][e];
+          selected_barrier = selected_barrier | entry_barrier[s][e];
+          selected_data = selected_data | entry_data[s][e];
+        end
+      end
+    end
+  end
+
+  assign from_slice    = !grant[LOCAL];
+  assign absorbed      = from_slice && selected_barrier && !last_answer;
+  assign dequeue       = take ? grant[NUM_SLICES-1:0] : '0;
+  assign local_dequeue = take && grant[LOCAL];
+
+  assign lookup_rid = selected_rid;
+
+  // The table entry is freed a cycle after its response is loaded. The select behind the rid
+  // drives the whole data path, and the table's address hold cannot take it in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+      release_rid <= '0;
+    end else begin
+      release_valid <= take && from_slice && !absorbed;
+      release_rid <= selected_rid;
+    end
+  end
+
+  // HOST RESPONSE REGISTER
+  logic response_load;
+  logic response_clk;
+
+  assign response_load = take && !absorbed;
+
+  cdf_clock_gate u_response_gate (
+    .clk      (clk),
+    .enable   (response_load),
+    .scan_en  (scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (from_slice) begin
+      host_rsp_opcode <= lookup_opcode;
+      host_rsp_status <= selected_status;
+      host_rsp_tag <= lookup_tag;
+      host_rsp_data <= selected_data;
+    end else begin
+      host_rsp_opcode <= local_head[76:74];
+      host_rsp_status <= local_head[73:72];
+      host_rsp_tag <= local_head[71:64];
+      host_rsp_data <= {448'd0, local_head[63:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_rsp_valid <= 1'b0;
+    end else if (take) begin
+      host_rsp_valid <= !absorbed;
+    end else if (host_rsp_ready) begin
+      host_rsp_valid <= 1'b0;
+    end
+  end
+
+  // BARRIER COUNT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      barrier_active <= 1'b0;
+      barrier_is_drop <= 1'b0;
+      barrier_id <= '0;
+      answered <= '0;
+      drop_done <= 1'b0;
+    end else begin
+      drop_done <= 1'b0;
+      if (barrier_start) begin
+        barrier_active <= 1'b1;
+        barrier_is_drop <= barrier_drop;
+        barrier_id <= barrier_rid;
+        answered <= '0;
+      end else if (take && from_slice && selected_barrier) begin
+        answered <= answered + 3'd1;
+        if (last_answer) begin
+          barrier_active <= 1'b0;
+          drop_done <= barrier_is_drop;
+        end
+      end
+    end
+  end
+
+endmodule

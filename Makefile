@@ -72,3 +72,17 @@ generated:
 	python3 scripts/gen_design_json.py
 	python3 model/gen_codec_vectors.py
 	python3 model/gen_bench_vectors.py
+
+# CI
+.PHONY: ci early-ci
+ci:
+	bash scripts/ci.sh
+
+# The top is not placed in CI, so its early run reads the synthesized netlist with the slice as a black box
+early-ci: FLOW_VARIANT = ci
+early-ci:
+	signoff run signoff/cdf_slice.toml --early $(FLOW_PLACED_SLICE) --out $(BUILD)/signoff/cdf_slice.early
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-slice-views FLOW_VARIANT=ci FLOW_VIEW_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-top-synth-ci
+	signoff run signoff/cdf_top.toml --early $(FLOW_ROOT)/build/flow/top/results/asap7/cdf_top/ci/cdf_top_blackbox.v \
+	  -D slice_views=build/flow/slice/results/asap7/cdf_slice/ci --out $(BUILD)/signoff/cdf_top.early

@@ -1,15 +1,9 @@
 #!/bin/bash
-# Landing checks: unit benches, sign-off of the sources, the slice through global placement,
-# early sign-off of both levels, and the floorplan and scan targets.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-export HOME="${HOME:-/tmp}"
 export TMPDIR=/tmp
-export PATH="$PATH:/usr/local/bin"
-
 mkdir -p build
-mkdir -p "$HOME"
 
 passed=0
 failed=0

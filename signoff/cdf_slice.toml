@@ -27,3 +27,22 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement, so the chains exist only in the layout"
+
+# PORT BUDGETS
+# Every slice port meets a spine register of the top. The top's flop, the spine wire and the skew across
+# the hierarchy take about half the cycle, which leaves the slice 0.45 ns from its pins to its edge registers.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -1,6 +1,9 @@
 include = "signoff/cdf_top.limits.toml"
 design = "design.json"
 
+[vars]
+slice_views = "build/flow/slice/results/asap7/cdf_slice/base"
+
 [files]
 synth = "build/flow/top/results/asap7/cdf_top/base/1_2_yosys.v"
 odb = "build/flow/top/results/asap7/cdf_top/base/6_final.odb"
@@ -18,7 +21,7 @@ sdc = ["constraints/cdf_top.sdc"]
 name = "cdf_slice"
 lef = "build/flow/slice/results/asap7/cdf_slice/base/cdf_slice.lef"
 gds = "build/flow/slice/results/asap7/cdf_slice/base/6_final.gds"
-lib = { slow = "build/flow/slice/results/asap7/cdf_slice/base/cdf_slice_slow.lib", fast = "build/flow/slice/results/asap7/cdf_slice/base/cdf_slice_fast.lib" }
+lib = { slow = "$slice_views/cdf_slice_slow.lib", typical = "$slice_views/cdf_slice_typical.lib", fast = "$slice_views/cdf_slice_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -37,3 +40,21 @@ model = ["models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+
+# Scan ports carry no functional data; in func mode they keep the host port budget of the SDC
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# The test access port runs on tck, with a fifth of its period each way
+[[timing.port]]
+name = "t*"
+modes = ["func"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -1,0 +1,162 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+FLOW_NUM_CORES ?= 8
+FLOW_LEVELS := slice top
+FLOW_STAGES := synth floorplan place cts route finish
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line wins over it.
+# DFFHQx4 has no scan twin, and RVT cells other than the wrapper's ICG stay out.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+# ORFS for one level: $(call orfs,LEVEL,TARGETS)
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_ROOT)/build/flow/$(1) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_NUM_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  $(FLOW_EXTRA) $(2)
+
+# A variable of a level's ORFS configuration: $(call flow_setting,LEVEL,NAME)
+flow_setting = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk print-$(2) | sed -n 's/^$(2): //p')
+
+flow_results = $(FLOW_ROOT)/build/flow/$(1)/results/asap7/cdf_$(1)/$(FLOW_VARIANT)
+
+# STAGES
+define flow_stage
+.PHONY: flow-$(1)-$(2)
+flow-$(1)-$(2):
+	$$(call orfs,$(1),$(2))
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
+
+# Any ORFS target of a level, such as flow-slice-orfs-do-3_3_place_gp
+flow-slice-orfs-%:
+	$(call orfs,slice,$*)
+
+flow-top-orfs-%:
+	$(call orfs,top,$*)
+
+.PHONY: flow-slice flow-top flow-slice-views
+flow-slice: flow-slice-finish
+flow-top: flow-top-finish
+
+# The top reads the slice as a hard macro, through views written one corner a
+# session from FLOW_VIEW_STAGE (6_final, or an earlier stage for a first look)
+FLOW_VIEW_STAGE ?= 6_final
+flow_view = HAZEBROUCK_ODB=$(call flow_results,slice)/$(FLOW_VIEW_STAGE).odb \
+  HAZEBROUCK_SPEF=$(call flow_results,slice)/$(FLOW_VIEW_STAGE).spef \
+  HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_slice.sdc \
+  HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  HAZEBROUCK_LIBS='$(call flow_setting,slice,$(1)_LIB_FILES)' \
+  HAZEBROUCK_VIEW_LIB=$(call flow_results,slice)/cdf_slice_$(2).lib
+
+flow-slice-views:
+	$(if $(filter 6_final,$(FLOW_VIEW_STAGE)),$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-slice-finish)
+	$(call flow_view,SLOW,slow) HAZEBROUCK_VIEW_LEF=$(call flow_results,slice)/cdf_slice.lef \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/write_views.tcl
+	$(call flow_view,FAST,fast) \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/write_views.tcl
+	$(call flow_view,TYPICAL,typical) \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/write_views.tcl
+
+flow-top-synth: flow-slice-views
+
+# GLOBAL PLACEMENT CHECK
+FLOW_PLACED_SLICE = $(call flow_results,slice)/3_3_place_gp.odb
+FLOW_CHECK_DIR := $(FLOW_ROOT)/build/flow/check
+
+.PHONY: flow-slice-gp ci-place-slice ci-place-slice-checks
+flow-slice-gp:
+	$(call orfs,slice,synth)
+	$(call orfs,slice,3_3_place_gp)
+
+# CI places the slice in a variant of its own without timing-driven
+# placement or floorplan repair, which take most of an hour at this size and
+# change none of the checks.
+ci-place-slice:
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-slice-gp ci-place-slice-checks \
+	  FLOW_VARIANT=ci FLOW_EXTRA='GPL_TIMING_DRIVEN=0 REMOVE_ABC_BUFFERS=1'
+
+ci-place-slice-checks:
+	mkdir -p $(FLOW_CHECK_DIR)
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode HAZEBROUCK_ODB=$(FLOW_PLACED_SLICE) \
+	  HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_slice.sdc \
+	  HAZEBROUCK_LIBS='$(call flow_setting,slice,SLOW_LIB_FILES)' \
+	  HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts HAZEBROUCK_ORIENTATIONS='R0 MY' \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/placed_checks.tcl \
+	    > $(FLOW_CHECK_DIR)/slice_$$mode.log 2>&1; \
+	  status=$$?; cat $(FLOW_CHECK_DIR)/slice_$$mode.log | grep -E '^(CHECK|FAIL|PASS)'; \
+	  if [ $$status -ne 0 ]; then echo "placed checks failed in mode $$mode"; exit 1; fi; \
+	  if grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)' $(FLOW_CHECK_DIR)/slice_$$mode.log; then \
+	    echo "an SDC name matches nothing in mode $$mode"; exit 1; fi; \
+	done
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk check-floorplan-slice
+
+# FLOORPLAN AND SCAN TARGETS
+.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-fails
+check-floorplan-slice:
+	HAZEBROUCK_LEVEL=slice HAZEBROUCK_ODB=$(FLOW_PLACED_SLICE) \
+	HAZEBROUCK_CONFIG=$(FLOW_ROOT)/flow/slice/config.mk \
+	openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+check-floorplan-top:
+	HAZEBROUCK_LEVEL=top HAZEBROUCK_ODB=$(call flow_results,top)/3_3_place_gp.odb \
+	HAZEBROUCK_CONFIG=$(FLOW_ROOT)/flow/top/config.mk \
+	openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# The bad case must fail, and for the reasons it was built to show
+check-floorplan-fails:
+	mkdir -p $(FLOW_CHECK_DIR)
+	if HAZEBROUCK_LEVEL=slice PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	   HAZEBROUCK_CONFIG=$(FLOW_ROOT)/tests/cases/bad_floorplan/config.mk \
+	   openroad -no_init -no_splash -exit $(FLOW_ROOT)/tests/cases/bad_floorplan/build.tcl \
+	   > $(FLOW_CHECK_DIR)/bad_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	for reason in orientation keepout side layer utilization chain; do \
+	  grep -q "^FAIL $$reason" $(FLOW_CHECK_DIR)/bad_floorplan.log || \
+	    { echo "check_floorplan missed the $$reason fault"; exit 1; }; \
+	done
+	grep '^FAIL' $(FLOW_CHECK_DIR)/bad_floorplan.log
+
+# BUMP MAP
+# The bump list and the IR sources on the M9 straps under each bump
+.PHONY: flow-top-bumps
+flow-top-bumps:
+	HAZEBROUCK_ODB=$(call flow_results,top)/2_floorplan.odb \
+	HAZEBROUCK_BUMPS=$(FLOW_ROOT)/build/flow/top/bumps \
+	HAZEBROUCK_BUMP_PITCH=50 \
+	openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/bump_map.tcl
+
+# LAYOUT PICTURE
+# A picture of any stage's database: make flow-slice-picture FLOW_STAGE=3_3_place_gp
+FLOW_STAGE ?= 3_3_place_gp
+.PHONY: flow-slice-picture flow-top-picture
+flow-slice-picture flow-top-picture: flow-%-picture:
+	mkdir -p $(FLOW_ROOT)/build/flow/pictures
+	QT_QPA_PLATFORM=offscreen HAZEBROUCK_ODB=$(call flow_results,$*)/$(FLOW_STAGE).odb \
+	HAZEBROUCK_PICTURE=$(FLOW_ROOT)/build/flow/pictures/cdf_$*_$(FLOW_VARIANT)_$(FLOW_STAGE).png \
+	openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/layout_picture.tcl
+
+# CI SYNTHESIS OF THE TOP
+# CI has no routed slice, so the top is synthesized with the slice as a black
+# box taken from its RTL ports, for the early sign-off of the top's constraints.
+FLOW_TOP_CI_FILES := $(FLOW_ROOT)/rtl/common/cdf_pkg.sv \
+  $(filter-out %/cdf_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv))) \
+  $(sort $(wildcard $(FLOW_ROOT)/rtl/slice/*.sv)) $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.sv))
+FLOW_TOP_CI_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: flow-top-synth-ci
+flow-top-synth-ci:
+	$(call orfs,top,$(FLOW_ROOT)/build/flow/top/results/asap7/cdf_top/ci/1_2_yosys.v) FLOW_VARIANT=ci SYNTH_BLACKBOXES=cdf_slice \
+	  VERILOG_FILES='$(FLOW_TOP_CI_FILES)' \
+	  ADDITIONAL_LEFS='$(FLOW_TOP_CI_PLATFORM)/lef/fakeregfile_64x64.lef $(FLOW_TOP_CI_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef' \
+	  ADDITIONAL_LIBS='$(FLOW_TOP_CI_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib $(FLOW_TOP_CI_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(FLOW_TOP_CI_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(FLOW_TOP_CI_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib'
+	# The black box keeps the slice's local parameters, which OpenSTA's netlist reader refuses
+	perl -0pe 's/cdf_slice\s*#\(.*?\)\s*(\\g_slice)/cdf_slice $$1/gs' \
+	  $(FLOW_ROOT)/build/flow/top/results/asap7/cdf_top/ci/1_2_yosys.v \
+	  > $(FLOW_ROOT)/build/flow/top/results/asap7/cdf_top/ci/cdf_top_blackbox.v

@@ -1,0 +1,69 @@
+set block [ord::get_db_block]
+
+# Spreads ports evenly down an edge between two heights, alternating between
+# M4 and M6 so that each layer keeps two free tracks between pins
+proc place_edge {ports side top bottom} {
+  set die [[ord::get_db_block] getDieArea]
+  set x [expr {$side eq "west" ? 0.096 : [ord::dbu_to_microns [$die xMax]] - 0.096}]
+  set pitch [expr {($top - $bottom) / double([llength $ports])}]
+  set tracks {M4 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}}
+  set k 0
+  foreach port $ports {
+    set layer [expr {$k % 2 ? "M6" : "M4"}]
+    lassign [dict get $tracks $layer] offset track width
+    set y [expr {$top - ($k + 0.5) * $pitch}]
+    set y [expr {$offset + $track * round(($y - $offset) / $track)}]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list 0.192 $width] \
+      -force_to_die_boundary
+    incr k
+  }
+}
+
+proc ports_matching {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && $name ni $found} {
+        lappend found $name
+      }
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# SPINE
+set slice_height 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cdf_slice"} {
+    set slice_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  }
+}
+set core [$block getCoreArea]
+set spine_top [expr {[ord::dbu_to_microns [$core yMax]] - $slice_height}]
+set spine_bottom [expr {[ord::dbu_to_microns [$core yMin]] + $slice_height}]
+set middle [expr {($spine_top + $spine_bottom) / 2.0}]
+
+# WEST EDGE
+# Host requests above the clock, which enters at the middle of the spine,
+# host responses below it, then the test pins
+set host_requests [ports_matching host_req_*]
+set host_responses [ports_matching host_rsp_*]
+set core_clock {clk rst_n}
+set test [ports_matching {test_mode scan_en scan_in* scan_out* tck tms tdi tdo trst_n}]
+set step [expr {($spine_top - $spine_bottom) / double([llength $host_requests] + [llength $host_responses] + 2 + [llength $test])}]
+set clock_top [expr {$middle + $step}]
+place_edge $host_requests west $spine_top $clock_top
+place_edge $core_clock west $clock_top [expr {$middle - $step}]
+set test_top [expr {$middle - $step - [llength $host_responses] * $step}]
+place_edge $host_responses west [expr {$middle - $step}] $test_top
+place_edge $test west $test_top $spine_bottom
+
+# EAST EDGE
+# Media port 0 in the upper half, port 1 in the lower, the media clock between
+set media_clock {media_clk media_rst_n}
+place_edge [ports_matching {media0_*}] east $spine_top [expr {$middle + 0.5}]
+place_edge $media_clock east [expr {$middle + 0.5}] [expr {$middle - 0.5}]
+place_edge [ports_matching {media1_*}] east [expr {$middle - 0.5}] $spine_bottom
+
+source $::env(HAZEBROUCK_HOOKS)/scan_swap.tcl

@@ -1,0 +1,71 @@
+set block [ord::get_db_block]
+
+set by_name {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}}
+set slices {}
+set register_files {}
+foreach inst [lsort -command $by_name [$block getInsts]] {
+  switch [[$inst getMaster] getName] {
+    cdf_slice { lappend slices $inst }
+    fakeregfile_64x64 { lappend register_files $inst }
+  }
+}
+if {[llength $register_files] != 16} {
+  utl::error FLW 950 "Expected 16 register files, found [llength $register_files]"
+}
+
+set core [$block getCoreArea]
+set left [ord::dbu_to_microns [$core xMin]]
+set right [ord::dbu_to_microns [$core xMax]]
+set bottom [ord::dbu_to_microns [$core yMin]]
+set top [ord::dbu_to_microns [$core yMax]]
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set channel $::env(HAZEBROUCK_CHANNEL)
+set columns [expr {([llength $slices] + 1) / 2}]
+
+# SLICES
+# The north row stands in R0 and the south row is mirrored in MX, so both
+# rows turn their pin edge to the spine and one slice layout serves all.
+set s 0
+foreach inst $slices {
+  set column [expr {$s % $columns}]
+  set north [expr {$s < $columns}]
+  set x [expr {$left + $column * ($slice_width + $channel)}]
+  set y [expr {$north ? $top - $slice_height : $bottom}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$north ? "R0" : "MX"}]
+  $inst setPlacementStatus FIRM
+  incr s
+}
+
+# REGISTER FILES
+# At the east end of the spine, port 0 in the upper half and port 1 in the
+# lower, each port's eight in two rows of four with their pin edges facing
+# the core logic to the west. A strip at the east edge is left for the media
+# port registers.
+set file_width [ord::dbu_to_microns [[[lindex $register_files 0] getMaster] getWidth]]
+set file_height [ord::dbu_to_microns [[[lindex $register_files 0] getMaster] getHeight]]
+set spine_top [expr {$top - $slice_height}]
+set spine_bottom [expr {$bottom + $slice_height}]
+set middle [expr {($spine_top + $spine_bottom) / 2.0}]
+set pitch [expr {$file_width + 8.64}]
+set east_strip 30.24
+set row_grid 2.16
+set site_grid 0.108
+set k 0
+foreach inst $register_files {
+  set port [expr {$k / 8}]
+  set row [expr {($k % 8) / 4}]
+  set column [expr {$k % 4}]
+  set x [expr {$right - $east_strip - (4 - $column) * $pitch}]
+  set x [expr {$site_grid * round($x / $site_grid)}]
+  if {$port == 0} {
+    set y [expr {$spine_top - 4.32 - ($row + 1) * $file_height - $row * 4.32}]
+  } else {
+    set y [expr {$spine_bottom + 4.32 + $row * ($file_height + 4.32)}]
+  }
+  set y [expr {$row_grid * round($y / $row_grid)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  $inst setPlacementStatus FIRM
+  incr k
+}

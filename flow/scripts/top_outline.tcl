@@ -1,0 +1,36 @@
+set block [ord::get_db_block]
+
+# SLICE ROWS
+# Two rows of slices face the spine, with plain channels between
+# neighbours. The core is twice as wide as it is tall, which leaves the
+# spine as the height between the rows.
+set slices 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cdf_slice"} {
+    set master [$inst getMaster]
+    incr slices
+  }
+}
+set slice_width [ord::dbu_to_microns [$master getWidth]]
+set slice_height [ord::dbu_to_microns [$master getHeight]]
+set columns [expr {($slices + 1) / 2}]
+set channel $::env(HAZEBROUCK_CHANNEL)
+
+set grid 2.16
+set margin 2.16
+set core_width [expr {$columns * $slice_width + ($columns - 1) * $channel}]
+set core_width [expr {$grid * ceil($core_width / $grid)}]
+set core_height [expr {$grid * round($core_width / 2.0 / $grid)}]
+set spine [expr {$core_height - 2 * $slice_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+puts [format "Outline: %d slices of %.2f x %.2f um in %d columns, core %.2f x %.2f um, spine %.2f um" \
+  $slices $slice_width $slice_height $columns $core_width $core_height $spine]
+if {$spine < 100.0} {
+  utl::error FLW 940 "The spine is only $spine um tall"
+}
+
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+unset -nocomplain ::env(CORE_UTILIZATION)

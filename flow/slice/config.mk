@@ -1,0 +1,76 @@
+HAZEBROUCK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+HAZEBROUCK_HOOKS := $(HAZEBROUCK_ROOT)/flow/scripts
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = cdf_slice
+export DESIGN_NICKNAME  = cdf_slice
+
+# DESIGN
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(HAZEBROUCK_ROOT)/rtl/common/cdf_pkg.sv \
+                        $(filter-out %/cdf_pkg.sv,$(sort $(wildcard $(HAZEBROUCK_ROOT)/rtl/common/*.sv))) \
+                        $(sort $(wildcard $(HAZEBROUCK_ROOT)/rtl/slice/*.sv))
+export SDC_FILE       = $(HAZEBROUCK_ROOT)/constraints/cdf_slice.sdc
+export HAZEBROUCK_SDC = $(SDC_FILE)
+export HAZEBROUCK_HOOKS
+
+# MACROS AND LIBRARIES
+# The clock-gate wrapper instantiates the RVT ICG, so the RVT sequential views come along.
+# Every other RVT cell is kept out through DONT_USE_CELLS in flow.mk.
+export ASAP7_USE_VT   = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+HAZEBROUCK_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LIBS = $(HAZEBROUCK_MACRO_LIBS) \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export GDS_ALLOW_EMPTY = fakeram.*
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(HAZEBROUCK_MACRO_LIBS) \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(HAZEBROUCK_MACRO_LIBS) \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+export LAYER_PARASITICS_FILE = $(HAZEBROUCK_HOOKS)/wire_rc.tcl
+
+# SYNTHESIS
+# The stock adder map and ABC's generic pass both cost timing at this period.
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+# The outline is derived from the synthesized area in the PRE_FLOORPLAN hook.
+export HAZEBROUCK_UTILIZATION = 53
+export HAZEBROUCK_ASPECT      = 1.5
+export PRE_FLOORPLAN_TCL   = $(HAZEBROUCK_HOOKS)/slice_outline.tcl
+export POST_FLOORPLAN_TCL  = $(HAZEBROUCK_HOOKS)/slice_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(HAZEBROUCK_HOOKS)/slice_macros.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export PDN_TCL             = $(HAZEBROUCK_HOOKS)/slice_pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL  = $(HAZEBROUCK_HOOKS)/post_global_place.tcl
+export HAZEBROUCK_SCAN_CHAINS = clk 4
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100
+
+# CLOCK TREE
+# The tree is built without timing repair, which runs in the POST_CTS hook
+# once the SDC has been read again against the built tree.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(HAZEBROUCK_HOOKS)/macro_clock_detach.tcl
+export POST_CTS_TCL           = $(HAZEBROUCK_HOOKS)/post_cts.tcl
+export HAZEBROUCK_DETACH_MASTERS = fakeram_256x64 fakeram7_64x256

@@ -1,0 +1,83 @@
+HAZEBROUCK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+HAZEBROUCK_HOOKS := $(HAZEBROUCK_ROOT)/flow/scripts
+HAZEBROUCK_SLICE = $(HAZEBROUCK_ROOT)/build/flow/slice/results/asap7/cdf_slice/$(FLOW_VARIANT)
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = cdf_top
+export DESIGN_NICKNAME  = cdf_top
+
+# DESIGN
+# The slice comes in as a black box from its Liberty view. Its RTL and the
+# SRAM wrappers that only it uses stay out, since slang would elaborate them
+# and miss the SRAM models.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(HAZEBROUCK_ROOT)/rtl/common/cdf_pkg.sv \
+                        $(filter-out %/cdf_pkg.sv %/cdf_sram_256x64.sv %/cdf_sram_64x256.sv, \
+                          $(sort $(wildcard $(HAZEBROUCK_ROOT)/rtl/common/*.sv))) \
+                        $(sort $(wildcard $(HAZEBROUCK_ROOT)/rtl/top/*.sv))
+export SDC_FILE       = $(HAZEBROUCK_ROOT)/constraints/cdf_top.sdc
+export HAZEBROUCK_SDC = $(SDC_FILE)
+export HAZEBROUCK_HOOKS
+
+# MACROS AND LIBRARIES
+export ASAP7_USE_VT   = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                         $(HAZEBROUCK_SLICE)/cdf_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(HAZEBROUCK_SLICE)/cdf_slice_slow.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                         $(HAZEBROUCK_SLICE)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(HAZEBROUCK_SLICE)/cdf_slice_fast.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+export LAYER_PARASITICS_FILE = $(HAZEBROUCK_HOOKS)/wire_rc.tcl
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+# The outline is derived from the slice's abstract in the PRE_FLOORPLAN hook.
+export HAZEBROUCK_CHANNEL  = 12
+export PRE_FLOORPLAN_TCL   = $(HAZEBROUCK_HOOKS)/top_outline.tcl
+export POST_FLOORPLAN_TCL  = $(HAZEBROUCK_HOOKS)/top_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(HAZEBROUCK_HOOKS)/top_macros.tcl
+export PRE_TAPCELL_TCL     = $(HAZEBROUCK_HOOKS)/top_keepouts.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export PDN_TCL             = $(HAZEBROUCK_HOOKS)/top_pdn.tcl
+export HAZEBROUCK_BUMP_PITCH = 50
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# SCAN
+# The TAP keeps its asynchronous trst_n reset and is left off the chains, as
+# are the reset synchronizers, whose flops have no scan twin.
+export HAZEBROUCK_SCAN_EXCLUDE = u_tap.*
+export HAZEBROUCK_SCAN_FIRST   = 32
+export HAZEBROUCK_SCAN_CHAINS  = clk 2 media_clk 1 tck 1
+export HAZEBROUCK_SCAN_NO_TAIL = *.stage1*
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = $(HAZEBROUCK_HOOKS)/post_global_place.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100
+
+# CLOCK TREE
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(HAZEBROUCK_HOOKS)/macro_clock_detach.tcl
+export POST_CTS_TCL           = $(HAZEBROUCK_HOOKS)/post_cts.tcl
+export HAZEBROUCK_DETACH_MASTERS = fakeregfile_64x64

@@ -1,0 +1,55 @@
+Runs
+====
+
+Slack is setup at the slow corner and hold at the fast corner, in ps, with
+ideal clocks before the tree. Area is the design area that the flow reports
+(cells and macros), in um2. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`flow-bringup`
+     - slice (throwaway netlist)
+     - global placement
+     - \-
+     - \-
+     - \-
+     - 0.10
+     - \-
+     - 8,270
+   * - :doc:`slice-synth`
+     - slice
+     - synthesis
+     - -168 (no wires)
+     - -16,376
+     - \-
+     - \-
+     - \-
+     - 22,153
+   * - :doc:`slice-place-gp`
+     - slice
+     - global placement (func)
+     - -306.5
+     - -1,147,554
+     - \-
+     - 0.0998
+     - \-
+     - 25,278
+   * - :doc:`slice-place-gp`
+     - slice
+     - detailed placement (flow)
+     - -303.3
+     - -1,545,544
+     - 10 misses
+     - \-
+     - \-
+     - 25,281

@@ -82,7 +82,8 @@
   "model": "model/cdf_ref.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -53,3 +53,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - 25,281
+   * - :doc:`slice-place-r2`
+     - slice
+     - global placement (flow mode, before repair)
+     - -308 (scan_en fan-out)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

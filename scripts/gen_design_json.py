@@ -61,7 +61,7 @@ slice_design = {
               "plusargs": RUNS},
     "spec": "doc/spec.rst",
     "model": "model/cdf_ref.py",
-    "macros": ["fakeram_256x64", "fakeram7_64x256"],
+    "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeregfile_64x64"],
     "platform": "asap7",
     "flow": {"config": "flow/slice/config.mk", "sdc": ["constraints/cdf_slice.sdc"]},
     "goal": {"figure": None, "claimed": None},

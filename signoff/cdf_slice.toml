@@ -22,6 +22,11 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+# The bench is the top's, whose register files need their model here
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

@@ -19,7 +19,6 @@ module cdf_inflight (
   input  logic [2:0]  alloc_opcode,
   output logic [4:0]  alloc_rid,
   output logic        full,
-  output logic        full_next,
   output logic        empty,
 
   // completion
@@ -62,13 +61,6 @@ module cdf_inflight (
   // OCCUPANCY
   assign full  = count[5];
   assign empty = (count == '0);
-
-  always_comb begin
-    full_next = full && !release_valid;
-    if ((count == 6'd31) && alloc && !release_valid) begin
-      full_next = 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -197,9 +197,10 @@ module cdf_top
   logic             t1_valid_next;
   logic             t2_valid_next;
   logic             table_full;
-  logic             table_full_next;
   logic             table_empty;
   logic             intake_ready;
+  logic [5:0]       outstanding;        // accepted requests whose response the host has not taken
+  logic [5:0]       outstanding_next;
 
   // The reset synchronizer asserts at once, so ready drops in the cycle that reset starts
   assign host_req_ready = intake_ready && core_rst_n;
@@ -216,6 +217,9 @@ module cdf_top
   assign t0_valid_next   = t0_free ? (skid_valid || accept) : t0_valid;
   assign skid_valid_next = t0_free ? (skid_valid && accept) : (skid_valid || accept);
 
+  // Requests waiting in intake hold no table entry yet, so the limit of 32 is counted at the port
+  assign outstanding_next = outstanding + 6'(accept) - 6'(host_rsp_valid && host_rsp_ready);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       t0_valid <= 1'b0;
@@ -223,12 +227,14 @@ module cdf_top
       t1_valid <= 1'b0;
       t2_valid <= 1'b0;
       intake_ready <= 1'b0;
+      outstanding <= '0;
     end else begin
       t0_valid <= t0_valid_next;
       skid_valid <= skid_valid_next;
       t1_valid <= t1_valid_next;
       t2_valid <= t2_valid_next;
-      intake_ready <= !(t0_valid_next && skid_valid_next && t1_valid_next && t2_valid_next) && !table_full_next;
+      outstanding <= outstanding_next;
+      intake_ready <= !(t0_valid_next && skid_valid_next && t1_valid_next && t2_valid_next) && (outstanding_next != 6'd32);
     end
   end
 
@@ -667,7 +673,6 @@ module cdf_top
     .alloc_opcode (t2.opcode),
     .alloc_rid    (alloc_rid),
     .full         (table_full),
-    .full_next    (table_full_next),
     .empty        (table_empty),
     .lookup_rid   (lookup_rid),
     .lookup_tag   (lookup_tag),

@@ -62,7 +62,6 @@ module cdf_top_units_tb;
   logic [2:0]  alloc_opcode;
   logic [4:0]  alloc_rid;
   logic        table_full;
-  logic        table_full_next;
   logic        table_empty;
   logic [4:0]  lookup_rid;
   logic [7:0]  lookup_tag;
@@ -86,7 +85,6 @@ module cdf_top_units_tb;
     .alloc_opcode (alloc_opcode),
     .alloc_rid    (alloc_rid),
     .full         (table_full),
-    .full_next    (table_full_next),
     .empty        (table_empty),
     .lookup_rid   (lookup_rid),
     .lookup_tag   (lookup_tag),
@@ -216,9 +214,6 @@ module cdf_top_units_tb;
       #1;
       if (model_busy[lookup_rid] && ((lookup_tag !== model_tag[lookup_rid]) || (lookup_opcode !== model_opcode[lookup_rid]))) begin
         fail($sformatf("rid %0d reads tag %0h opcode %0d", lookup_rid, lookup_tag, lookup_opcode));
-      end
-      if (table_full_next !== (model_count + int'(fire) - int'(release_valid) == 32)) begin
-        fail("full_next wrong");
       end
     end
 

@@ -67,7 +67,8 @@ while 32 are outstanding and while the core is in reset.
 * A write completes once its mapping is updated at the home. A write that finds its owner's region full
   completes with NOSPACE and changes nothing. A write of 64 zero bytes stores no media bytes.
 * A read or write whose line address equals that of an outstanding write is held until that write has
-  completed, so requests to one address complete in the order of acceptance. Requests to different addresses
+  completed, and a write is held while a read of its line address is outstanding, so requests to one address
+  complete in the order of acceptance. Requests to different addresses
   may complete in any order, and the tag tells them apart. Tags are not checked for uniqueness.
 * A flush completes once every earlier write has completed and every open block and dirty mapping block has
   been accepted by a media port. Requests after a flush are held until it has started, so they are not part of
@@ -292,7 +293,9 @@ BIST takes the macros from functional use while it runs, so it must only be star
 Slice ports
 -----------
 
-The slice registers every input at its edge and drives every output from a flop. All ports are on ``clk``.
+The slice registers every input at its edge and drives every output from a flop, with one exception:
+``mreq_ready`` goes to the media request register and its slot count, about two gates from the pin, because
+a registered copy could not keep one beat per cycle on a valid/ready port. All ports are on ``clk``.
 
 .. list-table::
    :header-rows: 1

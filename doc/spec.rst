@@ -116,6 +116,12 @@ block's write-out has been accepted. Compression is deterministic, so equal enco
 mismatch, or a count that is already 255, is handled as a miss without a new fingerprint entry. The
 confirmation buffer holds two lines, and the slice stops taking lines while it is full.
 
+The owner takes a release without waiting for the in-flight entries of its set. If an in-flight count update
+holds the released entry, the decrement is applied to the way and to that entry. Every accepted write reserves
+a place in the owner's 4-entry outcome queue, so a decided line writes its way and leaves the in-flight table
+without waiting for an update credit. Otherwise a full update queue at the home, waiting for release credits,
+and an owner waiting on its own updates can deadlock.
+
 On a miss the new entry goes to the first invalid way, else to a way whose count is zero, else to the way that
 a per-slice round-robin counter gives. A release that brings a count to zero invalidates the entry, because the
 media controller may reclaim that space.
@@ -211,7 +217,9 @@ message crossbar, read-return merge, media merge and split, four two-clock FIFOs
 the register-file BIST.
 
 The in-flight table has 32 entries, one for each outstanding request. A read or write whose line address equals
-that of an outstanding write is held in T2 until that write completes. A flush is held until every earlier
+that of an outstanding write is held in T2 until that write completes, and a write is held while a read of its
+line is outstanding. Without the second hold, the write's update can reach the home ahead of a read that waits
+in the home's input queue. A flush is held until every earlier
 request has completed. It then closes every open block, writes back every dirty mapping block, and completes
 once all those writes are accepted by a media port. A ``HOME_MAP`` write is a barrier. It is held until the
 table is empty, then every slice writes back and drops its mapping slots, and only then does the new value

@@ -62,3 +62,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - \-
+   * - :doc:`early-signoff`
+     - slice and top
+     - early sign-off (CI)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

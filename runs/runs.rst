@@ -71,3 +71,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - \-
+   * - :doc:`top-floorplan`
+     - top (provisional slice views)
+     - global placement, not timing-driven
+     - \-
+     - \-
+     - \-
+     - 0.10
+     - \-
+     - 399,988

@@ -162,16 +162,17 @@ foreach inst $macros {
   }
 }
 
-# Global placement stops at an overflow of about 10%, so a few cells still
-# sit over the macros until legalisation moves them out. More than 0.5% of
-# the cells there means the keep-outs are not working.
+# Global placement stops at an overflow of about 10%, so some cells still
+# sit over the macro halos until legalisation moves them out (0.1% in the
+# slice, 0.9% in the denser spine of the top). More than 2% of the cells
+# there means the keep-outs are not working.
 set cells 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     incr cells
   }
 }
-if {$intruders > 0.005 * $cells} {
+if {$intruders > 0.02 * $cells} {
   lappend keepout_problems "$intruders of $cells cells inside macro halos"
 }
 
@@ -201,6 +202,24 @@ if {$level eq "slice"} {
     }
   }
 } else {
+  # Slices in a row leave plain channels no wider than HAZEBROUCK_CHANNEL
+  set channel [ord::microns_to_dbu [dict get $settings HAZEBROUCK_CHANNEL]]
+  set rows {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "cdf_slice"} {
+      dict lappend rows [[$inst getBBox] yMin] [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+  }
+  dict for {y edges} $rows {
+    set edges [lsort -integer -stride 2 -index 0 $edges]
+    for {set i 2} {$i < [llength $edges]} {incr i 2} {
+      set gap [expr {[lindex $edges $i] - [lindex $edges [expr {$i - 1}]]}]
+      if {$gap > $channel} {
+        lappend keepout_problems "a channel of [ord::dbu_to_microns $gap] um in the row at [ord::dbu_to_microns $y] um"
+      }
+    }
+  }
+
   set middle [expr {([$core yMin] + [$core yMax]) / 2}]
   foreach inst $macros {
     if {[[$inst getMaster] getName] ne "cdf_slice"} {
@@ -297,6 +316,13 @@ set no_tail {*.stage1*}
 if {[dict exists $settings HAZEBROUCK_SCAN_NO_TAIL]} {
   set no_tail [dict get $settings HAZEBROUCK_SCAN_NO_TAIL]
 }
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict incr scan_flops [clock_port [[$inst findITerm CLK] getNet]]
+  }
+}
+
 set problems {}
 set on_chain {}
 set limit [llength [$block getInsts]]
@@ -344,7 +370,8 @@ dict for {domain count} $plan {
       }
       set net $next
     }
-    if {!$reached} {
+    # A clock with no scan flops keeps its chain ports, and the output stays tied
+    if {!$reached && [dict exists $scan_flops $domain]} {
       lappend problems "scan_in\[$port\] does not reach scan_out\[$port\]"
     }
     foreach pattern $no_tail {

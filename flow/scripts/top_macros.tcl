@@ -27,11 +27,14 @@ set columns [expr {([llength $slices] + 1) / 2}]
 # SLICES
 # The north row stands in R0 and the south row is mirrored in MX, so both
 # rows turn their pin edge to the spine and one slice layout serves all.
+# The column pitch is a whole number of 0.432 um (sites and M5 tracks), so
+# every copy keeps its pins on track, and the channel stays within its width.
+set pitch [expr {0.432 * floor(($slice_width + $channel) / 0.432)}]
 set s 0
 foreach inst $slices {
   set column [expr {$s % $columns}]
   set north [expr {$s < $columns}]
-  set x [expr {$left + $column * ($slice_width + $channel)}]
+  set x [expr {$left + $column * $pitch}]
   set y [expr {$north ? $top - $slice_height : $bottom}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$north ? "R0" : "MX"}]
   $inst setPlacementStatus FIRM
@@ -48,7 +51,7 @@ set file_height [ord::dbu_to_microns [[[lindex $register_files 0] getMaster] get
 set spine_top [expr {$top - $slice_height}]
 set spine_bottom [expr {$bottom + $slice_height}]
 set middle [expr {($spine_top + $spine_bottom) / 2.0}]
-set pitch [expr {$file_width + 8.64}]
+set file_pitch [expr {$file_width + 8.64}]
 set east_strip 30.24
 set row_grid 2.16
 set site_grid 0.108
@@ -57,7 +60,7 @@ foreach inst $register_files {
   set port [expr {$k / 8}]
   set row [expr {($k % 8) / 4}]
   set column [expr {$k % 4}]
-  set x [expr {$right - $east_strip - (4 - $column) * $pitch}]
+  set x [expr {$right - $east_strip - (4 - $column) * $file_pitch}]
   set x [expr {$site_grid * round($x / $site_grid)}]
   if {$port == 0} {
     set y [expr {$spine_top - 4.32 - ($row + 1) * $file_height - $row * 4.32}]

@@ -18,7 +18,8 @@ set channel $::env(HAZEBROUCK_CHANNEL)
 
 set grid 2.16
 set margin 2.16
-set core_width [expr {$columns * $slice_width + ($columns - 1) * $channel}]
+set pitch [expr {0.432 * floor(($slice_width + $channel) / 0.432)}]
+set core_width [expr {($columns - 1) * $pitch + $slice_width}]
 set core_width [expr {$grid * ceil($core_width / $grid)}]
 set core_height [expr {$grid * round($core_width / 2.0 / $grid)}]
 set spine [expr {$core_height - 2 * $slice_height}]

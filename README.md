@@ -7,9 +7,9 @@ blocks, which leave on two 256-bit media ports behind two-clock FIFOs. Reads fin
 and decompress it. The design is eight hardened slices (`cdf_slice`, seven SRAM macros each) around a shared
 top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 
-![Top floorplan with eight slices, first top run](doc/images/cdf_top_floorplan.png)
+![Top floorplan with eight slices, first top run (runs/top-floorplan.rst)](doc/images/cdf_top_floorplan.png)
 
-The design is **not signed off**. It has reached placement of the slice and floorplan of the top. The RTL is
+The design is **not signed off**. It has reached placement of the slice and a first global placement of the top. The RTL is
 complete at full size, but it is about four times the planned cell count, the throughput goals are missed,
 one of the ten bench runs still fails, and placed timing misses the clock by about 300 ps. The open items are listed below and in
 `signoff/pending`.
@@ -23,7 +23,7 @@ one of the ten bench runs still fails, and placed timing misses the clock by abo
 | Slice cells | about 26,000 (bar 52,000) | 118,227 synthesized | runs/slice-synth.rst |
 | Top cells (own logic) | about 17,000 (bar 34,000) | 78,405 synthesized | runs/slice-count.rst |
 | Slice outline | 3:2 at 53% | 265.7 x 179.3 um die, 55.0% placed | runs/slice-place-gp.rst |
-| Top outline | 2:1 | floorplan only | runs/runs.rst |
+| Top outline | 2:1 | 1,104 x 555 um, global placement without timing driving | runs/top-floorplan.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 279 | bench `test=workload`, `make bench` |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 447 (fresh addresses 332, bound 638) | bench `test=incompressible`, `make bench` |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |

@@ -32,7 +32,7 @@ lint:
 UNIT_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Irtl/common
 UNITS := codec media tap owner meta slice top_units
 
-UNIT_FILES_codec := rtl/common/cdf_pkg.sv rtl/slice/cdf_compressor.sv rtl/slice/cdf_line_extract.sv rtl/slice/cdf_decompressor.sv
+UNIT_FILES_codec := models/cells/ICGx1_ASAP7_75t_R.sv rtl/common/cdf_pkg.sv rtl/common/cdf_clock_gate.sv rtl/slice/cdf_load_register.sv rtl/slice/cdf_compressor.sv rtl/slice/cdf_line_extract.sv rtl/slice/cdf_decompressor.sv
 UNIT_FILES_media := $(MODELS) rtl/common/cdf_sync.sv rtl/common/cdf_clock_gate.sv rtl/common/cdf_regfile_64x64.sv $(wildcard rtl/top/cdf_media*.sv)
 UNIT_FILES_tap := models/cells/ICGx1_ASAP7_75t_R.sv rtl/common/cdf_sync.sv rtl/common/cdf_reset_sync.sv rtl/common/cdf_clock_gate.sv rtl/top/cdf_tap.sv
 UNIT_FILES_owner := $(MODELS) $(RTL_COMMON) $(RTL_SLICE)

@@ -163,7 +163,8 @@ Slice status registers (32-bit counters in [31:0], cleared by the core reset):
      - releases received
    * - 4
      - ``RELEASES_TO_ZERO``
-     - releases that brought a count to zero (the entry is then invalid)
+     - releases that brought a count to zero (the entry is then invalid); a release whose entry has a
+       confirmed duplicate's count update in flight does not count
    * - 5
      - ``STALE_RELEASES``
      - releases for an entry that no longer held that location
@@ -322,7 +323,10 @@ a registered copy could not keep one beat per cycle on a valid/ready port. All p
 The broadcast, message and return links use credits. The slice's input queue holds four requests, and it pulses
 ``in_credit`` for each one that it frees. Each message class has two places at either end, returned by
 ``msg_out_credit`` and ``msg_in_credit`` pulses, and the return link has two places returned by
-``ret_credit``. The broadcast opcodes are those of the host, plus 5 (drop every mapping slot after writing it
+``ret_credit``. The top stores only the line of the return at the head of a slice's queue, so ``ret_rid``,
+``ret_status`` and ``ret_data`` must hold their values from one ``ret_valid`` pulse until the next. The top takes
+no media request for four cycles after it raises ``media_replay``, because the replay and the
+acknowledgements reach the slices through a register in the middle of the spine. The broadcast opcodes are those of the host, plus 5 (drop every mapping slot after writing it
 back). Message payloads:
 
 .. list-table::

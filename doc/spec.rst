@@ -32,9 +32,10 @@ Levels
      - one
      - sixteen ``fakeregfile_64x64`` in four two-clock FIFOs
 
-``NUM_SLICES`` is a parameter of ``cdf_top`` (6 to 8, default 8). Both 32-entry maps and the floorplan rules
-serve 6 and 7 slices as well. The count was fixed at 8 after the first synthesis, because the placed instances
-of all levels then come nearest 225,000 (see the synthesis record in runs/).
+``NUM_SLICES`` is a parameter of ``cdf_top`` (6 to 8, default 6). Both 32-entry maps and the floorplan rules
+serve 6, 7 and 8 slices. The count was set to 6 after the first synthesis of each level, because the slice
+came out near four times its estimate, and 6 slices then bring the placed instances of all levels nearest
+225,000 (see the slice-count record in runs/).
 
 Data flow
 ---------
@@ -117,7 +118,10 @@ mismatch, or a count that is already 255, is handled as a miss without a new fin
 confirmation buffer holds two lines, and the slice stops taking lines while it is full.
 
 The owner takes a release without waiting for the in-flight entries of its set. If an in-flight count update
-holds the released entry, the decrement is applied to the way and to that entry. Every accepted write reserves
+holds the released entry, the decrement is applied to the way and to that entry. The duplicate then holds a
+reference of its own, so the release does not bring the count to zero and is not counted in
+``RELEASES_TO_ZERO``, and the update writes the entry back as valid. If that duplicate's confirmation fails
+and no other reference is left, the count reaches zero at that point and the release is counted then. Every accepted write reserves
 a place in the owner's 4-entry outcome queue, so a decided line writes its way and leaves the in-flight table
 without waiting for an update credit. Otherwise a full update queue at the home, waiting for release credits,
 and an owner waiting on its own updates can deadlock.
@@ -198,9 +202,16 @@ Slice units
 * **Metadata cache.** Two ``fakeram_256x64`` hold 16 mapping-block slots of 32 entries, even entries in one
   macro and odd entries in the other. Slot tags, valid, dirty and per-entry written bits are flops. A slot is
   allocated on its first update without waiting for the fill from media. Entries written before the fill keep
-  their new value, and the releases of their old mappings are sent when the fill arrives. A dirty slot is
-  written back whole, so mapping blocks need no read-modify-write. Operations on one mapping entry take effect
-  in arrival order: an update waits behind an earlier read of that entry that waits for a fill.
+  their new value, and the releases of their old mappings are sent when the fill arrives. Unwritten fill values
+  are not stored in the macros: an entry of a filled slot that neither an update nor the fill wrote reads as
+  unwritten. A dirty slot is written back whole, so mapping blocks need no read-modify-write. The write-back
+  reads only the written entries, in cycles that updates leave free, and it starts whenever fewer than three
+  slots are ready for reuse, so a run of updates to a fresh mapping block finds its slot at once. Operations
+  on one mapping entry take effect in arrival order: an update waits behind an earlier read of that entry that
+  waits for a fill. The home takes fill beats whatever its release output does. A beat that owes more
+  releases than the release queue has room for is dropped after eight cycles, and the mapping block is read
+  again once the dropped read has delivered its last beat. Beats already merged are skipped on the second
+  read.
 * **Read service.** A read forward fetches the stored bytes like a confirmation and decompresses them.
 * **Sequencer.** Issues block write-outs, metadata write-backs, fills, confirmation reads and line reads. No
   read of a block is issued before every earlier write of that block has been accepted. Every request stays
@@ -216,8 +227,9 @@ Host intake and response merge, CRC-32, configuration registers and maps, in-fli
 message crossbar, read-return merge, media merge and split, four two-clock FIFOs, reset synchronizers, TAP and
 the register-file BIST.
 
-The in-flight table has 32 entries, one for each outstanding request. A read or write whose line address equals
-that of an outstanding write is held in T2 until that write completes, and a write is held while a read of its
+The in-flight table has 32 entries, one for each outstanding request. Each entry keeps a 12-bit fold of the
+line address (the XOR of its 12-bit fields), not the whole address. A read or write whose fold equals that of an
+outstanding write is held in T2 until that write completes, and a write is held while a read of its
 line is outstanding. Without the second hold, the write's update can reach the home ahead of a read that waits
 in the home's input queue. A flush is held until every earlier
 request has completed. It then closes every open block, writes back every dirty mapping block, and completes

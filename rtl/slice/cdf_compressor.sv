@@ -4,8 +4,10 @@ module cdf_compressor
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         hold,
   input  logic         in_valid,
+  output logic         in_ready,
   input  logic [511:0] in_line,
   output logic         out_valid,
   output logic         out_zero,
@@ -29,6 +31,9 @@ module cdf_compressor
       out_valid <= s2_valid;
     end
   end
+
+  // S3 builds its bytes from the S1 registers, so a new line may enter only once S1 has passed its line to S2
+  assign in_ready = !s1_valid;
 
   // S1 DIFFERENCES
   // Only the upper halves of the 4- and 8-byte differences are registered. Their lower halves equal the
@@ -55,15 +60,39 @@ module cdf_compressor
   logic [15:0]  s1_diff2      [1:31];
   logic [15:0]  s1_diff4_high [1:15];
   logic [31:0]  s1_diff8_high [1:7];
+  logic [495:0] diff2_bits;
+  logic [239:0] diff4_bits;
+  logic [223:0] diff8_bits;
+  logic [495:0] s1_diff2_bits;
+  logic [239:0] s1_diff4_bits;
+  logic [223:0] s1_diff8_bits;
 
-  always_ff @(posedge clk) begin
-    if (!hold && in_valid) begin
-      s1_line       <= in_line;
-      s1_diff2      <= diff2;
-      s1_diff4_high <= diff4_high;
-      s1_diff8_high <= diff8_high;
+  always_comb begin
+    for (int k = 1; k < 32; k++) begin
+      diff2_bits[16*(k-1) +: 16] = diff2[k];
+      s1_diff2[k] = s1_diff2_bits[16*(k-1) +: 16];
+    end
+
+    for (int j = 1; j < 16; j++) begin
+      diff4_bits[16*(j-1) +: 16] = diff4_high[j];
+      s1_diff4_high[j] = s1_diff4_bits[16*(j-1) +: 16];
+    end
+
+    for (int i = 1; i < 8; i++) begin
+      diff8_bits[32*(i-1) +: 32] = diff8_high[i];
+      s1_diff8_high[i] = s1_diff8_bits[32*(i-1) +: 32];
     end
   end
+
+  cdf_load_register #(
+    .WIDTH(1472)
+  ) u_s1 (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (!hold && in_valid),
+    .d      ({in_line, diff2_bits, diff4_bits, diff8_bits}),
+    .q      ({s1_line, s1_diff2_bits, s1_diff4_bits, s1_diff8_bits})
+  );
 
   // S2 RANGE CHECKS
   // Each piece of a difference is tested for all zeros and all ones once, and the encodings share the flags.
@@ -148,26 +177,12 @@ module cdf_compressor
 
   assign zero_line = fits[0] & ~|s1_line[63:0];
 
-  logic [511:0] s2_line;
-  logic [7:0]   s2_delta_low  [1:31];  // byte 0 of every 2-byte difference
-  logic [7:0]   s2_delta_mid  [1:15];  // byte 1 of the even 2-byte differences
-  logic [15:0]  s2_delta_high [1:7];   // bits 31:16 of the even 4-byte differences
-  logic [7:0]   s2_select;             // one-hot class, empty for a zero line
-  logic [2:0]   s2_class;
-  logic         s2_zero;
+  logic [7:0] s2_select;             // one-hot class, empty for a zero line
+  logic [2:0] s2_class;
+  logic       s2_zero;
 
   always_ff @(posedge clk) begin
     if (!hold && s1_valid) begin
-      s2_line <= s1_line;
-      for (int k = 1; k < 32; k++) begin
-        s2_delta_low[k] <= s1_diff2[k][7:0];
-      end
-      for (int j = 1; j < 16; j++) begin
-        s2_delta_mid[j] <= s1_diff2[2*j][15:8];
-      end
-      for (int i = 1; i < 8; i++) begin
-        s2_delta_high[i] <= s1_diff4_high[2*i];
-      end
       s2_select <= zero_line ? 8'd0 : first_fit;
       s2_class  <= zero_line ? 3'd0 : best_class;
       s2_zero   <= zero_line;
@@ -175,37 +190,38 @@ module cdf_compressor
   end
 
   // S3 ASSEMBLY
-  // Every candidate is built with zero bytes beyond its size, so the one-hot merge needs no mask.
+  // Every candidate is built with zero bytes beyond its size, so the one-hot merge needs no mask. The line and
+  // its differences are still in the S1 registers, because no line enters while S1 is occupied.
   logic [511:0] candidate [8];
   logic [511:0] assembled;
 
   always_comb begin
     candidate = '{default: '0};
 
-    candidate[0][63:0] = s2_line[63:0];
+    candidate[0][63:0] = s1_line[63:0];
 
-    candidate[1][63:0] = s2_line[63:0];
-    candidate[3][63:0] = s2_line[63:0];
-    candidate[6][63:0] = s2_line[63:0];
+    candidate[1][63:0] = s1_line[63:0];
+    candidate[3][63:0] = s1_line[63:0];
+    candidate[6][63:0] = s1_line[63:0];
     for (int i = 1; i < 8; i++) begin
-      candidate[1][8*(8+i) +: 8]    = s2_delta_low[4*i];
-      candidate[3][8*(8+2*i) +: 16] = {s2_delta_mid[2*i], s2_delta_low[4*i]};
-      candidate[6][8*(8+4*i) +: 32] = {s2_delta_high[i], s2_delta_mid[2*i], s2_delta_low[4*i]};
+      candidate[1][8*(8+i) +: 8]    = s1_diff2[4*i][7:0];
+      candidate[3][8*(8+2*i) +: 16] = s1_diff2[4*i];
+      candidate[6][8*(8+4*i) +: 32] = {s1_diff4_high[2*i], s1_diff2[4*i]};
     end
 
-    candidate[2][31:0] = s2_line[31:0];
-    candidate[5][31:0] = s2_line[31:0];
+    candidate[2][31:0] = s1_line[31:0];
+    candidate[5][31:0] = s1_line[31:0];
     for (int j = 1; j < 16; j++) begin
-      candidate[2][8*(4+j) +: 8]    = s2_delta_low[2*j];
-      candidate[5][8*(4+2*j) +: 16] = {s2_delta_mid[j], s2_delta_low[2*j]};
+      candidate[2][8*(4+j) +: 8]    = s1_diff2[2*j][7:0];
+      candidate[5][8*(4+2*j) +: 16] = s1_diff2[2*j];
     end
 
-    candidate[4][15:0] = s2_line[15:0];
+    candidate[4][15:0] = s1_line[15:0];
     for (int k = 1; k < 32; k++) begin
-      candidate[4][8*(2+k) +: 8] = s2_delta_low[k];
+      candidate[4][8*(2+k) +: 8] = s1_diff2[k][7:0];
     end
 
-    candidate[7] = s2_line;
+    candidate[7] = s1_line;
   end
 
   always_comb begin
@@ -217,11 +233,20 @@ module cdf_compressor
 
   always_ff @(posedge clk) begin
     if (!hold && s2_valid) begin
-      out_bytes <= assembled;
       out_class <= s2_class;
       out_size  <= s2_zero ? 7'd0 : class_size(s2_class);
       out_zero  <= s2_zero;
     end
   end
+
+  cdf_load_register #(
+    .WIDTH(512)
+  ) u_out_bytes (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (!hold && s2_valid),
+    .d      (assembled),
+    .q      (out_bytes)
+  );
 
 endmodule

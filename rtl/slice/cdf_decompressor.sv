@@ -2,6 +2,7 @@
 module cdf_decompressor (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         hold,
   input  logic         in_valid,
   input  logic [2:0]   in_class,
@@ -95,13 +96,34 @@ module cdf_decompressor (
 
   logic [15:0] s1_sum   [32];
   logic        s1_carry [32];
+  logic [511:0] sum_bits;
+  logic [31:0]  carry_bits;
+  logic [511:0] s1_sum_bits;
+  logic [31:0]  s1_carry_bits;
   logic        s1_join16;            // carries cross the 16-bit boundary inside each 32-bit half
   logic        s1_join32;            // carries cross the 32-bit boundary inside each 64-bit element
 
+  always_comb begin
+    for (int s = 0; s < 32; s++) begin
+      sum_bits[16*s +: 16] = segment_sum[s];
+      carry_bits[s] = segment_carry[s];
+      s1_sum[s] = s1_sum_bits[16*s +: 16];
+      s1_carry[s] = s1_carry_bits[s];
+    end
+  end
+
+  cdf_load_register #(
+    .WIDTH(544)
+  ) u_s1 (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (!hold && in_valid),
+    .d      ({sum_bits, carry_bits}),
+    .q      ({s1_sum_bits, s1_carry_bits})
+  );
+
   always_ff @(posedge clk) begin
     if (!hold && in_valid) begin
-      s1_sum    <= segment_sum;
-      s1_carry  <= segment_carry;
       s1_join16 <= element8 | element4;
       s1_join32 <= element8;
     end
@@ -125,10 +147,14 @@ module cdf_decompressor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && s1_valid) begin
-      out_line <= line;
-    end
-  end
+  cdf_load_register #(
+    .WIDTH(512)
+  ) u_out_line (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (!hold && s1_valid),
+    .d      (line),
+    .q      (out_line)
+  );
 
 endmodule

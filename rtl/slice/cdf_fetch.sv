@@ -194,6 +194,7 @@ module cdf_fetch (
   cdf_line_extract u_extract (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .hold     (extract_hold),
     .in_valid (issue),
     .in_window({256'd0, window_high[issue_id], window_low[issue_id]}),

@@ -106,6 +106,7 @@ module cdf_fp_table (
   logic [3:0][1:0]  entry_way;
   logic [3:0][1:0]  entry_claim;
   logic [3:0][7:0]  entry_count;
+  logic [3:0]       entry_last;          // a release left the way invalid and this update holds the only count
   logic [3:0]       entry_live;
 
   assign entry_live = entry_valid & ~entry_written & ~entry_cancelled;
@@ -450,6 +451,7 @@ module cdf_fp_table (
       entry_has_claim <= '0;
       entry_claim_failed <= '0;
       entry_ptr_known <= '0;
+      entry_last <= '0;
     end else begin
       for (int n = 0; n < 4; n++) begin
         if (allocate[n]) begin
@@ -462,6 +464,7 @@ module cdf_fp_table (
           entry_has_claim[n] <= 1'b0;
           entry_claim_failed[n] <= 1'b0;
           entry_ptr_known[n] <= 1'b0;
+          entry_last[n] <= 1'b0;
         end else begin
           if (cleanup[n]) begin
             entry_valid[n] <= 1'b0;
@@ -502,6 +505,9 @@ module cdf_fp_table (
           if (release_mask[n]) begin
             entry_cancelled[n] <= 1'b1;
             entry_has_claim[n] <= 1'b0;
+          end
+          if (release_take[n] && (release_count == 8'd0)) begin
+            entry_last[n] <= 1'b1;
           end
         end
       end
@@ -610,7 +616,32 @@ module cdf_fp_table (
   end
 
   assign stat_release = (release_state == RELEASE_CHECK);
-  assign stat_rel_zero = (release_state == RELEASE_CHECK) && release_match && (release_left == 8'd0);
   assign stat_stale = (release_state == RELEASE_CHECK) && !release_match;
+
+  // RELEASES TO ZERO
+  // A count reaches zero when the release write finds no in-flight update holding the entry, or when a
+  // held entry that such a release left as the only reference is dropped by a failed confirmation. The
+  // update that takes the decrement writes the way back as valid, so the release is not counted then.
+  // Both events can fall in one cycle, so they are counted here and sent one a cycle.
+  logic [2:0] zero_events;
+  logic [2:0] zero_owed;
+
+  always_comb begin
+    zero_events = 3'(release_write_now && (release_count == 8'd0) && !(|release_take));
+    for (int n = 0; n < 4; n++) begin
+      zero_events = zero_events + 3'(release_mask[n] && entry_live[n]
+                                     && (entry_last[n] || (release_take[n] && (release_count == 8'd0))));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_owed <= '0;
+    end else begin
+      zero_owed <= zero_owed + zero_events - 3'(zero_owed != 3'd0);
+    end
+  end
+
+  assign stat_rel_zero = (zero_owed != 3'd0);
 
 endmodule

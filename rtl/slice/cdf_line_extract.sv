@@ -4,6 +4,7 @@ module cdf_line_extract
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         hold,
   input  logic         in_valid,
   input  logic [767:0] in_window,
@@ -41,10 +42,14 @@ module cdf_line_extract
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && in_valid) begin
-      out_bytes <= shifted & keep;
-    end
-  end
+  cdf_load_register #(
+    .WIDTH(512)
+  ) u_out_bytes (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (!hold && in_valid),
+    .d      (shifted & keep),
+    .q      (out_bytes)
+  );
 
 endmodule

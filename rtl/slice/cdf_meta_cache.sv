@@ -121,7 +121,7 @@ module cdf_meta_cache
   // STAGE B (macro access)
   logic        b_valid;
   logic        b_read_op;
-  logic        b_sram_read;
+  logic        b_sram_read;             // the op reads the macro, otherwise its old entry is unwritten
   logic        b_parity;
   logic [7:0]  b_row;
   logic [3:0]  b_slot;
@@ -135,6 +135,7 @@ module cdf_meta_cache
   // STAGE C (macro result)
   logic        c_valid;
   logic        c_read_op;
+  logic        c_sram_read;
   logic        c_write;
   logic        c_parity;
   logic [3:0]  c_slot;
@@ -142,7 +143,7 @@ module cdf_meta_cache
   logic [39:0] c_addr;
   logic [63:0] c_old;
 
-  assign c_old = c_parity ? odd_rdata : even_rdata;
+  assign c_old = !c_sram_read ? 64'd0 : (c_parity ? odd_rdata : even_rdata);
 
   // WAITING READS
   logic [3:0] wait_valid;
@@ -150,21 +151,15 @@ module cdf_meta_cache
   logic [3:0] wait_slot [4];
   logic [4:0] wait_index [4];
   logic [3:0] wait_filling;                // slot still filling, one cycle late
+  logic [3:0] wait_present;                // the fill wrote the entry into the macro
   logic [2:0] read_count;                  // READs in stage A or waiting
 
   // WRITE-BACK ENGINE
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     WB_IDLE,
     WB_SELECT,
     WB_ADDRESS,
-    WB_FIRST_A,
-    WB_FIRST_B,
-    WB_FIRST_C,
-    WB_CAPTURE,
-    WB_OFFER_FIRST,
-    WB_READ_A,
-    WB_READ_B,
-    WB_READ_C,
+    WB_GATHER,
     WB_OFFER
   } wb_state_t;
 
@@ -172,11 +167,13 @@ module cdf_meta_cache
   logic [3:0]  wb_slot;
   logic [2:0]  wb_beat_count;
   logic [34:0] wb_tag;
-  logic [127:0] beat_low;
-  logic [127:0] beat_high;
-  logic        engine_hold;              // engine owns both macros this cycle
-  logic        engine_read_now;
-  logic [7:0]  engine_row;
+  logic [31:0] wb_present;               // entries to read, taken when the write-back starts
+  logic [3:0]  wb_need;                  // entries of the beat still to be read
+  logic        wb_start;
+  logic        engine_even_read;
+  logic        engine_odd_read;
+  logic        even_upper;               // the even read takes entry 2 of the beat, else entry 0
+  logic        odd_upper;                // entry 3, else entry 1
 
   // FILL MERGE
   logic         merge_valid;
@@ -187,7 +184,11 @@ module cdf_meta_cache
   logic [4:0]   merge_even_index;
   logic [4:0]   merge_odd_index;
   logic [3:0]   merge_present;           // present bits of the beat's four entries
+  logic         merge_even_write;
+  logic         merge_odd_write;
   logic         merge_go;
+  logic         merge_drop;
+  logic [15:0]  slot_refetch;            // a beat was dropped, so the fill is read again
 
   // SWEEP (FLUSH and DROP)
   logic             sweep_active;
@@ -279,6 +280,14 @@ module cdf_meta_cache
   assign clean_choice     = slot_clean;
   assign clean_after_turn = clean_choice & (16'hFFFF << victim_turn);
 
+  // Fewer than three slots ready for reuse starts a write-back ahead of need, so a run of updates to fresh
+  // mapping blocks finds its slots at once. The count is taken from a registered copy and is one cycle late.
+  logic [15:0] spare;
+  logic [15:0] spare_fewer;
+  logic        spare_low;
+
+  assign spare_fewer = spare & (spare - 16'd1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_valid <= 1'b0;
@@ -286,7 +295,11 @@ module cdf_meta_cache
       victim_turn <= '0;
       need_space <= 1'b0;
       prefer_read <= 1'b0;
+      spare <= '0;
+      spare_low <= 1'b0;
     end else begin
+      spare <= free_choice | clean_choice;
+      spare_low <= ((spare_fewer & (spare_fewer - 16'd1)) == 16'd0);
       victim_valid <= |(free_choice | clean_choice) && !allocate;
       if (|free_choice) begin
         victim_slot <= first_one(free_choice);
@@ -335,14 +348,16 @@ module cdf_meta_cache
   assign head_parity   = head_index[0];
   assign head_row      = {head_slot, head_index[4:1]};
   assign head_present  = a_present[0];
-  assign head_to_table = head_valid && head_read && !head_present;
+  assign head_to_table = head_valid && head_read && !head_present && slot_filling[head_slot];
 
-  // An update waits behind every READ of its entry that is still waiting for the fill
+  // An update waits behind every READ of its entry that is still waiting for the fill. It also waits
+  // while the fill beat of its entry is being merged, so the releases that the beat owes stay as counted.
   always_comb begin
-    head_blocked = 1'b0;
+    head_blocked = !head_read && !head_present && merge_valid && (merge_slot == head_slot)
+                   && (merge_beat == head_index[4:2]);
     for (int k = 0; k < 4; k++) begin
       if (wait_valid[k] && (wait_slot[k] == head_slot) && (wait_index[k] == head_index)) begin
-        head_blocked = !head_read;
+        head_blocked = head_blocked || !head_read;
       end
     end
   end
@@ -360,7 +375,8 @@ module cdf_meta_cache
     assign present_column[s]  = slot_present[s][lookup_addr[4:0]] && !slot_cleared[s];
     assign present_set_now[s] = (upd_direct && (head_slot == 4'(s)) && (head_index == lookup_addr[4:0]))
                                 || (merge_go && (merge_slot == 4'(s))
-                                    && ((merge_even_index == lookup_addr[4:0]) || (merge_odd_index == lookup_addr[4:0])));
+                                    && ((merge_even_write && (merge_even_index == lookup_addr[4:0]))
+                                        || (merge_odd_write && (merge_odd_index == lookup_addr[4:0]))));
   end
 
   assign lookup_present = |(lookup_match & (present_column | present_set_now));
@@ -378,7 +394,8 @@ module cdf_meta_cache
   for (genvar k = 0; k < 2; k++) begin : g_stage_a_set
     assign set_here[k] = (upd_direct && (head_slot == a_slot[k]) && (head_index == a_addr[k][4:0]))
                          || (merge_go && (merge_slot == a_slot[k])
-                             && ((merge_even_index == a_addr[k][4:0]) || (merge_odd_index == a_addr[k][4:0])));
+                             && ((merge_even_write && (merge_even_index == a_addr[k][4:0]))
+                                 || (merge_odd_write && (merge_odd_index == a_addr[k][4:0]))));
   end
 
   always_ff @(posedge clk) begin
@@ -441,38 +458,55 @@ module cdf_meta_cache
   );
 
   // MACRO ARBITRATION
-  // Order: pending update write, write-back engine, fill merge, waiting READ, stage A
+  // Order: pending update write, fill merge, waiting READ, stage A, write-back engine
   logic [63:0] merge_even_value;
   logic [63:0] merge_odd_value;
-  logic        merge_even_write;
-  logic        merge_odd_write;
   logic        merge_even_release;
   logic        merge_odd_release;
+  logic [3:0]  merge_owed;                // entries written before the fill whose fill value is stored
+  logic [2:0]  merge_owed_left;
+  logic        merge_room;
+  logic [2:0]  merge_wait;
   logic        even_taken;
   logic        odd_taken;
 
-  assign merge_even_index   = {merge_beat, merge_half, 1'b0};
-  assign merge_odd_index    = {merge_beat, merge_half, 1'b1};
-  assign merge_even_value   = merge_half ? merge_data[191:128] : merge_data[63:0];
-  assign merge_odd_value    = merge_half ? merge_data[255:192] : merge_data[127:64];
-  assign merge_even_write   = !merge_present[{merge_half, 1'b0}];
-  assign merge_odd_write    = !merge_present[{merge_half, 1'b1}];
-  assign merge_even_release = !merge_even_write && (map_state(merge_even_value) == MAP_STORED);
-  assign merge_odd_release  = !merge_odd_write && (map_state(merge_odd_value) == MAP_STORED);
+  assign merge_even_index = {merge_beat, merge_half, 1'b0};
+  assign merge_odd_index  = {merge_beat, merge_half, 1'b1};
+  assign merge_even_value = merge_half ? merge_data[191:128] : merge_data[63:0];
+  assign merge_odd_value  = merge_half ? merge_data[255:192] : merge_data[127:64];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      merge_owed[j] = merge_present[j] && (map_state(merge_data[64*j +: 64]) == MAP_STORED);
+    end
+  end
+
+  // Unwritten fill values stay out of the macro. An entry that is not present in a filled slot is unwritten,
+  // which keeps fills of fresh mapping blocks off the macro ports.
+  assign merge_even_write   = !merge_present[{merge_half, 1'b0}] && (map_state(merge_even_value) != MAP_UNWRITTEN);
+  assign merge_odd_write    = !merge_present[{merge_half, 1'b1}] && (map_state(merge_odd_value) != MAP_UNWRITTEN);
+  assign merge_even_release = merge_owed[{merge_half, 1'b0}];
+  assign merge_odd_release  = merge_owed[{merge_half, 1'b1}];
+  assign merge_owed_left    = !merge_valid ? 3'd0
+                            : merge_half ? 3'(merge_owed[2]) + 3'(merge_owed[3])
+                            : 3'(merge_owed[0]) + 3'(merge_owed[1]) + 3'(merge_owed[2]) + 3'(merge_owed[3]);
 
   // Stages B and C both push into the output queues after the choice and are counted here
   assign rel_level = rel_count + 3'(b_write) + 3'(c_write);
   assign fwd_level = 3'(fwd_count) + 3'(b_valid && b_read_op) + 3'(c_valid && c_read_op);
   assign ret_level = ret_count + 3'(b_valid) + 3'(c_valid);
 
-  // The merge asks for room for two releases whatever it finds, which keeps its decision shallow
-  assign merge_go = merge_valid && !engine_hold
-                    && !(merge_even_write && b_write && !b_parity)
-                    && !(merge_odd_write && b_write && b_parity)
-                    && (rel_level <= 3'(REL_DEPTH - 2));
+  // A beat starts only with room for every release it owes, and stage A leaves that room to it. A beat
+  // that finds no room for eight cycles is dropped and its fill read again, so fill beats are never held
+  // back by the release output.
+  assign merge_room = (4'(rel_level) + 4'(merge_owed_left)) <= 4'(REL_DEPTH);
+  assign merge_go   = merge_valid && (merge_half || merge_room)
+                      && !(merge_even_write && b_write && !b_parity)
+                      && !(merge_odd_write && b_write && b_parity);
+  assign merge_drop = merge_valid && !merge_half && !merge_room && (merge_wait == 3'd7);
 
-  assign even_taken = (b_write && !b_parity) || engine_hold || (merge_go && merge_even_write);
-  assign odd_taken  = (b_write && b_parity) || engine_hold || (merge_go && merge_odd_write);
+  assign even_taken = (b_write && !b_parity) || (merge_go && merge_even_write);
+  assign odd_taken  = (b_write && b_parity) || (merge_go && merge_odd_write);
 
   // Waiting READs become eligible once their slot's fill has been merged
   logic [3:0] wait_eligible;
@@ -499,42 +533,55 @@ module cdf_meta_cache
   // Stage A yields to any eligible waiting READ, even one that cannot go in this cycle
   logic head_rel_room;
 
-  assign head_rel_room = (4'(rel_level) + (merge_go ? 4'd2 : 4'd0) + 4'd1) <= 4'(REL_DEPTH);
+  assign head_rel_room = (4'(rel_level) + 4'(merge_owed_left) + 4'd1) <= 4'(REL_DEPTH);
   assign a_go = head_valid && !head_to_table && !head_blocked && !wait_any
                 && !(head_parity ? odd_taken : even_taken)
                 && (ret_level < 3'(RET_DEPTH))
                 && (head_read ? (fwd_level < 3'(FWD_DEPTH)) : (!head_present || head_rel_room));
 
   // MACRO PORTS
+  logic       engine_even_want;
+  logic       engine_odd_want;
+  logic [7:0] engine_even_row;
+  logic [7:0] engine_odd_row;
+
+  assign engine_even_want = (wb_state == WB_GATHER) && (wb_need[0] || wb_need[2]);
+  assign engine_odd_want  = (wb_state == WB_GATHER) && (wb_need[1] || wb_need[3]);
+  assign engine_even_row  = {wb_slot, wb_beat_count, even_upper};
+  assign engine_odd_row   = {wb_slot, wb_beat_count, odd_upper};
+
   always_comb begin
     even_ce = 1'b0;
     even_we = 1'b0;
     even_addr = head_row;
     even_wdata = head_entry;
+    engine_even_read = 1'b0;
     odd_ce = 1'b0;
     odd_we = 1'b0;
     odd_addr = head_row;
     odd_wdata = head_entry;
+    engine_odd_read = 1'b0;
 
     if (b_write && !b_parity) begin
       even_ce = 1'b1;
       even_we = 1'b1;
       even_addr = b_row;
       even_wdata = b_entry;
-    end else if (engine_read_now) begin
-      even_ce = 1'b1;
-      even_addr = engine_row;
     end else if (merge_go && merge_even_write) begin
       even_ce = 1'b1;
       even_we = 1'b1;
       even_addr = {merge_slot, merge_beat, merge_half};
       even_wdata = merge_even_value;
     end else if (wait_go && !wait_parity) begin
-      even_ce = 1'b1;
+      even_ce = wait_present[wait_pick];
       even_addr = {wait_slot[wait_pick], wait_index[wait_pick][4:1]};
     end else if (a_go && !head_parity) begin
-      even_ce = 1'b1;
+      even_ce = !head_read || head_present;
       even_we = !head_read && !head_present;
+    end else if (engine_even_want) begin
+      even_ce = 1'b1;
+      even_addr = engine_even_row;
+      engine_even_read = 1'b1;
     end
 
     if (b_write && b_parity) begin
@@ -542,20 +589,21 @@ module cdf_meta_cache
       odd_we = 1'b1;
       odd_addr = b_row;
       odd_wdata = b_entry;
-    end else if (engine_read_now) begin
-      odd_ce = 1'b1;
-      odd_addr = engine_row;
     end else if (merge_go && merge_odd_write) begin
       odd_ce = 1'b1;
       odd_we = 1'b1;
       odd_addr = {merge_slot, merge_beat, merge_half};
       odd_wdata = merge_odd_value;
     end else if (wait_go && wait_parity) begin
-      odd_ce = 1'b1;
+      odd_ce = wait_present[wait_pick];
       odd_addr = {wait_slot[wait_pick], wait_index[wait_pick][4:1]};
     end else if (a_go && head_parity) begin
-      odd_ce = 1'b1;
+      odd_ce = !head_read || head_present;
       odd_we = !head_read && !head_present;
+    end else if (engine_odd_want) begin
+      odd_ce = 1'b1;
+      odd_addr = engine_odd_row;
+      engine_odd_read = 1'b1;
     end
   end
 
@@ -658,7 +706,7 @@ module cdf_meta_cache
   always_ff @(posedge clk) begin
     if (b_load) begin
       b_read_op <= wait_go || head_read;
-      b_sram_read <= wait_go || head_read || head_present;
+      b_sram_read <= wait_go ? wait_present[wait_pick] : head_present;
       b_parity <= wait_go ? wait_parity : head_parity;
       b_row <= wait_go ? {wait_slot[wait_pick], wait_index[wait_pick][4:1]} : head_row;
       b_slot <= wait_go ? wait_slot[wait_pick] : head_slot;
@@ -690,6 +738,7 @@ module cdf_meta_cache
   always_ff @(posedge clk) begin
     if (b_valid) begin
       c_read_op <= b_read_op;
+      c_sram_read <= b_sram_read;
       c_parity <= b_parity;
       c_slot <= b_slot;
       c_rid <= b_rid;
@@ -745,6 +794,25 @@ module cdf_meta_cache
     always_ff @(posedge clk) begin
       wait_filling[k] <= insert || slot_filling[wait_slot[k]];
     end
+
+    // The merge can write the entry in the very cycle that the READ enters the table
+    logic [3:0] watch_slot;
+    logic [4:0] watch_index;
+    logic       merged_now;
+
+    assign watch_slot  = insert ? head_slot : wait_slot[k];
+    assign watch_index = insert ? head_index : wait_index[k];
+    assign merged_now  = merge_go && (merge_slot == watch_slot)
+                         && ((merge_even_write && (merge_even_index == watch_index))
+                             || (merge_odd_write && (merge_odd_index == watch_index)));
+
+    always_ff @(posedge clk) begin
+      if (insert) begin
+        wait_present[k] <= merged_now;
+      end else if (merged_now) begin
+        wait_present[k] <= 1'b1;
+      end
+    end
   end
 
   // A READ leaving for the macro frees its place one cycle late, which keeps the issue decision off the count
@@ -771,12 +839,18 @@ module cdf_meta_cache
     if (!rst_n) begin
       merge_valid <= 1'b0;
       merge_half <= 1'b0;
+      merge_wait <= '0;
     end else if (fill_take) begin
       merge_valid <= 1'b1;
       merge_half <= 1'b0;
+      merge_wait <= '0;
+    end else if (merge_drop) begin
+      merge_valid <= 1'b0;
     end else if (merge_go) begin
       merge_valid <= !merge_half;
       merge_half <= !merge_half;
+    end else if (merge_valid && !merge_half && (merge_wait != 3'd7)) begin
+      merge_wait <= merge_wait + 3'd1;
     end
   end
 
@@ -787,23 +861,24 @@ module cdf_meta_cache
     end
   end
 
-  // The beat's present bits are picked up with the beat and follow direct updates, which keeps the
-  // 512-bit present select off the merge decision
+  // The beat's present bits are picked up with the beat, which keeps the 512-bit present select off the
+  // merge decision. No direct update reaches the beat's entries while it is merged.
   for (genvar j = 0; j < 4; j++) begin : g_merge_present
-    logic set_now;
     logic set_at_take;
 
-    assign set_now     = upd_direct && (head_slot == merge_slot) && (head_index == {merge_beat, 2'(j)});
     assign set_at_take = upd_direct && (head_slot == fill_rsp_slot) && (head_index == {fill_rsp_beat, 2'(j)});
 
     always_ff @(posedge clk) begin
       if (fill_take) begin
         merge_present[j] <= slot_present[fill_rsp_slot][{fill_rsp_beat, 2'(j)}] || set_at_take;
-      end else begin
-        merge_present[j] <= merge_present[j] || set_now;
       end
     end
   end
+
+  // The last beat of a read that carried a dropped beat asks for the fill again
+  logic fill_pass_last;
+
+  assign fill_pass_last = fill_rsp_valid && fill_rsp_ready && !fill_take && (fill_rsp_beat == 3'd7);
 
   cdf_load_register #(
     .WIDTH(256)
@@ -873,60 +948,56 @@ module cdf_meta_cache
   );
 
   // WRITE-BACK CHOICE
-  // Reuse pressure writes back one slot at a time; a sweep takes every slot dirty at its start
+  // A sweep takes every slot dirty at its start. Otherwise the oldest dirty slot after the last allocation
+  // is written back whenever fewer than three slots are ready for reuse.
   logic [15:0] wb_base;
+  logic [15:0] wb_after_turn;
   logic [15:0] wb_choice;
+  logic        wb_sweeping;
 
-  assign wb_base   = slot_valid & slot_dirty & ~slot_filling & ~slot_wb_pending;
-  assign wb_choice = (|(sweep_need & wb_base)) ? (sweep_need & wb_base)
-                   : ((need_space && !(|slot_wb_pending)) ? wb_base : 16'd0);
-
-  // WRITE-BACK ENGINE
-  logic wb_fire;
-  logic first_read_fire;
-
-  assign engine_hold = (wb_state == WB_FIRST_A) || (wb_state == WB_FIRST_B) || (wb_state == WB_FIRST_C)
-                       || (wb_state == WB_CAPTURE) || (wb_state == WB_READ_A) || (wb_state == WB_READ_B)
-                       || (wb_state == WB_READ_C) || (wb_state == WB_OFFER);
-  assign wb_fire     = wb_valid && wb_ready;
+  assign wb_base       = slot_valid & slot_dirty & ~slot_filling & ~slot_wb_pending;
+  assign wb_after_turn = wb_base & (16'hFFFF << victim_turn);
+  assign wb_sweeping   = |(sweep_need & wb_base);
 
   always_comb begin
-    engine_read_now = 1'b0;
-    engine_row = {wb_slot, wb_beat_count, 1'b0};
-    case (wb_state)
-      WB_FIRST_A: begin
-        engine_read_now = !b_write;
-        engine_row = {wb_slot, 4'd0};
-      end
-      WB_FIRST_B: begin
-        engine_read_now = 1'b1;
-        engine_row = {wb_slot, 4'd1};
-      end
-      WB_READ_A: begin
-        engine_read_now = !b_write;
-      end
-      WB_READ_B: begin
-        engine_read_now = 1'b1;
-        engine_row = {wb_slot, wb_beat_count, 1'b1};
-      end
-      WB_OFFER: begin
-        engine_read_now = wb_ready && (wb_beat_count != 3'd7);
-        engine_row = {wb_slot, wb_beat_count + 3'd1, 1'b0};
-      end
-      default: begin
-        engine_read_now = 1'b0;
-      end
-    endcase
+    if (wb_sweeping) begin
+      wb_choice = sweep_need & wb_base;
+    end else if (!(need_space || spare_low)) begin
+      wb_choice = 16'd0;
+    end else if (|wb_after_turn) begin
+      wb_choice = wb_after_turn;
+    end else begin
+      wb_choice = wb_base;
+    end
   end
 
-  assign first_read_fire = (wb_state == WB_FIRST_A) && engine_read_now;
+  // WRITE-BACK ENGINE
+  // Rows are read only in cycles that the other users leave free, and only for entries present in the
+  // macro. The rest of the beat is unwritten and goes out as zero.
+  logic       wb_fire;
+  logic       wb_next_beat;
+  logic [1:0] even_pending;               // engine reads in the request register and the macro
+  logic [1:0] odd_pending;
+  logic [1:0] even_upper_q;
+  logic [1:0] odd_upper_q;
+  logic       gather_done;
+
+  assign wb_fire      = wb_valid && wb_ready;
+  assign wb_start     = (wb_state == WB_SELECT);
+  assign wb_next_beat = (wb_state == WB_OFFER) && wb_ready && (wb_beat_count != 3'd7);
+  assign gather_done  = (wb_state == WB_GATHER) && (wb_need == 4'd0) && !even_pending[0] && !odd_pending[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_state <= WB_IDLE;
       wb_slot <= '0;
       wb_beat_count <= '0;
+      wb_need <= '0;
+      even_pending <= '0;
+      odd_pending <= '0;
     end else begin
+      even_pending <= {even_pending[0], engine_even_read};
+      odd_pending <= {odd_pending[0], engine_odd_read};
       case (wb_state)
         WB_IDLE: begin
           if (|wb_choice) begin
@@ -938,38 +1009,20 @@ module cdf_meta_cache
           wb_state <= WB_ADDRESS;
         end
         WB_ADDRESS: begin
-          wb_state <= WB_FIRST_A;
+          wb_beat_count <= 3'd0;
+          wb_need <= wb_present[3:0];
+          wb_state <= WB_GATHER;
         end
-        WB_FIRST_A: begin
-          if (engine_read_now) begin
-            wb_state <= WB_FIRST_B;
+        WB_GATHER: begin
+          if (engine_even_read) begin
+            wb_need[even_upper ? 2 : 0] <= 1'b0;
           end
-        end
-        WB_FIRST_B: begin
-          wb_state <= WB_FIRST_C;
-        end
-        WB_FIRST_C: begin
-          wb_state <= WB_CAPTURE;
-        end
-        WB_CAPTURE: begin
-          wb_state <= WB_OFFER_FIRST;
-        end
-        WB_OFFER_FIRST: begin
-          if (wb_ready) begin
-            wb_beat_count <= 3'd1;
-            wb_state <= WB_READ_A;
+          if (engine_odd_read) begin
+            wb_need[odd_upper ? 3 : 1] <= 1'b0;
           end
-        end
-        WB_READ_A: begin
-          if (engine_read_now) begin
-            wb_state <= WB_READ_B;
+          if (gather_done) begin
+            wb_state <= WB_OFFER;
           end
-        end
-        WB_READ_B: begin
-          wb_state <= WB_READ_C;
-        end
-        WB_READ_C: begin
-          wb_state <= WB_OFFER;
         end
         WB_OFFER: begin
           if (wb_ready) begin
@@ -977,7 +1030,8 @@ module cdf_meta_cache
               wb_state <= WB_IDLE;
             end else begin
               wb_beat_count <= wb_beat_count + 3'd1;
-              wb_state <= WB_READ_B;
+              wb_need <= wb_present[4*(wb_beat_count + 3'd1) +: 4];
+              wb_state <= WB_GATHER;
             end
           end
         end
@@ -988,12 +1042,26 @@ module cdf_meta_cache
     end
   end
 
+  assign even_upper = !wb_need[0];
+  assign odd_upper  = !wb_need[1];
+
+  always_ff @(posedge clk) begin
+    even_upper_q <= {even_upper_q[0], even_upper};
+    odd_upper_q <= {odd_upper_q[0], odd_upper};
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_start) begin
+      wb_present <= slot_present[wb_slot];
+    end
+  end
+
   cdf_load_register #(
     .WIDTH(35)
   ) u_wb_tag (
     .clk    (clk),
     .scan_en(scan_en),
-    .load   (wb_state == WB_SELECT),
+    .load   (wb_start),
     .d      (slot_tag[wb_slot]),
     .q      (wb_tag)
   );
@@ -1008,29 +1076,33 @@ module cdf_meta_cache
     .q      (wb_addr)
   );
 
-  cdf_load_register #(
-    .WIDTH(128)
-  ) u_beat_low (
-    .clk    (clk),
-    .scan_en(scan_en),
-    .load   ((wb_state == WB_FIRST_C) || (wb_state == WB_READ_C)),
-    .d      ({odd_rdata, even_rdata}),
-    .q      (beat_low)
-  );
+  // beat assembly
+  logic beat_clear;
 
-  cdf_load_register #(
-    .WIDTH(128)
-  ) u_beat_high (
-    .clk    (clk),
-    .scan_en(scan_en),
-    .load   (wb_state == WB_CAPTURE),
-    .d      ({odd_rdata, even_rdata}),
-    .q      (beat_high)
-  );
+  assign beat_clear = (wb_state == WB_ADDRESS) || wb_next_beat;
 
-  assign wb_valid = (wb_state == WB_OFFER_FIRST) || (wb_state == WB_OFFER);
-  assign wb_beat  = (wb_state == WB_OFFER) ? wb_beat_count : 3'd0;
-  assign wb_data  = (wb_state == WB_OFFER) ? {odd_rdata, even_rdata, beat_low} : {beat_high, beat_low};
+  for (genvar j = 0; j < 4; j++) begin : g_beat
+    logic capture;
+
+    if (j % 2 == 0) begin : g_even
+      assign capture = even_pending[1] && (even_upper_q[1] == (j == 2));
+    end else begin : g_odd
+      assign capture = odd_pending[1] && (odd_upper_q[1] == (j == 3));
+    end
+
+    cdf_load_register #(
+      .WIDTH(64)
+    ) u_entry (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (beat_clear || capture),
+      .d      (!capture ? 64'd0 : ((j % 2 == 0) ? even_rdata : odd_rdata)),
+      .q      (wb_data[64*j +: 64])
+    );
+  end
+
+  assign wb_valid = (wb_state == WB_OFFER);
+  assign wb_beat  = wb_beat_count;
 
   // WRITE-BACK RECORDS
   // At most two write-backs hold write-out buffer entries, so two records match every acknowledge
@@ -1042,7 +1114,7 @@ module cdf_meta_cache
   logic        record_take;
 
   assign record_free = record_valid[0];
-  assign record_take = (wb_state == WB_OFFER_FIRST) && wb_fire;
+  assign record_take = (wb_beat_count == 3'd0) && wb_fire;
 
   for (genvar k = 0; k < 2; k++) begin : g_record
     assign record_hit[k] = wb_acked && record_valid[k] && (record_addr[k] == wb_acked_addr);
@@ -1100,8 +1172,11 @@ module cdf_meta_cache
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic allocated_here;
     logic acked_here;
+    logic refetch_now;
 
     assign allocated_here = allocate && (victim_slot == 4'(s));
+    assign refetch_now    = (merge_drop && (merge_slot == 4'(s)) && (merge_beat == 3'd7))
+                            || (slot_refetch[s] && fill_pass_last && (fill_rsp_slot == 4'(s)));
     assign acked_here     = (record_hit[0] && (record_slot[0] == 4'(s))) || (record_hit[1] && (record_slot[1] == 4'(s)));
 
     always_ff @(posedge clk) begin
@@ -1114,6 +1189,7 @@ module cdf_meta_cache
         slot_present[s] <= '0;
         slot_cleared[s] <= 1'b0;
         slot_next_beat[s] <= '0;
+        slot_refetch[s] <= 1'b0;
         sweep_need[s] <= 1'b0;
         sweep_wait[s] <= 1'b0;
       end else begin
@@ -1125,8 +1201,19 @@ module cdf_meta_cache
           slot_next_beat[s] <= '0;
         end else if (sweep_finish && sweep_drop) begin
           slot_valid[s] <= 1'b0;
+        end else if (refetch_now) begin
+          slot_fill_request[s] <= 1'b1;
         end else if (pick_load && (first_one(slot_fill_request) == 4'(s))) begin
           slot_fill_request[s] <= 1'b0;
+        end
+
+        // fill read again after a dropped beat
+        if (refetch_now || allocated_here) begin
+          slot_refetch[s] <= 1'b0;
+        end else if (merge_drop && (merge_slot == 4'(s))) begin
+          slot_refetch[s] <= 1'b1;
+        end else if (fill_take && (fill_rsp_slot == 4'(s))) begin
+          slot_refetch[s] <= 1'b0;
         end
 
         // entries present
@@ -1139,8 +1226,10 @@ module cdf_meta_cache
         if (upd_direct && (head_slot == 4'(s))) begin
           slot_present[s][head_index] <= 1'b1;
         end
-        if (merge_go && (merge_slot == 4'(s))) begin
+        if (merge_go && merge_even_write && (merge_slot == 4'(s))) begin
           slot_present[s][merge_even_index] <= 1'b1;
+        end
+        if (merge_go && merge_odd_write && (merge_slot == 4'(s))) begin
           slot_present[s][merge_odd_index] <= 1'b1;
         end
 
@@ -1156,12 +1245,12 @@ module cdf_meta_cache
         // The allocation leaves this bit alone because a victim is free or clean, never dirty
         if ((upd_direct && (head_slot == 4'(s))) || (b_write && (b_slot == 4'(s)))) begin
           slot_dirty[s] <= 1'b1;
-        end else if (first_read_fire && (wb_slot == 4'(s))) begin
+        end else if (wb_start && (wb_slot == 4'(s))) begin
           slot_dirty[s] <= 1'b0;
         end
 
         // write-back outstanding
-        if (first_read_fire && (wb_slot == 4'(s))) begin
+        if (wb_start && (wb_slot == 4'(s))) begin
           slot_wb_pending[s] <= 1'b1;
         end else if (acked_here) begin
           slot_wb_pending[s] <= 1'b0;
@@ -1170,10 +1259,10 @@ module cdf_meta_cache
         // sweep bookkeeping
         // A write-back that starts or is acked in the start cycle itself must not be counted twice
         if (wb_all_start) begin
-          sweep_need[s] <= slot_valid[s] && slot_dirty[s] && !(first_read_fire && (wb_slot == 4'(s)));
-          sweep_wait[s] <= (slot_wb_pending[s] && !acked_here) || (first_read_fire && (wb_slot == 4'(s)));
+          sweep_need[s] <= slot_valid[s] && slot_dirty[s] && !(wb_start && (wb_slot == 4'(s)));
+          sweep_wait[s] <= (slot_wb_pending[s] && !acked_here) || (wb_start && (wb_slot == 4'(s)));
         end else begin
-          if (first_read_fire && (wb_slot == 4'(s))) begin
+          if (wb_start && (wb_slot == 4'(s))) begin
             sweep_need[s] <= 1'b0;
             sweep_wait[s] <= sweep_active;
           end else if (acked_here) begin

@@ -88,11 +88,13 @@ module cdf_owner (
   logic       wr_zero;
   logic [1:0] meta_count;
   logic       compress_hold;
+  logic       compress_ready;
   logic       packer_bist_busy;
   logic       outcome_room;
 
   assign wr_zero = (wr_data == '0);
-  assign wr_ready = lookup_ready && (meta_count != 2'd2) && !compress_hold && !packer_bist_busy && outcome_room;
+  assign wr_ready = lookup_ready && (meta_count != 2'd2) && !compress_hold && compress_ready && !packer_bist_busy
+                    && outcome_room;
   assign accept = wr_valid && wr_ready;
 
   // FINGERPRINT TABLE
@@ -159,8 +161,10 @@ module cdf_owner (
   cdf_compressor u_compressor (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .hold     (compress_hold),
     .in_valid (accept),
+    .in_ready (compress_ready),
     .in_line  (wr_data),
     .out_valid(s3_valid),
     .out_zero (s3_zero),

@@ -72,11 +72,9 @@ module cdf_read_service (
   logic         decompress_out_valid;
   logic [511:0] decompress_line;
   logic [1:0][4:0] stage_rid;
-  logic         ret_free;
   logic [1:0]   taken;
 
-  assign ret_free = !ret_valid || ret_ready;
-  assign decompress_hold = decompress_out_valid && !ret_free;
+  assign decompress_hold = decompress_out_valid && !ret_ready;
   assign read_ready = !decompress_hold;
   assign decompress_in = fetch_out_valid && fetch_out_id[1] && !decompress_hold;
 
@@ -96,6 +94,7 @@ module cdf_read_service (
   cdf_decompressor u_decompressor (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .hold     (decompress_hold),
     .in_valid (decompress_in),
     .in_class (fetch_out_class),
@@ -111,37 +110,13 @@ module cdf_read_service (
     end
   end
 
-  // RETURN REGISTER
-  logic ret_load;
-  logic ret_clock;
-
-  assign nospace_ready = ret_free && !decompress_out_valid;
-  assign ret_load = ret_free && (decompress_out_valid || nospace_valid);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ret_valid <= 1'b0;
-    end else if (ret_free) begin
-      ret_valid <= decompress_out_valid || nospace_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ret_load) begin
-      ret_rid <= decompress_out_valid ? stage_rid[1] : nospace_rid;
-      ret_status <= decompress_out_valid ? ST_OK : ST_NOSPACE;
-    end
-  end
-
-  cdf_clock_gate u_ret_gate (
-    .clk      (clk),
-    .enable   (ret_load),
-    .scan_en  (scan_en),
-    .gated_clk(ret_clock)
-  );
-
-  always_ff @(posedge ret_clock) begin
-    ret_data <= decompress_out_valid ? decompress_line : 512'd0;
-  end
+  // RETURN
+  // The decompressor output register holds the line until the slice takes it, and NOSPACE returns wait
+  // in the outcome queue, so the return needs no register of its own.
+  assign ret_valid     = decompress_out_valid || nospace_valid;
+  assign ret_rid       = decompress_out_valid ? stage_rid[1] : nospace_rid;
+  assign ret_status    = decompress_out_valid ? ST_OK : ST_NOSPACE;
+  assign ret_data      = decompress_line & {512{decompress_out_valid}};
+  assign nospace_ready = ret_ready && !decompress_out_valid;
 
 endmodule

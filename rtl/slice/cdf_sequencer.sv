@@ -74,7 +74,9 @@ module cdf_sequencer (
   logic [1:0]   entry_acked;
   logic [4:0]   entry_pos [2];
   logic [39:0]  entry_addr [2];
-  logic [255:0] entry_beat [2][8];
+  logic [255:0] entry_front [2];             // the beat that leaves next
+  logic [2:0]   entry_turn [2];              // ring steps since beat 0 was in front
+  logic [1:0]   entry_realign;               // rotate back to beat 0 after a replay cut a burst
 
   logic wo_active;
   logic wo_entry;
@@ -162,28 +164,46 @@ module cdf_sequencer (
   assign wo_target = wo_active ? wo_entry : free_entry;
   assign wb_target = wb_active ? wb_entry : free_entry;
 
-  // Both sources may load different entries in one cycle, so each entry selects its own source once
+  // Each entry is a ring of eight beats. A beat is loaded at the back, a beat leaves from the front, and
+  // either step rotates the ring, so after eight steps beat 0 is in front again for a replay. This keeps
+  // the media data select to one of two entries. Both sources may load different entries in one cycle.
+  localparam int STAGED_W = 51;           // write, last, addr, tag, entry
+
+  logic [1:0]          send_step;
+  logic [1:0]          realign_step;
+  logic                staged_out;
+  logic [STAGED_W-1:0] staged_head;
+
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic         from_owner;
-    logic [255:0] beat_in;
+    logic            load_here;
+    logic            step;
+    logic [255:0]    back_in;
+    logic [2047:0]   ring;
+    logic [2047:0]   ring_next;
 
-    assign from_owner = wo_fire && (wo_target == 1'(e));
-    assign beat_in    = from_owner ? wo_data : wb_data;
+    assign load_here = (wo_fire && (wo_target == 1'(e))) || (wb_fire && (wb_target == 1'(e)));
+    assign back_in   = (wo_fire && (wo_target == 1'(e))) ? wo_data : (load_here ? wb_data : entry_front[e]);
+    assign step      = load_here || send_step[e] || realign_step[e];
+    assign ring_next = {back_in, ring[2047:256]};
 
-    for (genvar b = 0; b < 8; b++) begin : g_beat
-      logic load;
+    cdf_load_register #(
+      .WIDTH(2048)
+    ) u_ring (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (step),
+      .d      (ring_next),
+      .q      (ring)
+    );
 
-      assign load = (from_owner && (wo_beat == 3'(b))) || (wb_fire && (wb_target == 1'(e)) && (wb_beat == 3'(b)));
+    assign entry_front[e] = ring[255:0];
 
-      cdf_load_register #(
-        .WIDTH(256)
-      ) u_beat (
-        .clk    (clk),
-        .scan_en(scan_en),
-        .load   (load),
-        .d      (beat_in),
-        .q      (entry_beat[e][b])
-      );
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_turn[e] <= '0;
+      end else if (step) begin
+        entry_turn[e] <= entry_turn[e] + 3'd1;
+      end
     end
   end
 
@@ -314,6 +334,19 @@ module cdf_sequencer (
   // WRITE ENTRY STATE
   for (genvar e = 0; e < 2; e++) begin : g_entry_state
     logic pushed_here;
+
+    assign send_step[e] = staged_out && staged_head[50] && (staged_head[0] == 1'(e));
+    assign realign_step[e] = entry_realign[e] && (entry_turn[e] != 3'd0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_realign[e] <= 1'b0;
+      end else if (media_replay) begin
+        entry_realign[e] <= entry_busy[e] && entry_loaded[e];
+      end else if (entry_turn[e] == 3'd0) begin
+        entry_realign[e] <= 1'b0;
+      end
+    end
 
     assign pushed_here = stage2_push && stage2_write && (stage2_index[0] == 1'(e));
 
@@ -484,7 +517,8 @@ module cdf_sequencer (
     end
   end
   assign issue_skip     = issue_pending && !issue_live;
-  assign start_write    = issue_pending && issue_live && issue_is_write && entry_loaded[issue_index[0]];
+  assign start_write    = issue_pending && issue_live && issue_is_write && entry_loaded[issue_index[0]]
+                          && !entry_realign[issue_index[0]];
   assign start_read     = issue_pending && issue_live && !issue_is_write && (read_wait[issue_index] == 2'b00)
                           && out_room;
   assign next_beat      = burst_active && out_room && !media_replay;
@@ -555,21 +589,17 @@ module cdf_sequencer (
   // Requests wait in two staging slots ahead of the port register. A slot is filled only while one is free
   // without counting this cycle's transfer, so mreq_ready reaches only the port register and the slot count,
   // and the issue logic sees the transfer one cycle later through that count.
-  localparam int STAGED_W = 54;           // write, last, addr, tag, entry, beat
-
   logic [STAGED_W-1:0] staged [2];
   logic [STAGED_W-1:0] staged_next;
-  logic [STAGED_W-1:0] staged_head;
   logic [1:0]          staged_count;
   logic                staged_in;
-  logic                staged_out;
   logic                stage_write_ptr;
   logic                stage_read_ptr;
   logic                port_open;
 
   assign staged_next = burst_active ? {1'b1, burst_beat == 3'd7, entry_addr[burst_entry], slice_id, 4'd0, burst_entry,
-                                       burst_entry, burst_beat}
-                                    : {1'b0, 1'b1, read_addr[issue_index], slice_id, read_tag(issue_index), 4'd0};
+                                       burst_entry}
+                                    : {1'b0, 1'b1, read_addr[issue_index], slice_id, read_tag(issue_index), 1'b0};
 
   assign out_room    = (staged_count != 2'd2);
   assign staged_in   = start_read || next_beat;
@@ -620,8 +650,8 @@ module cdf_sequencer (
     end else if (port_open) begin
       mreq_valid <= (staged_count != 2'd0);
       if (staged_out) begin
-        mreq_write <= staged_head[53];
-        mreq_last <= staged_head[52];
+        mreq_write <= staged_head[50];
+        mreq_last <= staged_head[49];
       end
     end
   end
@@ -632,7 +662,7 @@ module cdf_sequencer (
     .clk    (clk),
     .scan_en(scan_en),
     .load   (staged_out),
-    .d      (staged_head[51:4]),
+    .d      (staged_head[48:1]),
     .q      ({mreq_addr, mreq_tag})
   );
 
@@ -641,8 +671,8 @@ module cdf_sequencer (
   ) u_data (
     .clk    (clk),
     .scan_en(scan_en),
-    .load   (staged_out && staged_head[53]),
-    .d      (entry_beat[staged_head[3]][staged_head[2:0]]),
+    .load   (staged_out && staged_head[50]),
+    .d      (staged_head[0] ? entry_front[1] : entry_front[0]),
     .q      (mreq_data)
   );
 

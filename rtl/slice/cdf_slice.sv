@@ -71,7 +71,7 @@ module cdf_slice
   logic         core_rst_n;
   logic [2:0]   slice_id_q;
   logic         bist_start_q;
-  logic         in_valid_q;
+  logic         in_pending;            // the input register holds a request not yet queued
   logic [REQUEST_W-1:0] in_request_q;
   logic [2:0]   msg_out_credit_q;
   logic         msg_in_valid_q;
@@ -97,7 +97,6 @@ module cdf_slice
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       bist_start_q <= 1'b0;
-      in_valid_q <= 1'b0;
       msg_out_credit_q <= '0;
       msg_in_valid_q <= 1'b0;
       ret_credit_q <= 1'b0;
@@ -106,7 +105,6 @@ module cdf_slice
       media_replay_q <= 1'b0;
     end else begin
       bist_start_q <= bist_start;
-      in_valid_q <= in_valid;
       msg_out_credit_q <= msg_out_credit;
       msg_in_valid_q <= msg_in_valid;
       ret_credit_q <= ret_credit;
@@ -241,6 +239,9 @@ module cdf_slice
   logic [24:0] region_size;
 
   // INPUT QUEUE
+  // The input register is the fourth place of the queue, behind three entries. It moves on as soon as the
+  // queue has room, and the top's four credits keep a new request out until it has moved.
+  logic                 queue_push;
   logic                 queue_pop;
   logic                 queue_empty;
   logic                 queue_full;
@@ -252,14 +253,24 @@ module cdf_slice
   logic [31:0]          head_crc;
   logic [511:0]         head_data;
 
+  assign queue_push = in_pending && !queue_full;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      in_pending <= 1'b0;
+    end else begin
+      in_pending <= in_valid || (in_pending && !queue_push);
+    end
+  end
+
   cdf_fifo #(
     .WIDTH(REQUEST_W),
-    .DEPTH(4)
+    .DEPTH(3)
   ) u_input_queue (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
-    .push     (in_valid_q),
+    .push     (queue_push),
     .push_data(in_request_q),
     .pop      (queue_pop),
     .head_data(queue_head),
@@ -839,7 +850,7 @@ module cdf_slice
 
   logic unused_inputs;
 
-  assign unused_inputs = ^{test_mode, scan_in, in_owner, msg_in_data_q[2:0], meta_ret_zero_line, queue_full,
+  assign unused_inputs = ^{test_mode, scan_in, in_owner, msg_in_data_q[2:0], meta_ret_zero_line,
                            upd_in_full, rel_in_full, fwd_in_full};
 
 endmodule

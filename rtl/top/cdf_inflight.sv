@@ -29,6 +29,16 @@ module cdf_inflight (
   input  logic [4:0]  release_rid
 );
 
+  // The table keeps a 12-bit fold of each line address. Two lines that share a fold hold each other
+  // as if equal, which only delays the later one, and the entries need 28 fewer flops each.
+  localparam int KEY_W = 12;
+
+  function automatic logic [KEY_W-1:0] address_key(logic [39:0] addr);
+    return addr[11:0] ^ addr[23:12] ^ addr[35:24] ^ {8'd0, addr[39:36]};
+  endfunction
+
+  logic [KEY_W-1:0]  probe_key;
+  logic [KEY_W-1:0]  alloc_key;
   logic [31:0]       busy;
   logic [31:0]       writing;
   logic [31:0]       reading;
@@ -40,6 +50,9 @@ module cdf_inflight (
   logic [31:0]       release_onehot;
   logic [31:0]       probe_match;
   logic [31:0]       held_match;         // outstanding writes that the request in T2 waits for
+
+  assign probe_key = address_key(probe_addr);
+  assign alloc_key = address_key(alloc_addr);
 
   // FREE ENTRY
   logic [31:0] free;
@@ -87,7 +100,7 @@ module cdf_inflight (
 
   for (genvar e = 0; e < 32; e++) begin : g_entry
     logic        gated_clk;
-    logic [39:0] addr;
+    logic [KEY_W-1:0] key;
     logic [7:0]  tag;
     logic [2:0]  opcode;
 
@@ -99,14 +112,14 @@ module cdf_inflight (
     );
 
     always_ff @(posedge gated_clk) begin
-      addr <= alloc_addr;
+      key <= alloc_key;
       tag <= alloc_tag;
       opcode <= alloc_opcode;
     end
 
     assign entry_tag[e]    = tag;
     assign entry_opcode[e] = opcode;
-    assign probe_match[e]  = busy[e] && (writing[e] || (probe_write && reading[e])) && (addr == probe_addr);
+    assign probe_match[e]  = busy[e] && (writing[e] || (probe_write && reading[e])) && (key == probe_key);
   end
 
   // ADDRESS HOLD
@@ -123,7 +136,7 @@ module cdf_inflight (
   logic        load_hazard;
   logic        keep_hazard;
 
-  assign same_as_t2  = (probe_addr == alloc_addr);
+  assign same_as_t2  = (probe_key == alloc_key);
   assign same_blocks = alloc && (alloc_write || (alloc_read && probe_write)) && same_as_t2;
   assign load_match  = probe_match & ~release_onehot;
   assign load_hazard = (|load_match) || same_blocks;

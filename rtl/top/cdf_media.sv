@@ -273,22 +273,24 @@ module cdf_media #(
   assign s_mreq_ready = ready_q & {NUM_SLICES{rst_n && core_run}};
 
   // WRITE ACKNOWLEDGEMENTS
-  logic ack_turn;
+  logic                  ack_turn;
+  logic [NUM_SLICES-1:0] ack_pulse;
+  logic [4:0]            ack_id;
 
   assign ack_taken[0] = ack_valid[0] && (!ack_valid[1] || !ack_turn);
   assign ack_taken[1] = ack_valid[1] && !ack_taken[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_mack_valid <= '0;
+      ack_pulse <= '0;
       ack_turn <= 1'b0;
     end else begin
       if (ack_taken[0]) begin
-        s_mack_valid <= slice_select(ack_tag[0][7:5]);
+        ack_pulse <= slice_select(ack_tag[0][7:5]);
       end else if (ack_taken[1]) begin
-        s_mack_valid <= slice_select(ack_tag[1][7:5]);
+        ack_pulse <= slice_select(ack_tag[1][7:5]);
       end else begin
-        s_mack_valid <= '0;
+        ack_pulse <= '0;
       end
       if (ack_taken[0]) begin
         ack_turn <= 1'b1;
@@ -299,7 +301,7 @@ module cdf_media #(
   end
 
   always_ff @(posedge clk) begin
-    s_mack_id <= ack_taken[0] ? ack_tag[0][4:0] : ack_tag[1][4:0];
+    ack_id <= ack_taken[0] ? ack_tag[0][4:0] : ack_tag[1][4:0];
   end
 
   // RESPONSE DELIVERY
@@ -318,14 +320,18 @@ module cdf_media #(
   logic       pending_port;
   logic [7:0] pending_tag;
   logic       pending_last;
-  logic       output_taken;
   logic       output_load;
-  logic       output_clk;
+
+  // The beat waits in the register file's own output register, which holds it until the next read
+  logic [NUM_SLICES-1:0] east_valid;
+  logic                  east_ready;
+  logic [7:0]            east_tag;
+  logic [255:0]          east_data;
+  logic                  east_last;
 
   assign deliver_start  = !delivering && core_run && (|complete);
   assign deliver_choice = complete[1] && (!complete[0] || deliver_turn);
-  assign output_taken   = |(s_mrsp_valid & s_mrsp_ready);
-  assign output_load    = pending && (!(|s_mrsp_valid) || output_taken);
+  assign output_load    = pending && east_ready;
   assign read_now       = delivering && (!pending || output_load);
   assign deliver_read   = {read_now && deliver_port, read_now && !deliver_port};
 
@@ -364,27 +370,83 @@ module cdf_media #(
     end
   end
 
+  assign east_valid = pending ? slice_select(pending_tag[7:5]) : '0;
+  assign east_tag   = pending_tag;
+  assign east_last  = pending_last;
+  assign east_data  = response_data[pending_port];
+
+  // SPINE STAGE
+  // The split sits at the east end of the spine, so its outputs to the slices are registered again in
+  // the middle of the spine, like the second broadcast stage. The response bus has a spare place
+  // there, so that the ready seen at the east end comes from a flop at one beat per cycle.
+  logic [NUM_SLICES-1:0] spare_valid;
+  logic [7:0]            spare_tag;
+  logic [255:0]          spare_data;
+  logic                  spare_last;
+  logic                  spine_take;
+  logic                  spine_load;
+  logic                  spare_load;
+  logic                  spine_busy;
+  logic                  spine_clk;
+  logic                  spare_clk;
+  logic                  replay_pulse;
+
+  assign east_ready = !(|spare_valid);
+  assign spine_take = |(s_mrsp_valid & s_mrsp_ready);
+  assign spine_load = !(|s_mrsp_valid) || spine_take;
+  assign spare_load = output_load && !spine_load;
+  assign spine_busy = (|s_mrsp_valid) || (|spare_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_mrsp_valid <= '0;
-    end else if (output_load) begin
-      s_mrsp_valid <= slice_select(pending_tag[7:5]);
-    end else if (output_taken) begin
-      s_mrsp_valid <= '0;
+      spare_valid <= '0;
+    end else if (spine_load) begin
+      s_mrsp_valid <= (|spare_valid) ? spare_valid : (output_load ? east_valid : '0);
+      spare_valid <= '0;
+    end else if (spare_load) begin
+      spare_valid <= east_valid;
     end
   end
 
-  cdf_clock_gate u_output_gate (
+  cdf_clock_gate u_spine_gate (
     .clk      (clk),
-    .enable   (output_load),
+    .enable   (spine_load && ((|spare_valid) || output_load)),
     .scan_en  (scan_en),
-    .gated_clk(output_clk)
+    .gated_clk(spine_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    s_mrsp_tag <= pending_tag;
-    s_mrsp_last <= pending_last;
-    s_mrsp_data <= response_data[pending_port];
+  always_ff @(posedge spine_clk) begin
+    s_mrsp_tag <= (|spare_valid) ? spare_tag : east_tag;
+    s_mrsp_data <= (|spare_valid) ? spare_data : east_data;
+    s_mrsp_last <= (|spare_valid) ? spare_last : east_last;
+  end
+
+  cdf_clock_gate u_spare_gate (
+    .clk      (clk),
+    .enable   (spare_load),
+    .scan_en  (scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_tag <= east_tag;
+    spare_data <= east_data;
+    spare_last <= east_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_mack_valid <= '0;
+      media_replay <= 1'b0;
+    end else begin
+      s_mack_valid <= ack_pulse;
+      media_replay <= replay_pulse;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s_mack_id <= ack_id;
   end
 
   // CORE LINK CONTROL
@@ -396,7 +458,7 @@ module cdf_media #(
   logic       media_lost;
   logic       replay_owed;
   logic       reset_owed;
-  logic [1:0] quiet;
+  logic [2:0] quiet;
   logic       test_request;
   logic       test_idle;
 
@@ -430,7 +492,7 @@ module cdf_media #(
         end
       end
       default: begin
-        if (!delivering && !pending) begin
+        if (!delivering && !pending && !spine_busy) begin
           core_state_next = CORE_EMPTY;
           core_clear = 1'b1;
         end
@@ -460,22 +522,23 @@ module cdf_media #(
   end
 
   assign core_run   = (core_state == CORE_RUN);
-  assign core_issue = core_run && !replay_owed && (quiet == 2'd0);
+  assign core_issue = core_run && !replay_owed && (quiet == 3'd0);
 
   // Replay waits until every partly taken burst has been dropped, and no new request is taken
-  // for three cycles after it, so that a slice sees it between bursts and before it issues again.
+  // for four cycles after it, so that a slice sees it between bursts and before it issues again.
+  // One of the four covers the spine register that the replay passes on its way to the slices.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_owed <= 1'b0;
       reset_owed <= 1'b0;
       quiet <= '0;
-      media_replay <= 1'b0;
+      replay_pulse <= 1'b0;
       media_reset_seen <= 1'b0;
     end else begin
-      media_replay <= 1'b0;
+      replay_pulse <= 1'b0;
       media_reset_seen <= 1'b0;
-      if (quiet != 2'd0) begin
-        quiet <= quiet - 2'd1;
+      if (quiet != 3'd0) begin
+        quiet <= quiet - 3'd1;
       end
       if (media_lost) begin
         replay_owed <= 1'b1;
@@ -485,8 +548,8 @@ module cdf_media #(
       end else if (core_run && replay_owed && !(|discarding)) begin
         replay_owed <= 1'b0;
         reset_owed <= 1'b0;
-        quiet <= 2'd3;
-        media_replay <= 1'b1;
+        quiet <= 3'd4;
+        replay_pulse <= 1'b1;
         media_reset_seen <= reset_owed;
       end
     end

@@ -54,7 +54,7 @@ module cdf_media_fifo (
   logic        check;
   logic [5:0]  check_addr;
   logic        check_invert;
-  logic [63:0] expected;
+  logic [7:0]  expected;            // pattern of every byte
 
   always_ff @(posedge rclk) begin
     if (!rrst_n) begin
@@ -69,13 +69,27 @@ module cdf_media_fifo (
     check_invert <= test_rinvert;
   end
 
-  assign expected = pattern(check_addr, check_invert);
+  assign expected = {check_addr, 2'b01} ^ {8{check_invert}};
 
+  // Every byte of a word holds the same pattern, so each bit position is checked across the eight
+  // bytes at once: all ones where the pattern has a one, all zeros where it has a zero.
   for (genvar c = 0; c < 4; c++) begin : g_fail
+    logic [7:0] position_wrong;
+
+    for (genvar k = 0; k < 8; k++) begin : g_position
+      logic [7:0] column_bits;
+
+      for (genvar j = 0; j < 8; j++) begin : g_byte
+        assign column_bits[j] = rdata[64*c + 8*j + k];
+      end
+
+      assign position_wrong[k] = expected[k] ? !(&column_bits) : (|column_bits);
+    end
+
     always_ff @(posedge rclk) begin
       if (!rrst_n || test_clear) begin
         test_fail[c] <= 1'b0;
-      end else if (check && (rdata[64*c +: 64] != expected)) begin
+      end else if (check && (|position_wrong)) begin
         test_fail[c] <= 1'b1;
       end
     end

@@ -268,8 +268,8 @@ module cdf_media_outbound #(
   for (genvar k = 0; k < 8; k++) begin : g_header
     logic        header_clk;
     logic        entry_write;
-    logic [39:0] entry_addr;
-    logic [7:0]  entry_tag;
+    logic [39:0] entry_addr_n;       // inverted, as the ASAP7 flops have a QN output only
+    logic [7:0]  entry_tag_n;
 
     cdf_clock_gate u_header_gate (
       .clk      (clk),
@@ -280,13 +280,13 @@ module cdf_media_outbound #(
 
     always_ff @(posedge header_clk) begin
       entry_write <= stage_write;
-      entry_addr <= stage_addr;
-      entry_tag <= stage_tag;
+      entry_addr_n <= ~stage_addr;
+      entry_tag_n <= ~stage_tag;
     end
 
     assign header_write_flag[k] = entry_write;
-    assign header_addr[k] = entry_addr;
-    assign header_tag[k] = entry_tag;
+    assign header_addr[k] = ~entry_addr_n;
+    assign header_tag[k] = ~entry_tag_n;
   end
 
   always_ff @(posedge clk) begin

@@ -210,7 +210,7 @@ module cdf_msg_xbar
     logic               any_grant;
     logic               out_clk;
     logic [1:0]         out_class;
-    logic [WIDE_W-1:0]  out_data;
+    logic [WIDE_W-1:0]  out_data_n;      // inverted, as the ASAP7 flops have a QN output only
 
     always_comb begin
       selected = '0;
@@ -239,11 +239,11 @@ module cdf_msg_xbar
 
     always_ff @(posedge out_clk) begin
       out_class <= class_code;
-      out_data <= selected;
+      out_data_n <= ~selected;
     end
 
     assign dst_class[d] = out_class;
-    assign dst_data[d]  = {out_data, WIDE_LSB'(0)};
+    assign dst_data[d]  = {~out_data_n, WIDE_LSB'(0)};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -56,46 +56,58 @@ module cdf_ret_merge #(
   assign last_answer = (answered == 3'(NUM_SLICES - 1));
 
   // SLICE QUEUES
-  logic [NUM_SLICES-1:0]           write_ptr;
-  logic [NUM_SLICES-1:0]           read_ptr;
-  logic [NUM_SLICES-1:0][1:0]      count;
-  logic [NUM_SLICES-1:0][1:0][4:0] entry_rid;
-  logic [NUM_SLICES-1:0][1:0][1:0] entry_status;
-  logic [NUM_SLICES-1:0][1:0]      entry_barrier;
-  logic [NUM_SLICES-1:0][1:0][511:0] entry_data;
-  logic [NUM_SLICES-1:0]           dequeue;
+  // Only the head's data is kept here. A second return waits in the slice's own ret_data register,
+  // which loads only when the slice sends, and the slice has no credit to send again until the head
+  // has left. The head is therefore always loaded from the port.
+  logic [NUM_SLICES-1:0]             write_ptr;
+  logic [NUM_SLICES-1:0]             read_ptr;
+  logic [NUM_SLICES-1:0][1:0]        count;
+  logic [NUM_SLICES-1:0][1:0][4:0]   entry_rid;
+  logic [NUM_SLICES-1:0][1:0][1:0]   entry_status;
+  logic [NUM_SLICES-1:0][1:0]        entry_barrier;
+  logic [NUM_SLICES-1:0][511:0]      head_data;
+  logic [NUM_SLICES-1:0]             dequeue;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
-    logic arriving_barrier;
+    logic         arriving_barrier;
+    logic         data_load;
+    logic         data_clk;
+    logic [511:0] data;
 
     assign arriving_barrier = barrier_active && (ret_rid[s] == barrier_id);
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
-      logic         gated_clk;
-      logic [4:0]   rid;
-      logic [1:0]   status;
-      logic         barrier;
-      logic [511:0] data;
+      logic [4:0] rid;
+      logic [1:0] status;
+      logic       barrier;
 
-      cdf_clock_gate u_gate (
-        .clk      (clk),
-        .enable   (ret_valid[s] && (write_ptr[s] == 1'(e))),
-        .scan_en  (scan_en),
-        .gated_clk(gated_clk)
-      );
-
-      always_ff @(posedge gated_clk) begin
-        rid <= ret_rid[s];
-        status <= ret_status[s];
-        barrier <= arriving_barrier;
-        data <= ret_data[s];
+      always_ff @(posedge clk) begin
+        if (ret_valid[s] && (write_ptr[s] == 1'(e))) begin
+          rid <= ret_rid[s];
+          status <= ret_status[s];
+          barrier <= arriving_barrier;
+        end
       end
 
       assign entry_rid[s][e]     = rid;
       assign entry_status[s][e]  = status;
       assign entry_barrier[s][e] = barrier;
-      assign entry_data[s][e]    = data;
     end
+
+    assign data_load = (ret_valid[s] && ((count[s] == 2'd0) || dequeue[s])) || (dequeue[s] && (count[s] == 2'd2));
+
+    cdf_clock_gate u_data_gate (
+      .clk      (clk),
+      .enable   (data_load),
+      .scan_en  (scan_en),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= ret_data[s];
+    end
+
+    assign head_data[s] = data;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -200,12 +212,14 @@ module cdf_ret_merge #(
     selected_barrier = 1'b0;
     selected_data = '0;
     for (int s = 0; s < NUM_SLICES; s++) begin
+      if (grant[s]) begin
+        selected_data = selected_data | head_data[s];
+      end
       for (int e = 0; e < 2; e++) begin
         if (grant[s] && (read_ptr[s] == 1'(e))) begin
           selected_rid = selected_rid | entry_rid[s][e];
           selected_status = selected_status | entry_status[s][e];
           selected_barrier = selected_barrier | entry_barrier[s][e];
-          selected_data = selected_data | entry_data[s][e];
         end
       end
     end
@@ -231,8 +245,9 @@ module cdf_ret_merge #(
   end
 
   // HOST RESPONSE REGISTER
-  logic response_load;
-  logic response_clk;
+  logic         response_load;
+  logic         response_clk;
+  logic [511:0] response_data_n;
 
   assign response_load = take && !absorbed;
 
@@ -248,14 +263,22 @@ module cdf_ret_merge #(
       host_rsp_opcode <= lookup_opcode;
       host_rsp_status <= selected_status;
       host_rsp_tag <= lookup_tag;
-      host_rsp_data <= selected_data;
+      response_data_n[63:0] <= ~selected_data[63:0];
     end else begin
       host_rsp_opcode <= local_head[76:74];
       host_rsp_status <= local_head[73:72];
       host_rsp_tag <= local_head[71:64];
-      host_rsp_data <= {448'd0, local_head[63:0]};
+      response_data_n[63:0] <= ~local_head[63:0];
     end
   end
+
+  // A local completion selects no slice, so the upper data bits are already zero for it
+  always_ff @(posedge response_clk) begin
+    response_data_n[511:64] <= ~selected_data[511:64];
+  end
+
+  // Stored inverted, because the ASAP7 flops have a QN output only
+  assign host_rsp_data = ~response_data_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -2,7 +2,7 @@
 module cdf_top
   import cdf_pkg::*;
 #(
-  parameter int NUM_SLICES = 8
+  parameter int NUM_SLICES = 6
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -67,9 +67,7 @@ module cdf_top
   input  logic                      media1_rsp_last
 );
 
-  localparam int ROWS        = 2;
-  localparam int NORTH_COUNT = (NUM_SLICES + 1) / 2;   // slices 0 .. NORTH_COUNT-1 face the spine from the north
-  localparam int FAIL_W      = NUM_SLICES * 7 + 16;
+  localparam int FAIL_W = NUM_SLICES * 7 + 16;
 
   localparam logic [63:0] ID_VALUE = 64'h4344_4600_0000_0001;
 
@@ -170,6 +168,7 @@ module cdf_top
   logic [45:0]      t0_addr;
   logic [7:0]       t0_tag;
   logic [511:0]     t0_data;
+  logic [511:0]     t0_data_n;
   logic             skid_valid;
   logic [2:0]       skid_opcode;
   logic [45:0]      skid_addr;
@@ -182,6 +181,7 @@ module cdf_top
   logic             t2_valid;
   request_t         t2;
   logic [511:0]     t2_data;
+  logic [511:0]     t2_data_n;
   logic [3:0][31:0] t2_crc_part;
   logic [31:0]      t2_map_select;     // one-hot FP_MAP index of the line
 
@@ -266,8 +266,13 @@ module cdf_top
     t0_opcode <= skid_valid ? skid_opcode : host_req_opcode;
     t0_addr <= skid_valid ? skid_addr : host_req_addr;
     t0_tag <= skid_valid ? skid_tag : host_req_tag;
-    t0_data <= skid_valid ? skid_data : host_req_data;
+    t0_data_n <= ~(skid_valid ? skid_data : host_req_data);
   end
+
+  // The line is stored inverted in T0, T2 and T4, and the other T4 fields too. The ASAP7 flops have
+  // a QN output only, so the alternating polarity leaves no inverter between the stages or at the
+  // slice inputs.
+  assign t0_data = ~t0_data_n;
 
   // REQUEST DECODE
   request_t   decoded;
@@ -403,10 +408,12 @@ module cdf_top
 
   always_ff @(posedge t2_clk) begin
     t2 <= t1;
-    t2_data <= t1_data;
+    t2_data_n <= ~t1_data;
     t2_crc_part <= crc_part;
     t2_map_select <= 32'd1 << map_index;
   end
+
+  assign t2_data = ~t2_data_n;
 
   // CONFIGURATION REGISTERS
   logic [31:0][2:0]            fp_map;
@@ -718,15 +725,18 @@ module cdf_top
   end
 
   // BROADCAST (T4)
-  // One copy per slice row, each driving the slices on its side of the spine
-  logic [NUM_SLICES-1:0]      t4_valid;
-  logic [ROWS-1:0][2:0]       t4_opcode;
-  logic [ROWS-1:0][4:0]       t4_rid;
-  logic [ROWS-1:0][39:0]      t4_addr;
-  logic [ROWS-1:0][2:0]       t4_owner;
-  logic [ROWS-1:0][2:0]       t4_home;
-  logic [ROWS-1:0][31:0]      t4_crc;
-  logic [ROWS-1:0][511:0]     t4_data;
+  // One register in the middle of the spine drives both slice rows
+  logic [NUM_SLICES-1:0] t4_valid;
+  logic [2:0]            t4_opcode;
+  logic [4:0]            t4_rid;
+  logic [39:0]           t4_addr;
+  logic [2:0]            t4_owner;
+  logic [2:0]            t4_home;
+  logic [31:0]           t4_crc;
+  logic [511:0]          t4_data;
+  logic [511:0]          t4_data_n;
+  logic [85:0]           t4_fields_n;
+  logic                  t4_clk;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -736,41 +746,20 @@ module cdf_top
     end
   end
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_row
-    logic         row_clk;
-    (* keep *) logic [2:0]   opcode;
-    (* keep *) logic [4:0]   rid;
-    (* keep *) logic [39:0]  addr;
-    (* keep *) logic [2:0]   owner_slice;
-    (* keep *) logic [2:0]   home_slice;
-    (* keep *) logic [31:0]  line_crc;
-    (* keep *) logic [511:0] data;
+  cdf_clock_gate u_t4_gate (
+    .clk      (clk),
+    .enable   (|t3_valid),
+    .scan_en  (scan_en),
+    .gated_clk(t4_clk)
+  );
 
-    cdf_clock_gate u_t4_gate (
-      .clk      (clk),
-      .enable   (|t3_valid),
-      .scan_en  (scan_en),
-      .gated_clk(row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      opcode <= t3_opcode;
-      rid <= t3_rid;
-      addr <= t3_addr;
-      owner_slice <= t3_owner;
-      home_slice <= t3_home;
-      line_crc <= t3_crc;
-      data <= t3_data;
-    end
-
-    assign t4_opcode[r] = opcode;
-    assign t4_rid[r]    = rid;
-    assign t4_addr[r]   = addr;
-    assign t4_owner[r]  = owner_slice;
-    assign t4_home[r]   = home_slice;
-    assign t4_crc[r]    = line_crc;
-    assign t4_data[r]   = data;
+  always_ff @(posedge t4_clk) begin
+    t4_fields_n <= ~{t3_opcode, t3_rid, t3_addr, t3_owner, t3_home, t3_crc};
+    t4_data_n <= ~t3_data;
   end
+
+  assign {t4_opcode, t4_rid, t4_addr, t4_owner, t4_home, t4_crc} = ~t4_fields_n;
+  assign t4_data = ~t4_data_n;
 
   // MESSAGE CROSSBAR
   cdf_msg_xbar #(
@@ -919,8 +908,6 @@ module cdf_top
   // SLICES
   // Instance paths are g_slice[0].u_slice .. g_slice[NUM_SLICES-1].u_slice
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
-    localparam int ROW = (s < NORTH_COUNT) ? 0 : 1;
-
     cdf_slice u_slice (
       .clk           (clk),
       .rst_n         (core_rst_n),
@@ -933,13 +920,13 @@ module cdf_top
       .bist_done     (slice_bist_done[s]),
       .bist_fail     (slice_bist_fail[s]),
       .in_valid      (t4_valid[s]),
-      .in_opcode     (t4_opcode[ROW]),
-      .in_rid        (t4_rid[ROW]),
-      .in_addr       (t4_addr[ROW]),
-      .in_owner      (t4_owner[ROW]),
-      .in_home       (t4_home[ROW]),
-      .in_crc        (t4_crc[ROW]),
-      .in_data       (t4_data[ROW]),
+      .in_opcode     (t4_opcode),
+      .in_rid        (t4_rid),
+      .in_addr       (t4_addr),
+      .in_owner      (t4_owner),
+      .in_home       (t4_home),
+      .in_crc        (t4_crc),
+      .in_data       (t4_data),
       .in_credit     (in_credit[s]),
       .msg_out_valid (msg_out_valid[s]),
       .msg_out_class (msg_out_class[s]),

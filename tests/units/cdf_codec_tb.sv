@@ -1,4 +1,5 @@
 // Round-trip unit bench of the compressor, line extract and decompressor.
+
 module cdf_codec_tb;
   import cdf_pkg::*;
 
@@ -31,6 +32,7 @@ module cdf_codec_tb;
   logic         rst_n = 1'b0;
   logic         hold = 1'b0;
   logic         comp_in_valid = 1'b0;
+  logic         comp_in_ready;
   logic [511:0] comp_in_line = '0;
   logic         comp_out_valid;
   logic         comp_out_zero;
@@ -51,8 +53,10 @@ module cdf_codec_tb;
   cdf_compressor u_compressor (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .hold     (hold),
     .in_valid (comp_in_valid),
+    .in_ready (comp_in_ready),
     .in_line  (comp_in_line),
     .out_valid(comp_out_valid),
     .out_zero (comp_out_zero),
@@ -64,6 +68,7 @@ module cdf_codec_tb;
   cdf_line_extract u_extract (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .hold     (hold),
     .in_valid (comp_out_valid),
     .in_window(window),
@@ -76,6 +81,7 @@ module cdf_codec_tb;
   cdf_decompressor u_decompressor (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .hold     (hold),
     .in_valid (extract_out_valid),
     .in_class (decomp_class),
@@ -295,6 +301,10 @@ module cdf_codec_tb;
         errors++;
         $display("ERROR valid pipeline at %0t", $time);
       end
+      if (comp_in_ready !== !expect_comp[0]) begin
+        errors++;
+        $display("ERROR compressor ready at %0t", $time);
+      end
 
       // Reset once in mid-traffic. Lines in flight are lost and every valid must drop.
       cycle++;
@@ -314,7 +324,7 @@ module cdf_codec_tb;
       end
 
       hold          = ($urandom_range(99) < 15);
-      comp_in_valid = stimulus.size() > 0 && ($urandom_range(99) < 80);
+      comp_in_valid = stimulus.size() > 0 && comp_in_ready && ($urandom_range(99) < 80);
       comp_in_line  = comp_in_valid ? stimulus[0].line : random_line(7);
 
       // glue for the item at each unit output

@@ -402,6 +402,19 @@ module cdf_meta_tb;
     edge_rsp_last <= rsp_last;
   end
 
+  // Fill beats must keep moving whatever the release output does
+  int fill_stall = 0;
+  int fill_stall_max = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && fill_rsp_valid && !fill_rsp_ready) begin
+      fill_stall++;
+      fill_stall_max = (fill_stall > fill_stall_max) ? fill_stall : fill_stall_max;
+    end else begin
+      fill_stall = 0;
+    end
+  end
+
   always @(posedge clk) begin
     if (fill_valid && fill_ready) begin
       fills_seen++;
@@ -523,15 +536,16 @@ module cdf_meta_tb;
 
   // OUTPUT CHECKS
   int output_percent = 80;
+  int release_percent = 80;
 
   always @(posedge clk) begin
-    rel_ready <= ($urandom_range(0, 99) < output_percent);
+    rel_ready <= ($urandom_range(0, 99) < release_percent);
     fwd_ready <= ($urandom_range(0, 99) < output_percent);
     ret_ready <= ($urandom_range(0, 99) < output_percent);
     if (rst_n) begin
       if (ret_valid && ret_ready) begin
         if (!expect_ret[ret_rid]) begin
-          fail($sformatf("unexpected return for rid %0d", ret_rid));
+          fail($sformatf("unexpected return for rid %0d (forward expected %0d)", ret_rid, expect_fwd[ret_rid]));
         end else if ((ret_zero_line != expect_zero[ret_rid]) || (ret_status != ST_OK)) begin
           fail($sformatf("wrong return for rid %0d", ret_rid));
         end
@@ -805,6 +819,51 @@ module cdf_meta_tb;
     end
     wait_quiet(5000);
     $display("fill merge done at cycle %0d", now);
+
+    // fills of a block whose entries were all rewritten while no release leaves: beats are still taken
+    begin
+      preload(200, 100);
+      fills_before = fills_seen;
+      fill_stall_max = 0;
+      release_percent = 0;
+      for (int k = 0; k < 32; k++) begin
+        send_update(line_of(200, k), update_entry());
+      end
+      repeat (800) @(posedge clk);
+      if (fill_stall_max > 12) begin
+        fail($sformatf("fill beats held back for %0d cycles while releases were blocked", fill_stall_max));
+      end
+      if (fills_seen - fills_before < 2) begin
+        fail("no fill was read again while releases were blocked");
+      end
+      release_percent = 80;
+      wait_quiet(20000);
+      $display("blocked releases done at cycle %0d, %0d fill reads, longest fill stall %0d cycles", now,
+               fills_seen - fills_before, fill_stall_max);
+    end
+
+    // every slot dirty, then bursts of 32 ascending updates to fresh blocks keep one update a cycle
+    begin
+      int first_update;
+      for (int block = 300; block < 316; block++) begin
+        send_update(line_of(block, 0), update_entry());
+      end
+      wait_quiet(20000);
+      repeat (400) @(posedge clk);
+      output_percent = 100;
+      release_percent = 100;
+      first_update = now;
+      for (int k = 0; k < 256; k++) begin
+        send_update(line_of(400 + k / 32, k % 32), update_entry());
+      end
+      wait_quiet(20000);
+      $display("256 ascending updates over dirty slots accepted in %0d cycles", update_accept_time - first_update);
+      if (update_accept_time - first_update > 264) begin
+        fail("ascending updates over dirty slots did not stream");
+      end
+      output_percent = 80;
+      release_percent = 80;
+    end
 
     // more dirty blocks than slots: reuse writes slots back
     writebacks_before = writebacks_seen;

@@ -100,8 +100,22 @@ module cdf_top_units_tb;
   logic [2:0]  model_opcode [32];
   int          model_count;
 
+  // The table compares a 12-bit fold of the line address, so lines with equal folds hold each other
+  function automatic logic [11:0] model_key(logic [39:0] addr);
+    return addr[11:0] ^ addr[23:12] ^ addr[35:24] ^ {8'd0, addr[39:36]};
+  endfunction
+
   // A request waits for an outstanding write of its line, and a write also for a read of it
   function automatic bit model_hazard(logic [39:0] addr, bit write);
+    for (int e = 0; e < 32; e++) begin
+      if (model_busy[e] && (model_write[e] || write) && (model_key(model_addr[e]) == model_key(addr))) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit model_exact_hazard(logic [39:0] addr, bit write);
     for (int e = 0; e < 32; e++) begin
       if (model_busy[e] && (model_write[e] || write) && (model_addr[e] == addr)) begin
         return 1'b1;
@@ -120,6 +134,7 @@ module cdf_top_units_tb;
     logic [4:0]  fired_rid = '0;
     int          allocations = 0;
     int          holds = 0;
+    int          fold_holds = 0;
     int          release_percent;
 
     probe_load = 0;
@@ -168,6 +183,10 @@ module cdf_top_units_tb;
         t1_valid = 1;
         t1_write = ($urandom_range(99) < 60);
         t1_addr = 40'($urandom_range(5)) | 40'hA5_0000_0000;
+        // a line of another address whose fold equals that of line 1
+        if ($urandom_range(9) == 0) begin
+          t1_addr = 40'hA5_0000_1000;
+        end
       end
       probe_addr = t1_addr;
       probe_write = t1_write;
@@ -176,6 +195,9 @@ module cdf_top_units_tb;
       #1;
 
       // Checks against the model
+      if (t2_valid && table_hazard && !model_exact_hazard(stage_addr, t2_write)) begin
+        fold_holds++;
+      end
       if (t2_valid && (table_hazard !== model_hazard(stage_addr, t2_write))) begin
         fail($sformatf("hazard %0b for address %0h, model %0b", table_hazard, stage_addr, model_hazard(stage_addr, t2_write)));
       end
@@ -221,7 +243,10 @@ module cdf_top_units_tb;
     alloc = 0;
     release_valid = 0;
     probe_load = 0;
-    $display("inflight: %0d allocations, %0d held cycles", allocations, holds);
+    if (fold_holds == 0) begin
+      fail("no request was held by an outstanding line of the same fold");
+    end
+    $display("inflight: %0d allocations, %0d held cycles, %0d on an equal fold", allocations, holds, fold_holds);
   endtask
 
   // MESSAGE CROSSBAR

@@ -11,7 +11,7 @@ top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 
 The design is **not signed off**. It has reached placement of the slice and a first global placement of the top. The RTL is
 complete at full size, but it is about four times the planned cell count, the throughput goals are missed,
-one of the ten bench runs still fails, and placed timing misses the clock by about 300 ps. The open items are listed below and in
+and placed timing misses the clock by about 300 ps. The open items are listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -24,8 +24,8 @@ one of the ten bench runs still fails, and placed timing misses the clock by abo
 | Top cells (own logic) | about 17,000 (bar 34,000) | 78,405 synthesized | runs/slice-count.rst |
 | Slice outline | 3:2 at 53% | 265.7 x 179.3 um die, 55.0% placed | runs/slice-place-gp.rst |
 | Top outline | 2:1 | 1,104 x 555 um, global placement without timing driving | runs/top-floorplan.rst |
-| Write throughput | >= 990 lines / 1,000 cycles | 279 | bench `test=workload`, `make bench` |
-| Incompressible throughput | >= 680 lines / 1,000 cycles | 447 (fresh addresses 332, bound 638) | bench `test=incompressible`, `make bench` |
+| Write throughput | >= 990 lines / 1,000 cycles | 524 | bench `test=workload`, `make bench` |
+| Incompressible throughput | >= 680 lines / 1,000 cycles | 486 (fresh addresses 479, bound 638) | bench `test=incompressible`, `make bench` |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
 | Insertion delay, skew | 600 ps, 100 ps | not built (no clock tree yet) | |
 | Static IR drop | 3% at 1.25x peak | not run | |
@@ -67,10 +67,10 @@ checker on a bad case, and `signoff run --early` on both levels (about 90 minute
 
 - The slice and top are about four times the planned size, so the slice count rule gives 6 slices, which is
   not applied yet (runs/slice-count.rst).
-- The directed bench run fails at its step 26: a slice still hits a fingerprint entry after a release took
-  its count to zero. The other nine runs pass.
-- Write throughput is 279 lines per 1,000 cycles against 990: ascending lines queue at one home, and the
-  32-entry in-flight table fills.
+- Write throughput is 524 lines per 1,000 cycles against 990. The home takes one update a cycle, but 32
+  writes in flight over a mean write latency of 59 cycles allow only about 540. Most of the latency is
+  queueing on the message and return links, whose two credits let one home receive and complete only about
+  0.4 writes a cycle while a run of 32 ascending lines goes to it.
 - Placed slice timing misses by about 300 ps; the fixes to the input queue, sequencer and metadata cache
   paths are in the RTL but not yet placed.
 - Clock trees, routing, GDS, IR drop, the project's own insertion, skew, IR and scan scripts, and full

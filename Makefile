@@ -86,3 +86,110 @@ early-ci:
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-top-synth-ci
 	signoff run signoff/cdf_top.toml --early $(FLOW_ROOT)/build/flow/top/results/asap7/cdf_top/ci/cdf_top_blackbox.v \
 	  -D slice_views=build/flow/slice/results/asap7/cdf_slice/ci --out $(BUILD)/signoff/cdf_top.early
+
+# PROJECT CHECKS
+# Targets of the specification that the signoff command does not measure.
+# Each runs on the databases of CHECK_STAGE, which sign-off leaves at
+# 6_final; an earlier stage of a variant can be named for a first look
+# (make check-scan-shift FLOW_VARIANT=r2 CHECK_STAGE=3_3_place_gp).
+CHECK_STAGE ?= 6_final
+CHECK_LEVELS ?= slice top
+CHECK_DIR := $(BUILD)/checks
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+check_odb = $(call flow_results,$(1))/$(CHECK_STAGE).odb
+check_spef = $(call flow_results,$(1))/$(CHECK_STAGE).spef
+
+.PHONY: project-checks check-slvt check-four-state check-scan-shift check-clock-tree
+.PHONY: project-checks-fails check-slvt-fails check-four-state-fails check-scan-shift-fails check-clock-tree-fails
+project-checks: check-slvt check-four-state check-scan-shift check-clock-tree
+project-checks-fails: check-slvt-fails check-four-state-fails check-scan-shift-fails check-clock-tree-fails
+
+# The share of each level bounds the share of the whole design
+check-slvt:
+	for level in $(CHECK_LEVELS); do \
+	  HAZEBROUCK_ODB=$(FLOW_ROOT)/build/flow/$$level/results/asap7/cdf_$$level/$(FLOW_VARIANT)/$(CHECK_STAGE).odb \
+	  openroad -no_init -no_splash -exit scripts/check_slvt.tcl || exit 1; \
+	done
+
+# Three of the nine logic cells are SLVT, and one is not placed
+check-slvt-fails:
+	mkdir -p $(CHECK_DIR)
+	if PLATFORM_DIR=$(CHECK_PLATFORM) openroad -no_init -no_splash -exit tests/cases/slvt_bad/build.tcl \
+	   > $(CHECK_DIR)/slvt_bad.log 2>&1; then \
+	  echo "check_slvt passed a bad database"; exit 1; fi
+	grep -q "^FAIL slvt: SLVT share" $(CHECK_DIR)/slvt_bad.log || { echo "check_slvt missed the SLVT share"; exit 1; }
+	grep -q "^FAIL slvt: .* not placed" $(CHECK_DIR)/slvt_bad.log || { echo "check_slvt missed the unplaced cell"; exit 1; }
+	grep '^FAIL' $(CHECK_DIR)/slvt_bad.log
+
+# FOUR_STATE_NETLISTS (the top's netlist and the slice's) replaces the RTL
+FOUR_STATE_NETLISTS ?=
+check-four-state:
+	python3 scripts/check_four_state.py --out $(CHECK_DIR)/four_state $(if $(FOUR_STATE_NETLISTS),--netlist $(FOUR_STATE_NETLISTS))
+
+# A copy of the RTL in which the top's own scan outputs lose their tie
+check-four-state-fails:
+	rm -rf $(CHECK_DIR)/four_state_bad
+	mkdir -p $(CHECK_DIR)/four_state_bad/root
+	cp -r rtl models $(CHECK_DIR)/four_state_bad/root/
+	patch -p1 -d $(CHECK_DIR)/four_state_bad/root < tests/cases/four_state_bad/scan_out_untied.patch
+	if python3 scripts/check_four_state.py --root $(CHECK_DIR)/four_state_bad/root --out $(CHECK_DIR)/four_state_bad \
+	   > $(CHECK_DIR)/four_state_bad.log 2>&1; then \
+	  echo "check_four_state passed an untied output"; exit 1; fi
+	grep -q "^FAIL four_state: scan_out is X or Z" $(CHECK_DIR)/four_state_bad.log || \
+	  { cat $(CHECK_DIR)/four_state_bad.log; echo "check_four_state missed the untied scan outputs"; exit 1; }
+	grep '^FAIL' $(CHECK_DIR)/four_state_bad.log
+
+check-scan-shift:
+	python3 scripts/check_scan_shift.py --odb $(call check_odb,slice) --top cdf_slice --models $(MODELS) \
+	  --out $(CHECK_DIR)/scan_shift_slice
+
+# Chain 1 has a flop with its scan enable tied low, chain 2 ends on a
+# functional output, and chains 0 and 3 (through a clock gate, a buffer and
+# an inverter) are sound
+check-scan-shift-fails:
+	mkdir -p $(CHECK_DIR)
+	if python3 scripts/check_scan_shift.py --netlist tests/cases/scan_shift_bad/cdf_slice.v --top cdf_slice \
+	   --models models/cells/ICGx1_ASAP7_75t_R.sv --out $(CHECK_DIR)/scan_shift_bad > $(CHECK_DIR)/scan_shift_bad.log 2>&1; then \
+	  echo "check_scan_shift passed a broken chain"; exit 1; fi
+	grep -q "^FAIL scan_shift: chain 1 of 3 flops" $(CHECK_DIR)/scan_shift_bad.log || \
+	  { echo "check_scan_shift missed the flop that does not shift"; exit 1; }
+	grep -q "^FAIL scan_shift: scan_in\[2\] arrives at ret_valid" $(CHECK_DIR)/scan_shift_bad.log || \
+	  { echo "check_scan_shift missed the chain that ends on a functional output"; exit 1; }
+	grep -q "^CHECK chain 3" $(CHECK_DIR)/scan_shift_bad.log || { echo "check_scan_shift failed a sound chain"; exit 1; }
+	grep -E '^(FAIL|CHECK)' $(CHECK_DIR)/scan_shift_bad.log
+
+# Insertion and skew of the slice in both modes at both corners, from
+# extracted parasitics where the stage has them
+CLOCK_TREE_SLOW_LIBS = $(call flow_setting,slice,SLOW_LIB_FILES)
+CLOCK_TREE_FAST_LIBS = $(call flow_setting,slice,FAST_LIB_FILES)
+check-clock-tree:
+	mkdir -p $(CHECK_DIR)
+	slow='$(CLOCK_TREE_SLOW_LIBS)'; fast='$(CLOCK_TREE_FAST_LIBS)'; status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs=$$slow; else libs=$$fast; fi; \
+	    SIGNOFF_MODE=$$mode HAZEBROUCK_CORNER=$$corner HAZEBROUCK_LIBS="$$libs" \
+	    HAZEBROUCK_ODB=$(call check_odb,slice) HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_slice.sdc \
+	    HAZEBROUCK_SPEF='$(if $(wildcard $(call check_spef,slice)),- $(call check_spef,slice))' \
+	    HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts PLATFORM_DIR=$(CHECK_PLATFORM) \
+	    openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl > $(CHECK_DIR)/clock_tree_$${mode}_$$corner.log 2>&1 \
+	      || status=1; \
+	    grep -E '^(Clock|CHECK|FAIL|PASS|Error)' $(CHECK_DIR)/clock_tree_$${mode}_$$corner.log; \
+	    grep -q '^PASS clock_tree' $(CHECK_DIR)/clock_tree_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# One flop hangs on the root buffer, the other 48 buffers later
+check-clock-tree-fails:
+	mkdir -p $(CHECK_DIR)
+	if SIGNOFF_MODE=func HAZEBROUCK_CORNER=slow HAZEBROUCK_LIBS='$(CLOCK_TREE_SLOW_LIBS)' \
+	   HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_slice.sdc HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts \
+	   PLATFORM_DIR=$(CHECK_PLATFORM) openroad -no_init -no_splash -exit tests/cases/clock_tree_bad/build.tcl \
+	   > $(CHECK_DIR)/clock_tree_bad.log 2>&1; then \
+	  echo "check_clock_tree passed a bad tree"; exit 1; fi
+	for reason in insertion skew; do \
+	  grep -q "^FAIL clock_tree func slow: $$reason" $(CHECK_DIR)/clock_tree_bad.log || \
+	    { echo "check_clock_tree missed the $$reason fault"; exit 1; }; \
+	done
+	grep '^FAIL' $(CHECK_DIR)/clock_tree_bad.log

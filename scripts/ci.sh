@@ -41,6 +41,8 @@ step units make --no-print-directory units
 step bench make --no-print-directory bench
 step place-slice make --no-print-directory ci-place-slice
 step floorplan-check-fails make --no-print-directory -f flow/flow.mk check-floorplan-fails
+step project-checks-fail make --no-print-directory project-checks-fails
+step four-state make --no-print-directory check-four-state
 step early make --no-print-directory early-ci
 
 echo

@@ -424,13 +424,24 @@ module cdf_media_outbound #(
   );
 
   always_ff @(posedge request_clk) begin
-    req_write <= head_write;
     req_addr <= header_addr[header_read];
-    req_tag <= header_tag[header_read];
+  end
+
+  // Header fields are reset so that no control output is unknown before the first request
+  always_ff @(posedge media_clk) begin
+    if (!media_rst_n) begin
+      req_write <= 1'b0;
+      req_tag <= '0;
+    end else if (start) begin
+      req_write <= head_write;
+      req_tag <= header_tag[header_read];
+    end
   end
 
   always_ff @(posedge media_clk) begin
-    if (start) begin
+    if (!media_rst_n) begin
+      req_last <= 1'b0;
+    end else if (start) begin
       req_last <= !head_write;
     end else if (continue_burst) begin
       req_last <= (beats_left == 3'd1);

@@ -260,15 +260,26 @@ module cdf_ret_merge #(
 
   always_ff @(posedge response_clk) begin
     if (from_slice) begin
+      response_data_n[63:0] <= ~selected_data[63:0];
+    end else begin
+      response_data_n[63:0] <= ~local_head[63:0];
+    end
+  end
+
+  // Header fields are reset so that no control output is unknown before the first response
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_rsp_opcode <= '0;
+      host_rsp_status <= '0;
+      host_rsp_tag <= '0;
+    end else if (response_load && from_slice) begin
       host_rsp_opcode <= lookup_opcode;
       host_rsp_status <= selected_status;
       host_rsp_tag <= lookup_tag;
-      response_data_n[63:0] <= ~selected_data[63:0];
-    end else begin
+    end else if (response_load) begin
       host_rsp_opcode <= local_head[76:74];
       host_rsp_status <= local_head[73:72];
       host_rsp_tag <= local_head[71:64];
-      response_data_n[63:0] <= ~local_head[63:0];
     end
   end
 

@@ -1,0 +1,166 @@
+set mode $::env(SIGNOFF_MODE)
+set corner $::env(HAZEBROUCK_CORNER)
+set clock_name clk
+
+# The specification's cap on insertion delay and on skew across the hierarchy, in ps
+set insertion_limit 600.0
+set skew_limit 100.0
+
+# DESIGN
+if {[llength [get_libs -quiet *]] == 0} {
+  foreach lib $::env(HAZEBROUCK_LIBS) {
+    read_liberty $lib
+  }
+}
+set linked [expr {[llength [info commands ord::get_db_block]] && [ord::get_db_block] ne "NULL"}]
+if {!$linked && [info exists ::env(HAZEBROUCK_ODB)]} {
+  read_db $::env(HAZEBROUCK_ODB)
+} elseif {!$linked} {
+  foreach netlist $::env(HAZEBROUCK_NETLISTS) {
+    read_verilog $netlist
+  }
+  link_design $::env(HAZEBROUCK_TOP)
+}
+read_sdc $::env(HAZEBROUCK_SDC)
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+# shift mode the gated registers would lose their clock. The enable is held
+# at the scan flops instead.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  }
+}
+
+# PARASITICS
+# HAZEBROUCK_SPEF holds pairs of instance path and file, with "-" for the top.
+# Without it the wires of a placed database are estimated.
+if {[info exists ::env(HAZEBROUCK_SPEF)] && $::env(HAZEBROUCK_SPEF) ne ""} {
+  foreach {path spef} $::env(HAZEBROUCK_SPEF) {
+    if {$path eq "-"} {
+      read_spef $spef
+    } else {
+      read_spef -path $path $spef
+    }
+  }
+  set parasitics "extracted"
+} elseif {[llength [info commands estimate_parasitics]] == 0} {
+  puts "FAIL clock_tree: no SPEF is given, and this tool cannot estimate wires"
+  exit 1
+} else {
+  source $::env(HAZEBROUCK_HOOKS)/wire_rc.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+set_propagated_clock [all_clocks]
+
+set clock [get_clocks -quiet $clock_name]
+if {[llength $clock] == 0} {
+  puts "FAIL clock_tree: the SDC defines no clock $clock_name"
+  exit 1
+}
+
+# SINKS
+# Every register and macro clock pin of clk, each with the latency of a
+# rising clock edge. The spread is taken on late arrivals alone, so the
+# derates count in the insertion delay but not in the skew.
+set sinks [all_registers -clock $clock_name -clock_pins]
+if {[llength $sinks] == 0} {
+  puts "FAIL clock_tree: no register is clocked by $clock_name"
+  exit 1
+}
+
+# The port's net keeps the port's name in every netlist that the flow writes
+set root_net [get_nets -quiet $clock_name]
+if {[llength $root_net] == 0} {
+  puts "FAIL clock_tree: no net named $clock_name at the port"
+  exit 1
+}
+set sink_names {}
+foreach pin $sinks {
+  dict set sink_names [get_full_name $pin] 1
+}
+set direct 0
+foreach pin [get_pins -quiet -of_objects $root_net -filter "direction == input"] {
+  if {[dict exists $sink_names [get_full_name $pin]]} {
+    incr direct
+  }
+}
+if {$direct > 1} {
+  puts "FAIL clock_tree: the $clock_name port drives $direct register clock pins directly, so no tree is built"
+  exit 1
+}
+
+# Arrivals come in the user's time unit, which the first Liberty file sets
+set picoseconds [expr {[sta::time_ui_sta 1.0] / 1e-12}]
+
+set latest ""
+set earliest ""
+set groups {}
+set unclocked {}
+foreach pin $sinks {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  set late [expr {$late * $picoseconds}]
+  set early [expr {$early * $picoseconds}]
+  set name [get_full_name $pin]
+  if {$latest eq "" || $late > [lindex $latest 0]} {
+    set latest [list $late $name]
+  }
+  if {$earliest eq "" || $late < [lindex $earliest 0]} {
+    set earliest [list $late $name]
+  }
+
+  # Group by the first level of the hierarchy
+  set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+  if {![regexp {^([^/.]+)[/.]} $instance -> group]} {
+    set group (top)
+  }
+  if {![dict exists $groups $group]} {
+    dict set groups $group [list 0 $late $late $early]
+  }
+  lassign [dict get $groups $group] count low high lowest
+  dict set groups $group [list [incr count] [expr {min($low, $late)}] [expr {max($high, $late)}] [expr {min($lowest, $early)}]]
+}
+
+# REPORT
+puts "Clock $clock_name, mode $mode, corner $corner, parasitics $parasitics, [llength $sinks] sinks"
+puts [format "%-28s %8s %10s %10s %10s" group sinks "late min" "late max" "early min"]
+dict for {group figures} $groups {
+  lassign $figures count low high lowest
+  puts [format "%-28s %8d %10.1f %10.1f %10.1f" $group $count $low $high $lowest]
+}
+
+set problems {}
+if {[llength $unclocked]} {
+  lappend problems "[llength $unclocked] sinks have no arrival of $clock_name: [lrange $unclocked 0 4]"
+}
+if {$latest ne ""} {
+  lassign $latest insertion late_pin
+  lassign $earliest first early_pin
+  set skew [expr {$insertion - $first}]
+  if {$insertion > $insertion_limit} {
+    lappend problems [format "insertion %.1f ps at %s is over %.0f ps" $insertion $late_pin $insertion_limit]
+  } else {
+    puts [format "CHECK insertion: %.1f ps at %s (limit %.0f ps)" $insertion $late_pin $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend problems [format "skew %.1f ps between %s and %s is over %.0f ps" $skew $late_pin $early_pin $skew_limit]
+  } else {
+    puts [format "CHECK skew: %.1f ps between %s and %s (limit %.0f ps)" $skew $late_pin $early_pin $skew_limit]
+  }
+}
+
+if {[llength $problems]} {
+  foreach problem $problems {
+    puts "FAIL clock_tree $mode $corner: $problem"
+  }
+  exit 1
+}
+puts "PASS clock_tree $mode $corner"

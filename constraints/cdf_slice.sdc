@@ -58,7 +58,32 @@ if {$mode eq "shift"} {
   set input_budget 2000
   set output_budget 2000
 }
-set_input_delay {*}$outside -max $input_budget $inputs
+
+# scan_en only moves in shift, where the clock runs at 10 ns, and sign-off
+# holds it by case analysis in both of its modes. The flow leaves it free
+# for hold repair, so there it gets the shift budget.
+set enable_budget $input_budget
+if {$mode eq "flow"} {
+  set enable_budget 2000
+}
+set spine_inputs {}
+foreach port $inputs {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend spine_inputs $port
+  }
+}
+set_input_delay {*}$outside -max $input_budget $spine_inputs
+set_input_delay {*}$outside -max $enable_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $output_budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# SCAN ENABLE IN THE FLOW
+# The flow times scan_en against the 909 ps clock, at which its fan-out to
+# every scan flop leads the report and would be buffered for nothing. Its
+# paths get eleven cycles (10.0 ns, the shift period) for setup, and the
+# hold check stays at the launch edge.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 11 -from [get_ports scan_en]
+  set_multicycle_path -hold 10 -from [get_ports scan_en]
+}

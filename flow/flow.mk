@@ -53,8 +53,13 @@ flow_view = HAZEBROUCK_ODB=$(call flow_results,slice)/$(FLOW_VIEW_STAGE).odb \
   HAZEBROUCK_LIBS='$(call flow_setting,slice,$(1)_LIB_FILES)' \
   HAZEBROUCK_VIEW_LIB=$(call flow_results,slice)/cdf_slice_$(2).lib
 
-flow-slice-views:
-	$(if $(filter 6_final,$(FLOW_VIEW_STAGE)),$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-slice-finish)
+# The views need only the stage's database. A missing final database is
+# built, but an existing one is never checked against the RTL's dates,
+# which would synthesize RTL that changed after the run.
+$(call flow_results,slice)/6_final.odb:
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-slice-finish
+
+flow-slice-views: $(call flow_results,slice)/$(FLOW_VIEW_STAGE).odb
 	$(call flow_view,SLOW,slow) HAZEBROUCK_VIEW_LEF=$(call flow_results,slice)/cdf_slice.lef \
 	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/write_views.tcl
 	$(call flow_view,FAST,fast) \

@@ -312,6 +312,15 @@ set first 0
 if {[dict exists $settings HAZEBROUCK_SCAN_FIRST]} {
   set first [dict get $settings HAZEBROUCK_SCAN_FIRST]
 }
+if {$first eq "last"} {
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} {
+      incr ports
+    }
+  }
+  set first [expr {$ports - [tcl::mathop::+ {*}[dict values $plan]]}]
+}
 set no_tail {*.stage1*}
 if {[dict exists $settings HAZEBROUCK_SCAN_NO_TAIL]} {
   set no_tail [dict get $settings HAZEBROUCK_SCAN_NO_TAIL]

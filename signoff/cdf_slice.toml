@@ -1,10 +1,14 @@
 include = "signoff/cdf_slice.limits.toml"
 design = "designs/cdf_slice.json"
 
+# The flow variant whose results are judged (signoff run ... -D variant=r2)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/slice/results/asap7/cdf_slice/base/1_2_yosys.v"
-odb = "build/flow/slice/results/asap7/cdf_slice/base/6_final.odb"
-gds = "build/flow/slice/results/asap7/cdf_slice/base/6_final.gds"
+synth = "build/flow/slice/results/asap7/cdf_slice/$variant/1_2_yosys.v"
+odb = "build/flow/slice/results/asap7/cdf_slice/$variant/6_final.odb"
+gds = "build/flow/slice/results/asap7/cdf_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -36,9 +36,20 @@ set ::clock_tree_built 1
 read_sdc $::env(HAZEBROUCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+
+# Setup repair is capped, because at this size it takes about a second an
+# iteration on paths that need RTL changes. Hold repair then runs to the end
+# at both corners.
+repair_timing_helper -setup -max_iterations $::env(HAZEBROUCK_CTS_SETUP_ITERATIONS)
+repair_timing_helper -hold
 detailed_placement
 global_connect
 check_placement -verbose
+
+# REPAIRED TIMING
+# The stage's own metrics are taken before this hook, so the repaired
+# figures are printed here.
+report_tns -max
+report_tns -min
 report_worst_slack -max
 report_worst_slack -min

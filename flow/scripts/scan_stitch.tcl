@@ -53,6 +53,18 @@ if {[info exists ::env(HAZEBROUCK_SCAN_NO_TAIL)]} {
   set no_tail $::env(HAZEBROUCK_SCAN_NO_TAIL)
 }
 set plan $::env(HAZEBROUCK_SCAN_CHAINS)
+
+# At the top the slices' chains come first, so the top's own chains take the
+# last scan ports, however many slices there are
+if {$first eq "last"} {
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} {
+      incr ports
+    }
+  }
+  set first [expr {$ports - [tcl::mathop::+ {*}[dict values $plan]]}]
+}
 dict for {domain members} $flops {
   if {![dict exists $plan $domain]} {
     utl::error FLW 910 "Scan flops clocked from '$domain' have no chain in HAZEBROUCK_SCAN_CHAINS"

@@ -44,8 +44,9 @@ foreach inst $slices {
 # REGISTER FILES
 # At the east end of the spine, port 0 in the upper half and port 1 in the
 # lower, each port's eight in two rows of four with their pin edges facing
-# the core logic to the west. A strip at the east edge is left for the media
-# port registers.
+# the core logic to the west, or in one row of eight where the spine is too
+# thin for two. A strip at the east edge is left for the media port
+# registers.
 set file_width [ord::dbu_to_microns [[[lindex $register_files 0] getMaster] getWidth]]
 set file_height [ord::dbu_to_microns [[[lindex $register_files 0] getMaster] getHeight]]
 set spine_top [expr {$top - $slice_height}]
@@ -55,12 +56,13 @@ set file_pitch [expr {$file_width + 8.64}]
 set east_strip 30.24
 set row_grid 2.16
 set site_grid 0.108
+set per_row [expr {$spine_top - $spine_bottom >= 4 * $file_height + 6 * 4.32 ? 4 : 8}]
 set k 0
 foreach inst $register_files {
   set port [expr {$k / 8}]
-  set row [expr {($k % 8) / 4}]
-  set column [expr {$k % 4}]
-  set x [expr {$right - $east_strip - (4 - $column) * $file_pitch}]
+  set row [expr {($k % 8) / $per_row}]
+  set column [expr {$k % $per_row}]
+  set x [expr {$right - $east_strip - ($per_row - $column) * $file_pitch}]
   set x [expr {$site_grid * round($x / $site_grid)}]
   if {$port == 0} {
     set y [expr {$spine_top - 4.32 - ($row + 1) * $file_height - $row * 4.32}]

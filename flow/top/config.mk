@@ -49,6 +49,7 @@ export SYNTH_HIERARCHICAL = 0
 # FLOORPLAN
 # The outline is derived from the slice's abstract in the PRE_FLOORPLAN hook.
 export HAZEBROUCK_CHANNEL  = 12
+export HAZEBROUCK_MIN_SPINE = 100
 export PRE_FLOORPLAN_TCL   = $(HAZEBROUCK_HOOKS)/top_outline.tcl
 export POST_FLOORPLAN_TCL  = $(HAZEBROUCK_HOOKS)/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(HAZEBROUCK_HOOKS)/top_macros.tcl
@@ -64,7 +65,7 @@ export MAX_ROUTING_LAYER   = M7
 # The TAP keeps its asynchronous trst_n reset and is left off the chains, as
 # are the reset synchronizers, whose flops have no scan twin.
 export HAZEBROUCK_SCAN_EXCLUDE = u_tap.*
-export HAZEBROUCK_SCAN_FIRST   = 32
+export HAZEBROUCK_SCAN_FIRST   = last
 export HAZEBROUCK_SCAN_CHAINS  = clk 2 media_clk 1 tck 1
 export HAZEBROUCK_SCAN_NO_TAIL = *.stage1*
 

@@ -21,6 +21,7 @@ help:
 	@echo "make bench       signoff design and bench on both levels"
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make early       signoff --early on both levels"
+	@echo "make signoff     every level to GDS, signoff and the project checks (hours)"
 	@echo "make flow-slice-gp, flow-slice, flow-top   ORFS runs"
 
 # LINT
@@ -65,6 +66,22 @@ bench:
 early: flow-slice-gp flow-top-synth
 	signoff run signoff/cdf_slice.toml --early $(FLOW_PLACED_SLICE) --out $(BUILD)/signoff/cdf_slice.early
 	signoff run signoff/cdf_top.toml --early $(call flow_results,top)/1_2_yosys.v --out $(BUILD)/signoff/cdf_top.early
+
+# FULL SIGN-OFF
+# Every level from its RTL to GDS, the slice's views, the signoff command on
+# both levels and the project's own checks. Each step runs even when an
+# earlier verdict failed, so that every class of miss is known, and the
+# target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-slice || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-slice-views || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-top || status=1; \
+	signoff run signoff/cdf_slice.toml -D variant=$(FLOW_VARIANT) --out $(BUILD)/signoff/cdf_slice || status=1; \
+	signoff run signoff/cdf_top.toml --out $(BUILD)/signoff/cdf_top || status=1; \
+	$(MAKE) --no-print-directory -k project-checks || status=1; \
+	exit $$status
 
 # GENERATED FILES
 .PHONY: generated

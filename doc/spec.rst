@@ -345,6 +345,13 @@ The busiest spine section carries about 2,600 signals (broadcast 620, read retur
 800) against about 3,400 usable M4 and M6 tracks. Signals use M1 to M7, and M8 and M9 carry power only. With 7
 or 6 slices the rows hold four and three, or three and three, and the outline is derived with the same rules.
 
+With the default of 6 slices in three columns, a 2:1 outline would leave a spine only about a sixth of a slice
+width tall. The spine is therefore held at 100 um at least, which carries the busiest section (about 2,350
+signals with 6 slices) on about 2,900 usable M4 and M6 tracks, and holds each port's eight register files in
+one row. With the r2 slice abstract (267.8 x 179.3 um) this gives a core of 827.3 x 460.1 um, a
+1.80:1 outline, with a spine of 101.5 um. The 2:1 target is not met at 6 slices, and this is listed as an open
+item.
+
 Clock tree
 ----------
 

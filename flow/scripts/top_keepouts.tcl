@@ -30,3 +30,19 @@ foreach inst $register_files {
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
+
+# ROWS
+# No cell stands beside a slice, so the rows there go before the tap and end
+# cells, which would otherwise be left in the channels outside any row that
+# the detailed placer accepts.
+set north_edge [expr {[$core yMax] - $slice_height - $halo}]
+set south_edge [expr {[$core yMin] + $slice_height + $halo}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $north_edge || [$box yMax] <= $south_edge} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "Removed $removed rows beside the slices"

@@ -7,7 +7,7 @@ blocks, which leave on two 256-bit media ports behind two-clock FIFOs. Reads fin
 and decompress it. The design is eight hardened slices (`cdf_slice`, seven SRAM macros each) around a shared
 top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 
-![Top floorplan with eight slices, first top run (runs/top-floorplan.rst)](doc/images/cdf_top_floorplan.png)
+![Top with six slices after detailed placement (runs/top-place-r2.rst)](doc/images/cdf_top_placed.png)
 
 The design is **not signed off**. It has reached placement of the slice and a first global placement of the top. The RTL is
 complete at full size, but it is about four times the planned cell count, the throughput goals are missed,

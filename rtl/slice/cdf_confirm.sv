@@ -124,16 +124,37 @@ module cdf_confirm (
   end
 
   // COMPARE
-  logic [1:0] result_here;
+  logic [1:0] result_arrived;
+  logic [1:0] result_here;               // the compare of the fetched bytes, a cycle after they arrived
+  logic [1:0] class_same;
+  logic [1:0] bytes_same;
   logic [1:0] same;
   logic [1:0] begin_fetch;
   logic [1:0] give_up;
 
+  // The byte compare is registered before it reaches the release mask, because the mask feeds the
+  // in-flight entry updates and their clock gates in the table. The class is compared from the pointer,
+  // which is known from the fetch start to the result.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_here <= '0;
+    end else begin
+      result_here <= result_arrived;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      class_same[k] <= (ptr_class(fetch_ptr[k]) == line_class[k]);
+      bytes_same[k] <= (fetch_out_bytes == line_bytes[k]);
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       fetch_ptr[k] = entry_ptr[line_index[k]];
-      result_here[k] = fetch_out_valid && (fetch_out_id == 2'(k)) && (state[k] == FETCH);
-      same[k] = (ptr_class(fetch_ptr[k]) == line_class[k]) && (fetch_out_bytes == line_bytes[k]);
+      result_arrived[k] = fetch_out_valid && (fetch_out_id == 2'(k)) && (state[k] == FETCH);
+      same[k] = class_same[k] && bytes_same[k];
       give_up[k] = (state[k] == WAIT_PTR) && entry_claim_failed[line_index[k]];
       begin_fetch[k] = (state[k] == WAIT_PTR) && !entry_claim_failed[line_index[k]]
                        && entry_ptr_known[line_index[k]] && fetch_idle[k];

@@ -240,7 +240,9 @@ module cdf_meta_cache
     assign rdq_match[s] = slot_valid[s] && (slot_tag[s] == rdq_addr[39:5]);
   end
 
-  assign lookup_match = pick_read ? rdq_match : upd_match;
+  // The choice is written as AND-OR because synthesis shares one comparator behind a select of two
+  // compares, which puts pick_read back in front of the tag compare
+  assign lookup_match = ({SLOTS{pick_read}} & rdq_match) | ({SLOTS{!pick_read}} & upd_match);
 
   assign lookup_hit    = |lookup_match;
   assign lookup_slot   = first_one(lookup_match);

@@ -182,6 +182,10 @@ module cdf_slice
   logic [1:0]   owner_rd_rsp_id;
   logic [2:0]   owner_rd_rsp_beat;
   logic [255:0] owner_rd_rsp_data;
+  logic         media_rsp_valid;
+  logic [1:0]   media_rsp_id;
+  logic [2:0]   media_rsp_beat;
+  logic [255:0] media_rsp_data;
   logic [5:0]   owner_stat;
   logic [24:0]  owner_alloc_next;
   logic         owner_bist_done;
@@ -313,7 +317,17 @@ module cdf_slice
   logic [15:0]     cfg_addr;
   logic            cfg_read_ok;
 
-  assign head_ready   = (dispatch_state == DISPATCH) && !queue_empty;
+  logic            read_push;
+  logic            read_hold;
+  logic [1:0]      read_valid;
+  logic [4:0]      read_rid [2];
+  logic [39:0]     read_addr [2];
+  logic            read_take;
+  logic            read_open;
+
+  // Every other request waits until the READs ahead of it have left the read register, to keep stream order
+  assign read_hold    = (head_opcode != OP_READ) && read_valid[0];
+  assign head_ready   = (dispatch_state == DISPATCH) && !queue_empty && !read_hold;
   assign is_write     = head_ready && (head_opcode == OP_WRITE);
   assign is_read      = head_ready && (head_opcode == OP_READ);
   assign is_cfg_write = head_ready && (head_opcode == OP_CFG_WRITE);
@@ -322,7 +336,6 @@ module cdf_slice
   assign is_drop      = head_ready && (head_opcode == OP_DROP);
 
   assign owner_wr_valid    = is_write;
-  assign meta_rdq_valid    = is_read;
   assign owner_flush_start = is_flush;
   assign meta_wb_all_start = is_flush || is_drop;
   assign meta_drop         = is_drop;
@@ -331,7 +344,7 @@ module cdf_slice
   assign sweep_done = (head_opcode == OP_FLUSH) ? (owner_flush_closed && meta_wb_all_done && writes_idle)
                                                 : meta_wb_all_done;
 
-  assign queue_pop = (is_write && owner_wr_ready) || (is_read && meta_rdq_ready) || is_cfg_write
+  assign queue_pop = (is_write && owner_wr_ready) || read_push || is_cfg_write
                      || ((dispatch_state == RETURN) && local_taken);
 
   // Status flags settle for a few cycles after the start pulse before they are trusted
@@ -378,6 +391,48 @@ module cdf_slice
       endcase
     end
   end
+
+  // READ REGISTER
+  // A READ leaves the queue into two places in front of the home, so the queue pop and the credit never
+  // wait for the tag compare. The second place is taken only while the first is held, and its load enable
+  // comes from registered state alone.
+  assign read_push = is_read && !read_valid[1];
+  assign read_take = read_valid[0] && meta_rdq_ready;
+  assign read_open = read_take || !read_valid[0];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      read_valid <= '0;
+    end else begin
+      if (read_open) begin
+        read_valid[0] <= read_valid[1] || read_push;
+      end
+      if (read_valid[1]) begin
+        read_valid[1] <= !read_take;
+      end else begin
+        read_valid[1] <= read_push && !read_open;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_open) begin
+      read_rid[0] <= read_valid[1] ? read_rid[1] : head_rid;
+      read_addr[0] <= read_valid[1] ? read_addr[1] : head_addr;
+    end
+  end
+
+  cdf_load_register #(
+    .WIDTH(45)
+  ) u_read_second (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (read_push && read_valid[0]),
+    .d      ({head_rid, head_addr}),
+    .q      ({read_rid[1], read_addr[1]})
+  );
+
+  assign meta_rdq_valid = read_valid[0];
 
   // CONFIGURATION WRITES
   logic        write_meta_base;
@@ -736,8 +791,8 @@ module cdf_slice
     .upd_entry     (upd_in_head[63:0]),
     .rdq_valid     (meta_rdq_valid),
     .rdq_ready     (meta_rdq_ready),
-    .rdq_rid       (head_rid),
-    .rdq_addr      (head_addr),
+    .rdq_rid       (read_rid[0]),
+    .rdq_addr      (read_addr[0]),
     .rel_valid     (meta_rel_valid),
     .rel_ready     (meta_rel_ready),
     .rel_dst       (meta_rel_dst),
@@ -795,10 +850,10 @@ module cdf_slice
     .rd_ready      (owner_rd_ready),
     .rd_block      (owner_rd_block),
     .rd_id         (owner_rd_id),
-    .rd_rsp_valid  (owner_rd_rsp_valid),
-    .rd_rsp_id     (owner_rd_rsp_id),
-    .rd_rsp_beat   (owner_rd_rsp_beat),
-    .rd_rsp_data   (owner_rd_rsp_data),
+    .rd_rsp_valid  (media_rsp_valid),
+    .rd_rsp_id     (media_rsp_id),
+    .rd_rsp_beat   (media_rsp_beat),
+    .rd_rsp_data   (media_rsp_data),
     .fill_valid    (fill_valid),
     .fill_ready    (fill_ready),
     .fill_addr     (fill_addr),
@@ -832,6 +887,27 @@ module cdf_slice
     .media_replay  (media_replay_q),
     .writes_idle   (writes_idle),
     .stat_replay   (stat_replay)
+  );
+
+  // OWNER READ RESPONSE REGISTER
+  // The sequencer decodes the response tag from the edge register, and the result is registered again
+  // before it fans out to the fetch windows. The bank loads on every media beat, so its enable is a flop.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      owner_rd_rsp_valid <= 1'b0;
+    end else begin
+      owner_rd_rsp_valid <= media_rsp_valid;
+    end
+  end
+
+  cdf_load_register #(
+    .WIDTH(261)
+  ) u_owner_rsp (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (mrsp_valid_q),
+    .d      ({media_rsp_id, media_rsp_beat, media_rsp_data}),
+    .q      ({owner_rd_rsp_id, owner_rd_rsp_beat, owner_rd_rsp_data})
   );
 
   // BIST

@@ -106,6 +106,12 @@ the same set therefore sees the first line's decision at S1 + 2, which is T8, wi
 lookup that matches an in-flight entry still being confirmed waits for it. A lookup that matches an entry
 waiting to be inserted is a hit on that entry.
 
+A read leaves the input queue for a two-place read register in front of the home's metadata lookup, so that
+the queue's pop and its credit depend only on registered state. Any other request waits at the head of the
+queue while a read is held there, which keeps the stream order. Media responses for the owner pass one more
+register after the sequencer, and the confirmation's class and byte compares are registered, so a
+confirmation takes one cycle more than the fetch.
+
 Deduplication
 -------------
 

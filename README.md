@@ -4,34 +4,38 @@ Hazebrouck-CDF is the write-reduction front end of a CXL-attached persistent-mem
 1.1 GHz. Every 64-byte line that the host writes is fingerprinted with CRC-32, deduplicated against the lines
 already stored, compressed with base-delta encodings and packed at byte granularity into 256-byte media
 blocks, which leave on two 256-bit media ports behind two-clock FIFOs. Reads find a line through its mapping
-and decompress it. The design is eight hardened slices (`cdf_slice`, seven SRAM macros each) around a shared
+and decompress it. The design is six hardened slices (`cdf_slice`, seven SRAM macros each; `NUM_SLICES` serves 6 to 8) around a shared
 top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 
 ![Top with six slices after detailed placement (runs/top-place-r2.rst)](doc/images/cdf_top_placed.png)
 
-The design is **not signed off**. It has reached placement of the slice and a first global placement of the top. The RTL is
-complete at full size, but it is about four times the planned cell count, the throughput goals are missed,
-and placed timing misses the clock by about 300 ps. The open items are listed below and in
-`signoff/pending`.
+The design is **not signed off**. Both levels are placed at the real clock, and the slice has been taken
+through its clock tree and global routing. All ten bench runs pass on both levels. The slice is about four
+times its planned size and over the size bar, placed timing misses the clock, and the throughput goals are
+missed. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock (setup, slow corner) | 0.909 ns | slice WNS -303 ps after detailed placement, ideal clock (first run) | runs/slice-place-gp.rst, runs/slice-place-r2.rst |
-| Hold uncertainty / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
-| Slice cells | about 26,000 (bar 52,000) | 118,227 synthesized | runs/slice-synth.rst |
-| Top cells (own logic) | about 17,000 (bar 34,000) | 78,405 synthesized | runs/slice-count.rst |
-| Slice outline | 3:2 at 53% | 265.7 x 179.3 um die, 55.0% placed | runs/slice-place-gp.rst |
-| Top outline | 2:1 | 1,104 x 555 um, global placement without timing driving | runs/top-floorplan.rst |
+| Clock (setup, slow corner) | 0.909 ns | slice WNS -181.6 ps after resizing (b3), ideal clock; -360 ps after the r2 tree and repair | runs/slice-place-b3.rst, runs/slice-cts-r2.rst |
+| Top timing | 0.909 ns | WNS -801 ps after detailed placement, before timing repair (r2, estimate) | runs/top-place-r2.rst |
+| Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
+| Slice cells | about 26,000 (bar 52,000 x 1.5) | 108,873 synthesized (b3) | runs/slice-count.rst |
+| Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,105 synthesized at 6 slices | runs/slice-count.rst |
+| Slice count | 6 to 8, nearest 225,000 instances | 6 | runs/slice-count.rst |
+| Slice outline | 3:2 at 53% | 257.0 x 172.8 um die, 53.3% at floorplan, 55% placed (b3) | runs/slice-place-b3.rst |
+| Top outline | 2:1 | 827.3 x 460.1 um core (1.80:1), spine 101.5 um | runs/top-place-r2.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 524 | bench `test=workload`, `make bench` |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 486 (fresh addresses 479, bound 638) | bench `test=incompressible`, `make bench` |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
-| Insertion delay, skew | 600 ps, 100 ps | not built (no clock tree yet) | |
+| Insertion delay, skew | 600 ps, 100 ps | slice alone: 332.7 ps, skew 142.7 ps at the slow corner (r2 tree, estimated wires) | runs/slice-cts-r2.rst |
 | Static IR drop | 3% at 1.25x peak | not run | |
-| SLVT share | <= 32% | not measured on a final netlist | |
+| SLVT share | <= 32% | 3.4% (r2 slice, placed) | `make check-slvt` |
+| Mutants | signoff bars | slice: 25 of 30 caught over all modules (26 needed), control draw passed | `signoff run --only mutants` |
 
-Figures that rest on the fakeram and fakeregfile models are estimates.
+Figures that rest on the fakeram and fakeregfile models, and every top figure (which rests on a slice
+abstract written from a placed slice), are estimates.
 
 ## Layout
 
@@ -53,7 +57,8 @@ only). `make model` also needs Debian's `rumur` package.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the unit benches, `signoff run --only
 lock,design,bench` on both levels, the slice through global placement with its placed checks, the floorplan
-checker on a bad case, and `signoff run --early` on both levels (about 90 minutes on 15 cores).
+checker and the project checks on their bad cases, the four-state run of the RTL, and `signoff run --early` on
+both levels (about an hour on 15 cores).
 
 | Command | What it does |
 |---|---|
@@ -62,18 +67,28 @@ checker on a bad case, and `signoff run --early` on both levels (about 90 minute
 | `make model` | Murphi models, outside CI |
 | `make -f flow/flow.mk flow-slice` | the slice to GDS (`flow-slice-gp` stops after global placement) |
 | `make -f flow/flow.mk flow-top` | the top, after the slice views |
+| `make signoff` | every level to GDS, `signoff run` on both levels and the project checks (hours) |
+| `make project-checks` | SLVT share, four-state run, scan shift and clock insertion and skew on `CHECK_STAGE` |
+
+The project's own checks cover what `signoff` does not measure: the SLVT share, a four-state Icarus run in
+which no control output is unknown after reset, a scan shift through every chain of a netlist, and clock
+insertion and skew. Each is seen to fail on a bad case under `tests/cases/` (`make project-checks-fails`).
+The IR map at 1.25 times peak power, flat timing across the hierarchy and the BIST and TAP run on the final
+netlists are not written yet.
 
 ## Open items
 
-- The slice and top are about four times the planned size, so the slice count rule gives 6 slices, which is
-  not applied yet (runs/slice-count.rst).
+- The slice synthesizes to 108,873 cells against the bar of 78,000. The stores that the plan fixes or that
+  reissue after a media reset needs hold about 11,000 flops (runs/slice-count.rst).
+- Placed slice timing misses by 181.6 ps (b3). The leading groups are registered in the RTL since, and not yet
+  placed. After the tree, gated registers are clocked about 180 ps before ungated ones, which leads setup
+  (clock-gate enables), scan-input hold and SRAM hold (runs/slice-cts-r2.rst).
+- The top is placed only before timing repair, and its clock tree, routing and IR are not run.
 - Write throughput is 524 lines per 1,000 cycles against 990. The home takes one update a cycle, but 32
   writes in flight over a mean write latency of 59 cycles allow only about 540. Most of the latency is
   queueing on the message and return links, whose two credits let one home receive and complete only about
   0.4 writes a cycle while a run of 32 ascending lines goes to it.
-- Placed slice timing misses by about 300 ps; the fixes to the input queue, sequencer and metadata cache
-  paths are in the RTL but not yet placed.
-- Clock trees, routing, GDS, IR drop, the project's own insertion, skew, IR and scan scripts, and full
-  sign-off have not been run.
+- At 6 slices the top outline is 1.80:1, not 2:1, because three columns of 3:2 slices leave too thin a spine.
+- The mutant check misses its bar by one mutant on the slice; the top has not been run.
 - Review findings 16, 17 and 19 (allocation after reset, block reclaim, mapping written before its data) are
   not fixed.

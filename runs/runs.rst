@@ -80,3 +80,39 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0.10
      - \-
      - 399,988
+   * - :doc:`slice-place-b3`
+     - slice (after the size cuts)
+     - detailed placement (resized)
+     - -181.6
+     - -112,919
+     - \-
+     - 0.0991
+     - \-
+     - 23,483
+   * - :doc:`slice-cts-r2`
+     - slice
+     - clock tree with repair
+     - -360.2
+     - -530,766
+     - -105.4 (slow), -76.2 (fast)
+     - \-
+     - \-
+     - 28,237
+   * - :doc:`slice-cts-r2`
+     - slice
+     - global route (repair skipped)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - :doc:`top-place-r2`
+     - top (6 slices, r2 slice views)
+     - detailed placement, before timing repair
+     - -801.3
+     - -794,703
+     - \-
+     - 0.087
+     - \-
+     - 306,783

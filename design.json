@@ -96,7 +96,8 @@
       "+test=workload",
       "+test=incompressible",
       "+test=dedup_visible",
-      "+test=bist"
+      "+test=bist",
+      "+test=contention"
     ]
   },
   "spec": "doc/spec.rst",

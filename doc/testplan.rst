@@ -70,6 +70,14 @@ Runs
      - Scoreboard clean. For each slice, ``LINES_STORED + DEDUP_HITS`` equals its non-zero writes and
        ``RELEASES`` its overwritten stored lines, ``CONFIRM_MISMATCH`` is zero. Media image exact after a
        final flush, and every line reads back.
+   * - ``+test=contention``
+     - Each step on every slice at once: six lines of one set and a line of the same CRC but other data for
+       every owner, duplicates confirming from 300-cycle media while their first copy is released, whole cold
+       mapping blocks rewritten before their fills arrive, 96 reads waiting for fills, slot reuse at every
+       home with media 30% and 10% ready, and 300-cycle host response stalls over reads of every owner.
+     - Way choice read from the mapping entries (first invalid way, then two new lines of a full set in
+       different ways), every counter exact on every slice, media image exact when the flush completes, the
+       host port and media response port closed for two edges after their reset ends.
    * - ``+test=reset_core``
      - Nine core resets of exactly 4 ``clk`` plus 4 ``media_clk`` periods in random traffic. Eight land in
        the media cycle after write beat 0 to 7 of a burst, the ninth asserts all three resets together. A

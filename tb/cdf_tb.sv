@@ -255,6 +255,7 @@ module cdf_tb;
   int            pool_count;
   int            random_lines [$];
   int            visible_lines [$];
+  int            contention_lines [$];   // per fingerprint index: six lines of one set, a raw line and its CRC twin
 
   function automatic logic [511:0] pool_line(int index);
     return pool[index][1087:576];
@@ -291,9 +292,12 @@ module cdf_tb;
       if (pool[pool_count][23:16] == 8'd2) begin
         visible_lines.push_back(pool_count);
       end
+      if (pool[pool_count][23:16] == 8'd3) begin
+        contention_lines.push_back(pool_count);
+      end
       pool_count++;
     end
-    if (pool_count == 0 || random_lines.size() == 0 || visible_lines.size() < 12) begin
+    if (pool_count == 0 || random_lines.size() == 0 || visible_lines.size() < 12 || contention_lines.size() != 64) begin
       fail("line pool missing or short");
     end
   endtask
@@ -666,14 +670,37 @@ module cdf_tb;
   // RESET PORT CHECKS
   int media_reset_edges = 0;
 
+  // Each reset is released through two synchronizer stages, so its ports stay closed for two more edges
+  int release_edges = 0;
+  int media_release_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_edges = 0;
+    end else if (release_edges < 2) begin
+      release_edges++;
+      if (host_req_ready || host_rsp_valid) begin
+        fail($sformatf("host port active at clock edge %0d after the core reset ended", release_edges));
+      end
+    end
+  end
+
   always @(posedge media_clk) begin
     if (!media_rst_n) begin
       media_reset_edges++;
+      media_release_edges = 0;
       if (media_reset_edges > 1 && (media0_rsp_ready || media1_rsp_ready)) begin
         fail("media response port ready during media reset");
       end
     end else begin
       media_reset_edges = 0;
+      if (media_release_edges < 2) begin
+        media_release_edges++;
+        if (media0_rsp_ready || media1_rsp_ready) begin
+          fail($sformatf("media response port ready at media edge %0d after the media reset ended",
+                         media_release_edges));
+        end
+      end
     end
   end
 
@@ -948,6 +975,8 @@ module cdf_tb;
   endtask
 
   // COUNTER CHECKS
+  int mismatch_expected [8] = '{default: 0};
+
   task automatic check_counters(int from_seq);
     int stored_or_hit [8];
     int releases [8];
@@ -986,7 +1015,8 @@ module cdf_tb;
                        other, stored_or_hit[s]));
       end
       poll(status_address(s, RELEASES), 64'(releases[s]), $sformatf("slice %0d RELEASES", s));
-      expect_register(status_address(s, CONFIRM_MISMATCH), 0, $sformatf("slice %0d CONFIRM_MISMATCH", s));
+      expect_register(status_address(s, CONFIRM_MISMATCH), 64'(mismatch_expected[s]),
+                      $sformatf("slice %0d CONFIRM_MISMATCH", s));
       cfg_read(status_address(s, RELEASES_TO_ZERO), value);
       cfg_read(status_address(s, STALE_RELEASES), other);
       if (value + other > 64'(releases[s])) begin
@@ -1708,6 +1738,288 @@ module cdf_tb;
     end
   endtask
 
+  // CONTENTION
+  function automatic logic [63:0] media_entry(logic [39:0] line_address);
+    return media_block(cfg_meta_base + 40'(line_address >> 5))[64 * line_address[4:0] +: 64];
+  endfunction
+
+  task automatic expect_way(logic [39:0] line_address, int way);
+    logic [63:0] entry;
+    entry = media_entry(line_address);
+    if (entry[63:62] != MAP_STORED || int'(entry[14:13]) != way) begin
+      fail($sformatf("line %h maps to %h in media, expected a stored line in way %0d", line_address, entry, way));
+    end
+  endtask
+
+  // Expected counters of every slice: stored, hits, mismatches, releases, to zero, stale
+  localparam int CHECKED_COUNTERS = 6;
+  int slice_expected [8][CHECKED_COUNTERS];
+  string counter_names [CHECKED_COUNTERS] = '{"LINES_STORED", "DEDUP_HITS", "CONFIRM_MISMATCH", "RELEASES",
+                                              "RELEASES_TO_ZERO", "STALE_RELEASES"};
+
+  // Every slice ran the same step, so every slice moves by the same amounts. The counters settle after
+  // the completions that caused them, so the whole set is read again until it matches.
+  task automatic expect_every_slice(int stored, int hits, int mismatches, int releases, int to_zero, int stale = 0);
+    int change [CHECKED_COUNTERS];
+    int seqs [8][CHECKED_COUNTERS];
+    int wrong;
+    change = '{stored, hits, mismatches, releases, to_zero, stale};
+    for (int s = 0; s < num_slices; s++) begin
+      for (int k = 0; k < CHECKED_COUNTERS; k++) begin
+        slice_expected[s][k] += change[k];
+      end
+    end
+    wait_idle();
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        for (int k = 0; k < CHECKED_COUNTERS; k++) begin
+          seqs[s][k] = push(new_request(OP_CFG_READ, {30'd0, status_address(s, k)}));
+        end
+      end
+      wait_idle();
+      wrong = 0;
+      for (int s = 0; s < num_slices; s++) begin
+        for (int k = 0; k < CHECKED_COUNTERS; k++) begin
+          if (done_data[seqs[s][k]][63:0] != 64'(slice_expected[s][k])) begin
+            wrong++;
+            if (attempt == 19) begin
+              fail($sformatf("slice %0d %s is %0d, expected %0d", s, counter_names[k], done_data[seqs[s][k]][63:0],
+                             slice_expected[s][k]));
+            end
+          end
+        end
+      end
+      if (wrong == 0) begin
+        return;
+      end
+      repeat (10) @(posedge clk);
+    end
+  endtask
+
+  task automatic flush_and_wait();
+    wait_seq(flush_request());
+  endtask
+
+  // Every slice s gets its own copy of each step, on the lines of fingerprint index s and at its own addresses
+  function automatic int set_line(int slice, int k);
+    return contention_lines[8 * slice + k];
+  endfunction
+
+  function automatic logic [39:0] step_address(int step, int slice, int offset);
+    return 40'((3000 + 8 * step + slice) * 32 + offset);
+  endfunction
+
+  task automatic run_contention();
+    localparam int WAYS = 0;
+    localparam int DUPLICATES = 1;
+    localparam int PAIR = 2;
+    localparam int CLAIM = 3;
+    int owned [8][$];
+    int hold_lines [$];
+    int seq;
+    foreach (slice_expected[s, k]) begin
+      slice_expected[s][k] = 0;
+    end
+    power_on();
+    configure(0);
+    set_media(80, 4, 30);
+    rsp_ready_percent = 100;
+    idle_percent = 0;
+
+    // lines of the way test's set stay out of the other steps
+    foreach (random_lines[i]) begin
+      int owner;
+      owner = line_owner(random_lines[i]);
+      if (owner < 8 && pool_crc(random_lines[i])[12:5] != pool_crc(set_line(0, 0))[12:5]) begin
+        owned[owner].push_back(random_lines[i]);
+      end
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      if (owned[s].size() < 14) begin
+        fail($sformatf("only %0d random lines are owned by slice %0d", owned[s].size(), s));
+        return;
+      end
+    end
+
+    // way choice on one set
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        seq = write_pool(step_address(WAYS, s, k), set_line(s, k));
+      end
+      wait_idle();
+    end
+    flush_and_wait();
+    for (int s = 0; s < num_slices; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        expect_way(step_address(WAYS, s, k), k);
+      end
+      seq = write_pool(step_address(WAYS, s, 1), 0);
+    end
+    expect_every_slice(4, 0, 0, 1, 1);
+    for (int s = 0; s < num_slices; s++) begin
+      seq = write_pool(step_address(WAYS, s, 4), set_line(s, 4));
+    end
+    wait_idle();
+    flush_and_wait();
+    for (int s = 0; s < num_slices; s++) begin
+      expect_way(step_address(WAYS, s, 4), 1);
+    end
+
+    // Duplicates of a line that is only in media, with a release of its first copy during the confirmation.
+    // The release must not bring the count to zero, because the duplicates hold references of their own.
+    set_media(100, 300, 300);
+    for (int s = 0; s < num_slices; s++) begin
+      seq = write_pool(step_address(DUPLICATES, s, 0), set_line(s, 0));
+      seq = write_pool(step_address(DUPLICATES, s, 1), set_line(s, 0));
+      seq = write_pool(step_address(WAYS, s, 0), 0);
+      seq = write_pool(step_address(DUPLICATES, s, 2), set_line(s, 0));
+    end
+    expect_every_slice(1, 3, 0, 1, 0);
+    set_media(80, 4, 30);
+    for (int s = 0; s < num_slices; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        seq = read_line(step_address(DUPLICATES, s, k));
+      end
+      for (int k = 0; k < 3; k++) begin
+        seq = write_pool(step_address(DUPLICATES, s, k), 0);
+      end
+    end
+    expect_every_slice(0, 0, 0, 3, 1);
+
+    // A line with the CRC of a line in media, and a release of that line while the bytes are compared.
+    // The failed confirmation leaves no reference, so the count reaches zero then.
+    for (int s = 0; s < num_slices; s++) begin
+      seq = write_pool(step_address(PAIR, s, 0), set_line(s, 6));
+    end
+    wait_idle();
+    flush_and_wait();
+    set_media(100, 300, 300);
+    for (int s = 0; s < num_slices; s++) begin
+      seq = write_pool(step_address(PAIR, s, 1), set_line(s, 7));
+      seq = write_pool(step_address(PAIR, s, 0), 0);
+    end
+    expect_every_slice(2, 0, 1, 1, 1);
+    set_media(80, 4, 30);
+    for (int k = 2; k < 4; k++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        seq = write_pool(step_address(PAIR, s, k), set_line(s, 7));
+      end
+      wait_idle();
+    end
+    expect_every_slice(1, 1, 0, 0, 0);
+    for (int s = 0; s < num_slices; s++) begin
+      mismatch_expected[s] = 1;
+      for (int k = 1; k < 4; k++) begin
+        seq = read_line(step_address(PAIR, s, k));
+      end
+    end
+
+    // Duplicates that meet their line still waiting to be inserted, then new lines through the same
+    // in-flight entries. Once every copy is overwritten, every entry must have reached zero.
+    for (int k = 0; k < 6; k++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        seq = write_pool(step_address(CLAIM, s, k), owned[s][k]);
+        seq = write_pool(step_address(CLAIM, s, 16 + k), owned[s][k], 4);
+      end
+    end
+    expect_every_slice(6, 6, 0, 0, 0);
+    for (int k = 0; k < 6; k++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        seq = write_pool(step_address(CLAIM, s, 8 + k), owned[s][6 + k]);
+      end
+      wait_idle();
+    end
+    expect_every_slice(6, 0, 0, 0, 0);
+    for (int s = 0; s < num_slices; s++) begin
+      for (int k = 0; k < 6; k++) begin
+        seq = write_pool(step_address(CLAIM, s, k), 0);
+        seq = write_pool(step_address(CLAIM, s, 8 + k), 0);
+        seq = write_pool(step_address(CLAIM, s, 16 + k), 0);
+      end
+    end
+    expect_every_slice(0, 0, 0, 18, 12);
+
+    // Set full: way 0 is free again, then two new lines take the ways that the round robin gives
+    for (int k = 0; k < 3; k++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        seq = write_pool(step_address(WAYS, s, 5 + k), set_line(s, k == 0 ? 0 : (k == 1 ? 5 : 1)));
+      end
+      wait_idle();
+    end
+    flush_and_wait();
+    for (int s = 0; s < num_slices; s++) begin
+      int first_way;
+      expect_way(step_address(WAYS, s, 5), 0);
+      first_way = int'(media_entry(step_address(WAYS, s, 6))[14:13]);
+      if (int'(media_entry(step_address(WAYS, s, 7))[14:13]) == first_way) begin
+        fail($sformatf("two lines placed in the full set of slice %0d both took way %0d", s, first_way));
+      end
+    end
+    expect_every_slice(3, 0, 0, 0, 0);
+
+    // Returns held at the ports: responses stall while reads of lines of every owner queue up
+    for (int i = 0; i < 24; i++) begin
+      hold_lines.push_back(owned[i % num_slices][12 + (i / num_slices) % 2]);
+      seq = write_pool(40'(3100 * 32 + 33 * i), hold_lines[i]);
+    end
+    wait_idle();
+    for (int round = 0; round < 2; round++) begin
+      rsp_ready_percent = 0;
+      for (int i = 0; i < 24; i++) begin
+        seq = read_line(40'(3100 * 32 + 33 * i + (round == 1 && i % 3 == 1 ? 1 : 0)));
+      end
+      repeat (300) @(posedge clk);
+      rsp_ready_percent = round == 0 ? 100 : 25;
+      wait_idle();
+    end
+    rsp_ready_percent = 100;
+
+    // Whole cold mapping blocks rewritten before their fills arrive, so every fill beat owes releases
+    for (int i = 0; i < 96; i++) begin
+      seq = write_pool(40'(3200 * 32 + i / 16 * 32 + i % 16), random_lines[(3 * i) % random_lines.size()]);
+      wait_queue(8);
+    end
+    flush_and_wait();
+    cfg_write(REG_HOME_MAP, 64'(cfg_home_map[0]));
+    set_media(100, 300, 300);
+    for (int i = 0; i < 96; i++) begin
+      seq = write_pool(40'(3200 * 32 + i / 16 * 32 + i % 16), i % 4 == 3 ? random_lines[(5 * i) % random_lines.size()] : 0);
+    end
+    wait_idle();
+
+    // Reads that wait for the fills of their mapping blocks, more at each home than it keeps waiting
+    flush_and_wait();
+    cfg_write(REG_HOME_MAP, 64'(cfg_home_map[0]));
+    set_media(100, 200, 300);
+    for (int i = 0; i < 96; i++) begin
+      seq = read_line(40'(3200 * 32 + i / 16 * 32 + i % 16));
+    end
+    wait_idle();
+
+    // Mapping slots reused at every home while fills and write-backs are slow
+    set_media(30, 100, 300);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 20 * num_slices; i++) begin
+        logic [39:0] line_address;
+        line_address = 40'((6000 + i) * 32 + (7 * round + i) % 32);
+        seq = write_pool(line_address, random_lines[(i + 120 * round) % random_lines.size()]);
+        if (i % 3 == 0) begin
+          seq = read_line(40'((6000 + (i + 60) % (20 * num_slices)) * 32 + (i + round) % 32));
+        end
+        wait_queue(6);
+      end
+    end
+    wait_idle();
+    set_media(10, 100, 300);
+    flush_and_wait();
+    check_media_image();
+
+    // every slot dropped, then every line read back through fills
+    set_media(80, 4, 30);
+    cfg_write(REG_HOME_MAP, 64'(cfg_home_map[0]));
+    final_checks(0, 1'b1);
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1732,6 +2044,7 @@ module cdf_tb;
       "incompressible": run_incompressible();
       "dedup_visible": run_dedup_visible();
       "bist": run_bist();
+      "contention": run_contention();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_idle();

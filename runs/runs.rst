@@ -116,3 +116,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0.087
      - \-
      - 306,783
+   * - :doc:`slice-place-b4`
+     - slice (first timing fixes)
+     - detailed placement
+     - -100.8
+     - -73,636
+     - \-
+     - 0.0985
+     - \-
+     - 23,624

@@ -18,13 +18,13 @@ missed. The open items are listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock (setup, slow corner) | 0.909 ns | slice WNS -181.6 ps after resizing (b3), ideal clock; -360 ps after the r2 tree and repair | runs/slice-place-b3.rst, runs/slice-cts-r2.rst |
+| Clock (setup, slow corner) | 0.909 ns | slice WNS -100.8 ps after detailed placement (b4), ideal clock; -360 ps after the r2 tree and repair | runs/slice-place-b4.rst, runs/slice-cts-r2.rst |
 | Top timing | 0.909 ns | WNS -801 ps after detailed placement, before timing repair (r2, estimate) | runs/top-place-r2.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
-| Slice cells | about 26,000 (bar 52,000 x 1.5) | 108,873 synthesized (b3) | runs/slice-count.rst |
+| Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,987 synthesized (b4) | runs/slice-count.rst |
 | Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,105 synthesized at 6 slices | runs/slice-count.rst |
 | Slice count | 6 to 8, nearest 225,000 instances | 6 | runs/slice-count.rst |
-| Slice outline | 3:2 at 53% | 257.0 x 172.8 um die, 53.3% at floorplan, 55% placed (b3) | runs/slice-place-b3.rst |
+| Slice outline | 3:2 at 53% | 259.2 x 175.0 um die, 52.8% at floorplan, 54% placed (b4) | runs/slice-place-b4.rst |
 | Top outline | 2:1 | 827.3 x 460.1 um core (1.80:1), spine 101.5 um | runs/top-place-r2.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 524 | bench `test=workload`, `make bench` |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 486 (fresh addresses 479, bound 638) | bench `test=incompressible`, `make bench` |
@@ -78,10 +78,10 @@ netlists are not written yet.
 
 ## Open items
 
-- The slice synthesizes to 108,873 cells against the bar of 78,000. The stores that the plan fixes or that
+- The slice synthesizes to 109,987 cells against the bar of 78,000. The stores that the plan fixes or that
   reissue after a media reset needs hold about 11,000 flops (runs/slice-count.rst).
-- Placed slice timing misses by 181.6 ps (b3). The leading groups are registered in the RTL since, and not yet
-  placed. After the tree, gated registers are clocked about 180 ps before ungated ones, which leads setup
+- Placed slice timing misses by 100.8 ps (b4, from -181.6 in b3). The 40-bit mapping-block address sums and
+  the region limit compare lead now (runs/slice-place-b4.rst). After the tree, gated registers are clocked about 180 ps before ungated ones, which leads setup
   (clock-gate enables), scan-input hold and SRAM hold (runs/slice-cts-r2.rst).
 - The top is placed only before timing repair, and its clock tree, routing and IR are not run.
 - Write throughput is 524 lines per 1,000 cycles against 990. The home takes one update a cycle, but 32

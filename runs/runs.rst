@@ -98,15 +98,6 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - 28,237
-   * - :doc:`slice-cts-r2`
-     - slice
-     - global route (repair skipped)
-     - \-
-     - \-
-     - \-
-     - 0
-     - \-
-     - \-
    * - :doc:`top-place-r2`
      - top (6 slices, r2 slice views)
      - detailed placement, before timing repair
@@ -125,3 +116,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0.0985
      - \-
      - 23,624
+   * - :doc:`slice-route-r2`
+     - slice
+     - detailed route, first iteration (ended out of memory)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 22,526 at 70% of iteration 0
+     - \-

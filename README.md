@@ -10,7 +10,8 @@ top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 ![Top with six slices after detailed placement (runs/top-place-r2.rst)](doc/images/cdf_top_placed.png)
 
 The design is **not signed off**. Both levels are placed at the real clock, and the slice has been taken
-through its clock tree and global routing. All ten bench runs pass on both levels. The slice is about four
+through its clock tree and global routing. Its detailed routing ran out of memory in the first iteration, so
+no GDS and no full sign-off exist yet (runs/slice-route-r2.rst). All ten bench runs pass on both levels. The slice is about four
 times its planned size and over the size bar, placed timing misses the clock, and the throughput goals are
 missed. The open items are listed below and in `signoff/pending`.
 
@@ -83,6 +84,8 @@ netlists are not written yet.
 - Placed slice timing misses by 100.8 ps (b4, from -181.6 in b3). The 40-bit mapping-block address sums and
   the region limit compare lead now (runs/slice-place-b4.rst). After the tree, gated registers are clocked about 180 ps before ungated ones, which leads setup
   (clock-gate enables), scan-input hold and SRAM hold (runs/slice-cts-r2.rst).
+- The slice's detailed routing (r2, about 145,000 instances, 8 threads) was ended out of memory at 43 GB,
+  so neither level has GDS or a full sign-off run.
 - The top is placed only before timing repair, and its clock tree, routing and IR are not run.
 - Write throughput is 524 lines per 1,000 cycles against 990. The home takes one update a cycle, but 32
   writes in flight over a mean write latency of 59 cycles allow only about 540. Most of the latency is

@@ -33,7 +33,7 @@ missed. The open items are listed below and in `signoff/pending`.
 | Insertion delay, skew | 600 ps, 100 ps | slice alone: 332.7 ps, skew 142.7 ps at the slow corner (r2 tree, estimated wires) | runs/slice-cts-r2.rst |
 | Static IR drop | 3% at 1.25x peak | not run | |
 | SLVT share | <= 32% | 3.4% (r2 slice, placed) | `make check-slvt` |
-| Mutants | signoff bars | slice: 25 of 30 caught over all modules (26 needed), control draw passed | `signoff run --only mutants` |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 15 of 20 (pass); top 22 of 30 (open) and 14 of 20 | `make bench` (CI) |
 
 Figures that rest on the fakeram and fakeregfile models, and every top figure (which rests on a slice
 abstract written from a placed slice), are estimates.
@@ -92,6 +92,6 @@ netlists are not written yet.
   queueing on the message and return links, whose two credits let one home receive and complete only about
   0.4 writes a cycle while a run of 32 ascending lines goes to it.
 - At 6 slices the top outline is 1.80:1, not 2:1, because three columns of 3:2 slices leave too thin a spine.
-- The mutant check misses its bar by one mutant on the slice; the top has not been run.
+- The top's mutant draw over all modules catches 22 of 30 against 26; the slice passes both draws.
 - Review findings 16, 17 and 19 (allocation after reset, block reclaim, mapping written before its data) are
   not fixed.

@@ -57,7 +57,7 @@ only). `make model` also needs Debian's `rumur` package.
 ## Commands
 
 The test command is `make ci`, which `.ci/run` calls. It runs the unit benches, `signoff run --only
-lock,design,bench` on both levels, the slice through global placement with its placed checks, the floorplan
+lock,design,bench,mutants` on both levels, the slice through global placement with its placed checks, the floorplan
 checker and the project checks on their bad cases, the four-state run of the RTL, and `signoff run --early` on
 both levels (about an hour on 15 cores).
 

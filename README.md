@@ -59,7 +59,7 @@ only). `make model` also needs Debian's `rumur` package.
 The test command is `make ci`, which `.ci/run` calls. It runs the unit benches, `signoff run --only
 lock,design,bench,mutants` on both levels, the slice through global placement with its placed checks, the floorplan
 checker and the project checks on their bad cases, the four-state run of the RTL, and `signoff run --early` on
-both levels (about an hour on 15 cores).
+both levels (about 80 minutes on 15 cores).
 
 | Command | What it does |
 |---|---|

@@ -79,6 +79,7 @@ export POST_CTS_TCL           = $(HAZEBROUCK_HOOKS)/post_cts.tcl
 export HAZEBROUCK_DETACH_MASTERS = fakeram_256x64 fakeram7_64x256
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(HAZEBROUCK_HOOKS)/global_route_layers.tcl
 # Global route's own timing repair took most of that stage at this size and
 # gained little over the repair after the tree, so it is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1

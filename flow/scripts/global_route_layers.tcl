@@ -1,0 +1,10 @@
+# Detailed routing of the b6 slice left half of its violations on M2 and a
+# quarter on M3, where global route had put 47% of their capacity against a
+# fifth on M5 and M6. Taking more of M2 and M3 off the global router moves the
+# long segments up and leaves the lower layers to pin access. The values are
+# set here and not in FASTROUTE_TCL, which the placer also reads.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10

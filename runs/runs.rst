@@ -242,6 +242,15 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - 24,540
+   * - :doc:`slice-c1`
+     - slice (current RTL, gates without a tree)
+     - clock tree with repair
+     - -151.0
+     - -10,748
+     - +15.0 (the margin)
+     - \-
+     - \-
+     - 23,588
    * - :doc:`slice-b6`
      - slice (current RTL at the time)
      - detailed route, iteration 0 (stopped in iteration 1)
@@ -259,4 +268,22 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - +4.2 (fast), -26.7 (slow)
      - 0
      - \-
+     - \-
+   * - :doc:`slice-b8`
+     - slice (current RTL, b7 tree)
+     - global route (new layer adjustments)
+     - -101.9
+     - -39,506
+     - -0.8 (fast), -27.0 (slow)
+     - 0
+     - \-
+     - \-
+   * - :doc:`slice-b8`
+     - slice (current RTL, b7 tree)
+     - detailed route, killed for memory at 90% of iteration 0
+     - \-
+     - \-
+     - \-
+     - 0
+     - 21,541 at 90% of iteration 0
      - \-

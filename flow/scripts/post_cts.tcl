@@ -57,6 +57,76 @@ read_sdc $::env(HAZEBROUCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# GATED AND FREE REGISTERS
+# With gates that have no tree of their own (HAZEBROUCK_GATE_MASTER), the
+# tree builder balances the gates' clock pins with the free registers, so
+# the gated registers come a gate delay later. Delay buffers ahead of the
+# register tree's root bring the free registers' median to the gated one.
+proc median_arrival {pins} {
+  set values [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+if {[info exists ::env(HAZEBROUCK_GATE_MASTER)] && $::env(HAZEBROUCK_GATE_MASTER) ne ""} {
+  set regs_net [$block findNet clk_regs]
+  if {$regs_net eq "NULL" || [$regs_net getFirstOutput] eq "NULL"} {
+    utl::error FLW 931 "The tree builder left no driven register net clk_regs"
+  }
+  set regs_root [[$regs_net getFirstOutput] getInst]
+  set gated_pins {}
+  set free_pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    set pin [get_pins "[$inst getName]/CLK"]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend gated_pins $pin
+    } else {
+      lappend free_pins $pin
+    }
+  }
+  set delay_master [[ord::get_db] findMaster $::env(HAZEBROUCK_REGS_DELAY_BUFFER)]
+  set gap [expr {[median_arrival $gated_pins] - [median_arrival $free_pins]}]
+  puts [format "Gated registers %.1f ps after the free ones at the median" $gap]
+  for {set added 0} {$added < 8 && $gap > 0.0} {incr added} {
+    set input [$regs_root findITerm A]
+    set feed [$input getNet]
+    set name "clkbuf_regs_delay$added"
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set delay [odb::dbInst_create $block $delay_master $name]
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    lassign [$regs_root getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set new_gap [expr {[median_arrival $gated_pins] - [median_arrival $free_pins]}]
+    puts [format "Gated registers %.1f ps after the free ones at the median" $new_gap]
+    if {abs($new_gap) >= abs($gap)} {
+      # The last buffer overshot, so it comes out again
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    set gap $new_gap
+  }
+  puts "Register tree root delayed by $added buffers"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # The chains are reordered by the leaves' arrival, then the changed scan
 # nets are estimated again
 source $::env(HAZEBROUCK_HOOKS)/scan_reorder.tcl

@@ -1,0 +1,77 @@
+Slice b8: global-route layer adjustments on the b7 tree
+=======================================================
+
+Variant ``b8`` is the b7 tree (``4_cts`` hard-linked from b7) routed again
+with the new ``PRE_GLOBAL_ROUTE_TCL`` hook, ``flow/scripts/global_route_layers.tcl``,
+which derates M2 by 0.60, M3 by 0.45, M4 by 0.25 and M5 and M6 by 0.10 in
+place of the platform's flat 0.25. It was run with 8 threads through
+``do-5_1_grt do-5_2_route``.
+
+Cause
+-----
+
+b6's detailed routing left half of its 57,654 violations after iteration 0
+on M2 and a quarter on M3, and b7's global route had put 47% of the capacity
+of both layers to use against about 20% of M5 and M6.
+
+Global route
+------------
+
+Global routing took 11.5 minutes (19 for b7 with 6 threads) and ended with
+no overflow. The lower layers carry 42% and 24% less, with 1% more wire::
+
+   Layer         Resource        Demand        Usage (%)
+   M2              447168        249764           55.85%
+   M3              911167        478484           52.51%
+   M4             1022862        468136           45.77%
+   M5             1187646        370940           31.23%
+   M6              931953        269744           28.94%
+   [INFO GRT-0018] Total wirelength: 1296041 um
+
+.. list-table:: OpenSTA on ``5_1_grt.odb``, global-route parasitics, func mode, one corner a session
+   :header-rows: 1
+
+   * - Figure
+     - b7
+     - b8
+   * - M2 / M3 demand
+     - 432,972 / 627,915
+     - 249,764 / 478,484
+   * - slow setup WNS (ps)
+     - -140.4
+     - -101.9
+   * - slow setup TNS (ns)
+     - -58.1
+     - -39.5
+   * - fast hold WNS (ps)
+     - +4.2
+     - -0.8
+   * - slow hold WNS (ps)
+     - -26.7
+     - -27.0
+
+Setup gained because the moved segments run on the wider upper layers. The
+two slow-corner hold misses are the first flops of two scan chains
+(``scan_in[0]`` into ``u_meta_cache.u_meta_odd.u_march.mem_addr[0]``,
+-27.0 ps, and ``u_owner.u_table.entry_pfp[0]``, -21.0 ps): the port's
+minimum budget is zero and the flow repairs hold at the fast corner only.
+
+Detailed route
+--------------
+
+Iteration 0 ran about three times as fast as b6's with 5 threads, and
+counted fewer violations at each step::
+
+   Completing 30% with 8532 violations.     elapsed time = 00:05:41
+   Completing 60% with 16053 violations.    elapsed time = 00:20:50
+   Completing 90% with 21541 violations.    elapsed time = 00:47:37
+
+b6 had 12,707, 24,657 and 33,525 at the same points. The run was then killed
+by the kernel's OOM killer near the end of iteration 0: detailed routing
+held 36 GB, and other runs on the machine took the rest of the 47 GB::
+
+   Out of memory: Killed process 17297 (openroad.bin) total-vm:48685484kB, anon-rss:36963428kB
+
+Detailed routing of this slice needs about 37 GB at 5 and at 8 threads alike,
+so nothing else may hold more than about 8 GB beside it. The route was
+started again on the c1 tree (:doc:`slice-c1`), which has 4,695 fewer cells.

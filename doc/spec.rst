@@ -108,9 +108,13 @@ waiting to be inserted is a hit on that entry.
 
 A read leaves the input queue for a two-place read register in front of the home's metadata lookup, so that
 the queue's pop and its credit depend only on registered state. Any other request waits at the head of the
-queue while a read is held there, which keeps the stream order. Media responses for the owner pass one more
-register after the sequencer, and the confirmation's class and byte compares are registered, so a
-confirmation takes one cycle more than the fetch.
+queue while a read is held there, which keeps the stream order. A write leaves the queue in the cycle after
+the owner takes it, which is always the table's write slot, so the head's clock gates are enabled from a flop
+rather than from the fingerprint compare. Its credit is still returned in the cycle of the take, because the
+top cannot send into the freed place before the cycle after the pulse. A read or configuration request right
+behind a write therefore starts one cycle later than the queue alone would allow. Media responses for the
+owner pass one more register after the sequencer, and the confirmation's class and byte compares are
+registered, so a confirmation takes one cycle more than the fetch.
 
 Deduplication
 -------------

@@ -2079,6 +2079,34 @@ module cdf_tb;
     end
     rsp_ready_percent = 100;
 
+    // Reads of one mapping block at slice 0, all forwarded to slice 1 behind held returns, then updates of
+    // another block at slice 0. The home's forward queue is full, and its head leaves while the entry behind
+    // it differs from what the home's last stage holds.
+    begin
+      logic [19:0] block [2];
+      for (int b = 0; b < 2; b++) begin
+        block[b] = 20'(3150 + 40 * b);
+        while (cfg_home_map[block[b][4:0] ^ block[b][9:5] ^ block[b][14:10] ^ block[b][19:15]] != 3'd0) begin
+          block[b]++;
+        end
+      end
+      for (int i = 0; i < 20; i++) begin
+        seq = write_pool(40'(32 * block[0] + i), owned[1][i % 14]);
+      end
+      wait_idle();
+      rsp_ready_percent = 0;
+      for (int i = 0; i < 20; i++) begin
+        seq = read_line(40'(32 * block[0] + i));
+      end
+      repeat (100) @(posedge clk);
+      for (int i = 0; i < 8; i++) begin
+        seq = write_pool(40'(32 * block[1] + i), owned[2][i]);
+      end
+      repeat (300) @(posedge clk);
+      rsp_ready_percent = 100;
+      wait_idle();
+    end
+
     // Whole cold mapping blocks rewritten before their fills arrive, so every fill beat owes releases
     for (int i = 0; i < 96; i++) begin
       seq = write_pool(40'(3200 * 32 + i / 16 * 32 + i % 16), random_lines[(3 * i) % random_lines.size()]);

@@ -6,6 +6,7 @@ module cdf_compressor
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         hold,
+  input  logic         in_offer,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [511:0] in_line,
@@ -102,12 +103,15 @@ module cdf_compressor
     end
   end
 
+  // S1 loads an offered line while it is free, whether or not the line is taken, so its clock gates do not
+  // wait for the owner's ready. Only s1_valid follows the take. A held S2 still reads the S1 bank, so the
+  // bank loads only without hold.
   cdf_load_register #(
     .WIDTH(1501)
   ) u_s1 (
     .clk    (clk),
     .scan_en(scan_en),
-    .load   (!hold && in_valid),
+    .load   (!hold && !s1_valid && in_offer),
     .d      ({in_line, diff2_bits, diff4_bits, diff8_bits, borrow_bits}),
     .q      ({s1_line, s1_diff2_bits, s1_diff4_bits, s1_diff8_bits, s1_borrow_bits})
   );

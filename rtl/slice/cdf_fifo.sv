@@ -1,7 +1,8 @@
 // Small first-in first-out queue of flops with the head held in its own register.
 module cdf_fifo #(
   parameter int WIDTH = 32,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter bit LATE_POP = 1'b0     // head loads through a hold mux, for a pop that arrives late
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -76,13 +77,27 @@ module cdf_fifo #(
       );
     end
 
+    logic             head_gate;
+    logic [WIDTH-1:0] head_next;
+
+    // With a late pop the head's clock gate opens for any push or queued entry, and the pop only selects
+    // between the new entry and the held one. A pop that empties the queue leaves the old head in place,
+    // which no consumer reads while the queue is empty.
+    if (LATE_POP) begin : g_hold
+      assign head_gate = push || !behind_empty;
+      assign head_next = head_load ? (behind_empty ? push_data : behind[read_ptr]) : head_data;
+    end else begin : g_load
+      assign head_gate = head_load;
+      assign head_next = behind_empty ? push_data : behind[read_ptr];
+    end
+
     cdf_load_register #(
       .WIDTH(WIDTH)
     ) u_head (
       .clk    (clk),
       .scan_en(scan_en),
-      .load   (head_load),
-      .d      (behind_empty ? push_data : behind[read_ptr]),
+      .load   (head_gate),
+      .d      (head_next),
       .q      (head_data)
     );
   end else begin : g_plain

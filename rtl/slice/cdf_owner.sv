@@ -163,6 +163,7 @@ module cdf_owner (
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .hold     (compress_hold),
+    .in_offer (wr_valid),
     .in_valid (accept),
     .in_ready (compress_ready),
     .in_line  (wr_data),
@@ -212,12 +213,14 @@ module cdf_owner (
     slot_s2 <= slot_s1;
   end
 
+  // The free slot takes every offered write's fields, taken or not, so its clock gate does not wait for
+  // wr_ready. A slot is free while fewer than two lines are held.
   for (genvar m = 0; m < 2; m++) begin : g_meta
     logic meta_clock;
 
     cdf_clock_gate u_meta_gate (
       .clk      (clk),
-      .enable   (accept && (meta_write == 1'(m))),
+      .enable   (wr_valid && (meta_count != 2'd2) && (meta_write == 1'(m))),
       .scan_en  (scan_en),
       .gated_clk(meta_clock)
     );

@@ -690,13 +690,27 @@ module cdf_sequencer (
     .q      ({mreq_addr, mreq_tag})
   );
 
+  // The data register's clock gate opens for a staged write beat, and staged_out then selects the new beat
+  // or the held one. An enable from mreq_ready would see the port's input budget against the gate's early
+  // clock. The select is written as AND-OR so that it stays one gate per bit.
+  logic         data_gate;
+  logic         data_take_zero;
+  logic         data_take_one;
+  logic [255:0] data_next;
+
+  assign data_gate      = (staged_count != 2'd0) && staged_head[50];
+  assign data_take_zero = staged_out && !staged_head[0];
+  assign data_take_one  = staged_out && staged_head[0];
+  assign data_next      = ({256{data_take_zero}} & entry_send[0]) | ({256{data_take_one}} & entry_send[1])
+                          | ({256{!staged_out}} & mreq_data);
+
   cdf_load_register #(
     .WIDTH(256)
   ) u_data (
     .clk    (clk),
     .scan_en(scan_en),
-    .load   (staged_out && staged_head[50]),
-    .d      (staged_head[0] ? entry_send[1] : entry_send[0]),
+    .load   (data_gate),
+    .d      (data_next),
     .q      (mreq_data)
   );
 

@@ -247,6 +247,8 @@ module cdf_slice
   // queue has room, and the top's four credits keep a new request out until it has moved.
   logic                 queue_push;
   logic                 queue_pop;
+  logic                 queue_release;        // the head is done with and its credit is returned
+  logic                 write_taken;          // the owner took the head write last cycle
   logic                 queue_empty;
   logic                 queue_full;
   logic [REQUEST_W-1:0] queue_head;
@@ -284,11 +286,13 @@ module cdf_slice
 
   assign {head_opcode, head_rid, head_addr, head_home, head_crc, head_data} = queue_head;
 
+  // The credit of a write goes back in the cycle of the take, one cycle before its place is free. A request
+  // sent on it passes the top's credit register, T2, T3 and T4 before it reaches the input register.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       in_credit <= 1'b0;
     end else begin
-      in_credit <= queue_pop;
+      in_credit <= queue_release;
     end
   end
 
@@ -327,7 +331,7 @@ module cdf_slice
 
   // Every other request waits until the READs ahead of it have left the read register, to keep stream order
   assign read_hold    = (head_opcode != OP_READ) && read_valid[0];
-  assign head_ready   = (dispatch_state == DISPATCH) && !queue_empty && !read_hold;
+  assign head_ready   = (dispatch_state == DISPATCH) && !queue_empty && !read_hold && !write_taken;
   assign is_write     = head_ready && (head_opcode == OP_WRITE);
   assign is_read      = head_ready && (head_opcode == OP_READ);
   assign is_cfg_write = head_ready && (head_opcode == OP_CFG_WRITE);
@@ -344,8 +348,20 @@ module cdf_slice
   assign sweep_done = (head_opcode == OP_FLUSH) ? (owner_flush_closed && meta_wb_all_done && writes_idle)
                                                 : meta_wb_all_done;
 
-  assign queue_pop = (is_write && owner_wr_ready) || read_push || is_cfg_write
-                     || ((dispatch_state == RETURN) && local_taken);
+  // A write leaves the queue in the cycle after the owner takes it, so the head's clock gates are enabled
+  // from a flop and not from the fingerprint compare behind owner_wr_ready. The owner takes no write in that
+  // cycle anyway, because it is the table's write slot.
+  assign queue_release = (is_write && owner_wr_ready) || read_push || is_cfg_write
+                         || ((dispatch_state == RETURN) && local_taken);
+  assign queue_pop     = write_taken || read_push || is_cfg_write || ((dispatch_state == RETURN) && local_taken);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      write_taken <= 1'b0;
+    end else begin
+      write_taken <= is_write && owner_wr_ready;
+    end
+  end
 
   // Status flags settle for a few cycles after the start pulse before they are trusted
   always_ff @(posedge clk) begin
@@ -660,7 +676,8 @@ module cdf_slice
 
   cdf_fifo #(
     .WIDTH(109),
-    .DEPTH(2)
+    .DEPTH(2),
+    .LATE_POP(1)
   ) u_upd_in (
     .clk      (clk),
     .rst_n    (core_rst_n),

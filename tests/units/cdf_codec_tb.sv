@@ -31,6 +31,7 @@ module cdf_codec_tb;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         hold = 1'b0;
+  logic         comp_in_offer = 1'b0;
   logic         comp_in_valid = 1'b0;
   logic         comp_in_ready;
   logic [511:0] comp_in_line = '0;
@@ -55,6 +56,7 @@ module cdf_codec_tb;
     .rst_n    (rst_n),
     .scan_en  (1'b0),
     .hold     (hold),
+    .in_offer (comp_in_offer),
     .in_valid (comp_in_valid),
     .in_ready (comp_in_ready),
     .in_line  (comp_in_line),
@@ -290,6 +292,7 @@ module cdf_codec_tb;
       @(negedge clk);
       hold          = 1'($urandom_range(1));
       comp_in_valid = 1'($urandom_range(1));
+      comp_in_offer = 1'($urandom_range(1)) || comp_in_valid;
       comp_in_line  = random_line(7);
       if (cycle > 1 && (comp_out_valid || extract_out_valid || decomp_out_valid)) begin
         errors++;
@@ -301,6 +304,7 @@ module cdf_codec_tb;
     rst_n         = 1'b1;
     hold          = 1'b0;
     comp_in_valid = 1'b0;
+    comp_in_offer = 1'b0;
 
     while (stimulus.size() > 0 || at_compressor.size() > 0 || at_extract.size() > 0 || at_decompressor.size() > 0) begin
       @(negedge clk);
@@ -321,6 +325,7 @@ module cdf_codec_tb;
         rst_n          = 1'b0;
         hold           = 1'($urandom_range(1));
         comp_in_valid  = 1'b1;
+        comp_in_offer  = 1'b1;
         dropped        = at_compressor.size() + at_extract.size() + at_decompressor.size();
         expect_comp    = '0;
         expect_extract = 1'b0;
@@ -334,6 +339,9 @@ module cdf_codec_tb;
       hold          = ($urandom_range(99) < 15);
       comp_in_valid = stimulus.size() > 0 && comp_in_ready && ($urandom_range(99) < 80);
       comp_in_line  = comp_in_valid ? stimulus[0].line : random_line(7);
+
+      // A line that is offered and not taken loads S1 but must not reach the output
+      comp_in_offer = comp_in_valid || ($urandom_range(99) < 60);
 
       // glue for the item at each unit output
       if (comp_out_valid) begin

@@ -80,6 +80,8 @@ Runs
        every owner, duplicates confirming from 300-cycle media while their first copy is released, whole cold
        mapping blocks rewritten before their fills arrive, 96 reads waiting for fills, slot reuse at every
        home with media 30% and 10% ready, and 300-cycle host response stalls over reads of every owner.
+       Two steps aim at one slice: 20 forwards from slice 0 to slice 1 held behind stalled responses while
+       updates pass slice 0, and reads owned by slice 3 interleaved with writes homed at slice 3.
      - Way choice read from the mapping entries (first invalid way, then two new lines of a full set in
        different ways), every counter exact on every slice, media image exact when the flush completes, the
        host port and media response port closed for two edges after their reset ends.

@@ -225,7 +225,7 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - 279,406
    * - :doc:`slice-b7`
-     - slice (current RTL)
+     - slice (RTL before rt4)
      - detailed placement
      - -11.9
      - -101
@@ -234,7 +234,7 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - 22,889
    * - :doc:`slice-b7`
-     - slice (current RTL)
+     - slice (RTL before rt4)
      - clock tree with repair
      - -173.8
      - -11,288
@@ -261,7 +261,7 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 57,654 after iteration 0
      - \-
    * - :doc:`slice-b7`
-     - slice (current RTL)
+     - slice (RTL before rt4)
      - global route
      - -140.4
      - -58,115
@@ -287,3 +287,39 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - 21,541 at 90% of iteration 0
      - \-
+   * - :doc:`slice-rt4`
+     - slice (gate enables off the owner's ready)
+     - detailed placement
+     - -82.0
+     - -35,308
+     - \-
+     - \-
+     - \-
+     - 22,929
+   * - :doc:`slice-rt4`
+     - slice (gate enables off the owner's ready)
+     - clock tree with repair
+     - -14.3
+     - -115
+     - +15.0 (the margin)
+     - \-
+     - \-
+     - 24,580
+   * - :doc:`slice-rt4`
+     - slice (rt5, media header select, not kept)
+     - detailed placement
+     - -72.1
+     - -6,138
+     - \-
+     - \-
+     - \-
+     - 22,801
+   * - :doc:`slice-rt4`
+     - slice (rt5, media header select, not kept)
+     - clock tree with repair
+     - -21.5
+     - -771
+     - +15.0 (the margin)
+     - \-
+     - \-
+     - 24,446

@@ -2107,6 +2107,27 @@ module cdf_tb;
       wait_idle();
     end
 
+    // Reads of lines owned by slice 3 between writes homed at slice 3, so that the slice sends a read
+    // return and a write completion in consecutive cycles into an empty return queue of the top
+    begin
+      logic [19:0] block;
+      block = 20'd3250;
+      while (cfg_home_map[block[4:0] ^ block[9:5] ^ block[14:10] ^ block[19:15]] != 3'd3) begin
+        block++;
+      end
+      for (int i = 0; i < 12; i++) begin
+        seq = write_pool(40'(3300 * 32 + 33 * i), owned[3][i]);
+      end
+      wait_idle();
+      for (int round = 0; round < 4; round++) begin
+        for (int i = 0; i < 12; i++) begin
+          seq = read_line(40'(3300 * 32 + 33 * i));
+          seq = write_pool(40'(32 * block + i), owned[(round + i) % num_slices][13]);
+        end
+        wait_idle();
+      end
+    end
+
     // Whole cold mapping blocks rewritten before their fills arrive, so every fill beat owes releases
     for (int i = 0; i < 96; i++) begin
       seq = write_pool(40'(3200 * 32 + i / 16 * 32 + i % 16), random_lines[(3 * i) % random_lines.size()]);

@@ -9,25 +9,25 @@ top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 
 ![The six-slice top after its scripted clock tree (runs/top-cts-b6.rst)](doc/images/cdf_top_b6_cts.png)
 
-The design is **not signed off**. The slice's current RTL places inside the timing goal and has been
-through its clock tree, and the b6 slice (the RTL before the last timing changes) has been through global
-routing with no overflow, and its detailed routing was stopped after a first iteration with 57,654
-violations. The top is placed and has a scripted clock tree, which
-misses its insertion and skew limits. Neither level has GDS or a full sign-off run yet. All eleven bench runs
-pass on both levels, with coverage over its bar. The slice is over its size bar, the clock-gate enables miss
-setup after the tree, and the throughput goals are missed. The open items are listed below and in
+The design is **not signed off**. The slice's current RTL (rt4) misses setup by 14.3 ps after its clock
+tree and repair. Its placement came out at -82.0 ps before repair, outside the placement goal, from a buffer
+tree that the placement left weak. The b6 slice (an older RTL) has been through global routing with no
+overflow, and its detailed routing was stopped after a first iteration with 57,654 violations. The top is
+placed and has a scripted clock tree, which misses its insertion and skew limits. Neither level has GDS or a
+full sign-off run yet. All eleven bench runs pass on both levels, with coverage over its bar. The slice is
+over its size bar, and the throughput goals are missed. The open items are listed below and in
 `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice setup after placement (slow corner) | no worse than -45 ps | -11.9 ps (b7 and rt3, current RTL); -24.6 ps (b6) | runs/slice-b7.rst, runs/slice-b6.rst |
-| Slice setup after the tree and repair | 0.909 ns | WNS -173.8 ps, TNS -11.3 ns, 9,728 hold buffers (b7); -168.0 ps, -164.3 ns (b6) | runs/slice-b7.rst, runs/slice-b6.rst |
+| Slice setup after placement (slow corner) | no worse than -45 ps | -82.0 ps (rt4, current RTL, from the packer's `current_class` buffer tree); -11.9 ps (b7) | runs/slice-rt4.rst, runs/slice-b7.rst |
+| Slice setup after the tree and repair | 0.909 ns | WNS -14.3 ps, TNS -0.1 ns, 10,985 hold buffers (rt4); -173.8 ps, -11.3 ns (b7) | runs/slice-rt4.rst, runs/slice-b7.rst |
 | Slice after global route | no overflow | 0 overflow, WNS -140.4 ps, TNS -58.1 ns, fast hold +4.2 ps, slow hold -26.7 ps (b7) | runs/slice-b7.rst |
 | Top setup after placement | no worse than -45 ps | own logic: return grant into the response select -440 ps, media reset stage -67 ps, `host_rsp_ready` -12.9 ps (rt1, before repair) | runs/top-place-rt1.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
-| Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,341 synthesized, 23,983 flops (rt3) | runs/slice-rt3.rst |
+| Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,484 synthesized, 23,984 flops (rt4) | runs/slice-rt4.rst |
 | Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,833 synthesized at 6 slices | runs/top-place-rt1.rst |
 | Slice count | 6 to 8, nearest 225,000 instances | 6 | runs/slice-count.rst |
 | Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |

@@ -135,6 +135,11 @@ class Slice:
             self.open_blocks.pop(encoding.size_class, None)
             if self.alloc_next >= region_size:
                 return None
+            # Block 0 holds the allocation limit, which reads as zero in a fresh media image
+            if self.alloc_next == 0:
+                self.alloc_next = 1
+                if self.alloc_next >= region_size:
+                    return None
             block = [self.alloc_next, 0]
             self.alloc_next += 1
             self.open_blocks[encoding.size_class] = block

@@ -31,6 +31,13 @@ module cdf_packer (
   output logic [24:0]  wo_block,
   output logic [2:0]   wo_beat,
   output logic [255:0] wo_data,
+  output logic         wo_limit,
+  input  logic         limit_acked,
+
+  output logic         limit_rd_valid,
+  input  logic         limit_rd_ready,
+  input  logic         limit_rsp_valid,
+  input  logic [24:0]  limit_rsp_value,
 
   input  logic         flush_start,
   output logic         flush_closed,
@@ -83,7 +90,8 @@ module cdf_packer (
     CLOSE_BEAT,
     PLACE_FIRST,
     PLACE_SECOND,
-    NOSPACE
+    NOSPACE,
+    LIMIT_BEAT
   } state_t;
 
   state_t      state;
@@ -138,6 +146,44 @@ module cdf_packer (
     end
   end
 
+  // ALLOCATION LIMIT
+  // Block 0 of the region holds the limit in beat 0, bits [24:0]. No block at or above the limit has been
+  // used, so after a reset the allocation resumes there. The limit is moved in steps of 128 blocks, at
+  // least one step ahead of the counter, and a block is allocated only below a limit that media has taken.
+  typedef enum logic [1:0] {
+    LIMIT_UNKNOWN,
+    LIMIT_ASK,
+    LIMIT_READ,
+    LIMIT_KNOWN
+  } limit_state_t;
+
+  limit_state_t limit_state;
+  logic [24:0]  limit;
+  logic [24:0]  limit_target;
+  logic         limit_pending;       // written, not yet acknowledged
+  logic         limit_room;
+  logic         limit_low;
+  logic [18:0]  limit_step;
+  logic [24:0]  limit_next;
+  logic [24:0]  limit_resume;
+
+  assign limit_step   = {1'b0, alloc_next[24:7]} + 19'd2;
+  assign limit_next   = limit_step[18] ? '1 : {limit_step[17:0], 7'd0};
+  assign limit_resume = (limit_rsp_value == 25'd0) ? 25'd1 : limit_rsp_value;
+
+  // Both flags lag the counter by a cycle, which only delays a decision: the counter and the limit move only
+  // in cycles after which the packer is not in IDLE or the flag is still clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_room <= 1'b0;
+      limit_low <= 1'b0;
+    end else begin
+      limit_room <= (limit_state == LIMIT_KNOWN) && (alloc_next < limit);
+      limit_low <= (limit_state == LIMIT_KNOWN) && !limit_pending && (limit < region_size)
+                   && ({1'b0, limit[24:7]} < limit_step);
+    end
+  end
+
   // LINE DECISION
   logic [8:0]  line_fill;
   logic        line_fits;
@@ -184,6 +230,7 @@ module cdf_packer (
 
   // HANDSHAKES
   logic idle_fetch;
+  logic idle_limit;
   logic idle_flush;
   logic idle_line;
   logic idle_allocate;
@@ -192,9 +239,10 @@ module cdf_packer (
 
   always_comb begin
     idle_fetch = (state == IDLE) && fetch_valid;
-    idle_flush = (state == IDLE) && !fetch_valid && (|flush_open);
-    idle_line = (state == IDLE) && !fetch_valid && !(|flush_open) && line_valid;
-    idle_allocate = idle_line && !class_open[line_class] && !region_full;
+    idle_limit = (state == IDLE) && !fetch_valid && limit_low;
+    idle_flush = (state == IDLE) && !fetch_valid && !limit_low && (|flush_open);
+    idle_line = (state == IDLE) && !fetch_valid && !limit_low && !(|flush_open) && line_valid;
+    idle_allocate = idle_line && !class_open[line_class] && !region_full && limit_room;
     place_commit = done_valid && done_ready && !done_nospace;
     beat_taken = (state == CLOSE_BEAT) && wo_ready;
   end
@@ -222,11 +270,12 @@ module cdf_packer (
   // The beats after the last filled entry hold stale rows of an earlier block, so they leave as zero
   logic beat_used;
 
-  assign wo_valid = (state == CLOSE_BEAT);
-  assign wo_block = class_block[current_class];
+  assign wo_valid = (state == CLOSE_BEAT) || (state == LIMIT_BEAT);
+  assign wo_limit = (state == LIMIT_BEAT);
+  assign wo_block = wo_limit ? 25'd0 : class_block[current_class];
   assign wo_beat = beat;
   assign beat_used = (beat <= close_last);
-  assign wo_data = buffer_rdata & {256{beat_used}};
+  assign wo_data = wo_limit ? {231'd0, limit_target & {25{beat == 3'd0}}} : (buffer_rdata & {256{beat_used}});
 
   // BUFFER PORT
   always_comb begin
@@ -283,6 +332,8 @@ module cdf_packer (
         IDLE: begin
           if (idle_fetch) begin
             state <= fetch_open ? FETCH_LOW : FETCH_CLOSED;
+          end else if (idle_limit) begin
+            state <= LIMIT_BEAT;
           end else if (idle_flush) begin
             state <= CLOSE_TAIL;
           end else if (idle_line) begin
@@ -292,7 +343,7 @@ module cdf_packer (
               state <= NOSPACE;
             end else if (class_open[line_class]) begin
               state <= CLOSE_TAIL;
-            end else begin
+            end else if (limit_room) begin
               state <= PLACE_FIRST;
               class_open[line_class] <= 1'b1;
               alloc_next <= alloc_next + 25'd1;
@@ -326,6 +377,11 @@ module cdf_packer (
             class_open[current_class] <= 1'b0;
           end
         end
+        LIMIT_BEAT: begin
+          if (wo_ready && (beat == 3'd7)) begin
+            state <= IDLE;
+          end
+        end
         PLACE_FIRST: begin
           if (current_entries == 2'd2) begin
             state <= PLACE_SECOND;
@@ -339,15 +395,69 @@ module cdf_packer (
           end
         end
       endcase
+      if (limit_rsp_valid && (limit_state == LIMIT_READ)) begin
+        alloc_next <= limit_resume;
+      end
+    end
+  end
+
+  // LIMIT RECORD
+  // The record is read when the first line after a reset needs a block, because the region base is
+  // programmed only after the reset.
+  assign limit_rd_valid = (limit_state == LIMIT_ASK);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_state <= LIMIT_UNKNOWN;
+      limit_pending <= 1'b0;
+    end else begin
+      case (limit_state)
+        LIMIT_UNKNOWN: begin
+          if (idle_line && !class_open[line_class] && !region_full) begin
+            limit_state <= LIMIT_ASK;
+          end
+        end
+        LIMIT_ASK: begin
+          if (limit_rd_ready) begin
+            limit_state <= LIMIT_READ;
+          end
+        end
+        LIMIT_READ: begin
+          if (limit_rsp_valid) begin
+            limit_state <= LIMIT_KNOWN;
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (idle_limit) begin
+        limit_pending <= 1'b1;
+      end else if (limit_acked) begin
+        limit_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((limit_state == LIMIT_READ) && limit_rsp_valid) begin
+      limit <= limit_rsp_value;
+    end else if (limit_acked && limit_pending) begin
+      limit <= limit_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (idle_limit) begin
+      limit_target <= limit_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= '0;
-    end else if ((state == CLOSE_TAIL) || (state == CLOSE_FIRST)) begin
+    end else if ((state == CLOSE_TAIL) || (state == CLOSE_FIRST) || idle_limit) begin
       beat <= '0;
-    end else if (beat_taken) begin
+    end else if (beat_taken || ((state == LIMIT_BEAT) && wo_ready)) begin
       beat <= beat + 3'd1;
     end
   end

@@ -11,6 +11,12 @@ module cdf_sequencer (
   input  logic [24:0]  wo_block,
   input  logic [2:0]   wo_beat,
   input  logic [255:0] wo_data,
+  input  logic         wo_limit,
+  output logic         limit_acked,
+
+  input  logic         limit_rd_valid,
+  output logic         limit_rd_ready,
+  output logic         limit_rsp_valid,
 
   input  logic         rd_valid,
   output logic         rd_ready,
@@ -59,16 +65,22 @@ module cdf_sequencer (
   output logic         stat_replay
 );
 
-  // Read index: owner read ids 0..3, then fill slots 0..15
-  localparam int READS = 20;
+  // Read index: owner read ids 0..3, fill slots 0..15, then the limit record
+  localparam int READS = 21;
+  localparam logic [4:0] LIMIT_INDEX = 5'd20;
+  localparam logic [4:0] LIMIT_TAG = 5'd6;
 
   function automatic logic [4:0] read_tag(logic [4:0] index);
+    if (index == LIMIT_INDEX) begin
+      return LIMIT_TAG;
+    end
     return (index < 5'd4) ? index + 5'd2 : index + 5'd12;
   endfunction
 
   // WRITE-OUT BUFFER STATE
   logic [1:0]   entry_busy;
   logic [1:0]   entry_meta;                  // holds a metadata write-back
+  logic [1:0]   entry_limit;                 // holds the allocation limit record
   logic [1:0]   entry_loaded;                // all eight beats in
   logic [1:0]   entry_pushed;                // entered the issue log
   logic [1:0]   entry_acked;
@@ -126,6 +138,7 @@ module cdf_sequencer (
   logic [4:0] fill_index;
   logic [3:0] request;
   logic [3:0] grant;
+  logic       grant_limit;
   logic [1:0] turn;
 
   assign free_any   = !(entry_busy[0] && entry_busy[1]);
@@ -145,9 +158,12 @@ module cdf_sequencer (
   assign request[2] = rd_valid && !read_busy[rd_index];
   assign request[3] = fill_valid && !read_busy[fill_index];
 
+  // The limit read is asked for only while the packer waits for it after a reset, so it goes first
+  assign grant_limit = stage1_open && limit_rd_valid && !read_busy[LIMIT_INDEX];
+
   always_comb begin
     grant = '0;
-    if (stage1_open) begin
+    if (stage1_open && !grant_limit) begin
       for (int k = 3; k >= 0; k--) begin
         if (request[2'(turn + 2'(k))]) begin
           grant = 4'b0001 << (turn + 2'(k));
@@ -160,6 +176,7 @@ module cdf_sequencer (
   assign wb_ready   = wb_active && !wo_loading;
   assign rd_ready   = grant[2];
   assign fill_ready = grant[3];
+  assign limit_rd_ready = grant_limit;
 
   // BEAT LOADING
   logic wo_fire;
@@ -261,10 +278,13 @@ module cdf_sequencer (
 
   always_comb begin
     next_write = grant[0] || grant[1];
-    next_base  = grant[0] || grant[2];
+    next_base  = grant[0] || grant[2] || grant_limit;
     next_index = {4'd0, free_entry};
     next_addr  = wb_addr;
-    if (grant[0]) begin
+    if (grant_limit) begin
+      next_index = LIMIT_INDEX;
+      next_addr  = 40'd0;
+    end else if (grant[0]) begin
       next_addr = {15'd0, wo_block};
     end else if (grant[2]) begin
       next_index = rd_index;
@@ -278,7 +298,7 @@ module cdf_sequencer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
-    end else if (|grant) begin
+    end else if ((|grant) || grant_limit) begin
       stage1_valid <= 1'b1;
     end else if (stage1_move) begin
       stage1_valid <= 1'b0;
@@ -286,7 +306,7 @@ module cdf_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    if (|grant) begin
+    if ((|grant) || grant_limit) begin
       stage1_write <= next_write;
       stage1_base <= next_base;
       stage1_index <= next_index;
@@ -298,7 +318,7 @@ module cdf_sequencer (
   ) u_stage1_addr (
     .clk    (clk),
     .scan_en(scan_en),
-    .load   (|grant),
+    .load   ((|grant) || grant_limit),
     .d      (next_addr),
     .q      (stage1_addr)
   );
@@ -344,6 +364,7 @@ module cdf_sequencer (
   end
 
   assign wb_acked      = |(ack_now & entry_meta);
+  assign limit_acked   = |(ack_now & entry_limit);
   assign wb_acked_addr = entry_addr[mack_id[0]];
   assign writes_idle   = !(|entry_busy);
 
@@ -378,6 +399,7 @@ module cdf_sequencer (
       if (!rst_n) begin
         entry_busy[e] <= 1'b0;
         entry_meta[e] <= 1'b0;
+        entry_limit[e] <= 1'b0;
         entry_loaded[e] <= 1'b0;
         entry_pushed[e] <= 1'b0;
         entry_acked[e] <= 1'b0;
@@ -385,6 +407,7 @@ module cdf_sequencer (
         if ((grant[0] || grant[1]) && (free_entry == 1'(e))) begin
           entry_busy[e] <= 1'b1;
           entry_meta[e] <= grant[1];
+          entry_limit[e] <= grant[0] && wo_limit;
           entry_loaded[e] <= 1'b0;
           entry_pushed[e] <= 1'b0;
           entry_acked[e] <= 1'b0;
@@ -431,10 +454,13 @@ module cdf_sequencer (
   logic [2:0] resp_beat;
 
   assign resp_id    = mrsp_tag[4:0];
+  logic       resp_limit;
+
   assign resp_owner = (resp_id >= 5'd2) && (resp_id <= 5'd5);
   assign resp_fill  = resp_id[4];
-  assign resp_index = resp_fill ? {1'b0, resp_id[3:0]} + 5'd4 : resp_id - 5'd2;
-  assign resp_live  = mrsp_valid && (resp_owner || resp_fill) && read_busy[resp_index];
+  assign resp_limit = (resp_id == LIMIT_TAG);
+  assign resp_index = resp_fill ? {1'b0, resp_id[3:0]} + 5'd4 : (resp_limit ? LIMIT_INDEX : resp_id - 5'd2);
+  assign resp_live  = mrsp_valid && (resp_owner || resp_fill || resp_limit) && read_busy[resp_index];
   assign resp_done  = resp_live && mrsp_last;
   assign resp_beat  = read_beat[resp_index];
 
@@ -443,6 +469,8 @@ module cdf_sequencer (
   assign rd_rsp_beat  = resp_beat;
   assign rd_rsp_data  = mrsp_data;
 
+  assign limit_rsp_valid = resp_live && resp_limit && (resp_beat == 3'd0);
+
   // READ STATE UPDATE
   for (genvar r = 0; r < READS; r++) begin : g_read
     logic pushed_here;
@@ -450,7 +478,8 @@ module cdf_sequencer (
     logic answered_here;
 
     assign pushed_here   = stage2_push && !stage2_write && (stage2_index == 5'(r));
-    assign granted_here  = (grant[2] && (rd_index == 5'(r))) || (grant[3] && (fill_index == 5'(r)));
+    assign granted_here  = (grant[2] && (rd_index == 5'(r))) || (grant[3] && (fill_index == 5'(r)))
+                           || (grant_limit && (LIMIT_INDEX == 5'(r)));
     assign answered_here = resp_live && (resp_index == 5'(r));
 
     always_ff @(posedge clk) begin

@@ -227,6 +227,12 @@ module cdf_slice
   logic [3:0]   fill_rsp_slot;
   logic [2:0]   fill_rsp_beat;
   logic [255:0] fill_rsp_data;
+  logic         owner_wo_limit;
+  logic         limit_acked;
+  logic         limit_rd_valid;
+  logic         limit_rd_ready;
+  logic         limit_rsp_valid;
+  logic         limit_rsp_valid_q;
   logic         wb_valid;
   logic         wb_ready;
   logic [39:0]  wb_addr;
@@ -774,6 +780,12 @@ module cdf_slice
     .wo_block     (owner_wo_block),
     .wo_beat      (owner_wo_beat),
     .wo_data      (owner_wo_data),
+    .wo_limit     (owner_wo_limit),
+    .limit_acked  (limit_acked),
+    .limit_rd_valid(limit_rd_valid),
+    .limit_rd_ready(limit_rd_ready),
+    .limit_rsp_valid(limit_rsp_valid_q),
+    .limit_rsp_value(owner_rd_rsp_data[24:0]),
     .rd_valid     (owner_rd_valid),
     .rd_ready     (owner_rd_ready),
     .rd_block     (owner_rd_block),
@@ -863,6 +875,11 @@ module cdf_slice
     .wo_block      (owner_wo_block),
     .wo_beat       (owner_wo_beat),
     .wo_data       (owner_wo_data),
+    .wo_limit      (owner_wo_limit),
+    .limit_acked   (limit_acked),
+    .limit_rd_valid(limit_rd_valid),
+    .limit_rd_ready(limit_rd_ready),
+    .limit_rsp_valid(limit_rsp_valid),
     .rd_valid      (owner_rd_valid),
     .rd_ready      (owner_rd_ready),
     .rd_block      (owner_rd_block),
@@ -912,8 +929,10 @@ module cdf_slice
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       owner_rd_rsp_valid <= 1'b0;
+      limit_rsp_valid_q <= 1'b0;
     end else begin
       owner_rd_rsp_valid <= media_rsp_valid;
+      limit_rsp_valid_q <= limit_rsp_valid;
     end
   end
 

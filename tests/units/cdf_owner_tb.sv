@@ -53,6 +53,12 @@ module cdf_owner_tb;
   logic [24:0]  wo_block;
   logic [2:0]   wo_beat;
   logic [255:0] wo_data;
+  logic         wo_limit;
+  logic         limit_acked;
+  logic         limit_rd_valid;
+  logic         limit_rd_ready;
+  logic         limit_rsp_valid;
+  logic [24:0]  limit_rsp_value;
   logic         rd_valid;
   logic         rd_ready;
   logic [24:0]  rd_block;
@@ -112,6 +118,12 @@ module cdf_owner_tb;
     .wo_block     (wo_block),
     .wo_beat      (wo_beat),
     .wo_data      (wo_data),
+    .wo_limit     (wo_limit),
+    .limit_acked  (limit_acked),
+    .limit_rd_valid(limit_rd_valid),
+    .limit_rd_ready(limit_rd_ready),
+    .limit_rsp_valid(limit_rsp_valid),
+    .limit_rsp_value(limit_rsp_value),
     .rd_valid     (rd_valid),
     .rd_ready     (rd_ready),
     .rd_block     (rd_block),
@@ -329,7 +341,7 @@ module cdf_owner_tb;
   bit           class_open  [8];
   int           class_block [8];
   int           class_fill  [8];
-  int           alloc_model = 0;
+  int           alloc_model = 1;       // block 0 holds the allocation limit
 
   localparam int MAX_BLOCKS = 2048;
 
@@ -622,6 +634,79 @@ module cdf_owner_tb;
   logic [24:0]  wo_current;
   logic [2047:0] wo_collect;
 
+  // ALLOCATION LIMIT MODEL
+  // The record in block 0 is durable from its last beat, and the acknowledge follows after a delay
+  int           limit_durable = 0;
+  int           limit_written = 0;
+  int           limit_ack_wait [$];
+  int           limit_ack_value [$];
+  int           limit_read_wait = -1;
+  int           limit_ack_delay = 30;
+  int           limit_reads = 0;
+  int           limit_writes = 0;
+  int           limit_waits = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      limit_acked <= 1'b0;
+      limit_rd_ready <= 1'b0;
+      limit_rsp_valid <= 1'b0;
+      limit_ack_wait.delete();
+      limit_ack_value.delete();
+      limit_read_wait = -1;
+    end else begin
+      if (wo_valid && wo_ready && wo_limit) begin
+        if (wo_block != 25'd0) begin
+          fail($sformatf("limit record written to block %0d", wo_block));
+        end
+        if (wo_beat == 3'd0) begin
+          limit_written = int'(wo_data[24:0]);
+          if ((limit_written % 128 != 0) || (limit_written <= limit_durable) || (wo_data[255:25] != '0)) begin
+            fail($sformatf("limit record %h after limit %0d", wo_data, limit_durable));
+          end
+        end else if (wo_data != '0) begin
+          fail($sformatf("limit record beat %0d not zero", wo_beat));
+        end
+        if (wo_beat == 3'd7) begin
+          limit_ack_wait.push_back(limit_ack_delay + int'($urandom % 20));
+          limit_ack_value.push_back(limit_written);
+          limit_writes++;
+        end
+      end
+      limit_acked <= 1'b0;
+      if (limit_ack_wait.size() > 0) begin
+        if (limit_ack_wait[0] == 0) begin
+          limit_acked <= 1'b1;
+          limit_durable = limit_ack_value.pop_front();
+          void'(limit_ack_wait.pop_front());
+        end else begin
+          limit_ack_wait[0]--;
+        end
+      end
+
+      limit_rsp_valid <= 1'b0;
+      if (limit_rd_valid && limit_rd_ready) begin
+        limit_read_wait = media_delay + int'($urandom % 8);
+        limit_reads++;
+      end else if (limit_read_wait == 0) begin
+        limit_rsp_valid <= 1'b1;
+        limit_rsp_value <= 25'(limit_durable);
+        limit_read_wait = -1;
+      end else if (limit_read_wait > 0) begin
+        limit_read_wait--;
+      end
+      limit_rd_ready <= ($urandom % 100) < 50;
+
+      if (dut.u_packer.idle_allocate && (int'(alloc_next) >= limit_durable)) begin
+        fail($sformatf("block %0d allocated with the limit at %0d", alloc_next, limit_durable));
+      end
+      if ((dut.u_packer.state == 0) && dut.u_packer.idle_line && !dut.u_packer.class_open[dut.u_packer.line_class]
+          && !dut.u_packer.region_full && !dut.u_packer.limit_room) begin
+        limit_waits++;
+      end
+    end
+  end
+
   int           media_block [$];
   int           media_id [$];
   int           media_wait [$];
@@ -661,8 +746,10 @@ module cdf_owner_tb;
         end
         wo_collect[256*wo_beat +: 256] = wo_data;
         if (wo_beat == 3'd7) begin
-          media[int'(wo_block)] = wo_collect;
-          media_written[int'(wo_block)] = 1'b1;
+          if (!wo_limit) begin
+            media[int'(wo_block)] = wo_collect;
+            media_written[int'(wo_block)] = 1'b1;
+          end
           wo_expect_beat = 0;
         end else begin
           wo_expect_beat++;
@@ -802,7 +889,8 @@ module cdf_owner_tb;
     while (quiet < 40) begin
       @(posedge clk);
       if ((write_queue.size() == 0) && (read_queue_ptr.size() == 0) && (rel_queue_set.size() == 0) && !write_active
-          && !read_active && !rel_active && (outstanding == 0) && (media_block.size() == 0)) begin
+          && !read_active && !rel_active && (outstanding == 0) && (media_block.size() == 0)
+          && (limit_ack_wait.size() == 0)) begin
         quiet++;
       end else begin
         quiet = 0;
@@ -1108,9 +1196,57 @@ module cdf_owner_tb;
     end
     check_counts("region full");
 
+    // core reset: the table and open blocks are lost, and allocation resumes at the durable limit
+    region_size = 25'd100000;
+    wait_idle();
+    original = limit_durable;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    for (int set = 0; set < 256; set++) begin
+      for (int w = 0; w < 4; w++) begin
+        way_valid[set][w] = 1'b0;
+      end
+    end
+    replace_next = 0;
+    for (int c = 0; c < 8; c++) begin
+      class_open[c] = 1'b0;
+    end
+    alloc_model = original;
+    seen_stored = 0;
+    seen_dedup = 0;
+    seen_mismatch = 0;
+    seen_release = 0;
+    seen_rel_zero = 0;
+    seen_stale = 0;
+    expect_stored = 0;
+    expect_dedup = 0;
+    expect_mismatch = 0;
+    expect_release = 0;
+    expect_rel_zero = 0;
+    expect_stale = 0;
+    limit_ack_delay = 200;
+    for (int c = 0; c < 8; c++) begin
+      n = new_line(make_line(c));
+      write_queue.push_back(n);
+      write_again(n);
+    end
+    wait_idle();
+    if (int'(alloc_next) != original + 8) begin
+      fail($sformatf("after the reset alloc_next is %0d, expected %0d above the limit read", alloc_next, original));
+    end
+    check_counts("core reset");
+
     if (window_waits == 0) begin
       fail("no fetch waited for a window");
     end
+    if ((limit_reads != 2) || (limit_writes < 3) || (limit_waits == 0)) begin
+      fail($sformatf("limit reads %0d, writes %0d, cycles waiting for the limit %0d", limit_reads, limit_writes,
+                     limit_waits));
+    end
+    $display("limit reads %0d, writes %0d, cycles waiting for the limit %0d, last limit %0d", limit_reads,
+             limit_writes, limit_waits, limit_durable);
 
     $display("reads of open blocks %0d, of closed blocks %0d, media reads %0d %0d %0d %0d, NOSPACE %0d",
              reads_open, reads_closed, media_reads[0], media_reads[1], media_reads[2], media_reads[3], nospace_count);

@@ -138,10 +138,11 @@ Second review
      - After a core reset or power cycle the allocation counter of a slice starts again at the first block of
        its region, so a new line overwrites flushed data that a mapping in media still points to.
      - high
-     - None yet. The counter is in flops and restarts at zero. The intended fix keeps an allocation limit in a
-       reserved media block, written before any block below it is used, and allocates from it after reset.
-       Listed as open.
-     - open item ``allocation_after_reset``
+     - Block 0 of each region holds an allocation limit record. A block is allocated only below a limit
+       whose record write media has accepted, the limit moves 128 blocks at a time and at least one step
+       ahead, and after a core reset the slice reads the record and resumes at it. Data blocks start at 1.
+     - owner unit bench (every allocation against the accepted limit, resume after a core reset), pipeline
+       model (allocation limit invariant and its bad case), bench test pending
    * - 17
      - A host that keeps rewriting the same addresses with unique data uses up its region, and no freed block
        is ever reused.

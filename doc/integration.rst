@@ -31,7 +31,8 @@ transfer while the logic behind it is in reset.
      - Resets the top and every slice. The media side of each FIFO first finishes a write burst already started
        on its port, and drops the responses still owed for reads issued before the reset (counted by a media
        side counter that the core reset does not clear). Then both pointers restart together. Open blocks,
-       the metadata cache and outstanding media requests are lost, so a flush should come first.
+       the metadata cache and outstanding media requests are lost, so a flush should come first. Each
+       slice resumes its allocation at the limit record in block 0 of its region.
    * - ``media_rst_n``
      - 4 cycles of ``media_clk`` and 4 cycles of ``clk``, with both clocks running
      - Empties the four FIFOs on both sides. Every slice sends its outstanding media requests again in their
@@ -67,9 +68,11 @@ Configuration
 
 Before the first write the host programs ``META_BASE``, ``REGION_BASE[s]`` and ``REGION_SIZE[s]`` for every
 slice, with regions that do not overlap each other or the mapping table. The mapping table of a 46-bit address
-space holds 2^35 blocks. After a core reset every register is back at its reset value and must be programmed
-again. Note that a slice then allocates from the start of its region again (an open item of the
-specification), so the host must move ``REGION_BASE`` past the blocks used before the reset.
+space holds 2^35 blocks. A region of ``REGION_SIZE[s]`` blocks holds ``REGION_SIZE[s] - 1`` data blocks,
+because its first block is the slice's allocation limit record. After a core reset every register is back at
+its reset value and must be programmed again, with the same regions, before the first write. Each slice then
+reads its record and allocates above every block used before the reset. A region is moved only while its
+slice has no open block, for example after a FLUSH with no write after it.
 
 Test
 ----

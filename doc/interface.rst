@@ -129,12 +129,13 @@ more answers ERROR with no effect.
      - ``REGION_BASE[s]``
      - RW
      - 0
-     - [39:0] first media block of slice s's data region
+     - [39:0] first media block of slice s's region, which holds its allocation limit record; a write
+       makes the slice read the record again before its next allocation
    * - 0x0380 + 8s
      - ``REGION_SIZE[s]``
      - RW
      - 0
-     - [24:0] data blocks in slice s's region
+     - [24:0] blocks in slice s's region, the limit record included
    * - 0x1000 + 0x100s + 8k
      - slice s status k
      - RO
@@ -170,7 +171,8 @@ Slice status registers (32-bit counters in [31:0], cleared by the core reset):
      - releases for an entry that no longer held that location
    * - 6
      - ``ALLOC_NEXT``
-     - next block index to allocate ([24:0])
+     - next block index to allocate ([24:0]); zero until the limit record has been read after a core
+       reset or a write of ``REGION_BASE[s]``
    * - 7
      - ``MEDIA_REPLAYS``
      - media resets after which the slice sent its outstanding requests again
@@ -185,7 +187,10 @@ A mapping block in media holds 32 entries of 64 bits, entry j at bytes 8j to 8j+
 holds the state in [63:62] (0 unwritten, 1 zero line, 2 stored), the owner slice in [61:59], the media pointer
 in [58:23] (block index [58:34], byte offset [33:26], size class [25:23]), and the owner's fingerprint set in
 [22:15] and way in [14:13]. Mapping block m is at media block ``META_BASE + m``, and data block b of slice s at
-``REGION_BASE[s] + b``. A block that was never written must read as zeros.
+``REGION_BASE[s] + b``, for b from 1 to ``REGION_SIZE[s] - 1``. Block 0 of the region (``REGION_BASE[s]``)
+is the allocation limit record: bits [24:0] of beat 0 hold the limit L, below which every block that the slice
+has used lies, and all other bits are zero. A block that was never written must read as zeros. The rules for
+the record are in the specification, section Block allocation.
 
 Media ports
 -----------

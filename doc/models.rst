@@ -80,9 +80,15 @@ queue, the S1 lookup (ways and in-flight table, one lookup in the first slot of 
 in-flight table write in the cycle after S1, S3 (packing or entry to the confirmation buffer), the way
 port's write slot (insert, count write, or one half of a release read-modify-write), the confirmation buffer
 (fetch from the open block, the write-out buffer or media, then compare), the packer's tails and its queue
-of completed entries, the open-block buffer port, block close and write-out. The environment offers a line,
-a REL of a live mapping, a media answer to a confirmation read, a write-out acknowledge and one FLUSH in any
-cycle. A checker copy of every placed block tells whether a confirmation compared the right bytes.
+of completed entries, the open-block buffer port, block close and write-out, and the allocation limit. The
+environment offers a line, a REL of a live mapping, a media answer to a confirmation read, a write-out
+acknowledge, the acknowledge of a limit record write and one FLUSH in any cycle. A checker copy of every
+placed block tells whether a confirmation compared the right bytes.
+
+A run starts as after a core reset, with a limit of zero read from media. The record write that moves the
+limit past every block of the run is sent in the first cycle, and the packer may take a new block only below
+a limit whose write was acknowledged. The design moves its limit again every 128 blocks under the same rule,
+which the model does not repeat.
 
 Three lines are used: A and B share a partial fingerprint and the small class, C has the other fingerprint
 and the large class.
@@ -119,10 +125,12 @@ The properties are: no set holds two entries for one content while one of them i
 including pending inserts; every valid way's count equals the live mappings that name it; a lookup never
 happens before the previous line of its set is in the in-flight table, which is what bounds hit visibility
 at two cycles after S1; a confirmation never compares bytes other than those placed at its location; every
-line is eventually written (a liveness property, since the clock rule is always enabled).
+block handed out is below the limit in media, so a core reset at any point resumes above it; every line is
+eventually written (a liveness property, since the clock rule is always enabled).
 
 The model leaves out the compressor (the class comes with the line), the read service (which shares the
-fetch path), other sets, ``NOSPACE`` and the sequencer's media order. A buffer access reads a whole tiny
+fetch path), other sets, ``NOSPACE``, the sequencer's media order, the record read after a reset and the
+core reset itself. A buffer access reads a whole tiny
 block in one cycle. With two partial fingerprints, round-robin eviction of a referenced entry, a miss with
 every way in flight, and more than two confirmations at once cannot happen.
 
@@ -161,6 +169,8 @@ exercised at these sizes.
   close writes the tail once.
 * The slice stops dequeuing when the confirmation buffer entries in use plus the hits in S2 and S3 reach two
   (not shown).
+* A block is allocated only below a limit whose record write has been acknowledged. A line that needs a
+  block waits in S3 until then.
 
 Counterexamples
 ---------------
@@ -253,6 +263,13 @@ that the testbench should contain.
        table (32).
      - one lookup per two cycles
      - covered by the ``dedup_visible`` run
+   * - pipeline
+     - Without the limit the first line takes block 0 before the record write is acknowledged, so a core
+       reset at that point would hand the block out again (169, ``make model-fails``).
+     - allocation below an acknowledged limit
+     - ``allocation_after_reset``: on a fresh region, a core reset after the first record write of each
+       slice and again after 130 blocks, the same regions programmed, new writes and a read back of the
+       flushed lines
 
 A FLUSH that returns before its write-back is acknowledged fails the flush property after 30,857 states, which
 shows that the property is live. Every cover point of both models is reached in the runs below.
@@ -276,14 +293,19 @@ Runs
      - 52 s
      - 670 MB
    * - ``cdf_pipeline``
-     - 1,138,250
-     - 3,102,945
-     - 71 s
-     - 26 s
+     - 1,161,557
+     - 3,188,592
+     - 141 s (two threads)
+     - 20 s
      - 117 MB
 
 Check times varied between runs, from 126 s to 162 s for the message model and from 71 s to 98 s for the
-pipeline model, whose liveness pass takes about half of its time. A full ``make model`` took 4 min 24 s.
+pipeline model, whose liveness pass takes about half of its time. A full ``make model`` took 4 min 24 s. The
+pipeline model with the allocation limit was run on two threads only (``MODEL_THREADS=2``), in 2 min 43 s
+with its compile.
+
+``make model-fails`` runs each bad case under ``tests/cases/model_bad``. A case is a sed script that takes
+one rule out of a model, and the run must end on the property that its first line names.
 
 The first version of the message model, with named block locations and no symmetry reduction, passed 30
 million states without finishing. Symmetry over slices, addresses and table entries, the current-location

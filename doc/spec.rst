@@ -205,9 +205,8 @@ Slice units
   offsets are multiples of it. The partly filled 32-byte tail entry of each open block is kept in flops, so the
   open-block buffer sees whole-entry writes only, at most two per line. A line that does not fit closes the
   block. The tail is written, the eight entries are copied into a two-block write-out buffer in flops, and the
-  slot is free again. The block is then written to media. A slice allocates blocks with a counter over its
-  region (``REGION_BASE``, ``REGION_SIZE``). The counter never wraps: at the end of the region a write
-  completes with ``NOSPACE`` and changes nothing.
+  slot is free again. The block is then written to media. Blocks are allocated as described under Block
+  allocation below.
 * **Open-block buffer.** One ``fakeram7_64x256``, eight blocks of eight 32-byte entries (row = class x 8 +
   entry). It is single-port, so a raw line costs two entry writes and two write-out reads, and a slice stores
   at most one incompressible line every four cycles.
@@ -239,6 +238,60 @@ Slice units
   After a media reset every outstanding request is sent again in its original order.
 * **Memory BIST.** Each SRAM wrapper holds a March C- engine on the macro's own clock. ``bist_start`` from the
   top starts all seven, and ``bist_done`` and ``bist_fail`` report back.
+
+Block allocation
+----------------
+
+A slice hands out the data blocks of its region in ascending order with a 25-bit counter (``ALLOC_NEXT``).
+Block 0 of the region, at media block ``REGION_BASE[s]``, holds the allocation limit record, so the data
+blocks are 1 to ``REGION_SIZE[s] - 1``. The record holds the limit L in bits [24:0] of beat 0, and every other
+bit of the block is zero. No block at or above the L stored in media has been handed out since the region was
+first used, so a slice that has lost its counter can always resume at L. The counter never wraps. Once it
+reaches ``REGION_SIZE[s]``, a write that needs a new block completes with ``NOSPACE`` and changes nothing.
+
+The slice keeps a copy of L and follows these rules.
+
+* A block is allocated only while ``ALLOC_NEXT`` is below the copy. The copy takes a new value only when the
+  top reports the record write accepted by a media port, which is the point from which the media controller
+  keeps it.
+* While no record write is outstanding, the copy is below ``REGION_SIZE[s]`` and the copy is below
+  (``ALLOC_NEXT`` / 128 + 2) x 128 (integer division), the slice writes a new record with that value. After
+  the first record of a region, a record is therefore written each time ``ALLOC_NEXT`` reaches a multiple of
+  128, with a limit 256 above it.
+* The record write is an ordinary eight-beat write from the slice's sequencer. It is ordered with the
+  slice's other media requests and is sent again after a media reset like any other write.
+* The record is read when the first line after a core reset, or after a write of ``REGION_BASE[s]``, needs a
+  new block. Allocation then resumes at L, or at 1 if L is zero, because a region that was never used reads
+  as zeros. ``ALLOC_NEXT`` reads zero until the record has been read. A write that fits an open block, a
+  duplicate and a zero line need no new block and do not wait for the record.
+
+With ``REGION_SIZE[s]`` of zero every write that needs a block completes with ``NOSPACE`` and the record is
+not read. With a size of one the record is read and the write completes with ``NOSPACE``.
+
+For example, slice s on a fresh region of 4,096 blocks sends, for its first line that needs a block, a read
+of media block ``REGION_BASE[s]`` and then a write of that block with L = 256. The line goes to data block
+1 only after that write is accepted, and ``ALLOC_NEXT`` then reads 2. When ``ALLOC_NEXT`` reaches 128 the
+slice writes L = 384 without stopping. After a core reset, with the same ``REGION_BASE[s]`` and
+``REGION_SIZE[s]`` programmed again, its next line that needs a block goes to block 384.
+
+What each reset does to the allocation:
+
+* Core reset. The counter, the copy and any record write not yet accepted are lost. The media side either
+  finishes the record's burst or drops it whole, and in both cases no block at or above the L in media has
+  been handed out. The blocks between the last allocated block and L stay unused, at most 256 for each reset.
+* Media reset. An outstanding record write is sent again, and the copy keeps its value.
+* Write of ``REGION_BASE[s]``. The counter and the copy are cleared and the record of the new region is read
+  at the next allocation. A region must only be moved while the slice has no open block and no record write
+  outstanding, which holds after a core reset, and after a FLUSH that completed with no write after it.
+
+The cost is small.
+
+* The first allocation after a core reset or a move of the region waits for two media round trips, the
+  record read and the first record write. Later allocations do not wait while a record write is accepted
+  within 128 allocations.
+* One eight-beat write for every 128 data blocks adds 0.8% to the data-block traffic, about 0.25 bytes a line
+  in the peak workload and 0.5 bytes a line for incompressible lines.
+* Block 0 of every region, and at most 256 blocks for each core reset.
 
 Top units
 ---------
@@ -329,11 +382,11 @@ addresses every 32 lines cost one 8-beat write-back of their mapping block and a
 
 * The peak workload mixes the eight size classes in equal parts, an average of 30.25 stored bytes a line.
   Blocks of some classes are not filled to the last byte, so the port time per line is 31.3 bytes of data
-  blocks plus 9 of mapping, 40.3 of 46.5 bytes, and one line per cycle fits.
-* Incompressible lines over an address range that the metadata cache holds cost 64 bytes each, so the bound is
-  46.5 / 64 = 727 lines per 1,000 cycles (goal 680).
-* Incompressible lines at fresh addresses cost 73 bytes each, so the bound falls to 638 per 1,000 cycles. The
-  bench reports this figure on its own.
+  blocks, 0.25 of allocation limit records and 9 of mapping, 40.5 of 46.5 bytes, and one line per cycle fits.
+* Incompressible lines over an address range that the metadata cache holds cost 64.5 bytes each with the
+  limit records, so the bound is 46.5 / 64.5 = 721 lines per 1,000 cycles (goal 680).
+* Incompressible lines at fresh addresses cost 73.5 bytes each, so the bound falls to 633 per 1,000 cycles.
+  The bench reports this figure on its own.
 
 A slice stores one incompressible line every four cycles (open-block buffer), so eight slices can store two
 per cycle, above the media bound. An evenly hashed load gives each slice one line in eight cycles.
@@ -441,7 +494,5 @@ Open items
 
 These are known weaknesses of the design as it stands. Each is listed in the pending files with its reason.
 
-* After a core reset the allocation counter restarts at the first block of the region, so flushed data can be
-  overwritten (review finding 16).
 * Blocks freed by releases are never given back to a slice (review finding 17).
 * A mapping block can be written back before the data blocks that it refers to (review finding 19).

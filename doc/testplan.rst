@@ -109,7 +109,7 @@ Runs
    * - ``+test=incompressible``
      - Unique random lines, first over 64 mapping blocks that stay cached, then at fresh addresses.
      - ``FIGURE incompressible_lines_per_kcycle`` at least 680. ``FIGURE
-       incompressible_fresh_lines_per_kcycle`` is reported (bound 638).
+       incompressible_fresh_lines_per_kcycle`` is reported (bound 633).
    * - ``+test=dedup_visible``
      - A fresh line and its duplicate accepted 1 to 12 cycles apart on an idle block.
      - Every gap from 4 cycles merges. ``FIGURE dedup_visible_cycles`` at most 10.
@@ -244,8 +244,9 @@ Not covered
 
 * Counters that depend on timing (merges of duplicates in flight, stale releases) are checked only where the
   order of events is fixed, or as sums.
-* After a core reset the bench moves to a new mapping table and new regions, because the allocation counter
-  starts again at zero (an open item of the specification).
+* After a core reset the bench reads back through the old mapping table and then moves to a new mapping table
+  and new regions. Writes into the old regions after the reset, which show that the allocation resumes at
+  the limit record, are not run yet. The owner unit bench covers them.
 * The macro models hold no faults, so the BIST fail bits are only ever seen at zero.
 * The runs simulate the design's default ``NUM_SLICES`` only. Other counts need a build of the design with
   another default. The scan chains are covered by the scan shift simulation, not by this bench.

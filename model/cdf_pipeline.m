@@ -12,6 +12,7 @@ const
   ENTRY_COUNT: 2;     -- entries in a tiny block (8)
   BLOCK_COUNT: 4;     -- block indexes the allocator hands out in one run
   REF_SAT: 2;         -- saturated count (255)
+  LIMIT_GATE: true;   -- a block is allocated only below the limit in media
 
 type
   LineIndex: 0..LINE_COUNT-1;
@@ -142,6 +143,8 @@ type
     buffer: array [ClassIndex] of array [EntryNumber] of EntryData;
     writeout: array [0..WRITEOUT_DEPTH-1] of WriteOut;
     next_block: 0..BLOCK_COUNT;
+    limit: 0..BLOCK_COUNT;                     -- allocation limit record in media
+    limit_pending: boolean;                    -- limit write not yet acknowledged
     media: array [BlockIndex] of BlockData;
     release: Release;
     mapping: array [LineIndex] of Mapping;
@@ -293,7 +296,7 @@ function can_place(o: Pipe; class: ClassIndex): boolean;
 begin
   return !o.packer[class].closing & o.pending_count + 2 <= PENDING_DEPTH
     & (o.packer[class].open & o.packer[class].fill + size_of(class) <= BLOCK_UNITS
-       | !o.packer[class].open & o.next_block < BLOCK_COUNT);
+       | !o.packer[class].open & o.next_block < BLOCK_COUNT & (!LIMIT_GATE | o.next_block < o.limit));
 end;
 
 -- A line that does not fit closes the block, and is placed once the
@@ -417,7 +420,8 @@ begin
 end;
 
 -- ONE CLOCK
-procedure clock(var n: Pipe; o: Pipe; arrive: 0..3; released: 0..LINE_COUNT; respond: 0..CONFIRM_DEPTH; ack: boolean; flush: boolean);
+procedure clock(var n: Pipe; o: Pipe; arrive: 0..3; released: 0..LINE_COUNT; respond: 0..CONFIRM_DEPTH; ack: boolean; flush: boolean;
+                limit_ack: boolean);
 var
   ptr: Ptr;
   line: LineIndex;
@@ -776,6 +780,16 @@ begin
     endfor;
   endif;
 
+  -- ALLOCATION LIMIT
+  -- The run starts as after a reset, with a limit of zero read from media. The record write that moves it
+  -- past every block of the run is sent at once, and the first allocation must wait for its acknowledge.
+  if limit_ack then
+    n.limit := BLOCK_COUNT;
+    n.limit_pending := false;
+  elsif o.limit = 0 & !o.limit_pending then
+    n.limit_pending := true;
+  endif;
+
   -- The packer may have started a close of the same block this cycle.
   if flush then
     n.flushed := true;
@@ -822,6 +836,8 @@ begin
     p.writeout[i].valid := false;
   endfor;
   p.next_block := 0;
+  p.limit := 0;
+  p.limit_pending := false;
   p.release.state := R_IDLE;
   for l: LineIndex do
     p.mapping[l].state := M_NONE;
@@ -829,18 +845,20 @@ begin
 end;
 
 -- CLOCK
-ruleset arrive: 0..3; released: 0..LINE_COUNT; respond: 0..CONFIRM_DEPTH; ack: boolean; flush: boolean do
+ruleset arrive: 0..3; released: 0..LINE_COUNT; respond: 0..CONFIRM_DEPTH; ack: boolean; flush: boolean;
+        limit_ack: boolean do
   rule "clock"
     (arrive = 0 | p.arrived < LINE_COUNT & p.queue_count < QUEUE_DEPTH)
     & (released = LINE_COUNT | p.release.state = R_IDLE & p.mapping[released].state = M_LIVE)
     & (respond = CONFIRM_DEPTH | p.confirm[respond].valid & p.confirm[respond].state = C_MEDIA)
     & (!ack | exists i: 0..WRITEOUT_DEPTH-1 do p.writeout[i].valid endexists)
     & (!flush | !p.flushed)
+    & (!limit_ack | p.limit_pending)
   ==>
   var old: Pipe;
   begin
     old := p;
-    clock(p, old, arrive, released, respond, ack, flush);
+    clock(p, old, arrive, released, respond, ack, flush, limit_ack);
   end;
 end;
 
@@ -857,6 +875,11 @@ invariant "one entry per content while it can take hits"
        & !(exists e2: EntryIndex do e2 != e & p.inflight[e2].valid & p.inflight[e2].state = PENDING_INSERT
                                     & p.content[p.inflight[e2].line] = p.content[p.inflight[e].line] endexists)
   endforall;
+
+-- A core reset resumes the allocation at the limit read from media, so this keeps every block that a
+-- mapping may name from being handed out again.
+invariant "every allocated block is below the limit in media"
+  p.next_block <= p.limit;
 
 invariant "counts match live mappings"
   forall w: Way do

@@ -123,11 +123,16 @@ class Slice:
         self.round_robin = 0
         self.open_blocks = {}            # class -> [block index, fill]
         self.alloc_next = 0
+        self.limit = 0
+        self.records = {}                # region base -> allocation limit record in media
         self.stored = {}                 # ptr -> encoded bytes
         self.status = [0] * 8
         self.evictions = 0
 
-    def place(self, encoding, region_size):
+    def move_region(self):
+        self.alloc_next = 0
+
+    def place(self, encoding, region_size, region_base):
         """Pointer of the line's new place, or None when the region is full."""
         size = encoding.size
         block = self.open_blocks.get(encoding.size_class)
@@ -135,11 +140,16 @@ class Slice:
             self.open_blocks.pop(encoding.size_class, None)
             if self.alloc_next >= region_size:
                 return None
-            # Block 0 holds the allocation limit, which reads as zero in a fresh media image
+            # Block 0 holds the allocation limit. It is read at the first allocation after a reset or a
+            # move of the region, and moved on in steps of 128 blocks at least one step ahead.
             if self.alloc_next == 0:
-                self.alloc_next = 1
+                self.limit = self.records.get(region_base, 0)
+                self.alloc_next = max(self.limit, 1)
                 if self.alloc_next >= region_size:
                     return None
+            if self.limit < region_size and self.limit < ((self.alloc_next >> 7) + 2) << 7:
+                self.limit = ((self.alloc_next >> 7) + 2) << 7
+                self.records[region_base] = self.limit
             block = [self.alloc_next, 0]
             self.alloc_next += 1
             self.open_blocks[encoding.size_class] = block
@@ -245,7 +255,7 @@ class Model:
             if not same:
                 unit.status[2] += 1
             insert = False
-        ptr = unit.place(encoding, self.region_size[owner])
+        ptr = unit.place(encoding, self.region_size[owner], self.region_base[owner])
         if ptr is None:
             return None
         unit.status[0] += 1
@@ -287,6 +297,8 @@ class Model:
             return ST_OK
         if 0x0300 <= address < 0x0340:
             self.region_base[(address >> 3) & 7] = value & (2**40 - 1)
+            if ((address >> 3) & 7) < n:
+                self.slices[(address >> 3) & 7].move_region()
             return ST_OK
         if 0x0380 <= address < 0x03C0:
             self.region_size[(address >> 3) & 7] = value & (2**25 - 1)

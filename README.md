@@ -35,7 +35,7 @@ over its size bar, and the throughput goals are missed. The open items are liste
 | Slice insertion and skew | 600 ps, 100 ps | 474.8 ps and 149.6 ps slow (fails skew), 282.8 and 82.9 ps fast (b6, wires estimated) | runs/slice-b6.rst |
 | Insertion and skew across the hierarchy | 600 ps, 100 ps | 839.5 ps and 154.5 ps slow, 526.2 and 116.8 ps fast (b6 top, fails) | runs/top-cts-b6.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 505 | bench `test=workload`, `make bench` |
-| Incompressible throughput | >= 680 lines / 1,000 cycles | 484 (fresh addresses 474, bound 638) | bench `test=incompressible`, `make bench` |
+| Incompressible throughput | >= 680 lines / 1,000 cycles | 484 (fresh addresses 474, bound 633) | bench `test=incompressible`, `make bench` |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
 | Static IR drop | 3% at 1.25x peak | not run (sources from the committed bump map) | |
 | SLVT share | <= 32% | 4.68% of 129,570 logic cells (b6 slice after the tree) | `make check-slvt` |

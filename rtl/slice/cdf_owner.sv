@@ -4,6 +4,7 @@ module cdf_owner (
   input  logic         rst_n,
   input  logic [2:0]   slice_id,
   input  logic [24:0]  region_size,
+  input  logic         region_moved,
   input  logic         scan_en,
 
   input  logic         wr_valid,
@@ -487,6 +488,7 @@ module cdf_owner (
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .region_size     (region_size),
+    .region_moved    (region_moved),
     .line_valid      (pack_valid),
     .line_class      (pack_class),
     .line_size       (pack_size),

@@ -4,6 +4,7 @@ module cdf_packer (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [24:0]  region_size,
+  input  logic         region_moved,
 
   input  logic         line_valid,
   input  logic [2:0]   line_class,
@@ -395,19 +396,22 @@ module cdf_packer (
           end
         end
       endcase
-      if (limit_rsp_valid && (limit_state == LIMIT_READ)) begin
+      if (region_moved) begin
+        alloc_next <= '0;
+      end else if (limit_rsp_valid && (limit_state == LIMIT_READ)) begin
         alloc_next <= limit_resume;
       end
     end
   end
 
   // LIMIT RECORD
-  // The record is read when the first line after a reset needs a block, because the region base is
-  // programmed only after the reset.
+  // The record is read when the first line after a reset or a move of the region needs a block, because
+  // the region base is programmed only after the reset. A move is allowed only with no block open and no
+  // record write outstanding.
   assign limit_rd_valid = (limit_state == LIMIT_ASK);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || region_moved) begin
       limit_state <= LIMIT_UNKNOWN;
       limit_pending <= 1'b0;
     end else begin

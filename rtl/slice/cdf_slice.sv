@@ -745,6 +745,7 @@ module cdf_slice
     .rst_n        (core_rst_n),
     .slice_id     (slice_id_q),
     .region_size  (region_size),
+    .region_moved (write_region_base),
     .scan_en      (scan_en),
     .wr_valid     (owner_wr_valid),
     .wr_ready     (owner_wr_ready),

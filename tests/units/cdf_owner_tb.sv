@@ -83,6 +83,7 @@ module cdf_owner_tb;
     .rst_n        (rst_n),
     .slice_id     (SLICE),
     .region_size  (region_size),
+    .region_moved (1'b0),
     .scan_en      (1'b0),
     .wr_valid     (wr_valid),
     .wr_ready     (wr_ready),

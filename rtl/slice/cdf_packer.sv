@@ -553,7 +553,8 @@ module cdf_packer (
       if (beat_taken && (beat == 3'd7)) begin
         flush_flags[current_class] <= 1'b0;
       end
-      if (flush_active && !(|flush_open) && (state != CLOSE_TAIL) && (state != CLOSE_FIRST) && (state != CLOSE_BEAT)) begin
+      if (flush_active && !(|flush_open) && (state != CLOSE_TAIL) && (state != CLOSE_FIRST) && (state != CLOSE_BEAT)
+          && (state != LIMIT_BEAT)) begin
         flush_active <= 1'b0;
         flush_closed <= 1'b1;
       end

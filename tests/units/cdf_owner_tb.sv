@@ -698,6 +698,9 @@ module cdf_owner_tb;
       end
       limit_rd_ready <= ($urandom % 100) < 50;
 
+      if (flush_closed && wo_valid && wo_limit) begin
+        fail("flush closed while a limit record is still being sent");
+      end
       if (dut.u_packer.idle_allocate && (int'(alloc_next) >= limit_durable)) begin
         fail($sformatf("block %0d allocated with the limit at %0d", alloc_next, limit_durable));
       end

@@ -163,8 +163,10 @@ Second review
        owner. A core reset then loses the open block, and the mapping in media points at bytes that were
        never written.
      - high
-     - None yet. A write-back would have to wait until the owners have written out every block that it
-       refers to. Listed as open.
+     - Specified, not built. The top numbers epochs, every owner marks the blocks that are open or not
+       yet acknowledged when an epoch starts, and an epoch completes once all of them are acknowledged. A
+       slot is written back only after the epoch that started after its last update has completed, and
+       blocks still marked after 1,024 cycles are closed.
      - open item ``mapping_before_data``
    * - 20
      - A write burst that starts on the media port before all its beats are in the FIFO is cut by a core

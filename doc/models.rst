@@ -304,6 +304,11 @@ pipeline model, whose liveness pass takes about half of its time. A full ``make 
 pipeline model with the allocation limit was run on two threads only (``MODEL_THREADS=2``), in 2 min 43 s
 with its compile.
 
+The write-back order of review finding 19 is not in either model yet. An extension of the pipeline model
+with the epochs of the specification (an old flag on each open block and write-out entry, the home's slot
+state relative to the epochs, and a write-back that asserts that media holds every byte its mappings name)
+had explored 2.47 million states when the five-minute limit stopped it on two threads, so it was not kept.
+
 ``make model-fails`` runs each bad case under ``tests/cases/model_bad``. A case is a sed script that takes
 one rule out of a model, and the run must end on the property that its first line names.
 

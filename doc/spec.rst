@@ -271,8 +271,9 @@ not read. With a size of one the record is read and the write completes with ``N
 For example, slice s on a fresh region of 4,096 blocks sends, for its first line that needs a block, a read
 of media block ``REGION_BASE[s]`` and then a write of that block with L = 256. The line goes to data block
 1 only after that write is accepted, and ``ALLOC_NEXT`` then reads 2. When ``ALLOC_NEXT`` reaches 128 the
-slice writes L = 384 without stopping. After a core reset, with the same ``REGION_BASE[s]`` and
-``REGION_SIZE[s]`` programmed again, its next line that needs a block goes to block 384.
+slice writes L = 384 without stopping. After a core reset that follows the acceptance of that record, with
+the same ``REGION_BASE[s]`` and ``REGION_SIZE[s]`` programmed again, its next line that needs a block goes
+to block 384.
 
 What each reset does to the allocation:
 
@@ -292,6 +293,65 @@ The cost is small.
 * One eight-beat write for every 128 data blocks adds 0.8% to the data-block traffic, about 0.25 bytes a line
   in the peak workload and 0.5 bytes a line for incompressible lines.
 * Block 0 of every region, and at most 256 blocks for each core reset.
+
+Mapping write-back order
+------------------------
+
+A mapping block in media must name only data that media holds, so that after a core reset every line reads
+either its last written-back value or an earlier one, never bytes that were lost in an open block. A home
+therefore writes a mapping block back only after every data block that its entries name has been accepted
+by a media port. The rule below gives that order through numbered epochs. It is specified for review finding
+19 and is not built yet: the current RTL writes a dirty slot back as soon as it is chosen.
+
+The top numbers epochs with a 2-bit counter E (the last epoch started) and a 2-bit counter C (the last
+epoch completed). Both are broadcast to every slice through the same two spine register stages as the
+request broadcast, so every slice sees a change of E in the same cycle. Each slice returns the 2-bit number
+of the last epoch that it has cleared, and raises a want bit while its home holds a dirty slot that is not
+yet cleared. The ports are new (``epoch_started[1:0]``, ``epoch_completed[1:0]``, ``epoch_late`` into the
+slice, ``epoch_cleared[1:0]`` and ``epoch_want`` out of it), because no existing link carries a signal that
+reaches every slice in the same cycle and bypasses the queues.
+
+* Top. While C equals E and some slice raises its want bit, E advances by one. While C differs from E and
+  every slice reports E as cleared, C takes the value of E. ``epoch_late`` is raised when an epoch has been
+  open for 1,024 cycles and stays high until it completes.
+* Owner. Each open block and each data block in the sequencer carries an old flag. When the slice sees E
+  change, it sets the flag of every open block and every data block not yet acknowledged, and a block that
+  is allocated later starts with its flag clear. The flag moves with a closed block into the sequencer and is
+  cleared with its acknowledge. The slice reports the new E as cleared once no flag is set. While
+  ``epoch_late`` is high, every open block with its flag set is closed as a FLUSH would close it.
+* Home. Each slot holds an epoch number R and a cleared bit. An update applied to the slot sets R to the E
+  that the slice sees plus one and clears the bit. The bit is set in the first cycle in which C equals R.
+  Only a slot whose bit is set is chosen for a write-back, by eviction, FLUSH or DROP alike. If an update
+  lands in a slot while its write-back is being read out, the last beat is held until the bit is set again,
+  so the media write waits while the first seven beats wait in the sequencer.
+
+Every update of a slot was made by its owner before it reached the home, and epoch R starts at every owner
+after the update arrived. Epoch R completes only when every block that existed at its start, and so every
+block that the slot names, has been acknowledged. C moves one step at a time and each value lasts at least a
+cycle, so a 2-bit compare is enough. A block is never reused (see Block allocation), so a block once
+acknowledged keeps its bytes.
+
+After each reset:
+
+* Core reset. E, C, the old flags, R and the cleared bits restart at zero with the rest of the core. Media
+  holds only mapping blocks that passed the rule, so every line reads its value at its last write-back or an
+  earlier one. A FLUSH before the reset still makes every completed write durable.
+* Media reset. The epochs go on. An old flag stays set until the block's write is sent again and
+  acknowledged, and a held write-back is sent again in its place in the order.
+* TAP reset. No effect.
+
+Cost:
+
+* A dirty slot waits up to two epochs before its write-back can start. An epoch lasts until the oldest open
+  block at its start is written out, at most 1,024 cycles and the write-out time. In the peak workload each
+  home takes a new mapping block about every 192 cycles, so about eleven of its sixteen slots can be waiting,
+  which is close to the limit and may stall updates.
+* Closing blocks after 1,024 cycles leaves them partly filled. In the peak workload this is mostly the
+  8-byte and 16-byte classes, about 3 bytes a line more, 43.5 of 46.5 bytes of port time a cycle.
+* A FLUSH and a ``HOME_MAP`` write take up to two epochs longer.
+* In the slice, about 70 flops and 200 cells (old flags, R and cleared bits, epoch registers and compares),
+  and in the top an epoch counter pair, a 10-bit timer and the broadcast registers. These are estimates,
+  since the order has not been synthesized.
 
 Top units
 ---------
@@ -495,4 +555,5 @@ Open items
 These are known weaknesses of the design as it stands. Each is listed in the pending files with its reason.
 
 * Blocks freed by releases are never given back to a slice (review finding 17).
-* A mapping block can be written back before the data blocks that it refers to (review finding 19).
+* A mapping block can be written back before the data blocks that it refers to (review finding 19). The
+  order that fixes it is specified under Mapping write-back order and not built.

@@ -35,6 +35,15 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - 22,153
+   * - :doc:`slice-synth-limit`
+     - slice (f0, f1)
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20,612 and 20,631
    * - :doc:`slice-place-gp`
      - slice
      - global placement (func)

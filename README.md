@@ -112,5 +112,7 @@ has been routed to the end.
 - The top's mutant draw over all modules misses its bar (signoff/pending lists each survivor's reason).
 - The eleven bench runs take about 30 to 37 s (36.7 s in the CI run of b2fabaa, on a loaded machine) of the 40 s that sign-off allows, depending on the load of
   the machine.
-- Review findings 16, 17 and 19 (allocation after reset, block reclaim, mapping written before its data) are
-  not fixed.
+- Review findings 17 and 19 (block reclaim, mapping written before its data) are not fixed. The write-back
+  order for 19 is specified but not built. Finding 16 (allocation after reset) is fixed with an allocation
+  limit record in block 0 of each region, covered by the owner unit bench and the pipeline model, and its
+  bench test is pending.

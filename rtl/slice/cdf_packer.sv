@@ -173,9 +173,10 @@ module cdf_packer (
   assign limit_resume = (limit_rsp_value == 25'd0) ? 25'd1 : limit_rsp_value;
 
   // Both flags lag the counter by a cycle, which only delays a decision: the counter and the limit move only
-  // in cycles after which the packer is not in IDLE or the flag is still clear.
+  // in cycles after which the packer is not in IDLE or the flag is still clear. A move of the region clears
+  // them at once, because the counter restarts in that cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || region_moved) begin
       limit_room <= 1'b0;
       limit_low <= 1'b0;
     end else begin

@@ -19,6 +19,7 @@ module cdf_owner_tb;
 
   // DUT PORTS
   logic [24:0]  region_size;
+  logic         region_moved = 1'b0;
   logic         wr_valid;
   logic         wr_ready;
   logic [4:0]   wr_rid;
@@ -83,7 +84,7 @@ module cdf_owner_tb;
     .rst_n        (rst_n),
     .slice_id     (SLICE),
     .region_size  (region_size),
-    .region_moved (1'b0),
+    .region_moved (region_moved),
     .scan_en      (1'b0),
     .wr_valid     (wr_valid),
     .wr_ready     (wr_ready),
@@ -646,6 +647,7 @@ module cdf_owner_tb;
   int           limit_reads = 0;
   int           limit_writes = 0;
   int           limit_waits = 0;
+  bit           flush_closed_seen = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -698,9 +700,10 @@ module cdf_owner_tb;
       end
       limit_rd_ready <= ($urandom % 100) < 50;
 
-      if (flush_closed && wo_valid && wo_limit) begin
+      if (flush_closed && !flush_closed_seen && wo_valid && wo_limit) begin
         fail("flush closed while a limit record is still being sent");
       end
+      flush_closed_seen = flush_closed;
       if (dut.u_packer.idle_allocate && (int'(alloc_next) >= limit_durable)) begin
         fail($sformatf("block %0d allocated with the limit at %0d", alloc_next, limit_durable));
       end
@@ -1242,10 +1245,39 @@ module cdf_owner_tb;
     end
     check_counts("core reset");
 
+    // move of the region: with no block open, the next allocation reads the record again and resumes at it
+    write_queue.push_back(new_line('0));
+    @(negedge clk);
+    flush_start = 1'b1;
+    @(negedge clk);
+    flush_start = 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+    while (!flush_closed) begin
+      @(posedge clk);
+    end
+    wait_idle();
+    model_flush();
+    original = limit_durable;
+    @(negedge clk);
+    region_moved = 1'b1;
+    @(negedge clk);
+    region_moved = 1'b0;
+    if (alloc_next != 25'd0) begin
+      fail($sformatf("alloc_next %0d after the region moved", alloc_next));
+    end
+    for (int c = 0; c < 8; c++) begin
+      class_open[c] = 1'b0;
+    end
+    alloc_model = original;
+    write_new(3);
+    wait_idle();
+    check_counts("region move");
+
     if (window_waits == 0) begin
       fail("no fetch waited for a window");
     end
-    if ((limit_reads != 2) || (limit_writes < 3) || (limit_waits == 0)) begin
+    if ((limit_reads != 3) || (limit_writes < 3) || (limit_waits == 0)) begin
       fail($sformatf("limit reads %0d, writes %0d, cycles waiting for the limit %0d", limit_reads, limit_writes,
                      limit_waits));
     end

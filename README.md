@@ -40,7 +40,7 @@ over its size bar, and the throughput goals are missed. The open items are liste
 | Static IR drop | 3% at 1.25x peak | not run (sources from the committed bump map) | |
 | SLVT share | <= 32% | 4.68% of 129,570 logic cells (b6 slice after the tree) | `make check-slvt` |
 | Coverage | 90% of lines and of branches | slice 99.1% and 98.4%, top 99.3% and 98.7% (pass) | `make bench` (CI) |
-| Mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 14 of 20 (pass, at the bars); top 23 of 30 (open) and 15 of 20 | `make bench` (CI) |
+| Mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 14 of 20 (pass, at the bars); top 23 of 30 and 13 of 20 (both open) | `make bench SIGNOFF_CORES=2` at commit 4ff410e |
 
 Figures that rest on the fakeram and fakeregfile models, and every top figure (which rests on slice views
 written before the slice is routed), are estimates. The bench, coverage and mutant figures are from the clean-clone CI run of commit b2fabaa.
@@ -109,7 +109,8 @@ has been routed to the end.
   is queueing on the message and return links, whose two credits let one home receive and complete only
   about 0.4 writes a cycle while a run of 32 ascending lines goes to it.
 - At 6 slices the top outline is 1.78:1, not 2:1, because three columns of 3:2 slices leave too thin a spine.
-- The top's mutant draw over all modules misses its bar (signoff/pending lists each survivor's reason).
+- The top's mutant draws over all modules and over control logic miss their bars (signoff/pending lists each
+  survivor's reason).
 - The eleven bench runs take about 30 to 37 s (36.7 s in the CI run of b2fabaa, on a loaded machine) of the 40 s that sign-off allows, depending on the load of
   the machine.
 - Review findings 17 and 19 (block reclaim, mapping written before its data) are not fixed. The write-back

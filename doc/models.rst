@@ -301,8 +301,9 @@ Runs
 
 Check times varied between runs, from 126 s to 162 s for the message model and from 71 s to 98 s for the
 pipeline model, whose liveness pass takes about half of its time. A full ``make model`` took 4 min 24 s. The
-pipeline model with the allocation limit was run on two threads only (``MODEL_THREADS=2``), in 2 min 43 s
-with its compile.
+pipeline model with the allocation limit was run on two threads only. ``make model MODEL_THREADS=2`` took
+7 min 4 s in all, with 225 s of checking for the message model and 141 s for the pipeline model, and a peak
+of 665 MB.
 
 The write-back order of review finding 19 is not in either model yet. An extension of the pipeline model
 with the epochs of the specification (an old flag on each open block and write-out entry, the home's slot

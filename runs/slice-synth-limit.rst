@@ -43,3 +43,26 @@ the sequencer's read table (its 40-bit address among them), the limit state and 
 entry. Area grows by 19 um2. The cell count falls by 286, which is ABC's mapping moving with the changed
 netlist rather than a saving, so the growth in cells should be read from the flops and the area. The slice
 stays far above its bar of 78,000 cells. Neither variant was placed.
+
+The bench was also run on both commits with the same build (``+test=incompressible`` and ``+test=workload``
+at 0.909 ns), to see what the first allocation's two round trips and the record writes cost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - ``write_lines_per_kcycle``
+     - ``incompressible_lines_per_kcycle``
+     - ``incompressible_fresh_lines_per_kcycle``
+   * - 644d744
+     - 519
+     - 466
+     - 455
+   * - 4ff410e
+     - 514
+     - 479
+     - 452
+
+The changes are within a few percent either way, which is the spread that moving media timing gives these
+runs.
+

@@ -63,6 +63,6 @@ at 0.909 ns), to see what the first allocation's two round trips and the record 
      - 479
      - 452
 
-The changes are within a few percent either way, which is the spread that moving media timing gives these
-runs.
+The changes are within 3% either way. We ran one seed of each, so they are not separated from the spread
+that other media timing would give.
 

@@ -461,9 +461,21 @@ Timing budgets
   before the read-return merge sees them, because the arbitration and the clock gates behind them do not fit
   in the top's 450 ps share of the cycle. This adds a cycle to every response. The 512-bit line is not copied.
   A slice has two return credits, so while a return waits behind the head of its queue the slice cannot send
-  again, and its ``ret_data`` register still holds that line when the head leaves. The merge therefore loads
-  the head from the port whenever nothing is queued or registered ahead of the port, and again when the head
-  leaves. The head register of an idle slice is clocked in every cycle as a result.
+  again, and its ``ret_data`` register still holds that line until the slice has seen the credit of the head.
+  The merge therefore loads the head from the port whenever nothing is queued or registered ahead of the port,
+  and again in the cycle in which it sends that credit. The head register of an idle slice is clocked in every
+  cycle as a result, and a slice's second queued return can leave two cycles after its first.
+* The 512-bit response select reaches a head register at each slice column and returns to the response
+  register at the west end, which is too far for one cycle when the select also waits for ``host_rsp_ready``.
+  The merge therefore picks the next source a cycle ahead from its own registers, on the assumption that the
+  source offered now is taken, so the one-hot select can be placed with the head registers. The host's ready
+  decides only whether the response register loads and the offered head leaves. A source that the host
+  refuses while it is offered becomes owed. Owed sources are selected in turn before any other, and the select
+  stays on an owed source until it is taken, so a stalling host can delay a return but never starve it.
+  Returns of one slice leave in arrival order, and the order between sources is free.
+* The slice takes ``mreq_ready`` two gates from its pin. The top drives it from a register that already
+  includes the media link state, through one gate with the reset stage of that slice, so that no logic of
+  the east end lies between the register and a slice two columns away.
 * Host inputs arrive 410 ps after the clock and read-return outputs are due 450 ps before it, which leaves over
   400 ps for a buffer and the wire to the port register. Media ports have 500 ps each way of the 1.25 ns period.
 * The fingerprint compare is the tightest slice path. The SRAM clock-to-output is 218 ps in the model, about

@@ -13,6 +13,7 @@ module cdf_media #(
 
   input  logic [NUM_SLICES-1:0]        s_mreq_valid,
   output logic [NUM_SLICES-1:0]        s_mreq_ready,
+  input  logic [NUM_SLICES-1:0]        s_mreq_rst_n,   // a reset stage placed at each slice
   input  logic [NUM_SLICES-1:0]        s_mreq_write,
   input  logic [NUM_SLICES-1:0][39:0]  s_mreq_addr,
   input  logic [NUM_SLICES-1:0][7:0]   s_mreq_tag,
@@ -260,17 +261,21 @@ module cdf_media #(
   end
 
   // REQUEST READY
+  // The ready flop takes core_run a cycle early, so that only the reset gate stands between it and
+  // the slice pin. The gate uses a reset stage at each slice, which asserts with this block's own
+  // stage, because the slices take mreq_ready two gates from their pins and the east end is up to
+  // two columns away.
   logic [NUM_SLICES-1:0] ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= '0;
     end else begin
-      ready_q <= ready_next[0] | ready_next[1];
+      ready_q <= (ready_next[0] | ready_next[1]) & {NUM_SLICES{core_state_next == CORE_RUN}};
     end
   end
 
-  assign s_mreq_ready = ready_q & {NUM_SLICES{rst_n && core_run}};
+  assign s_mreq_ready = ready_q & s_mreq_rst_n;
 
   // WRITE ACKNOWLEDGEMENTS
   logic                  ack_turn;

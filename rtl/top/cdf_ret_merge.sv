@@ -78,9 +78,9 @@ module cdf_ret_merge #(
 
   // SLICE QUEUES
   // Only the head's data is kept. It is taken from the port whenever nothing is queued or registered
-  // ahead of the port, and again when the head leaves. A slice has two credits, so while a return
-  // waits behind the head the slice cannot send a third, and its ret_data register still holds the
-  // second return's data when the head leaves.
+  // ahead of the port, and again in the cycle after the head leaves. A slice has two credits, so
+  // while a return waits behind the head the slice cannot send a third, and its ret_data register
+  // still holds the second return's data until it has seen the credit.
   logic [NUM_SLICES-1:0]             write_ptr;
   logic [NUM_SLICES-1:0]             read_ptr;
   logic [NUM_SLICES-1:0][1:0]        count;
@@ -117,8 +117,9 @@ module cdf_ret_merge #(
     end
 
     // The load does not wait for ret_valid, which arrives late from the slice. An empty queue
-    // reloads the port's old data when the slice sends nothing, which is harmless.
-    assign data_load = ((count[s] == 2'd0) && !arrive_valid[s]) || dequeue[s];
+    // reloads the port's old data when the slice sends nothing, which is harmless. The reload after
+    // a head leaves is taken from the credit flop, which keeps the host's ready off the enable.
+    assign data_load = ((count[s] == 2'd0) && !arrive_valid[s]) || ret_credit[s];
 
     cdf_clock_gate u_data_gate (
       .clk      (clk),
@@ -190,35 +191,61 @@ module cdf_ret_merge #(
   assign local_head  = local_entry[local_read_ptr];
 
   // ARBITRATION
-  // The grant is picked a cycle ahead and held in flops, on the assumption that the current grant
-  // is taken. The entry select and the table lookup then start from flops, and the host's late
-  // ready only decides whether the grant is held for another cycle.
-  logic [SOURCES-1:0] grant;
+  // The select is decided a cycle ahead from flops alone, on the assumption that the source it
+  // names now is taken, so it can be placed with the head registers and the host's ready never
+  // crosses the spine. A source that the host refuses is owed. Owed sources come first and are
+  // held until taken, so a stalling host can delay a return but never starve it.
+  logic [SOURCES-1:0] select;
+  logic [SOURCES-1:0] owed;
+  logic [SOURCES-1:0] has_head;      // head and its line ready in this cycle
+  logic [SOURCES-1:0] offered;
   logic [SOURCES-1:0] request_next;
-  logic [SOURCES-1:0] after_grant;
+  logic [SOURCES-1:0] candidates;
+  logic [SOURCES-1:0] after_select;
   logic [SOURCES-1:0] masked;
-  logic [SOURCES-1:0] next_grant;
+  logic [SOURCES-1:0] next_select;
   logic               can_load;
   logic               take;
 
+  // A slice's head register is reloaded in its credit cycle, so the next return waits a cycle
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_request
-    assign request_next[s] = arrive_valid[s] || (count[s] == 2'd2) || ((count[s] == 2'd1) && !grant[s]);
+    assign has_head[s]     = (count[s] != 2'd0) && !ret_credit[s];
+    assign request_next[s] = !offered[s] && (arrive_valid[s] || (count[s] != 2'd0));
   end
 
-  assign request_next[LOCAL] = (local_count == 2'd2) || ((local_count == 2'd1) && !grant[LOCAL]);
+  assign has_head[LOCAL]     = (local_count != 2'd0);
+  assign request_next[LOCAL] = (local_count == 2'd2) || ((local_count == 2'd1) && !offered[LOCAL]);
 
-  assign after_grant = ~((grant << 1) - 1'b1);
-  assign masked      = request_next & after_grant;
-  assign next_grant  = (|masked) ? (masked & (~masked + 1'b1)) : (request_next & (~request_next + 1'b1));
+  assign offered = select & has_head;
+
+  assign candidates   = (|owed) ? owed : request_next;
+  assign after_select = ~((select << 1) - 1'b1);
+  assign masked       = candidates & after_select;
+
+  always_comb begin
+    if (|(select & owed)) begin
+      next_select = select;
+    end else if (|masked) begin
+      next_select = masked & (~masked + 1'b1);
+    end else begin
+      next_select = candidates & (~candidates + 1'b1);
+    end
+  end
 
   assign can_load = !host_rsp_valid || host_rsp_ready;
-  assign take     = can_load && (|grant);
+  assign take     = can_load && (|offered);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant <= '0;
-    end else if (take || !(|grant)) begin
-      grant <= next_grant;
+      select <= '0;
+      owed <= '0;
+    end else begin
+      select <= next_select;
+      if (can_load) begin
+        owed <= owed & ~offered;
+      end else begin
+        owed <= owed | offered;
+      end
     end
   end
 
@@ -236,11 +263,11 @@ module cdf_ret_merge #(
     selected_barrier = 1'b0;
     selected_data = '0;
     for (int s = 0; s < NUM_SLICES; s++) begin
-      if (grant[s]) begin
+      if (select[s]) begin
         selected_data = selected_data | head_data[s];
       end
       for (int e = 0; e < 2; e++) begin
-        if (grant[s] && (read_ptr[s] == 1'(e))) begin
+        if (select[s] && (read_ptr[s] == 1'(e))) begin
           selected_rid = selected_rid | entry_rid[s][e];
           selected_status = selected_status | entry_status[s][e];
           selected_barrier = selected_barrier | entry_barrier[s][e];
@@ -249,10 +276,10 @@ module cdf_ret_merge #(
     end
   end
 
-  assign from_slice    = !grant[LOCAL];
+  assign from_slice    = !select[LOCAL];
   assign absorbed      = from_slice && selected_barrier && !last_answer;
-  assign dequeue       = can_load ? grant[NUM_SLICES-1:0] : '0;
-  assign local_dequeue = can_load && grant[LOCAL];
+  assign dequeue       = can_load ? offered[NUM_SLICES-1:0] : '0;
+  assign local_dequeue = can_load && offered[LOCAL];
 
   assign lookup_rid = selected_rid;
 
@@ -275,9 +302,11 @@ module cdf_ret_merge #(
 
   assign response_load = take && !absorbed;
 
+  // The header shares the line's gate, which also opens in reset so that the header resets. The
+  // host's ready then ends at one gate enable instead of every header flop.
   cdf_clock_gate u_response_gate (
     .clk      (clk),
-    .enable   (response_load),
+    .enable   (response_load || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(response_clk)
   );
@@ -291,16 +320,16 @@ module cdf_ret_merge #(
   end
 
   // Header fields are reset so that no control output is unknown before the first response
-  always_ff @(posedge clk) begin
+  always_ff @(posedge response_clk) begin
     if (!rst_n) begin
       host_rsp_opcode <= '0;
       host_rsp_status <= '0;
       host_rsp_tag <= '0;
-    end else if (response_load && from_slice) begin
+    end else if (from_slice) begin
       host_rsp_opcode <= lookup_opcode;
       host_rsp_status <= selected_status;
       host_rsp_tag <= lookup_tag;
-    end else if (response_load) begin
+    end else begin
       host_rsp_opcode <= local_head[76:74];
       host_rsp_status <= local_head[73:72];
       host_rsp_tag <= local_head[71:64];

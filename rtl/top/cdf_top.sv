@@ -932,6 +932,7 @@ module cdf_top
     .scan_en         (scan_en),
     .s_mreq_valid    (mreq_valid),
     .s_mreq_ready    (mreq_ready),
+    .s_mreq_rst_n    (slice_rst_n),
     .s_mreq_write    (mreq_write),
     .s_mreq_addr     (mreq_addr),
     .s_mreq_tag      (mreq_tag),

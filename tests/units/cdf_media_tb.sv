@@ -66,6 +66,7 @@ module cdf_media_tb;
     .scan_en         (1'b0),
     .s_mreq_valid    (s_mreq_valid),
     .s_mreq_ready    (s_mreq_ready),
+    .s_mreq_rst_n    ({N{rst_n}}),
     .s_mreq_write    (s_mreq_write),
     .s_mreq_addr     (s_mreq_addr),
     .s_mreq_tag      (s_mreq_tag),

@@ -552,6 +552,7 @@ module cdf_top_units_tb;
   // its number and a running count in the top bits; completions have tag bit 7 set. A slice has at
   // most two returns in the merge and one in the response register, so a ring of 8 is enough.
   logic [518:0] return_ring [RETURN_SLICES][8];
+  int           return_sent_at [RETURN_SLICES][8];
   int           return_head [RETURN_SLICES];
   int           return_size [RETURN_SLICES];
   logic [76:0]  local_queue [$];
@@ -562,6 +563,10 @@ module cdf_top_units_tb;
   int           local_percent = 10;
   int           ready_percent = 70;
   bit           returning = 0;
+  bit           ready_alternate = 0;
+  int           return_cycle = 0;
+  int           return_wait = 0;
+  int           return_wait_limit = 0;
   int           returns_sent = 0;
   int           responses_taken = 0;
   int           releases_seen = 0;
@@ -604,6 +609,7 @@ module cdf_top_units_tb;
             fail("bench return ring overflow");
           end
           return_ring[s][(return_head[s] + return_size[s]) % 8] = {sent_rid, sent_status, sent_data};
+          return_sent_at[s][(return_head[s] + return_size[s]) % 8] = return_cycle;
           return_size[s]++;
           returns_sent++;
           ret_valid[s] <= 1'b1;
@@ -655,6 +661,13 @@ module cdf_top_units_tb;
             fail($sformatf("unexpected return %h", rsp_data[511:493]));
           end else begin
             want_return = return_ring[source][return_head[source]];
+            if (return_cycle - return_sent_at[source][return_head[source]] > return_wait) begin
+              return_wait = return_cycle - return_sent_at[source][return_head[source]];
+            end
+            if ((return_wait_limit > 0) && (return_wait > return_wait_limit)) begin
+              fail($sformatf("slice %0d return waited %0d cycles, over %0d", source, return_wait, return_wait_limit));
+              return_wait_limit = 0;
+            end
             return_head[source] = (return_head[source] + 1) % 8;
             return_size[source]--;
             if (release_queue.size() == 0) begin
@@ -671,8 +684,16 @@ module cdf_top_units_tb;
           end
         end
       end
-      rsp_ready <= ($urandom_range(99) < ready_percent);
+      if (ready_alternate) begin
+        rsp_ready <= !rsp_ready;
+      end else begin
+        rsp_ready <= ($urandom_range(99) < ready_percent);
+      end
     end
+  end
+
+  always @(posedge clk) begin
+    return_cycle++;
   end
 
   function automatic int returns_pending();
@@ -712,6 +733,20 @@ module cdf_top_units_tb;
     ready_percent = 100;
     repeat (RETURN_CYCLES / 3) @(posedge clk);
     drain_returns("full rate");
+    // A host that takes every other cycle while the six slices send at full rate and the top sends
+    // nothing. A merge that rotates its select while the host refuses then serves the same three
+    // sources in every round and leaves one slice behind for as long as the pattern lasts.
+    $display("ret_merge: longest wait before the alternating host %0d cycles", return_wait);
+    return_wait = 0;
+    return_wait_limit = 200;
+    returning = 1;
+    local_percent = 0;
+    ready_alternate = 1;
+    repeat (RETURN_CYCLES / 3) @(posedge clk);
+    ready_alternate = 0;
+    drain_returns("alternating host");
+    return_wait_limit = 0;
+    $display("ret_merge: longest wait with the alternating host %0d cycles", return_wait);
     $display("ret_merge: %0d slice returns, %0d responses, %0d releases", returns_sent, responses_taken, releases_seen);
     if (releases_seen != returns_sent) begin
       fail("release count mismatch");

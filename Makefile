@@ -320,7 +320,8 @@ check-bist-tap:
 # Every fakeram_256x64 (the fingerprint ways and metadata macros) holds a bit
 # stuck at one, and the open-block buffers and register files are sound
 BIST_BAD_MODELS := models/fakeregfile_64x64.sv tests/cases/bist_tap_bad/fakeram_256x64.sv \
-  models/fakeram7_64x256.sv models/cells/ICGx1_ASAP7_75t_R.sv models/cells/DFFASRHQNx1_ASAP7_75t_L.sv
+  models/fakeram7_64x256.sv models/cells/ICGx1_ASAP7_75t_R.sv models/cells/DFFASRHQNx1_ASAP7_75t_L.sv \
+  models/cells/DFFHQNx1_ASAP7_75t_L.sv models/cells/OA22x2_ASAP7_75t_L.sv
 check-bist-tap-fails:
 	mkdir -p $(CHECK_DIR)
 	if python3 scripts/check_bist_tap.py --out $(CHECK_DIR)/bist_tap_bad --models $(BIST_BAD_MODELS) \

@@ -468,7 +468,9 @@ Timing budgets
 * The 512-bit response select reaches a head register at each slice column and returns to the response
   register at the west end, which is too far for one cycle when the select also waits for ``host_rsp_ready``.
   The merge therefore picks the next source a cycle ahead from its own registers, on the assumption that the
-  source offered now is taken, so the one-hot select can be placed with the head registers. The host's ready
+  source offered now is taken, so the one-hot select can be placed with the head registers. The line is merged
+  in each column of slices beside its two head registers, by one gate a bit driven from a copy of each slice's
+  select flop, and only the column results cross the spine to the response register. The host's ready
   decides only whether the response register loads and the offered head leaves. A source that the host
   refuses while it is offered becomes owed. Owed sources are selected in turn before any other, and the select
   stays on an owed source until it is taken, so a stalling host can delay a return but never starve it.

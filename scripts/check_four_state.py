@@ -11,7 +11,8 @@ from check_scan_shift import cell_library  # noqa: E402
 
 BENCH = "tests/cases/four_state/cdf_four_state_tb.sv"
 MACRO_MODELS = ["models/fakeregfile_64x64.sv", "models/fakeram_256x64.sv", "models/fakeram7_64x256.sv",
-                "models/cells/DFFASRHQNx1_ASAP7_75t_L.sv", "models/cells/ICGx1_ASAP7_75t_R.sv"]
+                "models/cells/DFFASRHQNx1_ASAP7_75t_L.sv", "models/cells/ICGx1_ASAP7_75t_R.sv",
+                "models/cells/DFFHQNx1_ASAP7_75t_L.sv", "models/cells/OA22x2_ASAP7_75t_L.sv"]
 
 
 def fail(message):

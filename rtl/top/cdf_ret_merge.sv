@@ -45,6 +45,7 @@ module cdf_ret_merge #(
 
   localparam int SOURCES = NUM_SLICES + 1;     // the top's own queue is the last source
   localparam int LOCAL   = NUM_SLICES;
+  localparam int COLUMNS = (NUM_SLICES + 1) / 2; // column c holds slices c and c + COLUMNS
 
   // BARRIER STATE
   logic       barrier_active;
@@ -261,11 +262,7 @@ module cdf_ret_merge #(
     selected_rid = '0;
     selected_status = '0;
     selected_barrier = 1'b0;
-    selected_data = '0;
     for (int s = 0; s < NUM_SLICES; s++) begin
-      if (select[s]) begin
-        selected_data = selected_data | head_data[s];
-      end
       for (int e = 0; e < 2; e++) begin
         if (select[s] && (read_ptr[s] == 1'(e))) begin
           selected_rid = selected_rid | entry_rid[s][e];
@@ -274,6 +271,48 @@ module cdf_ret_merge #(
         end
       end
     end
+  end
+
+  // COLUMN MERGE
+  // The line is merged in each column of slices, next to its two head registers, and only the
+  // column's result crosses the spine. Each slice has a copy of its select flop that drives its
+  // merge gates alone, so the copy can be placed with them instead of with the arbitration. The kit
+  // cells are instantiated because synthesis would merge the copies into the select flops and
+  // regroup the gates across columns. The merge works on inverted values, which the flops give
+  // from their QN pins, so the gates need no inverters.
+  logic [NUM_SLICES-1:0]       data_select_n;
+  logic [COLUMNS-1:0][511:0]   column_data_n;
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_data_select
+    DFFHQNx1_ASAP7_75t_L u_copy (
+      .CLK(clk),
+      .D  (rst_n && next_select[s]),
+      .QN (data_select_n[s])
+    );
+  end
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    if (c + COLUMNS < NUM_SLICES) begin : g_pair
+      for (genvar b = 0; b < 512; b++) begin : g_bit
+        OA22x2_ASAP7_75t_L u_merge (
+          .A1(data_select_n[c]),
+          .A2(!head_data[c][b]),
+          .B1(data_select_n[c + COLUMNS]),
+          .B2(!head_data[c + COLUMNS][b]),
+          .Y (column_data_n[c][b])
+        );
+      end
+    end else begin : g_single
+      assign column_data_n[c] = ~(head_data[c] & {512{!data_select_n[c]}});
+    end
+  end
+
+  always_comb begin
+    selected_data = '1;
+    for (int c = 0; c < COLUMNS; c++) begin
+      selected_data = selected_data & column_data_n[c];
+    end
+    selected_data = ~selected_data;
   end
 
   assign from_slice    = !select[LOCAL];

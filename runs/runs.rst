@@ -206,6 +206,24 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0.2275 (stopped at 0.23)
      - \-
      - 277,934
+   * - :doc:`top-place-rt2`
+     - top, rt2 (return select from flops, b7 slice views)
+     - detailed placement
+     - -439.8 (func)
+     - -72,098
+     - \-
+     - 0.2283 (stopped at 0.23)
+     - \-
+     - 283,329
+   * - :doc:`top-place-rt2`
+     - top, rt3 (and the line merged per column)
+     - detailed placement
+     - -254.5 (func)
+     - -116,763
+     - \-
+     - 0.2297 (stopped at 0.23)
+     - \-
+     - 283,176
    * - :doc:`slice-rt3`
      - slice (gate enables from flops)
      - detailed placement

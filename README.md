@@ -25,10 +25,10 @@ over its size bar, and the throughput goals are missed. The open items are liste
 | Slice setup after placement (slow corner) | no worse than -45 ps | -82.0 ps (rt4, current RTL, from the packer's `current_class` buffer tree); -11.9 ps (b7) | runs/slice-rt4.rst, runs/slice-b7.rst |
 | Slice setup after the tree and repair | 0.909 ns | WNS -14.3 ps, TNS -0.1 ns, 10,985 hold buffers (rt4); -173.8 ps, -11.3 ns (b7) | runs/slice-rt4.rst, runs/slice-b7.rst |
 | Slice after global route | no overflow | 0 overflow, WNS -140.4 ps, TNS -58.1 ns, fast hold +4.2 ps, slow hold -26.7 ps (b7) | runs/slice-b7.rst |
-| Top setup after placement | no worse than -45 ps | own logic: return grant into the response select -440 ps, media reset stage -67 ps, `host_rsp_ready` -12.9 ps (rt1, before repair) | runs/top-place-rt1.rst |
+| Top setup after placement | no worse than -45 ps | own logic: return select into the response register -254.5 ps, media port 1 request registers -36.9 ps, `host_rsp_ready` into `intake_ready` -30.5 ps; `mreq_ready` and `ret_credit` meet (rt3, before repair) | runs/top-place-rt2.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
 | Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,484 synthesized, 23,984 flops (rt4) | runs/slice-rt4.rst |
-| Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,833 synthesized at 6 slices | runs/top-place-rt1.rst |
+| Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,002 synthesized at 6 slices | runs/top-place-rt2.rst |
 | Slice count | 6 to 8, nearest 225,000 instances | 6 | runs/slice-count.rst |
 | Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |
 | Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |

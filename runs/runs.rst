@@ -350,3 +350,39 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - 24,446
+   * - :doc:`slice-c1`
+     - slice (current RTL, gates without a tree)
+     - global route (failed, GRT-0116)
+     - \-
+     - \-
+     - \-
+     - 393
+     - \-
+     - \-
+   * - :doc:`slice-b8`
+     - slice (b7 RTL and tree)
+     - detailed route, iteration 0
+     - \-
+     - \-
+     - \-
+     - 0
+     - 40,708
+     - \-
+   * - :doc:`slice-b9`
+     - slice (rt4 RTL, gates without a tree)
+     - clock tree with repair
+     - -2.1
+     - -7
+     - +15.0 (the margin)
+     - \-
+     - \-
+     - 23,628
+   * - :doc:`slice-b9`
+     - slice (rt4 RTL, gates without a tree)
+     - global route (stopped, not converging)
+     - \-
+     - \-
+     - \-
+     - about 5,650 (port row)
+     - \-
+     - \-

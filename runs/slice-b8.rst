@@ -73,5 +73,30 @@ held 36 GB, and other runs on the machine took the rest of the 47 GB::
    Out of memory: Killed process 17297 (openroad.bin) total-vm:48685484kB, anon-rss:36963428kB
 
 Detailed routing of this slice needs about 37 GB at 5 and at 8 threads alike,
-so nothing else may hold more than about 8 GB beside it. The route was
-started again on the c1 tree (:doc:`slice-c1`), which has 4,695 fewer cells.
+so nothing else may hold more than about 8 GB beside it. A 16 GB swap file
+was added to the machine (outside the project) before the next attempt.
+
+The c1 tree (:doc:`slice-c1`) was routed globally next, with the same layer
+adjustments, and overflowed by 393 gcells, all within 10 um of the south
+edge on M5 (235) and M3 (107), where the ports leave the slice. Detailed
+routing was therefore started again on b8 with 8 threads. It repeated the
+killed run's counts exactly and ended iteration 0 after 62 minutes with 29%
+fewer violations than b6, still led by M2's end-of-line keep-out::
+
+   [INFO DRT-0199]   Number of violations = 40708.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL                  0      0   1373      0    227      0    311      0     42      0      6
+   Metal Spacing      124      0    833      0   2267      0   1286      0    471      0    123
+   Recheck             41      0   7578      0   5294      0   1839      0    344      0     34
+   Short                0      1   1957     80    672     44    931     64    418     11     80
+   eolKeepOut           0      0  10353      0    903      0   1670      0    168      0     24
+   [INFO DRT-0267] cpu time = 07:36:29, elapsed time = 01:01:43, memory = 4371.46 (MB), peak = 37104.66 (MB)
+
+Iteration 1 took about ten minutes for each tenth of the slice, against about six in iteration 0::
+
+   Completing 10% with 40708 violations.    elapsed time = 00:10:23
+   Completing 40% with 29705 violations.    elapsed time = 00:40:25
+   Completing 70% with 21356 violations.    elapsed time = 01:10:20
+
+At that pace the route could not end within the session, so no GDS, routed
+views or full sign-off came from it.

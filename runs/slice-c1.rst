@@ -88,3 +88,12 @@ RTL change. The spread of the arrivals did not improve: the free registers
 alone spread over 108 ps, and the SRAM clock pins, whose buffers hang on the
 register tree next to the macros, are the latest. Insertion and skew were
 read with the scratch script above, not with ``make check-clock-tree-slice``.
+
+Global route
+------------
+
+With the layer adjustments of :doc:`slice-b8`, global routing of c1 ended
+with 393 gcells of overflow (``GRT-0116``), all within 10 um of the south
+edge and west of x = 125 um, on M5 (235), M3 (107), M4 (20), M6 (23) and M2
+(8). The b7 tree had routed without overflow, so the port row loses margin
+with the new tree, and :doc:`slice-b9` shows it again.

@@ -9,22 +9,24 @@ top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 
 ![The six-slice top after its scripted clock tree (runs/top-cts-b6.rst)](doc/images/cdf_top_b6_cts.png)
 
-The design is **not signed off**. The slice's current RTL (rt4) misses setup by 14.3 ps after its clock
-tree and repair. Its placement came out at -82.0 ps before repair, outside the placement goal, from a buffer
-tree that the placement left weak. The b6 slice (an older RTL) has been through global routing with no
-overflow, and its detailed routing was stopped after a first iteration with 57,654 violations. The top is
-placed and has a scripted clock tree, which misses its insertion and skew limits. Neither level has GDS or a
-full sign-off run yet. All eleven bench runs pass on both levels, with coverage over its bar. The slice is
-over its size bar, and the throughput goals are missed. The open items are listed below and in
-`signoff/pending`.
+The design is **not signed off**. With its clock gates fed from flops and hung directly on their registers,
+the slice meets setup after its clock tree within 2.1 ps (b9), but its placement is at -82.0 ps before repair,
+outside the placement goal, and global routing of that tree overflows at the south port row. The older tree
+(b8) routes globally without overflow, and its detailed routing left 40,708 violations after the first
+iteration, mostly M2 end-of-line rules, and did not finish within a session. The top is placed and has a
+scripted clock tree, which misses its insertion and skew limits. Neither level has GDS or a full sign-off
+run yet. Every bench run passes on both levels, with coverage over its bar. The slice is over its size bar,
+the top's mutant draws are under theirs, and the throughput goals are missed. The open items are listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slice setup after placement (slow corner) | no worse than -45 ps | -82.0 ps (rt4, current RTL, from the packer's `current_class` buffer tree); -11.9 ps (b7) | runs/slice-rt4.rst, runs/slice-b7.rst |
-| Slice setup after the tree and repair | 0.909 ns | WNS -14.3 ps, TNS -0.1 ns, 10,985 hold buffers (rt4); -173.8 ps, -11.3 ns (b7) | runs/slice-rt4.rst, runs/slice-b7.rst |
-| Slice after global route | no overflow | 0 overflow, WNS -140.4 ps, TNS -58.1 ns, fast hold +4.2 ps, slow hold -26.7 ps (b7) | runs/slice-b7.rst |
+| Slice setup after the tree and repair | 0.909 ns | WNS -2.1 ps, TNS -7 ps, 5,583 hold buffers (b9: rt4 RTL, gates without a tree); -14.3 ps with the older tree (rt4) | runs/slice-b9.rst, runs/slice-rt4.rst |
+| Slice after global route | no overflow | 0 overflow, WNS -101.9 ps, TNS -39.5 ns, fast hold -0.8 ps, slow hold -27.0 ps (b8, b7 tree); the new tree overflows at the port row (c1 393, b9 about 5,650) | runs/slice-b8.rst, runs/slice-b9.rst |
+| Slice detailed route | no violations | 40,708 after iteration 0 (b8; b6 57,654), 12,061 at 80% of iteration 1 (b8) | runs/slice-b8.rst |
 | Top setup after placement | no worse than -45 ps | own logic: return select into the response register -254.5 ps, media port 1 request registers -36.9 ps, `host_rsp_ready` into `intake_ready` -30.5 ps; `mreq_ready` and `ret_credit` meet (rt3, before repair) | runs/top-place-rt2.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
 | Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,484 synthesized, 23,984 flops (rt4) | runs/slice-rt4.rst |
@@ -34,16 +36,16 @@ over its size bar, and the throughput goals are missed. The open items are liste
 | Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |
 | Slice insertion and skew | 600 ps, 100 ps | 474.8 ps and 149.6 ps slow (fails skew), 282.8 and 82.9 ps fast (b6, wires estimated) | runs/slice-b6.rst |
 | Insertion and skew across the hierarchy | 600 ps, 100 ps | 839.5 ps and 154.5 ps slow, 526.2 and 116.8 ps fast (b6 top, fails) | runs/top-cts-b6.rst |
-| Write throughput | >= 990 lines / 1,000 cycles | 505 | bench `test=workload`, `make bench` |
-| Incompressible throughput | >= 680 lines / 1,000 cycles | 484 (fresh addresses 474, bound 633) | bench `test=incompressible`, `make bench` |
+| Write throughput | >= 990 lines / 1,000 cycles | 511 | bench `test=workload`, `make bench` |
+| Incompressible throughput | >= 680 lines / 1,000 cycles | 467 (fresh addresses 438, bound 633) | bench `test=incompressible`, `make bench` |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
 | Static IR drop | 3% at 1.25x peak | not run (sources from the committed bump map) | |
 | SLVT share | <= 32% | 4.68% of 129,570 logic cells (b6 slice after the tree) | `make check-slvt` |
 | Coverage | 90% of lines and of branches | slice 99.1% and 98.4%, top 99.3% and 98.7% (pass) | `make bench` (CI) |
-| Mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 14 of 20 (pass, at the bars); top 23 of 30 and 13 of 20 (both open) | `make bench SIGNOFF_CORES=2` at commit 4ff410e |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 23 of 30 and 13 of 20 (open) | `make bench SIGNOFF_CORES=2` at commit 4ff410e |
 
 Figures that rest on the fakeram and fakeregfile models, and every top figure (which rests on slice views
-written before the slice is routed), are estimates. The bench, coverage and mutant figures are from the clean-clone CI run of commit b2fabaa.
+written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` on commit 9f4983a.
 
 ## Layout
 
@@ -91,19 +93,23 @@ has been routed to the end.
 
 ## Open items
 
-- The slice synthesizes to 109,341 cells against the bar of 78,000. The stores that the plan fixes or that
+- The slice synthesizes to 109,484 cells against the bar of 78,000. The stores that the plan fixes or that
   reissue after a media reset needs hold about 11,000 flops (runs/slice-count.rst).
-- After the slice's tree, setup misses by 173.8 ps (TNS -10.7 ns, rt3). The input queue head's clock gates
-  lead, because their enable is the queue's pop, which waits for the fingerprint compare. The slice's own
-  skew is 149.6 ps at the slow corner (b6), with the SRAM clock pins behind their own buffers latest.
-- The b6 slice's detailed routing left 57,654 violations after its first iteration, half of them on M2, and
-  was stopped for time (runs/slice-b6.rst). No level has GDS, views from a routed slice, or a full sign-off
-  run.
+- The slice's placement is at -82.0 ps before repair (rt4 and b9), from the packer's `current_class` buffer
+  tree into the fetch windows. After the tree and repair it is at -2.1 ps (b9). The allocation limit and the
+  top's return select were merged after b9 and have not been through the flow.
+- The slice's registers spread over about 110 ps of clock arrival on placement wires (limit 100 across the
+  hierarchy), with the SRAM clock pins latest.
+- With the new tree the slice's global route overflows within 10 um of the south edge, where the message and
+  write ports leave on M3 and M5 (runs/slice-b9.rst). The older tree's detailed routing (b8) left 40,708
+  violations after iteration 0 and needs hours more. No level has GDS, views from a routed slice, or a full
+  sign-off run.
 - The top's scripted tree balances the six slice pins within 7.6 ps, but insertion is 839.5 ps and skew
   154.5 ps across the hierarchy, from about 420 ps of trunk on estimated wires and the slice's own spread.
   Its timing repair and global route were stopped unfinished (runs/top-cts-b6.rst).
-- The top's own logic misses after placement on the return grant into the 512-bit response select
-  (-440 ps), the media reset stage into the slices' `mreq_ready` (-67 ps) and `host_rsp_ready` (-12.9 ps).
+- The top's own logic misses after placement on the return select into the response register (-254.5 ps),
+  because the per-slice select copies are placed between the arbitration and their columns, on the media
+  port 1 request registers (-36.9 ps) and on `host_rsp_ready` into `intake_ready` (-30.5 ps) (rt3).
 - Write throughput is about half of 990 lines per 1,000 cycles. The home takes one update a cycle, but 32
   writes in flight over a mean write latency of about 60 cycles allow only about 530. Most of the latency
   is queueing on the message and return links, whose two credits let one home receive and complete only
@@ -111,9 +117,10 @@ has been routed to the end.
 - At 6 slices the top outline is 1.78:1, not 2:1, because three columns of 3:2 slices leave too thin a spine.
 - The top's mutant draws over all modules and over control logic miss their bars (signoff/pending lists each
   survivor's reason).
-- The eleven bench runs take about 30 to 37 s (36.7 s in the CI run of b2fabaa, on a loaded machine) of the 40 s that sign-off allows, depending on the load of
-  the machine.
+- The bench runs take about 30 to 37 s of the 40 s that sign-off allows, depending on the load of the
+  machine.
 - Review findings 17 and 19 (block reclaim, mapping written before its data) are not fixed. The write-back
   order for 19 is specified but not built. Finding 16 (allocation after reset) is fixed with an allocation
   limit record in block 0 of each region, covered by the owner unit bench and the pipeline model, and its
   bench test is pending.
+- CI takes about 55 minutes, not about 20.

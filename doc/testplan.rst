@@ -230,6 +230,11 @@ a borrow across pieces, were added to the vector generator together with the com
 differences in pieces. They follow the encodings of the specification, but they were chosen with the RTL's
 structure in view, unlike the rest of the bench.
 
+The two contention steps that aim at one slice (forwards held at slice 0, and reads owned by slice 3 among
+writes homed there) were written together with the gate-enable change of the slice and the return select of
+the top, to reach two mutants that no run reached. They check only outcomes that the specification states,
+but the author of those steps had read the RTL.
+
 Run time
 --------
 

@@ -386,3 +386,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - about 5,650 (port row)
      - \-
      - \-
+   * - :doc:`slice-b8`
+     - slice (b7 RTL and tree)
+     - detailed route, iteration 1
+     - \-
+     - \-
+     - \-
+     - 0
+     - 5,237
+     - \-

@@ -97,6 +97,10 @@ Iteration 1 took about ten minutes for each tenth of the slice, against about si
    Completing 10% with 40708 violations.    elapsed time = 00:10:23
    Completing 40% with 29705 violations.    elapsed time = 00:40:25
    Completing 70% with 21356 violations.    elapsed time = 01:10:20
+   Completing 100% with 4199 violations.    elapsed time = 01:39:34
+   [INFO DRT-0199]   Number of violations = 5237.
 
-At that pace the route could not end within the session, so no GDS, routed
-views or full sign-off came from it.
+After iteration 1 the violations are 5,237, of them 1,605 M2 end-of-line
+keep-out, 782 M3 spacing and 573 M2 rechecks. The later iterations had not
+ended when the session's records were written, so no GDS, routed views or
+full sign-off came from this run yet.

@@ -10,7 +10,7 @@ top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 ![The six-slice top after its scripted clock tree (runs/top-cts-b6.rst)](doc/images/cdf_top_b6_cts.png)
 
 The design is **not signed off**. With its clock gates fed from flops and hung directly on their registers,
-the slice meets setup after its clock tree within 2.1 ps (b9), but its placement is at -82.0 ps before repair,
+the slice misses setup after its clock tree by only 2.1 ps (b9), but its placement is at -82.0 ps before repair,
 outside the placement goal, and global routing of that tree overflows at the south port row. The older tree
 (b8) routes globally without overflow, and its detailed routing came down from 40,708 violations after the first
 iteration to 5,237 after the second, mostly M2 end-of-line rules, and had not ended when this was written. The top is placed and has a

@@ -31,6 +31,7 @@ module cdf_tb;
   localparam int RELEASES = 3;
   localparam int RELEASES_TO_ZERO = 4;
   localparam int STALE_RELEASES = 5;
+  localparam int ALLOC_NEXT = 6;
   localparam int MEDIA_REPLAYS = 7;
 
   // script commands
@@ -793,6 +794,143 @@ module cdf_tb;
     end
   endfunction
 
+  // ALLOCATION LIMIT RECORDS
+  // Each record write is checked for its layout and step, and each data block written to a region must lie
+  // below the record that media held before the edge, and at or above the record that the slice last read.
+  logic [24:0]   media_limit [logic [39:0]];   // by region base, updated at the record's eighth beat
+  longint        region_floor [logic [39:0]];  // first block allowed since the record was read
+  logic [2047:0] record_data [2];
+  int            record_beat [2] = '{0, 0};
+
+  function automatic bit region_of(logic [39:0] address, output logic [39:0] base);
+    bit found;
+    found = 1'b0;
+    base = '0;
+    foreach (region_areas[i]) begin
+      if (address >= region_areas[i] && address < region_areas[i] + 40'h100_0000 && (!found || region_areas[i] > base)) begin
+        base = region_areas[i];
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [24:0] limit_in_media(logic [39:0] base);
+    return media_limit.exists(base) ? media_limit[base] : 25'd0;
+  endfunction
+
+  function automatic void check_data_block(logic [39:0] address);
+    logic [39:0] base;
+    longint block;
+    if (!region_of(address, base) || address == base) begin
+      return;
+    end
+    block = longint'(address - base);
+    if (block >= longint'(limit_in_media(base))) begin
+      fail($sformatf("data block %0d of region %h written while its record in media holds %0d", block, base,
+                     limit_in_media(base)));
+    end
+    if (region_floor.exists(base) && block < region_floor[base]) begin
+      fail($sformatf("data block %0d of region %h written below %0d, where the slice last resumed", block, base,
+                     region_floor[base]));
+    end
+  endfunction
+
+  function automatic void record_read(logic [39:0] address);
+    logic [39:0] base;
+    if (region_of(address, base) && address == base && !region_floor.exists(base)) begin
+      region_floor[base] = limit_in_media(base) == 0 ? 1 : longint'(limit_in_media(base));
+    end
+  endfunction
+
+  function automatic void record_write(int port, logic [39:0] address, logic [255:0] data, logic last);
+    logic [39:0] base;
+    logic [24:0] limit;
+    logic [24:0] previous;
+    if (!region_of(address, base) || address != base) begin
+      return;
+    end
+    record_data[port][256 * record_beat[port] +: 256] = data;
+    record_beat[port]++;
+    if (!last) begin
+      return;
+    end
+    record_beat[port] = 0;
+    limit = record_data[port][24:0];
+    previous = limit_in_media(base);
+    if (record_data[port] >> 25 != '0) begin
+      fail($sformatf("record of region %h has bits set above the limit", base));
+    end
+    if (limit % 128 != 0 || limit < 256 || limit < previous || limit > previous + 256) begin
+      fail($sformatf("record of region %h moves from %0d to %0d", base, previous, limit));
+    end
+    media_limit[base] = limit;
+  endfunction
+
+  // Data blocks are judged before a record of the same edge lands
+  always @(posedge media_clk) begin
+    if (!media_rst_n) begin
+      record_beat[0] = 0;
+      record_beat[1] = 0;
+    end else begin
+      if (media0_req_valid && media0_req_ready && media0_req_write && media0_req_last) begin
+        check_data_block(media0_req_addr);
+      end
+      if (media1_req_valid && media1_req_ready && media1_req_write && media1_req_last) begin
+        check_data_block(media1_req_addr);
+      end
+      if (media0_req_valid && media0_req_ready) begin
+        if (media0_req_write) begin
+          record_write(0, media0_req_addr, media0_req_data, media0_req_last);
+        end else begin
+          record_read(media0_req_addr);
+        end
+      end
+      if (media1_req_valid && media1_req_ready) begin
+        if (media1_req_write) begin
+          record_write(1, media1_req_addr, media1_req_data, media1_req_last);
+        end else begin
+          record_read(media1_req_addr);
+        end
+      end
+    end
+  end
+
+  // Once the slice is quiet its record must hold (ALLOC_NEXT / 128 + 2) x 128. A record write can still be
+  // on its way after a flush, since a flush does not wait for it, so the media image is polled.
+  task automatic check_limit_record(int slice, output logic [24:0] next_block);
+    logic [63:0] value;
+    logic [24:0] expected;
+    logic [39:0] base;
+    logic [2047:0] record;
+    cfg_read(status_address(slice, ALLOC_NEXT), value);
+    next_block = value[24:0];
+    if (next_block == 0) begin
+      return;
+    end
+    expected = (next_block / 128 + 2) * 128;
+    if (expected - 128 >= cfg_region_size[slice]) begin
+      return;
+    end
+    base = cfg_region_base[slice];
+    record = media_block(base);
+    for (int attempt = 0; attempt < 100 && record[24:0] != expected; attempt++) begin
+      repeat (20) @(posedge clk);
+      record = media_block(base);
+    end
+    if (record[24:0] != expected) begin
+      fail($sformatf("slice %0d: ALLOC_NEXT %0d and a record of %0d in media, expected %0d", slice, next_block,
+                     record[24:0], expected));
+    end
+  endtask
+
+  task automatic check_limit_records();
+    logic [24:0] next_block;
+    for (int s = 0; s < num_slices; s++) begin
+      check_limit_record(s, next_block);
+    end
+  endtask
+
   // HOST TASKS
   function automatic request_t new_request(logic [2:0] opcode, logic [45:0] addr);
     request_t r;
@@ -1149,6 +1287,7 @@ module cdf_tb;
       tag_accepted[t] = 1'b0;
     end
     outstanding = 0;
+    region_floor.delete();
     cfg_reset_values();
   endfunction
 
@@ -1162,6 +1301,7 @@ module cdf_tb;
     seq = flush_request();
     wait_idle();
     check_media_image();
+    check_limit_records();
     read_back_all();
   endtask
 
@@ -1343,6 +1483,9 @@ module cdf_tb;
       logic [39:0] old_region [8];
       int durable [logic [39:0]];
       logic [63:0] value;
+      logic [24:0] old_limit [8];
+      logic [24:0] next_block;
+      int resumed;
       bit together;
       bit seen;
 
@@ -1393,9 +1536,10 @@ module cdf_tb;
       release_cycle = cycle;
       wait_seq(first_request);
 
-      // counters start again, and flushed lines read back through the old mapping table
+      // counters start again, with the old mapping table and regions
       for (int s = 0; s < num_slices; s++) begin
         seq = cfg_write_request(REG_REGION_BASE + 16'(8 * s), {24'd0, old_region[s]});
+        seq = cfg_write_request(REG_REGION_SIZE + 16'(8 * s), 64'(65536));
       end
       wait_idle();
       expect_register(status_address(epoch % num_slices, LINES_STORED), 0, "LINES_STORED after core reset");
@@ -1403,16 +1547,39 @@ module cdf_tb;
       if (!together) begin
         expect_register(REG_MEDIA_RESETS, 0, "MEDIA_RESETS after core reset");
       end
+      for (int s = 0; s < num_slices; s++) begin
+        expect_register(status_address(s, ALLOC_NEXT), 0, "ALLOC_NEXT before the record is read");
+        old_limit[s] = limit_in_media(old_region[s]);
+      end
+
+      // new lines into the old regions, which must resume at the records, then every flushed line and
+      // every new line is read back
       last_write.delete();
       foreach (durable[line_address]) begin
         last_write[line_address] = durable[line_address];
+      end
+      for (int i = 0; i < 8 * num_slices; i++) begin
+        seq = write_line(40'((3000 + epoch) * 32 + i), random_raw_line(), -1);
+      end
+      seq = flush_request();
+      wait_idle();
+      resumed = 0;
+      for (int s = 0; s < num_slices; s++) begin
+        check_limit_record(s, next_block);
+        if (next_block != 0 && next_block <= (old_limit[s] == 0 ? 25'd1 : old_limit[s])) begin
+          fail($sformatf("slice %0d: ALLOC_NEXT %0d after a core reset with a record of %0d", s, next_block,
+                         old_limit[s]));
+        end
+        resumed += int'(next_block != 0);
+      end
+      foreach (last_write[line_address]) begin
         seq = read_line(line_address);
         wait_queue(8);
       end
       wait_idle();
-      $display("core reset %0d %s: first request taken %0d cycles after release, %0d flushed lines read back",
+      $display("core reset %0d %s: first request taken %0d cycles after release, %0d flushed lines read back, %0d slices resumed",
                epoch, together ? "with all resets" : $sformatf("after write beat %0d", beat),
-               accept_cycle[first_request] - release_cycle, durable.size());
+               accept_cycle[first_request] - release_cycle, durable.size(), resumed);
 
       // drop the cached slots, then a fresh mapping table and regions for the next epoch
       cfg_write(REG_HOME_MAP, 64'(cfg_home_map[0]));
@@ -1764,6 +1931,7 @@ module cdf_tb;
 
   // Incompressible lines first over 64 mapping blocks that stay cached, then at fresh addresses
   task automatic run_incompressible();
+    logic [24:0] next_block;
     int first;
     int seq;
     throughput_setup();
@@ -1790,6 +1958,27 @@ module cdf_tb;
     end
     seq = flush_request();
     wait_idle();
+    check_limit_records();
+
+    // every fingerprint index to slice 0, until its allocation passes the first two records
+    for (int i = 0; i < 32; i++) begin
+      seq = cfg_write_request(REG_FP_MAP + 16'(8 * i), 64'd0);
+    end
+    check_limit_record(0, next_block);
+    for (int i = 0; i < 4 * (272 - int'(next_block)); i++) begin
+      seq = write_line(40'(256 * 32 + i), random_raw_line(), -1);
+    end
+    wait_idle();
+    for (int i = 0; i < 4 * (272 - int'(next_block)); i += 17) begin
+      seq = read_line(40'(256 * 32 + i));
+    end
+    seq = flush_request();
+    wait_idle();
+    check_limit_record(0, next_block);
+    if (next_block <= 256) begin
+      fail($sformatf("slice 0 stopped at ALLOC_NEXT %0d", next_block));
+    end
+    $display("slice 0 at ALLOC_NEXT %0d, record %0d", next_block, limit_in_media(cfg_region_base[0]));
   endtask
 
   // Hit visibility: a fresh line, then its duplicate accepted exactly g cycles later on an idle block,

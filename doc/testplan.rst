@@ -25,6 +25,15 @@ Bench structure
   ``ready``. It checks that a write is eight beats with one header, that a read is one beat with ``last``, and
   that each block uses the port given by its address bit 0. Its reset drops queued reads and an unfinished
   burst and keeps the stored blocks.
+* The bench follows the allocation limit record of every region at the media ports. A record write must hold
+  only the limit L in bits [24:0] of beat 0, with L a multiple of 128, at least 256 and at most 256 above the
+  record that it replaces (a media reset may send the same value again). A data block must lie below the
+  record that media held before the block's last beat. Once a slice has read its record, after power-on, a
+  core reset or a region write, its data blocks must also lie at or above the value read (1 for a record of
+  zero).
+* When a traffic run has flushed and gone idle, the record of each slice with a non-zero ``ALLOC_NEXT`` must
+  reach (``ALLOC_NEXT`` / 128 + 2) x 128 within 2,000 cycles. The media image is polled because a flush does
+  not wait for the record write.
 * After a flush the bench decodes the mapping table from the media model. Each stored line must have the
   owner, set and size class that its CRC and encoding give, and its block must hold exactly the reference
   encoding at the recorded offset.
@@ -88,10 +97,13 @@ Runs
    * - ``+test=reset_core``
      - Nine core resets of exactly 4 ``clk`` plus 4 ``media_clk`` periods in random traffic. Eight land in
        the media cycle after write beat 0 to 7 of a burst, the ninth asserts all three resets together. A
-       configuration write waits at the host port through each reset. Lines flushed before the reset are read
-       back through the old mapping table, then a new table and regions are set.
+       configuration write waits at the host port through each reset. The old mapping table and regions are
+       programmed again, eight unique incompressible lines per slice are written into them and flushed, and
+       every line flushed before the reset and every new line is read back. Then a new table and regions are
+       set.
      - No burst cut short, ``host_req_ready`` and ``host_rsp_valid`` low in reset, no response for a request
-       lost in reset, counters zero after reset, flushed lines intact.
+       lost in reset, counters zero after reset. ``ALLOC_NEXT`` zero until the record is read, then above the
+       record that media held at the reset, and no new data block below that record. Flushed lines intact.
    * - ``+test=reset_media``
      - Six media resets of exactly 4 ``media_clk`` plus 4 ``clk`` periods in random traffic, three of them
        right after a write beat.
@@ -107,9 +119,12 @@ Runs
        cycle.
      - ``FIGURE write_lines_per_kcycle`` at least 990; sampled lines read back.
    * - ``+test=incompressible``
-     - Unique random lines, first over 64 mapping blocks that stay cached, then at fresh addresses.
+     - Unique random lines, first over 64 mapping blocks that stay cached, then at fresh addresses. After the
+       measurement every ``FP_MAP`` entry is set to slice 0, which takes fresh lines until its ``ALLOC_NEXT``
+       reaches 272, past the records of 256 and 384.
      - ``FIGURE incompressible_lines_per_kcycle`` at least 680. ``FIGURE
-       incompressible_fresh_lines_per_kcycle`` is reported (bound 633).
+       incompressible_fresh_lines_per_kcycle`` is reported (bound 633). Slice 0 ends above block 256 with a
+       record of 512.
    * - ``+test=dedup_visible``
      - A fresh line and its duplicate accepted 1 to 12 cycles apart on an idle block.
      - Every gap from 4 cycles merges. ``FIGURE dedup_visible_cycles`` at most 10.
@@ -249,9 +264,9 @@ Not covered
 
 * Counters that depend on timing (merges of duplicates in flight, stale releases) are checked only where the
   order of events is fixed, or as sums.
-* After a core reset the bench reads back through the old mapping table and then moves to a new mapping table
-  and new regions. Writes into the old regions after the reset, which show that the allocation resumes at
-  the limit record, are not run yet. The owner unit bench covers them.
+* The core resets land after a write beat of whatever burst is on the port, so a reset between the
+  acceptance of a record write and its acknowledgement is reached only by chance. The owner unit bench and
+  the pipeline model cover that case.
 * The macro models hold no faults, so the BIST fail bits are only ever seen at zero.
 * The runs simulate the design's default ``NUM_SLICES`` only. Other counts need a build of the design with
   another default. The scan chains are covered by the scan shift simulation, not by this bench.

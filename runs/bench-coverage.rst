@@ -171,6 +171,63 @@ alternating, at a load average of 10 to 11 on 15 cores. The sums were 34.0 to 36
    reason: scan_en 1 and test_mode 0 in a functional run (20 bench errors, 0 media errors)
    BENCH FAIL
 
+Allocation limit steps
+----------------------
+
+The allocation limit was checked only by the owner unit bench and the pipeline model, and a control mutant
+that keeps slice 0's record write pending after its first acknowledge survived the bench, because no run
+took a slice past 256 blocks. The bench now follows every limit record at the media ports. It checks the
+record's layout and step, and that each data block lies below the record in media and at or above the record
+that the slice last read. After each core reset of ``reset_core`` it writes new lines into the old regions
+and reads every flushed line back. At the end of ``incompressible`` every fingerprint index is mapped to slice
+0 until its ``ALLOC_NEXT`` reaches 272. An idle slice must show a record of (``ALLOC_NEXT`` / 128 + 2) x 128.
+
+We ran ``make bench SIGNOFF_CORES=3`` on commit f649b6a. Every run passed on both levels, and slice 0 ended
+the incompressible run with::
+
+   slice 0 at ALLOC_NEXT 272, record 512
+
+The pending-flag mutant (top control draw, number 106) is now caught by ``test=incompressible``, first by the
+idle record check and then by the watchdog once the slice stops at block 256::
+
+   ERROR at cycle 13799 (12558000): slice 0: ALLOC_NEXT 177 and a record of 256 in media, expected 384
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (4ff410e)
+     - After (f649b6a)
+   * - slice mutants, all
+     - 26 of 30
+     - 27 of 30
+   * - slice mutants, control
+     - 14 of 20
+     - 14 of 20
+   * - top mutants, all
+     - 23 of 30
+     - 23 of 30
+   * - top mutants, control
+     - 13 of 20
+     - 14 of 20 (pass)
+   * - slice lines and branches
+     - 99.1% and 98.4% (b2fabaa)
+     - 99.17% and 98.29%
+   * - top lines and branches
+     - 99.3% and 98.7% (b2fabaa)
+     - 99.27% and 98.57%
+   * - bench time (``rtl_simulation_s``), slice and top
+     - \-
+     - 31.1 s and 30.6 s
+   * - cycles of the eleven runs
+     - \-
+     - 192,837
+
+The top's run ended in SIGNOFF FAIL only because the pending row of the control draw no longer failed, so the
+row was removed. The top's draw over all modules stays open at 23 of 30 with the same seven survivors. The
+bench time and cycles before the change were not measured on the same RTL. A core reset between the acceptance of a record write and its acknowledgement is
+reached only by chance in ``reset_core``.
+
 Not checked
 -----------
 

@@ -42,7 +42,7 @@ below and in `signoff/pending`.
 | Static IR drop | 3% at 1.25x peak | not run (sources from the committed bump map) | |
 | SLVT share | <= 32% | 4.68% of 129,570 logic cells (b6 slice after the tree) | `make check-slvt` |
 | Coverage | 90% of lines and of branches | slice 99.1% and 98.4%, top 99.3% and 98.7% (pass) | `make bench` (CI) |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 23 of 30 and 13 of 20 (open) | `make bench SIGNOFF_CORES=2` at commit 4ff410e |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 23 of 30 (open) and 14 of 20 (pass) | `make bench SIGNOFF_CORES=3` at commit f649b6a |
 
 Figures that rest on the fakeram and fakeregfile models, and every top figure (which rests on slice views
 written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` on commit 9f4983a.

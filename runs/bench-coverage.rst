@@ -224,7 +224,9 @@ idle record check and then by the watchdog once the slice stops at block 256::
      - 192,837
 
 The top's run ended in SIGNOFF FAIL only because the pending row of the control draw no longer failed, so the
-row was removed. The top's draw over all modules stays open at 23 of 30 with the same seven survivors. The
+row was removed. The top's mutants alone, run again after that (``signoff run signoff/cdf_top.toml --only
+mutants -j 3``), came out OPEN with the control draw passing. The top's draw over all modules stays open at
+23 of 30 with the same seven survivors. The
 bench time and cycles before the change were not measured on the same RTL. A core reset between the
 acceptance of a record write and its acknowledgement is reached only by chance in ``reset_core``.
 

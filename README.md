@@ -42,10 +42,10 @@ below and in `signoff/pending`.
 | Static IR drop | 3% at 1.25x peak | not run (sources from the committed bump map) | |
 | SLVT share | <= 32% | 4.68% of 129,570 logic cells (b6 slice after the tree) | `make check-slvt` |
 | Coverage | 90% of lines and of branches | slice 99.1% and 98.4%, top 99.3% and 98.7% (pass) | `make bench` (CI) |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 23 of 30 (open) and 14 of 20 (pass) | `make bench SIGNOFF_CORES=3` at commit f649b6a |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 23 of 30 (open) and 14 of 20 (pass) | `make bench` at commit 83af3a5 |
 
 Figures that rest on the fakeram and fakeregfile models, and every top figure (which rests on slice views
-written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` on commit 9f4983a.
+written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` on commit 83af3a5.
 
 ## Layout
 
@@ -69,7 +69,7 @@ is installed, which keeps the slice's detailed routing within the machine's memo
 The test command is `make ci`, which `.ci/run` calls. It runs the unit benches, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the slice through global placement with its placed checks, the floorplan
 checker, the project checks and the bench on their bad cases, the four-state run of the RTL, and `signoff run --early` on
-both levels (55 minutes in the clean-clone run of commit 7e8d378, with other runs on the machine).
+both levels (48 minutes in the clean-clone run of commit c2b0c40, with a detailed route beside it).
 
 | Command | What it does |
 |---|---|
@@ -123,4 +123,4 @@ has been routed to the end.
   order for 19 is specified but not built. Finding 16 (allocation after reset) is fixed with an allocation
   limit record in block 0 of each region, covered by the owner unit bench and the pipeline model, and its
   bench test is pending.
-- CI takes about 55 minutes, not about 20.
+- CI takes about 48 minutes (clean-clone run of commit c2b0c40, with a detailed route beside it), not about 20.

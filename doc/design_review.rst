@@ -142,7 +142,8 @@ Second review
        whose record write media has accepted, the limit moves 128 blocks at a time and at least one step
        ahead, and after a core reset the slice reads the record and resumes at it. Data blocks start at 1.
      - owner unit bench (every allocation against the accepted limit, resume after a core reset), pipeline
-       model (allocation limit invariant and its bad case), bench test pending
+       model (allocation limit invariant and its bad case), ``test=reset_core`` (resumption after each core
+       reset) and ``test=incompressible`` (record layout and step, slice 0 past 256 blocks)
    * - 17
      - A host that keeps rewriting the same addresses with unique data uses up its region, and no freed block
        is ever reused.

@@ -395,3 +395,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - 5,237
      - \-
+   * - :doc:`slice-b8`
+     - slice (b7 RTL and tree)
+     - detailed route, iteration 2
+     - \-
+     - \-
+     - \-
+     - 0
+     - 3,704
+     - \-

@@ -101,6 +101,18 @@ Iteration 1 took about ten minutes for each tenth of the slice, against about si
    [INFO DRT-0199]   Number of violations = 5237.
 
 After iteration 1 the violations are 5,237, of them 1,605 M2 end-of-line
-keep-out, 782 M3 spacing and 573 M2 rechecks. The later iterations had not
-ended when the session's records were written, so no GDS, routed views or
-full sign-off came from this run yet.
+keep-out, 782 M3 spacing and 573 M2 rechecks. Iteration 2 took 68 minutes
+and left 3,704, still led by the same rules::
+
+   [INFO DRT-0199]   Number of violations = 3704.
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5
+   Metal Spacing       36     94    533      0     80      0     24      0
+   Recheck             21    420    275      0     26      0      0      0
+   eolKeepOut           0   1110    110      0    245      0     21      0
+
+At about an hour an iteration and a 29% drop in the last one, the route
+needs more than the rest of a session, so no GDS, routed views or full
+sign-off came from it. The end-of-line keep-out on M2 is the known pin
+access problem of this kit's cells, and padding cells by a site in
+detailed placement is the next thing to try, judged by the iteration 0
+count.

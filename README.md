@@ -13,7 +13,7 @@ The design is **not signed off**. With its clock gates fed from flops and hung d
 the slice misses setup after its clock tree by only 2.1 ps (b9), but its placement is at -82.0 ps before repair,
 outside the placement goal, and global routing of that tree overflows at the south port row. The older tree
 (b8) routes globally without overflow, and its detailed routing came down from 40,708 violations after the first
-iteration to 5,237 after the second, mostly M2 end-of-line rules, and had not ended when this was written. The top is placed and has a
+iteration to 3,704 after the third, mostly M2 end-of-line rules, and had not ended when this was written. The top is placed and has a
 scripted clock tree, which misses its insertion and skew limits. Neither level has GDS or a full sign-off
 run yet. Every bench run passes on both levels, with coverage over its bar. The slice is over its size bar,
 the top's mutant draws are under theirs, and the throughput goals are missed. The open items are listed
@@ -26,7 +26,7 @@ below and in `signoff/pending`.
 | Slice setup after placement (slow corner) | no worse than -45 ps | -82.0 ps (rt4, current RTL, from the packer's `current_class` buffer tree); -11.9 ps (b7) | runs/slice-rt4.rst, runs/slice-b7.rst |
 | Slice setup after the tree and repair | 0.909 ns | WNS -2.1 ps, TNS -7 ps, 5,583 hold buffers (b9: rt4 RTL, gates without a tree); -14.3 ps with the older tree (rt4) | runs/slice-b9.rst, runs/slice-rt4.rst |
 | Slice after global route | no overflow | 0 overflow, WNS -101.9 ps, TNS -39.5 ns, fast hold -0.8 ps, slow hold -27.0 ps (b8, b7 tree); the new tree overflows at the port row (c1 393, b9 about 5,650) | runs/slice-b8.rst, runs/slice-b9.rst |
-| Slice detailed route | no violations | 40,708 after iteration 0 and 5,237 after iteration 1 (b8; b6 57,654 after iteration 0) | runs/slice-b8.rst |
+| Slice detailed route | no violations | 40,708 after iteration 0, 5,237 after iteration 1 and 3,704 after iteration 2 (b8; b6 57,654 after iteration 0) | runs/slice-b8.rst |
 | Top setup after placement | no worse than -45 ps | own logic: return select into the response register -254.5 ps, media port 1 request registers -36.9 ps, `host_rsp_ready` into `intake_ready` -30.5 ps; `mreq_ready` and `ret_credit` meet (rt3, before repair) | runs/top-place-rt2.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
 | Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,484 synthesized, 23,984 flops (rt4) | runs/slice-rt4.rst |
@@ -102,7 +102,7 @@ has been routed to the end.
   hierarchy), with the SRAM clock pins latest.
 - With the new tree the slice's global route overflows within 10 um of the south edge, where the message and
   write ports leave on M3 and M5 (runs/slice-b9.rst). The older tree's detailed routing (b8) left 40,708
-  violations after iteration 0 and 5,237 after iteration 1, and had not ended. No level has GDS, views from a routed slice, or a full
+  violations after iteration 0 and 3,704 after iteration 2, at about an hour an iteration. No level has GDS, views from a routed slice, or a full
   sign-off run.
 - The top's scripted tree balances the six slice pins within 7.6 ps, but insertion is 839.5 ps and skew
   154.5 ps across the hierarchy, from about 420 ps of trunk on estimated wires and the slice's own spread.

@@ -404,3 +404,30 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - 3,704
      - \-
+   * - :doc:`slice-b10`
+     - slice (b9 with a port-row band)
+     - detailed placement
+     - -32.9
+     - -9,394
+     - \-
+     - \-
+     - \-
+     - 22,902
+   * - :doc:`slice-b10`
+     - slice (b9 with a port-row band)
+     - clock tree with repair
+     - -21.5
+     - -89
+     - +15.0 (the margin)
+     - \-
+     - \-
+     - 23,595
+   * - :doc:`slice-b10`
+     - slice (b9 with a port-row band)
+     - global route
+     - -61.1
+     - \-
+     - \-
+     - 0
+     - \-
+     - 24,330

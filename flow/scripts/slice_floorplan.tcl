@@ -67,4 +67,14 @@ dict for {group members} $members_of {
   }
 }
 
+# PORT ROW
+# Every port leaves the south edge on M3 or M5. A band along that edge
+# takes cells only up to a density, to leave those layers to the port wires.
+if {[info exists ::env(HAZEBROUCK_PORT_ROW_DEPTH)] && $::env(HAZEBROUCK_PORT_ROW_DEPTH) > 0} {
+  set left [ord::dbu_to_microns [$core xMin]]
+  set bottom [ord::dbu_to_microns [$core yMin]]
+  create_blockage -region [list $left $bottom [ord::dbu_to_microns [$core xMax]] \
+    [expr {$bottom + $::env(HAZEBROUCK_PORT_ROW_DEPTH)}]] -max_density $::env(HAZEBROUCK_PORT_ROW_DENSITY)
+}
+
 source $::env(HAZEBROUCK_HOOKS)/scan_swap.tcl

@@ -11,7 +11,9 @@ top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 
 The design is **not signed off**. With its clock gates fed from flops and hung directly on their registers,
 the slice misses setup after its clock tree by only 2.1 ps (b9), but its placement is at -82.0 ps before repair,
-outside the placement goal, and global routing of that tree overflows at the south port row. The older tree
+outside the placement goal, and global routing of that tree overflows at the south port row unless a
+band along that edge is kept half empty in placement (b10: -32.9 ps placed, -21.5 ps after the tree, no
+overflow). The older tree
 (b8) routes globally without overflow, and its detailed routing came down from 40,708 violations after the first
 iteration to 3,704 after the third, mostly M2 end-of-line rules, and had not ended when this was written. The top is placed and has a
 scripted clock tree, which misses its insertion and skew limits. Neither level has GDS or a full sign-off
@@ -101,7 +103,8 @@ has been routed to the end.
 - The slice's registers spread over about 110 ps of clock arrival on placement wires (limit 100 across the
   hierarchy), with the SRAM clock pins latest.
 - With the new tree the slice's global route overflows within 10 um of the south edge, where the message and
-  write ports leave on M3 and M5 (runs/slice-b9.rst). The older tree's detailed routing (b8) left 40,708
+  write ports leave on M3 and M5 (runs/slice-b9.rst). A band there at 50% density removes the overflow
+  (runs/slice-b10.rst), but is not yet in the slice's configuration. The older tree's detailed routing (b8) left 40,708
   violations after iteration 0 and 3,704 after iteration 2, at about an hour an iteration. No level has GDS, views from a routed slice, or a full
   sign-off run.
 - The top's scripted tree balances the six slice pins within 7.6 ps, but insertion is 839.5 ps and skew

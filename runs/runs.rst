@@ -431,3 +431,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - \-
      - 24,330
+   * - :doc:`slice-b8`
+     - slice (b7 RTL and tree)
+     - detailed route, iteration 5, and final report
+     - -121.5
+     - -56,338
+     - -5.2
+     - 0
+     - 0
+     - 25,261

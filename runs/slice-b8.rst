@@ -110,9 +110,37 @@ and left 3,704, still led by the same rules::
    Recheck             21    420    275      0     26      0      0      0
    eolKeepOut           0   1110    110      0    245      0     21      0
 
-At about an hour an iteration and a 29% drop in the last one, the route
-needs more than the rest of a session, so no GDS, routed views or full
-sign-off came from it. The end-of-line keep-out on M2 is the known pin
-access problem of this kit's cells, and padding cells by a site in
-detailed placement is the next thing to try, judged by the iteration 0
-count.
+The route then converged quickly and ended clean, 4 hours 38 minutes after
+it started, with a peak of 37.7 GB::
+
+   iteration 3   35 minutes   111 violations
+   iteration 4    4 minutes    14 violations
+   iteration 5    1 minute      0 violations
+   Elapsed time: 4:37:45[h:]min:sec. CPU time: user 119373.95 sys 1894.11 (727%). Peak memory: 38566768KB.
+
+Finish
+------
+
+Filler placement first stopped, because the flow's fillers are LVT and SLVT
+only and the clock-gate copies are RVT::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The slice's configuration now lists RVT fillers as well, and the stage ran
+with them. The final report (RCX extraction, both corners reading the SPEF)
+gives, in the flow's mode::
+
+   tns max -56338.41
+   tns min -5.61
+   worst slack max -121.52
+   worst slack min -5.15
+
+The setup misses are the enable paths of the b7 RTL that rt4 removed
+(``u_input_queue...u_icg_copy31/ENA`` -121.5 ps, the update queue head's
+gates about -100 ps), and the decompressor's first stage (-95.1 ps). Hold
+misses the first flops of two scan chains at the slow corner (-4.6 and
+-1.1 ps) and the open-block buffer's ``ce_in`` at the fast corner (-5.2 ps).
+The flow's own grid analysis reads a worst drop of 6.9 mV on VDD and 7.2 mV
+on VSS at its default sources. The GDS, views and a sign-off run of this
+database had not been made when this was written, and the RTL is b7's, not
+main's.

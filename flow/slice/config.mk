@@ -88,4 +88,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(HAZEBROUCK_HOOKS)/global_route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
+# The clock-gate copies are RVT, so their rows need RVT fillers next to the
+# LVT and SLVT ones, or filler placement stops (DPL-0050)
+HAZEBROUCK_FILL_TYPES = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach vt,L SL R,$(addsuffix _ASAP7_75t_$(vt),$(HAZEBROUCK_FILL_TYPES)))
 export POST_FINAL_REPORT_TCL = $(HAZEBROUCK_HOOKS)/final_timing.tcl

@@ -14,8 +14,8 @@ the slice misses setup after its clock tree by only 2.1 ps (b9), but its placeme
 outside the placement goal, and global routing of that tree overflows at the south port row unless a
 band along that edge is kept half empty in placement (b10: -32.9 ps placed, -21.5 ps after the tree, no
 overflow). The older tree
-(b8) routes globally without overflow, and its detailed routing came down from 40,708 violations after the first
-iteration to 3,704 after the third, mostly M2 end-of-line rules, and had not ended when this was written. The top is placed and has a
+(b8) routes clean: detailed routing went from 40,708 violations after the first iteration to none after the
+sixth, in 4 hours 38 minutes, and its final report reads setup -121.5 ps and hold -5.2 ps on the older RTL. The top is placed and has a
 scripted clock tree, which misses its insertion and skew limits. Neither level has GDS or a full sign-off
 run yet. Every bench run passes on both levels, with coverage over its bar. The slice is over its size bar,
 the top's mutant draws are under theirs, and the throughput goals are missed. The open items are listed
@@ -28,7 +28,7 @@ below and in `signoff/pending`.
 | Slice setup after placement (slow corner) | no worse than -45 ps | -82.0 ps (rt4, current RTL, from the packer's `current_class` buffer tree); -11.9 ps (b7) | runs/slice-rt4.rst, runs/slice-b7.rst |
 | Slice setup after the tree and repair | 0.909 ns | WNS -2.1 ps, TNS -7 ps, 5,583 hold buffers (b9: rt4 RTL, gates without a tree); -14.3 ps with the older tree (rt4) | runs/slice-b9.rst, runs/slice-rt4.rst |
 | Slice after global route | no overflow | 0 overflow, WNS -101.9 ps, TNS -39.5 ns, fast hold -0.8 ps, slow hold -27.0 ps (b8, b7 tree); the new tree overflows at the port row (c1 393, b9 about 5,650) | runs/slice-b8.rst, runs/slice-b9.rst |
-| Slice detailed route | no violations | 40,708 after iteration 0, 5,237 after iteration 1 and 3,704 after iteration 2 (b8; b6 57,654 after iteration 0) | runs/slice-b8.rst |
+| Slice detailed route | no violations | 0 after iteration 5, from 40,708 after iteration 0 (b8, b7 RTL, 4 h 38 min at 8 threads) | runs/slice-b8.rst |
 | Top setup after placement | no worse than -45 ps | own logic: return select into the response register -254.5 ps, media port 1 request registers -36.9 ps, `host_rsp_ready` into `intake_ready` -30.5 ps; `mreq_ready` and `ret_credit` meet (rt3, before repair) | runs/top-place-rt2.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
 | Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,484 synthesized, 23,984 flops (rt4) | runs/slice-rt4.rst |
@@ -104,8 +104,8 @@ has been routed to the end.
   hierarchy), with the SRAM clock pins latest.
 - With the new tree the slice's global route overflows within 10 um of the south edge, where the message and
   write ports leave on M3 and M5 (runs/slice-b9.rst). A band there at 50% density removes the overflow
-  (runs/slice-b10.rst), but is not yet in the slice's configuration. The older tree's detailed routing (b8) left 40,708
-  violations after iteration 0 and 3,704 after iteration 2, at about an hour an iteration. No level has GDS, views from a routed slice, or a full
+  (runs/slice-b10.rst), but is not yet in the slice's configuration. The older tree's detailed routing (b8, b7 RTL) ended
+  clean after six iterations, with setup at -121.5 ps on the b7 enable paths. No level has GDS, views from a routed slice, or a full
   sign-off run.
 - The top's scripted tree balances the six slice pins within 7.6 ps, but insertion is 839.5 ps and skew
   154.5 ps across the hierarchy, from about 420 ps of trunk on estimated wires and the slice's own spread.

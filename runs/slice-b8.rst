@@ -141,6 +141,10 @@ gates about -100 ps), and the decompressor's first stage (-95.1 ps). Hold
 misses the first flops of two scan chains at the slow corner (-4.6 and
 -1.1 ps) and the open-block buffer's ``ce_in`` at the fast corner (-5.2 ps).
 The flow's own grid analysis reads a worst drop of 6.9 mV on VDD and 7.2 mV
-on VSS at its default sources. The GDS, views and a sign-off run of this
+on VSS at its default sources. ``do-gds`` then streamed ``6_final.gds``
+(180 MB) in 21 seconds with no orphan cells. Views and a sign-off run of this
 database had not been made when this was written, and the RTL is b7's, not
 main's.
+
+.. image:: ../doc/images/cdf_slice_b8_route.png
+   :width: 600

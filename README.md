@@ -16,8 +16,8 @@ band along that edge is kept half empty in placement (b10: -32.9 ps placed, -21.
 overflow). The older tree
 (b8) routes clean: detailed routing went from 40,708 violations after the first iteration to none after the
 sixth, in 4 hours 38 minutes, and its final report reads setup -121.5 ps and hold -5.2 ps on the older RTL. The top is placed and has a
-scripted clock tree, which misses its insertion and skew limits. Neither level has GDS or a full sign-off
-run yet. Every bench run passes on both levels, with coverage over its bar. The slice is over its size bar,
+scripted clock tree, which misses its insertion and skew limits. The b8 slice has its first GDS, but neither level has
+a full sign-off run yet. Every bench run passes on both levels, with coverage over its bar. The slice is over its size bar,
 the top's mutant draws are under theirs, and the throughput goals are missed. The open items are listed
 below and in `signoff/pending`.
 
@@ -105,7 +105,7 @@ has been routed to the end.
 - With the new tree the slice's global route overflows within 10 um of the south edge, where the message and
   write ports leave on M3 and M5 (runs/slice-b9.rst). A band there at 50% density removes the overflow
   (runs/slice-b10.rst), but is not yet in the slice's configuration. The older tree's detailed routing (b8, b7 RTL) ended
-  clean after six iterations, with setup at -121.5 ps on the b7 enable paths. No level has GDS, views from a routed slice, or a full
+  clean after six iterations, with setup at -121.5 ps on the b7 enable paths. The b8 slice has GDS, but there are no views from a routed slice, or a full
   sign-off run.
 - The top's scripted tree balances the six slice pins within 7.6 ps, but insertion is 839.5 ps and skew
   154.5 ps across the hierarchy, from about 420 ps of trunk on estimated wires and the slice's own spread.

@@ -105,7 +105,7 @@ has been routed to the end.
 - With the new tree the slice's global route overflows within 10 um of the south edge, where the message and
   write ports leave on M3 and M5 (runs/slice-b9.rst). A band there at 50% density removes the overflow
   (runs/slice-b10.rst), but is not yet in the slice's configuration. The older tree's detailed routing (b8, b7 RTL) ended
-  clean after six iterations, with setup at -121.5 ps on the b7 enable paths. The b8 slice has GDS, but there are no views from a routed slice, or a full
+  clean after six iterations, with setup at -121.5 ps on the b7 enable paths. The b8 slice has GDS, but there are no views from a routed slice and no full
   sign-off run.
 - The top's scripted tree balances the six slice pins within 7.6 ps, but insertion is 839.5 ps and skew
   154.5 ps across the hierarchy, from about 420 ps of trunk on estimated wires and the slice's own spread.

@@ -60,6 +60,11 @@ export MAX_ROUTING_LAYER   = M6
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
+# The ports leave the south edge on M3 and M5 and their registers crowd the rows
+# beside them; global placement may fill only half of a 10 um band there, which
+# took the b9 slice's global-route overflow (about 5,650 gcells) to none (b10).
+export HAZEBROUCK_PORT_ROW_DEPTH   = 10
+export HAZEBROUCK_PORT_ROW_DENSITY = 50
 export POST_GLOBAL_PLACE_TCL  = $(HAZEBROUCK_HOOKS)/post_global_place.tcl
 export HAZEBROUCK_SCAN_CHAINS = clk 4
 export HOLD_SLACK_MARGIN      = 15

@@ -1,5 +1,5 @@
 MODEL_BUILD ?= build/model
-MODEL_NAMES := cdf_messages cdf_pipeline
+MODEL_NAMES := cdf_messages cdf_pipeline cdf_epochs
 MODEL_THREADS ?= 4
 
 # Each verifier must finish inside five minutes on four threads.

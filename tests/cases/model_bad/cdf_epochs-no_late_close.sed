@@ -1,0 +1,2 @@
+# fails: deadlock
+s/^  LATE_CLOSE: true;/  LATE_CLOSE: false;/

@@ -7,6 +7,9 @@ module cdf_meta_cache
   input  logic [2:0]   slice_id,
   input  logic         scan_en,
   input  logic [39:0]  meta_base,
+  input  logic [1:0]   epoch_started,
+  input  logic [1:0]   epoch_completed,
+  output logic         epoch_want,
 
   input  logic         upd_valid,
   output logic         upd_ready,
@@ -96,6 +99,8 @@ module cdf_meta_cache
   logic [31:0]      slot_present [SLOTS];    // entry holds its current value in the macro
   logic [SLOTS-1:0] slot_cleared;            // allocated last cycle, present bits cleared now
   logic [3:0]       slot_next_beat [SLOTS];  // next fill beat to merge
+  logic [1:0]       slot_epoch [SLOTS];      // R, the epoch that must complete before a write-back
+  logic [SLOTS-1:0] slot_epoch_cleared;      // epoch R has completed since the last update
 
   // MACRO PORTS
   logic        even_ce;
@@ -157,6 +162,7 @@ module cdf_meta_cache
   // WRITE-BACK ENGINE
   typedef enum logic [2:0] {
     WB_IDLE,
+    WB_CHECK,
     WB_SELECT,
     WB_ADDRESS,
     WB_GATHER,
@@ -339,6 +345,7 @@ module cdf_meta_cache
   logic [7:0]  head_row;
   logic        head_present;
   logic        head_blocked;
+  logic        head_held;
   logic        head_to_table;
   logic        a_go;
   logic        a_pop;
@@ -366,6 +373,10 @@ module cdf_meta_cache
       end
     end
   end
+
+  // An update of the slot being written back waits until the read-out has ended, so that every beat holds
+  // only entries whose data blocks media had accepted when the write-back was chosen
+  assign head_held = !head_read && (wb_state != WB_IDLE) && (head_slot == wb_slot);
 
   assign a_pop = a_go || head_to_table;
 
@@ -540,7 +551,7 @@ module cdf_meta_cache
   logic head_rel_room;
 
   assign head_rel_room = (4'(rel_level) + 4'(merge_owed_left) + 4'd1) <= 4'(REL_DEPTH);
-  assign a_go = head_valid && !head_to_table && !head_blocked && !wait_any
+  assign a_go = head_valid && !head_to_table && !head_blocked && !head_held && !wait_any
                 && !(head_parity ? odd_taken : even_taken)
                 && (ret_level < 3'(RET_DEPTH))
                 && (head_read ? (fwd_level < 3'(FWD_DEPTH)) : (!head_present || head_rel_room));
@@ -1010,7 +1021,7 @@ module cdf_meta_cache
   logic [15:0] wb_choice;
   logic        wb_sweeping;
 
-  assign wb_base       = slot_valid & slot_dirty & ~slot_filling & ~slot_wb_pending;
+  assign wb_base       = slot_valid & slot_dirty & ~slot_filling & ~slot_wb_pending & slot_epoch_cleared;
   assign wb_after_turn = wb_base & (16'hFFFF << victim_turn);
   assign wb_sweeping   = |(sweep_need & wb_base);
 
@@ -1055,8 +1066,13 @@ module cdf_meta_cache
         WB_IDLE: begin
           if (|wb_choice) begin
             wb_slot <= first_one(wb_choice);
-            wb_state <= WB_SELECT;
+            wb_state <= WB_CHECK;
           end
+        end
+        // An update may have landed in the slot in the cycle of the choice. The slot then waits for its
+        // next epoch, and updates of it are held from here on.
+        WB_CHECK: begin
+          wb_state <= slot_epoch_cleared[wb_slot] ? WB_SELECT : WB_IDLE;
         end
         WB_SELECT: begin
           wb_state <= WB_ADDRESS;
@@ -1248,7 +1264,10 @@ module cdf_meta_cache
   end
 
   // SLOT STATE UPDATE
-  assign upd_direct = a_go && !head_read && !head_present;
+  logic update_commit;
+
+  assign upd_direct    = a_go && !head_read && !head_present;
+  assign update_commit = a_go && !head_read;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic allocated_here;
@@ -1271,9 +1290,19 @@ module cdf_meta_cache
         slot_cleared[s] <= 1'b0;
         slot_next_beat[s] <= '0;
         slot_refetch[s] <= 1'b0;
+        slot_epoch[s] <= '0;
+        slot_epoch_cleared[s] <= 1'b1;
         sweep_need[s] <= 1'b0;
         sweep_wait[s] <= 1'b0;
       end else begin
+        // write-back order
+        if (update_commit && (head_slot == 4'(s))) begin
+          slot_epoch[s] <= epoch_started + 2'd1;
+          slot_epoch_cleared[s] <= 1'b0;
+        end else if (epoch_completed == slot_epoch[s]) begin
+          slot_epoch_cleared[s] <= 1'b1;
+        end
+
         // allocation
         // The fill is requested once the tag has been written
         if (allocated_here) begin
@@ -1362,6 +1391,15 @@ module cdf_meta_cache
       .d      (allocated_block),
       .q      (slot_tag[s])
     );
+  end
+
+  // EPOCH REQUEST
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_want <= 1'b0;
+    end else begin
+      epoch_want <= |(slot_valid & slot_dirty & ~slot_epoch_cleared);
+    end
   end
 
   // RELEASE QUEUE

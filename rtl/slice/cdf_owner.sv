@@ -29,6 +29,10 @@ module cdf_owner (
   input  logic         flush_start,
   output logic         flush_closed,
 
+  input  logic         epoch_change,
+  input  logic         epoch_late,
+  output logic         blocks_old,
+
   output logic         upd_valid,
   input  logic         upd_ready,
   output logic [2:0]   upd_dst,
@@ -521,6 +525,9 @@ module cdf_owner (
     .limit_rsp_value (limit_rsp_value),
     .flush_start     (flush_start),
     .flush_closed    (flush_closed),
+    .epoch_change    (epoch_change),
+    .epoch_late      (epoch_late),
+    .blocks_old      (blocks_old),
     .stat_stored     (stat_stored),
     .alloc_next      (alloc_next),
     .bist_start      (bist_start),

@@ -43,6 +43,10 @@ module cdf_packer (
   input  logic         flush_start,
   output logic         flush_closed,
 
+  input  logic         epoch_change,
+  input  logic         epoch_late,
+  output logic         blocks_old,
+
   output logic         stat_stored,
   output logic [24:0]  alloc_next,
 
@@ -111,6 +115,7 @@ module cdf_packer (
 
   logic [7:0]  flush_flags;
   logic        flush_active;
+  logic [7:0]  class_old;            // the open block existed when the current epoch started
 
   // FETCH DECISION
   logic [2:0]  fetch_class;
@@ -540,7 +545,28 @@ module cdf_packer (
     assign tail[c] = stored;
   end
 
+  // EPOCH MARKS
+  // A block leaves its class when its last beat goes to the sequencer, which marks it from then on
+  logic block_leaves;
+
+  assign block_leaves = beat_taken && (beat == 3'd7);
+  assign blocks_old   = |class_old;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      class_old <= '0;
+    end else begin
+      if (epoch_change) begin
+        class_old <= class_open;
+      end
+      if (block_leaves) begin
+        class_old[current_class] <= 1'b0;
+      end
+    end
+  end
+
   // FLUSH
+  // While epoch_late is high, every marked block is closed as a FLUSH would close it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_flags <= '0;
@@ -551,7 +577,10 @@ module cdf_packer (
       flush_active <= 1'b1;
       flush_closed <= 1'b0;
     end else begin
-      if (beat_taken && (beat == 3'd7)) begin
+      if (epoch_late) begin
+        flush_flags <= flush_flags | class_old;
+      end
+      if (block_leaves) begin
         flush_flags[current_class] <= 1'b0;
       end
       if (flush_active && !(|flush_open) && (state != CLOSE_TAIL) && (state != CLOSE_FIRST) && (state != CLOSE_BEAT)

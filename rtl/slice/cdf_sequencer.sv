@@ -61,6 +61,10 @@ module cdf_sequencer (
   input  logic [4:0]   mack_id,
   input  logic         media_replay,
 
+  input  logic         epoch_change,
+  input  logic         blocks_old,
+  output logic         writes_old,
+
   output logic         writes_idle,
   output logic         stat_replay
 );
@@ -84,6 +88,7 @@ module cdf_sequencer (
   logic [1:0]   entry_loaded;                // all eight beats in
   logic [1:0]   entry_pushed;                // entered the issue log
   logic [1:0]   entry_acked;
+  logic [1:0]   entry_old;                   // a data block that existed when the current epoch started
   logic [4:0]   entry_pos [2];
   logic [39:0]  entry_addr [2];
   logic [255:0] entry_front [2];             // the beat in front of the ring
@@ -374,6 +379,27 @@ module cdf_sequencer (
   for (genvar e = 0; e < 2; e++) begin : g_match
     assign write_match[e] = entry_busy[e] && entry_pushed[e] && !entry_acked[e] && !ack_now[e]
                             && (entry_addr[e] == stage2_addr);
+  end
+
+  // EPOCH MARKS
+  // A block that arrives while an open block of the owner is still marked is marked as well. Which block
+  // is closing is not known here, and a mark too many only waits for an acknowledge that always comes.
+  assign writes_old = |entry_old;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry_old
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_old[e] <= 1'b0;
+      end else if (grant[0] && (free_entry == 1'(e))) begin
+        entry_old[e] <= !wo_limit && (blocks_old || epoch_change);
+      end else if (grant[1] && (free_entry == 1'(e))) begin
+        entry_old[e] <= 1'b0;
+      end else if (ack_now[e]) begin
+        entry_old[e] <= 1'b0;
+      end else if (epoch_change && entry_busy[e] && !entry_meta[e] && !entry_limit[e] && !entry_acked[e]) begin
+        entry_old[e] <= 1'b1;
+      end
+    end
   end
 
   // WRITE ENTRY STATE

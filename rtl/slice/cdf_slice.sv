@@ -53,7 +53,13 @@ module cdf_slice
   input  logic         mrsp_last,
   input  logic         mack_valid,
   input  logic [4:0]   mack_id,
-  input  logic         media_replay
+  input  logic         media_replay,
+
+  input  logic [1:0]   epoch_started,
+  input  logic [1:0]   epoch_completed,
+  input  logic         epoch_late,
+  output logic [1:0]   epoch_cleared,
+  output logic         epoch_want
 );
 
   localparam int REQUEST_W = 595;   // opcode, rid, addr, home, crc, data
@@ -148,6 +154,55 @@ module cdf_slice
     .d      ({mrsp_last, mrsp_tag, mrsp_data}),
     .q      ({mrsp_last_q, mrsp_tag_q, mrsp_data_q})
   );
+
+  // EPOCHS
+  // The broadcast is registered twice, and a change of E is found between the two copies, so the owner
+  // marks its blocks in the cycle in which the home first sees the new E. C and epoch_late keep the same
+  // alignment.
+  logic [1:0] epoch_started_q;
+  logic [1:0] epoch_completed_q;
+  logic       epoch_late_q;
+  logic [1:0] epoch_seen;             // E as the units see it
+  logic [1:0] epoch_done_seen;        // C as the units see it
+  logic       epoch_late_seen;
+  logic       epoch_change;
+  logic       owner_blocks_old;
+  logic       writes_old;
+  logic       meta_epoch_want;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      epoch_started_q <= '0;
+      epoch_completed_q <= '0;
+      epoch_late_q <= 1'b0;
+      epoch_seen <= '0;
+      epoch_done_seen <= '0;
+      epoch_late_seen <= 1'b0;
+      epoch_change <= 1'b0;
+    end else begin
+      epoch_started_q <= epoch_started;
+      epoch_completed_q <= epoch_completed;
+      epoch_late_q <= epoch_late;
+      epoch_seen <= epoch_started_q;
+      epoch_done_seen <= epoch_completed_q;
+      epoch_late_seen <= epoch_late_q;
+      epoch_change <= (epoch_started_q != epoch_seen);
+    end
+  end
+
+  // E is reported cleared once no block marked at its start is left. The marks of a change are set at the
+  // end of its cycle, so that cycle never reports.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      epoch_cleared <= '0;
+      epoch_want <= 1'b0;
+    end else begin
+      if (!epoch_change && !owner_blocks_old && !writes_old) begin
+        epoch_cleared <= epoch_seen;
+      end
+      epoch_want <= meta_epoch_want;
+    end
+  end
 
   // UNIT CONNECTIONS
   logic         owner_wr_valid;
@@ -765,6 +820,9 @@ module cdf_slice
     .fwd_ptr      (fwd_in_head[35:0]),
     .flush_start  (owner_flush_start),
     .flush_closed (owner_flush_closed),
+    .epoch_change (epoch_change),
+    .epoch_late   (epoch_late_seen),
+    .blocks_old   (owner_blocks_old),
     .upd_valid    (owner_upd_valid),
     .upd_ready    (owner_upd_ready),
     .upd_dst      (owner_upd_dst),
@@ -814,6 +872,9 @@ module cdf_slice
     .slice_id      (slice_id_q),
     .scan_en       (scan_en),
     .meta_base     (meta_base),
+    .epoch_started (epoch_seen),
+    .epoch_completed(epoch_done_seen),
+    .epoch_want    (meta_epoch_want),
     .upd_valid     (meta_upd_valid),
     .upd_ready     (meta_upd_ready),
     .upd_rid       (upd_in_head[108:104]),
@@ -920,6 +981,9 @@ module cdf_slice
     .mack_valid    (mack_valid_q),
     .mack_id       (mack_id_q),
     .media_replay  (media_replay_q),
+    .epoch_change  (epoch_change),
+    .blocks_old    (owner_blocks_old),
+    .writes_old    (writes_old),
     .writes_idle   (writes_idle),
     .stat_replay   (stat_replay)
   );

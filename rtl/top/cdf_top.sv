@@ -229,6 +229,8 @@ module cdf_top
   logic                            media_reset_seen;
   logic [NUM_SLICES-1:0]           slice_bist_done;
   logic [NUM_SLICES-1:0][6:0]      slice_bist_fail;
+  logic [NUM_SLICES-1:0][1:0]      epoch_cleared;
+  logic [NUM_SLICES-1:0]           epoch_want;
 
   // HOST INTAKE (T0)
   // host_req_ready comes from a flop, so one request may arrive after the pipeline has filled.
@@ -831,6 +833,78 @@ module cdf_top
   assign {t4_opcode, t4_rid, t4_addr, t4_owner, t4_home, t4_crc} = ~t4_fields_n;
   assign t4_data = ~t4_data_n;
 
+  // EPOCHS
+  // E and C go out through the same two spine stages as the requests, so every slice sees a change in the
+  // same cycle. The slices' reports are registered in the middle of the spine before the counters use them.
+  // They lag E by a few cycles, which only delays a decision, and a 2-bit value is enough because a report is
+  // always C or C + 1.
+  logic [1:0]                 epoch_started;     // E, the last epoch started
+  logic [1:0]                 epoch_completed;   // C, the last epoch completed
+  logic                       epoch_late;
+  logic [9:0]                 epoch_timer;
+  logic [NUM_SLICES-1:0][1:0] epoch_cleared_q;
+  logic [NUM_SLICES-1:0]      epoch_want_q;
+  logic [NUM_SLICES-1:0]      epoch_done_by;
+  logic [4:0]                 t3_epoch;
+  logic [4:0]                 t4_epoch;
+
+  always_ff @(posedge clk) begin
+    if (!spine_rst_n) begin
+      epoch_cleared_q <= '0;
+      epoch_want_q <= '0;
+    end else begin
+      epoch_cleared_q <= epoch_cleared;
+      epoch_want_q <= epoch_want;
+    end
+  end
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_epoch_done
+    assign epoch_done_by[s] = (epoch_cleared_q[s] == epoch_started);
+  end
+
+  // A want bit takes eight cycles to follow a change of C, so after each completion the top waits 16
+  // cycles before it trusts the want bits. A stale want would start an epoch that nothing needs.
+  always_ff @(posedge clk) begin
+    if (!intake_rst_n) begin
+      epoch_started <= '0;
+      epoch_completed <= '0;
+      epoch_late <= 1'b0;
+      epoch_timer <= '0;
+    end else if (epoch_completed == epoch_started) begin
+      if (!epoch_timer[4]) begin
+        epoch_timer <= epoch_timer + 10'd1;
+      end else if (|epoch_want_q) begin
+        epoch_started <= epoch_started + 2'd1;
+        epoch_timer <= '0;
+      end
+    end else if (&epoch_done_by) begin
+      epoch_completed <= epoch_started;
+      epoch_late <= 1'b0;
+      epoch_timer <= '0;
+    end else begin
+      epoch_timer <= epoch_timer + 10'd1;
+      if (epoch_timer == 10'd1023) begin
+        epoch_late <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!intake_rst_n) begin
+      t3_epoch <= '0;
+    end else begin
+      t3_epoch <= {epoch_started, epoch_completed, epoch_late};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!spine_rst_n) begin
+      t4_epoch <= '0;
+    end else begin
+      t4_epoch <= t3_epoch;
+    end
+  end
+
   // MESSAGE CROSSBAR
   cdf_msg_xbar #(
     .NUM_SLICES(NUM_SLICES)
@@ -1027,7 +1101,12 @@ module cdf_top
       .mrsp_last     (mrsp_last),
       .mack_valid    (mack_valid[s]),
       .mack_id       (mack_id),
-      .media_replay  (media_replay)
+      .media_replay  (media_replay),
+      .epoch_started (t4_epoch[4:3]),
+      .epoch_completed(t4_epoch[2:1]),
+      .epoch_late    (t4_epoch[0]),
+      .epoch_cleared (epoch_cleared[s]),
+      .epoch_want    (epoch_want[s])
     );
   end
 

@@ -103,6 +103,11 @@ module cdf_meta_tb;
   logic         media_replay = 1'b0;
   logic         writes_idle;
   logic         stat_replay;
+  logic [1:0]   epoch_started;
+  logic [1:0]   epoch_completed;
+  logic         epoch_want;
+  logic         epoch_change;
+  logic         writes_old;
 
   cdf_meta_cache u_meta (
     .clk           (clk),
@@ -110,6 +115,9 @@ module cdf_meta_tb;
     .slice_id      (SLICE),
     .scan_en       (1'b0),
     .meta_base     (META_BASE),
+    .epoch_started (epoch_started),
+    .epoch_completed(epoch_completed),
+    .epoch_want    (epoch_want),
     .upd_valid     (upd_valid),
     .upd_ready     (upd_ready),
     .upd_rid       (upd_rid),
@@ -215,6 +223,9 @@ module cdf_meta_tb;
     .mack_valid    (mack_valid),
     .mack_id       (mack_id),
     .media_replay  (media_replay),
+    .epoch_change  (epoch_change),
+    .blocks_old    (1'b0),
+    .writes_old    (writes_old),
     .writes_idle   (writes_idle),
     .stat_replay   (stat_replay)
   );
@@ -223,6 +234,111 @@ module cdf_meta_tb;
     errors++;
     $display("ERROR at cycle %0d: %s", now, message);
   endtask
+
+  // EPOCH DRIVER
+  // Stands in for the top and the owners. An epoch starts while the home asks for one, 16 cycles after the
+  // last one completed, and completes after a random delay unless held. E and C reach the home through
+  // three registers, as the broadcast and the slice edge give them.
+  logic [1:0] top_started = '0;
+  logic [1:0] top_completed = '0;
+  logic [1:0] started_pipe [3];
+  logic [1:0] completed_pipe [3];
+  logic       want_seen = 1'b0;
+  int         epoch_wait = 0;
+  int         epoch_settle = 0;
+  int         epoch_hold = 0;
+  int         epochs_done = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      top_started <= '0;
+      top_completed <= '0;
+      want_seen <= 1'b0;
+      epoch_settle = 0;
+      for (int k = 0; k < 3; k++) begin
+        started_pipe[k] <= '0;
+        completed_pipe[k] <= '0;
+      end
+    end else begin
+      want_seen <= epoch_want;
+      started_pipe[0] <= top_started;
+      completed_pipe[0] <= top_completed;
+      for (int k = 1; k < 3; k++) begin
+        started_pipe[k] <= started_pipe[k - 1];
+        completed_pipe[k] <= completed_pipe[k - 1];
+      end
+      if (top_started == top_completed) begin
+        if (epoch_settle < 16) begin
+          epoch_settle++;
+        end else if (want_seen) begin
+          top_started <= top_started + 2'd1;
+          epoch_wait = $urandom_range(10, 150);
+        end
+      end else if (epoch_hold == 0) begin
+        if (epoch_wait > 0) begin
+          epoch_wait--;
+        end else begin
+          top_completed <= top_started;
+          epoch_settle = 0;
+          epochs_done++;
+        end
+      end
+    end
+  end
+
+  assign epoch_started   = started_pipe[2];
+  assign epoch_completed = completed_pipe[2];
+
+  logic [1:0] started_before = '0;
+
+  always @(posedge clk) begin
+    started_before <= epoch_started;
+  end
+
+  assign epoch_change = (epoch_started != started_before);
+
+  // WRITE-BACK ORDER CHECK
+  // A stored entry may leave in a write-back only once the epoch after its update has completed, taking
+  // the E that the home saw when it accepted the update
+  logic [103:0] order_pending_key [$];
+  logic [1:0]   order_pending_epoch [$];
+  bit           order_passed [logic [103:0]];
+  int           order_checked = 0;
+  int           held_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = order_pending_key.size() - 1; k >= 0; k--) begin
+        if (order_pending_epoch[k] == epoch_completed) begin
+          order_passed[order_pending_key[k]] = 1'b1;
+          order_pending_key.delete(k);
+          order_pending_epoch.delete(k);
+        end
+      end
+      if (upd_valid && upd_ready) begin
+        order_pending_key.push_back({upd_addr, upd_entry});
+        order_pending_epoch.push_back(epoch_started + 2'd1);
+      end
+      if (wb_valid && wb_ready) begin
+        for (int j = 0; j < 4; j++) begin
+          logic [63:0] entry;
+          logic [39:0] line;
+          entry = wb_data[64*j +: 64];
+          line = {35'(wb_addr - META_BASE), wb_beat, 2'(j)};
+          if (map_state(entry) == MAP_STORED) begin
+            order_checked++;
+            if (!order_passed.exists({line, entry})) begin
+              fail($sformatf("write-back of line %h carries %h before the epoch of its update completed", line,
+                             entry));
+            end
+          end
+        end
+      end
+      if (u_meta.head_valid && u_meta.head_held) begin
+        held_cycles++;
+      end
+    end
+  end
 
   // RANDOM VALUES
   function automatic logic [63:0] stored_entry();
@@ -668,6 +784,7 @@ module cdf_meta_tb;
       value[64*j +: 64] = entry;
       if (entry != 64'd0) begin
         mapping[line_of(block, j)] = entry;
+        order_passed[{line_of(block, j), entry}] = 1'b1;
       end
     end
     media[META_BASE + 40'(block)] = value;
@@ -782,6 +899,7 @@ module cdf_meta_tb;
     line = line_of(2, 7);
     mapping[line] = stored_entry();
     media[META_BASE + 40'd2][64*7 +: 64] = mapping[line];
+    order_passed[{line, mapping[line]}] = 1'b1;
     send_read(line);
     @(posedge clk);
     send_update(line, stored_entry());
@@ -895,6 +1013,40 @@ module cdf_meta_tb;
     check_media("flush");
     $display("flush done at cycle %0d", now);
 
+    // a flush waits until the epoch after its slots' updates has completed, and asks for it
+    epoch_hold = 1;
+    for (int k = 0; k < 8; k++) begin
+      send_update(line_of(500, k), stored_entry());
+    end
+    wait_quiet(5000);
+    @(posedge clk);
+    wb_all_start <= 1'b1;
+    @(posedge clk);
+    wb_all_start <= 1'b0;
+    repeat (300) @(posedge clk);
+    if (wb_all_done) begin
+      fail("flush finished before the epoch of its updates completed");
+    end
+    if (!epoch_want) begin
+      fail("no epoch asked for while a dirty slot waits");
+    end
+    if (top_started == top_completed) begin
+      fail("no epoch started for a waiting slot");
+    end
+    epoch_hold = 0;
+    for (int k = 0; !(wb_all_done && writes_idle); k++) begin
+      @(posedge clk);
+      if (k > 5000) begin
+        fail("flush never finished after its epoch");
+        $finish;
+      end
+    end
+    check_media("flush after the epoch");
+    if (epoch_want) begin
+      fail("epoch still asked for with every slot written back");
+    end
+    $display("flush behind an epoch done at cycle %0d", now);
+
     // random traffic with owner blocks and media resets
     replay_mode = 1;
     for (int step = 0; step < 1500; step++) begin
@@ -921,6 +1073,9 @@ module cdf_meta_tb;
     if (media_resets == 0) begin
       fail("no media reset happened");
     end
+    if (held_cycles == 0) begin
+      fail("no update met its slot's write-back");
+    end
 
     // drop writes back and empties every slot, so later reads fill again
     sweep(1'b1);
@@ -938,9 +1093,14 @@ module cdf_meta_tb;
     sweep(1'b0);
     check_media("final flush");
 
+    if (order_checked == 0) begin
+      fail("no stored entry was written back");
+    end
     if (errors == 0) begin
       $display("PASS cdf_meta_tb: %0d cycles, %0d returns, %0d forwards, %0d releases, %0d fills, %0d write-backs, %0d media resets",
                now, returns_seen, forwards_seen, releases_seen, fills_seen, writebacks_seen, media_resets);
+      $display("write-back order: %0d epochs, %0d stored entries checked, %0d cycles an update waited for a read-out",
+               epochs_done, order_checked, held_cycles);
     end else begin
       $display("FAIL cdf_meta_tb: %0d errors", errors);
     end

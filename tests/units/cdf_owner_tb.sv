@@ -38,6 +38,9 @@ module cdf_owner_tb;
   logic [35:0]  fwd_ptr;
   logic         flush_start;
   logic         flush_closed;
+  logic         epoch_change;
+  logic         epoch_late;
+  logic         blocks_old;
   logic         upd_valid;
   logic         upd_ready;
   logic [2:0]   upd_dst;
@@ -104,6 +107,9 @@ module cdf_owner_tb;
     .fwd_ptr      (fwd_ptr),
     .flush_start  (flush_start),
     .flush_closed (flush_closed),
+    .epoch_change (epoch_change),
+    .epoch_late   (epoch_late),
+    .blocks_old   (blocks_old),
     .upd_valid    (upd_valid),
     .upd_ready    (upd_ready),
     .upd_dst      (upd_dst),
@@ -971,6 +977,8 @@ module cdf_owner_tb;
 
     region_size = 25'd100000;
     flush_start = 1'b0;
+    epoch_change = 1'b0;
+    epoch_late = 1'b0;
     bist_start = 1'b0;
     for (int r = 0; r < 32; r++) begin
       rid_busy[r] = 1'b0;
@@ -1189,6 +1197,48 @@ module cdf_owner_tb;
     wait_idle();
     model_flush();
     check_counts("flush");
+
+    // epoch marks: the blocks open when an epoch starts are marked, a block opened later is not, and
+    // epoch_late closes the marked blocks alone
+    for (int c = 0; c < 4; c++) begin
+      write_new(c);
+    end
+    wait_idle();
+    if (blocks_old) begin
+      fail("a block is marked before any epoch started");
+    end
+    @(negedge clk);
+    epoch_change = 1'b1;
+    @(negedge clk);
+    epoch_change = 1'b0;
+    if (!blocks_old || (dut.u_packer.class_old != 8'h0F)) begin
+      fail($sformatf("marks %b after the epoch started, expected 00001111", dut.u_packer.class_old));
+    end
+    write_new(5);
+    wait_idle();
+    repeat (200) @(posedge clk);
+    if (dut.u_packer.class_old != 8'h0F) begin
+      fail($sformatf("marks %b changed without epoch_late", dut.u_packer.class_old));
+    end
+    @(negedge clk);
+    epoch_late = 1'b1;
+    for (int k = 0; blocks_old; k++) begin
+      @(posedge clk);
+      if (k > 500) begin
+        fail("epoch_late left a marked block open");
+        break;
+      end
+    end
+    @(negedge clk);
+    epoch_late = 1'b0;
+    wait_idle();
+    for (int c = 0; c < 4; c++) begin
+      model_close(c);
+    end
+    if (dut.u_packer.class_open != 8'h20) begin
+      fail($sformatf("open classes %b after the late close, expected 00100000", dut.u_packer.class_open));
+    end
+    check_counts("late close");
 
     // region full: a few more blocks, then NOSPACE without an update
     region_size = 25'(alloc_model + 2);

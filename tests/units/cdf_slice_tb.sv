@@ -69,6 +69,9 @@ module cdf_slice_tb;
   logic [3:0]   scan_out;
   logic         bist_done;
   logic [6:0]   bist_fail;
+  logic [4:0]   epoch_t4 = '0;              // E, C and epoch_late after the two broadcast stages
+  logic [1:0]   epoch_cleared;
+  logic         epoch_want;
 
   cdf_slice dut (
     .clk           (clk),
@@ -118,8 +121,62 @@ module cdf_slice_tb;
     .mrsp_last     (mrsp_last),
     .mack_valid    (mack_valid),
     .mack_id       (mack_id),
-    .media_replay  (1'b0)
+    .media_replay  (1'b0),
+    .epoch_started (epoch_t4[4:3]),
+    .epoch_completed(epoch_t4[2:1]),
+    .epoch_late    (epoch_t4[0]),
+    .epoch_cleared (epoch_cleared),
+    .epoch_want    (epoch_want)
   );
+
+  // EPOCH COUNTERS
+  // The top's counters for a single slice, with the same register stages on the way out and back
+  logic [1:0] top_started = '0;
+  logic [1:0] top_completed = '0;
+  logic       top_late = 1'b0;
+  int         top_timer = 0;
+  logic [4:0] epoch_t3 = '0;
+  logic [1:0] cleared_q = '0;
+  logic       want_q = 1'b0;
+  int         epochs_started = 0;
+  int         epochs_late = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      top_started <= '0;
+      top_completed <= '0;
+      top_late <= 1'b0;
+      top_timer = 0;
+      epoch_t3 <= '0;
+      epoch_t4 <= '0;
+      cleared_q <= '0;
+      want_q <= 1'b0;
+    end else begin
+      cleared_q <= epoch_cleared;
+      want_q <= epoch_want;
+      epoch_t3 <= {top_started, top_completed, top_late};
+      epoch_t4 <= epoch_t3;
+      if (top_started == top_completed) begin
+        if (top_timer < 16) begin
+          top_timer++;
+        end else if (want_q) begin
+          top_started <= top_started + 2'd1;
+          top_timer = 0;
+          epochs_started++;
+        end
+      end else if (cleared_q == top_started) begin
+        top_completed <= top_started;
+        top_late <= 1'b0;
+        top_timer = 0;
+      end else begin
+        top_timer++;
+        if (top_timer == 1024) begin
+          top_late <= 1'b1;
+          epochs_late++;
+        end
+      end
+    end
+  end
 
   // LINES
   function automatic logic [31:0] crc32(logic [511:0] line);
@@ -307,6 +364,31 @@ module cdf_slice_tb;
     return media.exists(addr) ? media[addr] : '0;
   endfunction
 
+  // WRITE-BACK ORDER
+  // Every data block that a mapping block names must have been taken by the media port before the first
+  // beat of that mapping block's write-back
+  int          accepted_at [logic [39:0]];
+  int          write_start = 0;
+  int          order_checked = 0;
+
+  function automatic void check_order(logic [39:0] addr, logic [2047:0] block);
+    if ((addr < META_BASE) || (addr >= REGION_BASE)) begin
+      return;
+    end
+    for (int j = 0; j < 32; j++) begin
+      logic [63:0] entry;
+      logic [39:0] data_addr;
+      entry = block[64*j +: 64];
+      if (map_state(entry) == MAP_STORED) begin
+        data_addr = REGION_BASE + {15'd0, ptr_block(map_ptr(entry))};
+        order_checked++;
+        if (!accepted_at.exists(data_addr) || (accepted_at[data_addr] >= write_start)) begin
+          fail($sformatf("mapping block %h names data block %h before media took it", addr, data_addr));
+        end
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       mreq_ready <= 1'b0;
@@ -322,6 +404,7 @@ module cdf_slice_tb;
           if (write_beat == 0) begin
             write_addr = mreq_addr;
             write_tag = mreq_tag;
+            write_start = now;
           end else if ((mreq_addr != write_addr) || (mreq_tag != write_tag)) begin
             fail("write burst header changed between beats");
           end
@@ -331,6 +414,8 @@ module cdf_slice_tb;
           end
           write_beat = (write_beat + 1) % 8;
           if (write_beat == 0) begin
+            check_order(write_addr, write_block);
+            accepted_at[write_addr] = now;
             media[write_addr] = write_block;
             media_writes++;
             ack_last_due = (ack_last_due > now) ? ack_last_due + 1 : now + 1 + int'($urandom % media_latency);
@@ -689,6 +774,11 @@ module cdf_slice_tb;
     end
     if (peak_outstanding < 32) begin
       fail($sformatf("only %0d requests outstanding at most", peak_outstanding));
+    end
+    $display("write-back order: %0d epochs, %0d late, %0d stored entries checked", epochs_started, epochs_late,
+             order_checked);
+    if ((epochs_started == 0) || (order_checked == 0)) begin
+      fail("no epoch or no written-back entry to check");
     end
     // nothing may come back after the last expected return
     repeat (500) @(posedge clk);

@@ -252,7 +252,9 @@ ruleset s: Slice do
     end;
 
     -- A line that does not fit or a FLUSH closes the block, and once the host
-    -- has stopped only epoch_late does
+    -- has stopped only epoch_late does. A late write-out leaves the design's
+    -- block open. Here the later lines go to another name, which is the same
+    -- to every mapping, because bytes once written out never change.
     rule "close block"
       blocks[s][b].state = OPEN
       & (!draining | LATE_CLOSE & slice_late & blocks[s][b].old)

@@ -30,7 +30,7 @@ module cdf_owner (
   output logic         flush_closed,
 
   input  logic         epoch_change,
-  input  logic         epoch_late,
+  input  logic         write_marked,
   output logic         blocks_old,
 
   output logic         upd_valid,
@@ -526,7 +526,7 @@ module cdf_owner (
     .flush_start     (flush_start),
     .flush_closed    (flush_closed),
     .epoch_change    (epoch_change),
-    .epoch_late      (epoch_late),
+    .write_marked    (write_marked),
     .blocks_old      (blocks_old),
     .stat_stored     (stat_stored),
     .alloc_next      (alloc_next),

@@ -44,7 +44,7 @@ module cdf_packer (
   output logic         flush_closed,
 
   input  logic         epoch_change,
-  input  logic         epoch_late,
+  input  logic         write_marked,
   output logic         blocks_old,
 
   output logic         stat_stored,
@@ -116,6 +116,8 @@ module cdf_packer (
   logic [7:0]  flush_flags;
   logic        flush_active;
   logic [7:0]  class_old;            // the open block existed when the current epoch started
+  logic [7:0]  late_flags;           // marked blocks to write out and keep open
+  logic        closing_keep;         // the block being written out stays open
 
   // FETCH DECISION
   logic [2:0]  fetch_class;
@@ -140,13 +142,15 @@ module cdf_packer (
 
   // FLUSH PICK
   logic [7:0] flush_open;
+  logic [7:0] close_open;
   logic [2:0] flush_class;
 
   always_comb begin
     flush_open = flush_flags & class_open;
+    close_open = (flush_flags | late_flags) & class_open;
     flush_class = 3'd0;
     for (int c = 7; c >= 0; c--) begin
-      if (flush_open[c]) begin
+      if (close_open[c]) begin
         flush_class = 3'(c);
       end
     end
@@ -247,8 +251,8 @@ module cdf_packer (
   always_comb begin
     idle_fetch = (state == IDLE) && fetch_valid;
     idle_limit = (state == IDLE) && !fetch_valid && limit_low;
-    idle_flush = (state == IDLE) && !fetch_valid && !limit_low && (|flush_open);
-    idle_line = (state == IDLE) && !fetch_valid && !limit_low && !(|flush_open) && line_valid;
+    idle_flush = (state == IDLE) && !fetch_valid && !limit_low && (|close_open);
+    idle_line = (state == IDLE) && !fetch_valid && !limit_low && !(|close_open) && line_valid;
     idle_allocate = idle_line && !class_open[line_class] && !region_full && limit_room;
     place_commit = done_valid && done_ready && !done_nospace;
     beat_taken = (state == CLOSE_BEAT) && wo_ready;
@@ -381,7 +385,7 @@ module cdf_packer (
         CLOSE_BEAT: begin
           if (beat_taken && (beat == 3'd7)) begin
             state <= IDLE;
-            class_open[current_class] <= 1'b0;
+            class_open[current_class] <= closing_keep;
           end
         end
         LIMIT_BEAT: begin
@@ -482,7 +486,7 @@ module cdf_packer (
         current_low_buffer <= fetch_low_buffer;
         current_high_buffer <= fetch_high_buffer;
         current_need_high <= fetch_need_high;
-      end else if (|flush_open) begin
+      end else if (|close_open) begin
         current_class <= flush_class;
       end else begin
         current_class <= line_class;
@@ -546,7 +550,7 @@ module cdf_packer (
   end
 
   // EPOCH MARKS
-  // A block leaves its class when its last beat goes to the sequencer, which marks it from then on
+  // A block's mark passes to the sequencer with its last beat, whether the block closes or stays open
   logic block_leaves;
 
   assign block_leaves = beat_taken && (beat == 3'd7);
@@ -565,8 +569,33 @@ module cdf_packer (
     end
   end
 
+  // LATE WRITE-OUT
+  // While write_marked is high, every marked block is written out as a FLUSH would write it, but it stays
+  // open, so the lines after it still fill the block and the allocation goes on as without epochs. The bytes
+  // written out never change, and the block's last write-out carries them again with the rest.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_flags <= '0;
+    end else begin
+      if (write_marked) begin
+        late_flags <= late_flags | class_old;
+      end
+      if (block_leaves) begin
+        late_flags[current_class] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (idle_flush) begin
+      closing_keep <= !flush_flags[flush_class];
+    end else if (state == IDLE) begin
+      closing_keep <= 1'b0;
+    end
+  end
+
   // FLUSH
-  // While epoch_late is high, every marked block is closed as a FLUSH would close it
+  // A FLUSH that meets a late write-out of a block closes the block after it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_flags <= '0;
@@ -577,10 +606,7 @@ module cdf_packer (
       flush_active <= 1'b1;
       flush_closed <= 1'b0;
     end else begin
-      if (epoch_late) begin
-        flush_flags <= flush_flags | class_old;
-      end
-      if (block_leaves) begin
+      if (block_leaves && !closing_keep) begin
         flush_flags[current_class] <= 1'b0;
       end
       if (flush_active && !(|flush_open) && (state != CLOSE_TAIL) && (state != CLOSE_FIRST) && (state != CLOSE_BEAT)

@@ -169,6 +169,7 @@ module cdf_slice
   logic       owner_blocks_old;
   logic       writes_old;
   logic       meta_epoch_want;
+  logic       write_marked;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -795,6 +796,10 @@ module cdf_slice
   end
 
   // OWNER
+  // The marked blocks are written out once the epoch is late, and while a FLUSH or DROP waits for its
+  // write-backs, which wait for the epoch
+  assign write_marked = epoch_late_seen || (dispatch_state == WAIT_DONE);
+
   cdf_owner u_owner (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -821,7 +826,7 @@ module cdf_slice
     .flush_start  (owner_flush_start),
     .flush_closed (owner_flush_closed),
     .epoch_change (epoch_change),
-    .epoch_late   (epoch_late_seen),
+    .write_marked (write_marked),
     .blocks_old   (owner_blocks_old),
     .upd_valid    (owner_upd_valid),
     .upd_ready    (owner_upd_ready),

@@ -39,7 +39,7 @@ module cdf_owner_tb;
   logic         flush_start;
   logic         flush_closed;
   logic         epoch_change;
-  logic         epoch_late;
+  logic         write_marked;
   logic         blocks_old;
   logic         upd_valid;
   logic         upd_ready;
@@ -108,7 +108,7 @@ module cdf_owner_tb;
     .flush_start  (flush_start),
     .flush_closed (flush_closed),
     .epoch_change (epoch_change),
-    .epoch_late   (epoch_late),
+    .write_marked (write_marked),
     .blocks_old   (blocks_old),
     .upd_valid    (upd_valid),
     .upd_ready    (upd_ready),
@@ -978,7 +978,7 @@ module cdf_owner_tb;
     region_size = 25'd100000;
     flush_start = 1'b0;
     epoch_change = 1'b0;
-    epoch_late = 1'b0;
+    write_marked = 1'b0;
     bist_start = 1'b0;
     for (int r = 0; r < 32; r++) begin
       rid_busy[r] = 1'b0;
@@ -1199,7 +1199,7 @@ module cdf_owner_tb;
     check_counts("flush");
 
     // epoch marks: the blocks open when an epoch starts are marked, a block opened later is not, and
-    // epoch_late closes the marked blocks alone
+    // write_marked writes out the marked blocks alone and leaves them open
     for (int c = 0; c < 4; c++) begin
       write_new(c);
     end
@@ -1221,24 +1221,35 @@ module cdf_owner_tb;
       fail($sformatf("marks %b changed without epoch_late", dut.u_packer.class_old));
     end
     @(negedge clk);
-    epoch_late = 1'b1;
+    write_marked = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      media_written[class_block[c]] = 1'b0;
+    end
     for (int k = 0; blocks_old; k++) begin
       @(posedge clk);
       if (k > 500) begin
-        fail("epoch_late left a marked block open");
+        fail("write_marked left a marked block unwritten");
         break;
       end
     end
     @(negedge clk);
-    epoch_late = 1'b0;
+    write_marked = 1'b0;
     wait_idle();
     for (int c = 0; c < 4; c++) begin
       model_close(c);
+      class_open[c] = 1'b1;
     end
-    if (dut.u_packer.class_open != 8'h20) begin
-      fail($sformatf("open classes %b after the late close, expected 00100000", dut.u_packer.class_open));
+    if (media_written[class_block[5]]) begin
+      fail("write_marked wrote out a block opened after the epoch started");
     end
-    check_counts("late close");
+    if (dut.u_packer.class_open != 8'h2F) begin
+      fail($sformatf("open classes %b after the late write-out, expected 00101111", dut.u_packer.class_open));
+    end
+    for (int c = 0; c < 4; c++) begin
+      write_new(c);
+    end
+    wait_idle();
+    check_counts("late write-out");
 
     // region full: a few more blocks, then NOSPACE without an update
     region_size = 25'(alloc_model + 2);

@@ -18,6 +18,7 @@ help:
 	@echo "make ci          what CI runs (.ci/run)"
 	@echo "make lint        Verilator lint of the whole RTL"
 	@echo "make units       unit benches"
+	@echo "make units-fails the metadata cache's unit bench on its bad case (no write-back order gate)"
 	@echo "make bench       signoff design, bench, mutants and coverage on both levels"
 	@echo "make bench-fails the bench on its bad case (scan_en forced high)"
 	@echo "make model       Murphi models (outside CI)"
@@ -53,6 +54,23 @@ $(addprefix unit-,$(UNITS)): unit-%:
 	  $(UNIT_FILES_$*) tests/units/cdf_$*_tb.sv > $(BUILD)/units/$*/build.log 2>&1 || { tail -20 $(BUILD)/units/$*/build.log; exit 1; }
 	$(BUILD)/units/$*/bench > $(BUILD)/units/$*/run.log 2>&1; status=$$?; tail -3 $(BUILD)/units/$*/run.log; \
 	  grep -q "PASS" $(BUILD)/units/$*/run.log && ! grep -q "FAIL" $(BUILD)/units/$*/run.log && [ $$status -eq 0 ]
+
+# The metadata cache with its write-back order gate taken out must end on the
+# unit bench's order check
+UNIT_BAD := $(BUILD)/units_bad
+.PHONY: units-fails
+units-fails:
+	mkdir -p $(UNIT_BAD)/rtl
+	sed -f tests/cases/epoch_order_bad/no_epoch_gate.sed rtl/slice/cdf_meta_cache.sv > $(UNIT_BAD)/rtl/cdf_meta_cache.sv
+	if cmp -s rtl/slice/cdf_meta_cache.sv $(UNIT_BAD)/rtl/cdf_meta_cache.sv; then echo "the script changed nothing"; exit 1; fi
+	verilator $(UNIT_FLAGS) --top-module cdf_meta_tb -Mdir $(UNIT_BAD)/meta -o bench $(MODELS) $(RTL_COMMON) \
+	  $(filter-out rtl/slice/cdf_meta_cache.sv,$(RTL_SLICE)) $(UNIT_BAD)/rtl/cdf_meta_cache.sv tests/units/cdf_meta_tb.sv \
+	  > $(UNIT_BAD)/build.log 2>&1 || { tail -20 $(UNIT_BAD)/build.log; exit 1; }
+	$(UNIT_BAD)/meta/bench > $(UNIT_BAD)/run.log 2>&1; tail -3 $(UNIT_BAD)/run.log
+	grep -q "^FAIL cdf_meta_tb" $(UNIT_BAD)/run.log || { echo "the unit bench passed without the epoch gate"; exit 1; }
+	grep -q "before the epoch of its update completed" $(UNIT_BAD)/run.log || \
+	  { echo "the unit bench failed, but not on its order check"; exit 1; }
+	grep -m 1 "^ERROR" $(UNIT_BAD)/run.log
 
 # SIGN-OFF
 SIGNOFF_LEVELS := cdf_slice cdf_top

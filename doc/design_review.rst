@@ -164,11 +164,14 @@ Second review
        owner. A core reset then loses the open block, and the mapping in media points at bytes that were
        never written.
      - high
-     - Specified, not built. The top numbers epochs, every owner marks the blocks that are open or not
-       yet acknowledged when an epoch starts, and an epoch completes once all of them are acknowledged. A
-       slot is written back only after the epoch that started after its last update has completed, and
-       blocks still marked after 1,024 cycles are closed.
-     - open item ``mapping_before_data``
+     - The top numbers epochs, every owner marks the blocks that are open or not yet acknowledged when an
+       epoch starts, and an epoch completes once all of them are acknowledged. A slot is written back only
+       after the epoch that started after its last update has completed, an update of a slot waits while
+       that slot is read out, and blocks still marked after 1,024 cycles are written out and kept open.
+     - write-back order model and its three bad cases; unit benches of the metadata cache (every written-back
+       entry against the epoch of its update, a FLUSH behind an epoch, updates held during a read-out), the
+       slice (every mapping block at the media port against the data blocks it names) and the owner (marks
+       and the late write-out); bench test pending (``mapping_before_data``)
    * - 20
      - A write burst that starts on the media port before all its beats are in the FIFO is cut by a core
        reset, and the media side has no data for the remaining beats.

@@ -31,8 +31,10 @@ transfer while the logic behind it is in reset.
      - Resets the top and every slice. The media side of each FIFO first finishes a write burst already started
        on its port, and drops the responses still owed for reads issued before the reset (counted by a media
        side counter that the core reset does not clear). Then both pointers restart together. Open blocks,
-       the metadata cache and outstanding media requests are lost, so a flush should come first. Each
-       slice resumes its allocation at the limit record in block 0 of its region.
+       the metadata cache and outstanding media requests are lost, so a flush should come first. Media
+       holds only mapping blocks whose data blocks it had accepted, so every line then reads its value at
+       its last write-back or an earlier one. Each slice resumes its allocation at the limit record in
+       block 0 of its region.
    * - ``media_rst_n``
      - 4 cycles of ``media_clk`` and 4 cycles of ``clk``, with both clocks running
      - Empties the four FIFOs on both sides. Every slice sends its outstanding media requests again in their

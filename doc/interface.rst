@@ -251,6 +251,13 @@ is one beat with last set and returns eight beats. Port N carries exactly the bl
 equal to N. The media controller must complete the requests of one port in order, and must keep every write
 whose last beat it accepted, also through ``media_rst_n``.
 
+A mapping block is written only after every data block that its entries name has been accepted by a media
+port, so the mapping blocks in media never name data that media does not hold. The first beat of a mapping
+block's write is offered only after, for every line that it names, a write of the line's data block that
+holds the line has had its last beat taken, on either port. A data block can be written more than once
+while it is open, and each write holds every line placed before it. The epochs that give this order are in
+the specification, section Mapping write-back order.
+
 Test access
 -----------
 
@@ -324,6 +331,9 @@ a registered copy could not keep one beat per cycle on a valid/ready port. All p
      - ``mreq_valid``, ``mreq_ready``, ``mreq_write``, ``mreq_addr[39:0]``, ``mreq_tag[7:0]``,
        ``mreq_data[255:0]``, ``mreq_last``, ``mrsp_valid``, ``mrsp_ready``, ``mrsp_tag[7:0]``,
        ``mrsp_data[255:0]``, ``mrsp_last``, ``mack_valid``, ``mack_id[4:0]``, ``media_replay``
+   * - epochs
+     - ``epoch_started[1:0]``, ``epoch_completed[1:0]``, ``epoch_late`` (from the top's second broadcast
+       stage), ``epoch_cleared[1:0]``, ``epoch_want``
 
 The broadcast, message and return links use credits. The slice's input queue holds four requests, and it pulses
 ``in_credit`` for each one that it frees. Each message class has two places at either end, returned by
@@ -334,7 +344,9 @@ registers ``ret_valid``, ``ret_rid`` and ``ret_status`` before its merge logic, 
 time up to the next pulse. The top takes
 no media request for four cycles after it raises ``media_replay``, because the replay and the
 acknowledgements reach the slices through a register in the middle of the spine. The broadcast opcodes are those of the host, plus 5 (drop every mapping slot after writing it
-back). Message payloads:
+back). The epoch inputs come from the same second broadcast stage as the requests and are equal at every
+slice in every cycle. ``epoch_cleared`` and ``epoch_want`` are levels, and the top may sample them at any
+time. Message payloads:
 
 .. list-table::
    :header-rows: 1

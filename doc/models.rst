@@ -1,10 +1,10 @@
 Protocol models
 ===============
 
-We model-check two parts of the design in Murphi with Rumur: the message protocol between the top and the
-slices, and the owner write pipeline of one slice, cycle by cycle. Both models are in ``model/`` and run at the
-smallest size at which requests collide. ``make model`` generates each verifier, compiles it with ``cc -O2
--mcx16`` and runs it on four threads under a five-minute limit. It fails on an assertion, an invariant, a
+We model-check three parts of the design in Murphi with Rumur: the message protocol between the top and the
+slices, the owner write pipeline of one slice, cycle by cycle, and the order in which mapping blocks and data
+blocks reach media. The models are in ``model/`` and run at the smallest size at which requests collide.
+``make model`` generates each verifier, compiles it with ``cc -O2 -mcx16`` and runs it on four threads under a five-minute limit. It fails on an assertion, an invariant, a
 deadlock, a liveness property, a cover point that is never reached, or the time-out. It runs outside CI.
 
 Message model
@@ -134,6 +134,62 @@ core reset itself. A buffer access reads a whole tiny
 block in one cycle. With two partial fingerprints, round-robin eviction of a referenced entry, a miss with
 every way in flight, and more than two confirmations at once cannot happen.
 
+Write-back order model
+----------------------
+
+``cdf_epochs.m`` holds the top's epoch counters E and C with ``epoch_late``, two slices with their data
+blocks and old flags, the home's slot of one mapping block with its R and cleared bit, the UPD in flight and
+the mapping block in media. The broadcast reaches both slices in one step, and the owners mark their blocks
+in that step. The top changes E, C or ``epoch_late`` only after its last change has reached the slices. In
+the design two changes can be on their way a cycle apart, in order, and here the slices may act in any order
+between them, which covers the same interleavings. Each slice's cleared report reaches the top through a
+register that may lag by any number of steps. An owner opens a block, places a line in it or deduplicates a
+line onto any block it still has, and closes a block at any time until the host stops, and after that only
+under ``epoch_late``. A late write-out leaves the design's block open. The model closes it and puts the
+later lines under another name, which is the same to every mapping, because written bytes never change. The
+home applies updates, chooses the slot for a write-back when its bit is set, reads its entry out in a step
+of its own, and media then takes the mapping block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Design
+     - Model
+   * - Slices
+     - 6 to 8
+     - 2 (scalarset)
+   * - Lines of the mapping block
+     - 32
+     - 1
+   * - Open blocks per owner
+     - 8, one per size class
+     - 1
+   * - Data block names per owner
+     - never reused
+     - 2, reused once nothing names them
+   * - UPDs in flight
+     - 2 per class and destination at each end
+     - 1
+   * - Epoch numbers
+     - 2 bits
+     - 2 bits
+
+The properties are: media never names a data block that media has not taken, which is what a core reset at
+any point relies on; C trails E by at most one; every update reaches media once the host stops (a liveness
+property); no state without a rule left to fire is reached. The model also asserts that R never equals C when
+an update is applied, and that the cleared bit is never left clear in an epoch equal to R.
+
+The model leaves out the write-out buffer's two places, the sequencer's order, media resets, the acknowledge
+delay after media takes a block (a block counts as held only from its acknowledge, which is stricter), the
+16-cycle wait of the top after a completion, and the 1,024-cycle timer, which may run out at any point once
+the host has stopped. Before that the owners may close any block anyway.
+
+An extension of the pipeline model with these epochs (an old flag on each open block and write-out entry,
+the home's slot state relative to the epochs, and a write-back that asserts that media holds every byte its
+mappings name) had explored 2.47 million states when the five-minute limit stopped it on two threads, so the
+order has a model of its own at a smaller size.
+
 Rules the models fixed
 ----------------------
 
@@ -171,6 +227,10 @@ exercised at these sizes.
   (not shown).
 * A block is allocated only below a limit whose record write has been acknowledged. A line that needs a
   block waits in S3 until then.
+* A slot is chosen for a write-back only while its cleared bit is set, by eviction, FLUSH and DROP alike.
+* An update of a slot waits while that slot is read out for a write-back.
+* While ``epoch_late`` is high, every marked open block is written out. Without it a host that stops leaves
+  a marked block open and the dirty slot waiting for ever.
 
 Counterexamples
 ---------------
@@ -270,9 +330,29 @@ that the testbench should contain.
      - ``allocation_after_reset``: on a fresh region, a core reset after the first record write of each
        slice and again after 130 blocks, the same regions programmed, new writes and a read back of the
        flushed lines
+   * - epochs
+     - An UPD names a line in an open block. The slot is written back at once, and media names a block that
+       it does not hold (294, ``make model-fails``).
+     - write-back only with the cleared bit set
+     - ``writeback_before_block_close``: a line in a block that stays open, then enough fresh mapping blocks
+       at its home to evict its slot, a core reset, and a read of the line, which must return its earlier
+       value
+   * - epochs
+     - A slot is chosen with its bit set. An UPD of an open block lands before its entry is read out, and the
+       write-back carries it (113,119, ``make model-fails``).
+     - update held during the read-out
+     - ``write_during_writeback``: writes to a mapping block whose write-back is being read out, with the
+       new lines in open blocks, then a core reset and reads of those lines
+   * - epochs
+     - The host stops while an owner's marked block is open. No line will close it, the epoch never
+       completes and the dirty slot waits for ever (669, deadlock, ``make model-fails``).
+     - ``epoch_late`` writes out marked blocks
+     - ``eviction_with_quiet_owner``: one write into a block that no later line fills, then writes at its
+       home to more fresh mapping blocks than it has slots, with no FLUSH, which must keep completing, each
+       within about 2,100 cycles
 
 A FLUSH that returns before its write-back is acknowledged fails the flush property after 30,857 states, which
-shows that the property is live. Every cover point of both models is reached in the runs below.
+shows that the property is live. Every cover point of the three models is reached in the runs below.
 
 Runs
 ----
@@ -298,17 +378,20 @@ Runs
      - 141 s (two threads)
      - 20 s
      - 117 MB
+   * - ``cdf_epochs``
+     - 4,079,226
+     - 19,926,718
+     - 154 s (two threads)
+     - 3 s
+     - 200 MB
 
 Check times varied between runs, from 126 s to 162 s for the message model and from 71 s to 98 s for the
 pipeline model, whose liveness pass takes about half of its time. A full ``make model`` took 4 min 24 s. The
 pipeline model with the allocation limit was run on two threads only. ``make model MODEL_THREADS=2`` took
 7 min 4 s in all, with 225 s of checking for the message model and 141 s for the pipeline model, and a peak
-of 665 MB.
-
-The write-back order of review finding 19 is not in either model yet. An extension of the pipeline model
-with the epochs of the specification (an old flag on each open block and write-out entry, the home's slot
-state relative to the epochs, and a write-back that asserts that media holds every byte its mappings name)
-had explored 2.47 million states when the five-minute limit stopped it on two threads, so it was not kept.
+of 665 MB. With the write-back order model it took 10 min 33 s, with 247 s, 154 s and 160 s of checking for
+the three models. The write-back order model's check took 149 s to 160 s in three runs, of which the
+exploration takes about 30 s and the liveness pass the rest.
 
 ``make model-fails`` runs each bad case under ``tests/cases/model_bad``. A case is a sed script that takes
 one rule out of a model, and the run must end on the property that its first line names.

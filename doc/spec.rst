@@ -300,36 +300,53 @@ Mapping write-back order
 A mapping block in media must name only data that media holds, so that after a core reset every line reads
 either its last written-back value or an earlier one, never bytes that were lost in an open block. A home
 therefore writes a mapping block back only after every data block that its entries name has been accepted
-by a media port. The rule below gives that order through numbered epochs. It is specified for review finding
-19 and is not built yet: the current RTL writes a dirty slot back as soon as it is chosen.
+by a media port. The rule below gives that order through numbered epochs.
 
 The top numbers epochs with a 2-bit counter E (the last epoch started) and a 2-bit counter C (the last
-epoch completed). Both are broadcast to every slice through the same two spine register stages as the
-request broadcast, so every slice sees a change of E in the same cycle. Each slice returns the 2-bit number
-of the last epoch that it has cleared, and raises a want bit while its home holds a dirty slot that is not
-yet cleared. The ports are new (``epoch_started[1:0]``, ``epoch_completed[1:0]``, ``epoch_late`` into the
-slice, ``epoch_cleared[1:0]`` and ``epoch_want`` out of it), because no existing link carries a signal that
-reaches every slice in the same cycle and bypasses the queues.
+epoch completed). Both are broadcast to every slice, together with ``epoch_late``, through the same two spine
+register stages as the request broadcast, so every slice sees a change of E in the same cycle. Each slice
+returns the 2-bit number of the last epoch that it has cleared (``epoch_cleared``), and raises
+``epoch_want`` while its home holds a dirty slot whose epoch has not completed. These ports are separate
+from the request broadcast because no existing link reaches every slice in the same cycle without passing a
+queue.
 
 * Top. While C equals E and some slice raises its want bit, E advances by one. While C differs from E and
   every slice reports E as cleared, C takes the value of E. ``epoch_late`` is raised when an epoch has been
-  open for 1,024 cycles and stays high until it completes.
-* Owner. Each open block and each data block in the sequencer carries an old flag. When the slice sees E
-  change, it sets the flag of every open block and every data block not yet acknowledged, and a block that
-  is allocated later starts with its flag clear. The flag moves with a closed block into the sequencer and is
-  cleared with its acknowledge. The slice reports the new E as cleared once no flag is set. While
-  ``epoch_late`` is high, every open block with its flag set is closed as a FLUSH would close it.
-* Home. Each slot holds an epoch number R and a cleared bit. An update applied to the slot sets R to the E
-  that the slice sees plus one and clears the bit. The bit is set in the first cycle in which C equals R.
-  Only a slot whose bit is set is chosen for a write-back, by eviction, FLUSH or DROP alike. If an update
-  lands in a slot while its write-back is being read out, the last beat is held until the bit is set again,
-  so the media write waits while the first seven beats wait in the sequencer.
+  open for 1,024 cycles and stays high until it completes. The reports are registered in the middle of the
+  spine before the counters use them. A want bit follows a change of C about eight cycles later, so after
+  each completion the top waits 16 cycles before it starts another epoch, since a stale want would start an
+  epoch that no slot needs.
+* Slice edge. The three inputs are registered twice. A change of E is found between the two copies, so the
+  owner marks its blocks in the cycle in which the home first sees the new E, and C and ``epoch_late`` keep
+  the same alignment. The slice reports the E that it sees as cleared in every cycle with no mark set,
+  except the cycle of a change, whose marks are set at its end.
+* Owner. Each open block and each data block in the write-out buffer carries an old flag, its mark. When
+  the slice sees E change, it marks every open block and every data block that is not yet acknowledged. A
+  block that is allocated later starts unmarked. A block that enters the write-out buffer is marked if any
+  open block of the owner is marked at that point. The buffer does not know which class is closing, and a
+  mark too many only waits for an acknowledge that always comes. The mark of a block in the buffer is
+  cleared with its acknowledge.
+* Late write-out. While ``epoch_late`` is high, and while the slice waits for a FLUSH or DROP to finish,
+  every marked open block is written out as a FLUSH would write it. The block stays open and loses its
+  mark, so the lines after it still fill it. The bytes written out never change, and the block's last
+  write-out carries them again with the rest. A FLUSH that meets such a write-out closes the block after it.
+* Home. Each slot holds an epoch number R and a cleared bit. An update that reaches the macro port sets R
+  to the E that the slice sees plus one and clears the bit. The bit is set in any cycle in which C equals R.
+  Only a slot whose bit is set is chosen for a write-back, by eviction, FLUSH or DROP alike. The choice is
+  checked again one cycle later, because an update may have landed in the slot in the cycle of the choice,
+  and the slot then waits for its next epoch. From the check until the last row is read out, an update of
+  that slot waits at the head of the home's queue, so every beat holds only entries that passed the rule.
 
 Every update of a slot was made by its owner before it reached the home, and epoch R starts at every owner
 after the update arrived. Epoch R completes only when every block that existed at its start, and so every
-block that the slot names, has been acknowledged. C moves one step at a time and each value lasts at least a
-cycle, so a 2-bit compare is enough. A block is never reused (see Block allocation), so a block once
-acknowledged keeps its bytes.
+block that the slot names, has been acknowledged. When the update arrives, C is E or E - 1, so R is one or
+two steps ahead of C. C moves one step at a time and each value lasts at least a cycle, so a 2-bit compare
+is enough, and a report is always C or C + 1. A block is never reused (see Block allocation), so a block
+once acknowledged keeps its bytes.
+
+The write-back's last beat is not held in the sequencer instead. The sequencer issues its requests in
+order, so a held write-back would stop every later request of the slice, including the write-out of a block
+that the epoch waits for. Holding the update costs the home only the read-out time.
 
 After each reset:
 
@@ -337,7 +354,7 @@ After each reset:
   holds only mapping blocks that passed the rule, so every line reads its value at its last write-back or an
   earlier one. A FLUSH before the reset still makes every completed write durable.
 * Media reset. The epochs go on. An old flag stays set until the block's write is sent again and
-  acknowledged, and a held write-back is sent again in its place in the order.
+  acknowledged, and a write-back is sent again in its place in the order.
 * TAP reset. No effect.
 
 Cost:
@@ -346,12 +363,17 @@ Cost:
   block at its start is written out, at most 1,024 cycles and the write-out time. In the peak workload each
   home takes a new mapping block about every 192 cycles, so about eleven of its sixteen slots can be waiting,
   which is close to the limit and may stall updates.
-* Closing blocks after 1,024 cycles leaves them partly filled. In the peak workload this is mostly the
-  8-byte and 16-byte classes, about 3 bytes a line more, 43.5 of 46.5 bytes of port time a cycle.
-* A FLUSH and a ``HOME_MAP`` write take up to two epochs longer.
-* In the slice, about 70 flops and 200 cells (old flags, R and cleared bits, epoch registers and compares),
-  and in the top an epoch counter pair, a 10-bit timer and the broadcast registers. These are estimates,
-  since the order has not been synthesized.
+* A block still open after 1,024 cycles is written out once more. In the peak workload this is mostly the
+  8-byte and 16-byte classes, about 3 bytes a line more, 43.5 of 46.5 bytes of port time a cycle (an
+  estimate). Closing such blocks instead would leave them partly filled and move the allocation, which
+  ``ALLOC_NEXT`` shows, with the timing of the epochs.
+* A write-back takes one cycle more, for the check.
+* A FLUSH and a ``HOME_MAP`` write take up to two epochs longer. Because the slices write out their marked
+  blocks while one of them waits, each such epoch lasts about a write-out and its acknowledge.
+* In the slice, 82 flops and 65 um2 of synthesized area (R and the cleared bit of every slot, the packer's
+  marks and late flags, the write-out buffer's marks, the edge registers and the report), and in the top 43
+  flops (the two counters, the 10-bit timer, the broadcast stages and the report registers). The cell
+  counts of both levels move by a few hundred with ABC's mapping (run record Write-back order in the RTL).
 
 Top units
 ---------
@@ -569,5 +591,3 @@ Open items
 These are known weaknesses of the design as it stands. Each is listed in the pending files with its reason.
 
 * Blocks freed by releases are never given back to a slice (review finding 17).
-* A mapping block can be written back before the data blocks that it refers to (review finding 19). The
-  order that fixes it is specified under Mapping write-back order and not built.

@@ -253,11 +253,13 @@ but the author of those steps had read the RTL.
 Run time
 --------
 
-The eleven runs simulate about 193,000 ``clk`` cycles in all, and Verilator runs the whole design at about
+The eleven runs simulate about 220,000 ``clk`` cycles in all, and Verilator runs the whole design at about
 5,000 cycles a second. Earlier builds of about 169,000 cycles took 26 to 36 s against the 40 s that sign-off
-allows, depending on the load of the machine. With the limit record steps (commit f649b6a) the slice level's
-runs took 31.1 s at a load average of about 16 on 15 cores. The ``reset_core`` run now takes 28,445 cycles and
-the ``incompressible`` run 15,975. The directed run holds a quarter of the cycles, and most of them wait on scenarios
+allows, depending on the load of the machine. With the limit record steps (commit f649b6a) the runs came to
+about 193,000 cycles and the slice level's took 31.1 s at a load average of about 16 on 15 cores. The
+write-back order added about 27,000 cycles, mostly where a home waits for an epoch before it can reuse a
+slot, and the slice level's runs then took 40 s at a load average of about 19. The ``directed`` run takes
+52,878 cycles, ``contention`` 38,091, ``reset_core`` 32,856 and ``incompressible`` 15,972. The directed run holds a quarter of the cycles, and most of them wait on scenarios
 that need 300-cycle media. The final read back of the traffic runs is limited by the design's read rate (about one
 line in 15 cycles with the host port full), not by the media model.
 

@@ -44,6 +44,15 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - 20,612 and 20,631
+   * - :doc:`write-back-order`
+     - slice (f19base, f19) and top (ci)
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - slice 20,588 and 20,653, top 12,060 and 12,133
    * - :doc:`slice-place-gp`
      - slice
      - global placement (func)

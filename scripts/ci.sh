@@ -38,6 +38,7 @@ tools() {
 
 step tools tools
 step units make --no-print-directory units
+step units-fails make --no-print-directory units-fails
 step bench make --no-print-directory bench
 step place-slice make --no-print-directory ci-place-slice
 step floorplan-check-fails make --no-print-directory -f flow/flow.mk check-floorplan-fails

@@ -2,11 +2,12 @@ set block [ord::get_db_block]
 
 # PIN GROUPS
 # Every port sits on the south edge, which faces the spine. Groups run from
-# west to east: message links next to the home, the write broadcast, clock
-# and test in the middle, the read return, then the media ports.
+# west to east: message links next to the home, the write broadcast with the
+# epoch ports that share its spine stages, clock and test in the middle, the
+# read return, then the media ports.
 set groups {
   messages {msg_in_* msg_out_*}
-  write    {in_*}
+  write    {in_* epoch_*}
   control  {scan_in* slice_id* rst_n clk scan_en test_mode bist_* scan_out*}
   read     {ret_*}
   media    {mreq_* mrsp_* mack_* media_replay}

@@ -365,8 +365,9 @@ module cdf_slice_tb;
   endfunction
 
   // WRITE-BACK ORDER
-  // Every data block that a mapping block names must have been taken by the media port before the first
-  // beat of that mapping block's write-back
+  // Every data block that a mapping block names must have had a write taken by the media port before the
+  // first beat of that mapping block's write-back. A block written again while open keeps its first time,
+  // so this check does not tell which of its writes held the line.
   int          accepted_at [logic [39:0]];
   int          write_start = 0;
   int          order_checked = 0;
@@ -415,7 +416,9 @@ module cdf_slice_tb;
           write_beat = (write_beat + 1) % 8;
           if (write_beat == 0) begin
             check_order(write_addr, write_block);
-            accepted_at[write_addr] = now;
+            if (!accepted_at.exists(write_addr)) begin
+              accepted_at[write_addr] = now;
+            end
             media[write_addr] = write_block;
             media_writes++;
             ack_last_due = (ack_last_due > now) ? ack_last_due + 1 : now + 1 + int'($urandom % media_latency);

@@ -18,7 +18,7 @@ overflow). The older tree
 sixth, in 4 hours 38 minutes, and its final report reads setup -121.5 ps and hold -5.2 ps on the older RTL. The top is placed and has a
 scripted clock tree, which misses its insertion and skew limits. The b8 slice has its first GDS, but neither level has
 a full sign-off run yet. Every bench run passes on both levels, with coverage over its bar. The slice is over its size bar,
-the top's mutant draws are under theirs, and the throughput goals are missed. The open items are listed
+the top's draw over all modules and the slice's draw over control logic are under their bars, and the throughput goals are missed. The open items are listed
 below and in `signoff/pending`.
 
 ## Targets and results
@@ -31,30 +31,31 @@ below and in `signoff/pending`.
 | Slice detailed route | no violations | 0 after iteration 5, from 40,708 after iteration 0 (b8, b7 RTL, 4 h 38 min at 8 threads) | runs/slice-b8.rst |
 | Top setup after placement | no worse than -45 ps | own logic: return select into the response register -254.5 ps, media port 1 request registers -36.9 ps, `host_rsp_ready` into `intake_ready` -30.5 ps; `mreq_ready` and `ret_credit` meet (rt3, before repair) | runs/top-place-rt2.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
-| Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,484 synthesized, 23,984 flops (rt4) | runs/slice-rt4.rst |
-| Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,002 synthesized at 6 slices | runs/top-place-rt2.rst |
+| Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,828 synthesized, 24,172 flops (f19) | runs/write-back-order.rst |
+| Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,723 synthesized at 6 slices | runs/write-back-order.rst |
 | Slice count | 6 to 8, nearest 225,000 instances | 6 | runs/slice-count.rst |
 | Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |
 | Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |
 | Slice insertion and skew | 600 ps, 100 ps | 474.8 ps and 149.6 ps slow (fails skew), 282.8 and 82.9 ps fast (b6, wires estimated) | runs/slice-b6.rst |
 | Insertion and skew across the hierarchy | 600 ps, 100 ps | 839.5 ps and 154.5 ps slow, 526.2 and 116.8 ps fast (b6 top, fails) | runs/top-cts-b6.rst |
-| Write throughput | >= 990 lines / 1,000 cycles | 511 | bench `test=workload`, `make bench` |
-| Incompressible throughput | >= 680 lines / 1,000 cycles | 467 (fresh addresses 438, bound 633) | bench `test=incompressible`, `make bench` |
+| Write throughput | >= 990 lines / 1,000 cycles | 482 | bench `test=workload`, `make bench` |
+| Incompressible throughput | >= 680 lines / 1,000 cycles | 480 (fresh addresses 464, bound 633) | bench `test=incompressible`, `make bench` |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
 | Static IR drop | 3% at 1.25x peak | not run (sources from the committed bump map) | |
 | SLVT share | <= 32% | 4.68% of 129,570 logic cells (b6 slice after the tree) | `make check-slvt` |
-| Coverage | 90% of lines and of branches | slice 99.1% and 98.4%, top 99.3% and 98.7% (pass) | `make bench` (CI) |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 23 of 30 (open) and 14 of 20 (pass) | `make bench` at commit 83af3a5 |
+| Coverage | 90% of lines and of branches | slice 99.2% and 98.2%, top 99.3% and 98.6% (pass) | `make bench` (CI) |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 (pass) and 13 of 20 (open); top 24 of 30 (open) and 14 of 20 (pass) | `make bench` at commit bbf97fd |
 
 Figures that rest on the fakeram and fakeregfile models, and every top figure (which rests on slice views
-written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` on commit 83af3a5.
+written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` on commit bbf97fd.
 
 ## Layout
 
 - `rtl/common` package, SRAM, clock-gate and synchronizer wrappers; `rtl/slice`, `rtl/top` the units.
 - `models/` behavioural models of the three macros, written from their LEF and Liberty views.
 - `tb/` the top-level testbench; `tests/units/` unit benches; `tests/cases/` generated vectors.
-- `model/` the Python reference model and the Murphi models of the message protocol and the owner pipeline.
+- `model/` the Python reference model and the Murphi models of the message protocol, the owner pipeline and
+  the mapping write-back order.
 - `constraints/` SDC for both levels and both modes; `flow/` ORFS configurations and Tcl hooks.
 - `signoff/` sign-off configurations, the locked limits and the open items; `runs/` run table and records.
 - `doc/` specification, interface, integration notes, design review, models and test plan.
@@ -70,12 +71,13 @@ is installed, which keeps the slice's detailed routing within the machine's memo
 
 The test command is `make ci`, which `.ci/run` calls. It runs the unit benches, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the slice through global placement with its placed checks, the floorplan
-checker, the project checks and the bench on their bad cases, the four-state run of the RTL, and `signoff run --early` on
+checker, the project checks, the metadata cache's unit bench and the bench on their bad cases, the four-state run of the RTL, and `signoff run --early` on
 both levels (48 minutes in the clean-clone run of commit c2b0c40, with a detailed route beside it).
 
 | Command | What it does |
 |---|---|
 | `make units` | unit benches of the datapath, owner, metadata cache, slice, media FIFOs, TAP and top units |
+| `make units-fails` | the metadata cache's unit bench without its write-back order gate, which must fail |
 | `make bench` | sign-off of the sources, the bench, its coverage and its mutants on both levels |
 | `make bench-fails` | the bench with `scan_en` forced high in a functional run, which must fail |
 | `make model` | Murphi models, outside CI |
@@ -118,12 +120,15 @@ has been routed to the end.
   is queueing on the message and return links, whose two credits let one home receive and complete only
   about 0.4 writes a cycle while a run of 32 ascending lines goes to it.
 - At 6 slices the top outline is 1.78:1, not 2:1, because three columns of 3:2 slices leave too thin a spine.
-- The top's mutant draws over all modules and over control logic miss their bars (signoff/pending lists each
-  survivor's reason).
-- The bench runs take about 30 to 37 s of the 40 s that sign-off allows, depending on the load of the
-  machine.
-- Review findings 17 and 19 (block reclaim, mapping written before its data) are not fixed. The write-back
-  order for 19 is specified but not built. Finding 16 (allocation after reset) is fixed with an allocation
-  limit record in block 0 of each region, covered by the owner unit bench and the pipeline model, and its
-  bench test is pending.
+- The top's mutant draw over all modules and the slice's draw over control logic miss their bars
+  (signoff/pending lists each survivor's reason). The slice's draw holds one mutant of the write-back order
+  that only a bench check of the order at the media ports can catch.
+- The bench runs take 40 s at the slice level and 47 s at the top level against the 40 s that sign-off
+  allows, at a load average of about 19 on 15 cores (commit bbf97fd). The write-back order added about
+  27,000 cycles to the 193,000 of the eleven runs, where homes wait for an epoch to reuse a slot.
+- Review finding 17 (block reclaim) is not fixed. Finding 19 (mapping written before its data) is fixed
+  with the epochs of the specification's write-back order, covered by its own Murphi model and the unit
+  benches of the metadata cache, owner and slice, and its bench test is pending. Finding 16 (allocation after
+  reset) is fixed with an allocation limit record in block 0 of each region, covered by the owner unit bench,
+  the pipeline model and the bench's `reset_core` and `incompressible` runs.
 - CI takes about 48 minutes (clean-clone run of commit c2b0c40, with a detailed route beside it), not about 20.

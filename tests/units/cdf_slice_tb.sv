@@ -72,6 +72,9 @@ module cdf_slice_tb;
   logic [4:0]   epoch_t4 = '0;              // E, C and epoch_late after the two broadcast stages
   logic [1:0]   epoch_cleared;
   logic         epoch_want;
+`ifdef CDF_EPOCHS
+  int           epoch_errors;
+`endif
 
   cdf_slice dut (
     .clk           (clk),
@@ -177,6 +180,36 @@ module cdf_slice_tb;
       end
     end
   end
+
+`ifdef CDF_EPOCHS
+  cdf_epoch_check u_epoch_check (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .meta_base      (META_BASE),
+    .region_base    (REGION_BASE),
+    .region_size    (REGION_SIZE),
+    .epoch_started  (epoch_t4[4:3]),
+    .epoch_completed(epoch_t4[2:1]),
+    .epoch_late     (epoch_t4[0]),
+    .epoch_cleared  (epoch_cleared),
+    .epoch_want     (epoch_want),
+    .msg_out_valid  (msg_out_valid),
+    .msg_out_class  (msg_out_class),
+    .msg_out_data   (msg_out_data),
+    .msg_in_valid   (msg_in_valid),
+    .msg_in_class   (msg_in_class),
+    .msg_in_data    (msg_in_data),
+    .mreq_valid     (mreq_valid),
+    .mreq_ready     (mreq_ready),
+    .mreq_write     (mreq_write),
+    .mreq_addr      (mreq_addr),
+    .mreq_tag       (mreq_tag),
+    .mreq_last      (mreq_last),
+    .mack_valid     (mack_valid),
+    .mack_id        (mack_id),
+    .errors         (epoch_errors)
+  );
+`endif
 
   // LINES
   function automatic logic [31:0] crc32(logic [511:0] line);
@@ -789,6 +822,9 @@ module cdf_slice_tb;
       fail("requests left unsent or unanswered");
     end
 
+`ifdef CDF_EPOCHS
+    errors += epoch_errors;
+`endif
     if (errors == 0) begin
       $display("PASS");
     end else begin

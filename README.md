@@ -17,7 +17,9 @@ overflow). The older tree
 (b8) routes clean: detailed routing went from 40,708 violations after the first iteration to none after the
 sixth, in 4 hours 38 minutes, and its final report reads setup -121.5 ps and hold -5.2 ps on the older RTL. The top is placed and has a
 scripted clock tree, which misses its insertion and skew limits. The b8 slice has its first GDS, but neither level has
-a full sign-off run yet. Every bench run passes on both levels, with coverage over its bar. The slice is over its size bar,
+a full sign-off run yet. Every bench run of the sign-off list passes on both levels, with coverage over its
+bar. The whole `write_order` run, which showed review finding 19 on the RTL before the order was built, runs
+outside the list. The slice is over its size bar,
 the top's draw over all modules and the slice's draw over control logic are under their bars, and the throughput goals are missed. The open items are listed
 below and in `signoff/pending`.
 
@@ -79,7 +81,7 @@ both levels (48 minutes in the clean-clone run of commit c2b0c40, with a detaile
 | `make units` | unit benches of the datapath, owner, metadata cache, slice, media FIFOs, TAP and top units |
 | `make units-fails` | the metadata cache's unit bench without its write-back order gate, which must fail |
 | `make bench` | sign-off of the sources, the bench, its coverage and its mutants on both levels |
-| `make bench-fails` | the bench with `scan_en` forced high in a functional run, which must fail |
+| `make bench-fails` | the bench with `scan_en` forced high in a functional run, which must fail, and the `write_order` run, which must fail whole and pass when stopped after its ordered eviction |
 | `make model` | Murphi models, outside CI |
 | `make -f flow/flow.mk flow-slice` | the slice to GDS (`flow-slice-gp` stops after global placement) |
 | `make -f flow/flow.mk flow-top` | the top, after the slice views |
@@ -128,7 +130,8 @@ has been routed to the end.
   27,000 cycles to the 193,000 of the eleven runs, where homes wait for an epoch to reuse a slot.
 - Review finding 17 (block reclaim) is not fixed. Finding 19 (mapping written before its data) is fixed
   with the epochs of the specification's write-back order, covered by its own Murphi model and the unit
-  benches of the metadata cache, owner and slice, and its bench test is pending. Finding 16 (allocation after
+  benches of the metadata cache, owner and slice. The bench's `write_order` run checks the order at the media
+  ports, and the checks of the epoch ports compile with `CDF_EPOCHS`. Finding 16 (allocation after
   reset) is fixed with an allocation limit record in block 0 of each region, covered by the owner unit bench,
   the pipeline model and the bench's `reset_core` and `incompressible` runs.
 - CI takes about 48 minutes (clean-clone run of commit c2b0c40, with a detailed route beside it), not about 20.

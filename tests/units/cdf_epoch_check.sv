@@ -31,11 +31,10 @@ module cdf_epoch_check
   input  logic         mreq_write,
   input  logic [39:0]  mreq_addr,
   input  logic [7:0]   mreq_tag,
+  input  logic [255:0] mreq_data,
   input  logic         mreq_last,
   input  logic         mack_valid,
-  input  logic [4:0]   mack_id,
-
-  output int           errors
+  input  logic [4:0]   mack_id
 );
 
   // Epochs are counted from the reset on: epoch n is the n-th change of epoch_started, and it has
@@ -55,11 +54,24 @@ module cdf_epoch_check
   bit          held [logic [39:0]];        // acknowledged data blocks, which are never written again
   bit          owed [logic [39:0]];        // those named before the open epoch started
   logic [39:0] write_block [32];           // last block written under each acknowledge id
-  int          awaited [longint];          // epoch that each mapping block's updates wait for
 
-  initial begin
-    errors = 0;
-  end
+  // Updates of each mapping block that no write-back has shown yet, in the order of arrival
+  typedef struct {
+    int          index;
+    logic [63:0] entry;
+    int          epoch;                    // the epoch that must complete before a write-back holds it
+  } update_t;
+
+  update_t       pending [longint][$];
+  logic [2047:0] written [longint];        // last write-back of each mapping block
+  logic [2047:0] burst_data = '0;
+  int            burst_beat = 0;
+  bit            burst_offered = 1'b0;
+  int            burst_completions = 0;    // completions when the first beat was offered
+  int            write_backs = 0;
+  int            updates_shown = 0;
+
+  int          errors = 0;
 
   function automatic void fail(string text);
     $display("FAIL at %0t: epoch: %s", $time, text);
@@ -71,7 +83,8 @@ module cdf_epoch_check
   endfunction
 
   function automatic bit mapping_block(logic [39:0] address);
-    return address >= meta_base && address < meta_base + 40'h8_0000_0000;
+    return address >= meta_base && address < meta_base + 40'h8_0000_0000
+           && !(address >= region_base && address < region_base + 40'(region_size));
   endfunction
 
   // The first epoch that starts after an update arrived. One that starts within MARGIN cycles of the
@@ -81,12 +94,65 @@ module cdf_epoch_check
   endfunction
 
   function automatic bit awaiting();
-    foreach (awaited[block]) begin
-      if (awaited[block] > completions) begin
-        return 1'b1;
+    foreach (pending[block]) begin
+      foreach (pending[block][i]) begin
+        if (pending[block][i].epoch > completions) begin
+          return 1'b1;
+        end
       end
     end
     return 1'b0;
+  endfunction
+
+  // The home applies the updates of a slot in their order of arrival, and an update that arrives during a
+  // read-out waits for it. A write-back therefore holds a prefix of the pending updates, and the shortest
+  // prefix that gives its entries is taken, so that an update which leaves an entry as it was is not
+  // charged to this write-back.
+  function automatic void check_write_back(longint block, logic [2047:0] data, int completed_then);
+    logic [2047:0] image;
+    int length;
+    int needed;
+    image = written.exists(block) ? written[block] : '0;
+    length = -1;
+    if (image == data) begin
+      length = 0;
+    end else if (pending.exists(block)) begin
+      foreach (pending[block][i]) begin
+        image[64 * pending[block][i].index +: 64] = pending[block][i].entry;
+        if (image == data) begin
+          length = i + 1;
+          break;
+        end
+      end
+    end
+    written[block] = data;
+    if (length < 0) begin
+      fail($sformatf("mapping block %0d written with entries that its updates in order do not give", block));
+      pending.delete(block);
+      return;
+    end
+    needed = 0;
+    for (int i = 0; i < length; i++) begin
+      needed = (pending[block][i].epoch > needed) ? pending[block][i].epoch : needed;
+    end
+    if (needed > completed_then) begin
+      fail($sformatf("mapping block %0d offered its first beat before epoch %0d completed (%0d had)", block,
+                     needed, completed_then));
+    end
+    for (int i = 0; i < length; i++) begin
+      void'(pending[block].pop_front());
+    end
+    write_backs++;
+    updates_shown += length;
+  endfunction
+
+  function automatic int report();
+    $display("epoch checks: %0d epochs started, %0d completed, %0d write-backs holding %0d updates", starts,
+             completions, write_backs, updates_shown);
+    if (write_backs == 0 || updates_shown == 0) begin
+      fail("no write-back with an update to judge");
+    end
+    return errors;
   endfunction
 
   always @(posedge clk) begin
@@ -103,7 +169,10 @@ module cdf_epoch_check
       named.delete();
       owed.delete();
       held.delete();
-      awaited.delete();
+      pending.delete();
+      written.delete();
+      burst_beat = 0;
+      burst_offered = 1'b0;
     end else begin
       // An update that leaves in the edge at which an epoch starts was made before the slice saw it
       if (msg_out_valid && msg_out_class == MSG_UPD && msg_out_data[66:65] == MAP_STORED
@@ -174,20 +243,24 @@ module cdf_epoch_check
 
       // HOME
       if (msg_in_valid && msg_in_class == MSG_UPD) begin
-        longint block;
-        int epoch;
-        block = longint'(msg_in_data[106:72]);
-        epoch = epoch_after(now);
-        if (!awaited.exists(block) || awaited[block] < epoch) begin
-          awaited[block] = epoch;
-        end
+        update_t update;
+        update.index = int'(msg_in_data[71:67]);
+        update.entry = msg_in_data[66:3];
+        update.epoch = epoch_after(now);
+        pending[longint'(msg_in_data[106:72])].push_back(update);
       end
-      if (mreq_valid && mreq_write && mreq_last && mapping_block(mreq_addr)) begin
-        longint block;
-        block = longint'(40'(mreq_addr - meta_base));
-        if (awaited.exists(block) && awaited[block] > completions) begin
-          fail($sformatf("mapping block %0d offers its last beat before epoch %0d completed (%0d have)", block,
-                         awaited[block], completions));
+      if (mreq_valid && mreq_write && burst_beat == 0 && !burst_offered) begin
+        burst_offered = 1'b1;
+        burst_completions = completions;
+      end
+      if (mreq_valid && mreq_ready && mreq_write) begin
+        burst_data[256 * burst_beat +: 256] = mreq_data;
+        burst_beat = (burst_beat + 1) % 8;
+        if (burst_beat == 0) begin
+          if (mapping_block(mreq_addr)) begin
+            check_write_back(longint'(40'(mreq_addr - meta_base)), burst_data, burst_completions);
+          end
+          burst_offered = 1'b0;
         end
       end
       // An update can wait behind a fill before it reaches its slot, so want is judged only after a while

@@ -72,9 +72,6 @@ module cdf_slice_tb;
   logic [4:0]   epoch_t4 = '0;              // E, C and epoch_late after the two broadcast stages
   logic [1:0]   epoch_cleared;
   logic         epoch_want;
-`ifdef CDF_EPOCHS
-  int           epoch_errors;
-`endif
 
   cdf_slice dut (
     .clk           (clk),
@@ -204,10 +201,10 @@ module cdf_slice_tb;
     .mreq_write     (mreq_write),
     .mreq_addr      (mreq_addr),
     .mreq_tag       (mreq_tag),
+    .mreq_data      (mreq_data),
     .mreq_last      (mreq_last),
     .mack_valid     (mack_valid),
-    .mack_id        (mack_id),
-    .errors         (epoch_errors)
+    .mack_id        (mack_id)
   );
 `endif
 
@@ -823,7 +820,7 @@ module cdf_slice_tb;
     end
 
 `ifdef CDF_EPOCHS
-    errors += epoch_errors;
+    errors += u_epoch_check.report();
 `endif
     if (errors == 0) begin
       $display("PASS");

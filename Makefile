@@ -18,9 +18,9 @@ help:
 	@echo "make ci          what CI runs (.ci/run)"
 	@echo "make lint        Verilator lint of the whole RTL"
 	@echo "make units       unit benches"
-	@echo "make units-fails the metadata cache's unit bench on its bad case (no write-back order gate)"
+	@echo "make units-fails the metadata cache and slice unit benches on their bad case (no write-back order gate)"
 	@echo "make bench       signoff design, bench, mutants and coverage on both levels"
-	@echo "make bench-fails the bench on its bad case (scan_en forced high)"
+	@echo "make bench-fails the bench on its bad cases (scan_en forced high, data blocks forgotten, early write-out)"
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make early       signoff --early on both levels"
 	@echo "make signoff     every level to GDS, signoff and the project checks (hours)"
@@ -32,8 +32,10 @@ lint:
 	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Irtl/common $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(MODELS) --top-module cdf_top
 
 # UNIT BENCHES
-# EPOCHS=1 builds the unit benches against slices with the epoch ports of the mapping write-back order
-UNIT_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Irtl/common $(if $(EPOCHS),+define+CDF_EPOCHS)
+# The slice unit bench checks the epoch ports with EPOCHS=1, the default; EPOCHS= leaves them out
+EPOCHS ?= 1
+SIM_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Irtl/common
+UNIT_FLAGS := $(SIM_FLAGS) $(if $(EPOCHS),+define+CDF_EPOCHS)
 UNITS := codec media tap owner meta slice top_units
 
 UNIT_FILES_codec := models/cells/ICGx1_ASAP7_75t_R.sv rtl/common/cdf_pkg.sv rtl/common/cdf_clock_gate.sv rtl/slice/cdf_load_register.sv rtl/slice/cdf_compressor.sv rtl/slice/cdf_line_extract.sv rtl/slice/cdf_decompressor.sv
@@ -57,7 +59,8 @@ $(addprefix unit-,$(UNITS)): unit-%:
 	  grep -q "PASS" $(BUILD)/units/$*/run.log && ! grep -q "FAIL" $(BUILD)/units/$*/run.log && [ $$status -eq 0 ]
 
 # The metadata cache with its write-back order gate taken out must end on the
-# unit bench's order check
+# order checks of the metadata cache's unit bench and of the slice's epoch
+# port checks
 UNIT_BAD := $(BUILD)/units_bad
 .PHONY: units-fails
 units-fails:
@@ -72,6 +75,15 @@ units-fails:
 	grep -q "before the epoch of its update completed" $(UNIT_BAD)/run.log || \
 	  { echo "the unit bench failed, but not on its order check"; exit 1; }
 	grep -m 1 "^ERROR" $(UNIT_BAD)/run.log
+	verilator $(SIM_FLAGS) +define+CDF_EPOCHS --top-module cdf_slice_tb -Mdir $(UNIT_BAD)/slice -o bench $(MODELS) \
+	  $(RTL_COMMON) $(filter-out rtl/slice/cdf_meta_cache.sv,$(RTL_SLICE)) $(UNIT_BAD)/rtl/cdf_meta_cache.sv \
+	  tests/units/cdf_epoch_check.sv tests/units/cdf_slice_tb.sv > $(UNIT_BAD)/slice_build.log 2>&1 || \
+	  { tail -20 $(UNIT_BAD)/slice_build.log; exit 1; }
+	$(UNIT_BAD)/slice/bench > $(UNIT_BAD)/slice_run.log 2>&1; tail -3 $(UNIT_BAD)/slice_run.log
+	grep -q "^FAIL: " $(UNIT_BAD)/slice_run.log || { echo "the slice unit bench passed without the epoch gate"; exit 1; }
+	grep -q "^FAIL at [0-9]*: epoch: mapping block [0-9]* offered its first beat before epoch" $(UNIT_BAD)/slice_run.log || \
+	  { echo "the slice unit bench failed, but not on its epoch port check"; exit 1; }
+	grep -m 1 "^FAIL at [0-9]*: epoch:" $(UNIT_BAD)/slice_run.log
 
 # SIGN-OFF
 SIGNOFF_LEVELS := cdf_slice cdf_top
@@ -85,37 +97,41 @@ bench:
 	done
 
 # The bench with scan_en forced high 600 cycles into the dedup_visible run
-# must end on its scan check. The same build runs write_order three times:
-# stopped after its ordered eviction it must pass, and fail when the bench
-# forgets the data blocks that media takes. Whole, it must fail on the
-# write-back order and on the read back after the core reset, because the
-# design does not keep that order yet.
+# must end on its scan check. On the same build the write_order run must
+# pass, and fail on its write-order check when the bench forgets the data
+# blocks that media takes. A second build, of a slice that writes its marked
+# blocks out at every epoch start, must fail write_order on the write-out of
+# blocks opened after its flush.
 BENCH_BAD := $(BUILD)/bench_bad
+BENCH_BAD_FILES := $(MODELS) $(RTL_COMMON) $(RTL_TOP) tb/cdf_tb_media.sv tb/cdf_tb.sv tests/cases/bench_bad/cdf_tb_bad.sv
+BENCH_BAD_FLAGS := $(SIM_FLAGS) +define+CDF_EPOCHS --timescale 1ns/1ps --top-module cdf_tb_bad
 .PHONY: bench-fails
 bench-fails:
-	mkdir -p $(BENCH_BAD)
-	verilator $(UNIT_FLAGS) --timescale 1ns/1ps --top-module cdf_tb_bad -Mdir $(BENCH_BAD) -o bench \
-	  $(MODELS) $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) tb/cdf_tb_media.sv tb/cdf_tb.sv \
-	  tests/cases/bench_bad/cdf_tb_bad.sv > $(BENCH_BAD)/build.log 2>&1 || { tail -20 $(BENCH_BAD)/build.log; exit 1; }
+	mkdir -p $(BENCH_BAD)/rtl
+	verilator $(BENCH_BAD_FLAGS) -Mdir $(BENCH_BAD) -o bench $(RTL_SLICE) $(BENCH_BAD_FILES) \
+	  > $(BENCH_BAD)/build.log 2>&1 || { tail -20 $(BENCH_BAD)/build.log; exit 1; }
 	$(BENCH_BAD)/bench +test=dedup_visible +force_scan_en +period_ns=0.909 > $(BENCH_BAD)/scan.log 2>&1; tail -3 $(BENCH_BAD)/scan.log
 	grep -q "^BENCH FAIL" $(BENCH_BAD)/scan.log || { echo "the bench passed with scan_en high"; exit 1; }
 	grep -q "^reason: scan_en 1 and test_mode 0 in a functional run" $(BENCH_BAD)/scan.log || \
 	  { echo "the bench failed, but not on its scan check"; exit 1; }
 	grep -m 1 "^ERROR" $(BENCH_BAD)/scan.log
-	$(BENCH_BAD)/bench +test=write_order +ordered +period_ns=0.909 > $(BENCH_BAD)/ordered.log 2>&1; tail -3 $(BENCH_BAD)/ordered.log
-	grep -q "^BENCH PASS" $(BENCH_BAD)/ordered.log || { echo "the write-order check failed on the ordered eviction"; exit 1; }
+	$(BENCH_BAD)/bench +test=write_order +period_ns=0.909 > $(BENCH_BAD)/order.log 2>&1; tail -3 $(BENCH_BAD)/order.log
+	grep -q "^BENCH PASS" $(BENCH_BAD)/order.log || { echo "the write_order run failed on the design as it is"; exit 1; }
 	$(BENCH_BAD)/bench +test=write_order +ordered +forget_data_blocks +period_ns=0.909 > $(BENCH_BAD)/forget.log 2>&1; \
 	  tail -3 $(BENCH_BAD)/forget.log
 	grep -q "^reason: mapping block [0-9a-f]* accepted with" $(BENCH_BAD)/forget.log || \
 	  { echo "the write-order check passed with the data blocks forgotten"; exit 1; }
 	grep -m 1 "^ERROR" $(BENCH_BAD)/forget.log
-	$(BENCH_BAD)/bench +test=write_order +period_ns=0.909 > $(BENCH_BAD)/order.log 2>&1; tail -3 $(BENCH_BAD)/order.log
-	grep -q "^BENCH FAIL" $(BENCH_BAD)/order.log || { echo "the write_order run passed"; exit 1; }
-	grep -q "^reason: mapping block [0-9a-f]* accepted with" $(BENCH_BAD)/order.log || \
-	  { echo "the write_order run failed, but not on its write-order check"; exit 1; }
-	grep -q "^FIGURE write_order_lost_lines [1-9]" $(BENCH_BAD)/order.log || \
-	  { echo "no line was lost in the core reset of the write_order run"; exit 1; }
-	grep "^FIGURE" $(BENCH_BAD)/order.log
+	sed -f tests/cases/bench_bad/write_marked_high.sed rtl/slice/cdf_slice.sv > $(BENCH_BAD)/rtl/cdf_slice.sv
+	if cmp -s rtl/slice/cdf_slice.sv $(BENCH_BAD)/rtl/cdf_slice.sv; then echo "the script changed nothing"; exit 1; fi
+	verilator $(BENCH_BAD_FLAGS) -Mdir $(BENCH_BAD)/marked -o bench $(filter-out rtl/slice/cdf_slice.sv,$(RTL_SLICE)) \
+	  $(BENCH_BAD)/rtl/cdf_slice.sv $(BENCH_BAD_FILES) > $(BENCH_BAD)/marked_build.log 2>&1 || \
+	  { tail -20 $(BENCH_BAD)/marked_build.log; exit 1; }
+	$(BENCH_BAD)/marked/bench +test=write_order +period_ns=0.909 > $(BENCH_BAD)/marked.log 2>&1; tail -3 $(BENCH_BAD)/marked.log
+	grep -q "^BENCH FAIL" $(BENCH_BAD)/marked.log || { echo "write_order passed with marked blocks written out early"; exit 1; }
+	grep -q "^reason: data block [0-9a-f]* written out [0-9]* cycles after the first line of its open blocks" \
+	  $(BENCH_BAD)/marked.log || { echo "write_order failed, but not on its write-out check"; exit 1; }
+	grep -m 1 "^ERROR" $(BENCH_BAD)/marked.log
 
 early: flow-slice-gp flow-top-synth
 	signoff run signoff/cdf_slice.toml --early $(FLOW_PLACED_SLICE) --out $(BUILD)/signoff/cdf_slice.early

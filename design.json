@@ -87,6 +87,9 @@
       "tests/cases/workload_lines.hex"
     ],
     "seconds": 40,
+    "defines": [
+      "CDF_EPOCHS"
+    ],
     "plusargs": [
       "+test=directed",
       "+test=random +seed=1",
@@ -99,7 +102,7 @@
       "+test=dedup_visible",
       "+test=bist",
       "+test=contention",
-      "+test=write_order +ordered"
+      "+test=write_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -66,6 +66,9 @@
     ],
     "seconds": 40,
     "instance": "dut.g_slice[0].u_slice",
+    "defines": [
+      "CDF_EPOCHS"
+    ],
     "plusargs": [
       "+test=directed",
       "+test=random +seed=1",
@@ -78,7 +81,7 @@
       "+test=dedup_visible",
       "+test=bist",
       "+test=contention",
-      "+test=write_order +ordered"
+      "+test=write_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -171,8 +171,9 @@ Second review
      - write-back order model and its three bad cases; unit benches of the metadata cache (every written-back
        entry against the epoch of its update, a FLUSH behind an epoch, updates held during a read-out), the
        slice (every mapping block at the media port against the data blocks it names) and the owner (marks
-       and the late write-out); ``test=write_order`` and the write-order check of every bench run; epoch port
-       checks of the slice unit bench (``mapping_before_data``)
+       and the late write-out); ``test=write_order`` (order, write-out of blocks opened after a flush, read
+       back after a core reset) and the write-order check of every bench run; epoch port checks of the slice
+       unit bench
    * - 20
      - A write burst that starts on the media port before all its beats are in the FIFO is cut by a core
        reset, and the media side has no data for the remaining beats.

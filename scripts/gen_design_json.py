@@ -18,8 +18,9 @@ def sources(*folders):
 
 RUNS = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=reset_core",
         "+test=reset_media", "+test=reset_tap", "+test=workload", "+test=incompressible",
-        "+test=dedup_visible", "+test=bist", "+test=contention", "+test=write_order +ordered"]
+        "+test=dedup_visible", "+test=bist", "+test=contention", "+test=write_order"]
 BENCH_FILES = ["tb/cdf_tb_media.sv", "tb/cdf_tb.sv"]
+BENCH_DEFINES = ["CDF_EPOCHS"]
 DATA = ["tests/cases/line_pool.hex", "tests/cases/directed_script.hex", "tests/cases/workload_lines.hex"]
 LINEAGE = {"kind": "own", "documents": []}
 
@@ -38,7 +39,7 @@ top = {
         {"port": "trst_n", "active": "low", "sync": False},
     ],
     "bench": {"top": "cdf_tb", "files": BENCH_FILES, "inc": [], "data": DATA, "seconds": 40,
-              "plusargs": RUNS},
+              "defines": BENCH_DEFINES, "plusargs": RUNS},
     "spec": "doc/spec.rst",
     "model": "model/cdf_ref.py",
     "macros": ["cdf_slice", "fakeregfile_64x64", "fakeram_256x64", "fakeram7_64x256"],
@@ -58,7 +59,7 @@ slice_design = {
     "bench": {"top": "cdf_tb",
               "files": [name for name in top["files"] if name not in slice_files] + BENCH_FILES,
               "inc": [], "data": DATA, "seconds": 40, "instance": "dut.g_slice[0].u_slice",
-              "plusargs": RUNS},
+              "defines": BENCH_DEFINES, "plusargs": RUNS},
     "spec": "doc/spec.rst",
     "model": "model/cdf_ref.py",
     "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeregfile_64x64"],

@@ -987,6 +987,27 @@ module cdf_tb;
     end
   endfunction
 
+  // OPEN BLOCK WRITE-OUT
+  // A block is written out while still open only once its epoch is late, or while a FLUSH or DROP waits.
+  // An epoch marks only the blocks that are open when it starts, so a block opened after a flush that left
+  // none open can't be written out within 1,024 cycles of its first line unless it is full.
+  longint opened_at = -1;           // first write after such a flush, -1 outside the window
+  longint first_write_out = -1;
+
+  function automatic void check_write_out(logic [39:0] address);
+    logic [39:0] base;
+    if (opened_at < 0 || !region_of(address, base) || address == base) begin
+      return;
+    end
+    if (first_write_out < 0) begin
+      first_write_out = cycle;
+    end
+    if (cycle < opened_at + 1024) begin
+      fail($sformatf("data block %h written out %0d cycles after the first line of its open blocks", address,
+                     cycle - opened_at));
+    end
+  endfunction
+
   // Data blocks of an edge are noted before the mapping blocks of that edge are judged
   always @(posedge media_clk) begin
     bit complete [2];
@@ -1012,6 +1033,7 @@ module cdf_tb;
       for (int port = 0; port < 2; port++) begin
         if (complete[port]) begin
           note_data_block(address[port]);
+          check_write_out(address[port]);
         end
       end
       for (int port = 0; port < 2; port++) begin
@@ -2309,6 +2331,8 @@ module cdf_tb;
     end
     seq = flush_request();
     wait_seq(seq);
+    opened_at = cycle;
+    first_write_out = -1;
     for (int k = 0; k < 2; k++) begin
       for (int s = 0; s < num_slices; s++) begin
         seq = write_pool(40'(evicted_block * 32 + 2 * s + k), take_line(s, (s + k + 2) % 7));
@@ -2317,8 +2341,12 @@ module cdf_tb;
     wait_idle();
     count = early_entries;
     evict_mapping(evicted_block, 8000);
-    $display("open eviction: mapping block %h written back, %0d early entries", cfg_meta_base + 40'(evicted_block),
-             early_entries - count);
+    $display("open eviction: mapping block %h written back, %0d early entries, first write-out after %0d cycles",
+             cfg_meta_base + 40'(evicted_block), early_entries - count, first_write_out - opened_at);
+    if (first_write_out < 0) begin
+      fail("the open blocks of the eviction were never written out");
+    end
+    opened_at = -1;
 
     // FLUSH WITH A SLOW DATA PORT, THEN A CORE RESET
     // The mapping block goes to port 0, and port 1 takes 2% of the beats offered, so the flush's mapping

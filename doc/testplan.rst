@@ -38,8 +38,8 @@ Bench structure
   eighth beat a port has taken, and decodes every mapping block that a port accepts. Each stored entry
   must name a data block that was taken at the same media edge or earlier, on either port, in the region
   that its slice held under that mapping table. Every run prints the number of entries that broke the rule
-  (``FIGURE mapping_before_data_entries``). Only the ``write_order`` run fails on them while the design
-  lacks the epoch order. Built with ``CDF_EPOCHS`` defined, every run fails on them.
+  (``FIGURE mapping_before_data_entries``), and fails on the first. The bench is built with ``CDF_EPOCHS``
+  defined, which judges the rule in every run. Without the define only ``write_order`` is judged.
 * After a flush the bench decodes the mapping table from the media model. Each stored line must have the
   owner, set and size class that its CRC and encoding give, and its block must hold exactly the reference
   encoding at the recorded offset.
@@ -142,10 +142,12 @@ Runs
        overwritten and evicted while the new values are in open blocks. The second is overwritten and
        flushed with media port 1 taking 2% of the beats offered, and a core reset follows within two cycles
        of its mapping write being accepted (or after 4,000 cycles). The same mapping table and regions are
-       programmed again and every non-zero line of the run is read. Sign-off runs it with ``+ordered``, which
-       stops after the ordered eviction (see below).
-     - No mapping entry ahead of its data block. After the core reset every line reads its last write before
-       the last completed flush or a later write, never the zeros of a lost block (``FIGURE
+       programmed again and every non-zero line of the run is read. ``+ordered`` stops the run after the
+       ordered eviction.
+     - No mapping entry ahead of its data block. The flush before the overwrites leaves no block open, so
+       no data block may be written within 1,024 cycles of the first overwrite, and the blocks that hold
+       them must be written out before the eviction. After the core reset every line reads its last write
+       before the last completed flush or a later write, never the zeros of a lost block (``FIGURE
        write_order_lost_lines``).
    * - ``+test=bist``
      - ``IDCODE`` after reset, ``BYPASS``. Instruction and data shifts that stop in Pause-IR or Pause-DR and
@@ -158,57 +160,11 @@ Runs
 Mapping write-back order
 ------------------------
 
-The current RTL writes a dirty mapping slot back as soon as it is chosen, so the whole ``write_order`` run
-fails. Sign-off's coverage and mutant checks stop when a run of the list fails without a mutant, so the list
-holds ``+test=write_order +ordered``, which passes, and ``make bench-fails`` runs the whole run and requires
-it to fail on the write-back order and on the read back. The miss stands in ``signoff/pending`` under
-``write_order``. ``make bench-fails`` also runs the ordered part twice, once as it is, where it must pass,
-and once with a wrapper that makes the bench forget every data block that media takes, where the check must
-fail whatever order the design keeps. The other runs only count. The figures below are from ``make bench SIGNOFF_CORES=2`` at
-commit 9393f7b, on the slice level (the whole run from ``make bench-fails``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Mapping entries ahead of their data
-     - In mapping block writes
-   * - ``write_order`` (whole)
-     - 29
-     - 3
-   * - ``write_order +ordered``
-     - 0
-     - 0
-   * - ``directed``
-     - 756
-     - 76
-   * - ``contention``
-     - 220
-     - 152
-   * - ``workload``
-     - 103
-     - 74
-   * - ``random``, seeds 1 and 2
-     - 74 and 61
-     - 48 and 45
-   * - ``reset_core``, ``reset_media``, ``reset_tap``
-     - 33, 24 and 89
-     - 28, 21 and 39
-   * - ``bist``
-     - 5
-     - 4
-   * - ``incompressible``, ``dedup_visible``
-     - 0
-     - 0
-
-In the whole ``write_order`` run the first entries ahead of their data come from the filler lines' mapping
-block, which the first flush writes back while it closes their blocks. The eviction with open blocks adds
-12 entries, and after the core reset 18 of the 54 lines read zeros.
-
-The epoch ports (``epoch_started``, ``epoch_completed``, ``epoch_late``, ``epoch_cleared`` and
-``epoch_want``) are not on the slice yet. Their checks are written for the slice unit bench
-(``cdf_epoch_check`` in ``tests/units``) and compile only with ``CDF_EPOCHS`` defined. The bench then numbers
-the epochs for its one slice as the top does. The checks are:
+The bench judges the order at the media ports in every run, and the slice unit bench checks the epoch ports
+(``epoch_started``, ``epoch_completed``, ``epoch_late``, ``epoch_cleared`` and ``epoch_want``) with
+``cdf_epoch_check`` from ``tests/units``. The unit bench models the top's counters for its one slice, with
+the 16-cycle wait after a completion and the two broadcast stages each way, and ``make units`` builds it
+with ``CDF_EPOCHS`` defined (``EPOCHS=`` leaves the checks out). The checks are:
 
 * at the slice pins, ``epoch_started`` steps by one and only while no epoch is open, ``epoch_completed``
   takes only the started value and only after the slice has shown it on ``epoch_cleared``, and
@@ -216,16 +172,26 @@ the epochs for its one slice as the top does. The checks are:
 * the owner moves ``epoch_cleared`` only to the started value, and only once media has acknowledged every
   data block that its updates named before the epoch started, and it clears every epoch within 4,096
   cycles;
-* the home offers the last beat of a mapping block only after the first epoch that started after each of
-  the block's updates arrived has completed, and such an update never waits 1,024 cycles with no epoch
-  open and ``epoch_want`` low. The limit allows for an update that waits behind a fill.
+* the home offers the first beat of a mapping block's write-back only after the first epoch that started
+  after each update in it arrived has completed, and an update never waits 1,024 cycles with no epoch open
+  and ``epoch_want`` low, which allows for an update that waits behind a fill.
 
-A slice may see a change of the epoch two cycles later than an update that arrived with it, so an epoch
-that starts within two cycles of an update's arrival is taken as the one its slot waits for. Once the RTL
-has the ports, ``make units EPOCHS=1`` builds the unit benches with the define, and adding ``CDF_EPOCHS`` to
-the bench's defines in ``scripts/gen_design_json.py`` makes every run of this bench judge the order. The
-whole ``write_order`` run then replaces its ordered part in the list, its row leaves ``signoff/pending``, and
-``make bench-fails`` drops its expectation that the whole run fails, which rests on the current RTL.
+The home holds an update of a slot while the slot is read out, so the update goes into the next write-back
+and not the one whose beats are still in the sequencer. The check therefore finds which updates a
+write-back holds from its entries. It keeps each mapping block's updates in the order of arrival, and takes
+the shortest prefix of them that turns the block's last write-back into the new one. A write-back that no
+prefix gives is an error. An epoch that starts within two cycles of an update's arrival is taken as the one
+its slot waits for, because a slice may see a change of the epoch two cycles later.
+
+On the RTL the unit bench sees 263 epochs, and 1,738 write-backs hold 2,705 of its 2,706 updates. Every
+run of the bench passes with no mapping entry ahead of its data. The bad cases:
+
+* ``make units-fails`` builds the metadata cache without its epoch gate, and both its unit bench and the
+  slice unit bench must fail on their order checks;
+* ``make bench-fails`` runs ``write_order`` on the design as it is, where it must pass, then with a wrapper
+  that makes the bench forget every data block that media takes, where the order check must fail whatever
+  order the design keeps, and on a slice whose marked blocks are written out at every epoch start, where
+  the write-out check must fail.
 
 Protocol model scenarios
 ------------------------
@@ -344,19 +310,21 @@ but the author of those steps had read the RTL.
 Run time
 --------
 
-The twelve runs simulate about 220,000 ``clk`` cycles in all, and Verilator runs the whole design at about
-5,000 cycles a second. Earlier builds of about 169,000 cycles took 26 to 36 s against the 40 s that sign-off
-allows, depending on the load of the machine. With the limit record steps (commit f649b6a) the runs came to
-about 193,000 cycles and the slice level's took 31.1 s at a load average of about 16 on 15 cores. The
-write-back order added about 27,000 cycles, mostly where a home waits for an epoch before it can reuse a
-slot, and the slice level's runs then took 40 s at a load average of about 19. The ``directed`` run takes
-52,878 cycles, ``contention`` 38,091, ``reset_core`` 32,856 and ``incompressible`` 15,972. Before the order,
-the ordered part of ``write_order`` took about 1,900 cycles and the whole run about 4,000, and in ``make bench
-SIGNOFF_CORES=2`` at commit 9393f7b, at a load average of about 17, the slice level's runs took 42 s, of which
-the ordered part took 0.4 s and the directed run 9.5 s. Sign-off notes a total over 40 s as slowing its
-gate-level and mutant runs, and does not fail on it. The directed run holds a quarter of the cycles, and most
-of them wait on scenarios that need 300-cycle media. The final read back of the traffic runs is limited by
-the design's read rate (about one line in 15 cycles with the host port full), not by the media model.
+The twelve runs simulate 233,769 ``clk`` cycles in all, and Verilator runs the whole design at about 5,000
+to 5,500 cycles a second, depending on the load of the machine. Sign-off notes a total over 40 s as slowing
+its gate-level and mutant runs, and does not fail on it. In ``make bench SIGNOFF_CORES=3`` with the whole
+``write_order`` run (see the run record Write-back order checks on the RTL) the runs took 41.9 s at the
+slice level and 44.7 s at the top level, with the same cycles, at a load average of 13 to 20 on 15 cores.
+The ``directed`` run takes 52,878 cycles, ``contention`` 38,091, ``reset_core`` 32,856, ``random`` 27,506 and
+16,482, ``incompressible`` 15,972 and ``write_order`` 13,288.
+
+The write-back order costs cycles where a home must reuse a slot. A dirty slot is written back only after its
+epoch completes, and under traffic an epoch lasts until ``epoch_late`` writes out the open blocks of the slow
+classes, since those do not fill within 1,024 cycles (260 of the 263 epochs of the slice unit bench ended
+so). A FLUSH waits less, because marked blocks are written out at once while it waits. The directed run holds
+a quarter of the cycles, and most of them wait on scenarios that need 300-cycle media. The final read back of
+the traffic runs is limited by the design's read rate (about one line in 15 cycles with the host port full),
+not by the media model.
 
 Not covered
 -----------
@@ -366,12 +334,14 @@ Not covered
 * The core resets land after a write beat of whatever burst is on the port, so a reset between the
   acceptance of a record write and its acknowledgement is reached only by chance. The owner unit bench and
   the pipeline model cover that case.
-* The epoch port checks have not run, because no RTL has the ports. The rule that ``epoch_completed``
-  follows only once every slice has cleared, and that every slice sees each change in the same cycle, needs
-  the slices' pins inside the top, which this bench does not reach. It is seen only through its outcome
-  at the media ports.
-* The core reset of ``write_order`` follows the acceptance of one mapping block, so which data blocks are
-  lost depends on how far port 1 got. The run does not aim a reset between the beats of one block.
+* The epoch port checks see one slice with a model of the top. The rule that ``epoch_completed`` follows
+  only once every slice has cleared, and that every slice sees each change in the same cycle, needs the
+  slices' pins inside the top, which this bench does not reach. It is seen only through its outcome at the
+  media ports.
+* The core reset of ``write_order`` is meant to follow the acceptance of the flush's mapping block. With the
+  epoch order that write waits for the data blocks on the slow port 1, and it was not accepted within the
+  4,000 cycles, so the reset comes before it and only the earlier flush is tested for durability. The run
+  does not aim a reset between the beats of one block either.
 * The macro models hold no faults, so the BIST fail bits are only ever seen at zero.
 * The runs simulate the design's default ``NUM_SLICES`` only. Other counts need a build of the design with
   another default. The scan chains are covered by the scan shift simulation, not by this bench.

@@ -53,6 +53,15 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - slice 20,588 and 20,653, top 12,060 and 12,133
+   * - :doc:`write-order-checks`
+     - slice and top
+     - bench, coverage and mutants (RTL)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - :doc:`slice-place-gp`
      - slice
      - global placement (func)

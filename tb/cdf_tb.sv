@@ -918,8 +918,8 @@ module cdf_tb;
 
   // MAPPING WRITE-BACK ORDER
   // A mapping block that a media port accepts may name only data blocks whose eighth beat a port took at
-  // the same media edge or earlier. Until the design has the epoch order (CDF_EPOCHS) only the write_order
-  // run is judged, and the other runs report their count.
+  // the same media edge or earlier. Without CDF_EPOCHS only the write_order run is judged, and the other
+  // runs report their count.
   bit            data_held [logic [39:0]];
   int            mapping_writes [logic [39:0]];
   logic [2047:0] burst_data [2];

@@ -17,10 +17,9 @@ overflow). The older tree
 (b8) routes clean: detailed routing went from 40,708 violations after the first iteration to none after the
 sixth, in 4 hours 38 minutes, and its final report reads setup -121.5 ps and hold -5.2 ps on the older RTL. The top is placed and has a
 scripted clock tree, which misses its insertion and skew limits. The b8 slice has its first GDS, but neither level has
-a full sign-off run yet. Every bench run of the sign-off list passes on both levels, with coverage over its
-bar. The whole `write_order` run, which showed review finding 19 on the RTL before the order was built, runs
-outside the list. The slice is over its size bar,
-the top's draw over all modules and the slice's draw over control logic are under their bars, and the throughput goals are missed. The open items are listed
+a full sign-off run yet. Every bench run passes on both levels, the whole `write_order` run of review finding 19
+included, with coverage over its bar. The slice is over its size bar,
+the top's mutant draw over all modules is under its bar, and the throughput goals are missed. The open items are listed
 below and in `signoff/pending`.
 
 ## Targets and results
@@ -45,11 +44,12 @@ below and in `signoff/pending`.
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
 | Static IR drop | 3% at 1.25x peak | not run (sources from the committed bump map) | |
 | SLVT share | <= 32% | 4.68% of 129,570 logic cells (b6 slice after the tree) | `make check-slvt` |
-| Coverage | 90% of lines and of branches | slice 99.2% and 98.2%, top 99.3% and 98.6% (pass) | `make bench` (CI) |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 (pass) and 13 of 20 (open); top 24 of 30 (open) and 14 of 20 (pass) | `make bench` at commit bbf97fd |
+| Coverage | 90% of lines and of branches | slice 99.2% and 98.2%, top 99.3% and 98.6% (pass) | `make bench` (CI), runs/write-order-checks.rst |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 24 of 30 (open) and 14 of 20 (pass) | `make bench`, runs/write-order-checks.rst |
 
 Figures that rest on the fakeram and fakeregfile models, and every top figure (which rests on slice views
-written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` on commit bbf97fd.
+written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` with the
+whole `write_order` run (runs/write-order-checks.rst).
 
 ## Layout
 
@@ -73,15 +73,15 @@ is installed, which keeps the slice's detailed routing within the machine's memo
 
 The test command is `make ci`, which `.ci/run` calls. It runs the unit benches, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the slice through global placement with its placed checks, the floorplan
-checker, the project checks, the metadata cache's unit bench and the bench on their bad cases, the four-state run of the RTL, and `signoff run --early` on
+checker, the project checks, the metadata cache and slice unit benches and the bench on their bad cases, the four-state run of the RTL, and `signoff run --early` on
 both levels (48 minutes in the clean-clone run of commit c2b0c40, with a detailed route beside it).
 
 | Command | What it does |
 |---|---|
 | `make units` | unit benches of the datapath, owner, metadata cache, slice, media FIFOs, TAP and top units |
-| `make units-fails` | the metadata cache's unit bench without its write-back order gate, which must fail |
+| `make units-fails` | the metadata cache and slice unit benches on a metadata cache without its write-back order gate, which must fail |
 | `make bench` | sign-off of the sources, the bench, its coverage and its mutants on both levels |
-| `make bench-fails` | the bench with `scan_en` forced high in a functional run, which must fail; the `write_order` run, which must fail whole on the current RTL and pass when stopped after its ordered eviction, unless the bench forgets the data blocks that media takes |
+| `make bench-fails` | the bench with `scan_en` forced high in a functional run, with the data blocks that media takes forgotten, and on a slice that writes its marked blocks out at every epoch start, each of which must fail, and `write_order` as it is, which must pass |
 | `make model` | Murphi models, outside CI |
 | `make -f flow/flow.mk flow-slice` | the slice to GDS (`flow-slice-gp` stops after global placement) |
 | `make -f flow/flow.mk flow-top` | the top, after the slice views |
@@ -122,16 +122,16 @@ has been routed to the end.
   is queueing on the message and return links, whose two credits let one home receive and complete only
   about 0.4 writes a cycle while a run of 32 ascending lines goes to it.
 - At 6 slices the top outline is 1.78:1, not 2:1, because three columns of 3:2 slices leave too thin a spine.
-- The top's mutant draw over all modules and the slice's draw over control logic miss their bars
-  (signoff/pending lists each survivor's reason). The slice's draw holds one mutant of the write-back order
-  that only a bench check of the order at the media ports can catch.
-- The bench runs take 40 s at the slice level and 47 s at the top level against the 40 s that sign-off
-  allows, at a load average of about 19 on 15 cores (commit bbf97fd). The write-back order added about
-  27,000 cycles to the 193,000 of the eleven runs, where homes wait for an epoch to reuse a slot.
+- The top's mutant draw over all modules misses its bar at 24 of 30 (signoff/pending lists each survivor's
+  reason).
+- The twelve bench runs (233,769 cycles) take 41.9 s at the slice level and 44.7 s at the top level against
+  the 40 s that sign-off allows, at a load average of 13 to 20 on 15 cores. The write-back order adds its
+  cycles where homes wait for an epoch to reuse a slot, and no run could be shortened without dropping a
+  case.
 - Review finding 17 (block reclaim) is not fixed. Finding 19 (mapping written before its data) is fixed
-  with the epochs of the specification's write-back order, covered by its own Murphi model and the unit
-  benches of the metadata cache, owner and slice. The bench's `write_order` run checks the order at the media
-  ports, and the checks of the epoch ports compile with `CDF_EPOCHS`. Finding 16 (allocation after
+  with the epochs of the specification's write-back order, covered by its own Murphi model, the unit
+  benches of the metadata cache, owner and slice (with the epoch port checks), the order check of every bench
+  run and the `write_order` run. Finding 16 (allocation after
   reset) is fixed with an allocation limit record in block 0 of each region, covered by the owner unit bench,
   the pipeline model and the bench's `reset_core` and `incompressible` runs.
 - CI takes about 48 minutes (clean-clone run of commit c2b0c40, with a detailed route beside it), not about 20.

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source $::env(HAZEBROUCK_HOOKS)/scan_port_buffers.tcl
 
 # SRAM CLOCK PINS
 # Each pin gets a buffer of its own beside it, so that its pin and wire stay
@@ -135,6 +136,9 @@ estimate_parasitics -placement
 # Setup repair is capped, because at this size it takes about a second an
 # iteration on paths that need RTL changes. Hold repair then runs to the end
 # at both corners.
+# The clock-gate copies made before the tree load their enable nets, which
+# the placement stage's repair never saw
+repair_design_helper
 repair_timing_helper -setup -max_iterations $::env(HAZEBROUCK_CTS_SETUP_ITERATIONS)
 repair_timing_helper -hold
 detailed_placement

@@ -166,3 +166,30 @@ dict for {domain count} $plan {
     puts "Scan chain $port ($domain): [llength $order] flops"
   }
 }
+
+# PORT NAMES
+# A tie left on a scan output's old net keeps the port's name, and the
+# written netlist then drives the port from both the tie and the chain.
+foreach bterm [$block getBTerms] {
+  if {![string match "scan_out*" [$bterm getName]]} {
+    continue
+  }
+  set stale [$block findNet [$bterm getName]]
+  if {$stale eq "NULL" || $stale eq [$bterm getNet] || [llength [$stale getBTerms]]} {
+    continue
+  }
+  set ties {}
+  foreach iterm [$stale getITerms] {
+    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ties [$iterm getInst]
+    }
+  }
+  if {[llength $ties] == [llength [$stale getITerms]]} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $stale
+  } else {
+    $stale rename "[$bterm getName]_constant"
+  }
+}

@@ -67,6 +67,9 @@ export HAZEBROUCK_PORT_ROW_DEPTH   = 10
 export HAZEBROUCK_PORT_ROW_DENSITY = 50
 export POST_GLOBAL_PLACE_TCL  = $(HAZEBROUCK_HOOKS)/post_global_place.tcl
 export HAZEBROUCK_SCAN_CHAINS = clk 4
+# Sign-off of the routed b8 slice found 368 pins over the 320 ps slew limit,
+# so repair keeps a fifth of the limit in hand
+export SLEW_MARGIN            = 20
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
@@ -84,6 +87,7 @@ export HAZEBROUCK_GATE_MASTER = ICGx3_ASAP7_75t_R
 export HAZEBROUCK_REGS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export HAZEBROUCK_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export POST_CTS_TCL           = $(HAZEBROUCK_HOOKS)/post_cts.tcl
+export HAZEBROUCK_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export HAZEBROUCK_DETACH_MASTERS = fakeram_256x64 fakeram7_64x256
 
 # ROUTING

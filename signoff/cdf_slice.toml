@@ -31,6 +31,37 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# UNUSED PORT BITS
+[[allow]]
+what = "unread_input"
+names = ["in_crc[0]", "in_crc[1]", "in_crc[2]", "in_crc[3]", "in_crc[4]"]
+reason = "crc[4:0] picks the owner slice, which the top has already decoded into each slice's in_valid; the slice reads only the set and partial fingerprint bits"
+
+[[allow]]
+what = "unread_input"
+names = ["in_owner[0]", "in_owner[1]", "in_owner[2]"]
+reason = "the top raises in_valid only at the slices that act on a request, so the owner field that travels with the broadcast is not needed in the slice"
+
+[[allow]]
+what = "unread_input"
+names = ["mrsp_tag[5]", "mrsp_tag[6]", "mrsp_tag[7]"]
+reason = "a slice's media tags carry its slice_id in bits [7:5], which the top uses to return the response; the slice matches a response on bits [4:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["msg_in_data[0]", "msg_in_data[1]", "msg_in_data[2]"]
+reason = "no message class uses payload bits [2:0] (Interface, section Slice ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset comes synchronous from a reset stage of the top, so the slice has no synchronizer for test_mode to bypass"
+
+[[allow]]
+what = "constant_output"
+names = ["msg_out_data[0]", "msg_out_data[1]", "msg_out_data[2]"]
+reason = "no message class uses payload bits [2:0] (Interface, section Slice ports)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

@@ -440,3 +440,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - 0
      - 25,261
+   * - :doc:`slice-b8-signoff`
+     - slice (b7 RTL and tree)
+     - sign-off, without the function group
+     - -121.5
+     - -56,240
+     - -9.2 (slow), -5.2 (fast)
+     - 0
+     - 0 (94 of 468 windows)
+     - 19,353 (cells)

@@ -31,7 +31,8 @@ lint:
 	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Irtl/common $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(MODELS) --top-module cdf_top
 
 # UNIT BENCHES
-UNIT_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Irtl/common
+# EPOCHS=1 builds the unit benches against slices with the epoch ports of the mapping write-back order
+UNIT_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Irtl/common $(if $(EPOCHS),+define+CDF_EPOCHS)
 UNITS := codec media tap owner meta slice top_units
 
 UNIT_FILES_codec := models/cells/ICGx1_ASAP7_75t_R.sv rtl/common/cdf_pkg.sv rtl/common/cdf_clock_gate.sv rtl/slice/cdf_load_register.sv rtl/slice/cdf_compressor.sv rtl/slice/cdf_line_extract.sv rtl/slice/cdf_decompressor.sv
@@ -39,7 +40,7 @@ UNIT_FILES_media := $(MODELS) rtl/common/cdf_sync.sv rtl/common/cdf_clock_gate.s
 UNIT_FILES_tap := models/cells/ICGx1_ASAP7_75t_R.sv rtl/common/cdf_sync.sv rtl/common/cdf_reset_sync.sv rtl/common/cdf_clock_gate.sv rtl/top/cdf_tap.sv
 UNIT_FILES_owner := $(MODELS) $(RTL_COMMON) $(RTL_SLICE)
 UNIT_FILES_meta := $(MODELS) $(RTL_COMMON) $(RTL_SLICE)
-UNIT_FILES_slice := $(MODELS) $(RTL_COMMON) $(RTL_SLICE)
+UNIT_FILES_slice := $(MODELS) $(RTL_COMMON) $(RTL_SLICE) tests/units/cdf_epoch_check.sv
 UNIT_FILES_top_units := $(MODELS) $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)
 UNIT_TIMESCALE_media := --timescale 1ps/1ps
 UNIT_TIMESCALE_tap := --timescale 1ps/1ps
@@ -66,7 +67,10 @@ bench:
 	done
 
 # The bench with scan_en forced high 600 cycles into the dedup_visible run
-# must end on its scan check
+# must end on its scan check. The same build, with scan_en left alone, runs
+# write_order twice: stopped after its ordered eviction it must pass, and
+# whole it must fail on the write-back order and on the read back after the
+# core reset, because the design does not keep that order yet.
 BENCH_BAD := $(BUILD)/bench_scan_en_bad
 .PHONY: bench-fails
 bench-fails:
@@ -74,11 +78,20 @@ bench-fails:
 	verilator $(UNIT_FLAGS) --timescale 1ns/1ps --top-module cdf_tb_scan_en -Mdir $(BENCH_BAD) -o bench \
 	  $(MODELS) $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) tb/cdf_tb_media.sv tb/cdf_tb.sv \
 	  tests/cases/scan_en_bad/cdf_tb_scan_en.sv > $(BENCH_BAD)/build.log 2>&1 || { tail -20 $(BENCH_BAD)/build.log; exit 1; }
-	$(BENCH_BAD)/bench +test=dedup_visible +period_ns=0.909 > $(BENCH_BAD)/run.log 2>&1; tail -3 $(BENCH_BAD)/run.log
+	$(BENCH_BAD)/bench +test=dedup_visible +force_scan_en +period_ns=0.909 > $(BENCH_BAD)/run.log 2>&1; tail -3 $(BENCH_BAD)/run.log
 	grep -q "^BENCH FAIL" $(BENCH_BAD)/run.log || { echo "the bench passed with scan_en high"; exit 1; }
 	grep -q "^reason: scan_en 1 and test_mode 0 in a functional run" $(BENCH_BAD)/run.log || \
 	  { echo "the bench failed, but not on its scan check"; exit 1; }
 	grep -m 1 "^ERROR" $(BENCH_BAD)/run.log
+	$(BENCH_BAD)/bench +test=write_order +ordered +period_ns=0.909 > $(BENCH_BAD)/ordered.log 2>&1; tail -3 $(BENCH_BAD)/ordered.log
+	grep -q "^BENCH PASS" $(BENCH_BAD)/ordered.log || { echo "the write-order check failed on the ordered eviction"; exit 1; }
+	$(BENCH_BAD)/bench +test=write_order +period_ns=0.909 > $(BENCH_BAD)/order.log 2>&1; tail -3 $(BENCH_BAD)/order.log
+	grep -q "^BENCH FAIL" $(BENCH_BAD)/order.log || { echo "the write_order run passed"; exit 1; }
+	grep -q "^reason: mapping block [0-9a-f]* accepted with" $(BENCH_BAD)/order.log || \
+	  { echo "the write_order run failed, but not on its write-order check"; exit 1; }
+	grep -q "^FIGURE write_order_lost_lines [1-9]" $(BENCH_BAD)/order.log || \
+	  { echo "no line was lost in the core reset of the write_order run"; exit 1; }
+	grep "^FIGURE" $(BENCH_BAD)/order.log
 
 early: flow-slice-gp flow-top-synth
 	signoff run signoff/cdf_slice.toml --early $(FLOW_PLACED_SLICE) --out $(BUILD)/signoff/cdf_slice.early

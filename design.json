@@ -98,7 +98,8 @@
       "+test=incompressible",
       "+test=dedup_visible",
       "+test=bist",
-      "+test=contention"
+      "+test=contention",
+      "+test=write_order"
     ]
   },
   "spec": "doc/spec.rst",

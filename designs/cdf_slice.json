@@ -77,7 +77,8 @@
       "+test=incompressible",
       "+test=dedup_visible",
       "+test=bist",
-      "+test=contention"
+      "+test=contention",
+      "+test=write_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -106,6 +106,8 @@ module cdf_tb;
   logic         media1_rsp_last;
 
   int   media_ready_percent = 70;
+  int   media_slow_port = -1;       // this port takes media_slow_percent instead
+  int   media_slow_percent = 100;
   int   media_latency_min = 4;
   int   media_latency_max = 40;
   int   media_errors [2];
@@ -179,7 +181,7 @@ module cdf_tb;
     .rsp_tag      (media0_rsp_tag),
     .rsp_data     (media0_rsp_data),
     .rsp_last     (media0_rsp_last),
-    .ready_percent(media_ready_percent),
+    .ready_percent(media_slow_port == 0 ? media_slow_percent : media_ready_percent),
     .latency_min  (media_latency_min),
     .latency_max  (media_latency_max),
     .errors       (media_errors[0]),
@@ -202,7 +204,7 @@ module cdf_tb;
     .rsp_tag      (media1_rsp_tag),
     .rsp_data     (media1_rsp_data),
     .rsp_last     (media1_rsp_last),
-    .ready_percent(media_ready_percent),
+    .ready_percent(media_slow_port == 1 ? media_slow_percent : media_ready_percent),
     .latency_min  (media_latency_min),
     .latency_max  (media_latency_max),
     .errors       (media_errors[1]),
@@ -310,6 +312,13 @@ module cdf_tb;
   string first_error = "";
   longint cycle = 0;
   longint cycle_limit = 100000;
+  int    early_entries = 0;     // mapping entries accepted ahead of the data block that they name
+  int    early_writes = 0;
+`ifdef CDF_EPOCHS
+  bit    write_order_judged = 1'b1;
+`else
+  bit    write_order_judged = 1'b0;
+`endif
 
   function automatic void finish_run();
     if (media_errors[0] + media_errors[1] != 0 && first_error == "") begin
@@ -318,6 +327,12 @@ module cdf_tb;
     if (over_limit > 0) begin
       $display("%0d requests were taken with 32 or more outstanding", over_limit);
     end
+    $display("write order: %0d entries in %0d mapping block writes named data blocks that media did not hold",
+             early_entries, early_writes);
+    if (!write_order_judged) begin
+      $display("write order not judged in this run");
+    end
+    $display("FIGURE mapping_before_data_entries %0d", early_entries);
     if (errors == 0 && media_errors[0] + media_errors[1] == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -397,6 +412,7 @@ module cdf_tb;
     bit           check_pool;
     int           gap;            // earliest acceptance, in cycles after the previous one
     logic [7:0]   tag;
+    bit           any_value;      // a read whose data the run judges itself
   } request_t;
 
   request_t     requests [int];
@@ -551,7 +567,9 @@ module cdf_tb;
         end
       end
       OP_READ: begin
-        if (!resolve(read_prev[seq], value, index, source)) begin
+        if (r.any_value) begin
+          // judged by the run
+        end else if (!resolve(read_prev[seq], value, index, source)) begin
           fail($sformatf("read tag %0d line %h completed before the earlier write to its line", r.tag,
                          r.addr[45:6]));
         end else if (host_rsp_data != value) begin
@@ -760,6 +778,7 @@ module cdf_tb;
   logic [39:0] meta_areas [$];
   logic [39:0] region_areas [$];
   int          region_slices [$];
+  logic [39:0] area_region [logic [42:0]];   // region of each slice, by mapping table and slice
 
   always @(posedge media_clk) begin
     if (media_rst_n) begin
@@ -791,6 +810,7 @@ module cdf_tb;
     for (int s = 0; s < num_slices; s++) begin
       region_areas.push_back(cfg_region_base[s]);
       region_slices.push_back(s);
+      area_region[{cfg_meta_base, 3'(s)}] = cfg_region_base[s];
     end
   endfunction
 
@@ -896,6 +916,112 @@ module cdf_tb;
     end
   end
 
+  // MAPPING WRITE-BACK ORDER
+  // A mapping block that a media port accepts may name only data blocks whose eighth beat a port took at
+  // the same media edge or earlier. Until the design has the epoch order (CDF_EPOCHS) only the write_order
+  // run is judged, and the other runs report their count.
+  bit            data_held [logic [39:0]];
+  int            mapping_writes [logic [39:0]];
+  logic [2047:0] burst_data [2];
+  int            burst_beat [2] = '{0, 0};
+
+  function automatic bit meta_area_of(logic [39:0] address, output logic [39:0] base);
+    base = '0;
+    foreach (meta_areas[i]) begin
+      if (address >= meta_areas[i] && address < meta_areas[i] + 40'h8_0000_0000) begin
+        base = meta_areas[i];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int mapping_write_count(logic [39:0] address);
+    return mapping_writes.exists(address) ? mapping_writes[address] : 0;
+  endfunction
+
+  function automatic void note_data_block(logic [39:0] address);
+    logic [39:0] base;
+    if (region_of(address, base) && address != base) begin
+      data_held[address] = 1'b1;
+    end
+  endfunction
+
+  function automatic void check_mapping_write(logic [39:0] address, logic [2047:0] data);
+    logic [39:0] area;
+    int named;
+    if (!meta_area_of(address, area)) begin
+      return;
+    end
+    mapping_writes[address] = mapping_write_count(address) + 1;
+    named = 0;
+    for (int j = 0; j < 32; j++) begin
+      logic [63:0] entry;
+      logic [39:0] block;
+      bit known;
+      entry = data[64 * j +: 64];
+      if (entry[63:62] != MAP_STORED) begin
+        continue;
+      end
+      known = area_region.exists({area, entry[61:59]});
+      block = known ? area_region[{area, entry[61:59]}] + 40'(entry[58:34]) : '0;
+      if (known && data_held.exists(block)) begin
+        continue;
+      end
+      early_entries++;
+      named++;
+      if (early_entries <= 8 && known) begin
+        $display("  mapping block %h entry %0d names slice %0d block %0d, not yet in media, at cycle %0d", address,
+                 j, entry[61:59], entry[58:34], cycle);
+      end else if (early_entries <= 8) begin
+        $display("  mapping block %h entry %0d names slice %0d, which has no region, at cycle %0d", address, j,
+                 entry[61:59], cycle);
+      end
+    end
+    if (named > 0) begin
+      early_writes++;
+      if (write_order_judged && early_writes == 1) begin
+        fail($sformatf("mapping block %h accepted with %0d entries naming data blocks that media did not hold",
+                       address, named));
+      end
+    end
+  endfunction
+
+  // Data blocks of an edge are noted before the mapping blocks of that edge are judged
+  always @(posedge media_clk) begin
+    bit complete [2];
+    logic [39:0] address [2];
+    if (!media_rst_n) begin
+      burst_beat[0] = 0;
+      burst_beat[1] = 0;
+    end else begin
+      complete[0] = 1'b0;
+      complete[1] = 1'b0;
+      address[0] = media0_req_addr;
+      address[1] = media1_req_addr;
+      if (media0_req_valid && media0_req_ready && media0_req_write) begin
+        burst_data[0][256 * burst_beat[0] +: 256] = media0_req_data;
+        burst_beat[0] = media0_req_last ? 0 : (burst_beat[0] + 1) % 8;
+        complete[0] = media0_req_last;
+      end
+      if (media1_req_valid && media1_req_ready && media1_req_write) begin
+        burst_data[1][256 * burst_beat[1] +: 256] = media1_req_data;
+        burst_beat[1] = media1_req_last ? 0 : (burst_beat[1] + 1) % 8;
+        complete[1] = media1_req_last;
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (complete[port]) begin
+          note_data_block(address[port]);
+        end
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (complete[port]) begin
+          check_mapping_write(address[port], burst_data[port]);
+        end
+      end
+    end
+  end
+
   // Once the slice is quiet its record must hold (ALLOC_NEXT / 128 + 2) x 128. A record write can still be
   // on its way after a flush, since a flush does not wait for it, so the media image is polled.
   task automatic check_limit_record(int slice, output logic [24:0] next_block);
@@ -945,6 +1071,7 @@ module cdf_tb;
     r.check_pool = 1'b0;
     r.gap = 0;
     r.tag = '0;
+    r.any_value = 1'b0;
     return r;
   endfunction
 
@@ -1050,6 +1177,7 @@ module cdf_tb;
 
   task automatic set_media(int ready, int latency_min, int latency_max);
     media_ready_percent = ready;
+    media_slow_port = -1;
     media_latency_min = latency_min;
     media_latency_max = latency_max;
   endtask
@@ -1395,6 +1523,7 @@ module cdf_tb;
     for (int s = 0; s < num_slices; s++) begin
       region_areas.push_back(40'h80_0000_0000 + (40'(s) << 24) + 40'(16 * s));
       region_slices.push_back(s);
+      area_region[{40'h01_0000_0000, 3'(s)}] = 40'h80_0000_0000 + (40'(s) << 24) + 40'(16 * s);
     end
     row = section_start();
     if (row < 0) begin
@@ -2032,6 +2161,244 @@ module cdf_tb;
     end
   endtask
 
+  // WRITE-BACK ORDER
+  function automatic int block_home(longint block);
+    logic [19:0] bits;
+    bits = 20'(block);
+    return int'(cfg_home_map[bits[4:0] ^ bits[9:5] ^ bits[14:10] ^ bits[19:15]]);
+  endfunction
+
+  // The next even mapping block from first on with the given home; even blocks use media port 0
+  function automatic longint homed_block(int home, longint first);
+    longint block;
+    block = first + first % 2;
+    while (block_home(block) != home) begin
+      block += 2;
+    end
+    return block;
+  endfunction
+
+  // Pool lines of one owner and class, each with a CRC of its own so that no write is merged
+  bit line_used [int];
+  bit crc_used [logic [31:0]];
+
+  function automatic int take_line(int owner, int size_class);
+    for (int i = 1; i < pool_count; i++) begin
+      if (!pool_zero(i) && !line_used.exists(i) && !crc_used.exists(pool_crc(i)) && line_owner(i) == owner
+          && pool_class(i) == 3'(size_class)) begin
+        line_used[i] = 1'b1;
+        crc_used[pool_crc(i)] = 1'b1;
+        return i;
+      end
+    end
+    fail($sformatf("no unused pool line of slice %0d and class %0d", owner, size_class));
+    return 0;
+  endfunction
+
+  task automatic wait_mapping_write(logic [39:0] address, int count, int timeout, output bit seen);
+    seen = 1'b0;
+    for (int n = 0; n < timeout && !seen; n++) begin
+      @(posedge clk);
+      seen = mapping_write_count(address) > count;
+    end
+  endtask
+
+  // Zero lines into 32 other mapping blocks of the same home take every slot in turn, so the block is
+  // written back. Zero lines name no data block.
+  task automatic evict_mapping(longint block, longint first, int timeout);
+    logic [39:0] address;
+    int count;
+    int seq;
+    longint other;
+    bit seen;
+    address = cfg_meta_base + 40'(block);
+    count = mapping_write_count(address);
+    other = first;
+    for (int n = 0; n < 32; n++) begin
+      other = homed_block(block_home(block), other + 2);
+      seq = write_pool(40'(other * 32 + n), 0);
+      wait_queue(4);
+    end
+    wait_mapping_write(address, count, timeout, seen);
+    if (!seen) begin
+      fail($sformatf("mapping block %h not written back after 32 other blocks of its home", address));
+    end
+  endtask
+
+  // Values that a line may read after a core reset: its last write before the last completed flush (zero
+  // if none), or any write after it
+  function automatic void values_after_reset(logic [39:0] line_address, ref logic [511:0] allowed [$]);
+    int w;
+    allowed.delete();
+    w = last_write.exists(line_address) ? last_write[line_address] : -1;
+    while (w >= 0) begin
+      if (!done.exists(w) || done_status[w] == ST_OK) begin
+        allowed.push_back(requests[w].data);
+        if (w < flush_durable) begin
+          return;
+        end
+      end
+      w = write_prev[w];
+    end
+    allowed.push_back('0);
+  endfunction
+
+  task automatic run_write_order();
+    longint ordered_block;
+    longint filler_block;
+    longint evicted_block;
+    longint flushed_block;
+    int seq;
+    int count;
+    int lost;
+    bit seen;
+    longint started;
+    logic [39:0] old_meta;
+    logic [39:0] old_region [8];
+    logic [39:0] lines [$];
+    int reads [logic [39:0]];
+    power_on();
+    configure(0);
+    set_media(100, 4, 20);
+    rsp_ready_percent = 100;
+    idle_percent = 0;
+    write_order_judged = 1'b1;
+
+    // ORDERED EVICTION
+    // A raw line of every owner in one mapping block, then four more raw lines of each owner in a block of
+    // another home. Those close the blocks that hold the first lines, which are written out before the first
+    // mapping block is evicted.
+    ordered_block = homed_block(0, 5000);
+    filler_block = homed_block(1, 5000);
+    for (int s = 0; s < num_slices; s++) begin
+      seq = write_pool(40'(ordered_block * 32 + s), take_line(s, 7));
+      lines.push_back(40'(ordered_block * 32 + s));
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        seq = write_pool(40'(filler_block * 32 + 4 * s + k), take_line(s, 7));
+        lines.push_back(40'(filler_block * 32 + 4 * s + k));
+      end
+    end
+    wait_idle();
+    repeat (400) @(posedge clk);
+    started = cycle;
+    evict_mapping(ordered_block, 5000, 8000);
+    $display("ordered eviction: mapping block %h written back %0d cycles after the first zero line, %0d early entries",
+             cfg_meta_base + 40'(ordered_block), cycle - started, early_entries);
+    for (int s = 0; s < num_slices; s++) begin
+      seq = read_line(40'(ordered_block * 32 + s));
+    end
+    wait_idle();
+    if ($test$plusargs("ordered")) begin
+      return;
+    end
+
+    // EVICTION WITH OPEN BLOCKS
+    // Two lines of every owner in one mapping block, made durable by a flush, then overwritten and evicted
+    // while the blocks that hold the new values are still open
+    evicted_block = homed_block(2 % num_slices, 5200);
+    flushed_block = homed_block(3 % num_slices, 5200);
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        seq = write_pool(40'(evicted_block * 32 + 2 * s + k), take_line(s, (s + k) % 7));
+        seq = write_pool(40'(flushed_block * 32 + 2 * s + k), take_line(s, (s + 3 * k + 1) % 7));
+        lines.push_back(40'(evicted_block * 32 + 2 * s + k));
+        lines.push_back(40'(flushed_block * 32 + 2 * s + k));
+      end
+    end
+    seq = flush_request();
+    wait_seq(seq);
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        seq = write_pool(40'(evicted_block * 32 + 2 * s + k), take_line(s, (s + k + 2) % 7));
+      end
+    end
+    wait_idle();
+    count = early_entries;
+    evict_mapping(evicted_block, 5200, 8000);
+    $display("open eviction: mapping block %h written back, %0d early entries", cfg_meta_base + 40'(evicted_block),
+             early_entries - count);
+
+    // FLUSH WITH A SLOW DATA PORT, THEN A CORE RESET
+    // The mapping block goes to port 0, and port 1 takes 2% of the beats offered, so the flush's mapping
+    // write can land ahead of its data blocks on port 1. The core reset that follows drops what port 1 has
+    // not taken.
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        seq = write_pool(40'(flushed_block * 32 + 2 * s + k), take_line(s, (s + 3 * k + 4) % 7));
+      end
+    end
+    wait_idle();
+    count = mapping_write_count(cfg_meta_base + 40'(flushed_block));
+    media_slow_port = 1;
+    media_slow_percent = 2;
+    seq = flush_request();
+    wait_mapping_write(cfg_meta_base + 40'(flushed_block), count, 4000, seen);
+    if (seen) begin
+      $display("flush: mapping block %h accepted at cycle %0d, core reset follows", cfg_meta_base + 40'(flushed_block),
+               cycle);
+    end else begin
+      $display("flush: mapping block %h not accepted by cycle %0d, core reset follows",
+               cfg_meta_base + 40'(flushed_block), cycle);
+    end
+    repeat (2) @(posedge clk);
+    #0.1;
+
+    old_meta = cfg_meta_base;
+    for (int s = 0; s < 8; s++) begin
+      old_region[s] = cfg_region_base[s];
+    end
+    rst_n = 1'b0;
+    abandon_requests();
+    seq = cfg_write_request(REG_META_BASE, {24'd0, old_meta});
+    #(4.0 * clk_period + 4.0 * MEDIA_PERIOD);
+    rst_n = 1'b1;
+    set_media(100, 4, 20);
+    wait_seq(seq);
+    for (int s = 0; s < num_slices; s++) begin
+      seq = cfg_write_request(REG_REGION_BASE + 16'(8 * s), {24'd0, old_region[s]});
+      seq = cfg_write_request(REG_REGION_SIZE + 16'(8 * s), 64'(65536));
+    end
+    wait_idle();
+
+    // READ BACK
+    // Every line must hold its flushed value or a later one, never the zeros of a block that media lost.
+    // The zero lines of the evictions are left out.
+    foreach (lines[i]) begin
+      request_t r;
+      r = new_request(OP_READ, {lines[i], 6'd0});
+      r.any_value = 1'b1;
+      reads[lines[i]] = push(r);
+      wait_queue(8);
+    end
+    wait_idle();
+    lost = 0;
+    foreach (reads[line_address]) begin
+      logic [511:0] allowed [$];
+      logic [511:0] seen_value;
+      bit found;
+      values_after_reset(line_address, allowed);
+      seen_value = done_data[reads[line_address]];
+      found = 1'b0;
+      foreach (allowed[i]) begin
+        found = found || allowed[i] == seen_value;
+      end
+      if (!found) begin
+        lost++;
+        if (lost == 1) begin
+          fail($sformatf("line %h reads %h after the core reset, a value it has not held since its last flush",
+                         line_address, seen_value[63:0]));
+        end else if (lost <= 6) begin
+          $display("  line %h also reads a value it has not held since its last flush", line_address);
+        end
+      end
+    end
+    $display("core reset read back: %0d of %0d lines at a value they have not held since their last flush", lost,
+             reads.size());
+    $display("FIGURE write_order_lost_lines %0d", lost);
+  endtask
+
   // CONTENTION
   function automatic logic [63:0] media_entry(logic [39:0] line_address);
     return media_block(cfg_meta_base + 40'(line_address >> 5))[64 * line_address[4:0] +: 64];
@@ -2388,6 +2755,7 @@ module cdf_tb;
       "dedup_visible": run_dedup_visible();
       "bist": run_bist();
       "contention": run_contention();
+      "write_order": run_write_order();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_idle();

@@ -69,6 +69,14 @@ module cdf_slice_tb;
   logic [3:0]   scan_out;
   logic         bist_done;
   logic [6:0]   bist_fail;
+`ifdef CDF_EPOCHS
+  logic [1:0]   epoch_started = '0;
+  logic [1:0]   epoch_completed = '0;
+  logic         epoch_late = 1'b0;
+  logic [1:0]   epoch_cleared;
+  logic         epoch_want;
+  int           epoch_errors;
+`endif
 
   cdf_slice dut (
     .clk           (clk),
@@ -118,8 +126,72 @@ module cdf_slice_tb;
     .mrsp_last     (mrsp_last),
     .mack_valid    (mack_valid),
     .mack_id       (mack_id),
+`ifdef CDF_EPOCHS
+    .epoch_started  (epoch_started),
+    .epoch_completed(epoch_completed),
+    .epoch_late     (epoch_late),
+    .epoch_cleared  (epoch_cleared),
+    .epoch_want     (epoch_want),
+`endif
     .media_replay  (1'b0)
   );
+
+`ifdef CDF_EPOCHS
+  // EPOCHS
+  // The bench numbers the epochs as the top does for its slices, with this slice alone
+  int epoch_open = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_started <= '0;
+      epoch_completed <= '0;
+      epoch_late <= 1'b0;
+      epoch_open = 0;
+    end else if (epoch_completed == epoch_started) begin
+      epoch_late <= 1'b0;
+      epoch_open = 0;
+      if (epoch_want) begin
+        epoch_started <= epoch_started + 2'd1;
+      end
+    end else begin
+      epoch_open++;
+      if (epoch_cleared == epoch_started) begin
+        epoch_completed <= epoch_started;
+        epoch_late <= 1'b0;
+      end else if (epoch_open >= 1024) begin
+        epoch_late <= 1'b1;
+      end
+    end
+  end
+
+  cdf_epoch_check u_epoch_check (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .meta_base      (META_BASE),
+    .region_base    (REGION_BASE),
+    .region_size    (REGION_SIZE),
+    .epoch_started  (epoch_started),
+    .epoch_completed(epoch_completed),
+    .epoch_late     (epoch_late),
+    .epoch_cleared  (epoch_cleared),
+    .epoch_want     (epoch_want),
+    .msg_out_valid  (msg_out_valid),
+    .msg_out_class  (msg_out_class),
+    .msg_out_data   (msg_out_data),
+    .msg_in_valid   (msg_in_valid),
+    .msg_in_class   (msg_in_class),
+    .msg_in_data    (msg_in_data),
+    .mreq_valid     (mreq_valid),
+    .mreq_ready     (mreq_ready),
+    .mreq_write     (mreq_write),
+    .mreq_addr      (mreq_addr),
+    .mreq_tag       (mreq_tag),
+    .mreq_last      (mreq_last),
+    .mack_valid     (mack_valid),
+    .mack_id        (mack_id),
+    .errors         (epoch_errors)
+  );
+`endif
 
   // LINES
   function automatic logic [31:0] crc32(logic [511:0] line);
@@ -696,6 +768,9 @@ module cdf_slice_tb;
       fail("requests left unsent or unanswered");
     end
 
+`ifdef CDF_EPOCHS
+    errors += epoch_errors;
+`endif
     if (errors == 0) begin
       $display("PASS");
     end else begin

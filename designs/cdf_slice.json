@@ -78,7 +78,7 @@
       "+test=dedup_visible",
       "+test=bist",
       "+test=contention",
-      "+test=write_order"
+      "+test=write_order +ordered"
     ]
   },
   "spec": "doc/spec.rst",

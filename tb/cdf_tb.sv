@@ -2203,9 +2203,9 @@ module cdf_tb;
     end
   endtask
 
-  // Zero lines into 32 other mapping blocks of the same home take every slot in turn, so the block is
+  // Zero lines into the next 32 mapping blocks of the same home take every slot in turn, so the block is
   // written back. Zero lines name no data block.
-  task automatic evict_mapping(longint block, longint first, int timeout);
+  task automatic evict_mapping(longint block, int timeout);
     logic [39:0] address;
     int count;
     int seq;
@@ -2213,7 +2213,7 @@ module cdf_tb;
     bit seen;
     address = cfg_meta_base + 40'(block);
     count = mapping_write_count(address);
-    other = first;
+    other = block;
     for (int n = 0; n < 32; n++) begin
       other = homed_block(block_home(block), other + 2);
       seq = write_pool(40'(other * 32 + n), 0);
@@ -2283,7 +2283,7 @@ module cdf_tb;
     wait_idle();
     repeat (400) @(posedge clk);
     started = cycle;
-    evict_mapping(ordered_block, 5000, 8000);
+    evict_mapping(ordered_block, 8000);
     $display("ordered eviction: mapping block %h written back %0d cycles after the first zero line, %0d early entries",
              cfg_meta_base + 40'(ordered_block), cycle - started, early_entries);
     for (int s = 0; s < num_slices; s++) begin
@@ -2316,7 +2316,7 @@ module cdf_tb;
     end
     wait_idle();
     count = early_entries;
-    evict_mapping(evicted_block, 5200, 8000);
+    evict_mapping(evicted_block, 8000);
     $display("open eviction: mapping block %h written back, %0d early entries", cfg_meta_base + 40'(evicted_block),
              early_entries - count);
 

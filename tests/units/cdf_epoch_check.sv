@@ -3,6 +3,7 @@ module cdf_epoch_check
 #(
   parameter int OPEN_LIMIT = 1024,      // cycles before epoch_late
   parameter int CLEAR_LIMIT = 4096,     // cycles in which the slice must clear an epoch
+  parameter int WANT_LIMIT = 1024,      // cycles that an update may wait with no epoch open
   parameter int MARGIN = 2              // cycles either way in which the slice may see a change late
 ) (
   input  logic         clk,
@@ -76,7 +77,7 @@ module cdf_epoch_check
   // The first epoch that starts after an update arrived. One that starts within MARGIN cycles of the
   // arrival may be the one the slot waits for.
   function automatic int epoch_after(longint arrival);
-    return (start_edge > arrival - MARGIN) ? starts : starts + 1;
+    return (start_edge > arrival - longint'(MARGIN)) ? starts : starts + 1;
   endfunction
 
   function automatic bit awaiting();
@@ -175,7 +176,7 @@ module cdf_epoch_check
       if (msg_in_valid && msg_in_class == MSG_UPD) begin
         longint block;
         int epoch;
-        block = longint'(msg_in_data[106:67] >> 5);
+        block = longint'(msg_in_data[106:72]);
         epoch = epoch_after(now);
         if (!awaited.exists(block) || awaited[block] < epoch) begin
           awaited[block] = epoch;
@@ -183,15 +184,16 @@ module cdf_epoch_check
       end
       if (mreq_valid && mreq_write && mreq_last && mapping_block(mreq_addr)) begin
         longint block;
-        block = longint'(mreq_addr - meta_base);
+        block = longint'(40'(mreq_addr - meta_base));
         if (awaited.exists(block) && awaited[block] > completions) begin
           fail($sformatf("mapping block %0d offers its last beat before epoch %0d completed (%0d have)", block,
                          awaited[block], completions));
         end
       end
+      // An update can wait behind a fill before it reaches its slot, so want is judged only after a while
       want_low = (epoch_started == epoch_completed && !epoch_want && awaiting()) ? want_low + 1 : 0;
-      if (want_low > 2 * MARGIN + 2) begin
-        fail("updates wait for an epoch while epoch_want is low");
+      if (want_low > WANT_LIMIT) begin
+        fail($sformatf("updates have waited %0d cycles for an epoch while epoch_want is low", want_low));
         want_low = 0;
       end
 

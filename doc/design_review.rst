@@ -168,7 +168,8 @@ Second review
        yet acknowledged when an epoch starts, and an epoch completes once all of them are acknowledged. A
        slot is written back only after the epoch that started after its last update has completed, and
        blocks still marked after 1,024 cycles are closed.
-     - open item ``mapping_before_data``
+     - ``test=write_order`` and the write-order check of every run (the run fails on the current RTL and
+       is pending), epoch port checks of the slice unit bench, open item ``mapping_before_data``
    * - 20
      - A write burst that starts on the media port before all its beats are in the FIFO is cut by a core
        reset, and the media side has no data for the remaining beats.

@@ -34,6 +34,12 @@ Bench structure
 * When a traffic run has flushed and gone idle, the record of each slice with a non-zero ``ALLOC_NEXT`` must
   reach (``ALLOC_NEXT`` / 128 + 2) x 128 within 2,000 cycles. The media image is polled because a flush does
   not wait for the record write.
+* The bench follows the mapping write-back order at the media ports. It notes every data block whose
+  eighth beat a port has taken, and decodes every mapping block that a port accepts. Each stored entry
+  must name a data block that was taken at the same media edge or earlier, on either port, in the region
+  that its slice held under that mapping table. Every run prints the number of entries that broke the rule
+  (``FIGURE mapping_before_data_entries``). Only the ``write_order`` run fails on them while the design
+  lacks the epoch order. Built with ``CDF_EPOCHS`` defined, every run fails on them.
 * After a flush the bench decodes the mapping table from the media model. Each stored line must have the
   owner, set and size class that its CRC and encoding give, and its block must hold exactly the reference
   encoding at the recorded offset.
@@ -128,6 +134,19 @@ Runs
    * - ``+test=dedup_visible``
      - A fresh line and its duplicate accepted 1 to 12 cycles apart on an idle block.
      - Every gap from 4 cycles merges. ``FIGURE dedup_visible_cycles`` at most 10.
+   * - ``+test=write_order``
+     - Ordered eviction: a raw line of every owner in one mapping block, then four more raw lines of each
+       owner under another home, which close the blocks of the first lines. After 400 cycles, zero lines in
+       32 other mapping blocks of the first home evict it. Then two lines of every owner in one mapping
+       block and in a second one under another home, made durable by a flush. The first block is
+       overwritten and evicted while the new values are in open blocks. The second is overwritten and
+       flushed with media port 1 taking 2% of the beats offered, and a core reset follows within two cycles
+       of its mapping write being accepted (or after 4,000 cycles). The same mapping table and regions are
+       programmed again and every non-zero line of the run is read. Sign-off runs it with ``+ordered``, which
+       stops after the ordered eviction (see below).
+     - No mapping entry ahead of its data block. After the core reset every line reads its last write before
+       the last completed flush or a later write, never the zeros of a lost block (``FIGURE
+       write_order_lost_lines``).
    * - ``+test=bist``
      - ``IDCODE`` after reset, ``BYPASS``. Instruction and data shifts that stop in Pause-IR or Pause-DR and
        go on through Exit2, to Shift or to Update. Data register scans that go from Capture-DR to Exit1-DR
@@ -135,6 +154,76 @@ Runs
        ``BIST_STATUS`` and one read of the whole register, then a short traffic check.
      - ``IDCODE`` 0x1CDF0001 and the bypass bit after every pause, BIST done with no fail bit, traffic
        clean.
+
+Mapping write-back order
+------------------------
+
+The current RTL writes a dirty mapping slot back as soon as it is chosen, so the whole ``write_order`` run
+fails. Sign-off's coverage and mutant checks stop when a run of the list fails without a mutant, so the list
+holds ``+test=write_order +ordered``, which passes, and ``make bench-fails`` runs the whole run and requires
+it to fail on the write-back order and on the read back. The miss stands in ``signoff/pending`` under
+``write_order``. The other runs only count. The figures below are from ``make bench SIGNOFF_CORES=2`` at
+commit 9393f7b, on the slice level (the whole run from ``make bench-fails``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mapping entries ahead of their data
+     - In mapping block writes
+   * - ``write_order`` (whole)
+     - 29
+     - 3
+   * - ``write_order +ordered``
+     - 0
+     - 0
+   * - ``directed``
+     - 756
+     - 76
+   * - ``contention``
+     - 220
+     - 152
+   * - ``workload``
+     - 103
+     - 74
+   * - ``random``, seeds 1 and 2
+     - 74 and 61
+     - 48 and 45
+   * - ``reset_core``, ``reset_media``, ``reset_tap``
+     - 33, 24 and 89
+     - 28, 21 and 39
+   * - ``bist``
+     - 5
+     - 4
+   * - ``incompressible``, ``dedup_visible``
+     - 0
+     - 0
+
+In the whole ``write_order`` run the first entries ahead of their data come from the filler lines' mapping
+block, which the first flush writes back while it closes their blocks. The eviction with open blocks adds
+12 entries, and after the core reset 18 of the 54 lines read zeros.
+
+The epoch ports (``epoch_started``, ``epoch_completed``, ``epoch_late``, ``epoch_cleared`` and
+``epoch_want``) are not on the slice yet. Their checks are written for the slice unit bench
+(``cdf_epoch_check`` in ``tests/units``) and compile only with ``CDF_EPOCHS`` defined. The bench then numbers
+the epochs for its one slice as the top does. The checks are:
+
+* at the slice pins, ``epoch_started`` steps by one and only while no epoch is open, ``epoch_completed``
+  takes only the started value and only after the slice has shown it on ``epoch_cleared``, and
+  ``epoch_late`` is high from 1,024 open cycles until the epoch completes;
+* the owner moves ``epoch_cleared`` only to the started value, and only once media has acknowledged every
+  data block that its updates named before the epoch started, and it clears every epoch within 4,096
+  cycles;
+* the home offers the last beat of a mapping block only after the first epoch that started after each of
+  the block's updates arrived has completed, and such an update never waits 1,024 cycles with no epoch
+  open and ``epoch_want`` low. The limit allows for an update that waits behind a fill.
+
+A slice may see a change of the epoch two cycles later than an update that arrived with it, so an epoch
+that starts within two cycles of an update's arrival is taken as the one its slot waits for. Once the RTL
+has the ports, ``make units EPOCHS=1`` builds the unit benches with the define, and adding ``CDF_EPOCHS`` to
+the bench's defines in ``scripts/gen_design_json.py`` makes every run of this bench judge the order. The
+whole ``write_order`` run then replaces its ordered part in the list, its row leaves ``signoff/pending``, and
+``make bench-fails`` needs another failing case, because the present one rests on the current RTL.
 
 Protocol model scenarios
 ------------------------
@@ -253,13 +342,17 @@ but the author of those steps had read the RTL.
 Run time
 --------
 
-The eleven runs simulate about 193,000 ``clk`` cycles in all, and Verilator runs the whole design at about
+The twelve runs simulate about 196,000 ``clk`` cycles in all, and Verilator runs the whole design at about
 5,000 cycles a second. Earlier builds of about 169,000 cycles took 26 to 36 s against the 40 s that sign-off
 allows, depending on the load of the machine. With the limit record steps (commit f649b6a) the slice level's
 runs took 31.1 s at a load average of about 16 on 15 cores. The ``reset_core`` run now takes 28,445 cycles and
-the ``incompressible`` run 15,975. The directed run holds a quarter of the cycles, and most of them wait on scenarios
-that need 300-cycle media. The final read back of the traffic runs is limited by the design's read rate (about one
-line in 15 cycles with the host port full), not by the media model.
+the ``incompressible`` run 15,975. The ordered part of ``write_order`` takes about 1,900 cycles, and the whole
+run about 4,000. In ``make bench SIGNOFF_CORES=2`` at commit 9393f7b, at a load average of about 17, the slice
+level's runs took 42 s, of which the ordered part took 0.4 s and the directed run 9.5 s. Sign-off notes a
+total over 40 s as slowing its gate-level and mutant runs, and does not fail on it. The directed run holds a
+quarter of the cycles, and most of them wait on scenarios that need 300-cycle media. The final read back of
+the traffic runs is limited by the design's read rate (about one line in 15 cycles with the host port full),
+not by the media model.
 
 Not covered
 -----------
@@ -269,6 +362,12 @@ Not covered
 * The core resets land after a write beat of whatever burst is on the port, so a reset between the
   acceptance of a record write and its acknowledgement is reached only by chance. The owner unit bench and
   the pipeline model cover that case.
+* The epoch port checks have not run, because no RTL has the ports. The rule that ``epoch_completed``
+  follows only once every slice has cleared, and that every slice sees each change in the same cycle, needs
+  the slices' pins inside the top, which this bench does not reach. It is seen only through its outcome
+  at the media ports.
+* The core reset of ``write_order`` follows the acceptance of one mapping block, so which data blocks are
+  lost depends on how far port 1 got. The run does not aim a reset between the beats of one block.
 * The macro models hold no faults, so the BIST fail bits are only ever seen at zero.
 * The runs simulate the design's default ``NUM_SLICES`` only. Other counts need a build of the design with
   another default. The scan chains are covered by the scan shift simulation, not by this bench.

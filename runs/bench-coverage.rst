@@ -230,9 +230,79 @@ mutants -j 3``), came out OPEN with the control draw passing. The top's draw ove
 bench time and cycles before the change were not measured on the same RTL. A core reset between the
 acceptance of a record write and its acknowledgement is reached only by chance in ``reset_core``.
 
+Mapping write-back order
+------------------------
+
+The bench now follows the mapping write-back order of review finding 19 at the media ports (see the test
+plan, section Mapping write-back order). Its ``write_order`` run evicts a mapping block whose data blocks
+are closed, then evicts and flushes mapping blocks whose new values are still in open blocks, resets the
+core and reads every line back. The current RTL writes a slot back as soon as it is chosen, so the whole
+run fails, as it must::
+
+   ERROR at cycle 1999 (1820000): mapping block 01000013a0 accepted with 6 entries naming data blocks that media did not hold
+   open eviction: mapping block 0100001464 written back, 12 early entries
+   core reset read back: 18 of 54 lines at a value they have not held since their last flush
+   FIGURE write_order_lost_lines 18
+   FIGURE mapping_before_data_entries 29
+
+We first listed the whole run among the bench runs (commit fe19115) and gave its failure a pending row. The
+bench check was then OPEN, but coverage and mutants could not run, because both need every listed run to pass
+with no mutant on::
+
+   ERROR coverage     1 of 2 items passed, 339 s
+           error run: run test=write_order of cdf_tb does not pass: BENCH FAIL, ...
+   ERROR mutants      0 of 1 items passed, 396 s
+           error run: with no mutant on, run test=write_order of cdf_tb does not pass on the RTL as Yosys reads it: ...
+
+A pending row would have hidden both checks from CI, so the list now holds only the ordered eviction
+(``+test=write_order +ordered``), which passes and is judged, and ``make bench-fails`` runs the whole run and
+requires it to fail on both checks. The miss is listed as ``write_order`` in ``signoff/pending``. We then ran
+``make bench SIGNOFF_CORES=2`` on commit 9393f7b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (f649b6a)
+     - After (9393f7b)
+   * - slice mutants, all
+     - 27 of 30
+     - 27 of 30
+   * - slice mutants, control
+     - 14 of 20
+     - 14 of 20
+   * - top mutants, all
+     - 23 of 30
+     - 23 of 30
+   * - top mutants, control
+     - 14 of 20
+     - 14 of 20
+   * - slice lines and branches
+     - 99.17% and 98.29%
+     - 99.17% and 98.29%
+   * - top lines and branches
+     - 99.27% and 98.57%
+     - 99.28% and 98.57%
+   * - bench time (``rtl_simulation_s``), slice and top
+     - 31.1 s and 30.6 s
+     - 42.1 s and 36.9 s
+   * - cycles of the listed runs
+     - 192,837 (eleven)
+     - 196,165 (twelve)
+
+Both levels came out as before: the slice passes, and the top stays open on its draw over all modules with
+the seven survivors listed in ``signoff/pending``. The ordered part took 0.4 s of the slice level's 42.1 s. The rest of the rise came with a load average of
+about 17 while other runs shared the machine. We did not time the older bench on the same load, so the cost of
+the checker itself is not measured. All the other runs but ``dedup_visible`` and ``incompressible`` counted
+mapping entries accepted ahead of their data (up to 756 in ``directed``). They only report the count until
+the design has the epoch order.
+
 Not checked
 -----------
 
+* The epoch port checks of the slice unit bench have not run, because no RTL has the ports. With the define
+  they were compiled against a stub of the slice with the specified ports, and only the bench's existing
+  references to the slice's internal signals failed to resolve.
 * The runs were on RTL only. Gate-level simulation, and the other checks of a full sign-off, were not run.
 * The top's survivors were not proved equivalent, because the command does not try that on a design this size.
 * The chains exist only in the layout, so the random scan inputs reach scan flops only in gate-level runs on

@@ -17,7 +17,9 @@ overflow). The older tree
 (b8) routes clean: detailed routing went from 40,708 violations after the first iteration to none after the
 sixth, in 4 hours 38 minutes, and its final report reads setup -121.5 ps and hold -5.2 ps on the older RTL. The top is placed and has a
 scripted clock tree, which misses its insertion and skew limits. The b8 slice has its first GDS, but neither level has
-a full sign-off run yet. Every bench run passes on both levels, with coverage over its bar. The slice is over its size bar,
+a full sign-off run yet. Every bench run of the sign-off list passes on both levels, with coverage over its
+bar. The whole `write_order` run, which shows review finding 19, fails on the current RTL and runs outside
+the list. The slice is over its size bar,
 the top's mutant draws are under theirs, and the throughput goals are missed. The open items are listed
 below and in `signoff/pending`.
 
@@ -43,11 +45,11 @@ below and in `signoff/pending`.
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
 | Static IR drop | 3% at 1.25x peak | not run (sources from the committed bump map) | |
 | SLVT share | <= 32% | 4.68% of 129,570 logic cells (b6 slice after the tree) | `make check-slvt` |
-| Coverage | 90% of lines and of branches | slice 99.1% and 98.4%, top 99.3% and 98.7% (pass) | `make bench` (CI) |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 23 of 30 (open) and 14 of 20 (pass) | `make bench` at commit 83af3a5 |
+| Coverage | 90% of lines and of branches | slice 99.2% and 98.3%, top 99.3% and 98.6% (pass) | `make bench` (CI) |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 23 of 30 (open) and 14 of 20 (pass) | `make bench` at commit 9393f7b |
 
 Figures that rest on the fakeram and fakeregfile models, and every top figure (which rests on slice views
-written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` on commit 83af3a5.
+written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` on commit 9393f7b.
 
 ## Layout
 
@@ -77,7 +79,7 @@ both levels (48 minutes in the clean-clone run of commit c2b0c40, with a detaile
 |---|---|
 | `make units` | unit benches of the datapath, owner, metadata cache, slice, media FIFOs, TAP and top units |
 | `make bench` | sign-off of the sources, the bench, its coverage and its mutants on both levels |
-| `make bench-fails` | the bench with `scan_en` forced high in a functional run, which must fail |
+| `make bench-fails` | the bench with `scan_en` forced high in a functional run, which must fail, and the `write_order` run, which must fail whole and pass when stopped after its ordered eviction |
 | `make model` | Murphi models, outside CI |
 | `make -f flow/flow.mk flow-slice` | the slice to GDS (`flow-slice-gp` stops after global placement) |
 | `make -f flow/flow.mk flow-top` | the top, after the slice views |
@@ -120,10 +122,12 @@ has been routed to the end.
 - At 6 slices the top outline is 1.78:1, not 2:1, because three columns of 3:2 slices leave too thin a spine.
 - The top's mutant draws over all modules and over control logic miss their bars (signoff/pending lists each
   survivor's reason).
-- The bench runs take about 30 to 37 s of the 40 s that sign-off allows, depending on the load of the
-  machine.
+- The bench runs take about 30 to 42 s against the 40 s that sign-off allows, depending on the load of the
+  machine. At commit 9393f7b they took 42.1 s on the slice level and 36.9 s on the top, at a load average
+  near 17.
 - Review findings 17 and 19 (block reclaim, mapping written before its data) are not fixed. The write-back
   order for 19 is specified but not built. Finding 16 (allocation after reset) is fixed with an allocation
   limit record in block 0 of each region, covered by the owner unit bench and the pipeline model, and its
-  bench test is pending.
+  bench test is pending. The bench's `write_order` run checks the order of 19 at the media ports and fails
+  on the current RTL, and the checks of the epoch ports wait for the RTL (`CDF_EPOCHS`).
 - CI takes about 48 minutes (clean-clone run of commit c2b0c40, with a detailed route beside it), not about 20.

@@ -67,24 +67,30 @@ bench:
 	done
 
 # The bench with scan_en forced high 600 cycles into the dedup_visible run
-# must end on its scan check. The same build, with scan_en left alone, runs
-# write_order twice: stopped after its ordered eviction it must pass, and
-# whole it must fail on the write-back order and on the read back after the
-# core reset, because the design does not keep that order yet.
-BENCH_BAD := $(BUILD)/bench_scan_en_bad
+# must end on its scan check. The same build runs write_order three times:
+# stopped after its ordered eviction it must pass, and fail when the bench
+# forgets the data blocks that media takes. Whole, it must fail on the
+# write-back order and on the read back after the core reset, because the
+# design does not keep that order yet.
+BENCH_BAD := $(BUILD)/bench_bad
 .PHONY: bench-fails
 bench-fails:
 	mkdir -p $(BENCH_BAD)
-	verilator $(UNIT_FLAGS) --timescale 1ns/1ps --top-module cdf_tb_scan_en -Mdir $(BENCH_BAD) -o bench \
+	verilator $(UNIT_FLAGS) --timescale 1ns/1ps --top-module cdf_tb_bad -Mdir $(BENCH_BAD) -o bench \
 	  $(MODELS) $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) tb/cdf_tb_media.sv tb/cdf_tb.sv \
-	  tests/cases/scan_en_bad/cdf_tb_scan_en.sv > $(BENCH_BAD)/build.log 2>&1 || { tail -20 $(BENCH_BAD)/build.log; exit 1; }
-	$(BENCH_BAD)/bench +test=dedup_visible +force_scan_en +period_ns=0.909 > $(BENCH_BAD)/run.log 2>&1; tail -3 $(BENCH_BAD)/run.log
-	grep -q "^BENCH FAIL" $(BENCH_BAD)/run.log || { echo "the bench passed with scan_en high"; exit 1; }
-	grep -q "^reason: scan_en 1 and test_mode 0 in a functional run" $(BENCH_BAD)/run.log || \
+	  tests/cases/bench_bad/cdf_tb_bad.sv > $(BENCH_BAD)/build.log 2>&1 || { tail -20 $(BENCH_BAD)/build.log; exit 1; }
+	$(BENCH_BAD)/bench +test=dedup_visible +force_scan_en +period_ns=0.909 > $(BENCH_BAD)/scan.log 2>&1; tail -3 $(BENCH_BAD)/scan.log
+	grep -q "^BENCH FAIL" $(BENCH_BAD)/scan.log || { echo "the bench passed with scan_en high"; exit 1; }
+	grep -q "^reason: scan_en 1 and test_mode 0 in a functional run" $(BENCH_BAD)/scan.log || \
 	  { echo "the bench failed, but not on its scan check"; exit 1; }
-	grep -m 1 "^ERROR" $(BENCH_BAD)/run.log
+	grep -m 1 "^ERROR" $(BENCH_BAD)/scan.log
 	$(BENCH_BAD)/bench +test=write_order +ordered +period_ns=0.909 > $(BENCH_BAD)/ordered.log 2>&1; tail -3 $(BENCH_BAD)/ordered.log
 	grep -q "^BENCH PASS" $(BENCH_BAD)/ordered.log || { echo "the write-order check failed on the ordered eviction"; exit 1; }
+	$(BENCH_BAD)/bench +test=write_order +ordered +forget_data_blocks +period_ns=0.909 > $(BENCH_BAD)/forget.log 2>&1; \
+	  tail -3 $(BENCH_BAD)/forget.log
+	grep -q "^reason: mapping block [0-9a-f]* accepted with" $(BENCH_BAD)/forget.log || \
+	  { echo "the write-order check passed with the data blocks forgotten"; exit 1; }
+	grep -m 1 "^ERROR" $(BENCH_BAD)/forget.log
 	$(BENCH_BAD)/bench +test=write_order +period_ns=0.909 > $(BENCH_BAD)/order.log 2>&1; tail -3 $(BENCH_BAD)/order.log
 	grep -q "^BENCH FAIL" $(BENCH_BAD)/order.log || { echo "the write_order run passed"; exit 1; }
 	grep -q "^reason: mapping block [0-9a-f]* accepted with" $(BENCH_BAD)/order.log || \

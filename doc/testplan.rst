@@ -162,7 +162,9 @@ The current RTL writes a dirty mapping slot back as soon as it is chosen, so the
 fails. Sign-off's coverage and mutant checks stop when a run of the list fails without a mutant, so the list
 holds ``+test=write_order +ordered``, which passes, and ``make bench-fails`` runs the whole run and requires
 it to fail on the write-back order and on the read back. The miss stands in ``signoff/pending`` under
-``write_order``. The other runs only count. The figures below are from ``make bench SIGNOFF_CORES=2`` at
+``write_order``. ``make bench-fails`` also runs the ordered part twice, once as it is, where it must pass,
+and once with a wrapper that makes the bench forget every data block that media takes, where the check must
+fail whatever order the design keeps. The other runs only count. The figures below are from ``make bench SIGNOFF_CORES=2`` at
 commit 9393f7b, on the slice level (the whole run from ``make bench-fails``).
 
 .. list-table::
@@ -223,7 +225,7 @@ that starts within two cycles of an update's arrival is taken as the one its slo
 has the ports, ``make units EPOCHS=1`` builds the unit benches with the define, and adding ``CDF_EPOCHS`` to
 the bench's defines in ``scripts/gen_design_json.py`` makes every run of this bench judge the order. The
 whole ``write_order`` run then replaces its ordered part in the list, its row leaves ``signoff/pending``, and
-``make bench-fails`` needs another failing case, because the present one rests on the current RTL.
+``make bench-fails`` drops its expectation that the whole run fails, which rests on the current RTL.
 
 Protocol model scenarios
 ------------------------

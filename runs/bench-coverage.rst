@@ -256,8 +256,13 @@ with no mutant on::
 
 A pending row would have hidden both checks from CI, so the list now holds only the ordered eviction
 (``+test=write_order +ordered``), which passes and is judged, and ``make bench-fails`` runs the whole run and
-requires it to fail on both checks. The miss is listed as ``write_order`` in ``signoff/pending``. We then ran
-``make bench SIGNOFF_CORES=2`` on commit 9393f7b.
+requires it to fail on both checks. It also runs the ordered part with a wrapper that makes the bench forget
+every data block that media takes, which must fail on any RTL::
+
+   ERROR at cycle 1002 (912000): mapping block 010000138a accepted with 6 entries naming data blocks that media did not hold
+
+The miss is listed as ``write_order`` in ``signoff/pending``. We then ran ``make bench SIGNOFF_CORES=2`` on
+commit 9393f7b, which the wrapper does not change.
 
 .. list-table::
    :header-rows: 1
@@ -291,9 +296,9 @@ requires it to fail on both checks. The miss is listed as ``write_order`` in ``s
      - 196,165 (twelve)
 
 Both levels came out as before: the slice passes, and the top stays open on its draw over all modules with
-the seven survivors listed in ``signoff/pending``. The ordered part took 0.4 s of the slice level's 42.1 s. The rest of the rise came with a load average of
-about 17 while other runs shared the machine. We did not time the older bench on the same load, so the cost of
-the checker itself is not measured. All the other runs but ``dedup_visible`` and ``incompressible`` counted
+the seven survivors listed in ``signoff/pending``. The ordered part took 0.4 s of the slice level's 42.1 s.
+The rest of the rise came with a load average of about 17 while other runs shared the machine. We did not
+time the older bench on the same load, so the cost of the checker itself is not measured. All the other runs but ``dedup_visible`` and ``incompressible`` counted
 mapping entries accepted ahead of their data (up to 756 in ``directed``). They only report the count until
 the design has the epoch order.
 

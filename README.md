@@ -79,7 +79,7 @@ both levels (48 minutes in the clean-clone run of commit c2b0c40, with a detaile
 |---|---|
 | `make units` | unit benches of the datapath, owner, metadata cache, slice, media FIFOs, TAP and top units |
 | `make bench` | sign-off of the sources, the bench, its coverage and its mutants on both levels |
-| `make bench-fails` | the bench with `scan_en` forced high in a functional run, which must fail, and the `write_order` run, which must fail whole and pass when stopped after its ordered eviction |
+| `make bench-fails` | the bench with `scan_en` forced high in a functional run, which must fail; the `write_order` run, which must fail whole on the current RTL and pass when stopped after its ordered eviction, unless the bench forgets the data blocks that media takes |
 | `make model` | Murphi models, outside CI |
 | `make -f flow/flow.mk flow-slice` | the slice to GDS (`flow-slice-gp` stops after global placement) |
 | `make -f flow/flow.mk flow-top` | the top, after the slice views |

@@ -99,7 +99,7 @@ if {[info exists ::env(HAZEBROUCK_GATE_MASTER)] && $::env(HAZEBROUCK_GATE_MASTER
     set input [$regs_root findITerm A]
     set feed [$input getNet]
     set name "clkbuf_regs_delay$added"
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     set delay [odb::dbInst_create $block $delay_master $name]
     [$delay findITerm A] connect $feed
@@ -144,6 +144,7 @@ repair_timing_helper -hold
 detailed_placement
 global_connect
 check_placement -verbose
+source $::env(HAZEBROUCK_HOOKS)/net_names.tcl
 
 # REPAIRED TIMING
 # The stage's own metrics are taken before this hook, so the repaired

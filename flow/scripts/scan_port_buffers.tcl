@@ -25,8 +25,11 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
-  set port_net [odb::dbNet_create $block "${name}_port"]
+  # Brackets in a new name would be escaped differently by the SPEF and
+  # netlist writers, so the index goes in plain
+  regsub -all {[][]} $name {_} stem
+  set buffer [odb::dbInst_create $block $buffer_master "${stem}buffer"]
+  set port_net [odb::dbNet_create $block "${stem}port"]
   if {[$bterm getIoType] eq "INPUT"} {
     # Loads move behind the buffer, the port keeps its net
     [$buffer findITerm A] connect $net

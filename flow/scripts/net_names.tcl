@@ -12,3 +12,15 @@ foreach net [$block getNets] {
   }
 }
 puts "Nets renamed apart from instances: $renamed"
+
+# A bus index inside a flat name (scan_in[2]_buffer) is not matched between
+# the SPEF and the netlist, which leaves the net without parasitics
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regexp {^([A-Za-z_][A-Za-z0-9_]*)\[([0-9]+)\](_[A-Za-z0-9_]+)$} $name -> stem index suffix]} {
+    $object rename "${stem}_${index}${suffix}"
+    incr renamed
+  }
+}
+puts "Names with an inner bus index renamed: $renamed"

@@ -231,6 +231,7 @@ check-clock-tree-slice check-clock-tree-top: check-clock-tree-%:
 	    HAZEBROUCK_ODB=$(call check_odb,$*) HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_$*.sdc \
 	    HAZEBROUCK_SPEF='$(if $(wildcard $(call check_spef,$*)),- $(call check_spef,$*))' \
 	    HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts PLATFORM_DIR=$(CHECK_PLATFORM) \
+	    HAZEBROUCK_CLOCK_LAYERS='$(call flow_setting,$*,HAZEBROUCK_CLOCK_LAYERS)' \
 	    openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl > $(CHECK_DIR)/clock_tree_$*_$${mode}_$$corner.log 2>&1 \
 	      || status=1; \
 	    grep -E '^(Clock|CHECK|FAIL|PASS|Error)' $(CHECK_DIR)/clock_tree_$*_$${mode}_$$corner.log; \

@@ -517,28 +517,46 @@ item.
 Clock tree
 ----------
 
-``clk`` enters at the west edge at the middle of the spine. A trunk on M6 with a non-default rule runs about
-375 um to the centre of the spine, and from there a balanced H-tree (branches of about 185, 90 and 70 um, with
-vertical legs on M5 and M7) reaches the clock pin of every slice at the middle of its spine edge. Every slice
-pin is then about 720 um of wire from the port, roughly 220 ps, and each slice's own tree adds roughly 200 ps.
-Insertion is near 420 ps against the cap of 600 ps. The top's own flops hang on the same tree level, which
-keeps skew across the hierarchy within 100 ps. The SRAM clock pins are hung on the register tree after the tree
-is built, so that the fingerprint read is neither early nor late. ``media_clk`` enters at the east edge and
-clocks only the east end of the spine, and ``tck`` clocks the TAP at the west end.
+``clk`` enters at the west edge at the middle of the spine. No top signal crosses a slice or a channel, so
+the two ends of the spine are the only places for the port, and each is 377 um from the centre of the spine.
+A trunk on M6 with a non-default rule runs to the centre, and from there branches of 267 um reach the outer
+columns. Each column has a slice buffer in the middle of the spine, which clocks the pins of its two slices on
+M7, 51 um away. The outer slice pins are then about 695 um of wire from the port, which is also the shortest
+path from the port to them, and the middle column's pins 428 um. The top's own flops are balanced to the
+middle of the slices' registers, which keeps them inside the slices' window. The SRAM clock pins are hung on
+the register tree after the tree is built, so that the fingerprint read is neither early nor late.
+``media_clk`` enters at the east edge and clocks only the east end of the spine, and ``tck`` clocks the TAP at
+the west end.
+
+The repeaters are placed for the least delay per micron. M6 has 11.9 ohm/um and 0.176 fF/um, and a
+``BUFx16f`` in SLVT takes about 25 ps at the slow corner, which puts the best spacing near
+sqrt(2 x 25 ps / (r c)), or about 155 um. The 377 um to the centre is therefore split into two spans of
+189 um, and the 267 um to the outer columns into two of 134 um. The trunk and branch repeaters are SLVT,
+which brings the slice pins 41 ps earlier than LVT repeaters do.
+
+Insertion is capped at 600 ps from the port to any flop. With the slice pins at about 254 ps (b7,
+placement wires, slow corner), the slice's own tree may take at most 346 ps from its clock pin to its
+latest register. The skew across the hierarchy is at most 100 ps, and the slice pins differ by about 1 ps,
+so the slice's registers may spread over at most 99 ps.
 
 With six slices the tree is built as follows, before the tree builder runs.
 
-* The trunk has a buffer at the port and a buffer about every 120 um along the middle of the spine to its
-  centre.
-* From the centre, a branch buffer halfway to each of the three columns drives a slice buffer at the column,
-  which clocks the column's two slice pins, and the taps of the top's own registers around the column.
+* The trunk has a buffer at the port and a repeater every 189 um along the middle of the spine to its
+  centre, each a ``BUFx16f`` in SLVT.
+* From the centre, each column gets two repeaters, a branch buffer halfway and a ``BUFx24`` slice buffer at
+  the column. The middle column stands at the centre, so its two buffers stand side by side there, and the
+  post-tree hook sizes them down to the outer columns.
+* Beside each branch buffer, a third buffer feeds the taps of the top's own registers around the column, so
+  that their wires and loads stay off the slices' path.
 * Each register and clock gate of the top goes to the nearest column, on its west or east side, and gates and
   registers have separate taps, because a gate adds its own delay. The tree builder makes the tree below each
   tap and nothing above it.
 * Each clock gate is split into copies of at most 20 registers within 40 um (half-perimeter) and upsized to
   ``ICGx3``, and its registers hang on it without a tree. A buffer below every gate delayed the gated
   registers by up to 100 ps, unevenly.
-* The trunk, branches and slice legs have a non-default rule of twice the width and spacing.
+* The trunk, branches and slice legs have a non-default rule of twice the width and spacing. Their wires are
+  estimated with the resistance and capacitance of M6 across and M7 upright, and global routing must keep
+  them on those layers for the estimate to hold.
 
 After the tree, the middle column's branch and slice buffers are downsized until its slice pins meet the
 outer columns. The balance point is the middle of the slices' registers, which is the slice pin plus half the

@@ -76,43 +76,85 @@ set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 
 # TRUNK
-# From a buffer at the port along the middle of the spine to its centre, one
-# buffer every HAZEBROUCK_TRUNK_STEP microns
-set step $::env(HAZEBROUCK_TRUNK_STEP)
-set stages [expr {max(1, int(ceil(($centre_x - $core_left) / $step)))}]
-set trunk_nets [list $root]
-set input $root
-for {set k 0} {$k <= $stages} {incr k} {
-  set x [expr {$core_left + 1.0 + ($centre_x - $core_left - 1.0) * $k / $stages}]
-  set output [clock_net clk_trunk$k]
-  clock_buffer clk_trunk${k}_buffer $trunk_master $x $middle $input $output
-  lappend trunk_nets $output
-  set input $output
+# Repeaters along the middle of the spine from the port to its centre, at
+# most HAZEBROUCK_TRUNK_STEP apart, the first one at the port
+proc repeater_line {name master from_x to_x y input step} {
+  set stages [expr {max(1, int(ceil(abs($to_x - $from_x) / $step)))}]
+  set buffers {}
+  for {set k 1} {$k <= $stages} {incr k} {
+    set x [expr {$from_x + ($to_x - $from_x) * $k / $stages}]
+    set output [clock_net ${name}$k]
+    lappend buffers [clock_buffer ${name}${k}_buffer $master $x $y $input $output]
+    set input $output
+  }
+  return $buffers
 }
-set centre_net $input
+
+set step $::env(HAZEBROUCK_TRUNK_STEP)
+set port_x [expr {$core_left + 1.0}]
+set trunk_nets [list $root]
+set first [clock_net clk_trunk0]
+clock_buffer clk_trunk0_buffer $trunk_master $port_x $middle $root $first
+lappend trunk_nets $first
+foreach buffer [repeater_line clk_trunk $trunk_master $port_x $centre_x $middle $first $step] {
+  lappend trunk_nets [[$buffer findITerm Y] getNet]
+}
+set centre_net [lindex $trunk_nets end]
 
 # BRANCHES
-# From the centre, one branch buffer halfway to each column. Its net feeds a
-# slice buffer at the column, which drives the column's slice pins, and the
-# taps of the top registers around the column.
+# From the centre every column gets the same number of repeaters, the last
+# one at the column as its slice buffer, which drives the column's two slice
+# pins on M7. The middle column stands at the centre, so its repeaters stand
+# side by side there, and the post-tree hook sizes them to the outer columns.
+# The buffer ahead of each slice buffer is clk_branchN_buffer. Beside it,
+# clk_topN_buffer feeds the taps of the top registers around the column, so
+# that their wires stay off the slices' path.
+set column_master [$db findMaster $::env(HAZEBROUCK_COLUMN_BUFFER)]
+set reach 0.0
+foreach column_x $column_xs {
+  set reach [expr {max($reach, abs($column_x - $centre_x))}]
+}
+set branch_stages [expr {max(2, int(ceil($reach / $step)))}]
 set branch_nets {}
 set index 0
 foreach column $columns column_x $column_xs {
-  set branch_net [clock_net clk_branch$index]
-  set branch_x [expr {($centre_x + $column_x) / 2.0}]
-  clock_buffer clk_branch${index}_buffer $trunk_master $branch_x $middle $centre_net $branch_net
-  lappend trunk_nets $branch_net
-  lappend branch_nets $branch_net
-
-  set slice_net [clock_net clk_slices$index]
-  clock_buffer clk_slices${index}_buffer $trunk_master $column_x $middle $branch_net $slice_net
+  set input $centre_net
+  set side [expr {$column_x < $centre_x ? -1.0 : 1.0}]
+  for {set k 1} {$k <= $branch_stages} {incr k} {
+    if {abs($column_x - $centre_x) > $step / 2.0} {
+      set x [expr {$centre_x + ($column_x - $centre_x) * $k / $branch_stages}]
+    } else {
+      set x [expr {$column_x + $side * 2.0 * ($branch_stages - $k)}]
+    }
+    if {$k == $branch_stages} {
+      set name clk_slices$index
+      set master $column_master
+    } elseif {$k == $branch_stages - 1} {
+      set name clk_branch$index
+      set master $trunk_master
+    } else {
+      set name clk_branch${index}_$k
+      set master $trunk_master
+    }
+    set output [clock_net $name]
+    clock_buffer ${name}_buffer $master $x $middle $input $output
+    lappend trunk_nets $output
+    set input $output
+    if {$k == $branch_stages - 1} {
+      set feed [clock_net clk_top$index]
+      clock_buffer clk_top${index}_buffer $trunk_master $x $middle $output $feed
+      lappend trunk_nets $feed
+      lappend branch_nets $feed
+    }
+  }
   foreach iterm [lindex $column 1] {
     $iterm disconnect
-    $iterm connect $slice_net
+    $iterm connect $input
   }
-  lappend trunk_nets $slice_net
   incr index
 }
+puts [format "Clock trunk: %d repeaters to the centre at (%.1f, %.1f), %d to each column" \
+  [expr {[llength $trunk_nets] - 1 - [llength $columns] * ($branch_stages + 1)}] $centre_x $middle $branch_stages]
 
 # TAPS
 # Each top sink goes to the nearest column, on its west or east side, and

@@ -100,6 +100,11 @@ if {$internal(min) <= 0.0 || $internal(max) > 1000.0} {
   utl::error FLW 973 "The slice view has no clock tree (clock tree paths $internal(min) to $internal(max) ps): write it from 4_cts or later"
 }
 
+# The register files go back on the tree before the balance, which then
+# counts them with the registers of their tap. Hung after it, they came up
+# to 60 ps behind those registers and set the insertion.
+source $::env(HAZEBROUCK_HOOKS)/sram_clock_pins.tcl
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

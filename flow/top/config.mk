@@ -71,7 +71,8 @@ export HAZEBROUCK_SCAN_NO_TAIL = *.stage1*
 
 # PLACEMENT
 export PLACE_DENSITY          = 0.60
-export POST_GLOBAL_PLACE_TCL  = $(HAZEBROUCK_HOOKS)/post_global_place.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(HAZEBROUCK_HOOKS)/top_pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(HAZEBROUCK_HOOKS)/top_post_global_place.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100

@@ -251,6 +251,24 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0.220 (placer)
      - \-
      - 279,406
+   * - :doc:`top-cts-b7`
+     - top, b7t (new tree on the rt3 placement, b7 slice views)
+     - clock tree, no repair
+     - -417.1
+     - -430,428
+     - -80.7
+     - 0.2297 (placer, rt3)
+     - \-
+     - 283,605
+   * - :doc:`top-cts-b7`
+     - top, b7 (select copies fixed at their columns, new tree)
+     - clock tree, no repair
+     - -394.3 (-308.1 placed)
+     - -323,669 (-142,800 placed)
+     - -80.5
+     - 0.2299 (placer)
+     - \-
+     - 283,664
    * - :doc:`slice-b7`
      - slice (RTL before rt4)
      - detailed placement

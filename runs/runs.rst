@@ -269,6 +269,15 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0.2299 (placer)
      - \-
      - 283,664
+   * - :doc:`top-cts-b7`
+     - top, b7s (and the select copies' own fan-out trees)
+     - clock tree, no repair
+     - -399.0 (-302.3 placed)
+     - -305,127 (-133,204 placed)
+     - -79.4
+     - 0.2299 (placer)
+     - \-
+     - 283,678
    * - :doc:`slice-b7`
      - slice (RTL before rt4)
      - detailed placement

@@ -1,7 +1,7 @@
 Top clock trunk and return select placement with the b7 slice views
 =====================================================================
 
-Two top runs were made against the b7 slice views (``4_cts``, written one
+Three top runs were made against the b7 slice views (``4_cts``, written one
 corner a session):
 
 * ``b7t`` is the new clock tree on the rt3 detailed placement (copied from
@@ -9,6 +9,9 @@ corner a session):
 * ``b7`` is the current RTL synthesized, floorplanned and placed again with
   the return select copies fixed at their columns (``GLOBAL_PLACEMENT_ARGS=
   '-overflow 0.23'`` as in rt3, 1 thread), then the same tree.
+* ``b7s`` starts from b7's floorplan and adds the copies' own fan-out trees
+  after global placement (4 threads), then the same tree. Global placement
+  ended at the same iteration as in b7.
 
 Both tree steps ran with ``SETUP_SLACK_MARGIN=-2000 HOLD_SLACK_MARGIN=-1000``,
 as in b6, so the repair after the tree did nothing. A first try with the
@@ -147,7 +150,7 @@ at 187.7 ps. In b7 the column balance downsized the middle column to
    Slice pins 253.4 ps, slice registers 268.7 to 384.6 ps behind them, target 580.1 ps
 
 The project's check (``make check-clock-tree-top FLOW_VARIANT=b7
-CHECK_STAGE=4_cts``) reads, in both modes::
+CHECK_STAGE=4_cts``, and the same for b7s) reads, in both modes::
 
    FAIL clock_tree func slow: insertion 638.3 ps at g_slice[3].u_slice/clk is over 600 ps
    FAIL clock_tree func slow: skew 116.5 ps between g_slice[3].u_slice/clk and g_slice[2].u_slice/clk is over 100 ps
@@ -163,24 +166,29 @@ CHECK_STAGE=4_cts``) reads, in both modes::
      - b7t, first try
      - b7t
      - b7
+     - b7s
    * - slice pins, slow
      - 421.4 to 427.3
      - 253.2 to 254.2
      - 253.2 to 254.2
+     - 253.4 to 254.1
      - 253.4 to 254.1
    * - top's own sinks, slow
      - 739.7 to 826.9
      - 540.2 to 649.8
      - 540.2 to 629.4
      - 546.0 to 630.8
+     - 546.9 to 631.2
    * - slice registers, slow
      - 685.0 to 839.5
      - 521.9 to 638.3
      - 521.9 to 638.3
      - 521.8 to 638.3
+     - 521.8 to 638.3
    * - insertion, slow
      - 839.5
      - 649.8
+     - 638.3
      - 638.3
      - 638.3
    * - skew, slow
@@ -188,8 +196,10 @@ CHECK_STAGE=4_cts``) reads, in both modes::
      - 127.9
      - 116.4
      - 116.5
+     - 116.5
    * - insertion, fast
      - 526.2
+     - 417.7
      - 417.7
      - 417.7
      - 417.7
@@ -198,11 +208,13 @@ CHECK_STAGE=4_cts``) reads, in both modes::
      - 83.5
      - 83.5
      - 83.6
+     - 83.6
    * - delay buffers on the taps
      - 142
      - 112
      - 109
      - 107
+     - 106
 
 In the first b7t try the register files were hung after the balance, and an
 inbound FIFO's ``rclk`` came 60 ps after its tap's registers and set both
@@ -245,11 +257,66 @@ Fix
 ``top_pre_global_place.tcl`` (``PRE_GLOBAL_PLACE_TCL``) fixes each slice's
 copy in the middle row of the spine at the mean x of that slice's 512
 ``ret_data`` pins, the north slice's copy in the row above the middle and the
-south slice's below it. Global placement then gathers the merge gates and the
-copy's buffer tree there. ``top_post_global_place.tcl`` releases the copies
-before the placement repair and then runs the usual post-placement hook::
+south slice's below it. Global placement then gathers the merge gates
+there::
 
    Fixed u_ret_merge.g_data_select\[2\].u_copy at (685.69, 225.72) for the 512 return pins of g_slice\[2\].u_slice
+
+In b7, ``top_post_global_place.tcl`` only released the copies. With the
+copies fixed, the placer's repair had buffered their nets with small buffers
+and large fan-outs, where rt3 had a chain of ``BUFx24``. The west column's
+copy drove 43 loads, a ``BUFx2`` 41 and a ``BUFx3`` 81::
+
+   u_ret_merge.g_data_select[3].u_copy/QN (SDFHx3_ASAP7_75t_R)      169.2
+   place42190/Y (BUFx2_ASAP7_75t_L)                                312.3
+   place42189/Y (BUFx3_ASAP7_75t_L)                                441.9
+   u_ret_merge.g_column[0].g_pair.g_bit[59].u_merge/Y (OA22x2)     527.3
+   u_ret_merge.response_data_n[59]$_SDFF_PP1_/D                   1042.5
+   -203.9   slack (VIOLATED)
+
+Against rt3, the west and middle columns' copies lost 125 to 293 ps of
+slack and the east column's gained 60 to 104 ps:
+
+.. list-table:: Worst slack through each copy's output (ps)
+   :header-rows: 1
+
+   * - Copy (column)
+     - rt3
+     - b7
+     - b7s
+   * - 0 (west)
+     - 0.0
+     - -125.0
+     - -15.1
+   * - 3 (west)
+     - +89.5
+     - -203.9
+     - -77.5
+   * - 1 (middle)
+     - +255.5
+     - +52.9
+     - +191.0
+   * - 4 (middle)
+     - +194.4
+     - +14.7
+     - +119.3
+   * - 2 (east)
+     - -168.3
+     - -108.7
+     - -9.6
+   * - 5 (east)
+     - -254.5
+     - -150.3
+     - -72.0
+
+A scratch repair of b7's global placement
+with the copies' buffers removed and ``repair_design`` run again built no
+better tree (-270.1 ps). So in b7s the post-placement hook replaces the
+placer's buffers on each copy with a tree of its own: the 512 merge gates are
+halved along the longer side into groups of 64 (``HAZEBROUCK_SELECT_GROUP``),
+each behind a ``BUFx12`` at its middle::
+
+   u_ret_merge.g_data_select\[3\].u_copy: 4 placement buffers replaced by 8 buffers for 512 loads
 
 Result
 ~~~~~~
@@ -264,53 +331,64 @@ and placement wire estimates, as for rt3.
    * - Group (functional mode, slow)
      - rt3 (ps)
      - b7 (ps)
+     - b7s (ps)
    * - select into the response register
      - -254.5 (354 endpoints)
      - -203.9 (109 endpoints)
+     - -77.5 (40 endpoints)
    * - select copies' data inputs
      - +125.4
      - -43.5 (2 endpoints)
+     - -43.3 (2 endpoints)
    * - ``mreq_ready`` at the slices
      - +56.6
      - +44.0
+     - +42.7
    * - ``host_rsp_ready`` into ``intake_ready``
      - -30.5
      - -13.2
+     - -14.5
    * - message crossbar outputs
      - -184.7 (572 endpoints)
      - -308.1 (576 endpoints)
+     - -302.3 (576 endpoints)
    * - media port 0 request registers
      - +8.7
      - -96.8 (9 endpoints)
+     - -98.5 (9 endpoints)
    * - media port 1 request registers
      - -36.9 (8 endpoints)
      - -6.4 (1 endpoint)
+     - -7.4 (1 endpoint)
    * - endpoints under zero
      - 1,909
      - 1,183
+     - 1,110
    * - WNS, TNS (ns)
      - -254.5, -116.8
      - -308.1, -142.8
+     - -302.3, -133.2
 
-The worst select path now starts at the west column's copy, and most of it is
-the copy's fan-out, which placement repair left at three levels driving 43,
-41 and 81 loads::
+In b7s the select reaches the merge gates 328 ps after the clock, against
+527 ps in b7, and the rest of the miss is the merged line on its way to the
+response register, still before repair::
 
-   u_ret_merge.g_data_select[3].u_copy/QN (SDFHx3_ASAP7_75t_R)      169.2
-   place42190/Y (BUFx2_ASAP7_75t_L)                                312.3
-   place42189/Y (BUFx3_ASAP7_75t_L)                                441.9
-   u_ret_merge.g_column[0].g_pair.g_bit[59].u_merge/Y (OA22x2)     527.3
-   u_ret_merge.response_data_n[59]$_SDFF_PP1_/D                   1042.5
-   -203.9   slack (VIOLATED)
+   u_ret_merge.g_data_select[3].u_copy/QN (SDFHx3_ASAP7_75t_R)      159.6
+   u_ret_merge.g_data_select[3].u_copy_fanout0/Y (BUFx12_ASAP7_75t_L) 249.1
+   u_ret_merge.g_column[0].g_pair.g_bit[17].u_merge/Y (OA22x2)     328.3
+   _42767_/Y (AND4x1_ASAP7_75t_L)                                  639.2
+   u_ret_merge.response_data_n[17]$_DFF_P_/D                       918.7
+   -77.5   slack (VIOLATED)
 
 The east copies' data now cross the spine instead, and the worst of them
-misses by 43.5 ps. The crossbar and media port 0 paths go through none of the
+misses by 43.3 ps. The crossbar and media port 0 paths go through none of the
 moved cells. They moved with the new global placement, and the crossbar's
 worst path is now arbitration logic ahead of a 70-load buffer.
 
-After the tree, without repair, with the SDC read again for the built tree,
+After b7's tree, without repair, with the SDC read again for the built tree,
 the select group reads -253.8 ps on 141 endpoints and the copies' data
-inputs -95.5 ps, within WNS -413.5 ps and TNS -322.2 ns.
+inputs -95.5 ps, within WNS -413.5 ps and TNS -322.2 ns. This was not read
+on b7s.
 
 Not done or not checked
 -----------------------
@@ -319,8 +397,8 @@ Not done or not checked
   trunk's non-default rule of twice the width is not in the estimate, and
   global routing must keep the trunk on M6 and M7 for the estimate to hold.
   Nothing in the flow sets those layers yet.
-* Timing repair may build a better fan-out tree for the copies, and no run
-  has shown it.
+* No timing repair has run on the select paths, the crossbar or the media
+  port 0 request registers.
 * The media and test clocks are still built from their ports by the tree
   builder and are not balanced.
 * The slice's own tree was not changed, so insertion and skew still fail at

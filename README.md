@@ -31,7 +31,7 @@ below and in `signoff/pending`.
 | Slice setup after the tree and repair | 0.909 ns | WNS -2.1 ps, TNS -7 ps, 5,583 hold buffers (b9: rt4 RTL, gates without a tree); -14.3 ps with the older tree (rt4) | runs/slice-b9.rst, runs/slice-rt4.rst |
 | Slice after global route | no overflow | 0 overflow, WNS -101.9 ps, TNS -39.5 ns, fast hold -0.8 ps, slow hold -27.0 ps (b8, b7 tree); the new tree overflows at the port row (c1 393, b9 about 5,650) | runs/slice-b8.rst, runs/slice-b9.rst |
 | Slice detailed route | no violations | 0 after iteration 5, from 40,708 after iteration 0 (b8, b7 RTL, 4 h 38 min at 8 threads) | runs/slice-b8.rst |
-| Top setup after placement | no worse than -45 ps | own logic: message crossbar outputs -308.1 ps, return select into the response register -203.9 ps (its copies fixed at their columns), media port 0 request registers -96.8 ps, the copies' data inputs -43.5 ps, `intake_ready` -13.2 ps; `mreq_ready` meets (b7, before repair) | runs/top-cts-b7.rst |
+| Top setup after placement | no worse than -45 ps | own logic: message crossbar outputs -302.3 ps, media port 0 request registers -98.5 ps, return select into the response register -77.5 ps (its copies fixed at their columns with their own fan-out), the copies' data inputs -43.3 ps, `intake_ready` -14.5 ps; `mreq_ready` meets (b7s, before repair) | runs/top-cts-b7.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
 | Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,484 synthesized, 23,984 flops (rt4) | runs/slice-rt4.rst |
 | Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,002 synthesized at 6 slices | runs/top-place-rt2.rst |
@@ -39,7 +39,7 @@ below and in `signoff/pending`.
 | Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |
 | Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |
 | Slice insertion and skew | 600 ps, 100 ps | 474.8 ps and 149.6 ps slow (fails skew), 282.8 and 82.9 ps fast (b6, wires estimated) | runs/slice-b6.rst |
-| Insertion and skew across the hierarchy | 600 ps, 100 ps | 638.3 ps and 116.5 ps slow (fails, set by the slice's own tree), 417.7 and 83.6 ps fast (b7 top) | runs/top-cts-b7.rst |
+| Insertion and skew across the hierarchy | 600 ps, 100 ps | 638.3 ps and 116.5 ps slow (fails, set by the slice's own tree), 417.7 and 83.6 ps fast (b7 and b7s tops) | runs/top-cts-b7.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 511 | bench `test=workload`, `make bench` |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 467 (fresh addresses 438, bound 633) | bench `test=incompressible`, `make bench` |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
@@ -114,9 +114,9 @@ has been routed to the end.
   the b7 slice's own tree (268.7 to 384.6 ps behind its pin). The slice's latest register must come within
   345.8 ps of its clock pin and its registers within 99.4 ps of each other (runs/top-cts-b7.rst). No
   timing repair or global route of the top has been run with this tree.
-- The top's own logic misses after placement on the message crossbar outputs (-308.1 ps), on the return
-  select into the response register (-203.9 ps, through the select copies' unrepaired fan-out), on the
-  media port 0 request registers (-96.8 ps) and on the copies' data inputs (-43.5 ps) (b7).
+- The top's own logic misses after placement on the message crossbar outputs (-302.3 ps), on the media
+  port 0 request registers (-98.5 ps), on the return select into the response register (-77.5 ps) and on
+  the select copies' data inputs (-43.3 ps) (b7s, before repair).
 - Write throughput is about half of 990 lines per 1,000 cycles. The home takes one update a cycle, but 32
   writes in flight over a mean write latency of about 60 cycles allow only about 530. Most of the latency
   is queueing on the message and return links, whose two credits let one home receive and complete only

@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 # column, but its data comes from the arbitration at the west end, which
 # pulled it out of the eastern columns in global placement. The copies are
 # fixed in the middle of the spine at their slice's return pins for global
-# placement, so that the merge gates and the copy's buffer tree gather
-# there, and released again after it.
+# placement, so that the merge gates gather there, and the post-placement
+# hook releases them.
 set core [$block getCoreArea]
 set rows [lsort -integer -unique -index 0 [lmap row [$block getRows] {
   list [[$row getBBox] yMin] [$row getOrient]

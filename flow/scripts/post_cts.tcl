@@ -1,5 +1,7 @@
 set block [ord::get_db_block]
-source $::env(HAZEBROUCK_HOOKS)/scan_port_buffers.tcl
+if {[info exists ::env(HAZEBROUCK_SCAN_PORT_BUFFER)]} {
+  source $::env(HAZEBROUCK_HOOKS)/scan_port_buffers.tcl
+}
 
 source $::env(HAZEBROUCK_HOOKS)/sram_clock_pins.tcl
 

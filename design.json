@@ -99,7 +99,8 @@
       "+test=dedup_visible",
       "+test=bist",
       "+test=contention",
-      "+test=write_order +ordered"
+      "+test=write_order +ordered",
+      "+test=fill_merge"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2730,6 +2730,88 @@ module cdf_tb;
     final_checks(0, 1'b1);
   endtask
 
+  // FILL MERGE AGAINST OVERWRITES
+  function automatic logic [19:0] block_homed_at(logic [19:0] start, int home);
+    logic [19:0] block;
+    block = start;
+    while (int'(cfg_home_map[block[4:0] ^ block[9:5] ^ block[14:10] ^ block[19:15]]) != home) begin
+      block++;
+    end
+    return block;
+  endfunction
+
+  // Each trial block holds stored lines in entries 0, 4, ... 28, one for each fill beat. A zero line at
+  // entry 31 starts its fill, and after a lead zero lines overwrite the stored entries one every four
+  // cycles. The home merges a beat about every three cycles, so each overwrite lands about a cycle later
+  // against its beat than the one before, and one trial covers eight leads. Every overwrite must release
+  // the line that it replaces, whether it reaches the home before, with or after the merge of its beat.
+  task automatic run_fill_merge();
+    localparam int FILLERS = 13;
+    int leads [3] = '{47, 39, 55};       // cycles from the write that starts the fill to the first overwrite
+    logic [19:0] trial_block [8][3];
+    logic [19:0] filler_block [8][FILLERS];
+    logic [19:0] next_block;
+    int line;
+    int seq;
+    power_on();
+    configure(0);
+    set_media(100, 4, 30);
+    rsp_ready_percent = 100;
+    idle_percent = 0;
+
+    // stored lines in the beat entries of three blocks at every home
+    next_block = 20'd7000;
+    line = 0;
+    for (int s = 0; s < num_slices; s++) begin
+      for (int t = 0; t < 3; t++) begin
+        next_block = block_homed_at(next_block, s);
+        trial_block[s][t] = next_block;
+        next_block++;
+        for (int b = 0; b < 8; b++) begin
+          seq = write_pool(40'(32 * trial_block[s][t] + 4 * b), random_lines[line % random_lines.size()]);
+          line++;
+        end
+      end
+      for (int f = 0; f < FILLERS; f++) begin
+        next_block = block_homed_at(next_block, s);
+        filler_block[s][f] = next_block;
+        next_block++;
+      end
+    end
+    wait_idle();
+    flush_and_wait();
+
+    // A new block takes the lowest free slot, so after the drop thirteen blocks never written fill slots
+    // 0 to 12 of each home and the trials run in slots 13 to 15
+    cfg_write(REG_HOME_MAP, 64'(cfg_home_map[0]));
+    for (int f = 0; f < FILLERS; f++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        seq = read_line(40'(32 * filler_block[s][f]));
+      end
+    end
+    wait_idle();
+
+    // trials one home at a time, with the media latency fixed
+    set_media(100, 4, 4);
+    for (int t = 0; t < 3; t++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        logic [39:0] base;
+        base = 40'(32 * trial_block[s][t]);
+        seq = write_pool(base + 40'd31, 0);
+        for (int b = 0; b < 8; b++) begin
+          seq = write_pool(base + 40'(4 * b), 0, b == 0 ? leads[t] : 4);
+        end
+        wait_idle();
+      end
+    end
+
+    // releases, then the mapping table in media
+    check_counters(0);
+    flush_and_wait();
+    check_media_image();
+    check_limit_records();
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -2756,6 +2838,7 @@ module cdf_tb;
       "bist": run_bist();
       "contention": run_contention();
       "write_order": run_write_order();
+      "fill_merge": run_fill_merge();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_idle();

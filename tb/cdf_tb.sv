@@ -2422,14 +2422,18 @@ module cdf_tb;
   // the completions that caused them, so the whole set is read again until it matches.
   task automatic expect_every_slice(int stored, int hits, int mismatches, int releases, int to_zero, int stale = 0);
     int change [CHECKED_COUNTERS];
-    int seqs [8][CHECKED_COUNTERS];
-    int wrong;
     change = '{stored, hits, mismatches, releases, to_zero, stale};
     for (int s = 0; s < num_slices; s++) begin
       for (int k = 0; k < CHECKED_COUNTERS; k++) begin
         slice_expected[s][k] += change[k];
       end
     end
+    expect_slice_counters();
+  endtask
+
+  task automatic expect_slice_counters();
+    int seqs [8][CHECKED_COUNTERS];
+    int wrong;
     wait_idle();
     for (int attempt = 0; attempt < 20; attempt++) begin
       for (int s = 0; s < num_slices; s++) begin
@@ -2753,6 +2757,9 @@ module cdf_tb;
     logic [19:0] next_block;
     int line;
     int seq;
+    foreach (slice_expected[s, k]) begin
+      slice_expected[s][k] = 0;
+    end
     power_on();
     configure(0);
     set_media(100, 4, 30);
@@ -2768,7 +2775,12 @@ module cdf_tb;
         trial_block[s][t] = next_block;
         next_block++;
         for (int b = 0; b < 8; b++) begin
+          int owner;
           seq = write_pool(40'(32 * trial_block[s][t] + 4 * b), random_lines[line % random_lines.size()]);
+          owner = line_owner(random_lines[line % random_lines.size()]);
+          slice_expected[owner][LINES_STORED]++;
+          slice_expected[owner][RELEASES]++;
+          slice_expected[owner][RELEASES_TO_ZERO]++;
           line++;
         end
       end
@@ -2791,22 +2803,21 @@ module cdf_tb;
     end
     wait_idle();
 
-    // trials one home at a time, with the media latency fixed
+    // trials one home at a time, each right behind the one before, with the media latency fixed
     set_media(100, 4, 4);
     for (int t = 0; t < 3; t++) begin
       for (int s = 0; s < num_slices; s++) begin
         logic [39:0] base;
         base = 40'(32 * trial_block[s][t]);
-        seq = write_pool(base + 40'd31, 0);
+        seq = write_pool(base + 40'd31, 0, 4);
         for (int b = 0; b < 8; b++) begin
           seq = write_pool(base + 40'(4 * b), 0, b == 0 ? leads[t] : 4);
         end
-        wait_idle();
       end
     end
 
-    // releases, then the mapping table in media
-    check_counters(0);
+    // every stored line released to zero, then the mapping table in media
+    expect_slice_counters();
     flush_and_wait();
     check_media_image();
     check_limit_records();

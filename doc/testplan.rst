@@ -154,6 +154,14 @@ Runs
        ``BIST_STATUS`` and one read of the whole register, then a short traffic check.
      - ``IDCODE`` 0x1CDF0001 and the bypass bit after every pause, BIST done with no fail bit, traffic
        clean.
+   * - ``+test=fill_merge``
+     - Three mapping blocks at every home hold stored lines in entries 0, 4, ... 28 and are flushed. A
+       ``HOME_MAP`` write drops every slot, and a read of thirteen blocks never written at each home takes
+       slots 0 to 12, so that the three blocks come back in slots 13 to 15. With the media latency fixed at 4
+       cycles and one home at a time, a zero line at entry 31 starts a block's fill, and after a lead of 47,
+       39 or 55 cycles zero lines overwrite the eight stored entries one every four cycles.
+     - Every stored line counted in ``LINES_STORED``, ``RELEASES`` and ``RELEASES_TO_ZERO`` of its owner, no
+       hit, mismatch or stale release on any slice, media image exact after a final flush.
 
 Mapping write-back order
 ------------------------
@@ -341,20 +349,29 @@ writes homed there) were written together with the gate-enable change of the sli
 the top, to reach two mutants that no run reached. They check only outcomes that the specification states,
 but the author of those steps had read the RTL.
 
+The ``fill_merge`` run was written for a top mutant that no run reached, in which a home misses an entry that the
+fill merge writes in the cycle of its lookup (slot 13 of slice 4). An update in that cycle then overwrites the
+fill value without releasing it. The run checks only outcomes that the specification states, above all that every
+overwrite releases the line that it replaces, but its shape comes from the RTL: the home merges a fill beat about
+every three cycles, so overwrites four cycles apart meet each beat one cycle later than the one before, and a new
+block takes the lowest free slot. Each trial covers a range of eight leads. A change in the timing of the fill
+path can move the leads at which an overwrite meets the merge of its own entry, and the run then passes without
+reaching the case, so its leads must be checked again after such a change. When the run was written, leads of 43
+to 50 cycles reached it.
+
 Run time
 --------
 
-The twelve runs simulate about 196,000 ``clk`` cycles in all, and Verilator runs the whole design at about
+The thirteen runs simulate about 201,000 ``clk`` cycles in all, and Verilator runs the whole design at about
 5,000 cycles a second. Earlier builds of about 169,000 cycles took 26 to 36 s against the 40 s that sign-off
 allows, depending on the load of the machine. With the limit record steps (commit f649b6a) the slice level's
-runs took 31.1 s at a load average of about 16 on 15 cores. The ``reset_core`` run now takes 28,445 cycles and
-the ``incompressible`` run 15,975. The ordered part of ``write_order`` takes about 1,900 cycles, and the whole
-run about 4,000. In ``make bench SIGNOFF_CORES=2`` at commit 9393f7b, at a load average of about 17, the slice
-level's runs took 42 s, of which the ordered part took 0.4 s and the directed run 9.5 s. Sign-off notes a
-total over 40 s as slowing its gate-level and mutant runs, and does not fail on it. The directed run holds a
-quarter of the cycles, and most of them wait on scenarios that need 300-cycle media. The final read back of
-the traffic runs is limited by the design's read rate (about one line in 15 cycles with the host port full),
-not by the media model.
+runs took 31.1 s at a load average of about 16 on 15 cores. The ``reset_core`` run now takes 27,157 cycles, the
+``incompressible`` run 15,940 and the ``fill_merge`` run 4,613. The ordered part of ``write_order``
+takes about 1,900 cycles, and the whole run about 4,000. On commit 60be101, at a load average near 19, the
+twelve runs took 43.2 s on the slice level and 41.2 s on the top, over the budget, and the eleven older runs alone
+took 33 to 41 s at the same load. The directed run holds a quarter of the cycles, and most of them wait on scenarios
+that need 300-cycle media. The final read back of the traffic runs is limited by the design's read rate (about one
+line in 15 cycles with the host port full), not by the media model.
 
 Not covered
 -----------

@@ -264,6 +264,42 @@ every data block that media takes, which must fail on any RTL::
 The miss is listed as ``write_order`` in ``signoff/pending``. We then ran ``make bench SIGNOFF_CORES=2`` on
 commit 9393f7b, which the wrapper does not change.
 
+Fill merge against overwrites
+-----------------------------
+
+With the RTL of commit d7a0328 the top's draw over all modules stood at 23 of 30, with two survivors new to
+that RTL: the merge term of slice 4's metadata present bits (mutant 0) and the push-behind condition of slice
+0's forward input queue (mutant 3). The baseline, and each measurement after it, was ``make bench
+SIGNOFF_CORES=3``. On d7a0328::
+
+   OPEN  mutants      1 of 2 items passed, 1492 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+Mutant 0 drops the term that marks an entry present when the fill merge writes it in the cycle of the
+entry's lookup. An update in that cycle then overwrites the fill value without reading it, and the release
+of the old line is lost. The netlist that the command mutates places the change in slot 13 only. In a scratch
+build with a probe bound into ``cdf_meta_cache`` (not committed), no lookup of any run met the merge of its own
+entry in any slice, so no run could reach the case.
+
+The new run ``test=fill_merge`` (commits 849bc55 and 60be101) gives every home three flushed mapping blocks
+with a stored line in one entry of each fill beat, drops every slot with a ``HOME_MAP`` write, reads thirteen
+blocks never written at each home so that the three blocks come back in slots 13 to 15, and then overwrites
+the stored entries with zero lines four cycles apart after a lead of 47, 39 or 55 cycles. The home merges a
+beat about every three cycles, so within one trial the overwrites meet their beats one cycle later each. We
+swept the lead of the slot 13 trial against mutant 0 in the command's mutated netlist, in a scratch build of the
+new bench that took the lead as a plusarg. The mutant fails the run for leads of 43 to 50 cycles and for no other
+lead from 30 to 64::
+
+   ERROR at cycle 5239 (4768000): slice 2 RELEASES (register 1218) is 21, expected 22
+
+Chaining the trials without waiting and reading the counters in one batch took the run from 5,426 to 4,613
+cycles and did not move that range. On 60be101 the command reports::
+
+   OPEN  mutants      1 of 2 items passed, 1466 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+and lists mutant 0 as caught by ``test=fill_merge``.
+
 .. list-table::
    :header-rows: 1
 
@@ -302,6 +338,74 @@ time the older bench on the same load, so the cost of the checker itself is not 
 mapping entries accepted ahead of their data (up to 756 in ``directed``). They only report the count until
 the design has the epoch order.
 
+     - Before (d7a0328)
+     - After (849bc55)
+     - After (60be101)
+   * - slice mutants, all and control
+     - 27 of 30, 14 of 20
+     - 27 of 30, 14 of 20
+     - 27 of 30, 14 of 20
+   * - top mutants, all and control
+     - 23 of 30, 14 of 20
+     - 24 of 30, 14 of 20
+     - 24 of 30, 14 of 20
+   * - top lines and branches
+     - 99.28% and 98.57%
+     - 99.28% and 98.57%
+     - 99.28% and 98.57%
+   * - cycles of the runs
+     - 194,257 (eleven, from the 849bc55 logs)
+     - 199,683 (twelve)
+     - 198,870 (twelve)
+   * - bench time (``rtl_simulation_s``), slice and top
+     - 38.2 s and 37.9 s
+     - 38.0 s and 39.6 s
+     - 43.2 s and 41.2 s
+
+The bench figures did not change (``write_lines_per_kcycle`` 511, ``incompressible_lines_per_kcycle`` 467,
+``incompressible_fresh_lines_per_kcycle`` 438, ``dedup_visible_cycles`` 8). The bench times rest on a machine
+shared with a detailed route, at load averages of 10 to 23 on 15 cores. On 60be101 the command notes that the
+runs took 43 s (slice) and 41 s (top), past the 40 s above which it calls gatesim and mutants slow. Run one after
+the other from the top's bench binary, three times at a load average near 19, the eleven older runs took 40.9,
+35.2 and 33.3 s and ``fill_merge`` 1.33, 0.91 and 0.85 s. The new run adds about 2.6% to the bench, and at this
+load the bench is over 40 s without it as well.
+
+The six survivors left are these. None of them can be caught by a better test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no run catches it
+   * - 3
+     - Slice 0's forward input queue inverts its push-behind condition
+     - The queue has one place behind its head, so its write pointer stays at zero whatever the condition.
+       No port can change.
+   * - 5
+     - Fetch-response last flag of slice 5's packer, with one state bit held low
+     - The bit changes the flag only in the state that closes a block, where the response valid is low, and
+       the fetch path reads the flag only with that valid. No port can change.
+   * - 20
+     - Byte-extract register of slice 0's fetch path loaded without a valid input
+     - It loads differently only in cycles after which its valid is low, and the confirmation and the
+       decompressor take the bytes only with that valid. No port can change.
+   * - 2
+     - Slice 5's registered ``bist_start`` kept through the core reset
+     - The slice registers its reset once more than the top's BIST control, whose start register the same
+       reset clears, so that register already holds zero in every cycle in which the slice's reset would clear
+       the copy. No port can change.
+   * - 21
+     - BIST compare of the port 0 outbound FIFO held at pass
+     - Needs a register file with a fault, and the models have none.
+   * - 27
+     - Read forwards toward slice 1 lose their turn in the crossbar's class round robin
+     - Only delays a read forward behind updates and releases. No latency is specified.
+
+The first four are equivalent by the arguments above. The command does not try to prove that at this size, so
+they stay survivors, and the draw cannot reach 26 without another seed or RTL. ``make bench-fails`` still ends
+on its scan check on 60be101.
+
 Not checked
 -----------
 
@@ -310,5 +414,6 @@ Not checked
   references to the slice's internal signals failed to resolve.
 * The runs were on RTL only. Gate-level simulation, and the other checks of a full sign-off, were not run.
 * The top's survivors were not proved equivalent, because the command does not try that on a design this size.
+* The lead sweep of ``fill_merge`` was run on one mutant in scratch builds, not by the command.
 * The chains exist only in the layout, so the random scan inputs reach scan flops only in gate-level runs on
   the final netlist, which have not been run.

@@ -20,7 +20,7 @@ scripted clock tree, which misses its insertion and skew limits. The b8 slice ha
 a full sign-off run yet. Every bench run of the sign-off list passes on both levels, with coverage over its
 bar. The whole `write_order` run, which shows review finding 19, fails on the current RTL and runs outside
 the list. The slice is over its size bar,
-the top's mutant draws are under theirs, and the throughput goals are missed. The open items are listed
+the top's mutant draw over all modules is under its bar, and the throughput goals are missed. The open items are listed
 below and in `signoff/pending`.
 
 ## Targets and results
@@ -46,10 +46,10 @@ below and in `signoff/pending`.
 | Static IR drop | 3% at 1.25x peak | not run (sources from the committed bump map) | |
 | SLVT share | <= 32% | 4.68% of 129,570 logic cells (b6 slice after the tree) | `make check-slvt` |
 | Coverage | 90% of lines and of branches | slice 99.2% and 98.3%, top 99.3% and 98.6% (pass) | `make bench` (CI) |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 23 of 30 (open) and 14 of 20 (pass) | `make bench` at commit 9393f7b |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 24 of 30 (open, four of the six survivors equivalent) and 14 of 20 (pass) | `make bench` at commit 60be101 |
 
 Figures that rest on the fakeram and fakeregfile models, and every top figure (which rests on slice views
-written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` on commit 9393f7b.
+written before the slice is routed), are estimates. The bench, coverage and mutant figures are from `make bench` on commit 60be101.
 
 ## Layout
 
@@ -122,11 +122,10 @@ has been routed to the end.
   is queueing on the message and return links, whose two credits let one home receive and complete only
   about 0.4 writes a cycle while a run of 32 ascending lines goes to it.
 - At 6 slices the top outline is 1.78:1, not 2:1, because three columns of 3:2 slices leave too thin a spine.
-- The top's mutant draws over all modules and over control logic miss their bars (signoff/pending lists each
-  survivor's reason).
-- The bench runs take about 30 to 42 s against the 40 s that sign-off allows, depending on the load of the
-  machine. At commit 9393f7b they took 42.1 s on the slice level and 36.9 s on the top, at a load average
-  near 17.
+- The top's mutant draw over all modules misses its bar at 24 of 30. Four of the six survivors cannot change any
+  port, and signoff/pending gives the reason for each.
+- The bench runs take about 30 to 43 s against the 40 s that sign-off allows, depending on the load of the
+  machine. On commit 60be101, at a load average near 19, they took 43.2 s on the slice level and 41.2 s on the top.
 - Review findings 17 and 19 (block reclaim, mapping written before its data) are not fixed. The write-back
   order for 19 is specified but not built. Finding 16 (allocation after reset) is fixed with an allocation
   limit record in block 0 of each region, covered by the owner unit bench and the pipeline model, and its

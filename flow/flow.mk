@@ -75,6 +75,63 @@ flow-slice-views: $(call flow_results,slice)/$(FLOW_VIEW_STAGE).odb
 
 flow-top-synth: flow-slice-views
 
+# TIMING ECO
+# An ECO round on a routed variant, written as a variant of its own whose
+# report and GDS steps then run as usual:
+# make -f flow/flow.mk flow-slice-eco FLOW_ECO_FROM=b8 FLOW_VARIANT=b8e
+# FLOW_ECO_SPEF=build/signoff/b8/parasitics/SS.spef
+FLOW_ECO_FROM ?=
+FLOW_ECO_SPEF ?=
+FLOW_ECO_SETUP_ITERATIONS ?= 200
+# Hold across the hierarchy reads a few ps worse than in the block alone
+FLOW_ECO_HOLD_MARGIN ?= 8
+# Clock-pin slew at the slow corner above which a clock driver is upsized,
+# chosen against sign-off's 60 ps at the typical corner (d1: a pin at 77 ps
+# typical read 119 ps slow)
+FLOW_ECO_CLOCK_SLEW ?= 85
+FLOW_ECO_KEEP := 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc clock_period.txt mem.json 5_route.sdc
+
+.PHONY: flow-slice-eco flow-slice-eco-repair flow-slice-eco-route
+flow-slice-eco: flow-slice-eco-repair flow-slice-eco-route
+	$(call orfs,slice,do-6_final.sdc do-6_report do-gds)
+
+# Repair and global route write 6_0_eco, which detailed routing reads, so
+# that the routing step can run again alone
+flow-slice-eco-repair:
+	test -n "$(FLOW_ECO_FROM)" || { echo "name the routed variant with FLOW_ECO_FROM"; exit 1; }
+	test "$(FLOW_ECO_FROM)" != "$(FLOW_VARIANT)" || { echo "the ECO needs a variant of its own"; exit 1; }
+	test -f $(FLOW_ROOT)/build/flow/slice/results/asap7/cdf_slice/$(FLOW_ECO_FROM)/6_final.odb || \
+	  { echo "variant $(FLOW_ECO_FROM) has no final database"; exit 1; }
+	test -f "$(abspath $(FLOW_ECO_SPEF))" || { echo "name sign-off's extracted SPEF with FLOW_ECO_SPEF"; exit 1; }
+	mkdir -p $(call flow_results,slice)
+	for file in $(FLOW_ECO_KEEP); do \
+	  cp $(FLOW_ROOT)/build/flow/slice/results/asap7/cdf_slice/$(FLOW_ECO_FROM)/$$file $(call flow_results,slice)/ || exit 1; \
+	done
+	rm -f $(call flow_results,slice)/6_0_eco.odb
+	$(call orfs,slice,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  HAZEBROUCK_ECO_FROM=$(FLOW_ROOT)/build/flow/slice/results/asap7/cdf_slice/$(FLOW_ECO_FROM) \
+	  HAZEBROUCK_ECO_SPEF=$(abspath $(FLOW_ECO_SPEF)) \
+	  HAZEBROUCK_ECO_SETUP_ITERATIONS=$(FLOW_ECO_SETUP_ITERATIONS) \
+	  HAZEBROUCK_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+	  HAZEBROUCK_ECO_CLOCK_SLEW=$(FLOW_ECO_CLOCK_SLEW))
+	test -f $(call flow_results,slice)/6_0_eco.odb || { echo "the ECO repair wrote no database"; exit 1; }
+
+# A pin that detailed routing finds without access (DRT-1231) is listed, and
+# the route runs again with that pin's net taken off, at most three times
+FLOW_ECO_LOG = $(FLOW_ROOT)/build/flow/slice/logs/asap7/cdf_slice/$(FLOW_VARIANT)/6_0_eco_route.log
+
+flow-slice-eco-route:
+	test -f $(call flow_results,slice)/6_0_eco.odb || { echo "run flow-slice-eco-repair first"; exit 1; }
+	rm -f $(call flow_results,slice)/6_1_fill.odb
+	for attempt in 1 2 3; do \
+	  $(call orfs,slice,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route); \
+	  test -f $(call flow_results,slice)/6_1_fill.odb && break; \
+	  grep -q 'DRT-1231' $(FLOW_ECO_LOG) || break; \
+	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_ECO_LOG) \
+	    >> $(call flow_results,slice)/6_0_eco_reroute.txt; \
+	done
+	test -f $(call flow_results,slice)/6_1_fill.odb || { echo "the ECO route wrote no database"; exit 1; }
+
 # GLOBAL PLACEMENT CHECK
 FLOW_PLACED_SLICE = $(call flow_results,slice)/3_3_place_gp.odb
 FLOW_CHECK_DIR := $(FLOW_ROOT)/build/flow/check

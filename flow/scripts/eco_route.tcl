@@ -1,0 +1,35 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco.odb 5_route.sdc
+
+# PINS WITHOUT ACCESS
+# Detailed routing of the ECO can stop on a pin of an untouched net whose
+# access point a changed neighbour now blocks (DRT-1231). The make target
+# collects those pins from the log, and their nets are routed again here.
+set block [ord::get_db_block]
+set reroute_file $::env(RESULTS_DIR)/6_0_eco_reroute.txt
+if {[file exists $reroute_file]} {
+  set count 0
+  foreach pin [split [string trim [exec cat $reroute_file]] "\n"] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]] eq "NULL"} {
+      utl::error FLW 940 "ECO reroute pin $pin not found"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "ECO: wires taken off $count nets of pins without access"
+}
+
+# ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 25 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+source $::env(HAZEBROUCK_HOOKS)/net_names.tcl
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,112 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# ROUTED DATABASE
+# The ECO reads the final database of HAZEBROUCK_ECO_FROM with the SPEF that
+# sign-off extracted from it, and writes 6_1_fill of this variant, which the
+# flow's report and GDS steps then take as their input.
+set from $::env(HAZEBROUCK_ECO_FROM)
+set relative [file join .. [file tail $from]]
+load_design $relative/6_final.odb $relative/6_final.sdc
+set ::clock_tree_built 1
+read_sdc $::env(HAZEBROUCK_SDC)
+set_propagated_clock [all_clocks]
+
+# One set of extraction rules serves every corner
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(HAZEBROUCK_ECO_SPEF)
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# A threshold-voltage swap keeps the cell's footprint and pins, so a cell is
+# known by its master without the flavour suffix
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} base
+  return [list [$inst getLocation] [$inst getOrient] $base]
+}
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [footprint $inst]
+}
+
+# REPAIR
+# Slew is repaired first. Hold is repaired at every corner, the slow one
+# included, where the first flops of the scan chains miss, against a margin
+# smaller than the flow's, because the parasitics are now extracted ones.
+# Setup is repaired by sizing only, so that the routed database keeps most of
+# its wires.
+remove_fillers
+source $::env(HAZEBROUCK_HOOKS)/global_route_layers.tcl
+global_route -start_incremental
+repair_design_helper
+
+# CLOCK SLEW
+# Sign-off holds clock pins to 60 ps at the typical corner, which repair
+# never looks at. A clock gate or tree buffer whose registers see more than
+# HAZEBROUCK_ECO_CLOCK_SLEW ps at the slow corner takes the next stronger
+# cell of its family.
+set stronger [dict create \
+  ICGx3_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R \
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+set clock_drivers [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+  if {$slew > $::env(HAZEBROUCK_ECO_CLOCK_SLEW)} {
+    set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+    dict set clock_drivers [$driver getName] $driver
+  }
+}
+set upsized 0
+foreach driver [dict values $clock_drivers] {
+  set name [[$driver getMaster] getName]
+  if {[dict exists $stronger $name]} {
+    $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $name]]
+    incr upsized
+  } else {
+    puts "ECO: no stronger cell for clock driver [$driver getName] ($name)"
+  }
+}
+puts "ECO: [dict size $clock_drivers] clock drivers over the slew, $upsized upsized"
+repair_timing -hold -hold_margin $::env(HAZEBROUCK_ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+  -max_iterations $::env(HAZEBROUCK_ECO_SETUP_ITERATIONS) -verbose
+detailed_placement
+
+# Wires of every net on a new, moved or resized cell are taken off, so that
+# the router connects them to the pins as they are now
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $changed] nets to route again"
+global_route -end_incremental
+
+# The routing step reads this database, so that it can run again alone
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb

@@ -9,36 +9,34 @@ top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 
 ![The six-slice top after its scripted clock tree (runs/top-cts-b6.rst)](doc/images/cdf_top_b6_cts.png)
 
-The design is **not signed off**. With its clock gates fed from flops and hung directly on their registers,
-the slice misses setup after its clock tree by only 2.1 ps (b9), but its placement is at -82.0 ps before repair,
-outside the placement goal, and global routing of that tree overflows at the south port row unless a
-band along that edge is kept half empty in placement (b10: -32.9 ps placed, -21.5 ps after the tree, no
-overflow). The older tree
-(b8) routes clean: detailed routing went from 40,708 violations after the first iteration to none after the
-sixth, in 4 hours 38 minutes, and its final report reads setup -121.5 ps and hold -5.2 ps on the older RTL. The top is placed and has a
-scripted clock tree, which misses its insertion and skew limits. The b8 slice has its first GDS, but neither level has
-a full sign-off run yet. Every bench run of the sign-off list passes on both levels, with coverage over its
-bar. The whole `write_order` run, which shows review finding 19, fails on the current RTL and runs outside
-the list. The slice is over its size bar,
-the top's mutant draw over all modules is under its bar, and the throughput goals are missed. The open items are listed
-below and in `signoff/pending`.
+The design is **not signed off**. The slice has been through the whole flow on the current RTL of its units
+(d1, the RTL of commit d7a0328): placement at -1.0 ps, setup met after the clock tree, global route without
+overflow, and a clean detailed route in 1 hour 16 minutes. Its first full sign-off run passes placement,
+grid, macros, routing, DRC, LVS, the constraint checks, the bench, coverage and mutants, and fails on size,
+setup (-64.2 ps), hold at the scan inputs, clock and data slew, 14 nets without parasitics, the gate-level
+runs from all ones, power and IR (runs/slice-d1.rst). A timing ECO on the routed database (d1e) is scripted
+and was run. The top is placed with a scripted clock tree whose insertion across the hierarchy is 638.3 ps
+against 600, set by the slice's own tree. The slice is over its size bar, the top's mutant draw over all
+modules is under its bar, and the throughput goals are missed. The open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice setup after placement (slow corner) | no worse than -45 ps | -82.0 ps (rt4, current RTL, from the packer's `current_class` buffer tree); -11.9 ps (b7) | runs/slice-rt4.rst, runs/slice-b7.rst |
-| Slice setup after the tree and repair | 0.909 ns | WNS -2.1 ps, TNS -7 ps, 5,583 hold buffers (b9: rt4 RTL, gates without a tree); -14.3 ps with the older tree (rt4) | runs/slice-b9.rst, runs/slice-rt4.rst |
-| Slice after global route | no overflow | 0 overflow, WNS -101.9 ps, TNS -39.5 ns, fast hold -0.8 ps, slow hold -27.0 ps (b8, b7 tree); the new tree overflows at the port row (c1 393, b9 about 5,650) | runs/slice-b8.rst, runs/slice-b9.rst |
-| Slice detailed route | no violations | 0 after iteration 5, from 40,708 after iteration 0 (b8, b7 RTL, 4 h 38 min at 8 threads) | runs/slice-b8.rst |
+| Slice setup after placement (slow corner) | no worse than -45 ps | -1.0 ps (d1); -82.0 ps on older RTL without the port-row band (b9) | runs/slice-d1.rst, runs/slice-b9.rst |
+| Slice setup after the tree and repair | 0.909 ns | WNS +0.1 ps, TNS 0, 6,466 hold buffers (d1) | runs/slice-d1.rst |
+| Slice after global route | no overflow | 0 overflow, WNS -63.7 ps, TNS -34.2 ns (d1) | runs/slice-d1.rst |
+| Slice detailed route | no violations | 0 after iteration 6, from 33,890 after iteration 0 (d1, 1 h 16 min at 12 threads) | runs/slice-d1.rst |
+| Slice sign-off (routed) | every check | 14 pass; size, slack (setup -64.2 ps, hold -73.2 ps at the scan inputs), clocks, electrical, parasitics, gatesim, power, IR fail (d1, d1r) | runs/slice-d1.rst |
 | Top setup after placement | no worse than -45 ps | own logic: message crossbar outputs -302.3 ps, media port 0 request registers -98.5 ps, return select into the response register -77.5 ps (its copies fixed at their columns with their own fan-out), the copies' data inputs -43.3 ps, `intake_ready` -14.5 ps; `mreq_ready` meets (b7s, before repair) | runs/top-cts-b7.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
-| Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,484 synthesized, 23,984 flops (rt4) | runs/slice-rt4.rst |
+| Slice cells | about 26,000 (bar 52,000 x 1.5) | 101,520 placed without buffers and ties (d1 sign-off); 109,321 synthesized, 24,090 flops | runs/slice-d1.rst |
 | Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,002 synthesized at 6 slices | runs/top-place-rt2.rst |
 | Slice count | 6 to 8, nearest 225,000 instances | 6 | runs/slice-count.rst |
 | Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |
 | Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |
-| Slice insertion and skew | 600 ps, 100 ps | 474.8 ps and 149.6 ps slow (fails skew), 282.8 and 82.9 ps fast (b6, wires estimated) | runs/slice-b6.rst |
+| Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | 209 of 24,090 register clock pins over 60 ps, worst 100.2 ps; skew passes (d1) | runs/slice-d1.rst |
 | Insertion and skew across the hierarchy | 600 ps, 100 ps | 638.3 ps and 116.5 ps slow (fails, set by the slice's own tree), 417.7 and 83.6 ps fast (b7 and b7s tops) | runs/top-cts-b7.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 511 | bench `test=workload`, `make bench` |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 467 (fresh addresses 438, bound 633) | bench `test=incompressible`, `make bench` |
@@ -97,18 +95,18 @@ has been routed to the end.
 
 ## Open items
 
-- The slice synthesizes to 109,484 cells against the bar of 78,000. The stores that the plan fixes or that
+- The slice synthesizes to 109,321 cells against the bar of 78,000. The stores that the plan fixes or that
   reissue after a media reset needs hold about 11,000 flops (runs/slice-count.rst).
-- The slice's placement is at -82.0 ps before repair (rt4 and b9), from the packer's `current_class` buffer
-  tree into the fetch windows. After the tree and repair it is at -2.1 ps (b9). The allocation limit and the
-  top's return select were merged after b9 and have not been through the flow.
-- The slice's registers spread over about 110 ps of clock arrival on placement wires (limit 100 across the
-  hierarchy), with the SRAM clock pins latest.
-- With the new tree the slice's global route overflows within 10 um of the south edge, where the message and
-  write ports leave on M3 and M5 (runs/slice-b9.rst). A band there at 50% density removes the overflow
-  (runs/slice-b10.rst), but is not yet in the slice's configuration. The older tree's detailed routing (b8, b7 RTL) ended
-  clean after six iterations, with setup at -121.5 ps on the b7 enable paths. The b8 slice has GDS, but there are no views from a routed slice and no full
-  sign-off run.
+- The routed d1 slice misses setup by 64.2 ps at sign-off, in the packer's tail registers and the fetch
+  windows. The timing ECO (flow-slice-eco, variant d1e) sized 504 cells and added 67 hold buffers against
+  sign-off's SPEF, which its own estimate puts at +0.2 ps, and its detailed route stopped once on two pins
+  without access (DRT-1231), which the route step now takes off and routes again. Sign-off has not judged
+  an ECO result yet.
+- The clock-gate copies drive up to 21 registers and give 208 clock pins over sign-off's 60 ps slew at the
+  typical corner (worst 77 ps). The ECO's clock-slew step upsizes such drivers; it was written after d1e
+  and has not been run.
+- Every gate-level run from all ones stops at its first reset edges with a host response during the core
+  reset, while the random starts pass. The cause is being traced.
 - The top's repeated trunk brings the slice pins to 254 ps and keeps every top sink inside the slices'
   window, but insertion is 638.3 ps and skew 116.5 ps across the hierarchy at the slow corner, which is
   the b7 slice's own tree (268.7 to 384.6 ps behind its pin). The slice's latest register must come within

@@ -78,8 +78,7 @@
       "+test=dedup_visible",
       "+test=bist",
       "+test=contention",
-      "+test=write_order +ordered",
-      "+test=fill_merge"
+      "+test=write_order +ordered"
     ]
   },
   "spec": "doc/spec.rst",

@@ -154,8 +154,9 @@ Runs
        ``BIST_STATUS`` and one read of the whole register, then a short traffic check.
      - ``IDCODE`` 0x1CDF0001 and the bypass bit after every pause, BIST done with no fail bit, traffic
        clean.
-   * - ``+test=fill_merge``
-     - Three mapping blocks at every home hold stored lines in entries 0, 4, ... 28 and are flushed. A
+   * - ``fill_merge`` (after ``+test=contention``)
+     - Sign-off takes at most twelve runs, so this part follows the contention run in the same run, from a
+       power-on of its own (``+test=fill_merge`` runs it alone). Three mapping blocks at every home hold stored lines in entries 0, 4, ... 28 and are flushed. A
        ``HOME_MAP`` write drops every slot, and a read of thirteen blocks never written at each home takes
        slots 0 to 12, so that the three blocks come back in slots 13 to 15. With the media latency fixed at 4
        cycles and one home at a time, a zero line at entry 31 starts a block's fill, and after a lead of 47,
@@ -362,7 +363,7 @@ to 50 cycles reached it.
 Run time
 --------
 
-The thirteen runs simulate about 201,000 ``clk`` cycles in all, and Verilator runs the whole design at about
+The twelve runs simulate about 201,000 ``clk`` cycles in all, and Verilator runs the whole design at about
 5,000 cycles a second. Earlier builds of about 169,000 cycles took 26 to 36 s against the 40 s that sign-off
 allows, depending on the load of the machine. With the limit record steps (commit f649b6a) the slice level's
 runs took 31.1 s at a load average of about 16 on 15 cores. The ``reset_core`` run now takes 27,157 cycles, the

@@ -18,8 +18,7 @@ def sources(*folders):
 
 RUNS = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=reset_core",
         "+test=reset_media", "+test=reset_tap", "+test=workload", "+test=incompressible",
-        "+test=dedup_visible", "+test=bist", "+test=contention", "+test=write_order +ordered",
-        "+test=fill_merge"]
+        "+test=dedup_visible", "+test=bist", "+test=contention", "+test=write_order +ordered"]
 BENCH_FILES = ["tb/cdf_tb_media.sv", "tb/cdf_tb.sv"]
 DATA = ["tests/cases/line_pool.hex", "tests/cases/directed_script.hex", "tests/cases/workload_lines.hex"]
 LINEAGE = {"kind": "own", "documents": []}

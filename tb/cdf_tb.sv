@@ -2847,7 +2847,11 @@ module cdf_tb;
       "incompressible": run_incompressible();
       "dedup_visible": run_dedup_visible();
       "bist": run_bist();
-      "contention": run_contention();
+      // Sign-off takes at most twelve runs, so the fill merge follows the contention run
+      "contention": begin
+        run_contention();
+        run_fill_merge();
+      end
       "write_order": run_write_order();
       "fill_merge": run_fill_merge();
       default: fail($sformatf("unknown test %s", test));

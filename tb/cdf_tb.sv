@@ -51,9 +51,9 @@ module cdf_tb;
   logic clk = 1'b0;
   logic media_clk = 1'b0;
   logic tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic media_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic media_rst_n = 1'b1;
+  logic trst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
@@ -1379,6 +1379,10 @@ module cdf_tb;
 
   // RESETS
   task automatic power_on();
+    // The resets start high and fall 1 ps in, before the first clock edge. Silicon clears the synchronizers
+    // on the low level, but simulation clears them only on the falling edge, so from a start of all ones a
+    // reset held low from time zero would reach the reset stages one clock edge late.
+    #0.001;
     rst_n = 1'b0;
     media_rst_n = 1'b0;
     trst_n = 1'b0;

@@ -44,6 +44,11 @@ Bench structure
   owner, set and size class that its CRC and encoding give, and its block must hold exactly the reference
   encoding at the recorded offset.
 * A watchdog ends a run after 20,000 cycles without a response, or at the run's cycle limit.
+* Power-on holds every reset high at time zero and drops it 1 ps later, before the first clock edge. Silicon
+  clears the reset synchronizers on the low level, but a simulator clears them only on the falling edge. A
+  reset held low from time zero would leave a synchronizer that starts at one released until its first
+  ``clk`` edge, and ``host_rsp_valid`` would then be cleared one edge after the one that the response check
+  allows.
 * Every run is functional. ``scan_en`` and ``test_mode`` stay low, and a run fails if either rises, while the
   scan inputs take new random bits at every ``clk`` edge from a generator seeded by the run's seed. The core
   scan ports are false paths in functional mode, which is sound only if no data enters from them while

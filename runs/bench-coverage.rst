@@ -417,3 +417,105 @@ Not checked
 * The lead sweep of ``fill_merge`` was run on one mutant in scratch builds, not by the command.
 * The chains exist only in the layout, so the random scan inputs reach scan flops only in gate-level runs on
   the final netlist, which have not been run.
+
+Gate-level runs from all ones
+-----------------------------
+
+Sign-off's gate-level check on the d1 slice, which runs the top's bench around the synthesized slice
+netlist, failed all twelve runs from a start of all ones. The three random starts of every run passed::
+
+   fail synth/test=directed: fails from ones: BENCH FAIL, after: ERROR at cycle 1 (1000): host response during core reset
+
+Every log from ones held only this error, at the second ``clk`` edge of the power-on reset. The same error
+came on the RTL, built with Verilator like the bench and started with ``+verilator+rand+reset+1``, in the
+``directed``, ``random +seed=1`` and ``bist`` runs.
+
+The bench held ``rst_n``, ``media_rst_n`` and ``trst_n`` low from time zero. The synchronizers assert on the
+falling edge of their reset input, and with no edge a simulator leaves them at their start state. From all
+ones ``core_rst_n`` stayed high until the first ``clk`` edge loaded the clear, and the reset stages and the
+read-return merge followed one edge late. ``host_rsp_valid``, which resets synchronously on its stage, started
+at one and was cleared at the second edge, and the random ``host_rsp_ready`` took the response there. The
+response check allows a handshake only at the first edge of a core reset. In silicon the synchronizer flops
+clear on the low level, so the stage is asserted before the first edge and the response goes at that edge.
+The design and the specification stand, and the check is unchanged.
+
+The bench now holds every reset high at time zero and drops it 1 ps later, before any clock edge (commit
+0888d68), so the synchronizers clear asynchronously in simulation as well.
+
+The media port check was not affected. ``mediaN_rsp_ready`` is gated by the synchronized media reset, which
+from all ones also fell only at the first ``media_clk`` edge, but the check allows that edge and the ready was
+low from the second. No log from ones showed a media error before the change. We read this from the RTL and
+the logs, and probed the nets only on the changed bench, with a wrapper that printed them at the first edges
+and was not kept. There, from all ones, ``core_rst_n``, the
+read-return stage and the synchronized media reset are low 1 ps in, ``host_rsp_valid`` clears at the first
+``clk`` edge, and both media ready outputs are low at every ``media_clk`` edge of the reset.
+
+We then ran the gate-level check alone on the d1 synthesized netlist (linked into the worktree as variant d1)
+and ``make bench SIGNOFF_CORES=3`` on the RTL::
+
+   signoff run signoff/cdf_slice.toml --only gatesim -j 3 -D variant=d1 --out build/signoff/gsim
+   ERROR gatesim      12 of 13 items passed, 447 s
+           error final/build: files.odb: there is no file build/flow/slice/results/asap7/cdf_slice/d1/6_final.odb
+
+   PASS  mutants      2 of 2 items passed, 1004 s                 (slice)
+   OPEN  mutants      1 of 2 items passed, 1319 s                 (top)
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+The twelve items on the synthesized netlist passed from all four starts. The error is the final netlist,
+which the worktree does not have for d1. ``make bench-fails THREADS=3`` also passed, with the scan check and
+the write-order checks failing where they must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (b3a3f4e)
+     - After (0888d68)
+   * - gate-level runs on the d1 synthesized slice, from all ones
+     - 0 of 12
+     - 12 of 12
+   * - the same, from three random starts
+     - 36 of 36
+     - 36 of 36
+   * - RTL runs from all ones (Verilator, own build)
+     - 3 of 3 tried fail
+     - 12 of 12
+   * - slice mutants, all and control
+     - 27 and 14 of 30 and 20 (9393f7b)
+     - 27 and 14 of 30 and 20
+   * - top mutants, all and control
+     - 23 and 14 of 30 and 20 (9393f7b)
+     - 23 and 14 of 30 and 20
+   * - slice lines and branches
+     - 99.17% and 98.29% (9393f7b)
+     - 99.17% and 98.29%
+   * - top lines and branches
+     - 99.28% and 98.57% (9393f7b)
+     - 99.28% and 98.57%
+   * - bench time (``rtl_simulation_s``), slice and top
+     - 42.1 s and 36.9 s (9393f7b)
+     - 33.6 s and 31.4 s
+
+The throughput figures are those in ``signoff/pending`` (``write_lines_per_kcycle`` 511,
+``incompressible_lines_per_kcycle`` 467 and 438 at fresh addresses), and ``dedup_visible_cycles`` is 8. The
+bench times before and after were taken at different loads of the machine. The top stays open on its draw
+over all modules, as listed in ``signoff/pending``.
+
+Our own RTL build, with the project's flop models, fails random start 3 of every run on the same check after the
+change, and did so before it (``dedup_visible`` tried). The model of the set-reset flop acts only on a falling edge of its set, so a stage whose
+synchronizer already starts at zero stays at its start state until the first ``clk`` edge. The probe showed
+this in three of twelve random starts of ``dedup_visible``, with ``core_rst_n`` low from time zero and the
+read-return stage high until the first edge. Sign-off's gate-level runs take their cells from Liberty and pass
+from all three random starts. The model is unchanged.
+
+Not checked
+-----------
+
+* The epoch port checks of the slice unit bench have not run, because no RTL has the ports. With the define
+  they were compiled against a stub of the slice with the specified ports, and only the bench's existing
+  references to the slice's internal signals failed to resolve.
+* Gate-level simulation ran only on the d1 synthesized slice netlist inside the top's RTL. The final
+  netlists, the top's synthesized netlist and the other checks of a full sign-off were not run.
+* The top's survivors were not proved equivalent, because the command does not try that on a design this size.
+* The chains exist only in the layout, so the random scan inputs reach scan flops only in gate-level runs on
+  the final netlist, which have not been run.

@@ -172,7 +172,7 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 24,373
    * - :doc:`bench-coverage`
      - slice and top
-     - bench, coverage and mutants (RTL)
+     - bench, coverage and mutants (RTL), gate-level runs (d1 synthesized slice)
      - \-
      - \-
      - \-

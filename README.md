@@ -105,8 +105,11 @@ has been routed to the end.
 - The clock-gate copies drive up to 21 registers and give 208 clock pins over sign-off's 60 ps slew at the
   typical corner (worst 77 ps). The ECO's clock-slew step upsizes such drivers; it was written after d1e
   and has not been run.
-- Every gate-level run from all ones stops at its first reset edges with a host response during the core
-  reset, while the random starts pass. The cause is being traced.
+- The gate-level runs from all ones failed on d1 because the bench held the resets low from time zero, so the
+  synchronizers' models never saw a falling edge. The bench's resets now fall 1 ps in, and gatesim on d1's
+  synthesized netlist passes all 48 runs. No final netlist has been simulated yet. The project's own model of
+  the set-reset flop still acts only on a falling edge, so the project's own builds fail one random start of
+  three (runs/bench-coverage.rst).
 - The top's repeated trunk brings the slice pins to 254 ps and keeps every top sink inside the slices'
   window, but insertion is 638.3 ps and skew 116.5 ps across the hierarchy at the slow corner, which is
   the b7 slice's own tree (268.7 to 384.6 ps behind its pin). The slice's latest register must come within

@@ -44,6 +44,11 @@ Bench structure
   owner, set and size class that its CRC and encoding give, and its block must hold exactly the reference
   encoding at the recorded offset.
 * A watchdog ends a run after 20,000 cycles without a response, or at the run's cycle limit.
+* Power-on holds every reset high at time zero and drops it 1 ps later, before the first clock edge. Silicon
+  clears the reset synchronizers on the low level, but a simulator clears them only on the falling edge. A
+  reset held low from time zero would leave a synchronizer that starts at one released until its first
+  ``clk`` edge, and ``host_rsp_valid`` would then be cleared one edge after the one that the response check
+  allows.
 * Every run is functional. ``scan_en`` and ``test_mode`` stay low, and a run fails if either rises, while the
   scan inputs take new random bits at every ``clk`` edge from a generator seeded by the run's seed. The core
   scan ports are false paths in functional mode, which is sound only if no data enters from them while
@@ -156,6 +161,15 @@ Runs
        ``BIST_STATUS`` and one read of the whole register, then a short traffic check.
      - ``IDCODE`` 0x1CDF0001 and the bypass bit after every pause, BIST done with no fail bit, traffic
        clean.
+   * - ``fill_merge`` (after ``+test=contention``)
+     - Sign-off takes at most twelve runs, so this part follows the contention run in the same run, from a
+       power-on of its own (``+test=fill_merge`` runs it alone). Three mapping blocks at every home hold stored lines in entries 0, 4, ... 28 and are flushed. A
+       ``HOME_MAP`` write drops every slot, and a read of thirteen blocks never written at each home takes
+       slots 0 to 12, so that the three blocks come back in slots 13 to 15. With the media latency fixed at 4
+       cycles and one home at a time, a zero line at entry 31 starts a block's fill, and after a lead of 47,
+       39 or 55 cycles zero lines overwrite the eight stored entries one every four cycles.
+     - Every stored line counted in ``LINES_STORED``, ``RELEASES`` and ``RELEASES_TO_ZERO`` of its owner, no
+       hit, mismatch or stale release on any slice, media image exact after a final flush.
 
 Mapping write-back order
 ------------------------
@@ -307,15 +321,26 @@ writes homed there) were written together with the gate-enable change of the sli
 the top, to reach two mutants that no run reached. They check only outcomes that the specification states,
 but the author of those steps had read the RTL.
 
+The ``fill_merge`` run was written for a top mutant that no run reached, in which a home misses an entry that the
+fill merge writes in the cycle of its lookup (slot 13 of slice 4). An update in that cycle then overwrites the
+fill value without releasing it. The run checks only outcomes that the specification states, above all that every
+overwrite releases the line that it replaces, but its shape comes from the RTL: the home merges a fill beat about
+every three cycles, so overwrites four cycles apart meet each beat one cycle later than the one before, and a new
+block takes the lowest free slot. Each trial covers a range of eight leads. A change in the timing of the fill
+path can move the leads at which an overwrite meets the merge of its own entry, and the run then passes without
+reaching the case, so its leads must be checked again after such a change. When the run was written, leads of 43
+to 50 cycles reached it.
+
 Run time
 --------
 
-The twelve runs simulate 233,769 ``clk`` cycles in all, and Verilator runs the whole design at about 5,000
+The twelve runs simulate about 238,400 ``clk`` cycles in all (233,769 before the fill merge joined the
+contention run), and Verilator runs the whole design at about 5,000
 to 5,500 cycles a second, depending on the load of the machine. Sign-off notes a total over 40 s as slowing
 its gate-level and mutant runs, and does not fail on it. In ``make bench SIGNOFF_CORES=3`` with the whole
 ``write_order`` run (see the run record Write-back order checks on the RTL) the runs took 41.9 s at the
 slice level and 44.7 s at the top level, with the same cycles, at a load average of 13 to 20 on 15 cores.
-The ``directed`` run takes 52,878 cycles, ``contention`` 38,091, ``reset_core`` 32,856, ``random`` 27,506 and
+The ``directed`` run takes 52,878 cycles, ``contention`` 38,091 and its fill merge 4,613, ``reset_core`` 32,856, ``random`` 27,506 and
 16,482, ``incompressible`` 15,972 and ``write_order`` 13,288.
 
 The write-back order costs cycles where a home must reuse a slot. A dirty slot is written back only after its

@@ -190,7 +190,7 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 24,373
    * - :doc:`bench-coverage`
      - slice and top
-     - bench, coverage and mutants (RTL)
+     - bench, coverage and mutants (RTL), gate-level runs (d1 synthesized slice)
      - \-
      - \-
      - \-
@@ -269,6 +269,33 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0.220 (placer)
      - \-
      - 279,406
+   * - :doc:`top-cts-b7`
+     - top, b7t (new tree on the rt3 placement, b7 slice views)
+     - clock tree, no repair
+     - -417.1
+     - -430,428
+     - -80.7
+     - 0.2297 (placer, rt3)
+     - \-
+     - 283,605
+   * - :doc:`top-cts-b7`
+     - top, b7 (select copies fixed at their columns, new tree)
+     - clock tree, no repair
+     - -394.3 (-308.1 placed)
+     - -323,669 (-142,800 placed)
+     - -80.5
+     - 0.2299 (placer)
+     - \-
+     - 283,664
+   * - :doc:`top-cts-b7`
+     - top, b7s (and the select copies' own fan-out trees)
+     - clock tree, no repair
+     - -399.0 (-302.3 placed)
+     - -305,127 (-133,204 placed)
+     - -79.4
+     - 0.2299 (placer)
+     - \-
+     - 283,678
    * - :doc:`slice-b7`
      - slice (RTL before rt4)
      - detailed placement

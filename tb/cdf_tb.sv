@@ -51,9 +51,9 @@ module cdf_tb;
   logic clk = 1'b0;
   logic media_clk = 1'b0;
   logic tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic media_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic media_rst_n = 1'b1;
+  logic trst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
@@ -1401,6 +1401,10 @@ module cdf_tb;
 
   // RESETS
   task automatic power_on();
+    // The resets start high and fall 1 ps in, before the first clock edge. Silicon clears the synchronizers
+    // on the low level, but simulation clears them only on the falling edge, so from a start of all ones a
+    // reset held low from time zero would reach the reset stages one clock edge late.
+    #0.001;
     rst_n = 1'b0;
     media_rst_n = 1'b0;
     trst_n = 1'b0;
@@ -2450,14 +2454,18 @@ module cdf_tb;
   // the completions that caused them, so the whole set is read again until it matches.
   task automatic expect_every_slice(int stored, int hits, int mismatches, int releases, int to_zero, int stale = 0);
     int change [CHECKED_COUNTERS];
-    int seqs [8][CHECKED_COUNTERS];
-    int wrong;
     change = '{stored, hits, mismatches, releases, to_zero, stale};
     for (int s = 0; s < num_slices; s++) begin
       for (int k = 0; k < CHECKED_COUNTERS; k++) begin
         slice_expected[s][k] += change[k];
       end
     end
+    expect_slice_counters();
+  endtask
+
+  task automatic expect_slice_counters();
+    int seqs [8][CHECKED_COUNTERS];
+    int wrong;
     wait_idle();
     for (int attempt = 0; attempt < 20; attempt++) begin
       for (int s = 0; s < num_slices; s++) begin
@@ -2758,6 +2766,95 @@ module cdf_tb;
     final_checks(0, 1'b1);
   endtask
 
+  // FILL MERGE AGAINST OVERWRITES
+  function automatic logic [19:0] block_homed_at(logic [19:0] start, int home);
+    logic [19:0] block;
+    block = start;
+    while (int'(cfg_home_map[block[4:0] ^ block[9:5] ^ block[14:10] ^ block[19:15]]) != home) begin
+      block++;
+    end
+    return block;
+  endfunction
+
+  // Each trial block holds stored lines in entries 0, 4, ... 28, one for each fill beat. A zero line at
+  // entry 31 starts its fill, and after a lead zero lines overwrite the stored entries one every four
+  // cycles. The home merges a beat about every three cycles, so each overwrite lands about a cycle later
+  // against its beat than the one before, and one trial covers eight leads. Every overwrite must release
+  // the line that it replaces, whether it reaches the home before, with or after the merge of its beat.
+  task automatic run_fill_merge();
+    localparam int FILLERS = 13;
+    int leads [3] = '{47, 39, 55};       // cycles from the write that starts the fill to the first overwrite
+    logic [19:0] trial_block [8][3];
+    logic [19:0] filler_block [8][FILLERS];
+    logic [19:0] next_block;
+    int line;
+    int seq;
+    foreach (slice_expected[s, k]) begin
+      slice_expected[s][k] = 0;
+    end
+    power_on();
+    configure(0);
+    set_media(100, 4, 30);
+    rsp_ready_percent = 100;
+    idle_percent = 0;
+
+    // stored lines in the beat entries of three blocks at every home
+    next_block = 20'd7000;
+    line = 0;
+    for (int s = 0; s < num_slices; s++) begin
+      for (int t = 0; t < 3; t++) begin
+        next_block = block_homed_at(next_block, s);
+        trial_block[s][t] = next_block;
+        next_block++;
+        for (int b = 0; b < 8; b++) begin
+          int owner;
+          seq = write_pool(40'(32 * trial_block[s][t] + 4 * b), random_lines[line % random_lines.size()]);
+          owner = line_owner(random_lines[line % random_lines.size()]);
+          slice_expected[owner][LINES_STORED]++;
+          slice_expected[owner][RELEASES]++;
+          slice_expected[owner][RELEASES_TO_ZERO]++;
+          line++;
+        end
+      end
+      for (int f = 0; f < FILLERS; f++) begin
+        next_block = block_homed_at(next_block, s);
+        filler_block[s][f] = next_block;
+        next_block++;
+      end
+    end
+    wait_idle();
+    flush_and_wait();
+
+    // A new block takes the lowest free slot, so after the drop thirteen blocks never written fill slots
+    // 0 to 12 of each home and the trials run in slots 13 to 15
+    cfg_write(REG_HOME_MAP, 64'(cfg_home_map[0]));
+    for (int f = 0; f < FILLERS; f++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        seq = read_line(40'(32 * filler_block[s][f]));
+      end
+    end
+    wait_idle();
+
+    // trials one home at a time, each right behind the one before, with the media latency fixed
+    set_media(100, 4, 4);
+    for (int t = 0; t < 3; t++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        logic [39:0] base;
+        base = 40'(32 * trial_block[s][t]);
+        seq = write_pool(base + 40'd31, 0, 4);
+        for (int b = 0; b < 8; b++) begin
+          seq = write_pool(base + 40'(4 * b), 0, b == 0 ? leads[t] : 4);
+        end
+      end
+    end
+
+    // every stored line released to zero, then the mapping table in media
+    expect_slice_counters();
+    flush_and_wait();
+    check_media_image();
+    check_limit_records();
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -2782,8 +2879,13 @@ module cdf_tb;
       "incompressible": run_incompressible();
       "dedup_visible": run_dedup_visible();
       "bist": run_bist();
-      "contention": run_contention();
+      // Sign-off takes at most twelve runs, so the fill merge follows the contention run
+      "contention": begin
+        run_contention();
+        run_fill_merge();
+      end
       "write_order": run_write_order();
+      "fill_merge": run_fill_merge();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_idle();

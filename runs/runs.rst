@@ -494,3 +494,39 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - 0 (94 of 468 windows)
      - 19,353 (cells)
+   * - :doc:`slice-d1`
+     - slice (RTL of d7a0328, port-row band)
+     - detailed placement
+     - -1.0
+     - -1
+     - \-
+     - \-
+     - \-
+     - 22,821
+   * - :doc:`slice-d1`
+     - slice (RTL of d7a0328, port-row band)
+     - clock tree with repair
+     - +0.1
+     - 0
+     - +15.0 (the margin)
+     - \-
+     - \-
+     - 23,487
+   * - :doc:`slice-d1`
+     - slice (RTL of d7a0328, port-row band)
+     - global route
+     - -63.7
+     - -34,250
+     - -4.8
+     - 0
+     - \-
+     - 24,229
+   * - :doc:`slice-d1`
+     - slice (RTL of d7a0328, port-row band)
+     - detailed route, iteration 6, and sign-off
+     - -64.2
+     - -35,650
+     - -73.2 (slow, scan inputs without parasitics)
+     - 0
+     - 0 (94 of 468 windows)
+     - 24,229

@@ -125,6 +125,10 @@ threads, from 40,708 violations after the first):
      - 3
      - 0
 
+.. figure:: ../doc/images/cdf_slice_d1_route.png
+
+   The routed d1 slice (``make -f flow/flow.mk flow-slice-picture FLOW_VARIANT=d1 FLOW_STAGE=6_final``).
+
 Fill, the final report and the GDS followed. The final report, in flow mode
 with the flow's own extraction, reads setup -64.2 ps (TNS -35.7 ns, the
 packer's tail registers and the fetch windows) and hold -73.9 ps on three

@@ -183,3 +183,41 @@ run: structure, equiv and rtl pass (rtl with 10 of 73,959 compare points on
    * - power, ir
      - error
      - the final netlist (d1) and then the SPEF (d1r) could not be read
+
+Timing ECO (d1e)
+----------------
+
+``make -f flow/flow.mk flow-slice-eco-repair FLOW_ECO_FROM=d1 FLOW_VARIANT=d1e
+FLOW_ECO_SPEF=...`` read d1's final database with the SPEF that sign-off
+extracted (SS, which the one set of extraction rules also gives for FF), and
+read setup -64.18 ps and hold -68.76 ps, the same as sign-off. It then
+repaired slew (57 violations, 52 buffers), hold against an 8 ps margin (95
+endpoints, 67 buffers) and setup by sizing only:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 504 instances: 56 up, 0 up match, 0 down, 448 VT
+       final |  0 |  504 |  0 |  0 |  0 |  +0.0% |  0.225 |  -12201.5 |  0.0 |  0 | u_sequencer.u_data.q\[34\]$_DFF_P_/D
+   ECO: 1843 nets to route again
+
+The estimate of +0.2 ps keeps sign-off's parasitics on every net whose cells
+were only sized. A threshold-voltage swap keeps its footprint, so its wires
+stay, and only the nets of moved, resized and new cells (1,843) were taken
+off and routed again by the incremental global route, which took a few
+minutes with the flow's layer adjustments. A first try on b8 that counted every
+swap as a change took off 12,714 nets, and its incremental global route had
+not ended after 50 minutes.
+
+Detailed routing of the ECO stopped in its third iteration on a pin of an
+untouched net::
+
+   [ERROR DRT-1231] Pin u_owner.u_packer.g_tail\[5\].stored\[206\]$_DFF_P_/D does not have access point
+
+The route step now collects such pins from its log and routes their nets
+again. Each attempt repeated the first two iterations (about 7,130 and 245
+violations, some 35 minutes at 10 threads beside two CI runs) and then stopped
+on one new pin, four pins in all over three attempts, so the fourth was
+stopped. The retry does not converge at this size. The next attempt takes the
+wires off every net of the cells next to a changed cell before routing, or
+routes every net again from the kept guides (about 80 minutes at 12 threads).
+d1e has no routed database, and sign-off has not judged an ECO result.

@@ -14,8 +14,9 @@ The design is **not signed off**. The slice has been through the whole flow on t
 overflow, and a clean detailed route in 1 hour 16 minutes. Its first full sign-off run passes placement,
 grid, macros, routing, DRC, LVS, the constraint checks, the bench, coverage and mutants, and fails on size,
 setup (-64.2 ps), hold at the scan inputs, clock and data slew, 14 nets without parasitics, the gate-level
-runs from all ones, power and IR (runs/slice-d1.rst). A timing ECO on the routed database (d1e) is scripted
-and was run. The top is placed with a scripted clock tree whose insertion across the hierarchy is 638.3 ps
+runs from all ones, power and IR (runs/slice-d1.rst). A timing ECO on the routed database (d1e) is scripted. Its
+repair step ran (+0.2 ps estimated), but its detailed route stopped three times on pins without access, so
+it has no routed result yet. The top is placed with a scripted clock tree whose insertion across the hierarchy is 638.3 ps
 against 600, set by the slice's own tree. Review finding 19 is now fixed in the RTL with the epochs of the write-back order, which no layout has
 yet been run with. The slice is over its size bar, the top's mutant draw over all
 modules is under its bar, and the throughput goals are missed. The open items are listed below and in
@@ -103,9 +104,9 @@ has been routed to the end.
   reissue after a media reset needs hold about 11,000 flops (runs/slice-count.rst).
 - The routed d1 slice misses setup by 64.2 ps at sign-off, in the packer's tail registers and the fetch
   windows. The timing ECO (flow-slice-eco, variant d1e) sized 504 cells and added 67 hold buffers against
-  sign-off's SPEF, which its own estimate puts at +0.2 ps, and its detailed route stopped once on two pins
-  without access (DRT-1231), which the route step now takes off and routes again. Sign-off has not judged
-  an ECO result yet.
+  sign-off's SPEF, which its own estimate puts at +0.2 ps. Its detailed route stopped in three attempts on a
+  new pin without access each time (DRT-1231), although the route step takes each such net off and routes it
+  again, so there is no routed ECO result (runs/slice-d1.rst).
 - The clock-gate copies drive up to 21 registers and give 208 clock pins over sign-off's 60 ps slew at the
   typical corner (worst 77 ps). The ECO's clock-slew step upsizes such drivers; it was written after d1e
   and has not been run.

@@ -60,7 +60,7 @@ Global route
 Global routing ended without overflow (M2 54.7%, M3 52.2%, M4 43.4%, M5
 28.7%, M6 26.6% of capacity) and 1,246,592 um of wire. With its parasitics,
 the paths that miss fall into a few groups (from ``5_1_grt.odb``, 1,659 of
-the 2,104 failing endpoints inside the owner):
+the 2,022 failing endpoints inside the owner):
 
 .. list-table:: Failing endpoints at global route by start and end
    :header-rows: 1

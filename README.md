@@ -75,7 +75,7 @@ is installed, which keeps the slice's detailed routing within the machine's memo
 The test command is `make ci`, which `.ci/run` calls. It runs the unit benches, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the slice through global placement with its placed checks, the floorplan
 checker, the project checks, the metadata cache and slice unit benches and the bench on their bad cases, the four-state run of the RTL, and `signoff run --early` on
-both levels (48 minutes in the clean-clone run of commit c2b0c40, with a detailed route beside it).
+both levels (60 minutes in the clean-clone run of commit a48a61c, beside another CI run and a detailed route).
 
 | Command | What it does |
 |---|---|
@@ -140,4 +140,4 @@ has been routed to the end.
   run and the `write_order` run. Finding 16 (allocation after
   reset) is fixed with an allocation limit record in block 0 of each region, covered by the owner unit bench,
   the pipeline model and the bench's `reset_core` and `incompressible` runs.
-- CI takes about 48 minutes (clean-clone run of commit c2b0c40, with a detailed route beside it), not about 20.
+- CI takes about an hour (60 minutes in the clean-clone run of commit a48a61c under a load of about 18), not about 20.

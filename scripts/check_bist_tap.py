@@ -12,6 +12,7 @@ from check_scan_shift import CELL_FILES, cell_library  # noqa: E402
 BENCH = "tests/cases/bist_tap/cdf_bist_tap_tb.sv"
 MODELS = ["models/fakeregfile_64x64.sv", "models/fakeram_256x64.sv", "models/fakeram7_64x256.sv",
           "models/cells/ICGx1_ASAP7_75t_R.sv", "models/cells/ICGx3_ASAP7_75t_R.sv",
+          "models/cells/ICGx3_ASAP7_75t_SL.sv", "models/cells/ICGx5_ASAP7_75t_SL.sv",
           "models/cells/DFFASRHQNx1_ASAP7_75t_L.sv", "models/cells/DFFHQNx1_ASAP7_75t_L.sv",
           "models/cells/OA22x2_ASAP7_75t_L.sv"]
 SLICE_MACROS = ["fingerprint way 0", "fingerprint way 1", "fingerprint way 2", "fingerprint way 3",

@@ -49,10 +49,12 @@ repair_design_helper
 # never looks at. A clock gate or tree buffer whose registers see more than
 # HAZEBROUCK_ECO_CLOCK_SLEW ps at the slow corner takes the next stronger
 # cell of its family.
-set stronger [dict create \
-  ICGx3_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R \
-  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
-  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+set stronger [dict create]
+foreach vt {R L SL} {
+  foreach {from to} {ICGx3 ICGx5 ICGx4 ICGx5 BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f} {
+    dict set stronger ${from}_ASAP7_75t_$vt ${to}_ASAP7_75t_$vt
+  }
+}
 set clock_drivers [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -87,12 +89,60 @@ detailed_placement
 
 # Wires of every net on a new, moved or resized cell are taken off, so that
 # the router connects them to the pins as they are now
-set changed {}
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
     continue
   }
+  lappend changed_insts $inst
+}
+
+# NEIGHBOURS OF CHANGED CELLS
+# On d1e the router stopped three times on a pin of an untouched cell beside
+# a changed one, whose access the new pins blocked (DRT-1231). The router
+# finds access only for pins of nets that it routes, so the nets of every
+# cell within HAZEBROUCK_ECO_NEIGHBOUR um of a changed cell come off too.
+set reach [ord::microns_to_dbu $::env(HAZEBROUCK_ECO_NEIGHBOUR)]
+set bucket [ord::microns_to_dbu 5]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+    for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+      dict lappend buckets $bx,$by $inst
+    }
+  }
+}
+set touched [dict create]
+foreach inst $changed_insts {
+  dict set touched [$inst getName] $inst
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $buckets $bx,$by]} {
+        continue
+      }
+      foreach other [dict get $buckets $bx,$by] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+          dict set touched [$other getName] $other
+        }
+      }
+    }
+  }
+}
+puts "ECO: [llength $changed_insts] changed cells, [dict size $touched] with their neighbours"
+
+set changed {}
+foreach inst [dict values $touched] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {

@@ -71,21 +71,30 @@ export HAZEBROUCK_SCAN_CHAINS = clk 4
 # so repair keeps a fifth of the limit in hand
 export SLEW_MARGIN            = 20
 export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+# On d1 the fetch windows met by about 10 ps with placement parasitics after
+# the tree and missed by about 51 ps at global route, so the repair after the
+# tree works to a margin
+export SETUP_SLACK_MARGIN     = 30
 export TNS_END_PERCENT        = 100
 
 # CLOCK TREE
 # The tree is built without timing repair, which runs in the POST_CTS hook
 # once the SDC has been read again against the built tree.
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The d1 tree spent 36 to 70 ps in each of seven LVT buffer levels and an RVT
+# gate, so its registers came 311 to 396 ps behind the clock pin at the slow
+# corner against the top's budget of 345.8 ps. SLVT buffers and gates take
+# about a fifth off each stage, for a few thousand cells of the SLVT share.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export HAZEBROUCK_CTS_SETUP_ITERATIONS = 600
 export PRE_CTS_TCL            = $(HAZEBROUCK_HOOKS)/pre_cts.tcl
-export HAZEBROUCK_GATE_SINKS  = 20
+# An ICGx3 copy with 21 registers gave 77 ps of clock slew at the typical
+# corner on d1 against 60, so a copy now drives at most 12
+export HAZEBROUCK_GATE_SINKS  = 12
 export HAZEBROUCK_GATE_SPAN   = 30
-export HAZEBROUCK_GATE_MASTER = ICGx3_ASAP7_75t_R
+export HAZEBROUCK_GATE_MASTER = ICGx3_ASAP7_75t_SL
 export HAZEBROUCK_REGS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export HAZEBROUCK_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export HAZEBROUCK_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 export POST_CTS_TCL           = $(HAZEBROUCK_HOOKS)/post_cts.tcl
 export HAZEBROUCK_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export HAZEBROUCK_DETACH_MASTERS = fakeram_256x64 fakeram7_64x256
@@ -93,12 +102,16 @@ export HAZEBROUCK_DETACH_MASTERS = fakeram_256x64 fakeram7_64x256
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(HAZEBROUCK_HOOKS)/global_route_layers.tcl
 # Global route's own timing repair took most of that stage at this size and
-# gained little over the repair after the tree, so it is skipped.
+# gained little over the repair after the tree, so it is skipped. The post-route
+# hook repairs setup instead, capped, with a small margin.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(HAZEBROUCK_HOOKS)/post_global_route.tcl
+export HAZEBROUCK_GRT_SETUP_MARGIN = 5
+export HAZEBROUCK_GRT_SETUP_ITERATIONS = 600
 
 # FINISH
-# The clock-gate copies are RVT, so their rows need RVT fillers next to the
-# LVT and SLVT ones, or filler placement stops (DPL-0050)
+# A clock gate left at the wrapper's RVT cell needs RVT fillers in its row
+# next to the LVT and SLVT ones, or filler placement stops (DPL-0050)
 HAZEBROUCK_FILL_TYPES = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS = $(foreach vt,L SL R,$(addsuffix _ASAP7_75t_$(vt),$(HAZEBROUCK_FILL_TYPES)))
 export POST_FINAL_REPORT_TCL = $(HAZEBROUCK_HOOKS)/final_timing.tcl

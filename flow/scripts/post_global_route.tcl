@@ -1,0 +1,24 @@
+# REPAIR WITH ROUTED PARASITICS
+# On d1 the paths that met after the tree missed by up to 64 ps at global
+# route, and sign-off read the routed slice within 1 ps of global route. Setup
+# and hold are repaired once more here, against the global route's own
+# parasitics, so that detailed routing starts from a netlist that meets.
+set ::env(SETUP_SLACK_MARGIN) $::env(HAZEBROUCK_GRT_SETUP_MARGIN)
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup -max_iterations $::env(HAZEBROUCK_GRT_SETUP_ITERATIONS)
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+check_placement -verbose
+source $::env(HAZEBROUCK_HOOKS)/net_names.tcl
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min

@@ -98,24 +98,17 @@ module cdf_msg_xbar
   end
 
   // DESTINATION CREDITS
-  logic [NUM_SLICES-1:0][CLASSES-1:0]      credit_seen;
+  // The slices' credit pulses come from flops at their edge and end here at the credit flags, which
+  // are registered, so they are not registered again on arrival.
   logic [NUM_SLICES-1:0][CLASSES-1:0][1:0] credits;
   logic [NUM_SLICES-1:0][CLASSES-1:0]      credit_ok;
   logic [NUM_SLICES-1:0][CLASSES-1:0]      sent;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_seen <= '0;
-    end else begin
-      credit_seen <= dst_credit;
-    end
-  end
 
   for (genvar d = 0; d < NUM_SLICES; d++) begin : g_credit
     for (genvar c = 0; c < CLASSES; c++) begin : g_class
       logic [1:0] credits_next;
 
-      assign credits_next = credits[d][c] + 2'(credit_seen[d][c]) - 2'(sent[d][c]);
+      assign credits_next = credits[d][c] + 2'(dst_credit[d][c]) - 2'(sent[d][c]);
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin

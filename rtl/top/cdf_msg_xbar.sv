@@ -98,25 +98,22 @@ module cdf_msg_xbar
   end
 
   // DESTINATION CREDITS
-  // The slices' credit pulses come from flops at their edge and end here at the credit flags, which
-  // are registered, so they are not registered again on arrival.
+  // The slices' credit pulses come from flops at their edge and are counted in the cycle that they
+  // arrive. The pulse crosses the spine and the send comes late from the arbitration, so the flag is
+  // worked out from the old count and each of them gates one term.
   logic [NUM_SLICES-1:0][CLASSES-1:0][1:0] credits;
   logic [NUM_SLICES-1:0][CLASSES-1:0]      credit_ok;
   logic [NUM_SLICES-1:0][CLASSES-1:0]      sent;
 
   for (genvar d = 0; d < NUM_SLICES; d++) begin : g_credit
     for (genvar c = 0; c < CLASSES; c++) begin : g_class
-      logic [1:0] credits_next;
-
-      assign credits_next = credits[d][c] + 2'(dst_credit[d][c]) - 2'(sent[d][c]);
-
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           credits[d][c] <= 2'd2;
           credit_ok[d][c] <= 1'b1;
         end else begin
-          credits[d][c] <= credits_next;
-          credit_ok[d][c] <= (credits_next != '0);
+          credits[d][c] <= credits[d][c] + 2'(dst_credit[d][c]) - 2'(sent[d][c]);
+          credit_ok[d][c] <= dst_credit[d][c] || (credits[d][c] > 2'd1) || ((credits[d][c] == 2'd1) && !sent[d][c]);
         end
       end
     end

@@ -21,6 +21,7 @@ help:
 	@echo "make units-fails the metadata cache and slice unit benches on their bad case (no write-back order gate)"
 	@echo "make bench       signoff design, bench, mutants and coverage on both levels"
 	@echo "make bench-fails the bench on its bad cases (scan_en forced high, data blocks forgotten, early write-out)"
+	@echo "make bench-probe the workload and incompressible runs with stall counts and latency by stage"
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make early       signoff --early on both levels"
 	@echo "make signoff     every level to GDS, signoff and the project checks (hours)"
@@ -132,6 +133,29 @@ bench-fails:
 	grep -q "^reason: data block [0-9a-f]* written out [0-9]* cycles after the first line of its open blocks" \
 	  $(BENCH_BAD)/marked.log || { echo "write_order failed, but not on its write-out check"; exit 1; }
 	grep -m 1 "^ERROR" $(BENCH_BAD)/marked.log
+
+# The bench with its stall counts and write latency by stage. The workload run
+# is counted over the window of its throughput figure, which the first run
+# prints, and the incompressible run over its cached-address stream.
+BENCH_PROBE := $(BUILD)/bench_probe
+.PHONY: bench-probe
+bench-probe:
+	mkdir -p $(BENCH_PROBE)
+	verilator $(SIM_FLAGS) +define+CDF_EPOCHS --timescale 1ns/1ps --top-module cdf_tb -Mdir $(BENCH_PROBE) -o bench \
+	  $(MODELS) $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) tb/cdf_tb_media.sv tb/cdf_tb.sv tb/cdf_tb_probe.sv \
+	  > $(BENCH_PROBE)/build.log 2>&1 || { tail -20 $(BENCH_PROBE)/build.log; exit 1; }
+	$(BENCH_PROBE)/bench +test=workload +period_ns=0.909 > $(BENCH_PROBE)/workload_first.log 2>&1
+	from=$$(sed -n 's/^FIGURE workload_window_start_ns //p' $(BENCH_PROBE)/workload_first.log); \
+	  to=$$(sed -n 's/^FIGURE workload_window_end_ns //p' $(BENCH_PROBE)/workload_first.log); \
+	  [ -n "$$from" ] && [ -n "$$to" ] || { echo "the workload run printed no window"; exit 1; }; \
+	  $(BENCH_PROBE)/bench +test=workload +probe_from_ns=$$from +probe_to_ns=$$to +period_ns=0.909 \
+	  > $(BENCH_PROBE)/workload.log 2>&1
+	$(BENCH_PROBE)/bench +test=incompressible +probe_from_ns=2500 +probe_to_ns=5000 +period_ns=0.909 \
+	  > $(BENCH_PROBE)/incompressible.log 2>&1
+	for run in workload incompressible; do \
+	  grep -q "^BENCH PASS" $(BENCH_PROBE)/$$run.log || { echo "the $$run run failed"; exit 1; }; \
+	  grep -E "^FIGURE (write|incompressible)|^window|^PROBE" $(BENCH_PROBE)/$$run.log; \
+	done
 
 early: flow-slice-gp flow-top-synth
 	signoff run signoff/cdf_slice.toml --early $(FLOW_PLACED_SLICE) --out $(BUILD)/signoff/cdf_slice.early

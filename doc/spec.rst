@@ -473,6 +473,77 @@ addresses every 32 lines cost one 8-beat write-back of their mapping block and a
 A slice stores one incompressible line every four cycles (open-block buffer), so eight slices can store two
 per cycle, above the media bound. An evenly hashed load gives each slice one line in eight cycles.
 
+Write throughput
+----------------
+
+At most 32 requests are outstanding at the host port, so the write rate is 32 divided by the mean write
+latency, counted from the host port until the host takes the response. An idle write takes 26 cycles (the
+``dedup_visible`` run), which leaves about six cycles of queueing per write at one line a cycle.
+
+The peak and incompressible workloads write ascending addresses. Each run of 32 lines shares one mapping block
+and so one home, and the 32 writes in flight go to one or two homes. A home must therefore take updates and
+send completions at close to a line a cycle. Both pass through a credit loop with two places at the slice's
+end, so each loop carries at most two messages per round trip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Round trip
+     - Cycles
+     - Rate at one home
+   * - ``UPD`` into the home
+     - crossbar grant, crossbar output register, slice input register, update queue, pop, ``msg_in_credit``
+       flop, crossbar credit flag
+     - 5
+     - 0.4 a cycle
+   * - return out of the home
+     - ``ret_valid`` flop, spine register, merge select, dequeue, ``ret_credit`` flop, slice input register,
+       slice credit counter
+     - 6
+     - 0.33 a cycle
+
+The crossbar counts a slice's ``msg_in_credit`` pulse in the cycle in which it arrives. The pulse leaves a
+flop at the slice edge and ends at the registered credit flag, so it needs no register of its own, and the
+update loop is a cycle shorter for it.
+
+Neither loop can be made faster from the top alone without giving up the registers that the timing budgets
+place on it. More update credits need more places in the slice's update queue. A third return credit needs a
+second 512-bit line register for each slice in the top, because the top keeps only the head's line and the
+slice's ``ret_data`` holds the next one. That is 3,072 flops at six slices, against a margin of about 450
+cells under the top's size bar. The slice would need:
+
+* a four-place update queue, with four update credits in the crossbar;
+* a returned credit usable in the cycle in which its registered pulse is seen, not a cycle later through the
+  credit counter, which takes a cycle off the return loop and off the owner's side of the message links.
+
+Incompressible lines meet a second limit at the owners. A slice stores one raw line every four cycles, and T2
+sends requests in order, so a request for an owner whose input queue has no credit stops every request behind
+it. In the cached-address stream T2 waits on an owner's credit in about a fifth of the cycles.
+
+The figures below are from ``make bench`` on commit e3fcbbf, with those of commit 09de60e, before the
+crossbar change, for comparison. The stall counts behind them are in the run record Write throughput.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - 09de60e
+     - e3fcbbf
+   * - ``write_lines_per_kcycle``
+     - 990
+     - 482
+     - 533
+   * - ``incompressible_lines_per_kcycle``
+     - 680
+     - 480
+     - 505
+   * - ``incompressible_fresh_lines_per_kcycle``
+     - (bound 633)
+     - 464
+     - 464
+
 Timing budgets
 --------------
 
@@ -609,3 +680,5 @@ Open items
 These are known weaknesses of the design as it stands. Each is listed in the pending files with its reason.
 
 * Blocks freed by releases are never given back to a slice (review finding 17).
+* Write throughput is 533 lines per 1,000 cycles against 990, and incompressible throughput 505 against
+  680, set by the two-place credit loops of each home (section Write throughput).

@@ -293,6 +293,10 @@ Throughput is the number of lines accepted at the host port per 1,000 cycles bet
 after the first 300 to 400 lines have filled the buffers. The measured window of the workload run is printed as
 ``FIGURE workload_window_start_ns`` and ``FIGURE workload_window_end_ns`` for the power analysis.
 
+``make bench-probe`` builds the bench with a probe bound into it, outside sign-off, and runs the workload over
+that window and the incompressible run over its cached-address stream. It prints the T2 stalls, the credit
+waits at each home and owner, and the mean cycles of each step of a write, found by its rid.
+
 The hit visibility cannot be seen at the ports directly. The bench finds the smallest gap g between a line and
 its duplicate at which ``DEDUP_HITS`` counts the duplicate. The duplicate decides in S1, six cycles after it was
 accepted, and never earlier than two cycles after the first line's S1 because a slice takes one write every two

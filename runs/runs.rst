@@ -62,6 +62,15 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - \-
+   * - :doc:`write-throughput`
+     - slice and top, top (ci)
+     - bench, coverage and mutants (RTL), synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top 12,113
    * - :doc:`slice-place-gp`
      - slice
      - global placement (func)

@@ -1,0 +1,184 @@
+Write throughput
+================
+
+The sustained write run gave 482 lines per 1,000 cycles against its goal of 990, and the incompressible run
+480 against 680 (464 at fresh addresses, against a bound of 633), in ``make bench`` on commit 09de60e. This
+record covers the measurement of where the cycles go, the crossbar change on commits b37cd8d and e3fcbbf, and
+the slice change that the next step needs, which is not part of the frozen slice.
+
+Where the cycles go
+-------------------
+
+``make bench-probe`` builds the bench with a probe bound into it. It counts, in every cycle, the stalls at T2,
+the crossbar heads that wait for an update credit of their home, the updates that wait at a home, the owners
+that hold an update without a crossbar credit and the returns that wait for a return credit. For each write
+it also takes the cycle of each step by its rid. The workload run is counted over the window of its figure,
+and the incompressible run from 2,500 to 5,000 ns, inside its cached-address stream. These local builds
+give slightly different figures from sign-off's (492 against 482 on 09de60e), because the random start of
+the clocks and media differs.
+
+On 09de60e the mean write took 61 cycles in the local build, and the host port was at its 32 outstanding requests in 45% of the
+window. The steps of a write, in mean cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 09de60e
+     - b37cd8d
+   * - T2 to the owner's take
+     - 5.8
+     - 6.1
+   * - to the update leaving the owner
+     - 25.8
+     - 18.2
+   * - to the home's message port
+     - 15.8
+     - 13.8
+   * - to the home's take
+     - 1.0
+     - 1.1
+   * - to the home's return
+     - 5.4
+     - 11.3
+   * - to the in-flight table release
+     - 4.1
+     - 4.1
+
+The home took every update in the cycle after it arrived, and its update queue never held two. The time
+was spent waiting for credits. On 09de60e each home had a crossbar head without an update credit in 12% to
+14% of the cycles, and the owners held their updates without a credit in 37% to 61%, because the crossbar's
+places stayed full behind the home. Lines of a first form of the probe, with the same counters::
+
+   PROBE slice 1 upd_arrive 464 xbar_upd_nocredit 724 upd_in occ0/1/2 4805/464/0 home_upd_wait 1 ret_send 461 ret_nocredit 195
+   PROBE latency of 2562 writes, mean cycles: alloc->owner_take 5.8 take->upd_out 25.8 upd_out->upd_in 15.8 upd_in->home_pop 1.0 home_pop->ret_out 5.4 ret_out->release 4.1
+
+Ascending addresses put 32 lines in a row on one home, so the 32 writes in flight go to one or two homes. The
+update loop into a home ran over six cycles with two places, 0.33 updates a cycle, and the return loop out of
+it over six cycles with two credits, also 0.33. The crossbar registered the slices' ``msg_in_credit`` pulses
+before its counters, which registered their flags again.
+
+Fix
+---
+
+The crossbar now counts a credit pulse in the cycle in which it arrives (b37cd8d), which makes the update loop
+five cycles. The pulse comes from a flop at the slice edge and ends at the registered credit flag. In the
+first form the flag was worked out from the new count, and the top's CI synthesis grew by 606 cells to
+51,329, over its bar of 51,000, with 18 flops fewer. The count moves by hundreds with ABC's mapping of the
+whole top. The flag is now worked out from the old count (e3fcbbf), as the T2 credit flag is, so that the
+late credit pulse and the late send each gate one term. The function is the same, and the synthesis gives
+50,542 cells.
+
+With the update loop shorter the return loop is the tighter one. Every home now has a return without credit
+in 14% to 16% of the cycles, and the step to the home's return grew from 5.4 to 11.3 cycles::
+
+   PROBE slice 1: 466 updates in, home without update credit 599 (12.1%), home busy 65 (1.3%), owner without credit 2162 (43.8%), 461 returns, return without credit 772 (15.6%)
+
+No change at the top's end can shorten the return loop without removing one of the registers that the timing
+budgets place on it (the spine register of ``ret_valid`` and the ``ret_credit`` flop). A third return credit
+needs a second line register for each slice, because the top keeps only the head's line and the slice's
+``ret_data`` holds the next one. At six slices that is 3,072 flops, and the top is about 450 cells under its
+size bar.
+
+In the incompressible stream T2 waits for an owner's input credit in 21% of the cycles (from 6% to 71% in
+windows of 500 ns), since a slice stores one raw line in four cycles and T2 sends requests in order.
+
+Results
+-------
+
+``make bench SIGNOFF_CORES=2`` on commit e3fcbbf against 09de60e. The top's mutant and coverage figures
+before are from the record Write-back order checks on the RTL, because the top level of the run on 09de60e
+was stopped during its mutants (and its bench had already read the changed crossbar).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 09de60e
+     - e3fcbbf
+   * - ``write_lines_per_kcycle`` (goal 990)
+     - 482
+     - 533
+   * - ``incompressible_lines_per_kcycle`` (goal 680)
+     - 480
+     - 505
+   * - ``incompressible_fresh_lines_per_kcycle`` (bound 633)
+     - 464
+     - 464
+   * - ``dedup_visible_cycles`` (at most 10)
+     - 8
+     - 8
+   * - slice mutants, all and control
+     - 27 and 14 of 30 and 20
+     - 27 and 14 of 30 and 20 (the same survivors)
+   * - top mutants, all and control
+     - 24 and 14 of 30 and 20
+     - 24 and 14 of 30 and 20
+   * - slice lines and branches
+     - 99.20% and 98.25%
+     - 99.20% and 98.36%
+   * - top lines and branches
+     - 99.3% and 98.6%
+     - 99.30% and 98.62%
+   * - top cells, CI synthesis
+     - 50,723
+     - 50,542
+
+Both levels pass coverage and the slice passes both mutant draws. The top stays open on its draw over all
+modules, with six survivors. Five are those listed before, and the draw now holds the reset value
+of one packer mark instead of the last flag of a packer, which ``signoff/pending`` explains. The bench runs
+took 50 s at the slice level and 41 s at the top level, beside another bench run on the machine::
+
+   PASS  mutants      2 of 2 items passed, 1551 s                 (slice)
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)   (top)
+
+The slice change
+----------------
+
+The slice needs two changes, tried in a copy of the sources and kept as the last commit, which starts with
+"HOLD:":
+
+* an update queue of four places, with four update credits in the crossbar;
+* a returned credit usable in the cycle in which its registered pulse is seen, for the return link and for
+  the three message classes that the slice sends.
+
+The first makes the update loop carry four updates in five cycles, and the second makes the return loop five
+cycles. Local builds of the bench, all run with the default seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 09de60e
+     - b37cd8d
+     - with the slice change
+   * - ``write_lines_per_kcycle``
+     - 492
+     - 525
+     - 599
+   * - ``incompressible_lines_per_kcycle``
+     - 486
+     - 502
+     - 530
+   * - ``incompressible_fresh_lines_per_kcycle``
+     - 452
+     - 485
+     - 487
+
+An update queue of six places gave 613, 513 and 468, so four places take most of the gain. With the change
+the returns are the limit (a return without credit in 20% to 23% of the cycles at each home), and the
+latency of a write falls to 49 cycles. The two extra places cost 218 flops in each slice, which is already
+over its size bar.
+
+``make bench-fails`` passes on e3fcbbf: the bench ends on its scan check with ``scan_en`` high, on its
+write-order check with the data blocks forgotten and on its write-out check with the marked blocks written
+early, and ``write_order`` passes on the design as it is. ``make unit-top_units`` passes on b37cd8d and e3fcbbf.
+
+What was not run
+----------------
+
+* No placed or routed top has been timed with the credit pulse counted on arrival. It runs from the slice's
+  ``msg_in_credit`` flop across the spine to the crossbar's credit flags.
+* The slice change has not been synthesized or timed, and its unit benches TBD.
+* Each figure comes from one run of each workload, so changes of a few percent are not separated from the
+  spread that other clock and media timing gives.

@@ -34,23 +34,23 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Top setup after placement | no worse than -45 ps | own logic: message crossbar outputs -302.3 ps, media port 0 request registers -98.5 ps, return select into the response register -77.5 ps (its copies fixed at their columns with their own fan-out), the copies' data inputs -43.3 ps, `intake_ready` -14.5 ps; `mreq_ready` meets (b7s, before repair) | runs/top-cts-b7.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
 | Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,828 synthesized, 24,172 flops (f19, with the write-back order); 101,520 placed without buffers and ties (d1 sign-off, RTL before it) | runs/write-back-order.rst, runs/slice-d1.rst |
-| Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,723 synthesized at 6 slices | runs/write-back-order.rst |
+| Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,542 synthesized at 6 slices | runs/write-throughput.rst |
 | Slice count | 6 to 8, nearest 225,000 instances | 6 | runs/slice-count.rst |
 | Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |
 | Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |
 | Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | 209 of 24,090 register clock pins over 60 ps, worst 100.2 ps; skew passes (d1) | runs/slice-d1.rst |
 | Insertion and skew across the hierarchy | 600 ps, 100 ps | 638.3 ps and 116.5 ps slow (fails, set by the slice's own tree), 417.7 and 83.6 ps fast (b7 and b7s tops) | runs/top-cts-b7.rst |
-| Write throughput | >= 990 lines / 1,000 cycles | 482 | bench `test=workload`, `make bench` |
-| Incompressible throughput | >= 680 lines / 1,000 cycles | 480 (fresh addresses 464, bound 633) | bench `test=incompressible`, `make bench` |
+| Write throughput | >= 990 lines / 1,000 cycles | 533 | bench `test=workload`, `make bench`, runs/write-throughput.rst |
+| Incompressible throughput | >= 680 lines / 1,000 cycles | 505 (fresh addresses 464, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
 | Static IR drop | 3% at 1.25x peak | not run (sources from the committed bump map) | |
 | SLVT share | <= 32% | 4.68% of 129,570 logic cells (b6 slice after the tree) | `make check-slvt` |
-| Coverage | 90% of lines and of branches | slice 99.2% and 98.2%, top 99.3% and 98.6% (pass) | `make bench` (CI), runs/write-order-checks.rst |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 24 of 30 (open, four of the six survivors equivalent) and 14 of 20 (pass) | `make bench`, runs/write-order-checks.rst |
+| Coverage | 90% of lines and of branches | slice 99.2% and 98.4%, top 99.3% and 98.6% (pass) | `make bench` (CI), runs/write-throughput.rst |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 24 of 30 (open, three of the six survivors cannot change a port) and 14 of 20 (pass) | `make bench`, runs/write-throughput.rst |
 
 Figures that rest on the fakeram and fakeregfile models, and every top figure (which rests on slice views
-written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` with the
-whole `write_order` run (runs/write-order-checks.rst).
+written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` on commit
+e3fcbbf (runs/write-throughput.rst).
 
 ## Layout
 
@@ -83,6 +83,7 @@ both levels (60 minutes in the clean-clone run of commit a48a61c, beside another
 | `make units-fails` | the metadata cache and slice unit benches on a metadata cache without its write-back order gate, which must fail |
 | `make bench` | sign-off of the sources, the bench, its coverage and its mutants on both levels |
 | `make bench-fails` | the bench with `scan_en` forced high in a functional run, with the data blocks that media takes forgotten, and on a slice that writes its marked blocks out at every epoch start, each of which must fail, and `write_order` as it is, which must pass |
+| `make bench-probe` | the workload and incompressible runs with T2 stalls, credit waits and the cycles of each step of a write |
 | `make model` | Murphi models, outside CI |
 | `make -f flow/flow.mk flow-slice` | the slice to GDS (`flow-slice-gp` stops after global placement) |
 | `make -f flow/flow.mk flow-top` | the top, after the slice views |
@@ -123,12 +124,14 @@ has been routed to the end.
 - The top's own logic misses after placement on the message crossbar outputs (-302.3 ps), on the media
   port 0 request registers (-98.5 ps), on the return select into the response register (-77.5 ps) and on
   the select copies' data inputs (-43.3 ps) (b7s, before repair).
-- Write throughput is about half of 990 lines per 1,000 cycles. The home takes one update a cycle, but 32
-  writes in flight over a mean write latency of about 60 cycles allow only about 530. Most of the latency
-  is queueing on the message and return links, whose two credits let one home receive and complete only
-  about 0.4 writes a cycle while a run of 32 ascending lines goes to it.
+- Write throughput is 533 lines per 1,000 cycles against 990. A run of 32 ascending lines goes to one home,
+  and 32 writes in flight over a mean write latency of 58 cycles allow only about 550. The home takes every
+  update at once, but its update loop (two places over five cycles) and its return loop (two credits over six
+  cycles) carry at most 0.4 and 0.33 messages a cycle. More places are needed in the slice, and a third
+  return credit needs a second line register per slice in the top, which its size bar does not allow
+  (runs/write-throughput.rst).
 - At 6 slices the top outline is 1.78:1, not 2:1, because three columns of 3:2 slices leave too thin a spine.
-- The top's mutant draw over all modules misses its bar at 24 of 30. Four of the six survivors cannot change any
+- The top's mutant draw over all modules misses its bar at 24 of 30. Three of the six survivors cannot change any
   port, and signoff/pending gives the reason for each.
 - The twelve bench runs (233,769 cycles) take 41.9 s at the slice level and 44.7 s at the top level against
   the 40 s that sign-off allows, at a load average of 13 to 20 on 15 cores. The write-back order adds its

@@ -166,9 +166,15 @@ cycles. Local builds of the bench, all run with the default seed:
      - 487
 
 An update queue of six places gave 613, 513 and 468, so four places take most of the gain. With the change
-the returns are the limit (a return without credit in 20% to 23% of the cycles at each home), and the
-latency of a write falls to 49 cycles. The two extra places cost 218 flops in each slice, which is already
-over its size bar.
+the mean write takes 49 cycles, and the returns are the limit. Each home has a return without credit in 12%
+to 14% of the cycles, and its update queue now waits for the home in 7% to 9%, since the metadata cache
+holds its first stage while its return queue is full. In the incompressible stream the owners become the
+limit, and T2 waits for an owner's credit in 34% of the cycles. Lines of ``make bench-probe`` with the change::
+
+   PROBE slice 1: 469 updates in, home without update credit 320 (7.4%), home busy 396 (9.2%), owner without credit 534 (12.3%), 461 returns, return without credit 609 (14.1%)
+   PROBE 2563 writes, mean cycles from T2 to the owner's take 6.2, to the update leaving the owner 12.5, to the home's port 8.0, to the home's take 3.5, to the home's return 11.6, to the table release 4.1
+
+The two extra places cost 218 flops in each slice, which is already over its size bar.
 
 ``make bench-fails`` passes on e3fcbbf: the bench ends on its scan check with ``scan_en`` high, on its
 write-order check with the data blocks forgotten and on its write-out check with the marked blocks written
@@ -179,6 +185,6 @@ What was not run
 
 * No placed or routed top has been timed with the credit pulse counted on arrival. It runs from the slice's
   ``msg_in_credit`` flop across the spine to the crossbar's credit flags.
-* The slice change has not been synthesized or timed, and its unit benches TBD.
+* The slice change has not been synthesized or timed, and its mutant and coverage runs have not been made.
 * Each figure comes from one run of each workload, so changes of a few percent are not separated from the
   spread that other clock and media timing gives.

@@ -90,12 +90,15 @@ units-fails:
 SIGNOFF_LEVELS := cdf_slice cdf_top
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench early
-bench:
+# Each level is its own target, so that CI can run the two side by side
+.PHONY: bench bench-lock bench-slice bench-top early
+bench: bench-slice bench-top
+
+bench-lock:
 	signoff lock
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level.bench || exit 1; \
-	done
+
+bench-slice bench-top: bench-%: bench-lock
+	signoff run signoff/cdf_$*.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cdf_$*.bench
 
 # The bench with scan_en forced high 600 cycles into the dedup_visible run
 # must end on its scan check. On the same build the write_order run must
@@ -185,18 +188,30 @@ generated:
 	python3 model/gen_bench_vectors.py
 
 # CI
-.PHONY: ci early-ci
+.PHONY: ci early-ci early-ci-slice early-ci-views early-ci-synth early-ci-top
 ci:
 	bash scripts/ci.sh
 
-# The top is not placed in CI, so its early run reads the synthesized netlist with the slice as a black box
-early-ci: FLOW_VARIANT = ci
-early-ci:
-	signoff run signoff/cdf_slice.toml --early $(FLOW_PLACED_SLICE) --out $(BUILD)/signoff/cdf_slice.early
+# The top is not placed in CI, so its early run reads the synthesized netlist
+# with the slice as a black box. Under make -j the slice's early run goes
+# beside the views, the top's synthesis and the top's early run.
+EARLY_SLICE_CORES ?= $(SIGNOFF_CORES)
+EARLY_TOP_CORES ?= $(SIGNOFF_CORES)
+early-ci: early-ci-slice early-ci-top
+
+early-ci-slice: FLOW_VARIANT = ci
+early-ci-slice:
+	signoff run signoff/cdf_slice.toml --early $(FLOW_PLACED_SLICE) -j $(EARLY_SLICE_CORES) --out $(BUILD)/signoff/cdf_slice.early
+
+early-ci-views:
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-slice-views FLOW_VARIANT=ci FLOW_VIEW_STAGE=3_3_place_gp
+
+early-ci-synth:
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-top-synth-ci
+
+early-ci-top: early-ci-views early-ci-synth
 	signoff run signoff/cdf_top.toml --early $(FLOW_ROOT)/build/flow/top/results/asap7/cdf_top/ci/cdf_top_blackbox.v \
-	  -D slice_views=build/flow/slice/results/asap7/cdf_slice/ci --out $(BUILD)/signoff/cdf_top.early
+	  -D slice_views=build/flow/slice/results/asap7/cdf_slice/ci -j $(EARLY_TOP_CORES) --out $(BUILD)/signoff/cdf_top.early
 
 # PROJECT CHECKS
 # Targets of the specification that the signoff command does not measure.

@@ -139,34 +139,35 @@ flow-slice-eco-route:
 FLOW_PLACED_SLICE = $(call flow_results,slice)/3_3_place_gp.odb
 FLOW_CHECK_DIR := $(FLOW_ROOT)/build/flow/check
 
-.PHONY: flow-slice-gp ci-place-slice ci-place-slice-checks
+.PHONY: flow-slice-gp ci-place-slice ci-place-slice-checks ci-place-slice-check-func ci-place-slice-check-shift
 flow-slice-gp:
 	$(call orfs,slice,synth)
 	$(call orfs,slice,3_3_place_gp)
 
 # CI places the slice in a variant of its own without timing-driven
 # placement or floorplan repair, which take most of an hour at this size and
-# change none of the checks.
+# change none of the checks. The checks of the placed slice are single-threaded
+# and independent, so they run FLOW_NUM_CORES at a time.
 ci-place-slice:
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-slice-gp ci-place-slice-checks \
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-slice-gp \
 	  FLOW_VARIANT=ci FLOW_EXTRA='GPL_TIMING_DRIVEN=0 REMOVE_ABC_BUFFERS=1'
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk -j $(FLOW_NUM_CORES) -O ci-place-slice-checks FLOW_VARIANT=ci
 
-ci-place-slice-checks:
+ci-place-slice-checks: ci-place-slice-check-func ci-place-slice-check-shift check-floorplan-slice
+
+ci-place-slice-check-func ci-place-slice-check-shift: ci-place-slice-check-%:
 	mkdir -p $(FLOW_CHECK_DIR)
-	for mode in func shift; do \
-	  SIGNOFF_MODE=$$mode HAZEBROUCK_ODB=$(FLOW_PLACED_SLICE) \
-	  HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_slice.sdc \
-	  HAZEBROUCK_LIBS='$(call flow_setting,slice,SLOW_LIB_FILES)' \
-	  HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts HAZEBROUCK_ORIENTATIONS='R0 MY' \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/placed_checks.tcl \
-	    > $(FLOW_CHECK_DIR)/slice_$$mode.log 2>&1; \
-	  status=$$?; cat $(FLOW_CHECK_DIR)/slice_$$mode.log | grep -E '^(CHECK|FAIL|PASS)'; \
-	  if [ $$status -ne 0 ]; then echo "placed checks failed in mode $$mode"; exit 1; fi; \
-	  if grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)' $(FLOW_CHECK_DIR)/slice_$$mode.log; then \
-	    echo "an SDC name matches nothing in mode $$mode"; exit 1; fi; \
-	done
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk check-floorplan-slice
+	SIGNOFF_MODE=$* HAZEBROUCK_ODB=$(FLOW_PLACED_SLICE) \
+	HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_slice.sdc \
+	HAZEBROUCK_LIBS='$(call flow_setting,slice,SLOW_LIB_FILES)' \
+	HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts HAZEBROUCK_ORIENTATIONS='R0 MY' \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/placed_checks.tcl \
+	  > $(FLOW_CHECK_DIR)/slice_$*.log 2>&1; \
+	status=$$?; grep -E '^(CHECK|FAIL|PASS)' $(FLOW_CHECK_DIR)/slice_$*.log; \
+	if [ $$status -ne 0 ]; then echo "placed checks failed in mode $*"; exit 1; fi; \
+	if grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)' $(FLOW_CHECK_DIR)/slice_$*.log; then \
+	  echo "an SDC name matches nothing in mode $*"; exit 1; fi
 
 # FLOORPLAN AND SCAN TARGETS
 .PHONY: check-floorplan-slice check-floorplan-top check-floorplan-fails

@@ -59,7 +59,7 @@ check_lane() {
   step top-synth run -f flow/flow.mk flow-top-synth-ci
 }
 
-steps=(tools units units-fails bench-slice bench-top place-slice floorplan-check-fails project-checks-fail
+steps=(tools place-slice bench-slice bench-top units units-fails floorplan-check-fails project-checks-fail
   bench-fails four-state bist-tap-rtl top-synth early)
 
 start=$SECONDS

@@ -13,7 +13,7 @@ mkdir -p "$logs"
 # floorplan, so its lane gets few cores and the two benches the most.
 cores=${CI_CORES:-15}
 case $cores in
-  15) flow_cores=3 slice_cores=4 top_cores=5 check_cores=3 early_slice_cores=4 early_top_cores=2 ;;
+  15) flow_cores=2 slice_cores=4 top_cores=6 check_cores=3 early_slice_cores=3 early_top_cores=2 ;;
   8) flow_cores=1 slice_cores=2 top_cores=3 check_cores=2 early_slice_cores=2 early_top_cores=1 ;;
   *) echo "no split of the cores for CI_CORES=$cores (15 or 8)"; exit 1 ;;
 esac

@@ -539,3 +539,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - 0 (94 of 468 windows)
      - 24,229
+   * - :doc:`ci-time`
+     - slice and top
+     - CI, global placement and early sign-off (32 minutes on 8 cores)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

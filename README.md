@@ -73,15 +73,18 @@ is installed, which keeps the slice's detailed routing within the machine's memo
 ## Commands
 
 The test command is `make ci`, which `.ci/run` calls. It runs the unit benches, `signoff run --only
-lock,design,bench,mutants,coverage` on both levels, the slice through global placement with its placed checks, the floorplan
-checker, the project checks, the metadata cache and slice unit benches and the bench on their bad cases, the four-state run of the RTL, and `signoff run --early` on
-both levels (60 minutes in the clean-clone run of commit a48a61c, beside another CI run and a detailed route).
+lock,design,bench,mutants,coverage` on each level, the slice through global placement with its placed checks, the floorplan
+checker, the project checks, the metadata cache and slice unit benches and the bench on their bad cases, the four-state and
+BIST runs of the RTL, the top's synthesis with the slice as a black box, and `signoff run --early` on both levels. The steps
+run in lanes side by side, each within its own share of the machine's 15 cores (`CI_CORES=8` gives an 8-core split), and
+the early runs follow the placement and the check lane. Each step logs to `build/ci/`, and the log of a failed step is
+printed at the end (runs/ci-time.rst).
 
 | Command | What it does |
 |---|---|
 | `make units` | unit benches of the datapath, owner, metadata cache, slice, media FIFOs, TAP and top units |
 | `make units-fails` | the metadata cache and slice unit benches on a metadata cache without its write-back order gate, which must fail |
-| `make bench` | sign-off of the sources, the bench, its coverage and its mutants on both levels |
+| `make bench` | sign-off of the sources, the bench, its coverage and its mutants on both levels (`bench-slice`, `bench-top` for one) |
 | `make bench-fails` | the bench with `scan_en` forced high in a functional run, with the data blocks that media takes forgotten, and on a slice that writes its marked blocks out at every epoch start, each of which must fail, and `write_order` as it is, which must pass |
 | `make bench-probe` | the workload and incompressible runs with T2 stalls, credit waits and the cycles of each step of a write |
 | `make model` | Murphi models, outside CI |
@@ -143,4 +146,7 @@ has been routed to the end.
   run and the `write_order` run. Finding 16 (allocation after
   reset) is fixed with an allocation limit record in block 0 of each region, covered by the owner unit bench,
   the pipeline model and the bench's `reset_core` and `incompressible` runs.
-- CI takes about an hour (60 minutes in the clean-clone run of commit a48a61c under a load of about 18), not about 20.
+- CI took 32 minutes on 8 cores (`CI_CORES=8`) in the clean-clone run of commit 5613dba, under a load of 16 to 33 from
+  other runs, against about 20. The check lane and the early runs after it set that time, with the slice's bench 3.5
+  minutes behind. The 15-core split, which CI uses, is estimated at about 17 minutes and has not been run
+  (runs/ci-time.rst).

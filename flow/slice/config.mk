@@ -103,10 +103,11 @@ export HAZEBROUCK_DETACH_MASTERS = fakeram_256x64 fakeram7_64x256
 export PRE_GLOBAL_ROUTE_TCL = $(HAZEBROUCK_HOOKS)/global_route_layers.tcl
 # Global route's own timing repair took most of that stage at this size and
 # gained little over the repair after the tree, so it is skipped. The post-route
-# hook repairs setup instead, capped, with a small margin.
+# hook repairs setup instead, capped, to a margin that covers the e1 slice's
+# loss from global to detailed route (-1.0 to -23.5 ps).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HAZEBROUCK_HOOKS)/post_global_route.tcl
-export HAZEBROUCK_GRT_SETUP_MARGIN = 5
+export HAZEBROUCK_GRT_SETUP_MARGIN = 25
 export HAZEBROUCK_GRT_SETUP_ITERATIONS = 600
 
 # FINISH

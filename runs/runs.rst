@@ -305,6 +305,33 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0.2299 (placer)
      - \-
      - 283,678
+   * - :doc:`top-place-b7c`
+     - top, b7a (t4 and response registers fixed for global placement)
+     - detailed placement
+     - -1,186.8
+     - -1,126,188
+     - \-
+     - 0.2283 (placer)
+     - \-
+     - 285,231
+   * - :doc:`top-place-b7c`
+     - top, b7b (b7c with the host_rsp_ready buffer at its pin)
+     - detailed placement
+     - -3.4
+     - -3.8
+     - \-
+     - 0.2299 (placer, b7s)
+     - \-
+     - 284,496
+   * - :doc:`top-place-b7c`
+     - top, b7c (b7s's global placement, t4 registers moved, setup repair before legalizing)
+     - clock tree, no repair
+     - -425.2 (-1.7 placed)
+     - -84,787 (-5.8 placed)
+     - -51.8
+     - 0.2299 (placer, b7s)
+     - \-
+     - 284,951
    * - :doc:`slice-b7`
      - slice (RTL before rt4)
      - detailed placement

@@ -332,6 +332,24 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0.2299 (placer, b7s)
      - \-
      - 284,951
+   * - :doc:`top-place-b7c`
+     - top, b7d (b7c's placement, the tree step's setup and hold repair)
+     - clock tree and repair
+     - -214.5
+     - -29,825
+     - -5.2
+     - 0.2299 (placer, b7s)
+     - \-
+     - \-
+   * - :doc:`top-place-b7c`
+     - top, b7e (b7s's floorplan, placed with the committed hooks)
+     - clock tree, no repair
+     - -415.4 (-5.1 placed)
+     - -88,973 (-8.2 placed)
+     - -50.2
+     - 0.2299 (placer)
+     - \-
+     - 284,953
    * - :doc:`slice-b7`
      - slice (RTL before rt4)
      - detailed placement

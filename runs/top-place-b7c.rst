@@ -1,12 +1,16 @@
 Top placement with the broadcast stage in the middle and a setup repair
 =======================================================================
 
-The b7s top missed setup at placement in seven groups of its own logic. We
-read each failing path on b7s's ``3_5_place_dp`` database, changed the
-top's placement hooks and placed again from b7s's global placement. The
-global placement hooks are unchanged, so ``3_3_place_gp`` is the one that
-the committed hooks give. The new steps run between global placement and
-legalization:
+The b7s top missed setup at placement in the six groups of its own logic
+that its record lists and in two that it does not, the t4 broadcast and the
+``host_rsp_data`` outputs. We read each failing path on b7s's ``3_5_place_dp`` database, changed the
+top's placement hooks and placed again. b7c reran the resize and detailed
+placement steps on b7s's global placement, and b7e then placed from b7s's
+floorplan with the committed hooks, global placement included (2 threads,
+``GLOBAL_PLACEMENT_ARGS='-overflow 0.23'`` as in b7s). The global placement
+hooks are unchanged, and b7e's global placement stopped at the same
+iteration (2419) with the same timing as b7s's. The new steps run between
+global placement and legalization:
 
 * ``top_pre_resize.tcl`` (``PRE_RESIZE_TCL``) moves the t4 broadcast
   registers to the middle of the spine and the last gates of the media
@@ -109,10 +113,11 @@ mean clock arrival. None misstates its budget, so the SDC is unchanged.
 Fix
 ---
 
-* The t4 registers are moved to the middle of the spine after global
-  placement, to 76 rows of eight at x = 335 um, the mean x of all 3,072
-  ``in_data`` pins. Their 5,167 placement buffers are removed and the resize
-  step buffers the nets again::
+* The t4 registers are moved after global placement to the middle of the
+  spine, as the specification's floorplan places the second broadcast
+  stage: 76 rows of eight from x = 335 um, centred on the mean x of all
+  3,072 ``in_data`` pins (about 346 um). Their 5,167 placement buffers are
+  removed and the resize step buffers the nets again::
 
      Moved 604 t4 registers to 76 rows from (335.23, 235.71), at the mean x of 3072 in_data pins, 5167 placement buffers removed
 
@@ -133,6 +138,10 @@ Fix
   The SLVT share after it is 8.03% of 79,932 logic cells (``make check-slvt
   CHECK_LEVELS=top FLOW_VARIANT=b7c CHECK_STAGE=3_5_place_dp``).
 
+  The crossbar needs only this repair. The return select, the copies' data
+  inputs, ``intake_ready`` and media port 1 are left where the placer put
+  them, and the repair closes them by sizing and buffering.
+
 Results
 -------
 
@@ -143,45 +152,57 @@ Results
      - b7s, placed
      - b7c, moved and resized
      - b7c, repaired and placed
+     - b7e, placed
    * - message crossbar (outputs and arbiter state)
      - -302.3 (752)
      - -320.1 (754)
      - -1.4 (2)
+     - +4.1
    * - t4 broadcast into the slices
      - -96.1 (190)
      - -47.0 (1)
      - +30.7
-   * - media port 0 request registers
+     - +31.2
+   * - media port 0 request path
      - -98.5 (17)
      - -13.0 (1)
      - +1.2
-   * - media port 1 request registers
+     - +2.8
+   * - media port 1 request path
      - -7.4 (1)
      - -6.8 (2)
      - +5.5
+     - +5.4
    * - ``host_rsp_ready`` into the response logic
      - -14.5 (``intake_ready``)
      - -15.5 (``intake_ready``)
      - +28.4 (``count[9]``)
+     - +28.3 (``count[9]``)
    * - return select into the response register
      - -77.5 (40)
      - -82.5 (42)
      - +10.4
+     - +12.7
    * - select copies' data inputs
      - -43.3 (2)
      - -45.8 (2)
      - +56.9
+     - +57.2
    * - ``host_rsp_data`` outputs
      - -63.0 (107)
      - -68.4 (124)
      - -1.7 (4)
+     - -5.1 (5)
    * - WNS, TNS, endpoints under zero
      - -302.3 ps, -133.3 ns, 1,110
      - -320.1 ps, -143.7 ns, 927
      - -1.7 ps, -5.8 ps, 6
+     - -5.1 ps, -8.2 ps, 5
 
 The flow's own figures for ``3_5_place_dp`` agree (setup WNS -1.72 ps, TNS
--5.81 ps).
+-5.81 ps in b7c, -5.10 ps and -8.23 ps in b7e). b7e's repair made the same
+1,165 changes as b7c's and took 321 s at two threads. b7e's stages took
+16.0, 3.2 and 8.2 minutes.
 
 What was tried and dropped
 --------------------------
@@ -209,52 +230,77 @@ What was tried and dropped
 After the tree
 --------------
 
-The tree was built on b7c as on b7s, with ``SETUP_SLACK_MARGIN=-2000
-HOLD_SLACK_MARGIN=-1000``, so the repair after it did nothing. Timing was
-read with the SDC read again for the built tree and propagated clocks.
+The tree was built on b7c and on b7e as on b7s, with
+``SETUP_SLACK_MARGIN=-2000 HOLD_SLACK_MARGIN=-1000``, so the repair after it
+did nothing. b7d is b7c's placement with the tree step's own margins, so its
+setup repair (capped at 600 iterations, 2,063 s at one thread) and hold
+repair (7,665 buffers, 255 s) ran. Timing was read with the SDC read again
+for the built tree and propagated clocks.
 
-.. list-table:: After the tree, no repair (functional mode, slow corner, ps)
+.. list-table:: After the tree (functional mode, slow corner, worst slack in ps with failing endpoints)
    :header-rows: 1
 
    * - Group
-     - b7s
-     - b7c
+     - b7s, no repair
+     - b7c, no repair
+     - b7e, no repair
+     - b7d, repaired
    * - message crossbar
      - -382.9 (851)
      - -100.3 (655)
+     - -114.0 (681)
+     - -72.9 (617)
    * - t4 broadcast into the slices
      - -202.9 (957)
      - -65.3 (3)
-   * - media port 0 request registers
+     - -73.1 (3)
+     - -19.3 (2)
+   * - media port 0 request path
      - -117.8 (71)
      - -94.1 (46)
-   * - media port 1 request registers
+     - -92.6 (47)
+     - -47.5 (35)
+   * - media port 1 request path
      - -104.0 (74)
      - -91.3 (56)
+     - -91.2 (55)
+     - -48.2 (37)
    * - return select into the response register
      - -140.5 (67)
      - -44.1 (25)
+     - -58.8 (28)
+     - -32.3 (6)
    * - select copies' data inputs
      - -107.2 (2)
      - -62.0 (2)
+     - -14.0 (1)
+     - -48.5 (1)
    * - ``host_rsp_data`` outputs
      - -67.6 (106)
      - -20.9 (65)
+     - -18.2 (32)
+     - -7.0 (1)
    * - clock gate copies' enables and the rest
      - -423.4 (545)
      - -425.2 (515)
+     - -415.4 (513)
+     - -214.5 (129)
    * - WNS, TNS, endpoints under zero
      - -423.4 ps, -304.5 ns, 2,673
      - -425.2 ps, -84.8 ns, 1,367
+     - -415.4 ps, -89.0 ns, 1,360
+     - -214.5 ps, -29.8 ns, 828
    * - hold, fast corner (WNS, TNS)
      - -53.0 ps, -53.8 ns
      - -51.8 ps, -42.9 ns
+     - -50.2 ps, -47.6 ns
+     - -5.2 ps, -0.14 ns
 
-The worst paths after the tree are the enables of the response gate's copies,
-which the tree step's gate split makes and which no repair has seen. The
-copies' clock pins arrive about 140 ps before the registers' mean, from which
-the 410 ps of ``host_rsp_ready`` counts, and the enable reaches 55 copies over
-six slew buffers::
+The worst paths after the tree are the enables of the response gate's 55
+copies, which the tree step's gate split makes. The copies' clock pins arrive
+about 140 ps before the registers' mean, from which the 410 ps of
+``host_rsp_ready`` counts, and in b7c the enable reached them over six slew
+buffers::
 
    host_rsp_ready (in)                                          1083.7
    load_slew62615/Y (BUFx5_ASAP7_75t_L, 9 loads)                1688.7
@@ -262,29 +308,43 @@ six slew buffers::
    u_ret_merge.u_response_gate.u_icg_copy52/CLK                 1367.2
    -425.2   slack (VIOLATED)
 
-The crossbar's output registers are gated as well. After the tap balance
-their clock arrives at 504.7 ps, 104 ps before that of the read pointer that
-launches the worst path (608.9 ps), so that skew, which the tree sets, takes
-the rest of the crossbar's slack.
+The repair in b7d brings them to -214.5 ps and no further, because the
+copies stand along the whole response register while their enable must
+arrive from the west pin about 270 ps after the port's budget. Fewer copies
+at the west end, or a response register held at the west edge, is needed
+there. Neither was tried after the tree.
 
-``make check-clock-tree-top FLOW_VARIANT=b7c CHECK_STAGE=4_cts`` gives the
-same insertion and skew as b7s at the slow corner. At the fast corner skew
-is now set by a crossbar register::
+The crossbar's output registers are gated as well. In b7c their clock
+arrives at 504.7 ps, 104 ps before that of the read pointer that launches
+the worst path (608.9 ps), and that skew, which the tree's tap balance sets,
+takes the rest of the crossbar's slack. After the tree the media groups'
+worst endpoints are no longer the request registers, which meet, but the
+gated stage registers, which take slice 3's ``mreq_data`` and in b7e are
+clocked at 512.6 ps through their gate copies.
 
-   FAIL clock_tree func slow: insertion 638.3 ps at g_slice[3].u_slice/clk is over 600 ps
-   FAIL clock_tree func slow: skew 116.5 ps between g_slice[3].u_slice/clk and g_slice[2].u_slice/clk is over 100 ps
-   CHECK skew: 86.1 ps between g_slice[3].u_slice/clk and u_msg_xbar.g_output[3].out_data_n[9]$_DFF_P_/CLK (limit 100 ps)
-   PASS clock_tree func fast
+``make check-clock-tree-top CHECK_STAGE=4_cts`` gives b7s's figures at the
+slow corner for b7c and b7e. b7d's repair moved a crossbar register's clock
+and widened the skew::
 
+   b7e: FAIL clock_tree func slow: insertion 638.3 ps at g_slice[3].u_slice/clk is over 600 ps
+   b7e: FAIL clock_tree func slow: skew 116.5 ps between g_slice[3].u_slice/clk and g_slice[2].u_slice/clk is over 100 ps
+   b7e: CHECK skew: 83.8 ps between g_slice[3].u_slice/clk and u_msg_xbar.g_output[4].out_data_n[26]$_DFF_P_/CLK (limit 100 ps)
+   b7d: FAIL clock_tree func slow: skew 128.0 ps between g_slice[3].u_slice/clk and u_msg_xbar.g_output[3].out_data_n[9]$_DFF_P_/CLK is over 100 ps
+   b7d: CHECK skew: 98.6 ps between g_slice[3].u_slice/clk and u_msg_xbar.g_output[3].out_data_n[9]$_DFF_P_/CLK (limit 100 ps)
+
+The fast corner passes in all three, and shift mode gives the same figures.
+The SLVT share after b7d's repairs is 7.31% of 89,134 logic cells.
 
 Not done or not checked
 -----------------------
 
-* b7c was placed from b7s's global placement, not from a global placement of
-  its own. Global placement was not run again with these hooks.
 * No global or detailed route of the top was run.
-* The repair stopped on its iteration cap with 19 endpoints still under zero
-  before legalization. The four ``host_rsp_data`` outputs and two crossbar
-  endpoints still miss by up to 1.7 ps.
+* The placement repair stops on its iteration cap. In b7e five
+  ``host_rsp_data`` outputs still miss by up to 5.1 ps (b7c: four of them
+  and two crossbar outputs, by up to 1.7 ps).
 * Hold was not repaired at placement (-38.5 ps in the flow's own figure, as
-  in b7s). The shift mode was not read.
+  in b7s). The shift mode was read for the clock tree check only.
+* The tree's balance of gated against free registers and the response
+  gate's copies were not changed, so the after-tree misses above stand.
+* The CTS stage of b7d took 58.6 minutes at one thread, most of it the
+  setup repair.

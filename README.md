@@ -31,7 +31,7 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Slice after global route | no overflow | 0 overflow, WNS -63.7 ps, TNS -34.2 ns (d1) | runs/slice-d1.rst |
 | Slice detailed route | no violations | 0 after iteration 6, from 33,890 after iteration 0 (d1, 1 h 16 min at 12 threads) | runs/slice-d1.rst |
 | Slice sign-off (routed) | every check | 14 pass; size, slack (setup -64.2 ps, hold -73.2 ps at the scan inputs), clocks, electrical, parasitics, gatesim, power, IR fail (d1, d1r) | runs/slice-d1.rst |
-| Top setup after placement | no worse than -45 ps | own logic: message crossbar outputs -302.3 ps, media port 0 request registers -98.5 ps, return select into the response register -77.5 ps (its copies fixed at their columns with their own fan-out), the copies' data inputs -43.3 ps, `intake_ready` -14.5 ps; `mreq_ready` meets (b7s, before repair) | runs/top-cts-b7.rst |
+| Top setup after placement | no worse than -45 ps | WNS -5.1 ps, TNS -8.2 ps on five `host_rsp_data` outputs, with the t4 registers moved to the middle of the spine and a setup repair before legalizing (b7e; b7s -302.3 ps without them) | runs/top-place-b7c.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
 | Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,828 synthesized, 24,172 flops (f19, with the write-back order); 101,520 placed without buffers and ties (d1 sign-off, RTL before it) | runs/write-back-order.rst, runs/slice-d1.rst |
 | Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,542 synthesized at 6 slices | runs/write-throughput.rst |
@@ -39,7 +39,7 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |
 | Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |
 | Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | 209 of 24,090 register clock pins over 60 ps, worst 100.2 ps; skew passes (d1) | runs/slice-d1.rst |
-| Insertion and skew across the hierarchy | 600 ps, 100 ps | 638.3 ps and 116.5 ps slow (fails, set by the slice's own tree), 417.7 and 83.6 ps fast (b7 and b7s tops) | runs/top-cts-b7.rst |
+| Insertion and skew across the hierarchy | 600 ps, 100 ps | 638.3 ps and 116.5 ps slow (fails, set by the slice's own tree), 417.7 and 83.8 ps fast (b7e top); 128.0 ps slow skew after the tree step's repair (b7d) | runs/top-cts-b7.rst, runs/top-place-b7c.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 533 | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 505 (fresh addresses 464, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
@@ -122,11 +122,15 @@ has been routed to the end.
 - The top's repeated trunk brings the slice pins to 254 ps and keeps every top sink inside the slices'
   window, but insertion is 638.3 ps and skew 116.5 ps across the hierarchy at the slow corner, which is
   the b7 slice's own tree (268.7 to 384.6 ps behind its pin). The slice's latest register must come within
-  345.8 ps of its clock pin and its registers within 99.4 ps of each other (runs/top-cts-b7.rst). No
-  timing repair or global route of the top has been run with this tree.
-- The top's own logic misses after placement on the message crossbar outputs (-302.3 ps), on the media
-  port 0 request registers (-98.5 ps), on the return select into the response register (-77.5 ps) and on
-  the select copies' data inputs (-43.3 ps) (b7s, before repair).
+  345.8 ps of its clock pin and its registers within 99.4 ps of each other (runs/top-cts-b7.rst). The
+  tree step's repair (b7d) moves a crossbar register's clock and widens that skew to 128.0 ps. No global
+  route of the top has been run with this tree.
+- The top places at -5.1 ps (b7e), but after its tree it misses by 415.4 ps without repair and by 214.5 ps
+  with the tree step's repair (b7d). The worst paths are the enables of the response gate's 55 copies,
+  which must arrive from `host_rsp_ready` at the west pin while the copies stand along the whole response
+  register and are clocked about 140 ps before the registers. The crossbar (-72.9 ps) and the media stage
+  registers (-48 ps) lose their slack to gated registers that the tap balance clocks about 100 ps early
+  (runs/top-place-b7c.rst).
 - Write throughput is 533 lines per 1,000 cycles against 990. A run of 32 ascending lines goes to one home,
   and 32 writes in flight over a mean write latency of 58 cycles allow only about 550. The home takes every
   update at once, but its update loop (two places over five cycles) and its return loop (two credits over six

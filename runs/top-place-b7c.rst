@@ -339,9 +339,9 @@ Not done or not checked
 -----------------------
 
 * No global or detailed route of the top was run.
-* The placement repair stops on its iteration cap. In b7e five
-  ``host_rsp_data`` outputs still miss by up to 5.1 ps (b7c: four of them
-  and two crossbar outputs, by up to 1.7 ps).
+* The placement repair ends with endpoints still under zero (RSZ-0062). In
+  b7e five ``host_rsp_data`` outputs still miss by up to 5.1 ps (b7c: four
+  of them and two crossbar outputs, by up to 1.7 ps).
 * Hold was not repaired at placement (-38.5 ps in the flow's own figure, as
   in b7s). The shift mode was read for the clock tree check only.
 * The tree's balance of gated against free registers and the response

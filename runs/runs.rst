@@ -350,6 +350,15 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0.2299 (placer)
      - \-
      - 284,953
+   * - :doc:`top-place-b7c`
+     - top, b7f (b7e's global placement, the response register also moved west, trial)
+     - clock tree, no repair
+     - -313.0 (-14.5 placed)
+     - -84,958 (-159.6 placed)
+     - \-
+     - 0.2299 (placer)
+     - \-
+     - 285,363
    * - :doc:`slice-b7`
      - slice (RTL before rt4)
      - detailed placement

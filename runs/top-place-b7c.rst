@@ -310,9 +310,18 @@ buffers::
 
 The repair in b7d brings them to -214.5 ps and no further, because the
 copies stand along the whole response register while their enable must
-arrive from the west pin about 270 ps after the port's budget. Fewer copies
-at the west end, or a response register held at the west edge, is needed
-there. Neither was tried after the tree.
+arrive from the west pin about 270 ps after the port's budget.
+
+b7f tried the second remedy as a trial hook that is not committed: b7e's
+global placement with the response register also moved to the west edge,
+four bits to a row beside their pins, before the resize step. It placed at
+-14.5 ps (the crossbar on 26 endpoints, ``host_rsp_data`` at +90.0 ps),
+and after the tree without repair the response gate copies' enables rose
+from -415.4 to -183.9 ps. Other gates' copies then led (WNS -313.0 ps at
+``u_media.u_spare_gate``, -269.5 ps at ``u_skid_gate``, TNS -85.0 ns on
+1,631 endpoints). The after-tree misses are therefore the enables of the
+gate copies that the tree step makes, clocked ahead of their registers, and
+they are left to the tree step.
 
 The crossbar's output registers are gated as well. In b7c their clock
 arrives at 504.7 ps, 104 ps before that of the read pointer that launches

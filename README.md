@@ -128,7 +128,8 @@ has been routed to the end.
 - The top places at -5.1 ps (b7e), but after its tree it misses by 415.4 ps without repair and by 214.5 ps
   with the tree step's repair (b7d). The worst paths are the enables of the response gate's 55 copies,
   which must arrive from `host_rsp_ready` at the west pin while the copies stand along the whole response
-  register and are clocked about 140 ps before the registers. The crossbar (-72.9 ps) and the media stage
+  register and are clocked about 140 ps before the registers (-183.9 ps with the response register at the
+  west edge, b7f, where other gates' copies lead at -313.0 ps). The crossbar (-72.9 ps) and the media stage
   registers (-48 ps) lose their slack to gated registers that the tap balance clocks about 100 ps early
   (runs/top-place-b7c.rst).
 - Write throughput is 533 lines per 1,000 cycles against 990. A run of 32 ascending lines goes to one home,

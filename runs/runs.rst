@@ -593,6 +593,42 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - 0 (94 of 468 windows)
      - 24,229
+   * - :doc:`slice-e1`
+     - slice (RTL of 09de60e, SLVT tree)
+     - detailed placement
+     - -21.2
+     - -1,500
+     - \-
+     - \-
+     - \-
+     - 22,939
+   * - :doc:`slice-e1`
+     - slice (RTL of 09de60e, SLVT tree)
+     - clock tree with repair (30 ps margin)
+     - +7.1
+     - 0
+     - +15.0 (the margin)
+     - \-
+     - \-
+     - 24,000
+   * - :doc:`slice-e1`
+     - slice (RTL of 09de60e, SLVT tree)
+     - global route and its repair
+     - -1.0
+     - -1
+     - +14.9
+     - 0
+     - \-
+     - 24,564 (before the repair)
+   * - :doc:`slice-e1`
+     - slice (RTL of 09de60e, SLVT tree)
+     - detailed route, iteration 6, and sign-off
+     - -23.5
+     - -1,806
+     - passes
+     - 0
+     - 0 (94 of 468 windows)
+     - 24,595
    * - :doc:`ci-time`
      - slice and top
      - CI, global placement and early sign-off (32 minutes on 8 cores)

@@ -9,28 +9,28 @@ top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 
 ![The six-slice top after its scripted clock tree (runs/top-cts-b6.rst)](doc/images/cdf_top_b6_cts.png)
 
-The design is **not signed off**. The slice has been through the whole flow on the RTL of its units before the write-back order
-(d1, the RTL of commit d7a0328): placement at -1.0 ps, setup met after the clock tree, global route without
-overflow, and a clean detailed route in 1 hour 16 minutes. Its first full sign-off run passes placement,
-grid, macros, routing, DRC, LVS, the constraint checks, the bench, coverage and mutants, and fails on size,
-setup (-64.2 ps), hold at the scan inputs, clock and data slew, 14 nets without parasitics, the gate-level
-runs from all ones, power and IR (runs/slice-d1.rst). A timing ECO on the routed database (d1e) is scripted. Its
-repair step ran (+0.2 ps estimated), but its detailed route stopped three times on pins without access, so
-it has no routed result yet. The top is placed with a scripted clock tree whose insertion across the hierarchy is 638.3 ps
-against 600, set by the slice's own tree. Review finding 19 is now fixed in the RTL with the epochs of the write-back order, which no layout has
-yet been run with. The slice is over its size bar, the top's mutant draw over all
+The design is **not signed off**. The slice has been through the whole flow on the RTL with the write-back
+order (e1, the RTL of commit 09de60e), with an SLVT clock tree and a timing repair at global route: setup
+-1.0 ps at global route without overflow, a clean detailed route in 61 minutes, and its registers 270 to
+327 ps behind its clock pin. Its sign-off run (runs/slice-e1.rst) passes every check but four: size (101,920
+cells against 78,000), setup (-23.5 ps on 340 endpoints, hold passes), data slew (5 pins, worst 323.8 ps)
+and static IR drop (0.61% and 0.82% against 0.48%). The gate-level runs on the final netlist, power, clock
+slew and parasitics now pass. The top places at -5.1 ps but misses by 214.5 ps after its tree, on the
+enables of its gate copies (runs/top-place-b7c.rst), and has not been routed. The top's mutant draw over all
 modules is under its bar, and the throughput goals are missed. The open items are listed below and in
 `signoff/pending`.
+
+![The routed e1 slice (runs/slice-e1.rst)](doc/images/cdf_slice_e1_route.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice setup after placement (slow corner) | no worse than -45 ps | -1.0 ps (d1); -82.0 ps on older RTL without the port-row band (b9) | runs/slice-d1.rst, runs/slice-b9.rst |
-| Slice setup after the tree and repair | 0.909 ns | WNS +0.1 ps, TNS 0, 6,466 hold buffers (d1) | runs/slice-d1.rst |
-| Slice after global route | no overflow | 0 overflow, WNS -63.7 ps, TNS -34.2 ns (d1) | runs/slice-d1.rst |
-| Slice detailed route | no violations | 0 after iteration 6, from 33,890 after iteration 0 (d1, 1 h 16 min at 12 threads) | runs/slice-d1.rst |
-| Slice sign-off (routed) | every check | 14 pass; size, slack (setup -64.2 ps, hold -73.2 ps at the scan inputs), clocks, electrical, parasitics, gatesim, power, IR fail (d1, d1r) | runs/slice-d1.rst |
+| Slice setup after placement (slow corner) | no worse than -45 ps | -21.2 ps (e1); -1.0 ps on the RTL before the write-back order (d1) | runs/slice-e1.rst, runs/slice-d1.rst |
+| Slice setup after the tree and repair | 0.909 ns | WNS +7.1 ps, TNS 0, 7,414 hold buffers, repair to a 30 ps margin (e1) | runs/slice-e1.rst |
+| Slice after global route | no overflow | 0 overflow, WNS -39.0 ps before its repair and -1.0 ps after it (e1; d1 -63.7 ps without it) | runs/slice-e1.rst |
+| Slice detailed route | no violations | 0 after iteration 6, from 35,048 after iteration 0 (e1, 61 min at 12 threads) | runs/slice-e1.rst |
+| Slice sign-off (routed) | every check | 19 pass; size, setup (-23.5 ps on 340 endpoints), data slew (5 pins), static IR drop (0.61% VDD, 0.82% VSS against 0.48%) miss (e1) | runs/slice-e1.rst |
 | Top setup after placement | no worse than -45 ps | WNS -5.1 ps, TNS -8.2 ps on five `host_rsp_data` outputs, with the t4 registers moved to the middle of the spine and a setup repair before legalizing (b7e; b7s -302.3 ps without them) | runs/top-place-b7c.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
 | Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,828 synthesized, 24,172 flops (f19, with the write-back order); 101,520 placed without buffers and ties (d1 sign-off, RTL before it) | runs/write-back-order.rst, runs/slice-d1.rst |
@@ -38,13 +38,13 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Slice count | 6 to 8, nearest 225,000 instances | 6 | runs/slice-count.rst |
 | Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |
 | Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |
-| Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | 209 of 24,090 register clock pins over 60 ps, worst 100.2 ps; skew passes (d1) | runs/slice-d1.rst |
+| Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; registers 270.5 to 327.2 ps behind the clock pin at the slow corner (e1) | runs/slice-e1.rst |
 | Insertion and skew across the hierarchy | 600 ps, 100 ps | 638.3 ps and 116.5 ps slow (fails, set by the slice's own tree), 417.7 and 83.8 ps fast (b7e top); 128.0 ps slow skew after the tree step's repair (b7d) | runs/top-cts-b7.rst, runs/top-place-b7c.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 533 | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 505 (fresh addresses 464, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
-| Static IR drop | 3% at 1.25x peak | not run (sources from the committed bump map) | |
-| SLVT share | <= 32% | 4.68% of 129,570 logic cells (b6 slice after the tree) | `make check-slvt` |
+| Static IR drop | 3% at 1.25x peak (slice share 0.48% at the workload) | slice 0.61% VDD, 0.82% VSS (e1 sign-off, estimate on the fakeram power); top not run | runs/slice-e1.rst |
+| SLVT share | <= 32% | 9.16% of 122,904 logic cells (e1 slice, routed, with the SLVT tree) | `make check-slvt` |
 | Coverage | 90% of lines and of branches | slice 99.2% and 98.4%, top 99.3% and 98.6% (pass) | `make bench` (CI), runs/write-throughput.rst |
 | Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 24 of 30 (open, three of the six survivors cannot change a port) and 14 of 20 (pass) | `make bench`, runs/write-throughput.rst |
 
@@ -104,21 +104,22 @@ has been routed to the end.
 
 ## Open items
 
-- The slice synthesizes to 109,828 cells (with the write-back order) against the bar of 78,000. The stores that the plan fixes or that
+- The slice synthesizes to 109,821 cells (with the write-back order) against the bar of 78,000. The stores that the plan fixes or that
   reissue after a media reset needs hold about 11,000 flops (runs/slice-count.rst).
-- The routed d1 slice misses setup by 64.2 ps at sign-off, in the packer's tail registers and the fetch
-  windows. The timing ECO (flow-slice-eco, variant d1e) sized 504 cells and added 67 hold buffers against
-  sign-off's SPEF, which its own estimate puts at +0.2 ps. Its detailed route stopped in three attempts on a
-  new pin without access each time (DRT-1231), although the route step takes each such net off and routes it
-  again, so there is no routed ECO result (runs/slice-d1.rst).
-- The clock-gate copies drive up to 21 registers and give 208 clock pins over sign-off's 60 ps slew at the
-  typical corner (worst 77 ps). The ECO's clock-slew step upsizes such drivers; it was written after d1e
-  and has not been run.
-- The gate-level runs from all ones failed on d1 because the bench held the resets low from time zero, so the
-  synchronizers' models never saw a falling edge. The bench's resets now fall 1 ps in, and gatesim on d1's
-  synthesized netlist passes all 48 runs. No final netlist has been simulated yet. The project's own model of
-  the set-reset flop still acts only on a falling edge, so the project's own builds fail one random start of
-  three (runs/bench-coverage.rst).
+- The routed e1 slice misses setup by 23.5 ps on 340 endpoints at sign-off, from the packer's class
+  registers into the fetch windows and from the confirm stage into the packer, which met at global route.
+  The next run repairs at global route to a 25 ps margin (runs/slice-e1.rst). Five pins are over the 320 ps
+  slew limit by at most 3.8 ps.
+- The slice's static IR drop is 0.61% on VDD and 0.82% on VSS against its share of 0.48%, at clock buffers
+  beside the SRAMs where the M2 rails run 5.4 um between vias to the M5 straps. A denser grid has not been
+  run.
+- The timing ECO (flow-slice-eco) has no routed result. On d1 its detailed route stopped on pins without
+  access beside changed cells (DRT-1231). The repair step now takes off the nets of every cell within 2 um
+  of a changed cell, which for d1's 1,026 changed cells was 25,487 nets and 29,217 violations after the
+  first iteration (35 minutes at 6 threads, d1f), and that run was stopped to free the machine for e1.
+- The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
+  fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on e1's final
+  netlist.
 - The top's repeated trunk brings the slice pins to 254 ps and keeps every top sink inside the slices'
   window, but insertion is 638.3 ps and skew 116.5 ps across the hierarchy at the slow corner, which is
   the b7 slice's own tree (268.7 to 384.6 ps behind its pin). The slice's latest register must come within

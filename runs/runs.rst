@@ -629,6 +629,15 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - 0 (94 of 468 windows)
      - 24,595
+   * - :doc:`slice-e1`
+     - slice (e2: e1's tree, 25 ps margin at global route)
+     - detailed route, iteration 6, and final report
+     - -30.2
+     - -1,893
+     - +7.4
+     - 0
+     - \-
+     - \-
    * - :doc:`ci-time`
      - slice and top
      - CI, global placement and early sign-off (32 minutes on 8 cores)

@@ -186,8 +186,7 @@ The setup misses are the packer's class registers into the fetch windows
 (277 endpoints, down to -23.5 ps) and the confirm stage into the packer (46,
 down to -15.9 ps), which met at global route. The worst path launches at
 292.5 ps and is captured at 248.4 ps, so the tree's spread costs it 44 ps.
-The next run (e2) repairs at global route to a margin of 25 ps to cover the
-loss from global to detailed route.
+A second run (e2, below) repaired at global route to a margin of 25 ps.
 
 The IR drop is new, since no earlier slice could be read by the power
 analysis. The worst points are an SRAM clock buffer on the north edge
@@ -195,3 +194,43 @@ analysis. The worst points are an SRAM clock buffer on the north edge
 run 5.4 um between their vias to the M5 straps. A denser grid needs a run
 from the floorplan and has not been made. The power of the fakeram macros
 is an estimate, so the drop is an estimate too.
+
+Margin at global route (e2)
+---------------------------
+
+Variant ``e2`` took e1's tree database and ran global and detailed routing
+again with ``HAZEBROUCK_GRT_SETUP_MARGIN = 25``. The repair at global route
+found 1,502 endpoints under the margin (788 for e1), resized 942 cells in
+458 s and ended at +2.2 ps of slack on its own figures, 32 endpoints short
+of the margin. Detailed routing (12 threads, beside a sign-off run and CI)
+took 76 minutes and ended clean. The result is worse:
+
+.. list-table:: Global route margin, slow corner
+   :header-rows: 1
+
+   * - Run
+     - Margin (ps)
+     - Global route after repair (ps)
+     - Routed WNS (ps)
+     - Routed TNS (ns)
+     - Failing groups (endpoints)
+   * - e1
+     - 5
+     - -1.0
+     - -23.5
+     - -1.81
+     - packer to fetch 277, confirm to packer 46
+   * - e2
+     - 25
+     - -0.98
+     - -30.2
+     - -1.89
+     - packer to fetch 165, confirm to packer 33
+
+The loss from global to detailed route sits on the wires of the packer's
+class nets, which fan out to every fetch window. On e2 the worst path
+crosses a ``BUFx24`` with 113 sinks and 95.5 fF, whose farthest sink sees
+150.5 ps of wire. Sizing at global route cannot take that off, so the margin
+went back to 5 ps, and the class registers must be copied for each fetch
+window, or their nets split by sink region, before placement. e2 was not
+signed off, and e1 stays the slice's best routed database.

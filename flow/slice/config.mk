@@ -103,11 +103,12 @@ export HAZEBROUCK_DETACH_MASTERS = fakeram_256x64 fakeram7_64x256
 export PRE_GLOBAL_ROUTE_TCL = $(HAZEBROUCK_HOOKS)/global_route_layers.tcl
 # Global route's own timing repair took most of that stage at this size and
 # gained little over the repair after the tree, so it is skipped. The post-route
-# hook repairs setup instead, capped, to a margin that covers the e1 slice's
-# loss from global to detailed route (-1.0 to -23.5 ps).
+# hook repairs setup instead, capped, with a small margin. A margin of 25 ps
+# (e2) routed 6.7 ps worse than 5 ps (e1), because the misses after detailed
+# route sit on the wires of the packer's class nets, which sizing does not reach.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HAZEBROUCK_HOOKS)/post_global_route.tcl
-export HAZEBROUCK_GRT_SETUP_MARGIN = 25
+export HAZEBROUCK_GRT_SETUP_MARGIN = 5
 export HAZEBROUCK_GRT_SETUP_ITERATIONS = 600
 
 # FINISH

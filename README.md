@@ -108,8 +108,9 @@ has been routed to the end.
   reissue after a media reset needs hold about 11,000 flops (runs/slice-count.rst).
 - The routed e1 slice misses setup by 23.5 ps on 340 endpoints at sign-off, from the packer's class
   registers into the fetch windows and from the confirm stage into the packer, which met at global route.
-  The next run repairs at global route to a 25 ps margin (runs/slice-e1.rst). Five pins are over the 320 ps
-  slew limit by at most 3.8 ps.
+  A margin of 25 ps at global route (e2) routed worse (-30.2 ps), because the loss sits on the wires of the
+  packer's class nets, which fan out to every fetch window and need copies of their registers
+  (runs/slice-e1.rst). Five pins are over the 320 ps slew limit by at most 3.8 ps.
 - The slice's static IR drop is 0.61% on VDD and 0.82% on VSS against its share of 0.48%, at clock buffers
   beside the SRAMs where the M2 rails run 5.4 um between vias to the M5 straps. A denser grid has not been
   run.

@@ -39,7 +39,7 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |
 | Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |
 | Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; registers 270.5 to 327.2 ps behind the clock pin at the slow corner (e1) | runs/slice-e1.rst |
-| Insertion and skew across the hierarchy | 600 ps, 100 ps | 638.3 ps and 116.5 ps slow (fails, set by the slice's own tree), 417.7 and 83.8 ps fast (b7e top); 128.0 ps slow skew after the tree step's repair (b7d) | runs/top-cts-b7.rst, runs/top-place-b7c.rst |
+| Insertion and skew across the hierarchy | 600 ps, 100 ps | 556.3 ps and 80.9 ps slow, 386.2 and 83.1 ps fast, after the top's tree with the e1 slice views (e1 top, placement wires; b7 views gave 638.3 and 116.5 ps) | `make check-clock-tree-top`, runs/slice-e1.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 533 | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 505 (fresh addresses 464, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
@@ -121,12 +121,10 @@ has been routed to the end.
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
   fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on e1's final
   netlist.
-- The top's repeated trunk brings the slice pins to 254 ps and keeps every top sink inside the slices'
-  window, but insertion is 638.3 ps and skew 116.5 ps across the hierarchy at the slow corner, which is
-  the b7 slice's own tree (268.7 to 384.6 ps behind its pin). The slice's latest register must come within
-  345.8 ps of its clock pin and its registers within 99.4 ps of each other (runs/top-cts-b7.rst). The
-  tree step's repair (b7d) moves a crossbar register's clock and widens that skew to 128.0 ps. No global
-  route of the top has been run with this tree.
+- The top's repeated trunk brings the slice pins to 254 ps. With the e1 slice's views (registers 270.5 to
+  327.2 ps behind the pin), insertion across the hierarchy is 556.3 ps and skew 80.9 ps at the slow corner
+  after the top's tree (e1 top, hooks before the b7c placement fixes), so both pass at that stage. The tree
+  step's repair (b7d, b7 views) widened that skew to 128.0 ps. No global route of the top has been run.
 - The top places at -5.1 ps (b7e), but after its tree it misses by 415.4 ps without repair and by 214.5 ps
   with the tree step's repair (b7d). The worst paths are the enables of the response gate's 55 copies,
   which must arrive from `host_rsp_ready` at the west pin while the copies stand along the whole response

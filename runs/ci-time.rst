@@ -165,8 +165,11 @@ The early step failed as well, because the stub placement left no database.
 Not run
 -------
 
-- The 15-core split has not been run, and no serial run of the old script was repeated at 8 threads. We
-  estimate about 17 minutes for the 15-core split on a quiet machine. The flow lane then sets the time, with
+- The 15-core split ran once, in the clean-clone ``.ci/run`` of commit 89dbdfa, beside a slice detailed
+  route at 12 threads, the slice's finishing steps and a top placement (load about 17): 13 passed in
+  1,915 s, with place-slice 1,254 s, bench-slice 1,220 s, bench-top 1,278 s, units 450 s, bench-fails
+  698 s and early 198 s. No serial run of the old script was repeated at 8 threads. We estimate about 17
+  minutes for the 15-core split on a quiet machine. The flow lane then sets the time, with
   placement at about 730 s (as at 8 threads in a48a61c) and early runs of about 230 s. This assumes that the
   benches at 4 and 6 cores stay within the 748 s that the top took at 8 cores, which has not been measured.
 - At 8 cores the check lane is the longest. It ran ``units`` and ``bench-fails`` on two cores, and those

@@ -151,7 +151,6 @@ has been routed to the end.
   run and the `write_order` run. Finding 16 (allocation after
   reset) is fixed with an allocation limit record in block 0 of each region, covered by the owner unit bench,
   the pipeline model and the bench's `reset_core` and `incompressible` runs.
-- CI took 32 minutes on 8 cores (`CI_CORES=8`) in the clean-clone run of commit 5613dba, under a load of 16 to 33 from
-  other runs, against about 20. The check lane and the early runs after it set that time, with the slice's bench 3.5
-  minutes behind. The 15-core split, which CI uses, is estimated at about 17 minutes and has not been run
-  (runs/ci-time.rst).
+- CI took 32 minutes (1,915 s) with its 15-core split in the clean-clone run of commit 89dbdfa, beside a slice
+  detailed route at 12 threads and other runs, and 32 minutes on 8 cores (`CI_CORES=8`) at commit 5613dba, against
+  about 20. A run on a quiet machine has not been made (runs/ci-time.rst).

@@ -91,6 +91,8 @@ FLOW_ECO_HOLD_MARGIN ?= 8
 FLOW_ECO_CLOCK_SLEW ?= 85
 # Cells this close to a changed cell (um) have their nets routed again
 FLOW_ECO_NEIGHBOUR ?= 2
+# Setup repair sizes only, unless buffering is allowed (1)
+FLOW_ECO_SETUP_BUFFERING ?= 0
 FLOW_ECO_KEEP := 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc clock_period.txt mem.json 5_route.sdc
 
 .PHONY: flow-slice-eco flow-slice-eco-repair flow-slice-eco-route
@@ -116,7 +118,8 @@ flow-slice-eco-repair:
 	  HAZEBROUCK_ECO_SETUP_ITERATIONS=$(FLOW_ECO_SETUP_ITERATIONS) \
 	  HAZEBROUCK_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
 	  HAZEBROUCK_ECO_CLOCK_SLEW=$(FLOW_ECO_CLOCK_SLEW) \
-	  HAZEBROUCK_ECO_NEIGHBOUR=$(FLOW_ECO_NEIGHBOUR))
+	  HAZEBROUCK_ECO_NEIGHBOUR=$(FLOW_ECO_NEIGHBOUR) \
+	  HAZEBROUCK_ECO_SETUP_BUFFERING=$(FLOW_ECO_SETUP_BUFFERING))
 	test -f $(call flow_results,slice)/6_0_eco.odb || { echo "the ECO repair wrote no database"; exit 1; }
 
 # A pin that detailed routing finds without access (DRT-1231) is listed, and

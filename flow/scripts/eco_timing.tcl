@@ -83,7 +83,14 @@ foreach driver [dict values $clock_drivers] {
 }
 puts "ECO: [dict size $clock_drivers] clock drivers over the slew, $upsized upsized"
 repair_timing -hold -hold_margin $::env(HAZEBROUCK_ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+# On e1 the misses sit on the wires of nets with a hundred sinks, which
+# sizing cannot shorten, so HAZEBROUCK_ECO_SETUP_BUFFERING lets the repair
+# split loads and clone gates as well
+set setup_limits {-skip_buffering -skip_gate_cloning -skip_pin_swap}
+if {$::env(HAZEBROUCK_ECO_SETUP_BUFFERING)} {
+  set setup_limits {}
+}
+repair_timing -setup -setup_margin 0 {*}$setup_limits \
   -max_iterations $::env(HAZEBROUCK_ECO_SETUP_ITERATIONS) -verbose
 detailed_placement
 

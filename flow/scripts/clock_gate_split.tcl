@@ -34,10 +34,36 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+
+# GATES KEPT WHOLE
+# A copy is clocked a gate delay ahead of its registers, and the enable must
+# reach every copy along the register, so a large gate whose enable arrives
+# late cannot be split (the response gate's 55 copies missed by 415 ps). A
+# gate with more than HAZEBROUCK_GATE_TREE_SINKS registers and less enable
+# slack than HAZEBROUCK_GATE_TREE_SLACK (ps, ideal clocks) stays where the
+# placer put it, and the level gives its net a tree of its own.
+set ::tree_gates {}
+if {[info exists ::env(HAZEBROUCK_GATE_TREE_SLACK)] && $::env(HAZEBROUCK_GATE_TREE_SLACK) ne ""} {
+  estimate_parasitics -placement
+  set picoseconds [expr {[sta::time_ui_sta 1.0] / 1e-12}]
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL" || [llength [$gated_net getITerms]] - 1 <= $::env(HAZEBROUCK_GATE_TREE_SINKS)} {
+      continue
+    }
+    set slack [expr {[get_property [get_pins "[$gate getName]/ENA"] slack_max] * $picoseconds}]
+    if {$slack < $::env(HAZEBROUCK_GATE_TREE_SLACK)} {
+      lappend ::tree_gates $gate
+      puts [format "Gate %s kept whole: %d registers, enable slack %.1f ps" \
+        [$gate getName] [expr {[llength [$gated_net getITerms]] - 1}] $slack]
+    }
+  }
+}
+
 set copies 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
-  if {$gated_net eq "NULL"} {
+  if {$gated_net eq "NULL" || $gate in $::tree_gates} {
     continue
   }
   set sinks {}
@@ -88,7 +114,7 @@ foreach gate $gates {
     incr index
   }
 }
-puts "Clock gate split: [llength $gates] gates, $copies copies added"
+puts "Clock gate split: [llength $gates] gates, $copies copies added, [llength $::tree_gates] kept whole"
 
 # Each enable now drives every copy of its gate
 estimate_parasitics -placement

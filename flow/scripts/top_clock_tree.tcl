@@ -40,7 +40,14 @@ foreach iterm [$root getITerms] {
   if {[$master getName] eq "cdf_slice"} {
     lappend slice_pins $iterm
   } else {
-    set class [expr {[string match ICG* [$master getName]] ? "gates" : "registers"}]
+    set kept [lsearch -exact $::tree_gates [$iterm getInst]]
+    if {$kept >= 0} {
+      set class tree$kept
+    } elseif {[string match ICG* [$master getName]]} {
+      set class gates
+    } else {
+      set class registers
+    }
     lappend top_sinks [list $iterm $class {*}[iterm_xy $iterm]]
   }
 }
@@ -159,7 +166,9 @@ puts [format "Clock trunk: %d repeaters to the centre at (%.1f, %.1f), %d to eac
 # TAPS
 # Each top sink goes to the nearest column, on its west or east side, and
 # gates and registers get taps of their own because a gate adds its own delay
-# ahead of its registers. Each tap stands at the middle of its sinks.
+# ahead of its registers. A gate kept whole has a tree of its own below it,
+# whose depth differs from gate to gate, so each such gate gets a tap of its
+# own. Each tap stands at the middle of its sinks.
 set groups {}
 foreach sink $top_sinks {
   lassign $sink iterm class x y
@@ -208,7 +217,7 @@ foreach net $trunk_nets {
 }
 
 # CLOCK GATES
-# Each gate drives at most HAZEBROUCK_GATE_SINKS registers after the split,
+# Each copy drives at most HAZEBROUCK_GATE_SINKS registers after the split,
 # so its net gets no tree. A tree there added a buffer to every gated net
 # and put the gated registers about 100 ps behind their gate, unevenly. The
 # gates are upsized instead, to keep the slew at their registers low.
@@ -220,11 +229,14 @@ foreach inst [$block getInsts] {
 }
 
 # TREE BELOW THE TAPS
-# Only the listed nets get a tree: the taps, and the media and test clocks
-# from their ports.
+# Only the listed nets get a tree: the taps, the gates kept whole, and the
+# media and test clocks from their ports.
 set tree_nets {}
 foreach tap $taps {
   lappend tree_nets [[[$tap findITerm Y] getNet] getName]
+}
+foreach gate $::tree_gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 foreach port {media_clk tck} {
   lappend tree_nets [[[$block findBTerm $port] getNet] getName]

@@ -359,6 +359,24 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0.2299 (placer)
      - \-
      - 285,363
+   * - :doc:`top-cts-t1`
+     - top, t1 (e1 slice views, placed with the committed hooks)
+     - detailed placement
+     - -176.9
+     - -177
+     - -27.3
+     - 0.2298 (placer)
+     - \-
+     - 284,427
+   * - :doc:`top-cts-t1`
+     - top, t1a (t1's placement, large late-enable gates kept whole)
+     - clock tree, no repair
+     - -196.1
+     - -15,852
+     - -60.5
+     - 0.2298 (placer, t1)
+     - \-
+     - 284,931
    * - :doc:`slice-b7`
      - slice (RTL before rt4)
      - detailed placement

@@ -93,7 +93,7 @@ export PRE_CTS_TCL            = $(HAZEBROUCK_HOOKS)/top_clock_tree.tcl
 export HAZEBROUCK_GATE_SINKS  = 20
 export HAZEBROUCK_GATE_SPAN   = 40
 export HAZEBROUCK_GATE_MASTER = ICGx3_ASAP7_75t_R
-# Splitting a gate cost its enable 190 to 520 ps in b7e, so a gate of more
+# Splitting a gate cost its enable 175 to 520 ps in b7e, so a gate of more
 # than 90 registers whose enable has less than 250 ps of slack before the
 # split keeps one gate and a tree.
 export HAZEBROUCK_GATE_TREE_SINKS = 90

@@ -60,27 +60,27 @@ placement, against the worst copy after the tree shows what the split cost:
      - Before the split
      - After the tree, worst copy
    * - ``u_ret_merge.u_response_gate``
-     - 526
+     - 525
      - +105.1
      - -415.4
    * - ``u_skid_gate``
-     - 570
+     - 569
      - +68.8
      - -272.1
    * - ``u_t1_gate``
-     - 589
+     - 588
      - +92.1
      - -205.5
    * - ``u_t2_gate``
-     - 749
+     - 748
      - +155.9
      - -133.6
    * - ``u_media.u_spare_gate``
-     - 266
+     - 265
      - +209.4
      - -113.0
    * - ``u_media.g_port[1].u_outbound.u_stage_gate``
-     - 308
+     - 307
      - +204.2
      - +12.8
 

@@ -232,13 +232,14 @@ Repair after the tree
 In t1 the tree step's repair starts from the same tree (t1a's figures
 before repair). Its setup repair, capped at 600 iterations, took the
 response gate's enable from -198.9 to -108.9 ps within 17 iterations and
-held it there, and then worked on the total. At iteration 240, after about
-ten minutes at one thread, it read::
+held it there, and then worked on the total. After 280 iterations, in
+about 27 minutes at one thread, it read::
 
       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -198.915 |    -7945.2 |   -15734.5 |    596
          17* |       1 |      11 |        2 |      0 |     2 |    +0.0% | -108.905 |    -7306.2 |   -16027.2 |    596
         240* |      12 |     153 |       43 |      1 |    12 |    +0.0% | -108.905 |    -5816.4 |    -6241.7 |    596
+        280* |      12 |     174 |       65 |      1 |    15 |    +0.0% | -108.905 |    -4629.4 |    -3930.5 |    596 | u
 
 The repair had not finished when this record was written, so t1 has no
 repaired figures, hold repair or clock tree check yet. b7d's tree step,

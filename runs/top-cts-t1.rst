@@ -239,7 +239,7 @@ about 27 minutes at one thread, it read::
           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -198.915 |    -7945.2 |   -15734.5 |    596
          17* |       1 |      11 |        2 |      0 |     2 |    +0.0% | -108.905 |    -7306.2 |   -16027.2 |    596
         240* |      12 |     153 |       43 |      1 |    12 |    +0.0% | -108.905 |    -5816.4 |    -6241.7 |    596
-        280* |      12 |     174 |       65 |      1 |    15 |    +0.0% | -108.905 |    -4629.4 |    -3930.5 |    596 | u
+        280* |      12 |     174 |       65 |      1 |    15 |    +0.0% | -108.905 |    -4629.4 |    -3930.5 |    596
 
 The repair had not finished when this record was written, so t1 has no
 repaired figures, hold repair or clock tree check yet. b7d's tree step,

@@ -126,11 +126,14 @@ flow-slice-eco-repair:
 # the route runs again with that pin's net taken off, at most three times
 FLOW_ECO_LOG = $(FLOW_ROOT)/build/flow/slice/logs/asap7/cdf_slice/$(FLOW_VARIANT)/6_0_eco_route.log
 
+# FLOW_ECO_FULL_ROUTE=1 routes every signal net again from the guides
+FLOW_ECO_FULL_ROUTE ?= 0
 flow-slice-eco-route:
 	test -f $(call flow_results,slice)/6_0_eco.odb || { echo "run flow-slice-eco-repair first"; exit 1; }
 	rm -f $(call flow_results,slice)/6_1_fill.odb
 	for attempt in 1 2 3; do \
-	  $(call orfs,slice,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route); \
+	  $(call orfs,slice,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	    HAZEBROUCK_ECO_FULL_ROUTE=$(FLOW_ECO_FULL_ROUTE)); \
 	  test -f $(call flow_results,slice)/6_1_fill.odb && break; \
 	  grep -q 'DRT-1231' $(FLOW_ECO_LOG) || break; \
 	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_ECO_LOG) \

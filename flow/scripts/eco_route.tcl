@@ -24,6 +24,22 @@ if {[file exists $reroute_file]} {
   puts "ECO: wires taken off $count nets of pins without access"
 }
 
+# WHOLE ROUTE
+# The router also takes up untouched nets while it repairs, and can then find
+# no access on their pins (e1e: a register that neither moved nor changed).
+# With HAZEBROUCK_ECO_FULL_ROUTE set to 1 every signal wire comes off and the
+# router starts again from the guides.
+if {[info exists ::env(HAZEBROUCK_ECO_FULL_ROUTE)] && $::env(HAZEBROUCK_ECO_FULL_ROUTE)} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "ECO: wires taken off all $count signal nets"
+}
+
 # ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 25 -verbose 1
 filler_placement $::env(FILL_CELLS)

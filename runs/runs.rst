@@ -656,6 +656,15 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - \-
      - \-
+   * - :doc:`slice-e1`
+     - slice (e1e: ECO on e1 with buffering, 7,536 nets routed again)
+     - ECO route, iteration 4, and final report
+     - -48.3
+     - -14,644
+     - +8.2
+     - 0
+     - \-
+     - \-
    * - :doc:`ci-time`
      - slice and top
      - CI, global placement and early sign-off (32 minutes on 8 cores)

@@ -234,3 +234,34 @@ crosses a ``BUFx24`` with 113 sinks and 95.5 fF, whose farthest sink sees
 went back to 5 ps, and the class registers must be copied for each fetch
 window, or their nets split by sink region, before placement. e2 was not
 signed off, and e1 stays the slice's best routed database.
+
+Timing ECO (e1e)
+----------------
+
+``make -f flow/flow.mk flow-slice-eco-repair FLOW_ECO_FROM=e1 FLOW_VARIANT=e1e
+FLOW_ECO_SPEF=... FLOW_ECO_SETUP_BUFFERING=1`` read e1's final database with
+the SPEF of its sign-off run (setup -23.49 ps, TNS -1.806 ns, the same as
+sign-off) and repaired slew (33 violations, 25 buffers), hold (3 buffers)
+and setup with buffering and cloning allowed:
+
+.. code-block:: text
+
+   final |  0 |  77 |  0 |  3 |  13 |  +0.0% |  0.004 |  -11153.8 |  0.0 |  0 | u_owner.u_fetch.g_window\[0\].stored_high\[120\]$_DFF_P_/D
+   ECO: 135 changed cells, 4758 with their neighbours
+   ECO: 7536 nets to route again
+
+The first route attempt stopped in its first iteration on the D pin of a
+register that neither moved nor changed, 19 um from its unchanged driver,
+whose net no changed cell touches (DRT-1231). The router takes such nets up
+while it repairs, so taking off the nets around changed cells cannot
+prevent this. The second attempt, with that net taken off as well, routed
+clean in 26 minutes at 12 threads (12,116 violations after iteration 0, then
+699, 318, 2 and 0), the first routed ECO result of the flow.
+
+Its timing is worse than e1's. The final report with the extracted SPEF
+gives setup -48.25 ps (TNS -14.64 ns) and hold +8.2 ps, against the repair's
+estimate of +0.004 ps. The 7,536 nets routed again around the wires that
+stayed took longer ways than in e1's full route. e1e was not signed off,
+and e1 stays the slice's best routed database. The flow now has a
+``FLOW_ECO_FULL_ROUTE=1`` option that takes every signal wire off and
+routes again from the guides, which has not been run.

@@ -115,10 +115,11 @@ has been routed to the end.
 - The slice's static IR drop is 0.61% on VDD and 0.82% on VSS against its share of 0.48%, at clock buffers
   beside the SRAMs where the M2 rails run 5.4 um between vias to the M5 straps. A denser grid has not been
   run.
-- The timing ECO (flow-slice-eco) has no routed result. On d1 its detailed route stopped on pins without
-  access beside changed cells (DRT-1231). The repair step now takes off the nets of every cell within 2 um
-  of a changed cell, which for d1's 1,026 changed cells was 25,487 nets and 29,217 violations after the
-  first iteration (35 minutes at 6 threads, d1f), and that run was stopped to free the machine for e1.
+- The timing ECO (flow-slice-eco) routed for the first time on e1 (e1e): its repair with buffering reached
+  +0.004 ps on sign-off's SPEF, and its second route attempt ended clean in 26 minutes, but the 7,536 nets
+  routed again around the kept wires gave -48.25 ps in the final report, worse than e1's -23.5 ps
+  (runs/slice-e1.rst). The first attempt stopped on a pin of an untouched register (DRT-1231). A route of
+  every net from the guides (`FLOW_ECO_FULL_ROUTE=1`) has not been run.
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
   fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on e1's final
   netlist.

@@ -260,8 +260,10 @@ clean in 26 minutes at 12 threads (12,116 violations after iteration 0, then
 
 Its timing is worse than e1's. The final report with the extracted SPEF
 gives setup -48.25 ps (TNS -14.64 ns) and hold +8.2 ps, against the repair's
-estimate of +0.004 ps. The 7,536 nets routed again around the wires that
-stayed took longer ways than in e1's full route. e1e was not signed off,
+estimate of +0.004 ps. The loss is again on the packer's class nets into
+the fetch windows (775 endpoints, down to -48.2 ps): on the worst path a
+``BUFx10`` with 60 sinks sees 187.1 ps of wire to its farthest sink after its
+net was routed again among the wires that stayed. e1e was not signed off,
 and e1 stays the slice's best routed database. The flow now has a
 ``FLOW_ECO_FULL_ROUTE=1`` option that takes every signal wire off and
 routes again from the guides, which has not been run.

@@ -116,8 +116,8 @@ has been routed to the end.
   beside the SRAMs where the M2 rails run 5.4 um between vias to the M5 straps. A denser grid has not been
   run.
 - The timing ECO (flow-slice-eco) routed for the first time on e1 (e1e): its repair with buffering reached
-  +0.004 ps on sign-off's SPEF, and its second route attempt ended clean in 26 minutes, but the 7,536 nets
-  routed again around the kept wires gave -48.25 ps in the final report, worse than e1's -23.5 ps
+  +0.004 ps on sign-off's SPEF, and its second route attempt ended clean in 26 minutes, but the final report
+  gives -48.25 ps, worse than e1's -23.5 ps, again on the packer's class nets, whose wires grew when routed again
   (runs/slice-e1.rst). The first attempt stopped on a pin of an untouched register (DRT-1231). A route of
   every net from the guides (`FLOW_ECO_FULL_ROUTE=1`) has not been run.
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds

@@ -100,8 +100,8 @@ insertion and skew at each level and across the hierarchy (each slice counted wi
 view), flat timing across the hierarchy, the IR drop at each slice instance from sign-off's IR maps, and the
 memory BIST and TAP run on netlists. Each is seen to fail on a bad case under `tests/cases/`
 (`make project-checks-fails`). The SDC does not limit the slew on clock paths, so no clock-slew script is
-needed. On final netlists the scan shift, flat timing, IR and BIST checks have not run yet, because no level
-has been routed to the end.
+needed. On final netlists the scan shift, flat timing, IR and BIST checks have not run yet. The slice has
+been routed to the end (e1), but these checks need the top's final netlist too, or were not run on the slice's.
 
 ## Open items
 

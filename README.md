@@ -122,8 +122,9 @@ been routed to the end (e1), but these checks need the top's final netlist too, 
   every net from the guides (`FLOW_ECO_FULL_ROUTE=1`) has not been run.
 - The project's scan shift check fails on the routed e1 slice: the trace from each `scan_in` ends at a
   functional output (`in_credit`, `bist_fail[1]`, `mreq_data`) after 613 to 5,043 flops, not at its
-  `scan_out`. Whether the chains are broken after the tree's reorder and repairs or the trace loses them on
-  the final netlist has not been found.
+  `scan_out`. The check passes on e1's placed database and fails on its tree database, so the post-tree
+  hook (chain reorder, scan port buffers, repairs or renames) breaks the chains; the cause within it has not
+  been found.
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
   fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on e1's final
   netlist.

@@ -336,10 +336,11 @@ a registered copy could not keep one beat per cycle on a valid/ready port. All p
        stage), ``epoch_cleared[1:0]``, ``epoch_want``
 
 The broadcast, message and return links use credits. The slice's input queue holds four requests, and it pulses
-``in_credit`` for each one that it frees. Each message class has two places at either end, returned by
-``msg_out_credit`` and ``msg_in_credit`` pulses, and the return link has two places returned by
-``ret_credit``. The top stores only the line of the return at the head of a slice's queue, so ``ret_rid``,
-``ret_status`` and ``ret_data`` must hold their values from one ``ret_valid`` pulse until the next. The top
+``in_credit`` for each one that it frees. Each message class has two places at either end, except updates into
+the slice (``msg_in``), which have four. Places are returned by ``msg_out_credit`` and ``msg_in_credit``
+pulses, and the return link has two places returned by ``ret_credit``. A message or return sent on a returned
+credit can appear at the slice's port two cycles after the credit pulse. The top stores only the line of the
+return at the head of a slice's queue, so ``ret_rid``, ``ret_status`` and ``ret_data`` must hold their values from one ``ret_valid`` pulse until the next. The top
 registers ``ret_valid``, ``ret_rid`` and ``ret_status`` before its merge logic, and takes ``ret_data`` at any
 time up to the next pulse. The top takes
 no media request for four cycles after it raises ``media_replay``, because the replay and the

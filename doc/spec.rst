@@ -482,8 +482,8 @@ latency, counted from the host port until the host takes the response. An idle w
 
 The peak and incompressible workloads write ascending addresses. Each run of 32 lines shares one mapping block
 and so one home, and the 32 writes in flight go to one or two homes. A home must therefore take updates and
-send completions at close to a line a cycle. Both pass through a credit loop with two places at the slice's
-end, so each loop carries at most two messages per round trip:
+send completions at close to a line a cycle. Both pass through a credit loop, which carries at most as many
+messages per round trip as it has places at the slice's end:
 
 .. list-table::
    :header-rows: 1
@@ -494,35 +494,34 @@ end, so each loop carries at most two messages per round trip:
      - Rate at one home
    * - ``UPD`` into the home
      - crossbar grant, crossbar output register, slice input register, update queue, pop, ``msg_in_credit``
-       flop, crossbar credit flag
+       flop, crossbar credit flag (four places)
+     - 5
+     - 0.8 a cycle
+   * - return out of the home
+     - ``ret_valid`` flop, spine register, merge select, dequeue, ``ret_credit`` flop, slice input register
+       (two places)
      - 5
      - 0.4 a cycle
-   * - return out of the home
-     - ``ret_valid`` flop, spine register, merge select, dequeue, ``ret_credit`` flop, slice input register,
-       slice credit counter
-     - 6
-     - 0.33 a cycle
 
 The crossbar counts a slice's ``msg_in_credit`` pulse in the cycle in which it arrives. The pulse leaves a
 flop at the slice edge and ends at the registered credit flag, so it needs no register of its own, and the
 update loop is a cycle shorter for it.
 
-Neither loop can be made faster from the top alone without giving up the registers that the timing budgets
-place on it. More update credits need more places in the slice's update queue. A third return credit needs a
-second 512-bit line register for each slice in the top, because the top keeps only the head's line and the
-slice's ``ret_data`` holds the next one. That is 3,072 flops at six slices, against a margin of about 450
-cells under the top's size bar. The slice would need:
+The slice's update queue has four places, and the crossbar holds four update credits for each slice. The
+slice spends a returned credit in the cycle in which its registered pulse is seen, not a cycle later through
+its credit counter, which takes a cycle off the return loop and off the owner's side of the message links.
 
-* a four-place update queue, with four update credits in the crossbar;
-* a returned credit usable in the cycle in which its registered pulse is seen, not a cycle later through the
-  credit counter, which takes a cycle off the return loop and off the owner's side of the message links.
+The return loop is then the limit. A third return credit needs a second 512-bit line register for each slice
+in the top, because the top keeps only the head's line and the slice's ``ret_data`` holds the next one. That
+is 3,072 flops at six slices, against a margin of about 450 cells under the top's size bar.
 
 Incompressible lines meet a second limit at the owners. A slice stores one raw line every four cycles, and T2
 sends requests in order, so a request for an owner whose input queue has no credit stops every request behind
 it. In the cached-address stream T2 waits on an owner's credit in about a fifth of the cycles.
 
-The figures below are from ``make bench`` on commit e3fcbbf, with those of commit 09de60e, before the
-crossbar change, for comparison. The stall counts behind them are in the run record Write throughput.
+The figures below are from ``make bench`` on commit 09de60e, before the crossbar change, and on commit
+e3fcbbf, and from ``signoff run signoff/cdf_top.toml --only lock,design,bench`` with the slice change. The
+stall counts behind them are in the run record Write throughput.
 
 .. list-table::
    :header-rows: 1
@@ -531,18 +530,22 @@ crossbar change, for comparison. The stall counts behind them are in the run rec
      - Goal
      - 09de60e
      - e3fcbbf
+     - slice change
    * - ``write_lines_per_kcycle``
      - 990
      - 482
      - 533
+     - 598
    * - ``incompressible_lines_per_kcycle``
      - 680
      - 480
      - 505
+     - 516
    * - ``incompressible_fresh_lines_per_kcycle``
      - (bound 633)
      - 464
      - 464
+     - 460
 
 Timing budgets
 --------------
@@ -680,5 +683,6 @@ Open items
 These are known weaknesses of the design as it stands. Each is listed in the pending files with its reason.
 
 * Blocks freed by releases are never given back to a slice (review finding 17).
-* Write throughput is 533 lines per 1,000 cycles against 990, and incompressible throughput 505 against
-  680, set by the two-place credit loops of each home (section Write throughput).
+* Write throughput is 598 lines per 1,000 cycles against 990, and incompressible throughput 516 against
+  680, set by the return loop of each home and, for incompressible lines, by the owners (section Write
+  throughput).

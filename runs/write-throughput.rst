@@ -176,6 +176,11 @@ limit, and T2 waits for an owner's credit in 34% of the cycles. Lines of ``make 
 
 The two extra places cost 218 flops in each slice, which is already over its size bar.
 
+On the commit of the change itself, ``signoff run signoff/cdf_top.toml --only lock,design,bench -j 2`` passes
+all twelve runs, with 598, 516 and 460 lines per 1,000 cycles and a hit visibility of 8 cycles, and
+``make unit-top_units`` and ``make unit-slice`` pass. The crossbar's update credits are three bits wide
+there, and the top unit bench's sinks have four places for updates.
+
 ``make bench-fails`` passes on e3fcbbf: the bench ends on its scan check with ``scan_en`` high, on its
 write-order check with the data blocks forgotten and on its write-out check with the marked blocks written
 early, and ``write_order`` passes on the design as it is. ``make unit-top_units`` passes on b37cd8d and e3fcbbf.
@@ -185,6 +190,6 @@ What was not run
 
 * No placed or routed top has been timed with the credit pulse counted on arrival. It runs from the slice's
   ``msg_in_credit`` flop across the spine to the crossbar's credit flags.
-* The slice change has not been synthesized or timed, and its mutant and coverage runs have not been made.
+* The slice change has not been synthesized or timed, and no mutant or coverage run has been made with it.
 * Each figure comes from one run of each workload, so changes of a few percent are not separated from the
   spread that other clock and media timing gives.

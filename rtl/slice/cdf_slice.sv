@@ -610,9 +610,10 @@ module cdf_slice
 
   assign ret_request = {local_valid && (dispatch_state == RETURN), meta_ret_valid, owner_ret_valid};
 
+  // A returned credit is spent in the cycle that its pulse is registered, before the count holds it
   always_comb begin
     ret_grant = '0;
-    if (ret_credits != 2'd0) begin
+    if ((ret_credits != 2'd0) || ret_credit_q) begin
       for (int k = 2; k >= 0; k--) begin
         if (ret_request[next_of_three(ret_turn, 2'(k))]) begin
           ret_grant = 3'b001 << next_of_three(ret_turn, 2'(k));
@@ -662,9 +663,10 @@ module cdf_slice
   logic         msg_send;
   logic [116:0] msg_next;
 
-  assign msg_request[0] = owner_upd_valid && (msg_credits[0] != 2'd0);
-  assign msg_request[1] = meta_rel_valid && (msg_credits[1] != 2'd0);
-  assign msg_request[2] = meta_fwd_valid && (msg_credits[2] != 2'd0);
+  // As for returns, a registered credit pulse can be spent at once
+  assign msg_request[0] = owner_upd_valid && ((msg_credits[0] != 2'd0) || msg_out_credit_q[0]);
+  assign msg_request[1] = meta_rel_valid && ((msg_credits[1] != 2'd0) || msg_out_credit_q[1]);
+  assign msg_request[2] = meta_fwd_valid && ((msg_credits[2] != 2'd0) || msg_out_credit_q[2]);
 
   always_comb begin
     msg_grant = '0;
@@ -736,9 +738,10 @@ module cdf_slice
   assign rel_in_pop = owner_rel_valid && owner_rel_ready;
   assign fwd_in_pop = owner_fwd_valid && owner_fwd_ready;
 
+  // Four update places cover most of the five-cycle credit loop of a busy home
   cdf_fifo #(
     .WIDTH(109),
-    .DEPTH(2),
+    .DEPTH(4),
     .LATE_POP(1)
   ) u_upd_in (
     .clk      (clk),

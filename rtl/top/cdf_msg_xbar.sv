@@ -101,7 +101,7 @@ module cdf_msg_xbar
   // The slices' credit pulses come from flops at their edge and are counted in the cycle that they
   // arrive. The pulse crosses the spine and the send comes late from the arbitration, so the flag is
   // worked out from the old count and each of them gates one term.
-  logic [NUM_SLICES-1:0][CLASSES-1:0][1:0] credits;
+  logic [NUM_SLICES-1:0][CLASSES-1:0][2:0] credits;
   logic [NUM_SLICES-1:0][CLASSES-1:0]      credit_ok;
   logic [NUM_SLICES-1:0][CLASSES-1:0]      sent;
 
@@ -109,11 +109,11 @@ module cdf_msg_xbar
     for (genvar c = 0; c < CLASSES; c++) begin : g_class
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          credits[d][c] <= 2'd2;
+          credits[d][c] <= (c == int'(MSG_UPD)) ? 3'd4 : 3'd2;   // a slice has four update places
           credit_ok[d][c] <= 1'b1;
         end else begin
-          credits[d][c] <= credits[d][c] + 2'(dst_credit[d][c]) - 2'(sent[d][c]);
-          credit_ok[d][c] <= dst_credit[d][c] || (credits[d][c] > 2'd1) || ((credits[d][c] == 2'd1) && !sent[d][c]);
+          credits[d][c] <= credits[d][c] + 3'(dst_credit[d][c]) - 3'(sent[d][c]);
+          credit_ok[d][c] <= dst_credit[d][c] || (credits[d][c] > 3'd1) || ((credits[d][c] == 3'd1) && !sent[d][c]);
         end
       end
     end

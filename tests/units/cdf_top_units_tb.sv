@@ -363,7 +363,8 @@ module cdf_top_units_tb;
     end
   end
 
-  // Sinks: two places per class, freed at random, one credit pulse per freed place
+  // Sinks: four places for updates and two for the other classes, freed at random, one credit pulse per
+  // freed place
   always @(posedge clk) begin
     if (!rst_n) begin
       dst_credit <= '0;
@@ -388,7 +389,7 @@ module cdf_top_units_tb;
           source = message_source(dst_data[d], dst_class[d]);
           received_count++;
           sink_fill[d][kind]++;
-          if (sink_fill[d][kind] > 2) begin
+          if (sink_fill[d][kind] > ((kind == 0) ? 4 : 2)) begin
             fail($sformatf("destination %0d class %0d overrun", d, kind));
           end
           if (kind > 2) begin

@@ -41,8 +41,8 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |
 | Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; registers 270.5 to 327.2 ps behind the clock pin at the slow corner (e1) | runs/slice-e1.rst |
 | Insertion and skew across the hierarchy | 600 ps, 100 ps | 571.2 and 75.5 ps slow, 399.1 and 82.3 ps fast, both modes, before the tree step's repair (t1a, e1 slice views); 638.3 and 116.5 ps slow on the b7 views (b7e) | runs/top-cts-t1.rst, runs/top-cts-b7.rst |
-| Write throughput | >= 990 lines / 1,000 cycles | 533 | bench `test=workload`, `make bench`, runs/write-throughput.rst |
-| Incompressible throughput | >= 680 lines / 1,000 cycles | 505 (fresh addresses 464, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
+| Write throughput | >= 990 lines / 1,000 cycles | 598 (533 without the slice's update queue of four) | bench `test=workload`, `make bench`, runs/write-throughput.rst |
+| Incompressible throughput | >= 680 lines / 1,000 cycles | 516 (fresh addresses 460, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
 | Static IR drop | 3% at 1.25x peak (slice share 0.48% at the workload) | slice 0.61% VDD, 0.82% VSS (e1 sign-off, estimate on the fakeram power); top not run | runs/slice-e1.rst |
 | SLVT share | <= 32% | 9.16% of 122,904 logic cells (e1 slice, routed, with the SLVT tree) | `make check-slvt` |
@@ -139,12 +139,11 @@ been routed to the end (e1), but these checks need the top's final netlist too, 
   split into copies. The worst path is still the response gate's enable from `host_rsp_ready`, because
   the gate is clocked ahead of its registers by its own tree. The tree step's repair took it to
   -108.9 ps and had not finished when the record was written (t1).
-- Write throughput is 533 lines per 1,000 cycles against 990. A run of 32 ascending lines goes to one home,
-  and 32 writes in flight over a mean write latency of 58 cycles allow only about 550. The home takes every
-  update at once, but its update loop (two places over five cycles) and its return loop (two credits over six
-  cycles) carry at most 0.4 and 0.33 messages a cycle. More places are needed in the slice, and a third
-  return credit needs a second line register per slice in the top, which its size bar does not allow
-  (runs/write-throughput.rst).
+- Write throughput is 598 lines per 1,000 cycles against 990. A run of 32 ascending lines goes to one home,
+  and 32 writes in flight over a mean write latency of 49 cycles allow only about 650. The slice's update
+  queue has four places, but the home's return loop (two credits over five cycles) carries at most 0.4
+  returns a cycle, and a third return credit needs a second line register per slice in the top, which its
+  size bar does not allow (runs/write-throughput.rst).
 - At 6 slices the top outline is 1.78:1, not 2:1, because three columns of 3:2 slices leave too thin a spine.
 - The top's mutant draw over all modules misses its bar at 24 of 30. Three of the six survivors cannot change any
   port, and signoff/pending gives the reason for each.

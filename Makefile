@@ -275,7 +275,8 @@ check-scan-shift:
 
 # Chain 1 has a flop with its scan enable tied low, chain 2 ends on a
 # functional output, and chains 0 and 3 (through a clock gate, a buffer and
-# an inverter) are sound
+# an inverter) are sound; chain 0's first flop also drives a functional
+# output through one buffer, nearer than its next scan input behind two
 check-scan-shift-fails:
 	mkdir -p $(CHECK_DIR)
 	if python3 scripts/check_scan_shift.py --netlist tests/cases/scan_shift_bad/cdf_slice.v --top cdf_slice \
@@ -285,6 +286,8 @@ check-scan-shift-fails:
 	  { echo "check_scan_shift missed the flop that does not shift"; exit 1; }
 	grep -q "^FAIL scan_shift: scan_in\[2\] arrives at ret_valid" $(CHECK_DIR)/scan_shift_bad.log || \
 	  { echo "check_scan_shift missed the chain that ends on a functional output"; exit 1; }
+	grep -q "^CHECK chain 0" $(CHECK_DIR)/scan_shift_bad.log || \
+	  { echo "check_scan_shift followed a functional output off a sound chain"; exit 1; }
 	grep -q "^CHECK chain 3" $(CHECK_DIR)/scan_shift_bad.log || { echo "check_scan_shift failed a sound chain"; exit 1; }
 	grep -E '^(FAIL|CHECK)' $(CHECK_DIR)/scan_shift_bad.log
 

@@ -222,8 +222,14 @@ def trace(modules, module, start, cache):
             net = module.find(scan_inputs[0][3].get("QN", ""))
             continue
 
-        # Look through buffers, inverters and lower modules for the next stage
-        found = None
+        # Look through buffers, inverters and lower modules for the next stage.
+        # A flop's QN also feeds functional logic, and repair buffers can put
+        # a functional output port nearer to it than the next scan input, so
+        # every stage within reach is gathered first: a scan input wins, then
+        # a scan output port, then any other output port (a chain that ends
+        # on a functional output, which the shift then fails).
+        scan_steps = {}
+        port_steps = {}
         frontier = [(net, 0, 0)]
         for _ in range(8):
             following = []
@@ -244,15 +250,23 @@ def trace(modules, module, start, cache):
                                 extra_inversions + inner_inversions)
                     else:
                         continue
-                    if step[0] in outputs or any(is_scan_input(load) for load in loads.get(step[0], [])):
-                        found = step
-                        break
-                    following.append(step)
-                if found:
-                    break
-            if found or not following:
+                    if any(is_scan_input(load) for load in loads.get(step[0], [])):
+                        scan_steps.setdefault(step[0], step)
+                    elif step[0] in outputs:
+                        port_steps.setdefault(step[0], step)
+                    else:
+                        following.append(step)
+            if not following:
                 break
             frontier = following
+        found = None
+        if len(scan_steps) > 1:
+            raise ValueError(f"{module.name}: the flop before net {net} reaches {len(scan_steps)} scan inputs")
+        if scan_steps:
+            found = next(iter(scan_steps.values()))
+        elif port_steps:
+            scan_ports = [step for port_net, step in port_steps.items() if outputs[port_net].startswith("scan_out")]
+            found = scan_ports[0] if scan_ports else next(iter(port_steps.values()))
         if not found:
             raise ValueError(f"{module.name}: the chain from {start} stops at net {net} after {length} flops")
         net, extra_length, extra_inversions = found

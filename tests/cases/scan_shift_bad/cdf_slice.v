@@ -1,4 +1,4 @@
-module cdf_slice (clk, rst_n, scan_en, test_mode, in_valid, scan_in, scan_out, ret_valid);
+module cdf_slice (clk, rst_n, scan_en, test_mode, in_valid, scan_in, scan_out, ret_valid, in_credit);
   input clk;
   input rst_n;
   input scan_en;
@@ -7,14 +7,19 @@ module cdf_slice (clk, rst_n, scan_en, test_mode, in_valid, scan_in, scan_out, r
   input [3:0] scan_in;
   output [3:0] scan_out;
   output ret_valid;
+  output in_credit;
   wire gated_clk;
   wire low;
   wire q00, q01, q10, q11, q12, q20, q21, q30, q31;
   wire in3, mid3, out1;
+  wire si01a, si01b;
   TIELOx1_ASAP7_75t_L u_low (.L(low));
   ICGx1_ASAP7_75t_R u_gate (.CLK(clk), .ENA(low), .SE(scan_en), .GCLK(gated_clk));
   SDFHx1_ASAP7_75t_L u_f00 (.CLK(gated_clk), .D(in_valid), .SE(scan_en), .SI(scan_in[0]), .QN(q00));
-  SDFHx1_ASAP7_75t_L u_f01 (.CLK(gated_clk), .D(q00), .SE(scan_en), .SI(q00), .QN(q01));
+  BUFx2_ASAP7_75t_L u_fn0 (.A(q00), .Y(in_credit));
+  BUFx2_ASAP7_75t_L u_si01a (.A(q00), .Y(si01a));
+  BUFx2_ASAP7_75t_L u_si01b (.A(si01a), .Y(si01b));
+  SDFHx1_ASAP7_75t_L u_f01 (.CLK(gated_clk), .D(q00), .SE(scan_en), .SI(si01b), .QN(q01));
   SDFHx1_ASAP7_75t_L u_f02 (.CLK(gated_clk), .D(q01), .SE(scan_en), .SI(q01), .QN(scan_out[0]));
   SDFHx1_ASAP7_75t_L u_f10 (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(scan_in[1]), .QN(q10));
   SDFHx1_ASAP7_75t_L u_f11 (.CLK(clk), .D(rst_n), .SE(low), .SI(q10), .QN(q11));

@@ -100,8 +100,9 @@ insertion and skew at each level and across the hierarchy (each slice counted wi
 view), flat timing across the hierarchy, the IR drop at each slice instance from sign-off's IR maps, and the
 memory BIST and TAP run on netlists. Each is seen to fail on a bad case under `tests/cases/`
 (`make project-checks-fails`). The SDC does not limit the slew on clock paths, so no clock-slew script is
-needed. On final netlists the scan shift, flat timing, IR and BIST checks have not run yet. The slice has
-been routed to the end (e1), but these checks need the top's final netlist too, or were not run on the slice's.
+needed. The scan shift passes on the routed e1 slice (4 chains of 6,043 flops, 64 bits out of each,
+`make check-scan-shift FLOW_VARIANT=e1`). On final netlists the flat timing, IR and BIST checks have not run
+yet: they need the top's final netlist too, or were not run on the slice's.
 
 ## Open items
 
@@ -120,11 +121,6 @@ been routed to the end (e1), but these checks need the top's final netlist too, 
   gives -48.25 ps, worse than e1's -23.5 ps, again on the packer's class nets, whose wires grew when routed again
   (runs/slice-e1.rst). The first attempt stopped on a pin of an untouched register (DRT-1231). A route of
   every net from the guides (`FLOW_ECO_FULL_ROUTE=1`) has not been run.
-- The project's scan shift check fails on the routed e1 slice: the trace from each `scan_in` ends at a
-  functional output (`in_credit`, `bist_fail[1]`, `mreq_data`) after 613 to 5,043 flops, not at its
-  `scan_out`. The check passes on e1's placed database and fails on its tree database, so the post-tree
-  hook (chain reorder, scan port buffers, repairs or renames) breaks the chains; the cause within it has not
-  been found.
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
   fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on e1's final
   netlist.

@@ -439,7 +439,6 @@ module cdf_owner (
     if (pack_source == SOURCE_PACK_STAGE) begin
       pack_class = stage_class;
       pack_size = stage_size;
-      pack_bytes = stage_bytes;
       pack_rid = stage_rid;
       pack_addr = stage_addr;
       pack_home = stage_home;
@@ -448,12 +447,23 @@ module cdf_owner (
     end else begin
       pack_class = confirm_class[pack_source[1]];
       pack_size = confirm_size[pack_source[1]];
-      pack_bytes = confirm_bytes[pack_source[1]];
       pack_rid = confirm_rid[pack_source[1]];
       pack_addr = confirm_addr[pack_source[1]];
       pack_home = confirm_home[pack_source[1]];
       pack_set = confirm_set[pack_source[1]];
       pack_way = confirm_way[pack_source[1]];
+    end
+  end
+
+  // The packer reads a line's bytes only while it places the line (its PLACE_FIRST and PLACE_SECOND
+  // states), which it enters from its first look at the line, so the source is held by then. The
+  // bytes are therefore selected by the held source alone, and the 512 bits of that select no longer
+  // hang behind the confirm stage's request logic.
+  always_comb begin
+    if (pack_source_held == SOURCE_PACK_STAGE) begin
+      pack_bytes = stage_bytes;
+    end else begin
+      pack_bytes = confirm_bytes[pack_source_held[1]];
     end
   end
 

@@ -228,13 +228,49 @@ module cdf_packer (
     close_last = 3'((close_fill - 9'd1) >> 5);
   end
 
+  // CLASS COPIES
+  // The class register selects one of eight tails of 256 bits for the fetch windows, the buffer's write
+  // data and the tail flops, so each of its bits would fan out to over a thousand gates across the
+  // owner. Each group of 16 tail bits takes its select from a copy of its own, which placement puts
+  // beside the group. The copies load what the class register loads, in the same cycles. The kit cells
+  // are instantiated because synthesis would merge the copies into the class register.
+  localparam int CLASS_COPIES = 16;
+  localparam int COPY_BITS = 256 / CLASS_COPIES;
+
+  logic [2:0] class_next;
+  logic [CLASS_COPIES-1:0][2:0] class_copy_n;
+
+  always_comb begin
+    if (state != IDLE) begin
+      class_next = current_class;
+    end else if (fetch_valid) begin
+      class_next = fetch_class;
+    end else if (|close_open) begin
+      class_next = flush_class;
+    end else begin
+      class_next = line_class;
+    end
+  end
+
+  for (genvar k = 0; k < CLASS_COPIES; k++) begin : g_class_copy
+    for (genvar b = 0; b < 3; b++) begin : g_bit
+      DFFHQNx1_ASAP7_75t_L u_copy (
+        .CLK(clk),
+        .D  (class_next[b]),
+        .QN (class_copy_n[k][b])
+      );
+    end
+  end
+
   // MERGE
   logic [255:0] current_tail;
   logic [767:0] shifted;
   logic [767:0] combined;
 
   always_comb begin
-    current_tail = tail[current_class];
+    for (int k = 0; k < CLASS_COPIES; k++) begin
+      current_tail[k*COPY_BITS +: COPY_BITS] = tail[~class_copy_n[k]][k*COPY_BITS +: COPY_BITS];
+    end
     shifted = {256'd0, line_bytes} << {current_shift, 4'd0};
     combined = shifted | {512'd0, current_tail & {256{!current_fresh}}};
   end

@@ -141,6 +141,22 @@ flow-slice-eco-route:
 	done
 	test -f $(call flow_results,slice)/6_1_fill.odb || { echo "the ECO route wrote no database"; exit 1; }
 
+# NET NAMES ON A ROUTED VARIANT
+# The project's net naming rules applied to a routed variant's filled
+# database, as a variant of its own whose report and GDS steps then run as
+# usual. Names change and nothing is placed or routed again:
+# make -f flow/flow.mk flow-slice-rename FLOW_ECO_FROM=f1 FLOW_VARIANT=f1n
+.PHONY: flow-slice-rename
+flow-slice-rename:
+	test -n "$(FLOW_ECO_FROM)" || { echo "name the routed variant with FLOW_ECO_FROM"; exit 1; }
+	test "$(FLOW_ECO_FROM)" != "$(FLOW_VARIANT)" || { echo "the new names need a variant of their own"; exit 1; }
+	mkdir -p $(call flow_results,slice)
+	for file in $(FLOW_ECO_KEEP) 6_1_fill.odb 6_1_fill.sdc; do \
+	  cp $(FLOW_ROOT)/build/flow/slice/results/asap7/cdf_slice/$(FLOW_ECO_FROM)/$$file $(call flow_results,slice)/ || exit 1; \
+	done
+	$(call orfs,slice,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/rename_nets.tcl RUN_LOG_NAME_STEM=6_0_rename)
+	$(call orfs,slice,do-6_final.sdc do-6_report do-gds)
+
 # GLOBAL PLACEMENT CHECK
 FLOW_PLACED_SLICE = $(call flow_results,slice)/3_3_place_gp.odb
 FLOW_CHECK_DIR := $(FLOW_ROOT)/build/flow/check

@@ -24,3 +24,18 @@ foreach object [concat [$block getInsts] [$block getNets]] {
   }
 }
 puts "Names with an inner bus index renamed: $renamed"
+
+# A net left with a port's name after the port moved to a buffer's output
+# (scan_out[2] behind its port buffer) is read back as that port's bit once
+# the netlist's buses are split, which makes a loop through the port
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    regsub -all {[][]} $name {_} stem
+    $net rename "${stem}net"
+    incr renamed
+  }
+}
+puts "Nets renamed apart from ports: $renamed"

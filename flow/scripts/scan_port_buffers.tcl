@@ -39,10 +39,14 @@ foreach bterm [$block getBTerms] {
       $iterm connect $port_net
     }
   } else {
+    # The chain's net gives up the port's name with the port
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
     $bterm disconnect
     $bterm connect $port_net
+    if {[$net getName] eq $name} {
+      $net rename "${stem}chain"
+    }
   }
   set box [$bterm getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

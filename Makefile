@@ -228,11 +228,13 @@ check_spef = $(call flow_results,$(1))/$(CHECK_STAGE).spef
 .PHONY: project-checks check-slvt check-four-state check-scan-shift check-clock-tree
 .PHONY: check-flat-timing check-ir-instances check-bist-tap
 .PHONY: project-checks-fails check-slvt-fails check-four-state-fails check-scan-shift-fails check-clock-tree-fails
-.PHONY: check-flat-timing-fails check-ir-instances-fails check-bist-tap-fails
+.PHONY: check-flat-timing-fails check-ir-instances-fails check-bist-tap-fails check-bist-tap-regfile-fails
+.PHONY: check-bist-tap-held-fails
 project-checks: check-slvt check-four-state check-scan-shift check-clock-tree \
   check-flat-timing check-ir-instances check-bist-tap
 project-checks-fails: check-slvt-fails check-four-state-fails check-scan-shift-fails check-clock-tree-fails \
-  check-flat-timing-fails check-ir-instances-fails check-bist-tap-fails
+  check-flat-timing-fails check-ir-instances-fails check-bist-tap-fails check-bist-tap-regfile-fails \
+  check-bist-tap-held-fails
 
 # The share of each level bounds the share of the whole design
 check-slvt:
@@ -430,3 +432,45 @@ check-bist-tap-fails:
 	if grep -q '^FAIL bist_tap: .*\(open-block buffer\|register file\)' $(CHECK_DIR)/bist_tap_bad.log; then \
 	  echo "check_bist_tap failed a sound macro"; exit 1; fi
 	grep '^FAIL' $(CHECK_DIR)/bist_tap_bad.log
+
+# Every register file holds a stuck bit and the SRAMs are sound, so all 16
+# register-file fail bits must be set
+BIST_REGFILE_BAD := tests/cases/bist_tap_bad/regfile
+BIST_REGFILE_MODELS := $(BIST_REGFILE_BAD)/fakeregfile_64x64.sv models/fakeram_256x64.sv \
+  models/fakeram7_64x256.sv models/cells/ICGx1_ASAP7_75t_R.sv models/cells/DFFASRHQNx1_ASAP7_75t_L.sv \
+  models/cells/DFFHQNx1_ASAP7_75t_L.sv models/cells/OA22x2_ASAP7_75t_L.sv
+check-bist-tap-regfile-fails:
+	mkdir -p $(CHECK_DIR)
+	if python3 scripts/check_bist_tap.py --out $(CHECK_DIR)/bist_tap_regfile_bad --models $(BIST_REGFILE_MODELS) \
+	   > $(CHECK_DIR)/bist_tap_regfile_bad.log 2>&1; then \
+	  echo "check_bist_tap passed a stuck bit in every register file"; exit 1; fi
+	for file in $$(seq 0 15); do \
+	  grep -q "^FAIL bist_tap: register file $$file reports 1$$" $(CHECK_DIR)/bist_tap_regfile_bad.log || \
+	    { echo "check_bist_tap missed the stuck bit in register file $$file"; exit 1; }; \
+	done
+	if grep -q '^FAIL bist_tap: slice' $(CHECK_DIR)/bist_tap_regfile_bad.log; then \
+	  echo "check_bist_tap failed a sound SRAM"; exit 1; fi
+	grep -c '^FAIL bist_tap: register file' $(CHECK_DIR)/bist_tap_regfile_bad.log
+
+# The same faults on a copy of the RTL in which the fail bit of register file 0
+# (column 0 of port 0's outbound FIFO) never reaches BIST_STATUS: the check must
+# miss that one fault and still report the other fifteen
+BIST_HELD := $(CHECK_DIR)/bist_tap_held
+check-bist-tap-held-fails:
+	rm -rf $(BIST_HELD)
+	mkdir -p $(BIST_HELD)/tests/cases
+	cp -r rtl $(BIST_HELD)/rtl
+	cp -r tests/cases/bist_tap $(BIST_HELD)/tests/cases/
+	sed -f $(BIST_REGFILE_BAD)/fail_bit_low.sed rtl/top/cdf_media.sv > $(BIST_HELD)/rtl/top/cdf_media.sv
+	if cmp -s rtl/top/cdf_media.sv $(BIST_HELD)/rtl/top/cdf_media.sv; then \
+	  echo "fail_bit_low.sed changed nothing in cdf_media.sv"; exit 1; fi
+	python3 scripts/check_bist_tap.py --root $(BIST_HELD) --out $(BIST_HELD)/run --models $(BIST_REGFILE_MODELS) \
+	  > $(BIST_HELD)/run.log 2>&1 || true
+	grep -q '^TAP register files fail ' $(BIST_HELD)/run.log || { echo "the BIST run gave no register-file status"; exit 1; }
+	if grep -q '^FAIL bist_tap: register file 0 reports' $(BIST_HELD)/run.log; then \
+	  echo "check_bist_tap reported register file 0 with its fail bit held low"; exit 1; fi
+	for file in $$(seq 1 15); do \
+	  grep -q "^FAIL bist_tap: register file $$file reports 1$$" $(BIST_HELD)/run.log || \
+	    { echo "check_bist_tap missed the stuck bit in register file $$file"; exit 1; }; \
+	done
+	grep '^TAP register files fail ' $(BIST_HELD)/run.log

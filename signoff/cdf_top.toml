@@ -64,3 +64,9 @@ load_ff = 10
 # The register-file models carry no power, so each adds the specification's estimate
 [power]
 macro_mw.fakeregfile_64x64 = 1.0
+
+# FAULTS
+# The bench's own macro models never fail, so a stuck bit in every register file must fail its BIST run
+[[fault]]
+patch = "tests/cases/regfile_fault/stuck_bit.patch"
+fails = "bench:run/test=bist"

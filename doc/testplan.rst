@@ -371,7 +371,10 @@ Not covered
   epoch order that write waits for the data blocks on the slow port 1, and it was not accepted within the
   4,000 cycles, so the reset comes before it and only the earlier flush is tested for durability. The run
   does not aim a reset between the beats of one block either.
-* The macro models hold no faults, so the BIST fail bits are only ever seen at zero.
+* The bench's macro models hold no faults, and the bench may not reach inside the design to plant one, so the
+  mutant runs see the BIST fail bits only at zero. Sign-off's faults check patches a stuck bit into the bench's
+  register-file model, which the ``bist`` run must report, and the BIST and TAP check sets the fail bits with
+  faulty models of its own (``make check-bist-tap-fails`` and ``check-bist-tap-regfile-fails``).
 * The runs simulate the design's default ``NUM_SLICES`` only. Other counts need a build of the design with
   another default. The scan chains are covered by the scan shift simulation, not by this bench.
 * The chains are stitched in the layout, so the random scan inputs reach scan flops only in the gate-level

@@ -519,3 +519,141 @@ Not checked
 * The top's survivors were not proved equivalent, because the command does not try that on a design this size.
 * The chains exist only in the layout, so the random scan inputs reach scan flops only in gate-level runs on
   the final netlist, which have not been run.
+
+Register-file faults and the top's survivors
+--------------------------------------------
+
+Commit 58e1c32 gave the packer's class register sixteen copies, which moved two numbers of the top's draw
+(the byte-extract register and the BIST compare, 20 and 21 at e3fcbbf, are now 21 and 22). On that commit
+``make bench-top`` caught 24 of 30 over all modules, with the same six survivors::
+
+   OPEN  mutants      1 of 2 items passed, 1278 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no run catches it
+   * - 2
+     - Bit 4 of the reset value of slice 3's packer marks inverted
+     - Described below. No port can change.
+   * - 3
+     - Slice 5's registered ``bist_start`` kept through the core reset
+     - The top's start register, on the same reset one stage earlier, already holds zero. No port can change.
+   * - 4
+     - Push-behind condition of slice 0's forward input queue inverted
+     - One place behind the head, so the write pointer stays at zero. No port can change.
+   * - 21
+     - Byte-extract register of slice 0's fetch path loaded without a valid input
+     - Loads differently only before a cycle with its valid low, and both readers take the bytes with that
+       valid. No port can change.
+   * - 22
+     - BIST compare of column 0 of port 0's outbound FIFO held at pass
+     - Only a faulty register file sets it, and the bench may not plant one.
+   * - 27
+     - Read forwards of source slice 1 lose their turn in the crossbar's class round robin
+     - Only delays read forwards behind the updates and releases of that slice.
+
+Mutant 2 sets slice 3's class 4 mark from reset. The mark can add a write-out only while a FLUSH or DROP
+waits, and only until the slice first sees an epoch start, which sets every mark from the open blocks. A block
+is opened by a write, whose update makes its home raise ``epoch_want`` before the write completes, and the top
+holds a FLUSH or ``HOME_MAP`` write until every earlier request has completed. The FLUSH or DROP therefore
+reaches the slice after the epoch start. To see the margin we bound a probe into a scratch build of the bench
+(not committed) and sent a FLUSH or a ``HOME_MAP`` write right behind the first writes after reset, class 4
+lines owned by slice 3, in four cases: one write and then a FLUSH, one or two writes and then a ``HOME_MAP``
+write, and one write and a ``HOME_MAP`` write at a media latency of 60 cycles instead of 4. In every case
+slice 3 saw the epoch start 4 cycles before it dispatched the FLUSH or DROP and 7 cycles before it began to
+wait::
+
+   P2 386 top E 1
+   P2 390 slice3 epoch_change
+   P2 394 slice3 dispatch 1 open 00010000 old 00010000 late 00000000
+
+A second scratch build, with the class 4 mark set from reset in every slice, gave the same events and the same
+three media writes in all four cases.
+
+Mutant 22 needs a fault in a register file. Sign-off's design check fails a bench that reaches inside the
+design (item ``bench/inside``), the macro models are sound, and the bench already has the twelve runs that
+sign-off allows, so no run of the bench can set the bit. The specification is not missing a sentence here.
+Mutant 27 would need one: the specification gives no order between the classes that a source offers and no
+latency for a read forward, and even with an order stated the ports would show it only as read latency.
+
+BIST and TAP check with faulty register files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's BIST and TAP check had a bad case only for the fingerprint and metadata SRAMs, with the register
+files sound. Two targets now give the register files faults of their own. ``make check-bist-tap-regfile-fails``
+runs the check with bit 37 of word 21 stuck at zero in every register file and sound SRAMs, and requires all
+16 register-file fail bits and no SRAM bit::
+
+   TAP register files fail 1111111111111111
+   TAP any fail 1
+   FAIL bist_tap: 16 faults in the BIST and TAP run on the RTL
+
+``make check-bist-tap-held-fails`` runs the same models on a copy of the RTL in which
+``tests/cases/bist_tap_bad/regfile/fail_bit_low.sed`` holds register file 0's bit low where ``cdf_media``
+joins the fail bits into ``BIST_STATUS``. This has the effect of mutant 22, made one step later. The check
+then misses that fault alone::
+
+   TAP register files fail 1111111111111110
+
+Without faults (``make check-bist-tap BIST_NETLISTS=``) the check passes all 58 macros. Each run takes about
+3 minutes. Both targets are part of ``make project-checks-fails``.
+
+The top's sign-off configuration also gains a ``[[fault]]`` for its faults check, which patches a stuck bit
+into the bench's own register-file model (``tests/cases/regfile_fault/stuck_bit.patch``) and requires the
+``bist`` run to fail. We ran ``signoff run signoff/cdf_top.toml --only faults -j 2``::
+
+   PASS  faults       1 of 1 items passed, 227 s
+   caught by bench:run/test=bist: BENCH FAIL, after: ERROR at cycle 6788 (6177000): BIST reports failures:
+   status 00000000000000000ffff00000000003
+
+All 16 register-file bits are set. The patched model also fails nine of the other eleven runs on their data
+checks.
+
+Sign-off's mutant runs use only the bench, so these checks do not move the draw. We ran ``make bench-top
+SIGNOFF_CORES=1`` on commit 801b336, one thread because the mutant proofs take about 3.9 GB each::
+
+   PASS  bench        17 of 17 items passed, 1339 s
+   PASS  coverage     3 of 3 items passed, 1331 s
+   OPEN  mutants      1 of 2 items passed, 4477 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+The survivors are the same six. The bench figures did not change (``write_lines_per_kcycle`` 598,
+``incompressible_lines_per_kcycle`` 516 and 460 at fresh addresses, ``dedup_visible_cycles`` 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (58e1c32)
+     - After (801b336)
+   * - top mutants, all
+     - 24 of 30
+     - 24 of 30
+   * - top mutants, control
+     - 14 of 20
+     - 14 of 20
+   * - top lines and branches
+     - 99.31% and 98.56%
+     - 99.31% and 98.56%
+   * - bench time (``rtl_simulation_s``)
+     - 49.9 s
+     - 46.9 s
+   * - register-file fail bits set by the BIST and TAP check
+     - none
+     - all 16, and 15 with bit 0 held low
+
+Not checked
+~~~~~~~~~~~
+
+* The register-file bad cases ran on the RTL only, not on a netlist. The faults check ran alone
+  (``--only faults``), not within a whole sign-off run.
+* Mutant 2's argument rests on the RTL and on four probed cases in scratch builds. Mutants 3, 4 and 21 rest
+  on the RTL alone. The command did not prove any of them equivalent.
+* The media side of the register-file BIST takes the core's step count after a media reset. From the RTL, a
+  media reset during the media side's inverted write step would let the core read the inbound FIFOs for an
+  inverted pattern that was only partly written, so the status would show inbound fails. This was not
+  simulated, and the specification does not say what a media reset does to a running BIST.

@@ -47,11 +47,12 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Static IR drop | 3% at 1.25x peak (slice share 0.48% at the workload) | slice 0.61% VDD, 0.82% VSS (e1 sign-off, estimate on the fakeram power); top not run | runs/slice-e1.rst |
 | SLVT share | <= 32% | 9.16% of 122,904 logic cells (e1 slice, routed, with the SLVT tree) | `make check-slvt` |
 | Coverage | 90% of lines and of branches | slice 99.2% and 98.4%, top 99.3% and 98.6% (pass) | `make bench` (CI), runs/write-throughput.rst |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 24 of 30 (open, three of the six survivors cannot change a port) and 14 of 20 (pass) | `make bench`, runs/write-throughput.rst |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 24 of 30 (open, four of the six survivors cannot change a port and one needs a faulty register file) and 14 of 20 (pass) | `make bench`, runs/write-throughput.rst, runs/bench-coverage.rst |
 
 Figures that rest on the fakeram and fakeregfile models, and every top figure (which rests on slice views
-written before the slice is routed), are estimates. The bench and mutant figures are from `make bench` on commit
-e3fcbbf (runs/write-throughput.rst).
+written before the slice is routed), are estimates. The slice's bench and mutant figures are from `make bench` on commit
+e3fcbbf (runs/write-throughput.rst), and the top's mutant figures from `make bench-top` on commit 801b336
+(runs/bench-coverage.rst).
 
 ## Layout
 
@@ -141,8 +142,12 @@ yet: they need the top's final netlist too, or were not run on the slice's.
   returns a cycle, and a third return credit needs a second line register per slice in the top, which its
   size bar does not allow (runs/write-throughput.rst).
 - At 6 slices the top outline is 1.78:1, not 2:1, because three columns of 3:2 slices leave too thin a spine.
-- The top's mutant draw over all modules misses its bar at 24 of 30. Three of the six survivors cannot change any
-  port, and signoff/pending gives the reason for each.
+- The top's mutant draw over all modules misses its bar at 24 of 30. Four of the six survivors cannot change any
+  port. A fifth is the BIST fail bit of one register file, which only a faulty macro sets, and the bench may not
+  reach inside the design to plant one. The BIST and TAP check sets that bit with a faulty model of its own
+  (`make check-bist-tap-regfile-fails`), and sign-off's faults check patches a stuck bit into the bench's
+  register-file model, which the bench's `bist` run reports. Neither counts in the mutant runs, which use the
+  sound models. signoff/pending gives the reason for each survivor.
 - The twelve bench runs (233,769 cycles) take 41.9 s at the slice level and 44.7 s at the top level against
   the 40 s that sign-off allows, at a load average of 13 to 20 on 15 cores. The write-back order adds its
   cycles where homes wait for an epoch to reuse a slot, and no run could be shortened without dropping a

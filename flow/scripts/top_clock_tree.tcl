@@ -207,6 +207,125 @@ dict for {key sinks} $groups {
     [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
 
+# TEST CLOCK
+# The TAP stands near the middle of the die, about 480 um from the tck pin
+# on the west edge. Unbuffered, the port's driver took 482 ps over that
+# wire, and the 900 ps bound on trst_n counts it through the input delay.
+# Repeaters carry tck from its pin to the middle of its sinks, as the trunk
+# does for clk, and the tree is built from the last one.
+set tck_net [[$block findBTerm tck] getNet]
+set tck_sinks {}
+set sum_x 0.0
+foreach iterm [$tck_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tck_sinks $iterm
+    set sum_x [expr {$sum_x + [lindex [iterm_xy $iterm] 0]}]
+  }
+}
+set tck_box [[lindex [[$block findBTerm tck] getBPins] 0] getBBox]
+set tck_y [ord::dbu_to_microns [expr {([$tck_box yMin] + [$tck_box yMax]) / 2}]]
+set tck_first [clock_net tck_trunk0]
+clock_buffer tck_trunk0_buffer $trunk_master $port_x $tck_y $tck_net $tck_first
+lappend trunk_nets $tck_first
+set tck_root $tck_first
+set tck_repeaters 1
+foreach buffer [repeater_line tck_trunk $trunk_master $port_x [expr {$sum_x / [llength $tck_sinks]}] \
+    $tck_y $tck_first $step] {
+  set tck_root [[$buffer findITerm Y] getNet]
+  lappend trunk_nets $tck_root
+  incr tck_repeaters
+}
+foreach iterm $tck_sinks {
+  $iterm disconnect
+  $iterm connect $tck_root
+}
+puts "Test clock: [llength $tck_sinks] sinks behind $tck_repeaters repeaters from the pin"
+
+# TREES OF THE GATES KEPT WHOLE
+# The tree builder put the response gate's 525 registers, a strip 242 um
+# long, five buffer levels below the gate, so the gate was clocked 254 ps
+# ahead of them and its enable check lost that much. Each kept gate gets a
+# shallow tree from this hook instead: a leaf buffer beside every group of
+# at most HAZEBROUCK_GATE_SINKS registers, and one root buffer at the gate.
+# A root with more than HAZEBROUCK_GATE_BRANCH_LEAVES leaves drives a branch
+# buffer in the middle of each group of leaves instead, because on the
+# response strip the root's own wire spread the leaves over 68 ps.
+set root_master [$db findMaster $::env(HAZEBROUCK_GATE_ROOT_BUFFER)]
+set leaf_master [$db findMaster $::env(HAZEBROUCK_GATE_LEAF_BUFFER)]
+proc middle_of {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+set kept 0
+foreach gate $::tree_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] eq $gate || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+
+  # Leaves
+  set leaves {}
+  foreach group [split_sinks $sinks $gate_limit $span_limit] {
+    set name clk_kept${kept}_leaf[llength $leaves]
+    set leaf_net [clock_net $name]
+    lassign [middle_of $group] x y
+    set buffer [clock_buffer ${name}_buffer $leaf_master [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y] $gated_net $leaf_net]
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    lappend leaves [list [$buffer findITerm A] $x $y]
+  }
+
+  # Branches
+  set branch_limit $::env(HAZEBROUCK_GATE_BRANCH_LEAVES)
+  set branches {}
+  if {[llength $leaves] > $branch_limit} {
+    foreach group [split_sinks $leaves $branch_limit 0] {
+      set name clk_kept${kept}_branch[llength $branches]
+      set branch_net [clock_net $name]
+      lassign [middle_of $group] x y
+      set buffer [clock_buffer ${name}_buffer $root_master [ord::dbu_to_microns $x] \
+        [ord::dbu_to_microns $y] $gated_net $branch_net]
+      foreach leaf $group {
+        set iterm [lindex $leaf 0]
+        $iterm disconnect
+        $iterm connect $branch_net
+      }
+      lappend branches [list [$buffer findITerm A] $x $y]
+      lappend trunk_nets $branch_net
+    }
+  } else {
+    set branches $leaves
+  }
+
+  # Root
+  set root_net [clock_net clk_kept$kept]
+  lassign [middle_of $branches] x y
+  clock_buffer clk_kept${kept}_buffer $root_master [ord::dbu_to_microns $x] \
+    [ord::dbu_to_microns $y] $gated_net $root_net
+  foreach branch $branches {
+    set iterm [lindex $branch 0]
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  lappend trunk_nets $root_net
+  puts [format "Gate %s: %d registers on %d leaves, %d branches, root at (%.1f, %.1f)" \
+    [$gate getName] [llength $sinks] [llength $leaves] \
+    [expr {[llength $leaves] > $branch_limit ? [llength $branches] : 0}] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr kept
+}
+
 # ROUTING RULE
 # The trunk, branches and slice legs get twice the width and spacing
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
@@ -229,17 +348,12 @@ foreach inst [$block getInsts] {
 }
 
 # TREE BELOW THE TAPS
-# Only the listed nets get a tree: the taps, the gates kept whole, and the
-# media and test clocks from their ports.
+# Only the listed nets get a tree: the taps, the media clock from its port
+# and the test clock from its last repeater.
 set tree_nets {}
 foreach tap $taps {
   lappend tree_nets [[[$tap findITerm Y] getNet] getName]
 }
-foreach gate $::tree_gates {
-  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
-}
-foreach port {media_clk tck} {
-  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
-}
+lappend tree_nets [[[$block findBTerm media_clk] getNet] getName] [$tck_root getName]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) \
   -clk_nets [join $tree_nets " "]]

@@ -377,6 +377,33 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0.2298 (placer, t1)
      - \-
      - 284,931
+   * - :doc:`top-route-s1`
+     - top, s1 (e1 slice views, RTL of 58e1c32)
+     - detailed placement
+     - -43.5
+     - -44
+     - -27.4
+     - 0.2290 (placer)
+     - \-
+     - 284,425
+   * - :doc:`top-route-s1`
+     - top, s1 (kept gates with trees of their own)
+     - clock tree with repair
+     - -157.4
+     - -257
+     - -31.4
+     - \-
+     - \-
+     - 284,831
+   * - :doc:`top-route-s1`
+     - top, s1 and s1h (s1's tree)
+     - global route, stopped with overflow
+     - \-
+     - \-
+     - \-
+     - 20,663 in 11,383 GCells (s1h)
+     - \-
+     - \-
    * - :doc:`slice-b7`
      - slice (RTL before rt4)
      - detailed placement

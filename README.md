@@ -15,9 +15,10 @@ order (e1, the RTL of commit 09de60e), with an SLVT clock tree and a timing repa
 327 ps behind its clock pin. Its sign-off run (runs/slice-e1.rst) passes every check but four: size (101,920
 cells against 78,000), setup (-23.5 ps on 340 endpoints, hold passes), data slew (5 pins, worst 323.8 ps)
 and static IR drop (0.61% and 0.82% against 0.48%). The gate-level runs on the final netlist, power, clock
-slew and parasitics now pass. On the e1 slice views the top meets insertion and skew across the hierarchy
-after its tree (571.2 and 75.5 ps, t1a) and misses setup there by 196.1 ps before repair, on its response
-gate's enable (runs/top-cts-t1.rst), and has not been routed. The top's mutant draw over all
+slew and parasitics now pass. On the e1 slice views the top (s1) places at -43.5 ps on one output, meets
+insertion and skew across the hierarchy after its tree (540.7 and 92.2 ps) and misses setup there by
+157.4 ps after repair, on its response gate's enable. It has not been routed, because global route leaves
+about 21,000 of overflow in the spine (runs/top-route-s1.rst). The top's mutant draw over all
 modules is under its bar, and the throughput goals are missed. The open items are listed below and in
 `signoff/pending`.
 
@@ -32,7 +33,7 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Slice after global route | no overflow | 0 overflow, WNS -39.0 ps before its repair and -1.0 ps after it (e1; d1 -63.7 ps without it) | runs/slice-e1.rst |
 | Slice detailed route | no violations | 0 after iteration 6, from 35,048 after iteration 0 (e1, 61 min at 12 threads) | runs/slice-e1.rst |
 | Slice sign-off (routed) | every check | 19 pass; size, setup (-23.5 ps on 340 endpoints), data slew (5 pins), static IR drop (0.61% VDD, 0.82% VSS against 0.48%) miss (e1) | runs/slice-e1.rst |
-| Top setup after placement | no worse than -45 ps | WNS -176.9 ps on one select copy input behind a wire without a repeater, every other group met (t1, e1 slice views); -5.1 ps on the b7 views (b7e) | runs/top-cts-t1.rst, runs/top-place-b7c.rst |
+| Top setup after placement | no worse than -45 ps | WNS -43.5 ps on `host_req_ready`, every other endpoint met (s1, e1 slice views); -176.9 ps on one select copy input (t1) | runs/top-route-s1.rst, runs/top-cts-t1.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
 | Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,828 synthesized, 24,172 flops (f19, with the write-back order); 101,520 placed without buffers and ties (d1 sign-off, RTL before it) | runs/write-back-order.rst, runs/slice-d1.rst |
 | Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,542 synthesized at 6 slices | runs/write-throughput.rst |
@@ -40,7 +41,7 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |
 | Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |
 | Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; registers 270.5 to 327.2 ps behind the clock pin at the slow corner (e1) | runs/slice-e1.rst |
-| Insertion and skew across the hierarchy | 600 ps, 100 ps | 571.2 and 75.5 ps slow, 399.1 and 82.3 ps fast, both modes, before the tree step's repair (t1a, e1 slice views); 638.3 and 116.5 ps slow on the b7 views (b7e) | runs/top-cts-t1.rst, runs/top-cts-b7.rst |
+| Insertion and skew across the hierarchy | 600 ps, 100 ps | 540.7 and 92.2 ps slow, 386.2 and 96.4 ps fast, both modes, after the tree step's repair (s1, e1 slice views, placement wires); 571.2 and 75.5 ps slow before repair (t1a) | runs/top-route-s1.rst, runs/top-cts-t1.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 598 (533 without the slice's update queue of four) | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 516 (fresh addresses 460, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
@@ -125,17 +126,18 @@ yet: they need the top's final netlist too, or were not run on the slice's.
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
   fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on e1's final
   netlist.
-- On the e1 slice views the top's tree meets the insertion cap and the skew limit across the hierarchy
-  (571.2 and 75.5 ps at the slow corner, t1a), where the b7 slice's own tree had put it at 638.3 and
-  116.5 ps. This is before the tree step's repair and at placement wire estimates. No global route of
-  the top has been run with this tree (runs/top-cts-t1.rst).
-- The top places on the e1 views at -176.9 ps on one endpoint, the east select copy's data input behind
-  a wire that the placement repair left without a repeater (t1). After its tree it misses by 196.1 ps
-  without repair (t1a, TNS -15.9 ns, against -415.4 ps and -79.3 ns for b7e's tree on the same views).
-  The large gates whose enables come late are now kept whole with a tree of their own instead of being
-  split into copies. The worst path is still the response gate's enable from `host_rsp_ready`, because
-  the gate is clocked ahead of its registers by its own tree. The tree step's repair took it to
-  -108.9 ps and had not finished when the record was written (t1).
+- The top (s1, e1 slice views) does not route. Global route on its tree leaves about 21,000 of
+  overflow in 11,000 to 13,500 GCells, mostly horizontal, in the spine around the crossbar and merge
+  (x = 250 to 350 um) and the media register files (x = 600 to 750 um). The placer's routability passes
+  had already ended above their target (congestion 1.21). Two sets of layer adjustments gave the same
+  total, so the spine needs more room or fewer wires along it (runs/top-route-s1.rst).
+- After its tree the top meets the insertion cap and the skew limit across the hierarchy (540.7 and
+  92.2 ps slow, 386.2 and 96.4 ps fast, s1), with the gates kept whole on trees built by the tree hook.
+  Setup misses by 157.4 ps on the response gate's enable after the capped repair (TNS -0.26 ns). The
+  gate's tree gained 50 ps, but its move to the middle of its registers lengthened its enable wire.
+  Hold at the fast corner misses by 31.4 ps on the host inputs into the skid and t0 registers, which the
+  flow's two-corner session sees 51 ps later than sign-off does. In shift mode `scan_en` misses the
+  900 ps bound into the media and TAP clocks by up to 3,780 ps.
 - Write throughput is 598 lines per 1,000 cycles against 990. A run of 32 ascending lines goes to one home,
   and 32 writes in flight over a mean write latency of 49 cycles allow only about 650. The slice's update
   queue has four places, but the home's return loop (two credits over five cycles) carries at most 0.4

@@ -176,7 +176,7 @@ signoff:
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-slice-views || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-top || status=1; \
 	signoff run signoff/cdf_slice.toml -D variant=$(FLOW_VARIANT) --out $(BUILD)/signoff/cdf_slice || status=1; \
-	signoff run signoff/cdf_top.toml --out $(BUILD)/signoff/cdf_top || status=1; \
+	signoff run signoff/cdf_top.toml -D variant=$(FLOW_VARIANT) --out $(BUILD)/signoff/cdf_top || status=1; \
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
 	exit $$status
 
@@ -211,7 +211,7 @@ early-ci-synth:
 
 early-ci-top: early-ci-views early-ci-synth
 	signoff run signoff/cdf_top.toml --early $(FLOW_ROOT)/build/flow/top/results/asap7/cdf_top/ci/cdf_top_blackbox.v \
-	  -D slice_views=build/flow/slice/results/asap7/cdf_slice/ci -j $(EARLY_TOP_CORES) --out $(BUILD)/signoff/cdf_top.early
+	  -D variant=ci -j $(EARLY_TOP_CORES) --out $(BUILD)/signoff/cdf_top.early
 
 # PROJECT CHECKS
 # Targets of the specification that the signoff command does not measure.

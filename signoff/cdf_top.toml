@@ -2,13 +2,15 @@
 include = ["signoff/cdf_top.limits.toml", "signoff/cdf_top_bumps.toml"]
 design = "design.json"
 
+# The flow variant whose results are judged, and whose slice views it read
+# (signoff run ... -D variant=s1)
 [vars]
-slice_views = "build/flow/slice/results/asap7/cdf_slice/base"
+variant = "base"
 
 [files]
-synth = "build/flow/top/results/asap7/cdf_top/base/1_2_yosys.v"
-odb = "build/flow/top/results/asap7/cdf_top/base/6_final.odb"
-gds = "build/flow/top/results/asap7/cdf_top/base/6_final.gds"
+synth = "build/flow/top/results/asap7/cdf_top/$variant/1_2_yosys.v"
+odb = "build/flow/top/results/asap7/cdf_top/$variant/6_final.odb"
+gds = "build/flow/top/results/asap7/cdf_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,9 +22,9 @@ sdc = ["constraints/cdf_top.sdc"]
 
 [[macro]]
 name = "cdf_slice"
-lef = "build/flow/slice/results/asap7/cdf_slice/base/cdf_slice.lef"
-gds = "build/flow/slice/results/asap7/cdf_slice/base/6_final.gds"
-lib = { slow = "$slice_views/cdf_slice_slow.lib", typical = "$slice_views/cdf_slice_typical.lib", fast = "$slice_views/cdf_slice_fast.lib" }
+lef = "build/flow/slice/results/asap7/cdf_slice/$variant/cdf_slice.lef"
+gds = "build/flow/slice/results/asap7/cdf_slice/$variant/6_final.gds"
+lib = { slow = "build/flow/slice/results/asap7/cdf_slice/$variant/cdf_slice_slow.lib", typical = "build/flow/slice/results/asap7/cdf_slice/$variant/cdf_slice_typical.lib", fast = "build/flow/slice/results/asap7/cdf_slice/$variant/cdf_slice_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

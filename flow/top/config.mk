@@ -114,3 +114,20 @@ export HAZEBROUCK_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export POST_CTS_TCL           = $(HAZEBROUCK_HOOKS)/top_post_cts.tcl
 export HAZEBROUCK_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export HAZEBROUCK_DETACH_MASTERS = fakeregfile_64x64
+
+# ROUTING
+# The tree step's repair is capped, so global route repairs setup once more
+# against its own parasitics, capped again, instead of the stock repair,
+# which has no cap.
+export PRE_GLOBAL_ROUTE_TCL = $(HAZEBROUCK_HOOKS)/global_route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(HAZEBROUCK_HOOKS)/post_global_route.tcl
+export HAZEBROUCK_GRT_SETUP_MARGIN = 5
+export HAZEBROUCK_GRT_SETUP_ITERATIONS = 150
+
+# FINISH
+# The clock gates are the wrapper's RVT cell, so their rows need RVT fillers
+# next to the LVT and SLVT ones (DPL-0050)
+HAZEBROUCK_FILL_TYPES = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach vt,L SL R,$(addsuffix _ASAP7_75t_$(vt),$(HAZEBROUCK_FILL_TYPES)))
+export POST_FINAL_REPORT_TCL = $(HAZEBROUCK_HOOKS)/final_timing.tcl

@@ -23,8 +23,7 @@ Response gate
 
 The response gate (``u_ret_merge.u_response_gate``) is kept whole by the
 tree step because its enable has little slack before the tree (99.6 ps in
-t1, 110.9 ps in s1). We read
-its enable path on t1a again. The enable takes 334.5 ps from the port
+t1, 110.9 ps in s1). We read its enable path on t1a again. The enable takes 334.5 ps from the port
 through four gates, and the gate is clocked 254 ps ahead of the register
 ``response_data_n[369]``::
 
@@ -115,10 +114,11 @@ Fix
      - 538.9, 76.9 ps
 
 The crossbar outputs are worse before repair in both trials. Their worst
-path loses 64 ps in its first two stages, where the read pointer's output
-carries 15.4 fF in s1y against 6.1 fF in t1a. The scan chains are put in leaf
-order after the tree, so a changed tree gives different scan hops. The
-repair in s1 closed this group.
+path starts at ``u_msg_xbar.credit_ok[7]`` and loses 60 ps (s1x) and 79 ps
+(s1y) in its first two stages, where the flag's output carries 15.4 fF in
+s1x against 6.1 fF in t1a. The scan chains are put in leaf order after the
+tree, so a changed tree gives other scan hops, and we take the extra load
+for one. This was not traced. The repair in s1 closed this group.
 
 Results
 -------
@@ -188,12 +188,13 @@ modes::
 
 The fast-corner skew is within 3.6 ps of the limit.
 
-In shift mode the bound of 900 ps between clocks still misses wherever
-``scan_en`` reaches a register of another clock: the media request gates'
-``SE`` pins (-3,780.3 ps on 4 endpoints), the TAP's ``bist_start``
-(-2,035.1 ps) and its ``trst_n`` synchronizer (-1,917.8 ps). The bound
-counts the 2,000 ps tester budget of the input delay and the chain of
-``BUFx2`` that placement put on ``scan_en``. A longer bound is not open to
+In shift mode the bound of 900 ps between clocks still misses where a test
+input timed on one clock reaches a register of another. ``scan_en`` (on clk)
+reaches the media request gates' ``SE`` pins (-3,780.3 ps on 4 endpoints),
+and ``trst_n`` (on tck) reaches the TAP's ``bist_start`` (-2,035.1 ps) and
+the reset pins of ``u_tap.u_trst_sync`` (-1,917.8 ps). The bound counts the
+2,000 ps tester budget of the input delay, and for ``scan_en`` also the
+chain of ``BUFx2`` that placement put on it. A longer bound is not open to
 us, because the specification's limit on ``set_max_delay`` is 0.9 ns.
 
 Global route
@@ -277,7 +278,7 @@ Not done or not checked
   beside it, or moving the enable logic with the gate, was not tried.
 * The host input hold misses at the fast corner were not repaired, since
   the flow's two-corner session does not see them.
-* The shift-mode misses of ``scan_en`` into media_clk and tck were not
-  changed.
+* The shift-mode misses of ``scan_en`` and ``trst_n`` across clocks were
+  not changed.
 * No congestion map of placement was read before global route, and neither
   the spine's height nor the placement density was changed.

@@ -136,8 +136,8 @@ yet: they need the top's final netlist too, or were not run on the slice's.
   Setup misses by 157.4 ps on the response gate's enable after the capped repair (TNS -0.26 ns). The
   gate's tree gained 50 ps, but its move to the middle of its registers lengthened its enable wire.
   Hold at the fast corner misses by 31.4 ps on the host inputs into the skid and t0 registers, which the
-  flow's two-corner session sees 51 ps later than sign-off does. In shift mode `scan_en` misses the
-  900 ps bound into the media and TAP clocks by up to 3,780 ps.
+  flow's two-corner session sees 51 ps later than sign-off does. In shift mode `scan_en` and `trst_n`
+  miss the 900 ps bound between clocks by up to 3,780 ps, because it counts the tester's input budget.
 - Write throughput is 598 lines per 1,000 cycles against 990. A run of 32 ascending lines goes to one home,
   and 32 writes in flight over a mean write latency of 49 cycles allow only about 650. The slice's update
   queue has four places, but the home's return loop (two credits over five cycles) carries at most 0.4

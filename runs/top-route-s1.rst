@@ -260,8 +260,14 @@ ports' register files. Most nets through the hot cells are repair buffers'
 nets. Among the named ones are the east column's merged return
 (``u_ret_merge.column_data_n``), the media responses, ``mreq_data``,
 ``msg_in_data`` and ``t4_data``. Both sets of adjustments tried left about
-21,000 of overflow, so the spine needs more room or fewer wires along it
-before the top can route.
+21,000 of overflow.
+
+The cells do not fill the spine. Their area covers 9 to 36% of it in each
+50 um of x (32% at x = 250 um, 17% at 650 um), so the wires along it set the
+demand. At x = 631 to 758 um the sixteen register files stand in the spine
+in two rows, 28 um high each, and take 56 of its 101.5 um, which is where
+the media half of the overflow lies. The spine needs more room or fewer
+wires along it before the top can route.
 
 Not done or not checked
 -----------------------
@@ -280,5 +286,6 @@ Not done or not checked
   the flow's two-corner session does not see them.
 * The shift-mode misses of ``scan_en`` and ``trst_n`` across clocks were
   not changed.
-* No congestion map of placement was read before global route, and neither
-  the spine's height nor the placement density was changed.
+* No congestion map of placement was read before global route. The spine's
+  height, the register files' place in it and the placement density were
+  not changed.

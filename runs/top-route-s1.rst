@@ -3,9 +3,9 @@ Top s1: kept gates with trees of their own, up to global route
 
 Variant ``s1`` is the top on the routed e1 slice's views, built from the
 RTL of commit 58e1c32, in which the crossbar counts message credits on
-arrival and gives four update credits. It was synthesized again and placed
-with the committed hooks (``GLOBAL_PLACEMENT_ARGS='-overflow 0.23'`` as in
-t1, 3 threads). The tree step ran at 3 threads and global route at 4. The
+arrival and gives four update credits. It was synthesized again (50,442
+cells in the synthesis report) and placed with the committed hooks
+(``GLOBAL_PLACEMENT_ARGS='-overflow 0.23'`` as in t1, 3 threads). The tree step ran at 3 threads and global route at 4. The
 trials ``s1x`` and ``s1y`` are t1's placement with the tree step at
 ``SETUP_SLACK_MARGIN=-2000 HOLD_SLACK_MARGIN=-1000``, like t1a, so their
 figures show the tree alone (see :doc:`top-cts-t1`).

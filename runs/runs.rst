@@ -396,6 +396,15 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - 284,831
    * - :doc:`top-route-s1`
+     - top, s1a (s1's placement, roots beside the kept gates)
+     - clock tree with repair
+     - -38.5
+     - -2,020
+     - -28.0
+     - \-
+     - \-
+     - \-
+   * - :doc:`top-route-s1`
      - top, s1 and s1h (s1's tree)
      - global route, stopped with overflow
      - \-

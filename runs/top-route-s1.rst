@@ -5,10 +5,13 @@ Variant ``s1`` is the top on the routed e1 slice's views, built from the
 RTL of commit 58e1c32, in which the crossbar counts message credits on
 arrival and gives four update credits. It was synthesized again (50,442
 cells in the synthesis report) and placed with the committed hooks
-(``GLOBAL_PLACEMENT_ARGS='-overflow 0.23'`` as in t1, 3 threads). The tree step ran at 3 threads and global route at 4. The
-trials ``s1x`` and ``s1y`` are t1's placement with the tree step at
-``SETUP_SLACK_MARGIN=-2000 HOLD_SLACK_MARGIN=-1000``, like t1a, so their
-figures show the tree alone (see :doc:`top-cts-t1`).
+(``GLOBAL_PLACEMENT_ARGS='-overflow 0.23'`` as in t1, 3 threads). The tree
+step ran at 3 threads and global route at 4. The trials ``s1x`` and
+``s1y`` are t1's placement with the tree step at ``SETUP_SLACK_MARGIN=-2000
+HOLD_SLACK_MARGIN=-1000``, like t1a, so their figures show the tree alone (see :doc:`top-cts-t1`). ``s1a`` is s1's
+placement with the tree step as committed now, in which a kept gate stays
+by its enable logic and its root buffer stands beside it. It ran from a
+copy of the hooks that differs from the committed ones only in a message.
 
 Timing was read with OpenSTA on each database with
 ``constraints/cdf_top.sdc`` in sign-off's modes, one corner a session,
@@ -23,9 +26,9 @@ Response gate
 
 The response gate (``u_ret_merge.u_response_gate``) is kept whole by the
 tree step because its enable has little slack before the tree (99.6 ps in
-t1, 110.9 ps in s1). We read its enable path on t1a again. The enable takes 334.5 ps from the port
-through four gates, and the gate is clocked 254 ps ahead of the register
-``response_data_n[369]``::
+t1, 110.9 ps in s1). We read its enable path on t1a again. The enable takes
+334.5 ps from the port through four gates, and the gate is clocked 254 ps
+ahead of the register ``response_data_n[369]``::
 
    input external delay                                    983.6
    host_rsp_ready (in), 24.2 fF                     66.3  1049.9
@@ -68,11 +71,14 @@ Fix
   (``HAZEBROUCK_GATE_BRANCH_LEAVES``) the root drives a branch buffer in the
   middle of each half instead, because in s1x the root's own wire spread the
   response registers from 524 to 617 ps.
-* ``clock_gate_split.tcl`` moves each kept gate to the middle of its
-  registers. In s1 the placer had left the response gate 112 um west of
-  them, and the clock wire from there made its tree the latest tap, so the
-  tap balance delayed every slice leg to 587 ps and the response registers
-  reached 611.8 ps (s1 was stopped there and run again).
+* The root buffer stands beside the gate (s1a). The placer leaves the
+  response gate by its enable logic, 112 um west of the middle of its
+  registers. A first s1 run, with the root in the middle of the branches,
+  left that wire to the gate's own output. Its tree became the latest tap,
+  the tap balance delayed every slice leg to 587 ps, and the response
+  registers reached 611.8 ps. s1 then moved each kept gate to the middle of
+  its registers instead, which cost its enable more than the tree gained
+  (see below), so s1a keeps the gate in place and moves the root to it.
 * ``top_clock_tree.tcl`` carries ``tck`` from its pin to its registers over
   four repeaters. The TAP stands about 480 um from the pin, the port's driver
   took 482 ps over that wire, and the 900 ps bound on ``trst_n`` counts it
@@ -123,7 +129,7 @@ for one. This was not traced. The repair in s1 closed this group.
 Results
 -------
 
-.. list-table:: s1 (functional mode, worst slack in ps with failing endpoints)
+.. list-table:: s1 and s1a (functional mode, worst slack in ps with failing endpoints)
    :header-rows: 1
 
    * - Stage
@@ -134,17 +140,23 @@ Results
      - -43.5 (1, ``host_req_ready``)
      - -0.04 ns
      - \-
-   * - tree and its repair (``4_cts``)
+   * - tree and its repair, gates moved (s1, ``4_cts``)
      - -157.4 (18, response gate enable)
      - -0.26 ns
      - -31.4 ps, TNS -9.8 ns (867)
+   * - tree and its repair, roots beside the gates (s1a, ``4_1_cts``)
+     - -38.5 (266, response gate enable)
+     - -2.02 ns
+     - -28.0 ps, TNS -8.6 ns (608)
 
 The east select copy no longer misses at placement. The placement repair
 (400 iterations) resized 949 cells and inserted 9 buffers, and the flow's own
 figure for ``3_5_place_dp`` agrees (-43.53 ps). After the tree, the repair
 took the flow's worst slack from -231.5 to -126.1 ps in 200 iterations
 (569 s) and hold repair inserted 9,771 buffers. The stage took 39 minutes.
-The response gate leads after the repair::
+In s1a the repair went from -189.0 ps (a media stage gate's enable) to
+-32.4 ps in 339 s, and the stage took 32 minutes. In s1 the response gate
+leads after the repair::
 
    host_rsp_ready (in)                              19.9   987.9
    input1770/Y (BUFx12f_ASAP7_75t_SL)               26.7  1014.6
@@ -166,6 +178,20 @@ figure for the endpoint went from -231.5 ps before the repair to -126.1 ps
 after it, against -198.9 and -108.9 ps in t1. Apart from the response gate,
 the worst functional miss is ``scan_out[26]`` on media_clk (-9.6 ps).
 
+In s1a the gate stays at (128.6, 220.3) um with the root beside it. Its
+clock pin comes 24 ps later than in s1, the enable ends in an ``OR2x2`` with
+0.5 fF and arrives 71 ps earlier, and the setup time falls to 52.7 ps::
+
+   _70040_/Y (OA211x2_ASAP7_75t_SL)                 42.1  1135.5
+   _74474_/Y (OR2x2_ASAP7_75t_SL)                   25.7  1161.2
+   u_ret_merge.u_response_gate.u_icg/ENA             0.0  1161.3
+   u_ret_merge.u_response_gate.u_icg/CLK                  1205.5
+   library setup time                                      -52.7
+   -38.5   slack (VIOLATED)
+
+The other misses of s1a are 257 ``host_rsp_data`` outputs (-23.6 ps),
+``scan_out[26]`` (-9.6 ps) and a few endpoints within 4 ps.
+
 Hold at the fast corner misses on ``host_req_data`` into the skid register
 (424 endpoints, -31.4 ps) and the t0 register (197, -21.7 ps). The flow's own
 figure after its hold repair is +15.0 ps. In the flow's session both corners
@@ -174,7 +200,13 @@ corner. At the fast corner that pin is clocked at 328.2 ps, against 276.9 ps
 for the pin that a session of the fast corner alone chooses, as sign-off
 does, so the flow sees the host inputs 51 ps later. The skid registers sit
 under a kept gate's tree, which is mostly wire and does not speed up with
-the cells, and are clocked at 375.3 ps.
+the cells, and are clocked at 375.3 ps. In s1a the hold misses move to the
+response registers (502 endpoints, -28.0 ps) and the skid register (64,
+-8.7 ps). The response registers miss from the merge's return registers,
+register to register: at the fast corner the launch is clocked at 285.5 ps
+and the capture, under the response gate's tree, at 425.8 ps. The flow's own
+figure is +15.0 ps again. Why its session does not see these paths was not
+found.
 
 ``make check-clock-tree-top FLOW_VARIANT=s1 CHECK_STAGE=4_cts`` passes in both
 modes::
@@ -186,22 +218,24 @@ modes::
    CHECK skew: 96.4 ps between g_slice[3].u_slice/clk and u_media.g_port[1].u_inbound.u_fifo.g_column[2].u_regfile.u_macro/rclk (limit 100 ps)
    PASS clock_tree func fast
 
-The fast-corner skew is within 3.6 ps of the limit.
+The fast-corner skew is within 3.6 ps of the limit. s1a passes too
+(``CHECK_STAGE=4_1_cts``): 541.1 and 92.3 ps slow, 386.2 and 96.1 ps fast.
 
 In shift mode the bound of 900 ps between clocks still misses where a test
 input timed on one clock reaches a register of another. ``scan_en`` (on clk)
-reaches the media request gates' ``SE`` pins (-3,780.3 ps on 4 endpoints),
-and ``trst_n`` (on tck) reaches the TAP's ``bist_start`` (-2,035.1 ps) and
-the reset pins of ``u_tap.u_trst_sync`` (-1,917.8 ps). The bound counts the
-2,000 ps tester budget of the input delay, and for ``scan_en`` also the
-chain of ``BUFx2`` that placement put on it. A longer bound is not open to
-us, because the specification's limit on ``set_max_delay`` is 0.9 ns.
+reaches the media request gates' ``SE`` pins (-3,780.3 ps on 4 endpoints in
+s1, -3,794.9 ps in s1a), and ``trst_n`` (on tck) reaches the TAP's
+``bist_start`` (-2,035.1 ps) and the reset pins of ``u_tap.u_trst_sync``
+(-1,917.8 ps). The bound counts the 2,000 ps tester budget of the input
+delay, and for ``scan_en`` also the chain of ``BUFx2`` that placement put on
+it. A longer bound is not open to us, because the specification's limit on
+``set_max_delay`` is 0.9 ns.
 
 Global route
 ------------
 
 Global route did not converge on s1's tree, so no detailed route was
-started. The placer had predicted it. Its routability passes ended without
+started, and s1a was not taken to global route. The placer had predicted it. Its routability passes ended without
 reaching their target in s1 as in t1, at a worst routing congestion of 1.21
 (t1 1.22)::
 
@@ -279,9 +313,7 @@ Not done or not checked
 * The post-route repair hook and the finish settings that the top's
   configuration now names (``post_global_route.tcl`` capped at 150
   iterations, RVT fillers, ``final_timing.tcl``) have not run on the top.
-* The gate's move to the middle of its registers gave back about half of
-  what its tree gained. Keeping the gate by its enable logic with the root buffer
-  beside it, or moving the enable logic with the gate, was not tried.
+* s1a was not taken to global route, since its placement is s1's.
 * The host input hold misses at the fast corner were not repaired, since
   the flow's two-corner session does not see them.
 * The shift-mode misses of ``scan_en`` and ``trst_n`` across clocks were

@@ -40,10 +40,9 @@ foreach inst [$block getInsts] {
 # reach every copy along the register, so a large gate whose enable arrives
 # late cannot be split (the response gate's 55 copies missed by 415 ps). A
 # gate with more than HAZEBROUCK_GATE_TREE_SINKS registers and less enable
-# slack than HAZEBROUCK_GATE_TREE_SLACK (ps, ideal clocks) is kept whole, and
-# the level gives its net a tree of its own. The gate moves to the middle of
-# its registers, since the placer left the response gate 170 um from it, by
-# its enable logic, and the clock wire from there made its tree the latest.
+# slack than HAZEBROUCK_GATE_TREE_SLACK (ps, ideal clocks) stays where the
+# placer put it, by its enable logic, and the level gives its net a tree of
+# its own.
 set ::tree_gates {}
 if {[info exists ::env(HAZEBROUCK_GATE_TREE_SLACK)] && $::env(HAZEBROUCK_GATE_TREE_SLACK) ne ""} {
   estimate_parasitics -placement
@@ -56,21 +55,8 @@ if {[info exists ::env(HAZEBROUCK_GATE_TREE_SLACK)] && $::env(HAZEBROUCK_GATE_TR
     set slack [expr {[get_property [get_pins "[$gate getName]/ENA"] slack_max] * $picoseconds}]
     if {$slack < $::env(HAZEBROUCK_GATE_TREE_SLACK)} {
       lappend ::tree_gates $gate
-      set xs {}
-      set ys {}
-      foreach iterm [$gated_net getITerms] {
-        if {[$iterm getInst] ne $gate && [$iterm isInputSignal]} {
-          lassign [$iterm getAvgXY] found x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
-      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-      $gate setLocation $x $y
-      $gate setPlacementStatus PLACED
-      puts [format "Gate %s kept whole: %d registers, enable slack %.1f ps, moved to (%.1f, %.1f)" \
-        [$gate getName] [llength $xs] $slack [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts [format "Gate %s kept whole: %d registers, enable slack %.1f ps" \
+        [$gate getName] [expr {[llength [$gated_net getITerms]] - 1}] $slack]
     }
   }
 }

@@ -249,7 +249,9 @@ puts "Test clock: [llength $tck_sinks] sinks behind $tck_repeaters repeaters fro
 # at most HAZEBROUCK_GATE_SINKS registers, and one root buffer at the gate.
 # A root with more than HAZEBROUCK_GATE_BRANCH_LEAVES leaves drives a branch
 # buffer in the middle of each group of leaves instead, because on the
-# response strip the root's own wire spread the leaves over 68 ps.
+# response strip the root's own wire spread the leaves over 68 ps. The root
+# stands beside the gate, which may be far from its registers, so that the
+# long wire is driven by the root and not by the gate.
 set root_master [$db findMaster $::env(HAZEBROUCK_GATE_ROOT_BUFFER)]
 set leaf_master [$db findMaster $::env(HAZEBROUCK_GATE_LEAF_BUFFER)]
 proc middle_of {points} {
@@ -310,7 +312,7 @@ foreach gate $::tree_gates {
 
   # Root
   set root_net [clock_net clk_kept$kept]
-  lassign [middle_of $branches] x y
+  lassign [$gate getLocation] x y
   clock_buffer clk_kept${kept}_buffer $root_master [ord::dbu_to_microns $x] \
     [ord::dbu_to_microns $y] $gated_net $root_net
   foreach branch $branches {

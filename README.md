@@ -16,8 +16,8 @@ order (e1, the RTL of commit 09de60e), with an SLVT clock tree and a timing repa
 cells against 78,000), setup (-23.5 ps on 340 endpoints, hold passes), data slew (5 pins, worst 323.8 ps)
 and static IR drop (0.61% and 0.82% against 0.48%). The gate-level runs on the final netlist, power, clock
 slew and parasitics now pass. On the e1 slice views the top (s1) places at -43.5 ps on one output, meets
-insertion and skew across the hierarchy after its tree (540.7 and 92.2 ps) and misses setup there by
-157.4 ps after repair, on its response gate's enable. It has not been routed, because global route leaves
+insertion and skew across the hierarchy after its tree (541.1 and 92.3 ps, s1a) and misses setup there by
+38.5 ps after repair, on its response gate's enable. It has not been routed, because global route leaves
 about 21,000 of overflow in the spine (runs/top-route-s1.rst). The top's mutant draw over all
 modules is under its bar, and the throughput goals are missed. The open items are listed below and in
 `signoff/pending`.
@@ -41,7 +41,7 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |
 | Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |
 | Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; registers 270.5 to 327.2 ps behind the clock pin at the slow corner (e1) | runs/slice-e1.rst |
-| Insertion and skew across the hierarchy | 600 ps, 100 ps | 540.7 and 92.2 ps slow, 386.2 and 96.4 ps fast, both modes, after the tree step's repair (s1, e1 slice views, placement wires); 571.2 and 75.5 ps slow before repair (t1a) | runs/top-route-s1.rst, runs/top-cts-t1.rst |
+| Insertion and skew across the hierarchy | 600 ps, 100 ps | 541.1 and 92.3 ps slow, 386.2 and 96.1 ps fast, both modes, after the tree step's repair (s1a, e1 slice views, placement wires); 571.2 and 75.5 ps slow before repair (t1a) | runs/top-route-s1.rst, runs/top-cts-t1.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 598 (533 without the slice's update queue of four) | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 516 (fresh addresses 460, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
@@ -131,13 +131,13 @@ yet: they need the top's final netlist too, or were not run on the slice's.
   (x = 250 to 350 um) and the media register files (x = 600 to 750 um). The placer's routability passes
   had already ended above their target (congestion 1.21). Two sets of layer adjustments gave the same
   total, so the spine needs more room or fewer wires along it (runs/top-route-s1.rst).
-- After its tree the top meets the insertion cap and the skew limit across the hierarchy (540.7 and
-  92.2 ps slow, 386.2 and 96.4 ps fast, s1), with the gates kept whole on trees built by the tree hook.
-  Setup misses by 157.4 ps on the response gate's enable after the capped repair (TNS -0.26 ns). The
-  gate's tree gained 50 ps, but its move to the middle of its registers lengthened its enable wire.
-  Hold at the fast corner misses by 31.4 ps on the host inputs into the skid and t0 registers, which the
-  flow's two-corner session sees 51 ps later than sign-off does. In shift mode `scan_en` and `trst_n`
-  miss the 900 ps bound between clocks by up to 3,780 ps, because it counts the tester's input budget.
+- After its tree the top meets the insertion cap and the skew limit across the hierarchy (541.1 and
+  92.3 ps slow, 386.2 and 96.1 ps fast, s1a), with the gates kept whole on trees built by the tree hook,
+  each root beside its gate. Setup misses by 38.5 ps on the response gate's enable after the capped
+  repair, and 257 `host_rsp_data` outputs miss by up to 23.6 ps (TNS -2.02 ns). Hold at the fast corner
+  misses by 28.0 ps on the response registers, where the flow's own hold repair reports +15.0 ps. In
+  shift mode `scan_en` and `trst_n` miss the 900 ps bound between clocks by up to 3,795 ps, because it
+  counts the tester's input budget.
 - Write throughput is 598 lines per 1,000 cycles against 990. A run of 32 ascending lines goes to one home,
   and 32 writes in flight over a mean write latency of 49 cycles allow only about 650. The slice's update
   queue has four places, but the home's return loop (two credits over five cycles) carries at most 0.4

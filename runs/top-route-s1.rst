@@ -1,23 +1,24 @@
 Top s1: kept gates with trees of their own, up to global route
 ==============================================================
 
-Variant ``s1`` is the top on the routed e1 slice's views, built from the
-RTL of commit 58e1c32, in which the crossbar counts message credits on
-arrival and gives four update credits. It was synthesized again (50,442
-cells in the synthesis report) and placed with the committed hooks
+Variant ``s1`` is the top on the routed e1 slice's views, built from the RTL
+of commit 58e1c32, in which the crossbar counts message credits on arrival
+and gives four update credits. It was synthesized again (50,442 cells in the
+synthesis report) and placed with the committed hooks
 (``GLOBAL_PLACEMENT_ARGS='-overflow 0.23'`` as in t1, 3 threads). The tree
-step ran at 3 threads and global route at 4. The trials ``s1x`` and
-``s1y`` are t1's placement with the tree step at ``SETUP_SLACK_MARGIN=-2000
-HOLD_SLACK_MARGIN=-1000``, like t1a, so their figures show the tree alone (see :doc:`top-cts-t1`). ``s1a`` is s1's
-placement with the tree step as committed now, in which a kept gate stays
-by its enable logic and its root buffer stands beside it. It ran from a
-copy of the hooks that differs from the committed ones only in a message.
+step ran at 3 threads and global route at 4. The trials ``s1x`` and ``s1y``
+are t1's placement with the tree step at ``SETUP_SLACK_MARGIN=-2000
+HOLD_SLACK_MARGIN=-1000``, like t1a, so their figures show the tree alone
+(see :doc:`top-cts-t1`). ``s1a`` is s1's placement with the tree step as
+committed now, in which a kept gate stays by its enable logic and its root
+buffer stands beside it. It ran from a copy of the hooks that differs from
+the committed ones only in a message.
 
 Timing was read with OpenSTA on each database with
 ``constraints/cdf_top.sdc`` in sign-off's modes, one corner a session,
-placement wire estimates and, after the tree, propagated clocks. Setup is
-at the slow corner and hold at the fast corner. In shift mode ``scan_en``
-is released and the scan flops' ``SE`` pins are held at 1, as in
+placement wire estimates and, after the tree, propagated clocks. Setup is at
+the slow corner and hold at the fast corner. In shift mode ``scan_en`` is
+released and the scan flops' ``SE`` pins are held at 1, as in
 ``make check-clock-tree``. All figures rest on the e1 slice views and the
 fakeram models, so they are estimates.
 
@@ -43,9 +44,8 @@ ahead of the register ``response_data_n[369]``::
    -205.6   slack (VIOLATED)
 
 The 254 ps below the gate are the gate itself and five buffer levels that
-the tree builder put over the 525 registers. They lie in a strip
-242 um long and 10 um high, which the builder split twice along its
-length:
+the tree builder put over the 525 registers. They lie in a strip 242 um long
+and 10 um high, which the builder split twice along its length:
 
 .. code-block:: text
 
@@ -64,21 +64,20 @@ Fix
 
 * ``top_clock_tree.tcl`` builds the tree of each kept gate itself, and the
   tree builder is no longer given the gates' nets. A leaf buffer
-  (``HAZEBROUCK_GATE_LEAF_BUFFER``, ``BUFx12``) stands in the middle of
-  each group of at most 20 registers within 40 um, grouped as the gate
-  split groups them. A root buffer (``HAZEBROUCK_GATE_ROOT_BUFFER``,
-  ``BUFx24`` SLVT) drives the leaves. Above 24 leaves
-  (``HAZEBROUCK_GATE_BRANCH_LEAVES``) the root drives a branch buffer in the
-  middle of each half instead, because in s1x the root's own wire spread the
-  response registers from 524 to 617 ps.
-* The root buffer stands beside the gate (s1a). The placer leaves the
-  response gate by its enable logic, 112 um west of the middle of its
-  registers. A first s1 run, with the root in the middle of the branches,
-  left that wire to the gate's own output. Its tree became the latest tap,
-  the tap balance delayed every slice leg to 587 ps, and the response
-  registers reached 611.8 ps. s1 then moved each kept gate to the middle of
-  its registers instead, which cost its enable more than the tree gained
-  (see below), so s1a keeps the gate in place and moves the root to it.
+  (``HAZEBROUCK_GATE_LEAF_BUFFER``, ``BUFx12``) stands in the middle of each
+  group of at most 20 registers within 40 um, grouped as the gate split groups
+  them. A root buffer (``HAZEBROUCK_GATE_ROOT_BUFFER``, ``BUFx24`` SLVT)
+  drives the leaves. Above 24 leaves (``HAZEBROUCK_GATE_BRANCH_LEAVES``) the
+  root drives a branch buffer in the middle of each half instead, because in
+  s1x the root's own wire spread the response registers from 524 to 617 ps.
+* The root buffer stands beside the gate (s1a). The placer leaves the response
+  gate by its enable logic, 112 um west of the middle of its registers. A
+  first s1 run, with the root in the middle of the branches, left that wire to
+  the gate's own output. Its tree became the latest tap, the tap balance
+  delayed every slice leg to 587 ps, and the response registers reached
+  611.8 ps. s1 then moved each kept gate to the middle of its registers instead,
+  which cost its enable more than the tree gained (see below), so s1a keeps
+  the gate in place and moves the root to it.
 * ``top_clock_tree.tcl`` carries ``tck`` from its pin to its registers over
   four repeaters. The TAP stands about 480 um from the pin, the port's driver
   took 482 ps over that wire, and the 900 ps bound on ``trst_n`` counts it
@@ -150,12 +149,12 @@ Results
      - -28.0 ps, TNS -8.6 ns (608)
 
 The east select copy no longer misses at placement. The placement repair
-(400 iterations) resized 949 cells and inserted 9 buffers, and the flow's own
-figure for ``3_5_place_dp`` agrees (-43.53 ps). After the tree, the repair
-took the flow's worst slack from -231.5 to -126.1 ps in 200 iterations
-(569 s) and hold repair inserted 9,771 buffers. The stage took 39 minutes.
-In s1a the repair went from -189.0 ps (a media stage gate's enable) to
--32.4 ps in 339 s, and the stage took 32 minutes. In s1 the response gate
+(400 iterations) resized 949 cells and inserted 9 buffers, and the flow's
+own figure for ``3_5_place_dp`` agrees (-43.53 ps). After the tree, the
+repair took the flow's worst slack from -231.5 to -126.1 ps in 200
+iterations (569 s) and hold repair inserted 9,771 buffers. The stage took 39
+minutes. In s1a the repair went from -189.0 ps (a media stage gate's enable)
+to -32.4 ps in 339 s, and the stage took 32 minutes. In s1 the response gate
 leads after the repair::
 
    host_rsp_ready (in)                              19.9   987.9
@@ -193,23 +192,23 @@ The other misses of s1a are 257 ``host_rsp_data`` outputs (-23.6 ps),
 ``scan_out[26]`` (-9.6 ps) and a few endpoints within 4 ps.
 
 Hold at the fast corner misses on ``host_req_data`` into the skid register
-(424 endpoints, -31.4 ps) and the t0 register (197, -21.7 ps). The flow's own
-figure after its hold repair is +15.0 ps. In the flow's session both corners
-are loaded, and the input delay's reference pin is chosen at the slow
-corner. At the fast corner that pin is clocked at 328.2 ps, against 276.9 ps
-for the pin that a session of the fast corner alone chooses, as sign-off
-does, so the flow sees the host inputs 51 ps later. The skid registers sit
-under a kept gate's tree, which is mostly wire and does not speed up with
-the cells, and are clocked at 375.3 ps. In s1a the hold misses move to the
-response registers (502 endpoints, -28.0 ps) and the skid register (64,
--8.7 ps). The response registers miss from the merge's return registers,
-register to register: at the fast corner the launch is clocked at 285.5 ps
-and the capture, under the response gate's tree, at 425.8 ps. The flow's own
-figure is +15.0 ps again. Why its session does not see these paths was not
-found.
+(424 endpoints, -31.4 ps) and the t0 register (197, -21.7 ps). The flow's
+own figure after its hold repair is +15.0 ps. In the flow's session both
+corners are loaded, and the input delay's reference pin is chosen at the
+slow corner. At the fast corner that pin is clocked at 328.2 ps, against
+276.9 ps for the pin that a session of the fast corner alone chooses, as
+sign-off does, so the flow sees the host inputs 51 ps later. The skid
+registers sit under a kept gate's tree, which is mostly wire and does not
+speed up with the cells, and are clocked at 375.3 ps. In s1a the hold misses
+move to the response registers (502 endpoints, -28.0 ps) and the skid
+register (64, -8.7 ps). The response registers miss from the merge's return
+registers, register to register: at the fast corner the launch is clocked at
+285.5 ps and the capture, under the response gate's tree, at 425.8 ps. The
+flow's own figure is +15.0 ps again. Why its session does not see these
+paths was not found.
 
-``make check-clock-tree-top FLOW_VARIANT=s1 CHECK_STAGE=4_cts`` passes in both
-modes::
+``make check-clock-tree-top FLOW_VARIANT=s1 CHECK_STAGE=4_cts`` passes in
+both modes::
 
    CHECK insertion: 540.7 ps at u_ret_merge.g_slice[5].data[511]$_DFF_P_/CLK (limit 600 ps)
    CHECK skew: 92.2 ps between u_ret_merge.g_slice[5].data[511]$_DFF_P_/CLK and u_media.g_port[1].u_inbound.u_fifo.g_column[2].u_regfile.u_macro/rclk (limit 100 ps)
@@ -235,16 +234,16 @@ Global route
 ------------
 
 Global route did not converge on s1's tree, so no detailed route was
-started, and s1a was not taken to global route. The placer had predicted it. Its routability passes ended without
-reaching their target in s1 as in t1, at a worst routing congestion of 1.21
-(t1 1.22)::
+started, and s1a was not taken to global route. The placer had predicted it.
+Its routability passes ended without reaching their target in s1 as in t1,
+at a worst routing congestion of 1.21 (t1 1.22)::
 
    [INFO GPL-0056] Minimum observed routing congestion: 1.2116
    [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
 
-Global route was run to measure the overflow. Pin access took 7.5 to 8 minutes at 3 and 4 threads, and each
-extra iteration of the router about 4 to 6 minutes. Three attempts were
-made on the same ``4_cts`` database:
+Global route was run to measure the overflow. Pin access took 7.5 to 8
+minutes at 3 and 4 threads, and each extra iteration of the router about 4
+to 6 minutes. Three attempts were made on the same ``4_cts`` database:
 
 * ``s1``, with the committed settings (the slice's layer adjustments from
   ``global_route_layers.tcl``, which take 64.7% of M2 and 49.3% of M3), was
@@ -287,17 +286,17 @@ made on the same ``4_cts`` database:
      - 21,181
      - \-
 
-The overflow lies in the spine (y = 160 to 290 um) in two places, at
-x = 250 to 350 um (9,298 of s1h's 20,663), where the crossbar, the merge and
-the t4 broadcast stand, and at x = 600 to 750 um (10,803), around the media
-ports' register files. Most nets through the hot cells are repair buffers'
-nets. Among the named ones are the east column's merged return
+The overflow lies in the spine (y = 160 to 290 um) in two places, at x = 250
+to 350 um (9,298 of s1h's 20,663), where the crossbar, the merge and the t4
+broadcast stand, and at x = 600 to 750 um (10,803), around the media ports'
+register files. Most nets through the hot cells are repair buffers' nets.
+Among the named ones are the east column's merged return
 (``u_ret_merge.column_data_n``), the media responses, ``mreq_data``,
 ``msg_in_data`` and ``t4_data``. Both sets of adjustments tried left about
 21,000 of overflow.
 
-The cells do not fill the spine. Their area covers 9 to 36% of it in each
-50 um of x (32% at x = 250 um, 17% at 650 um), so the wires along it set the
+The cells do not fill the spine. Their area covers 9 to 36% of it in each 50
+um of x (32% at x = 250 um, 17% at 650 um), so the wires along it set the
 demand. At x = 631 to 758 um the sixteen register files stand in the spine
 in two rows, 28 um high each, and take 56 of its 101.5 um, which is where
 the media half of the overflow lies. The spine needs more room or fewer
@@ -311,13 +310,13 @@ Not done or not checked
   variant=s1``). The configuration now takes the variant, which was checked
   with ``signoff validate`` only.
 * The post-route repair hook and the finish settings that the top's
-  configuration now names (``post_global_route.tcl`` capped at 150
-  iterations, RVT fillers, ``final_timing.tcl``) have not run on the top.
+  configuration now names (``post_global_route.tcl`` capped at 150 iterations,
+  RVT fillers, ``final_timing.tcl``) have not run on the top.
 * s1a was not taken to global route, since its placement is s1's.
-* The host input hold misses at the fast corner were not repaired, since
-  the flow's two-corner session does not see them.
-* The shift-mode misses of ``scan_en`` and ``trst_n`` across clocks were
-  not changed.
+* The host input hold misses at the fast corner were not repaired, since the
+  flow's two-corner session does not see them.
+* The shift-mode misses of ``scan_en`` and ``trst_n`` across clocks were not
+  changed.
 * No congestion map of placement was read before global route. The spine's
-  height, the register files' place in it and the placement density were
-  not changed.
+  height, the register files' place in it and the placement density were not
+  changed.

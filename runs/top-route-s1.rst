@@ -148,7 +148,10 @@ Results
      - -2.02 ns
      - -28.0 ps, TNS -8.6 ns (608)
 
-The east select copy no longer misses at placement. The placement repair
+The east select copy no longer misses at placement. ``signoff run
+signoff/cdf_top.toml -D variant=s1 --early`` on ``3_place.odb`` passes lock,
+taps, sdc, constrained and exceptions in both modes (81,002 timed endpoints,
+16 exceptions). The placement repair
 (400 iterations) resized 949 cells and inserted 9 buffers, and the flow's
 own figure for ``3_5_place_dp`` agrees (-43.53 ps). After the tree, the
 repair took the flow's worst slack from -231.5 to -126.1 ps in 200
@@ -306,9 +309,8 @@ Not done or not checked
 -----------------------
 
 * No detailed route, finish stage, GDS or layout picture of the routed top,
-  and no sign-off run of the top (``signoff run signoff/cdf_top.toml -D
-  variant=s1``). The configuration now takes the variant, which was checked
-  with ``signoff validate`` only.
+  and no whole sign-off run of the top. The configuration now takes the
+  variant, which the early run above and ``--only lock`` used.
 * The post-route repair hook and the finish settings that the top's
   configuration now names (``post_global_route.tcl`` capped at 150 iterations,
   RVT fillers, ``final_timing.tcl``) have not run on the top.

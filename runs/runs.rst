@@ -710,3 +710,30 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - \-
+   * - :doc:`slice-f1`
+     - slice (RTL of 58e1c32, class copies, M5 straps 2.7 um apart)
+     - detailed placement
+     - -52.1
+     - -480
+     - -10.7
+     - \-
+     - \-
+     - 23,136
+   * - :doc:`slice-f1`
+     - slice (RTL of 58e1c32, class copies, M5 straps 2.7 um apart)
+     - global route and its repair
+     - +5.2
+     - 0
+     - +14.4
+     - 0
+     - \-
+     - \-
+   * - :doc:`slice-f1`
+     - slice (f1n: f1 with port names kept off internal nets)
+     - detailed route, iteration 6, and sign-off
+     - -24.9
+     - -1,322
+     - +4.0
+     - 0
+     - 0
+     - 24,675

@@ -9,44 +9,43 @@ top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 
 ![The six-slice top after its scripted clock tree (runs/top-cts-b6.rst)](doc/images/cdf_top_b6_cts.png)
 
-The design is **not signed off**. The slice has been through the whole flow on the RTL with the write-back
-order (e1, the RTL of commit 09de60e), with an SLVT clock tree and a timing repair at global route: setup
--1.0 ps at global route without overflow, a clean detailed route in 61 minutes, and its registers 270 to
-327 ps behind its clock pin. Its sign-off run (runs/slice-e1.rst) passes every check but four: size (101,920
-cells against 78,000), setup (-23.5 ps on 340 endpoints, hold passes), data slew (5 pins, worst 323.8 ps)
-and static IR drop (0.61% and 0.82% against 0.48%). The gate-level runs on the final netlist, power, clock
-slew and parasitics now pass. On the e1 slice views the top (s1) places at -43.5 ps on one output, meets
-insertion and skew across the hierarchy after its tree (541.1 and 92.3 ps, s1a) and misses setup there by
-38.5 ps after repair, on its response gate's enable. It has not been routed, because global route leaves
+The design is **not signed off**. The slice has been through the whole flow on the RTL of commit 58e1c32
+(f1, with copies of the packer's class register and M5 straps 2.7 um apart): setup +5.2 ps after global
+route's repair without overflow, a clean detailed route in 74 minutes, and its registers at most 275.5 ps
+behind its clock pin. Its sign-off run (f1n, runs/slice-f1.rst) passes 23 checks, IR among them (0.36%
+against 0.48%), and leaves three open: size (103,295 cells against 78,000), setup (-24.9 ps on 208
+endpoints, hold passes) and data slew (14 pins, worst 343.6 ps). On the e1 slice views the top (s1)
+places at -43.5 ps on one output, meets insertion and skew across the hierarchy after its tree (541.1 and
+92.3 ps, s1a) and misses setup there by 38.5 ps after repair, on its response gate's enable. It has not been routed, because global route leaves
 about 21,000 of overflow in the spine (runs/top-route-s1.rst). The top's mutant draw over all
 modules is under its bar, and the throughput goals are missed. The open items are listed below and in
 `signoff/pending`.
 
-![The routed e1 slice (runs/slice-e1.rst)](doc/images/cdf_slice_e1_route.png)
+![The routed f1n slice (runs/slice-f1.rst)](doc/images/cdf_slice_f1_route.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice setup after placement (slow corner) | no worse than -45 ps | -21.2 ps (e1); -1.0 ps on the RTL before the write-back order (d1) | runs/slice-e1.rst, runs/slice-d1.rst |
-| Slice setup after the tree and repair | 0.909 ns | WNS +7.1 ps, TNS 0, 7,414 hold buffers, repair to a 30 ps margin (e1) | runs/slice-e1.rst |
-| Slice after global route | no overflow | 0 overflow, WNS -39.0 ps before its repair and -1.0 ps after it (e1; d1 -63.7 ps without it) | runs/slice-e1.rst |
-| Slice detailed route | no violations | 0 after iteration 6, from 35,048 after iteration 0 (e1, 61 min at 12 threads) | runs/slice-e1.rst |
-| Slice sign-off (routed) | every check | 19 pass; size, setup (-23.5 ps on 340 endpoints), data slew (5 pins), static IR drop (0.61% VDD, 0.82% VSS against 0.48%) miss (e1) | runs/slice-e1.rst |
+| Slice setup after placement (slow corner) | no worse than -45 ps | -52.1 ps, TNS -0.48 ns, misses (f1: 45 endpoints from `mreq_ready` into the sequencer's data register, 17 from the packer's state into the fill request; +18.9 ps after the tree); -21.2 ps (e1) | runs/slice-f1.rst, runs/slice-e1.rst |
+| Slice setup after the tree and repair | 0.909 ns | WNS +18.9 ps, TNS 0, 7,675 hold buffers, repair to a 30 ps margin (f1) | runs/slice-f1.rst |
+| Slice after global route | no overflow | 0 overflow, WNS -29.3 ps before its repair and +5.2 ps after it (f1; e1 -39.0 and -1.0 ps) | runs/slice-f1.rst |
+| Slice detailed route | no violations | 0 after iteration 6, from 39,924 after iteration 0 (f1, 74 min at 12 threads, 39.5 GB) | runs/slice-f1.rst |
+| Slice sign-off (routed) | every check | 23 pass; size, setup (-24.9 ps on 208 endpoints, TNS -1.32 ns) and data slew (14 pins) open (f1n, runs/signoff.csv); e1: 19 pass, IR missed | runs/slice-f1.rst |
 | Top setup after placement | no worse than -45 ps | WNS -43.5 ps on `host_req_ready`, every other endpoint met (s1, e1 slice views); -176.9 ps on one select copy input (t1) | runs/top-route-s1.rst, runs/top-cts-t1.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
-| Slice cells | about 26,000 (bar 52,000 x 1.5) | 109,828 synthesized, 24,172 flops (f19, with the write-back order); 101,520 placed without buffers and ties (d1 sign-off, RTL before it) | runs/write-back-order.rst, runs/slice-d1.rst |
+| Slice cells | about 26,000 (bar 52,000 x 1.5) | 111,351 synthesized, 24,436 flops, 103,295 without buffers and ties (f1n sign-off) | runs/slice-f1.rst |
 | Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,542 synthesized at 6 slices | runs/write-throughput.rst |
 | Slice count | 6 to 8, nearest 225,000 instances | 6 | runs/slice-count.rst |
 | Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |
 | Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |
-| Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; registers 270.5 to 327.2 ps behind the clock pin at the slow corner (e1) | runs/slice-e1.rst |
+| Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; latest register 275.5 ps behind the clock pin at the slow corner, skew 46.0 ps (f1n); 270.5 to 327.2 ps (e1) | runs/slice-f1.rst |
 | Insertion and skew across the hierarchy | 600 ps, 100 ps | 541.1 and 92.3 ps slow, 386.2 and 96.1 ps fast, both modes, after the tree step's repair (s1a, e1 slice views, placement wires); 571.2 and 75.5 ps slow before repair (t1a) | runs/top-route-s1.rst, runs/top-cts-t1.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 598 (533 without the slice's update queue of four) | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 516 (fresh addresses 460, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
-| Static IR drop | 3% at 1.25x peak (slice share 0.48% at the workload) | slice 0.61% VDD, 0.82% VSS (e1 sign-off, estimate on the fakeram power); top not run | runs/slice-e1.rst |
-| SLVT share | <= 32% | 9.16% of 122,904 logic cells (e1 slice, routed, with the SLVT tree) | `make check-slvt` |
+| Static IR drop | 3% at 1.25x peak (slice share 0.48% at the workload) | slice 0.36%, 2.51 mV (f1n sign-off, estimate on the fakeram power; e1 0.61% and 0.82%); top not run | runs/slice-f1.rst |
+| SLVT share | <= 32% | 7.63% of 124,489 logic cells (f1n slice, routed) | `make check-slvt` |
 | Coverage | 90% of lines and of branches | slice 99.2% and 98.4%, top 99.3% and 98.6% (pass) | `make bench` (CI), runs/write-throughput.rst |
 | Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 24 of 30 (open, four of the six survivors cannot change a port and one needs a faulty register file) and 14 of 20 (pass) | `make bench`, runs/write-throughput.rst, runs/bench-coverage.rst |
 
@@ -102,29 +101,28 @@ insertion and skew at each level and across the hierarchy (each slice counted wi
 view), flat timing across the hierarchy, the IR drop at each slice instance from sign-off's IR maps, and the
 memory BIST and TAP run on netlists. Each is seen to fail on a bad case under `tests/cases/`
 (`make project-checks-fails`). The SDC does not limit the slew on clock paths, so no clock-slew script is
-needed. The scan shift passes on the routed e1 slice (4 chains of 6,043 flops, 64 bits out of each,
-`make check-scan-shift FLOW_VARIANT=e1`). On final netlists the flat timing, IR and BIST checks have not run
+needed. The scan shift passes on the routed f1n slice (4 chains, 24,436 flops, 64 bits out of each,
+`make check-scan-shift FLOW_VARIANT=f1n`) and on e1's. On final netlists the flat timing, IR and BIST checks have not run
 yet: they need the top's final netlist too, or were not run on the slice's.
 
 ## Open items
 
-- The slice synthesizes to 109,821 cells (with the write-back order) against the bar of 78,000. The stores that the plan fixes or that
-  reissue after a media reset needs hold about 11,000 flops (runs/slice-count.rst).
-- The routed e1 slice misses setup by 23.5 ps on 340 endpoints at sign-off, from the packer's class
-  registers into the fetch windows and from the confirm stage into the packer, which met at global route.
-  A margin of 25 ps at global route (e2) routed worse (-30.2 ps), because the loss sits on the wires of the
-  packer's class nets, which fan out to every fetch window and need copies of their registers
-  (runs/slice-e1.rst). Five pins are over the 320 ps slew limit by at most 3.8 ps.
-- The slice's static IR drop is 0.61% on VDD and 0.82% on VSS against its share of 0.48%, at clock buffers
-  beside the SRAMs where the M2 rails run 5.4 um between vias to the M5 straps. A denser grid has not been
-  run.
-- The timing ECO (flow-slice-eco) routed for the first time on e1 (e1e): its repair with buffering reached
-  +0.004 ps on sign-off's SPEF, and its second route attempt ended clean in 26 minutes, but the final report
-  gives -48.25 ps, worse than e1's -23.5 ps, again on the packer's class nets, whose wires grew when routed again
-  (runs/slice-e1.rst). The first attempt stopped on a pin of an untouched register (DRT-1231). A route of
-  every net from the guides (`FLOW_ECO_FULL_ROUTE=1`) has not been run.
+- The slice synthesizes to 111,351 cells (f1, with the four-place update queue and the class copies) against
+  the bar of 78,000. The stores that the plan fixes or that reissue after a media reset needs hold about
+  11,000 flops (runs/slice-count.rst).
+- The routed f1n slice misses setup by 24.9 ps on 208 endpoints at sign-off (TNS -1.32 ns), with +5.2 ps at
+  global route after its repair. The class copies and the held byte select took e1's two causes off the
+  list, and the loss now sits on two other wide selects, the owner's held source register into the packer
+  and the fetch's first-entry compare into the windows, whose buffer trees grow about 30 ps in detailed
+  route (runs/slice-f1.rst). Copies of those registers per group of bits have not been written. Fourteen
+  pins are over the 320 ps slew limit, worst 343.6 ps at the scan enable of the confirm stage's line gate
+  copies.
+- The timing ECO (flow-slice-eco) routed once, on e1 (e1e): its repair with buffering reached +0.004 ps on
+  sign-off's SPEF and its second route attempt ended clean in 26 minutes, but the final report gave
+  -48.25 ps, worse than e1's -23.5 ps (runs/slice-e1.rst). It was not run on f1n, and a route of every net
+  from the guides (`FLOW_ECO_FULL_ROUTE=1`) has not been run.
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
-  fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on e1's final
+  fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on f1n's final
   netlist.
 - The top (s1, e1 slice views) does not route. Global route on its tree leaves about 21,000 of
   overflow in 11,000 to 13,500 GCells, mostly horizontal, in the spine around the crossbar and merge

@@ -737,3 +737,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - 0
      - 24,675
+   * - :doc:`slice-f1`
+     - slice (f1e: sizing ECO on f1n, 45 slew buffers)
+     - ECO route, iteration 6, flow's final report
+     - -70.0
+     - -6,004
+     - +2.7
+     - 0
+     - 0
+     - \-

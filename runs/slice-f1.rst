@@ -232,10 +232,39 @@ slew misses are at the scan enable pins of the confirm stage's line gate
 copies, a net that no repair saw over the limit before routing. The
 project's scan shift check passes on f1n's final database (4 chains, 24,436
 flops) and the SLVT share is 7.63% of 124,489 logic cells (``make
-check-scan-shift check-slvt FLOW_VARIANT=f1n``). The timing ECO was not run
-on f1n.
+check-scan-shift check-slvt FLOW_VARIANT=f1n``). The timing ECO on f1n is described below.
 
 .. figure:: ../doc/images/cdf_slice_f1_route.png
 
    The routed f1n slice (``make -f flow/flow.mk flow-slice-picture
    FLOW_VARIANT=f1n FLOW_STAGE=6_final``).
+
+Sizing ECO (f1e)
+----------------
+
+f1e is the scripted ECO (``make -f flow/flow.mk flow-slice-eco FLOW_ECO_FROM=f1n
+FLOW_VARIANT=f1e``, 12 threads) on f1n's routed database with sign-off's
+slow-corner SPEF. Its repair resized 72 cells and put 45 buffers on 40 nets
+for slew, and estimated +0.24 ps. The nets of the changed cells and of their
+neighbours within 2 um (12,959 nets) were routed again, clean after six
+iterations (22,844 violations after the first pass). The flow's final report
+then read worse than f1n, so f1e was not signed off::
+
+   finish report_worst_slack   worst slack max -70.02   (f1: -24.91)
+   finish report_tns           tns max -6003.89         (f1: -1321.57)
+
+The worst path runs from a packer class copy through one of the new slew
+buffers. Placed where the estimate wanted it, that ``BUFx8`` drives 98 loads
+(83.7 fF) over a wire that the reroute made 86 ps long, and the gate behind it
+sees a 267 ps slew::
+
+   place18948/Y (BUFx24_ASAP7_75t_L)         44.4   410.9
+   load_slew28637/Y (BUFx8_ASAP7_75t_L)      48.2   460.1   98 loads, 83.7 fF
+   _121805_/A2 (OA211x2_ASAP7_75t_SL)        86.0   546.1   slew 266.6 ps
+   _121805_/Y                                76.5   622.6
+
+The repair judges new buffers by placement estimates on a database whose
+other nets carry extracted wires, so a split of a wide fanout net looks
+cheaper than it routes. The slew misses are left to the next RTL and flow run
+instead of this ECO.
+

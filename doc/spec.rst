@@ -227,8 +227,10 @@ Slice units
   Three steps take a cycle more than a single register stage would, to keep long compares and 40-bit sums
   off the clock-gate enables. A new slot's tag is written in the cycle after its allocation, so a lookup of
   that mapping block in that cycle waits one cycle. The media address of a mapping block (``META_BASE`` plus
-  the block index) is summed in two 20-bit halves, which adds a cycle to each fill request. A fill beat is
-  taken in the cycle after the sequencer offers it, once its slot and beat number are registered.
+  the block index) is summed in two 20-bit halves, which adds a cycle to each fill request. The next fill
+  request is picked in the cycle after the sequencer takes the last one, which keeps the sequencer's ready
+  off the pick and the fill address. A fill beat is taken in the cycle after the sequencer offers it, once
+  its slot and beat number are registered.
 * **Read service.** A read forward fetches the stored bytes like a confirmation and decompresses them. The
   owner keeps fetched bytes in two windows, so at most two confirmations or read forwards hold fetched bytes
   at a time. A further fetch waits for a window before it asks the packer.
@@ -590,8 +592,9 @@ east edge, mirrored so that all four pin edges face one compare channel of about
 logic and its registers. The open-block buffer stands at the north edge. The compressor, packer and
 decompressor fill the centre, and the input queue and port registers lie along the south edge. Macros stay in
 R0 and MY so that their M4 pins stay on the track grid. Signals use M1 to M6. The grid has M1 and M2 rails and
-M5 and M6 straps, and the supply pins are the M6 straps. The outline is derived from the first synthesis area
-in runs/.
+M5 and M6 straps, and the supply pins are the M6 straps. The outline was derived from the synthesized area of
+the f1 slice, and it is held from f1 on (core 252.72 by 168.48 um, die 257.04 by 172.80 um) because the top is
+floorplanned on the slice's views.
 
 Top. A 2:1 rectangle of about 750 by 375 um. Two rows of four slices face a horizontal spine of about 125 um,
 the north row in R0 and the south row in MX, so that one slice layout serves all eight. Channels between

@@ -23,14 +23,26 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # The core is a rectangle of width to height HAZEBROUCK_ASPECT at the starting
 # utilization, on a 2.16 um grid that holds whole rows, sites and M1 to M5
-# tracks, so that mirrored copies stay on track at the top.
+# tracks, so that mirrored copies stay on track at the top. A core size given
+# in HAZEBROUCK_CORE_WIDTH and HAZEBROUCK_CORE_HEIGHT is taken as it is.
 set grid 2.16
 set margin 2.16
-set utilization [expr {$::env(HAZEBROUCK_UTILIZATION) / 100.0}]
-set aspect $::env(HAZEBROUCK_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$grid * round(sqrt($core_area * $aspect) / $grid)}]
-set core_height [expr {$grid * round($core_width / $aspect / $grid)}]
+if {[info exists ::env(HAZEBROUCK_CORE_WIDTH)] && [info exists ::env(HAZEBROUCK_CORE_HEIGHT)]} {
+  set core_width $::env(HAZEBROUCK_CORE_WIDTH)
+  set core_height $::env(HAZEBROUCK_CORE_HEIGHT)
+  foreach size [list $core_width $core_height] {
+    set steps [expr {$size / $grid}]
+    if {abs($steps - round($steps)) > 1e-6} {
+      error "core size $size um is not a multiple of the $grid um grid"
+    }
+  }
+} else {
+  set utilization [expr {$::env(HAZEBROUCK_UTILIZATION) / 100.0}]
+  set aspect $::env(HAZEBROUCK_ASPECT)
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_width [expr {$grid * round(sqrt($core_area * $aspect) / $grid)}]
+  set core_height [expr {$grid * round($core_width / $aspect / $grid)}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

@@ -46,9 +46,13 @@ export ABC_AREA       = 0
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
-# The outline is derived from the synthesized area in the PRE_FLOORPLAN hook.
+# The outline is derived from the synthesized area in the PRE_FLOORPLAN hook,
+# unless a core size is given.
 export HAZEBROUCK_UTILIZATION = 53
 export HAZEBROUCK_ASPECT      = 1.5
+# The top is floorplanned on f1's views, so the slice keeps f1's outline from f1 on
+export HAZEBROUCK_CORE_WIDTH  = 252.72
+export HAZEBROUCK_CORE_HEIGHT = 168.48
 export PRE_FLOORPLAN_TCL   = $(HAZEBROUCK_HOOKS)/slice_outline.tcl
 export POST_FLOORPLAN_TCL  = $(HAZEBROUCK_HOOKS)/slice_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(HAZEBROUCK_HOOKS)/slice_macros.tcl

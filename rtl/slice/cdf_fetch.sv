@@ -62,6 +62,7 @@ module cdf_fetch (
   // The fields that the captures use are copied while the id asks the packer, so that no capture waits
   // for the requester's pointer select. Every capture comes after the ask.
   logic [3:0][3:0] first_entry;
+  logic [3:0][3:0] second_entry;
   logic [3:0]      need_high;
   logic [3:0][4:0] shift_of;            // the line's offset in its first entry, in bytes
 
@@ -69,6 +70,7 @@ module cdf_fetch (
     for (int n = 0; n < 4; n++) begin
       if (state[n] == ASK) begin
         first_entry[n] <= {1'b0, request_ptr[n][10:8]};
+        second_entry[n] <= {1'b0, request_ptr[n][10:8]} + 4'd1;
         need_high[n] <= ({2'b0, request_ptr[n][7:3]} + class_size(ptr_class(request_ptr[n]))) > 7'd32;
         shift_of[n] <= request_ptr[n][7:3];
       end
@@ -142,8 +144,8 @@ module cdf_fetch (
   logic [3:0]   packer_low;
   logic [3:0]   packer_high;
   logic         media_capture;
-  logic [255:0] capture_data;
-  logic [4:0]   capture_shift;
+  logic [255:0] media_aligned;
+  logic [255:0] packer_aligned;
   logic [255:0] capture_aligned;
 
   always_comb begin
@@ -151,7 +153,7 @@ module cdf_fetch (
       media_low[n] = rd_rsp_valid && (rd_rsp_id == 2'(n)) && (state[n] == READ_WAIT)
                      && ({1'b0, rd_rsp_beat} == first_entry[n]);
       media_high[n] = rd_rsp_valid && (rd_rsp_id == 2'(n)) && (state[n] == READ_WAIT) && need_high[n]
-                      && ({1'b0, rd_rsp_beat} == (first_entry[n] + 4'd1));
+                      && ({1'b0, rd_rsp_beat} == second_entry[n]);
     end
     media_capture = |(media_low | media_high);
     for (int n = 0; n < 4; n++) begin
@@ -160,22 +162,33 @@ module cdf_fetch (
       packer_high[n] = packer_rsp_valid && !media_capture && (packer_rsp_id == 2'(n)) && !packer_rsp_closed
                        && packer_rsp_high;
     end
-    capture_data = media_capture ? rd_rsp_data : packer_rsp_data;
-    capture_shift = media_capture ? shift_of[rd_rsp_id] : shift_of[packer_rsp_id];
   end
 
   // Both entries are rotated by the line's offset as they arrive, so line byte j sits at byte j of the
-  // first entry (j below 32 - shift) or of the second, and the extract needs no shifter.
-  logic [255:0] rotate_1;
-  logic [255:0] rotate_2;
-  logic [255:0] rotate_4;
-  logic [255:0] rotate_8;
+  // first entry (j below 32 - shift) or of the second, and the extract needs no shifter. The media beat and
+  // the packer response are rotated apart, each by the offset of its own id, so the capture decision
+  // reaches only the last select in front of the windows. Four-way steps keep the rotation to three levels.
+  function automatic logic [255:0] rotate_bytes(logic [255:0] data, logic [4:0] shift);
+    logic [255:0] by_bytes;
+    logic [255:0] by_words;
+    case (shift[1:0])
+      2'd0:    by_bytes = data;
+      2'd1:    by_bytes = {data[7:0], data[255:8]};
+      2'd2:    by_bytes = {data[15:0], data[255:16]};
+      default: by_bytes = {data[23:0], data[255:24]};
+    endcase
+    case (shift[3:2])
+      2'd0:    by_words = by_bytes;
+      2'd1:    by_words = {by_bytes[31:0], by_bytes[255:32]};
+      2'd2:    by_words = {by_bytes[63:0], by_bytes[255:64]};
+      default: by_words = {by_bytes[95:0], by_bytes[255:96]};
+    endcase
+    return shift[4] ? {by_words[127:0], by_words[255:128]} : by_words;
+  endfunction
 
-  assign rotate_1 = capture_shift[0] ? {capture_data[7:0], capture_data[255:8]} : capture_data;
-  assign rotate_2 = capture_shift[1] ? {rotate_1[15:0], rotate_1[255:16]} : rotate_1;
-  assign rotate_4 = capture_shift[2] ? {rotate_2[31:0], rotate_2[255:32]} : rotate_2;
-  assign rotate_8 = capture_shift[3] ? {rotate_4[63:0], rotate_4[255:64]} : rotate_4;
-  assign capture_aligned = capture_shift[4] ? {rotate_8[127:0], rotate_8[255:128]} : rotate_8;
+  assign media_aligned = rotate_bytes(rd_rsp_data, shift_of[rd_rsp_id]);
+  assign packer_aligned = rotate_bytes(packer_rsp_data, shift_of[packer_rsp_id]);
+  assign capture_aligned = media_capture ? media_aligned : packer_aligned;
 
   assign packer_rsp_ready = !media_capture;
 

@@ -961,8 +961,11 @@ module cdf_meta_cache
   logic        fill_high_due;            // the carry into the high half is added in this cycle
   logic        fill_carry;
 
-  // The fill address is summed in two 20-bit halves, and the carry between them is added in the next cycle
-  assign pick_move = pick_valid && !fill_high_due && (!fill_valid || fill_ready);
+  // The fill address is summed in two 20-bit halves, and the carry between them is added in the next cycle.
+  // The pick moves on only once the fill register is empty, a cycle after the sequencer takes a fill, because
+  // fill_ready comes through the sequencer's arbitration, which reads the fill slot, and the loop back into
+  // the pick and the fill address did not fit in a cycle.
+  assign pick_move = pick_valid && !fill_high_due && !fill_valid;
   assign pick_load = (!pick_valid || pick_move) && (|slot_fill_request);
 
   always_ff @(posedge clk) begin

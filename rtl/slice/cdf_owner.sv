@@ -459,11 +459,34 @@ module cdf_owner (
   // states), which it enters from its first look at the line, so the source is held by then. The
   // bytes are therefore selected by the held source alone, and the 512 bits of that select no longer
   // hang behind the confirm stage's request logic.
+  // Each group of 32 bits takes the held source from a copy of its own, which placement puts beside the
+  // group, because one register steering all 512 bits grew a buffer tree that routing made too slow. The
+  // kit cells are instantiated because synthesis would merge the copies into the held source.
+  localparam int SOURCE_COPIES = 16;
+  localparam int SOURCE_BITS = 512 / SOURCE_COPIES;
+
+  logic [1:0]                    source_next;
+  logic [SOURCE_COPIES-1:0][1:0] source_copy_n;
+
+  assign source_next = rst_n ? pack_source : SOURCE_PACK_STAGE;
+
+  for (genvar k = 0; k < SOURCE_COPIES; k++) begin : g_source_copy
+    for (genvar b = 0; b < 2; b++) begin : g_bit
+      DFFHQNx1_ASAP7_75t_L u_copy (
+        .CLK(clk),
+        .D  (source_next[b]),
+        .QN (source_copy_n[k][b])
+      );
+    end
+  end
+
   always_comb begin
-    if (pack_source_held == SOURCE_PACK_STAGE) begin
-      pack_bytes = stage_bytes;
-    end else begin
-      pack_bytes = confirm_bytes[pack_source_held[1]];
+    for (int k = 0; k < SOURCE_COPIES; k++) begin
+      if (source_copy_n[k] == ~SOURCE_PACK_STAGE) begin
+        pack_bytes[k*SOURCE_BITS +: SOURCE_BITS] = stage_bytes[k*SOURCE_BITS +: SOURCE_BITS];
+      end else begin
+        pack_bytes[k*SOURCE_BITS +: SOURCE_BITS] = confirm_bytes[!source_copy_n[k][1]][k*SOURCE_BITS +: SOURCE_BITS];
+      end
     end
   end
 

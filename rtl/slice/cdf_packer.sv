@@ -218,6 +218,8 @@ module cdf_packer (
   end
 
   // CLOSE PARAMETERS
+  // The last filled entry is registered in CLOSE_TAIL, since the class and its fill stay put until the
+  // write-out ends, so the write-out beats' mask starts from flops
   logic [8:0] close_fill;
   logic       close_tail_needed;
   logic [2:0] close_last;
@@ -225,16 +227,21 @@ module cdf_packer (
   always_comb begin
     close_fill = class_fill[current_class];
     close_tail_needed = (close_fill[4:0] != 5'd0);
-    close_last = 3'((close_fill - 9'd1) >> 5);
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == CLOSE_TAIL) begin
+      close_last <= 3'((close_fill - 9'd1) >> 5);
+    end
   end
 
   // CLASS COPIES
   // The class register selects one of eight tails of 256 bits for the fetch windows, the buffer's write
   // data and the tail flops, so each of its bits would fan out to over a thousand gates across the
-  // owner. Each group of 16 tail bits takes its select from a copy of its own, which placement puts
+  // owner. Each group of 8 tail bits takes its select from a copy of its own, which placement puts
   // beside the group. The copies load what the class register loads, in the same cycles. The kit cells
   // are instantiated because synthesis would merge the copies into the class register.
-  localparam int CLASS_COPIES = 16;
+  localparam int CLASS_COPIES = 32;
   localparam int COPY_BITS = 256 / CLASS_COPIES;
 
   logic [2:0] class_next;
@@ -263,7 +270,10 @@ module cdf_packer (
   end
 
   // MERGE
+  // The line is shifted in two four-way steps, which keeps the bytes to two select levels between the
+  // held source and the tails
   logic [255:0] current_tail;
+  logic [767:0] shift_low;
   logic [767:0] shifted;
   logic [767:0] combined;
 
@@ -271,7 +281,18 @@ module cdf_packer (
     for (int k = 0; k < CLASS_COPIES; k++) begin
       current_tail[k*COPY_BITS +: COPY_BITS] = tail[~class_copy_n[k]][k*COPY_BITS +: COPY_BITS];
     end
-    shifted = {256'd0, line_bytes} << {current_shift, 4'd0};
+    case (current_shift[1:0])
+      2'd0:    shift_low = {256'd0, line_bytes};
+      2'd1:    shift_low = {240'd0, line_bytes, 16'd0};
+      2'd2:    shift_low = {224'd0, line_bytes, 32'd0};
+      default: shift_low = {208'd0, line_bytes, 48'd0};
+    endcase
+    case (current_shift[3:2])
+      2'd0:    shifted = shift_low;
+      2'd1:    shifted = {shift_low[703:0], 64'd0};
+      2'd2:    shifted = {shift_low[639:0], 128'd0};
+      default: shifted = {shift_low[575:0], 192'd0};
+    endcase
     combined = shifted | {512'd0, current_tail & {256{!current_fresh}}};
   end
 
@@ -317,7 +338,19 @@ module cdf_packer (
   // The beats after the last filled entry hold stale rows of an earlier block, so they leave as zero
   logic beat_used;
 
-  assign wo_valid = (state == CLOSE_BEAT) || (state == LIMIT_BEAT);
+  // wo_valid is a flop of its own, set on entering either beat state and cleared with the last beat, because
+  // its decode from the state reached the metadata cache's fill request through the sequencer's arbitration
+  // too late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wo_valid <= 1'b0;
+    end else if (idle_limit || (state == CLOSE_FIRST) || ((state == CLOSE_TAIL) && !close_tail_needed)) begin
+      wo_valid <= 1'b1;
+    end else if (wo_ready && (beat == 3'd7)) begin
+      wo_valid <= 1'b0;
+    end
+  end
+
   assign wo_limit = (state == LIMIT_BEAT);
   assign wo_block = wo_limit ? 25'd0 : class_block[current_class];
   assign wo_beat = beat;

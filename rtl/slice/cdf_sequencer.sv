@@ -680,11 +680,24 @@ module cdf_sequencer (
                                        burst_entry}
                                     : {1'b0, 1'b1, read_addr[issue_index], slice_id, read_tag(issue_index), 1'b0};
 
-  assign out_room    = (staged_count != 2'd2);
-  assign staged_in   = start_read || next_beat;
-  assign port_open   = !mreq_valid || mreq_ready;
-  assign staged_out  = port_open && (staged_count != 2'd0) && !media_replay;
-  assign staged_head = staged[stage_read_ptr];
+  logic                staged_ready;
+
+  assign out_room     = (staged_count != 2'd2);
+  assign staged_in    = start_read || next_beat;
+  assign staged_ready = (staged_count != 2'd0) && !media_replay;
+  assign port_open    = !mreq_valid || mreq_ready;
+  assign staged_head  = staged[stage_read_ptr];
+
+  // mreq_ready arrives 450 ps into the cycle and must still reach every bit of the data register through
+  // its buffer tree, so the transfer decision is one kit gate from the pin. The gate is instantiated
+  // because synthesis would otherwise fold the pin into the deeper logic of the register's load.
+  OA22x2_ASAP7_75t_L u_staged_out (
+    .A1(mreq_ready),
+    .A2(!mreq_valid),
+    .B1(staged_ready),
+    .B2(staged_ready),
+    .Y (staged_out)
+  );
 
   for (genvar k = 0; k < 2; k++) begin : g_staged
     cdf_load_register #(
@@ -722,16 +735,20 @@ module cdf_sequencer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mreq_valid <= 1'b0;
-      mreq_write <= 1'b0;
-      mreq_last <= 1'b0;
     end else if (media_replay) begin
       mreq_valid <= 1'b0;
     end else if (port_open) begin
       mreq_valid <= (staged_count != 2'd0);
-      if (staged_out) begin
-        mreq_write <= staged_head[50];
-        mreq_last <= staged_head[49];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mreq_write <= 1'b0;
+      mreq_last <= 1'b0;
+    end else if (staged_out) begin
+      mreq_write <= staged_head[50];
+      mreq_last <= staged_head[49];
     end
   end
 
@@ -747,17 +764,14 @@ module cdf_sequencer (
 
   // The data register's clock gate opens for a staged write beat, and staged_out then selects the new beat
   // or the held one. An enable from mreq_ready would see the port's input budget against the gate's early
-  // clock. The select is written as AND-OR so that it stays one gate per bit.
+  // clock. The new beat is chosen from registers, so staged_out reaches one select per bit.
   logic         data_gate;
-  logic         data_take_zero;
-  logic         data_take_one;
+  logic [255:0] data_offer;
   logic [255:0] data_next;
 
-  assign data_gate      = (staged_count != 2'd0) && staged_head[50];
-  assign data_take_zero = staged_out && !staged_head[0];
-  assign data_take_one  = staged_out && staged_head[0];
-  assign data_next      = ({256{data_take_zero}} & entry_send[0]) | ({256{data_take_one}} & entry_send[1])
-                          | ({256{!staged_out}} & mreq_data);
+  assign data_gate  = (staged_count != 2'd0) && staged_head[50];
+  assign data_offer = staged_head[0] ? entry_send[1] : entry_send[0];
+  assign data_next  = staged_out ? data_offer : mreq_data;
 
   cdf_load_register #(
     .WIDTH(256)

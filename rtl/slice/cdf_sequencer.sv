@@ -762,16 +762,34 @@ module cdf_sequencer (
     .q      ({mreq_addr, mreq_tag})
   );
 
-  // The data register's clock gate opens for a staged write beat, and staged_out then selects the new beat
-  // or the held one. An enable from mreq_ready would see the port's input budget against the gate's early
-  // clock. The new beat is chosen from registers, so staged_out reaches one select per bit.
-  logic         data_gate;
-  logic [255:0] data_offer;
-  logic [255:0] data_next;
+  // The data register's clock gate opens for a staged write beat, and the transfer decision then selects
+  // the new beat or the held one. An enable from mreq_ready would see the port's input budget against the
+  // gate's early clock. The new beat is chosen from registers, and each group of 32 bits takes the decision
+  // from a copy of the kit gate of its own, so that placement can put each copy beside its group and the
+  // pin's tree reaches eight gates instead of 256 selects.
+  localparam int TAKE_COPIES = 8;
+  localparam int TAKE_BITS = 256 / TAKE_COPIES;
+
+  logic                   data_gate;
+  logic [TAKE_COPIES-1:0] data_take;
+  logic [255:0]           data_offer;
+  logic [255:0]           data_next;
 
   assign data_gate  = (staged_count != 2'd0) && staged_head[50];
   assign data_offer = staged_head[0] ? entry_send[1] : entry_send[0];
-  assign data_next  = staged_out ? data_offer : mreq_data;
+
+  for (genvar k = 0; k < TAKE_COPIES; k++) begin : g_data_take
+    OA22x2_ASAP7_75t_L u_take (
+      .A1(mreq_ready),
+      .A2(!mreq_valid),
+      .B1(staged_ready),
+      .B2(staged_ready),
+      .Y (data_take[k])
+    );
+
+    assign data_next[k*TAKE_BITS +: TAKE_BITS] = data_take[k] ? data_offer[k*TAKE_BITS +: TAKE_BITS]
+                                                              : mreq_data[k*TAKE_BITS +: TAKE_BITS];
+  end
 
   cdf_load_register #(
     .WIDTH(256)

@@ -746,3 +746,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - 0
      - \-
+   * - :doc:`slice-f2`
+     - slice (RTL of 6c20b8f, wide selects split, f1's outline held)
+     - detailed placement
+     - -2.9
+     - -18
+     - -4.6
+     - \-
+     - \-
+     - 23,352

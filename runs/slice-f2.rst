@@ -1,0 +1,229 @@
+Slice f2: wide selects taken apart, f1's outline held
+=====================================================
+
+Variant ``f2`` is the slice of commit 6c20b8f placed with f1's configuration
+(see :doc:`slice-f1`) and one new setting. The top is floorplanned on f1's
+views, so the core is now fixed at f1's 252.72 by 168.48 um
+(``HAZEBROUCK_CORE_WIDTH`` and ``HAZEBROUCK_CORE_HEIGHT``, die 257.04 by
+172.80 um), and the outline hook reports the utilization that this gives
+(54.2% at floorplan). The run stops after detailed placement. The
+tree, routing and sign-off are to be run on this build under the same name.
+
+Cause
+-----
+
+f1n's sign-off missed on 208 endpoints after detailed route, behind three
+wide selects whose buffer trees grew from global to detailed route, and f1's
+detailed placement missed the placed target of -45 ps on two loops:
+
+.. code-block:: text
+
+   routed (f1n, SPEF)
+   103  u_owner.u_fetch.first_entry     -> u_owner.u_fetch.g_window             -22.3
+    40  u_owner.pack_source_held        -> u_owner.u_packer.g_tail              -13.3
+    27  u_owner.u_packer.g_class_copy   -> u_owner.u_fetch.g_window             -10.4
+    21  u_owner.pack_source_held        -> u_owner.u_packer.u_buffer (wd_in)    -24.9
+   placed (f1, ideal clocks)
+    47  mreq_ready                      -> u_sequencer (data, last, write)      -52.1
+    17  u_owner.u_packer.state          -> u_meta_cache (fill request)          -12.0
+
+The fetch's capture decision (a compare of the media beat number with each
+id's first entry) chose between the media beat and the packer response and
+between their two offsets, and both then passed five rotate levels into the
+windows, so the decision's 180 ps tree sat in front of ten gates. The held
+source drove 512 select bits through a 46- and 10-load tree. The packer's
+write-out valid was a decode of its state, and it reached the fill request
+through the sequencer's arbitration and back. The port's ready reached the
+data register behind three gates, with a tree that the placer builds for
+slew alone.
+
+Changes
+-------
+
+* Fetch. The media beat and the packer response are rotated apart, each by
+  the offset of its own id, so the capture decision drives only the last
+  2:1 select in front of the windows. Each rotation is two four-way steps
+  and a two-way one. The second entry number is registered at the ask.
+* Owner. The held source has 16 copies (kit flops), each selecting 32 bits
+  of the line bytes.
+* Packer. The class copies are doubled to 32 of 8 bits each, the line shift
+  is two four-way steps, the last filled entry is registered in
+  ``CLOSE_TAIL``, and ``wo_valid`` is a flop of its own.
+* Sequencer. The transfer decision is a kit ``OA22x2`` from ``mreq_ready``,
+  and the new beat is chosen from registers. Each 32 bits of the data
+  register take the decision from a gate copy of their own.
+* Metadata cache. A fill is picked only once the fill register is empty, a
+  cycle after the sequencer takes the previous fill, because the next loop
+  in line ran from the fill slot through the sequencer's busy select and
+  arbitration back into the pick.
+
+The unit benches (owner, slice, metadata cache, top units), ``make lint``,
+``make units-fails`` and the slice and top benches (``signoff run
+signoff/cdf_slice.toml --only lock,design,bench`` and the same on the top)
+pass, with the same figures as before (598 and 516 lines per kcycle, 460
+fresh, 8 cycles to a visible hit). Mutants, coverage, equivalence and the
+gate-level runs were not run.
+
+Synthesis
+---------
+
+.. list-table:: Synthesized slice
+   :header-rows: 1
+
+   * - Figure
+     - f1
+     - f2
+   * - cells
+     - 111,358
+     - 114,691
+   * - flops
+     - 24,436
+     - 24,536
+   * - placed design area (um2)
+     - 23,136
+     - 23,352
+
+The copies and the registered fields add 100 flops (48 class copies, 32
+source copies, 16 for the second entry, ``wo_valid`` and three for the last
+entry) and nine gates, 3,333 cells (3.0%) in all and 216 um2 (0.9%) of
+placed area. Most of the growth is the second rotator. ABC's result moves by
+about 1,200 cells between near-equal inputs (113,493 cells for commit
+8923a7e, which lacks only the eight gate copies), so the cost of each change
+cannot be read apart.
+
+Placement
+---------
+
+The stage figures are the flow's own reports. The groups and paths are
+OpenSTA's on ``3_place.odb`` with placement parasitics, as for f1. All are
+at the slow corner with ideal clocks.
+
+.. list-table:: Flow mode, slow corner (hold at the fast corner)
+   :header-rows: 1
+
+   * - Stage
+     - f1 WNS (ps)
+     - f1 TNS (ps)
+     - f2 WNS (ps)
+     - f2 TNS (ps)
+   * - global placement
+     - -41.9
+     - -86
+     - -20.1
+     - -69
+   * - detailed placement
+     - -52.1
+     - -480
+     - -2.9
+     - -18
+   * - detailed placement, hold
+     - -10.7
+     - \-
+     - -4.6
+     - \-
+
+The worst path of each group that missed after f1's route, and of f1's
+placed misses:
+
+.. list-table:: Worst slack by group after detailed placement (ps)
+   :header-rows: 1
+
+   * - Start and end
+     - f1 placed
+     - f1n routed
+     - f2 placed
+   * - fetch first entry to the windows
+     - +48.7
+     - -22.3
+     - +307.1
+   * - class copies to the windows
+     - +79.1
+     - -10.4
+     - +108.8
+   * - held source (f2: its copies) to the tails
+     - +89.0
+     - -13.3
+     - +119.2
+   * - held source (f2: its copies) to the buffer's ``wd_in``
+     - +51.3
+     - -24.9
+     - +79.3
+   * - packer state to the windows
+     - +38.6
+     - -4.7
+     - +90.5
+   * - packer state (f2: ``wo_valid``) to the fill request
+     - -12.0
+     - \-
+     - +358.3
+   * - ``mreq_ready`` to the port register
+     - -52.1
+     - \-
+     - +26.9
+
+676 endpoints were under +40 ps on f1's placement and 64 under zero. On
+f2's there are 227 and 13. The 13 misses start at the slice's
+``read_addr`` register, whose address compare reaches ``read_rid``,
+``read_addr`` and the update queue's head (``u_upd_in``):
+
+.. code-block:: text
+
+   read_addr[63]/QN (SDFHx1)      7 loads    129.6   129.6
+   _102661_/Y (OR5x1)                         84.2   378.2
+   place14561/Y (BUFx6f)                      61.1   661.4
+   place14384/Y (BUFx6f, 20 loads)            35.4   801.2
+   read_rid[9]/D                                     853.8
+   slack                                               -2.9
+
+The slack at placement says little about the route on these paths. f1 lost
+71 ps on the first-entry path and 76 to 102 ps on the held-source paths from
+placement to its routed SPEF, where the tree also set the window registers
+about 50 ps earlier than their sources. The class copy path has only about
+30 ps more than f1 had, where f1 lost 90 ps, so it is the likeliest to miss
+again after routing.
+
+Placement runs
+--------------
+
+The variant was placed four times while the RTL changed, and the placer's
+trees on ``mreq_ready`` made most of the difference between runs. The first
+two runs were of RTL that was not committed as it stood.
+
+.. list-table:: f2 placements (detailed placement)
+   :header-rows: 1
+
+   * - RTL
+     - WNS (ps)
+     - TNS (ns)
+     - Misses
+   * - the fetch, owner and class changes and ``wo_valid``, with the port select written as logic
+     - -7.2
+     - -0.16
+     - ``mreq_ready`` to the data register (30), the class register to the
+       write-out ring through the last-entry mask (7)
+   * - and the ``OA22x2`` transfer gate, the registered last entry
+     - -17.4
+     - -0.21
+     - the fill slot through the sequencer's arbitration to the fill request and address (19), and
+       from the metadata cache into the sequencer's first stage (3); ``mreq_ready`` +0.9
+   * - and the fill pick (commit 8923a7e)
+     - -62.4
+     - -4.42
+     - ``mreq_ready`` to the data register (88) and the port flags (4)
+   * - and the eight gate copies (commit 6c20b8f)
+     - -2.9
+     - -0.02
+     - ``read_addr`` to ``read_rid``, ``read_addr`` and ``u_upd_in`` (13)
+
+Open
+----
+
+* The tree, global and detailed route and sign-off have not been run on
+  f2, so the routed misses are not yet known to be closed.
+* The slice is 3.0% more cells against a size target that it already
+  misses.
+* The 13 placed misses behind ``read_addr`` are new to the list and were not
+  worked on.
+* ``mreq_ready`` still reaches 256 selects through a tree that placement
+  builds for slew alone, and it moved by 60 ps between placements of
+  near-equal RTL.

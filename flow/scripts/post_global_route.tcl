@@ -9,6 +9,9 @@ report_worst_slack -max
 report_tns -max
 
 global_route -start_incremental
+if {[info exists ::env(HAZEBROUCK_GRT_SLEW_MARGIN)]} {
+  set ::env(SLEW_MARGIN) $::env(HAZEBROUCK_GRT_SLEW_MARGIN)
+}
 repair_design_helper
 repair_timing_helper -setup -max_iterations $::env(HAZEBROUCK_GRT_SETUP_ITERATIONS)
 repair_timing_helper -hold

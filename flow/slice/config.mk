@@ -114,6 +114,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HAZEBROUCK_HOOKS)/post_global_route.tcl
 export HAZEBROUCK_GRT_SETUP_MARGIN = 5
 export HAZEBROUCK_GRT_SETUP_ITERATIONS = 600
+# f1n's scan enable pins on the confirm stage's gate copies read up to 343.6 ps
+# after detailed route against the 320 ps limit, all behind one wire repeater
+# with 42 loads that global route's repair left alone at a 20% margin
+export HAZEBROUCK_GRT_SLEW_MARGIN = 35
 
 # FINISH
 # A clock gate left at the wrapper's RVT cell needs RVT fillers in its row

@@ -27,7 +27,7 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice setup after placement (slow corner) | no worse than -45 ps | -52.1 ps, TNS -0.48 ns, misses (f1: 45 endpoints from `mreq_ready` into the sequencer's data register, 17 from the packer's state into the fill request; +18.9 ps after the tree); -21.2 ps (e1) | runs/slice-f1.rst, runs/slice-e1.rst |
+| Slice setup after placement (slow corner) | no worse than -45 ps | -2.9 ps, TNS -18 ps on 13 endpoints behind the `read_addr` compare (f2, RTL of 3e3f433); -52.1 ps (f1) | runs/slice-f2.rst, runs/slice-f1.rst |
 | Slice setup after the tree and repair | 0.909 ns | WNS +18.9 ps, TNS 0, 7,675 hold buffers, repair to a 30 ps margin (f1) | runs/slice-f1.rst |
 | Slice after global route | no overflow | 0 overflow, WNS -29.3 ps before its repair and +5.2 ps after it (f1; e1 -39.0 and -1.0 ps) | runs/slice-f1.rst |
 | Slice detailed route | no violations | 0 after iteration 6, from 39,924 after iteration 0 (f1, 74 min at 12 threads, 39.5 GB) | runs/slice-f1.rst |
@@ -119,8 +119,10 @@ yet: they need the top's final netlist too, or were not run on the slice's.
   copies.
 - The timing ECO (flow-slice-eco) routed once, on e1 (e1e): its repair with buffering reached +0.004 ps on
   sign-off's SPEF and its second route attempt ended clean in 26 minutes, but the final report gave
-  -48.25 ps, worse than e1's -23.5 ps (runs/slice-e1.rst). It was not run on f1n, and a route of every net
-  from the guides (`FLOW_ECO_FULL_ROUTE=1`) has not been run.
+  -48.25 ps, worse than e1's -23.5 ps (runs/slice-e1.rst). On f1n (f1e, sizing only, 45 slew buffers) the route came clean and the final
+  report read -70.0 ps against -24.9 ps, behind a slew buffer placed by estimate that drives 98 loads over an
+  86 ps wire (runs/slice-f1.rst). A route of every net from the guides (`FLOW_ECO_FULL_ROUTE=1`) has not been
+  run.
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
   fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on f1n's final
   netlist.

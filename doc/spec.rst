@@ -596,22 +596,40 @@ M5 and M6 straps, and the supply pins are the M6 straps. The outline was derived
 the f1 slice, and it is held from f1 on (core 252.72 by 168.48 um, die 257.04 by 172.80 um) because the top is
 floorplanned on the slice's views.
 
-Top. A 2:1 rectangle of about 750 by 375 um. Two rows of four slices face a horizontal spine of about 125 um,
-the north row in R0 and the south row in MX, so that one slice layout serves all eight. Channels between
-neighbouring slices are 12 um and carry only power. All top logic sits in the spine: the host logic, CRC,
-in-flight table, configuration and TAP at the west end, the crossbar and second broadcast stage in the middle,
-and the media merge, the sixteen register files (port 0 in the upper half, port 1 in the lower) and media port
-logic at the east end. The wide buses run east-west on M4 and M6 and turn into the slice pins on M5 and M7.
-The busiest spine section carries about 2,600 signals (broadcast 620, read return 530, media 600, message links
-800) against about 3,400 usable M4 and M6 tracks. Signals use M1 to M7, and M8 and M9 carry power only. With 7
-or 6 slices the rows hold four and three, or three and three, and the outline is derived with the same rules.
+Top. A 2:1 rectangle. Two rows of slices face a horizontal spine, the north row in R0 and the south row
+mirrored in MX, so that one slice layout serves all of them. Channels between neighbouring slices are 12 um
+and carry only power. Beyond the slice columns an end region runs the whole core height on each side.
 
-With the default of 6 slices in three columns, a 2:1 outline would leave a spine only about a sixth of a slice
-width tall. The spine is therefore held at 100 um at least, which carries the busiest section (about 2,350
-signals with 6 slices) on about 2,900 usable M4 and M6 tracks, and holds each port's eight register files in
-one row. With the r2 slice abstract (267.8 x 179.3 um) this gives a core of 827.3 x 460.1 um, a
-1.80:1 outline, with a spine of 101.5 um. The 2:1 target is not met at 6 slices, and this is listed as an open
-item.
+* The west end holds the host intake and response merge, the CRC, the in-flight table, the configuration
+  registers and the TAP. The host ports, the core clock and the test pins are spread over the whole west edge,
+  host requests above the clock and host responses and test pins below it.
+* The spine holds the broadcast stages, the message crossbar and the read-return merge.
+* The east end holds the media merge and split, the media port logic and the sixteen register files, port 0
+  just above the spine and port 1 just below it. Each port's eight stand in two rows of four with their pin
+  edges facing west. The media ports are spread over the whole east edge, port 0 above port 1.
+
+No top signal crosses a slice or a channel. The wide buses run east and west on M4 and M6 in the spine and
+turn into the slice pins on M5 and M7. Signals use M1 to M7, and M8 and M9 carry power only.
+
+The sizes follow from the slice abstract (257.04 x 172.80 um) and from the nets along the spine.
+
+* Three columns at a pitch of 268.70 um (a slice and its channel, rounded down to 0.432 um) span 794.45 um.
+* At the placement of s1, with a spine of 101.5 um, 4,252 nets crossed the busiest section of the spine
+  (x = 300 um, where the crossbar, the return merge and the t4 stage stand). With the global router's layer
+  adjustments and the M6 straps, the spine offers about 38.7 horizontal tracks per micron of height (11.1 on
+  M2, 15.6 on M4 and 12.0 on M6), so s1 had about 3,900 tracks for those nets and did not route. We keep the
+  crossing nets to about two thirds of the tracks, which needs 169 um, and make the spine one slice row tall
+  (172.8 um, 6,690 tracks, 64% taken by the crossing nets).
+* The core is then 518.4 um tall, and at 2:1 it is 1,036.8 um wide, which leaves 242.4 um beside the columns
+  for the end regions.
+* The west end is kept to 64.8 um, because the clock trunk runs from the west port through it to the centre
+  of the columns. The east end takes the remaining 177.6 um, of which the register files need 68 um and the
+  strip for the media port registers 30 um.
+* About 1,150 ports share each edge, 0.45 um of edge per port against 0.09 um in the spine of s1.
+
+With 7 or 8 slices the columns hold four, and a 2:1 outline of the same spine would leave no room for the
+east end. The core is then widened until the east end is twice as wide as the west end, and the spine grows
+with the height (285.1 um).
 
 Clock tree
 ----------

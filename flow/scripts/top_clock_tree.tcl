@@ -85,13 +85,16 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 # TRUNK
 # Repeaters along the middle of the spine from the port to its centre, at
 # most HAZEBROUCK_TRUNK_STEP apart, the first one at the port
-proc repeater_line {name master from_x to_x y input step} {
-  set stages [expr {max(1, int(ceil(abs($to_x - $from_x) / $step)))}]
+proc repeater_line {name master from_x from_y to_x to_y input step {first 1}} {
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set stages [expr {max(1, int(ceil($length / $step)))}]
   set buffers {}
   for {set k 1} {$k <= $stages} {incr k} {
     set x [expr {$from_x + ($to_x - $from_x) * $k / $stages}]
-    set output [clock_net ${name}$k]
-    lappend buffers [clock_buffer ${name}${k}_buffer $master $x $y $input $output]
+    set y [expr {$from_y + ($to_y - $from_y) * $k / $stages}]
+    set index [expr {$first + $k - 1}]
+    set output [clock_net ${name}$index]
+    lappend buffers [clock_buffer ${name}${index}_buffer $master $x $y $input $output]
     set input $output
   }
   return $buffers
@@ -103,7 +106,7 @@ set trunk_nets [list $root]
 set first [clock_net clk_trunk0]
 clock_buffer clk_trunk0_buffer $trunk_master $port_x $middle $root $first
 lappend trunk_nets $first
-foreach buffer [repeater_line clk_trunk $trunk_master $port_x $centre_x $middle $first $step] {
+foreach buffer [repeater_line clk_trunk $trunk_master $port_x $middle $centre_x $middle $first $step] {
   lappend trunk_nets [[$buffer findITerm Y] getNet]
 }
 set centre_net [lindex $trunk_nets end]
@@ -208,38 +211,55 @@ dict for {key sinks} $groups {
 }
 
 # TEST CLOCK
-# The TAP stands near the middle of the die, about 480 um from the tck pin
-# on the west edge. Unbuffered, the port's driver took 482 ps over that
-# wire, and the 900 ps bound on trst_n counts it through the input delay.
-# Repeaters carry tck from its pin to the middle of its sinks, as the trunk
-# does for clk, and the tree is built from the last one.
+# The test pins stand at the south end of the west edge, under a slice row,
+# and the TAP is placed with the logic that it tests. Unbuffered, the port's
+# driver took 482 ps over the 480 um to the TAP, and the 900 ps bound on
+# trst_n counts it through the input delay. Repeaters carry tck up the west
+# end to the spine, then along it beside the clk trunk to the middle of the
+# TAP's registers, and the tree is built from the last one.
 set tck_net [[$block findBTerm tck] getNet]
 set tck_sinks {}
 set sum_x 0.0
+set sum_y 0.0
 foreach iterm [$tck_net getITerms] {
   if {[$iterm isInputSignal]} {
     lappend tck_sinks $iterm
-    set sum_x [expr {$sum_x + [lindex [iterm_xy $iterm] 0]}]
+    lassign [iterm_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
 }
+set tck_x [expr {$sum_x / [llength $tck_sinks]}]
+set tck_y [expr {$sum_y / [llength $tck_sinks]}]
 set tck_box [[lindex [[$block findBTerm tck] getBPins] 0] getBBox]
-set tck_y [ord::dbu_to_microns [expr {([$tck_box yMin] + [$tck_box yMax]) / 2}]]
+set tck_pin_y [ord::dbu_to_microns [expr {([$tck_box yMin] + [$tck_box yMax]) / 2}]]
 set tck_first [clock_net tck_trunk0]
-clock_buffer tck_trunk0_buffer $trunk_master $port_x $tck_y $tck_net $tck_first
+clock_buffer tck_trunk0_buffer $trunk_master $port_x $tck_pin_y $tck_net $tck_first
 lappend trunk_nets $tck_first
 set tck_root $tck_first
+set west_end [expr {$core_left + $::env(HAZEBROUCK_WEST_END)}]
+if {$tck_x > $west_end} {
+  set legs [list [list $port_x [expr {$middle - 4.32}]] [list $tck_x [expr {$middle - 4.32}]]]
+} else {
+  set legs [list [list $tck_x $tck_y]]
+}
+set from [list $port_x $tck_pin_y]
 set tck_repeaters 1
-foreach buffer [repeater_line tck_trunk $trunk_master $port_x [expr {$sum_x / [llength $tck_sinks]}] \
-    $tck_y $tck_first $step] {
-  set tck_root [[$buffer findITerm Y] getNet]
-  lappend trunk_nets $tck_root
-  incr tck_repeaters
+foreach leg $legs {
+  set buffers [repeater_line tck_trunk $trunk_master {*}$from {*}$leg $tck_root $step $tck_repeaters]
+  foreach buffer $buffers {
+    set tck_root [[$buffer findITerm Y] getNet]
+    lappend trunk_nets $tck_root
+    incr tck_repeaters
+  }
+  set from $leg
 }
 foreach iterm $tck_sinks {
   $iterm disconnect
   $iterm connect $tck_root
 }
-puts "Test clock: [llength $tck_sinks] sinks behind $tck_repeaters repeaters from the pin"
+puts [format "Test clock: %d sinks around (%.1f, %.1f) behind %d repeaters from the pin" \
+  [llength $tck_sinks] $tck_x $tck_y $tck_repeaters]
 
 # TREES OF THE GATES KEPT WHOLE
 # The tree builder put the response gate's 525 registers, a strip 242 um

@@ -32,38 +32,33 @@ proc ports_matching {patterns} {
   return [lsort -dictionary $found]
 }
 
-# SPINE
-set slice_height 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "cdf_slice"} {
-    set slice_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-  }
-}
+# EDGES
+# The end regions run the whole core height, so the ports spread over the
+# whole of each edge and the clocks stay at the middle of the spine.
 set core [$block getCoreArea]
-set spine_top [expr {[ord::dbu_to_microns [$core yMax]] - $slice_height}]
-set spine_bottom [expr {[ord::dbu_to_microns [$core yMin]] + $slice_height}]
-set middle [expr {($spine_top + $spine_bottom) / 2.0}]
+set edge_top [ord::dbu_to_microns [$core yMax]]
+set edge_bottom [ord::dbu_to_microns [$core yMin]]
+set middle [expr {($edge_top + $edge_bottom) / 2.0}]
 
 # WEST EDGE
-# Host requests above the clock, which enters at the middle of the spine,
-# host responses below it, then the test pins
+# Host requests above the clock, host responses below it, then the test pins
 set host_requests [ports_matching host_req_*]
 set host_responses [ports_matching host_rsp_*]
 set core_clock {clk rst_n}
 set test [ports_matching {test_mode scan_en scan_in* scan_out* tck tms tdi tdo trst_n}]
-set step [expr {($spine_top - $spine_bottom) / double([llength $host_requests] + [llength $host_responses] + 2 + [llength $test])}]
+set step [expr {($edge_top - $edge_bottom) / double([llength $host_requests] + [llength $host_responses] + 2 + [llength $test])}]
 set clock_top [expr {$middle + $step}]
-place_edge $host_requests west $spine_top $clock_top
+place_edge $host_requests west $edge_top $clock_top
 place_edge $core_clock west $clock_top [expr {$middle - $step}]
 set test_top [expr {$middle - $step - [llength $host_responses] * $step}]
 place_edge $host_responses west [expr {$middle - $step}] $test_top
-place_edge $test west $test_top $spine_bottom
+place_edge $test west $test_top $edge_bottom
 
 # EAST EDGE
 # Media port 0 in the upper half, port 1 in the lower, the media clock between
 set media_clock {media_clk media_rst_n}
-place_edge [ports_matching {media0_*}] east $spine_top [expr {$middle + 0.5}]
+place_edge [ports_matching {media0_*}] east $edge_top [expr {$middle + 0.5}]
 place_edge $media_clock east [expr {$middle + 0.5}] [expr {$middle - 0.5}]
-place_edge [ports_matching {media1_*}] east [expr {$middle - 0.5}] $spine_bottom
+place_edge [ports_matching {media1_*}] east [expr {$middle - 0.5}] $edge_bottom
 
 source $::env(HAZEBROUCK_HOOKS)/scan_swap.tcl

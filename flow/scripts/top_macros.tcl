@@ -25,16 +25,18 @@ set channel $::env(HAZEBROUCK_CHANNEL)
 set columns [expr {([llength $slices] + 1) / 2}]
 
 # SLICES
-# The north row stands in R0 and the south row is mirrored in MX, so both
-# rows turn their pin edge to the spine and one slice layout serves all.
-# The column pitch is a whole number of 0.432 um (sites and M5 tracks), so
-# every copy keeps its pins on track, and the channel stays within its width.
+# The slice columns stand between the two end regions. The north row stands
+# in R0 and the south row is mirrored in MX, so both rows turn their pin edge
+# to the spine and one slice layout serves all. The column pitch is a whole
+# number of 0.432 um (sites and M5 tracks), so every copy keeps its pins on
+# track, and the channel stays within its width.
 set pitch [expr {0.432 * floor(($slice_width + $channel) / 0.432)}]
+set first_column [expr {$left + $::env(HAZEBROUCK_WEST_END)}]
 set s 0
 foreach inst $slices {
   set column [expr {$s % $columns}]
   set north [expr {$s < $columns}]
-  set x [expr {$left + $column * $pitch}]
+  set x [expr {$first_column + $column * $pitch}]
   set y [expr {$north ? $top - $slice_height : $bottom}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$north ? "R0" : "MX"}]
   $inst setPlacementStatus FIRM
@@ -42,21 +44,19 @@ foreach inst $slices {
 }
 
 # REGISTER FILES
-# At the east end of the spine, port 0 in the upper half and port 1 in the
-# lower, each port's eight in two rows of four with their pin edges facing
-# the core logic to the west, or in one row of eight where the spine is too
-# thin for two. A strip at the east edge is left for the media port
-# registers.
+# In the east end, port 0 just above the spine and port 1 just below it, so
+# that the spine's own height stays open for the media logic. Each port's
+# eight stand in two rows of four with their pin edges facing west, and a
+# strip at the east edge is left for the media port registers.
 set file_width [ord::dbu_to_microns [[[lindex $register_files 0] getMaster] getWidth]]
 set file_height [ord::dbu_to_microns [[[lindex $register_files 0] getMaster] getHeight]]
 set spine_top [expr {$top - $slice_height}]
 set spine_bottom [expr {$bottom + $slice_height}]
-set middle [expr {($spine_top + $spine_bottom) / 2.0}]
 set file_pitch [expr {$file_width + 8.64}]
 set east_strip 30.24
 set row_grid 2.16
 set site_grid 0.108
-set per_row [expr {$spine_top - $spine_bottom >= 4 * $file_height + 6 * 4.32 ? 4 : 8}]
+set per_row 4
 set k 0
 foreach inst $register_files {
   set port [expr {$k / 8}]
@@ -65,9 +65,9 @@ foreach inst $register_files {
   set x [expr {$right - $east_strip - ($per_row - $column) * $file_pitch}]
   set x [expr {$site_grid * round($x / $site_grid)}]
   if {$port == 0} {
-    set y [expr {$spine_top - 4.32 - ($row + 1) * $file_height - $row * 4.32}]
+    set y [expr {$spine_top + 4.32 + $row * ($file_height + 4.32)}]
   } else {
-    set y [expr {$spine_bottom + 4.32 + $row * ($file_height + 4.32)}]
+    set y [expr {$spine_bottom - 4.32 - ($row + 1) * $file_height - $row * 4.32}]
   }
   set y [expr {$row_grid * round($y / $row_grid)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0

@@ -48,8 +48,11 @@ export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
 # The outline is derived from the slice's abstract in the PRE_FLOORPLAN hook.
+# The spine is one slice row tall, which gives its busiest section (4,252
+# nets at s1's placement) about 6,700 global-route tracks on M2, M4 and M6.
 export HAZEBROUCK_CHANNEL  = 12
-export HAZEBROUCK_MIN_SPINE = 100
+export HAZEBROUCK_SPINE    = 172.8
+export HAZEBROUCK_WEST_END = 64.8
 export PRE_FLOORPLAN_TCL   = $(HAZEBROUCK_HOOKS)/top_outline.tcl
 export POST_FLOORPLAN_TCL  = $(HAZEBROUCK_HOOKS)/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(HAZEBROUCK_HOOKS)/top_macros.tcl

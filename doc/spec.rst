@@ -635,20 +635,22 @@ Clock tree
 ----------
 
 ``clk`` enters at the west edge at the middle of the spine. No top signal crosses a slice or a channel, so
-the two ends of the spine are the only places for the port, and each is 377 um from the centre of the spine.
-A trunk on M6 with a non-default rule runs to the centre, and from there branches of 267 um reach the outer
-columns. Each column has a slice buffer in the middle of the spine, which clocks the pins of its two slices on
-M7, 51 um away. The outer slice pins are then about 695 um of wire from the port, which is also the shortest
-path from the port to them, and the middle column's pins 428 um. The top's own flops are balanced to the
+the spine and the two end regions are the only way from the port, which is 444 um from the centre of the
+columns (the middle column's clock pins) with the west end included. A trunk on M6 with a non-default rule
+runs to the centre, and from there branches of 269 um reach the outer columns. Each column has a slice buffer
+in the middle of the spine, which clocks the pins of its two slices on M7, 86 um away. The outer slice pins
+are then about 800 um of wire from the port, which is also the shortest path from the port to them, and the
+middle column's pins 530 um. The top's own flops are balanced to the
 middle of the slices' registers, which keeps them inside the slices' window. The SRAM clock pins are hung on
 the register tree after the tree is built, so that the fingerprint read is neither early nor late.
-``media_clk`` enters at the east edge and clocks only the east end of the spine, and ``tck`` clocks the TAP at
-the west end.
+``media_clk`` enters at the east edge and clocks only the east end. ``tck`` is carried from its pin at the
+south of the west edge up the west end and along the spine to the TAP, which the placer puts with the logic
+that it tests.
 
 The repeaters are placed for the least delay per micron. M6 has 11.9 ohm/um and 0.176 fF/um, and a
 ``BUFx16f`` in SLVT takes about 25 ps at the slow corner, which puts the best spacing near
-sqrt(2 x 25 ps / (r c)), or about 155 um. The 377 um to the centre is therefore split into two spans of
-189 um, and the 267 um to the outer columns into two of 134 um. The trunk and branch repeaters are SLVT,
+sqrt(2 x 25 ps / (r c)), or about 155 um. The 444 um to the centre is therefore split into three spans of
+148 um, and the 269 um to the outer columns into two of 134 um. The trunk and branch repeaters are SLVT,
 which brings the slice pins 41 ps earlier than LVT repeaters do.
 
 Insertion is capped at 600 ps from the port to any flop. With the slice pins at about 254 ps (b7,
@@ -658,7 +660,7 @@ so the slice's registers may spread over at most 99 ps.
 
 With six slices the tree is built as follows, before the tree builder runs.
 
-* The trunk has a buffer at the port and a repeater every 189 um along the middle of the spine to its
+* The trunk has a buffer at the port and a repeater every 148 um along the middle of the spine to its
   centre, each a ``BUFx16f`` in SLVT.
 * From the centre, each column gets two repeaters, a branch buffer halfway and a ``BUFx24`` slice buffer at
   the column. The middle column stands at the centre, so its two buffers stand side by side there, and the
@@ -666,8 +668,13 @@ With six slices the tree is built as follows, before the tree builder runs.
 * Beside each branch buffer, a third buffer feeds the taps of the top's own registers around the column, so
   that their wires and loads stay off the slices' path.
 * Each register and clock gate of the top goes to the nearest column, on its west or east side, and gates and
-  registers have separate taps, because a gate adds its own delay. The tree builder makes the tree below each
-  tap and nothing above it.
+  registers have separate taps, because a gate adds its own delay. A group wider than 150 um (half-perimeter)
+  is halved along its longer side until each part fits, because one tap over the east end spread its
+  registers over 136 ps. The tree builder makes the tree below each tap and nothing above it.
+* The taps in an end region share a feed of their own, a line of repeaters from the centre of the trunk to the
+  edge of that region. Any tap more than 190 um from its feed is reached over repeaters at equal spans.
+* The register files' ``clk`` pins get a tap for the files above the spine and one for those below it, fed
+  from the east end's feed. Their ``media_clk`` pins hang on the media tree beside their nearest register.
 * Each clock gate is split into copies of at most 20 registers within 40 um (half-perimeter) and upsized to
   ``ICGx3``, and its registers hang on it without a tree. A buffer below every gate delayed the gated
   registers by up to 100 ps, unevenly.

@@ -126,6 +126,7 @@ foreach column_x $column_xs {
 }
 set branch_stages [expr {max(2, int(ceil($reach / $step)))}]
 set branch_nets {}
+set feed_xs {}
 set index 0
 foreach column $columns column_x $column_xs {
   set input $centre_net
@@ -155,6 +156,7 @@ foreach column $columns column_x $column_xs {
       clock_buffer clk_top${index}_buffer $trunk_master $x $middle $output $feed
       lappend trunk_nets $feed
       lappend branch_nets $feed
+      lappend feed_xs $x
     }
   }
   foreach iterm [lindex $column 1] {
@@ -187,28 +189,100 @@ foreach sink $top_sinks {
   dict lappend groups [list $nearest $side $class] $sink
 }
 
-set taps {}
-dict for {key sinks} $groups {
-  lassign $key column side class
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach sink $sinks {
-    set sum_x [expr {$sum_x + [lindex $sink 2]}]
-    set sum_y [expr {$sum_y + [lindex $sink 3]}]
+# The end regions spread a group over up to 500 um. The tree builder's tree
+# below one tap at the east end took 136 ps from its first to its last
+# register, so a group wider than HAZEBROUCK_TAP_SPAN (half-perimeter) is
+# halved along its longer side until each part fits.
+proc split_by_span {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 2}]
+  set ys [lmap sink $sinks {lindex $sink 3}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span || [llength $sinks] < 2} {
+    return [list $sinks]
   }
-  set name clk_tap${column}_${side}_$class
-  set tap_net [clock_net $name]
-  set tap [clock_buffer ${name}_buffer $trunk_master [expr {$sum_x / [llength $sinks]}] \
-    [expr {$sum_y / [llength $sinks]}] [lindex $branch_nets $column] $tap_net]
-  foreach sink $sinks {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $tap_net
-  }
-  lappend taps $tap
-  puts [format "Tap %-28s %5d sinks at (%.1f, %.1f)" $name [llength $sinks] \
-    [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+  set sorted [lsort -real -index [expr {$width >= $height ? 2 : 3}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [split_by_span [lrange $sorted $half end] $span]]
 }
+
+# A tap more than a trunk step from its feed is reached over repeaters at
+# equal spans. The taps of an end region share a feed of their own, a line of
+# repeaters from the centre of the trunk to the edge of the end region,
+# because the sinks there are up to 500 um from the centre. Hung on the
+# centre net each, their lines slowed the slice pins from 288 to 339 ps.
+set slices_west ""
+set slices_east ""
+foreach iterm $slice_pins {
+  set box [[$iterm getInst] getBBox]
+  set slices_west [expr {$slices_west eq "" ? [$box xMin] : min($slices_west, [$box xMin])}]
+  set slices_east [expr {$slices_east eq "" ? [$box xMax] : max($slices_east, [$box xMax])}]
+}
+set slices_west [ord::dbu_to_microns $slices_west]
+set slices_east [ord::dbu_to_microns $slices_east]
+set end_feeds {}
+set taps {}
+dict for {key group} $groups {
+  lassign $key column side class
+  set part 0
+  foreach sinks [split_by_span $group $::env(HAZEBROUCK_TAP_SPAN)] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      set sum_x [expr {$sum_x + [lindex $sink 2]}]
+      set sum_y [expr {$sum_y + [lindex $sink 3]}]
+    }
+    set tap_x [expr {$sum_x / [llength $sinks]}]
+    set tap_y [expr {$sum_y / [llength $sinks]}]
+    set name clk_tap${column}_${side}_$class
+    if {$part > 0 || [llength $sinks] < [llength $group]} {
+      append name _$part
+    }
+    set feed [lindex $branch_nets $column]
+    set feed_x [lindex $feed_xs $column]
+    if {$tap_x < $slices_west || $tap_x > $slices_east} {
+      set end [expr {$tap_x > $slices_east ? "east" : "west"}]
+      if {![dict exists $end_feeds $end]} {
+        set end_x [expr {$end eq "east" ? $slices_east + 10.0 : $slices_west - 10.0}]
+        set end_net $centre_net
+        foreach buffer [repeater_line clk_end_$end $trunk_master $centre_x $middle $end_x $middle \
+            $centre_net $step] {
+          set end_net [[$buffer findITerm Y] getNet]
+          lappend trunk_nets $end_net
+        }
+        dict set end_feeds $end [list $end_net $end_x]
+        puts [format "End feed %s: %.1f um from the centre" $end [expr {abs($end_x - $centre_x)}]]
+      }
+      lassign [dict get $end_feeds $end] feed feed_x
+    }
+    set spans [expr {int(ceil((abs($tap_x - $feed_x) + abs($tap_y - $middle)) / $step))}]
+    set repeaters 0
+    if {$spans > 1} {
+      set last_x [expr {$feed_x + ($tap_x - $feed_x) * ($spans - 1) / $spans}]
+      set last_y [expr {$middle + ($tap_y - $middle) * ($spans - 1) / $spans}]
+      foreach buffer [repeater_line clk_feed[string range $name 7 end]_ $trunk_master $feed_x $middle \
+          $last_x $last_y $feed $step] {
+        set feed [[$buffer findITerm Y] getNet]
+        lappend trunk_nets $feed
+        incr repeaters
+      }
+    }
+    set tap_net [clock_net $name]
+    set tap [clock_buffer ${name}_buffer $trunk_master $tap_x $tap_y $feed $tap_net]
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend taps $tap
+    puts [format "Tap %-30s %5d sinks at (%.1f, %.1f), %d repeaters from the feed" $name [llength $sinks] \
+      $tap_x $tap_y $repeaters]
+    incr part
+  }
+}
+set ::end_feeds $end_feeds
+set ::slice_columns_span [list $slices_west $slices_east]
 
 # TEST CLOCK
 # The test pins stand at the south end of the west edge, under a slice row,

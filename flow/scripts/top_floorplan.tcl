@@ -32,18 +32,31 @@ proc ports_matching {patterns} {
   return [lsort -dictionary $found]
 }
 
+# Ports of several groups in the order given, each group sorted by name
+proc ports_in_order {groups} {
+  set found {}
+  foreach group $groups {
+    lappend found {*}[ports_matching $group]
+  }
+  return $found
+}
+
 # EDGES
-# The end regions run the whole core height, so the ports spread over the
-# whole of each edge and the clocks stay at the middle of the spine.
+# The ports spread over HAZEBROUCK_PORT_SPAN of each edge, centred on the
+# spine, with the clocks at its middle. The handshake and header pins stand
+# nearest the middle, where their logic is, and the data pins outside them.
 set core [$block getCoreArea]
-set edge_top [ord::dbu_to_microns [$core yMax]]
-set edge_bottom [ord::dbu_to_microns [$core yMin]]
-set middle [expr {($edge_top + $edge_bottom) / 2.0}]
+set middle [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set span [expr {min($::env(HAZEBROUCK_PORT_SPAN), [ord::dbu_to_microns [$core dy]])}]
+set edge_top [expr {$middle + $span / 2.0}]
+set edge_bottom [expr {$middle - $span / 2.0}]
 
 # WEST EDGE
 # Host requests above the clock, host responses below it, then the test pins
-set host_requests [ports_matching host_req_*]
-set host_responses [ports_matching host_rsp_*]
+set host_requests [ports_in_order {host_req_data* host_req_addr* host_req_tag* host_req_opcode* \
+  host_req_valid host_req_ready}]
+set host_responses [ports_in_order {host_rsp_valid host_rsp_ready host_rsp_opcode* host_rsp_status* \
+  host_rsp_tag* host_rsp_data*}]
 set core_clock {clk rst_n}
 set test [ports_matching {test_mode scan_en scan_in* scan_out* tck tms tdi tdo trst_n}]
 set step [expr {($edge_top - $edge_bottom) / double([llength $host_requests] + [llength $host_responses] + 2 + [llength $test])}]
@@ -57,8 +70,14 @@ place_edge $test west $test_top $edge_bottom
 # EAST EDGE
 # Media port 0 in the upper half, port 1 in the lower, the media clock between
 set media_clock {media_clk media_rst_n}
-place_edge [ports_matching {media0_*}] east $edge_top [expr {$middle + 0.5}]
+set media0 [ports_in_order {media0_req_data* media0_rsp_data* media0_req_addr* media0_req_tag* \
+  media0_rsp_tag* media0_req_write media0_req_last media0_rsp_last media0_req_valid media0_req_ready \
+  media0_rsp_valid media0_rsp_ready}]
+set media1 [ports_in_order {media1_rsp_ready media1_rsp_valid media1_req_ready media1_req_valid \
+  media1_rsp_last media1_req_last media1_req_write media1_rsp_tag* media1_req_tag* media1_req_addr* \
+  media1_rsp_data* media1_req_data*}]
+place_edge $media0 east $edge_top [expr {$middle + 0.5}]
 place_edge $media_clock east [expr {$middle + 0.5}] [expr {$middle - 0.5}]
-place_edge [ports_matching {media1_*}] east [expr {$middle - 0.5}] $edge_bottom
+place_edge $media1 east [expr {$middle - 0.5}] $edge_bottom
 
 source $::env(HAZEBROUCK_HOOKS)/scan_swap.tcl

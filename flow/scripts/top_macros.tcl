@@ -46,14 +46,18 @@ foreach inst $slices {
 # REGISTER FILES
 # In the east end, port 0 just above the spine and port 1 just below it, so
 # that the spine's own height stays open for the media logic. Each port's
-# eight stand in two rows of four with their pin edges facing west, and a
-# strip at the east edge is left for the media port registers.
+# eight stand in two rows of four with their pin edges facing west, next to
+# the last column, which keeps the media merge close to the slices. The rest
+# of the east end holds the media port registers.
 set file_width [ord::dbu_to_microns [[[lindex $register_files 0] getMaster] getWidth]]
 set file_height [ord::dbu_to_microns [[[lindex $register_files 0] getMaster] getHeight]]
 set spine_top [expr {$top - $slice_height}]
 set spine_bottom [expr {$bottom + $slice_height}]
 set file_pitch [expr {$file_width + 8.64}]
-set east_strip 30.24
+set columns_end 0.0
+foreach inst $slices {
+  set columns_end [expr {max($columns_end, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+}
 set row_grid 2.16
 set site_grid 0.108
 set per_row 4
@@ -62,7 +66,7 @@ foreach inst $register_files {
   set port [expr {$k / 8}]
   set row [expr {($k % 8) / $per_row}]
   set column [expr {$k % $per_row}]
-  set x [expr {$right - $east_strip - ($per_row - $column) * $file_pitch}]
+  set x [expr {$columns_end + 12.96 + $column * $file_pitch}]
   set x [expr {$site_grid * round($x / $site_grid)}]
   if {$port == 0} {
     set y [expr {$spine_top + 4.32 + $row * ($file_height + 4.32)}]

@@ -100,9 +100,93 @@ if {$internal(min) <= 0.0 || $internal(max) > 1000.0} {
   utl::error FLW 973 "The slice view has no clock tree (clock tree paths $internal(min) to $internal(max) ps): write it from 4_cts or later"
 }
 
-# The register files go back on the tree before the balance, which then
-# counts them with the registers of their tap. Hung after it, they came up
-# to 60 ps behind those registers and set the insertion.
+# REGISTER FILES ON CLK
+# Hung on the nearest register leaf, the clk pins of media port 1's register
+# files stood 150 um from that leaf at the east end and came 180 ps after the
+# middle of its tap, which then set the target of every slice leg. The clk
+# pins of the files above the spine and of those below it get a tap each
+# instead, fed like the other taps, from the end region's feed where they
+# stand in one. The procedures and end feeds are the tree hook's, which ran
+# earlier in this session.
+proc clock_root {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return [expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}]
+}
+
+set core [$block getCoreArea]
+set core_middle [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set feeds {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_top(\d+)_buffer$} [$inst getName] -> index]} {
+    lassign [$inst getLocation] x y
+    lappend feeds [list $index [ord::dbu_to_microns $x] [[$inst findITerm Y] getNet]]
+  }
+}
+set kept_pins {}
+set file_groups {}
+foreach entry $::detached_clock_pins {
+  lassign $entry inst_name pin_name flop_names
+  set flop [$block findInst [lindex $flop_names 0]]
+  if {$flop eq "NULL" || [clock_root [[$flop findITerm CLK] getNet]] ne "clk"} {
+    lappend kept_pins $entry
+    continue
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [iterm_xy $iterm] x y
+  dict lappend file_groups [expr {$y > $core_middle ? "north" : "south"}] [list $iterm $x $y]
+}
+set ::detached_clock_pins $kept_pins
+
+dict for {half pins} $file_groups {
+  set tap_x [expr {[tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]] - 2.0}]
+  set tap_y [expr {([tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 2}]] + \
+    [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]]) / 2.0}]
+  lassign [lindex [lsort -real -index 0 [lmap feed $feeds {
+    list [expr {abs([lindex $feed 1] - $tap_x)}] {*}$feed
+  }]] 0] distance column feed_x feed
+  set side [expr {$tap_x < $feed_x ? "west" : "east"}]
+  set name clk_tap${column}_${side}_files_$half
+  lassign $::slice_columns_span slices_west slices_east
+  set end [expr {$tap_x > $slices_east ? "east" : "west"}]
+  if {($tap_x < $slices_west || $tap_x > $slices_east) && [dict exists $::end_feeds $end]} {
+    lassign [dict get $::end_feeds $end] feed feed_x
+  }
+  set step $::env(HAZEBROUCK_TRUNK_STEP)
+  set spans [expr {int(ceil((abs($tap_x - $feed_x) + abs($tap_y - $core_middle)) / $step))}]
+  if {$spans > 1} {
+    set last_x [expr {$feed_x + ($tap_x - $feed_x) * ($spans - 1) / $spans}]
+    set last_y [expr {$core_middle + ($tap_y - $core_middle) * ($spans - 1) / $spans}]
+    foreach buffer [repeater_line clk_feed[string range $name 7 end]_ [$db findMaster $::env(HAZEBROUCK_TRUNK_BUFFER)] \
+        $feed_x $core_middle $last_x $last_y $feed $step] {
+      set feed [[$buffer findITerm Y] getNet]
+    }
+  }
+  set tap_net [clock_net $name]
+  clock_buffer ${name}_buffer [$db findMaster $::env(HAZEBROUCK_TRUNK_BUFFER)] $tap_x $tap_y $feed $tap_net
+  foreach pin $pins {
+    [lindex $pin 0] connect $tap_net
+  }
+  puts [format "Tap %s: %d register file clock pins at (%.1f, %.1f), %d spans from the feed" \
+    $name [llength $pins] $tap_x $tap_y $spans]
+}
+
+# The other macro clock pins go back on the tree before the balance, which
+# then counts them with the registers of their tap. Hung after it, they came
+# up to 60 ps behind those registers and set the insertion.
 source $::env(HAZEBROUCK_HOOKS)/sram_clock_pins.tcl
 
 set_propagated_clock [all_clocks]
@@ -191,10 +275,15 @@ puts [format "Slice pins %.1f ps, slice registers %.1f to %.1f ps behind them, t
   [lindex [arrivals $slice_pins] 0] $internal(min) $internal(max) $target]
 
 set latest 0.0
+set latest_tap ""
 foreach buffer $taps {
   lassign [arrivals [clock_sinks [[$buffer findITerm Y] getNet]]] mean low high
-  set latest [expr {max($latest, ($low + $high) / 2.0)}]
+  if {($low + $high) / 2.0 > $latest} {
+    set latest [expr {($low + $high) / 2.0}]
+    set latest_tap [format "%s (%.1f to %.1f ps)" [$buffer getName] $low $high]
+  }
 }
+puts "Latest tap $latest_tap"
 if {$latest > $target + $tolerance} {
   set rounds 0
   while {$latest > $target + $tolerance && $rounds < 10} {

@@ -601,12 +601,14 @@ mirrored in MX, so that one slice layout serves all of them. Channels between ne
 and carry only power. Beyond the slice columns an end region runs the whole core height on each side.
 
 * The west end holds the host intake and response merge, the CRC, the in-flight table, the configuration
-  registers and the TAP. The host ports, the core clock and the test pins are spread over the whole west edge,
-  host requests above the clock and host responses and test pins below it.
+  registers and the TAP. The host ports, the core clock and the test pins are spread over the middle 345.6 um
+  of the west edge, host requests above the clock and host responses and test pins below it. The handshake
+  and header pins stand nearest the clock, where their logic is, and the data pins outside them.
 * The spine holds the broadcast stages, the message crossbar and the read-return merge.
-* The east end holds the media merge and split, the media port logic and the sixteen register files, port 0
-  just above the spine and port 1 just below it. Each port's eight stand in two rows of four with their pin
-  edges facing west. The media ports are spread over the whole east edge, port 0 above port 1.
+* The east end holds the media port logic and the sixteen register files, port 0 just above the spine and
+  port 1 just below it, against the last column. Each port's eight stand in two rows of four with their pin
+  edges facing west. The media merge and split stand at the east end of the spine. The media ports are spread
+  over the middle 345.6 um of the east edge in the same order, port 0 above port 1.
 
 No top signal crosses a slice or a channel. The wide buses run east and west on M4 and M6 in the spine and
 turn into the slice pins on M5 and M7. Signals use M1 to M7, and M8 and M9 carry power only.
@@ -623,9 +625,10 @@ The sizes follow from the slice abstract (257.04 x 172.80 um) and from the nets 
 * The core is then 518.4 um tall, and at 2:1 it is 1,036.8 um wide, which leaves 242.4 um beside the columns
   for the end regions.
 * The west end is kept to 64.8 um, because the clock trunk runs from the west port through it to the centre
-  of the columns. The east end takes the remaining 177.6 um, of which the register files need 68 um and the
-  strip for the media port registers 30 um.
-* About 1,150 ports share each edge, 0.45 um of edge per port against 0.09 um in the spine of s1.
+  of the columns. The east end takes the remaining 177.6 um, of which the register files need 81 um.
+* About 1,150 ports share each edge, 0.30 um of edge per port against 0.09 um in the spine of s1. Spread over
+  the whole edge, the ports lay up to 260 um from their logic, and placement missed by 188 ps against 110 ps
+  (u1 and u2 in runs/).
 
 With 7 or 8 slices the columns hold four, and a 2:1 outline of the same spine would leave no room for the
 east end. The core is then widened until the east end is twice as wide as the west end, and the spine grows

@@ -413,6 +413,24 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 20,663 in 11,383 GCells (s1h)
      - \-
      - \-
+   * - :doc:`top-route-u1`
+     - top, u1 (f1 slice views, 2:1 with end regions, ports over each whole edge)
+     - detailed placement and a scratch global route of it
+     - -187.5
+     - -28,847
+     - \-
+     - 0 (167 after 5 extra iterations)
+     - \-
+     - 287,239
+   * - :doc:`top-route-u1`
+     - top, u2 (ports over the middle 345.6 um, register files against the last column)
+     - detailed placement and a scratch global route of it
+     - -109.7
+     - -17,590
+     - \-
+     - 0 (581 after 5 extra iterations)
+     - \-
+     - 286,818
    * - :doc:`slice-b7`
      - slice (RTL before rt4)
      - detailed placement

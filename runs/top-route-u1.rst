@@ -167,3 +167,9 @@ Not done or not checked
   above were not touched.
 * The scratch global routes had no pin access and no clock tree, so they
   measure the signal nets of the placement only.
+* ``make -f flow/flow.mk check-floorplan-top FLOW_VARIANT=u2`` fails its
+  keep-out count on ``3_3_place_gp``: 4,495 of 102,155 cells stand inside
+  macro halos, against the bar of 2%, because global placement stops at an
+  overflow of 0.23. s1's global placement fails the same count (1,732 of
+  78,916), and on u2's legalized ``3_place`` none remain. The other checks
+  (layers, utilization 52.6%, outline, orientation, pin sides, chains) pass.

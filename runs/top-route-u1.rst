@@ -99,6 +99,11 @@ worst endpoint is now ``host_req_ready`` (-100.2 ps). The media outbound control
 scratch global route took 32 minutes at 3 threads and also ended without
 overflow (4,659,054 um of wire).
 
+``signoff run signoff/cdf_top.toml -D variant=u2 --early`` on u2's
+``3_place.odb`` passes lock, placement (the tap rule, on the rows cut to the
+end regions), sdc, constrained and exceptions in both modes, with 81,002 timed
+endpoints and 16 exceptions, as on s1.
+
 Clock tree
 ----------
 

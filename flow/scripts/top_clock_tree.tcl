@@ -285,7 +285,7 @@ set ::end_feeds $end_feeds
 set ::slice_columns_span [list $slices_west $slices_east]
 
 # TEST CLOCK
-# The test pins stand at the south end of the west edge, under a slice row,
+# The test pins stand at the south end of the west edge, beside a slice row,
 # and the TAP is placed with the logic that it tests. Unbuffered, the port's
 # driver took 482 ps over the 480 um to the TAP, and the 900 ps bound on
 # trst_n counts it through the input delay. Repeaters carry tck up the west

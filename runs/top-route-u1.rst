@@ -143,8 +143,10 @@ wires, slow corner), both over their limits.
 
 Setup after the tree is far from met. Before its repair u1 read -357.5 ps
 (TNS -57.5 ns, 1,920 endpoints) at the response gate's enable, which comes
-from ``host_rsp_ready``, placed by u1 near the south end of the host pins,
-and the capped repair held it at -280.0 ps.
+from ``host_rsp_ready``, placed by u1 near the south end of the host pins.
+The repair after the tree held it at -280.4 ps and had brought the TNS to
+-47.4 ns when it was stopped after 751 iterations, so u1 wrote no tree
+database either.
 
 On u2's placement the tree put the slice pins at 287.1 ps (target 544.3 ps),
 but its latest tap was the north register-file tap, at 533.9 to 612.4 ps, so
@@ -158,6 +160,7 @@ Not done or not checked
 * No global route after the tree, detailed route, GDS, layout picture of the
   routed top or sign-off run. Neither tree meets the insertion cap, and
   setup after the tree misses by 280 ps on u1, so neither was taken further.
+  Both tree runs were stopped before they wrote ``4_1_cts.odb``.
 * ``make check-clock-tree-top`` was not run on either tree. The insertion and
   skew above are the tree hook's own figures.
 * Hold at the fast corner and the shift-mode crossings were not read on the

@@ -15,9 +15,11 @@ route's repair without overflow, a clean detailed route in 74 minutes, and its r
 behind its clock pin. Its sign-off run (f1n, runs/slice-f1.rst) passes 23 checks, IR among them (0.36%
 against 0.48%), and leaves three open: size (103,295 cells against 78,000), setup (-24.9 ps on 208
 endpoints, hold passes) and data slew (14 pins, worst 343.6 ps). On the e1 slice views the top (s1)
-places at -43.5 ps on one output, meets insertion and skew across the hierarchy after its tree (541.1 and
-92.3 ps, s1a) and misses setup there by 38.5 ps after repair, on its response gate's enable. It has not been routed, because global route leaves
-about 21,000 of overflow in the spine (runs/top-route-s1.rst). The top's mutant draw over all
+placed at -43.5 ps on one output but left about 21,000 of global-route overflow in its 101.5 um spine
+(runs/top-route-s1.rst). The top now has a 2:1 outline with end regions and a spine one slice row tall
+(u1, u2 on the f1 views), which routes globally without overflow on its placement, but places at -109.7 ps
+(u2) and breaks the insertion cap after its tree (up to 616.8 ps in u1), so it has not been routed in
+detail (runs/top-route-u1.rst). The top's mutant draw over all
 modules is under its bar, and the throughput goals are missed. The open items are listed below and in
 `signoff/pending`.
 
@@ -32,15 +34,15 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Slice after global route | no overflow | 0 overflow, WNS -29.3 ps before its repair and +5.2 ps after it (f1; e1 -39.0 and -1.0 ps) | runs/slice-f1.rst |
 | Slice detailed route | no violations | 0 after iteration 6, from 39,924 after iteration 0 (f1, 74 min at 12 threads, 39.5 GB) | runs/slice-f1.rst |
 | Slice sign-off (routed) | every check | 23 pass; size, setup (-24.9 ps on 208 endpoints, TNS -1.32 ns) and data slew (14 pins) open (f1n, runs/signoff.csv); e1: 19 pass, IR missed | runs/slice-f1.rst |
-| Top setup after placement | no worse than -45 ps | WNS -43.5 ps on `host_req_ready`, every other endpoint met (s1, e1 slice views); -176.9 ps on one select copy input (t1) | runs/top-route-s1.rst, runs/top-cts-t1.rst |
+| Top setup after placement | no worse than -45 ps | -109.7 ps, TNS -17.6 ns on the 2:1 outline (u2, f1 views; u1 -187.5 ps); -43.5 ps on `host_req_ready` on the old outline (s1, e1 slice views); -176.9 ps on one select copy input (t1) | runs/top-route-s1.rst, runs/top-cts-t1.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
 | Slice cells | about 26,000 (bar 52,000 x 1.5) | 111,351 synthesized, 24,436 flops, 103,295 without buffers and ties (f1n sign-off) | runs/slice-f1.rst |
 | Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,542 synthesized at 6 slices | runs/write-throughput.rst |
 | Slice count | 6 to 8, nearest 225,000 instances | 6 | runs/slice-count.rst |
 | Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |
-| Top outline | 2:1 | 788.4 x 442.8 um core (1.78:1), spine 101.5 um | runs/top-cts-b6.rst |
+| Top outline | 2:1 | 1,036.8 x 518.4 um core (2:1), spine 172.8 um, end regions 64.8 and 177.6 um (u2) | runs/top-route-u1.rst |
 | Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; latest register 275.5 ps behind the clock pin at the slow corner, skew 46.0 ps (f1n); 270.5 to 327.2 ps (e1) | runs/slice-f1.rst |
-| Insertion and skew across the hierarchy | 600 ps, 100 ps | 541.1 and 92.3 ps slow, 386.2 and 96.1 ps fast, both modes, after the tree step's repair (s1a, e1 slice views, placement wires); 571.2 and 75.5 ps slow before repair (t1a) | runs/top-route-s1.rst, runs/top-cts-t1.rst |
+| Insertion and skew across the hierarchy | 600 ps, 100 ps | up to 616.8 ps at a media stage gate's tree after the tree step on the 2:1 outline, skew about 129 ps by the tree hook's own figures (u1, not repaired); on the old outline 541.1 and 92.3 ps slow, 386.2 and 96.1 ps fast, both modes, after the tree step's repair (s1a, e1 slice views, placement wires); 571.2 and 75.5 ps slow before repair (t1a) | runs/top-route-s1.rst, runs/top-cts-t1.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 598 (533 without the slice's update queue of four) | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 516 (fresh addresses 460, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
@@ -126,11 +128,13 @@ yet: they need the top's final netlist too, or were not run on the slice's.
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
   fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on f1n's final
   netlist.
-- The top (s1, e1 slice views) does not route. Global route on its tree leaves about 21,000 of
-  overflow in 11,000 to 13,500 GCells, mostly horizontal, in the spine around the crossbar and merge
-  (x = 250 to 350 um) and the media register files (x = 600 to 750 um). The placer's routability passes
-  had already ended above their target (congestion 1.21). Two sets of layer adjustments gave the same
-  total, so the spine needs more room or fewer wires along it (runs/top-route-s1.rst).
+- The top (s1, e1 slice views, 101.5 um spine) did not route: global route on its tree left about 21,000
+  of overflow, mostly horizontal, where 4,252 nets cross the spine against about 3,900 tracks
+  (runs/top-route-s1.rst). The outline is now 1,036.8 x 518.4 um of core (2:1) with a 172.8 um spine,
+  a 64.8 um west end and a 177.6 um east end. Scratch global routes of the u1 and u2 placements end
+  without overflow, but u2 places at -109.7 ps (TNS -17.6 ns), the trees on this outline reach 612 to
+  617 ps at register-file and media stage-gate taps against the 600 ps cap, and u1's setup after the tree
+  was -280.4 ps when its repair was stopped (runs/top-route-u1.rst).
 - After its tree the top meets the insertion cap and the skew limit across the hierarchy (541.1 and
   92.3 ps slow, 386.2 and 96.1 ps fast, s1a), with the gates kept whole on trees built by the tree hook,
   each root beside its gate. Setup misses by 38.5 ps on the response gate's enable after the capped
@@ -143,7 +147,6 @@ yet: they need the top's final netlist too, or were not run on the slice's.
   queue has four places, but the home's return loop (two credits over five cycles) carries at most 0.4
   returns a cycle, and a third return credit needs a second line register per slice in the top, which its
   size bar does not allow (runs/write-throughput.rst).
-- At 6 slices the top outline is 1.78:1, not 2:1, because three columns of 3:2 slices leave too thin a spine.
 - The top's mutant draw over all modules misses its bar at 24 of 30. Four of the six survivors cannot change any
   port. A fifth is the BIST fail bit of one register file, which only a faulty macro sets, and the bench may not
   reach inside the design to plant one. The BIST and TAP check sets that bit with a faulty model of its own

@@ -773,3 +773,21 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - 23,352
+   * - :doc:`slice-f2`
+     - slice (f2, slew margin 35% at global route)
+     - global route and its repair
+     - +0.2
+     - 0
+     - +13.3
+     - 0
+     - \-
+     - \-
+   * - :doc:`slice-f2`
+     - slice (f2)
+     - detailed route, iteration 6, flow's final report
+     - -7.7
+     - -155
+     - +8.1
+     - 0
+     - 0
+     - 25,159

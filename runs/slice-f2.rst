@@ -215,11 +215,46 @@ two runs were of RTL that was not committed as it stood.
      - -0.02
      - ``read_addr`` to ``read_rid``, ``read_addr`` and ``u_upd_in`` (13)
 
+Tree and route
+--------------
+
+f2 was taken on from its placement with the committed hooks and one new
+setting: global route's repair now checks slew with a 35% margin
+(``HAZEBROUCK_GRT_SLEW_MARGIN``), because f1n's 14 slew misses were scan
+enable pins behind one wire repeater (``BUFx8``, 42 loads) that the repair
+at a 20% margin had left alone. The tree and global route ran at 8 threads
+and detailed route at 10, beside a top run and a CI run.
+
+* The repair after the tree ended at +30.2 ps with its 30 ps setup margin
+  (f1 +18.9 ps), and hold repair added 7,938 buffers (f1 7,675). The
+  register tree's root needed no delay buffer. The stage took 18 minutes.
+* Global route left no overflow (M2 57.7%, M3 55.0%, M4 45.3% used). It read
+  -65.2 ps before its repair (f1 -29.3 ps), and +0.22 ps after it (f1
+  +5.2 ps). The slew repair put 408 buffers on 240 nets. The stage took 29
+  minutes.
+* Detailed route went from 39,505 violations after the first pass to 0 in
+  six iterations, in 107 minutes at 10 threads, with a peak of 38.3 GB.
+* The flow's final report (both corners in one session, so not sign-off's
+  figure) gives setup -7.68 ps and TNS -155 ps (f1 -24.91 ps and
+  -1,322 ps), hold +8.06 ps, no slew violation, and 25,159 um2 of design
+  area (59%). The worst path now runs from the metadata cache's
+  ``wb_state`` into a clock gate copy of the sequencer's write-out ring::
+
+     Startpoint: u_meta_cache.wb_state[0]$_SDFFE_PN0P_
+     Endpoint: u_sequencer.g_entry[1].u_ring.u_gate.u_icg_copy148
+                                      -7.68   slack (VIOLATED)
+
+.. figure:: ../doc/images/cdf_slice_f2_route.png
+
+   The routed f2 slice (``make -f flow/flow.mk flow-slice-picture
+   FLOW_VARIANT=f2 FLOW_STAGE=6_final``).
+
 Open
 ----
 
-* The tree, global and detailed route and sign-off have not been run on
-  f2, so the routed misses are not yet known to be closed.
+* f2 has no whole sign-off run. A run of the timing checks alone was
+  started on its final database (see below where it finished); its views
+  were not written, so the top still reads f1's.
 * The slice is 3.0% more cells against a size target that it already
   misses.
 * The 13 placed misses behind ``read_addr`` are new to the list and were not

@@ -14,7 +14,9 @@ The design is **not signed off**. The slice has been through the whole flow on t
 route's repair without overflow, a clean detailed route in 74 minutes, and its registers at most 275.5 ps
 behind its clock pin. Its sign-off run (f1n, runs/slice-f1.rst) passes 23 checks, IR among them (0.36%
 against 0.48%), and leaves three open: size (103,295 cells against 78,000), setup (-24.9 ps on 208
-endpoints, hold passes) and data slew (14 pins, worst 343.6 ps). On the e1 slice views the top (s1)
+endpoints, hold passes) and data slew (14 pins, worst 343.6 ps). The slice RTL on main (f2, wide selects
+split) routes clean and reads -7.7 ps in the flow's final report (runs/slice-f2.rst), but has not been
+signed off. On the e1 slice views the top (s1)
 placed at -43.5 ps on one output but left about 21,000 of global-route overflow in its 101.5 um spine
 (runs/top-route-s1.rst). The top now has a 2:1 outline with end regions and a spine one slice row tall
 (u1, u2 on the f1 views), which routes globally without overflow on its placement, but places at -109.7 ps

@@ -252,9 +252,15 @@ and detailed route at 10, beside a top run and a CI run.
 Open
 ----
 
-* f2 has no whole sign-off run. A run of the timing checks alone was
-  started on its final database (see below where it finished); its views
-  were not written, so the top still reads f1's.
+* f2 has no whole sign-off run, and its views were not written, so the top
+  still reads f1's. The timing checks alone (``signoff run
+  signoff/cdf_slice.toml -D variant=f2 --only
+  size,parasitics,slack,clocks,electrical -j 12``) give setup -7.68 ps at
+  the slow corner on 36 of 52,450 endpoints (TNS -0.156 ns) on the path
+  above, with the other 35 slack items passing, and slew within its limit on
+  every pin (f1n: 14 pins, worst 343.6 ps). Electrical failed only because
+  the slew row of the pending list then matched nothing, and the row is
+  removed. Size stays open at 106,390 cells.
 * The slice is 3.0% more cells against a size target that it already
   misses.
 * The 13 placed misses behind ``read_addr`` are new to the list and were not

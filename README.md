@@ -15,8 +15,8 @@ route's repair without overflow, a clean detailed route in 74 minutes, and its r
 behind its clock pin. Its sign-off run (f1n, runs/slice-f1.rst) passes 23 checks, IR among them (0.36%
 against 0.48%), and leaves three open: size (103,295 cells against 78,000), setup (-24.9 ps on 208
 endpoints, hold passes) and data slew (14 pins, worst 343.6 ps). The slice RTL on main (f2, wide selects
-split) routes clean and reads -7.7 ps in the flow's final report (runs/slice-f2.rst), but has not been
-signed off. On the e1 slice views the top (s1)
+split) routes clean, and sign-off's timing checks alone give setup -7.68 ps on 36 endpoints with slew
+and hold met (runs/slice-f2.rst); it has had no whole sign-off run. On the e1 slice views the top (s1)
 placed at -43.5 ps on one output but left about 21,000 of global-route overflow in its 101.5 um spine
 (runs/top-route-s1.rst). The top now has a 2:1 outline with end regions and a spine one slice row tall
 (u1, u2 on the f1 views), which routes globally without overflow on its placement, but places at -109.7 ps
@@ -118,9 +118,11 @@ yet: they need the top's final netlist too, or were not run on the slice's.
   global route after its repair. The class copies and the held byte select took e1's two causes off the
   list, and the loss now sits on two other wide selects, the owner's held source register into the packer
   and the fetch's first-entry compare into the windows, whose buffer trees grow about 30 ps in detailed
-  route (runs/slice-f1.rst). Copies of those registers per group of bits have not been written. Fourteen
-  pins are over the 320 ps slew limit, worst 343.6 ps at the scan enable of the confirm stage's line gate
-  copies.
+  route (runs/slice-f1.rst). Fourteen pins were over the 320 ps slew limit, worst 343.6 ps at the scan
+  enable of the confirm stage's line gate copies. On main's RTL (f2) those selects are split and copied,
+  global route's repair checks slew at a 35% margin, and sign-off's timing checks alone read -7.68 ps on
+  36 endpoints (the metadata cache's wb_state into a sequencer ring gate copy) with no slew miss
+  (runs/slice-f2.rst).
 - The timing ECO (flow-slice-eco) routed once, on e1 (e1e): its repair with buffering reached +0.004 ps on
   sign-off's SPEF and its second route attempt ended clean in 26 minutes, but the final report gave
   -48.25 ps, worse than e1's -23.5 ps (runs/slice-e1.rst). On f1n (f1e, sizing only, 45 slew buffers) the route came clean and the final

@@ -260,7 +260,9 @@ Open
   above, with the other 35 slack items passing, and slew within its limit on
   every pin (f1n: 14 pins, worst 343.6 ps). Electrical failed only because
   the slew row of the pending list then matched nothing, and the row is
-  removed. Size stays open at 106,390 cells.
+  removed. Size stays open at 106,390 cells. The clocks check of that run
+  had not finished after 21 minutes and was stopped, so it has no verdict on
+  f2.
 * The slice is 3.0% more cells against a size target that it already
   misses.
 * The 13 placed misses behind ``read_addr`` are new to the list and were not

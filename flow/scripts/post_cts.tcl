@@ -100,6 +100,11 @@ estimate_parasitics -placement
 # The clock-gate copies made before the tree load their enable nets, which
 # the placement stage's repair never saw
 repair_design_helper
+# A level whose repair works on many endpoints that need RTL changes may
+# repair only the worst HAZEBROUCK_REPAIR_TNS_PERCENT of them after the tree
+if {[info exists ::env(HAZEBROUCK_REPAIR_TNS_PERCENT)]} {
+  set ::env(TNS_END_PERCENT) $::env(HAZEBROUCK_REPAIR_TNS_PERCENT)
+}
 repair_timing_helper -setup -max_iterations $::env(HAZEBROUCK_CTS_SETUP_ITERATIONS)
 repair_timing_helper -hold
 detailed_placement

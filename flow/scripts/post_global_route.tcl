@@ -13,6 +13,11 @@ if {[info exists ::env(HAZEBROUCK_GRT_SLEW_MARGIN)]} {
   set ::env(SLEW_MARGIN) $::env(HAZEBROUCK_GRT_SLEW_MARGIN)
 }
 repair_design_helper
+# A level whose repair works on many endpoints that need RTL changes may
+# repair only the worst HAZEBROUCK_REPAIR_TNS_PERCENT of them after the tree
+if {[info exists ::env(HAZEBROUCK_REPAIR_TNS_PERCENT)]} {
+  set ::env(TNS_END_PERCENT) $::env(HAZEBROUCK_REPAIR_TNS_PERCENT)
+}
 repair_timing_helper -setup -max_iterations $::env(HAZEBROUCK_GRT_SETUP_ITERATIONS)
 repair_timing_helper -hold
 detailed_placement

@@ -346,6 +346,13 @@ puts [format "Test clock: %d sinks around (%.1f, %.1f) behind %d repeaters from 
 # response strip the root's own wire spread the leaves over 68 ps. The root
 # stands beside the gate, which may be far from its registers, so that the
 # long wire is driven by the root and not by the gate.
+# Leaves spread wider than HAZEBROUCK_GATE_BRANCH_SPAN (half-perimeter) get
+# branches too, one in the middle of each part. On u1 the root of media port
+# 1's stage gate drove its 20 leaves directly over 315 um, from its gate at
+# the east end, and they came out from 500.9 to 616.8 ps. A gate further than
+# HAZEBROUCK_GATE_CENTRE_DISTANCE from the middle of its registers drives,
+# in place of the root, a centre buffer there, so that the branches hang
+# around it at half the reach and the gate's own wire has one load.
 set root_master [$db findMaster $::env(HAZEBROUCK_GATE_ROOT_BUFFER)]
 set leaf_master [$db findMaster $::env(HAZEBROUCK_GATE_LEAF_BUFFER)]
 proc middle_of {points} {
@@ -384,9 +391,14 @@ foreach gate $::tree_gates {
 
   # Branches
   set branch_limit $::env(HAZEBROUCK_GATE_BRANCH_LEAVES)
+  set branch_span 0
+  if {[info exists ::env(HAZEBROUCK_GATE_BRANCH_SPAN)]} {
+    set branch_span [ord::microns_to_dbu $::env(HAZEBROUCK_GATE_BRANCH_SPAN)]
+  }
+  set branch_groups [split_sinks $leaves $branch_limit $branch_span]
   set branches {}
-  if {[llength $leaves] > $branch_limit} {
-    foreach group [split_sinks $leaves $branch_limit 0] {
+  if {[llength $branch_groups] > 1} {
+    foreach group $branch_groups {
       set name clk_kept${kept}_branch[llength $branches]
       set branch_net [clock_net $name]
       lassign [middle_of $group] x y
@@ -404,9 +416,17 @@ foreach gate $::tree_gates {
     set branches $leaves
   }
 
-  # Root
-  set root_net [clock_net clk_kept$kept]
+  # Root, or centre
+  lassign [middle_of $sinks] middle_x middle_y
   lassign [$gate getLocation] x y
+  set reach [ord::dbu_to_microns [expr {abs($middle_x - $x) + abs($middle_y - $y)}]]
+  set kind root
+  if {[info exists ::env(HAZEBROUCK_GATE_CENTRE_DISTANCE)] && $reach > $::env(HAZEBROUCK_GATE_CENTRE_DISTANCE)} {
+    set kind centre
+    set x $middle_x
+    set y $middle_y
+  }
+  set root_net [clock_net clk_kept$kept]
   clock_buffer clk_kept${kept}_buffer $root_master [ord::dbu_to_microns $x] \
     [ord::dbu_to_microns $y] $gated_net $root_net
   foreach branch $branches {
@@ -415,10 +435,13 @@ foreach gate $::tree_gates {
     $iterm connect $root_net
   }
   lappend trunk_nets $root_net
-  puts [format "Gate %s: %d registers on %d leaves, %d branches, root at (%.1f, %.1f)" \
+  if {$kind eq "centre"} {
+    lappend trunk_nets $gated_net
+  }
+  puts [format "Gate %s: %d registers on %d leaves, %d branches, %s at (%.1f, %.1f), %.1f um from the gate" \
     [$gate getName] [llength $sinks] [llength $leaves] \
-    [expr {[llength $leaves] > $branch_limit ? [llength $branches] : 0}] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    [expr {[llength $branch_groups] > 1 ? [llength $branches] : 0}] $kind \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $reach]
   incr kept
 }
 

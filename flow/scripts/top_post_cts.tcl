@@ -108,6 +108,10 @@ if {$internal(min) <= 0.0 || $internal(max) > 1000.0} {
 # instead, fed like the other taps, from the end region's feed where they
 # stand in one. The procedures and end feeds are the tree hook's, which ran
 # earlier in this session.
+# On u2 the north tap drove its eight 25 fF pins over up to 69 um from the
+# west side of the files and reached them from 533.9 to 612.4 ps, so each pin
+# now gets a buffer of its own beside it (HAZEBROUCK_SRAM_CLOCK_BUFFER), fed
+# from the tap, as the media clock pins are.
 proc clock_root {net} {
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
     set driver [$net getFirstOutput]
@@ -177,8 +181,13 @@ dict for {half pins} $file_groups {
   }
   set tap_net [clock_net $name]
   clock_buffer ${name}_buffer [$db findMaster $::env(HAZEBROUCK_TRUNK_BUFFER)] $tap_x $tap_y $feed $tap_net
+  set pin_master [$db findMaster $::env(HAZEBROUCK_SRAM_CLOCK_BUFFER)]
   foreach pin $pins {
-    [lindex $pin 0] connect $tap_net
+    lassign $pin iterm pin_x pin_y
+    set pin_name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+    set pin_net [clock_net $pin_name]
+    clock_buffer ${pin_name}_buffer $pin_master [expr {$pin_x - 2.0}] $pin_y $tap_net $pin_net
+    $iterm connect $pin_net
   }
   puts [format "Tap %s: %d register file clock pins at (%.1f, %.1f), %d spans from the feed" \
     $name [llength $pins] $tap_x $tap_y $spans]
@@ -259,47 +268,56 @@ foreach inst [$block getInsts] {
 # The top's registers are balanced to the middle of the slices' registers:
 # the middle of each tap's earliest and latest register is brought to it.
 # Each tap whose registers arrive early gets delay buffers ahead of it, as
-# many as its gap needs, measured again after each round. Where a tap is
-# late, the slices' legs get the same delay instead.
+# many as its gap needs, measured again after each round. A tap whose latest
+# register comes after the slices' latest register gets the slices' legs
+# delayed by the difference instead. On u3 the middle of media port 1's
+# stage-gate tree stood 31 ps after the target but its latest register only
+# 2 ps after the slices' latest, and delaying the legs to the middle put every
+# slice 43 ps later than needed.
 set tolerance 5.0
 set unit 20.0
 proc balance_target {} {
   upvar slice_pins slice_pins internal internal
   return [expr {[lindex [arrivals $slice_pins] 0] + ($internal(min) + $internal(max)) / 2.0}]
 }
+proc slice_latest {} {
+  upvar slice_pins slice_pins internal internal
+  return [expr {[lindex [arrivals $slice_pins] 0] + $internal(max)}]
+}
 foreach pin $slice_pins {
   puts [format "Slice pin %-28s %.1f ps" [[$pin getInst] getName] [get_property [sta_pin $pin] arrival_max_rise]]
 }
 set target [balance_target]
-puts [format "Slice pins %.1f ps, slice registers %.1f to %.1f ps behind them, target %.1f ps" \
-  [lindex [arrivals $slice_pins] 0] $internal(min) $internal(max) $target]
+puts [format "Slice pins %.1f ps, slice registers %.1f to %.1f ps behind them, target %.1f ps, latest slice register %.1f ps" \
+  [lindex [arrivals $slice_pins] 0] $internal(min) $internal(max) $target [slice_latest]]
 
 set latest 0.0
 set latest_tap ""
 foreach buffer $taps {
   lassign [arrivals [clock_sinks [[$buffer findITerm Y] getNet]]] mean low high
-  if {($low + $high) / 2.0 > $latest} {
-    set latest [expr {($low + $high) / 2.0}]
+  puts [format "Tap %-34s before the balance %.1f to %.1f ps" [$buffer getName] $low $high]
+  if {$high > $latest} {
+    set latest $high
     set latest_tap [format "%s (%.1f to %.1f ps)" [$buffer getName] $low $high]
   }
 }
 puts "Latest tap $latest_tap"
-if {$latest > $target + $tolerance} {
+if {$latest > [slice_latest] + $tolerance} {
   set rounds 0
-  while {$latest > $target + $tolerance && $rounds < 10} {
-    set count [expr {max(1, int(($latest - $target) / $unit))}]
-    set before $target
+  while {$latest > [slice_latest] + $tolerance && $rounds < 10} {
+    set count [expr {max(1, int(($latest - [slice_latest]) / $unit))}]
+    set before [slice_latest]
     foreach buffer $slice_buffers {
       for {set k 0} {$k < $count} {incr k} {
         delay_ahead $buffer $delay_master
       }
     }
     estimate_parasitics -placement
-    set target [balance_target]
-    set unit [expr {max(5.0, ($target - $before) / $count)}]
+    set unit [expr {max(5.0, ([slice_latest] - $before) / $count)}]
     incr rounds
   }
-  puts [format "Slice legs delayed to a target of %.1f ps" $target]
+  set target [balance_target]
+  puts [format "Slice legs delayed to a target of %.1f ps, latest slice register %.1f ps" $target [slice_latest]]
 }
 
 foreach buffer $taps {

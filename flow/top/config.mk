@@ -93,6 +93,10 @@ export TNS_END_PERCENT        = 100
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HAZEBROUCK_CTS_SETUP_ITERATIONS = 200
+# u1's repair after the tree worked through all 1,920 failing endpoints and
+# had not moved the worst (-280.4 ps, an enable from host_rsp_ready) after 764
+# iterations and 80 minutes, so after the tree only the worst 5% are repaired
+export HAZEBROUCK_REPAIR_TNS_PERCENT = 5
 export PRE_CTS_TCL            = $(HAZEBROUCK_HOOKS)/top_clock_tree.tcl
 export HAZEBROUCK_GATE_SINKS  = 20
 export HAZEBROUCK_GATE_SPAN   = 40
@@ -105,6 +109,8 @@ export HAZEBROUCK_GATE_TREE_SLACK = 250
 export HAZEBROUCK_GATE_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export HAZEBROUCK_GATE_LEAF_BUFFER = BUFx12_ASAP7_75t_L
 export HAZEBROUCK_GATE_BRANCH_LEAVES = 24
+export HAZEBROUCK_GATE_BRANCH_SPAN = 120
+export HAZEBROUCK_GATE_CENTRE_DISTANCE = 60
 export HAZEBROUCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export HAZEBROUCK_COLUMN_BUFFER = BUFx24_ASAP7_75t_SL
 export HAZEBROUCK_TRUNK_STEP  = 190

@@ -249,20 +249,40 @@ and detailed route at 10, beside a top run and a CI run.
    The routed f2 slice (``make -f flow/flow.mk flow-slice-picture
    FLOW_VARIANT=f2 FLOW_STAGE=6_final``).
 
+Sign-off
+--------
+
+``signoff run signoff/cdf_slice.toml -D variant=f2 -j 8 --record`` (signoff
+1.6d, commit 69ed72e, 73 minutes) ends ``SIGNOFF OPEN cdf_slice (not signed
+off): 25 passed; open: size, slack``. Its figures are in ``runs/signoff.csv``.
+
+* slack: setup -7.683 ps at SS on 36 of 52,450 endpoints, TNS -0.156 ns,
+  ``u_meta_cache.wb_state[0]`` into
+  ``u_sequencer.g_entry[1].u_ring.u_gate.u_icg_copy148/ENA``; the other 35
+  items, hold among them (+8.06 ps), pass.
+* size: 106,390 cells with buffers and ties aside, against 78,000.
+* clocks: slew 38.1 ps at TT (limit 60), port-register skew 31.3 ps at SS
+  (limit 45.45).
+* ir: 0.40% on VSS and 0.33% on VDD (limit 0.48%), 2.81 mV; power 66.99 mW on
+  the workload run at TT (macros 37.15 mW), an estimate on the fakeram power.
+* lvs, drc (94 of 468 windows), gatesim (24 of 24), parasitics, electrical,
+  equiv, bench and coverage pass.
+
+The views were written from ``6_final`` one corner a session
+(``make -f flow/flow.mk flow-slice-views FLOW_VARIANT=f2``). Against f1's
+abstract the pins are the same and the obstructions on M1 to M6 start at
+2.101 um in place of 2.16 um, because f2 has M4 and M5 wires at x = 2.124 um.
+
+A sizing ECO on f2 (f2e, ``flow-slice-eco-repair`` without its slew repair,
+a change that was not kept) stopped in its setup repair with ``RSZ-0074``
+(no global route to 9 of the 10 pins of one net that placement had
+buffered), so the -7.68 ps stands.
+
 Open
 ----
 
-* f2 has no whole sign-off run, and its views were not written, so the top
-  still reads f1's. The timing checks alone (``signoff run
-  signoff/cdf_slice.toml -D variant=f2 --only
-  size,parasitics,slack,clocks,electrical -j 12``) give setup -7.68 ps at
-  the slow corner on 36 of 52,450 endpoints (TNS -0.156 ns) on the path
-  above, with the other 35 slack items passing, and slew within its limit on
-  every pin (f1n: 14 pins, worst 343.6 ps). Electrical failed only because
-  the slew row of the pending list then matched nothing, and the row is
-  removed. Size stays open at 106,390 cells. The clocks check of that run
-  had not finished after 21 minutes and was stopped, so it has no verdict on
-  f2.
+* Setup misses by 7.68 ps on 36 endpoints and size by 28,390 cells (see
+  Sign-off above).
 * The slice is 3.0% more cells against a size target that it already
   misses.
 * The 13 placed misses behind ``read_addr`` are new to the list and were not

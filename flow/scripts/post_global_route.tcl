@@ -8,20 +8,38 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 
-global_route -start_incremental
-if {[info exists ::env(HAZEBROUCK_GRT_SLEW_MARGIN)]} {
-  set ::env(SLEW_MARGIN) $::env(HAZEBROUCK_GRT_SLEW_MARGIN)
+# HAZEBROUCK_GRT_REPAIR names the repairs that run here (design, setup,
+# hold; all three unless set). On u3's top the slew repair took 44 minutes,
+# the setup repair left the worst path where it was (-444.3 ps), and the hold
+# repair made about four moves a minute on 3,302 endpoints, so the top routes
+# its tree stage's netlist as it stands and leaves the rest to an ECO on the
+# routed database.
+set repairs {design setup hold}
+if {[info exists ::env(HAZEBROUCK_GRT_REPAIR)]} {
+  set repairs $::env(HAZEBROUCK_GRT_REPAIR)
 }
-repair_design_helper
-# A level whose repair works on many endpoints that need RTL changes may
-# repair only the worst HAZEBROUCK_REPAIR_TNS_PERCENT of them after the tree
-if {[info exists ::env(HAZEBROUCK_REPAIR_TNS_PERCENT)]} {
-  set ::env(TNS_END_PERCENT) $::env(HAZEBROUCK_REPAIR_TNS_PERCENT)
+if {[llength $repairs]} {
+  global_route -start_incremental
+  if {[info exists ::env(HAZEBROUCK_GRT_SLEW_MARGIN)]} {
+    set ::env(SLEW_MARGIN) $::env(HAZEBROUCK_GRT_SLEW_MARGIN)
+  }
+  if {"design" in $repairs} {
+    repair_design_helper
+  }
+  if {"setup" in $repairs} {
+    # A level whose repair works on many endpoints that need RTL changes may
+    # repair only the worst HAZEBROUCK_REPAIR_TNS_PERCENT of them after the tree
+    if {[info exists ::env(HAZEBROUCK_REPAIR_TNS_PERCENT)]} {
+      set ::env(TNS_END_PERCENT) $::env(HAZEBROUCK_REPAIR_TNS_PERCENT)
+    }
+    repair_timing_helper -setup -max_iterations $::env(HAZEBROUCK_GRT_SETUP_ITERATIONS)
+  }
+  if {"hold" in $repairs} {
+    repair_timing_helper -hold
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 }
-repair_timing_helper -setup -max_iterations $::env(HAZEBROUCK_GRT_SETUP_ITERATIONS)
-repair_timing_helper -hold
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 check_placement -verbose
 source $::env(HAZEBROUCK_HOOKS)/net_names.tcl
 

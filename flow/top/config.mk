@@ -135,6 +135,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HAZEBROUCK_HOOKS)/post_global_route.tcl
 export HAZEBROUCK_GRT_SETUP_MARGIN = 5
 export HAZEBROUCK_GRT_SETUP_ITERATIONS = 150
+# u3: no repair at global route (see post_global_route.tcl)
+export HAZEBROUCK_GRT_REPAIR =
 
 # FINISH
 # The clock gates are the wrapper's RVT cell, so their rows need RVT fillers

@@ -1,0 +1,122 @@
+Top u3: the tree on the 2:1 outline, and the first routed top
+==============================================================
+
+u3 is the top on the routed f2 slice's views, continued from u2's placement
+(``3_place.odb``, placed with the committed hooks on f1's views from the top
+RTL of 32b1c3c, which main's top RTL, constraints and floorplan hooks still
+match). f2's abstract has f1's pins, and its obstructions on M1 to M6 start
+at 2.101 um in place of 2.16 um, so before the tree the six f2 obstruction
+boxes were added to the slice master in u3's copy of ``3_place.odb`` (a
+one-off step in a scratch script, not in the flow). A clean build
+(``make -f flow/flow.mk flow-top``) would place the top on f2's views from
+the start, and its figures would differ. All figures rest on the slice views
+and on the fakeram and fakeregfile models, so they are estimates.
+
+Each stage ran on its own from the one before
+(``make -f flow/flow.mk flow-top-orfs-do-cts FLOW_VARIANT=u3``, then
+``do-5_1_grt`` and onwards), the tree at 4 threads and the routes at 8 and
+12.
+
+Clock tree
+----------
+
+Three changes to the tree hooks (commit cebcd85) answer what u1 and u2
+showed:
+
+* Each register file's ``clk`` pin gets a ``BUFx8`` beside it, fed from the
+  file tap. The north tap's pins now arrive from 509.9 to 514.8 ps (u2: one
+  buffer for all eight 25 fF pins, 533.9 to 612.4 ps).
+* A kept gate more than 60 um from the middle of its registers drives a
+  centre buffer there instead of a root beside itself, and its leaves are
+  grouped under branches by span (120 um half-perimeter) as well as by count.
+  Media port 1's stage gate (307 registers, centre 105.7 um from the gate,
+  4 branches) now spreads 16 ps, 575.1 to 590.9 ps (u1: 500.9 to 616.8 ps
+  with 20 leaves on one root). The response, skid and t0 to t2 gates got
+  centres too.
+* The slices' legs are delayed only when a tap's latest register comes more
+  than 5 ps after the slices' latest register, not when a tap's middle is
+  past the target. With the f2 view (registers 227.7 to 301.2 ps behind the
+  pin) the slice pins stay at 287.4 ps and the latest slice register at
+  588.6 ps. The media stage-gate tree above, the latest tap, ends 2.3 ps
+  after it, so no leg was delayed (u2: legs delayed to a target of 568.2 ps).
+
+After the balance the top's taps span 531.7 to 588.6 ps by the hook's own
+figures. ``make check-clock-tree-top FLOW_VARIANT=u3 CHECK_STAGE=4_cts``
+(placement wires) passes in both modes::
+
+   func slow: insertion 589.6 ps at g_slice[4].u_slice/clk, skew 75.3 ps
+   func fast: insertion 421.9 ps at g_slice[3].u_slice/clk, skew 98.3 ps
+              (g_slice[3].u_slice/clk to u_ret_merge.g_slice[4].data[71])
+
+The fast corner's skew is within 1.7 ps of its limit.
+
+Setup after the tree reads -220.1 ps (TNS -34.4 ns, 1,946 endpoints) at the
+response gate's enable. The repair after the tree, on the worst 5% of the
+endpoints (97), took 161 s (u1's repair on all of them had not moved its
+worst path after 80 minutes) and ended at -149.7 ps on the media spine
+gate's enable, 1,632 endpoints failing. Hold repair at both corners then
+put in 12,995 buffers (+0.3% area) for 3,597 endpoints, from -76.4 ps at
+the inbound register files' ``wdata_in`` and the skid registers to +15.0 ps.
+The stage took 34 minutes.
+
+The kept gates cost their enables the depth of their own trees: each gate
+is clocked two or three buffers ahead of its registers, and its enable comes
+from a port (``host_rsp_ready`` for the response gate) or across the spine.
+
+Global route
+------------
+
+The first global route (``do-5_1_grt``, 8 threads) on the tree's database
+ended without overflow after 17 extra iterations (718 congestion markers
+after 5, 153 after 10, 15 after 15), in 45 minutes, with 4,784,292 um of
+wire::
+
+   Total         36899659       7818875           21.19%             0 /  0 /  0
+
+With global-route parasitics, setup then read -423.9 ps (TNS -237.4 ns).
+The stage's repairs were the slice's: the slew repair took 44 minutes
+(1,318 buffers on 1,013 nets), the setup repair on the worst 5% took 7
+minutes and left the worst path at -444.3 ps (2,241 endpoints failing), and
+the hold repair, which started at -96.9 ps on the response registers
+(``u_ret_merge.response_data_n``, 3,302 endpoints), made about four moves a
+minute against global-route parasitics. It was stopped after 30, with no
+database written.
+
+The worst path after global route runs from the media response's spine
+stage (``u_media.s_mrsp_data``), which global placement left at the east
+end beside its inputs, into ``g_slice[0].u_slice/mrsp_data[17]``, about
+800 um west. The stage's registers were meant for the middle of the spine,
+as the second broadcast stage (t4) is placed by the resize hook.
+
+The second global route runs the tree's netlist as it stands
+(``HAZEBROUCK_GRT_REPAIR`` empty), so that detailed routing can start, and
+the misses go to sign-off and to a later ECO.
+
+Media spine stage moved to the middle (u4, placement only)
+----------------------------------------------------------
+
+u4 took u2's global placement (``3_3_place_gp.odb``, with the same
+obstruction step) through the resize and detailed placement steps with a
+resize hook that also moved the media response's spine stage and its spare
+place (``u_media.s_mrsp_*`` and ``u_media.spare_*``, 542 registers) into 68
+rows at the mean x of the slices' ``mrsp_*`` pins (x = 561.7 um), east of
+the t4 registers. That hook change was not kept. Read with OpenSTA on its
+``3_place.odb`` (functional mode, slow corner alone, ideal clocks,
+placement wires), u4 gives -357.1 ps, TNS -93.5 ns (u2: -100.2 ps), and the
+worst path is now the spine stage's own handshake::
+
+   u_media.s_mrsp_valid[3]/QN                      60.1
+   place51525/Y (BUFx12f_ASAP7_75t_SL)    189.6   463.5
+   _42062_/Y (AO22x2_ASAP7_75t_SL)         68.0   531.5   valid and a slice's ready
+   place42917/Y (BUFx12f_ASAP7_75t_SL)    118.3   724.8
+   wire57838/Y (BUFx16f_ASAP7_75t_SL)      39.1   995.3
+   u_media.s_mrsp_valid[1]/D              174.0  1169.3   required 812.1
+   -357.1   slack (VIOLATED)
+
+The path from ``s_mrsp_data[17]`` into slice 0's ``mrsp_data[17]`` reads
+-147.6 ps there, through 16 buffers. The stage loads when every slice that
+holds a beat takes it, so the six slices' ready pins meet its valid
+registers in one cycle wherever the stage stands. Moving it does not help
+without an RTL change (a registered ready with a second place in the middle
+of the spine, so that the ready from the slices reaches only that stage in
+the cycle).

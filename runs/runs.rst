@@ -791,3 +791,39 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - 0
      - 25,159
+   * - :doc:`slice-f2`
+     - slice (f2), sign-off run (setup SS, hold FF, extracted)
+     - detailed route
+     - -7.68
+     - -156
+     - +8.1
+     - 0
+     - 0
+     - 25,159
+   * - :doc:`top-route-u3`
+     - top, u3 (f2 slice views, u2's placement), after the tree step's repair
+     - clock tree
+     - -149.7
+     - -62,325
+     - +15.0
+     - \-
+     - \-
+     - \-
+   * - :doc:`top-route-u3`
+     - top, u3, global-route parasitics, no repair
+     - global route
+     - -423.9
+     - -237,433
+     - -96.9
+     - 0
+     - \-
+     - 288,201
+   * - :doc:`top-route-u3`
+     - top, u4 (u2's global placement, media spine stage moved to the middle)
+     - detailed placement
+     - -357.1
+     - -93,470
+     - -25.8
+     - \-
+     - \-
+     - \-

@@ -120,3 +120,6 @@ registers in one cycle wherever the stage stands. Moving it does not help
 without an RTL change (a registered ready with a second place in the middle
 of the spine, so that the ready from the slices reaches only that stage in
 the cycle).
+It ended as the first (no overflow after 17 extra iterations, 4,784,292 um
+of wire) in 66 minutes, and read -423.9 ps, TNS -237.4 ns, hold -96.9 ps
+(TNS -29.3 ns) with global-route parasitics.

@@ -9,23 +9,20 @@ top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 
 ![The six-slice top after its scripted clock tree (runs/top-cts-b6.rst)](doc/images/cdf_top_b6_cts.png)
 
-The design is **not signed off**. The slice has been through the whole flow on the RTL of commit 58e1c32
-(f1, with copies of the packer's class register and M5 straps 2.7 um apart): setup +5.2 ps after global
-route's repair without overflow, a clean detailed route in 74 minutes, and its registers at most 275.5 ps
-behind its clock pin. Its sign-off run (f1n, runs/slice-f1.rst) passes 23 checks, IR among them (0.36%
-against 0.48%), and leaves three open: size (103,295 cells against 78,000), setup (-24.9 ps on 208
-endpoints, hold passes) and data slew (14 pins, worst 343.6 ps). The slice RTL on main (f2, wide selects
-split) routes clean, and sign-off's timing checks alone give setup -7.68 ps on 36 endpoints with slew
-and hold met (runs/slice-f2.rst); it has had no whole sign-off run. On the e1 slice views the top (s1)
-placed at -43.5 ps on one output but left about 21,000 of global-route overflow in its 101.5 um spine
-(runs/top-route-s1.rst). The top now has a 2:1 outline with end regions and a spine one slice row tall
-(u1, u2 on the f1 views), which routes globally without overflow on its placement, but places at -109.7 ps
-(u2) and breaks the insertion cap after its tree (up to 616.8 ps in u1), so it has not been routed in
-detail (runs/top-route-u1.rst). The top's mutant draw over all
+The design is **not signed off**. The slice RTL on main (f2, wide selects split and copied) has been
+through the whole flow and a whole sign-off run (runs/slice-f2.rst): 25 checks pass, IR among them (0.40%
+against 0.48%, an estimate on the fakeram power), and two stay open, size (106,390 cells against 78,000)
+and setup (-7.68 ps on 36 of 52,450 endpoints; hold, slew and clock checks pass). The earlier f1n slice
+(runs/slice-f1.rst) left setup at -24.9 ps and 14 slew misses. The top is on a 2:1 outline with end regions
+and a spine one slice row tall (runs/top-route-u1.rst). On f2's views (u3, continued from u2's placement,
+runs/top-route-u3.rst) its tree now meets the insertion cap and the skew limit on placement wires (589.6 and
+75.3 ps slow, 421.9 and 98.3 ps fast), and global route ends without overflow, but setup reads -423.9 ps
+with global-route parasitics (the media response's spine stage, left at the east end, into slice 0) and
+hold -96.9 ps, so the top has no repaired route and no sign-off run yet. The top's mutant draw over all
 modules is under its bar, and the throughput goals are missed. The open items are listed below and in
 `signoff/pending`.
 
-![The routed f1n slice (runs/slice-f1.rst)](doc/images/cdf_slice_f1_route.png)
+![The routed f2 slice (runs/slice-f2.rst)](doc/images/cdf_slice_f2_route.png)
 
 ## Targets and results
 
@@ -35,20 +32,20 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Slice setup after the tree and repair | 0.909 ns | WNS +18.9 ps, TNS 0, 7,675 hold buffers, repair to a 30 ps margin (f1) | runs/slice-f1.rst |
 | Slice after global route | no overflow | 0 overflow, WNS -29.3 ps before its repair and +5.2 ps after it (f1; e1 -39.0 and -1.0 ps) | runs/slice-f1.rst |
 | Slice detailed route | no violations | 0 after iteration 6, from 39,924 after iteration 0 (f1, 74 min at 12 threads, 39.5 GB) | runs/slice-f1.rst |
-| Slice sign-off (routed) | every check | 23 pass; size, setup (-24.9 ps on 208 endpoints, TNS -1.32 ns) and data slew (14 pins) open (f1n, runs/signoff.csv); e1: 19 pass, IR missed | runs/slice-f1.rst |
-| Top setup after placement | no worse than -45 ps | -109.7 ps, TNS -17.6 ns on the 2:1 outline (u2, f1 views; u1 -187.5 ps); -43.5 ps on `host_req_ready` on the old outline (s1, e1 slice views); -176.9 ps on one select copy input (t1) | runs/top-route-s1.rst, runs/top-cts-t1.rst |
+| Slice sign-off (routed) | every check | 25 pass; size (106,390 cells) and setup (-7.68 ps on 36 endpoints, TNS -0.156 ns) open (f2, runs/signoff.csv); f1n: 23 pass, slew also open | runs/slice-f2.rst, runs/slice-f1.rst |
+| Top setup after placement | no worse than -45 ps | -109.7 ps, TNS -17.6 ns on the 2:1 outline (u2, f1 views; u1 -187.5 ps); with global-route parasitics -423.9 ps (u3, f2 views, after the tree); -357.1 ps with the media spine stage moved to the middle (u4) | runs/top-route-u1.rst, runs/top-route-u3.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
-| Slice cells | about 26,000 (bar 52,000 x 1.5) | 111,351 synthesized, 24,436 flops, 103,295 without buffers and ties (f1n sign-off) | runs/slice-f1.rst |
+| Slice cells | about 26,000 (bar 52,000 x 1.5) | 114,684 synthesized, 106,390 without buffers and ties (f2 sign-off) | runs/slice-f2.rst |
 | Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,542 synthesized at 6 slices | runs/write-throughput.rst |
 | Slice count | 6 to 8, nearest 225,000 instances | 6 | runs/slice-count.rst |
-| Slice outline | 3:2 at 53% | 254.9 x 170.6 um die, 53.3% at floorplan, 55% placed (b6) | runs/slice-b6.rst |
+| Slice outline | 3:2 at 53% | 257.04 x 172.80 um die (core 252.72 x 168.48 um, held since f1), 59% of the core in cells and macros after route (f2) | runs/slice-f2.rst, runs/slice-b6.rst |
 | Top outline | 2:1 | 1,036.8 x 518.4 um core (2:1), spine 172.8 um, end regions 64.8 and 177.6 um (u2) | runs/top-route-u1.rst |
-| Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; latest register 275.5 ps behind the clock pin at the slow corner, skew 46.0 ps (f1n); 270.5 to 327.2 ps (e1) | runs/slice-f1.rst |
-| Insertion and skew across the hierarchy | 600 ps, 100 ps | up to 616.8 ps at a media stage gate's tree after the tree step on the 2:1 outline, skew about 129 ps by the tree hook's own figures (u1, not repaired); on the old outline 541.1 and 92.3 ps slow, 386.2 and 96.1 ps fast, both modes, after the tree step's repair (s1a, e1 slice views, placement wires); 571.2 and 75.5 ps slow before repair (t1a) | runs/top-route-s1.rst, runs/top-cts-t1.rst |
+| Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; slew 38.1 ps, port-register skew 31.3 ps at the slow corner (f2); registers 227.7 to 301.2 ps behind the clock pin (f2 view) | runs/slice-f2.rst |
+| Insertion and skew across the hierarchy | 600 ps, 100 ps | 589.6 and 75.3 ps slow, 421.9 and 98.3 ps fast, both modes, after the tree step on the 2:1 outline (u3, `make check-clock-tree-top CHECK_STAGE=4_cts`, placement wires); not read on a routed top | runs/top-route-u3.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 598 (533 without the slice's update queue of four) | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 516 (fresh addresses 460, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
-| Static IR drop | 3% at 1.25x peak (slice share 0.48% at the workload) | slice 0.36%, 2.51 mV (f1n sign-off, estimate on the fakeram power; e1 0.61% and 0.82%); top not run | runs/slice-f1.rst |
+| Static IR drop | 3% at 1.25x peak (slice share 0.48% at the workload) | slice 0.40%, 2.81 mV (f2 sign-off, estimate on the fakeram power); top not run | runs/slice-f2.rst |
 | SLVT share | <= 32% | 7.63% of 124,489 logic cells (f1n slice, routed) | `make check-slvt` |
 | Coverage | 90% of lines and of branches | slice 99.2% and 98.4%, top 99.3% and 98.6% (pass) | `make bench` (CI), runs/write-throughput.rst |
 | Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 24 of 30 (open, four of the six survivors cannot change a port and one needs a faulty register file) and 14 of 20 (pass) | `make bench`, runs/write-throughput.rst, runs/bench-coverage.rst |
@@ -114,15 +111,10 @@ yet: they need the top's final netlist too, or were not run on the slice's.
 - The slice synthesizes to 111,351 cells (f1, with the four-place update queue and the class copies) against
   the bar of 78,000. The stores that the plan fixes or that reissue after a media reset needs hold about
   11,000 flops (runs/slice-count.rst).
-- The routed f1n slice misses setup by 24.9 ps on 208 endpoints at sign-off (TNS -1.32 ns), with +5.2 ps at
-  global route after its repair. The class copies and the held byte select took e1's two causes off the
-  list, and the loss now sits on two other wide selects, the owner's held source register into the packer
-  and the fetch's first-entry compare into the windows, whose buffer trees grow about 30 ps in detailed
-  route (runs/slice-f1.rst). Fourteen pins were over the 320 ps slew limit, worst 343.6 ps at the scan
-  enable of the confirm stage's line gate copies. On main's RTL (f2) those selects are split and copied,
-  global route's repair checks slew at a 35% margin, and sign-off's timing checks alone read -7.68 ps on
-  36 endpoints (the metadata cache's wb_state into a sequencer ring gate copy) with no slew miss
-  (runs/slice-f2.rst).
+- The routed f2 slice misses setup by 7.68 ps on 36 endpoints at sign-off (TNS -0.156 ns), from the
+  metadata cache's wb_state into a clock gate copy of the sequencer's write-out ring; slew, hold and the
+  clock checks pass (runs/slice-f2.rst). f1n, before the wide selects were split, missed by 24.9 ps on
+  208 endpoints with 14 slew misses (runs/slice-f1.rst).
 - The timing ECO (flow-slice-eco) routed once, on e1 (e1e): its repair with buffering reached +0.004 ps on
   sign-off's SPEF and its second route attempt ended clean in 26 minutes, but the final report gave
   -48.25 ps, worse than e1's -23.5 ps (runs/slice-e1.rst). On f1n (f1e, sizing only, 45 slew buffers) the route came clean and the final
@@ -132,20 +124,20 @@ yet: they need the top's final netlist too, or were not run on the slice's.
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
   fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on f1n's final
   netlist.
-- The top (s1, e1 slice views, 101.5 um spine) did not route: global route on its tree left about 21,000
-  of overflow, mostly horizontal, where 4,252 nets cross the spine against about 3,900 tracks
-  (runs/top-route-s1.rst). The outline is now 1,036.8 x 518.4 um of core (2:1) with a 172.8 um spine,
-  a 64.8 um west end and a 177.6 um east end. Scratch global routes of the u1 and u2 placements end
-  without overflow, but u2 places at -109.7 ps (TNS -17.6 ns), the trees on this outline reach 612 to
-  617 ps at register-file and media stage-gate taps against the 600 ps cap, and u1's setup after the tree
-  was -280.4 ps when its repair was stopped (runs/top-route-u1.rst).
-- After its tree the top meets the insertion cap and the skew limit across the hierarchy (541.1 and
-  92.3 ps slow, 386.2 and 96.1 ps fast, s1a), with the gates kept whole on trees built by the tree hook,
-  each root beside its gate. Setup misses by 38.5 ps on the response gate's enable after the capped
-  repair, and 257 `host_rsp_data` outputs miss by up to 23.6 ps (TNS -2.02 ns). Hold at the fast corner
-  misses by 28.0 ps on the response registers, where the flow's own hold repair reports +15.0 ps. In
-  shift mode `scan_en` and `trst_n` miss the 900 ps bound between clocks by up to 3,795 ps, because it
-  counts the tester's input budget.
+- The top on the 2:1 outline (u3, f2 views, continued from u2's placement) meets the insertion cap and the
+  skew limit after its tree on placement wires, and global route ends without overflow in 45 minutes, but
+  with global-route parasitics setup reads -423.9 ps (TNS -237 ns) and hold -96.9 ps. The worst path runs
+  from the media response's spine stage, which placement left at the east end, into slice 0's
+  `mrsp_data`, about 800 um west. Moved to the middle of the spine (u4), the stage's own handshake with the
+  six slices' ready reads -357.1 ps at placement, so the fix needs RTL: a registered ready and a second
+  place in the middle. The kept clock gates cost their enables the depth of their trees (-149.7 ps after
+  the tree's repair on the media spine gate). Global route's own repairs were too slow at this size (slew
+  44 minutes, hold four moves a minute) and were dropped for the top (runs/top-route-u3.rst). s1, on the
+  old 101.5 um spine, stopped at about 21,000 of overflow (runs/top-route-s1.rst).
+- Hold at the fast corner: on s1a the response registers missed by 28.0 ps after the tree, where the
+  flow's own repair reported +15.0 ps; on u3 they miss by 96.9 ps with global-route parasitics. In
+  shift mode `scan_en` and `trst_n` miss the 900 ps bound between clocks by up to 3,795 ps (s1), because
+  it counts the tester's input budget; not read on u3.
 - Write throughput is 598 lines per 1,000 cycles against 990. A run of 32 ascending lines goes to one home,
   and 32 writes in flight over a mean write latency of 49 cycles allow only about 650. The slice's update
   queue has four places, but the home's return loop (two credits over five cycles) carries at most 0.4

@@ -268,6 +268,16 @@ off): 25 passed; open: size, slack``. Its figures are in ``runs/signoff.csv``.
 * lvs, drc (94 of 468 windows), gatesim (24 of 24), parasitics, electrical,
   equiv, bench and coverage pass.
 
+The project's own checks on f2's ``6_final`` (in a worktree at 69ed72e,
+``FLOW_VARIANT=f2``) pass:
+
+* ``make check-slvt CHECK_LEVELS=slice``: 7.52% of 127,495 logic cells.
+* ``make check-scan-shift``: 4 chains, 24,536 flops, 64 bits out of each
+  after 6,134 cycles.
+* ``make check-clock-tree-slice`` (extracted parasitics): insertion 342.0 ps
+  and skew 70.1 ps at the slow corner, 233.6 and 59.8 ps at the fast corner,
+  in both modes, the latest pin being the packer buffer's SRAM clock.
+
 The views were written from ``6_final`` one corner a session
 (``make -f flow/flow.mk flow-slice-views FLOW_VARIANT=f2``). Against f1's
 abstract the pins are the same and the obstructions on M1 to M6 start at

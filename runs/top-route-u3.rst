@@ -123,3 +123,26 @@ the cycle).
 It ended as the first (no overflow after 17 extra iterations, 4,784,292 um
 of wire) in 66 minutes, and read -423.9 ps, TNS -237.4 ns, hold -96.9 ps
 (TNS -29.3 ns) with global-route parasitics.
+
+Pulling the stage's cones along (u5, u6, placement only)
+---------------------------------------------------------
+
+The resize hook gained a second step, which moves the gates up to four
+levels back from the D and enable pins of named registers and clock gates,
+whose every load (through buffers) is one of those or another moved gate,
+to the middle of those registers, and takes out the placer's buffers
+between them.
+
+* u5 pulled the cones of the whole media spine stage and spare place (542
+  registers and both clock gates): 1,085 gates, the data multiplexers among
+  them. The detailed-placement repair ended at -204.0 ps, but the written
+  ``3_place.odb`` reads -442.7 ps (TNS -152.8 ns) with OpenSTA, from a
+  register file's ``rdata_out`` straight into a multiplexer that now stands
+  300 um away (the macro pin drives 98.9 fF and the gate's input arrives
+  981.7 ps later).
+* u6 pulled only the cones of the valid registers of both places and of
+  the two clock gates (12 registers): 34 gates. It reads -207.9 ps (TNS
+  -91.8 ns) on ``3_place.odb``, on ``u_media.s_mrsp_valid[5]``. The
+  AND-OR gate that takes a slice's ready (``_42062_``, five levels back)
+  was beyond the depth of four and still stands beside the slices, so the
+  path still goes out and back (187.0 ps and 123.2 ps on two buffers).

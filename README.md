@@ -46,7 +46,7 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 516 (fresh addresses 460, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
 | Static IR drop | 3% at 1.25x peak (slice share 0.48% at the workload) | slice 0.40%, 2.81 mV (f2 sign-off, estimate on the fakeram power); top not run | runs/slice-f2.rst |
-| SLVT share | <= 32% | 7.63% of 124,489 logic cells (f1n slice, routed) | `make check-slvt` |
+| SLVT share | <= 32% | 7.52% of 127,495 logic cells (f2 slice, routed) | `make check-slvt`, runs/slice-f2.rst |
 | Coverage | 90% of lines and of branches | slice 99.2% and 98.4%, top 99.3% and 98.6% (pass) | `make bench` (CI), runs/write-throughput.rst |
 | Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 24 of 30 (open, four of the six survivors cannot change a port and one needs a faulty register file) and 14 of 20 (pass) | `make bench`, runs/write-throughput.rst, runs/bench-coverage.rst |
 
@@ -102,8 +102,9 @@ insertion and skew at each level and across the hierarchy (each slice counted wi
 view), flat timing across the hierarchy, the IR drop at each slice instance from sign-off's IR maps, and the
 memory BIST and TAP run on netlists. Each is seen to fail on a bad case under `tests/cases/`
 (`make project-checks-fails`). The SDC does not limit the slew on clock paths, so no clock-slew script is
-needed. The scan shift passes on the routed f1n slice (4 chains, 24,436 flops, 64 bits out of each,
-`make check-scan-shift FLOW_VARIANT=f1n`) and on e1's. On final netlists the flat timing, IR and BIST checks have not run
+needed. The scan shift passes on the routed f2 slice (4 chains, 24,536 flops, 64 bits out of each,
+`make check-scan-shift FLOW_VARIANT=f2`), as on f1n and e1, and the slice's clock check passes on f2's
+extracted parasitics (342.0 ps and 70.1 ps slow). On final netlists the flat timing, IR and BIST checks have not run
 yet: they need the top's final netlist too, or were not run on the slice's.
 
 ## Open items

@@ -146,3 +146,11 @@ between them.
   AND-OR gate that takes a slice's ready (``_42062_``, five levels back)
   was beyond the depth of four and still stands beside the slices, so the
   path still goes out and back (187.0 ps and 123.2 ps on two buffers).
+  With a depth of eight the step moved 35 gates. The gate that forms the
+  stage's load (``_42065_``, a NOR2 of every slice's take) also drives
+  gates outside the stage, so the walk stops there and the AND-OR gates
+  behind it stay where placement put them. u7 was stopped before its
+  detailed placement.
+
+Neither hook change was kept: the stage's load would need a copy of its own
+for the stage, in the RTL or by the hook, before its cone can be moved.

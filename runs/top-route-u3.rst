@@ -82,11 +82,34 @@ the hold repair, which started at -96.9 ps on the response registers
 minute against global-route parasitics. It was stopped after 30, with no
 database written.
 
-The worst path after global route runs from the media response's spine
-stage (``u_media.s_mrsp_data``), which global placement left at the east
-end beside its inputs, into ``g_slice[0].u_slice/mrsp_data[17]``, about
-800 um west. The stage's registers were meant for the middle of the spine,
-as the second broadcast stage (t4) is placed by the resize hook.
+The setup repair's worst endpoint, in the flow's session with both corners
+loaded, was ``g_slice[0].u_slice/mrsp_data[17]``, behind the media
+response's spine stage (``u_media.s_mrsp_data``), which global placement
+left at the east end beside its inputs, about 800 um from slice 0. The
+stage's registers were meant for the middle of the spine, as the second
+broadcast stage (t4) is placed by the resize hook.
+
+``5_1_grt.odb`` of the second route (below) was read again with OpenSTA in
+one corner a session (functional mode, propagated clocks, global-route
+parasitics, ``/var/cache`` scratch script):
+
+* slow corner: setup -427.7 ps, TNS -241.5 ns. The worst endpoints are the
+  ``host_rsp_data`` outputs (to -427.7 ps), the crossbar's ``out_data_n``
+  registers (to -403.1 ps) and media port 1's outbound ``stage_data``
+  (-358.4 ps). The worst path leaves a response register clocked at
+  757.1 ps, 74.3 ps after the reference of the port budget, and one 68 fF
+  wire of its buffer chain takes 399.9 ps::
+
+     u_ret_merge.response_data_n[88]/QN                    849.9
+     place43431/Y (BUFx6f_ASAP7_75t_SL), 68.0 fF    27.6   907.4
+     place43430/Y (BUFx12f_ASAP7_75t_SL)           399.9  1307.3
+     wire59842/Y (BUFx16f_ASAP7_75t_SL)             67.2  1374.5
+     host_rsp_data[88] (out)                               1539.4   required 1111.8
+     -427.7   slack (VIOLATED)
+
+* fast corner: hold -96.9 ps at ``u_ret_merge.response_data_n[221]``, and
+  the response registers fill the list (-83.8 ps at the tenth); setup
+  -302.1 ps.
 
 The second global route runs the tree's netlist as it stands
 (``HAZEBROUCK_GRT_REPAIR`` empty), so that detailed routing can start, and

@@ -16,9 +16,9 @@ and setup (-7.68 ps on 36 of 52,450 endpoints; hold, slew and clock checks pass)
 (runs/slice-f1.rst) left setup at -24.9 ps and 14 slew misses. The top is on a 2:1 outline with end regions
 and a spine one slice row tall (runs/top-route-u1.rst). On f2's views (u3, continued from u2's placement,
 runs/top-route-u3.rst) its tree now meets the insertion cap and the skew limit on placement wires (589.6 and
-75.3 ps slow, 421.9 and 98.3 ps fast), and global route ends without overflow, but setup reads -423.9 ps
-with global-route parasitics (the media response's spine stage, left at the east end, into slice 0) and
-hold -96.9 ps, so the top has no repaired route and no sign-off run yet. The top's mutant draw over all
+75.3 ps slow, 421.9 and 98.3 ps fast), and global route ends without overflow, but with global-route
+parasitics setup reads -427.7 ps at the slow corner alone (host response outputs, crossbar outputs and the
+media outbound stage) and hold -96.9 ps at the fast corner, so the top has no repaired route and no sign-off run yet. The top's mutant draw over all
 modules is under its bar, and the throughput goals are missed. The open items are listed below and in
 `signoff/pending`.
 
@@ -33,7 +33,7 @@ modules is under its bar, and the throughput goals are missed. The open items ar
 | Slice after global route | no overflow | 0 overflow, WNS -29.3 ps before its repair and +5.2 ps after it (f1; e1 -39.0 and -1.0 ps) | runs/slice-f1.rst |
 | Slice detailed route | no violations | 0 after iteration 6, from 39,924 after iteration 0 (f1, 74 min at 12 threads, 39.5 GB) | runs/slice-f1.rst |
 | Slice sign-off (routed) | every check | 25 pass; size (106,390 cells) and setup (-7.68 ps on 36 endpoints, TNS -0.156 ns) open (f2, runs/signoff.csv); f1n: 23 pass, slew also open | runs/slice-f2.rst, runs/slice-f1.rst |
-| Top setup after placement | no worse than -45 ps | -109.7 ps, TNS -17.6 ns on the 2:1 outline (u2, f1 views; u1 -187.5 ps); with global-route parasitics -423.9 ps (u3, f2 views, after the tree); -357.1 ps with the media spine stage moved to the middle (u4) | runs/top-route-u1.rst, runs/top-route-u3.rst |
+| Top setup after placement | no worse than -45 ps | -109.7 ps, TNS -17.6 ns on the 2:1 outline (u2, f1 views; u1 -187.5 ps); with global-route parasitics -427.7 ps at the slow corner alone (u3, f2 views, after the tree; the flow's two-corner report -423.9 ps); -357.1 ps with the media spine stage moved to the middle (u4) | runs/top-route-u1.rst, runs/top-route-u3.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
 | Slice cells | about 26,000 (bar 52,000 x 1.5) | 114,684 synthesized, 106,390 without buffers and ties (f2 sign-off) | runs/slice-f2.rst |
 | Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,542 synthesized at 6 slices | runs/write-throughput.rst |
@@ -127,11 +127,13 @@ yet: they need the top's final netlist too, or were not run on the slice's.
   netlist.
 - The top on the 2:1 outline (u3, f2 views, continued from u2's placement) meets the insertion cap and the
   skew limit after its tree on placement wires, and global route ends without overflow in 45 minutes, but
-  with global-route parasitics setup reads -423.9 ps (TNS -237 ns) and hold -96.9 ps. The worst path runs
-  from the media response's spine stage, which placement left at the east end, into slice 0's
-  `mrsp_data`, about 800 um west. Moved to the middle of the spine (u4), the stage's own handshake with the
-  six slices' ready reads -357.1 ps at placement, so the fix needs RTL: a registered ready and a second
-  place in the middle. The kept clock gates cost their enables the depth of their trees (-149.7 ps after
+  with global-route parasitics setup reads -427.7 ps at the slow corner alone (TNS -241.5 ns) on the
+  `host_rsp_data` outputs, the crossbar's output registers and media port 1's outbound stage, and hold
+  -96.9 ps at the fast corner on the response registers. The flow's repair found slice 0's `mrsp_data`
+  worst (-444.3 ps), behind the media response's spine stage, which placement left at the east end.
+  Moved to the middle of the spine (u4 to u6), that stage's own handshake with the six slices' ready reads
+  -207.9 to -357.1 ps at placement, so it needs an RTL change (a registered ready and a second place in
+  the middle) or a copy of its load gate. The kept clock gates cost their enables the depth of their trees (-149.7 ps after
   the tree's repair on the media spine gate). Global route's own repairs were too slow at this size (slew
   44 minutes, hold four moves a minute) and were dropped for the top (runs/top-route-u3.rst). s1, on the
   old 101.5 um spine, stopped at about 21,000 of overflow (runs/top-route-s1.rst).

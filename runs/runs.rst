@@ -827,3 +827,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - \-
+   * - :doc:`top-route-u3`
+     - top, u3, detailed route stopped in its third iteration
+     - detailed route, iteration 2
+     - \-
+     - \-
+     - \-
+     - 0
+     - 9,545
+     - \-

@@ -177,3 +177,43 @@ between them.
 
 Neither hook change was kept: the stage's load would need a copy of its own
 for the stage, in the RTL or by the hook, before its cone can be moved.
+
+Detailed route
+--------------
+
+Detailed routing of the second global route's database
+(``do-5_2_route``, 10 threads) started at the first iteration with 49,381
+violations, after 57 minutes and a peak of 24.8 GB, on 4,456,556 um of
+wire (M4 1,112,511 um, M3 971,475 um, M7 108,810 um) and 1,485,486 vias.
+Most are end-of-line keep-outs (8,046 on M2), rechecks and shorts, spread
+over M2 to M6::
+
+   Viol/Layer     M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing  59    616      0   1684      0   3046      0    894      0    192      0     33
+   Short           0   1647     53    531     39   2111    201   1435     91   1097     35     24
+   eolKeepOut      0   8046      0   1207      0   3787      0    725      0    106      0     13
+
+The second iteration ended at 9,545 violations after another 72 minutes
+(2,025 end-of-line keep-outs on M2, 796 rect-only on M4, 767 metal spacing on
+M3). The route was still running in its third iteration when the session's
+records were written, and it was stopped there, so u3 has no routed database,
+GDS, final report or sign-off run. At about an hour an iteration at 10
+threads, a route of the top to zero violations needs most of a session of
+its own.
+
+Not done or not checked
+-----------------------
+
+* No detailed route to the end, antenna repair, fill, GDS, final report,
+  layout picture of the routed top, ``signoff run`` on the top, flat timing
+  across the hierarchy, IR map of the top, BIST and TAP run or scan shift on
+  the top's final netlist.
+* No ECO on the routed top; the flow has a scripted ECO stage for the slice
+  only.
+* The top figures after the tree and global route come from u2's placement
+  on f1's views with the f2 obstruction boxes added; a clean build would
+  place on f2's views.
+* Shift mode was not read on u3 after the tree.
+* The congestion map was not saved as a picture (a heat-map image from the
+  headless tool failed to write); the global route's own report ends with no
+  overflow on any layer.

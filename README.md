@@ -18,7 +18,8 @@ and a spine one slice row tall (runs/top-route-u1.rst). On f2's views (u3, conti
 runs/top-route-u3.rst) its tree now meets the insertion cap and the skew limit on placement wires (589.6 and
 75.3 ps slow, 421.9 and 98.3 ps fast), and global route ends without overflow, but with global-route
 parasitics setup reads -427.7 ps at the slow corner alone (host response outputs, crossbar outputs and the
-media outbound stage) and hold -96.9 ps at the fast corner, so the top has no repaired route and no sign-off run yet. The top's mutant draw over all
+media outbound stage) and hold -96.9 ps at the fast corner. Its detailed route went from 49,381 violations to 9,545 in two
+iterations of about 70 minutes each and was stopped, so the top has no GDS and no sign-off run yet. The top's mutant draw over all
 modules is under its bar, and the throughput goals are missed. The open items are listed below and in
 `signoff/pending`.
 

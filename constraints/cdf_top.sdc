@@ -53,27 +53,26 @@ if {![info exists ::env(HAZEBROUCK_VIEWS)]} {
 set_load 10 [all_outputs]
 
 # PORT GROUPS
-# The last four scan chains are the top's own: two on clk, then one each on
-# media_clk and tck. The chains before them belong to the slices.
+# The last four scan chains are the top's own: three on clk, then one on
+# media_clk. The chains before them belong to the slices. The TAP's
+# registers are on no chain.
 set chains [llength [get_ports scan_in*]]
 set core_scan_in {}
 set core_scan_out {}
-for {set i 0} {$i < $chains - 2} {incr i} {
+for {set i 0} {$i < $chains - 1} {incr i} {
   lappend core_scan_in [get_ports "scan_in\[$i\]"]
   lappend core_scan_out [get_ports "scan_out\[$i\]"]
 }
-set media_scan_in [get_ports "scan_in\[[expr {$chains - 2}]\]"]
-set media_scan_out [get_ports "scan_out\[[expr {$chains - 2}]\]"]
-set tap_scan_in [get_ports "scan_in\[[expr {$chains - 1}]\]"]
-set tap_scan_out [get_ports "scan_out\[[expr {$chains - 1}]\]"]
+set media_scan_in [get_ports "scan_in\[[expr {$chains - 1}]\]"]
+set media_scan_out [get_ports "scan_out\[[expr {$chains - 1}]\]"]
 
 set host_inputs [get_ports {host_req_valid host_req_opcode* host_req_addr* host_req_tag* host_req_data* host_rsp_ready}]
 set host_outputs [get_ports {host_req_ready host_rsp_valid host_rsp_opcode* host_rsp_status* host_rsp_tag* host_rsp_data*}]
 set core_test_inputs [concat [get_ports {scan_en test_mode}] $core_scan_in]
 set media_inputs [get_ports {media*_req_ready media*_rsp_valid media*_rsp_tag* media*_rsp_data* media*_rsp_last}]
 set media_outputs [get_ports {media*_req_valid media*_req_write media*_req_addr* media*_req_tag* media*_req_data* media*_req_last media*_rsp_ready}]
-set tap_inputs [concat [get_ports {tms tdi}] $tap_scan_in]
-set tap_outputs [concat [get_ports tdo] $tap_scan_out]
+set tap_inputs [get_ports {tms tdi}]
+set tap_outputs [get_ports tdo]
 
 # Budgets: host and media ports as the specification gives them, test ports
 # at a fifth of the 10 ns test clock, and every port at a fifth in shift

@@ -275,8 +275,8 @@ Test access
      - shift enable, also the clock gates' test enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``4 x NUM_SLICES + 4`` chains: slice s on bits [4s+3:4s], then two ``clk`` chains, one ``media_clk``
-       and one ``tck`` chain of the top
+     - ``4 x NUM_SLICES + 4`` chains: slice s on bits [4s+3:4s], then three ``clk`` chains and one
+       ``media_clk`` chain of the top (the TAP's registers are on no chain)
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - in, in, in, out, in
      - IEEE 1149.1 test access port

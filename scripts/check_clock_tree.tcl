@@ -52,6 +52,11 @@ if {[info exists ::env(HAZEBROUCK_SPEF)] && $::env(HAZEBROUCK_SPEF) ne ""} {
 } elseif {[llength [info commands estimate_parasitics]] == 0} {
   puts "FAIL clock_tree: no SPEF is given, and this tool cannot estimate wires"
   exit 1
+} elseif {[llength [info commands grt::have_routes]] && [grt::have_routes]} {
+  # A globally routed database is judged on its own routes' layers
+  source $::env(HAZEBROUCK_HOOKS)/wire_rc.tcl
+  estimate_parasitics -global_routing
+  set parasitics "estimated from global routes"
 } else {
   source $::env(HAZEBROUCK_HOOKS)/wire_rc.tcl
   estimate_parasitics -placement

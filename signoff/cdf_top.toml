@@ -45,16 +45,6 @@ what = "unread_input"
 names = ["media0_rsp_last", "media1_rsp_last"]
 reason = "a media read always returns eight beats, and the inbound FIFO counts them, so the last flag of a response is not needed"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_in[27]"]
-reason = "the last scan port pair was planned for a tck chain, but the test access port's registers are kept off the chains, so u3's tck chain has no flops"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out[27]"]
-reason = "the last scan port pair was planned for a tck chain, but the test access port's registers are kept off the chains, so u3's tck chain has no flops and its output is tied low"
-
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "reset"

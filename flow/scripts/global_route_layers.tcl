@@ -8,3 +8,12 @@ set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
+
+# Clock nets take the layers that the tree's wire estimate assumes. On u3 the
+# global router put 88% of the clock nets' guide length on M1 to M4 (M2 to M4 have
+# 20 to 46 ohm/um), and the routed tree came out 240 ps slower than its
+# estimate on M6 and M7. HAZEBROUCK_CLOCK_ROUTING_LAYERS gives the clock range.
+if {[info exists ::env(HAZEBROUCK_CLOCK_ROUTING_LAYERS)] && $::env(HAZEBROUCK_CLOCK_ROUTING_LAYERS) ne ""} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(HAZEBROUCK_CLOCK_ROUTING_LAYERS)
+}

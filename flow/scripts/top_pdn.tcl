@@ -43,6 +43,15 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells cdf_slice -halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # REGISTER FILES
+# The register files' supply pins are M4 rails every 1.536 um. With only an
+# M4 to M5 connection they reached the grid through the core's two M5 straps
+# over each file, and u3's sign-off read 42 to 52 mV of drop there against
+# under 11 mV elsewhere. Their own grid crosses each file with M5 straps
+# every 1.08 um and M6 straps every 2.7 um, which land on the core's M7.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.08 0.08}

@@ -67,10 +67,12 @@ export MAX_ROUTING_LAYER   = M7
 
 # SCAN
 # The TAP keeps its asynchronous trst_n reset and is left off the chains, as
-# are the reset synchronizers, whose flops have no scan twin.
+# are the reset synchronizers, whose flops have no scan twin. With no tck
+# flop on a chain, the top's four scan port pairs carry three clk chains and
+# one media_clk chain (u3 had a tck chain without flops).
 export HAZEBROUCK_SCAN_EXCLUDE = u_tap.*
 export HAZEBROUCK_SCAN_FIRST   = last
-export HAZEBROUCK_SCAN_CHAINS  = clk 2 media_clk 1 tck 1
+export HAZEBROUCK_SCAN_CHAINS  = clk 3 media_clk 1
 export HAZEBROUCK_SCAN_NO_TAIL = *.stage1*
 
 # PLACEMENT
@@ -116,6 +118,7 @@ export HAZEBROUCK_COLUMN_BUFFER = BUFx24_ASAP7_75t_SL
 export HAZEBROUCK_TRUNK_STEP  = 190
 export HAZEBROUCK_TAP_SPAN    = 150
 export HAZEBROUCK_CLOCK_LAYERS = M6 M7
+export HAZEBROUCK_CLOCK_ROUTING_LAYERS = M5-M7
 export HAZEBROUCK_BRANCH_SIZES = BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                  BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L \
                                  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
@@ -135,8 +138,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HAZEBROUCK_HOOKS)/post_global_route.tcl
 export HAZEBROUCK_GRT_SETUP_MARGIN = 5
 export HAZEBROUCK_GRT_SETUP_ITERATIONS = 150
-# u3: no repair at global route (see post_global_route.tcl)
-export HAZEBROUCK_GRT_REPAIR =
+# u3 routed with no repair at global route and signed off with slew over
+# 320 ps on 6,964 pins, so slew and the capped setup repair run here again
+# (44 and 7 minutes on u3); hold is left to an ECO on the routed database,
+# since at global route it made about four moves a minute (post_global_route.tcl)
+export HAZEBROUCK_GRT_REPAIR = design setup
 
 # FINISH
 # The clock gates are the wrapper's RVT cell, so their rows need RVT fillers

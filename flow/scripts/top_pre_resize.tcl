@@ -85,6 +85,141 @@ puts [format "Moved %d t4 registers to %d rows from (%.2f, %.2f), at the mean x 
   [llength $stage] [expr {($k + $per_row - 1) / $per_row}] [ord::dbu_to_microns $stage_x] \
   [ord::dbu_to_microns [lindex $rows $first_row 0]] $pins [llength $buffers]]
 
+# RESPONSE REGISTERS AT THEIR PORTS
+# The output delay leaves the registers behind the host_rsp ports about
+# 350 ps for clock-to-Q and the wire, but global placement put them near the
+# middle of the spine, at the wire-length optimum between the ports and the
+# return selects, and 400 um of buffered wire then failed at the port. Each
+# register is traced back from its own port through buffers and inverters,
+# and moved into the row at that port's y, HAZEBROUCK_RESPONSE_INSET in from
+# the west core edge, so that the port buffers keep the edge and the long
+# wire moves to the D side, which has a whole cycle. Its inverters on the
+# way to the port go with it. The placer's buffers on both sides are removed,
+# except the one that drives the port, which is moved to the edge where
+# global placement left it beside the register (u2 had 50 of them 80 um in).
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  set gates {}
+  set port_buffer ""
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      return [list $inst $gates $port_buffer]
+    }
+    if {[string match INV* [$master getName]]} {
+      lappend gates $inst
+    } elseif {![string match BUF* [$master getName]]} {
+      break
+    } elseif {$net eq [$bterm getNet]} {
+      set port_buffer $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+if {[env_var_exists_and_non_empty HAZEBROUCK_RESPONSE_PORTS]} {
+  set response {}
+  set unregistered 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match $::env(HAZEBROUCK_RESPONSE_PORTS) [$bterm getName]]} {
+      continue
+    }
+    set found [port_register $bterm]
+    if {![llength $found]} {
+      incr unregistered
+      continue
+    }
+    lassign $found inst gates port_buffer
+    lassign [$bterm getFirstPinLocation] found x y
+    if {![dict exists $response [$inst getName]]} {
+      dict set response [$inst getName] [list $inst $gates $y $port_buffer]
+    }
+  }
+  if {![dict size $response]} {
+    utl::error FLW 977 "No register drives the $::env(HAZEBROUCK_RESPONSE_PORTS) ports"
+  }
+
+  set buffers {}
+  dict for {name entry} $response {
+    lassign $entry inst gates
+    foreach driver [list $inst {*}$gates] {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend buffers {*}[stage_buffers [$iterm getNet] 1]
+        }
+      }
+    }
+    lappend buffers {*}[stage_buffers [[$inst findITerm D] getNet] 0]
+  }
+  set buffers [lmap name [lsort -unique $buffers] {
+    if {[llength [[[[$block findInst $name] findITerm Y] getNet] getBTerms]]} {
+      continue
+    }
+    set name
+  }]
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+
+  # Rows at the west edge, two registers a row at most
+  set response [lsort -real -index 2 [dict values $response]]
+  set width 0
+  foreach entry $response {
+    set width [expr {max($width, [[[lindex $entry 0] getMaster] getWidth])}]
+  }
+  set response_x [expr {[$core xMin] + $site_width * \
+    round([ord::microns_to_dbu $::env(HAZEBROUCK_RESPONSE_INSET)] / double($site_width))}]
+  set per_row $::env(HAZEBROUCK_RESPONSE_PER_ROW)
+  set west_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $response_x && [$box xMax] >= $response_x + 2 * $per_row * $width} {
+      lappend west_rows [list [$box yMin] [$row getOrient]]
+    }
+  }
+  set west_rows [lsort -integer -unique -index 0 $west_rows]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set used [lrepeat [llength $west_rows] 0]
+  set moved 0
+  set inverters 0
+  set port_buffers 0
+  set shift 0
+  foreach entry $response {
+    lassign $entry inst gates port_y port_buffer
+    set row [lsearch -exact -index 0 -sorted -integer -bisect $west_rows [expr {$port_y - $row_height / 2}]]
+    set row [expr {max($row, 0)}]
+    while {$row < [llength $west_rows] - 1 && [lindex $used $row] >= $per_row} {
+      incr row
+    }
+    lassign [lindex $west_rows $row] y orient
+    set x [expr {$response_x + 2 * [lindex $used $row] * $width}]
+    lset used $row [expr {[lindex $used $row] + 1}]
+    lassign [$inst getLocation] old_x old_y
+    set shift [expr {max($shift, abs($old_x - $x) + abs($old_y - $y))}]
+    $inst setLocation $x $y
+    $inst setOrient $orient
+    set gate_x [expr {$x + [[$inst getMaster] getWidth]}]
+    foreach gate $gates {
+      $gate setLocation $gate_x $y
+      $gate setOrient $orient
+      incr gate_x [[$gate getMaster] getWidth]
+      incr inverters
+    }
+    if {$port_buffer ne "" && [lindex [$port_buffer getLocation] 0] > $response_x} {
+      $port_buffer setLocation [$core xMin] $y
+      $port_buffer setOrient $orient
+      incr port_buffers
+    }
+    incr moved
+  }
+  puts [format "Moved %d response registers and %d inverters to x = %.2f in rows from %.2f to %.2f (largest move %.1f um) and %d port buffers to the edge, %d placement buffers removed, %d %s ports not driven from a register" \
+    $moved $inverters [ord::dbu_to_microns $response_x] [ord::dbu_to_microns [lindex $response 0 2]] \
+    [ord::dbu_to_microns [lindex $response end 2]] [ord::dbu_to_microns $shift] $port_buffers \
+    [llength $buffers] $unregistered $::env(HAZEBROUCK_RESPONSE_PORTS)]
+}
+
 # LAST GATES BESIDE THEIR REGISTERS
 # Global placement puts a register's last gates at the wire-length optimum
 # of their inputs. The media port 0 request registers waited on AND3 gates

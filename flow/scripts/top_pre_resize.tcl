@@ -85,18 +85,24 @@ puts [format "Moved %d t4 registers to %d rows from (%.2f, %.2f), at the mean x 
   [llength $stage] [expr {($k + $per_row - 1) / $per_row}] [ord::dbu_to_microns $stage_x] \
   [ord::dbu_to_microns [lindex $rows $first_row 0]] $pins [llength $buffers]]
 
-# RESPONSE REGISTERS AT THEIR PORTS
+# RESPONSE REGISTERS TOWARD THEIR PORTS
 # The output delay leaves the registers behind the host_rsp ports about
 # 350 ps for clock-to-Q and the wire, but global placement put them near the
 # middle of the spine, at the wire-length optimum between the ports and the
-# return selects, and 400 um of buffered wire then failed at the port. Each
-# register is traced back from its own port through buffers and inverters,
-# and moved into the row at that port's y, HAZEBROUCK_RESPONSE_INSET in from
-# the west core edge, so that the port buffers keep the edge and the long
-# wire moves to the D side, which has a whole cycle. Its inverters on the
-# way to the port go with it. The placer's buffers on both sides are removed,
-# except the one that drives the port, which is moved to the edge where
-# global placement left it beside the register (u2 had 50 of them 80 um in).
+# return selects. Each register is traced back from its own port through
+# buffers and inverters and moved toward the port's y at the west edge. Its
+# inverters on the way to the port go with it. The placer's buffers on both
+# sides are removed, except the one that drives the port, which is moved to
+# the edge where global placement left it beside the register (u2 had 50 of
+# them 80 um in).
+#
+# Note that the path into a data register is not short either. The east
+# column's merge gate is 740 um from the port, and on u2's placement the
+# select copy, its fan-out and the merge took 640 ps of the cycle up to the
+# last merge gate. With every register 10 um from the edge, the outputs had
+# 190 ps of slack after detailed placement and the D pins -274 ps. Half way
+# to their D drivers the outputs had 15 ps and the D pins -45 ps, as before
+# the move.
 proc port_register {bterm} {
   set net [$bterm getNet]
   set gates {}
@@ -104,7 +110,7 @@ proc port_register {bterm} {
   while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
     set master [$inst getMaster]
-    if {[$master isSequential]} {
+    if {[$master isSequential] && [$inst findITerm D] ne "NULL"} {
       return [list $inst $gates $port_buffer]
     }
     if {[string match INV* [$master getName]]} {
@@ -163,61 +169,102 @@ if {[env_var_exists_and_non_empty HAZEBROUCK_RESPONSE_PORTS]} {
     remove_buffers {*}$buffers
   }
 
-  # Rows at the west edge, two registers a row at most
-  set response [lsort -real -index 2 [dict values $response]]
+  # Place of each register
+  # A register stands HAZEBROUCK_RESPONSE_SHARE of the way from the west
+  # edge to its D driver. For the data registers that is the last merge gate
+  # in the spine, and the control registers, whose logic is at the west end,
+  # stay near the edge. Each takes a free slot two cell widths wide in the
+  # row nearest its port, or in the next rows that reach that x.
   set width 0
-  foreach entry $response {
+  foreach entry [dict values $response] {
     set width [expr {max($width, [[[lindex $entry 0] getMaster] getWidth])}]
   }
+  set slot_width [expr {2 * $width}]
   set response_x [expr {[$core xMin] + $site_width * \
     round([ord::microns_to_dbu $::env(HAZEBROUCK_RESPONSE_INSET)] / double($site_width))}]
+  set share $::env(HAZEBROUCK_RESPONSE_SHARE)
   set per_row $::env(HAZEBROUCK_RESPONSE_PER_ROW)
-  set west_rows {}
+  set segments {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] <= $response_x && [$box xMax] >= $response_x + 2 * $per_row * $width} {
-      lappend west_rows [list [$box yMin] [$row getOrient]]
-    }
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
   }
-  set west_rows [lsort -integer -unique -index 0 $west_rows]
+  set row_ys [lsort -integer [dict keys $segments]]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set used [lrepeat [llength $west_rows] 0]
+
+  set placed {}
+  dict for {name entry} $response {
+    lassign $entry inst gates port_y port_buffer
+    set target $response_x
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set target [expr {max($target, [$core xMin] + round($share * ($driver_x - [$core xMin])))}]
+    }
+    set target [expr {$response_x + $slot_width * (($target - $response_x) / $slot_width)}]
+    lappend placed [list $inst $gates $port_y $port_buffer $target]
+  }
+
+  set used {}
   set moved 0
   set inverters 0
   set port_buffers 0
   set shift 0
-  foreach entry $response {
-    lassign $entry inst gates port_y port_buffer
-    set row [lsearch -exact -index 0 -sorted -integer -bisect $west_rows [expr {$port_y - $row_height / 2}]]
-    set row [expr {max($row, 0)}]
-    while {$row < [llength $west_rows] - 1 && [lindex $used $row] >= $per_row} {
-      incr row
+  set far_x 0
+  foreach entry [lsort -real -index 2 $placed] {
+    lassign $entry inst gates port_y port_buffer target
+    set first [expr {max(0, [lsearch -exact -sorted -integer -bisect $row_ys [expr {$port_y - $row_height / 2}]])}]
+    set spot {}
+    for {set step 0} {$step < 2 * [llength $row_ys] && ![llength $spot]} {incr step} {
+      set index [expr {$step % 2 ? $first - ($step + 1) / 2 : $first + $step / 2}]
+      if {$index < 0 || $index >= [llength $row_ys]} {
+        continue
+      }
+      set y [lindex $row_ys $index]
+      for {set k 0} {$k < $per_row && ![llength $spot]} {incr k} {
+        set x [expr {$target + $k * $slot_width}]
+        if {[dict exists $used "$y $x"]} {
+          continue
+        }
+        foreach segment [dict get $segments $y] {
+          lassign $segment x_min x_max orient
+          if {$x >= $x_min && $x + $slot_width <= $x_max} {
+            set spot [list $x $y $orient]
+            break
+          }
+        }
+      }
     }
-    lassign [lindex $west_rows $row] y orient
-    set x [expr {$response_x + 2 * [lindex $used $row] * $width}]
-    lset used $row [expr {[lindex $used $row] + 1}]
+    if {![llength $spot]} {
+      utl::error FLW 978 "No row has room for [$inst getName]"
+    }
+    lassign $spot x y orient
+    dict set used "$y $x" 1
     lassign [$inst getLocation] old_x old_y
     set shift [expr {max($shift, abs($old_x - $x) + abs($old_y - $y))}]
-    $inst setLocation $x $y
+    set far_x [expr {max($far_x, $x)}]
+    # The orientation goes first, since setLocation places the origin and a
+    # flipped cell set the other way round lands in the row below
     $inst setOrient $orient
+    $inst setLocation $x $y
     set gate_x [expr {$x + [[$inst getMaster] getWidth]}]
     foreach gate $gates {
-      $gate setLocation $gate_x $y
       $gate setOrient $orient
+      $gate setLocation $gate_x $y
       incr gate_x [[$gate getMaster] getWidth]
       incr inverters
     }
     if {$port_buffer ne "" && [lindex [$port_buffer getLocation] 0] > $response_x} {
-      $port_buffer setLocation [$core xMin] $y
       $port_buffer setOrient $orient
+      $port_buffer setLocation [$core xMin] $y
       incr port_buffers
     }
     incr moved
   }
-  puts [format "Moved %d response registers and %d inverters to x = %.2f in rows from %.2f to %.2f (largest move %.1f um) and %d port buffers to the edge, %d placement buffers removed, %d %s ports not driven from a register" \
-    $moved $inverters [ord::dbu_to_microns $response_x] [ord::dbu_to_microns [lindex $response 0 2]] \
-    [ord::dbu_to_microns [lindex $response end 2]] [ord::dbu_to_microns $shift] $port_buffers \
-    [llength $buffers] $unregistered $::env(HAZEBROUCK_RESPONSE_PORTS)]
+  puts [format "Moved %d response registers and %d inverters to x = %.2f to %.2f (largest move %.1f um) and %d port buffers to the edge, %d placement buffers removed, %d %s ports not driven from a register" \
+    $moved $inverters [ord::dbu_to_microns $response_x] [ord::dbu_to_microns $far_x] \
+    [ord::dbu_to_microns $shift] $port_buffers [llength $buffers] $unregistered \
+    $::env(HAZEBROUCK_RESPONSE_PORTS)]
 }
 
 # LAST GATES BESIDE THEIR REGISTERS

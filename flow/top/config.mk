@@ -85,11 +85,14 @@ export HAZEBROUCK_STAGE_PER_ROW = 8
 export PRE_RESIZE_TCL         = $(HAZEBROUCK_HOOKS)/top_pre_resize.tcl
 export HAZEBROUCK_PULLED_REGISTERS = u_media.g_port*.u_outbound.req_*
 export HAZEBROUCK_PULL_DEPTH  = 2
-# The host_rsp registers stand 10 um in from the west core edge, past the
-# port buffers (within 5 um of it), and leaving the variable empty skips the move
+# The host_rsp registers stand half way from the west core edge to their
+# D drivers, at least 10 um in, past the port buffers (within 5 um of the
+# edge), and four slots a row are tried before the next row. A share of 0
+# keeps them all at the edge, and leaving the ports empty skips the move.
 export HAZEBROUCK_RESPONSE_PORTS = host_rsp_*
 export HAZEBROUCK_RESPONSE_INSET = 10
-export HAZEBROUCK_RESPONSE_PER_ROW = 2
+export HAZEBROUCK_RESPONSE_SHARE = 0.5
+export HAZEBROUCK_RESPONSE_PER_ROW = 4
 export PRE_DETAIL_PLACE_TCL   = $(HAZEBROUCK_HOOKS)/top_pre_detail_place.tcl
 export HAZEBROUCK_PLACE_SETUP_ITERATIONS = 400
 export HOLD_SLACK_MARGIN      = 15

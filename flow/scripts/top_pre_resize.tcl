@@ -333,3 +333,5 @@ foreach pattern $::env(HAZEBROUCK_PULLED_REGISTERS) {
   }
   puts "$pattern: $moved gates moved onto $registers registers, [llength $buffers] placement buffers removed"
 }
+
+source $::env(HAZEBROUCK_HOOKS)/top_spine_stage.tcl

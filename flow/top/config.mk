@@ -93,6 +93,15 @@ export HAZEBROUCK_RESPONSE_PORTS = host_rsp_*
 export HAZEBROUCK_RESPONSE_INSET = 10
 export HAZEBROUCK_RESPONSE_SHARE = 0.5
 export HAZEBROUCK_RESPONSE_PER_ROW = 4
+# The media response's spine stage and spare place go to the middle of the
+# spine with the gates of their handshake, down to the slices' ready pins
+# (top_spine_stage.tcl)
+export HAZEBROUCK_SPINE_REGISTERS = u_media.s_mrsp_* u_media.spare_*
+export HAZEBROUCK_SPINE_CONTROL   = u_media.s_mrsp_valid* u_media.spare_valid*
+export HAZEBROUCK_SPINE_GATES     = u_media.u_spine_gate.* u_media.u_spare_gate.*
+export HAZEBROUCK_SPINE_PINS      = mrsp_*
+export HAZEBROUCK_SPINE_EAST_OF   = t4_*
+export HAZEBROUCK_SPINE_DEPTH     = 8
 export PRE_DETAIL_PLACE_TCL   = $(HAZEBROUCK_HOOKS)/top_pre_detail_place.tcl
 export HAZEBROUCK_PLACE_SETUP_ITERATIONS = 400
 export HOLD_SLACK_MARGIN      = 15

@@ -345,6 +345,34 @@ database was written. The ECO may now write its database past that overflow
 round with that setting and neighbours within 1 um was started as these
 records were written, and its route and sign-off are not recorded here.
 
+The third round was still in its hold repair when the session ended, at
+-119.8 ps after 4,410 passes by its log, and no database was written. It
+was not started again, because a clean top on f2g's views (runs/top-v1.rst)
+replaces u3.
+
+Read after the run
+------------------
+
+Three questions left open above were read from u3's files afterwards, with
+scratch scripts and without a new run:
+
+* Clock layers. Of the clock nets' global-route guides in ``route.guide``,
+  78,103 um (88%) lie on M1 to M4 and 10,280 um on M5 to M7 (M2 alone has
+  25,943 um at 46 ohm/um). The tree was balanced on an M6/M7 estimate, so
+  this explains the slower routed tree.
+* Register-file grid. In ``3_place.odb`` a register file (port 0 outbound,
+  column 1) is reached by two core M5 straps of each net, with 38 V4 cuts on
+  VDD and 42 on VSS to its M4 supply rails, and six M6 wires within 3 um of
+  it. Those two 0.12 um straps carry the file's whole current.
+* Worst paths. OpenSTA on ``6_final.odb`` with its SPEF (functional mode,
+  slow corner) shows the same pattern in every group: placement buffers and
+  small gates left driving routed wires that grew. A ``BUFx3`` drives
+  58.1 fF into an ``AND3x1`` that then takes 325.4 ps on 13.9 fF (into
+  ``response_data_n[266]``, -338.6 ps). An ``AO21x1`` at 546.5 ps of slew
+  feeds the return data gates' enables (-272.6 ps). Into a media outbound
+  ``stage_data`` a ``BUFx3`` takes 422.9 ps (-321.1 ps). No repair had run
+  since the tree step.
+
 Not done or not checked
 -----------------------
 
@@ -359,4 +387,5 @@ Not done or not checked
   the slice fails; a clean build would place on f2's views. The slice that
   sign-off now passes (f2g, 21 threshold swaps on f2) has no views written,
   so u3 reads f2's.
-* The clock layer hypothesis above was not checked on the database.
+* The clock layer hypothesis was checked on the guides only, not on the
+  routed wires.

@@ -129,6 +129,24 @@ set_input_delay {*}$media_outside -min 0 [concat $media_inputs $media_scan_in]
 set_output_delay {*}$media_outside -max $media_out [concat $media_outputs $media_scan_out]
 set_output_delay {*}$media_outside -min 0 [concat $media_outputs $media_scan_out]
 
+# MEDIA SCAN PORTS
+# The media chain's ports stand with the other test pins on the west edge,
+# about a millimetre from the media registers, and carry data only in
+# shift, where the tester clocks them at 10 ns. The flow gives their paths
+# eight media cycles (10 ns) for setup and keeps the hold check at the
+# launch edge. In functional mode they carry no data, as the core scan
+# ports, which the bench asserts in every functional run while it drives
+# every scan input at random.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 8 -from $media_scan_in
+  set_multicycle_path -hold 7 -from $media_scan_in
+  set_multicycle_path -setup 8 -to $media_scan_out
+  set_multicycle_path -hold 7 -to $media_scan_out
+} elseif {$mode eq "func"} {
+  set_false_path -from $media_scan_in
+  set_false_path -to $media_scan_out
+}
+
 # TEST ACCESS PORT
 set tap_outside [at_mean_arrival tck]
 set_input_delay {*}$tap_outside -max $test_budget $tap_inputs

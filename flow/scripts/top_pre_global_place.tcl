@@ -71,8 +71,8 @@ foreach slice [$block getInsts] {
   while {[overlaps_fixed $x $y [$master getWidth] [$master getHeight]]} {
     incr x $site_width
   }
-  $copy setLocation $x $y
   $copy setOrient [lindex $rows $row 1]
+  $copy setLocation $x $y
   $copy setPlacementStatus FIRM
   puts [format "Fixed %s at (%.2f, %.2f) for the %d return pins of %s" [$copy getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pins [$slice getName]]

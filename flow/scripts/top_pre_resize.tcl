@@ -77,8 +77,8 @@ if {[llength $buffers]} {
 set k 0
 foreach inst $stage {
   lassign [lindex $rows [expr {$first_row - $k / $per_row}]] y orient
-  $inst setLocation [expr {$stage_x + 2 * ($k % $per_row) * $width}] $y
   $inst setOrient $orient
+  $inst setLocation [expr {$stage_x + 2 * ($k % $per_row) * $width}] $y
   incr k
 }
 puts [format "Moved %d t4 registers to %d rows from (%.2f, %.2f), at the mean x of %d in_data pins, %d placement buffers removed" \

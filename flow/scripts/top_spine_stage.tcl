@@ -404,21 +404,21 @@ set first_row [expr {$middle_row + ([llength $stage] / $per_row) / 2}]
 set k 0
 foreach inst $stage {
   lassign [lindex $rows [expr {$first_row - $k / $per_row}]] y orient
-  $inst setLocation [expr {$stage_x + 2 * ($k % $per_row) * $width}] $y
   $inst setOrient $orient
+  $inst setLocation [expr {$stage_x + 2 * ($k % $per_row) * $width}] $y
   incr k
 }
 foreach pair $inverters {
   lassign $pair inverter inst
   lassign [$inst getLocation] x y
-  $inverter setLocation [expr {$x + $width}] $y
   $inverter setOrient [$inst getOrient]
+  $inverter setLocation [expr {$x + $width}] $y
 }
 
 proc spine_place {inst x y rows} {
   lassign [lindex $rows [lsearch -exact -index 0 -sorted -integer -bisect $rows $y]] row_y orient
-  $inst setLocation $x $row_y
   $inst setOrient $orient
+  $inst setLocation $x $row_y
 }
 
 set x_sum 0

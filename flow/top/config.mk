@@ -135,7 +135,11 @@ export HAZEBROUCK_COLUMN_BUFFER = BUFx24_ASAP7_75t_SL
 export HAZEBROUCK_TRUNK_STEP  = 190
 export HAZEBROUCK_TAP_SPAN    = 150
 export HAZEBROUCK_CLOCK_LAYERS = M6 M7
-export HAZEBROUCK_CLOCK_ROUTING_LAYERS = M5-M7
+# With M5 to M7 open to clock nets, v1b's global route put their vertical
+# runs on M5 (19 ohm/um) and almost none on M7 (12.5), which the estimate
+# assumes, and the tree read 702.4 ps of insertion on global-route
+# parasitics, so clock nets keep to M6 and M7
+export HAZEBROUCK_CLOCK_ROUTING_LAYERS = M6-M7
 export HAZEBROUCK_BRANCH_SIZES = BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                  BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L \
                                  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L

@@ -37,6 +37,12 @@ if {[llength $repairs]} {
   if {"hold" in $repairs} {
     repair_timing_helper -hold
   }
+  # The setup repair's buffering can leave a long net behind it. On v1 one
+  # buffer came to drive 336.9 fF into three slices (7.1 ns of slew, -2.1 ns
+  # of slack), so the slew repair runs once more after it.
+  if {"design" in $repairs && "setup" in $repairs} {
+    repair_design_helper
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 }

@@ -899,3 +899,48 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - not run
      - 288,201
+   * - :doc:`top-v1`
+     - top, v1 (f2g views, routability placement), the flow's report
+     - detailed placement
+     - -109.2
+     - -8,970
+     - \-
+     - \-
+     - \-
+     - 286,346
+   * - :doc:`top-v1`
+     - top, v1b (v1 placed without the routability mode), the flow's report
+     - detailed placement
+     - -349.5
+     - -35,204
+     - \-
+     - \-
+     - \-
+     - 287,013
+   * - :doc:`top-v1`
+     - top, v2 (v1's placement with the response and spine stage hooks), the flow's report
+     - detailed placement
+     - -193.7
+     - -1,624
+     - \-
+     - \-
+     - \-
+     - 285,304
+   * - :doc:`top-v1`
+     - top, v1, after its repairs (OpenSTA, slow corner alone)
+     - global route
+     - -2,103.0
+     - -64,860
+     - \-
+     - 0
+     - \-
+     - 287,590
+   * - :doc:`top-v1`
+     - top, v2, after its repairs (OpenSTA, one corner a session)
+     - global route
+     - -632.3
+     - -55,177
+     - -85.4
+     - 0
+     - \-
+     - 286,540

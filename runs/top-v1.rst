@@ -125,3 +125,44 @@ are the host response outputs (-791.9 ps, the registers 400 um from their
 ports), the media chain's ``scan_out[27]`` (-472.0 ps) and media port 1's
 request data from its register file (-142.3 ps, a ``BUFx2`` port buffer
 taking 226.9 ps), which met by 111 ps on u3.
+
+v2 at global route
+------------------
+
+v2's global route needed 1,207 s and ended without overflow. Its repairs
+ran as on v1 (slew repair 18 minutes, 766 buffers on 550 nets), and its
+setup repair again made one long net near iteration 188: a ``BUFx6f``
+drives 140.7 fF into slice 3's ``mack_id[4]`` at 2.2 ns of slew, which reads
+-632.3 ps. Read with OpenSTA on ``5_1_grt.odb`` one corner a session
+(functional mode, global-route parasitics, the port budgets measured on the
+built tree with ``::clock_tree_built`` set, main's SDC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, setup
+     - v1
+     - v2
+   * - worst (a long net left by the setup repair)
+     - -2,103.0 ps (``mrsp_data[211]``)
+     - -632.3 ps (``mack_id[4]``)
+   * - TNS
+     - -64.9 ns
+     - -55.2 ns
+   * - host_rsp outputs
+     - -124.4 ps
+     - -87.3 ps
+   * - slices' mrsp inputs, long net aside
+     - -465.4 ps
+     - +46.4 ps
+   * - response registers' D
+     - \-
+     - -223.9 ps
+
+At the fast corner v2 holds to -85.4 ps (TNS -9.7 ns), on scan inputs and
+on media port 1's outbound stage registers; u3's sign-off read -190.1 ps
+there. The spine stage hook has done what it was written for, and the host
+outputs are within 90 ps of their budget.
+
+v2g is v2's tree database routed globally again on main 2b07b1f, with the
+clock nets on M6 and M7 and the second slew repair.

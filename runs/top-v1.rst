@@ -166,3 +166,9 @@ outputs are within 90 ps of their budget.
 
 v2g is v2's tree database routed globally again on main 2b07b1f, with the
 clock nets on M6 and M7 and the second slew repair.
+
+.. image:: ../doc/images/cdf_top_v2_grt.png
+
+v2 after global route (``make -f flow/flow.mk flow-top-picture FLOW_VARIANT=v2
+FLOW_STAGE=5_1_grt``). The register files' new straps show at the east end
+beside the north and south slice columns.

@@ -13,17 +13,17 @@ The design is **not signed off**. The slice RTL on main has been through the who
 ECO (f2g, 21 LVT cells to SLVT on the routed f2 slice, runs/slice-f2g.rst), whose whole sign-off run passes
 26 checks, setup (+2.78 ps at the slow corner), hold (+8.06 ps at the fast corner), slew, clocks, DRC, LVS and
 IR (0.40% against 0.48%, an estimate on the fakeram power) among them, and stays open on size alone (106,390
-cells against 78,000). The top (u3, on f2's views, continued from u2's placement) is routed to its fourth
-detailed-route iteration with 1,737 violations left, written to GDS and run through sign-off without the
-deck DRC (runs/top-route-u3.rst): 16 checks pass, among them the bench, its gate-level runs on the final
-netlist, the proofs against synthesis and RTL, grid, placement, power and the SDC checks, and it fails
-setup (-444.9 ps at the crossbar's outputs, -421.0 ps at the host response outputs), hold (-190.1 ps at
-the fast corner on the response registers), slew (6,964 pins over 320 ps), the clock checks, LVS (50
-shorts from the route) and IR (7.38% on VDD and 7.86% on VSS at the east-end register files, against 1.92%). On extracted
-parasitics its clock tree reads 829.8 ps of insertion and 249.8 ps of skew, against 589.6 and 75.3 ps on
-placement wires after the tree. The run's routing, levels, goals and faults checks had not finished when
-these records were written. The top's mutant draw over all modules is under its bar, and the throughput
-goals are missed. The open items are listed below and in `signoff/pending`.
+cells against 78,000). The top's only sign-off run is still u3's (f2's views, u2's placement, routed to 1,737
+violations, runs/top-route-u3.rst): 16 checks pass, and setup (-444.9 ps), hold (-190.1 ps), slew, the clock
+checks, LVS (50 shorts) and IR (7.38% at the register files) fail. A clean top on f2g's views now carries the
+fixes that run called for (runs/top-v1.rst): clock nets routed on the upper layers, straps over the register
+files, the host response registers moved towards their ports and the media response's spine stage moved to
+the middle of the spine with its handshake. The best of them, v2, reaches global route without overflow, with
+the slices' media response inputs at +46.4 ps (from -465.4 ps), the host outputs at -87.3 ps and hold at
+-85.4 ps; one long net that the setup repair built reads -632.3 ps, and the slew repair now runs again after
+that repair. v1's clock tree, routed the same way, still misses on global-route
+parasitics (716.8 ps of insertion and 139.1 ps of skew against 600 and 100). The top's mutant draw over all modules is under its bar, and the throughput goals
+are missed. The open items are listed below and in `signoff/pending`.
 
 ![The routed f2 slice (runs/slice-f2.rst)](doc/images/cdf_slice_f2_route.png)
 
@@ -36,7 +36,7 @@ goals are missed. The open items are listed below and in `signoff/pending`.
 | Slice after global route | no overflow | 0 overflow, WNS -29.3 ps before its repair and +5.2 ps after it (f1; e1 -39.0 and -1.0 ps) | runs/slice-f1.rst |
 | Slice detailed route | no violations | 0 after iteration 6, from 39,924 after iteration 0 (f1, 74 min at 12 threads, 39.5 GB) | runs/slice-f1.rst |
 | Slice sign-off (routed) | every check | 26 pass, size (106,390 cells) open; setup +2.78 ps, hold +8.06 ps (f2g, runs/signoff.csv); f2 before the ECO: setup -7.68 ps on 36 endpoints | runs/slice-f2g.rst, runs/slice-f2.rst |
-| Top setup after placement | no worse than -45 ps | -109.7 ps, TNS -17.6 ns on the 2:1 outline (u2, f1 views; u1 -187.5 ps); with global-route parasitics -427.7 ps at the slow corner alone (u3, f2 views, after the tree; the flow's two-corner report -423.9 ps); -357.1 ps with the media spine stage moved to the middle (u4) | runs/top-route-u1.rst, runs/top-route-u3.rst |
+| Top setup after placement | no worse than -45 ps | -193.7 ps, TNS -1.6 ns on 9 endpoints, the media chain's scan output (v2, f2g views, the flow's report); at global route -632.3 ps on one long net left by the setup repair, TNS -55.2 ns, host outputs -87.3 ps (v2, OpenSTA, slow corner); u2 -109.7 ps on f1 views | runs/top-v1.rst, runs/top-route-u1.rst |
 | Top detailed route | no violations | 1,737 after the fourth iteration, from 49,381 after the first (u3, 2 h 10 min at 13 threads, 25.5 GB) | runs/top-route-u3.rst |
 | Top sign-off (routed) | every check | without the deck DRC: 16 pass, IR (7.38%) and clocks (port skew 99.3 ps, clock slew 359.9 ps) fail; setup -444.9 ps at SS on 2,423 endpoints, host outputs -421.0 ps, hold -190.1 ps at FF, slew over 320 ps on 6,964 pins, 50 LVS shorts, the slice LEF comparison (u3) and the mutant draw fail or stay open; structure and crossings pass with the lists added since (u3) | runs/top-route-u3.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
@@ -46,7 +46,7 @@ goals are missed. The open items are listed below and in `signoff/pending`.
 | Slice outline | 3:2 at 53% | 257.04 x 172.80 um die (core 252.72 x 168.48 um, held since f1), 59% of the core in cells and macros after route (f2) | runs/slice-f2.rst, runs/slice-b6.rst |
 | Top outline | 2:1 | 1,036.8 x 518.4 um core (2:1), spine 172.8 um, end regions 64.8 and 177.6 um (u2) | runs/top-route-u1.rst |
 | Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; slew 38.1 ps, port-register skew 31.3 ps at the slow corner (f2); registers 227.7 to 301.2 ps behind the clock pin (f2 view) | runs/slice-f2.rst |
-| Insertion and skew across the hierarchy | 600 ps, 100 ps | routed u3 (extracted): 829.8 and 249.8 ps slow, 666.1 and 271.4 ps fast, both modes (fail); after the tree on placement wires 589.6 and 75.3 ps slow, 421.9 and 98.3 ps fast (`make check-clock-tree-top`, CHECK_STAGE 6_final and 4_cts) | runs/top-route-u3.rst |
+| Insertion and skew across the hierarchy | 600 ps, 100 ps | on global-route parasitics with clock nets on M5 to M7: 716.8 and 139.1 ps slow (v1), 702.4 and 146.8 ps (v1b), both modes (fail); routed u3 without a layer range (extracted): 829.8 and 249.8 ps slow, 666.1 and 271.4 ps fast; after u3's tree on placement wires 589.6 and 75.3 ps (`make check-clock-tree-top`, CHECK_STAGE 5_1_grt, 6_final and 4_cts) | runs/top-v1.rst, runs/top-route-u3.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 598 (533 without the slice's update queue of four) | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 516 (fresh addresses 460, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
@@ -125,20 +125,18 @@ yet: they need the top's final netlist too, or were not run on the slice's.
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
   fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on f1n's final
   netlist.
-- The top on the 2:1 outline (u3, f2 views, continued from u2's placement) is routed with 1,737 violations
-  left and signed off without the deck DRC: setup -444.9 ps at the slow corner (crossbar outputs, host
-  response outputs at -421.0 ps, media spine data into the far slices), hold -190.1 ps at the fast corner on
-  the response registers, 6,964 pins over the slew limit, 50 shorts. The routed clock tree is 240 ps slower
-  than its estimate (829.8 ps insertion, 249.8 ps skew), probably clock wire on the lower layers, which a
-  clock layer range at global route is to test. The media response's spine stage needs an RTL change (a
-  registered ready and a second place in the middle, or a copy of its load gate): moved to the middle at
-  placement (u4 to u6) its handshake with the six slices' ready read -207.9 to -357.1 ps. Global route's own
-  repairs were too slow at this size (slew 44 minutes, hold four moves a minute) and were dropped for the
-  top; the scripted ECO (flow-top-eco) now serves the top, and its rounds on u3 (u3e) brought setup to
-  -287.7 ps and hold to -26.5 ps by its own figures but had not routed when these records were written. The
-  static drop on VDD reads 7.38% at the east-end register files, whose grid has no straps of its own, and
-  under 11 mV elsewhere (runs/top-route-u3.rst). s1, on the old 101.5 um spine, stopped at about 21,000 of overflow
-  (runs/top-route-s1.rst).
+- The top on the 2:1 outline has been routed and signed off once (u3, f2's views, u2's placement, 1,737
+  violations left): setup -444.9 ps, hold -190.1 ps at the fast corner, 6,964 pins over the slew limit, 50
+  shorts, IR 7.38% at the register files (runs/top-route-u3.rst). Its worst paths were placement buffers
+  and small gates left on routed wires with no repair after the tree, and 88% of its clock guide length lay
+  on M1 to M4. The clean top on f2g's views (runs/top-v1.rst) routes clock nets on the upper layers, straps
+  the register files, runs the slew and capped setup repairs at global route, moves the host response
+  registers half way to their ports and moves the media response's spine stage with its handshake cone to
+  the middle of the spine (v2). v2 has reached global route only: its setup repair built one long net
+  (-632.3 ps), which a second slew repair is to remove, and its clock tree has not been checked with the
+  clock nets on M6 and M7, the range the flow now gives them. Detailed route, ECO and sign-off of v2 are
+  the next steps. The placer's routability mode takes an hour at the top, but without it (v1b) the
+  placement repair ends at three times the TNS and global route takes 2.5 times as long.
 - Hold at the fast corner: on s1a the response registers missed by 28.0 ps after the tree, where the
   flow's own repair reported +15.0 ps; on u3 they miss by 96.9 ps with global-route parasitics and by
   190.1 ps at sign-off. In

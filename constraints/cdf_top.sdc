@@ -112,14 +112,15 @@ if {$mode eq "flow"} {
   set_multicycle_path -hold 10 -to $core_scan_out
 }
 
-# CORE SCAN PORTS IN FUNCTIONAL MODE
+# SCAN PORTS IN FUNCTIONAL MODE
 # The slices' timing views keep their scan arcs without the scan_en
 # condition, so the core scan ports would be timed through the slices at the
-# host budgets. They carry no data while scan_en is low, which the bench
-# asserts in every functional run while it drives them at random.
+# host budgets, and the media chain's ports at the media budgets across the
+# die. They carry no data while scan_en is low, which the bench asserts in
+# every functional run while it drives every scan input at random.
 if {$mode eq "func"} {
-  set_false_path -from $core_scan_in
-  set_false_path -to $core_scan_out
+  set_false_path -from [concat $core_scan_in $media_scan_in]
+  set_false_path -to [concat $core_scan_out $media_scan_out]
 }
 
 # MEDIA CLOCK PORTS
@@ -129,22 +130,17 @@ set_input_delay {*}$media_outside -min 0 [concat $media_inputs $media_scan_in]
 set_output_delay {*}$media_outside -max $media_out [concat $media_outputs $media_scan_out]
 set_output_delay {*}$media_outside -min 0 [concat $media_outputs $media_scan_out]
 
-# MEDIA SCAN PORTS
+# MEDIA SCAN PORTS IN THE FLOW
 # The media chain's ports stand with the other test pins on the west edge,
 # about a millimetre from the media registers, and carry data only in
 # shift, where the tester clocks them at 10 ns. The flow gives their paths
 # eight media cycles (10 ns) for setup and keeps the hold check at the
-# launch edge. In functional mode they carry no data, as the core scan
-# ports, which the bench asserts in every functional run while it drives
-# every scan input at random.
+# launch edge.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 8 -from $media_scan_in
   set_multicycle_path -hold 7 -from $media_scan_in
   set_multicycle_path -setup 8 -to $media_scan_out
   set_multicycle_path -hold 7 -to $media_scan_out
-} elseif {$mode eq "func"} {
-  set_false_path -from $media_scan_in
-  set_false_path -to $media_scan_out
 }
 
 # TEST ACCESS PORT

@@ -66,7 +66,7 @@ v2's worst endpoint is the media chain's scan output: the chain's ports stand
 with the test pins on the west edge, a millimetre from the media registers,
 and the flow timed them at the media port budget in one cycle. They carry
 data only in shift, so the SDC now gives them the core scan ports'
-treatment (commit 24201e1).
+treatment (commits 24201e1 and 1a9b178).
 
 Global route
 ------------

@@ -165,7 +165,23 @@ there. The spine stage hook has done what it was written for, and the host
 outputs are within 90 ps of their budget.
 
 v2g is v2's tree database routed globally again on main 2b07b1f, with the
-clock nets on M6 and M7 and the second slew repair.
+clock nets on M6 and M7 and the second slew repair. After 29 extra
+iterations (about 45 minutes) it still had about 20 overflowing gcells, most
+of them at x = 574.6 um, the column of the spine stage, where the clock
+nets now share M6 with the stage's horizontal data wires. The router then
+took the non-default rule off the ``clk`` trunk (GRT-0273) and started its
+extra iterations again, and it had not finished when these records were
+written, so the clock tree on M6 and M7 is not measured.
+
+Detailed route of v1b
+---------------------
+
+v1b's global route was detailed-routed (``do-5_2_route``, 10 threads,
+``DETAILED_ROUTE_END_ITERATION=3``) beside the other runs, so that the
+clock layer range and the register-file straps could be read on a routed
+top. It left 41,212 violations after its first iteration (u3: 49,381) and
+11,603 after its second (u3: 9,545), with at most 18.0 GB in use. It had not reached its
+fourth iteration, fill or sign-off when these records were written.
 
 .. image:: ../doc/images/cdf_top_v2_grt.png
 

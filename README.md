@@ -134,8 +134,9 @@ yet: they need the top's final netlist too, or were not run on the slice's.
   registers half way to their ports and moves the media response's spine stage with its handshake cone to
   the middle of the spine (v2). v2 has reached global route only: its setup repair built one long net
   (-632.3 ps), which a second slew repair is to remove, and its clock tree has not been checked with the
-  clock nets on M6 and M7, the range the flow now gives them. Detailed route, ECO and sign-off of v2 are
-  the next steps. The placer's routability mode takes an hour at the top, but without it (v1b) the
+  clock nets on M6 and M7, the range the flow now gives them: v2's second global route with that range
+  (v2g) still had about 20 overflowing gcells at the spine stage's column after 29 extra iterations and had
+  not finished. Detailed route, ECO and sign-off of v2 are the next steps. The placer's routability mode takes an hour at the top, but without it (v1b) the
   placement repair ends at three times the TNS and global route takes 2.5 times as long.
 - Hold at the fast corner: on s1a the response registers missed by 28.0 ps after the tree, where the
   flow's own repair reported +15.0 ps; on u3 they miss by 96.9 ps with global-route parasitics and by

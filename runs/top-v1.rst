@@ -179,9 +179,10 @@ Detailed route of v1b
 v1b's global route was detailed-routed (``do-5_2_route``, 10 threads,
 ``DETAILED_ROUTE_END_ITERATION=3``) beside the other runs, so that the
 clock layer range and the register-file straps could be read on a routed
-top. It left 41,212 violations after its first iteration (u3: 49,381) and
-11,603 after its second (u3: 9,545), with at most 18.0 GB in use. It had not reached its
-fourth iteration, fill or sign-off when these records were written.
+top. It left 41,212 violations after its first iteration (u3: 49,381),
+11,603 after its second (u3: 9,545) and 10,705 after its third (u3: 8,037),
+with at most 18.0 GB in use. It had not finished its fourth iteration, nor
+reached fill or sign-off, when these records were written.
 
 .. image:: ../doc/images/cdf_top_v2_grt.png
 

@@ -121,7 +121,7 @@ yet: they need the top's final netlist too, or were not run on the slice's.
 - The slice's setup miss (-7.68 ps on f2) is closed by a threshold-swap ECO that keeps every wire (f2g). The
   committed ECO now reads the global routes before its repair, which on f2 had met empty routes (RSZ-0074),
   but an ECO that changes footprints still needs a detailed route of the slice, which needs over 30 GB
-  (runs/slice-f2g.rst). No views were written from f2g, so the top still reads f2's.
+  (runs/slice-f2g.rst). The top now reads f2g's views, written one corner a session (runs/top-v1.rst).
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
   fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on f1n's final
   netlist.

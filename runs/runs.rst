@@ -944,3 +944,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - \-
      - 286,540
+   * - :doc:`top-v1`
+     - top, v1b, detailed route to the end of its fourth iteration
+     - detailed route, iteration 3
+     - \-
+     - \-
+     - \-
+     - 0
+     - 4,623
+     - \-

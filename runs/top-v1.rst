@@ -181,7 +181,7 @@ v1b's global route was detailed-routed (``do-5_2_route``, 10 threads,
 clock layer range and the register-file straps could be read on a routed
 top. It left 41,212 violations after its first iteration (u3: 49,381),
 11,603 after its second (u3: 9,545), 10,705 after its third (u3: 8,037)
-and 4,623 after its fourth (u3: 1,737), in about 2 h 50 min with at most
+and 4,623 after its fourth (u3: 1,737), in about 3 hours with at most
 18.0 GB in use. Fill, the final report and sign-off had not run when these
 records were written. The route is weaker than u3's at every iteration but
 the first, as v1b's placement was the one without the routability mode.

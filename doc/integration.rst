@@ -28,9 +28,10 @@ transfer while the logic behind it is in reset.
      - What it does alone
    * - ``rst_n``
      - 4 cycles of ``clk`` and 4 cycles of ``media_clk``, with both clocks running
-     - Resets the top and every slice. The media side of each FIFO first finishes a write burst already started
-       on its port, and drops the responses still owed for reads issued before the reset (counted by a media
-       side counter that the core reset does not clear). Then both pointers restart together. Open blocks,
+     - Resets the top and every slice. The media side of each FIFO first finishes every write burst that it
+       starts before the reset reaches it, at most five ``media_clk`` edges after ``rst_n`` falls, and drops
+       the responses still owed for reads issued before the reset (counted by a media side counter that the
+       core reset does not clear). Then both pointers restart together. Open blocks,
        the metadata cache and outstanding media requests are lost, so a flush should come first. Media
        holds only mapping blocks whose data blocks it had accepted, so every line then reads its value at
        its last write-back or an earlier one. Each slice resumes its allocation at the limit record in
@@ -61,6 +62,7 @@ Media controller
 * The controller must keep every write whose last beat it accepted, also through ``media_rst_n``. The block
   treats a write as durable once the port has taken its eighth beat, and does not send it again after a media
   reset.
+* On ``media_rst_n`` the controller drops every read that it has not answered.
 * A block that was never written must read as zeros, because zero is the unwritten mapping state.
 * Space released by deduplicated lines is not reclaimed by the block. ``RELEASES_TO_ZERO`` counts the lines
   whose last reference has gone.
@@ -74,7 +76,8 @@ space holds 2^35 blocks. A region of ``REGION_SIZE[s]`` blocks holds ``REGION_SI
 because its first block is the slice's allocation limit record. After a core reset every register is back at
 its reset value and must be programmed again, with the same regions, before the first write. Each slice then
 reads its record and allocates above every block used before the reset. A region is moved only while its
-slice has no open block, for example after a FLUSH with no write after it.
+slice has no open block, for example after a FLUSH with no write after it, and after the host has copied its
+blocks, record included, to the new base.
 
 Test
 ----

@@ -76,6 +76,8 @@ while 32 are outstanding and while the core is in reset.
 * A configuration write applies in stream order: requests accepted after it see the new value.
   A write to ``HOME_MAP`` waits until every earlier request has completed, then every slice writes back and
   drops its mapping slots, and only then does the new value apply and the write complete.
+* No bound on a request's latency is promised. It grows with the write-backs and write-outs that the traffic
+  causes and with the media controller's answer time.
 * A duplicate of a line is stored once. Whether two equal lines in flight at the same time are merged is free:
   the second one is merged if the first one's fingerprint decision is visible to it (at most 10 cycles after the
   first line entered), and stored separately otherwise.
@@ -84,8 +86,9 @@ Configuration registers
 -----------------------
 
 Registers are 64 bits wide and 8-byte aligned. An unaligned or unknown address answers ERROR, with no effect
-and zero data. A write to a read-only register answers ERROR with no effect. A map value of ``NUM_SLICES`` or
-more answers ERROR with no effect.
+and zero data. A write to a read-only register answers ERROR with no effect. Bits above a register's field are
+ignored on write and read as zero. A map write answers ERROR with no effect unless the whole 64-bit value is
+below ``NUM_SLICES``. Addresses in the ranges below outside the s and k given are unknown.
 
 .. list-table::
    :header-rows: 1
@@ -125,18 +128,18 @@ more answers ERROR with no effect.
      - RW
      - i mod ``NUM_SLICES``
      - [2:0] home slice of home index i; a write is a barrier
-   * - 0x0300 + 8s
+   * - 0x0300 + 8s (s = 0 to ``NUM_SLICES`` - 1)
      - ``REGION_BASE[s]``
      - RW
      - 0
      - [39:0] first media block of slice s's region, which holds its allocation limit record; a write
        makes the slice read the record again before its next allocation
-   * - 0x0380 + 8s
+   * - 0x0380 + 8s (s = 0 to ``NUM_SLICES`` - 1)
      - ``REGION_SIZE[s]``
      - RW
      - 0
      - [24:0] blocks in slice s's region, the limit record included
-   * - 0x1000 + 0x100s + 8k
+   * - 0x1000 + 0x100s + 8k (s = 0 to ``NUM_SLICES`` - 1, k = 0 to 7)
      - slice s status k
      - RO
      - 0
@@ -175,7 +178,7 @@ Slice status registers (32-bit counters in [31:0], cleared by the core reset):
        reset or a write of ``REGION_BASE[s]``
    * - 7
      - ``MEDIA_REPLAYS``
-     - media resets after which the slice sent its outstanding requests again
+     - media resets and memory BIST runs after which the slice sent its outstanding requests again
 
 Line and media formats
 ----------------------
@@ -246,9 +249,9 @@ Both media ports are on ``media_clk``. Port 0 uses the prefixes ``media0_req_`` 
      - 1
      - eighth beat
 
-A write is eight beats in a row, with write, address and tag equal on every beat and last on the eighth. A read
-is one beat with last set and returns eight beats. Port N carries exactly the blocks whose address has bit 0
-equal to N. The media controller must complete the requests of one port in order, and must keep every write
+A write is eight beats in a row, with valid high from the first to the eighth, write, address and tag equal on
+every beat, and last on the eighth. A read is one beat with last set and returns eight beats. Port N carries
+exactly the blocks whose address has bit 0 equal to N. The media controller must complete the requests of one port in order, and must keep every write
 whose last beat it accepted, also through ``media_rst_n``.
 
 A mapping block is written only after every data block that its entries name has been accepted by a media

@@ -2128,6 +2128,30 @@ module cdf_tb;
       poll(status_address(s, MEDIA_REPLAYS), 64'(count), $sformatf("slice %0d MEDIA_REPLAYS", s));
     end
     final_checks(0, 1'b1);
+    media_resets_after_core_reset();
+  endtask
+
+  // A media reset k cycles after a core reset ends counts once, whatever state the media link is in
+  task automatic media_resets_after_core_reset();
+    for (int k = 0; k <= 24; k++) begin
+      @(posedge clk);
+      #0.05;
+      rst_n = 1'b0;
+      abandon_requests();
+      #(4.0 * clk_period + 4.0 * MEDIA_PERIOD);
+      rst_n = 1'b1;
+      #(real'(k) * clk_period);
+      media_reset_pulse();
+      repeat (200) @(posedge clk);
+      expect_register(REG_MEDIA_RESETS, 1, $sformatf("MEDIA_RESETS after a media reset %0d cycles behind a core reset", k));
+    end
+
+    // two at the minimum length, 10 cycles apart
+    media_reset_pulse();
+    #(10.0 * clk_period);
+    media_reset_pulse();
+    repeat (200) @(posedge clk);
+    expect_register(REG_MEDIA_RESETS, 3, "MEDIA_RESETS after two media resets 10 cycles apart");
   endtask
 
   // TAP ACCESS

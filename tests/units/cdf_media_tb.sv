@@ -713,6 +713,53 @@ module cdf_media_tb;
     end
     drain(20000);
 
+    // media resets while the link restarts, each reported once
+    make_requests = 1'b0;
+    for (int k = 0; k <= 24; k++) begin
+      seen = reset_seen_count;
+      core_reset(4);
+      repeat (k) @(negedge clk);
+      media_reset(4);
+      run(200);
+      if (reset_seen_count != seen + 1) begin
+        error($sformatf("media reset %0d cycles after a core reset reported %0d times", k, reset_seen_count - seen));
+      end
+    end
+    seen = reset_seen_count;
+    media_reset(4);
+    repeat (10) @(negedge clk);
+    media_reset(4);
+    run(200);
+    if (reset_seen_count != seen + 2) begin
+      error($sformatf("two media resets 10 cycles apart reported %0d times", reset_seen_count - seen));
+    end
+
+    // media reset during the register-file test
+    for (int delay = 20; delay < 1000; delay += 300) begin
+      int guard;
+      seen = reset_seen_count;
+      @(negedge clk);
+      rf_bist_start = 1'b1;
+      @(negedge clk);
+      rf_bist_start = 1'b0;
+      run(delay);
+      media_reset(4);
+      guard = 0;
+      while (!rf_bist_done && (guard < 20000)) begin
+        @(posedge clk);
+        guard++;
+      end
+      run(200);
+      if (!rf_bist_done) begin
+        error($sformatf("register file test never finished after a media reset %0d cycles in", delay));
+      end
+      if (reset_seen_count != seen + 1) begin
+        error($sformatf("media reset %0d cycles into the register file test reported %0d times", delay,
+                        reset_seen_count - seen));
+      end
+    end
+    make_requests = 1'b1;
+
     // register-file test, idle and then with stuck read bits
     make_requests = 1'b0;
     run(100);

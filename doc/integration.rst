@@ -39,7 +39,9 @@ transfer while the logic behind it is in reset.
      - 4 cycles of ``media_clk`` and 4 cycles of ``clk``, with both clocks running
      - Empties the four FIFOs on both sides. Every slice sends its outstanding media requests again in their
        original order once the media side is out of reset, so no completed write is lost. The host port keeps
-       working, and ``MEDIA_RESETS`` counts the event.
+       working. ``MEDIA_RESETS`` counts every media reset asserted after ``rst_n`` is released, whatever the
+       state of the media link. One asserted while ``rst_n`` is low is cleared with the count, except that one
+       asserted in the last two ``clk`` cycles before the release may be counted.
    * - ``trst_n``
      - any length; ``tck`` may be stopped
      - Resets the TAP controller, instruction register and BIST control asynchronously. Functional traffic is

@@ -114,7 +114,7 @@ more answers ERROR with no effect.
      - ``MEDIA_RESETS``
      - RO
      - 0
-     - number of media resets seen
+     - number of media resets asserted since the core reset
    * - 0x0100 + 8i (i = 0 to 31)
      - ``FP_MAP[i]``
      - RW

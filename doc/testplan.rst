@@ -117,9 +117,11 @@ Runs
        record that media held at the reset, and no new data block below that record. Flushed lines intact.
    * - ``+test=reset_media``
      - Six media resets of exactly 4 ``media_clk`` plus 4 ``clk`` periods in random traffic, three of them
-       right after a write beat.
+       right after a write beat. Then 25 core resets, each followed by a media reset 0 to 24 ``clk`` cycles
+       after its release, and two media resets, the second 10 cycles after the first ends.
      - ``mediaN_rsp_ready`` low in reset, ``MEDIA_RESETS`` and each slice's ``MEDIA_REPLAYS`` equal to the
-       count, no completed write lost (media image and read back of every line).
+       count, no completed write lost (media image and read back of every line). ``MEDIA_RESETS`` reads 1
+       200 cycles after each media reset behind a core reset, and 3 after the two close together.
    * - ``+test=reset_tap``
      - ``trst_n`` pulses of 0.3 ns to 333 ns with ``tck`` stopped low or high, and one in the middle of a data
        register shift, during random traffic.

@@ -82,6 +82,12 @@ reason = "the core and media link states and their step counts, held between cha
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_reset_sync_media.stage2"]
+to = ["u_media.u_media_reset_sync.stage1"]
+reason = "the synchronized media reset, sampled in clk so that MEDIA_RESETS counts each assertion"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_media.g_port[*].u_outbound.u_fifo.test_fail"]
 reason = "register-file BIST fail flags of the outbound FIFOs, static once the BIST run ends, synchronized into clk"
 

@@ -462,7 +462,6 @@ module cdf_media #(
   logic       go_seen;
   logic       media_lost;
   logic       replay_owed;
-  logic       reset_owed;
   logic [2:0] quiet;
   logic       test_request;
   logic       test_idle;
@@ -535,28 +534,47 @@ module cdf_media #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_owed <= 1'b0;
-      reset_owed <= 1'b0;
       quiet <= '0;
       replay_pulse <= 1'b0;
-      media_reset_seen <= 1'b0;
     end else begin
       replay_pulse <= 1'b0;
-      media_reset_seen <= 1'b0;
       if (quiet != 3'd0) begin
         quiet <= quiet - 3'd1;
       end
       if (media_lost) begin
         replay_owed <= 1'b1;
-        reset_owed <= 1'b1;
       end else if (core_run && test_request) begin
         replay_owed <= 1'b1;
       end else if (core_run && replay_owed && !(|discarding)) begin
         replay_owed <= 1'b0;
-        reset_owed <= 1'b0;
         quiet <= 3'd4;
         replay_pulse <= 1'b1;
-        media_reset_seen <= reset_owed;
       end
+    end
+  end
+
+  // MEDIA RESET COUNT
+  // The count follows the media reset itself, because the link states do not change when the media
+  // side is reset while it is still empty. The edge is taken two stages behind the synchronizer, so that
+  // a media reset asserted as rst_n is released still arrives after this block leaves its reset.
+  logic       media_up_seen;
+  logic [2:0] media_up_delay;
+
+  cdf_sync #(.WIDTH(1)) u_media_reset_sync (
+    .clk(clk),
+    .d  (media_rst_n),
+    .q  (media_up_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    media_up_delay <= {media_up_delay[1:0], media_up_seen};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      media_reset_seen <= 1'b0;
+    end else begin
+      media_reset_seen <= media_up_delay[2] && !media_up_delay[1];
     end
   end
 

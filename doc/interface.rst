@@ -117,7 +117,7 @@ below ``NUM_SLICES``. Addresses in the ranges below outside the s and k given ar
      - ``MEDIA_RESETS``
      - RO
      - 0
-     - number of media resets seen
+     - number of media resets asserted since the core reset
    * - 0x0100 + 8i (i = 0 to 31)
      - ``FP_MAP[i]``
      - RW

@@ -23,6 +23,7 @@ help:
 	@echo "make bench-fails the bench on its bad cases (scan_en forced high, data blocks forgotten, early write-out)"
 	@echo "make bench-probe the workload and incompressible runs with stall counts and latency by stage"
 	@echo "make bench-reset the reset_traffic run on several seeds (bench-reset-fails for its bad case)"
+	@echo "make bench-rates the write_rates run at six and eight slices: owner storage rate, idle latency, scattered writes"
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make early       signoff --early on both levels"
 	@echo "make signoff     every level to GDS, signoff and the project checks (hours)"
@@ -160,6 +161,45 @@ bench-probe:
 	  grep -q "^BENCH PASS" $(BENCH_PROBE)/$$run.log || { echo "the $$run run failed"; exit 1; }; \
 	  grep -E "^FIGURE (write|incompressible)|^window|^PROBE" $(BENCH_PROBE)/$$run.log; \
 	done
+
+# The write_rates run, outside sign-off, on the design's six slices and on a
+# copy of the top with eight. It prints one owner's storage rate by size class
+# with the hold time of its write-out buffer places, the latency of idle writes
+# by class, the longest write behind a late write-out and the write rate at
+# random line addresses. A run that fails or misses a figure fails the target.
+BENCH_RATES := $(BUILD)/bench_rates
+BENCH_RATES_TB := tb/cdf_tb_media.sv tb/cdf_tb.sv tb/cdf_tb_rates_probe.sv
+RATES_FIGURES := scattered_lines_per_kcycle late_write_out_wait_cycles \
+  $(foreach class,7 6 0,owner_class$(class)_lines_per_cycle write_out_held_class$(class)_cycles) \
+  idle_write_zero_cycles $(foreach class,0 1 2 3 4 5 6 7,idle_write_class$(class)_cycles)
+.PHONY: bench-rates bench-rates-build bench-rates-run
+bench-rates: bench-rates-build
+	$(MAKE) --no-print-directory bench-rates-run
+
+bench-rates-build:
+	mkdir -p $(BENCH_RATES)/rtl
+	sed 's/parameter int NUM_SLICES = 6$$/parameter int NUM_SLICES = 8/' rtl/top/cdf_top.sv > $(BENCH_RATES)/rtl/cdf_top.sv
+	if cmp -s rtl/top/cdf_top.sv $(BENCH_RATES)/rtl/cdf_top.sv; then echo "the slice count of the copy did not change"; exit 1; fi
+	verilator $(SIM_FLAGS) +define+CDF_EPOCHS --timescale 1ns/1ps --top-module cdf_tb -Mdir $(BENCH_RATES)/six -o bench \
+	  $(MODELS) $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(BENCH_RATES_TB) \
+	  > $(BENCH_RATES)/six_build.log 2>&1 || { tail -20 $(BENCH_RATES)/six_build.log; exit 1; }
+	verilator $(SIM_FLAGS) +define+CDF_EPOCHS --timescale 1ns/1ps --top-module cdf_tb -Mdir $(BENCH_RATES)/eight -o bench \
+	  $(MODELS) $(RTL_COMMON) $(RTL_SLICE) $(filter-out rtl/top/cdf_top.sv,$(RTL_TOP)) $(BENCH_RATES)/rtl/cdf_top.sv \
+	  $(BENCH_RATES_TB) > $(BENCH_RATES)/eight_build.log 2>&1 || { tail -20 $(BENCH_RATES)/eight_build.log; exit 1; }
+
+bench-rates-run:
+	status=0; \
+	for count in six eight; do \
+	  $(BENCH_RATES)/$$count/bench +test=write_rates +period_ns=0.909 > $(BENCH_RATES)/$$count.log 2>&1; \
+	  grep -E "^design has|^FIGURE|^PROBE" $(BENCH_RATES)/$$count.log; \
+	  grep -q "^BENCH PASS" $(BENCH_RATES)/$$count.log || { grep -m 3 -E "^ERROR|^reason" $(BENCH_RATES)/$$count.log; \
+	    echo "the write_rates run failed at $$count slices"; status=1; }; \
+	  for figure in $(RATES_FIGURES); do \
+	    grep -q "^FIGURE $$figure [0-9]" $(BENCH_RATES)/$$count.log || { echo "no $$figure at $$count slices"; status=1; }; \
+	  done; \
+	done; \
+	grep -q "^design has 8 slices" $(BENCH_RATES)/eight.log || { echo "the eight-slice copy did not run at eight"; status=1; }; \
+	exit $$status
 
 # The reset_traffic run on several seeds, outside sign-off, which takes twelve
 # runs of the bench. Its bad case must fail: a home whose fill merge writes

@@ -3204,6 +3204,216 @@ module cdf_tb;
     check_limit_records();
   endtask
 
+  // WRITE RATES
+  int rates_window = -1;   // size class whose storage rate is measured, 8 around late write-outs
+
+  function automatic int element_bytes(int size_class);
+    case (size_class)
+      2, 5: return 4;
+      4: return 2;
+      default: return 8;
+    endcase
+  endfunction
+
+  function automatic int delta_bytes(int size_class);
+    case (size_class)
+      3, 5: return 2;
+      6: return 4;
+      default: return 1;
+    endcase
+  endfunction
+
+  // Size class that the compressor keeps, -1 for the zero line
+  function automatic int size_class_of(logic [511:0] line);
+    if (line == '0) begin
+      return -1;
+    end
+    if (line == {8{line[63:0]}}) begin
+      return 0;
+    end
+    for (int c = 1; c <= 6; c++) begin
+      int bits;
+      longint limit;
+      logic [63:0] mask;
+      logic [63:0] first;
+      bit fits;
+      bits = 8 * element_bytes(c);
+      limit = longint'(1) << (8 * delta_bytes(c) - 1);
+      mask = (bits == 64) ? '1 : ((64'd1 << bits) - 64'd1);
+      first = 64'(line) & mask;
+      fits = 1'b1;
+      for (int i = 0; i < 512 / bits; i++) begin
+        logic [63:0] difference;
+        longint value;
+        difference = (64'(line >> (i * bits)) - first) & mask;
+        value = longint'(difference << (64 - bits)) >>> (64 - bits);
+        fits = fits && (value >= -limit) && (value < limit);
+      end
+      if (fits) begin
+        return c;
+      end
+    end
+    return 7;
+  endfunction
+
+  // A random line of one size class, drawn again until the class is exact
+  function automatic logic [511:0] class_line(int size_class);
+    logic [511:0] line;
+    if (size_class < 0) begin
+      return '0;
+    end
+    do begin
+      if (size_class == 0) begin
+        logic [63:0] value;
+        value = {$urandom, $urandom};
+        line = {8{value}};
+      end else if (size_class == 7) begin
+        line = random_raw_line();
+      end else begin
+        int bits;
+        int shift;
+        logic [63:0] mask;
+        logic [63:0] base;
+        bits = 8 * element_bytes(size_class);
+        shift = 64 - 8 * delta_bytes(size_class);
+        mask = (bits == 64) ? '1 : ((64'd1 << bits) - 64'd1);
+        base = {$urandom, $urandom};
+        line = '0;
+        for (int i = 0; i < 512 / bits; i++) begin
+          logic [63:0] delta;
+          delta = 64'(longint'({$urandom, $urandom} << shift) >>> shift);
+          line = line | (512'((base + delta) & mask) << (i * bits));
+        end
+      end
+    end while (size_class_of(line) != size_class);
+    return line;
+  endfunction
+
+  // Outside sign-off, with a media controller that is always ready and answers in 8 media cycles:
+  // - writes of raw lines at random line addresses under the reset maps
+  // - then every fingerprint index to slice 0, which is no home, so slice 0 only owns lines
+  // - idle writes of each class into the open block of their class, with the mapping slot cached
+  // - a class 0 line every 37 cycles while all eight open blocks are written out late, once an epoch
+  //   has been open for 1,024 cycles
+  // - one owner's storage rate, with lines spread over 40 mapping blocks so that no home's return loop
+  //   limits it
+  task automatic run_write_rates();
+    localparam int SCATTERED_LINES = 2400;
+    localparam int SCATTERED_SKIP = 400;
+    localparam int LATE_LINES = 220;
+    localparam int OWNER_LINES = 1200;
+    localparam int OWNER_BLOCKS = 40;
+    int rate_classes [3] = '{7, 6, 0};
+    int first;
+    int seq;
+    longint longest;
+    longint longest_at;
+    power_on();
+    configure(0, 1 << 20);
+    set_media(100, 8, 8);
+    rsp_ready_percent = 100;
+    idle_percent = 0;
+    cycle_limit = 2_000_000;
+
+    // SCATTERED ADDRESSES
+    first = next_seq;
+    for (int i = 0; i < SCATTERED_LINES; i++) begin
+      seq = write_line(40'($urandom_range(32'h3FFF_FFFF)), random_raw_line(), -1);
+    end
+    wait_idle();
+    for (int from = SCATTERED_SKIP; from + 500 <= SCATTERED_LINES; from += 500) begin
+      $display("scattered lines %0d to %0d: %0d lines per 1,000 cycles", from, from + 499,
+               rate_per_kcycle(first + from, first + from + 499));
+    end
+    $display("FIGURE scattered_lines_per_kcycle %0d", rate_per_kcycle(first + SCATTERED_SKIP, first + SCATTERED_LINES - 1));
+    flush_and_wait();
+
+    // ONE OWNER
+    for (int i = 0; i < 32; i++) begin
+      seq = cfg_write_request(REG_FP_MAP + 16'(8 * i), 64'd0);
+      seq = cfg_write_request(REG_HOME_MAP + 16'(8 * i), 64'(1 + i % (num_slices - 1)));
+    end
+    wait_idle();
+
+    // IDLE WRITES
+    // The flush closes every block, so the first line opens its block and no epoch turns late in the group
+    for (int c = -1; c < 8; c++) begin
+      logic [39:0] base;
+      longint opening;
+      longint lowest;
+      longint highest;
+      int samples;
+      string name;
+      flush_and_wait();
+      base = 40'((30000 + 64 * (c + 1)) * 32);
+      seq = write_line(base, class_line(c), -1);
+      wait_idle();
+      opening = done_cycle[seq] - accept_cycle[seq];
+      samples = (c == 7) ? 3 : 4;
+      lowest = 1_000_000;
+      highest = 0;
+      for (int k = 1; k <= samples; k++) begin
+        repeat (8 + k) @(posedge clk);
+        seq = write_line(base + 40'(k), class_line(c), -1);
+        wait_idle();
+        lowest = (done_cycle[seq] - accept_cycle[seq] < lowest) ? done_cycle[seq] - accept_cycle[seq] : lowest;
+        highest = (done_cycle[seq] - accept_cycle[seq] > highest) ? done_cycle[seq] - accept_cycle[seq] : highest;
+      end
+      name = (c < 0) ? "zero" : $sformatf("class%0d", c);
+      $display("idle write %s: %0d cycles for the first line, %0d to %0d for the next %0d", name, opening, lowest,
+               highest, samples);
+      $display("FIGURE idle_write_%s_cycles %0d %0d", name, lowest, highest);
+    end
+
+    // LATE WRITE-OUT
+    flush_and_wait();
+    for (int c = 0; c < 8; c++) begin
+      seq = write_line(40'((31000 + 64 * c) * 32), class_line(c), -1);
+    end
+    wait_idle();
+    rates_window = 8;
+    first = next_seq;
+    for (int k = 0; k < LATE_LINES; k++) begin
+      seq = write_line(40'(31000 * 32 + 1 + k), class_line(0), -1, 37);
+    end
+    wait_idle();
+    rates_window = -1;
+    longest = 0;
+    longest_at = 0;
+    for (int s = first; s < first + LATE_LINES; s++) begin
+      if (done_cycle[s] - accept_cycle[s] > longest) begin
+        longest = done_cycle[s] - accept_cycle[s];
+        longest_at = accept_cycle[s];
+      end
+    end
+    $display("late write-out: longest write %0d cycles, taken at bench cycle %0d", longest, longest_at);
+    $display("FIGURE late_write_out_wait_cycles %0d", longest);
+
+    // STORAGE RATE OF ONE OWNER
+    foreach (rate_classes[n]) begin
+      longint span;
+      flush_and_wait();
+      rates_window = rate_classes[n];
+      first = next_seq;
+      for (int i = 0; i < OWNER_LINES; i++) begin
+        seq = write_line(40'((40000 + 64 * n + i % OWNER_BLOCKS) * 32 + i / OWNER_BLOCKS), class_line(rate_classes[n]), -1);
+      end
+      wait_idle();
+      rates_window = -1;
+      span = accept_cycle[first + OWNER_LINES - 100] - accept_cycle[first + 200];
+      $display("owner class %0d: %0d lines in %0d cycles", rate_classes[n], OWNER_LINES - 300, span);
+      $display("FIGURE owner_class%0d_lines_per_cycle %0.3f", rate_classes[n], real'(OWNER_LINES - 300) / real'(span));
+    end
+
+    flush_and_wait();
+    check_media_image();
+    check_limit_records();
+    for (int i = 0; i < 3 * OWNER_LINES; i += 97) begin
+      seq = read_line(40'((40000 + 64 * (i / OWNER_LINES) + i % OWNER_BLOCKS) * 32 + (i % OWNER_LINES) / OWNER_BLOCKS));
+    end
+    wait_idle();
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -3236,6 +3446,7 @@ module cdf_tb;
       end
       "write_order": run_write_order();
       "fill_merge": run_fill_merge();
+      "write_rates": run_write_rates();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_idle();

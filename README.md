@@ -95,6 +95,7 @@ printed at the end (runs/ci-time.rst).
 | `make bench` | sign-off of the sources, the bench, its coverage and its mutants on both levels (`bench-slice`, `bench-top` for one) |
 | `make bench-fails` | the bench with `scan_en` forced high in a functional run, with the data blocks that media takes forgotten, and on a slice that writes its marked blocks out at every epoch start, each of which must fail, and `write_order` as it is, which must pass |
 | `make bench-probe` | the workload and incompressible runs with T2 stalls, credit waits and the cycles of each step of a write |
+| `make bench-rates` | the `write_rates` run outside sign-off at six slices and on a copy of the top at eight: one owner's storage rate by size class with its write-out hold times, idle write latency by class, the longest write behind a late write-out, and the rate at random line addresses |
 | `make bench-reset` | the `reset_traffic` run, core resets in random-address traffic, on eight seeds outside sign-off (`bench-reset-fails` for its bad case) |
 | `make model` | Murphi models, outside CI |
 | `make -f flow/flow.mk flow-slice` | the slice to GDS (`flow-slice-gp` stops after global placement) |

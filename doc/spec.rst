@@ -257,9 +257,9 @@ The slice keeps a copy of L and follows these rules.
   top reports the record write accepted by a media port, which is the point from which the media controller
   keeps it.
 * While no record write is outstanding, the copy is below ``REGION_SIZE[s]`` and the copy is below
-  (``ALLOC_NEXT`` / 128 + 2) x 128 (integer division), the slice writes a new record with that value. After
-  the first record of a region, a record is therefore written each time ``ALLOC_NEXT`` reaches a multiple of
-  128, with a limit 256 above it.
+  (``ALLOC_NEXT`` / 128 + 2) x 128 (integer division, capped at 2^25 - 1), the slice writes a new record with
+  that value. After the first record of a region, a record is therefore written each time ``ALLOC_NEXT``
+  reaches a multiple of 128, with a limit 256 above it.
 * The record write is an ordinary eight-beat write from the slice's sequencer. It is ordered with the
   slice's other media requests and is sent again after a media reset like any other write.
 * The record is read when the first line after a core reset, or after a write of ``REGION_BASE[s]``, needs a
@@ -472,15 +472,22 @@ addresses every 32 lines cost one 8-beat write-back of their mapping block and a
 * Incompressible lines at fresh addresses cost 73.5 bytes each, so the bound falls to 633 per 1,000 cycles.
   The bench reports this figure on its own.
 
-A slice stores one incompressible line every four cycles (open-block buffer), so eight slices can store two
-per cycle, above the media bound. An evenly hashed load gives each slice one line in eight cycles.
+An owner's write-out buffer has two places, and each is held from the block's write until its acknowledge,
+48 to 52 cycles with a media controller that is always ready and answers in 8 media cycles. One owner
+therefore stores two blocks in about 50 cycles: 0.155 raw lines a cycle (one in 6.4 cycles), 0.229 lines of
+class 6 and 0.419 of class 0, against its one write every two cycles (``make bench-rates``, six slices). Six slices store about 0.94 raw lines a cycle and
+eight about 1.25, both above the media bound. An evenly hashed load gives each slice one line in six or eight
+cycles.
 
 Write throughput
 ----------------
 
 At most 32 requests are outstanding at the host port, so the write rate is 32 divided by the mean write
 latency, counted from the host port until the host takes the response. An idle write takes 26 cycles (the
-``dedup_visible`` run), which leaves about six cycles of queueing per write at one line a cycle.
+``dedup_visible`` run) when an open block of its class is at its owner and its mapping slot is cached, which
+leaves about six cycles of queueing per write at one line a cycle. Zero lines take 24 to 25 cycles, classes 0
+to 5 take 26 to 27, class 6 26 to 28 and raw lines 27 to 28. A write that meets the late write-out of its
+owner's blocks waits for it, up to 234 cycles in the ``write_rates`` run (``make bench-rates``).
 
 The peak and incompressible workloads write ascending addresses. Each run of 32 lines shares one mapping block
 and so one home, and the 32 writes in flight go to one or two homes. A home must therefore take updates and
@@ -517,9 +524,15 @@ The return loop is then the limit. A third return credit needs a second 512-bit 
 in the top, because the top keeps only the head's line and the slice's ``ret_data`` holds the next one. That
 is 3,072 flops at six slices, against a margin of about 450 cells under the top's size bar.
 
-Incompressible lines meet a second limit at the owners. A slice stores one raw line every four cycles, and T2
-sends requests in order, so a request for an owner whose input queue has no credit stops every request behind
-it. In the cached-address stream T2 waits on an owner's credit in about a fifth of the cycles.
+Incompressible lines meet a second limit at the owners. An owner stores a raw line in about 6.4 cycles (Media
+budget), and T2 sends requests in order, so a request for an owner whose input queue has no credit stops every
+request behind it. The six owners' mean rate of 0.94 lines a cycle is above the goal, so their share of the
+miss comes from the uneven spread of lines over them and from T2's order.
+
+At scattered addresses every write to a new mapping block needs a mapping slot, and a slot is used again only
+after its write-back, which waits up to two epochs (Mapping write-back order). Raw lines at random 30-bit line
+addresses, with a media controller that is always ready, reach 50 lines per 1,000 cycles at six slices and 51
+at eight (``make bench-rates``), with a mean write latency of about 570 cycles. In the cached-address stream T2 waits on an owner's credit in about a fifth of the cycles.
 
 The figures below are from ``make bench`` on commit 09de60e, before the crossbar change, and on commit
 e3fcbbf, and from ``signoff run signoff/cdf_top.toml --only lock,design,bench`` with the slice change. The

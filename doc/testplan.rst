@@ -121,9 +121,12 @@ Runs
      - ``mediaN_rsp_ready`` low in reset, ``MEDIA_RESETS`` and each slice's ``MEDIA_REPLAYS`` equal to the
        count, no completed write lost (media image and read back of every line).
    * - ``+test=reset_tap``
-     - ``trst_n`` pulses of 0.3 ns to 333 ns with ``tck`` stopped low or high, and one in the middle of a data
-       register shift, during random traffic.
-     - ``IDCODE`` selected after each reset, no BIST started, traffic checks as in the random run.
+     - One BIST run, which leaves the start toggle set, then 100 random requests. With the host port idle, a
+       ``trst_n`` pulse of 1 to 600 ps starting 10 to 100 ps after a ``clk`` edge, and a read of every line
+       3,000 cycles later. Then pulses of 0.3 ns to 333 ns with ``tck`` stopped low or high, and one in the
+       middle of a data register shift, during random traffic.
+     - ``IDCODE`` selected after each reset, ``BIST_STATUS`` still done with no fail bit (no BIST started),
+       every line read back, traffic checks as in the random run.
    * - ``+test=workload``
      - The peak workload: unique lines, owner i mod ``NUM_SLICES``, the eight classes in equal parts (30.25
        stored bytes a line), fresh ascending addresses behind 128 dirty mapping slots, one line offered every

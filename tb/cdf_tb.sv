@@ -2223,10 +2223,41 @@ module cdf_tb;
     end
   endtask
 
+  // Start, then poll the done and fail bits alone. Each full status read takes about 60 tck cycles, so
+  // the whole register is read once BIST is done.
+  task automatic tap_bist();
+    logic [127:0] out;
+    int polls;
+    tap_ir(4'b1000);
+    tap_dr(2, 128'b11, out);
+    tap_ir(4'b1001);
+    polls = 0;
+    do begin
+      tap_dr(2, '0, out);
+      polls++;
+    end while (!out[0] && polls < 400);
+    tap_dr(bist_status_bits(), '0, out);
+    if (!out[0]) begin
+      fail("BIST did not finish");
+    end else if (out[127:1] != '0) begin
+      fail($sformatf("BIST reports failures: status %h", out));
+    end
+    $display("BIST done after %0d status reads, cycle %0d", polls, cycle);
+  endtask
+
+  // A BIST started since the last one finished shows as done low for its whole run
+  task automatic expect_bist_idle(string when);
+    logic [127:0] out;
+    tap_ir(4'b1001);
+    tap_dr(2, '0, out);
+    if (out[1:0] != 2'b01) begin
+      fail($sformatf("BIST_STATUS reads done %b fail %b %s, expected the finished run", out[0], out[1], when));
+    end
+  endtask
+
   task automatic run_bist();
     logic [127:0] out;
     logic [15:0] pattern;
-    int polls;
     power_on();
     tap_go_idle();
     expect_idcode("after reset");
@@ -2260,23 +2291,7 @@ module cdf_tb;
       fail("BIST_STATUS shows done before any start");
     end
 
-    // Start, then poll the done and fail bits alone. Each full status read takes about 60 tck cycles, so
-    // the whole register is read once BIST is done.
-    tap_ir(4'b1000);
-    tap_dr(2, 128'b11, out);
-    tap_ir(4'b1001);
-    polls = 0;
-    do begin
-      tap_dr(2, '0, out);
-      polls++;
-    end while (!out[0] && polls < 400);
-    tap_dr(bist_status_bits(), '0, out);
-    if (!out[0]) begin
-      fail("BIST did not finish");
-    end else if (out[127:1] != '0) begin
-      fail($sformatf("BIST reports failures: status %h", out));
-    end
-    $display("BIST done after %0d status reads, cycle %0d", polls, cycle);
+    tap_bist();
     tap_ir(4'b0001);
     expect_idcode("after BIST");
 
@@ -2295,13 +2310,47 @@ module cdf_tb;
     logic [127:0] out;
     bit unused;
     real lengths [4] = '{0.3, 2.5, 40.0, 333.0};
+    real after_edge;
+    real length;
+    longint pulse_cycle;
     power_on();
+    tap_go_idle();
+    expect_idcode("after power-on");
+
+    // One BIST leaves the start toggle set for the first TAP reset
+    tap_bist();
     configure(0);
     set_media(75, 4, 60);
     rsp_ready_percent = 85;
     idle_percent = 10;
+    repeat (100) begin
+      random_request();
+      wait_queue(2);
+    end
+    wait_idle();
+
+    // A pulse shorter than a clk cycle, right after a clk edge, with the host port idle
+    @(negedge tck);
+    tck_run = 1'b0;
+    after_edge = real'($urandom_range(100, 10)) / 1000.0;
+    length = real'($urandom_range(600, 1)) / 1000.0;
+    @(posedge clk);
+    #(after_edge);
+    trst_n = 1'b0;
+    #(length);
+    trst_n = 1'b1;
+    pulse_cycle = cycle;
+    $display("trst_n low for %0.3f ns from %0.3f ns after a clk edge, cycle %0d", length, after_edge, cycle);
+    #1.0;
+    tck_run = 1'b1;
     tap_go_idle();
-    expect_idcode("after power-on");
+    expect_idcode("after a TAP reset shorter than a clk cycle");
+    expect_bist_idle("after a TAP reset shorter than a clk cycle");
+    while (cycle < pulse_cycle + 3000) begin
+      @(posedge clk);
+    end
+    read_back_all();
+
     start_traffic();
     for (int n = 0; n < 4; n++) begin
       tap_ir(4'b1111);
@@ -2319,6 +2368,7 @@ module cdf_tb;
       tck_run = 1'b1;
       tap_go_idle();
       expect_idcode($sformatf("after a TAP reset of %0.1f ns with tck stopped", lengths[n]));
+      expect_bist_idle($sformatf("after a TAP reset of %0.1f ns", lengths[n]));
       repeat (100) @(posedge clk);
     end
 
@@ -2339,11 +2389,7 @@ module cdf_tb;
     tck_run = 1'b1;
     tap_go_idle();
     expect_idcode("after a TAP reset during a shift");
-    tap_ir(4'b1001);
-    tap_dr(bist_status_bits(), '0, out);
-    if (out[0]) begin
-      fail("TAP reset started BIST");
-    end
+    expect_bist_idle("after a TAP reset during a shift");
     repeat (200) @(posedge clk);
     stop_traffic();
     final_checks(0, 1'b1);

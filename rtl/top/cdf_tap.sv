@@ -177,10 +177,13 @@ module cdf_tap #(
 
   // CORE SIDE
   // The core side follows the toggle while either reset is held, so that trst_n clearing the
-  // toggle is never taken for a start request.
-  logic trst_core_n;
-  logic start_toggle_core;
-  logic start_seen;
+  // toggle is never taken for a start request. The mask lasts two cycles past trst_core_n, because
+  // a pulse shorter than a clk cycle can release it before the cleared toggle has passed u_start_sync
+  // and start_seen, one cycle later still when the first stage takes the old toggle.
+  logic       trst_core_n;
+  logic [1:0] trst_settle;       // thermometer of the cycles since trst_core_n rose
+  logic       start_toggle_core;
+  logic       start_seen;
 
   cdf_reset_sync u_trst_sync (
     .clk      (clk),
@@ -200,7 +203,15 @@ module cdf_tap #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !trst_core_n) begin
+    if (!trst_core_n) begin
+      trst_settle <= '0;
+    end else begin
+      trst_settle <= {trst_settle[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !trst_core_n || !trst_settle[1]) begin
       bist_start <= 1'b0;
     end else begin
       bist_start <= (start_toggle_core != start_seen);

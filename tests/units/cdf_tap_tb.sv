@@ -155,6 +155,18 @@ module cdf_tap_tb;
     trst_n = 1'b1;
   endtask
 
+  // Lengths and offsets in ps; the clk period is 910 ps
+  int trst_lengths [6] = '{1, 300, 600, 850, 1200, 5000};
+  int trst_offsets [4] = '{10, 100, 400, 800};
+
+  task automatic pulse_after_edge(int offset, int length);
+    @(posedge clk);
+    #(offset);
+    trst_n = 1'b0;
+    #(length);
+    trst_n = 1'b1;
+  endtask
+
   task automatic start_through_tap(logic start_bit);
     logic [3:0] captured_ir;
     logic [127:0] captured;
@@ -286,6 +298,49 @@ module cdf_tap_tb;
     if (start_pulses != pulses + 1) begin
       error("start after core reset lost");
     end
+
+    // trst_n shorter and longer than a clk cycle, at several points of the cycle, with the toggle set
+    for (int length = 0; length < 6; length++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        if (dut.start_toggle !== 1'b1) begin
+          start_through_tap(1'b1);
+          wait_clk(10);
+        end
+        pulses = start_pulses;
+        pulse_after_edge(trst_offsets[offset], trst_lengths[length]);
+        wait_clk(20);
+        if (start_pulses != pulses) begin
+          error($sformatf("trst_n of %0d ps, %0d ps after a clk edge, produced a start pulse",
+                          trst_lengths[length], trst_offsets[offset]));
+        end
+        step(1'b0);
+        check_idcode("after a short trst_n");
+      end
+    end
+
+    // A pulse that ends just before a clk edge, at which the first stage of the toggle synchronizer
+    // still takes the old toggle, as a metastable flop may
+    if (dut.start_toggle !== 1'b1) begin
+      start_through_tap(1'b1);
+      wait_clk(10);
+    end
+    pulses = start_pulses;
+    @(posedge clk);
+    #(600);
+    force dut.u_start_sync.stage1 = 1'b1;
+    #(100);
+    trst_n = 1'b0;
+    #(100);
+    trst_n = 1'b1;
+    @(posedge clk);
+    #(100);
+    release dut.u_start_sync.stage1;
+    wait_clk(20);
+    if (start_pulses != pulses) begin
+      error("trst_n with the old toggle taken at the next clk edge produced a start pulse");
+    end
+    step(1'b0);
+    check_idcode("after a short trst_n with the old toggle taken");
 
     if (errors == 0) begin
       $display("PASS cdf_tap_tb");

@@ -429,7 +429,8 @@ Clocks and resets
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup is signed off at SS (0.63 V, 100 C),
 and hold at SS and FF, with 5% on-chip variation. Every crossing between the three clocks is a Gray pointer, a
-handshake or a two-flop synchronizer, bounded by ``set_max_delay`` of 0.9 ns.
+handshake or a two-flop synchronizer, bounded by ``set_max_delay`` of 0.9 ns. BIST done passes a third flop in
+``tck``, so that it never reaches the TAP ahead of a fail flag of the same run.
 
 The resets are ``rst_n``, ``media_rst_n`` and ``trst_n``. Each is asserted asynchronously and released through
 a two-stage synchronizer in its own domain, because ASAP7 scan flops have no asynchronous reset. Every other

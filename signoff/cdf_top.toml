@@ -87,8 +87,14 @@ reason = "register-file BIST fail flags of the outbound FIFOs, static once the B
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_done_all", "bist_fail_all", "u_tap.start_toggle"]
-reason = "BIST status into tck and the TAP's start toggle into clk, each held until the other side has read it"
+from = ["bist_fail_all", "u_tap.start_toggle"]
+reason = "BIST fail flags into tck, final by the clk edge at which BIST done rises and held until the next start, and the TAP's start toggle into clk, held until the next Update-DR of BIST_CTRL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_done_all"]
+stages = 3
+reason = "BIST done into tck through one stage more than the fail flags, so that a Capture-DR that shows done also shows every fail flag of the run, with up to 0.9 ns between the bits"
 
 [[crossing]]
 scheme = "qualified"

@@ -103,6 +103,7 @@ module cdf_tap #(
   // One shift register serves every data register. IDCODE enters at bit 31, the one-bit registers
   // (BYPASS, BIST_CTRL and every unassigned code) at bit 0, and BIST_STATUS uses the whole length.
   logic [FAIL_W-1:0]   status_fail;
+  logic                done_synced;
   logic                status_done;
   logic [STATUS_W-1:0] dr;
   logic [STATUS_W-1:0] dr_capture;
@@ -110,11 +111,23 @@ module cdf_tap #(
   logic                dr_clk;
   logic                one_bit;
 
-  cdf_sync #(.WIDTH(FAIL_W + 1)) u_status_sync (
+  // Done takes one tck stage more than the fail flags, because the bits can arrive 0.9 ns apart and
+  // every fail flag is final only by the clk edge at which done rises.
+  cdf_sync #(.WIDTH(FAIL_W)) u_fail_sync (
     .clk(tck),
-    .d  ({bist_fail, bist_done}),
-    .q  ({status_fail, status_done})
+    .d  (bist_fail),
+    .q  (status_fail)
   );
+
+  cdf_sync #(.WIDTH(1)) u_done_sync (
+    .clk(tck),
+    .d  (bist_done),
+    .q  (done_synced)
+  );
+
+  always_ff @(posedge tck) begin
+    status_done <= done_synced;
+  end
 
   assign one_bit = (instruction != IR_IDCODE) && (instruction != IR_BIST_STATUS);
 

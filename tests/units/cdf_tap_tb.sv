@@ -183,6 +183,7 @@ module cdf_tap_tb;
     logic [127:0] captured;
     logic [127:0] pattern;
     int           pulses;
+    int           lead;
 
     // Power-up: tck stopped, trst_n pulsed, core reset released afterwards
     #(2000);
@@ -341,6 +342,37 @@ module cdf_tap_tb;
     end
     step(1'b0);
     check_idcode("after a short trst_n with the old toggle taken");
+    wait_clk(250);
+
+    // Status crossing with skew: the last fail flag reaches the TAP 0.9 ns after done, at every
+    // phase of done against tck. A capture that shows done must show every fail flag.
+    shift_ir(4'b1001, captured_ir);
+    for (lead = 0; lead < 6 * TCK_HALF; lead += 250) begin
+      bist_done = 1'b0;
+      bist_fail = '0;
+      repeat (4) step(1'b0);
+      pattern = '0;
+      pattern[3] = 1'b1;
+      pattern[FAIL_W-1] = 1'b1;
+      fork
+        begin
+          #(lead);
+          bist_done = 1'b1;
+          bist_fail[3] = 1'b1;
+          #(900);
+          bist_fail[FAIL_W-1] = 1'b1;
+        end
+      join_none
+      shift_dr(STATUS_W, 128'h0, captured);
+      if (captured[0] && (captured[STATUS_W-1:1] !== {pattern[FAIL_W-1:0], 1'b1})) begin
+        error($sformatf("status captured %h with done set %0d ps after the capture began, expected %h",
+                        captured[STATUS_W-1:0], lead, {pattern[FAIL_W-1:0], 1'b1, 1'b1}));
+      end
+      shift_dr(STATUS_W, 128'h0, captured);
+      if (captured[STATUS_W-1:0] !== {pattern[FAIL_W-1:0], 1'b1, 1'b1}) begin
+        error($sformatf("status read %h on the second capture", captured[STATUS_W-1:0]));
+      end
+    end
 
     if (errors == 0) begin
       $display("PASS cdf_tap_tb");

@@ -103,6 +103,7 @@ module cdf_tap #(
   // One shift register serves every data register. IDCODE enters at bit 31, the one-bit registers
   // (BYPASS, BIST_CTRL and every unassigned code) at bit 0, and BIST_STATUS uses the whole length.
   logic [FAIL_W-1:0]   status_fail;
+  logic                done_synced;
   logic                status_done;
   logic [STATUS_W-1:0] dr;
   logic [STATUS_W-1:0] dr_capture;
@@ -110,11 +111,23 @@ module cdf_tap #(
   logic                dr_clk;
   logic                one_bit;
 
-  cdf_sync #(.WIDTH(FAIL_W + 1)) u_status_sync (
+  // Done takes one tck stage more than the fail flags, because the bits can arrive 0.9 ns apart and
+  // every fail flag is final only by the clk edge at which done rises.
+  cdf_sync #(.WIDTH(FAIL_W)) u_fail_sync (
     .clk(tck),
-    .d  ({bist_fail, bist_done}),
-    .q  ({status_fail, status_done})
+    .d  (bist_fail),
+    .q  (status_fail)
   );
+
+  cdf_sync #(.WIDTH(1)) u_done_sync (
+    .clk(tck),
+    .d  (bist_done),
+    .q  (done_synced)
+  );
+
+  always_ff @(posedge tck) begin
+    status_done <= done_synced;
+  end
 
   assign one_bit = (instruction != IR_IDCODE) && (instruction != IR_BIST_STATUS);
 
@@ -177,10 +190,13 @@ module cdf_tap #(
 
   // CORE SIDE
   // The core side follows the toggle while either reset is held, so that trst_n clearing the
-  // toggle is never taken for a start request.
-  logic trst_core_n;
-  logic start_toggle_core;
-  logic start_seen;
+  // toggle is never taken for a start request. The mask lasts two cycles past trst_core_n, because
+  // a pulse shorter than a clk cycle can release it before the cleared toggle has passed u_start_sync
+  // and start_seen, one cycle later still when the first stage takes the old toggle.
+  logic       trst_core_n;
+  logic [1:0] trst_settle;       // thermometer of the cycles since trst_core_n rose
+  logic       start_toggle_core;
+  logic       start_seen;
 
   cdf_reset_sync u_trst_sync (
     .clk      (clk),
@@ -200,7 +216,15 @@ module cdf_tap #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !trst_core_n) begin
+    if (!trst_core_n) begin
+      trst_settle <= '0;
+    end else begin
+      trst_settle <= {trst_settle[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !trst_core_n || !trst_settle[1]) begin
       bist_start <= 1'b0;
     end else begin
       bist_start <= (start_toggle_core != start_seen);

@@ -155,6 +155,18 @@ module cdf_tap_tb;
     trst_n = 1'b1;
   endtask
 
+  // Lengths and offsets in ps; the clk period is 910 ps
+  int trst_lengths [6] = '{1, 300, 600, 850, 1200, 5000};
+  int trst_offsets [4] = '{10, 100, 400, 800};
+
+  task automatic pulse_after_edge(int offset, int length);
+    @(posedge clk);
+    #(offset);
+    trst_n = 1'b0;
+    #(length);
+    trst_n = 1'b1;
+  endtask
+
   task automatic start_through_tap(logic start_bit);
     logic [3:0] captured_ir;
     logic [127:0] captured;
@@ -171,6 +183,7 @@ module cdf_tap_tb;
     logic [127:0] captured;
     logic [127:0] pattern;
     int           pulses;
+    int           lead;
 
     // Power-up: tck stopped, trst_n pulsed, core reset released afterwards
     #(2000);
@@ -285,6 +298,80 @@ module cdf_tap_tb;
     wait_clk(10);
     if (start_pulses != pulses + 1) begin
       error("start after core reset lost");
+    end
+
+    // trst_n shorter and longer than a clk cycle, at several points of the cycle, with the toggle set
+    for (int length = 0; length < 6; length++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        if (dut.start_toggle !== 1'b1) begin
+          start_through_tap(1'b1);
+          wait_clk(10);
+        end
+        pulses = start_pulses;
+        pulse_after_edge(trst_offsets[offset], trst_lengths[length]);
+        wait_clk(20);
+        if (start_pulses != pulses) begin
+          error($sformatf("trst_n of %0d ps, %0d ps after a clk edge, produced a start pulse",
+                          trst_lengths[length], trst_offsets[offset]));
+        end
+        step(1'b0);
+        check_idcode("after a short trst_n");
+      end
+    end
+
+    // A pulse that ends just before a clk edge, at which the first stage of the toggle synchronizer
+    // still takes the old toggle, as a metastable flop may
+    if (dut.start_toggle !== 1'b1) begin
+      start_through_tap(1'b1);
+      wait_clk(10);
+    end
+    pulses = start_pulses;
+    @(posedge clk);
+    #(600);
+    force dut.u_start_sync.stage1 = 1'b1;
+    #(100);
+    trst_n = 1'b0;
+    #(100);
+    trst_n = 1'b1;
+    @(posedge clk);
+    #(100);
+    release dut.u_start_sync.stage1;
+    wait_clk(20);
+    if (start_pulses != pulses) begin
+      error("trst_n with the old toggle taken at the next clk edge produced a start pulse");
+    end
+    step(1'b0);
+    check_idcode("after a short trst_n with the old toggle taken");
+    wait_clk(250);
+
+    // Status crossing with skew: the last fail flag reaches the TAP 0.9 ns after done, at every
+    // phase of done against tck. A capture that shows done must show every fail flag.
+    shift_ir(4'b1001, captured_ir);
+    for (lead = 0; lead < 6 * TCK_HALF; lead += 250) begin
+      bist_done = 1'b0;
+      bist_fail = '0;
+      repeat (4) step(1'b0);
+      pattern = '0;
+      pattern[3] = 1'b1;
+      pattern[FAIL_W-1] = 1'b1;
+      fork
+        begin
+          #(lead);
+          bist_done = 1'b1;
+          bist_fail[3] = 1'b1;
+          #(900);
+          bist_fail[FAIL_W-1] = 1'b1;
+        end
+      join_none
+      shift_dr(STATUS_W, 128'h0, captured);
+      if (captured[0] && (captured[STATUS_W-1:1] !== {pattern[FAIL_W-1:0], 1'b1})) begin
+        error($sformatf("status captured %h with done set %0d ps after the capture began, expected %h",
+                        captured[STATUS_W-1:0], lead, {pattern[FAIL_W-1:0], 1'b1, 1'b1}));
+      end
+      shift_dr(STATUS_W, 128'h0, captured);
+      if (captured[STATUS_W-1:0] !== {pattern[FAIL_W-1:0], 1'b1, 1'b1}) begin
+        error($sformatf("status read %h on the second capture", captured[STATUS_W-1:0]));
+      end
     end
 
     if (errors == 0) begin

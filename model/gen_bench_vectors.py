@@ -624,6 +624,11 @@ def build_directed(pool, n):
     script.cfg_read(0x0018, nowait=False)
     build_release_race(script, rng)
 
+    kept_rng, kept_template = pool.rng, pool.template
+    pool.rng, pool.template = random.Random(53 + n), None
+    build_region_order(script)
+    pool.rng, pool.template = kept_rng, kept_template
+
     for unit in model.slices:
         assert unit.evictions == (4 if unit.slice_id == evicting else 0), "unplanned fingerprint eviction"
     return script
@@ -838,6 +843,58 @@ def build_release_race(script, rng):
     script.poll(owner, 5)
     script.poll_sum(owner, 0, 1)
     script.poll_sum(owner, 0, 4, difference=True)
+    script.wait_idle()
+
+
+def build_region_order(script):
+    """A REGION_SIZE write between two writes of its slice, back to back at the host port. The first write
+    must see the old size and the second the new one, while the first still waits for its block in the
+    owner's pipeline (fast media) or for the limit record of a moved region (slow media)."""
+    pool = script.pool
+    model = script.model
+    owner = 1
+    unit = model.slices[owner]
+    size_address = 0x0380 + 8 * owner
+    base_address = 0x0300 + 8 * owner
+
+    # A region in use with no open block: the size drops to ALLOC_NEXT right behind a write that takes it
+    script.mark(30)
+    script.flush()
+    script.media(100, 6, 6)
+    script.cfg_read(ref.status_address(owner, 6), nowait=False)
+    in_use = unit.alloc_next
+    first = roomy_line(script, 3, owner)
+    second = roomy_line(script, 5, owner)
+    assert script.write(script.address(), first, nowait=True) == ref.ST_OK
+    script.cfg_write(size_address, in_use, nowait=True)
+    assert script.write(script.address(), second, nowait=True) == ref.ST_NOSPACE
+    script.wait_idle()
+    script.cfg_write(size_address, REGION_SIZE)
+
+    # The region moved to areas never written, so the first write waits for the record from slow media. A
+    # read of a line that the region holds, just before the first move, must still find its block.
+    script.media(100, 200, 300)
+    held = next(line_address for line_address, entry in sorted(model.mapping.items())
+                if entry.state == ref.MAP_STORED and entry.owner == owner)
+    for area, sizes, outcomes in [(1, (1, 100), (ref.ST_NOSPACE, ref.ST_OK)),
+                                  (2, (100, 1), (ref.ST_OK, ref.ST_NOSPACE))]:
+        script.flush()
+        if area == 1:
+            script.read(held, nowait=True)
+        script.cfg_write(base_address, REGION_BASE[owner] + (area << 20))
+        script.cfg_write(size_address, sizes[0])
+        raw = roomy_line(script, 7, owner)
+        repeated = roomy_line(script, 0, owner)
+        assert script.write(script.address(), raw, nowait=True) == outcomes[0]
+        script.cfg_write(size_address, sizes[1], nowait=True)
+        assert script.write(script.address(), repeated, nowait=True) == outcomes[1]
+        script.wait_idle()
+    script.media(70, 4, 40)
+
+    # The release race before leaves slice 2's counters open, so only this slice's are read
+    script.wait_idle()
+    for k in range(8):
+        script.poll(owner, k)
     script.wait_idle()
 
 

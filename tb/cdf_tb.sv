@@ -481,6 +481,7 @@ module cdf_tb;
       OP_CFG_WRITE: begin
         if (presenting.status == ST_OK) begin
           cfg_apply(presenting.addr[15:0], presenting.value);
+          note_region(presenting.addr[15:0]);
         end
       end
       default: ;
@@ -824,6 +825,22 @@ module cdf_tb;
       end
     end
     fail($sformatf("media write to block %h by slice %0d is outside its areas", address, tag[7:5]));
+  endfunction
+
+  // A region moved by a REGION_BASE write becomes one of its slice's areas
+  function automatic void note_region(logic [15:0] address);
+    int slice;
+    if (address < REG_REGION_BASE || address >= REG_REGION_BASE + 16'h40) begin
+      return;
+    end
+    slice = int'(address[5:3]);
+    foreach (region_areas[i]) begin
+      if (region_areas[i] == cfg_region_base[slice] && region_slices[i] == slice) begin
+        return;
+      end
+    end
+    region_areas.push_back(cfg_region_base[slice]);
+    region_slices.push_back(slice);
   endfunction
 
   function automatic void note_areas();

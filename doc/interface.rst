@@ -73,9 +73,11 @@ while 32 are outstanding and while the core is in reset.
 * A flush completes once every earlier write has completed and every open block and dirty mapping block has
   been accepted by a media port. Requests after a flush are held until it has started, so they are not part of
   it.
-* A configuration write applies in stream order: requests accepted after it see the new value.
-  A write to ``HOME_MAP`` waits until every earlier request has completed, then every slice writes back and
-  drops its mapping slots, and only then does the new value apply and the write complete.
+* A configuration write applies in stream order: requests accepted before it see the old value, and
+  requests accepted after it see the new value. A write to ``REGION_BASE[s]`` or ``REGION_SIZE[s]`` waits
+  until every earlier request has completed. A write to ``META_BASE`` or ``HOME_MAP`` waits until every
+  earlier request has completed, then every slice writes back and drops its mapping slots, and only then
+  does the new value apply and the write complete.
 * A duplicate of a line is stored once. Whether two equal lines in flight at the same time are merged is free:
   the second one is merged if the first one's fingerprint decision is visible to it (at most 10 cycles after the
   first line entered), and stored separately otherwise.
@@ -345,8 +347,10 @@ registers ``ret_valid``, ``ret_rid`` and ``ret_status`` before its merge logic, 
 time up to the next pulse. The top takes
 no media request for four cycles after it raises ``media_replay``, because the replay and the
 acknowledgements reach the slices through a register in the middle of the spine. The broadcast opcodes are those of the host, plus 5 (drop every mapping slot after writing it
-back). The epoch inputs come from the same second broadcast stage as the requests and are equal at every
-slice in every cycle. ``epoch_cleared`` and ``epoch_want`` are levels, and the top may sample them at any
+back). A drop with register address 0x0010 carries the new ``META_BASE`` in ``in_data[39:0]``, and the slice
+takes it once its slots are written back. A configuration write of ``META_BASE`` has no effect on a slice.
+The epoch inputs come from the same second broadcast stage as the requests and are equal at every slice in
+every cycle. ``epoch_cleared`` and ``epoch_want`` are levels, and the top may sample them at any
 time. Message payloads:
 
 .. list-table::

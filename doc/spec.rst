@@ -390,9 +390,12 @@ outstanding write is held in T2 until that write completes, and a write is held 
 line is outstanding. Without the second hold, the write's update can reach the home ahead of a read that waits
 in the home's input queue. A flush is held until every earlier
 request has completed. It then closes every open block, writes back every dirty mapping block, and completes
-once all those writes are accepted by a media port. A ``HOME_MAP`` write is a barrier. It is held until the
-table is empty, then every slice writes back and drops its mapping slots, and only then does the new value
-apply.
+once all those writes are accepted by a media port. A write of ``REGION_BASE[s]`` or ``REGION_SIZE[s]`` is held
+in the same way, because the slices use both values long after the head of the input queue. A write that
+waits for its block in the packer, or a read on its way to media, would otherwise meet the new value. A
+``HOME_MAP`` or ``META_BASE`` write is a barrier. It is held until the table is empty, then every slice
+writes back and drops its mapping slots, and only then does the new value apply. Each slice takes the new
+``META_BASE`` from the DROP after its own write-backs, which still go to the old mapping table.
 
 Each media port has an outbound FIFO (four ``fakeregfile_64x64`` side by side, 64 entries of 256 bits, written on
 ``clk`` and read on ``media_clk``) and an inbound FIFO (the same, written on ``media_clk`` and read on ``clk``).

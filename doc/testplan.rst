@@ -83,8 +83,11 @@ Runs
        set of four ways overwritten after eviction. An owner map change. A ``HOME_MAP`` write behind open
        writes, reads behind it, then evictions at both homes. Writes, flush and reads in one stream. Read,
        write, read of one line on a cold mapping block with 300-cycle media, once alone and once behind five
-       reads that wait for fills at the same home. A full region (``NOSPACE``). The protocol model
-       scenarios listed below.
+       reads that wait for fills at the same home. A full region (``NOSPACE``). A ``REGION_SIZE`` write
+       between two writes of its slice, back to back, once with the first write in the owner's pipeline
+       (6-cycle media) and twice with it waiting for the limit record of a region moved to an area never
+       written (200 to 300-cycle media, sizes 1 then 100 and 100 then 1). The protocol model scenarios
+       listed below.
      - Every status and read as the model gives, every counter (``LINES_STORED``, ``DEDUP_HITS``,
        ``CONFIRM_MISMATCH``, ``RELEASES``, ``RELEASES_TO_ZERO``, ``STALE_RELEASES``, ``ALLOC_NEXT``) of every
        slice equal to the model, media image exact.

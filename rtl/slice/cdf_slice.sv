@@ -513,12 +513,14 @@ module cdf_slice
   assign meta_rdq_valid = read_valid[0];
 
   // CONFIGURATION WRITES
+  // META_BASE comes with the DROP of its barrier and is taken once the slots are written back, because the
+  // write-backs still need the old value
   logic        write_meta_base;
   logic        write_region_base;
   logic        write_region_size;
 
   assign cfg_addr          = head_addr[15:0];
-  assign write_meta_base   = is_cfg_write && (cfg_addr == 16'h0010);
+  assign write_meta_base   = (dispatch_state == RETURN) && (head_opcode == OP_DROP) && (cfg_addr == 16'h0010);
   assign write_region_base = is_cfg_write && (cfg_addr == {8'h03, 2'b00, slice_id_q, 3'b000});
   assign write_region_size = is_cfg_write && (cfg_addr == {8'h03, 2'b10, slice_id_q, 3'b000});
 

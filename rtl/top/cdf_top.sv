@@ -91,7 +91,7 @@ module cdf_top
     logic        broadcast;          // configuration copied into every slice
     logic        status;             // slice status register read
     logic        flush;
-    logic        home_map;           // HOME_MAP barrier
+    logic        barrier;            // HOME_MAP or META_BASE write, applied after a DROP
   } kind_t;
 
   typedef struct packed {
@@ -405,11 +405,10 @@ module cdf_top
         decoded.kind.flush = 1'b1;
       end
       OP_CFG_WRITE: begin
-        if ((decoded.select == SEL_META_BASE) || (decoded.select == SEL_REGION_BASE) ||
-            (decoded.select == SEL_REGION_SIZE)) begin
+        if ((decoded.select == SEL_REGION_BASE) || (decoded.select == SEL_REGION_SIZE)) begin
           decoded.kind.broadcast = 1'b1;
-        end else if ((decoded.select == SEL_HOME_MAP) && map_value_ok) begin
-          decoded.kind.home_map = 1'b1;
+        end else if ((decoded.select == SEL_META_BASE) || ((decoded.select == SEL_HOME_MAP) && map_value_ok)) begin
+          decoded.kind.barrier = 1'b1;
         end else begin
           decoded.kind.local_done = 1'b1;
           if ((decoded.select == SEL_FP_MAP) && map_value_ok) begin
@@ -578,28 +577,31 @@ module cdf_top
       if (t2.kind.local_done) begin
         t2_fire = local_space;
       end
+      // A region write waits for every earlier request, so that none of them meets the new value in
+      // a unit behind the slice's input queue
       if (t2.kind.broadcast) begin
-        t2_fire = all_ready && local_space;
+        t2_fire = all_ready && local_space && table_empty;
       end
       if (t2.kind.flush) begin
         t2_fire = table_empty && all_ready;
       end
-      if (t2.kind.home_map) begin
+      if (t2.kind.barrier) begin
         t2_fire = drop_issued && drop_done;
       end
     end
   end
 
-  // A HOME_MAP write holds T2 while its DROP runs. The new value applies when every slice has
-  // answered, and the host response comes from the DROP's table entry.
-  assign drop_issue = t2_valid && t2.kind.home_map && !drop_issued && table_empty && all_ready;
+  // A HOME_MAP or META_BASE write holds T2 while its DROP runs. The new value applies when every slice
+  // has answered, and the host response comes from the DROP's table entry. A slice takes META_BASE from
+  // the DROP once its own mapping slots are written back.
+  assign drop_issue = t2_valid && t2.kind.barrier && !drop_issued && table_empty && all_ready;
 
   always_ff @(posedge clk) begin
     if (!intake_rst_n) begin
       drop_issued <= 1'b0;
     end else if (drop_issue) begin
       drop_issued <= 1'b1;
-    end else if (t2_fire && t2.kind.home_map) begin
+    end else if (t2_fire && t2.kind.barrier) begin
       drop_issued <= 1'b0;
     end
   end
@@ -635,7 +637,7 @@ module cdf_top
       if (t2.kind.local_done && (t2.opcode == OP_CFG_WRITE) && (t2.select == SEL_FP_MAP)) begin
         fp_map[t2.index] <= t2_data[2:0];
       end
-      if (t2.kind.home_map) begin
+      if (t2.kind.barrier && (t2.select == SEL_HOME_MAP)) begin
         home_map[t2.index] <= t2_data[2:0];
       end
     end
@@ -645,7 +647,7 @@ module cdf_top
 
   cdf_clock_gate u_meta_gate (
     .clk      (clk),
-    .enable   ((t2_fire && t2.kind.broadcast && (t2.select == SEL_META_BASE)) || !config_rst_n),
+    .enable   ((t2_fire && t2.kind.barrier && (t2.select == SEL_META_BASE)) || !config_rst_n),
     .scan_en  (scan_en),
     .gated_clk(meta_clk)
   );
@@ -787,7 +789,7 @@ module cdf_top
   );
 
   always_ff @(posedge t3_clk) begin
-    t3_opcode <= t2.kind.home_map ? OP_DROP : t2.opcode;
+    t3_opcode <= t2.kind.barrier ? OP_DROP : t2.opcode;
     t3_rid <= alloc_rid;
     t3_addr <= t2.addr;
     t3_owner <= owner;
@@ -941,8 +943,8 @@ module cdf_top
     .local_tag      (t2.tag),
     .local_data     ((t2.opcode == OP_CFG_READ) ? read_value : 64'd0),
     .local_space    (local_space),
-    .barrier_start  (alloc && (t2.kind.flush || t2.kind.home_map)),
-    .barrier_drop   (t2.kind.home_map),
+    .barrier_start  (alloc && (t2.kind.flush || t2.kind.barrier)),
+    .barrier_drop   (t2.kind.barrier),
     .barrier_rid    (alloc_rid),
     .drop_done      (drop_done),
     .lookup_rid     (lookup_rid),

@@ -610,6 +610,13 @@ module cdf_slice_tb;
     request_queue.push_back(request);
   endfunction
 
+  // META_BASE reaches the slices with the DROP of its barrier
+  task automatic meta_base_write(logic [39:0] value);
+    wait_for(1);
+    issue(OP_DROP, free_rid(), 40'h0010, {472'd0, value});
+    wait_for(1);
+  endtask
+
   task automatic wait_for(int limit);
     while (outstanding >= limit) begin
       @(posedge clk);
@@ -741,7 +748,7 @@ module cdf_slice_tb;
 
     // the fingerprint ways clear for 256 cycles after reset
     repeat (300) @(posedge clk);
-    config_write(16'h0010, 64'(META_BASE));
+    meta_base_write(META_BASE);
     config_write(16'h0300, 64'(REGION_BASE));
     config_write(16'h0380, 64'(REGION_SIZE));
     repeat (20) @(posedge clk);

@@ -11,6 +11,10 @@ module cdf_tb;
   localparam int SCRIPT_DEPTH = 32768;
   localparam int WORKLOAD_DEPTH = 4096;
   localparam int WORKLOAD_WARMUP = 128;
+  // The workload stream runs about 10% faster over its first 6,000 cycles, and its rate then swings over about
+  // 5,000 cycles, so shorter windows read up to 3% away from a 100,000-cycle one
+  localparam int WORKLOAD_WARMUP_CYCLES = 6000;
+  localparam int WORKLOAD_WINDOW_CYCLES = 30000;
   localparam logic [63:0] ID_VALUE = 64'h4344_4600_0000_0001;
   localparam logic [31:0] IDCODE = 32'h1CDF_0001;
 
@@ -2384,13 +2388,113 @@ module cdf_tb;
     idle_percent = 0;
   endtask
 
+  // CRC-32 of a line in byte order, as the top fingerprints it
+  logic [31:0] crc_table [256];
+
+  function automatic void fill_crc_table();
+    logic [31:0] value;
+    for (int b = 0; b < 256; b++) begin
+      value = 32'(b);
+      for (int k = 0; k < 8; k++) begin
+        value = value[0] ? (value >> 1) ^ 32'hEDB8_8320 : value >> 1;
+      end
+      crc_table[b] = value;
+    end
+  endfunction
+
+  function automatic logic [31:0] line_crc(logic [511:0] line);
+    logic [31:0] value;
+    value = '1;
+    for (int k = 0; k < 64; k++) begin
+      value = (value >> 8) ^ crc_table[value[7:0] ^ line[8*k +: 8]];
+    end
+    return ~value;
+  endfunction
+
+  // Base-delta forms of size classes 1 to 6, in the order that the compressor tries them
+  localparam int BASE_BYTES [8] = '{0, 8, 4, 8, 2, 4, 8, 0};
+  localparam int DELTA_BYTES [8] = '{0, 1, 1, 2, 1, 2, 4, 0};
+
+  function automatic logic [63:0] element_mask(int size_class);
+    return BASE_BYTES[size_class] == 8 ? '1 : (64'd1 << (8 * BASE_BYTES[size_class])) - 64'd1;
+  endfunction
+
+  function automatic bit deltas_fit(logic [511:0] line, int size_class);
+    int width;
+    logic [63:0] mask;
+    logic [63:0] limit;
+    logic [63:0] delta;
+    width = 8 * BASE_BYTES[size_class];
+    mask = element_mask(size_class);
+    limit = 64'd1 << (8 * DELTA_BYTES[size_class] - 1);
+    for (int k = 1; k < 512 / width; k++) begin
+      delta = (64'(line >> (k * width)) - line[63:0]) & mask;
+      if (delta >= limit && delta <= mask - limit) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int line_class(logic [511:0] line);
+    if (line == {8{line[63:0]}}) begin
+      return 0;
+    end
+    for (int size_class = 1; size_class < 7; size_class++) begin
+      if (deltas_fit(line, size_class)) begin
+        return size_class;
+      end
+    end
+    return 7;
+  endfunction
+
+  // A random line of one class: a random base and random deltas within the class's delta bytes
+  function automatic logic [511:0] class_line(int size_class);
+    logic [511:0] line;
+    logic [63:0] mask;
+    logic signed [63:0] delta;
+    int width;
+    int shift;
+    line = random_raw_line();
+    if (size_class == 0) begin
+      line = {8{line[63:0]}};
+    end else if (size_class < 7) begin
+      width = 8 * BASE_BYTES[size_class];
+      shift = 64 - 8 * DELTA_BYTES[size_class];
+      mask = element_mask(size_class);
+      for (int k = 1; k < 512 / width; k++) begin
+        delta = {$urandom, $urandom} << shift;
+        delta = delta >>> shift;
+        line &= ~(512'(mask) << (k * width));
+        line |= 512'((line[63:0] + delta) & mask) << (k * width);
+      end
+    end
+    return line;
+  endfunction
+
+  bit workload_used [logic [511:0]];
+
   // Workload lines sorted by owner under the reset map, then dealt out so that line i goes to slice
   // i % num_slices. The file cycles the map index, so every slice gets a share of every class.
   function automatic void deal_workload(ref logic [511:0] dealt [$]);
     int buckets [MAX_SLICES][$];
     int i;
+    int mismatches;
+    int first_mismatch;
+    fill_crc_table();
+    mismatches = 0;
+    first_mismatch = 0;
     for (i = 0; i < WORKLOAD_DEPTH && workload[i] != '0; i++) begin
+      if (line_crc(workload[i][543:32]) != workload[i][31:0]) begin
+        first_mismatch = mismatches == 0 ? i : first_mismatch;
+        mismatches++;
+      end
       buckets[cfg_fp_map[workload[i][4:0]]].push_back(i);
+      workload_used[workload[i][543:32]] = 1'b1;
+    end
+    if (mismatches > 0) begin
+      fail($sformatf("bench CRC differs from the file on %0d workload lines, first line %0d: %h against %h", mismatches,
+                     first_mismatch, line_crc(workload[first_mismatch][543:32]), workload[first_mismatch][31:0]));
     end
     dealt.delete();
     i = 0;
@@ -2400,33 +2504,87 @@ module cdf_tb;
     end
   endfunction
 
+  // Line i of the stream: the dealt file lines, then new unique lines dealt the same way. Slice
+  // i % num_slices owns it, and each slice takes the eight classes in turn.
+  function automatic logic [511:0] workload_line(ref logic [511:0] dealt [$], input int i);
+    logic [511:0] line;
+    int owner;
+    int size_class;
+    if (i < dealt.size()) begin
+      return dealt[i];
+    end
+    owner = i % num_slices;
+    size_class = (i / num_slices + owner) % 8;
+    forever begin
+      line = class_line(size_class);
+      if (line_class(line) != size_class) begin
+        fail($sformatf("workload line %0d made for class %0d compresses to class %0d", i, size_class,
+                       line_class(line)));
+      end
+      if (!workload_used.exists(line) && int'(cfg_fp_map[line_crc(line)[4:0]]) == owner) begin
+        workload_used[line] = 1'b1;
+        return line;
+      end
+    end
+  endfunction
+
   // Peak workload: every line is unique and lands on slice i % num_slices, with the eight classes in
   // equal parts (8, 16, 20, 24, 34, 36, 40 and 64 bytes, 30.25 bytes a line on average).
   // The first 128 lines go one to each of 128 mapping blocks, so every metadata slot is dirty and each
-  // fresh block of the measured stream costs a write-back and a fill.
+  // fresh block of the stream costs a write-back and a fill. The stream then offers a write in every
+  // cycle until the window ends, and the figure counts the lines accepted inside the window.
   task automatic run_workload();
     logic [511:0] dealt [$];
+    int warmup_cycles;
+    int window_cycles;
+    longint window_start;
+    longint window_end;
     int first;
+    int last;
     int seq;
     int lines;
     int rate;
+    warmup_cycles = WORKLOAD_WARMUP_CYCLES;
+    window_cycles = WORKLOAD_WINDOW_CYCLES;
+    void'($value$plusargs("workload_warmup=%d", warmup_cycles));
+    void'($value$plusargs("workload_window=%d", window_cycles));
     throughput_setup();
     deal_workload(dealt);
     for (int i = 0; i < WORKLOAD_WARMUP; i++) begin
       seq = write_line(40'(i * 32), dealt[i], -1);
     end
     wait_idle();
-    lines = dealt.size() - WORKLOAD_WARMUP;
+
     first = next_seq;
-    for (int i = 0; i < lines; i++) begin
-      seq = write_line(40'(WORKLOAD_WARMUP * 32 + i), dealt[WORKLOAD_WARMUP + i], -1);
+    lines = 0;
+    window_start = cycle + longint'(warmup_cycles);
+    window_end = window_start + longint'(window_cycles);
+    if (window_end + 40000 > cycle_limit) begin
+      cycle_limit = window_end + 40000;
+    end
+    while (cycle < window_end) begin
+      while (pending.size() < 64) begin
+        seq = write_line(40'(WORKLOAD_WARMUP * 32 + lines), workload_line(dealt, WORKLOAD_WARMUP + lines), -1);
+        lines++;
+      end
+      @(posedge clk);
     end
     wait_idle();
-    rate = rate_per_kcycle(first + 300, first + lines - 100);
-    $display("FIGURE workload_window_start_ns %0d", longint'(real'(accept_cycle[first + 300]) * clk_period));
-    $display("FIGURE workload_window_end_ns %0d", longint'(real'(accept_cycle[first + lines - 100]) * clk_period));
+
+    last = first;
+    while (accept_cycle[first] < window_start) begin
+      first++;
+    end
+    while (last + 1 < next_seq && accept_cycle[last + 1] < window_end) begin
+      last++;
+    end
+    rate = rate_per_kcycle(first, last);
+    $display("FIGURE workload_window_start_ns %0d", longint'(real'(accept_cycle[first]) * clk_period));
+    $display("FIGURE workload_window_end_ns %0d", longint'(real'(accept_cycle[last]) * clk_period));
     $display("FIGURE write_lines_per_kcycle %0d", rate);
-    for (int i = 0; i < lines; i += 53) begin
+
+    // reads spread over the stream, about 64 whatever its length
+    for (int i = 0; i < lines; i += (lines + 63) / 64) begin
       seq = read_line(40'(WORKLOAD_WARMUP * 32 + i));
     end
     seq = flush_request();

@@ -11,10 +11,10 @@ module cdf_tb;
   localparam int SCRIPT_DEPTH = 32768;
   localparam int WORKLOAD_DEPTH = 4096;
   localparam int WORKLOAD_WARMUP = 128;
-  // The workload stream runs about 10% faster over its first 6,000 cycles, and its rate then swings over about
-  // 5,000 cycles, so shorter windows read up to 3% away from a 100,000-cycle one
+  // The workload stream runs about 10% faster over its first 6,000 cycles. Its rate then swings over some
+  // 5,000 cycles, and a window of 40,000 cycles comes within 1% of a 100,000-cycle one.
   localparam int WORKLOAD_WARMUP_CYCLES = 6000;
-  localparam int WORKLOAD_WINDOW_CYCLES = 30000;
+  localparam int WORKLOAD_WINDOW_CYCLES = 40000;
   localparam logic [63:0] ID_VALUE = 64'h4344_4600_0000_0001;
   localparam logic [31:0] IDCODE = 32'h1CDF_0001;
 

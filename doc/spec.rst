@@ -521,32 +521,30 @@ Incompressible lines meet a second limit at the owners. A slice stores one raw l
 sends requests in order, so a request for an owner whose input queue has no credit stops every request behind
 it. In the cached-address stream T2 waits on an owner's credit in about a fifth of the cycles.
 
-The figures below are from ``make bench`` on commit 09de60e, before the crossbar change, and on commit
-e3fcbbf, and from ``signoff run signoff/cdf_top.toml --only lock,design,bench`` with the slice change. The
-stall counts behind them are in the run record Write throughput.
+The rate of the peak workload is about 10% higher over the first 6,000 cycles of the stream, and it then
+swings over some 5,000 cycles. We take the sustained figure over 100,000 cycles after those 6,000. The bench's
+``workload`` run measures 40,000 cycles after the same warm-up, which comes within 1% of it and keeps the
+run at about a fifth of the bench's time. The figures below are from
+``signoff run signoff/cdf_top.toml --only lock,design,bench``, and the sustained figure from the same bench
+with ``+workload_window=100000``. The stall counts behind them are in the run record Write throughput.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Goal
-     - 09de60e
-     - e3fcbbf
-     - slice change
-   * - ``write_lines_per_kcycle``
+     - Measured
+   * - ``write_lines_per_kcycle``, sustained (100,000 cycles)
      - 990
-     - 482
-     - 533
-     - 598
+     - 541
+   * - ``write_lines_per_kcycle``, the bench's window (40,000 cycles)
+     - 990
+     - 546
    * - ``incompressible_lines_per_kcycle``
      - 680
-     - 480
-     - 505
      - 516
    * - ``incompressible_fresh_lines_per_kcycle``
      - (bound 633)
-     - 464
-     - 464
      - 460
 
 Timing budgets
@@ -714,6 +712,6 @@ Open items
 These are known weaknesses of the design as it stands. Each is listed in the pending files with its reason.
 
 * Blocks freed by releases are never given back to a slice (review finding 17).
-* Write throughput is 598 lines per 1,000 cycles against 990, and incompressible throughput 516 against
-  680, set by the return loop of each home and, for incompressible lines, by the owners (section Write
-  throughput).
+* Write throughput is 541 lines per 1,000 cycles against 990 on the sustained peak workload, and
+  incompressible throughput 516 against 680, set by the return loop of each home and, for incompressible
+  lines, by the owners (section Write throughput).

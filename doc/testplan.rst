@@ -127,8 +127,10 @@ Runs
    * - ``+test=workload``
      - The peak workload: unique lines, owner i mod ``NUM_SLICES``, the eight classes in equal parts (30.25
        stored bytes a line), fresh ascending addresses behind 128 dirty mapping slots, one line offered every
-       cycle.
-     - ``FIGURE write_lines_per_kcycle`` at least 990; sampled lines read back.
+       cycle. The file's lines come first, then lines that the bench makes in the same way, for 6,000 cycles
+       of warm-up and a 40,000-cycle window.
+     - ``FIGURE write_lines_per_kcycle`` at least 990; sampled lines read back; the bench's CRC agrees with
+       the file's on every workload line, and every line that the bench makes compresses to its class.
    * - ``+test=incompressible``
      - Unique random lines, first over 64 mapping blocks that stay cached, then at fresh addresses. After the
        measurement every ``FP_MAP`` entry is set to slice 0, which takes fresh lines until its ``ALLOC_NEXT``
@@ -330,8 +332,11 @@ conditions of the counterexample from the ports and, where the race depends on l
 Measurements
 ------------
 
-Throughput is the number of lines accepted at the host port per 1,000 cycles between two lines of the stream,
-after the first 300 to 400 lines have filled the buffers. The measured window of the workload run is printed as
+Throughput is the number of lines accepted at the host port per 1,000 cycles between two lines of the stream.
+The incompressible run counts from its 400th line. The workload run counts the lines accepted in a window of
+40,000 cycles that starts 6,000 cycles into the stream, because the rate is about 10% higher before that and
+then swings over some 5,000 cycles. ``+workload_warmup`` and ``+workload_window`` set other lengths, and
+100,000 cycles give the sustained figure. The measured window of the workload run is printed as
 ``FIGURE workload_window_start_ns`` and ``FIGURE workload_window_end_ns`` for the power analysis.
 
 ``make bench-probe`` builds the bench with a probe bound into it, outside sign-off, and runs the workload over
@@ -379,14 +384,13 @@ to 50 cycles reached it.
 Run time
 --------
 
-The twelve runs simulate about 238,400 ``clk`` cycles in all (233,769 before the fill merge joined the
-contention run), and Verilator runs the whole design at about 5,000
+The twelve runs simulate about 277,500 ``clk`` cycles in all, and Verilator runs the whole design at about 5,000
 to 5,500 cycles a second, depending on the load of the machine. Sign-off notes a total over 40 s as slowing
-its gate-level and mutant runs, and does not fail on it. In ``make bench SIGNOFF_CORES=3`` with the whole
-``write_order`` run (see the run record Write-back order checks on the RTL) the runs took 41.9 s at the
-slice level and 44.7 s at the top level, with the same cycles, at a load average of 13 to 20 on 15 cores.
-The ``directed`` run takes 52,878 cycles, ``contention`` 38,091 and its fill merge 4,613, ``reset_core`` 32,856, ``random`` 27,506 and
-16,482, ``incompressible`` 15,972 and ``write_order`` 13,288.
+its gate-level and mutant runs, and does not fail on it. In
+``signoff run signoff/cdf_top.toml --only lock,design,bench -j 4`` the runs took 70 s in all, 15.0 s of it the
+``workload`` run. The ``workload`` run takes 52,466 cycles, ``directed`` 50,958, ``contention`` and its fill
+merge 42,570, ``reset_core`` 35,273, ``random`` 20,343 and 18,813, ``incompressible`` 15,771 and
+``write_order`` 13,271.
 
 The write-back order costs cycles where a home must reuse a slot. A dirty slot is written back only after its
 epoch completes, and under traffic an epoch lasts until ``epoch_late`` writes out the open blocks of the slow

@@ -193,3 +193,215 @@ What was not run
 * The slice change has not been synthesized or timed, and no mutant or coverage run has been made with it.
 * Each figure comes from one run of each workload, so changes of a few percent are not separated from the
   spread that other clock and media timing gives.
+
+The sustained window
+--------------------
+
+The workload run counted the lines accepted from the 300th line of its stream to the 100th before the last,
+about 4,300 cycles near the start of the stream, and sign-off gave 598 lines per 1,000 cycles. The stream
+held only the 2,994 file lines that are dealt after the 128 that dirty the mapping slots. Run for longer, the
+rate falls. Lines accepted in each 1,000 cycles of a 63,000-cycle stream from its start, in a scratch build
+at the default start::
+
+   585 637 576 588 619 586 517 542 623 512 467 530 542 539 469 550 470 581 511 492 545 559 540 524 ...
+
+The stream now goes on until its window ends (commits 1e806ff and a816c13). After the file's lines the bench
+makes lines of the same kind: a random base and random deltas within the class's delta bytes, the owner i mod
+``NUM_SLICES`` found with the bench's own CRC-32, the eight classes in turn at each slice, and no line twice.
+Every such line is checked against the size-class rules of the compressor, and the bench's CRC is checked
+against the file's CRC of every workload line. A scratch build printed 1,874 of the lines it made, and
+``model/cdf_ref.py`` gives each of them the class, CRC and owner that the bench meant, 234 or 235 lines of
+each class. The two checks fail on a scratch build with the CRC polynomial replaced and on one with deltas a
+byte wider than their class, with the runs ending::
+
+   reason: bench CRC differs from the file on 3328 workload lines, first line 0: faa87a56 against 30a51780 (1 bench errors, 0 media errors)
+   BENCH FAIL
+   reason: workload line 3122 made for class 2 compresses to class 5 (20 bench errors, 0 media errors)
+   BENCH FAIL
+
+Lines per 1,000 cycles over windows that start after a warm-up, counted from the first line of the stream.
+Sign-off's start is that of its build with ``+verilator+seed+1``. The default start is a local build without
+that argument, and seeds 2 and 3 add ``+seed=2`` or ``+seed=3`` to sign-off's start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Warm-up
+     - Window
+     - Sign-off's start
+     - Default start
+     - Seed 2
+     - Seed 3
+     - Run cycles (sign-off's start)
+   * - 6,000
+     - 5,000
+     - 525
+     - 532
+     -
+     -
+     - 16,896
+   * - 6,000
+     - 8,000
+     - 547
+     - 534
+     -
+     -
+     - 19,949
+   * - 6,000
+     - 10,000
+     - 545
+     - 529
+     -
+     -
+     - 23,054
+   * - 6,000
+     - 12,000
+     - 543
+     - 529
+     -
+     -
+     - 24,317
+   * - 6,000
+     - 15,000
+     - 540
+     - 526
+     -
+     -
+     - 27,760
+   * - 6,000
+     - 20,000
+     - 544
+     - 533
+     -
+     -
+     - 32,468
+   * - 6,000
+     - 30,000
+     - 549
+     - 539
+     - 546
+     - 543
+     - 42,249
+   * - 6,000
+     - 40,000
+     - 546
+     - 539
+     - 545
+     - 543
+     - 52,466
+   * - 6,000
+     - 50,000
+     - 542
+     - 540
+     -
+     -
+     - 64,419
+   * - 6,000
+     - 60,000
+     - 540
+     - 539
+     - 542
+     - 542
+     - 72,323
+   * - 6,000
+     - 100,000
+     - 541
+     - 542
+     - 543
+     - 541
+     - 112,416
+   * - 3,000
+     - 60,000
+     - 543
+     - 543
+     -
+     -
+     - 69,262
+
+The figure no longer moves past 60,000 cycles, and we state 541, the 100,000-cycle figure of sign-off's
+start, as the sustained write throughput. Windows of 40,000 cycles come within 1% of it at all four starts,
+and shorter ones read up to 3% away at one start or another, because the rate swings over some 5,000 cycles
+and the random start moves the swings. The bench's run is therefore 40,000 cycles after 6,000 of warm-up.
+The figures come from the bench binary of sign-off's run, started as its ``run.test=workload.log.cmd`` gives
+it, with ``+workload_warmup=6000 +workload_window=100000`` (or the other lengths) added.
+
+``signoff run signoff/cdf_top.toml --only lock,design,bench -j 4`` passes all twelve runs before and after
+the change. The machine was more heavily loaded during the run before, which took 67.3 s for the eleven
+runs that did not change, against 55.0 s after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Before (485a153), s
+     - After (a816c13), s
+   * - ``directed``
+     - 50,958
+     - 13.9
+     - 9.4
+   * - ``random``, seed 1
+     - 20,343
+     - 6.2
+     - 4.3
+   * - ``random``, seed 2
+     - 18,813
+     - 5.4
+     - 6.9
+   * - ``reset_core``
+     - 35,273
+     - 10.1
+     - 6.7
+   * - ``reset_media``
+     - 6,698
+     - 2.5
+     - 2.9
+   * - ``reset_tap``
+     - 10,452
+     - 3.0
+     - 3.1
+   * - ``workload``
+     - 10,109 before, 52,466 after
+     - 3.6
+     - 15.0
+   * - ``incompressible``
+     - 15,771
+     - 4.6
+     - 4.0
+   * - ``dedup_visible``
+     - 2,230
+     - 1.2
+     - 0.7
+   * - ``bist``
+     - 8,661
+     - 3.3
+     - 2.0
+   * - ``contention``
+     - 42,570
+     - 12.0
+     - 11.6
+   * - ``write_order``
+     - 13,271
+     - 5.1
+     - 2.9
+   * - all twelve
+     - 235,149 before, 277,506 after
+     - 71
+     - 70
+
+The figures of the run after are 546 for ``write_lines_per_kcycle`` (598 before), 516 and 460 for the
+incompressible runs and 8 cycles of hit visibility, as before. The workload run is about a fifth of the
+bench's time now, where it was a twentieth. At the slice level,
+``signoff run signoff/cdf_slice.toml --only lock,design,bench -j 4`` also passes all twelve runs after the
+change, in 66 s, 13.6 s of it the workload run.
+
+Run one after another on a quiet machine (load average about 1), local builds took 2.8 to 3.5 s for the
+workload run before the change and 11.5 s after it, and 43.7 s for the other eleven runs. The twelve runs
+therefore take about 55 s there, against about 47 s before.
+
+Not run:
+
+* No gate-level or mutant run has been made with the longer workload run, which repeats it many times.
+* ``[power]`` in both sign-off configurations names no window, so the activity for IR is that of the whole
+  workload run, now 46,000 of its 52,466 cycles in the stream. No power or IR check has run on it.
+* The spread between random starts rests on the four starts in the table.

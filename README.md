@@ -47,7 +47,7 @@ are missed. The open items are listed below and in `signoff/pending`.
 | Top outline | 2:1 | 1,036.8 x 518.4 um core (2:1), spine 172.8 um, end regions 64.8 and 177.6 um (u2) | runs/top-route-u1.rst |
 | Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; slew 38.1 ps, port-register skew 31.3 ps at the slow corner (f2); registers 227.7 to 301.2 ps behind the clock pin (f2 view) | runs/slice-f2.rst |
 | Insertion and skew across the hierarchy | 600 ps, 100 ps | on global-route parasitics with clock nets on M5 to M7: 716.8 and 139.1 ps slow (v1), 702.4 and 146.8 ps (v1b), both modes (fail); routed u3 without a layer range (extracted): 829.8 and 249.8 ps slow, 666.1 and 271.4 ps fast; after u3's tree on placement wires 589.6 and 75.3 ps (`make check-clock-tree-top`, CHECK_STAGE 5_1_grt, 6_final and 4_cts) | runs/top-v1.rst, runs/top-route-u3.rst |
-| Write throughput | >= 990 lines / 1,000 cycles | 598 (533 without the slice's update queue of four) | bench `test=workload`, `make bench`, runs/write-throughput.rst |
+| Write throughput | >= 990 lines / 1,000 cycles | 541 sustained over 100,000 cycles after 6,000 of warm-up; 546 over the bench's 40,000-cycle window | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 516 (fresh addresses 460, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
 | Static IR drop | 3% at 1.25x peak (top 1.92% and slice 0.48% at the workload) | slice 0.40%, 2.81 mV (f2g sign-off, estimate on the fakeram power); top VDD 7.38%, 51.6 mV at the east-end register files, under 11 mV elsewhere (u3 sign-off, estimate) | runs/slice-f2g.rst, runs/top-route-u3.rst |
@@ -143,21 +143,22 @@ yet: they need the top's final netlist too, or were not run on the slice's.
   190.1 ps at sign-off. In
   shift mode `scan_en` and `trst_n` miss the 900 ps bound between clocks by up to 3,795 ps (s1), because
   it counts the tester's input budget; not read on u3.
-- Write throughput is 598 lines per 1,000 cycles against 990. A run of 32 ascending lines goes to one home,
-  and 32 writes in flight over a mean write latency of 49 cycles allow only about 650. The slice's update
-  queue has four places, but the home's return loop (two credits over five cycles) carries at most 0.4
-  returns a cycle, and a third return credit needs a second line register per slice in the top, which its
-  size bar does not allow (runs/write-throughput.rst).
+- Write throughput is 541 lines per 1,000 cycles against 990 on the sustained peak workload. A run of 32
+  ascending lines goes to one home, and 32 writes in flight over a mean write latency of 53 cycles allow only
+  about 600. The slice's update queue has four places, but the home's return loop (two credits over five
+  cycles) carries at most 0.4 returns a cycle, and a third return credit needs a second line register per
+  slice in the top, which its size bar does not allow (runs/write-throughput.rst).
 - The top's mutant draw over all modules misses its bar at 24 of 30. Four of the six survivors cannot change any
   port. A fifth is the BIST fail bit of one register file, which only a faulty macro sets, and the bench may not
   reach inside the design to plant one. The BIST and TAP check sets that bit with a faulty model of its own
   (`make check-bist-tap-regfile-fails`), and sign-off's faults check patches a stuck bit into the bench's
   register-file model, which the bench's `bist` run reports. Neither counts in the mutant runs, which use the
   sound models. signoff/pending gives the reason for each survivor.
-- The twelve bench runs (233,769 cycles) take 41.9 s at the slice level and 44.7 s at the top level against
-  the 40 s that sign-off allows, at a load average of 13 to 20 on 15 cores. The write-back order adds its
-  cycles where homes wait for an epoch to reuse a slot, and no run could be shortened without dropping a
-  case.
+- The twelve bench runs (277,506 cycles) took 70 s in sign-off's bench check at the top level (`-j 4`)
+  against the 40 s that sign-off allows. The workload run takes 15.0 s of it for its 40,000-cycle window
+  after 6,000 cycles of warm-up, since shorter windows read up to 3% away from the sustained figure. The
+  write-back order adds its cycles where homes wait for an epoch to reuse a slot, and no other run could be
+  shortened without dropping a case.
 - Review finding 17 (block reclaim) is not fixed. Finding 19 (mapping written before its data) is fixed
   with the epochs of the specification's write-back order, covered by its own Murphi model, the unit
   benches of the metadata cache, owner and slice (with the epoch port checks), the order check of every bench

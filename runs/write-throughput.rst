@@ -399,6 +399,15 @@ Run one after another on a quiet machine (load average about 1), local builds to
 workload run before the change and 11.5 s after it, and 43.7 s for the other eleven runs. The twelve runs
 therefore take about 55 s there, against about 47 s before.
 
+``make bench-probe`` counts over the 40,000-cycle window of the default start (539). The mean write takes 53
+cycles, the host port holds 32 requests in 28% of the cycles, each home has a return without credit in 11% to
+13% of them, and T2 now also waits on an owner's input credit in a fifth of them::
+
+   PROBE host_req_valid without ready 18397 (46.0%), 32 outstanding 11178 (28.0%)
+   PROBE T2 stalled 7968 (19.9%), on the owner's credit 7968 (19.9%), on a full table 0 (0.0%)
+   PROBE slice 1: 4040 updates in, home without update credit 2519 (6.3%), home busy 3243 (8.1%), owner without credit 4750 (11.9%), 4034 returns, return without credit 5178 (13.0%)
+   PROBE 21530 writes, mean cycles from T2 to the owner's take 7.6, to the update leaving the owner 14.1, to the home's port 8.2, to the home's take 3.4, to the home's return 11.4, to the table release 4.1
+
 Not run:
 
 * No gate-level or mutant run has been made with the longer workload run, which repeats it many times.

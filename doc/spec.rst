@@ -531,12 +531,13 @@ is 3,072 flops at six slices, against a margin of about 450 cells under the top'
 Incompressible lines meet a second limit at the owners. An owner stores a raw line in about 6.4 cycles (Media
 budget), and T2 sends requests in order, so a request for an owner whose input queue has no credit stops every
 request behind it. The six owners' mean rate of 0.94 lines a cycle is above the goal, so their share of the
-miss comes from the uneven spread of lines over them and from T2's order.
+miss comes from the uneven spread of lines over them and from T2's order. In the cached-address stream T2
+waits on an owner's credit in about a fifth of the cycles.
 
 At scattered addresses every write to a new mapping block needs a mapping slot, and a slot is used again only
 after its write-back, which waits up to two epochs (Mapping write-back order). Raw lines at random 30-bit line
 addresses, with a media controller that is always ready, reach 50 lines per 1,000 cycles at six slices and 51
-at eight (``make bench-rates``), with a mean write latency of about 570 cycles. In the cached-address stream T2 waits on an owner's credit in about a fifth of the cycles.
+at eight (``make bench-rates``), with a mean write latency of about 570 cycles.
 
 The rate of the peak workload is about 10% higher over the first 6,000 cycles of the stream, and it then
 swings over some 5,000 cycles. We take the sustained figure over 100,000 cycles after those 6,000. The bench's

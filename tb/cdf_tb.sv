@@ -2223,10 +2223,45 @@ module cdf_tb;
     end
   endtask
 
+  // Two thirds writes, one third reads, over line addresses 0 to 2,999
+  task automatic bist_traffic(int count);
+    int seq;
+    repeat (count) begin
+      if ($urandom_range(2) == 0) begin
+        seq = read_line(40'($urandom_range(2999)));
+      end else begin
+        seq = write_pool(40'($urandom_range(2999)), random_lines[$urandom_range(random_lines.size() - 1)]);
+      end
+      wait_queue(2);
+    end
+  endtask
+
+  // Start, then poll the done and fail bits alone. Each full status read takes about 60 tck cycles, so the
+  // whole register is read once BIST is done.
+  task automatic bist_through_tap(string when);
+    logic [127:0] out;
+    int polls;
+    tap_ir(4'b1000);
+    tap_dr(2, 128'b11, out);
+    tap_ir(4'b1001);
+    polls = 0;
+    do begin
+      tap_dr(2, '0, out);
+      polls++;
+    end while (!out[0] && polls < 400);
+    tap_dr(bist_status_bits(), '0, out);
+    if (!out[0]) begin
+      fail($sformatf("BIST %s did not finish", when));
+    end else if (out[127:1] != '0) begin
+      fail($sformatf("BIST %s reports failures: status %h", when, out));
+    end
+    $display("BIST %s done after %0d status reads, cycle %0d", when, polls, cycle);
+  endtask
+
   task automatic run_bist();
     logic [127:0] out;
     logic [15:0] pattern;
-    int polls;
+    int seq;
     power_on();
     tap_go_idle();
     expect_idcode("after reset");
@@ -2260,35 +2295,38 @@ module cdf_tb;
       fail("BIST_STATUS shows done before any start");
     end
 
-    // Start, then poll the done and fail bits alone. Each full status read takes about 60 tck cycles, so
-    // the whole register is read once BIST is done.
-    tap_ir(4'b1000);
-    tap_dr(2, 128'b11, out);
-    tap_ir(4'b1001);
-    polls = 0;
-    do begin
-      tap_dr(2, '0, out);
-      polls++;
-    end while (!out[0] && polls < 400);
-    tap_dr(bist_status_bits(), '0, out);
-    if (!out[0]) begin
-      fail("BIST did not finish");
-    end else if (out[127:1] != '0) begin
-      fail($sformatf("BIST reports failures: status %h", out));
-    end
-    $display("BIST done after %0d status reads, cycle %0d", polls, cycle);
-    tap_ir(4'b0001);
-    expect_idcode("after BIST");
-
-    // the core works after BIST
+    // BIST with blocks open and mapping slots dirty
     configure(0);
     set_media(80, 4, 30);
     rsp_ready_percent = 90;
-    repeat (40) begin
-      random_request();
+    bist_traffic(300);
+    wait_idle();
+    repeat (50) @(posedge clk);
+    bist_through_tap("with open blocks");
+    tap_ir(4'b0001);
+    expect_idcode("after BIST");
+    read_back_all();
+
+    // BIST after a FLUSH, with the mapping slots clean but still cached
+    repeat (100) begin
+      seq = write_pool(40'($urandom_range(2999)), random_lines[$urandom_range(random_lines.size() - 1)]);
       wait_queue(2);
     end
-    final_checks(0, 1'b0);
+    seq = flush_request();
+    wait_idle();
+    repeat (100) @(posedge clk);
+    bist_through_tap("after a FLUSH");
+    read_back_all();
+
+    // Traffic after BIST, then the media image, which shows any stored block written over since. The lines
+    // were read back above, so they are not read again.
+    bist_traffic(150);
+    wait_idle();
+    check_counters(0);
+    seq = flush_request();
+    wait_idle();
+    check_media_image();
+    check_limit_records();
   endtask
 
   task automatic run_reset_tap();

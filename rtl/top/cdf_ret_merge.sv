@@ -24,6 +24,7 @@ module cdf_ret_merge #(
   // FLUSH and DROP, one at a time
   input  logic                          barrier_start,
   input  logic                          barrier_drop,
+  input  logic                          barrier_quiet,       // no host response, as for BIST
   input  logic [4:0]                    barrier_rid,
   output logic                          drop_done,
 
@@ -50,6 +51,7 @@ module cdf_ret_merge #(
   // BARRIER STATE
   logic       barrier_active;
   logic       barrier_is_drop;
+  logic       barrier_is_quiet;
   logic [4:0] barrier_id;
   logic [2:0] answered;
   logic       last_answer;
@@ -256,7 +258,8 @@ module cdf_ret_merge #(
   logic         selected_barrier;
   logic [511:0] selected_data;
   logic         from_slice;
-  logic         absorbed;            // a FLUSH or DROP answer that is not the last one
+  logic         early_answer;        // a FLUSH or DROP answer that is not the last one
+  logic         absorbed;            // a barrier answer that the host does not see
 
   always_comb begin
     selected_rid = '0;
@@ -316,7 +319,8 @@ module cdf_ret_merge #(
   end
 
   assign from_slice    = !select[LOCAL];
-  assign absorbed      = from_slice && selected_barrier && !last_answer;
+  assign early_answer  = from_slice && selected_barrier && !last_answer;
+  assign absorbed      = from_slice && selected_barrier && (!last_answer || barrier_is_quiet);
   assign dequeue       = can_load ? offered[NUM_SLICES-1:0] : '0;
   assign local_dequeue = can_load && offered[LOCAL];
 
@@ -329,7 +333,7 @@ module cdf_ret_merge #(
       release_valid <= 1'b0;
       release_rid <= '0;
     end else begin
-      release_valid <= take && from_slice && !absorbed;
+      release_valid <= take && from_slice && !early_answer;
       release_rid <= selected_rid;
     end
   end
@@ -398,6 +402,7 @@ module cdf_ret_merge #(
     if (!rst_n) begin
       barrier_active <= 1'b0;
       barrier_is_drop <= 1'b0;
+      barrier_is_quiet <= 1'b0;
       barrier_id <= '0;
       answered <= '0;
       drop_done <= 1'b0;
@@ -406,6 +411,7 @@ module cdf_ret_merge #(
       if (barrier_start) begin
         barrier_active <= 1'b1;
         barrier_is_drop <= barrier_drop;
+        barrier_is_quiet <= barrier_quiet;
         barrier_id <= barrier_rid;
         answered <= '0;
       end else if (take && from_slice && selected_barrier) begin

@@ -543,6 +543,8 @@ module cdf_top
   logic [4:0]            alloc_rid;
   logic                  local_push;
   logic [NUM_SLICES-1:0] destination;
+  logic                  bist_issue;        // a FLUSH or DROP of the BIST start goes out
+  logic                  bist_drop;
 
   assign crc  = t2_crc_part[0] ^ t2_crc_part[1] ^ t2_crc_part[2] ^ t2_crc_part[3];
   assign home = home_map[t2.home_index];
@@ -605,8 +607,9 @@ module cdf_top
   end
 
   assign send  = (t2_fire && (t2.kind.write || t2.kind.read || t2.kind.status || t2.kind.broadcast ||
-                              t2.kind.flush)) || drop_issue;
-  assign alloc = (t2_fire && (t2.kind.write || t2.kind.read || t2.kind.status || t2.kind.flush)) || drop_issue;
+                              t2.kind.flush)) || drop_issue || bist_issue;
+  assign alloc = (t2_fire && (t2.kind.write || t2.kind.read || t2.kind.status || t2.kind.flush)) || drop_issue
+                 || bist_issue;
   assign local_push = t2_fire && (t2.kind.local_done || t2.kind.broadcast);
 
   always_comb begin
@@ -619,6 +622,9 @@ module cdf_top
     end
     if (t2.kind.status) begin
       destination = NUM_SLICES'(1) << t2.target;
+    end
+    if (bist_issue) begin
+      destination = '1;
     end
   end
 
@@ -745,8 +751,8 @@ module cdf_top
     .probe_load   (t2_load && t1_valid),
     .hazard       (hazard),
     .alloc        (alloc),
-    .alloc_write  (t2.kind.write),
-    .alloc_read   (t2.kind.read),
+    .alloc_write  (t2_valid && t2.kind.write),
+    .alloc_read   (t2_valid && t2.kind.read),
     .alloc_addr   (t2.addr),
     .alloc_tag    (t2.tag),
     .alloc_opcode (t2.opcode),
@@ -787,7 +793,11 @@ module cdf_top
   );
 
   always_ff @(posedge t3_clk) begin
-    t3_opcode <= t2.kind.home_map ? OP_DROP : t2.opcode;
+    if (bist_issue) begin
+      t3_opcode <= bist_drop ? OP_DROP : OP_FLUSH;
+    end else begin
+      t3_opcode <= t2.kind.home_map ? OP_DROP : t2.opcode;
+    end
     t3_rid <= alloc_rid;
     t3_addr <= t2.addr;
     t3_owner <= owner;
@@ -941,8 +951,9 @@ module cdf_top
     .local_tag      (t2.tag),
     .local_data     ((t2.opcode == OP_CFG_READ) ? read_value : 64'd0),
     .local_space    (local_space),
-    .barrier_start  (alloc && (t2.kind.flush || t2.kind.home_map)),
-    .barrier_drop   (t2.kind.home_map),
+    .barrier_start  ((alloc && (t2.kind.flush || t2.kind.home_map)) || bist_issue),
+    .barrier_drop   (bist_issue ? bist_drop : t2.kind.home_map),
+    .barrier_quiet  (bist_issue),
     .barrier_rid    (alloc_rid),
     .drop_done      (drop_done),
     .lookup_rid     (lookup_rid),
@@ -959,6 +970,21 @@ module cdf_top
   );
 
   // MEMORY BIST
+  // March C- leaves every macro word zero. A start therefore first sends a FLUSH and then a DROP to every
+  // slice, which write the open blocks and dirty mapping blocks out and empty every mapping slot, so the
+  // packer has no block open and the fingerprint table reads as cleared afterwards. Neither answers the
+  // host. The engines and the register-file test start when the DROP has completed.
+  typedef enum logic [2:0] {
+    BIST_IDLE,
+    BIST_FLUSH,
+    BIST_FLUSH_WAIT,
+    BIST_DROP,
+    BIST_DROP_WAIT,
+    BIST_SETTLE
+  } bist_state_t;
+
+  bist_state_t           bist_state;
+  logic [2:0]            bist_settle;
   logic                  bist_start;
   logic                  bist_start_sent;
   logic                  rf_bist_done;
@@ -966,14 +992,58 @@ module cdf_top
   logic                  bist_done_all;
   logic [FAIL_W-1:0]     bist_fail_all;
 
+  // The barrier goes out between host requests, as a FLUSH would from T2
+  assign bist_issue = ((bist_state == BIST_FLUSH) || (bist_state == BIST_DROP)) && !t2_valid && table_empty
+                      && all_ready;
+  assign bist_drop  = (bist_state == BIST_DROP);
+
+  // Done is held low from the start until eight cycles after bist_start_sent. The engines' own done bits
+  // fall three cycles after it, so a status read never shows the done of the run before.
   always_ff @(posedge clk) begin
     if (!test_rst_n) begin
+      bist_state <= BIST_IDLE;
+      bist_settle <= '0;
       bist_start_sent <= 1'b0;
       bist_done_all <= 1'b0;
       bist_fail_all <= '0;
     end else begin
-      bist_start_sent <= bist_start;
-      bist_done_all <= (&slice_bist_done) && rf_bist_done;
+      bist_start_sent <= 1'b0;
+      case (bist_state)
+        BIST_IDLE: begin
+          if (bist_start) begin
+            bist_state <= BIST_FLUSH;
+          end
+        end
+        BIST_FLUSH: begin
+          if (bist_issue) begin
+            bist_state <= BIST_FLUSH_WAIT;
+          end
+        end
+        BIST_FLUSH_WAIT: begin
+          if (table_empty) begin
+            bist_state <= BIST_DROP;
+          end
+        end
+        BIST_DROP: begin
+          if (bist_issue) begin
+            bist_state <= BIST_DROP_WAIT;
+          end
+        end
+        BIST_DROP_WAIT: begin
+          if (table_empty) begin
+            bist_start_sent <= 1'b1;
+            bist_settle <= '1;
+            bist_state <= BIST_SETTLE;
+          end
+        end
+        default: begin
+          bist_settle <= bist_settle - 3'd1;
+          if (bist_settle == 3'd0) begin
+            bist_state <= BIST_IDLE;
+          end
+        end
+      endcase
+      bist_done_all <= (bist_state == BIST_IDLE) && (&slice_bist_done) && rf_bist_done;
       bist_fail_all <= {rf_bist_fail, slice_bist_fail};
     end
   end

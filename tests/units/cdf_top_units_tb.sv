@@ -535,6 +535,7 @@ module cdf_top_units_tb;
     .barrier_start  (1'b0),
     .barrier_drop   (1'b0),
     .barrier_rid    (5'd0),
+    .barrier_quiet  (1'b0),
     .drop_done      (),
     .lookup_rid     (merge_lookup_rid),
     .lookup_tag     ({3'd0, merge_lookup_rid}),

@@ -301,7 +301,11 @@ Test access
      - bit 0 done, bit 1 any fail, then 7 fail bits per slice (slice-major: four ways, even and odd metadata,
        open-block buffer), then 16 register-file fail bits
 
-BIST takes the macros from functional use while it runs, so it must only be started with the host port idle.
+BIST takes the macros from functional use while it runs, so it must only be started with the host port idle,
+and the port stays idle until ``BIST_STATUS`` shows done. Before the March starts, the block writes every open
+data block and dirty mapping block to media and empties its mapping slots, as a FLUSH and a ``HOME_MAP`` write
+do, with no host response. Every line then reads its last write after BIST, and traffic can go on without a
+FLUSH or reset. Done reads 0 from the start until the run ends, and the run takes longer by the write-out time.
 
 Slice ports
 -----------

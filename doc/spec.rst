@@ -239,7 +239,11 @@ Slice units
   outstanding, with its data, until the top reports it accepted by a media port (writes) or answered (reads).
   After a media reset every outstanding request is sent again in its original order.
 * **Memory BIST.** Each SRAM wrapper holds a March C- engine on the macro's own clock. ``bist_start`` from the
-  top starts all seven, and ``bist_done`` and ``bist_fail`` report back.
+  top starts all seven, and ``bist_done`` and ``bist_fail`` report back. March C- leaves every word zero, so
+  the top first sends every slice a FLUSH and then a DROP, neither with a host response, and starts the
+  engines and the register-file test when both have completed. No block is then open, no mapping slot is
+  valid, and the zero words of the fingerprint ways are invalid entries. Lines stored before BIST are no
+  longer found by later writes of the same data.
 
 Block allocation
 ----------------

@@ -157,10 +157,13 @@ Runs
    * - ``+test=bist``
      - ``IDCODE`` after reset, ``BYPASS``. Instruction and data shifts that stop in Pause-IR or Pause-DR and
        go on through Exit2, to Shift or to Update. Data register scans that go from Capture-DR to Exit1-DR
-       without a shift. BIST start through ``BIST_CTRL``, polling of the done and fail bits of
-       ``BIST_STATUS`` and one read of the whole register, then a short traffic check.
-     - ``IDCODE`` 0x1CDF0001 and the bypass bit after every pause, BIST done with no fail bit, traffic
-       clean.
+       without a shift. 300 requests, two thirds writes, over line addresses 0 to 2,999 and 50 idle cycles,
+       then BIST start through ``BIST_CTRL``, polling of the done and fail bits of ``BIST_STATUS`` and one
+       read of the whole register, and every written line read. Then 100 writes, a FLUSH, 100 idle cycles, a
+       second BIST and the read-back again, and 150 more requests.
+     - ``IDCODE`` 0x1CDF0001 and the bypass bit after every pause, BIST done with no fail bit. Every line
+       reads its last write after each BIST, the counters match, and after a final FLUSH the media image
+       holds every stored line at its mapping.
    * - ``fill_merge`` (after ``+test=contention``)
      - Sign-off takes at most twelve runs, so this part follows the contention run in the same run, from a
        power-on of its own (``+test=fill_merge`` runs it alone). Three mapping blocks at every home hold stored lines in entries 0, 4, ... 28 and are flushed. A

@@ -2268,9 +2268,22 @@ module cdf_tb;
     end
   endtask
 
-  // Start, then poll the done and fail bits alone. Each full status read takes about 60 tck cycles, so
-  // the whole register is read once BIST is done.
-  task automatic tap_bist();
+  // Two thirds writes, one third reads, over line addresses 0 to 2,999
+  task automatic bist_traffic(int count);
+    int seq;
+    repeat (count) begin
+      if ($urandom_range(2) == 0) begin
+        seq = read_line(40'($urandom_range(2999)));
+      end else begin
+        seq = write_pool(40'($urandom_range(2999)), random_lines[$urandom_range(random_lines.size() - 1)]);
+      end
+      wait_queue(2);
+    end
+  endtask
+
+  // Start, then poll the done and fail bits alone. Each full status read takes about 60 tck cycles, so the
+  // whole register is read once BIST is done.
+  task automatic bist_through_tap(string when);
     logic [127:0] out;
     int polls;
     tap_ir(4'b1000);
@@ -2283,11 +2296,11 @@ module cdf_tb;
     end while (!out[0] && polls < 400);
     tap_dr(bist_status_bits(), '0, out);
     if (!out[0]) begin
-      fail("BIST did not finish");
+      fail($sformatf("BIST %s did not finish", when));
     end else if (out[127:1] != '0) begin
-      fail($sformatf("BIST reports failures: status %h", out));
+      fail($sformatf("BIST %s reports failures: status %h", when, out));
     end
-    $display("BIST done after %0d status reads, cycle %0d", polls, cycle);
+    $display("BIST %s done after %0d status reads, cycle %0d", when, polls, cycle);
   endtask
 
   // A BIST started since the last one finished shows as done low for its whole run
@@ -2303,6 +2316,7 @@ module cdf_tb;
   task automatic run_bist();
     logic [127:0] out;
     logic [15:0] pattern;
+    int seq;
     power_on();
     tap_go_idle();
     expect_idcode("after reset");
@@ -2336,19 +2350,40 @@ module cdf_tb;
       fail("BIST_STATUS shows done before any start");
     end
 
-    tap_bist();
-    tap_ir(4'b0001);
-    expect_idcode("after BIST");
-
-    // the core works after BIST
+    // BIST with blocks open and mapping slots dirty
     configure(0);
     set_media(80, 4, 30);
     rsp_ready_percent = 90;
-    repeat (40) begin
-      random_request();
+    bist_traffic(300);
+    // the last request before BIST names line 0x10, whose low address bits match META_BASE's register
+    seq = write_pool(40'h10, random_lines[0]);
+    wait_idle();
+    repeat (50) @(posedge clk);
+    bist_through_tap("with open blocks");
+    tap_ir(4'b0001);
+    expect_idcode("after BIST");
+    read_back_all();
+
+    // BIST after a FLUSH, with the mapping slots clean but still cached
+    repeat (100) begin
+      seq = write_pool(40'($urandom_range(2999)), random_lines[$urandom_range(random_lines.size() - 1)]);
       wait_queue(2);
     end
-    final_checks(0, 1'b0);
+    seq = flush_request();
+    wait_idle();
+    repeat (100) @(posedge clk);
+    bist_through_tap("after a FLUSH");
+    read_back_all();
+
+    // Traffic after BIST, then the media image, which shows any stored block written over since. The lines
+    // were read back above, so they are not read again.
+    bist_traffic(150);
+    wait_idle();
+    check_counters(0);
+    seq = flush_request();
+    wait_idle();
+    check_media_image();
+    check_limit_records();
   endtask
 
   task automatic run_reset_tap();
@@ -2363,7 +2398,7 @@ module cdf_tb;
     expect_idcode("after power-on");
 
     // One BIST leaves the start toggle set for the first TAP reset
-    tap_bist();
+    bist_through_tap("before the TAP resets");
     configure(0);
     set_media(75, 4, 60);
     rsp_ready_percent = 85;
@@ -3452,85 +3487,15 @@ module cdf_tb;
   // WRITE RATES
   int rates_window = -1;   // size class whose storage rate is measured, 8 around late write-outs
 
-  function automatic int element_bytes(int size_class);
-    case (size_class)
-      2, 5: return 4;
-      4: return 2;
-      default: return 8;
-    endcase
-  endfunction
-
-  function automatic int delta_bytes(int size_class);
-    case (size_class)
-      3, 5: return 2;
-      6: return 4;
-      default: return 1;
-    endcase
-  endfunction
-
-  // Size class that the compressor keeps, -1 for the zero line
-  function automatic int size_class_of(logic [511:0] line);
-    if (line == '0) begin
-      return -1;
-    end
-    if (line == {8{line[63:0]}}) begin
-      return 0;
-    end
-    for (int c = 1; c <= 6; c++) begin
-      int bits;
-      longint limit;
-      logic [63:0] mask;
-      logic [63:0] first;
-      bit fits;
-      bits = 8 * element_bytes(c);
-      limit = longint'(1) << (8 * delta_bytes(c) - 1);
-      mask = (bits == 64) ? '1 : ((64'd1 << bits) - 64'd1);
-      first = 64'(line) & mask;
-      fits = 1'b1;
-      for (int i = 0; i < 512 / bits; i++) begin
-        logic [63:0] difference;
-        longint value;
-        difference = (64'(line >> (i * bits)) - first) & mask;
-        value = longint'(difference << (64 - bits)) >>> (64 - bits);
-        fits = fits && (value >= -limit) && (value < limit);
-      end
-      if (fits) begin
-        return c;
-      end
-    end
-    return 7;
-  endfunction
-
-  // A random line of one size class, drawn again until the class is exact
-  function automatic logic [511:0] class_line(int size_class);
+  // A random line of one size class, drawn again until the class is exact, the zero line for -1
+  function automatic logic [511:0] rates_line(int size_class);
     logic [511:0] line;
     if (size_class < 0) begin
       return '0;
     end
     do begin
-      if (size_class == 0) begin
-        logic [63:0] value;
-        value = {$urandom, $urandom};
-        line = {8{value}};
-      end else if (size_class == 7) begin
-        line = random_raw_line();
-      end else begin
-        int bits;
-        int shift;
-        logic [63:0] mask;
-        logic [63:0] base;
-        bits = 8 * element_bytes(size_class);
-        shift = 64 - 8 * delta_bytes(size_class);
-        mask = (bits == 64) ? '1 : ((64'd1 << bits) - 64'd1);
-        base = {$urandom, $urandom};
-        line = '0;
-        for (int i = 0; i < 512 / bits; i++) begin
-          logic [63:0] delta;
-          delta = 64'(longint'({$urandom, $urandom} << shift) >>> shift);
-          line = line | (512'((base + delta) & mask) << (i * bits));
-        end
-      end
-    end while (size_class_of(line) != size_class);
+      line = class_line(size_class);
+    end while (line == '0 || line_class(line) != size_class);
     return line;
   endfunction
 
@@ -3591,7 +3556,7 @@ module cdf_tb;
       string name;
       flush_and_wait();
       base = 40'((30000 + 64 * (c + 1)) * 32);
-      seq = write_line(base, class_line(c), -1);
+      seq = write_line(base, rates_line(c), -1);
       wait_idle();
       opening = done_cycle[seq] - accept_cycle[seq];
       samples = (c == 7) ? 3 : 4;
@@ -3599,7 +3564,7 @@ module cdf_tb;
       highest = 0;
       for (int k = 1; k <= samples; k++) begin
         repeat (8 + k) @(posedge clk);
-        seq = write_line(base + 40'(k), class_line(c), -1);
+        seq = write_line(base + 40'(k), rates_line(c), -1);
         wait_idle();
         lowest = (done_cycle[seq] - accept_cycle[seq] < lowest) ? done_cycle[seq] - accept_cycle[seq] : lowest;
         highest = (done_cycle[seq] - accept_cycle[seq] > highest) ? done_cycle[seq] - accept_cycle[seq] : highest;
@@ -3613,13 +3578,13 @@ module cdf_tb;
     // LATE WRITE-OUT
     flush_and_wait();
     for (int c = 0; c < 8; c++) begin
-      seq = write_line(40'((31000 + 64 * c) * 32), class_line(c), -1);
+      seq = write_line(40'((31000 + 64 * c) * 32), rates_line(c), -1);
     end
     wait_idle();
     rates_window = 8;
     first = next_seq;
     for (int k = 0; k < LATE_LINES; k++) begin
-      seq = write_line(40'(31000 * 32 + 1 + k), class_line(0), -1, 37);
+      seq = write_line(40'(31000 * 32 + 1 + k), rates_line(0), -1, 37);
     end
     wait_idle();
     rates_window = -1;
@@ -3641,7 +3606,7 @@ module cdf_tb;
       rates_window = rate_classes[n];
       first = next_seq;
       for (int i = 0; i < OWNER_LINES; i++) begin
-        seq = write_line(40'((40000 + 64 * n + i % OWNER_BLOCKS) * 32 + i / OWNER_BLOCKS), class_line(rate_classes[n]), -1);
+        seq = write_line(40'((40000 + 64 * n + i % OWNER_BLOCKS) * 32 + i / OWNER_BLOCKS), rates_line(rate_classes[n]), -1);
       end
       wait_idle();
       rates_window = -1;

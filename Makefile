@@ -265,12 +265,12 @@ check_spef = $(call flow_results,$(1))/$(CHECK_STAGE).spef
 .PHONY: check-flat-timing check-ir-instances check-bist-tap
 .PHONY: project-checks-fails check-slvt-fails check-four-state-fails check-scan-shift-fails check-clock-tree-fails
 .PHONY: check-flat-timing-fails check-ir-instances-fails check-bist-tap-fails check-bist-tap-regfile-fails
-.PHONY: check-bist-tap-held-fails
+.PHONY: check-bist-tap-held-fails check-scan-shift-top-fails
 project-checks: check-slvt check-four-state check-scan-shift check-clock-tree \
   check-flat-timing check-ir-instances check-bist-tap
-project-checks-fails: check-slvt-fails check-four-state-fails check-scan-shift-fails check-clock-tree-fails \
-  check-flat-timing-fails check-ir-instances-fails check-bist-tap-fails check-bist-tap-regfile-fails \
-  check-bist-tap-held-fails
+project-checks-fails: check-slvt-fails check-four-state-fails check-scan-shift-fails check-scan-shift-top-fails \
+  check-clock-tree-fails check-flat-timing-fails check-ir-instances-fails check-bist-tap-fails \
+  check-bist-tap-regfile-fails check-bist-tap-held-fails
 
 # The share of each level bounds the share of the whole design
 check-slvt:
@@ -307,9 +307,20 @@ check-four-state-fails:
 	  { cat $(CHECK_DIR)/four_state_bad.log; echo "check_four_state missed the untied scan outputs"; exit 1; }
 	grep '^FAIL' $(CHECK_DIR)/four_state_bad.log
 
-check-scan-shift:
+.PHONY: check-scan-shift-slice check-scan-shift-top
+check-scan-shift: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level))
+
+check-scan-shift-slice:
 	python3 scripts/check_scan_shift.py --odb $(call check_odb,slice) --top cdf_slice --models $(MODELS) \
 	  --out $(CHECK_DIR)/scan_shift_slice
+
+# Every chain of the top from its scan ports, the slices' chains through each
+# slice instance. The slice's netlist is taken from the database that the
+# top's views came from.
+SCAN_SLICE_ODB ?= $(call flow_results,slice)/$(FLOW_VIEW_STAGE).odb
+check-scan-shift-top:
+	python3 scripts/check_scan_shift.py --odb $(call check_odb,top) $(SCAN_SLICE_ODB) --top cdf_top --models $(MODELS) \
+	  --out $(CHECK_DIR)/scan_shift_top
 
 # Chain 1 has a flop with its scan enable tied low, chain 2 ends on a
 # functional output, and chains 0 and 3 (through a clock gate, a buffer and
@@ -328,6 +339,34 @@ check-scan-shift-fails:
 	  { echo "check_scan_shift followed a functional output off a sound chain"; exit 1; }
 	grep -q "^CHECK chain 3" $(CHECK_DIR)/scan_shift_bad.log || { echo "check_scan_shift failed a sound chain"; exit 1; }
 	grep -E '^(FAIL|CHECK)' $(CHECK_DIR)/scan_shift_bad.log
+
+# Top scan ports 0 to 7 belong to two slices, 8 to 10 are the top's clk
+# chains and 11 its media_clk chain. Slice 1's last two chains come out on
+# each other's scan outputs, and the media chain's clock gate has its test
+# enable tied low, so its last two flops never shift. The slices' own chains
+# and the clk chains (through a port buffer, a clock gate and an inverter)
+# are sound. Without the slice's netlist the check must fail as well.
+SCAN_TOP_BAD := tests/cases/scan_shift_top_bad
+check-scan-shift-top-fails:
+	mkdir -p $(CHECK_DIR)
+	if python3 scripts/check_scan_shift.py --netlist $(SCAN_TOP_BAD)/cdf_top.v $(SCAN_TOP_BAD)/cdf_slice.v --top cdf_top \
+	   --models models/cells/ICGx1_ASAP7_75t_R.sv --out $(CHECK_DIR)/scan_shift_top_bad > $(CHECK_DIR)/scan_shift_top_bad.log 2>&1; then \
+	  echo "check_scan_shift passed the top's broken chains"; exit 1; fi
+	grep -q "^FAIL scan_shift: scan_in\[6\] arrives at scan_out\[7\]" $(CHECK_DIR)/scan_shift_top_bad.log || \
+	  { echo "check_scan_shift missed the swapped slice chains"; exit 1; }
+	grep -q "^FAIL scan_shift: chain 11 of 3 flops" $(CHECK_DIR)/scan_shift_top_bad.log || \
+	  { echo "check_scan_shift missed the media chain's closed clock gate"; exit 1; }
+	for chain in 0 1 2 3 4 5 8 9 10; do \
+	  grep -q "^CHECK chain $$chain:" $(CHECK_DIR)/scan_shift_top_bad.log || \
+	    { echo "check_scan_shift failed sound chain $$chain"; exit 1; }; \
+	done
+	grep -E '^(FAIL|CHECK)' $(CHECK_DIR)/scan_shift_top_bad.log
+	if python3 scripts/check_scan_shift.py --netlist $(SCAN_TOP_BAD)/cdf_top.v --top cdf_top \
+	   --models models/cells/ICGx1_ASAP7_75t_R.sv --out $(CHECK_DIR)/scan_shift_top_alone > $(CHECK_DIR)/scan_shift_top_alone.log 2>&1; then \
+	  echo "check_scan_shift passed the top without the slice's netlist"; exit 1; fi
+	grep -q "^FAIL scan_shift: no netlist or model of cdf_slice" $(CHECK_DIR)/scan_shift_top_alone.log || \
+	  { echo "check_scan_shift did not name the missing slice netlist"; exit 1; }
+	grep '^FAIL' $(CHECK_DIR)/scan_shift_top_alone.log
 
 # Insertion and skew of each level in both modes at both corners, from
 # extracted parasitics where the stage has them. At the top, every slice

@@ -169,6 +169,8 @@ def pin_bits(modules, module, cell, pins):
     result = []
     for pin, expression in pins.items():
         child_bits = child.bits.get(pin, [pin])
+        if pin not in child.bits and pin not in child.inputs + child.outputs:
+            raise ValueError(f"{module.name}: {cell} has no port {pin}")
         nets = parent_bits(module, expression)
         if len(nets) != len(child_bits):
             continue
@@ -291,22 +293,36 @@ def output_pins(paths):
     return outputs
 
 
-def shift_cone(module, modules, outputs):
+def module_cone(module, modules, outputs, wanted_outputs, wanted_inputs):
+    # Instances in the fan-in of the module's wanted outputs and of its scan
+    # flops, the input ports reached, and the outputs of lower modules used
     drivers = {}
     for position, (cell, name, pins) in enumerate(module.instances):
+        if cell in modules:
+            for pin, net in pin_bits(modules, module, cell, pins):
+                if pin in modules[cell].outputs:
+                    drivers[module.find(net)] = (position, pin)
+            continue
         for pin, expression in pins.items():
             if pin in outputs.get(cell, ()):
                 for net in parent_bits(module, expression):
-                    drivers[module.find(net)] = position
+                    drivers[module.find(net)] = (position, pin)
+    ports = {}
+    for port in module.inputs:
+        ports.setdefault(module.find(port), []).append(port)
+
+    # Lower modules hold chains, so each instance stays with the inputs
+    # that its own cone needs
     keep = set()
-    pending = [module.find(port) for port in module.outputs if port.startswith("scan_out")]
+    reached = set()
+    used = {}
+    pending = [module.find(port) for port in wanted_outputs[module.name]]
     for position, (cell, name, pins) in enumerate(module.instances):
         if cell in modules:
             keep.add(position)
             pending += [module.find(net) for pin, net in pin_bits(modules, module, cell, pins)
-                        if pin in modules[cell].inputs]
-    for cell, name, pins in module.instances:
-        if cell.startswith("SDFH"):
+                        if pin in wanted_inputs[cell]]
+        elif cell.startswith("SDFH"):
             pending += [module.find(net_name(pins[pin])) for pin in ("SI", "SE", "CLK") if pin in pins]
     seen = set()
     while pending:
@@ -314,28 +330,58 @@ def shift_cone(module, modules, outputs):
         if net in seen:
             continue
         seen.add(net)
-        position = drivers.get(net)
-        if position is None or position in keep:
+        reached.update(ports.get(net, ()))
+        if net not in drivers:
+            continue
+        position, driving_pin = drivers[net]
+        cell, name, pins = module.instances[position]
+        if cell in modules:
+            used.setdefault(cell, set()).add(driving_pin)
+            continue
+        if position in keep:
             continue
         keep.add(position)
-        cell, name, pins = module.instances[position]
         if cell.startswith("SDFH"):
             inputs = [pin for pin in ("SI", "SE", "CLK") if pin in pins]
         else:
             inputs = [pin for pin in pins if pin not in outputs.get(cell, ())]
         for pin in inputs:
             pending += [module.find(net) for net in parent_bits(module, pins[pin])]
-    return keep
+    return keep, reached, used
 
 
-def write_netlist(modules, top, keep, path):
+def shift_cone(modules, top, outputs):
+    # A lower module's cone depends on the outputs that its parents use, and
+    # the parents' cones on the inputs that it needs, so both are widened
+    # until neither changes
+    wanted_outputs = {name: {port for port in module.outputs if port.startswith("scan_out")}
+                      for name, module in modules.items()}
+    wanted_inputs = {name: set() for name in modules}
+    keeps = {}
+    changed = True
+    while changed:
+        changed = False
+        for name, module in modules.items():
+            keep, reached, used = module_cone(module, modules, outputs, wanted_outputs, wanted_inputs)
+            keeps[name] = keep
+            if not reached <= wanted_inputs[name]:
+                wanted_inputs[name] |= reached
+                changed = True
+            for cell, pins in used.items():
+                if not pins <= wanted_outputs[cell]:
+                    wanted_outputs[cell] |= pins
+                    changed = True
+    return keeps
+
+
+def write_netlist(modules, keeps, path):
     with path.open("w") as out:
         for module in modules.values():
             out.write(module.header + "\n")
             for statement in module.declarations:
                 out.write(f"  {statement} ;\n")
             for position, statement in enumerate(module.statements):
-                if module is not top or position in keep:
+                if position in keeps[module.name]:
                     out.write(f"  {statement} ;\n")
             out.write("endmodule\n\n")
 
@@ -469,7 +515,8 @@ endmodule""")
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", nargs="+", default=[], help="Verilog netlists")
-    parser.add_argument("--odb", help="a database to write the top's netlist from, instead of --netlist")
+    parser.add_argument("--odb", nargs="+", default=[],
+                        help="databases to write the netlists from, the top's first, instead of --netlist")
     parser.add_argument("--top", required=True)
     parser.add_argument("--models", nargs="*", default=[], help="macro and clock-gate models")
     parser.add_argument("--out", required=True)
@@ -479,21 +526,21 @@ def main():
 
     folder = Path(arguments.out).resolve()
     folder.mkdir(parents=True, exist_ok=True)
-    for path in arguments.netlist + arguments.models + ([arguments.odb] if arguments.odb else []):
+    for path in arguments.netlist + arguments.models + arguments.odb:
         if not Path(path).is_file():
             fail(f"missing input {path}")
 
-    # NETLIST FROM THE DATABASE
-    if arguments.odb:
-        netlist = folder / f"{arguments.top}.v"
-        script = folder / "write_netlist.tcl"
-        script.write_text(f"read_db {Path(arguments.odb).resolve()}\nwrite_verilog {netlist}\n")
+    # NETLISTS FROM THE DATABASES
+    for position, database in enumerate(arguments.odb):
+        netlist = folder / f"{Path(database).parent.parent.name}_{position}.v"
+        script = folder / f"write_netlist_{position}.tcl"
+        script.write_text(f"read_db {Path(database).resolve()}\nwrite_verilog {netlist}\n")
         written = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)],
                                  capture_output=True, text=True)
-        (folder / "write_netlist.log").write_text(written.stdout + written.stderr)
+        (folder / f"write_netlist_{position}.log").write_text(written.stdout + written.stderr)
         if written.returncode != 0 or not netlist.is_file():
-            fail(f"openroad could not write the netlist of {arguments.odb}")
-        arguments.netlist.insert(0, str(netlist))
+            fail(f"openroad could not write the netlist of {database}")
+        arguments.netlist.append(str(netlist))
     if not arguments.netlist:
         fail("no netlist given")
 
@@ -504,6 +551,20 @@ def main():
     if arguments.top not in modules:
         fail(f"no module {arguments.top} in the netlist")
     top = modules[arguments.top]
+
+    # Every instance needs a netlist, a model or a cell of the PDK. A slice
+    # without its netlist would otherwise end its chains at its pins.
+    used = {cell for module in modules.values() for cell, _, _ in module.instances}
+    own = set()
+    for path in arguments.models:
+        own.update(re.findall(r"^\s*module\s+(\w+)", Path(path).read_text(), re.M))
+    library = cell_library(arguments.flow_home, used, own, folder, not arguments.pdk_scan_flops)
+    outputs = output_pins([library] + arguments.models)
+    for cell in sorted(used - set(modules) - set(outputs)):
+        users = sum(1 for module in modules.values() for instance in module.instances if instance[0] == cell)
+        print(f"FAIL scan_shift: no netlist or model of {cell} ({users} instances)")
+    if used - set(modules) - set(outputs):
+        fail("the netlist is incomplete")
 
     # CHAINS
     scan_inputs = [port for port in top.inputs if port.startswith("scan_in[")]
@@ -548,15 +609,11 @@ def main():
         fail("no chain could be traced")
 
     # SIMULATION
-    used = {cell for module in modules.values() for cell, _, _ in module.instances}
-    own = set()
-    for path in arguments.models:
-        own.update(re.findall(r"^\s*module\s+(\w+)", Path(path).read_text(), re.M))
-    library = cell_library(arguments.flow_home, used, own, folder, not arguments.pdk_scan_flops)
-    keep = shift_cone(top, modules, output_pins([library] + arguments.models))
-    print(f"Shift cone: {len(keep)} of {len(top.instances)} instances of {top.name}")
+    keeps = shift_cone(modules, top, outputs)
+    for module in modules.values():
+        print(f"Shift cone: {len(keeps[module.name])} of {len(module.instances)} instances of {module.name}")
     shift_netlist = folder / f"{top.name}_shift.v"
-    write_netlist(modules, top, keep, shift_netlist)
+    write_netlist(modules, keeps, shift_netlist)
     cycles = max(length for _, length, _ in chains) + MARGIN
     bench = testbench(top, chains, cycles)
     bench = bench.replace("CHAIN_COUNT", str(len(chains)))

@@ -1,0 +1,26 @@
+module cdf_slice (clk, scan_en, in_valid, scan_in, scan_out, ret_valid);
+  input clk;
+  input scan_en;
+  input in_valid;
+  input [3:0] scan_in;
+  output [3:0] scan_out;
+  output ret_valid;
+  wire low;
+  wire gated_clk;
+  wire q00, q10, s11, q11, q20, q21, q30, n30;
+  TIELOx1_ASAP7_75t_L u_low (.L(low));
+  ICGx1_ASAP7_75t_R u_gate (.CLK(clk), .ENA(low), .SE(scan_en), .GCLK(gated_clk));
+  SDFHx1_ASAP7_75t_L u_f00 (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(scan_in[0]), .QN(q00));
+  SDFHx1_ASAP7_75t_L u_f01 (.CLK(clk), .D(q00), .SE(scan_en), .SI(q00), .QN(scan_out[0]));
+  SDFHx1_ASAP7_75t_L u_f10 (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(scan_in[1]), .QN(q10));
+  BUFx2_ASAP7_75t_L u_s11 (.A(q10), .Y(s11));
+  SDFHx1_ASAP7_75t_L u_f11 (.CLK(clk), .D(s11), .SE(scan_en), .SI(s11), .QN(q11));
+  SDFHx1_ASAP7_75t_L u_f12 (.CLK(clk), .D(q11), .SE(scan_en), .SI(q11), .QN(scan_out[1]));
+  SDFHx1_ASAP7_75t_L u_f20 (.CLK(gated_clk), .D(in_valid), .SE(scan_en), .SI(scan_in[2]), .QN(q20));
+  SDFHx1_ASAP7_75t_L u_f21 (.CLK(gated_clk), .D(q20), .SE(scan_en), .SI(q20), .QN(q21));
+  BUFx2_ASAP7_75t_L u_out2 (.A(q21), .Y(scan_out[2]));
+  BUFx2_ASAP7_75t_L u_ret (.A(q21), .Y(ret_valid));
+  SDFHx1_ASAP7_75t_L u_f30 (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(scan_in[3]), .QN(q30));
+  INVx1_ASAP7_75t_L u_n30 (.A(q30), .Y(n30));
+  SDFHx1_ASAP7_75t_L u_f31 (.CLK(clk), .D(n30), .SE(scan_en), .SI(n30), .QN(scan_out[3]));
+endmodule

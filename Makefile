@@ -265,7 +265,7 @@ check_spef = $(call flow_results,$(1))/$(CHECK_STAGE).spef
 .PHONY: check-flat-timing check-ir-instances check-bist-tap
 .PHONY: project-checks-fails check-slvt-fails check-four-state-fails check-scan-shift-fails check-clock-tree-fails
 .PHONY: check-flat-timing-fails check-ir-instances-fails check-bist-tap-fails check-bist-tap-regfile-fails
-.PHONY: check-bist-tap-held-fails check-scan-shift-top-fails
+.PHONY: check-bist-tap-held-fails check-scan-shift-top-fails check-clock-tree-media-fails
 project-checks: check-slvt check-four-state check-scan-shift check-clock-tree \
   check-flat-timing check-ir-instances check-bist-tap
 project-checks-fails: check-slvt-fails check-four-state-fails check-scan-shift-fails check-scan-shift-top-fails \
@@ -368,11 +368,15 @@ check-scan-shift-top-fails:
 	  { echo "check_scan_shift did not name the missing slice netlist"; exit 1; }
 	grep '^FAIL' $(CHECK_DIR)/scan_shift_top_alone.log
 
-# Insertion and skew of each level in both modes at both corners, from
-# extracted parasitics where the stage has them. At the top, every slice
-# counts with the earliest and latest register of its own tree, from its view.
+# Insertion and skew of each level's clocks in both modes at both corners,
+# from extracted parasitics where the stage has them (the final stage must).
+# At the top, every slice counts with the earliest and latest register of its
+# own tree, from its view.
 .PHONY: check-clock-tree-slice check-clock-tree-top
 check-clock-tree: $(foreach level,$(CHECK_LEVELS),check-clock-tree-$(level))
+check_clocks_slice := clk
+check_clocks_top := clk media_clk
+check_tree_blocks_top := cdf_slice
 
 check-clock-tree-slice check-clock-tree-top: check-clock-tree-%:
 	mkdir -p $(CHECK_DIR)
@@ -382,7 +386,8 @@ check-clock-tree-slice check-clock-tree-top: check-clock-tree-%:
 	    if [ $$corner = slow ]; then libs=$$slow; else libs=$$fast; fi; \
 	    SIGNOFF_MODE=$$mode HAZEBROUCK_CORNER=$$corner HAZEBROUCK_LIBS="$$libs" \
 	    HAZEBROUCK_ODB=$(call check_odb,$*) HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_$*.sdc \
-	    HAZEBROUCK_SPEF='$(if $(wildcard $(call check_spef,$*)),- $(call check_spef,$*))' \
+	    HAZEBROUCK_SPEF='$(if $(filter 6_final,$(CHECK_STAGE))$(wildcard $(call check_spef,$*)),- $(call check_spef,$*))' \
+	    HAZEBROUCK_CHECK_CLOCKS='$(check_clocks_$*)' HAZEBROUCK_TREE_BLOCKS='$(check_tree_blocks_$*)' \
 	    HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts PLATFORM_DIR=$(CHECK_PLATFORM) \
 	    HAZEBROUCK_CLOCK_LAYERS='$(call flow_setting,$*,HAZEBROUCK_CLOCK_LAYERS)' \
 	    openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl > $(CHECK_DIR)/clock_tree_$*_$${mode}_$$corner.log 2>&1 \
@@ -396,7 +401,8 @@ check-clock-tree-slice check-clock-tree-top: check-clock-tree-%:
 # In clock_tree_bad one flop hangs on the root buffer and the other 48
 # buffers later. In clock_tree_block_bad a flop and a block share the root
 # buffer, and only the block's own tree from its view is over the limits.
-check-clock-tree-fails:
+# The same case must fail when no view gives the slice's tree.
+check-clock-tree-fails: check-clock-tree-media-fails
 	mkdir -p $(CHECK_DIR)
 	for case in clock_tree_bad clock_tree_block_bad; do \
 	  if SIGNOFF_MODE=func HAZEBROUCK_CORNER=slow HAZEBROUCK_LIBS='$(call flow_setting,slice,SLOW_LIB_FILES)' \
@@ -405,13 +411,46 @@ check-clock-tree-fails:
 	     > $(CHECK_DIR)/$$case.log 2>&1; then \
 	    echo "check_clock_tree passed the bad tree of $$case"; exit 1; fi; \
 	  for reason in insertion skew; do \
-	    grep -q "^FAIL clock_tree func slow: $$reason" $(CHECK_DIR)/$$case.log || \
+	    grep -q "^FAIL clock_tree func slow: clk $$reason" $(CHECK_DIR)/$$case.log || \
 	      { echo "check_clock_tree missed the $$reason fault of $$case"; exit 1; }; \
 	  done; \
 	  grep '^FAIL' $(CHECK_DIR)/$$case.log; \
 	done
-	grep -q "^FAIL clock_tree func slow: insertion .* at u_block/clk" $(CHECK_DIR)/clock_tree_block_bad.log || \
+	grep -q "^FAIL clock_tree func slow: clk insertion .* at u_block/clk" $(CHECK_DIR)/clock_tree_block_bad.log || \
 	  { echo "check_clock_tree missed the block's own tree"; exit 1; }
+	if SIGNOFF_MODE=func HAZEBROUCK_CORNER=slow HAZEBROUCK_LIBS='$(call flow_setting,slice,SLOW_LIB_FILES)' \
+	   HAZEBROUCK_TREE_BLOCKS=cdf_slice HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_slice.sdc \
+	   HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts PLATFORM_DIR=$(CHECK_PLATFORM) \
+	   openroad -no_init -no_splash -exit tests/cases/clock_tree_block_bad/build.tcl > $(CHECK_DIR)/clock_tree_no_view.log 2>&1; then \
+	  echo "check_clock_tree passed without the slice's tree"; exit 1; fi
+	grep '^FAIL clock_tree: no view gives the clock tree of cdf_slice' $(CHECK_DIR)/clock_tree_no_view.log || \
+	  { echo "check_clock_tree missed the slice view's tree"; exit 1; }
+
+# In clock_tree_media_bad the top's clk tree is sound, and one media_clk
+# flop hangs on the root buffer and the other behind 64 more buffers. Both
+# clocks must be reported in both modes at both corners, and only media_clk
+# must fail.
+check-clock-tree-media-fails:
+	mkdir -p $(CHECK_DIR)
+	slow='$(call flow_setting,slice,SLOW_LIB_FILES)'; fast='$(call flow_setting,slice,FAST_LIB_FILES)'; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs=$$slow; else libs=$$fast; fi; \
+	    log=$(CHECK_DIR)/clock_tree_media_bad_$${mode}_$$corner.log; \
+	    if SIGNOFF_MODE=$$mode HAZEBROUCK_CORNER=$$corner HAZEBROUCK_LIBS="$$libs" HAZEBROUCK_CHECK_CLOCKS='$(check_clocks_top)' \
+	       HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_top.sdc HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts \
+	       PLATFORM_DIR=$(CHECK_PLATFORM) openroad -no_init -no_splash -exit tests/cases/clock_tree_media_bad/build.tcl \
+	       > $$log 2>&1; then \
+	      echo "check_clock_tree passed the bad media_clk tree in $$mode at $$corner"; exit 1; fi; \
+	    for reason in insertion skew; do \
+	      grep -q "^FAIL clock_tree $$mode $$corner: media_clk $$reason" $$log || \
+	        { echo "check_clock_tree missed the media_clk $$reason fault in $$mode at $$corner"; exit 1; }; \
+	    done; \
+	    grep -q "^CHECK clk insertion" $$log && grep -q "^CHECK clk skew" $$log || \
+	      { echo "check_clock_tree did not pass the sound clk tree in $$mode at $$corner"; exit 1; }; \
+	    grep -E '^(Clock|CHECK|FAIL)' $$log; \
+	  done; \
+	done
 
 # Setup and hold of the top with every slice as its own netlist and SPEF, in
 # func mode, one corner a session: setup and hold at the slow corner, hold at

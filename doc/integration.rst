@@ -6,13 +6,17 @@ These notes are for the team that places ``cdf_top`` between the host link layer
 Clocks
 ------
 
-* ``clk`` must come from the same tree root as the host link layer and the media controller's core-side logic,
-  which exchange data with the block synchronously. The insertion delay from the ``clk`` port to any flop is at
-  most 600 ps and the skew across the hierarchy at most 100 ps, measured by the project's own script in both
-  modes.
+* ``clk`` must come from the same tree root as the host link layer, which exchanges data with the block
+  synchronously on the host port.
 * ``media_clk`` (800 MHz) is asynchronous to ``clk`` and clocks only the media side of the four FIFOs and the
-  media ports.
+  media ports. It must come from the same tree root as the media controller, which exchanges data with the
+  block synchronously on the media ports.
 * ``tck`` is asynchronous and may be stopped.
+
+Because both neighbours balance their trees to the root of the clock on which they exchange data with the
+block, the insertion delay from the ``clk`` and ``media_clk`` ports to any flop is at most 600 ps, and the skew
+of each clock across the hierarchy at most 100 ps. Both clocks are measured by the project's own script in both
+modes at both corners.
 
 Resets
 ------

@@ -1,6 +1,9 @@
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(HAZEBROUCK_CORNER)
-set clock_name clk
+set clock_names clk
+if {[info exists ::env(HAZEBROUCK_CHECK_CLOCKS)] && $::env(HAZEBROUCK_CHECK_CLOCKS) ne ""} {
+  set clock_names $::env(HAZEBROUCK_CHECK_CLOCKS)
+}
 
 # The specification's cap on insertion delay and on skew across the hierarchy, in ps
 set insertion_limit 600.0
@@ -63,43 +66,6 @@ if {[info exists ::env(HAZEBROUCK_SPEF)] && $::env(HAZEBROUCK_SPEF) ne ""} {
   set parasitics "estimated from placement"
 }
 
-set clock [get_clocks -quiet $clock_name]
-if {[llength $clock] == 0} {
-  puts "FAIL clock_tree: the SDC defines no clock $clock_name"
-  exit 1
-}
-
-# SINKS
-# Every register and macro clock pin of clk, each with the latency of a
-# rising clock edge. The spread is taken on late arrivals alone, so the
-# derates count in the insertion delay but not in the skew.
-set sinks [all_registers -clock $clock_name -clock_pins]
-if {[llength $sinks] == 0} {
-  puts "FAIL clock_tree: no register is clocked by $clock_name"
-  exit 1
-}
-
-# The port's net keeps the port's name in every netlist that the flow writes
-set root_net [get_nets -quiet $clock_name]
-if {[llength $root_net] == 0} {
-  puts "FAIL clock_tree: no net named $clock_name at the port"
-  exit 1
-}
-set sink_names {}
-foreach pin $sinks {
-  dict set sink_names [get_full_name $pin] 1
-}
-set direct 0
-foreach pin [get_pins -quiet -of_objects $root_net -filter "direction == input"] {
-  if {[dict exists $sink_names [get_full_name $pin]]} {
-    incr direct
-  }
-}
-if {$direct > 1} {
-  puts "FAIL clock_tree: the $clock_name port drives $direct register clock pins directly, so no tree is built"
-  exit 1
-}
-
 # Arrivals come in the user's time unit, which the first Liberty file sets
 set picoseconds [expr {[sta::time_ui_sta 1.0] / 1e-12}]
 
@@ -132,77 +98,129 @@ foreach lib $::env(HAZEBROUCK_LIBS) {
   dict set block_trees $cell $tree
 }
 
-set latest ""
-set earliest ""
-set groups {}
-set unclocked {}
-set blocks 0
-foreach pin $sinks {
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9} {
-    lappend unclocked [get_full_name $pin]
+# A hardened block without its tree would count as one register at its pin
+if {[info exists ::env(HAZEBROUCK_TREE_BLOCKS)]} {
+  foreach cell $::env(HAZEBROUCK_TREE_BLOCKS) {
+    if {![dict exists $block_trees $cell]} {
+      puts "FAIL clock_tree: no view gives the clock tree of $cell"
+      exit 1
+    }
+  }
+}
+
+# CLOCKS
+# Each clock on which a neighbour exchanges data with the block is measured
+# alone, from its own port
+set problems {}
+foreach clock_name $clock_names {
+  set clock [get_clocks -quiet $clock_name]
+  if {[llength $clock] == 0} {
+    lappend problems "the SDC defines no clock $clock_name"
     continue
   }
-  set late [expr {$late * $picoseconds}]
-  set early [expr {$early * $picoseconds}]
-  set name [get_full_name $pin]
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  set arrivals [list [list $late $early]]
-  if {[dict exists $block_trees $cell]} {
-    lassign [dict get $block_trees $cell] first last
-    set arrivals [list [list [expr {$late + $first}] [expr {$early + $first}]] \
-                       [list [expr {$late + $last}] [expr {$early + $first}]]]
-    incr blocks
+
+  # SINKS
+  # Every register and macro clock pin of the clock, each with the latency
+  # of a rising clock edge. The spread is taken on late arrivals alone, so
+  # the derates count in the insertion delay but not in the skew.
+  set sinks [all_registers -clock $clock_name -clock_pins]
+  if {[llength $sinks] == 0} {
+    lappend problems "no register is clocked by $clock_name"
+    continue
   }
 
-  # Group by the first level of the hierarchy
-  set instance [string range $name 0 [expr {[string last / $name] - 1}]]
-  if {![regexp {^([^/.]+)[/.]} $instance -> group]} {
-    set group (top)
+  # The port's net keeps the port's name in every netlist that the flow writes
+  set root_net [get_nets -quiet $clock_name]
+  if {[llength $root_net] == 0} {
+    lappend problems "no net named $clock_name at the port"
+    continue
   }
-  foreach pair $arrivals {
-    lassign $pair late early
-    if {$latest eq "" || $late > [lindex $latest 0]} {
-      set latest [list $late $name]
-    }
-    if {$earliest eq "" || $late < [lindex $earliest 0]} {
-      set earliest [list $late $name]
-    }
-    if {![dict exists $groups $group]} {
-      dict set groups $group [list 0 $late $late $early]
-    }
-    lassign [dict get $groups $group] count low high lowest
-    dict set groups $group [list $count [expr {min($low, $late)}] [expr {max($high, $late)}] [expr {min($lowest, $early)}]]
+  set sink_names {}
+  foreach pin $sinks {
+    dict set sink_names [get_full_name $pin] 1
   }
-  dict set groups $group [lreplace [dict get $groups $group] 0 0 [expr {[lindex [dict get $groups $group] 0] + 1}]]
-}
+  set direct 0
+  foreach pin [get_pins -quiet -of_objects $root_net -filter "direction == input"] {
+    if {[dict exists $sink_names [get_full_name $pin]]} {
+      incr direct
+    }
+  }
+  if {$direct > 1} {
+    lappend problems "the $clock_name port drives $direct register clock pins directly, so no tree is built"
+    continue
+  }
 
-# REPORT
-puts "Clock $clock_name, mode $mode, corner $corner, parasitics $parasitics, [llength $sinks] sinks, $blocks of them blocks with their own tree"
-puts [format "%-28s %8s %10s %10s %10s" group sinks "late min" "late max" "early min"]
-dict for {group figures} $groups {
-  lassign $figures count low high lowest
-  puts [format "%-28s %8d %10.1f %10.1f %10.1f" $group $count $low $high $lowest]
-}
+  set latest ""
+  set earliest ""
+  set groups {}
+  set unclocked {}
+  set blocks 0
+  foreach pin $sinks {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    set late [expr {$late * $picoseconds}]
+    set early [expr {$early * $picoseconds}]
+    set name [get_full_name $pin]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set arrivals [list [list $late $early]]
+    if {[dict exists $block_trees $cell]} {
+      lassign [dict get $block_trees $cell] first last
+      set arrivals [list [list [expr {$late + $first}] [expr {$early + $first}]] \
+                         [list [expr {$late + $last}] [expr {$early + $first}]]]
+      incr blocks
+    }
 
-set problems {}
-if {[llength $unclocked]} {
-  lappend problems "[llength $unclocked] sinks have no arrival of $clock_name: [lrange $unclocked 0 4]"
-}
-if {$latest ne ""} {
-  lassign $latest insertion late_pin
-  lassign $earliest first early_pin
-  set skew [expr {$insertion - $first}]
-  if {$insertion > $insertion_limit} {
-    lappend problems [format "insertion %.1f ps at %s is over %.0f ps" $insertion $late_pin $insertion_limit]
-  } else {
-    puts [format "CHECK insertion: %.1f ps at %s (limit %.0f ps)" $insertion $late_pin $insertion_limit]
+    # Group by the first level of the hierarchy
+    set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {![regexp {^([^/.]+)[/.]} $instance -> group]} {
+      set group (top)
+    }
+    foreach pair $arrivals {
+      lassign $pair late early
+      if {$latest eq "" || $late > [lindex $latest 0]} {
+        set latest [list $late $name]
+      }
+      if {$earliest eq "" || $late < [lindex $earliest 0]} {
+        set earliest [list $late $name]
+      }
+      if {![dict exists $groups $group]} {
+        dict set groups $group [list 0 $late $late $early]
+      }
+      lassign [dict get $groups $group] count low high lowest
+      dict set groups $group [list $count [expr {min($low, $late)}] [expr {max($high, $late)}] [expr {min($lowest, $early)}]]
+    }
+    dict set groups $group [lreplace [dict get $groups $group] 0 0 [expr {[lindex [dict get $groups $group] 0] + 1}]]
   }
-  if {$skew > $skew_limit} {
-    lappend problems [format "skew %.1f ps between %s and %s is over %.0f ps" $skew $late_pin $early_pin $skew_limit]
-  } else {
-    puts [format "CHECK skew: %.1f ps between %s and %s (limit %.0f ps)" $skew $late_pin $early_pin $skew_limit]
+
+  # REPORT
+  puts "Clock $clock_name, mode $mode, corner $corner, parasitics $parasitics, [llength $sinks] sinks, $blocks of them blocks with their own tree"
+  puts [format "%-28s %8s %10s %10s %10s" group sinks "late min" "late max" "early min"]
+  dict for {group figures} $groups {
+    lassign $figures count low high lowest
+    puts [format "%-28s %8d %10.1f %10.1f %10.1f" $group $count $low $high $lowest]
+  }
+
+  if {[llength $unclocked]} {
+    lappend problems "[llength $unclocked] sinks have no arrival of $clock_name: [lrange $unclocked 0 4]"
+  }
+  if {$latest ne ""} {
+    lassign $latest insertion late_pin
+    lassign $earliest first early_pin
+    set skew [expr {$insertion - $first}]
+    if {$insertion > $insertion_limit} {
+      lappend problems [format "%s insertion %.1f ps at %s is over %.0f ps" $clock_name $insertion $late_pin $insertion_limit]
+    } else {
+      puts [format "CHECK %s insertion: %.1f ps at %s (limit %.0f ps)" $clock_name $insertion $late_pin $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+      lappend problems [format "%s skew %.1f ps between %s and %s is over %.0f ps" $clock_name $skew $late_pin $early_pin $skew_limit]
+    } else {
+      puts [format "CHECK %s skew: %.1f ps between %s and %s (limit %.0f ps)" $clock_name $skew $late_pin $early_pin $skew_limit]
+    }
   }
 }
 
@@ -212,4 +230,4 @@ if {[llength $problems]} {
   }
   exit 1
 }
-puts "PASS clock_tree $mode $corner"
+puts "PASS clock_tree $mode $corner: [join $clock_names {, }]"

@@ -450,7 +450,7 @@ Scan and clock gating
 Every domain is fully scanned. Scan flops (``SDFHx*``) are swapped in after floorplan and stitched by location
 after global placement, in separate chains per clock domain. No chain ends on the first stage of a
 synchronizer. Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top routes the slices' chains
-to its ports and has two chains of its own on ``clk``, one on ``media_clk`` and one on ``tck``. The reset
+to its ports and has three chains of its own on ``clk`` and one on ``media_clk``. The reset
 synchronizers and reset stages stay off the chains, because a chain through them would make the reset depend on
 the shift data.
 The TAP stays off the chains, because it must reset asynchronously and work while scan runs. Clock gates are

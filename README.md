@@ -46,7 +46,7 @@ are missed. The open items are listed below and in `signoff/pending`.
 | Slice outline | 3:2 at 53% | 257.04 x 172.80 um die (core 252.72 x 168.48 um, held since f1), 59% of the core in cells and macros after route (f2) | runs/slice-f2.rst, runs/slice-b6.rst |
 | Top outline | 2:1 | 1,036.8 x 518.4 um core (2:1), spine 172.8 um, end regions 64.8 and 177.6 um (u2) | runs/top-route-u1.rst |
 | Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; slew 38.1 ps, port-register skew 31.3 ps at the slow corner (f2); registers 227.7 to 301.2 ps behind the clock pin (f2 view) | runs/slice-f2.rst |
-| Insertion and skew across the hierarchy | 600 ps, 100 ps | on global-route parasitics with clock nets on M5 to M7: 716.8 and 139.1 ps slow (v1), 702.4 and 146.8 ps (v1b), both modes (fail); routed u3 without a layer range (extracted): 829.8 and 249.8 ps slow, 666.1 and 271.4 ps fast; after u3's tree on placement wires 589.6 and 75.3 ps (`make check-clock-tree-top`, CHECK_STAGE 5_1_grt, 6_final and 4_cts) | runs/top-v1.rst, runs/top-route-u3.rst |
+| Insertion and skew across the hierarchy | 600 ps, 100 ps | `media_clk` not measured on any top; `clk` on global-route parasitics with clock nets on M5 to M7: 716.8 and 139.1 ps slow (v1), 702.4 and 146.8 ps (v1b), both modes (fail); routed u3 without a layer range (extracted): 829.8 and 249.8 ps slow, 666.1 and 271.4 ps fast; after u3's tree on placement wires 589.6 and 75.3 ps (`make check-clock-tree-top`, CHECK_STAGE 5_1_grt, 6_final and 4_cts) | runs/top-v1.rst, runs/top-route-u3.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 598 (533 without the slice's update queue of four) | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 516 (fresh addresses 460, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
@@ -103,15 +103,15 @@ printed at the end (runs/ci-time.rst).
 | `make project-checks` | SLVT share, four-state run, scan shift and clock insertion and skew on `CHECK_STAGE` |
 
 The project's own checks cover what `signoff` does not measure: the SLVT share, a four-state Icarus run in
-which no control output is unknown after reset, a scan shift through every chain of a netlist, clock
-insertion and skew at each level and across the hierarchy (each slice counted with its own tree from its
-view), flat timing across the hierarchy, the IR drop at each slice instance from sign-off's IR maps, and the
+which no control output is unknown after reset, a scan shift through every chain of the slice's netlist and of the top's with
+the slice's, the insertion and skew of `clk` and `media_clk` at each level and across the hierarchy (each slice
+counted with its own tree from its view), flat timing across the hierarchy, the IR drop at each slice instance from sign-off's IR maps, and the
 memory BIST and TAP run on netlists. Each is seen to fail on a bad case under `tests/cases/`
 (`make project-checks-fails`). The SDC does not limit the slew on clock paths, so no clock-slew script is
 needed. The scan shift passes on the routed f2 slice (4 chains, 24,536 flops, 64 bits out of each,
-`make check-scan-shift FLOW_VARIANT=f2`), as on f1n and e1, and the slice's clock check passes on f2's
-extracted parasitics (342.0 ps and 70.1 ps slow). On final netlists the flat timing, IR and BIST checks have not run
-yet: they need the top's final netlist too, or were not run on the slice's.
+`make check-scan-shift-slice FLOW_VARIANT=f2`), as on f1n and e1, and the slice's clock check passes on f2's
+extracted parasitics (342.0 ps and 70.1 ps slow). On final netlists the top's scan shift, flat timing, IR and BIST
+checks have not run yet: they need the top's final netlist too, or were not run on the slice's.
 
 ## Open items
 

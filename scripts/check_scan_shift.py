@@ -169,7 +169,7 @@ def pin_bits(modules, module, cell, pins):
     result = []
     for pin, expression in pins.items():
         child_bits = child.bits.get(pin, [pin])
-        if pin not in child.bits and pin not in child.inputs + child.outputs:
+        if pin not in child.bits:
             raise ValueError(f"{module.name}: {cell} has no port {pin}")
         nets = parent_bits(module, expression)
         if len(nets) != len(child_bits):
@@ -350,7 +350,7 @@ def module_cone(module, modules, outputs, wanted_outputs, wanted_inputs):
     return keep, reached, used
 
 
-def shift_cone(modules, top, outputs):
+def shift_cone(modules, outputs):
     # A lower module's cone depends on the outputs that its parents use, and
     # the parents' cones on the inputs that it needs, so both are widened
     # until neither changes
@@ -609,7 +609,7 @@ def main():
         fail("no chain could be traced")
 
     # SIMULATION
-    keeps = shift_cone(modules, top, outputs)
+    keeps = shift_cone(modules, outputs)
     for module in modules.values():
         print(f"Shift cone: {len(keeps[module.name])} of {len(module.instances)} instances of {module.name}")
     shift_netlist = folder / f"{top.name}_shift.v"

@@ -40,6 +40,7 @@ class Module:
 
 def strip_comments(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
     return re.sub(r"//[^\n]*", " ", text)
 
 

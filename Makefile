@@ -305,12 +305,12 @@ check_spef = $(call flow_results,$(1))/$(CHECK_STAGE).spef
 .PHONY: check-flat-timing check-ir-instances check-bist-tap
 .PHONY: project-checks-fails check-slvt-fails check-four-state-fails check-scan-shift-fails check-clock-tree-fails
 .PHONY: check-flat-timing-fails check-ir-instances-fails check-bist-tap-fails check-bist-tap-regfile-fails
-.PHONY: check-bist-tap-held-fails
+.PHONY: check-bist-tap-held-fails check-scan-shift-top-fails check-clock-tree-media-fails
 project-checks: check-slvt check-four-state check-scan-shift check-clock-tree \
   check-flat-timing check-ir-instances check-bist-tap
-project-checks-fails: check-slvt-fails check-four-state-fails check-scan-shift-fails check-clock-tree-fails \
-  check-flat-timing-fails check-ir-instances-fails check-bist-tap-fails check-bist-tap-regfile-fails \
-  check-bist-tap-held-fails
+project-checks-fails: check-slvt-fails check-four-state-fails check-scan-shift-fails check-scan-shift-top-fails \
+  check-clock-tree-fails check-flat-timing-fails check-ir-instances-fails check-bist-tap-fails \
+  check-bist-tap-regfile-fails check-bist-tap-held-fails
 
 # The share of each level bounds the share of the whole design
 check-slvt:
@@ -347,9 +347,20 @@ check-four-state-fails:
 	  { cat $(CHECK_DIR)/four_state_bad.log; echo "check_four_state missed the untied scan outputs"; exit 1; }
 	grep '^FAIL' $(CHECK_DIR)/four_state_bad.log
 
-check-scan-shift:
+.PHONY: check-scan-shift-slice check-scan-shift-top
+check-scan-shift: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level))
+
+check-scan-shift-slice:
 	python3 scripts/check_scan_shift.py --odb $(call check_odb,slice) --top cdf_slice --models $(MODELS) \
 	  --out $(CHECK_DIR)/scan_shift_slice
+
+# Every chain of the top from its scan ports, the slices' chains through each
+# slice instance. The slice's netlist is taken from the database that the
+# top's views came from.
+SCAN_SLICE_ODB ?= $(call flow_results,slice)/$(FLOW_VIEW_STAGE).odb
+check-scan-shift-top:
+	python3 scripts/check_scan_shift.py --odb $(call check_odb,top) $(SCAN_SLICE_ODB) --top cdf_top --models $(MODELS) \
+	  --out $(CHECK_DIR)/scan_shift_top
 
 # Chain 1 has a flop with its scan enable tied low, chain 2 ends on a
 # functional output, and chains 0 and 3 (through a clock gate, a buffer and
@@ -369,11 +380,43 @@ check-scan-shift-fails:
 	grep -q "^CHECK chain 3" $(CHECK_DIR)/scan_shift_bad.log || { echo "check_scan_shift failed a sound chain"; exit 1; }
 	grep -E '^(FAIL|CHECK)' $(CHECK_DIR)/scan_shift_bad.log
 
-# Insertion and skew of each level in both modes at both corners, from
-# extracted parasitics where the stage has them. At the top, every slice
-# counts with the earliest and latest register of its own tree, from its view.
+# Top scan ports 0 to 7 belong to two slices, 8 to 10 are the top's clk
+# chains and 11 its media_clk chain. Slice 1's last two chains come out on
+# each other's scan outputs, and the media chain's clock gate has its test
+# enable tied low, so its last two flops never shift. The slices' own chains
+# and the clk chains (through a port buffer, a clock gate and an inverter)
+# are sound. Without the slice's netlist the check must fail as well.
+SCAN_TOP_BAD := tests/cases/scan_shift_top_bad
+check-scan-shift-top-fails:
+	mkdir -p $(CHECK_DIR)
+	if python3 scripts/check_scan_shift.py --netlist $(SCAN_TOP_BAD)/cdf_top.v $(SCAN_TOP_BAD)/cdf_slice.v --top cdf_top \
+	   --models models/cells/ICGx1_ASAP7_75t_R.sv --out $(CHECK_DIR)/scan_shift_top_bad > $(CHECK_DIR)/scan_shift_top_bad.log 2>&1; then \
+	  echo "check_scan_shift passed the top's broken chains"; exit 1; fi
+	grep -q "^FAIL scan_shift: scan_in\[6\] arrives at scan_out\[7\]" $(CHECK_DIR)/scan_shift_top_bad.log || \
+	  { echo "check_scan_shift missed the swapped slice chains"; exit 1; }
+	grep -q "^FAIL scan_shift: chain 11 of 3 flops" $(CHECK_DIR)/scan_shift_top_bad.log || \
+	  { echo "check_scan_shift missed the media chain's closed clock gate"; exit 1; }
+	for chain in 0 1 2 3 4 5 8 9 10; do \
+	  grep -q "^CHECK chain $$chain:" $(CHECK_DIR)/scan_shift_top_bad.log || \
+	    { echo "check_scan_shift failed sound chain $$chain"; exit 1; }; \
+	done
+	grep -E '^(FAIL|CHECK)' $(CHECK_DIR)/scan_shift_top_bad.log
+	if python3 scripts/check_scan_shift.py --netlist $(SCAN_TOP_BAD)/cdf_top.v --top cdf_top \
+	   --models models/cells/ICGx1_ASAP7_75t_R.sv --out $(CHECK_DIR)/scan_shift_top_alone > $(CHECK_DIR)/scan_shift_top_alone.log 2>&1; then \
+	  echo "check_scan_shift passed the top without the slice's netlist"; exit 1; fi
+	grep -q "^FAIL scan_shift: no netlist or model of cdf_slice" $(CHECK_DIR)/scan_shift_top_alone.log || \
+	  { echo "check_scan_shift did not name the missing slice netlist"; exit 1; }
+	grep '^FAIL' $(CHECK_DIR)/scan_shift_top_alone.log
+
+# Insertion and skew of each level's clocks in both modes at both corners,
+# from extracted parasitics where the stage has them (the final stage must).
+# At the top, every slice counts with the earliest and latest register of its
+# own tree, from its view.
 .PHONY: check-clock-tree-slice check-clock-tree-top
 check-clock-tree: $(foreach level,$(CHECK_LEVELS),check-clock-tree-$(level))
+check_clocks_slice := clk
+check_clocks_top := clk media_clk
+check_tree_blocks_top := cdf_slice
 
 check-clock-tree-slice check-clock-tree-top: check-clock-tree-%:
 	mkdir -p $(CHECK_DIR)
@@ -383,7 +426,8 @@ check-clock-tree-slice check-clock-tree-top: check-clock-tree-%:
 	    if [ $$corner = slow ]; then libs=$$slow; else libs=$$fast; fi; \
 	    SIGNOFF_MODE=$$mode HAZEBROUCK_CORNER=$$corner HAZEBROUCK_LIBS="$$libs" \
 	    HAZEBROUCK_ODB=$(call check_odb,$*) HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_$*.sdc \
-	    HAZEBROUCK_SPEF='$(if $(wildcard $(call check_spef,$*)),- $(call check_spef,$*))' \
+	    HAZEBROUCK_SPEF='$(if $(filter 6_final,$(CHECK_STAGE))$(wildcard $(call check_spef,$*)),- $(call check_spef,$*))' \
+	    HAZEBROUCK_CHECK_CLOCKS='$(check_clocks_$*)' HAZEBROUCK_TREE_BLOCKS='$(check_tree_blocks_$*)' \
 	    HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts PLATFORM_DIR=$(CHECK_PLATFORM) \
 	    HAZEBROUCK_CLOCK_LAYERS='$(call flow_setting,$*,HAZEBROUCK_CLOCK_LAYERS)' \
 	    openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl > $(CHECK_DIR)/clock_tree_$*_$${mode}_$$corner.log 2>&1 \
@@ -397,7 +441,8 @@ check-clock-tree-slice check-clock-tree-top: check-clock-tree-%:
 # In clock_tree_bad one flop hangs on the root buffer and the other 48
 # buffers later. In clock_tree_block_bad a flop and a block share the root
 # buffer, and only the block's own tree from its view is over the limits.
-check-clock-tree-fails:
+# The same case must fail when no view gives the slice's tree.
+check-clock-tree-fails: check-clock-tree-media-fails
 	mkdir -p $(CHECK_DIR)
 	for case in clock_tree_bad clock_tree_block_bad; do \
 	  if SIGNOFF_MODE=func HAZEBROUCK_CORNER=slow HAZEBROUCK_LIBS='$(call flow_setting,slice,SLOW_LIB_FILES)' \
@@ -406,13 +451,46 @@ check-clock-tree-fails:
 	     > $(CHECK_DIR)/$$case.log 2>&1; then \
 	    echo "check_clock_tree passed the bad tree of $$case"; exit 1; fi; \
 	  for reason in insertion skew; do \
-	    grep -q "^FAIL clock_tree func slow: $$reason" $(CHECK_DIR)/$$case.log || \
+	    grep -q "^FAIL clock_tree func slow: clk $$reason" $(CHECK_DIR)/$$case.log || \
 	      { echo "check_clock_tree missed the $$reason fault of $$case"; exit 1; }; \
 	  done; \
 	  grep '^FAIL' $(CHECK_DIR)/$$case.log; \
 	done
-	grep -q "^FAIL clock_tree func slow: insertion .* at u_block/clk" $(CHECK_DIR)/clock_tree_block_bad.log || \
+	grep -q "^FAIL clock_tree func slow: clk insertion .* at u_block/clk" $(CHECK_DIR)/clock_tree_block_bad.log || \
 	  { echo "check_clock_tree missed the block's own tree"; exit 1; }
+	if SIGNOFF_MODE=func HAZEBROUCK_CORNER=slow HAZEBROUCK_LIBS='$(call flow_setting,slice,SLOW_LIB_FILES)' \
+	   HAZEBROUCK_TREE_BLOCKS=cdf_slice HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_slice.sdc \
+	   HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts PLATFORM_DIR=$(CHECK_PLATFORM) \
+	   openroad -no_init -no_splash -exit tests/cases/clock_tree_block_bad/build.tcl > $(CHECK_DIR)/clock_tree_no_view.log 2>&1; then \
+	  echo "check_clock_tree passed without the slice's tree"; exit 1; fi
+	grep '^FAIL clock_tree: no view gives the clock tree of cdf_slice' $(CHECK_DIR)/clock_tree_no_view.log || \
+	  { echo "check_clock_tree missed the slice view's tree"; exit 1; }
+
+# In clock_tree_media_bad the top's clk tree is sound, and one media_clk
+# flop hangs on the root buffer and the other behind 64 more buffers. Both
+# clocks must be reported in both modes at both corners, and only media_clk
+# must fail.
+check-clock-tree-media-fails:
+	mkdir -p $(CHECK_DIR)
+	slow='$(call flow_setting,slice,SLOW_LIB_FILES)'; fast='$(call flow_setting,slice,FAST_LIB_FILES)'; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs=$$slow; else libs=$$fast; fi; \
+	    log=$(CHECK_DIR)/clock_tree_media_bad_$${mode}_$$corner.log; \
+	    if SIGNOFF_MODE=$$mode HAZEBROUCK_CORNER=$$corner HAZEBROUCK_LIBS="$$libs" HAZEBROUCK_CHECK_CLOCKS='$(check_clocks_top)' \
+	       HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_top.sdc HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts \
+	       PLATFORM_DIR=$(CHECK_PLATFORM) openroad -no_init -no_splash -exit tests/cases/clock_tree_media_bad/build.tcl \
+	       > $$log 2>&1; then \
+	      echo "check_clock_tree passed the bad media_clk tree in $$mode at $$corner"; exit 1; fi; \
+	    for reason in insertion skew; do \
+	      grep -q "^FAIL clock_tree $$mode $$corner: media_clk $$reason" $$log || \
+	        { echo "check_clock_tree missed the media_clk $$reason fault in $$mode at $$corner"; exit 1; }; \
+	    done; \
+	    grep -q "^CHECK clk insertion" $$log && grep -q "^CHECK clk skew" $$log || \
+	      { echo "check_clock_tree did not pass the sound clk tree in $$mode at $$corner"; exit 1; }; \
+	    grep -E '^(Clock|CHECK|FAIL)' $$log; \
+	  done; \
+	done
 
 # Setup and hold of the top with every slice as its own netlist and SPEF, in
 # func mode, one corner a session: setup and hold at the slow corner, hold at

@@ -547,8 +547,9 @@ The rate of the peak workload is about 10% higher over the first 6,000 cycles of
 swings over some 5,000 cycles. We take the sustained figure over 100,000 cycles after those 6,000. The bench's
 ``workload`` run measures 40,000 cycles after the same warm-up, which comes within 1% of it and keeps the
 run at about a fifth of the bench's time. The figures below are from
-``signoff run signoff/cdf_top.toml --only lock,design,bench``, and the sustained figure from the same bench
-with ``+workload_window=100000``. The stall counts behind them are in the run record Write throughput.
+``signoff run signoff/cdf_top.toml --only lock,design,bench`` on commit 0f438ed, and the sustained figure from
+the same bench with ``+workload_window=100000`` on commit 8f1027a. The incompressible figures move by about
+3% with the epochs' timing: seeds 1 to 3 read 483 to 502. The stall counts behind them are in the run record Write throughput.
 
 .. list-table::
    :header-rows: 1
@@ -564,10 +565,10 @@ with ``+workload_window=100000``. The stall counts behind them are in the run re
      - 546
    * - ``incompressible_lines_per_kcycle``
      - 680
-     - 516
+     - 496
    * - ``incompressible_fresh_lines_per_kcycle``
      - (bound 633)
-     - 460
+     - 482
 
 Timing budgets
 --------------
@@ -735,5 +736,5 @@ These are known weaknesses of the design as it stands. Each is listed in the pen
 
 * Blocks freed by releases are never given back to a slice (review finding 17).
 * Write throughput is 541 lines per 1,000 cycles against 990 on the sustained peak workload, and
-  incompressible throughput 516 against 680, set by the return loop of each home and, for incompressible
+  incompressible throughput 496 against 680, set by the return loop of each home and, for incompressible
   lines, by the owners (section Write throughput).

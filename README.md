@@ -48,7 +48,7 @@ are missed. The open items are listed below and in `signoff/pending`.
 | Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; slew 38.1 ps, port-register skew 31.3 ps at the slow corner (f2); registers 227.7 to 301.2 ps behind the clock pin (f2 view) | runs/slice-f2.rst |
 | Insertion and skew across the hierarchy | 600 ps, 100 ps | `media_clk` not measured on any top; `clk` on global-route parasitics with clock nets on M5 to M7: 716.8 and 139.1 ps slow (v1), 702.4 and 146.8 ps (v1b), both modes (fail); routed u3 without a layer range (extracted): 829.8 and 249.8 ps slow, 666.1 and 271.4 ps fast; after u3's tree on placement wires 589.6 and 75.3 ps (`make check-clock-tree-top`, CHECK_STAGE 5_1_grt, 6_final and 4_cts) | runs/top-v1.rst, runs/top-route-u3.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 541 sustained over 100,000 cycles after 6,000 of warm-up; 546 over the bench's 40,000-cycle window | bench `test=workload`, `make bench`, runs/write-throughput.rst |
-| Incompressible throughput | >= 680 lines / 1,000 cycles | 516 (fresh addresses 460, bound 633) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
+| Incompressible throughput | >= 680 lines / 1,000 cycles | 496 (fresh addresses 482, bound 633; seeds 1 to 3 read 483 to 502) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
 | Static IR drop | 3% at 1.25x peak (top 1.92% and slice 0.48% at the workload) | slice 0.40%, 2.81 mV (f2g sign-off, estimate on the fakeram power); top VDD 7.38%, 51.6 mV at the east-end register files, under 11 mV elsewhere (u3 sign-off, estimate) | runs/slice-f2g.rst, runs/top-route-u3.rst |
 | SLVT share | <= 32% | 7.52% of 127,495 logic cells (f2 slice, routed) | `make check-slvt`, runs/slice-f2.rst |
@@ -155,8 +155,8 @@ checks have not run yet: they need the top's final netlist too, or were not run 
   (`make check-bist-tap-regfile-fails`), and sign-off's faults check patches a stuck bit into the bench's
   register-file model, which the bench's `bist` run reports. Neither counts in the mutant runs, which use the
   sound models. signoff/pending gives the reason for each survivor.
-- The twelve bench runs (277,506 cycles) took 70 s in sign-off's bench check at the top level (`-j 4`)
-  against the 40 s that sign-off allows. The workload run takes 15.0 s of it for its 40,000-cycle window
+- The twelve bench runs (312,468 cycles) took 58 s in sign-off's bench check at the top level (`-j 6`,
+  commit 0f438ed, beside a slice flow run) against the 40 s that sign-off allows. The workload run takes 15.0 s of it for its 40,000-cycle window
   after 6,000 cycles of warm-up, since shorter windows read up to 3% away from the sustained figure. The
   write-back order adds its cycles where homes wait for an epoch to reuse a slot, and no other run could be
   shortened without dropping a case.

@@ -9,8 +9,16 @@ top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 
 ![The six-slice top u3 after its fourth detailed-route iteration (runs/top-route-u3.rst)](doc/images/cdf_top_u3_route.png)
 
-The design is **not signed off**. The slice RTL on main has been through the whole flow and a threshold-swap
-ECO (f2g, 21 LVT cells to SLVT on the routed f2 slice, runs/slice-f2g.rst), whose whole sign-off run passes
+The design is **not signed off**, and no layout of either level is of main's RTL. Main mends five faults of
+the RTL of 485a153, each with a bench test that fails without its mend: memory BIST now writes out and drops
+every slice's stored state (a FLUSH and a DROP with no host response) before the March, so every line keeps
+its last write; region and `META_BASE` writes apply in stream order (they wait for the in-flight table, and
+`META_BASE` is a barrier whose DROP carries the value); a `trst_n` pulse shorter than a `clk` cycle no longer
+starts BIST; `MEDIA_RESETS` counts every media reset; and BIST done reaches `tck` a flop after the fail flags.
+The slice changed with them, so its new layout, g1, was started from synthesis (runs/slice-g1.rst). The
+figures below for f2g and u3 are of the RTL of 485a153. The slice RTL of 485a153 has been through the whole
+flow and a threshold-swap ECO (f2g, 21 LVT cells to SLVT on the routed f2 slice, runs/slice-f2g.rst), whose
+whole sign-off run passes
 26 checks, setup (+2.78 ps at the slow corner), hold (+8.06 ps at the fast corner), slew, clocks, DRC, LVS and
 IR (0.40% against 0.48%, an estimate on the fakeram power) among them, and stays open on size alone (106,390
 cells against 78,000). The top's only sign-off run is still u3's (f2's views, u2's placement, routed to 1,737
@@ -57,7 +65,8 @@ are missed. The open items are listed below and in `signoff/pending`.
 
 Figures that rest on the fakeram and fakeregfile models, and every top figure (which rests on the slice's
 timing views), are estimates. The slice's bench and mutant figures are from `make bench` on commit
-e3fcbbf (runs/write-throughput.rst), and the top's mutant figures from `make bench-top` on commit 801b336
+e3fcbbf (runs/write-throughput.rst), and the top's mutant figures from `make bench-top` on commit 801b336,
+repeated with the same draw and survivors on 26eafa3
 (runs/bench-coverage.rst).
 
 ## Layout
@@ -122,7 +131,9 @@ checks have not run yet: they need the top's final netlist too, or were not run 
 - The slice's setup miss (-7.68 ps on f2) is closed by a threshold-swap ECO that keeps every wire (f2g). The
   committed ECO now reads the global routes before its repair, which on f2 had met empty routes (RSZ-0074),
   but an ECO that changes footprints still needs a detailed route of the slice, which needs over 30 GB
-  (runs/slice-f2g.rst). The top now reads f2g's views, written one corner a session (runs/top-v1.rst).
+  (runs/slice-f2g.rst). The top's runs v1 and v2 read f2g's views, written one corner a session
+  (runs/top-v1.rst). The ECO's scripts (`flow-slice-eco`) stay in the tree, outside `make signoff` and CI; f2g
+  is their run on f2 at commit 331292a, and the slice of main's RTL (g1) needs its own closure.
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
   fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on f1n's final
   netlist.

@@ -208,8 +208,9 @@ Slice units
   slot is free again. The block is then written to media. Blocks are allocated as described under Block
   allocation below.
 * **Open-block buffer.** One ``fakeram7_64x256``, eight blocks of eight 32-byte entries (row = class x 8 +
-  entry). It is single-port, so a raw line costs two entry writes and two write-out reads, and a slice stores
-  at most one incompressible line every four cycles.
+  entry). It is single-port, so a raw line costs two entry writes and two write-out reads, and the buffer
+  takes at most one incompressible line every four cycles. The write-out places bring an owner's rate lower
+  (Media budget).
 * **Metadata cache.** Two ``fakeram_256x64`` hold 16 mapping-block slots of 32 entries, even entries in one
   macro and odd entries in the other. Slot tags, valid, dirty and per-entry written bits are flops. A slot is
   allocated on its first update without waiting for the fill from media. Entries written before the fill keep

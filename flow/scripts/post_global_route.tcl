@@ -34,9 +34,6 @@ if {[llength $repairs]} {
     }
     repair_timing_helper -setup -max_iterations $::env(HAZEBROUCK_GRT_SETUP_ITERATIONS)
   }
-  if {"hold" in $repairs} {
-    repair_timing_helper -hold
-  }
   # The setup repair's buffering can leave a long net behind it. On v1 one
   # buffer came to drive 336.9 fF into three slices (7.1 ns of slew, -2.1 ns
   # of slack), so the slew repair runs once more after it.
@@ -45,6 +42,17 @@ if {[llength $repairs]} {
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+  # Hold is repaired in an incremental route of its own. On g1 its first move
+  # in the session of the other repairs stopped the router on an edge whose
+  # usage had wrapped below zero (GRT-0229, usage 65534).
+  if {"hold" in $repairs} {
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    repair_timing_helper -hold
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+  }
 }
 check_placement -verbose
 source $::env(HAZEBROUCK_HOOKS)/net_names.tcl

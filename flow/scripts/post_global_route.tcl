@@ -32,7 +32,12 @@ if {[llength $repairs]} {
     if {[info exists ::env(HAZEBROUCK_REPAIR_TNS_PERCENT)]} {
       set ::env(TNS_END_PERCENT) $::env(HAZEBROUCK_REPAIR_TNS_PERCENT)
     }
+    # g1's router stopped on an edge whose usage had wrapped below zero
+    # (GRT-0229, usage 65534) at its first reroute after a setup repair that
+    # had removed one buffer, twice, so buffers are not removed here
+    set ::env(SKIP_BUFFER_REMOVAL) 1
     repair_timing_helper -setup -max_iterations $::env(HAZEBROUCK_GRT_SETUP_ITERATIONS)
+    unset ::env(SKIP_BUFFER_REMOVAL)
   }
   # The setup repair's buffering can leave a long net behind it. On v1 one
   # buffer came to drive 336.9 fF into three slices (7.1 ns of slew, -2.1 ns
@@ -43,9 +48,8 @@ if {[llength $repairs]} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
-  # Hold is repaired in an incremental route of its own. On g1 its first move
-  # in the session of the other repairs stopped the router on an edge whose
-  # usage had wrapped below zero (GRT-0229, usage 65534).
+  # Hold is repaired in an incremental route of its own, after the other
+  # repairs' nets are routed again
   if {"hold" in $repairs} {
     global_route -start_incremental
     estimate_parasitics -global_routing

@@ -953,3 +953,30 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - 4,623
      - \-
+   * - :doc:`slice-g1`
+     - slice (RTL of 1d7179c), detailed placement
+     - placement
+     - -7.32
+     - -7
+     - \-
+     - \-
+     - \-
+     - 23,297
+   * - :doc:`slice-g1`
+     - slice, g1, after the tree and its repair (OpenSTA on the stage's SDC)
+     - clock tree
+     - +23.5
+     - 0
+     - \-
+     - \-
+     - \-
+     - 24,389
+   * - :doc:`slice-g1`
+     - slice, g1, global route before its repair; the repair stopped on GRT-0229
+     - global route
+     - -15.76
+     - -565
+     - \-
+     - 0
+     - \-
+     - \-

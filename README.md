@@ -182,6 +182,7 @@ checks have not run yet: they need the top's final netlist too, or were not run 
   864 core resets in random-address traffic, and every request completed within its bound (7,824 cycles at six
   slices, longest 3,903). One FLUSH took 1,295 cycles, because a slice that had finished its part of it wrote
   its marked blocks out only once the epoch was late (runs/core-reset-traffic.rst).
-- CI took 32 minutes (1,915 s) with its 15-core split in the clean-clone run of commit 89dbdfa, beside a slice
-  detailed route at 12 threads and other runs, and 32 minutes on 8 cores (`CI_CORES=8`) at commit 5613dba, against
-  about 20. A run on a quiet machine has not been made (runs/ci-time.rst).
+- CI took 66 minutes (3,931 s) on 8 cores (`CI_CORES=8`) in the clean-clone run of commit b23351d, beside a
+  slice flow run at 8 threads, against about 20: the two benches' mutant runs took 34 and 40 minutes, with
+  the workload run five times as long as before. Earlier, CI took 32 minutes with its 15-core split at
+  commit 89dbdfa (runs/ci-time.rst).

@@ -174,3 +174,12 @@ Not run
   benches at 4 and 6 cores stay within the 748 s that the top took at 8 cores, which has not been measured.
 - At 8 cores the check lane is the longest. It ran ``units`` and ``bench-fails`` on two cores, and those
   two steps spend most of their time compiling Verilator's C++.
+
+Longer bench runs
+-----------------
+
+The clean-clone ``.ci/run`` of commit b23351d at ``CI_CORES=8``, beside a slice flow run at 8 threads
+(load about 13), passed 13 steps in 3,931 s: bench-slice 2,405 s, bench-top 2,012 s, bench-fails 1,721 s,
+place-slice 1,529 s, project-checks-fail 614 s, units 495 s and early 474 s. The twelve bench runs now take
+about 60 to 70 s at each level, against about 45 s before, mostly from the workload run's 40,000-cycle
+window, so the mutant runs set the time. No run on a quiet machine was made.

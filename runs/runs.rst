@@ -980,3 +980,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - \-
      - \-
+   * - :doc:`slice-g1`
+     - slice, g1, global route after its repairs (buffers kept, hold in its own session)
+     - global route
+     - +4.09
+     - 0
+     - +14.9
+     - 0
+     - \-
+     - \-

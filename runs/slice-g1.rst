@@ -47,3 +47,10 @@ one buffer. Its removal merges two routed nets, the likeliest of the repair's
 moves to leave a route counted twice (not shown), so the repair at global
 route no longer removes buffers (0fcf6f1). The stage was run
 again from the tree's database.
+
+With the buffers kept, the setup repair made the same moves less the removal
+(16 resized, 7 inserted, 2 pin swaps) and ended at +5.28 ps against its
+margin again, the slew repair after it fixed 7 nets, and the hold repair in
+its own session added 255 buffers on 230 endpoints. The stage then read
++4.09 ps of setup and +14.85 ps of hold with no TNS, and took 34 minutes
+(``5_1_grt.log``). Detailed routing started from it at 8 threads.

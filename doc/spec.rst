@@ -482,9 +482,10 @@ addresses every 32 lines cost one 8-beat write-back of their mapping block and a
   The bench reports this figure on its own.
 
 An owner's write-out buffer has two places, and each is held from the block's write until its acknowledge,
-48 to 52 cycles with a media controller that is always ready and answers in 8 media cycles. One owner
+48 to 53 cycles with a media controller that is always ready and answers in 8 media cycles. One owner
 therefore stores two blocks in about 50 cycles: 0.155 raw lines a cycle (one in 6.4 cycles), 0.229 lines of
-class 6 and 0.419 of class 0, against its one write every two cycles (``make bench-rates``, six slices). Six slices store about 0.94 raw lines a cycle and
+class 6 and 0.417 of class 0, against its one write every two cycles (``make bench-rates`` on commit
+0f438ed, six slices). Six slices store about 0.94 raw lines a cycle and
 eight about 1.25, both above the media bound. An evenly hashed load gives each slice one line in six or eight
 cycles.
 
@@ -496,7 +497,7 @@ latency, counted from the host port until the host takes the response. An idle w
 ``dedup_visible`` run) when an open block of its class is at its owner and its mapping slot is cached, which
 leaves about six cycles of queueing per write at one line a cycle. Zero lines take 24 to 25 cycles, classes 0
 to 5 take 26 to 27, class 6 26 to 28 and raw lines 27 to 28. A write that meets the late write-out of its
-owner's blocks waits for it, up to 234 cycles in the ``write_rates`` run (``make bench-rates``).
+owner's blocks waits for it, up to 202 cycles in the ``write_rates`` run (``make bench-rates``).
 
 The peak and incompressible workloads write ascending addresses. Each run of 32 lines shares one mapping block
 and so one home, and the 32 writes in flight go to one or two homes. A home must therefore take updates and
@@ -541,7 +542,7 @@ waits on an owner's credit in about a fifth of the cycles.
 
 At scattered addresses every write to a new mapping block needs a mapping slot, and a slot is used again only
 after its write-back, which waits up to two epochs (Mapping write-back order). Raw lines at random 30-bit line
-addresses, with a media controller that is always ready, reach 50 lines per 1,000 cycles at six slices and 51
+addresses, with a media controller that is always ready, reach 49 lines per 1,000 cycles at six slices and 51
 at eight (``make bench-rates``), with a mean write latency of about 570 cycles.
 
 The rate of the peak workload is about 10% higher over the first 6,000 cycles of the stream, and it then

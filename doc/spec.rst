@@ -543,7 +543,7 @@ waits on an owner's credit in about a fifth of the cycles.
 At scattered addresses every write to a new mapping block needs a mapping slot, and a slot is used again only
 after its write-back, which waits up to two epochs (Mapping write-back order). Raw lines at random 30-bit line
 addresses, with a media controller that is always ready, reach 49 lines per 1,000 cycles at six slices and 51
-at eight (``make bench-rates``), with a mean write latency of about 570 cycles.
+at eight (``make bench-rates``), with a mean write latency of about 580 cycles.
 
 The rate of the peak workload is about 10% higher over the first 6,000 cycles of the stream, and it then
 swings over some 5,000 cycles. We take the sustained figure over 100,000 cycles after those 6,000. The bench's

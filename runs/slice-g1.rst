@@ -54,3 +54,9 @@ margin again, the slew repair after it fixed 7 nets, and the hold repair in
 its own session added 255 buffers on 230 endpoints. The stage then read
 +4.09 ps of setup and +14.85 ps of hold with no TNS, and took 34 minutes
 (``5_1_grt.log``). Detailed routing started from it at 8 threads.
+
+.. figure:: ../doc/images/cdf_slice_g1_5_1_grt.png
+
+   g1 at global route (``make -f flow/flow.mk flow-slice-picture FLOW_VARIANT=g1
+   FLOW_STAGE=5_1_grt``): the seven macros along the north edge as on f2, with
+   the power grid over the standard-cell rows.

@@ -989,3 +989,12 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - \-
      - \-
+   * - :doc:`slice-g1`
+     - slice, g1, detailed route at 8 threads, stopped in its second iteration
+     - detailed route, iteration 0
+     - \-
+     - \-
+     - \-
+     - 0
+     - 39,526
+     - \-

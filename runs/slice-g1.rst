@@ -60,3 +60,12 @@ its own session added 255 buffers on 230 endpoints. The stage then read
    g1 at global route (``make -f flow/flow.mk flow-slice-picture FLOW_VARIANT=g1
    FLOW_STAGE=5_1_grt``): the seven macros along the north edge as on f2, with
    the power grid over the standard-cell rows.
+
+Detailed route
+--------------
+
+Detailed routing at 8 threads left 39,526 violations after its first
+iteration (f2 39,505 at 10 threads), in 38 minutes with a peak of 38.5 GB. It
+was stopped in its second iteration to leave the machine to CI at landing,
+at half of it with 29,296 violations counted so far. Not run on g1: the rest of the detailed route, the final
+report, the views, sign-off, and any top on g1's views.

@@ -15,8 +15,12 @@ every slice's stored state (a FLUSH and a DROP with no host response) before the
 its last write; region and `META_BASE` writes apply in stream order (they wait for the in-flight table, and
 `META_BASE` is a barrier whose DROP carries the value); a `trst_n` pulse shorter than a `clk` cycle no longer
 starts BIST; `MEDIA_RESETS` counts every media reset; and BIST done reaches `tck` a flop after the fail flags.
-The slice changed with them, so its new layout, g1, was started from synthesis (runs/slice-g1.rst). The
-figures below for f2g and u3 are of the RTL of 485a153. The slice RTL of 485a153 has been through the whole
+The slice changed with them, so its new layout, g1, was built from synthesis. It reached global route with
+no overflow, +4.09 ps of setup and +14.85 ps of hold after the repairs, once the setup repair there stopped
+removing buffers (the router had twice stopped on a wrapped edge usage, GRT-0229). Its detailed route left
+39,526 violations after the first iteration (f2 39,505) and was stopped in the second, at landing
+(runs/slice-g1.rst). No top has been built on it. The figures below for f2g and u3 are of the RTL
+of 485a153. The slice RTL of 485a153 has been through the whole
 flow and a threshold-swap ECO (f2g, 21 LVT cells to SLVT on the routed f2 slice, runs/slice-f2g.rst), whose
 whole sign-off run passes
 26 checks, setup (+2.78 ps at the slow corner), hold (+8.06 ps at the fast corner), slew, clocks, DRC, LVS and

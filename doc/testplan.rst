@@ -19,7 +19,8 @@ Bench structure
   in any order.
 * Every write is kept with the write before it to the same line. A read expects the value of the last write
   accepted before it whose status was OK, or zero. A response that arrives while an earlier write to its line
-  is still open is an error, as is a flush or ``HOME_MAP`` write that completes before an earlier request.
+  is still open is an error, as is a flush, ``META_BASE`` or ``HOME_MAP`` write that completes before an
+  earlier request.
 * The media controller model (``cdf_tb_media``, one per port) stores each block once it has taken the eighth
   beat, returns zeros for blocks never written, and answers reads in order after a random latency with random
   ``ready``. It checks that a write is eight beats with one header, that a read is one beat with ``last``, and
@@ -41,8 +42,8 @@ Bench structure
   (``FIGURE mapping_before_data_entries``), and fails on the first. The bench is built with ``CDF_EPOCHS``
   defined, which judges the rule in every run. Without the define only ``write_order`` is judged.
 * After a flush the bench decodes the mapping table from the media model. Each stored line must have the
-  owner, set and size class that its CRC and encoding give, and its block must hold exactly the reference
-  encoding at the recorded offset.
+  owner, set and size class that its CRC and encoding give, and its block, in the region that the owner
+  held when the line was written, must hold exactly the reference encoding at the recorded offset.
 * A watchdog ends a run after 20,000 cycles without a response, or at the run's cycle limit.
 * Power-on holds every reset high at time zero and drops it 1 ps later, before the first clock edge. Silicon
   clears the reset synchronizers on the low level, but a simulator clears them only on the falling edge. A
@@ -87,10 +88,17 @@ Runs
        between two writes of its slice, back to back, once with the first write in the owner's pipeline
        (6-cycle media) and twice with it waiting for the limit record of a region moved to an area never
        written (200 to 300-cycle media, sizes 1 then 100 and 100 then 1). The protocol model scenarios
-       listed below.
+       listed below. After the script, a ``META_BASE`` move to an area never written: three writes into one
+       mapping block at every home, one more write for each home right in front of the ``META_BASE``
+       write, then reads of every 96th line of the run and writes at every home. A host moves the table
+       as it moves a region, so once the ``META_BASE`` write has completed the bench copies the old table
+       to the new base in the media model, before the next request (``+test=meta_move`` runs the move
+       alone).
      - Every status and read as the model gives, every counter (``LINES_STORED``, ``DEDUP_HITS``,
        ``CONFIRM_MISMATCH``, ``RELEASES``, ``RELEASES_TO_ZERO``, ``STALE_RELEASES``, ``ALLOC_NEXT``) of every
-       slice equal to the model, media image exact.
+       slice equal to the model, media image exact. When the ``META_BASE`` write completes, the old table
+       holds every write accepted before it, no media request reaches the old table after it, and the new
+       table is exact after a flush.
    * - ``+test=random +seed=N``
      - 700 random requests (writes from a pool of 240 lines and the zero line, reads, flushes, register
        reads, bad opcodes) over two hot mapping blocks and 160 others, so that metadata slots are evicted.

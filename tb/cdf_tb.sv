@@ -427,6 +427,7 @@ module cdf_tb;
   longint       done_cycle [int];
   int           write_prev [int];
   int           write_owner [int];
+  logic [39:0]  write_region [int];   // the owner's region base when the write was taken
   int           read_prev [int];
   int           last_write [logic [39:0]];
   int           tag_seq [256];
@@ -478,6 +479,7 @@ module cdf_tb;
         write_prev[seq] = last_write.exists(line_address) ? last_write[line_address] : -1;
         last_write[line_address] = seq;
         write_owner[seq] = line_owner(presenting.pool);
+        write_region[seq] = (write_owner[seq] >= 0) ? cfg_region_base[write_owner[seq]] : '0;
       end
       OP_READ: begin
         read_prev[seq] = last_write.exists(line_address) ? last_write[line_address] : -1;
@@ -625,6 +627,9 @@ module cdf_tb;
       default: begin
         if (r.opcode == OP_CFG_WRITE && r.addr[15:0] >= REG_HOME_MAP && r.addr[15:0] < REG_REGION_BASE) begin
           check_earlier_done(seq, 1'b0, "home map write");
+        end
+        if (r.opcode == OP_CFG_WRITE && r.addr[15:0] == REG_META_BASE) begin
+          check_earlier_done(seq, 1'b0, "META_BASE write");
         end
         if (host_rsp_data != '0) begin
           fail($sformatf("opcode %0d tag %0d returned non-zero data", r.opcode, r.tag));
@@ -1256,6 +1261,10 @@ module cdf_tb;
 
   // Decode every mapping entry from media and compare the stored bytes with the reference encoding
   task automatic check_media_image();
+    check_mapping_table(cfg_meta_base);
+  endtask
+
+  task automatic check_mapping_table(logic [39:0] table_base);
     int checked;
     checked = 0;
     foreach (last_write[line_address]) begin
@@ -1275,7 +1284,7 @@ module cdf_tb;
         fail($sformatf("line %h still has a write open at the media check", line_address));
         continue;
       end
-      entry = media_block(cfg_meta_base + 40'(line_address >> 5))[64 * line_address[4:0] +: 64];
+      entry = media_block(table_base + 40'(line_address >> 5))[64 * line_address[4:0] +: 64];
       if (source < 0) begin
         if (entry[63:62] != MAP_UNWRITTEN) begin
           fail($sformatf("mapping of unwritten line %h in media is %h", line_address, entry));
@@ -1306,7 +1315,7 @@ module cdf_tb;
         fail($sformatf("mapping of line %h has offset %0d for class %0d", line_address, offset, size_class));
         continue;
       end
-      data_block = media_block(cfg_region_base[owner] + 40'(ptr[35:11]));
+      data_block = media_block(write_region[source] + 40'(ptr[35:11]));
       stored = 512'(data_block >> (8 * offset));
       mask = (512'd1 << (8 * size)) - 512'd1;
       if (size == 64) begin
@@ -1314,11 +1323,11 @@ module cdf_tb;
       end
       if ((stored & mask) != (pool_encoding(index) & mask)) begin
         fail($sformatf("line %h: media block %h offset %0d holds %h, expected encoding %h", line_address,
-                       cfg_region_base[owner] + 40'(ptr[35:11]), offset, stored & mask, pool_encoding(index)));
+                       write_region[source] + 40'(ptr[35:11]), offset, stored & mask, pool_encoding(index)));
       end
       checked++;
     end
-    $display("media image: %0d stored lines checked at cycle %0d", checked, cycle);
+    $display("media image: %0d stored lines checked in the table at %h, cycle %0d", checked, table_base, cycle);
   endtask
 
   // COUNTER CHECKS
@@ -1648,6 +1657,9 @@ module cdf_tb;
       endcase
     end
     wait_idle();
+
+    // the region cases leave slice 1 with a region of one block
+    cfg_write(REG_REGION_SIZE + 16'h8, 64'd4096);
   endtask
 
   task automatic run_random();
@@ -3484,6 +3496,120 @@ module cdf_tb;
     check_limit_records();
   endtask
 
+  // MAPPING TABLE MOVE
+  // After a META_BASE write has completed, no media request may reach the table that it left
+  logic [39:0] retired_table;
+  bit          table_retired = 1'b0;
+
+  function automatic bit in_table(logic [39:0] address, logic [39:0] table_base);
+    return address >= table_base && address < table_base + 40'h8_0000_0000;
+  endfunction
+
+  always @(posedge media_clk) begin
+    if (table_retired && media_rst_n) begin
+      if (media0_req_valid && media0_req_ready && (!media0_req_write || media0_req_last)
+          && in_table(media0_req_addr, retired_table)) begin
+        fail($sformatf("media %s of block %h in the mapping table that META_BASE left",
+                       media0_req_write ? "write" : "read", media0_req_addr));
+      end
+      if (media1_req_valid && media1_req_ready && (!media1_req_write || media1_req_last)
+          && in_table(media1_req_addr, retired_table)) begin
+        fail($sformatf("media %s of block %h in the mapping table that META_BASE left",
+                       media1_req_write ? "write" : "read", media1_req_addr));
+      end
+    end
+  end
+
+  // A line whose owner's region has moved since its write reads from the new region, which the host did
+  // not fill, so the reads after the move skip it
+  function automatic bit region_kept(logic [39:0] line_address);
+    logic [511:0] value;
+    int index;
+    int source;
+    if (!resolve(last_write[line_address], value, index, source) || source < 0 || write_owner[source] < 0) begin
+      return 1'b1;
+    end
+    return write_region[source] == cfg_region_base[write_owner[source]];
+  endfunction
+
+  // The host moves the table as it moves a region: once the META_BASE write has completed, the old table
+  // holds every earlier write, and the host copies it to the new base before the next request. Writes are
+  // left in cached slots at every home, and one more write for each home goes right in front of the move.
+  task automatic run_meta_move();
+    localparam logic [39:0] NEW_TABLE = 40'h11_0000_0000;
+    logic [39:0] old_table;
+    logic [2047:0] table_copy [logic [39:0]];   // by block index in the table
+    longint homed [8];
+    int next_line;
+    int sampled;
+    int seq;
+
+    // dirty slots at every home
+    next_line = 0;
+    for (int h = 0; h < num_slices; h++) begin
+      homed[h] = homed_block(h, 20000);
+      for (int entry = 0; entry < 3; entry++) begin
+        seq = write_pool(40'(homed[h] * 32 + entry), random_lines[next_line]);
+        next_line++;
+      end
+    end
+    wait_idle();
+    for (int h = 0; h < num_slices; h++) begin
+      seq = write_pool(40'(homed[h] * 32 + 3), random_lines[next_line]);
+      next_line++;
+    end
+    old_table = cfg_meta_base;
+    wait_seq(cfg_write_request(REG_META_BASE, {24'd0, NEW_TABLE}));
+
+    // old table complete, then copied
+    check_mapping_table(old_table);
+    foreach (u_media0.blocks[address]) begin
+      if (in_table(address, old_table)) begin
+        table_copy[address - old_table] = u_media0.blocks[address];
+      end
+    end
+    foreach (u_media1.blocks[address]) begin
+      if (in_table(address, old_table)) begin
+        table_copy[address - old_table] = u_media1.blocks[address];
+      end
+    end
+    foreach (table_copy[offset]) begin
+      if (offset[0]) begin
+        u_media1.blocks[NEW_TABLE + offset] = table_copy[offset];
+      end else begin
+        u_media0.blocks[NEW_TABLE + offset] = table_copy[offset];
+      end
+    end
+    retired_table = old_table;
+    table_retired = 1'b1;
+    meta_areas.push_back(NEW_TABLE);
+    for (int s = 0; s < num_slices; s++) begin
+      area_region[{NEW_TABLE, 3'(s)}] = cfg_region_base[s];
+    end
+    $display("mapping table moved from %h to %h at cycle %0d, %0d blocks copied", old_table, NEW_TABLE, cycle,
+             table_copy.size());
+
+    // fills from the new table, and write-backs to it
+    sampled = 0;
+    foreach (last_write[line_address]) begin
+      if (sampled % 96 == 0 && region_kept(line_address)) begin
+        seq = read_line(line_address);
+      end
+      sampled++;
+    end
+    for (int h = 0; h < num_slices; h++) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        seq = read_line(40'(homed[h] * 32 + entry));
+      end
+      seq = write_pool(40'(homed[h] * 32), 0);
+      seq = write_pool(40'(homed[h] * 32 + 5), random_lines[next_line]);
+      seq = read_line(40'(homed[h] * 32 + 5));
+      next_line++;
+    end
+    flush_and_wait();
+    check_media_image();
+  endtask
+
   // WRITE RATES
   int rates_window = -1;   // size class whose storage rate is measured, 8 around late write-outs
 
@@ -3639,7 +3765,16 @@ module cdf_tb;
     end
     $display("test %s seed %0d clock period %0.3f ns", test, seed, clk_period);
     case (test)
-      "directed": run_directed();
+      // Sign-off takes at most twelve runs, so the mapping table move follows the directed run
+      "directed": begin
+        run_directed();
+        run_meta_move();
+      end
+      "meta_move": begin
+        power_on();
+        configure(0);
+        run_meta_move();
+      end
       "random": run_random();
       "reset_core": run_reset_core();
       "reset_media": run_reset_media();

@@ -83,7 +83,9 @@ because its first block is the slice's allocation limit record. After a core res
 its reset value and must be programmed again, with the same regions, before the first write. Each slice then
 reads its record and allocates above every block used before the reset. A region is moved only while its
 slice has no open block, for example after a FLUSH with no write after it, and after the host has copied its
-blocks, record included, to the new base.
+blocks, record included, to the new base. The mapping table is moved by a ``META_BASE`` write: once it has
+completed, every mapping block is in media at the old base, and the host copies the table to the new base
+before the next request.
 
 Test
 ----

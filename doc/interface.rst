@@ -76,8 +76,8 @@ while 32 are outstanding and while the core is in reset.
 * A configuration write applies in stream order: requests accepted before it see the old value, and
   requests accepted after it see the new value. A write to ``REGION_BASE[s]`` or ``REGION_SIZE[s]`` waits
   until every earlier request has completed. A write to ``META_BASE`` or ``HOME_MAP`` waits until every
-  earlier request has completed, then every slice writes back and drops its mapping slots, and only then
-  does the new value apply and the write complete.
+  earlier request has completed, then every slice writes back and drops its mapping slots, and only once a
+  media port has accepted every write-back does the new value apply and the write complete.
 * No bound on a request's latency is promised. It grows with the write-backs and write-outs that the traffic
   causes and with the media controller's answer time.
 * A duplicate of a line is stored once. Whether two equal lines in flight at the same time are merged is free:

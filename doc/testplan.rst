@@ -404,13 +404,12 @@ to 50 cycles reached it.
 Run time
 --------
 
-The twelve runs simulate about 277,500 ``clk`` cycles in all, and Verilator runs the whole design at about 5,000
-to 5,500 cycles a second, depending on the load of the machine. Sign-off notes a total over 40 s as slowing
-its gate-level and mutant runs, and does not fail on it. In
-``signoff run signoff/cdf_top.toml --only lock,design,bench -j 4`` the runs took 70 s in all, 15.0 s of it the
-``workload`` run. The ``workload`` run takes 52,466 cycles, ``directed`` 50,958, ``contention`` and its fill
-merge 42,570, ``reset_core`` 35,273, ``random`` 20,343 and 18,813, ``incompressible`` 15,771 and
-``write_order`` 13,271.
+The twelve runs simulate about 315,000 ``clk`` cycles in all (commit 6150a4d), and Verilator runs the whole
+design at about 3,000 to 5,500 cycles a second, depending on the load of the machine. Sign-off notes a total over
+40 s as slowing its gate-level and mutant runs, and does not fail on it. In
+``signoff run signoff/cdf_top.toml --only lock,design,bench -j 4``, beside a slice detailed route, the runs took
+97 s in all: ``workload`` 21.6 s, ``directed`` 16.4 s (55,913 cycles), ``contention`` 11.9 s, ``reset_core``
+11.4 s, ``bist`` 6.8 s and the other seven 29.5 s together.
 
 The write-back order costs cycles where a home must reuse a slot. A dirty slot is written back only after its
 epoch completes, and under traffic an epoch lasts until ``epoch_late`` writes out the open blocks of the slow

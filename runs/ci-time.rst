@@ -183,3 +183,14 @@ The clean-clone ``.ci/run`` of commit b23351d at ``CI_CORES=8``, beside a slice 
 place-slice 1,529 s, project-checks-fail 614 s, units 495 s and early 474 s. The twelve bench runs now take
 about 60 to 70 s at each level, against about 45 s before, mostly from the workload run's 40,000-cycle
 window, so the mutant runs set the time. No run on a quiet machine was made.
+
+With the META_BASE case
+-----------------------
+
+The clean-clone ``.ci/run`` of commit c9656ba at ``CI_CORES=8``, beside a
+slice ECO and its sign-off run at 6 jobs and a top placement at 4 threads,
+passed 13 steps in 4,723 s: bench-slice 2,807 s, bench-top 2,346 s,
+bench-fails 2,285 s, place-slice 1,979 s, units 619 s, project-checks-fail
+608 s and early 565 s. The machine carried about 18 threads on 15 cores for
+most of it, so the figures are longer than on b23351d for load as well as
+for the directed run's 2,300 more cycles.

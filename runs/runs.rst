@@ -998,3 +998,39 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - 39,526
      - \-
+   * - :doc:`slice-g1`
+     - slice, g1, detailed route at 10 threads, five iterations (2 h 10 min)
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+   * - :doc:`slice-g1`
+     - slice, g1, the flow's final report (both corners in one session)
+     - final
+     - -18.20
+     - -140
+     - +9.56
+     - 0
+     - 0
+     - 25,045
+   * - :doc:`slice-g1`
+     - slice, g1g (12 threshold swaps on g1, every wire kept), sign-off run (setup SS, hold FF, extracted)
+     - final
+     - +1.10
+     - 0
+     - +9.72
+     - 0
+     - 0
+     - 25,045
+   * - :doc:`slice-g1`
+     - top, g1e (views of g1's global route), the flow's report after detailed placement
+     - placement
+     - -52.14
+     - -732
+     - \-
+     - \-
+     - \-
+     - \-

@@ -64,8 +64,142 @@ its own session added 255 buffers on 230 endpoints. The stage then read
 Detailed route
 --------------
 
-Detailed routing at 8 threads left 39,526 violations after its first
-iteration (f2 39,505 at 10 threads), in 38 minutes with a peak of 38.5 GB. It
-was stopped in its second iteration to leave the machine to CI at landing,
-at half of it with 29,296 violations counted so far. Not run on g1: the rest of the detailed route, the final
-report, the views, sign-off, and any top on g1's views.
+The first detailed route at 8 threads left 39,526 violations after its first
+iteration, in 38 minutes with a peak of 38.5 GB, and was stopped in its second
+to leave the machine to CI. The route was run again from the global-route
+database at 10 threads (``make -f flow/flow.mk flow-slice-orfs-do-5_2_route
+FLOW_VARIANT=g1 FLOW_NUM_CORES=10``, then the fill and final stages with
+``do-5_3_fillcell``, ``do-finish`` and ``do-gds``), beside a top placement at
+4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations after it
+     - 39,526
+     - 5,912
+     - 4,054
+     - 117
+     - 0
+
+It took 2 h 10 min with a peak of 39.5 GB (f2: 107 minutes to zero in six
+iterations at 10 threads).
+
+The flow's final report (both corners in one session) reads -18.20 ps of
+setup with a TNS of -139.5 ps, +9.56 ps of hold and no slew or capacitance
+violation, at 59% utilization. The worst path runs from
+``u_owner_rsp.q[259]`` into the fetch window's ``stored_low[1]``, through an
+``AOI211x1`` that drives 11 fF at 215 ps of slew::
+
+   Startpoint: u_owner_rsp.q[259]$_DFF_P_
+   Endpoint: u_owner.u_fetch.g_window[0].stored_low[1]$_DFF_P_
+     _155284_/Y (AOI211x1_ASAP7_75t_L)   92.69  1054.51 ^
+                                        -18.20   slack (VIOLATED)
+
+Threshold-swap ECO (g1g)
+------------------------
+
+g1g is the committed threshold-swap ECO on g1's routed database, with the
+slow-corner SPEF from sign-off's extraction of g1
+(``signoff run signoff/cdf_slice.toml -D variant=g1 --only parasitics``)::
+
+   make -f flow/flow.mk flow-slice-eco FLOW_ECO_FROM=g1 FLOW_VARIANT=g1g \
+     FLOW_ECO_SPEF=build/signoff/g1-px/parasitics/SS.spef FLOW_NUM_CORES=6 \
+     FLOW_ECO_SETUP_MOVES=vt_swap FLOW_ECO_SETUP_MARGIN=8 FLOW_ECO_SLEW_REPAIR=0
+
+With the SPEF the ECO read -18.20 ps and a TNS of -139.5 ps on 96
+endpoints, as the flow's report. The repair swapped 12 cells from LVT to
+SLVT (the ``AOI211x1`` above, four ``AO21x1``/``AOI21x1``, one ``OA211x2``,
+five buffers and the scan flop ``u_meta_cache.u_ret_queue.count[1]``), for
++8.31 ps on its own estimate and +1.10 ps with the SPEF read again. The route
+step applied the swaps with ``swapMaster``, so every wire stands and no net
+was routed again. The final report of g1g reads +1.10 ps of setup, no TNS,
+and +9.56 ps of hold, as g1.
+
+.. figure:: ../doc/images/cdf_slice_g1g_route.png
+
+   The routed g1g slice (``make -f flow/flow.mk flow-slice-picture
+   FLOW_VARIANT=g1g FLOW_STAGE=6_final``).
+
+Sign-off of g1g
+---------------
+
+``signoff run signoff/cdf_slice.toml -D variant=g1g -j 6 --record`` (signoff
+1.6d, on main's RTL at commit c9656ba, 2 h 13 min beside a CI run on 8 cores
+and a top placement on 4) ends::
+
+   SIGNOFF FAIL cdf_slice (not signed off): 22 passed; failed: clocks, sdc,
+   constrained, exceptions; open: size
+
+The four failures are one error: the OpenROAD session that reads the SDC at
+the slow corner in functional mode (``timing/func/SS/audit.log``) had not
+finished after its 60 minutes on the loaded machine, so no figure of those
+checks was read. On f2g the same session finished within the run. Those four
+checks were started again alone on an idle machine
+(``--only sdc,exceptions,clocks,constrained --out build/signoff/g1g-sdc``,
+4 jobs); see below.
+
+.. list-table:: Sign-off of f2g and g1g
+   :header-rows: 1
+
+   * - Figure
+     - f2g
+     - g1g
+   * - setup, func SS (ps)
+     - +2.78
+     - +1.10 (``u_owner_rsp.q[259]`` to the fetch window's ``stored_low[1]``)
+   * - hold, func FF (ps)
+     - +8.06
+     - +9.72
+   * - static IR drop, VDD and VSS (limit 0.48%)
+     - 0.33%, 0.40%
+     - 0.38%, 0.30% (2.68 mV)
+   * - power at the workload (mW)
+     - 66.99
+     - 69.43
+   * - cells, buffers and ties aside (bar 78,000)
+     - 106,390
+     - 105,830
+   * - synthesized cells
+     - 114,684
+     - 114,025
+   * - wire length (m)
+     - 1.068
+     - 1.071
+
+LVS, DRC (94 of 468 windows), routing, gate-level runs (24 of 24), the
+netlist-to-RTL comparison, electrical, corners, crossings, macros, IR, power,
+the bench (its runs took 84 s), coverage and mutants pass. Power and IR rest on
+the fakeram models and are estimates.
+
+Views
+-----
+
+The views were written from g1g's ``6_final`` one corner a session (``make
+-f flow/flow.mk flow-slice-views FLOW_VARIANT=g1g``). Against the views of
+g1's global-route database (written as ``g1e`` for an early top) the pins are
+the same, and the obstructions start at x = 1.045 um in place of 2.16 um,
+because routed wires reach further west.
+
+Not run
+-------
+
+* The project's own checks on g1g (SLVT share, scan shift, clock insertion
+  and skew) have not run.
+* No top has been built on g1g's views. An early top on the g1e views
+  (g1's global-route database, estimated parasitics, ``FLOW_VARIANT=g1e``,
+  4 threads) synthesized to 50,836 cells with its 22 macros. Its global
+  placement in the routability mode ran 30 rounds in 3 h 12 min beside the
+  slice's route and sign-off (v1: 16 rounds in 62 minutes). Detailed
+  placement ended at -52.14 ps with a TNS of -0.73 ns (the flow's report; v2
+  -193.7 ps and -1.6 ns). The tree step took 89 minutes and added 11,802 hold
+  buffers, and the flow's report after it reads -496.2 ps (TNS -243.5 ns),
+  which was not read again with OpenSTA on the stage's SDC. Its global route
+  was stopped at the session's end, so the clock layer range and the spine
+  congestion remain unmeasured.

@@ -15,12 +15,15 @@ every slice's stored state (a FLUSH and a DROP with no host response) before the
 its last write; region and `META_BASE` writes apply in stream order (they wait for the in-flight table, and
 `META_BASE` is a barrier whose DROP carries the value); a `trst_n` pulse shorter than a `clk` cycle no longer
 starts BIST; `MEDIA_RESETS` counts every media reset; and BIST done reaches `tck` a flop after the fail flags.
-The slice changed with them, so its new layout, g1, was built from synthesis. It reached global route with
-no overflow, +4.09 ps of setup and +14.85 ps of hold after the repairs, once the setup repair there stopped
-removing buffers (the router had twice stopped on a wrapped edge usage, GRT-0229). Its detailed route left
-39,526 violations after the first iteration (f2 39,505) and was stopped in the second, at landing
-(runs/slice-g1.rst). No top has been built on it. The figures below for f2g and u3 are of the RTL
-of 485a153. The slice RTL of 485a153 has been through the whole
+The slice changed with them, so its new layout, g1, was built from synthesis, routed to zero violations in
+five detailed-route iterations, and closed by the committed threshold-swap ECO (g1g, 12 LVT cells to SLVT,
+every wire kept). Its whole sign-off run passes 22 checks, setup (+1.10 ps at the slow corner), hold (+9.72 ps
+at the fast corner), DRC, LVS, gate-level runs and IR (0.38% against 0.48%, an estimate on the fakeram power)
+among them, and stays open on size (105,830 cells against 78,000). Its clocks, SDC, constrained and exceptions
+checks did not finish: the one OpenROAD session that reads the SDC at the slow corner ran past its 60 minutes
+on a machine loaded with CI and a top placement (runs/slice-g1.rst). No top has been built on g1g's views; an
+early top on the views of g1's global route was placed and stopped in its global route. The top figures below are of the RTL
+of 485a153. The slice RTL of 485a153 went through the whole
 flow and a threshold-swap ECO (f2g, 21 LVT cells to SLVT on the routed f2 slice, runs/slice-f2g.rst), whose
 whole sign-off run passes
 26 checks, setup (+2.78 ps at the slow corner), hold (+8.06 ps at the fast corner), slew, clocks, DRC, LVS and
@@ -37,7 +40,7 @@ that repair. v1's clock tree, routed the same way, still misses on global-route
 parasitics (716.8 ps of insertion and 139.1 ps of skew against 600 and 100). The top's mutant draw over all modules is under its bar, and the throughput goals
 are missed. The open items are listed below and in `signoff/pending`.
 
-![The routed f2 slice (runs/slice-f2.rst)](doc/images/cdf_slice_f2_route.png)
+![The routed g1g slice (runs/slice-g1.rst)](doc/images/cdf_slice_g1g_route.png)
 
 ## Targets and results
 
@@ -46,13 +49,13 @@ are missed. The open items are listed below and in `signoff/pending`.
 | Slice setup after placement (slow corner) | no worse than -45 ps | -2.9 ps, TNS -18 ps on 13 endpoints behind the `read_addr` compare (f2, RTL of 3e3f433); -52.1 ps (f1) | runs/slice-f2.rst, runs/slice-f1.rst |
 | Slice setup after the tree and repair | 0.909 ns | WNS +18.9 ps, TNS 0, 7,675 hold buffers, repair to a 30 ps margin (f1) | runs/slice-f1.rst |
 | Slice after global route | no overflow | 0 overflow, WNS -29.3 ps before its repair and +5.2 ps after it (f1; e1 -39.0 and -1.0 ps) | runs/slice-f1.rst |
-| Slice detailed route | no violations | 0 after iteration 6, from 39,924 after iteration 0 (f1, 74 min at 12 threads, 39.5 GB) | runs/slice-f1.rst |
-| Slice sign-off (routed) | every check | 26 pass, size (106,390 cells) open; setup +2.78 ps, hold +8.06 ps (f2g, runs/signoff.csv); f2 before the ECO: setup -7.68 ps on 36 endpoints | runs/slice-f2g.rst, runs/slice-f2.rst |
+| Slice detailed route | no violations | 0 after iteration 4, from 39,526 after iteration 0 (g1, 2 h 10 min at 10 threads beside a top placement, 39.5 GB) | runs/slice-g1.rst |
+| Slice sign-off (routed) | every check | g1g (main's RTL): 22 pass, size (105,830 cells) open, clocks, SDC, constrained and exceptions not finished (a session time-out on a loaded machine); setup +1.10 ps, hold +9.72 ps (runs/signoff.csv); g1 before the ECO: -18.20 ps (flow's report). f2g (RTL of 485a153): 26 pass, size open | runs/slice-g1.rst, runs/slice-f2g.rst |
 | Top setup after placement | no worse than -45 ps | -193.7 ps, TNS -1.6 ns on 9 endpoints, the media chain's scan output (v2, f2g views, the flow's report); at global route -632.3 ps on one long net left by the setup repair, TNS -55.2 ns, host outputs -87.3 ps (v2, OpenSTA, slow corner); u2 -109.7 ps on f1 views | runs/top-v1.rst, runs/top-route-u1.rst |
 | Top detailed route | no violations | 1,737 after the fourth iteration, from 49,381 after the first (u3, 2 h 10 min at 13 threads, 25.5 GB) | runs/top-route-u3.rst |
 | Top sign-off (routed) | every check | without the deck DRC: 16 pass, IR (7.38%) and clocks (port skew 99.3 ps, clock slew 359.9 ps) fail; setup -444.9 ps at SS on 2,423 endpoints, host outputs -421.0 ps, hold -190.1 ps at FF, slew over 320 ps on 6,964 pins, 50 LVS shorts, the slice LEF comparison (u3) and the mutant draw fail or stay open; structure and crossings pass with the lists added since (u3) | runs/top-route-u3.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
-| Slice cells | about 26,000 (bar 52,000 x 1.5) | 114,684 synthesized, 106,390 without buffers and ties (f2 sign-off) | runs/slice-f2.rst |
+| Slice cells | about 26,000 (bar 52,000 x 1.5) | 114,025 synthesized, 105,830 without buffers and ties (g1g sign-off) | runs/slice-g1.rst |
 | Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,542 synthesized at 6 slices | runs/write-throughput.rst |
 | Slice count | 6 to 8, nearest 225,000 instances | 6 | runs/slice-count.rst |
 | Slice outline | 3:2 at 53% | 257.04 x 172.80 um die (core 252.72 x 168.48 um, held since f1), 59% of the core in cells and macros after route (f2) | runs/slice-f2.rst, runs/slice-b6.rst |
@@ -62,7 +65,7 @@ are missed. The open items are listed below and in `signoff/pending`.
 | Write throughput | >= 990 lines / 1,000 cycles | 541 sustained over 100,000 cycles after 6,000 of warm-up; 546 over the bench's 40,000-cycle window | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 496 (fresh addresses 482, bound 633; seeds 1 to 3 read 483 to 502) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
-| Static IR drop | 3% at 1.25x peak (top 1.92% and slice 0.48% at the workload) | slice 0.40%, 2.81 mV (f2g sign-off, estimate on the fakeram power); top VDD 7.38%, 51.6 mV at the east-end register files, under 11 mV elsewhere (u3 sign-off, estimate) | runs/slice-f2g.rst, runs/top-route-u3.rst |
+| Static IR drop | 3% at 1.25x peak (top 1.92% and slice 0.48% at the workload) | slice 0.38%, 2.68 mV (g1g sign-off, estimate on the fakeram power); top VDD 7.38%, 51.6 mV at the east-end register files, under 11 mV elsewhere (u3 sign-off, estimate) | runs/slice-g1.rst, runs/top-route-u3.rst |
 | SLVT share | <= 32% | 7.52% of 127,495 logic cells (f2 slice, routed) | `make check-slvt`, runs/slice-f2.rst |
 | Coverage | 90% of lines and of branches | slice 99.2% and 98.4%, top 99.3% and 98.6% (pass) | `make bench` (CI), runs/write-throughput.rst |
 | Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 24 of 30 (open, four of the six survivors cannot change a port and one needs a faulty register file) and 14 of 20 (pass) | `make bench`, runs/write-throughput.rst, runs/bench-coverage.rst |
@@ -170,11 +173,12 @@ checks have not run yet: they need the top's final netlist too, or were not run 
   (`make check-bist-tap-regfile-fails`), and sign-off's faults check patches a stuck bit into the bench's
   register-file model, which the bench's `bist` run reports. Neither counts in the mutant runs, which use the
   sound models. signoff/pending gives the reason for each survivor.
-- The twelve bench runs (312,468 cycles) took 58 s in sign-off's bench check at the top level (`-j 6`,
-  commit 0f438ed, beside a slice flow run) against the 40 s that sign-off allows. The workload run takes 15.0 s of it for its 40,000-cycle window
-  after 6,000 cycles of warm-up, since shorter windows read up to 3% away from the sustained figure. The
-  write-back order adds its cycles where homes wait for an epoch to reuse a slot, and no other run could be
-  shortened without dropping a case.
+- The twelve bench runs (about 315,000 cycles, with the `META_BASE` move at the end of the directed run) took
+  84 s in sign-off's bench check of g1g (`-j 6`, commit c9656ba, beside CI and a top placement) and 97 s at the
+  top level (`-j 4`, beside a slice route), against the 40 s that sign-off advises. The workload run takes
+  its 40,000-cycle window after 6,000 cycles of warm-up, since shorter windows read up to 3% away from the
+  sustained figure. The write-back order adds its cycles where homes wait for an epoch to reuse a slot, and
+  no other run could be shortened without dropping a case.
 - Review finding 17 (block reclaim) is not fixed. Finding 19 (mapping written before its data) is fixed
   with the epochs of the specification's write-back order, covered by its own Murphi model, the unit
   benches of the metadata cache, owner and slice (with the epoch port checks), the order check of every bench
@@ -186,7 +190,6 @@ checks have not run yet: they need the top's final netlist too, or were not run 
   864 core resets in random-address traffic, and every request completed within its bound (7,824 cycles at six
   slices, longest 3,903). One FLUSH took 1,295 cycles, because a slice that had finished its part of it wrote
   its marked blocks out only once the epoch was late (runs/core-reset-traffic.rst).
-- CI took 66 minutes (3,931 s) on 8 cores (`CI_CORES=8`) in the clean-clone run of commit b23351d, beside a
-  slice flow run at 8 threads, against about 20: the two benches' mutant runs took 34 and 40 minutes, with
-  the workload run five times as long as before. Earlier, CI took 32 minutes with its 15-core split at
-  commit 89dbdfa (runs/ci-time.rst).
+- CI took 79 minutes (4,723 s) on 8 cores (`CI_CORES=8`) in the clean-clone run of commit c9656ba, beside a
+  slice ECO and sign-off run and a top placement, against about 20: the two bench steps took 39 and 47
+  minutes. Earlier, CI took 32 minutes with its 15-core split at commit 89dbdfa (runs/ci-time.rst).

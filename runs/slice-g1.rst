@@ -143,7 +143,16 @@ finished after its 60 minutes on the loaded machine, so no figure of those
 checks was read. On f2g the same session finished within the run. Those four
 checks were started again alone on an idle machine
 (``--only sdc,exceptions,clocks,constrained --out build/signoff/g1g-sdc``,
-4 jobs); see below.
+4 jobs). Alone they ended (signoff 1.6d, same commit, 4,235 s)::
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   figures: timed_endpoints=1.0687e+05 exceptions=2 excepted_endpoints=0
+
+With the 22 checks of the whole run, g1g passes 26 checks, and only size
+stays open (see the pending rows).
 
 .. list-table:: Sign-off of f2g and g1g
    :header-rows: 1
@@ -187,11 +196,26 @@ g1's global-route database (written as ``g1e`` for an early top) the pins are
 the same, and the obstructions start at x = 1.045 um in place of 2.16 um,
 because routed wires reach further west.
 
+Project checks of g1g
+---------------------
+
+The project's own checks on g1g's final database and netlist (commit
+c9656ba, ``make check-slvt check-clock-tree-slice check-scan-shift-slice
+CHECK_LEVELS=slice FLOW_VARIANT=g1g``):
+
+* ``make check-slvt``: 9,792 SLVT of 126,290 logic cells, 7.75% (limit 32%),
+  PASS.
+* ``make check-clock-tree`` (sign-off's extracted parasitics, clk, 24,543
+  sinks): insertion 339.9 ps at the slow corner and 237.6 ps at the fast
+  one, skew 70.1 and 63.5 ps, the same in functional and shift mode (limits
+  600 and 100 ps), PASS in all four.
+* ``make check-scan-shift``: four chains of 6,134 flops each, every one of
+  the 24,536 scan flops on a traced chain, 64 bits out of each after 6,134
+  cycles, PASS.
+
 Not run
 -------
 
-* The project's own checks on g1g (SLVT share, scan shift, clock insertion
-  and skew) have not run.
 * No top has been built on g1g's views. An early top on the g1e views
   (g1's global-route database, estimated parasitics, ``FLOW_VARIANT=g1e``,
   4 threads) synthesized to 50,836 cells with its 22 macros. Its global

@@ -17,11 +17,11 @@ its last write; region and `META_BASE` writes apply in stream order (they wait f
 starts BIST; `MEDIA_RESETS` counts every media reset; and BIST done reaches `tck` a flop after the fail flags.
 The slice changed with them, so its new layout, g1, was built from synthesis, routed to zero violations in
 five detailed-route iterations, and closed by the committed threshold-swap ECO (g1g, 12 LVT cells to SLVT,
-every wire kept). Its whole sign-off run passes 22 checks, setup (+1.10 ps at the slow corner), hold (+9.72 ps
-at the fast corner), DRC, LVS, gate-level runs and IR (0.38% against 0.48%, an estimate on the fakeram power)
-among them, and stays open on size (105,830 cells against 78,000). Its clocks, SDC, constrained and exceptions
-checks did not finish: the one OpenROAD session that reads the SDC at the slow corner ran past its 60 minutes
-on a machine loaded with CI and a top placement (runs/slice-g1.rst). No top has been built on g1g's views; an
+every wire kept). Its sign-off passes 26 checks, setup (+1.10 ps at the slow corner), hold (+9.72 ps
+at the fast corner), DRC, LVS, gate-level runs, clocks, SDC and IR (0.38% against 0.48%, an estimate on the
+fakeram power) among them, and stays open on size alone (105,830 cells against 78,000); the clocks, SDC,
+constrained and exceptions checks passed in a run of their own, after the whole run's session that reads
+the SDC had run past its 60 minutes on a loaded machine (runs/slice-g1.rst). No top has been built on g1g's views; an
 early top on the views of g1's global route was placed and stopped in its global route. The top figures below are of the RTL
 of 485a153. The slice RTL of 485a153 went through the whole
 flow and a threshold-swap ECO (f2g, 21 LVT cells to SLVT on the routed f2 slice, runs/slice-f2g.rst), whose
@@ -50,7 +50,7 @@ are missed. The open items are listed below and in `signoff/pending`.
 | Slice setup after the tree and repair | 0.909 ns | WNS +18.9 ps, TNS 0, 7,675 hold buffers, repair to a 30 ps margin (f1) | runs/slice-f1.rst |
 | Slice after global route | no overflow | 0 overflow, WNS -29.3 ps before its repair and +5.2 ps after it (f1; e1 -39.0 and -1.0 ps) | runs/slice-f1.rst |
 | Slice detailed route | no violations | 0 after iteration 4, from 39,526 after iteration 0 (g1, 2 h 10 min at 10 threads beside a top placement, 39.5 GB) | runs/slice-g1.rst |
-| Slice sign-off (routed) | every check | g1g (main's RTL): 22 pass, size (105,830 cells) open, clocks, SDC, constrained and exceptions not finished (a session time-out on a loaded machine); setup +1.10 ps, hold +9.72 ps (runs/signoff.csv); g1 before the ECO: -18.20 ps (flow's report). f2g (RTL of 485a153): 26 pass, size open | runs/slice-g1.rst, runs/slice-f2g.rst |
+| Slice sign-off (routed) | every check | g1g (main's RTL): 26 pass (22 in the whole run; clocks, SDC, constrained and exceptions in a run of their own after a session time-out on a loaded machine), size (105,830 cells) open; setup +1.10 ps, hold +9.72 ps (runs/signoff.csv); g1 before the ECO: -18.20 ps (flow's report). f2g (RTL of 485a153): 26 pass, size open | runs/slice-g1.rst, runs/slice-f2g.rst |
 | Top setup after placement | no worse than -45 ps | -193.7 ps, TNS -1.6 ns on 9 endpoints, the media chain's scan output (v2, f2g views, the flow's report); at global route -632.3 ps on one long net left by the setup repair, TNS -55.2 ns, host outputs -87.3 ps (v2, OpenSTA, slow corner); u2 -109.7 ps on f1 views | runs/top-v1.rst, runs/top-route-u1.rst |
 | Top detailed route | no violations | 1,737 after the fourth iteration, from 49,381 after the first (u3, 2 h 10 min at 13 threads, 25.5 GB) | runs/top-route-u3.rst |
 | Top sign-off (routed) | every check | without the deck DRC: 16 pass, IR (7.38%) and clocks (port skew 99.3 ps, clock slew 359.9 ps) fail; setup -444.9 ps at SS on 2,423 endpoints, host outputs -421.0 ps, hold -190.1 ps at FF, slew over 320 ps on 6,964 pins, 50 LVS shorts, the slice LEF comparison (u3) and the mutant draw fail or stay open; structure and crossings pass with the lists added since (u3) | runs/top-route-u3.rst |

@@ -17,3 +17,16 @@ if {[info exists ::env(HAZEBROUCK_CLOCK_ROUTING_LAYERS)] && $::env(HAZEBROUCK_CL
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(HAZEBROUCK_CLOCK_ROUTING_LAYERS)
 }
+
+# HAZEBROUCK_CLOCK_NDR = 0 takes the non-default rules of the tree hook and
+# the tree builder off every net before the route
+if {[info exists ::env(HAZEBROUCK_CLOCK_NDR)] && !$::env(HAZEBROUCK_CLOCK_NDR)} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "Non-default rules taken off $cleared nets"
+}

@@ -144,6 +144,9 @@ export HAZEBROUCK_BRANCH_SIZES = BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASA
                                  BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L \
                                  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export HAZEBROUCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+# The media clock's sinks are balanced after the tree to this skew (ps, slow
+# corner, placement parasitics); g1e's tree had 142 ps against the 100 ps limit
+export HAZEBROUCK_MEDIA_SKEW_TARGET = 50
 export HAZEBROUCK_SLICE_VIEW  = $(HAZEBROUCK_SLICE)/cdf_slice_slow.lib
 export HAZEBROUCK_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export POST_CTS_TCL           = $(HAZEBROUCK_HOOKS)/top_post_cts.tcl

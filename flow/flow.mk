@@ -274,3 +274,26 @@ flow-top-synth-ci:
 	perl -0pe 's/cdf_slice\s*#\(.*?\)\s*(\\g_slice)/cdf_slice $$1/gs' \
 	  $(FLOW_ROOT)/build/flow/top/results/asap7/cdf_top/ci/1_2_yosys.v \
 	  > $(FLOW_ROOT)/build/flow/top/results/asap7/cdf_top/ci/cdf_top_blackbox.v
+
+# TIMING OF A STAGE
+# OpenSTA on one stage's database, one corner a session, functional mode
+# unless FLOW_MODE names another: setup at the slow corner, hold at the fast
+# make -f flow/flow.mk flow-top-stage-timing FLOW_VARIANT=g1g FLOW_STAGE=5_1_grt
+FLOW_MODE ?= func
+.PHONY: flow-slice-stage-timing flow-top-stage-timing
+flow-slice-stage-timing flow-top-stage-timing: flow-%-stage-timing:
+	mkdir -p $(FLOW_ROOT)/build/flow/$*/reports/asap7/cdf_$*/$(FLOW_VARIANT)
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs='$(call flow_setting,$*,SLOW_LIB_FILES)'; \
+	  else libs='$(call flow_setting,$*,FAST_LIB_FILES)'; fi; \
+	  SIGNOFF_MODE=$(FLOW_MODE) HAZEBROUCK_CORNER=$$corner HAZEBROUCK_LIBS="$$libs" \
+	  HAZEBROUCK_ODB=$(call flow_results,$*)/$(FLOW_STAGE).odb \
+	  HAZEBROUCK_SDC=$(FLOW_ROOT)/constraints/cdf_$*.sdc HAZEBROUCK_HOOKS=$(FLOW_ROOT)/flow/scripts \
+	  HAZEBROUCK_CLOCK_LAYERS='$(call flow_setting,$*,HAZEBROUCK_CLOCK_LAYERS)' \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/stage_timing.tcl \
+	    > $(FLOW_ROOT)/build/flow/$*/reports/asap7/cdf_$*/$(FLOW_VARIANT)/timing_$(FLOW_STAGE)_$(FLOW_MODE)_$$corner.rpt 2>&1 \
+	    || exit 1; \
+	  grep -E '^(Corner|Parasitics|worst slack|tns)' \
+	    $(FLOW_ROOT)/build/flow/$*/reports/asap7/cdf_$*/$(FLOW_VARIANT)/timing_$(FLOW_STAGE)_$(FLOW_MODE)_$$corner.rpt; \
+	done

@@ -135,11 +135,15 @@ export HAZEBROUCK_COLUMN_BUFFER = BUFx24_ASAP7_75t_SL
 export HAZEBROUCK_TRUNK_STEP  = 190
 export HAZEBROUCK_TAP_SPAN    = 150
 export HAZEBROUCK_CLOCK_LAYERS = M6 M7
-# With M5 to M7 open to clock nets, v1b's global route put their vertical
-# runs on M5 (19 ohm/um) and almost none on M7 (12.5), which the estimate
-# assumes, and the tree read 702.4 ps of insertion on global-route
-# parasitics, so clock nets keep to M6 and M7
-export HAZEBROUCK_CLOCK_ROUTING_LAYERS = M6-M7
+# Clock nets take M5 to M7. With M6 and M7 only, the clock nets' non-default
+# rule kept the router in its extra iterations: v2g had not finished after 45
+# minutes, and g1e's tree database (runs/top-g1g.rst) still had 26 congested
+# edges, almost all on clock nets, after 25 extra iterations and 1 h 50 min.
+# With M5 to M7 g1e routed without overflow in 34 minutes and read 727.8 ps
+# of insertion on global-route parasitics (M6 and M7 without the rule: 20
+# minutes, 868.6 ps). The estimate ignores the rule's double width, which
+# halves the resistance of M5 (19 ohm/um) below M7's single width (12.5).
+export HAZEBROUCK_CLOCK_ROUTING_LAYERS = M5-M7
 export HAZEBROUCK_BRANCH_SIZES = BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                  BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L \
                                  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L

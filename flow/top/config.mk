@@ -138,7 +138,8 @@ export HAZEBROUCK_CLOCK_LAYERS = M6 M7
 # Clock nets take M5 to M7. With M6 and M7 only, the clock nets' non-default
 # rule kept the router in its extra iterations: v2g had not finished after 45
 # minutes, and g1e's tree database (runs/top-g1g.rst) still had 26 congested
-# edges, almost all on clock nets, after 25 extra iterations and 1 h 50 min.
+# edges after 25 extra iterations and 1 h 50 min (1,235 after 5, of which
+# 1,147 crossed by clock nets; without the rule 17 after 5).
 # With M5 to M7 g1e routed without overflow in 34 minutes and read 727.8 ps
 # of insertion on global-route parasitics (M6 and M7 without the rule: 20
 # minutes, 868.6 ps). The estimate ignores the rule's double width, which

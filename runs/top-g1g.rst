@@ -1,0 +1,134 @@
+Top g1g: the top of main's RTL on the signed-off slice's views
+==================================================================
+
+g1g is the top built from synthesis on the views of the g1g slice (main's
+RTL, signed off with size open, runs/slice-g1.rst), written one corner a
+session from its ``6_final``. It is the first top of main's RTL past
+placement. Every stage ran at 8 threads (``make -f flow/flow.mk
+flow-top-orfs-grt FLOW_VARIANT=g1g FLOW_NUM_CORES=8``, branch commits
+61cbd8e to the media-clock balance and the clock layer change below). Its
+figures rest on the slice views and on the fakeram and fakeregfile models,
+so they are estimates.
+
+Before its tree and global route were built, g1e's databases (the same top
+netlist on the views of g1's global-route database, runs/slice-g1.rst) were
+read to find what those stages would meet. The synthesized netlists of g1e
+and g1g are the same file byte for byte; the floorplans differ only by the
+slice abstract's obstructions.
+
+What g1e's tree showed
+----------------------
+
+OpenSTA on g1e's ``4_cts`` (``make -f flow/flow.mk flow-top-stage-timing
+FLOW_VARIANT=g1e FLOW_STAGE=4_cts``, placement parasitics, functional mode):
+
+* slow corner: -179.4 ps, TNS -10.6 ns. The worst endpoint is the response
+  gate's enable (``u_ret_merge.u_response_gate.u_icg/ENA``) from
+  ``host_rsp_ready``: the input delay counts from the registers' mean clock
+  arrival (561.2 ps), while the gate, at the root of its own tree of 525
+  registers, is clocked at 339.1 ps. Next come media ``ready_q`` registers
+  from the slices' ``mreq_valid`` (-104.4 ps) and the TAP's asynchronous
+  resets from ``trst_n`` (recovery, -80.2 ps).
+* fast corner: hold -6.2 ps, TNS -0.48 ns, after the tree step's hold repair
+  (11,802 buffers).
+
+``make check-clock-tree-top FLOW_VARIANT=g1e CHECK_STAGE=4_cts`` (placement
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Insertion (ps)
+     - Skew (ps)
+   * - clk, slow
+     - 593.0
+     - 77.2
+   * - clk, fast
+     - 425.6
+     - 104.0 (fail)
+   * - media_clk, slow
+     - 374.1
+     - 142.2 (fail)
+   * - media_clk, fast
+     - 242.7
+     - 104.2 (fail)
+
+The media clock's skew came from three groups that the tree builder had
+not balanced: the registers behind the request gates' copies at about
+227 ps, the free registers near 300 ps, and the register files' read
+clocks, whose pin buffers hang on a second-level tree net with 19 loads
+and took 158 ps, at 387 ps. The post-tree hook now balances the media clock
+(``flow/scripts/media_clock_balance.tcl``, ``HAZEBROUCK_MEDIA_SKEW_TARGET =
+50``): every cell that drives a net of media_clk sinks and whose earliest
+sink is more than 50 ps ahead of the clock's latest sink gets delay buffers
+ahead of it, measured again each round. Run on g1e's ``4_cts`` it added 185
+buffers in two rounds (54 s) and took the slow-corner skew from 142.2 to
+53.3 ps at 431.1 ps of insertion.
+
+Clock nets at global route
+--------------------------
+
+g1e's tree database was routed globally three ways, without the repairs
+(``make -f flow/flow.mk flow-top-orfs-do-5_1_grt FLOW_VARIANT=...
+FLOW_NUM_CORES=3 FLOW_EXTRA="HAZEBROUCK_GRT_REPAIR= ..."``, copies of
+``4_cts`` under g1eB and g1eC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock layers, rule
+     - Congested edges after 5 / 10 / 15 / 20 / 25 extra iterations
+     - Global route
+     - clk insertion / skew, slow (ps)
+     - clk insertion / skew, fast (ps)
+   * - g1e
+     - M6-M7, double width and spacing
+     - 1,235 / 99 / 36 / 19 / 26
+     - stopped after 1 h 50 min, still in its extra iterations
+     - \-
+     - \-
+   * - g1eB
+     - M6-M7, no rule (``HAZEBROUCK_CLOCK_NDR=0``)
+     - 17 / 2
+     - 20 min, no overflow, 4.67 m
+     - 868.6 / 267.4
+     - 662.9 / 247.4
+   * - g1eC
+     - M5-M7, double width and spacing
+     - 934 / 58 / 1
+     - 34 min, no overflow, 4.94 m
+     - 727.8 / 146.5
+     - 529.8 / 146.8
+
+The clock figures are ``make check-clock-tree-top CHECK_STAGE=5_1_grt`` on
+global-route parasitics, which take each layer's single-width resistance
+and so do not credit the rule's double width. At g1e's fifth extra
+iteration 1,147 of the 1,235 congested edges were crossed by clock nets
+with the rule (the trunk along the middle of the spine, the column feeds,
+the kept gates' branches and the tree builder's root nets), each reported
+at a usage of 200 against a capacity of 11 to 24. g1g routes its clock nets
+on M5 to M7 with the rule, as g1eC (commit of the clock layer change).
+
+On g1eB the latest register came 275.6 ps after the placement estimate's latest (868.6 against 593.0 ps). The
+path to media port 1's stage registers, for example, read 580.5 ps on
+placement parasitics and 750.8 ps on global routes: the column feed
+``clk_top2`` (one ``BUFx16f`` driving 17 taps, 82.4 fF) took 171.6 ps to
+its farthest tap's first delay buffer in place of 108.8 ps, and the branch
+to the east column 103.5 ps in place of 53.7 ps.
+
+OpenSTA on g1eC's global route, before any repair at that stage (``make -f
+flow/flow.mk flow-top-stage-timing FLOW_VARIANT=g1eC FLOW_STAGE=5_1_grt``):
+setup -511.1 ps at the slow corner, TNS -137.1 ns, worst at the response
+registers' D (``u_ret_merge.response_data_n``, from -511.1 ps) and at the
+slices' ``mack_id[4]`` (-425.0 ps), with the TAP's reset recovery from
+``trst_n`` at -269.9 ps; hold -75.9 ps at the fast corner, TNS -71.6 ns,
+worst at the host intake's ``skid_data`` registers. Against the placement
+estimate after the tree (-179.4 ps, -6.2 ps), the worst setup slack moved
+by 331.7 ps to other endpoints.
+
+g1g
+---
+
+To be completed: placement, tree and global route figures.

@@ -1034,3 +1034,30 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - \-
      - \-
      - \-
+   * - :doc:`top-g1g`
+     - top, g1g (main's RTL on g1g's views), the flow's report after detailed placement
+     - placement
+     - -35.38
+     - -220
+     - \-
+     - \-
+     - \-
+     - 285,397
+   * - :doc:`top-g1g`
+     - top, g1g, OpenSTA after the tree (placement parasitics, one corner a session)
+     - tree
+     - -124.7
+     - -7,084
+     - +14.9
+     - \-
+     - \-
+     - 285,846
+   * - :doc:`top-g1g`
+     - top, g1g, the flow's report after global route and its repairs (both corners in one session)
+     - global route
+     - -186.80
+     - -32,388
+     - -31.40
+     - 0
+     - \-
+     - 286,600

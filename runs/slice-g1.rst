@@ -216,7 +216,7 @@ CHECK_LEVELS=slice FLOW_VARIANT=g1g``):
 Not run
 -------
 
-* No top has been built on g1g's views. An early top on the g1e views
+* The top on g1g's views (g1g) reaches global route (runs/top-g1g.rst). An early top on the g1e views
   (g1's global-route database, estimated parasitics, ``FLOW_VARIANT=g1e``,
   4 threads) synthesized to 50,836 cells with its 22 macros. Its global
   placement in the routability mode ran 30 rounds in 3 h 12 min beside the

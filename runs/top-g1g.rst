@@ -131,4 +131,124 @@ by 331.7 ps to other endpoints.
 g1g
 ---
 
-To be completed: placement, tree and global route figures.
+Placement and tree
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (8 threads)
+     - Figures
+   * - synthesis
+     - 3 min
+     - the netlist of g1e, byte for byte
+   * - global placement
+     - 1 h 41 min, 20 routability rounds
+     - final weighted congestion 1.14 (g1e: 30 rounds, 3 h 12 min at 4 threads)
+   * - placement repair and detailed placement
+     - 12 + 12 min
+     - -226.2 ps before the repair; after it -35.38 ps, TNS -0.22 ns, 120,441 instances (flow's report; g1e -52.14 ps, -0.73 ns)
+   * - tree and its repairs
+     - 64 min
+     - media clock balanced from 132.0 to 54.6 ps of skew with 84 delay buffers; setup repair on the worst 5% from -175.0 to -133.3 ps; 10,489 hold buffers (g1e 11,802); flow's report -133.28 ps, TNS -6.77 ns, hold +15.0 ps
+
+Slice pins came at 289.9 ps, the slices' registers 225.1 to 298.7 ps behind
+them (the g1g view), which made the top registers' target 551.8 ps and the
+latest slice register 588.6 ps, all on placement parasitics.
+
+OpenSTA on ``4_cts`` (``make -f flow/flow.mk flow-top-stage-timing
+FLOW_VARIANT=g1g FLOW_STAGE=4_cts``, placement parasitics, functional mode):
+setup -124.7 ps at the slow corner, TNS -7.08 ns, and hold +14.9 ps at the
+fast corner. The worst setup endpoints are the response gate's enable from
+``host_rsp_ready`` (-124.7 ps), media port 0's ``accepted`` registers
+(-88.5 ps), slice 0's ``mack_id[4]`` (-82.8 ps) and slice 3's
+``bist_start`` (-65.9 ps).
+
+``make check-clock-tree-top FLOW_VARIANT=g1g CHECK_STAGE=4_cts`` (placement
+parasitics, both modes alike):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Insertion (ps)
+     - Skew (ps)
+   * - clk, slow
+     - 595.0 (``u_media.spare_data[95]``)
+     - 88.7 (pass)
+   * - clk, fast
+     - 429.1 (slice 5's pin and its view's tree)
+     - 112.0 (fail: slice 5's earliest register against a crossbar register)
+   * - media_clk, slow
+     - 359.4
+     - 55.9 (pass)
+   * - media_clk, fast
+     - 231.1
+     - 54.0 (pass)
+
+Global route
+~~~~~~~~~~~~
+
+The router took 34 minutes (15 extra iterations) and left no overflow, with
+4.74 m of wire, clock nets on M5 to M7 with their rule. The stage took
+1 h 19 min in all: before its repairs the flow read -416.3 ps (TNS
+-106.1 ns); the slew repair took 25 minutes (768 buffers on 573 nets), the
+capped setup repair 4 minutes (to -186.5 ps on the worst 5%), and the
+second slew repair added 2 buffers. The incremental route after them left
+no overflow. The flow's report after the stage (both corners in one
+session): setup -186.80 ps, TNS -32.4 ns, hold -31.40 ps, TNS -2.06 ns.
+
+OpenSTA on ``5_1_grt`` (``make -f flow/flow.mk flow-top-stage-timing
+FLOW_VARIANT=g1g FLOW_STAGE=5_1_grt``, global-route parasitics, functional
+mode, one corner a session):
+
+* slow corner: -186.8 ps, TNS -34.8 ns. Worst are the slices' ``mack_id[4]``
+  inputs (slice 3 -186.8 ps, slice 0 -170.7 ps), the response registers' D
+  (``response_data_n[488]``, -135.4 ps), slice 2's return select copy
+  (-129.9 ps) and the host outputs (``host_rsp_data[494]``, -114.0 ps); the
+  TAP's reset recovery from ``trst_n`` reads -46.0 ps.
+* fast corner: hold -31.4 ps, TNS -1.15 ns, on media registers fed from the
+  slices' acknowledges (``u_media.s_mack_valid[5]`` -30.5 ps,
+  ``media_replay`` -29.5 ps) and scan inputs of media port 1's stage.
+
+``make check-clock-tree-top FLOW_VARIANT=g1g CHECK_STAGE=5_1_grt``
+(global-route parasitics, the same in both modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Insertion (ps)
+     - Skew (ps)
+   * - clk, slow
+     - 713.1 (fail; media port 0's inbound register file)
+     - 158.4 (fail)
+   * - clk, fast
+     - 520.0
+     - 157.0 (fail)
+   * - media_clk, slow
+     - 408.9
+     - 101.5 (fail by 1.5 ps)
+   * - media_clk, fast
+     - 274.2
+     - 92.1
+
+.. figure:: ../doc/images/cdf_top_g1g_grt.png
+
+   g1g after global route (``make -f flow/flow.mk flow-top-picture
+   FLOW_VARIANT=g1g FLOW_STAGE=5_1_grt``).
+
+Not run
+~~~~~~~
+
+g1g has not been detail-routed: its global route ended 1 h 20 min before
+this session's landing, and the tops routed before took about 3 hours for
+four iterations, so neither the route nor the top's sign-off, crossings,
+gate-level runs, scan shift, flat timing or the clock check on extracted
+parasitics have run on it. The clk tree misses by 113.1 ps of insertion on
+global-route parasitics; with the slices' own tree at 225.1 to 298.7 ps,
+the top has about 300 ps to bring the clock to the slice pins, where it now
+takes 290 ps on placement parasitics and more on routed wires. The
+estimate ignores the clock rule's double width, which only extraction
+credits.

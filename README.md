@@ -21,9 +21,13 @@ every wire kept). Its sign-off passes 26 checks, setup (+1.10 ps at the slow cor
 at the fast corner), DRC, LVS, gate-level runs, clocks, SDC and IR (0.38% against 0.48%, an estimate on the
 fakeram power) among them, and stays open on size alone (105,830 cells against 78,000); the clocks, SDC,
 constrained and exceptions checks passed in a run of their own, after the whole run's session that reads
-the SDC had run past its 60 minutes on a loaded machine (runs/slice-g1.rst). No top has been built on g1g's views; an
-early top on the views of g1's global route was placed and stopped in its global route. The top figures below are of the RTL
-of 485a153. The slice RTL of 485a153 went through the whole
+the SDC had run past its 60 minutes on a loaded machine (runs/slice-g1.rst). The top of main's RTL on g1g's
+views (g1g, runs/top-g1g.rst) reaches global route without overflow, with setup at -186.8 ps (the slices'
+`mack_id` inputs, the response registers and the host outputs at -114.0 ps) and hold at -31.4 ps on
+global-route parasitics; its `media_clk` is now balanced after the tree (54.6 ps of skew on placement
+parasitics, 101.5 ps on global routes), and its `clk` tree reads 713.1 ps of insertion and 158.4 ps of skew
+there, over the 600 and 100 ps caps. It has not been detail-routed or signed off. The routed top figures
+below are of the RTL of 485a153. The slice RTL of 485a153 went through the whole
 flow and a threshold-swap ECO (f2g, 21 LVT cells to SLVT on the routed f2 slice, runs/slice-f2g.rst), whose
 whole sign-off run passes
 26 checks, setup (+2.78 ps at the slow corner), hold (+8.06 ps at the fast corner), slew, clocks, DRC, LVS and
@@ -51,7 +55,7 @@ are missed. The open items are listed below and in `signoff/pending`.
 | Slice after global route | no overflow | 0 overflow, WNS -29.3 ps before its repair and +5.2 ps after it (f1; e1 -39.0 and -1.0 ps) | runs/slice-f1.rst |
 | Slice detailed route | no violations | 0 after iteration 4, from 39,526 after iteration 0 (g1, 2 h 10 min at 10 threads beside a top placement, 39.5 GB) | runs/slice-g1.rst |
 | Slice sign-off (routed) | every check | g1g (main's RTL): 26 pass (22 in the whole run; clocks, SDC, constrained and exceptions in a run of their own after a session time-out on a loaded machine), size (105,830 cells) open; setup +1.10 ps, hold +9.72 ps (runs/signoff.csv); g1 before the ECO: -18.20 ps (flow's report). f2g (RTL of 485a153): 26 pass, size open | runs/slice-g1.rst, runs/slice-f2g.rst |
-| Top setup after placement | no worse than -45 ps | -193.7 ps, TNS -1.6 ns on 9 endpoints, the media chain's scan output (v2, f2g views, the flow's report); at global route -632.3 ps on one long net left by the setup repair, TNS -55.2 ns, host outputs -87.3 ps (v2, OpenSTA, slow corner); u2 -109.7 ps on f1 views | runs/top-v1.rst, runs/top-route-u1.rst |
+| Top setup after placement | no worse than -45 ps | -35.38 ps, TNS -0.22 ns (g1g, main's RTL on g1g's views, the flow's report); after the tree -124.7 ps, at global route -186.8 ps, TNS -34.8 ns, host outputs -114.0 ps, hold -31.4 ps (g1g, OpenSTA, one corner a session); v2 (f2g views) -193.7 ps after placement | runs/top-g1g.rst, runs/top-v1.rst |
 | Top detailed route | no violations | 1,737 after the fourth iteration, from 49,381 after the first (u3, 2 h 10 min at 13 threads, 25.5 GB) | runs/top-route-u3.rst |
 | Top sign-off (routed) | every check | without the deck DRC: 16 pass, IR (7.38%) and clocks (port skew 99.3 ps, clock slew 359.9 ps) fail; setup -444.9 ps at SS on 2,423 endpoints, host outputs -421.0 ps, hold -190.1 ps at FF, slew over 320 ps on 6,964 pins, 50 LVS shorts, the slice LEF comparison (u3) and the mutant draw fail or stay open; structure and crossings pass with the lists added since (u3) | runs/top-route-u3.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
@@ -61,12 +65,12 @@ are missed. The open items are listed below and in `signoff/pending`.
 | Slice outline | 3:2 at 53% | 257.04 x 172.80 um die (core 252.72 x 168.48 um, held since f1), 59% of the core in cells and macros after route (f2) | runs/slice-f2.rst, runs/slice-b6.rst |
 | Top outline | 2:1 | 1,036.8 x 518.4 um core (2:1), spine 172.8 um, end regions 64.8 and 177.6 um (u2) | runs/top-route-u1.rst |
 | Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; slew 38.1 ps, port-register skew 31.3 ps at the slow corner (f2); registers 227.7 to 301.2 ps behind the clock pin (f2 view) | runs/slice-f2.rst |
-| Insertion and skew across the hierarchy | 600 ps, 100 ps | `media_clk` not measured on any top; `clk` on global-route parasitics with clock nets on M5 to M7: 716.8 and 139.1 ps slow (v1), 702.4 and 146.8 ps (v1b), both modes (fail); routed u3 without a layer range (extracted): 829.8 and 249.8 ps slow, 666.1 and 271.4 ps fast; after u3's tree on placement wires 589.6 and 75.3 ps (`make check-clock-tree-top`, CHECK_STAGE 5_1_grt, 6_final and 4_cts) | runs/top-v1.rst, runs/top-route-u3.rst |
+| Insertion and skew across the hierarchy | 600 ps, 100 ps | g1g (main's RTL) on global-route parasitics: `clk` 713.1 and 158.4 ps slow, 520.0 and 157.0 ps fast (fail), `media_clk` 408.9 and 101.5 ps slow (fail), 274.2 and 92.1 ps fast; after its tree on placement parasitics `clk` 595.0/88.7 ps slow and 429.1/112.0 ps fast, `media_clk` 359.4/55.9 and 231.1/54.0 ps; earlier tops: `clk` on global-route parasitics with clock nets on M5 to M7: 716.8 and 139.1 ps slow (v1), 702.4 and 146.8 ps (v1b), both modes (fail); routed u3 without a layer range (extracted): 829.8 and 249.8 ps slow, 666.1 and 271.4 ps fast; after u3's tree on placement wires 589.6 and 75.3 ps (`make check-clock-tree-top`, CHECK_STAGE 5_1_grt, 6_final and 4_cts) | runs/top-g1g.rst, runs/top-v1.rst, runs/top-route-u3.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 541 sustained over 100,000 cycles after 6,000 of warm-up; 546 over the bench's 40,000-cycle window | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 496 (fresh addresses 482, bound 633; seeds 1 to 3 read 483 to 502) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
 | Static IR drop | 3% at 1.25x peak (top 1.92% and slice 0.48% at the workload) | slice 0.38%, 2.68 mV (g1g sign-off, estimate on the fakeram power); top VDD 7.38%, 51.6 mV at the east-end register files, under 11 mV elsewhere (u3 sign-off, estimate) | runs/slice-g1.rst, runs/top-route-u3.rst |
-| SLVT share | <= 32% | 7.52% of 127,495 logic cells (f2 slice, routed) | `make check-slvt`, runs/slice-f2.rst |
+| SLVT share | <= 32% | 7.75% of 126,290 logic cells (g1g slice, routed) | `make check-slvt`, runs/slice-g1.rst |
 | Coverage | 90% of lines and of branches | slice 99.2% and 98.4%, top 99.3% and 98.6% (pass) | `make bench` (CI), runs/write-throughput.rst |
 | Mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 14 of 20 (pass); top 24 of 30 (open, four of the six survivors cannot change a port and one needs a faulty register file) and 14 of 20 (pass) | `make bench`, runs/write-throughput.rst, runs/bench-coverage.rst |
 
@@ -116,6 +120,7 @@ printed at the end (runs/ci-time.rst).
 | `make model` | Murphi models, outside CI |
 | `make -f flow/flow.mk flow-slice` | the slice to GDS (`flow-slice-gp` stops after global placement) |
 | `make -f flow/flow.mk flow-top` | the top, after the slice views |
+| `make -f flow/flow.mk flow-top-stage-timing FLOW_STAGE=...` | OpenSTA on one stage's database of a variant, one corner a session (`flow-slice-stage-timing` for the slice) |
 | `make signoff` | every level to GDS, `signoff run` on both levels and the project checks (hours) |
 | `make project-checks` | SLVT share, four-state run, scan shift and clock insertion and skew on `CHECK_STAGE` |
 
@@ -125,22 +130,23 @@ the slice's, the insertion and skew of `clk` and `media_clk` at each level and a
 counted with its own tree from its view), flat timing across the hierarchy, the IR drop at each slice instance from sign-off's IR maps, and the
 memory BIST and TAP run on netlists. Each is seen to fail on a bad case under `tests/cases/`
 (`make project-checks-fails`). The SDC does not limit the slew on clock paths, so no clock-slew script is
-needed. The scan shift passes on the routed f2 slice (4 chains, 24,536 flops, 64 bits out of each,
-`make check-scan-shift-slice FLOW_VARIANT=f2`), as on f1n and e1, and the slice's clock check passes on f2's
-extracted parasitics (342.0 ps and 70.1 ps slow). On final netlists the top's scan shift, flat timing, IR and BIST
+needed. The scan shift passes on the routed g1g slice (4 chains, 24,536 flops, 64 bits out of each,
+`make check-scan-shift-slice FLOW_VARIANT=g1g`), as on f2, f1n and e1, and the slice's clock check passes on g1g's
+extracted parasitics (339.9 ps and 70.1 ps slow). On final netlists the top's scan shift, flat timing, IR and BIST
 checks have not run yet: they need the top's final netlist too, or were not run on the slice's.
 
 ## Open items
 
-- The slice synthesizes to 111,351 cells (f1, with the four-place update queue and the class copies) against
-  the bar of 78,000. The stores that the plan fixes or that reissue after a media reset needs hold about
-  11,000 flops (runs/slice-count.rst).
+- The slice synthesizes to 114,025 cells, 105,830 without buffers and ties (g1g), against the bar of 78,000.
+  The stores that the plan fixes or that reissue after a media reset needs hold about 11,000 flops
+  (runs/slice-count.rst).
 - The slice's setup miss (-7.68 ps on f2) is closed by a threshold-swap ECO that keeps every wire (f2g). The
   committed ECO now reads the global routes before its repair, which on f2 had met empty routes (RSZ-0074),
   but an ECO that changes footprints still needs a detailed route of the slice, which needs over 30 GB
   (runs/slice-f2g.rst). The top's runs v1 and v2 read f2g's views, written one corner a session
   (runs/top-v1.rst). The ECO's scripts (`flow-slice-eco`) stay in the tree, outside `make signoff` and CI; f2g
-  is their run on f2 at commit 331292a, and the slice of main's RTL (g1) needs its own closure.
+  is their run on f2 at commit 331292a, and g1g (main's RTL) their run on g1 at commit c9656ba
+  (runs/slice-g1.rst).
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
   fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on f1n's final
   netlist.
@@ -155,8 +161,15 @@ checks have not run yet: they need the top's final netlist too, or were not run 
   (-632.3 ps), which a second slew repair is to remove, and its clock tree has not been checked with the
   clock nets on M6 and M7, the range the flow now gives them: v2's second global route with that range
   (v2g) still had about 20 overflowing gcells at the spine stage's column after 29 extra iterations and had
-  not finished. Detailed route, ECO and sign-off of v2 are the next steps. The placer's routability mode takes an hour at the top, but without it (v1b) the
-  placement repair ends at three times the TNS and global route takes 2.5 times as long.
+  not finished. The top of main's RTL, g1g, replaces v2: it routes its clock nets on M5 to M7 with their rule,
+  since M6 and M7 with it did not converge on g1e's tree, and reaches global route without overflow at
+  -186.8 ps (runs/top-g1g.rst). Its detailed route, an ECO round and sign-off are the next steps. The
+  placer's routability mode took 1 h 41 min on g1g at 8 threads, but without it (v1b) the placement repair
+  ends at three times the TNS and global route takes 2.5 times as long.
+- The clk tree misses the insertion cap once routed: 713.1 ps on g1g's global-route parasitics, 829.8 ps on
+  u3's extraction. The slices' own tree takes 225.1 to 298.7 ps (the plan assumed about 200), which leaves
+  the top about 300 ps to reach the slice pins; it takes 290 ps on placement parasitics and more on routed
+  wires (runs/top-g1g.rst).
 - Hold at the fast corner: on s1a the response registers missed by 28.0 ps after the tree, where the
   flow's own repair reported +15.0 ps; on u3 they miss by 96.9 ps with global-route parasitics and by
   190.1 ps at sign-off. In

@@ -5,8 +5,11 @@ g1g is the top built from synthesis on the views of the g1g slice (main's
 RTL, signed off with size open, runs/slice-g1.rst), written one corner a
 session from its ``6_final``. It is the first top of main's RTL past
 placement. Every stage ran at 8 threads (``make -f flow/flow.mk
-flow-top-orfs-grt FLOW_VARIANT=g1g FLOW_NUM_CORES=8``, branch commits
-61cbd8e to the media-clock balance and the clock layer change below). Its
+flow-top-orfs-grt FLOW_VARIANT=g1g FLOW_NUM_CORES=8``). The run went on
+while the flow changed: synthesis and placement used the flow of commit
+2556909, the tree step that of fa29592 (the media clock balance) and the
+global route that of dedd74c (clock nets on M5 to M7); the flow at dedd74c
+and after builds the same stages from scratch. Its
 figures rest on the slice views and on the fakeram and fakeregfile models,
 so they are estimates.
 

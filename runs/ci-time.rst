@@ -194,3 +194,12 @@ bench-fails 2,285 s, place-slice 1,979 s, units 619 s, project-checks-fail
 608 s and early 565 s. The machine carried about 18 threads on 15 cores for
 most of it, so the figures are longer than on b23351d for load as well as
 for the directed run's 2,300 more cycles.
+
+Top flow beside it
+------------------
+
+The clean-clone ``.ci/run`` of commit dba60f5 at ``CI_CORES=8``, beside the
+top's placement repair, detailed placement and tree step at 8 threads (about
+2 to 3 cores busy), passed 13 steps in 4,245 s: bench-slice 2,434 s,
+bench-fails 2,172 s, bench-top 2,084 s, place-slice 1,480 s, early 497 s,
+project-checks-fail 493 s and units 458 s.

@@ -203,6 +203,6 @@ checks have not run yet: they need the top's final netlist too, or were not run 
   864 core resets in random-address traffic, and every request completed within its bound (7,824 cycles at six
   slices, longest 3,903). One FLUSH took 1,295 cycles, because a slice that had finished its part of it wrote
   its marked blocks out only once the epoch was late (runs/core-reset-traffic.rst).
-- CI took 79 minutes (4,723 s) on 8 cores (`CI_CORES=8`) in the clean-clone run of commit c9656ba, beside a
-  slice ECO and sign-off run and a top placement, against about 20: the two bench steps took 39 and 47
-  minutes. Earlier, CI took 32 minutes with its 15-core split at commit 89dbdfa (runs/ci-time.rst).
+- CI took 71 minutes (4,245 s) on 8 cores (`CI_CORES=8`) in the clean-clone run of commit dba60f5, beside the
+  top's tree step at 8 threads, against about 20: the two bench steps took 35 and 41 minutes (79 minutes on
+  c9656ba beside a slice sign-off and a top placement). Earlier, CI took 32 minutes with its 15-core split at commit 89dbdfa (runs/ci-time.rst).

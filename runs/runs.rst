@@ -1061,3 +1061,30 @@ ideal clocks before the tree. Area is the design area that the flow reports
      - 0
      - \-
      - 286,600
+   * - :doc:`top-g1p`
+     - top, g1p (main's RTL on g1g's views with the register-file grid mend), the flow's report after detailed placement (same in all three builds)
+     - placement
+     - -39.71
+     - -234
+     - \-
+     - \-
+     - \-
+     - 285,326
+   * - :doc:`top-g1p`
+     - top, g1p, OpenSTA after the tree (placement parasitics, one corner a session)
+     - tree
+     - -144.4
+     - -11,344
+     - -15.4
+     - \-
+     - \-
+     - \-
+   * - :doc:`top-g1p`
+     - top, g1p, OpenSTA after global route and its repairs (global-route parasitics, one corner a session)
+     - global route
+     - -157.8
+     - -40,083
+     - -55.3
+     - 0
+     - \-
+     - 286,550

@@ -9,47 +9,31 @@ top (`cdf_top`, sixteen register files), built with OpenROAD-flow-scripts.
 
 ![The six-slice top u3 after its fourth detailed-route iteration (runs/top-route-u3.rst)](doc/images/cdf_top_u3_route.png)
 
-The design is **not signed off**, and no layout of either level is of main's RTL. Main mends five faults of
-the RTL of 485a153, each with a bench test that fails without its mend: memory BIST now writes out and drops
-every slice's stored state (a FLUSH and a DROP with no host response) before the March, so every line keeps
-its last write; region and `META_BASE` writes apply in stream order (they wait for the in-flight table, and
-`META_BASE` is a barrier whose DROP carries the value); a `trst_n` pulse shorter than a `clk` cycle no longer
-starts BIST; `MEDIA_RESETS` counts every media reset; and BIST done reaches `tck` a flop after the fail flags.
-The slice changed with them, so its new layout, g1, was built from synthesis, routed to zero violations in
-five detailed-route iterations, and closed by the committed threshold-swap ECO (g1g, 12 LVT cells to SLVT,
-every wire kept). Its sign-off passes 26 checks, setup (+1.10 ps at the slow corner), hold (+9.72 ps
-at the fast corner), DRC, LVS, gate-level runs, clocks, SDC and IR (0.38% against 0.48%, an estimate on the
-fakeram power) among them, and stays open on size alone (105,830 cells against 78,000); the clocks, SDC,
-constrained and exceptions checks passed in a run of their own, after the whole run's session that reads
-the SDC had run past its 60 minutes on a loaded machine (runs/slice-g1.rst). The top of main's RTL on g1g's
-views (g1g, runs/top-g1g.rst) reaches global route without overflow, with setup at -186.8 ps (the slices'
-`mack_id` inputs, the response registers and the host outputs at -114.0 ps) and hold at -31.4 ps on
-global-route parasitics; its `media_clk` is now balanced after the tree (54.6 ps of skew on placement
-parasitics, 101.5 ps on global routes), and its `clk` tree reads 713.1 ps of insertion and 158.4 ps of skew
-there, over the 600 and 100 ps caps. Its detailed route stopped by setting after its second iteration at 10,165 violations,
-and its final report stopped on a grid connectivity miss at four register files, which lay in the floorplan: a
-file is narrower than the M7 strap pitch, and one column stood between two VDD straps. The flow now places
-every file under a VSS and VDD pair of M7 straps and checks each file's vias after the grid step
-(runs/top-g1g.rst). g1g's databases were lost with the machine that held them; the g1 and g1g slices were
-built again with the same figures (runs/slice-g1.rst), and g1p, the top of main's RTL on them with the grid
-mend, is placed at -39.71 ps (the flow's report, runs/top-g1p.rst). No top of main's RTL has been routed to its end or signed
-off, so the finished top layouts are of the RTL of 485a153 (the last, u3, has the five faults that main
-mends), and the routed top figures below are of that RTL. The slice RTL of 485a153 went through the whole
-flow and a threshold-swap ECO (f2g, 21 LVT cells to SLVT on the routed f2 slice, runs/slice-f2g.rst), whose
-whole sign-off run passes
-26 checks, setup (+2.78 ps at the slow corner), hold (+8.06 ps at the fast corner), slew, clocks, DRC, LVS and
-IR (0.40% against 0.48%, an estimate on the fakeram power) among them, and stays open on size alone (106,390
-cells against 78,000). The top's only sign-off run is still u3's (f2's views, u2's placement, routed to 1,737
-violations, runs/top-route-u3.rst): 16 checks pass, and setup (-444.9 ps), hold (-190.1 ps), slew, the clock
-checks, LVS (50 shorts) and IR (7.38% at the register files) fail. A clean top on f2g's views now carries the
-fixes that run called for (runs/top-v1.rst): clock nets routed on the upper layers, straps over the register
-files, the host response registers moved towards their ports and the media response's spine stage moved to
-the middle of the spine with its handshake. The best of them, v2, reaches global route without overflow, with
-the slices' media response inputs at +46.4 ps (from -465.4 ps), the host outputs at -87.3 ps and hold at
--85.4 ps; one long net that the setup repair built reads -632.3 ps, and the slew repair now runs again after
-that repair. v1's clock tree, routed the same way, still misses on global-route
-parasitics (716.8 ps of insertion and 139.1 ps of skew against 600 and 100). The top's mutant draw over all modules is under its bar, and the throughput goals
-are missed. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. Main's RTL mends five faults of the RTL of 485a153, each with a bench test
+that fails without its mend: memory BIST first writes out and drops every slice's stored state (a FLUSH and a
+DROP with no host response), so every line keeps its last write; region and `META_BASE` writes apply in
+stream order; a `trst_n` pulse shorter than a `clk` cycle no longer starts BIST; `MEDIA_RESETS` counts every
+media reset; and BIST done reaches `tck` a flop after the fail flags.
+
+- Slice of main's RTL, g1g: routed to zero violations and closed by the committed threshold-swap ECO (12 LVT
+  cells to SLVT, every wire kept). Its sign-off passes 26 checks, setup (+1.10 ps at the slow corner), hold
+  (+9.72 ps at the fast corner), DRC, LVS, gate-level runs, clocks, SDC and IR (0.38% against 0.48%, an
+  estimate on the fakeram power) among them, and stays open on size alone (105,830 cells against 78,000)
+  (runs/slice-g1.rst).
+- Top of main's RTL, g1p (on g1g's views, with the register-file grid mend): placed at -39.71 ps (the
+  flow's report), through the tree and global route without overflow (setup -157.8 ps, hold -55.3 ps at the
+  host intake, `clk` insertion 708.3 ps and skew 144.7 ps on global-route parasitics), and stopped by
+  setting after the first detailed-route iteration at 36,808 violations (runs/top-g1p.rst). No top of main's
+  RTL has been routed to its end or signed off, so the top's sign-off with its crossing check, its gate-level
+  runs, the top's scan shift, flat timing, the IR map and the BIST and TAP run on a final netlist have not run
+  on main's RTL.
+- The last finished top layout, u3, is built from the RTL of 485a153 and has the five faults above. It was
+  routed to 1,737 violations and signed off without the deck DRC: 16 checks pass; setup (-444.9 ps), hold
+  (-190.1 ps), slew, the clock checks, LVS (50 shorts) and IR (7.38% at the register files) fail
+  (runs/top-route-u3.rst).
+- The top's `clk` tree misses its insertion and skew caps once routed, the throughput goals are missed, and
+  the top's mutant draw over all modules is under its bar. The open items are listed below and in
+  `signoff/pending`.
 
 ![The routed g1g slice (runs/slice-g1.rst)](doc/images/cdf_slice_g1g_route.png)
 
@@ -62,9 +46,9 @@ are missed. The open items are listed below and in `signoff/pending`.
 | Slice after global route | no overflow | 0 overflow, WNS -29.3 ps before its repair and +5.2 ps after it (f1; e1 -39.0 and -1.0 ps) | runs/slice-f1.rst |
 | Slice detailed route | no violations | 0 after iteration 4, from 39,526 after iteration 0 (g1, 2 h 10 min at 10 threads beside a top placement, 39.5 GB) | runs/slice-g1.rst |
 | Slice sign-off (routed) | every check | g1g (main's RTL): 26 pass (22 in the whole run; clocks, SDC, constrained and exceptions in a run of their own after a session time-out on a loaded machine), size (105,830 cells) open; setup +1.10 ps, hold +9.72 ps (runs/signoff.csv); g1 before the ECO: -18.20 ps (flow's report). f2g (RTL of 485a153): 26 pass, size open | runs/slice-g1.rst, runs/slice-f2g.rst |
-| Top setup after placement | no worse than -45 ps | -35.38 ps, TNS -0.22 ns (g1g, main's RTL on g1g's views, the flow's report); after the tree -124.7 ps, at global route -186.8 ps, TNS -34.8 ns, host outputs -114.0 ps, hold -31.4 ps (g1g, OpenSTA, one corner a session); v2 (f2g views) -193.7 ps after placement | runs/top-g1g.rst, runs/top-v1.rst |
-| Top detailed route | no violations | g1g (main's RTL): 10,165 after the second iteration, from 38,466 after the first (2 h 6 min at 14 threads, 25.4 GB, stopped there by setting, databases since lost); g1p (main's RTL with the grid mend): not routed; u3: 1,737 after the fourth iteration, from 49,381 after the first (2 h 10 min at 13 threads, 25.5 GB) | runs/top-g1g.rst, runs/top-route-u3.rst |
-| Top sign-off (routed) | every check | without the deck DRC: 16 pass, IR (7.38%) and clocks (port skew 99.3 ps, clock slew 359.9 ps) fail; setup -444.9 ps at SS on 2,423 endpoints, host outputs -421.0 ps, hold -190.1 ps at FF, slew over 320 ps on 6,964 pins, 50 LVS shorts, the slice LEF comparison (u3) and the mutant draw fail or stay open; structure and crossings pass with the lists added since (u3) | runs/top-route-u3.rst |
+| Top setup after placement | no worse than -45 ps | -39.71 ps, TNS -0.23 ns (g1p, main's RTL on g1g's views, the flow's report); after the tree -144.4 ps, at global route -157.8 ps, TNS -40.1 ns, hold -55.3 ps at the host intake (g1p, OpenSTA, one corner a session) | runs/top-g1p.rst |
+| Top detailed route | no violations | g1p (main's RTL): 36,808 after the first iteration, stopped there by setting (1 h 41 min at 14 threads, 21.4 GB); u3 (RTL of 485a153): 1,737 after the fourth iteration, from 49,381 after the first (2 h 10 min at 13 threads, 25.5 GB) | runs/top-g1p.rst, runs/top-route-u3.rst |
+| Top sign-off (routed) | every check | u3 (RTL of 485a153) without the deck DRC: 16 pass, IR (7.38%) and clocks (port skew 99.3 ps, clock slew 359.9 ps) fail; setup -444.9 ps at SS on 2,423 endpoints, host outputs -421.0 ps, hold -190.1 ps at FF, slew over 320 ps on 6,964 pins, 50 LVS shorts, the slice LEF comparison (u3) and the mutant draw fail or stay open; structure and crossings pass with the lists added since (u3); no top of main's RTL has been signed off | runs/top-route-u3.rst |
 | Hold / setup uncertainty | 8 / 30 ps | in the SDC of both modes | constraints/ |
 | Slice cells | about 26,000 (bar 52,000 x 1.5) | 114,025 synthesized, 105,830 without buffers and ties (g1g sign-off) | runs/slice-g1.rst |
 | Top cells (own logic) | about 17,000 (bar 34,000 x 1.5) | 50,542 synthesized at 6 slices | runs/write-throughput.rst |
@@ -72,7 +56,7 @@ are missed. The open items are listed below and in `signoff/pending`.
 | Slice outline | 3:2 at 53% | 257.04 x 172.80 um die (core 252.72 x 168.48 um, held since f1), 59% of the core in cells and macros after route (f2) | runs/slice-f2.rst, runs/slice-b6.rst |
 | Top outline | 2:1 | 1,036.8 x 518.4 um core (2:1), spine 172.8 um, end regions 64.8 and 177.6 um (u2) | runs/top-route-u1.rst |
 | Slice clock at sign-off | clock slew 60 ps (typical), skew at the port registers | passes; slew 38.1 ps, port-register skew 31.3 ps at the slow corner (f2); registers 227.7 to 301.2 ps behind the clock pin (f2 view) | runs/slice-f2.rst |
-| Insertion and skew across the hierarchy | 600 ps, 100 ps | g1g (main's RTL) on global-route parasitics: `clk` 713.1 and 158.4 ps slow, 520.0 and 157.0 ps fast (fail), `media_clk` 408.9 and 101.5 ps slow (fail), 274.2 and 92.1 ps fast; after its tree on placement parasitics `clk` 595.0/88.7 ps slow and 429.1/112.0 ps fast, `media_clk` 359.4/55.9 and 231.1/54.0 ps; earlier tops: `clk` on global-route parasitics with clock nets on M5 to M7: 716.8 and 139.1 ps slow (v1), 702.4 and 146.8 ps (v1b), both modes (fail); routed u3 without a layer range (extracted): 829.8 and 249.8 ps slow, 666.1 and 271.4 ps fast; after u3's tree on placement wires 589.6 and 75.3 ps (`make check-clock-tree-top`, CHECK_STAGE 5_1_grt, 6_final and 4_cts) | runs/top-g1g.rst, runs/top-v1.rst, runs/top-route-u3.rst |
+| Insertion and skew across the hierarchy | 600 ps, 100 ps | g1p (main's RTL) on global-route parasitics, both modes: `clk` 708.3 and 144.7 ps slow, 523.8 and 146.0 ps fast (fail), `media_clk` 390.1 and 89.2 ps slow, 259.1 and 83.1 ps fast (pass); after its tree on placement parasitics `clk` 612.2/97.5 ps slow and 429.6/111.0 ps fast (fail), `media_clk` 349.4/54.2 and 222.9/51.8 ps; u3 (RTL of 485a153) routed and extracted: `clk` 829.8 and 249.8 ps slow, 666.1 and 271.4 ps fast (`make check-clock-tree-top`, CHECK_STAGE 4_cts, 5_1_grt and 6_final) | runs/top-g1p.rst, runs/top-route-u3.rst |
 | Write throughput | >= 990 lines / 1,000 cycles | 541 sustained over 100,000 cycles after 6,000 of warm-up; 546 over the bench's 40,000-cycle window | bench `test=workload`, `make bench`, runs/write-throughput.rst |
 | Incompressible throughput | >= 680 lines / 1,000 cycles | 496 (fresh addresses 482, bound 633; seeds 1 to 3 read 483 to 502) | bench `test=incompressible`, `make bench`, runs/write-throughput.rst |
 | Dedup visibility | <= 10 cycles | 8 | bench `test=dedup_visible` |
@@ -129,7 +113,7 @@ printed at the end (runs/ci-time.rst).
 | `make -f flow/flow.mk flow-top` | the top, after the slice views |
 | `make -f flow/flow.mk flow-slice-views-restore FLOW_VIEWS=g1g FLOW_VARIANT=...` | writes the kept views of the g1g slice (`flow/views/g1g`, generated by `flow-slice-views-keep` and committed) into a top variant's slice folder, so that the top can start while the slice is built again; `flow-slice-views-compare FLOW_VIEWS=g1g` checks them byte for byte against the rebuilt slice's views |
 | `make -f flow/flow.mk flow-top-stage-timing FLOW_STAGE=...` | OpenSTA on one stage's database of a variant, one corner a session (`flow-slice-stage-timing` for the slice) |
-| `make -f flow/flow.mk flow-top-route-continue` | continues a detailed route that stopped at `DETAILED_ROUTE_END_ITERATION` on its own database, then fill (`flow-slice-route-continue` for the slice); written after g1g's first part and not yet run |
+| `make -f flow/flow.mk flow-top-route-continue` | continues a detailed route that stopped at `DETAILED_ROUTE_END_ITERATION` on its own database, then fill (`flow-slice-route-continue` for the slice); its script continued a stopped route of the platform's gcd example to zero violations, and the target has not run on either level (runs/top-g1p.rst) |
 | `make signoff` | every level to GDS, `signoff run` on both levels and the project checks (hours) |
 | `make project-checks` | SLVT share, four-state run, scan shift and clock insertion and skew on `CHECK_STAGE` |
 
@@ -149,43 +133,34 @@ checks have not run yet: they need the top's final netlist too, or were not run 
 - The slice synthesizes to 114,025 cells, 105,830 without buffers and ties (g1g), against the bar of 78,000.
   The stores that the plan fixes or that reissue after a media reset needs hold about 11,000 flops
   (runs/slice-count.rst).
-- The slice's setup miss (-7.68 ps on f2) is closed by a threshold-swap ECO that keeps every wire (f2g). The
-  committed ECO now reads the global routes before its repair, which on f2 had met empty routes (RSZ-0074),
-  but an ECO that changes footprints still needs a detailed route of the slice, which needs over 30 GB
-  (runs/slice-f2g.rst). The top's runs v1 and v2 read f2g's views, written one corner a session
-  (runs/top-v1.rst). The ECO's scripts (`flow-slice-eco`) stay in the tree, outside `make signoff` and CI; f2g
-  is their run on f2 at commit 331292a, and g1g (main's RTL) their run on g1 at commit c9656ba
-  (runs/slice-g1.rst).
+- ECO scripts stay in the tree, outside `make signoff` and CI. The threshold-swap ECO (`flow-slice-eco`) made
+  g1g from g1 at commit c9656ba (runs/slice-g1.rst), and the top reads g1g's views, so the current top needs
+  it; it made f2g from f2 at commit 331292a (runs/slice-f2g.rst). The top's ECO targets (`flow-top-eco`,
+  commit b906b0e) ran on u3 (u3e) and ended no round (runs/top-route-u3.rst). u3's one-off step, which added
+  f2's six obstruction boxes to the slice master in its copy of u2's placement, ran from a scratch script
+  that is not in the tree; a top placed on its slice's views from the start, as g1p is, does not need it.
 - The project's own model of the set-reset flop acts only on a falling edge, so the project's own builds
   fail one random start of three (runs/bench-coverage.rst). Sign-off's gate-level runs pass on f1n's final
   netlist.
-- The top on the 2:1 outline has been routed and signed off once (u3, f2's views, u2's placement, 1,737
-  violations left): setup -444.9 ps, hold -190.1 ps at the fast corner, 6,964 pins over the slew limit, 50
-  shorts, IR 7.38% at the register files (runs/top-route-u3.rst). Its worst paths were placement buffers
-  and small gates left on routed wires with no repair after the tree, and 88% of its clock guide length lay
-  on M1 to M4. The clean top on f2g's views (runs/top-v1.rst) routes clock nets on the upper layers, straps
-  the register files, runs the slew and capped setup repairs at global route, moves the host response
-  registers half way to their ports and moves the media response's spine stage with its handshake cone to
-  the middle of the spine (v2). v2 has reached global route only: its setup repair built one long net
-  (-632.3 ps), which a second slew repair is to remove, and its clock tree has not been checked with the
-  clock nets on M6 and M7, the range the flow now gives them: v2's second global route with that range
-  (v2g) still had about 20 overflowing gcells at the spine stage's column after 29 extra iterations and had
-  not finished. The top of main's RTL, g1g, replaces v2: it routes its clock nets on M5 to M7 with their rule,
-  since M6 and M7 with it did not converge on g1e's tree, and reaches global route without overflow at
-  -186.8 ps (runs/top-g1g.rst). Its detailed route ran two iterations (10,165 violations) before its databases
-  were lost; g1p builds the same top with the register-file grid mend, and its tree, route, an ECO round and
-  sign-off are the next steps (runs/top-g1p.rst). The
-  placer's routability mode took 1 h 41 min on g1g at 8 threads, but without it (v1b) the placement repair
-  ends at three times the TNS and global route takes 2.5 times as long.
-- The clk tree misses the insertion cap once routed: 713.1 ps on g1g's global-route parasitics, 829.8 ps on
-  u3's extraction. The slices' own tree takes 225.1 to 298.7 ps (the plan assumed about 200), which leaves
-  the top about 300 ps to reach the slice pins; it takes 290 ps on placement parasitics and more on routed
-  wires (runs/top-g1g.rst).
-- Hold at the fast corner: on s1a the response registers missed by 28.0 ps after the tree, where the
-  flow's own repair reported +15.0 ps; on u3 they miss by 96.9 ps with global-route parasitics and by
-  190.1 ps at sign-off. In
-  shift mode `scan_en` and `trst_n` miss the 900 ps bound between clocks by up to 3,795 ps (s1), because
-  it counts the tester's input budget; not read on u3.
+- The top of main's RTL, g1p, stopped after its first detailed-route iteration (36,808 violations); the
+  route, the final step, sign-off and the top's checks remain (runs/top-g1p.rst). Its flow routes the clock nets on M5 to M7
+  with their rule, places each register file under a VSS and VDD pair of M7 straps with its own M5 and M6
+  straps, and runs the slew and capped setup repairs at global route, answering u3's sign-off: u3 (RTL of
+  485a153, f2's views, u2's placement, 1,737 violations left) read setup -444.9 ps, hold -190.1 ps at the
+  fast corner, 6,964 pins over the slew limit, 50 shorts and IR 7.38% at the register files
+  (runs/top-route-u3.rst, runs/top-v1.rst, runs/top-g1g.rst). The placer's routability mode takes about an
+  hour, but without it (v1b) the placement repair ends at three times the TNS and global route takes 2.5
+  times as long.
+- The clk tree misses the insertion and skew caps once routed: 708.3 ps and 144.7 ps on g1p's global-route
+  parasitics at the slow corner, 829.8 ps and 249.8 ps on u3's extraction. The slices' own tree takes 225.1 to
+  298.7 ps in the g1g view (the plan assumed about 200), which leaves the top about 300 ps to reach the slice
+  pins (runs/top-g1p.rst, runs/top-g1g.rst).
+- Hold at the fast corner: on g1p's global route the host intake's registers miss by 55.3 ps (TNS -51.3 ns),
+  since their clock arrives 138.6 ps after the mean arrival of `clk` from which the host inputs' minimum
+  delay counts; the flow's repair, with both corners in one session, ended the tree step at +15.0 ps where
+  one corner a session reads -15.4 ps (runs/top-g1p.rst). On u3's sign-off the response registers missed by
+  190.1 ps. In shift mode `scan_en` and `trst_n` miss the 900 ps bound between clocks by up to 3,795 ps
+  (s1), because it counts the tester's input budget; not read on a later top.
 - Write throughput is 541 lines per 1,000 cycles against 990 on the sustained peak workload. A run of 32
   ascending lines goes to one home, and 32 writes in flight over a mean write latency of 53 cycles allow only
   about 600. The slice's update queue has four places, but the home's return loop (two credits over five

@@ -213,34 +213,64 @@ CHECK_LEVELS=slice FLOW_VARIANT=g1g``):
   the 24,536 scan flops on a traced chain, 64 bits out of each after 6,134
   cycles, PASS.
 
-Rebuild on a new machine
+Rebuilds on new machines
 ------------------------
 
-The machine that held g1 and g1g's databases was replaced, and both were
-built again from main at commit 3d06d27 (flow and slice RTL as above) with
-the commands and thread counts above: ``make -f flow/flow.mk
-flow-slice-cts`` and ``flow-slice-orfs-do-5_1_grt`` at 8 threads,
-``do-5_2_route`` to ``do-finish`` and ``do-gds`` at 10, sign-off's
+The machines that held g1 and g1g's databases were replaced three times, and
+both were built again each time with the commands and thread counts above:
+``make -f flow/flow.mk flow-slice-cts`` and ``flow-slice-orfs-do-5_1_grt``
+at 8 threads, ``do-5_2_route`` to ``do-finish`` at 10, sign-off's
 extraction of g1 (``--only parasitics``), the ECO at 6 and the views one
-corner a session. Every figure read matches the first build:
+corner a session. The first rebuild was of main at commit 3d06d27 (flow and
+slice RTL as above), the second of dfb40b6 and the third of dfb40b6 again,
+beside a build of the top g1p (runs/top-g1p.rst). Every figure read matches
+the first build:
 
 * global route: -15.76 ps and TNS -564.92 ps before its repairs, +4.09 ps of
-  setup and +14.85 ps of hold after them (25 minutes);
+  setup and +14.85 ps of hold after them;
 * detailed route: 39,526, 5,912, 4,054, 117 and 0 violations after its five
-  iterations, in 1 h 48 min with a peak of 40.5 GB, with no other run
-  beside it;
+  iterations, with a peak of 40.4 to 40.5 GB;
 * g1's final report: -18.20 ps, TNS -139.52 ps, hold +9.56 ps;
 * the ECO: -18.20 ps read with the SPEF, +8.31 ps on its own estimate, 12
   swaps of the cells listed above (``6_0_eco_swaps.txt``), and +1.10 ps
   with the SPEF read again; g1g's final report reads +1.10 ps of setup and
   +9.56 ps of hold.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - First rebuild
+     - Second
+     - Third (beside the top)
+   * - synthesis to the tree
+     - \-
+     - 33 min
+     - 59 min
+   * - global route
+     - 25 min
+     - 16 min
+     - 29 min
+   * - detailed route
+     - 1 h 48 min
+     - 1 h 1 min
+     - 2 h 14 min
+   * - the whole rebuild, to the views
+     - \-
+     - 2 h 27 min
+     - 4 h 38 min
+
+The kept views (``flow/views/g1g``) were written from the second rebuild.
+The third rebuild's views, compared with them byte for byte (``make -f
+flow/flow.mk flow-slice-views-compare FLOW_VIEWS=g1g``), are the same in all four files.
+
 The sign-off of g1g was not run again on the rebuilt database.
 
 Not run
 -------
 
-* The top on g1g's views (g1g) reaches global route (runs/top-g1g.rst). An early top on the g1e views
+* The top on g1g's views, g1p, has run through its first detailed-route iteration
+  (runs/top-g1p.rst). An early top on the g1e views
   (g1's global-route database, estimated parasitics, ``FLOW_VARIANT=g1e``,
   4 threads) synthesized to 50,836 cells with its 22 macros. Its global
   placement in the routability mode ran 30 rounds in 3 h 12 min beside the
